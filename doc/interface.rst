@@ -1,0 +1,86 @@
+phe_engine interface
+====================
+
+This page gives what an integrator sees at the ports and registers of
+``phe_engine``. The formats, the register map and the result fields are in
+the block specification (sections Formats and arithmetic, Control registers
+and Results); this page adds the transfer rules and the outcome wherever two
+requests can meet on one address or resource.
+
+Well stream in (``ws_``)
+------------------------
+
+The port is an AXI4-Stream slave on ``core_clk``. A beat transfers when
+``ws_tvalid`` and ``ws_tready`` are both 1 at a rising edge. A well is eight
+beats; ``ws_tlast`` is 1 on beat 7 and on no other beat. ``ws_tuser`` on a
+beat 7 closes the run: the group in progress is fitted with the wells it has,
+and the next beat starts a new group. ``ws_tuser`` on any other beat is
+ignored. ``ws_tready`` is 0 during reset and until the first commit has reached
+the core; it then falls whenever the skid buffer is full, while the key
+normalizer computes a well's reciprocal, and while both NSM banks hold groups
+that have not finished their fit. The engine never drops a beat that it has
+accepted.
+
+Results out (``rs_``)
+---------------------
+
+The port is an AXI4-Stream master on ``core_clk``. Each unmasked well gives two
+beats in slot order, ``rs_tlast`` on the second. ``rs_tvalid`` is 0 during and
+right after reset, and once 1 it stays 1 with ``rs_tdata`` stable until the
+beat transfers. ``rs_tready`` may stay 0 for any time; the fit of the next
+group then waits once the output skid buffer and the result hand-off are full,
+and no result is lost.
+
+Raw-frame ring (``ring_in_``, ``ring_out_``)
+--------------------------------------------
+
+``ring_out_data`` and ``ring_out_valid`` equal ``ring_in_data`` and
+``ring_in_valid`` delayed by exactly two ``core_clk`` cycles, in every cycle,
+in reset too. There is no back-pressure. While ``ring_out_valid`` is 0,
+``ring_out_data`` holds the last frame and carries no meaning. During the first
+two ``core_clk`` cycles after power-up ``ring_out_valid`` is unknown.
+
+Control port (``ctl_``)
+-----------------------
+
+The host raises ``ctl_req`` with ``ctl_we``, ``ctl_addr`` and ``ctl_wdata``
+stable and keeps them until ``ctl_ack``. ``ctl_ack`` is 1 for exactly one
+``cfg_clk`` cycle; for a read ``ctl_rdata`` is valid in that cycle and 0
+otherwise. The host must drop ``ctl_req`` for at least one cycle before the
+next request. A request that arrives during reset is not acknowledged until
+the reset ends.
+
+A read acknowledges two ``cfg_clk`` cycles after ``ctl_req`` rises. A plain
+write acknowledges alike. A write of ``COMMIT`` acknowledges once the core
+holds the set, about eight ``cfg_clk`` cycles later.
+
+Where requests meet
+-------------------
+
+=========================================================  ===========================================================================
+case                                                       outcome
+=========================================================  ===========================================================================
+two writes to one shadow register                          the later write holds; nothing reaches the core until ``COMMIT``
+a refused ``KEY`` or bounds write                          the register keeps its value; ``ERROR`` bit 0 or 1 is set; acknowledged as usual
+write of 1 to an ``ERROR`` bit in the cycle it is set       the bit stays set: setting wins over clearing
+a shadow write while a commit is in flight                 impossible: the port acknowledges one request at a time and the commit's
+                                                           acknowledge comes last
+``COMMIT`` while a group is being fitted                   the fitting group and a group already in its bank keep their sets; the set
+                                                           applies to every group that enters a bank afterwards
+``COMMIT`` while a group's first beat waits in the skid     that group gets the new set, since it enters its bank after the commit
+buffer for a bank
+a status read while the status snapshot updates             the read returns the old or the new snapshot whole, never a mix
+``ws_`` beat and reset in one cycle                        the beat is not accepted (``ws_tready`` is 0 in reset)
+NSM, TCM, RSM port use                                     one owner a cycle by construction; no unit reads and writes one address in
+                                                           one cycle
+initial calls of the next group and recall writes to TCM   the recall's write goes first; the trial caller holds the next group's
+                                                           normalized stream for that cycle
+=========================================================  ===========================================================================
+
+Reset
+-----
+
+``rst_n`` is asynchronous and active low. It must stay low for at least 8
+``cfg_clk`` cycles (40 ns) with both clocks running. The first access that is
+accepted after reset is a control request in the first ``cfg_clk`` cycle after
+the cfg domain leaves reset; ``ws_tready`` then waits for the first commit.

@@ -1,0 +1,135 @@
+#!/usr/bin/env python3
+"""Holds the measured figures of a flow stage to the block's own targets.
+
+Reads the tab-separated figures that scripts/measure.tcl writes and prints one
+PASS or FAIL line per target. A figure that is missing or does not parse is a
+FAIL. Exit status 1 on any FAIL.
+"""
+import argparse
+import sys
+
+# Targets from the block specification, section Targets, and the plan's
+# engineering targets for the clock tree.
+START_UTIL_PCT = 54.0
+START_UTIL_TOL_PCT = 1.0
+SLVT_MAX_PCT = 35.0
+CLONE_MAX_LOADS = 24
+STAGE_SPREAD_MAX_PS = 100.0
+LOOP_STAGES = 8
+SKEW_MAX_PS = 40.0
+INSERTION_MAX_PS = 300.0
+
+# which targets each stage is held to
+STAGE_TARGETS = {
+    "floorplan": ["util", "depth"],
+    "place": ["slvt", "clones", "balance", "depth"],
+    "cts": ["slvt", "clones", "balance", "depth", "clock"],
+    "final": ["slvt", "clones", "balance", "depth", "clock"],
+}
+
+
+def read_figures(path):
+    figures = {}
+    rows = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.rstrip("\n")
+            if not line or line.startswith("#"):
+                continue
+            fields = line.split("\t")
+            if len(fields) == 2:
+                figures[fields[0]] = fields[1]
+            elif len(fields) == 3:
+                rows.setdefault(fields[0], []).append((fields[1], fields[2]))
+            else:
+                raise ValueError(f"{path}:{number}: unparsed line: {line!r}")
+    return figures, rows
+
+
+def number(figures, key):
+    if key not in figures:
+        raise KeyError(f"figure {key} missing")
+    return float(figures[key])
+
+
+def check_util(figures, rows):
+    util = number(figures, "start_util_pct")
+    ok = abs(util - START_UTIL_PCT) <= START_UTIL_TOL_PCT
+    return ok, f"starting utilization {util:.2f}% against {START_UTIL_PCT}% +- {START_UTIL_TOL_PCT}"
+
+
+def check_slvt(figures, rows):
+    slvt = number(figures, "slvt_cells")
+    total = number(figures, "std_cells")
+    if total <= 0:
+        raise ValueError("std_cells is zero")
+    share = 100.0 * slvt / total
+    return share <= SLVT_MAX_PCT, f"SLVT share {share:.2f}% ({int(slvt)} of {int(total)} cells), limit {SLVT_MAX_PCT}%"
+
+
+def check_clones(figures, rows):
+    clones = rows.get("clone_loads", [])
+    if not clones:
+        raise KeyError("no clone_loads rows")
+    worst_name, worst = max(clones, key=lambda row: int(row[1]))
+    over = [name for name, loads in clones if int(loads) > CLONE_MAX_LOADS]
+    text = f"clone loads: {len(clones)} copies, worst {worst} ({worst_name}), {len(over)} over {CLONE_MAX_LOADS}"
+    return not over, text
+
+
+def check_balance(figures, rows):
+    stages = rows.get("stage_slack_ps", [])
+    seen = {int(stage): float(slack) for stage, slack in stages}
+    if sorted(seen) != list(range(LOOP_STAGES)):
+        raise KeyError(f"stage slacks for stages {sorted(seen)}, need 0 to {LOOP_STAGES - 1}")
+    spread = max(seen.values()) - min(seen.values())
+    listing = " ".join(f"{stage}:{seen[stage]:.0f}" for stage in sorted(seen))
+    return spread <= STAGE_SPREAD_MAX_PS, f"loop stage worst slacks ps {listing}, spread {spread:.0f} against {STAGE_SPREAD_MAX_PS:.0f}"
+
+
+def check_depth(figures, rows):
+    depth = int(number(figures, "loop_depth"))
+    return depth == LOOP_STAGES, f"lane loop depth {depth} registers, target exactly {LOOP_STAGES}"
+
+
+def check_clock(figures, rows):
+    skew = number(figures, "core_clk_skew_ps")
+    insertion = number(figures, "core_clk_insertion_ps")
+    ok = skew <= SKEW_MAX_PS and insertion <= INSERTION_MAX_PS
+    return ok, f"core_clk at TT: skew {skew:.1f} ps (limit {SKEW_MAX_PS}), insertion {insertion:.1f} ps (limit {INSERTION_MAX_PS})"
+
+
+CHECKS = {
+    "util": check_util,
+    "slvt": check_slvt,
+    "clones": check_clones,
+    "balance": check_balance,
+    "depth": check_depth,
+    "clock": check_clock,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--stage", required=True, choices=sorted(STAGE_TARGETS))
+    parser.add_argument("figures")
+    args = parser.parse_args()
+    try:
+        figures, rows = read_figures(args.figures)
+    except (OSError, ValueError) as error:
+        print(f"FAIL read: {error}")
+        return 1
+    failed = 0
+    for name in STAGE_TARGETS[args.stage]:
+        try:
+            ok, text = CHECKS[name](figures, rows)
+        except (KeyError, ValueError) as error:
+            ok, text = False, f"cannot judge: {error}"
+        print(f"{'PASS' if ok else 'FAIL'} {name}: {text}")
+        failed += 0 if ok else 1
+    print(f"{args.stage}: {len(STAGE_TARGETS[args.stage]) - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,416 @@
+phe_engine block specification
+==============================
+
+``phe_engine`` fits, for every well of a DNA sequencing run, the carry-forward
+(CF) and incomplete-extension (IE) rates that the base caller needs. Wells
+arrive as 64 flows of raw signal on a 128-bit AXI4-Stream. The engine
+normalizes each well from its key flows, makes trial base calls, simulates the
+phasing of the well's strand population for 16 candidate rate pairs at a time
+on ``LANES`` parallel lanes, refines the grid three times, and returns one
+result per well on a 64-bit AXI4-Stream. The block is flat, in ASAP7, with
+``core_clk`` at 938 ps and ``cfg_clk`` at 5 ns. The Python reference model
+(``model/phe_model.py``) is bit-exact at every rounding point below and is the
+source of every expected value.
+
+This document is the contract for the RTL, the reference model and the
+testbench. The plan of record fixes the names; where the statement of work and
+this text disagree, the statement of work stands.
+
+Targets
+-------
+
+================================  ===========================================
+item                              figure
+================================  ===========================================
+``core_clk``                      938 ps (1,066 MHz)
+``cfg_clk``                       5 ns (200 MHz), asynchronous
+scan shift                        10 ns on both clock ports
+setup corner                      SS 0.63 V 100 C, 5% OCV early and late
+hold corners                      SS and FF
+uncertainty, setup                28 ps ``core_clk``, 150 ps ``cfg_clk``
+uncertainty, hold                 8 ps
+input/output delay ``ws_``        375 ps
+input/output delay ``rs_``        470 ps
+input/output delay ``ring_``      330 ps
+input/output delay ``ctl_``       2.25 ns
+lane loop latency                 at most 8 cycles (exactly 8 by design)
+ring latency                      exactly 2 cycles
+throughput                        at most 1,650 cycles per well at 4 lanes
+outline                           1.5:1, long edges west and east
+starting utilization              54%
+signal layers                     M1 to M7; M8 and M9 power
+static IR drop                    3% per rail, 1.5 mW per macro
+SLVT share                        at most 35% of cells
+clone loads                       at most 24 per broadcast, rate or stall copy
+loop stage balance                worst setup slacks within 100 ps
+================================  ===========================================
+
+Ports
+-----
+
+All ports but the control port, ``cfg_clk`` and the scan ports are timed on
+``core_clk``.
+
+=====================  ===  ======  =====  ===============================================
+port                   dir  width   edge   function
+=====================  ===  ======  =====  ===============================================
+``core_clk``           in   1       N      core clock
+``cfg_clk``            in   1       N      control port clock
+``rst_n``              in   1       N      reset, active low, asynchronous
+``ws_tdata``           in   128     W      well stream data, eight 16-bit raw samples
+``ws_tvalid``          in   1       W      well stream valid
+``ws_tlast``           in   1       W      last beat of a well (beat 7)
+``ws_tuser``           in   1       W      last beat of a run
+``ws_tready``          out  1       W      well stream ready
+``ring_in_data``       in   256     W      raw-frame ring input
+``ring_in_valid``      in   1       W      raw-frame ring valid
+``rs_tdata``           out  64      E      result stream data
+``rs_tvalid``          out  1       E      result stream valid
+``rs_tlast``           out  1       E      last beat of a result (beat 1)
+``rs_tready``          in   1       E      result stream ready
+``ring_out_data``      out  256     E      raw-frame ring output
+``ring_out_valid``     out  1       E      raw-frame ring valid
+``ctl_req``            in   1       N      register request (``cfg_clk``)
+``ctl_we``             in   1       N      write when 1, read when 0
+``ctl_addr``           in   8       N      byte address
+``ctl_wdata``          in   32      N      write data
+``ctl_ack``            out  1       N      one-cycle acknowledge
+``ctl_rdata``          out  32      N      read data, valid with ``ctl_ack``
+``scan_en``            in   1       N      scan shift enable
+``scan_mode``          in   1       N      scan test mode
+``scan_in``            in   16      N      scan chain inputs
+``scan_out``           out  16      N      scan chain outputs
+=====================  ===  ======  =====  ===============================================
+
+Formats and arithmetic
+----------------------
+
+===========================  =====================================================
+quantity                     format
+===========================  =====================================================
+raw signal                   16-bit signed integer
+normalized signal ``m``      Q4.12 signed, 16 bits (-8 to +8 - 2^-12)
+population ``p``             Q0.16 unsigned, 16 bits (0xFFFF is the full strand)
+rate CF, IE                  14-bit unsigned, units of 2^-14
+trial call ``c``             4-bit homopolymer length, 0 to 15
+simulated signal ``s``       Q4.12, 0 to 0x7FFF
+SSE                          32-bit unsigned, saturating
+===========================  =====================================================
+
+``rne(x, n)`` is ``x / 2^n`` rounded to the nearest integer, ties to even, for
+signed or unsigned ``x``: with ``q = floor(x / 2^n)`` and ``r = x - q * 2^n``,
+the result is ``q + 1`` when ``r > 2^(n-1)`` or when ``r = 2^(n-1)`` and ``q``
+is odd, else ``q``. ``sat(x, lo, hi)`` clamps. Every product is rounded with
+``rne``; every sum saturates at its declared width.
+
+Key normalization
+-----------------
+
+A well is 64 flows in eight beats. Beat ``b`` carries flows ``8b`` to
+``8b + 7``, flow ``8b + i`` in ``ws_tdata[16i + 15 : 16i]``. The key is flows
+0 to ``K - 1`` with known calls ``key_calls[i]`` (0 or 1), ``K`` from 2 to 16.
+With ``n1`` key flows called 1 and ``n0 = K - n1`` called 0 (both at least 1):
+
+- ``sum0``, ``sum1``: sums of the raw key samples called 0 and 1 (exact).
+- ``mean0 = sat(rne(sum0 * R[n0], 16), -32768, 32767)``, ``mean1`` alike, with
+  ``R[n] = round(65536 / n)``: 65536, 32768, 21845, 16384, 13107, 10923, 9362,
+  8192, 7282, 6554, 5958, 5461, 5041, 4681, 4369 for ``n`` = 1 to 15.
+- ``gain = mean1 - mean0``. A gain below 1 is clamped to 1 and sets status bit
+  0 (``GAIN_CLAMP``). The gain is then 1 to 65535.
+- ``e`` is the bit length of ``gain`` (1 to 16) and
+  ``recip = floor((2^(15 + e) - 1) / gain)``, a 16-bit value from 32768 to
+  65535, computed by a sequential divider.
+- For each flow: ``d = sat(raw - mean0, -32768, 32767)`` and
+  ``m = sat(rne(d * recip, 3 + e), -32768, 32767)``.
+
+The result carries ``mean0`` as the offset and ``gain``.
+
+Trial calls
+-----------
+
+The initial call of flow ``f`` uses the configured IE estimate:
+``c0 = sat(rne(m * (2^14 + f * ie_est), 26), 0, 15)``.
+
+The recall after the replay uses the winner's simulated signal ``s`` at width
+``W`` (``Q4.(W-4)``): ``d = m - s * 2^(16 - W)`` (17-bit signed) and
+``c1 = sat(c0 + rne(d, 12), 0, 15)``.
+
+Phasing simulation
+------------------
+
+The trial calls define the template. The in-phase strand incorporates one
+homopolymer at every flow with a nonzero call. A well's strands are held in six
+population bins: bin 0 is in phase, bin ``k`` (1 to 5) lags the in-phase
+strand by ``k`` homopolymers. The engine keeps, per well, the history of the
+last five homopolymers that the in-phase strand incorporated,
+``hist[1..5]`` (most recent first), each a valid bit, a nucleotide and a
+length. A pass starts each well with ``p = {0xFFFF, 0, 0, 0, 0, 0}`` and an
+empty history.
+
+Flow ``f`` has nucleotide ``n_f`` from the flow order (A = 0, C = 1, G = 2,
+T = 3) and call ``c = c[f]``. With ``adv = (c > 0)``:
+
+- bin 0: ``sel = EXT`` if ``adv``, else ``NONE``; ``len = c``.
+- bin ``k`` >= 1: ``sel = EXT`` if ``hist[k]`` is valid and its nucleotide is
+  ``n_f``; else ``CF`` if ``f > 0``, ``hist[k]`` is valid and its nucleotide is
+  ``n_(f-1)``; else ``NONE``. ``len = hist[k].len``.
+
+For each bin, with the lane's rates for the well:
+``q = rne(p * IE, 14)`` for ``EXT`` and ``rne(p * CF, 14)`` for ``CF``.
+The extending part is ``ext = p - q`` for ``EXT``, ``ext = q`` for ``CF`` and
+0 for ``NONE``.
+
+A strand that extends advances one homopolymer; the reference advances by
+``adv``. The new bins are, with ``s = k - adv`` and terms outside 0 to 5 taken
+as 0:
+
+``p'[k] = sat(sat(p[s] - ext[s], 0, 65535) + ext[s + 1], 0, 65535)``
+
+so population that falls behind bin 5 leaves the window. Strands ahead of the
+in-phase strand are not modelled: the trial calls give no template beyond the
+current flow without a look-ahead. Carry-forward therefore acts on lagging
+strands whose next base is the previous flow's nucleotide.
+
+The simulated signal is ``sum = sum over bins of ext[k] * len[k]`` and
+``s = sat(rne(sum, 4), 0, 32767)`` (Q4.12). The error is ``err = m - s``
+(17-bit signed), the square ``sq = rne(err * err, 8)``, and
+``SSE = sat(SSE + sq, 0, 2^32 - 1)`` over the 64 flows. An SSE that reaches
+2^32 - 1 sets status bit 1 (``SSE_SAT``) when it is the final one.
+
+After flow ``f``, when ``adv``, the history shifts: ``hist[k + 1] = hist[k]``
+and ``hist[1] = (valid, n_f, c)``.
+
+Grid search
+-----------
+
+A grid is 16 points, ``k = 4i + j`` with CF index ``i`` and IE index ``j``
+(0 to 3). Bounds ``cf_lo``, ``cf_hi``, ``ie_lo``, ``ie_hi`` come from the
+group's configuration, with ``lo <= hi``.
+
+=====  ==========================================  =====================================
+level  points on each axis                         step
+=====  ==========================================  =====================================
+0      ``lo + i * step0``                          ``step0 = floor((hi - lo) / 3)``
+1      ``sat(win + (i - 1) * step, lo, hi)``       ``max(1, step0 >> 1)``
+2      ``sat(win + (i - 1) * step, lo, hi)``       ``max(1, step1 >> 1)``
+3      ``sat(win + (i - 1) * step, lo, hi)``       ``step2``
+=====  ==========================================  =====================================
+
+``win`` is the well's winner of the previous level. A level takes
+``P = ceil(16 / LANES)`` passes; lane ``l`` of pass ``q`` evaluates point
+``k = q * LANES + l``, and a lane with ``k >= 16`` is idle (rates 0, no
+argmin entry). The per-well best resets at the start of every level. In a pass,
+the lane with the lowest SSE wins, ties to the lowest lane; across passes a
+strictly lower SSE replaces the best, so ties go to the earlier point.
+
+After level 2 the replay pass re-runs, for each well, the level-2 pass
+``floor(k_w / LANES)`` that holds its winner ``k_w``, and writes every lane's
+simulated signal to RSM. The recall sweep then re-calls every flow of every
+well from the winner's lane ``k_w mod LANES`` and writes the new calls to
+TCM. Level 3 runs on the new calls with the level-2 step around the level-2
+winner. The level-3 best is the result.
+
+Fit sequence
+------------
+
+==========  ====================================================  ===========================
+phase       work                                                  cycles
+==========  ====================================================  ===========================
+normalize   key means, gain, reciprocal, 64 flows into NSM        overlapped with the previous group
+trial call  initial calls into TCM                                overlapped
+level 0     ``P`` passes                                          ``P`` x (512 + turnaround)
+level 1, 2  ``P`` passes each                                     ``2P`` x (512 + turnaround)
+replay      one pass, lanes' signals into RSM                     512 + turnaround
+recall      512 (flow, well) slots from RSM, NSM, TCM             about 560
+level 3     ``P`` passes                                          ``P`` x (512 + turnaround)
+result      two beats per well                                    overlapped
+==========  ====================================================  ===========================
+
+At ``LANES`` = 4 a group takes about 9,800 cycles, about 1,225 per well,
+against 1,650 allowed. The recall starts after the replay has drained; the
+two RSM banks hold flows 0 to 31 and 32 to 63.
+
+Groups and configuration
+------------------------
+
+Eight wells form a group, fitted together from one NSM bank. Groups alternate
+between NSM0 and NSM1. Wells are numbered in arrival order within the group
+(slot 0 to 7). ``ws_tuser`` on a beat closes the run: the partial group is
+fitted with its missing wells masked, and no result leaves for a masked slot.
+The next beat after ``ws_tuser`` starts a new group.
+
+Configuration is written to shadow registers on ``cfg_clk`` and applied by a
+commit write. The commit carries the whole set to ``core_clk`` by a toggle
+handshake with the data held stable, and its acknowledge returns only once the
+core holds the set. ``key_norm`` copies the committed set into the bank's own
+set when it starts the group's first well in that bank, which happens only
+once the bank's previous group has finished its fit. A commit therefore never
+changes a group in flight, and a group accepted into the skid buffer while both
+banks are busy still gets the set that is committed when it enters its bank.
+
+After reset ``ws_tready`` stays low until the first commit has reached the
+core.
+
+Results
+-------
+
+Two beats per unmasked well, in slot order, ``rs_tlast`` on beat 1.
+
+====  =========  ==================================================
+beat  bits       field
+====  =========  ==================================================
+0     13:0       CF (2^-14)
+0     29:16      IE (2^-14)
+0     34:32      slot in the group
+0     39:36      status: bit 0 ``GAIN_CLAMP``, bit 1 ``SSE_SAT``
+0     63:48      well number, counted from 0 after reset, modulo 2^16
+1     31:0       SSE
+1     47:32      offset (``mean0``, signed)
+1     63:48      gain
+====  =========  ==================================================
+
+Unlisted bits are 0.
+
+Control registers
+-----------------
+
+The port is on ``cfg_clk``. The host drives ``ctl_req`` with ``ctl_we``,
+``ctl_addr`` and ``ctl_wdata`` and holds them until ``ctl_ack``; the engine
+pulses ``ctl_ack`` for one cycle with ``ctl_rdata`` for a read. The host drops
+``ctl_req`` for at least one cycle between requests.
+
+=======  ===============  ===  ==========  =========================================================
+address  name             RW   reset       fields
+=======  ===============  ===  ==========  =========================================================
+0x00     ``ID``           RO   0x50484531  block identity
+0x04     ``CTRL``         WO   0           bit 0 ``COMMIT``: apply the shadow set; acknowledged once the core holds it
+0x08     ``KEY``          RW   0x00020002  4:0 ``key_len``, 31:16 ``key_calls``
+0x0C     ``CF_BOUNDS``    RW   0           13:0 ``cf_lo``, 29:16 ``cf_hi``
+0x10     ``IE_BOUNDS``    RW   0           13:0 ``ie_lo``, 29:16 ``ie_hi``
+0x14     ``RATE_EST``     RW   0           13:0 ``cf_est``, 29:16 ``ie_est``
+0x18     ``FLOW_ORDER0``  RW   0x93939393  2 bits a flow, flows 0 to 15 (TACG repeated)
+0x1C     ``FLOW_ORDER1``  RW   0x93939393  flows 16 to 31
+0x20     ``FLOW_ORDER2``  RW   0x93939393  flows 32 to 47
+0x24     ``FLOW_ORDER3``  RW   0x93939393  flows 48 to 63
+0x28     ``ERROR``        W1C  0           bit 0 key write refused, bit 1 bounds write refused
+0x30     ``STATUS``       RO   0           bit 0 configured, bit 1 busy
+0x34     ``WELLS_OUT``    RO   0           results sent
+0x38     ``GROUPS_DONE``  RO   0           groups fitted
+0x3C     ``LOOP_LAT``     RO   0           7:0 lane loop round trip in cycles, from the last pass
+0x40     ``GEOMETRY``     RO   see text    7:0 passes per level ``P``, 15:8 ``LANES``
+=======  ===============  ===  ==========  =========================================================
+
+``GEOMETRY`` is a constant of the build: 0x0404 at ``LANES`` = 4.
+
+A ``KEY`` write with ``key_len`` outside 2 to 16, or without both a 0 and a 1
+among ``key_calls[key_len-1:0]``, is refused: the register keeps its value and
+``ERROR`` bit 0 is set. A bounds write with ``lo > hi`` is refused alike and
+sets bit 1. Other addresses read 0 and ignore writes; every request is
+acknowledged. The status registers are a snapshot copied from ``core_clk``
+continuously and are at most about 20 ``cfg_clk`` cycles old.
+
+Memories
+--------
+
+=========  ======================  ==========================================  =========================================
+name       macro                   role                                        map
+=========  ======================  ==========================================  =========================================
+NSM0, 1    ``fakeregfile_128x64``  normalized signals, one group each          addr ``{flow, slot[2]}``, bits ``16 slot[1:0] +: 16``
+TCM        ``fakeregfile_64x64``   trial calls of both groups                  addr ``{bank, flow[5:1]}``, bits ``32 flow[0] + 4 slot +: 4``
+RSM0, 1    ``fakeram_256x64``      every lane's replay signal                  bank ``flow[5]``, addr ``{flow[4:0], slot}``, bits ``W l +: W``
+=========  ======================  ==========================================  =========================================
+
+``W = min(16, floor(64 / LANES))``; the stored value is
+``sat(rne(s, 16 - W), 0, 2^(W-1) - 1)``. Macro outputs are registered before
+any logic. Each macro has an own behavioural model with its LEF's pins: a
+register file writes ``wdata_in`` under ``wmask_in`` on ``wclk`` with
+``wen_in`` and reads on ``rclk`` with ``ren_in``; the single-port RAM writes on
+``clk`` with ``ce_in`` and ``we_in`` and reads with ``ce_in`` alone. No unit
+reads and writes one address in one cycle.
+
+Pipeline
+--------
+
+The lane loop has eight register stages; stage 0 is its input register and
+stage 7 feeds stage 0, so a well's state returns after exactly eight cycles,
+when the same well's next flow arrives (slot ``t`` of a pass is flow
+``t >> 3`` of well ``t mod 8``).
+
+=====  ===========================================================
+stage  work
+=====  ===========================================================
+0      input register: bins, select, advance, first, stall
+1      rate select per bin, radix-4 Booth partial products
+2      partial product compression, first half
+3      partial product compression, second half
+4      carry-propagate add, low half and both high-half sums
+5      carry select of the high half
+6      ``rne`` at 14 bits, extending part ``ext``
+7      first flow update ``p - ext`` with the advance shift
+(0)    second flow update ``+ ext``, saturation, stall and first muxes
+=====  ===========================================================
+
+The signal sum, error, square and SSE run outside the loop, fed forward from
+stage 6, and the SSE accumulator is its own eight-deep loop. A stalled round is
+a bubble: the slot's state recirculates unchanged, and no stall enable reaches
+the loop's registers. The stall is decided a round ahead and travels with the
+data. A pass issues its 64 rounds back to back; bubbles fill the rounds between
+passes.
+
+Broadcast: the measured signal, the bin selects, lengths and advance, and the
+stall leave ``bcast`` from one source register each, pass one registered clone
+per lane, then one per bin group inside the lane, each copy driving at most 24
+loads after placement. Clones carry ``keep``. Each lane reads the rate pair for
+the slot's well from its own eight-entry table one stage ahead and clones it
+per bin.
+
+Clocks, resets and modes
+------------------------
+
+- ``core_clk`` drives everything but the control port. ``cfg_clk`` drives
+  ``ctl_regs`` and its side of the crossings.
+- ``rst_n`` is synchronized in each domain by two flip-flops and is a
+  synchronous reset everywhere else. In ``scan_mode`` the synchronizers are
+  bypassed, so the reset is controllable from the port.
+- The minimum reset is ``rst_n`` low for 8 ``cfg_clk`` cycles (40 ns) with both
+  clocks running. That covers both synchronizers and the handshakes.
+- Reset of one domain alone does not occur: both synchronizers take the one
+  pin. While the core domain is out of reset and the cfg domain is not, the
+  core holds its last committed set (none after power-up) and accepts no well.
+- Datapath registers have no reset; every valid, state, counter and handshake
+  flip-flop has one and runs on the ungated clock.
+- The raw-frame ring is outside the functional reset: it forwards every frame
+  in exactly two cycles, in reset too, so engines downstream never lose a
+  frame. Its valid flip-flops hold an unknown power-up value until two
+  ``core_clk`` edges have passed, which the minimum reset covers.
+- Clock gates (ICG, test enable on ``scan_en``) cover datapath registers only:
+  each lane (enable: pass issued or drain flag), each ring stage's 256 data
+  bits (stage 1 on ``ring_in_valid``, stage 2 on stage 1's valid), and the
+  datapaths of ``key_norm``, ``trial_caller`` and ``res_fmt``. The core reset
+  is ORed into every gate enable.
+- ``func``: ``scan_en`` = 0, ``scan_mode`` = 0. ``shift``: both 1, both clock
+  ports at 10 ns.
+- Full scan: every flip-flop but the synchronizers' first stages is a scan
+  flip-flop, swapped in by the flow. Sixteen chains, at least one for
+  ``cfg_clk`` alone, none ending on a synchronizer's first stage.
+
+Crossings
+---------
+
+==========================  =======================  ======================================
+crossing                    scheme                   bound
+==========================  =======================  ======================================
+``rst_n`` into each domain  reset synchronizer       one ``core_clk`` period
+commit toggle, cfg to core  two-flop synchronizer    one ``core_clk`` period
+commit data, cfg to core    qualified by the toggle  one ``core_clk`` period, held stable
+acknowledge, core to cfg    two-flop synchronizer    one ``core_clk`` period
+status toggle, core to cfg  two-flop synchronizer    one ``core_clk`` period
+status data, core to cfg    qualified by the toggle  one ``core_clk`` period, held stable
+==========================  =======================  ======================================
+
+Loop latency measurement
+------------------------
+
+Lane 0 carries a marker bit in its loop's control sideband. At each pass's
+first slot a counter starts; it stops when the marker re-enters stage 0, and
+the count is ``LOOP_LAT``. The value is 8.
