@@ -128,10 +128,12 @@ The result carries ``mean0`` as the offset and ``gain``.
 Trial calls
 -----------
 
-The initial call of flow ``f`` uses the configured IE estimate:
-``c0 = sat(rne(m * (2^14 + f * ie_est), 26), 0, 15)``.
+Key flows (``f < K``) carry their known calls ``key_calls[f]`` in TCM, at the
+start and after the recall. The initial call of any other flow ``f`` uses the
+configured IE estimate: ``c0 = sat(rne(m * (2^14 + f * ie_est), 26), 0, 15)``.
+``cf_est`` is stored and reads back; the trial caller does not use it.
 
-The recall after the replay uses the winner's simulated signal ``s`` at width
+The recall after the replay re-calls flows ``K`` to 63. It uses the winner's simulated signal ``s`` at width
 ``W`` (``Q4.(W-4)``): ``d = m - s * 2^(16 - W)`` (17-bit signed) and
 ``c1 = sat(c0 + rne(d, 12), 0, 15)``.
 
