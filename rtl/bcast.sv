@@ -1,0 +1,295 @@
+// Slot broadcast to the lanes: one (flow, well) slot a cycle, 512 a pass.
+// While round r issues, the NSM and TCM words of round r + 1 are fetched into
+// a second buffer, so a pass runs back to back after one fetch round. Each
+// well's last five incorporated homopolymers rotate through an eight-entry
+// history, from which the bin selects and lengths of the slot are decoded.
+// The slot leaves from one source register per signal and then one registered
+// clone per lane.
+module bcast
+  import phe_pkg::*;
+#(
+  parameter int LANES = 4,
+  parameter int RD_LAT = 2
+) (
+  input  logic                    clk,
+  input  logic                    rst,
+
+  // pass control
+  input  logic                    pass_start,
+  input  logic                    pass_bank,
+  output logic                    pass_done,
+  input  cfg_t [1:0]              bank_cfg,
+
+  // NSM read, one macro per bank
+  output logic [1:0]              nsm_re,
+  output logic [6:0]              nsm_raddr,
+  input  logic [1:0][63:0]        nsm_rdata,
+
+  // TCM read
+  output logic                    tcm_re,
+  output logic [5:0]              tcm_raddr,
+  input  logic [63:0]             tcm_rdata,
+
+  // slot bundle, one copy per lane
+  output logic [LANES-1:0]        slot_valid,
+  output logic [LANES-1:0]        slot_first,
+  output logic [LANES-1:0]        slot_last,
+  output logic [LANES-1:0][2:0]   slot_well,
+  output logic [LANES-1:0][5:0]   slot_flow,
+  output logic [LANES-1:0][15:0]  slot_meas,
+  output logic [LANES-1:0][11:0]  slot_sel,
+  output logic [LANES-1:0][23:0]  slot_len,
+  output logic [LANES-1:0]        slot_adv,
+  output logic                    slot_mark
+);
+
+  // history entry: valid, nucleotide, length
+  typedef struct packed {
+    logic       valid;
+    logic [1:0] nuc;
+    logic [3:0] len;
+  } hist_t;
+
+  // pass sequencing
+  logic       run;
+  logic       bank;
+  logic [2:0] phase;
+  logic [6:0] round;
+  logic       issuing;
+  logic [5:0] issue_flow;
+  logic       fetching;
+
+  assign fetching = run && !round[6];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      run <= 1'b0;
+      bank <= 1'b0;
+      phase <= '0;
+      round <= '0;
+      issuing <= 1'b0;
+      issue_flow <= '0;
+    end else if (pass_start) begin
+      run <= 1'b1;
+      bank <= pass_bank;
+      phase <= '0;
+      round <= '0;
+      issuing <= 1'b0;
+    end else if (run) begin
+      phase <= phase + 3'd1;
+      if (phase == 3'd7) begin
+        round <= round + 7'd1;
+        issue_flow <= round[5:0];
+        issuing <= !round[6];
+        run <= !round[6];
+      end
+    end
+  end
+
+  // fetch requests for the next round
+  logic       nsm_req;
+  logic       tcm_req;
+  logic [RD_LAT-1:0] nsm_tag;
+  logic [RD_LAT-1:0] nsm_tag_half;
+  logic [RD_LAT-1:0] tcm_tag;
+
+  assign nsm_req = fetching && (phase[2:1] == 2'd0);
+  assign tcm_req = fetching && (phase == 3'd2) && !round[0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      nsm_re <= '0;
+      tcm_re <= 1'b0;
+    end else begin
+      nsm_re[0] <= nsm_req && !bank;
+      nsm_re[1] <= nsm_req && bank;
+      tcm_re <= tcm_req;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    nsm_raddr <= {round[5:0], phase[0]};
+    tcm_raddr <= {bank, round[5:1]};
+  end
+
+  // read data return
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      nsm_tag <= '0;
+      tcm_tag <= '0;
+    end else begin
+      nsm_tag <= RD_LAT'({nsm_tag, |nsm_re});
+      tcm_tag <= RD_LAT'({tcm_tag, tcm_re});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    nsm_tag_half <= RD_LAT'({nsm_tag_half, nsm_raddr[0]});
+  end
+
+  logic [7:0][15:0] meas_next;
+  logic [7:0][15:0] meas_cur;
+  logic [63:0]      call_next;
+  logic [63:0]      call_cur;
+  logic [1:0]       nuc_cur;
+  logic [1:0]       nuc_prev;
+  logic [127:0]     flow_order;
+
+  assign flow_order = bank_cfg[bank].flow_order;
+
+  always_ff @(posedge clk) begin
+    if (nsm_tag[RD_LAT-1]) begin
+      if (nsm_tag_half[RD_LAT-1]) begin
+        meas_next[7:4] <= nsm_rdata[bank];
+      end else begin
+        meas_next[3:0] <= nsm_rdata[bank];
+      end
+    end
+    if (tcm_tag[RD_LAT-1]) begin
+      call_next <= tcm_rdata;
+    end
+    if (run && (phase == 3'd7)) begin
+      meas_cur <= meas_next;
+      call_cur <= call_next;
+      nuc_cur <= flow_order[2*round[5:0] +: 2];
+      nuc_prev <= nuc_cur;
+    end
+  end
+
+  // slot decode
+  hist_t [7:0][4:0] hist;
+  hist_t [4:0]      hist_now;
+  hist_t [4:0]      hist_new;
+  logic [3:0]       call;
+  logic             adv;
+  logic [11:0]      sel;
+  logic [23:0]      len;
+
+  assign call = call_cur[{issue_flow[0], phase, 2'b00} +: 4];
+  assign adv = call != 4'd0;
+
+  // flow 0 starts from an empty history
+  assign hist_now = (issue_flow == 6'd0) ? '0 : hist[0];
+
+  always_comb begin
+    sel[1:0] = adv ? SEL_EXT : SEL_NONE;
+    len[3:0] = call;
+    for (int k = 1; k < 6; k++) begin
+      if (hist_now[k-1].valid && (hist_now[k-1].nuc == nuc_cur)) begin
+        sel[2*k +: 2] = SEL_EXT;
+      end else if (hist_now[k-1].valid && (hist_now[k-1].nuc == nuc_prev)) begin
+        sel[2*k +: 2] = SEL_CF;
+      end else begin
+        sel[2*k +: 2] = SEL_NONE;
+      end
+      len[4*k +: 4] = hist_now[k-1].len;
+    end
+  end
+
+  assign hist_new = adv ? {hist_now[3:0], {1'b1, nuc_cur, call}} : hist_now;
+
+  // the slot order is fixed, so the current well's history sits in entry 0
+  always_ff @(posedge clk) begin
+    if (issuing) begin
+      hist <= {hist_new, hist[7:1]};
+    end
+  end
+
+  // source registers
+  logic        src_valid;
+  logic        src_first;
+  logic        src_last;
+  logic        src_mark;
+  logic        src_end;
+  logic [2:0]  src_well;
+  logic [5:0]  src_flow;
+  logic [15:0] src_meas;
+  logic [11:0] src_sel;
+  logic [23:0] src_len;
+  logic        src_adv;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      src_valid <= 1'b0;
+      src_first <= 1'b0;
+      src_last <= 1'b0;
+      src_mark <= 1'b0;
+      src_end <= 1'b0;
+    end else begin
+      src_valid <= issuing;
+      src_first <= issuing && (issue_flow == 6'd0);
+      src_last <= issuing && (issue_flow == 6'd63);
+      src_mark <= issuing && (issue_flow == 6'd0) && (phase == 3'd0);
+      src_end <= issuing && (issue_flow == 6'd63) && (phase == 3'd7);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    src_well <= phase;
+    src_flow <= issue_flow;
+    src_meas <= meas_cur[phase];
+    src_sel <= sel;
+    src_len <= len;
+    src_adv <= adv;
+  end
+
+  // clone per lane
+  for (genvar l = 0; l < LANES; l++) begin : gen_clone
+    (* keep *) logic        cl_valid;
+    (* keep *) logic        cl_first;
+    (* keep *) logic        cl_last;
+    (* keep *) logic [2:0]  cl_well;
+    (* keep *) logic [5:0]  cl_flow;
+    (* keep *) logic [15:0] cl_meas;
+    (* keep *) logic [11:0] cl_sel;
+    (* keep *) logic [23:0] cl_len;
+    (* keep *) logic        cl_adv;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        cl_valid <= 1'b0;
+        cl_first <= 1'b0;
+        cl_last <= 1'b0;
+      end else begin
+        cl_valid <= src_valid;
+        cl_first <= src_first;
+        cl_last <= src_last;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      cl_well <= src_well;
+      cl_flow <= src_flow;
+      cl_meas <= src_meas;
+      cl_sel <= src_sel;
+      cl_len <= src_len;
+      cl_adv <= src_adv;
+    end
+
+    assign slot_valid[l] = cl_valid;
+    assign slot_first[l] = cl_first;
+    assign slot_last[l] = cl_last;
+    assign slot_well[l] = cl_well;
+    assign slot_flow[l] = cl_flow;
+    assign slot_meas[l] = cl_meas;
+    assign slot_sel[l] = cl_sel;
+    assign slot_len[l] = cl_len;
+    assign slot_adv[l] = cl_adv;
+  end
+
+  // marker on lane 0, pass end one cycle after the last slot
+  logic cl_end;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_mark <= 1'b0;
+      cl_end <= 1'b0;
+      pass_done <= 1'b0;
+    end else begin
+      slot_mark <= src_mark;
+      cl_end <= src_end;
+      pass_done <= cl_end;
+    end
+  end
+
+endmodule

@@ -1,0 +1,493 @@
+// Key normalizer. Each well's beats 0 and 1 are held in a key buffer while the
+// key sums, the two means (sequential multiply by R[n]), the gain and its
+// reciprocal (sequential restoring divide) are formed; the stream is held
+// meanwhile. All 64 flows are then scaled one sample a cycle through a
+// five-stage pipeline into NSM and the trial caller. Groups of up to eight
+// wells alternate between the two NSM banks; a group enters a bank only when
+// the bank is free, and the bank then takes the committed configuration.
+module key_norm
+  import phe_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+  // beats from ws_if
+  input  logic         beat_valid,
+  output logic         beat_ready,
+  input  logic [127:0] beat_data,
+  input  logic         beat_user,
+  // configuration
+  input  cfg_t         committed,
+  output cfg_t [1:0]   bank_cfg,
+  // bank hand-off
+  input  logic         bank_release,
+  input  logic         release_bank,
+  output logic         group_ready,
+  output logic         group_bank,
+  output logic [7:0]   group_mask,
+  // NSM write
+  output logic         nsm_we,
+  output logic         nsm_bank,
+  output logic [6:0]   nsm_addr,
+  output logic [63:0]  nsm_wdata,
+  output logic [63:0]  nsm_wmask,
+  // normalized stream
+  output logic         norm_valid,
+  output logic         norm_bank,
+  output logic [2:0]   norm_well,
+  output logic [5:0]   norm_flow,
+  output logic [15:0]  norm_m,
+  // well info
+  output logic         info_valid,
+  output logic         info_bank,
+  output logic [2:0]   info_well,
+  output logic [15:0]  info_offset,
+  output logic [15:0]  info_gain,
+  output logic [3:0]   info_status
+);
+
+  typedef enum logic [3:0] {
+    S_BEAT0,
+    S_BEAT1,
+    S_SUM,
+    S_MUL,
+    S_GAIN,
+    S_EXP,
+    S_DIV,
+    S_SCALE,
+    S_DRAIN
+  } state_t;
+
+  // control state
+  state_t     state;
+  logic [5:0] cnt;
+  logic       mul_sel;
+  logic [2:0] slot;
+  logic       bank;
+  logic [1:0] bank_busy;
+  logic       run_end;
+  logic [5:0] out_flow;
+  logic       v1;
+  logic       v2;
+  logic       v3;
+  logic       v4;
+  logic       v5;
+
+  // datapath state
+  logic [15:0][15:0] key_buf;
+  logic [19:0]       sum0;
+  logic [19:0]       sum1;
+  logic [3:0]        n1;
+  logic [38:0]       prod;
+  logic [15:0]       mean0;
+  logic [15:0]       mean1;
+  logic [15:0]       gain;
+  logic              clamp;
+  logic [3:0]        lsh;
+  logic [15:0]       rem;
+  logic [15:0]       recip;
+  logic [15:0]       d1;
+  logic [23:0]       pp_lo2;
+  logic [23:0]       pp_hi2;
+  logic [31:0]       p3;
+  logic [27:0]       q4;
+  logic              ru4;
+  logic [15:0]       m5;
+
+  // combinational
+  logic [4:0]  key_len;
+  logic [15:0] key_calls;
+  logic        take;
+  logic        group_start;
+  logic        avail;
+  logic        issue;
+  logic        pipe_busy;
+  logic        group_end;
+  logic        drain_done;
+  logic        gate_en;
+  logic        gclk;
+  logic [1:0]  key_en;
+  logic [1:0]  key_gclk;
+  logic [1:0]  cfg_en;
+  logic [1:0]  cfg_gclk;
+  logic [15:0] sample;
+  logic        in_key;
+  logic        call;
+  logic [19:0] sample_ext;
+  logic [3:0]  n0;
+  logic [19:0] mcand;
+  logic [21:0] acc_hi;
+  logic [15:0] mean_new;
+  logic [16:0] gain_raw;
+  logic [16:0] div_trial;
+  logic [16:0] div_diff;
+  logic [16:0] diff;
+  logic [31:0] pp_sum;
+  logic [46:0] scaled;
+  logic [27:0] m_round;
+
+  assign key_len = bank_cfg[bank].key_len;
+  assign key_calls = bank_cfg[bank].key_calls;
+  assign avail = (cnt[5:4] == 2'd0) | beat_valid;
+  assign issue = (state == S_SCALE) & avail;
+  assign pipe_busy = v1 | v2 | v3 | v4 | v5;
+  assign group_end = run_end | (slot == 3'd7);
+  assign drain_done = (state == S_DRAIN) & ~pipe_busy;
+
+  // stream handshake
+  always_comb begin
+    case (state)
+      S_BEAT0: beat_ready = (slot != 3'd0) | ~bank_busy[bank];
+      S_BEAT1: beat_ready = 1'b1;
+      S_SCALE: beat_ready = beat_valid & (cnt[5:4] != 2'd0) & (cnt[2:0] == 3'd7);
+      default: beat_ready = 1'b0;
+    endcase
+  end
+
+  assign take = beat_valid & beat_ready;
+  assign group_start = (state == S_BEAT0) & take & (slot == 3'd0);
+
+  // sequencing
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= S_BEAT0;
+      cnt <= 6'd0;
+      mul_sel <= 1'b0;
+      slot <= 3'd0;
+      bank <= 1'b0;
+      bank_busy <= 2'b00;
+      run_end <= 1'b0;
+      out_flow <= 6'd0;
+      v1 <= 1'b0;
+      v2 <= 1'b0;
+      v3 <= 1'b0;
+      v4 <= 1'b0;
+      v5 <= 1'b0;
+    end else begin
+      v1 <= issue;
+      v2 <= v1;
+      v3 <= v2;
+      v4 <= v3;
+      v5 <= v4;
+      if (v5) begin
+        out_flow <= out_flow + 6'd1;
+      end
+      if (take & beat_user) begin
+        run_end <= 1'b1;
+      end
+
+      // bank ownership
+      for (int b = 0; b < 2; b++) begin
+        if (group_start & (bank == b[0])) begin
+          bank_busy[b] <= 1'b1;
+        end else if (bank_release & (release_bank == b[0])) begin
+          bank_busy[b] <= 1'b0;
+        end
+      end
+
+      case (state)
+        S_BEAT0: begin
+          if (take) begin
+            state <= S_BEAT1;
+          end
+        end
+        S_BEAT1: begin
+          if (take) begin
+            state <= S_SUM;
+            cnt <= 6'd0;
+          end
+        end
+        S_SUM: begin
+          cnt <= cnt + 6'd1;
+          if (cnt == 6'd15) begin
+            state <= S_MUL;
+            cnt <= 6'd0;
+            mul_sel <= 1'b0;
+          end
+        end
+        S_MUL: begin
+          cnt <= cnt + 6'd1;
+          if (cnt == 6'd18) begin
+            cnt <= 6'd0;
+            mul_sel <= 1'b1;
+            if (mul_sel) begin
+              state <= S_GAIN;
+            end
+          end
+        end
+        S_GAIN: begin
+          state <= S_EXP;
+        end
+        S_EXP: begin
+          state <= S_DIV;
+          cnt <= 6'd0;
+        end
+        S_DIV: begin
+          cnt <= cnt + 6'd1;
+          if (cnt == 6'd16) begin
+            state <= S_SCALE;
+            cnt <= 6'd0;
+          end
+        end
+        S_SCALE: begin
+          if (issue) begin
+            cnt <= cnt + 6'd1;
+            if (cnt == 6'd63) begin
+              state <= S_DRAIN;
+            end
+          end
+        end
+        S_DRAIN: begin
+          if (~pipe_busy) begin
+            state <= S_BEAT0;
+            run_end <= 1'b0;
+            if (group_end) begin
+              slot <= 3'd0;
+              bank <= ~bank;
+            end else begin
+              slot <= slot + 3'd1;
+            end
+          end
+        end
+        default: begin
+          state <= S_BEAT0;
+        end
+      endcase
+    end
+  end
+
+  // datapath clock gates: arithmetic, each key beat, each bank set
+  assign gate_en = rst | ((state != S_BEAT0) & (state != S_BEAT1));
+  assign key_en[0] = rst | ((state == S_BEAT0) & take);
+  assign key_en[1] = rst | ((state == S_BEAT1) & take);
+  assign cfg_en[0] = rst | (group_start & ~bank);
+  assign cfg_en[1] = rst | (group_start & bank);
+
+  clk_gate u_gate (
+    .clk(clk),
+    .en(gate_en),
+    .scan_en(scan_en),
+    .gclk(gclk)
+  );
+
+  for (genvar i = 0; i < 2; i++) begin : g_gate
+    clk_gate u_key_gate (
+      .clk(clk),
+      .en(key_en[i]),
+      .scan_en(scan_en),
+      .gclk(key_gclk[i])
+    );
+
+    clk_gate u_cfg_gate (
+      .clk(clk),
+      .en(cfg_en[i]),
+      .scan_en(scan_en),
+      .gclk(cfg_gclk[i])
+    );
+
+    logic [127:0] beat_q;
+    cfg_t         cfg_q;
+
+    always_ff @(posedge key_gclk[i]) begin
+      beat_q <= beat_data;
+    end
+
+    always_ff @(posedge cfg_gclk[i]) begin
+      cfg_q <= committed;
+    end
+
+    assign key_buf[8 * i +: 8] = beat_q;
+    assign bank_cfg[i] = cfg_q;
+  end
+
+  // sample select: key buffer for flows 0 to 15, else the held beat
+  always_comb begin
+    if (cnt[5:4] == 2'd0) begin
+      sample = key_buf[cnt[3:0]];
+    end else begin
+      sample = beat_data[16 * cnt[2:0] +: 16];
+    end
+  end
+
+  // key sums
+  assign in_key = {1'b0, cnt[4:0]} < {1'b0, key_len};
+  assign call = key_calls[cnt[3:0]];
+  assign sample_ext = {{4{sample[15]}}, sample};
+
+  always_ff @(posedge gclk) begin
+    if (state == S_SUM) begin
+      if (cnt == 6'd0) begin
+        sum0 <= (in_key & ~call) ? sample_ext : 20'd0;
+        sum1 <= (in_key & call) ? sample_ext : 20'd0;
+        n1 <= {3'd0, in_key & call};
+      end else begin
+        if (in_key & ~call) begin
+          sum0 <= sum0 + sample_ext;
+        end
+        if (in_key & call) begin
+          sum1 <= sum1 + sample_ext;
+          n1 <= n1 + 4'd1;
+        end
+      end
+    end
+  end
+
+  // means: sum * R[n] by shift and add, 17 steps, then rne at 16 bits
+  assign n0 = 4'(key_len - {1'b0, n1});
+  assign mcand = mul_sel ? sum1 : sum0;
+  assign acc_hi = prod[38:17] + (prod[0] ? {{2{mcand[19]}}, mcand} : 22'd0);
+  assign mean_new = mean_round(prod);
+
+  always_ff @(posedge gclk) begin
+    if (state == S_MUL) begin
+      if (cnt == 6'd0) begin
+        prod <= {22'd0, key_recip(mul_sel ? n1 : n0)};
+      end else if (cnt != 6'd18) begin
+        prod <= {acc_hi[21], acc_hi, prod[16:1]};
+      end else if (mul_sel) begin
+        mean1 <= mean_new;
+      end else begin
+        mean0 <= mean_new;
+      end
+    end
+  end
+
+  // gain with its floor of 1, then its leading zeros
+  assign gain_raw = {mean1[15], mean1} - {mean0[15], mean0};
+
+  always_ff @(posedge gclk) begin
+    if (state == S_GAIN) begin
+      clamp <= gain_raw[16] | (gain_raw == 17'd0);
+      if (gain_raw[16] | (gain_raw == 17'd0)) begin
+        gain <= 16'd1;
+      end else begin
+        gain <= gain_raw[15:0];
+      end
+    end
+    if (state == S_EXP) begin
+      lsh <= lead_zeros(gain);
+    end
+  end
+
+  // recip = floor((2^(15+e) - 1) / gain), restoring, 16 steps
+  assign div_trial = {rem, 1'b1};
+  assign div_diff = div_trial - {1'b0, gain};
+
+  always_ff @(posedge gclk) begin
+    if (state == S_DIV) begin
+      if (cnt == 6'd0) begin
+        rem <= 16'h7FFF >> lsh;
+      end else if (div_diff[16]) begin
+        rem <= div_trial[15:0];
+        recip <= {recip[14:0], 1'b0};
+      end else begin
+        rem <= div_diff[15:0];
+        recip <= {recip[14:0], 1'b1};
+      end
+    end
+  end
+
+  // scale pipeline: offset, partial products, sum, shift, round
+  assign diff = {sample[15], sample} - {mean0[15], mean0};
+  assign pp_sum = {{8{pp_lo2[23]}}, pp_lo2} + {pp_hi2, 8'd0};
+  assign scaled = {{15{p3[31]}}, p3} << lsh;
+  assign m_round = q4 + {27'd0, ru4};
+
+  always_ff @(posedge gclk) begin
+    d1 <= sat16_17(diff);
+  end
+
+  always_ff @(posedge gclk) begin
+    pp_lo2 <= 24'($signed(d1) * $signed({1'b0, recip[7:0]}));
+    pp_hi2 <= 24'($signed(d1) * $signed({1'b0, recip[15:8]}));
+  end
+
+  always_ff @(posedge gclk) begin
+    p3 <= pp_sum;
+  end
+
+  always_ff @(posedge gclk) begin
+    q4 <= scaled[46:19];
+    ru4 <= scaled[18] & ((|scaled[17:0]) | scaled[19]);
+  end
+
+  always_ff @(posedge gclk) begin
+    m5 <= sat16_28(m_round);
+  end
+
+  // outputs
+  assign nsm_we = v5;
+  assign nsm_bank = bank;
+  assign nsm_addr = {out_flow, slot[2]};
+  assign nsm_wdata = {4{m5}};
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      nsm_wmask[16 * i +: 16] = {16{slot[1:0] == i[1:0]}};
+    end
+  end
+
+  assign norm_valid = v5;
+  assign norm_bank = bank;
+  assign norm_well = slot;
+  assign norm_flow = out_flow;
+  assign norm_m = m5;
+
+  assign info_valid = (state == S_EXP);
+  assign info_bank = bank;
+  assign info_well = slot;
+  assign info_offset = mean0;
+  assign info_gain = gain;
+  assign info_status = {3'd0, clamp};
+
+  assign group_ready = drain_done & group_end;
+  assign group_bank = bank;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      group_mask[i] = (i[2:0] <= slot);
+    end
+  end
+
+  // rne at 16 bits of sum * R, saturated to 16 bits
+  function automatic logic [15:0] mean_round(input logic [38:0] x);
+    logic [22:0] q;
+    q = x[38:16] + {22'd0, x[15] & ((|x[14:0]) | x[16])};
+    if (q[22] & ~(&q[21:15])) begin
+      mean_round = 16'h8000;
+    end else if (~q[22] & (|q[21:15])) begin
+      mean_round = 16'h7FFF;
+    end else begin
+      mean_round = q[15:0];
+    end
+  endfunction
+
+  function automatic logic [15:0] sat16_17(input logic [16:0] x);
+    if (x[16] != x[15]) begin
+      sat16_17 = x[16] ? 16'h8000 : 16'h7FFF;
+    end else begin
+      sat16_17 = x[15:0];
+    end
+  endfunction
+
+  function automatic logic [15:0] sat16_28(input logic [27:0] x);
+    if (x[27] & ~(&x[26:15])) begin
+      sat16_28 = 16'h8000;
+    end else if (~x[27] & (|x[26:15])) begin
+      sat16_28 = 16'h7FFF;
+    end else begin
+      sat16_28 = x[15:0];
+    end
+  endfunction
+
+  // 16 minus the bit length of a nonzero value
+  function automatic logic [3:0] lead_zeros(input logic [15:0] x);
+    lead_zeros = 4'd15;
+    for (int i = 0; i < 16; i++) begin
+      if (x[i]) begin
+        lead_zeros = 4'(15 - i);
+      end
+    end
+  endfunction
+
+endmodule

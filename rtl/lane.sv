@@ -1,0 +1,232 @@
+// Candidate lane: simulates one rate pair's signal for eight interleaved wells
+// and accumulates each well's squared error. The six bins' populations circulate
+// in an eight-stage loop (one well per stage), fed by a per-bin clone of the slot
+// and the slot well's rate pair from an eight-entry table. The signal sum, error,
+// square and SSE run forward from loop stage 6; the SSE sits in its own
+// eight-deep ring. Latency from a slot at the lane input: sig 11, sse 15,
+// mark_back 10 cycles.
+module lane
+  import phe_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                scan_en,
+  input  logic                pass_active,
+
+  // slot bundle
+  input  logic                slot_valid,
+  input  logic                slot_first,
+  input  logic                slot_last,
+  input  logic [2:0]          slot_well,
+  input  logic [5:0]          slot_flow,
+  input  logic [SIG_W-1:0]    slot_meas,
+  input  logic [2*BINS-1:0]   slot_sel,
+  input  logic [4*BINS-1:0]   slot_len,
+  input  logic                slot_adv,
+  input  logic                slot_mark,
+
+  // rate table write
+  input  logic                rate_we,
+  input  logic [2:0]          rate_well,
+  input  logic [RATE_W-1:0]   rate_cf,
+  input  logic [RATE_W-1:0]   rate_ie,
+
+  output logic                sse_valid,
+  output logic [2:0]          sse_well,
+  output logic [SSE_W-1:0]    sse,
+  output logic                sig_valid,
+  output logic [2:0]          sig_well,
+  output logic [5:0]          sig_flow,
+  output logic [SIG_W-1:0]    sig,
+  output logic                busy,
+  output logic                mark_back
+);
+
+  localparam int SIG_LATENCY = 11;
+  localparam int SSE_LATENCY = 15;
+
+  // Stage index i of the sideband and slot fields holds a slot i + 1 cycles
+  // after it stood at the lane input: 0 clone, 1 to 8 loop stages 0 to 7,
+  // 8 to 10 signal and error, 11 to 13 square, SSE register after 13.
+  localparam int SQ_IDX = 13;
+
+  // datapath clock gate
+  logic gclk;
+  logic gate_en;
+
+  assign gate_en = rst | pass_active | slot_valid | rate_we | busy;
+
+  clk_gate u_gate (
+    .clk(clk),
+    .en(gate_en),
+    .scan_en(scan_en),
+    .gclk(gclk)
+  );
+
+  // control sideband
+  logic [SQ_IDX:0] valid_q;
+  logic [SQ_IDX:0] first_q;
+  logic [SQ_IDX:0] last_q;
+  logic [8:0]      mark_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_q <= '0;
+      first_q <= '0;
+      last_q <= '0;
+      mark_q <= '0;
+      mark_back <= 1'b0;
+      sse_valid <= 1'b0;
+    end else begin
+      valid_q <= {valid_q[SQ_IDX-1:0], slot_valid};
+      first_q <= {first_q[SQ_IDX-1:0], slot_first};
+      last_q <= {last_q[SQ_IDX-1:0], slot_last};
+      mark_q <= {mark_q[7:0], slot_mark};
+      mark_back <= mark_q[8];
+      sse_valid <= valid_q[SQ_IDX] & last_q[SQ_IDX];
+    end
+  end
+
+  assign busy = |valid_q;
+  assign sig_valid = valid_q[10];
+
+  // slot fields travelling with the data
+  logic [2:0]       well_q [SQ_IDX+1];
+  logic [5:0]       flow_q [11];
+  logic [SIG_W-1:0] meas_q [10];
+
+  always_ff @(posedge gclk) begin
+    well_q[0] <= slot_well;
+    flow_q[0] <= slot_flow;
+    meas_q[0] <= slot_meas;
+    for (int i = 1; i <= SQ_IDX; i++) begin
+      well_q[i] <= well_q[i-1];
+    end
+    for (int i = 1; i < 11; i++) begin
+      flow_q[i] <= flow_q[i-1];
+    end
+    for (int i = 1; i < 10; i++) begin
+      meas_q[i] <= meas_q[i-1];
+    end
+  end
+
+  assign sig_well = well_q[10];
+  assign sig_flow = flow_q[10];
+
+  // rate table, written between passes, read with the clone stage's well
+  logic [RATE_W-1:0] cf_table [WELLS];
+  logic [RATE_W-1:0] ie_table [WELLS];
+  logic [RATE_W-1:0] rd_cf;
+  logic [RATE_W-1:0] rd_ie;
+
+  always_ff @(posedge gclk) begin
+    if (rate_we) begin
+      cf_table[rate_well] <= rate_cf;
+      ie_table[rate_well] <= rate_ie;
+    end
+  end
+
+  assign rd_cf = cf_table[well_q[0]];
+  assign rd_ie = ie_table[well_q[0]];
+
+  // population bins
+  logic [15:0] stay6 [BINS];
+  logic [15:0] ext6 [BINS];
+  logic [3:0]  len6 [BINS];
+
+  for (genvar k = 0; k < BINS; k++) begin : g_bin
+    logic [15:0] stay_below;
+    logic [15:0] ext_above;
+
+    if (k == 0) begin : g_low
+      assign stay_below = 16'd0;
+    end else begin : g_mid_low
+      assign stay_below = stay6[k-1];
+    end
+
+    if (k == BINS - 1) begin : g_high
+      assign ext_above = 16'd0;
+    end else begin : g_mid_high
+      assign ext_above = ext6[k+1];
+    end
+
+    lane_bin #(
+      .P_INIT(k == 0 ? 16'hFFFF : 16'h0000)
+    ) u_bin (
+      .clk(clk),
+      .gclk(gclk),
+      .rst(rst),
+      .slot_valid(slot_valid),
+      .slot_first(slot_first),
+      .slot_adv(slot_adv),
+      .slot_sel(slot_sel[2*k +: 2]),
+      .slot_len(slot_len[4*k +: 4]),
+      .rate_cf(rd_cf),
+      .rate_ie(rd_ie),
+      .stay_below(stay_below),
+      .ext_above(ext_above),
+      .stay6(stay6[k]),
+      .ext6(ext6[k]),
+      .len6(len6[k])
+    );
+  end
+
+  // signal: pair products, then the sum with the rounding half 2^3
+  logic [20:0] pair [3];
+
+  always_ff @(posedge gclk) begin
+    for (int j = 0; j < 3; j++) begin
+      pair[j] <= 21'(ext6[2*j]) * 21'(len6[2*j]) + 21'(ext6[2*j+1]) * 21'(len6[2*j+1]);
+    end
+  end
+
+  logic [22:0] total;
+
+  always_ff @(posedge gclk) begin
+    total <= 23'(pair[0]) + 23'(pair[1]) + 23'(pair[2]) + 23'd8;
+  end
+
+  // s = sat(rne(total, 4)), error magnitude |m - s|
+  logic [18:0] rounded;
+  logic [14:0] sig_next;
+  logic [16:0] err_pos;
+  logic [15:0] err_neg;
+  logic [15:0] err_mag;
+
+  assign rounded = {total[22:5], total[4] & (total[3:0] != 4'd0)};
+  assign sig_next = (rounded[18:15] != 4'd0) ? 15'h7FFF : rounded[14:0];
+  assign err_pos = {meas_q[9][15], meas_q[9]} - {2'b00, sig_next};
+  assign err_neg = {1'b0, sig_next} - meas_q[9];
+
+  always_ff @(posedge gclk) begin
+    sig <= {1'b0, sig_next};
+    err_mag <= err_pos[16] ? err_neg : err_pos[15:0];
+  end
+
+  // square
+  logic [23:0] sq;
+
+  lane_square u_square (
+    .gclk(gclk),
+    .a(err_mag),
+    .sq(sq)
+  );
+
+  // SSE ring, one entry per well
+  // 64 flows of at most rne(65535^2, 8) stay below 2^30, so the 32-bit
+  // saturation is never reached and the ring holds 30 bits.
+  logic [29:0] sse_ring [WELLS];
+  logic [29:0] acc;
+
+  assign acc = first_q[SQ_IDX] ? 30'(sq) : sse_ring[WELLS-1] + 30'(sq);
+
+  always_ff @(posedge gclk) begin
+    sse_ring[0] <= valid_q[SQ_IDX] ? acc : sse_ring[WELLS-1];
+    for (int i = 1; i < WELLS; i++) begin
+      sse_ring[i] <= sse_ring[i-1];
+    end
+    sse <= {2'b00, acc};
+    sse_well <= well_q[SQ_IDX];
+  end
+
+endmodule

@@ -1,0 +1,84 @@
+// Squared error, three register stages: sq = rne(a * a, 8) for a 16-bit
+// magnitude. Sixteen AND rows and the rounding half 2^7 are reduced by a
+// carry-save tree split over two stages; the third stage adds the two rows and
+// clears bit 0 on an exact tie.
+module lane_square (
+  input  logic        gclk,
+  input  logic [15:0] a,
+  output logic [23:0] sq
+);
+
+  // rows and rounding half
+  logic [31:0] row [17];
+
+  for (genvar i = 0; i < 16; i++) begin : g_row
+    assign row[i] = a[i] ? (32'(a) << i) : 32'd0;
+  end
+
+  assign row[16] = 32'd128;
+
+  // 17 -> 12 -> 8 -> 6
+  logic [31:0] l1 [12];
+  logic [31:0] l2 [8];
+  logic [31:0] l3 [6];
+
+  for (genvar j = 0; j < 5; j++) begin : g_l1
+    assign l1[2*j] = row[3*j] ^ row[3*j+1] ^ row[3*j+2];
+    assign l1[2*j+1] = ((row[3*j] & row[3*j+1]) | (row[3*j] & row[3*j+2]) | (row[3*j+1] & row[3*j+2])) << 1;
+  end
+
+  assign l1[10] = row[15];
+  assign l1[11] = row[16];
+
+  for (genvar j = 0; j < 4; j++) begin : g_l2
+    assign l2[2*j] = l1[3*j] ^ l1[3*j+1] ^ l1[3*j+2];
+    assign l2[2*j+1] = ((l1[3*j] & l1[3*j+1]) | (l1[3*j] & l1[3*j+2]) | (l1[3*j+1] & l1[3*j+2])) << 1;
+  end
+
+  for (genvar j = 0; j < 2; j++) begin : g_l3
+    assign l3[2*j] = l2[3*j] ^ l2[3*j+1] ^ l2[3*j+2];
+    assign l3[2*j+1] = ((l2[3*j] & l2[3*j+1]) | (l2[3*j] & l2[3*j+2]) | (l2[3*j+1] & l2[3*j+2])) << 1;
+  end
+
+  assign l3[4] = l2[6];
+  assign l3[5] = l2[7];
+
+  logic [31:0] rows_a [6];
+
+  always_ff @(posedge gclk) begin
+    rows_a <= l3;
+  end
+
+  // 6 -> 4 -> 3 -> 2
+  logic [31:0] l4 [4];
+  logic [31:0] l5 [3];
+  logic [31:0] l6 [2];
+
+  for (genvar j = 0; j < 2; j++) begin : g_l4
+    assign l4[2*j] = rows_a[3*j] ^ rows_a[3*j+1] ^ rows_a[3*j+2];
+    assign l4[2*j+1] = ((rows_a[3*j] & rows_a[3*j+1]) | (rows_a[3*j] & rows_a[3*j+2]) | (rows_a[3*j+1] & rows_a[3*j+2])) << 1;
+  end
+
+  assign l5[0] = l4[0] ^ l4[1] ^ l4[2];
+  assign l5[1] = ((l4[0] & l4[1]) | (l4[0] & l4[2]) | (l4[1] & l4[2])) << 1;
+  assign l5[2] = l4[3];
+
+  assign l6[0] = l5[0] ^ l5[1] ^ l5[2];
+  assign l6[1] = ((l5[0] & l5[1]) | (l5[0] & l5[2]) | (l5[1] & l5[2])) << 1;
+
+  logic [31:0] rows_b [2];
+
+  always_ff @(posedge gclk) begin
+    rows_b <= l6;
+  end
+
+  // final add, ties to even; a * a + 128 < 2^32 for every 16-bit a
+  logic [31:0] full;
+
+  assign full = rows_b[0] + rows_b[1];
+
+  always_ff @(posedge gclk) begin
+    sq <= {full[31:9], full[8] & (full[7:0] != 8'd0)};
+  end
+
+endmodule

@@ -1,0 +1,32 @@
+// TCM wrapper: 64x64 register file with registered read data, read latency 2
+module tcm_ram (
+  input  logic        clk,
+  input  logic        ren,
+  input  logic [5:0]  raddr,
+  output logic [63:0] rdata,
+  input  logic        wen,
+  input  logic [5:0]  waddr,
+  input  logic [63:0] wdata,
+  input  logic [63:0] wmask
+);
+
+  logic [63:0] macro_rdata;
+
+  fakeregfile_64x64 u_macro (
+    .rdata_out(macro_rdata),
+    .wdata_in(wdata),
+    .wmask_in(wmask),
+    .raddr_in(raddr),
+    .waddr_in(waddr),
+    .wen_in(wen),
+    .ren_in(ren),
+    .wclk(clk),
+    .rclk(clk)
+  );
+
+  // macro output register
+  always_ff @(posedge clk) begin
+    rdata <= macro_rdata;
+  end
+
+endmodule

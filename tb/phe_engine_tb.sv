@@ -1,0 +1,947 @@
+// Self-checking top-level testbench of phe_engine
+module phe_engine_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // array sizes
+  localparam int MAX_WS = 8192;
+  localparam int MAX_CTL = 1024;
+  localparam int MAX_EXP = 8192;
+  localparam int MAX_RD = 256;
+  localparam int MAX_GROUPS = 1024;
+
+  // register map
+  localparam logic [7:0] ADDR_ID = 8'h00;
+  localparam logic [7:0] ADDR_CTRL = 8'h04;
+  localparam logic [7:0] ADDR_KEY = 8'h08;
+  localparam logic [7:0] ADDR_CF_BOUNDS = 8'h0C;
+  localparam logic [7:0] ADDR_IE_BOUNDS = 8'h10;
+  localparam logic [7:0] ADDR_RATE_EST = 8'h14;
+  localparam logic [7:0] ADDR_FLOW_ORDER0 = 8'h18;
+  localparam logic [7:0] ADDR_ERROR = 8'h28;
+  localparam logic [7:0] ADDR_STATUS = 8'h30;
+  localparam logic [7:0] ADDR_WELLS_OUT = 8'h34;
+  localparam logic [7:0] ADDR_GROUPS_DONE = 8'h38;
+  localparam logic [7:0] ADDR_LOOP_LAT = 8'h3C;
+  localparam logic [7:0] ADDR_GEOMETRY = 8'h40;
+  localparam logic [31:0] ID_VALUE = 32'h5048_4531;
+
+  // timing
+  localparam real CFG_HALF_NS = 2.5;
+  localparam real CFG_START_NS = 1.234;
+  localparam real RESET_MIN_NS = 40.0;
+  localparam real POWER_UP_RESET_NS = 41.7;
+  localparam real RESET_OFFSET_NS = 0.3;
+  localparam int LOOP_LATENCY = 8;
+  localparam int RING_LATENCY = 2;
+  localparam int RING_DEPTH = 8;
+
+  // edges from rst_n falling until both domains hold their reset: two
+  // synchronizer flip-flops, the register that clears, one cycle of margin
+  localparam int RESET_ENTRY_EDGES = 4;
+
+  // edges after rst_n rises until the core reset has left every gate enable
+  localparam int RESET_EXIT_EDGES = 6;
+
+  localparam int CTL_TIMEOUT_CYCLES = 400;
+  localparam int IDLE_LIMIT_CYCLES = 60000;
+  localparam int DRAIN_CYCLES = 1000;
+  localparam int STATUS_AGE_CYCLES = 40;
+  localparam int MAX_ERRORS = 20;
+
+  // ring stimulus modes
+  localparam int RING_RANDOM = 0;
+  localparam int RING_SINGLE = 1;
+  localparam int RING_BURST = 2;
+  localparam int RING_FULL = 3;
+
+  // ports
+  logic core_clk = 1'b0;
+  logic cfg_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic [127:0] ws_tdata = '0;
+  logic ws_tvalid = 1'b0;
+  logic ws_tlast = 1'b0;
+  logic ws_tuser = 1'b0;
+  wire ws_tready;
+  logic [255:0] ring_in_data = '0;
+  logic ring_in_valid = 1'b0;
+  wire [63:0] rs_tdata;
+  wire rs_tvalid;
+  wire rs_tlast;
+  logic rs_tready = 1'b0;
+  wire [255:0] ring_out_data;
+  wire ring_out_valid;
+  logic ctl_req = 1'b0;
+  logic ctl_we = 1'b0;
+  logic [7:0] ctl_addr = '0;
+  logic [31:0] ctl_wdata = '0;
+  wire ctl_ack;
+  wire [31:0] ctl_rdata;
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [15:0] scan_in = '0;
+  wire [15:0] scan_out;
+
+  phe_engine dut (
+    .core_clk(core_clk),
+    .cfg_clk(cfg_clk),
+    .rst_n(rst_n),
+    .ws_tdata(ws_tdata),
+    .ws_tvalid(ws_tvalid),
+    .ws_tlast(ws_tlast),
+    .ws_tuser(ws_tuser),
+    .ws_tready(ws_tready),
+    .ring_in_data(ring_in_data),
+    .ring_in_valid(ring_in_valid),
+    .rs_tdata(rs_tdata),
+    .rs_tvalid(rs_tvalid),
+    .rs_tlast(rs_tlast),
+    .rs_tready(rs_tready),
+    .ring_out_data(ring_out_data),
+    .ring_out_valid(ring_out_valid),
+    .ctl_req(ctl_req),
+    .ctl_we(ctl_we),
+    .ctl_addr(ctl_addr),
+    .ctl_wdata(ctl_wdata),
+    .ctl_ack(ctl_ack),
+    .ctl_rdata(ctl_rdata),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run options
+  string test_name = "workload";
+  string case_name = "";
+  string case_root = "tests/cases";
+  string case_dir = "";
+  int seed = 1;
+  real core_period_ns = 0.938;
+  bit random_ready = 1'b0;
+  bit random_gaps = 1'b0;
+  bit reset_run = 1'b0;
+
+  // case data
+  logic [131:0] ws_mem [MAX_WS];
+  logic [55:0] ctl_mem [MAX_CTL];
+  logic [67:0] exp_mem [MAX_EXP];
+  logic [39:0] rd_mem [MAX_RD];
+  logic [31:0] count_mem [4];
+  int n_ws = 0;
+  int n_ctl = 0;
+  int n_exp = 0;
+  int n_rd = 0;
+  string path_list [3] = '{"ws.hex", "ctl.hex", "exp.hex"};
+
+  // bench state
+  int errors = 0;
+  int resets_applied = 0;
+  bit stream_on = 1'b0;
+  bit offer_early = 1'b0;
+  bit commit_issued = 1'b0;
+  int ctl_done = 0;
+  int ring_mode = RING_RANDOM;
+
+  // core domain state
+  int unsigned cycle = 0;
+  int core_low_edges = 0;
+  int core_high_edges = 0;
+  bit core_reset_seen = 1'b0;
+  int ws_next = 0;
+  int ws_accepted = 0;
+  int rs_count = 0;
+  int mismatches = 0;
+  int idle_cycles = 0;
+  int quiet_ready_cycles = 0;
+  int quiet_valid_cycles = 0;
+  int unsigned first_accept_cycle = 0;
+  int unsigned last_result_cycle = 0;
+  int groups = 0;
+  int last_slot = 0;
+  int unsigned group_cycle [MAX_GROUPS];
+  int group_well [MAX_GROUPS];
+  logic [63:0] rs_data_prev = '0;
+  logic rs_last_prev = 1'b0;
+  logic rs_stalled_prev = 1'b0;
+  bit rs_ready_hold = 1'b0;
+
+  // ring scoreboard
+  logic ring_valid_hist [RING_DEPTH];
+  logic [255:0] ring_data_hist [RING_DEPTH];
+  logic [255:0] ring_out_prev = '0;
+  int ring_frames = 0;
+  int ring_frames_in_reset = 0;
+  int ring_measured = -1;
+  int ring_gap = 0;
+  int ring_burst = 0;
+
+  // cfg domain state
+  int cfg_low_edges = 0;
+  int cfg_high_edges = 0;
+  bit cfg_reset_seen = 1'b0;
+  logic ctl_req_seen = 1'b0;
+
+  // clocks
+  initial begin
+    if ($value$plusargs("period_ns=%f", core_period_ns)) begin
+      if (core_period_ns <= 0.0) core_period_ns = 0.938;
+    end
+    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #(CFG_START_NS);
+    forever #(CFG_HALF_NS) cfg_clk = ~cfg_clk;
+  end
+
+  // reporting
+  task automatic fail(input string message);
+    $display("BENCH FAIL %s", message);
+    errors++;
+    if (errors >= MAX_ERRORS) begin
+      $display("BENCH FAIL stopped after %0d failed checks", errors);
+      $finish;
+    end
+  endtask
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d checks failed", errors);
+    end
+    $finish;
+  endtask
+
+  // reset of minimum length at a phase unrelated to either clock
+  task automatic apply_reset(input real length_ns);
+    @(posedge core_clk);
+    #(RESET_OFFSET_NS);
+    rst_n = 1'b0;
+    resets_applied++;
+    $display("reset: rst_n low at %0t for %0.1f ns", $realtime, length_ns);
+    #(length_ns);
+    rst_n = 1'b1;
+  endtask
+
+  function automatic bit writes_done_for(input int beat);
+    if (ctl_done >= n_ctl) return 1'b1;
+    return int'(ctl_mem[ctl_done][55:40]) > beat;
+  endfunction
+
+  // core domain: well stream, result stream, ring, reset checks
+  always @(posedge core_clk) begin : core_side
+    bit progress;
+    bit outputs_judged;
+    bit ws_hold;
+    logic [67:0] expected;
+    logic [255:0] frame;
+    logic ring_valid_next;
+    int out_cycle;
+    int slot;
+
+    cycle++;
+    progress = 1'b0;
+
+    // reset tracking
+    if (!rst_n) begin
+      core_low_edges++;
+      core_high_edges = 0;
+      if (core_low_edges >= RESET_ENTRY_EDGES) core_reset_seen = 1'b1;
+    end else begin
+      core_low_edges = 0;
+      core_high_edges++;
+    end
+    outputs_judged = core_reset_seen && (rst_n || core_low_edges >= RESET_ENTRY_EDGES);
+
+    // outputs held quiet in reset and before the first commit
+    if (outputs_judged && (!rst_n || !commit_issued)) begin
+      if (ws_tready !== 1'b0) begin
+        fail($sformatf("ws_tready is %b at cycle %0d with rst_n %b and no commit since reset",
+                       ws_tready, cycle, rst_n));
+      end
+      quiet_ready_cycles++;
+    end
+    if (outputs_judged && (!rst_n || ws_accepted == 0)) begin
+      if (rs_tvalid !== 1'b0) begin
+        fail($sformatf("rs_tvalid is %b at cycle %0d with rst_n %b and no well accepted since reset",
+                       rs_tvalid, cycle, rst_n));
+      end
+      quiet_valid_cycles++;
+    end
+
+    // ring scoreboard: the frame seen now was driven two cycles earlier
+    out_cycle = int'(cycle) - 1;
+    if (out_cycle >= RING_LATENCY) begin
+      int source;
+      source = (out_cycle - RING_LATENCY) % RING_DEPTH;
+      if (ring_out_valid !== ring_valid_hist[source]) begin
+        fail($sformatf("ring_out_valid %b at cycle %0d, ring_in_valid %b two cycles earlier",
+                       ring_out_valid, out_cycle, ring_valid_hist[source]));
+      end else if (ring_out_valid && ring_out_data !== ring_data_hist[source]) begin
+        fail($sformatf("ring_out_data at cycle %0d differs from ring_in_data two cycles earlier: got %064h expected %064h",
+                       out_cycle, ring_out_data, ring_data_hist[source]));
+      end else if (ring_out_valid) begin
+        ring_frames++;
+        if (!rst_n) ring_frames_in_reset++;
+      end
+      if (ring_out_valid === 1'b1 && ring_measured < 0) begin
+        for (int delay = 0; delay < RING_DEPTH - 1 && delay <= out_cycle; delay++) begin
+          int index;
+          index = (out_cycle - delay) % RING_DEPTH;
+          if (ring_measured < 0 && ring_valid_hist[index] && ring_data_hist[index] === ring_out_data) begin
+            ring_measured = delay;
+          end
+        end
+        if (ring_measured < 0) ring_measured = RING_DEPTH;
+      end
+
+      // data registers take a new frame only with a valid one, except in reset
+      if (rst_n && core_reset_seen && core_high_edges > RESET_EXIT_EDGES
+          && !ring_out_valid && ring_out_data !== ring_out_prev) begin
+        fail($sformatf("ring_out_data changed at cycle %0d with ring_out_valid low", out_cycle));
+      end
+    end
+    ring_out_prev = ring_out_data;
+
+    // ring stimulus
+    case (ring_mode)
+      RING_SINGLE: begin
+        ring_valid_next = ring_gap == 0;
+        if (ring_gap == 0) ring_gap = 1 + $urandom_range(0, 2);
+        else ring_gap--;
+      end
+      RING_BURST: begin
+        if (ring_burst > 0) begin
+          ring_valid_next = 1'b1;
+          ring_burst--;
+        end else if (ring_gap > 0) begin
+          ring_valid_next = 1'b0;
+          ring_gap--;
+        end else begin
+          ring_valid_next = 1'b1;
+          ring_burst = $urandom_range(1, 22);
+          ring_gap = $urandom_range(1, 4);
+        end
+      end
+      RING_FULL: ring_valid_next = 1'b1;
+      default: ring_valid_next = 1'($urandom_range(0, 1));
+    endcase
+    for (int word = 0; word < 8; word++) frame[32 * word +: 32] = $urandom;
+    ring_in_valid <= ring_valid_next;
+    ring_in_data <= frame;
+
+    // history of what drives the cycle that starts now
+    ring_valid_hist[int'(cycle) % RING_DEPTH] = ring_valid_next;
+    ring_data_hist[int'(cycle) % RING_DEPTH] = frame;
+
+    if (!rst_n) begin
+      // bench stream state restarts with the design
+      ws_tvalid <= 1'b0;
+      ws_next = 0;
+      ws_accepted = 0;
+      rs_count = 0;
+      groups = 0;
+      rs_stalled_prev = 1'b0;
+      idle_cycles = 0;
+      rs_tready <= 1'b0;
+    end else begin
+      // well stream handshake
+      if (ws_tvalid && ws_tready === 1'b1) begin
+        if (ws_accepted == 0) first_accept_cycle = cycle;
+        ws_accepted++;
+        ws_next++;
+        progress = 1'b1;
+      end
+
+      // result stream: AXI4-Stream holds a stalled beat
+      if (rs_stalled_prev && core_high_edges > RESET_EXIT_EDGES) begin
+        if (rs_tvalid !== 1'b1) begin
+          fail($sformatf("rs_tvalid dropped at cycle %0d before beat %0d was taken", cycle, rs_count));
+        end else if (rs_tdata !== rs_data_prev || rs_tlast !== rs_last_prev) begin
+          fail($sformatf("rs beat %0d changed at cycle %0d while stalled", rs_count, cycle));
+        end
+      end
+      rs_stalled_prev = (rs_tvalid === 1'b1) && !rs_tready;
+      rs_data_prev = rs_tdata;
+      rs_last_prev = rs_tlast;
+
+      // result stream compare
+      if (rs_tvalid === 1'b1 && rs_tready) begin
+        progress = 1'b1;
+        last_result_cycle = cycle;
+        if (rs_count >= n_exp) begin
+          fail($sformatf("rs beat %0d arrived beyond the %0d expected: got last=%b data=%016h",
+                         rs_count, n_exp, rs_tlast, rs_tdata));
+        end else begin
+          expected = exp_mem[rs_count];
+          if (rs_tdata !== expected[63:0] || rs_tlast !== expected[64]) begin
+            mismatches++;
+            fail($sformatf("rs beat %0d (well %0d, beat %0d): got last=%b data=%016h expected last=%b data=%016h",
+                           rs_count, rs_count / 2, rs_count % 2, rs_tlast, rs_tdata, expected[64], expected[63:0]));
+          end
+          if (rs_count % 2 == 0) begin
+            slot = int'(expected[34:32]);
+            if ((rs_count == 0 || slot <= last_slot) && groups < MAX_GROUPS) begin
+              group_cycle[groups] = cycle;
+              group_well[groups] = rs_count / 2;
+              groups++;
+            end
+            last_slot = slot;
+          end
+        end
+        rs_count++;
+      end
+
+      // well stream offer; a beat once offered is held until taken
+      ws_hold = ws_tvalid && ws_tready !== 1'b1;
+      if (!ws_hold) begin
+        if (stream_on && ws_next < n_ws
+            && (offer_early || writes_done_for(ws_next))
+            && !(random_gaps && $urandom_range(0, 3) == 0)) begin
+          ws_tvalid <= 1'b1;
+          ws_tdata <= ws_mem[ws_next][127:0];
+          ws_tlast <= ws_mem[ws_next][128];
+          ws_tuser <= ws_mem[ws_next][129];
+          offer_early = 1'b0;
+        end else begin
+          ws_tvalid <= 1'b0;
+        end
+      end
+
+      // result stream ready
+      if (random_ready) begin
+        if ($urandom_range(0, 7) == 0) rs_ready_hold = ~rs_ready_hold;
+        rs_tready <= rs_ready_hold && ($urandom_range(0, 3) != 0);
+      end else begin
+        rs_tready <= 1'b1;
+      end
+
+      // progress watchdog
+      if (stream_on && (rs_count < n_exp || ws_accepted < n_ws)) begin
+        if (progress) idle_cycles = 0;
+        else idle_cycles++;
+        if (idle_cycles > IDLE_LIMIT_CYCLES) begin
+          fail($sformatf("no progress for %0d cycles: %0d of %0d ws beats accepted, %0d of %0d rs beats, %0d of %0d ctl writes",
+                         IDLE_LIMIT_CYCLES, ws_accepted, n_ws, rs_count, n_exp, ctl_done, n_ctl));
+          finish_run();
+        end
+      end
+    end
+  end
+
+  // cfg domain checks
+  always @(posedge cfg_clk) begin : cfg_side
+    if (!rst_n) begin
+      cfg_low_edges++;
+      cfg_high_edges = 0;
+      if (cfg_low_edges >= RESET_ENTRY_EDGES) cfg_reset_seen = 1'b1;
+    end else begin
+      cfg_low_edges = 0;
+      cfg_high_edges++;
+    end
+    if (cfg_reset_seen && !rst_n && cfg_low_edges >= RESET_ENTRY_EDGES && ctl_ack !== 1'b0) begin
+      fail($sformatf("ctl_ack is %b in reset at %0t", ctl_ack, $realtime));
+    end
+    if (cfg_reset_seen && rst_n && cfg_high_edges > 1 && ctl_ack !== 1'b0 && !ctl_req_seen) begin
+      fail($sformatf("ctl_ack is %b at %0t without a request in the cycle before", ctl_ack, $realtime));
+    end
+    ctl_req_seen = ctl_req;
+  end
+
+  // One register access; ok = 0 when a reset ends it. The host drives and
+  // samples on the falling edge of cfg_clk, half a cycle from the edges that
+  // the design uses, so the request is seen from the next rising edge.
+  task automatic ctl_access(input bit write, input logic [7:0] addr, input logic [31:0] data,
+                            output logic [31:0] rdata, output bit ok);
+    int waited;
+    ok = 1'b0;
+    rdata = '0;
+    @(negedge cfg_clk);
+    if (!rst_n) return;
+    ctl_req = 1'b1;
+    ctl_we = write;
+    ctl_addr = addr;
+    ctl_wdata = data;
+    if (write && addr == ADDR_CTRL && data[0]) commit_issued = 1'b1;
+    waited = 0;
+    forever begin
+      @(negedge cfg_clk);
+      if (!rst_n) begin
+        ctl_req = 1'b0;
+        return;
+      end
+      if (ctl_ack === 1'b1) break;
+      waited++;
+      if (waited > CTL_TIMEOUT_CYCLES) begin
+        fail($sformatf("ctl %s of 0x%02h not acknowledged in %0d cfg_clk cycles",
+                       write ? "write" : "read", addr, CTL_TIMEOUT_CYCLES));
+        ctl_req = 1'b0;
+        @(negedge cfg_clk);
+        return;
+      end
+    end
+    rdata = ctl_rdata;
+    ctl_req = 1'b0;
+    ctl_we = 1'b0;
+    ok = 1'b1;
+    @(negedge cfg_clk);
+  endtask
+
+  task automatic reg_write(input logic [7:0] addr, input logic [31:0] data);
+    logic [31:0] unused;
+    bit ok;
+    ctl_access(1'b1, addr, data, unused, ok);
+    if (!ok) fail($sformatf("write of 0x%08h to 0x%02h did not complete", data, addr));
+  endtask
+
+  task automatic reg_read(input logic [7:0] addr, output logic [31:0] data);
+    bit ok;
+    ctl_access(1'b0, addr, '0, data, ok);
+    if (!ok) fail($sformatf("read of 0x%02h did not complete", addr));
+  endtask
+
+  task automatic reg_expect(input logic [7:0] addr, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if (data !== expected) begin
+      fail($sformatf("%s: register 0x%02h reads 0x%08h, expected 0x%08h", what, addr, data, expected));
+    end
+  endtask
+
+  // GEOMETRY gives passes per level and lane count
+  task automatic read_geometry(output int passes, output int lanes);
+    logic [31:0] data;
+    reg_read(ADDR_GEOMETRY, data);
+    passes = int'(data[7:0]);
+    lanes = int'(data[15:8]);
+    if (passes == 0) begin
+      fail("passes_per_level unreadable: GEOMETRY reads 0");
+    end else if (lanes < 3 || lanes > 6 || passes != (16 + lanes - 1) / lanes) begin
+      fail($sformatf("GEOMETRY 0x%08h: %0d passes per level at %0d lanes, expected ceil(16 / LANES) with LANES 3 to 6",
+                     data, passes, lanes));
+    end
+  endtask
+
+  function automatic bit file_exists(input string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0) return 1'b0;
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  task automatic load_case(output bit ok);
+    string path;
+    ok = 1'b0;
+    case_dir = {case_root, "/", case_name};
+    path = {case_dir, "/counts.hex"};
+    if (!file_exists(path)) begin
+      fail($sformatf("case %s is missing: %s cannot be read", case_name, path));
+      return;
+    end
+    for (int i = 0; i < 4; i++) count_mem[i] = '0;
+    $readmemh(path, count_mem);
+    n_ws = int'(count_mem[0]);
+    n_ctl = int'(count_mem[1]);
+    n_exp = int'(count_mem[2]);
+    n_rd = int'(count_mem[3]);
+    if (n_ws > MAX_WS || n_ctl > MAX_CTL || n_exp > MAX_EXP || n_rd > MAX_RD) begin
+      fail($sformatf("case %s exceeds the bench arrays: %0d ws beats, %0d ctl writes, %0d results, %0d reads",
+                     case_name, n_ws, n_ctl, n_exp, n_rd));
+      return;
+    end
+    if (n_ws == 0 || n_ctl == 0) begin
+      fail($sformatf("case %s has %0d ws beats and %0d ctl writes; a run needs both", case_name, n_ws, n_ctl));
+      return;
+    end
+    foreach (ws_mem[i]) ws_mem[i] = '0;
+    foreach (ctl_mem[i]) ctl_mem[i] = '0;
+    foreach (exp_mem[i]) exp_mem[i] = '0;
+    foreach (rd_mem[i]) rd_mem[i] = '0;
+    foreach (path_list[i]) begin
+      path = {case_dir, "/", path_list[i]};
+      if (!file_exists(path)) begin
+        if (path_list[i] == "exp.hex" && n_exp == 0) continue;
+        fail($sformatf("case %s is missing %s", case_name, path));
+        return;
+      end
+    end
+    $readmemh({case_dir, "/ws.hex"}, ws_mem, 0, n_ws - 1);
+    $readmemh({case_dir, "/ctl.hex"}, ctl_mem, 0, n_ctl - 1);
+    if (n_exp > 0) $readmemh({case_dir, "/exp.hex"}, exp_mem, 0, n_exp - 1);
+    if (n_rd > 0) begin
+      path = {case_dir, "/rd.hex"};
+      if (!file_exists(path)) begin
+        fail($sformatf("case %s lists %0d register reads but %s is missing", case_name, n_rd, path));
+        return;
+      end
+      $readmemh(path, rd_mem, 0, n_rd - 1);
+    end
+    for (int i = 1; i < n_ctl; i++) begin
+      if (ctl_mem[i][55:40] < ctl_mem[i - 1][55:40]) begin
+        fail($sformatf("case %s: ctl write %0d has beat index %0d after %0d", case_name, i,
+                       ctl_mem[i][55:40], ctl_mem[i - 1][55:40]));
+        return;
+      end
+    end
+    $display("case %s: %0d ws beats, %0d ctl writes, %0d result beats, %0d register reads",
+             case_name, n_ws, n_ctl, n_exp, n_rd);
+    ok = 1'b1;
+  endtask
+
+  // one pass over the case: ID read in the first cfg_clk cycle, ctl writes
+  // ahead of their beats, then every result; aborted = 1 when a reset ends it
+  task automatic run_case(output bit aborted);
+    int start_resets;
+    logic [31:0] data;
+    bit ok;
+    aborted = 1'b0;
+    start_resets = resets_applied;
+    ctl_done = 0;
+    commit_issued = 1'b0;
+    stream_on = 1'b1;
+
+    // identity in the first cycle after reset
+    ctl_access(1'b0, ADDR_ID, '0, data, ok);
+    if (!ok) begin
+      aborted = 1'b1;
+      return;
+    end
+    if (data !== ID_VALUE) begin
+      fail($sformatf("ID read in the first cfg_clk cycle after reset: 0x%08h, expected 0x%08h", data, ID_VALUE));
+    end
+
+    // control writes before their beats
+    for (int i = 0; i < n_ctl; i++) begin
+      int beat;
+      beat = int'(ctl_mem[i][55:40]);
+      while (ws_accepted < beat && resets_applied == start_resets) @(posedge cfg_clk);
+      if (resets_applied != start_resets) begin
+        aborted = 1'b1;
+        return;
+      end
+      ctl_access(1'b1, ctl_mem[i][39:32], ctl_mem[i][31:0], data, ok);
+      if (!ok || resets_applied != start_resets) begin
+        aborted = 1'b1;
+        return;
+      end
+      ctl_done = i + 1;
+    end
+
+    // all beats in, all results out
+    while ((ws_accepted < n_ws || rs_count < n_exp) && resets_applied == start_resets) begin
+      @(posedge core_clk);
+    end
+    if (resets_applied != start_resets) begin
+      aborted = 1'b1;
+      return;
+    end
+
+    // no beat beyond the last
+    repeat (DRAIN_CYCLES) @(posedge core_clk);
+    if (resets_applied != start_resets) aborted = 1'b1;
+  endtask
+
+  // register reads after the stream
+  task automatic check_registers_after_case();
+    logic [31:0] data;
+    int passes;
+    int lanes;
+
+    // status snapshot settles
+    repeat (STATUS_AGE_CYCLES) @(posedge cfg_clk);
+
+    for (int i = 0; i < n_rd; i++) begin
+      reg_read(rd_mem[i][39:32], data);
+      if (data !== rd_mem[i][31:0]) begin
+        fail($sformatf("case read %0d: register 0x%02h reads 0x%08h, expected 0x%08h",
+                       i, rd_mem[i][39:32], data, rd_mem[i][31:0]));
+      end
+    end
+    reg_expect(ADDR_WELLS_OUT, 32'(n_exp / 2), "WELLS_OUT after the stream");
+    reg_expect(ADDR_GROUPS_DONE, 32'(groups), "GROUPS_DONE after the stream");
+    reg_read(ADDR_STATUS, data);
+    if (data[0] !== 1'b1) fail($sformatf("STATUS 0x%08h after the stream: configured bit is not set", data));
+    reg_read(ADDR_LOOP_LAT, data);
+    if (data[7:0] != 8'(LOOP_LATENCY)) begin
+      fail($sformatf("LOOP_LAT reads %0d cycles, expected %0d", data[7:0], LOOP_LATENCY));
+    end
+    read_geometry(passes, lanes);
+    $display("registers: %0d case reads, WELLS_OUT %0d, GROUPS_DONE %0d, LOOP_LAT %0d, GEOMETRY %0d passes at %0d lanes",
+             n_rd, n_exp / 2, groups, data[7:0], passes, lanes);
+
+    if (test_name == "workload") begin
+      $display("FIGURE loop_latency_cycles %0d", data[7:0]);
+      if (passes != 0) $display("FIGURE passes_per_level %0d", passes);
+    end
+  endtask
+
+  // Steady-state throughput: core cycles from the first result beat of group
+  // 1 to the first result beat of the last group, over the wells of the
+  // groups in between. Group 0 carries the start-up latency and the last
+  // group has no successor, so neither enters the figure.
+  task automatic report_throughput();
+    int unsigned span;
+    int wells;
+    int per_well;
+    if (groups < 3) begin
+      fail($sformatf("workload gave %0d result groups; the steady-state figure needs at least 3", groups));
+      return;
+    end
+    span = group_cycle[groups - 1] - group_cycle[1];
+    wells = group_well[groups - 1] - group_well[1];
+    if (wells <= 0) begin
+      fail("workload: no wells between group 1 and the last group");
+      return;
+    end
+    per_well = int'((span + wells - 1) / wells);
+    $display("workload: group 1 first result at cycle %0d, group %0d first result at cycle %0d, %0d cycles over %0d wells",
+             group_cycle[1], groups - 1, group_cycle[groups - 1], span, wells);
+    $display("FIGURE cycles_per_well %0d", per_well);
+  endtask
+
+  task automatic report_ring();
+    if (ring_measured != RING_LATENCY) begin
+      fail($sformatf("ring latency measured %0d cycles from the first frame, expected %0d", ring_measured, RING_LATENCY));
+    end
+    if (ring_frames == 0) fail("ring: no frame forwarded");
+    $display("ring: %0d frames forwarded in exactly %0d cycles, %0d of them with rst_n low",
+             ring_frames, RING_LATENCY, ring_frames_in_reset);
+    $display("FIGURE ring_latency_cycles %0d", ring_measured);
+  endtask
+
+  // case-driven runs
+  task automatic case_run();
+    bit ok;
+    bit aborted;
+    real limit_ns;
+
+    load_case(ok);
+    if (!ok) finish_run();
+
+    // global watchdog scaled by the groups in the case
+    limit_ns = real'((n_ws / 64 + 4) * 30000) * core_period_ns;
+    if (random_ready || random_gaps) limit_ns = limit_ns * 3.0;
+    if (reset_run) limit_ns = limit_ns * 2.0;
+    fork
+      begin
+        #(limit_ns);
+        fail($sformatf("watchdog: run exceeded %0.0f ns with %0d of %0d ws beats and %0d of %0d rs beats",
+                       limit_ns, ws_accepted, n_ws, rs_count, n_exp));
+        finish_run();
+      end
+    join_none
+
+    // reset in mid-fit, once the first group is in
+    if (reset_run) begin
+      fork
+        begin
+          int beats;
+          beats = n_ws < 64 ? n_ws : 64;
+          wait (ws_accepted >= beats);
+          repeat (1000 + $urandom_range(0, 3000)) @(posedge core_clk);
+          $display("reset: asserted at cycle %0d, %0d ws beats accepted, %0d rs beats seen",
+                   cycle, ws_accepted, rs_count);
+          apply_reset(RESET_MIN_NS);
+        end
+      join_none
+    end
+
+    // power-up reset
+    #(POWER_UP_RESET_NS);
+    rst_n = 1'b1;
+
+    run_case(aborted);
+    if (reset_run) begin
+      if (!aborted) begin
+        fail("reset run: the case finished before the mid-fit reset");
+      end else begin
+        stream_on = 1'b0;
+        ctl_done = 0;
+        commit_issued = 1'b0;
+        offer_early = 1'b1;
+        wait (rst_n === 1'b1);
+        run_case(aborted);
+        $display("reset: after the reset the ID read started in the first cfg_clk cycle and beat 0 was offered in the first core_clk cycle");
+      end
+    end
+    if (aborted) begin
+      fail("case did not complete after the reset");
+      finish_run();
+    end
+
+    $display("%s: %0d ws beats accepted, %0d result beats compared, %0d mismatches, %0d wells in %0d groups",
+             test_name, ws_accepted, rs_count, mismatches, rs_count / 2, groups);
+    if (rs_count != n_exp) fail($sformatf("%0d result beats, expected %0d", rs_count, n_exp));
+    $display("%s: ws_tready low in %0d cycles of reset or before the commit, rs_tvalid low in %0d cycles of reset or before the first well",
+             test_name, quiet_ready_cycles, quiet_valid_cycles);
+    $display("FIGURE cycles %0d", last_result_cycle - first_accept_cycle);
+
+    check_registers_after_case();
+    if (test_name == "workload") report_throughput();
+    report_ring();
+  endtask
+
+  // register map from the specification, before any commit
+  task automatic register_checks();
+    logic [31:0] data;
+    int passes;
+    int lanes;
+    reg_expect(ADDR_KEY, 32'h0002_0002, "KEY reset value");
+    reg_expect(ADDR_CF_BOUNDS, 32'h0, "CF_BOUNDS reset value");
+    reg_expect(ADDR_IE_BOUNDS, 32'h0, "IE_BOUNDS reset value");
+    reg_expect(ADDR_RATE_EST, 32'h0, "RATE_EST reset value");
+    for (int i = 0; i < 4; i++) begin
+      reg_expect(ADDR_FLOW_ORDER0 + 8'(4 * i), 32'h9393_9393, "FLOW_ORDER reset value");
+    end
+    reg_expect(ADDR_ERROR, 32'h0, "ERROR reset value");
+    reg_expect(ADDR_STATUS, 32'h0, "STATUS before any commit");
+    reg_expect(ADDR_WELLS_OUT, 32'h0, "WELLS_OUT reset value");
+    reg_expect(ADDR_GROUPS_DONE, 32'h0, "GROUPS_DONE reset value");
+    reg_expect(ADDR_LOOP_LAT, 32'h0, "LOOP_LAT reset value");
+    read_geometry(passes, lanes);
+
+    // read and write back
+    reg_write(ADDR_KEY, 32'h00A5_000B);
+    reg_expect(ADDR_KEY, 32'h00A5_000B, "KEY write of 11 flows");
+    reg_write(ADDR_KEY, 32'h8000_0010);
+    reg_expect(ADDR_KEY, 32'h8000_0010, "KEY write of 16 flows");
+    reg_write(ADDR_KEY, 32'h0001_0002);
+    reg_expect(ADDR_KEY, 32'h0001_0002, "KEY write of 2 flows");
+    reg_write(ADDR_CF_BOUNDS, 32'h2345_0123);
+    reg_expect(ADDR_CF_BOUNDS, 32'h2345_0123, "CF_BOUNDS write");
+    reg_write(ADDR_IE_BOUNDS, 32'h1111_1111);
+    reg_expect(ADDR_IE_BOUNDS, 32'h1111_1111, "IE_BOUNDS write with lo = hi");
+    reg_write(ADDR_RATE_EST, 32'h2AAA_1555);
+    reg_expect(ADDR_RATE_EST, 32'h2AAA_1555, "RATE_EST write");
+    for (int i = 0; i < 4; i++) begin
+      reg_write(ADDR_FLOW_ORDER0 + 8'(4 * i), 32'h1B1B_1B1B ^ 32'(i * 32'h0101_0101));
+    end
+    for (int i = 0; i < 4; i++) begin
+      reg_expect(ADDR_FLOW_ORDER0 + 8'(4 * i), 32'h1B1B_1B1B ^ 32'(i * 32'h0101_0101), "FLOW_ORDER write");
+    end
+    reg_expect(ADDR_ERROR, 32'h0, "ERROR after accepted writes");
+
+    // refused key writes keep the register and set ERROR bit 0
+    reg_write(ADDR_KEY, 32'h0001_0001);
+    reg_expect(ADDR_KEY, 32'h0001_0002, "KEY after a refused 1-flow key");
+    reg_expect(ADDR_ERROR, 32'h1, "ERROR after a refused 1-flow key");
+    reg_write(ADDR_ERROR, 32'h0);
+    reg_expect(ADDR_ERROR, 32'h1, "ERROR after writing 0");
+    reg_write(ADDR_ERROR, 32'h1);
+    reg_expect(ADDR_ERROR, 32'h0, "ERROR after clearing bit 0");
+    reg_write(ADDR_KEY, 32'h000F_0004);
+    reg_expect(ADDR_KEY, 32'h0001_0002, "KEY after a refused key without a 0-mer");
+    reg_write(ADDR_KEY, 32'hFFF0_0004);
+    reg_expect(ADDR_KEY, 32'h0001_0002, "KEY after a refused key without a 1-mer");
+    reg_write(ADDR_KEY, 32'h0001_0011);
+    reg_expect(ADDR_KEY, 32'h0001_0002, "KEY after a refused 17-flow key");
+    reg_expect(ADDR_ERROR, 32'h1, "ERROR after refused keys");
+
+    // refused bounds keep the register and set ERROR bit 1
+    reg_write(ADDR_CF_BOUNDS, 32'h0100_0200);
+    reg_expect(ADDR_CF_BOUNDS, 32'h2345_0123, "CF_BOUNDS after a refused write with lo > hi");
+    reg_expect(ADDR_ERROR, 32'h3, "ERROR after a refused CF bounds write");
+    reg_write(ADDR_ERROR, 32'h2);
+    reg_expect(ADDR_ERROR, 32'h1, "ERROR after clearing bit 1");
+    reg_write(ADDR_IE_BOUNDS, 32'h0000_0001);
+    reg_expect(ADDR_IE_BOUNDS, 32'h1111_1111, "IE_BOUNDS after a refused write with lo > hi");
+    reg_expect(ADDR_ERROR, 32'h3, "ERROR after a refused IE bounds write");
+    reg_write(ADDR_ERROR, 32'h3);
+    reg_expect(ADDR_ERROR, 32'h0, "ERROR after clearing both bits");
+
+    // read-only and unmapped addresses
+    reg_write(ADDR_ID, 32'h0);
+    reg_expect(ADDR_ID, ID_VALUE, "ID after a write");
+    reg_write(8'h2C, 32'hFFFF_FFFF);
+    reg_expect(8'h2C, 32'h0, "unmapped 0x2C");
+    reg_write(8'h44, 32'hFFFF_FFFF);
+    reg_expect(8'h44, 32'h0, "unmapped 0x44");
+    reg_expect(8'hFC, 32'h0, "unmapped 0xFC");
+    reg_expect(ADDR_STATUS, 32'h0, "STATUS without a commit");
+    $display("registers: reset values, write and read back, refused KEY and bounds writes, ERROR clear, read-only and unmapped addresses checked");
+  endtask
+
+  // ring run: single-cycle frames, bursts, forwarding through resets, and a
+  // well beat that stays unaccepted without a commit
+  task automatic ring_run();
+    logic [31:0] data;
+    bit ok;
+
+    fork
+      begin
+        #(real'(200000) * core_period_ns);
+        fail("watchdog: ring run exceeded 200000 core cycles");
+        finish_run();
+      end
+    join_none
+
+    ring_mode = RING_SINGLE;
+    n_ws = 1;
+    ws_mem[0] = {4'h0, 128'h0123_4567_89AB_CDEF_0011_2233_4455_6677};
+    ctl_mem[0] = '0;
+    n_ctl = 0;
+    offer_early = 1'b1;
+    stream_on = 1'b1;
+
+    #(POWER_UP_RESET_NS);
+    rst_n = 1'b1;
+
+    ctl_access(1'b0, ADDR_ID, '0, data, ok);
+    if (!ok || data !== ID_VALUE) begin
+      fail($sformatf("ID read in the first cfg_clk cycle after reset: 0x%08h, expected 0x%08h", data, ID_VALUE));
+    end
+    register_checks();
+    if (ws_accepted != 0) fail($sformatf("%0d ws beats accepted without a commit", ws_accepted));
+    $display("ws: beat 0 offered from the first core_clk cycle, not accepted in %0d cycles without a commit", cycle);
+
+    repeat (300) @(posedge core_clk);
+    ring_mode = RING_BURST;
+    repeat (600) @(posedge core_clk);
+
+    // minimum reset in a burst, then a longer one with every cycle valid
+    apply_reset(RESET_MIN_NS);
+    repeat (200) @(posedge core_clk);
+    ring_mode = RING_FULL;
+    repeat (50) @(posedge core_clk);
+    apply_reset(3.0 * RESET_MIN_NS);
+    repeat (100) @(posedge core_clk);
+    ring_mode = RING_SINGLE;
+    repeat (100) @(posedge core_clk);
+    ring_mode = RING_RANDOM;
+    repeat (300) @(posedge core_clk);
+    ring_mode = RING_BURST;
+    repeat (300) @(posedge core_clk);
+
+    if (ring_frames_in_reset == 0) fail("ring: no frame forwarded with rst_n low");
+    if (ws_accepted != 0) fail($sformatf("%0d ws beats accepted without a commit", ws_accepted));
+    report_ring();
+  endtask
+
+  // run selection
+  initial begin : main
+    $timeformat(-9, 3, " ns", 0);
+    void'($value$plusargs("test=%s", test_name));
+    if (!$value$plusargs("case=%s", case_name)) case_name = test_name;
+    void'($value$plusargs("cases=%s", case_root));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    random_ready = test_name == "backpressure";
+    random_gaps = test_name == "starve";
+    reset_run = test_name == "reset";
+    foreach (ring_valid_hist[i]) ring_valid_hist[i] = 1'b0;
+    foreach (ring_data_hist[i]) ring_data_hist[i] = '0;
+    $display("run %s: core_clk %0.3f ns, cfg_clk %0.1f ns, seed %0d", test_name, core_period_ns, 2.0 * CFG_HALF_NS, seed);
+
+    if (test_name == "ring") begin
+      ring_run();
+    end else begin
+      case_run();
+    end
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+# Unit tests of the control and infrastructure RTL: ctl_regs, cdc, sync2,
+# rst_sync, ring and clk_gate, on Verilator with random power-up state
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+out=${OUT:-$root/build/ctl}
+mkdir -p "$out"
+cd "$root"
+
+build() {
+  local top=$1
+  shift
+  verilator --binary --timing -j 2 --x-assign unique --x-initial unique \
+    -Wno-fatal -Wno-lint -Wno-style --top-module "$top" \
+    -Mdir "$out/$top" -o "$top" "$@" > "$out/$top.build.log" 2>&1 \
+    || { cat "$out/$top.build.log"; exit 1; }
+}
+
+run() {
+  local top=$1
+  local seed=$2
+  local log="$out/$top.seed$seed.log"
+  "$out/$top/$top" +verilator+rand+reset+2 +verilator+seed+"$seed" +seed="$seed" > "$log" 2>&1 || true
+  if [ "$(grep -v "^- " "$log" | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+    echo "PASS $top seed $seed"
+  else
+    echo "FAIL $top seed $seed"
+    grep -v "^- " "$log" | tail -n 20
+    failed=1
+  fi
+}
+
+build ctl_tb rtl/phe_pkg.sv rtl/sync2.sv rtl/rst_sync.sv rtl/cdc.sv rtl/ctl_regs.sv tests/ctl/ctl_tb.sv
+build ring_tb rtl/clk_gate.sv rtl/ring.sv tb/cells/ICGx1_ASAP7_75t_L.sv tests/ctl/ring_tb.sv
+
+failed=0
+for seed in 1 2 3 4 5 6 7 8; do
+  run ctl_tb "$seed"
+  run ring_tb "$seed"
+done
+exit $failed
