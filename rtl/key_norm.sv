@@ -2,7 +2,7 @@
 // key sums, the two means (sequential multiply by R[n]), the gain and its
 // reciprocal (sequential restoring divide) are formed; the stream is held
 // meanwhile. All 64 flows are then scaled one sample a cycle through a
-// five-stage pipeline into NSM and the trial caller. Groups of up to eight
+// seven-stage pipeline into NSM and the trial caller. Groups of up to eight
 // wells alternate between the two NSM banks; a group enters a bank only when
 // the bank is free, and the bank then takes the committed configuration.
 module key_norm
@@ -67,11 +67,7 @@ module key_norm
   logic [1:0] bank_busy;
   logic       run_end;
   logic [5:0] out_flow;
-  logic       v1;
-  logic       v2;
-  logic       v3;
-  logic       v4;
-  logic       v5;
+  logic [6:0] pipe_v;
 
   // datapath state
   logic [15:0][15:0] key_buf;
@@ -86,13 +82,17 @@ module key_norm
   logic [3:0]        lsh;
   logic [15:0]       rem;
   logic [15:0]       recip;
-  logic [15:0]       d1;
-  logic [23:0]       pp_lo2;
-  logic [23:0]       pp_hi2;
-  logic [31:0]       p3;
-  logic [27:0]       q4;
-  logic              ru4;
-  logic [15:0]       m5;
+  logic [15:0]       x1;
+  logic              key0_1;
+  logic              key1_1;
+  logic [15:0]       d2;
+  logic [3:0][19:0]  pp3;
+  logic [23:0]       pp_lo4;
+  logic [23:0]       pp_hi4;
+  logic [31:0]       p5;
+  logic [27:0]       q6;
+  logic              ru6;
+  logic [15:0]       m7;
 
   // combinational
   logic [4:0]  key_len;
@@ -113,7 +113,7 @@ module key_norm
   logic [15:0] sample;
   logic        in_key;
   logic        call;
-  logic [19:0] sample_ext;
+  logic [19:0] x1_ext;
   logic [3:0]  n0;
   logic [19:0] mcand;
   logic [21:0] acc_hi;
@@ -122,7 +122,6 @@ module key_norm
   logic [16:0] div_trial;
   logic [16:0] div_diff;
   logic [16:0] diff;
-  logic [31:0] pp_sum;
   logic [46:0] scaled;
   logic [27:0] m_round;
 
@@ -130,7 +129,7 @@ module key_norm
   assign key_calls = bank_cfg[bank].key_calls;
   assign avail = (cnt[5:4] == 2'd0) | beat_valid;
   assign issue = (state == S_SCALE) & avail;
-  assign pipe_busy = v1 | v2 | v3 | v4 | v5;
+  assign pipe_busy = |pipe_v;
   assign group_end = run_end | (slot == 3'd7);
   assign drain_done = (state == S_DRAIN) & ~pipe_busy;
 
@@ -158,18 +157,10 @@ module key_norm
       bank_busy <= 2'b00;
       run_end <= 1'b0;
       out_flow <= 6'd0;
-      v1 <= 1'b0;
-      v2 <= 1'b0;
-      v3 <= 1'b0;
-      v4 <= 1'b0;
-      v5 <= 1'b0;
+      pipe_v <= 7'd0;
     end else begin
-      v1 <= issue;
-      v2 <= v1;
-      v3 <= v2;
-      v4 <= v3;
-      v5 <= v4;
-      if (v5) begin
+      pipe_v <= {pipe_v[5:0], issue};
+      if (pipe_v[6]) begin
         out_flow <= out_flow + 6'd1;
       end
       if (take & beat_user) begin
@@ -199,7 +190,7 @@ module key_norm
         end
         S_SUM: begin
           cnt <= cnt + 6'd1;
-          if (cnt == 6'd15) begin
+          if (cnt == 6'd16) begin
             state <= S_MUL;
             cnt <= 6'd0;
             mul_sel <= 1'b0;
@@ -309,23 +300,30 @@ module key_norm
     end
   end
 
-  // key sums
+  // sample register; the key sums run one cycle behind the sample select
   assign in_key = {1'b0, cnt[4:0]} < {1'b0, key_len};
   assign call = key_calls[cnt[3:0]];
-  assign sample_ext = {{4{sample[15]}}, sample};
+  assign x1_ext = {{4{x1[15]}}, x1};
 
   always_ff @(posedge gclk) begin
+    x1 <= sample;
+    key0_1 <= in_key & ~call;
+    key1_1 <= in_key & call;
+  end
+
+  // key sums
+  always_ff @(posedge gclk) begin
     if (state == S_SUM) begin
-      if (cnt == 6'd0) begin
-        sum0 <= (in_key & ~call) ? sample_ext : 20'd0;
-        sum1 <= (in_key & call) ? sample_ext : 20'd0;
-        n1 <= {3'd0, in_key & call};
-      end else begin
-        if (in_key & ~call) begin
-          sum0 <= sum0 + sample_ext;
+      if (cnt == 6'd1) begin
+        sum0 <= key0_1 ? x1_ext : 20'd0;
+        sum1 <= key1_1 ? x1_ext : 20'd0;
+        n1 <= {3'd0, key1_1};
+      end else if (cnt != 6'd0) begin
+        if (key0_1) begin
+          sum0 <= sum0 + x1_ext;
         end
-        if (in_key & call) begin
-          sum1 <= sum1 + sample_ext;
+        if (key1_1) begin
+          sum1 <= sum1 + x1_ext;
           n1 <= n1 + 4'd1;
         end
       end
@@ -387,39 +385,44 @@ module key_norm
     end
   end
 
-  // scale pipeline: offset, partial products, sum, shift, round
-  assign diff = {sample[15], sample} - {mean0[15], mean0};
-  assign pp_sum = {{8{pp_lo2[23]}}, pp_lo2} + {pp_hi2, 8'd0};
-  assign scaled = {{15{p3[31]}}, p3} << lsh;
-  assign m_round = q4 + {27'd0, ru4};
+  // scale pipeline: sample, offset, four partial products, two sums, shift, round
+  assign diff = {x1[15], x1} - {mean0[15], mean0};
+  assign scaled = {{15{p5[31]}}, p5} << lsh;
+  assign m_round = q6 + {27'd0, ru6};
 
   always_ff @(posedge gclk) begin
-    d1 <= sat16_17(diff);
+    d2 <= sat16_17(diff);
   end
 
   always_ff @(posedge gclk) begin
-    pp_lo2 <= 24'($signed(d1) * $signed({1'b0, recip[7:0]}));
-    pp_hi2 <= 24'($signed(d1) * $signed({1'b0, recip[15:8]}));
+    for (int k = 0; k < 4; k++) begin
+      pp3[k] <= 20'($signed(d2) * $signed({1'b0, recip[4 * k +: 4]}));
+    end
   end
 
   always_ff @(posedge gclk) begin
-    p3 <= pp_sum;
+    pp_lo4 <= {{4{pp3[0][19]}}, pp3[0]} + {pp3[1], 4'd0};
+    pp_hi4 <= {{4{pp3[2][19]}}, pp3[2]} + {pp3[3], 4'd0};
   end
 
   always_ff @(posedge gclk) begin
-    q4 <= scaled[46:19];
-    ru4 <= scaled[18] & ((|scaled[17:0]) | scaled[19]);
+    p5 <= {{8{pp_lo4[23]}}, pp_lo4} + {pp_hi4, 8'd0};
   end
 
   always_ff @(posedge gclk) begin
-    m5 <= sat16_28(m_round);
+    q6 <= scaled[46:19];
+    ru6 <= scaled[18] & ((|scaled[17:0]) | scaled[19]);
+  end
+
+  always_ff @(posedge gclk) begin
+    m7 <= sat16_28(m_round);
   end
 
   // outputs
-  assign nsm_we = v5;
+  assign nsm_we = pipe_v[6];
   assign nsm_bank = bank;
   assign nsm_addr = {out_flow, slot[2]};
-  assign nsm_wdata = {4{m5}};
+  assign nsm_wdata = {4{m7}};
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -427,11 +430,11 @@ module key_norm
     end
   end
 
-  assign norm_valid = v5;
+  assign norm_valid = pipe_v[6];
   assign norm_bank = bank;
   assign norm_well = slot;
   assign norm_flow = out_flow;
-  assign norm_m = m5;
+  assign norm_m = m7;
 
   assign info_valid = (state == S_EXP);
   assign info_bank = bank;

@@ -216,9 +216,20 @@ module lane
   // 64 flows of at most rne(65535^2, 8) stay below 2^30, so the 32-bit
   // saturation is never reached and the ring holds 30 bits.
   logic [29:0] sse_ring [WELLS];
+  logic [29:0] sse_sum;
   logic [29:0] acc;
 
-  assign acc = first_q[SQ_IDX] ? 30'(sq) : sse_ring[WELLS-1] + 30'(sq);
+  lane_add #(
+    .WIDTH(30)
+  ) u_add_sse (
+    .a(sse_ring[WELLS-1]),
+    .b(30'(sq)),
+    .cin(1'b0),
+    .sum(sse_sum),
+    .cout()
+  );
+
+  assign acc = first_q[SQ_IDX] ? 30'(sq) : sse_sum;
 
   always_ff @(posedge gclk) begin
     sse_ring[0] <= valid_q[SQ_IDX] ? acc : sse_ring[WELLS-1];

@@ -183,13 +183,40 @@ module lane_bin
   end
 
   // stage 4: low-half carry and zero test, both high-half sums
-  logic [14:0] low4;
+  logic [13:0] low4;
+  logic        low4_carry;
   logic [15:0] high4_c0;
   logic [15:0] high4_c1;
 
-  assign low4 = {1'b0, sum3[13:0]} + {1'b0, cy3[13:0]};
-  assign high4_c0 = sum3[29:14] + cy3[29:14];
-  assign high4_c1 = sum3[29:14] + cy3[29:14] + 16'd1;
+  lane_add #(
+    .WIDTH(14)
+  ) u_add_low (
+    .a(sum3[13:0]),
+    .b(cy3[13:0]),
+    .cin(1'b0),
+    .sum(low4),
+    .cout(low4_carry)
+  );
+
+  lane_add #(
+    .WIDTH(16)
+  ) u_add_high_c0 (
+    .a(sum3[29:14]),
+    .b(cy3[29:14]),
+    .cin(1'b0),
+    .sum(high4_c0),
+    .cout()
+  );
+
+  lane_add #(
+    .WIDTH(16)
+  ) u_add_high_c1 (
+    .a(sum3[29:14]),
+    .b(cy3[29:14]),
+    .cin(1'b1),
+    .sum(high4_c1),
+    .cout()
+  );
 
   logic        carry4;
   logic        tie4;
@@ -201,8 +228,8 @@ module lane_bin
   logic        adv4;
 
   always_ff @(posedge gclk) begin
-    carry4 <= low4[14];
-    tie4 <= (low4[13:0] == 14'd0);
+    carry4 <= low4_carry;
+    tie4 <= (low4 == 14'd0);
     hc0_4 <= high4_c0;
     hc1_4 <= high4_c1;
     p4 <= p3;
@@ -216,9 +243,20 @@ module lane_bin
   // clearing bit 0 gives the even neighbour.
   logic [15:0] qsel5;
   logic [15:0] q5_next;
+  logic [15:0] d5_next;
 
   assign qsel5 = carry4 ? hc1_4 : hc0_4;
   assign q5_next = {qsel5[15:1], qsel5[0] & ~tie4};
+
+  lane_add #(
+    .WIDTH(16)
+  ) u_sub (
+    .a(p4),
+    .b(~q5_next),
+    .cin(1'b1),
+    .sum(d5_next),
+    .cout()
+  );
 
   logic [15:0] q5;
   logic [15:0] d5;
@@ -229,7 +267,7 @@ module lane_bin
   // q <= p because rate < 1, so p - q needs no saturation
   always_ff @(posedge gclk) begin
     q5 <= q5_next;
-    d5 <= p4 - q5_next;
+    d5 <= d5_next;
     sel5 <= sel4;
     len5 <= len4;
     adv5 <= adv4;
@@ -262,12 +300,23 @@ module lane_bin
   // at 0xFFFF, so the sum fits 16 bits and the saturation is never reached.
   logic [15:0] stay_src;
   logic [15:0] ext_src;
+  logic [15:0] p7_next;
 
   assign stay_src = adv6 ? stay_below : stay6;
   assign ext_src = adv6 ? ext6 : ext_above;
 
+  lane_add #(
+    .WIDTH(16)
+  ) u_add_flow (
+    .a(stay_src),
+    .b(ext_src),
+    .cin(1'b0),
+    .sum(p7_next),
+    .cout()
+  );
+
   always_ff @(posedge gclk) begin
-    p7 <= stay_src + ext_src;
+    p7 <= p7_next;
   end
 
 endmodule

@@ -75,7 +75,15 @@ module lane_square (
   // final add, ties to even; a * a + 128 < 2^32 for every 16-bit a
   logic [31:0] full;
 
-  assign full = rows_b[0] + rows_b[1];
+  lane_add #(
+    .WIDTH(32)
+  ) u_add (
+    .a(rows_b[0]),
+    .b(rows_b[1]),
+    .cin(1'b0),
+    .sum(full),
+    .cout()
+  );
 
   always_ff @(posedge gclk) begin
     sq <= {full[31:9], full[8] & (full[7:0] != 8'd0)};

@@ -146,7 +146,7 @@ module trial_caller
   logic [3:0]         s3_call;
   logic               init_we;
   logic [5:0]         init_addr;
-  logic [4:0]         init_field;
+  logic [3:0]         init_field;
   logic [3:0]         init_call;
 
   assign s3_quot = s3_prod[36:26];

@@ -7,7 +7,7 @@ mkdir -p "$out"
 files="rtl/phe_pkg.sv rtl/mem/fakeregfile_128x64.sv rtl/mem/fakeregfile_64x64.sv rtl/mem/fakeram_256x64.sv
   rtl/sync2.sv rtl/rst_sync.sv rtl/clk_gate.sv rtl/nsm_ram.sv rtl/tcm_ram.sv rtl/rsm_ram.sv
   rtl/ring.sv rtl/ctl_regs.sv rtl/cdc.sv rtl/ws_if.sv rtl/key_norm.sv rtl/res_fmt.sv
-  rtl/trial_caller.sv rtl/bcast.sv rtl/lane_bin.sv rtl/lane_square.sv rtl/lane.sv rtl/argmin.sv rtl/grid_ctrl.sv rtl/phe_engine.sv"
+  rtl/trial_caller.sv rtl/bcast.sv $(ls rtl/lane*.sv) rtl/argmin.sv rtl/grid_ctrl.sv rtl/phe_engine.sv"
 verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style \
   -y tb/cells --top-module core_tb -Mdir "$out/obj" -o core_tb \
   $files tests/core/core_tb.sv > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; exit 1; }
