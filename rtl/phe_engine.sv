@@ -2,7 +2,7 @@
 module phe_engine
   import phe_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   // clocks and reset
   input  logic         core_clk,
