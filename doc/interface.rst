@@ -12,10 +12,10 @@ Well stream in (``ws_``)
 
 The port is an AXI4-Stream slave on ``core_clk``. A beat transfers when
 ``ws_tvalid`` and ``ws_tready`` are both 1 at a rising edge. A well is eight
-beats; ``ws_tlast`` is 1 on beat 7 and on no other beat. ``ws_tuser`` on a
-beat 7 closes the run: the group in progress is fitted with the wells it has,
-and the next beat starts a new group. ``ws_tuser`` on any other beat is
-ignored. ``ws_tready`` is 0 during reset and until the first commit has reached
+beats, framed by count; ``ws_tlast`` is expected on beat 7 and is not
+checked. ``ws_tuser`` on any beat of a well closes the run at the end of that
+well: the group in progress is fitted with the wells it has, and the next
+beat starts a new group. ``ws_tready`` is 0 during reset and until the first commit has reached
 the core; it then falls whenever the skid buffer is full, while the key
 normalizer computes a well's reciprocal, and while both NSM banks hold groups
 that have not finished their fit. The engine never drops a beat that it has

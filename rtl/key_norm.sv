@@ -2,7 +2,7 @@
 // key sums, the two means (sequential multiply by R[n]), the gain and its
 // reciprocal (sequential restoring divide) are formed; the stream is held
 // meanwhile. All 64 flows are then scaled one sample a cycle through a
-// seven-stage pipeline into NSM and the trial caller. Groups of up to eight
+// eight-stage pipeline into NSM and the trial caller. Groups of up to eight
 // wells alternate between the two NSM banks; a group enters a bank only when
 // the bank is free, and the bank then takes the committed configuration.
 module key_norm
@@ -67,7 +67,7 @@ module key_norm
   logic [1:0] bank_busy;
   logic       run_end;
   logic [5:0] out_flow;
-  logic [6:0] pipe_v;
+  logic [7:0] pipe_v;
 
   // datapath state
   logic [15:0][15:0] key_buf;
@@ -86,13 +86,15 @@ module key_norm
   logic              key0_1;
   logic              key1_1;
   logic [15:0]       d2;
-  logic [3:0][19:0]  pp3;
-  logic [23:0]       pp_lo4;
-  logic [23:0]       pp_hi4;
-  logic [31:0]       p5;
-  logic [27:0]       q6;
-  logic              ru6;
-  logic [15:0]       m7;
+  logic [17:0]       d3;
+  logic [17:0]       t3;
+  logic [3:0][19:0]  pp4;
+  logic [23:0]       pp_lo5;
+  logic [23:0]       pp_hi5;
+  logic [31:0]       p6;
+  logic [27:0]       q7;
+  logic              ru7;
+  logic [15:0]       m8;
 
   // combinational
   logic [4:0]  key_len;
@@ -117,6 +119,7 @@ module key_norm
   logic [3:0]  n0;
   logic [19:0] mcand;
   logic [21:0] acc_hi;
+  logic [22:0] round_hi;
   logic [15:0] mean_new;
   logic [16:0] gain_raw;
   logic [16:0] div_trial;
@@ -124,6 +127,7 @@ module key_norm
   logic [16:0] diff;
   logic [46:0] scaled;
   logic [27:0] m_round;
+  logic [7:0][17:0] rows;
 
   assign key_len = bank_cfg[bank].key_len;
   assign key_calls = bank_cfg[bank].key_calls;
@@ -157,10 +161,10 @@ module key_norm
       bank_busy <= 2'b00;
       run_end <= 1'b0;
       out_flow <= 6'd0;
-      pipe_v <= 7'd0;
+      pipe_v <= 8'd0;
     end else begin
-      pipe_v <= {pipe_v[5:0], issue};
-      if (pipe_v[6]) begin
+      pipe_v <= {pipe_v[6:0], issue};
+      if (pipe_v[7]) begin
         out_flow <= out_flow + 6'd1;
       end
       if (take & beat_user) begin
@@ -198,7 +202,7 @@ module key_norm
         end
         S_MUL: begin
           cnt <= cnt + 6'd1;
-          if (cnt == 6'd18) begin
+          if (cnt == 6'd19) begin
             cnt <= 6'd0;
             mul_sel <= 1'b1;
             if (mul_sel) begin
@@ -330,18 +334,22 @@ module key_norm
     end
   end
 
-  // means: sum * R[n] by shift and add, 17 steps, then rne at 16 bits
+  // means: sum * R[n] by shift and add in 17 steps, rne at 16 bits in the
+  // product's upper part, then saturation
   assign n0 = 4'(key_len - {1'b0, n1});
   assign mcand = mul_sel ? sum1 : sum0;
   assign acc_hi = prod[38:17] + (prod[0] ? {{2{mcand[19]}}, mcand} : 22'd0);
-  assign mean_new = mean_round(prod);
+  assign round_hi = prod[38:16] + {22'd0, prod[15] & ((|prod[14:0]) | prod[16])};
+  assign mean_new = sat16_23(prod[38:16]);
 
   always_ff @(posedge gclk) begin
     if (state == S_MUL) begin
       if (cnt == 6'd0) begin
         prod <= {22'd0, key_recip(mul_sel ? n1 : n0)};
-      end else if (cnt != 6'd18) begin
+      end else if (cnt < 6'd18) begin
         prod <= {acc_hi[21], acc_hi, prod[16:1]};
+      end else if (cnt == 6'd18) begin
+        prod[38:16] <= round_hi;
       end else if (mul_sel) begin
         mean1 <= mean_new;
       end else begin
@@ -385,44 +393,56 @@ module key_norm
     end
   end
 
-  // scale pipeline: sample, offset, four partial products, two sums, shift, round
+  // scale pipeline: sample, offset, triple, four partial products from
+  // radix-4 rows, two sums, shift, round
   assign diff = {x1[15], x1} - {mean0[15], mean0};
-  assign scaled = {{15{p5[31]}}, p5} << lsh;
-  assign m_round = q6 + {27'd0, ru6};
+  assign scaled = {{15{p6[31]}}, p6} << lsh;
+  assign m_round = q7 + {27'd0, ru7};
 
   always_ff @(posedge gclk) begin
     d2 <= sat16_17(diff);
   end
 
   always_ff @(posedge gclk) begin
-    for (int k = 0; k < 4; k++) begin
-      pp3[k] <= 20'($signed(d2) * $signed({1'b0, recip[4 * k +: 4]}));
+    d3 <= {{2{d2[15]}}, d2};
+    t3 <= {{2{d2[15]}}, d2} + {d2[15], d2, 1'b0};
+  end
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      rows[j] = row_mult(recip[2 * j +: 2], d3, t3);
     end
   end
 
   always_ff @(posedge gclk) begin
-    pp_lo4 <= {{4{pp3[0][19]}}, pp3[0]} + {pp3[1], 4'd0};
-    pp_hi4 <= {{4{pp3[2][19]}}, pp3[2]} + {pp3[3], 4'd0};
+    for (int k = 0; k < 4; k++) begin
+      pp4[k] <= {{2{rows[2 * k][17]}}, rows[2 * k]} + {rows[2 * k + 1], 2'd0};
+    end
   end
 
   always_ff @(posedge gclk) begin
-    p5 <= {{8{pp_lo4[23]}}, pp_lo4} + {pp_hi4, 8'd0};
+    pp_lo5 <= {{4{pp4[0][19]}}, pp4[0]} + {pp4[1], 4'd0};
+    pp_hi5 <= {{4{pp4[2][19]}}, pp4[2]} + {pp4[3], 4'd0};
   end
 
   always_ff @(posedge gclk) begin
-    q6 <= scaled[46:19];
-    ru6 <= scaled[18] & ((|scaled[17:0]) | scaled[19]);
+    p6 <= {{8{pp_lo5[23]}}, pp_lo5} + {pp_hi5, 8'd0};
   end
 
   always_ff @(posedge gclk) begin
-    m7 <= sat16_28(m_round);
+    q7 <= scaled[46:19];
+    ru7 <= scaled[18] & ((|scaled[17:0]) | scaled[19]);
+  end
+
+  always_ff @(posedge gclk) begin
+    m8 <= sat16_28(m_round);
   end
 
   // outputs
-  assign nsm_we = pipe_v[6];
+  assign nsm_we = pipe_v[7];
   assign nsm_bank = bank;
   assign nsm_addr = {out_flow, slot[2]};
-  assign nsm_wdata = {4{m7}};
+  assign nsm_wdata = {4{m8}};
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -430,11 +450,11 @@ module key_norm
     end
   end
 
-  assign norm_valid = pipe_v[6];
+  assign norm_valid = pipe_v[7];
   assign norm_bank = bank;
   assign norm_well = slot;
   assign norm_flow = out_flow;
-  assign norm_m = m7;
+  assign norm_m = m8;
 
   assign info_valid = (state == S_EXP);
   assign info_bank = bank;
@@ -452,16 +472,24 @@ module key_norm
     end
   end
 
-  // rne at 16 bits of sum * R, saturated to 16 bits
-  function automatic logic [15:0] mean_round(input logic [38:0] x);
-    logic [22:0] q;
-    q = x[38:16] + {22'd0, x[15] & ((|x[14:0]) | x[16])};
-    if (q[22] & ~(&q[21:15])) begin
-      mean_round = 16'h8000;
-    end else if (~q[22] & (|q[21:15])) begin
-      mean_round = 16'h7FFF;
+  // d3 times a 2-bit digit of recip, 18 bits signed
+  function automatic logic [17:0] row_mult(input logic [1:0] digit, input logic [17:0] single,
+                                           input logic [17:0] triple);
+    case (digit)
+      2'd0: row_mult = 18'd0;
+      2'd1: row_mult = single;
+      2'd2: row_mult = {single[16:0], 1'b0};
+      default: row_mult = triple;
+    endcase
+  endfunction
+
+  function automatic logic [15:0] sat16_23(input logic [22:0] x);
+    if (x[22] & ~(&x[21:15])) begin
+      sat16_23 = 16'h8000;
+    end else if (~x[22] & (|x[21:15])) begin
+      sat16_23 = 16'h7FFF;
     end else begin
-      mean_round = q[15:0];
+      sat16_23 = x[15:0];
     end
   endfunction
 

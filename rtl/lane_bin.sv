@@ -246,7 +246,7 @@ module lane_bin
   logic [15:0] d5_next;
 
   assign qsel5 = carry4 ? hc1_4 : hc0_4;
-  assign q5_next = {qsel5[15:1], qsel5[0]};
+  assign q5_next = {qsel5[15:1], qsel5[0] & ~tie4};
 
   lane_add #(
     .WIDTH(16)

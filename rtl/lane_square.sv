@@ -1,7 +1,6 @@
 // Squared error, three register stages: sq = rne(a * a, 8) for a 16-bit
 // magnitude. Sixteen AND rows and the rounding half 2^7 are reduced by a
-// carry-save tree split over two stages; the third stage adds the two rows and
-// clears bit 0 on an exact tie.
+// carry-save tree split over two stages; the third stage adds the two rows.
 module lane_square (
   input  logic        gclk,
   input  logic [15:0] a,
@@ -72,7 +71,8 @@ module lane_square (
     rows_b <= l6;
   end
 
-  // final add, ties to even; a * a + 128 < 2^32 for every 16-bit a
+  // final add; a * a + 128 < 2^32 for every 16-bit a
+  // A square is never 128 modulo 256, so the rounding has no tie to resolve.
   logic [31:0] full;
 
   lane_add #(
@@ -86,7 +86,7 @@ module lane_square (
   );
 
   always_ff @(posedge gclk) begin
-    sq <= {full[31:9], full[8] & (full[7:0] != 8'd0)};
+    sq <= full[31:8];
   end
 
 endmodule

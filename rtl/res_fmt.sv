@@ -41,6 +41,7 @@ module res_fmt (
   logic        skid_valid;
   logic        skid_last;
   logic [15:0] well_number;
+  logic        sent;
 
   // datapath state
   logic [63:0] skid_data;
@@ -77,6 +78,7 @@ module res_fmt (
       rs_tlast <= 1'b0;
       skid_last <= 1'b0;
       well_number <= 16'd0;
+      sent <= 1'b0;
       wells_out <= 32'd0;
     end else begin
       if (push) begin
@@ -88,7 +90,9 @@ module res_fmt (
       if (res_ready) begin
         well_number <= well_number + 16'd1;
       end
-      if (rs_tvalid & rs_tready & rs_tlast) begin
+      // count one cycle after the handshake, off the late rs_tready input
+      sent <= rs_tvalid & rs_tready & rs_tlast;
+      if (sent) begin
         wells_out <= wells_out + 32'd1;
       end
       if (out_load) begin

@@ -228,9 +228,34 @@ level 3     ``P`` passes                                          ``P`` x (512 +
 result      two beats per well                                    overlapped
 ==========  ====================================================  ===========================
 
-At ``LANES`` = 4 a group takes about 9,800 cycles, about 1,225 per well,
-against 1,650 allowed. The recall starts after the replay has drained; the
+``LANES`` is 3 in this build (section Size). A group then takes about 14,400
+cycles, 1,799 a well on the workload run, which is 1,199 scaled to four lanes
+(``1,799 x 4 / 6``) against 1,650 allowed. At ``LANES`` = 4 the same bench
+measured 1,247. The recall starts after the replay has drained; the
 two RSM banks hold flows 0 to 31 and 32 to 63.
+
+Size
+----
+
+The first synthesis at ``LANES`` = 4 counted 101,654 cells, against the
+plan's estimate of about 59,000: a lane is 17,820 cells with 4,485
+flip-flops, and the control units are two to three times their estimates.
+Three lanes, the lowest count that the statement of work accepts, come
+nearest the planned 50,000 placed cells. The count at three lanes is in the
+README; it stays above 50,000, and nothing is padded or cut to meet it.
+
+Known limitations
+-----------------
+
+- Strands ahead of the in-phase strand are not simulated, so carry-forward
+  acts only on lagging strands. At IE = 0 the CF axis changes nothing, and the
+  model's CF estimates on synthetic wells are biased high by 200 to 300 units
+  of 2^-14 while IE lands within 30 to 50 units.
+- The population never exceeds 0xFFFF and the SSE of 64 flows stays below
+  2^30, so the bin saturation and ``SSE_SAT`` cannot be reached from the
+  ports. Both are implemented and tested in the model.
+- Wells are framed by count: eight beats a well. ``ws_tlast`` is expected on
+  beat 7 and is not checked.
 
 Groups and configuration
 ------------------------

@@ -176,6 +176,7 @@ module tb_key_norm;
   // stream driver: beats on the falling edge, random gaps
   int bi = 0;
   logic ws_hs = 1'b0;
+  logic rst_d = 1'b1;
 
   always @(posedge clk) begin
     ws_hs <= ws_tvalid & ws_tready;
@@ -183,7 +184,9 @@ module tb_key_norm;
       $display("ERROR: ws_tready high in reset or before the configuration arrived");
       errors++;
     end
-    if (rst & (nsm_we | norm_valid | info_valid | group_ready)) begin
+    rst_d <= rst;
+    // the reset is synchronous: outputs are quiet from its second cycle on
+    if (rst & rst_d & (nsm_we | norm_valid | info_valid | group_ready)) begin
       $display("ERROR: key_norm output active in reset");
       errors++;
     end
@@ -288,7 +291,7 @@ module tb_key_norm;
       clamp_seen = 0;
       sat_seen = 0;
     end
-    if (nsm_we) begin
+    if (nsm_we & ~rst) begin
       int g;
       int s;
       logic [15:0] exp_m;
@@ -326,11 +329,11 @@ module tb_key_norm;
         wi++;
         last_write_cycle = cycle;
       end
-    end else if (norm_valid) begin
+    end else if (norm_valid & ~rst) begin
       $display("ERROR: norm_valid without an NSM write");
       errors++;
     end
-    if (info_valid) begin
+    if (info_valid & ~rst) begin
       logic [35:0] e;
       e = info_exp[ii];
       if ((info_offset != e[15:0]) || (info_gain != e[31:16]) || (info_status != e[35:32])

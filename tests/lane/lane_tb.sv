@@ -1,5 +1,7 @@
-// Lane unit testbench: drives one slot a cycle from slots.hex and checks every
-// sig and sse beat, their latencies, mark_back and busy against the model.
+// Lane unit testbench: drives one slot a cycle and checks every sig and sse
+// beat, their latencies, mark_back and busy. The reference-model vectors
+// (lane_in.hex, two back-to-back passes) are the default; +format=slots reads a
+// cycle-by-cycle stream with stalls and rate writes (slots.hex).
 `timescale 1ns / 1ps
 module lane_tb;
 
@@ -20,7 +22,11 @@ module lane_tb;
   logic [24:0] exp_sig [MAX_SIG];
   logic [34:0] exp_sse [MAX_SSE];
   logic [31:0] counts [3];
+  logic [91:0] model_in [1024];
+  logic [15:0] model_sig [1024];
+  logic [31:0] model_sse [16];
   string case_dir;
+  string format;
 
   logic        pass_active;
   logic        rate_we;
@@ -147,6 +153,39 @@ module lane_tb;
     end
   end
 
+  function automatic logic [99:0] pack_slot(input logic pass_active_v, input logic rate_we_v,
+                                            input logic [2:0] rate_well_v, input logic [91:0] in,
+                                            input logic valid_v, input logic mark_v);
+    return {1'b0, pass_active_v, rate_we_v, rate_well_v, in[27:14], in[13:0], valid_v, in[91], in[90],
+            in[88:86], in[85:80], in[79:64], in[63:52], in[51:28], in[89], mark_v};
+  endfunction
+
+  // reference-model vectors: rate writes, then 512 slots back to back a pass
+  task automatic load_model(input string dir);
+    int n;
+    n = 0;
+    $readmemh({dir, "/lane_in.hex"}, model_in);
+    $readmemh({dir, "/lane_sig.hex"}, model_sig);
+    $readmemh({dir, "/lane_sse.hex"}, model_sse);
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int w = 0; w < 8; w++) begin
+        slots[n++] = pack_slot(1'b0, 1'b1, 3'(w), model_in[512*pass+w], 1'b0, 1'b0);
+      end
+      repeat (3) slots[n++] = '0;
+      for (int t = 0; t < 512; t++) begin
+        slots[n++] = pack_slot(1'b1, 1'b0, 3'd0, model_in[512*pass+t], 1'b1, t == 0);
+        exp_sig[512*pass+t] = {model_in[512*pass+t][88:86], model_in[512*pass+t][85:80], model_sig[512*pass+t]};
+      end
+      repeat (20) slots[n++] = '0;
+    end
+    for (int i = 0; i < 16; i++) begin
+      exp_sse[i] = {3'(i % 8), model_sse[i]};
+    end
+    counts[0] = n;
+    counts[1] = 1024;
+    counts[2] = 16;
+  endtask
+
   task automatic drive(input logic [99:0] v);
     {pass_active, rate_we, rate_well, rate_cf, rate_ie, slot_valid, slot_first, slot_last, slot_well,
      slot_flow, slot_meas, slot_sel, slot_len, slot_adv, slot_mark} = v[98:0];
@@ -160,10 +199,17 @@ module lane_tb;
     if (!$value$plusargs("case=%s", case_dir)) begin
       case_dir = "tests/cases/lane";
     end
-    $readmemh({case_dir, "/counts.hex"}, counts);
-    $readmemh({case_dir, "/slots.hex"}, slots, 0, counts[0] - 1);
-    $readmemh({case_dir, "/sig.hex"}, exp_sig, 0, counts[1] - 1);
-    $readmemh({case_dir, "/sse.hex"}, exp_sse, 0, counts[2] - 1);
+    if (!$value$plusargs("format=%s", format)) begin
+      format = "model";
+    end
+    if (format == "model") begin
+      load_model(case_dir);
+    end else begin
+      $readmemh({case_dir, "/counts.hex"}, counts);
+      $readmemh({case_dir, "/slots.hex"}, slots, 0, counts[0] - 1);
+      $readmemh({case_dir, "/sig.hex"}, exp_sig, 0, counts[1] - 1);
+      $readmemh({case_dir, "/sse.hex"}, exp_sse, 0, counts[2] - 1);
+    end
     drive('0);
     repeat (4) @(posedge clk);
     #0.2 rst = 1'b0;
