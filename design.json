@@ -10,6 +10,7 @@
     "rtl/grid_ctrl.sv",
     "rtl/key_norm.sv",
     "rtl/lane.sv",
+    "rtl/lane_add.sv",
     "rtl/lane_bin.sv",
     "rtl/lane_square.sv",
     "rtl/nsm_ram.sv",

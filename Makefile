@@ -1,0 +1,3 @@
+# phe_engine
+
+include flow/flow.mk

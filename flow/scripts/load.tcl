@@ -1,0 +1,60 @@
+# Common setup for OpenROAD stages: reads the technology, cell and macro views at the SS corner.
+set flow_dir $::env(FLOW_DIR)
+set results $flow_dir/results
+set reports $flow_dir/reports
+set platform $::env(PLATFORM_DIR)
+file mkdir $reports
+
+# Physical views
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt $::env(SYNTH_VT) {
+  set tag [string map {VT ""} $vt]
+  read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+foreach macro $::env(MACRO_MASTERS) {
+  read_lef $platform/lef/$macro.lef
+}
+
+# Setup corner SS 0.63 V 100 C; macros have a typical view only, derated in the SDC
+foreach vt $::env(SYNTH_VT) {
+  foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*] {
+    read_liberty $lib
+  }
+}
+foreach macro $::env(MACRO_MASTERS) {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+
+proc load_design {odb} {
+  read_db $odb
+  read_sdc $::env(SDC_FILE)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# Flop masters and their scan twins; SDFH has QN only, like DFFHQN
+set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set cell_suffix _ASAP7_75t_[string map {VT ""} [lindex $::env(SYNTH_VT) 0]]
+
+# Clock port behind a clock pin, through buffers, inverters and clock gates
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}

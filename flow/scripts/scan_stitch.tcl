@@ -1,0 +1,93 @@
+# Scan stitching, part of the place stage: chains scan flops by location, one clock domain per chain.
+# SDFH has QN only, so each chain inverts at every stage.
+set block [ord::get_db_block]
+
+# Scan flops by clock port
+set domains {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  dict lappend domains [clock_root [$inst findITerm CLK]] $inst
+}
+if {[dict exists $domains ""]} {
+  error "place: [llength [dict get $domains {}]] scan flops with no clock port"
+}
+
+# Chains per domain by flop count; every domain gets at least one
+set chain_total $::env(SCAN_CHAINS)
+set flop_total 0
+dict for {clock flops} $domains {
+  incr flop_total [llength $flops]
+}
+set chains_left $chain_total
+set domain_chains {}
+set small_first [lsort -command {apply {{a b} {
+  expr {[llength [dict get $::domains $a]] - [llength [dict get $::domains $b]]}}}} [dict keys $domains]]
+foreach clock $small_first {
+  set share [expr {max(1, round(double($chain_total) * [llength [dict get $domains $clock]] / $flop_total))}]
+  if {$clock eq [lindex $small_first end]} {
+    set share $chains_left
+  }
+  dict set domain_chains $clock $share
+  incr chains_left -$share
+}
+
+# Order: horizontal bands of equal count, snaking within each band in rows
+set snake_row 5.4
+proc location {inst} {
+  lassign [$inst getLocation] x y
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+set chain 0
+set report {}
+dict for {clock flops} $domains {
+  set count [dict get $domain_chains $clock]
+  set by_y [lsort -real -index 1 [lmap inst $flops {list $inst {*}[location $inst]}]]
+  set length [expr {int(ceil(double([llength $by_y]) / $count))}]
+  for {set band 0} {$band < $count} {incr band} {
+    set members [lrange $by_y [expr {$band * $length}] [expr {($band + 1) * $length - 1}]]
+    set ordered {}
+    foreach member $members {
+      lassign $member inst x y
+      set row [expr {int($y / $snake_row)}]
+      set key [expr {$row % 2 ? -$x : $x}]
+      lappend ordered [list $inst $row $key]
+    }
+    set ordered [lsort -integer -index 1 [lsort -real -index 2 $ordered]]
+
+    # scan_in -> SI ... QN -> SI ... QN -> scan_out
+    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    foreach entry $ordered {
+      set inst [lindex $entry 0]
+      [$inst findITerm SI] connect $previous
+      set previous [[$inst findITerm QN] getNet]
+    }
+    # The RTL ties scan outputs low behind a buffer: feed that buffer from the chain.
+    # The port keeps its net, since moving a port to another net upsets the timer.
+    set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set driver [$port_net getFirstOutput]
+    if {$driver ne "NULL" && [$driver getInst] ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set input [[$driver getInst] findITerm A]
+      $input disconnect
+      $input connect $previous
+    } else {
+      if {$driver ne "NULL"} {
+        $driver disconnect
+      }
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2$cell_suffix] scan_out_buffer_$chain]
+      [$buffer findITerm A] connect $previous
+      [$buffer findITerm Y] connect $port_net
+      $buffer setLocation {*}[[lindex $ordered end 0] getLocation]
+      $buffer setPlacementStatus PLACED
+    }
+    lappend report [format "chain %2d  %-8s %5d flops  %s .. %s" $chain $clock [llength $ordered] \
+      [[lindex $ordered 0 0] getName] [[lindex $ordered end 0] getName]]
+    incr chain
+  }
+}
+set fh [open $reports/scan_chains.txt w]
+puts $fh [join $report \n]
+close $fh
+puts "place: scan $chain chains, $flop_total flops, [join [lmap {clock n} $domain_chains {list $clock $n}] {, }]"

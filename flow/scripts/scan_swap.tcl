@@ -1,0 +1,77 @@
+# Scan swap, part of the floorplan stage: replaces each DFFHQN by its SDFH twin with SE on scan_en.
+# scan_replace does not work on ASAP7, so the swap is done here in the database.
+set block [ord::get_db_block]
+set scan_enable [$block findNet scan_en]
+
+# Synchroniser first stages stay plain flops and out of every chain: their D
+# comes, through buffers or inverters only, from the reset port or another clock
+set async_ports {rst_n}
+
+proc sync_first_stage {inst} {
+  global async_ports
+  set net [[$inst findITerm D] getNet]
+  set own_clock [clock_root [$inst findITerm CLK]]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [expr {[$bterm getName] in $async_ports}]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set source [$driver getInst]
+    set master [[$source getMaster] getName]
+    if {[regexp {^(BUF|INV|HB)} $master]} {
+      set net [[$source findITerm A] getNet]
+    } elseif {[regexp {^(DFF|SDF)} $master]} {
+      return [expr {[clock_root [$source findITerm CLK]] ne $own_clock}]
+    } else {
+      return 0
+    }
+  }
+  return 0
+}
+
+# A synchroniser with a synchronous reset has a gate before D: find it by name
+proc sync_first_by_name {name} {
+  foreach pattern $::env(SYNC_FIRST_STAGES) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set db [ord::get_db]
+set swapped 0
+set kept {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(DFFHQNx\d)} $master -> flop] || ![dict exists $scan_twins $flop]} {
+    continue
+  }
+  if {[sync_first_stage $inst] || [sync_first_by_name [$inst getName]]} {
+    lappend kept [$inst getName]
+    continue
+  }
+  set name [$inst getName]
+  set nets {}
+  foreach pin {D CLK QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set twin [$db findMaster [dict get $scan_twins $flop]$cell_suffix]
+  set inst [odb::dbInst_create $block $twin $name]
+  dict for {pin net} $nets {
+    if {$net ne "NULL"} {
+      [$inst findITerm $pin] connect $net
+    }
+  }
+  [$inst findITerm SE] connect $scan_enable
+  incr swapped
+}
+
+set fh [open $reports/scan_excluded.txt w]
+puts $fh [join [lsort $kept] \n]
+close $fh
+puts "floorplan: scan swap $swapped flops, [llength $kept] synchroniser first stages kept plain"

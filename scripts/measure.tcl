@@ -1,0 +1,209 @@
+# Block targets that sign-off does not measure: reads a stage's database, writes its figures for scripts/judge_targets.py.
+# Usage: openroad -exit scripts/measure.tcl with MEASURE_ODB, MEASURE_OUT and MEASURE_STAGE set, and the flow's environment.
+source flow/scripts/load.tcl
+
+set odb $::env(MEASURE_ODB)
+set out $::env(MEASURE_OUT)
+set stage $::env(MEASURE_STAGE)
+load_design $odb
+set block [ord::get_db_block]
+
+set fh [open $out w]
+puts $fh "# figures of $odb at stage $stage"
+
+# Utilization: cells, taps and macros over the core, as the floorplan sized it
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set cell_area 0.0
+set std_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[$master isBlock]} {
+    continue
+  }
+  set name [$master getName]
+  # fill and decap are not logic
+  if {[regexp {^(FILLER|DECAP|TAPCELL)} $name]} {
+    continue
+  }
+  incr std_cells
+  if {[string match *_ASAP7_75t_SL $name]} {
+    incr slvt_cells
+  }
+}
+puts $fh "start_util_pct\t[format %.2f [expr {100.0 * $cell_area / $core_area}]]"
+puts $fh "std_cells\t$std_cells"
+puts $fh "slvt_cells\t$slvt_cells"
+
+# Clone loads: leaf pins behind each copy's output, through buffers and inverters
+set clone_patterns {
+  {^u_bcast\.(src|slot)_}
+  {^u_bcast\.gen_clone}
+  {u_bin\.[a-z]+_c(\[\d+\])?_reg$}
+  {u_bin\.(rate0|b0|one|neg)(\[\d+\])?_reg$}
+  {u_bin\.g_booth\[\d+\]\.(b0|one)(\[\d+\])?_reg$}
+}
+proc leaf_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|HB)} $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          incr count [leaf_loads [$output getNet]]
+        }
+      }
+    } else {
+      incr count
+    }
+  }
+  incr count [llength [$net getBTerms]]
+  return $count
+}
+# odb keeps the netlist's escapes; match on the plain name
+proc plain {name} {
+  return [string map [list "\\" ""] $name]
+}
+foreach inst [$block getInsts] {
+  set name [plain [$inst getName]]
+  set hit 0
+  foreach pattern $clone_patterns {
+    if {[regexp $pattern $name]} {
+      set hit 1
+      break
+    }
+  }
+  if {!$hit || ![[$inst getMaster] isSequential]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      puts $fh "clone_loads\t$name\t[leaf_loads [$iterm getNet]]"
+    }
+  }
+}
+
+# Loop stage of a lane_bin register from its name; -1 outside the loop
+proc loop_stage {name} {
+  set name [plain $name]
+  if {![regexp {u_bin\.(?:g_booth\[\d+\]\.)?([a-z0-9_]+?)(?:\[\d+\])?_reg$} $name -> base]} {
+    return -1
+  }
+  if {$base in {b0 one neg}} {
+    return 0
+  }
+  if {[regexp {([0-7])[a-z]?$} $base -> digit]} {
+    return $digit
+  }
+  return -1
+}
+
+# Loop stage balance: worst setup slack of the paths that end in each stage
+if {$stage ne "floorplan"} {
+  estimate_parasitics -placement
+  set stage_cells [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set loop [loop_stage $name]
+    if {$loop >= 0 && [[$inst getMaster] isSequential]} {
+      dict lappend stage_cells $loop $name
+    }
+  }
+  foreach loop [lsort -integer [dict keys $stage_cells]] {
+    set cells [get_cells [dict get $stage_cells $loop]]
+    set path [lindex [find_timing_paths -to $cells -path_delay max -group_path_count 1] 0]
+    if {$path eq ""} {
+      continue
+    }
+    set slack [expr {[get_property $path slack] * 1.0}]
+    puts $fh "stage_slack_ps\t$loop\t[format %.1f $slack]"
+  }
+}
+
+# Loop depth: register hops from lane 0, bin 0's p0 back to a p0 register
+proc comb_sinks {net seen_name} {
+  upvar $seen_name seen
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    # data pins only: scan inputs are not the loop
+    if {[$master isSequential]} {
+      if {[[$iterm getMTerm] getName] eq "D"} {
+        lappend sinks $inst
+      }
+      continue
+    }
+    if {[dict exists $seen [$inst getName]]} {
+      continue
+    }
+    dict set seen [$inst getName] 1
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend sinks {*}[comb_sinks [$output getNet] seen]
+      }
+    }
+  }
+  return $sinks
+}
+set start {}
+foreach inst [$block getInsts] {
+  if {[regexp {^gen_lane\[0\]\.u_lane\.g_bin\[0\]\.u_bin\.p0(\[\d+\])?_reg$} [plain [$inst getName]]]} {
+    lappend start $inst
+  }
+}
+set depth 0
+if {[llength $start] > 0} {
+  set frontier $start
+  set visited [dict create]
+  foreach inst $start {
+    dict set visited [$inst getName] 1
+  }
+  for {set hop 1} {$hop <= 16 && $depth == 0} {incr hop} {
+    set next {}
+    foreach inst $frontier {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        set seen [dict create]
+        foreach sink [comb_sinks [$iterm getNet] seen] {
+          set sink_name [$sink getName]
+          # stay inside the lane's loop registers
+          if {[loop_stage $sink_name] < 0} {
+            continue
+          }
+          if {[regexp {u_bin\.p0(\[\d+\])?_reg$} [plain $sink_name]]} {
+            set depth $hop
+          }
+          if {![dict exists $visited $sink_name]} {
+            dict set visited $sink_name 1
+            lappend next $sink
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+}
+puts $fh "loop_depth\t$depth"
+
+# Clock tree figures at TT come from the clock tree stage's own report
+if {[info exists ::env(MEASURE_CLOCK_TSV)] && [file exists $::env(MEASURE_CLOCK_TSV)]} {
+  set clock_fh [open $::env(MEASURE_CLOCK_TSV)]
+  puts -nonewline $fh [read $clock_fh]
+  close $clock_fh
+}
+close $fh
+puts "measure: wrote $out"
