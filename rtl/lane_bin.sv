@@ -61,23 +61,54 @@ module lane_bin
   logic [15:0] p7;
   logic [15:0] p0;
   logic [1:0]  sel0;
-  logic [13:0] rate0;
+  logic [13:0] rate_c;
+  logic [6:0]  one_c;
+  logic [6:0]  two_c;
+  logic [6:0]  neg_c;
+  logic [6:0]  one0;
+  logic [6:0]  two0;
+  logic [6:0]  neg0;
+  logic        top0;
   logic [3:0]  len0;
   logic        adv0;
+
+  // rate select and radix-4 Booth encoding ahead of stage 0
+  // The rate enters stage 0 as registered digit controls, so each register
+  // drives one partial-product row (17 to 19 loads) rather than two.
+  always_comb begin
+    case (sel_c)
+      SEL_EXT: rate_c = rate_ie;
+      SEL_CF: rate_c = rate_cf;
+      default: rate_c = 14'd0;
+    endcase
+  end
+
+  for (genvar i = 0; i < 7; i++) begin : g_encode
+    logic b0;
+
+    if (i == 0) begin : g_lsb
+      assign b0 = 1'b0;
+    end else begin : g_mid
+      assign b0 = rate_c[2*i-1];
+    end
+
+    assign one_c[i] = rate_c[2*i] ^ b0;
+    assign two_c[i] = (rate_c[2*i+1] & ~rate_c[2*i] & ~b0) | (~rate_c[2*i+1] & rate_c[2*i] & b0);
+    assign neg_c[i] = rate_c[2*i+1];
+  end
 
   always_ff @(posedge gclk) begin
     p0 <= first_c ? P_INIT : p7;
     sel0 <= sel_c;
-    case (sel_c)
-      SEL_EXT: rate0 <= rate_ie;
-      SEL_CF: rate0 <= rate_cf;
-      default: rate0 <= 14'd0;
-    endcase
+    one0 <= one_c;
+    two0 <= two_c;
+    neg0 <= neg_c;
+    top0 <= rate_c[13];
     len0 <= len_c;
     adv0 <= adv_c;
   end
 
-  // stage 1: radix-4 Booth partial products of p0 * rate0
+  // stage 1: radix-4 Booth partial products of p0 and the stage-0 rate digits
   // Rows 0 to 6 use the sign-extension constant; row 7 (digit 0 or +1) is
   // unsigned. Row 8 holds the negate bits, the folded sign constants
   // (2731 << 17, modulo 2^30) and the rounding half 2^13 of rne at 14 bits.
@@ -85,27 +116,16 @@ module lane_bin
   logic [6:0]  neg;
 
   for (genvar i = 0; i < 7; i++) begin : g_booth
-    logic        b0;
-    logic        one;
-    logic        two;
     logic [16:0] mag;
     logic [16:0] row;
 
-    if (i == 0) begin : g_lsb
-      assign b0 = 1'b0;
-    end else begin : g_mid
-      assign b0 = rate0[2*i-1];
-    end
-
-    assign one = rate0[2*i] ^ b0;
-    assign two = (rate0[2*i+1] & ~rate0[2*i] & ~b0) | (~rate0[2*i+1] & rate0[2*i] & b0);
-    assign neg[i] = rate0[2*i+1];
-    assign mag = ({17{one}} & {1'b0, p0}) | ({17{two}} & {p0, 1'b0});
+    assign neg[i] = neg0[i];
+    assign mag = ({17{one0[i]}} & {1'b0, p0}) | ({17{two0[i]}} & {p0, 1'b0});
     assign row = mag ^ {17{neg[i]}};
     assign pp[i] = 30'({~neg[i], row}) << (2 * i);
   end
 
-  assign pp[7] = {rate0[13] ? p0 : 16'd0, 14'd0};
+  assign pp[7] = {top0 ? p0 : 16'd0, 14'd0};
   assign pp[8] = {1'b0, 12'b101010101011, 3'b000, 1'b1, neg[6], 1'b0, neg[5], 1'b0, neg[4], 1'b0, neg[3], 1'b0, neg[2], 1'b0, neg[1], 1'b0, neg[0]};
 
   logic [29:0] row1 [9];

@@ -44,8 +44,7 @@ set clone_patterns {
   {^u_bcast\.(src|slot)_}
   {^u_bcast\.gen_clone}
   {u_bin\.[a-z]+_c(\[\d+\])?_reg$}
-  {u_bin\.(rate0|b0|one|neg)(\[\d+\])?_reg$}
-  {u_bin\.g_booth\[\d+\]\.(b0|one)(\[\d+\])?_reg$}
+  {u_bin\.(one0|two0|neg0|top0)(\[\d+\])?_reg$}
 }
 proc leaf_loads {net} {
   set count 0
@@ -96,9 +95,6 @@ proc loop_stage {name} {
   set name [plain $name]
   if {![regexp {u_bin\.(?:g_booth\[\d+\]\.)?([a-z0-9_]+?)(?:\[\d+\])?_reg$} $name -> base]} {
     return -1
-  }
-  if {$base in {b0 one neg}} {
-    return 0
   }
   if {[regexp {([0-7])[a-z]?$} $base -> digit]} {
     return $digit
