@@ -171,19 +171,62 @@ module lane
     );
   end
 
-  // signal: pair products, then the sum with the rounding half 2^3
-  logic [20:0] pair [3];
+  // signal: one product per bin, then the sum with the rounding half 2^3
+  // Each stage holds one 16x4 product or the six-term sum, not both: a
+  // pair of products and their add missed setup by 136 ps after placement.
+  logic [19:0] prod [BINS];
 
   always_ff @(posedge gclk) begin
-    for (int j = 0; j < 3; j++) begin
-      pair[j] <= 21'(ext6[2*j]) * 21'(len6[2*j]) + 21'(ext6[2*j+1]) * 21'(len6[2*j+1]);
+    for (int k = 0; k < BINS; k++) begin
+      prod[k] <= 20'(ext6[k]) * 20'(len6[k]);
     end
   end
 
+  // six terms and the half to two by carry-save, then one prefix add
+  logic [22:0] csa_in [BINS + 1];
+  logic [22:0] lvl1_s [2];
+  logic [22:0] lvl1_c [2];
+  logic [22:0] lvl2_s;
+  logic [22:0] lvl2_c;
+  logic [22:0] lvl3_s;
+  logic [22:0] lvl3_c;
+  logic [22:0] total_next;
   logic [22:0] total;
 
+  always_comb begin
+    for (int k = 0; k < BINS; k++) begin
+      csa_in[k] = 23'(prod[k]);
+    end
+    csa_in[BINS] = 23'd8;
+    for (int g = 0; g < 2; g++) begin
+      lvl1_s[g] = csa_in[3*g] ^ csa_in[3*g+1] ^ csa_in[3*g+2];
+      lvl1_c[g] = ((csa_in[3*g] & csa_in[3*g+1]) | (csa_in[3*g] & csa_in[3*g+2]) | (csa_in[3*g+1] & csa_in[3*g+2])) << 1;
+    end
+    lvl2_s = lvl1_s[0] ^ lvl1_c[0] ^ lvl1_s[1];
+    lvl2_c = ((lvl1_s[0] & lvl1_c[0]) | (lvl1_s[0] & lvl1_s[1]) | (lvl1_c[0] & lvl1_s[1])) << 1;
+    lvl3_s = lvl2_s ^ lvl2_c ^ lvl1_c[1];
+    lvl3_c = ((lvl2_s & lvl2_c) | (lvl2_s & lvl1_c[1]) | (lvl2_c & lvl1_c[1])) << 1;
+  end
+
+  // the half rides in csa_in[6]; fold it in with a fourth level
+  logic [22:0] lvl4_s;
+  logic [22:0] lvl4_c;
+
+  assign lvl4_s = lvl3_s ^ lvl3_c ^ csa_in[BINS];
+  assign lvl4_c = ((lvl3_s & lvl3_c) | (lvl3_s & csa_in[BINS]) | (lvl3_c & csa_in[BINS])) << 1;
+
+  lane_add #(
+    .WIDTH(23)
+  ) u_total_add (
+    .a(lvl4_s),
+    .b(lvl4_c),
+    .cin(1'b0),
+    .sum(total_next),
+    .cout()
+  );
+
   always_ff @(posedge gclk) begin
-    total <= 23'(pair[0]) + 23'(pair[1]) + 23'(pair[2]) + 23'd8;
+    total <= total_next;
   end
 
   // s = sat(rne(total, 4)), error magnitude |m - s|

@@ -60,9 +60,18 @@ global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
 source $script_dir/scan_stitch.tcl
 
-# Slew, capacitance and fanout
+# Slew, capacitance and fanout. Case analysis on the test inputs hides their
+# nets from repair, so the scan enable would stay one unbuffered net
+set test_ports [get_ports {scan_en scan_mode}]
+set test_values [lmap port $test_ports {sta::pin_case_logic_value [sta::get_port_pin $port]}]
+unset_case_analysis $test_ports
 estimate_parasitics -placement
 repair_design
+foreach port $test_ports value $test_values {
+  if {$value in {0 1}} {
+    set_case_analysis $value $port
+  }
+}
 
 # Legalize
 set_placement_padding -global -left 1 -right 1
@@ -73,7 +82,7 @@ optimize_mirroring
 # Reports at SS
 estimate_parasitics -placement
 set setup_paths 20
-report_checks -path_delay max -group_path_count $setup_paths -fields {slew cap fanout} -digits 3 \
+report_checks -path_delay max -group_path_count $setup_paths -sort_by_slack -fields {slew cap fanout} -digits 3 \
   > $reports/place_setup.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
 

@@ -84,11 +84,11 @@ module lane_tb;
     .mark_back(mark_back)
   );
 
-  // cycle counter and issue times
+  // cycle counter and send times
   int cycle = 0;
-  int sig_issue [$];
-  int sse_issue [$];
-  int mark_issue [$];
+  int sig_sent [$];
+  int sse_sent [$];
+  int mark_sent [$];
   int sig_seen = 0;
   int sse_seen = 0;
   int marks_seen = 0;
@@ -115,12 +115,12 @@ module lane_tb;
             $display("FAIL sig %0d: well %0d flow %0d sig %04h, expected %07h", sig_seen, sig_well, sig_flow, sig, exp_sig[sig_seen]);
           end
         end
-        if (sig_issue.size() == 0 || cycle - sig_issue[0] != SIG_LATENCY) begin
+        if (sig_sent.size() == 0 || cycle - sig_sent[0] != SIG_LATENCY) begin
           errors++;
           $display("FAIL sig %0d latency: out at cycle %0d", sig_seen, cycle);
         end
-        if (sig_issue.size() != 0) begin
-          void'(sig_issue.pop_front());
+        if (sig_sent.size() != 0) begin
+          void'(sig_sent.pop_front());
         end
         sig_seen++;
       end
@@ -131,22 +131,22 @@ module lane_tb;
             $display("FAIL sse %0d: well %0d sse %08h, expected %09h", sse_seen, sse_well, sse, exp_sse[sse_seen]);
           end
         end
-        if (sse_issue.size() == 0 || cycle - sse_issue[0] != SSE_LATENCY) begin
+        if (sse_sent.size() == 0 || cycle - sse_sent[0] != SSE_LATENCY) begin
           errors++;
           $display("FAIL sse %0d latency: out at cycle %0d", sse_seen, cycle);
         end
-        if (sse_issue.size() != 0) begin
-          void'(sse_issue.pop_front());
+        if (sse_sent.size() != 0) begin
+          void'(sse_sent.pop_front());
         end
         sse_seen++;
       end
       if (mark_back) begin
-        if (mark_issue.size() == 0 || cycle - mark_issue[0] != MARK_LATENCY) begin
+        if (mark_sent.size() == 0 || cycle - mark_sent[0] != MARK_LATENCY) begin
           errors++;
           $display("FAIL mark_back at cycle %0d", cycle);
         end
-        if (mark_issue.size() != 0) begin
-          void'(mark_issue.pop_front());
+        if (mark_sent.size() != 0) begin
+          void'(mark_sent.pop_front());
         end
         marks_seen++;
       end
@@ -218,14 +218,14 @@ module lane_tb;
       #0.2;
       drive(slots[t]);
       if (slot_valid) begin
-        sig_issue.push_back(cycle);
+        sig_sent.push_back(cycle);
         last_valid_cycle = cycle;
         if (slot_last) begin
-          sse_issue.push_back(cycle);
+          sse_sent.push_back(cycle);
         end
       end
       if (slot_mark) begin
-        mark_issue.push_back(cycle);
+        mark_sent.push_back(cycle);
         marks_sent++;
       end
     end
