@@ -1,3 +1,4 @@
 # phe_engine
 
 include flow/flow.mk
+include scripts/checks.mk

@@ -19,12 +19,27 @@ LOOP_STAGES = 8
 SKEW_MAX_PS = 40.0
 INSERTION_MAX_PS = 300.0
 
+# Floorplan and scan targets from the plan's floorplan and test sections
+PIN_SIDES = [
+    ("ws_", "west"), ("ring_in_", "west"),
+    ("rs_", "east"), ("ring_out_", "east"),
+    ("ctl_", "north"), ("scan_", "north"),
+    ("core_clk", "north"), ("cfg_clk", "north"), ("rst_n", "north"),
+]
+COLUMN_MASTERS = ("fakeregfile_128x64", "fakeregfile_64x64")
+RSM_MASTER = "fakeram_256x64"
+COLUMN_WEST_GAP_MIN_UM = 15.0
+PIN_CHANNEL_MIN_UM = 8.0
+SCAN_CHAINS = 16
+# flush: within one placement row of the core's south edge
+SOUTH_FLUSH_TOL_UM = 0.27
+
 # which targets each stage is held to
 STAGE_TARGETS = {
-    "floorplan": ["util", "depth"],
-    "place": ["slvt", "clones", "balance", "depth"],
-    "cts": ["slvt", "clones", "balance", "depth", "clock"],
-    "final": ["slvt", "clones", "balance", "depth", "clock"],
+    "floorplan": ["util", "depth", "pins", "macros"],
+    "place": ["slvt", "clones", "balance", "depth", "pins", "macros", "chains"],
+    "cts": ["slvt", "clones", "balance", "depth", "clock", "pins", "macros", "chains"],
+    "final": ["slvt", "clones", "balance", "depth", "clock", "pins", "macros", "chains"],
 }
 
 
@@ -99,6 +114,91 @@ def check_clock(figures, rows):
     return ok, f"core_clk at TT: skew {skew:.1f} ps (limit {SKEW_MAX_PS}), insertion {insertion:.1f} ps (limit {INSERTION_MAX_PS})"
 
 
+def check_pins(figures, rows):
+    pins = rows.get("pin_side", [])
+    if not pins:
+        raise KeyError("no pin_side rows")
+    wrong = []
+    for name, side in pins:
+        want = next((edge for prefix, edge in PIN_SIDES if name.startswith(prefix)), None)
+        if want is None:
+            wrong.append(f"{name} has no planned edge")
+        elif side != want:
+            wrong.append(f"{name} on {side}, planned {want}")
+    mismatch = int(number(figures, "ring_height_mismatch"))
+    bits = int(number(figures, "ring_bits"))
+    ok = not wrong and mismatch == 0 and bits > 0
+    text = f"{len(pins)} pins, {len(wrong)} off their edge, {mismatch} of {bits} ring bits at unequal heights"
+    if wrong:
+        text += f" (first: {wrong[0]})"
+    return ok, text
+
+
+def check_macros(figures, rows):
+    macros = rows.get("macro", [])
+    if not macros:
+        raise KeyError("no macro rows")
+    faults = []
+    rsm = []
+    for name, text in macros:
+        master, orient, face, west_gap, south_gap, x_min, x_max = text.split()
+        if master in COLUMN_MASTERS:
+            if face != "east":
+                faults.append(f"{name} pins face {face}")
+            if float(west_gap) < COLUMN_WEST_GAP_MIN_UM:
+                faults.append(f"{name} {west_gap} um from the west edge")
+        elif master == RSM_MASTER:
+            rsm.append((float(x_min), float(x_max), face, float(south_gap), name))
+        else:
+            faults.append(f"{name} is an unplanned macro {master}")
+    if len(rsm) != 2:
+        faults.append(f"{len(rsm)} RSM macros, planned 2")
+    else:
+        west, east = sorted(rsm)
+        if west[2] != "east" or east[2] != "west":
+            faults.append("RSM pin edges do not face each other")
+        channel = east[0] - west[1]
+        if channel < PIN_CHANNEL_MIN_UM:
+            faults.append(f"RSM pin channel {channel:.2f} um")
+        for x_min, x_max, face, south_gap, name in rsm:
+            if south_gap > SOUTH_FLUSH_TOL_UM:
+                faults.append(f"{name} {south_gap} um off the south edge")
+    text = f"{len(macros)} macros, {len(faults)} faults"
+    if faults:
+        text += f" (first: {faults[0]})"
+    return not faults, text
+
+
+def check_chains(figures, rows):
+    chains = rows.get("scan_chain", [])
+    if not chains:
+        raise KeyError("no scan_chain rows")
+    faults = []
+    clocks_seen = set()
+    for index, text in chains:
+        fields = text.split()
+        length = int(fields[0])
+        clocks = fields[1].split(",") if len(fields) > 1 else []
+        ending = fields[2] if len(fields) > 2 else ""
+        if length == 0:
+            faults.append(f"chain {index} is empty")
+        if len(clocks) != 1 or not clocks[0]:
+            faults.append(f"chain {index} mixes clocks {clocks}")
+        else:
+            clocks_seen.add(clocks[0])
+        if ending != f"scan_out[{index}]":
+            faults.append(f"chain {index} ends at {ending or 'nothing'}")
+    if len(chains) != SCAN_CHAINS:
+        faults.append(f"{len(chains)} chains, planned {SCAN_CHAINS}")
+    if "cfg_clk" not in clocks_seen:
+        faults.append("no chain of cfg_clk")
+    lengths = [int(text.split()[0]) for _, text in chains]
+    text = f"{len(chains)} chains, {min(lengths)} to {max(lengths)} flops, clocks {sorted(clocks_seen)}, {len(faults)} faults"
+    if faults:
+        text += f" (first: {faults[0]})"
+    return not faults, text
+
+
 CHECKS = {
     "util": check_util,
     "slvt": check_slvt,
@@ -106,6 +206,9 @@ CHECKS = {
     "balance": check_balance,
     "depth": check_depth,
     "clock": check_clock,
+    "pins": check_pins,
+    "macros": check_macros,
+    "chains": check_chains,
 }
 
 

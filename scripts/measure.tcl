@@ -39,6 +39,180 @@ puts $fh "start_util_pct\t[format %.2f [expr {100.0 * $cell_area / $core_area}]]
 puts $fh "std_cells\t$std_cells"
 puts $fh "slvt_cells\t$slvt_cells"
 
+# Pin sides: each port's edge, and ring bit heights on both edges
+set die [$block getDieArea]
+proc port_side {bterm die} {
+  set box [$bterm getBBox]
+  if {[$box xMin] <= [$die xMin]} {
+    return west
+  }
+  if {[$box xMax] >= [$die xMax]} {
+    return east
+  }
+  if {[$box yMax] >= [$die yMax]} {
+    return north
+  }
+  if {[$box yMin] <= [$die yMin]} {
+    return south
+  }
+  return inside
+}
+set ring_in_y [dict create]
+set ring_out_y [dict create]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  # supply pins are the M9 straps over the core
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$bterm getBPins]] == 0} {
+    puts $fh "pin_side\t$name\tunplaced"
+    continue
+  }
+  puts $fh "pin_side\t$name\t[port_side $bterm $die]"
+  set box [$bterm getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[regexp {^ring_in_data\[(\d+)\]$} $name -> bit]} {
+    dict set ring_in_y $bit $y
+  }
+  if {[regexp {^ring_out_data\[(\d+)\]$} $name -> bit]} {
+    dict set ring_out_y $bit $y
+  }
+}
+set ring_mismatch 0
+foreach bit [dict keys $ring_in_y] {
+  if {![dict exists $ring_out_y $bit] || [dict get $ring_out_y $bit] != [dict get $ring_in_y $bit]} {
+    incr ring_mismatch
+  }
+}
+puts $fh "ring_bits\t[dict size $ring_in_y]"
+puts $fh "ring_height_mismatch\t$ring_mismatch"
+
+# Macros: orientation, the side their pins face, and distance from the core's west edge
+set core_x0 [$core xMin]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set center_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set pin_x {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+      continue
+    }
+    # each geometry is a layer and a box
+    foreach geometry [$iterm getGeometries] {
+      set rect [lindex $geometry 1]
+      lappend pin_x [expr {([$rect xMin] + [$rect xMax]) / 2.0}]
+      break
+    }
+  }
+  set mean_x [expr {[tcl::mathop::+ {*}$pin_x] / double([llength $pin_x])}]
+  set face [expr {$mean_x > $center_x ? "east" : "west"}]
+  set west_gap [format %.2f [expr {double([$box xMin] - $core_x0) / $dbu}]]
+  set south_gap [format %.2f [expr {double([$box yMin] - [$core yMin]) / $dbu}]]
+  puts $fh "macro\t[$inst getName]\t[$master getName] [$inst getOrient] $face $west_gap $south_gap [format %.2f [expr {double([$box xMin]) / $dbu}]] [format %.2f [expr {double([$box xMax]) / $dbu}]]"
+}
+
+# Scan chains: from each scan_in port through SI and QN to a scan_out port
+proc scan_next {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+# Net that holds the next SI pin, searched through buffers and inverters
+proc through_buffers {net} {
+  set found [si_net $net 0]
+  return [expr {$found eq "" ? $net : $found}]
+}
+proc si_net {net depth} {
+  if {[scan_next $net] ne ""} {
+    return $net
+  }
+  if {$depth >= 8} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        set found [si_net [$output getNet] [expr {$depth + 1}]]
+        if {$found ne ""} {
+          return $found
+        }
+      }
+    }
+  }
+  return ""
+}
+# Port reached from a net through buffers and inverters, scan_out first
+proc port_behind {net depth} {
+  set found {}
+  foreach bterm [$net getBTerms] {
+    lappend found [$bterm getName]
+  }
+  if {$depth < 8} {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[port_behind [$output getNet] [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+for {set chain 0} {$chain < 64} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  if {$port eq "NULL"} {
+    break
+  }
+  set length 0
+  set clocks {}
+  set ending ""
+  set net [through_buffers [$port getNet]]
+  while {$net ne "NULL"} {
+    set inst [scan_next $net]
+    if {$inst eq ""} {
+      set ports [port_behind $net 0]
+      set ending [lindex [lsearch -all -inline -glob $ports scan_out*] 0]
+      if {$ending eq ""} {
+        set ending [lindex $ports 0]
+      }
+      break
+    }
+    incr length
+    set clock [clock_root [$inst findITerm CLK]]
+    if {$clock ni $clocks} {
+      lappend clocks $clock
+    }
+    set net [through_buffers [[$inst findITerm QN] getNet]]
+    if {$length > 100000} {
+      break
+    }
+  }
+  set clock_list [expr {[llength $clocks] ? [join $clocks ,] : "-"}]
+  puts $fh "scan_chain\t$chain\t$length $clock_list [expr {$ending eq "" ? "-" : $ending}]"
+}
+
 # Clone loads: leaf pins behind each copy's output, through buffers and inverters
 set clone_patterns {
   {^u_bcast\.(src|slot)_}
@@ -105,16 +279,22 @@ proc loop_stage {name} {
 # Loop stage balance: worst setup slack of the paths that end in each stage
 if {$stage ne "floorplan"} {
   estimate_parasitics -placement
-  set stage_cells [dict create]
+  set stage_bases [dict create]
   foreach inst [$block getInsts] {
-    set name [$inst getName]
+    set name [plain [$inst getName]]
     set loop [loop_stage $name]
     if {$loop >= 0 && [[$inst getMaster] isSequential]} {
-      dict lappend stage_cells $loop $name
+      regexp {u_bin\.([a-z0-9_]+?)(?:\[\d+\])?_reg$} $name -> base
+      dict set stage_bases $loop $base 1
     }
   }
-  foreach loop [lsort -integer [dict keys $stage_cells]] {
-    set cells [get_cells [dict get $stage_cells $loop]]
+  foreach loop [lsort -integer [dict keys $stage_bases]] {
+    # the timer's names keep the escapes, so select by pattern
+    set patterns {}
+    foreach base [dict keys [dict get $stage_bases $loop]] {
+      lappend patterns "*u_bin.${base}*_reg"
+    }
+    set cells [get_cells $patterns]
     set path [lindex [find_timing_paths -to $cells -path_delay max -group_path_count 1] 0]
     if {$path eq ""} {
       continue

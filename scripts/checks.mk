@@ -1,0 +1,33 @@
+# The block's own targets that sign-off does not measure: figures from a
+# stage's database (scripts/measure.tcl), judged by scripts/judge_targets.py.
+
+MEASURE_DIR := $(FLOW_DIR)/measure
+MEASURE_RUN = MEASURE_ODB=$(1) MEASURE_OUT=$(MEASURE_DIR)/$(2).tsv MEASURE_STAGE=$(2) \
+  MEASURE_CLOCK_TSV=$(REPORTS)/clock_tt.tsv \
+  $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit -log $(MEASURE_DIR)/$(2).log scripts/measure.tcl > /dev/null
+
+.PHONY: measure-floorplan measure-place measure-cts measure-final judge-test
+
+measure-floorplan: $(RESULTS)/2_floorplan.odb
+	@mkdir -p $(MEASURE_DIR)
+	$(call MEASURE_RUN,$<,floorplan)
+	python3 scripts/judge_targets.py --stage floorplan $(MEASURE_DIR)/floorplan.tsv
+
+measure-place: $(RESULTS)/3_place.odb
+	@mkdir -p $(MEASURE_DIR)
+	$(call MEASURE_RUN,$<,place)
+	python3 scripts/judge_targets.py --stage place $(MEASURE_DIR)/place.tsv
+
+measure-cts: $(RESULTS)/4_cts.odb
+	@mkdir -p $(MEASURE_DIR)
+	$(call MEASURE_RUN,$<,cts)
+	python3 scripts/judge_targets.py --stage cts $(MEASURE_DIR)/cts.tsv
+
+measure-final: $(RESULTS)/6_final.odb
+	@mkdir -p $(MEASURE_DIR)
+	$(call MEASURE_RUN,$<,final)
+	python3 scripts/judge_targets.py --stage final $(MEASURE_DIR)/final.tsv
+
+# The judge fails on each bad figure file
+judge-test:
+	bash tests/checks/run.sh
