@@ -24,6 +24,7 @@ expect() {
 
 expect pass final good.tsv ""
 expect pass floorplan good.tsv ""
+expect pass place good.tsv ""
 expect fail floorplan bad_util.tsv "FAIL util"
 expect fail place bad_slvt.tsv "FAIL slvt"
 expect fail place bad_clones.tsv "FAIL clones"
@@ -32,5 +33,9 @@ expect fail place bad_depth.tsv "FAIL depth"
 expect fail cts bad_clock.tsv "FAIL clock"
 expect fail place bad_missing_stage.tsv "FAIL balance: cannot judge"
 expect fail place bad_unparsed.tsv "FAIL read"
+expect fail floorplan bad_pins.tsv "FAIL pins"
+expect fail floorplan bad_ring.tsv "FAIL pins"
+expect fail floorplan bad_macros.tsv "FAIL macros"
+expect fail place bad_chains.tsv "FAIL chains"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
