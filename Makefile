@@ -2,3 +2,4 @@
 
 include flow/flow.mk
 include scripts/checks.mk
+include tests/tests.mk

@@ -85,11 +85,6 @@ synth: $(RESULTS)/1_synth.v
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
 
-# Stages not written yet
-cts route finish:
-	@echo "flow: stage $@ is not written yet"
-	@false
-
 # Synthesis
 $(STAMPS)/synth.sum: FORCE
 	$(call stage_sum,$(DESIGN_JSON) $(RTL_FILES) $(RTL_INCLUDES) $(FLOW_SCRIPTS)/synth.tcl,$(SYNTH_SETTINGS))
@@ -135,3 +130,5 @@ flow-summary:
 
 flow-clean:
 	rm -rf $(RESULTS) $(REPORTS) $(LOGS) $(STAMPS)
+
+include flow/backend.mk

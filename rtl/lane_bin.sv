@@ -68,7 +68,7 @@ module lane_bin
   logic [6:0]  one0;
   logic [6:0]  two0;
   logic [6:0]  neg0;
-  logic        top0;
+  logic [1:0]  top0;
   logic [3:0]  len0;
   logic        adv0;
 
@@ -103,9 +103,14 @@ module lane_bin
     one0 <= one_c;
     two0 <= two_c;
     neg0 <= neg_c;
-    top0 <= rate_c[13];
     len0 <= len_c;
     adv0 <= adv_c;
+  end
+
+  // kept apart: synthesis would merge the two equal copies
+  (* keep *)
+  always_ff @(posedge gclk) begin
+    top0 <= {2{rate_c[13]}};
   end
 
   // stage 1: radix-4 Booth partial products of p0 and the stage-0 rate digits
@@ -125,7 +130,8 @@ module lane_bin
     assign pp[i] = 30'({~neg[i], row}) << (2 * i);
   end
 
-  assign pp[7] = {top0 ? p0 : 16'd0, 14'd0};
+  // two copies of the top digit, one a byte of row 7, each under 24 loads
+  assign pp[7] = {top0[1] ? p0[15:8] : 8'd0, top0[0] ? p0[7:0] : 8'd0, 14'd0};
   assign pp[8] = {1'b0, 12'b101010101011, 3'b000, 1'b1, neg[6], 1'b0, neg[5], 1'b0, neg[4], 1'b0, neg[3], 1'b0, neg[2], 1'b0, neg[1], 1'b0, neg[0]};
 
   logic [29:0] row1 [9];

@@ -288,6 +288,8 @@ if {$stage ne "floorplan"} {
       dict set stage_bases $loop $base 1
     }
   }
+  puts $fh "setup_wns_ps\t[format %.1f [sta::worst_slack_cmd max]]"
+  puts $fh "setup_tns_ps\t[format %.1f [sta::total_negative_slack_cmd max]]"
   foreach loop [lsort -integer [dict keys $stage_bases]] {
     # the timer's names keep the escapes, so select by pattern
     set patterns {}

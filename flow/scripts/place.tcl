@@ -60,6 +60,10 @@ global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
 source $script_dir/scan_stitch.tcl
 
+# The SDC gives each scan port its chain's clock, so read it again now that
+# the chains exist (unstitched ports count as core_clk)
+read_sdc $::env(SDC_FILE)
+
 # Slew, capacitance and fanout. Case analysis on the test inputs hides their
 # nets from repair, so the scan enable would stay one unbuffered net
 set test_ports [get_ports {scan_en scan_mode}]

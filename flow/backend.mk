@@ -1,0 +1,113 @@
+# Back end of the block flow for phe_engine on ASAP7: clock tree, global and detailed routing, fill, GDS and
+# hand-off views. flow.mk includes this file at its end; each stage reruns when the hash of its inputs changes.
+
+# Hold margin at SS and FF, ps
+HOLD_MARGIN_PS ?= 20
+# Signal and clock routing layers
+ROUTING_LAYERS ?= M2-M7
+# Global-route capacity reduction, layer and fraction
+GRT_ADJUSTMENTS ?= M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.1 M7 0.1
+# Timing repair on global-route parasitics: 1 on, 0 report only
+GRT_REPAIR ?= 1
+# Detailed-route iterations, at most
+DRT_END_ITERATION ?= 64
+# Fill: the platform's filler and decap cells in the flops' Vt
+FILL_CELLS := $(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(subst VT,,$(firstword $(SYNTH_VT))))
+# Cells without a layout stay black boxes in the GDS
+GDS_ALLOW_EMPTY ?= fake.*
+# Corners of the timing views
+VIEW_CORNERS ?= ss tt ff
+# Extraction rules of the platform
+RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+
+export HOLD_MARGIN_PS ROUTING_LAYERS GRT_ADJUSTMENTS GRT_REPAIR DRT_END_ITERATION FILL_CELLS GDS_ALLOW_EMPTY RCX_RULES
+
+VIEWS   := $(FLOW_DIR)/views
+OBJECTS := $(FLOW_DIR)/objects
+
+CTS_SETTINGS   := $(HOLD_MARGIN_PS) $(DONT_USE_CELLS)
+GRT_SETTINGS   := $(ROUTING_LAYERS) $(GRT_ADJUSTMENTS) $(GRT_REPAIR) $(HOLD_MARGIN_PS)
+ROUTE_SETTINGS := $(ROUTING_LAYERS) $(DRT_END_ITERATION) $(FILL_CELLS)
+FINISH_SETTINGS := $(GDS_ALLOW_EMPTY) $(RCX_RULES)
+VIEWS_SETTINGS := $(VIEW_CORNERS) $(RCX_RULES)
+
+# Cell GDS in the flops' Vt, and LEFs for the KLayout technology
+GDS_FILES := $(foreach vt,$(SYNTH_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
+KLAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(SYNTH_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
+  $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# Runs the OpenROAD session of a stage; $(1) log name, $(2) script
+OPENROAD_STAGE = $(OPENROAD_RUN) -log $(LOGS)/$(1).log $(FLOW_SCRIPTS)/$(2) 2>&1 > /dev/null
+
+.PHONY: grt views
+
+cts: $(RESULTS)/4_cts.odb
+grt: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/6_final.odb
+finish: $(RESULTS)/6_final.gds
+views: $(VIEWS)/phe_engine.sdc
+
+# Clock tree, repair at SS and FF, then clock figures at TT in a session of their own
+$(STAMPS)/cts.sum: $(RESULTS)/3_place.odb FORCE
+	$(call stage_sum,$(RESULTS)/3_place.odb $(SDC_FILE) $(addprefix $(FLOW_SCRIPTS)/,corners.tcl cts.tcl clock_tt.tcl),$(CTS_SETTINGS))
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum
+	@mkdir -p $(REPORTS) $(LOGS)
+	@echo "flow: cts"
+	$(call OPENROAD_STAGE,4_cts,cts.tcl)
+	@grep -E '^cts:' $(LOGS)/4_cts.log
+	$(call OPENROAD_STAGE,4_cts_tt,clock_tt.tcl)
+	@grep -E '^cts:' $(LOGS)/4_cts_tt.log
+
+# Global route; stops on overflow
+$(STAMPS)/grt.sum: $(RESULTS)/4_cts.odb FORCE
+	$(call stage_sum,$(RESULTS)/4_cts.odb $(SDC_FILE) $(addprefix $(FLOW_SCRIPTS)/,corners.tcl grt.tcl),$(GRT_SETTINGS))
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sum
+	@echo "flow: grt"
+	$(call OPENROAD_STAGE,5_1_grt,grt.tcl)
+	@grep -E '^grt:' $(LOGS)/5_1_grt.log
+
+# Detailed route, fill, final database, DEF and netlists
+$(STAMPS)/route.sum: $(RESULTS)/5_1_grt.odb FORCE
+	$(call stage_sum,$(RESULTS)/5_1_grt.odb $(SDC_FILE) $(addprefix $(FLOW_SCRIPTS)/,corners.tcl drt.tcl),$(ROUTE_SETTINGS))
+
+$(RESULTS)/6_final.odb: $(STAMPS)/route.sum
+	@echo "flow: route"
+	$(call OPENROAD_STAGE,5_2_route,drt.tcl)
+	@grep -E '^drt:' $(LOGS)/5_2_route.log
+
+# Final timing on extracted parasitics, GDS by KLayout (macros empty), layout picture
+$(STAMPS)/finish.sum: $(RESULTS)/6_final.odb FORCE
+	$(call stage_sum,$(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(SDC_FILE) $(addprefix $(FLOW_SCRIPTS)/,corners.tcl finish.tcl layout_image.py),$(FINISH_SETTINGS))
+
+$(RESULTS)/6_final.gds: $(STAMPS)/finish.sum
+	@echo "flow: finish"
+	$(call OPENROAD_STAGE,6_report,finish.tcl)
+	@grep -E '^finish:' $(LOGS)/6_report.log
+	@mkdir -p $(OBJECTS)
+	@# LEF paths in the .lyt count from the DEF's folder
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(OBJECTS)/klayout.lyt --lef-files $(KLAYOUT_LEFS) --reference-dir $(realpath $(RESULTS))
+	klayout -zz -rd design_name=phe_engine -rd in_def=$(realpath $(RESULTS))/6_final.def -rd in_files="$(GDS_FILES)" \
+	  -rd seal_file="" -rd out_file=$(RESULTS)/6_final.gds.tmp -rd tech_file=$(OBJECTS)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/6_gds.log 2>&1 \
+	  || { tail -20 $(LOGS)/6_gds.log; false; }
+	@mv $(RESULTS)/6_final.gds.tmp $(RESULTS)/6_final.gds
+	@grep -E 'WARNING|ERROR' $(LOGS)/6_gds.log | sort | uniq -c | head -20 || true
+	@klayout -zz -r $(FLOW_SCRIPTS)/layout_image.py -rd def_file=$(RESULTS)/6_final.def \
+	  -rd lef_files="$(LAYOUT_LEFS)" -rd image=$(REPORTS)/final.png -rd pixels=$(IMAGE_PIXELS) \
+	  > $(LOGS)/6_final_image.log 2>&1 || echo "flow: layout picture failed, see $(LOGS)/6_final_image.log"
+
+# Hand-off views: abstract, netlist, SPEF, SDC, and a Liberty model per corner, one session a corner
+$(STAMPS)/views.sum: $(RESULTS)/6_final.odb FORCE
+	$(call stage_sum,$(RESULTS)/6_final.odb $(SDC_FILE) $(addprefix $(FLOW_SCRIPTS)/,corners.tcl views.tcl),$(VIEWS_SETTINGS))
+
+$(VIEWS)/phe_engine.sdc: $(STAMPS)/views.sum
+	@echo "flow: views"
+	@mkdir -p $(VIEWS)
+	VIEW_STEP=physical $(call OPENROAD_STAGE,7_views,views.tcl)
+	$(foreach corner,$(VIEW_CORNERS),VIEW_STEP=$(corner) $(call OPENROAD_STAGE,7_views_$(corner),views.tcl) && ) true
+	cp $(SDC_FILE) $(VIEWS)/phe_engine.sdc
+	@grep -hE '^views:' $(LOGS)/7_views*.log

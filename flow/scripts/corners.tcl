@@ -1,0 +1,65 @@
+# Common setup for the back-end stages: technology and cell views, and Liberty at each corner named in
+# $::be_corners (ss, ff, tt), one scene a corner. Macros have a typical view only: it serves every corner.
+set flow_dir $::env(FLOW_DIR)
+set results $flow_dir/results
+set reports $flow_dir/reports
+set platform $::env(PLATFORM_DIR)
+file mkdir $reports
+
+# Physical views
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt $::env(SYNTH_VT) {
+  set tag [string map {VT ""} $vt]
+  read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+foreach macro $::env(MACRO_MASTERS) {
+  read_lef $platform/lef/$macro.lef
+}
+
+# Cell libraries of the platform, family and release date
+set lib_families {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
+if {![info exists ::be_corners]} {
+  set ::be_corners {ss ff}
+}
+define_corners {*}$::be_corners
+foreach corner $::be_corners {
+  set tag [string toupper $corner]
+  foreach vt $::env(SYNTH_VT) {
+    foreach {family date} $lib_families {
+      set lib [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${tag}_nldm_${date}.lib*]
+      read_liberty -corner $corner $lib
+    }
+  }
+  foreach macro $::env(MACRO_MASTERS) {
+    read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+  }
+}
+
+# Reads a database and the functional SDC with the platform's wire RC
+proc load_design {odb} {
+  read_db $odb
+  read_sdc $::env(SDC_FILE)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# Test inputs under case analysis hide scan shift paths from repair: free them
+# for repair and put the SDC's values back for the reports
+proc free_test_inputs {} {
+  set ::test_ports [get_ports {scan_en scan_mode}]
+  set ::test_values [lmap port $::test_ports {sta::pin_case_logic_value [sta::get_port_pin $port]}]
+  unset_case_analysis $::test_ports
+}
+proc restore_test_inputs {} {
+  foreach port $::test_ports value $::test_values {
+    if {$value in {0 1}} {
+      set_case_analysis $value $port
+    }
+  }
+}
+
+# Worst slack and total negative slack of one corner, ps
+proc corner_slack {corner min_max} {
+  set path_delay [expr {$min_max eq "min" ? "min" : "max"}]
+  set text [report_checks -scenes $corner -path_delay $path_delay -format end -group_path_count 1]
+  return $text
+}

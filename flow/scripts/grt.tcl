@@ -1,0 +1,111 @@
+# Global route: reads 4_cts.odb, routes signals and clocks on M2-M7 with per-layer capacity adjustments, repairs
+# design rules, setup and hold on global-route parasitics, reports congestion and timing at SS and FF, and writes
+# 5_1_grt.odb with its route guides. Stops with an error while overflow remains.
+set script_dir [file dirname [info script]]
+set ::be_corners {ss ff}
+source $script_dir/corners.tcl
+set ::clock_tree_built 1
+load_design $results/4_cts.odb
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set start_time [clock seconds]
+set hold_margin $::env(HOLD_MARGIN_PS)
+
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
+foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set congestion_iterations 100
+
+# Global routing; the router writes the congestion report only while overflow remains
+proc route_or_stop {args} {
+  global results reports
+  set report $reports/grt_congestion.rpt
+  file delete -force $report
+  if {[catch {global_route -congestion_report_file $report {*}$args} message]} {
+    write_db $results/5_1_grt-failed.odb
+    error "grt: overflow remains ($message); gcells in $report, database in 5_1_grt-failed.odb"
+  }
+}
+
+proc slack_line {label} {
+  set fields {}
+  foreach corner $::be_corners {
+    foreach {check side} {setup max hold min} {
+      set wns [expr {1e12 * min(0.0, [sta::worst_slack_scene $corner $side])}]
+      set tns [expr {1e12 * [sta::total_negative_slack_scene_cmd $corner $side]}]
+      lappend fields [format "%s %s WNS %.1f TNS %.1f" $corner $check $wns $tns]
+    }
+  }
+  return "grt: $label [join $fields {, }] (ps)"
+}
+
+# Hold repair here is a touch-up: at most this share of the cells as new buffers
+set hold_buffer_percent 2
+proc hold_repair {margin} {
+  if {[catch {repair_timing -hold -hold_margin $margin -max_buffer_percent $::hold_buffer_percent} message]} {
+    puts "grt: hold repair stopped: $message"
+  }
+}
+
+route_or_stop -congestion_iterations $congestion_iterations -verbose
+set route_time [expr {[clock seconds] - $start_time}]
+estimate_parasitics -global_routing
+puts [slack_line "routed"]
+
+# Repairs on global-route parasitics; moved and new cells are routed again incrementally
+set insts_before [llength [$block getInsts]]
+if {$::env(GRT_REPAIR)} {
+  global_route -start_incremental
+  # As after the tree: shift paths get design rules and hold, setup is the functional mode's
+  free_test_inputs
+  repair_design
+  restore_test_inputs
+  repair_timing -setup -setup_margin 0
+  hold_repair $hold_margin
+  free_test_inputs
+  hold_repair $hold_margin
+  restore_test_inputs
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+  check_placement -verbose
+  route_or_stop -end_incremental
+  estimate_parasitics -global_routing
+  puts [slack_line "repaired"]
+}
+set repair_cells [expr {[llength [$block getInsts]] - $insts_before}]
+
+# Antenna repair where the technology has rules; ASAP7 has none
+set antenna_rules 0
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer hasDefaultAntennaRule]} {
+    incr antenna_rules
+  }
+}
+if {$antenna_rules > 0} {
+  error "grt: the technology has antenna rules, and this flow names no diode cell"
+}
+
+# Reports
+set worst_paths 10
+foreach corner $::be_corners {
+  report_checks -scenes $corner -path_delay max -group_path_count $worst_paths -sort_by_slack \
+    -fields {slew cap fanout} -digits 1 > $reports/grt_setup_$corner.rpt
+  report_checks -scenes $corner -path_delay min -group_path_count $worst_paths -sort_by_slack \
+    -fields {slew cap fanout} -digits 1 > $reports/grt_hold_$corner.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt_electrical.rpt
+
+set summary [list \
+  [format "grt: no overflow, antenna rules %d, repair cells %d, route %d s, total %d s" \
+    $antenna_rules $repair_cells $route_time [expr {[clock seconds] - $start_time}]] \
+  [slack_line "final"]]
+set fh [open $reports/grt_summary.txt w]
+puts $fh [join $summary \n]
+close $fh
+puts [join $summary \n]
+
+write_guides $results/route.guide
+write_db $results/5_1_grt.odb.tmp
+file rename -force $results/5_1_grt.odb.tmp $results/5_1_grt.odb

@@ -1,0 +1,53 @@
+# Hand-off views from 6_final.odb, one step a session (VIEW_STEP):
+#   physical  abstract LEF, netlist and SPEF (platform's extraction rules)
+#   ss|tt|ff  Liberty timing model of that corner alone, on the SPEF, clocks propagated
+# A timing model counts the clock port's driving cell into every arc, so the model's SDC is the block's
+# without set_driving_cell.
+set script_dir [file dirname [info script]]
+set step $::env(VIEW_STEP)
+set views $::env(FLOW_DIR)/views
+set design phe_engine
+file mkdir $views
+
+if {$step eq "physical"} {
+  read_db $::env(FLOW_DIR)/results/6_final.odb
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  # Netlist without fill, decap and tap cells
+  set physical_only $::env(FILL_CELLS)
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[string match TAPCELL* [$master getName]]} {
+        lappend physical_only [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical_only $views/$design.v
+  define_process_corner -ext_model_index 0 typical
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $views/$design.spef
+  puts "views: $design.lef, $design.v, $design.spef"
+} else {
+  set ::be_corners [list $step]
+  source $script_dir/corners.tcl
+  read_db $results/6_final.odb
+
+  # The block's SDC without input drivers
+  set model_sdc $flow_dir/objects/${design}_views.sdc
+  file mkdir [file dirname $model_sdc]
+  set fh [open $::env(SDC_FILE)]
+  set lines [split [read $fh] \n]
+  close $fh
+  set fh [open $model_sdc w]
+  puts $fh [join [lmap line $lines {
+    if {[regexp {^\s*set_driving_cell\M} $line]} continue
+    set line
+  }] \n]
+  close $fh
+
+  set ::clock_tree_built 1
+  read_sdc $model_sdc
+  set_propagated_clock [all_clocks]
+  read_spef -corner $step $views/$design.spef
+  write_timing_model -scene $step -library_name ${design}_$step -cell_name $design $views/${design}_$step.lib
+  puts "views: ${design}_$step.lib"
+}
