@@ -326,8 +326,12 @@ module trial_caller
   logic [59:0] asm_data;
 
   always_ff @(posedge clk) begin
-    if (x_valid && (x_idx[3:0] != 4'hF)) begin
-      asm_data[{x_idx[3:0], 2'b00} +: 4] <= x_new;
+    // one constant field a branch: synthesis mapped the variable-offset
+    // write of this register wrongly (the word lost its fields)
+    for (int field = 0; field < 15; field++) begin
+      if (x_valid && (x_idx[3:0] == 4'(field))) begin
+        asm_data[4*field +: 4] <= x_new;
+      end
     end
     if (x_valid && (x_idx[3:0] == 4'hF)) begin
       pend_data <= {x_new, asm_data};
