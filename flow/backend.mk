@@ -71,7 +71,7 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sum
 
 # Detailed route, fill, final database, DEF and netlists
 $(STAMPS)/route.sum: $(RESULTS)/5_1_grt.odb FORCE
-	$(call stage_sum,$(RESULTS)/5_1_grt.odb $(SDC_FILE) $(addprefix $(FLOW_SCRIPTS)/,corners.tcl drt.tcl),$(ROUTE_SETTINGS))
+	$(call stage_sum,$(RESULTS)/5_1_grt.odb $(SDC_FILE) $(FLOW_SCRIPTS)/drt.tcl,$(ROUTE_SETTINGS))
 
 $(RESULTS)/6_final.odb: $(STAMPS)/route.sum
 	@echo "flow: route"

@@ -37,6 +37,7 @@ SOUTH_FLUSH_TOL_UM = 0.27
 # which targets each stage is held to
 STAGE_TARGETS = {
     "floorplan": ["util", "depth", "pins", "macros"],
+    "scan": ["chains", "pins"],
     "place": ["slvt", "clones", "balance", "depth", "pins", "macros", "chains"],
     "cts": ["slvt", "clones", "balance", "depth", "clock", "pins", "macros", "chains"],
     "final": ["slvt", "clones", "balance", "depth", "clock", "pins", "macros", "chains"],

@@ -57,9 +57,15 @@ proc restore_test_inputs {} {
   }
 }
 
-# Worst slack and total negative slack of one corner, ps
-proc corner_slack {corner min_max} {
-  set path_delay [expr {$min_max eq "min" ? "min" : "max"}]
-  set text [report_checks -scenes $corner -path_delay $path_delay -format end -group_path_count 1]
-  return $text
+# Worst and total negative slack, setup and hold, at each loaded corner: one line for the log, ps
+proc slack_line {stage label} {
+  set fields {}
+  foreach corner $::be_corners {
+    foreach {check side} {setup max hold min} {
+      set wns [expr {1e12 * min(0.0, [sta::worst_slack_scene $corner $side])}]
+      set tns [expr {1e12 * [sta::total_negative_slack_scene_cmd $corner $side]}]
+      lappend fields [format "%s %s WNS %.1f TNS %.1f" $corner $check $wns $tns]
+    }
+  }
+  return "$stage: $label [join $fields {, }] (ps)"
 }

@@ -100,19 +100,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-proc slack_line {label} {
-  set fields {}
-  foreach corner $::be_corners {
-    foreach {check side} {setup max hold min} {
-      set wns [expr {1e12 * min(0.0, [sta::worst_slack_scene $corner $side])}]
-      set tns [expr {1e12 * [sta::total_negative_slack_scene_cmd $corner $side]}]
-      lappend fields [format "%s %s WNS %.1f TNS %.1f" $corner $check $wns $tns]
-    }
-  }
-  return "cts: $label [join $fields {, }] (ps)"
-}
-puts [slack_line "after tree"]
+puts [slack_line cts "after tree"]
 
 proc hold_repair {margin} {
   if {[catch {repair_timing -hold -hold_margin $margin} message]} {
@@ -132,7 +120,7 @@ foreach corner $::be_corners {
   report_checks -scenes $corner -path_delay min -group_path_count 10 -sort_by_slack -digits 1 \
     > $reports/cts_hold_before_repair_$corner.rpt
 }
-puts [slack_line "before hold repair"]
+puts [slack_line cts "before hold repair"]
 # Hold repair stops at its buffer limit (RSZ-0060): the database is written, with the misses reported
 hold_repair $hold_margin
 free_test_inputs
@@ -172,7 +160,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 
 set summary [list \
   [format "cts: clock cells %d, repair cells %d, %d s" $clock_cells $repair_cells [expr {[clock seconds] - $start_time}]] \
-  [slack_line "final"]]
+  [slack_line cts "final"]]
 set fh [open $reports/cts_summary.txt w]
 puts $fh [join $summary \n]
 close $fh

@@ -7,7 +7,6 @@ set reports $flow_dir/reports
 read_db $results/5_1_grt.odb
 set block [ord::get_db_block]
 set start_time [clock seconds]
-lassign [split $::env(ROUTING_LAYERS) -] bottom_layer top_layer
 
 if {![grt::have_routes]} {
   error "drt: 5_1_grt.odb holds no global route"
@@ -48,8 +47,8 @@ if {$empty_sites > 0} {
 
 # Detailed route
 set route_start [clock seconds]
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $reports/5_route_drc.rpt \
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
+detailed_route -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $reports/5_route_drc.rpt \
   -drc_report_iter_step 5 -verbose 1
 set route_time [expr {[clock seconds] - $route_start}]
 set violations [drt::detailed_route_num_drvs]

@@ -38,15 +38,7 @@ foreach corner $::be_corners {
 }
 sta::redirect_file_end
 
-set fields {}
-foreach corner $::be_corners {
-  foreach {check side} {setup max hold min} {
-    set wns [expr {1e12 * min(0.0, [sta::worst_slack_scene $corner $side])}]
-    set tns [expr {1e12 * [sta::total_negative_slack_scene_cmd $corner $side]}]
-    lappend fields [format "%s %s WNS %.1f TNS %.1f" $corner $check $wns $tns]
-  }
-}
-set summary "finish: [join $fields {, }] (ps, extracted)"
+set summary [slack_line finish "extracted"]
 set fh [open $reports/final_summary.txt w]
 puts $fh $summary
 close $fh

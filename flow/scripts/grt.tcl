@@ -25,20 +25,8 @@ proc route_or_stop {args} {
   file delete -force $report
   if {[catch {global_route -congestion_report_file $report {*}$args} message]} {
     write_db $results/5_1_grt-failed.odb
-    error "grt: overflow remains ($message); gcells in $report, database in 5_1_grt-failed.odb"
+    error "grt: global route failed ($message); overflowing gcells, if any, in $report, database in 5_1_grt-failed.odb"
   }
-}
-
-proc slack_line {label} {
-  set fields {}
-  foreach corner $::be_corners {
-    foreach {check side} {setup max hold min} {
-      set wns [expr {1e12 * min(0.0, [sta::worst_slack_scene $corner $side])}]
-      set tns [expr {1e12 * [sta::total_negative_slack_scene_cmd $corner $side]}]
-      lappend fields [format "%s %s WNS %.1f TNS %.1f" $corner $check $wns $tns]
-    }
-  }
-  return "grt: $label [join $fields {, }] (ps)"
 }
 
 # Hold repair here is a touch-up: at most this share of the cells as new buffers
@@ -52,12 +40,12 @@ proc hold_repair {margin} {
 route_or_stop -congestion_iterations $congestion_iterations -verbose
 set route_time [expr {[clock seconds] - $start_time}]
 estimate_parasitics -global_routing
-puts [slack_line "routed"]
+puts [slack_line grt "routed"]
 
-# Repairs on global-route parasitics; moved and new cells are routed again incrementally
+# Repairs on global-route parasitics, then a full route again: the incremental route
+# (-start_incremental, -end_incremental) stops here with GRT-0228 on an edge's usage
 set insts_before [llength [$block getInsts]]
 if {$::env(GRT_REPAIR)} {
-  global_route -start_incremental
   # As after the tree: shift paths get design rules and hold, setup is the functional mode's
   free_test_inputs
   repair_design
@@ -70,9 +58,9 @@ if {$::env(GRT_REPAIR)} {
   set_placement_padding -global -left 1 -right 1
   detailed_placement
   check_placement -verbose
-  route_or_stop -end_incremental
+  route_or_stop -congestion_iterations $congestion_iterations
   estimate_parasitics -global_routing
-  puts [slack_line "repaired"]
+  puts [slack_line grt "repaired"]
 }
 set repair_cells [expr {[llength [$block getInsts]] - $insts_before}]
 
@@ -100,7 +88,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 set summary [list \
   [format "grt: no overflow, antenna rules %d, repair cells %d, route %d s, total %d s" \
     $antenna_rules $repair_cells $route_time [expr {[clock seconds] - $start_time}]] \
-  [slack_line "final"]]
+  [slack_line grt "final"]]
 set fh [open $reports/grt_summary.txt w]
 puts $fh [join $summary \n]
 close $fh
