@@ -25,7 +25,7 @@ R9   RSM narrowing wraps at ``LANES`` 5 and 6                           medium  
 R10  the macro column does not fit the core height                      high      L of macros: register files west, RSM0/RSM1 south                   floorplan run and its layout picture                        pass (run 4)  
 R11  one loop stage holds a whole multiply                              high      eight balanced stages; cuts moved against placed timing             stage-balance script on placed timing at SS                 miss: spread 339 ps (run 3)
 R12  the outline starts at 63%, not 54%                                 medium    lanes at 11,000 cells; outline from scan-swapped area               utilization script at the floorplan                         pass: 54.4% (run 4)
-R13  west section widths do not add up; ring stage 1 in a pin channel   medium    51 um west section; ring stage 1 in the west strip                  placement picture; ring timing at placement                 see note      
+R13  west section widths do not add up; ring stage 1 in a pin channel   medium    51 um west section; ring stage 1 in the west strip                  placement picture; ring timing at placement                 stage 1 pass, stage 2 at half width (run 4)      
 ===  =================================================================  ========  ==================================================================  ==========================================================  ==============
 
 Second review
@@ -41,3 +41,7 @@ S2     a beat in the skid buffer overwrites the set of the group fitting  high  
 S3     wells accepted after reset before any configuration exists         high      ``ws_tready`` low until the first commit reaches the core           bench run ``reset`` (``ws_tvalid`` high as reset ends)      pass          
 S4     resetting one engine drops ring frames for the engines downstream  high      the ring is outside the functional reset and always forwards        bench run ``ring`` (frames forwarded while ``rst_n`` is low) pass          
 =====  =================================================================  ========  ==================================================================  ==========================================================  ==============
+
+Note: R5's gate-level simulation from random starts belongs to sign-off's
+gatesim check, which has not run on a final netlist yet. R13's ring stage 2
+sits at half the core's width, not two thirds; it is not in a pin channel.

@@ -50,9 +50,10 @@ otherwise. The host must drop ``ctl_req`` for at least one cycle before the
 next request. A request that arrives during reset is not acknowledged until
 the reset ends.
 
-A read acknowledges two ``cfg_clk`` cycles after ``ctl_req`` rises. A plain
-write acknowledges alike. A write of ``COMMIT`` acknowledges once the core
-holds the set, about eight ``cfg_clk`` cycles later.
+A read or a plain write is acknowledged in the ``cfg_clk`` cycle after the
+first edge that samples ``ctl_req`` high. A write of ``COMMIT`` is
+acknowledged once the core holds the set, about four cycles later (at most
+five in the unit test with random clock phases).
 
 Where requests meet
 -------------------
@@ -62,7 +63,8 @@ case                                                       outcome
 =========================================================  ===========================================================================
 two writes to one shadow register                          the later write holds; nothing reaches the core until ``COMMIT``
 a refused ``KEY`` or bounds write                          the register keeps its value; ``ERROR`` bit 0 or 1 is set; acknowledged as usual
-write of 1 to an ``ERROR`` bit in the cycle it is set       the bit stays set: setting wins over clearing
+write of 1 to an ``ERROR`` bit while a refused write       impossible: the port serves one request at a time, so the bit is
+sets it                                                    set and cleared by separate requests, in their order
 a shadow write while a commit is in flight                 impossible: the port acknowledges one request at a time and the commit's
                                                            acknowledge comes last
 ``COMMIT`` while a group is being fitted                   the fitting group and a group already in its bank keep their sets; the set
@@ -73,8 +75,8 @@ a status read while the status snapshot updates             the read returns the
 ``ws_`` beat and reset in one cycle                        the beat is not accepted (``ws_tready`` is 0 in reset)
 NSM, TCM, RSM port use                                     one owner a cycle by construction; no unit reads and writes one address in
                                                            one cycle
-initial calls of the next group and recall writes to TCM   the recall's write goes first; the trial caller holds the next group's
-                                                           normalized stream for that cycle
+initial calls of the next group and recall writes to TCM   the initial call's write goes first; a finished recall word waits in a
+                                                           pending register, and the recall holds its next word until it is written
 =========================================================  ===========================================================================
 
 Reset

@@ -254,6 +254,12 @@ Known limitations
 - The population never exceeds 0xFFFF and the SSE of 64 flows stays below
   2^30, so the bin saturation and ``SSE_SAT`` cannot be reached from the
   ports. Both are implemented and tested in the model.
+- The RTL leaves out the two saturations of the bin update: the population
+  total starts at 0xFFFF and never grows, so they never act, and the RTL
+  matches the model on every bench run. The SSE accumulator is 30 bits for
+  the same reason (64 squares stay below 2^30).
+- Masked slots of a partial group are recalled with the rest; no result
+  leaves for them.
 - Wells are framed by count: eight beats a well. ``ws_tlast`` is expected on
   beat 7 and is not checked.
 

@@ -1,0 +1,19 @@
+Runs
+====
+
+One line a run. WNS and TNS are setup at SS in ps; hold at SS and FF; area is
+standard-cell area. Each run that decided something has a record beside this
+table.
+
+===  =======  ===========  ========  ======  =========  ========  =========  ==========  =======================================
+run  commit   stage        WNS       TNS     hold       overflow  DRC        cells       area um2 / note
+===  =======  ===========  ========  ======  =========  ========  =========  ==========  =======================================
+1    7af0759  placement    -136      -4,942  not run    not run   not run    84,217      13,939; ripple adders (``run1.rst``)
+1    7af0759  clock tree   -143.5    -5,850  FF -6.6    not run   not run    121,258     repair added 30,222 cells
+1    7af0759  global rt.   -166.0    -8,897  SS -2.5    0         not run    121,258     detailed route stopped unfinished
+3    8b570d3  placement    +0.7      0       not run    not run   not run    87,537      14,225 (``run3.rst``)
+4    5dc42e8  placement    +6.4      0       not run    not run   not run    87,468      14,219 (``run4.rst``)
+===  =======  ===========  ========  ======  =========  ========  =========  ==========  =======================================
+
+Runs 1 and 3 carry the trial caller's recall fault (``run3.rst``); their
+timing figures stand, their netlists do not.

@@ -16,25 +16,27 @@ floorplan; clock tree, routing, GDS and the full sign-off run are open.
 ## Targets against results
 
 Figures name the run that made them (`runs/`); "run 4" is the placed database
-of commit `RUN4_COMMIT`.
+of commit `5dc42e8`.
 
 | target | limit | result | source |
 |---|---|---|---|
-| core_clk | 938 ps | placed WNS RUN4_WNS ps at SS, estimated wires | run 4 placement |
+| core_clk | 938 ps | placed WNS +6.4 ps at SS, estimated wires | run 4 placement |
 | cfg_clk | 5 ns | met at placement | run 4 placement |
 | throughput | <= 1,650 cycles/well at 4 lanes | 1,799 at 3 lanes = 1,199 scaled (6 passes a level) | bench `workload` |
 | lane loop latency | <= 8 cycles | 8 (`LOOP_LAT`) | bench `workload` |
 | ring latency | exactly 2 cycles | 2, 26,198 frames | bench `workload` |
-| starting utilization | 54% | RUN4_UTIL% at the floorplan | run 4 floorplan, `scripts/measure.tcl` |
+| starting utilization | 54% | 54.39% at the floorplan | run 4 floorplan, `scripts/measure.tcl` |
 | outline | 1.5:1, long edges W/E | 142.0 x 213.0 um core | run 4 floorplan |
 | pins by edge | W: ring in, ws; E: ring out, rs; N: ctl, clocks, scan | all 825 on their edge; ring bits level | run 4 placement |
 | SLVT share | <= 35% | 0% (LVT only) | run 4 placement |
-| clone loads | <= 24 | RUN4_CLONES | run 4 placement |
-| loop stage balance | worst slacks within 100 ps | RUN4_BALANCE (miss) | run 4 placement |
+| clone loads | <= 24 | worst 18 over 653 copies | run 4 placement |
+| loop stage balance | worst slacks within 100 ps | spread 464 ps (miss) | run 4 placement |
 | loop depth | 8 registers | 8 | run 4 placement |
 | scan | ~16 chains, per clock | 16: 15 core_clk, 1 cfg_clk | run 4 placement, scan-shift test |
-| size | ~50,000 placed cells (estimate) | RUN4_CELLS placed at LANES = 3 (78% over) | run 4 placement |
-| setup/hold at SS and FF, IR drop, DRC, LVS | sign-off | not run (no routed database yet) | |
+| size | ~50,000 placed cells (estimate) | 87,468 placed at LANES = 3 (78% over) | run 4 placement |
+| clock skew, insertion at TT | 40 ps, 300 ps | 94.5 ps, 292.5 ps (run 1's tree, earlier RTL) | run 1 clock tree |
+| setup/hold at SS and FF after routing, IR drop, DRC, LVS | sign-off | not run: no routed database of the current RTL | |
+| bench, coverage, mutants | sign-off function checks | pass (bench 16 of 16, coverage 3 of 3, mutants 2 of 2) | `signoff run --only lock,design,bench,coverage,mutants` at `5dc42e8` |
 
 The cell count is above the estimate with `LANES` at its minimum of 3; the
 specification's section Size gives the measured breakdown. Nothing is padded
@@ -81,7 +83,7 @@ netlist), `measure-floorplan`, `measure-place`, `measure-cts`,
 
 ## Closed and open
 
-Closed (commit `RUN4_COMMIT`):
+Closed (commit `5dc42e8`):
 
 - RTL at full size with `LANES` = 3, every unit and all five macros; the bench
   matches the model bit for bit in all twelve runs; coverage passes.
@@ -93,7 +95,6 @@ Open:
 
 - Loop stage balance misses (`runs/run3.rst` gives the cause and the planned
   moves).
-- Mutants: see `signoff/pending`.
 - Clock tree, routing, GDS, LEF abstract and Liberty views, and the full
   sign-off run in both modes (issue of the first full pass): the back-end
   scripts exist (`flow/backend.mk`) and ran clock tree synthesis and global
