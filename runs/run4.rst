@@ -31,3 +31,35 @@ Ring stage 1 sits in the west strip (its 256 flip-flops at a mean x of
 two thirds; no ring register is in a pin channel.
 
 ``signoff run --early`` on this database: see the README.
+
+Clock tree and global route
+---------------------------
+
+``make grt`` on the placed database, 8 threads: clock tree and repair
+9 minutes, TT clock report 1 minute, global route with repair 14 minutes.
+``runs/run4_cts_grt_excerpt.txt`` holds the tools' lines.
+
+==========================  ===============  ===============
+point                       setup WNS / TNS  hold WNS / TNS
+==========================  ===============  ===============
+after the tree, SS          -21.9 / -74.5    -125.8 / -70,394
+after the tree, FF          met              -91.0 / -61,750
+after repair, SS            -7.2 / -14.8     met
+after repair, FF            met              met
+global route, SS            -41.1 / -965     met
+after repair on routes, SS  -16.0 / -85.3    met
+==========================  ===============  ===============
+
+At TT the ``core_clk`` tree reaches 19,450 register sinks with latencies of
+252.6 to 331.5 ps: 78.9 ps of skew against the 40 ps target and 285.6 ps mean
+insertion against 300. ``cfg_clk``: 8.7 ps skew, 103.2 ps insertion. Hold
+repair added 29,305 cells and stopped once at the buffer limit (RSZ-0060);
+the second pass met hold at both corners. The hold misses come from the
+registers behind clock gates, which the tree clocks later than the ungated
+registers that feed them; balancing the gated branches is the next fix, and
+would also return most of the 29,305 buffers (the design grew from 87,468 to
+120,665 cells).
+
+Global route had no overflow: M2 48%, M3 49%, M4 21%, M5 10%, M6 5%, M7 1%,
+738,318 um of wire. Detailed routing started on this database; it had not
+finished when this record was written.

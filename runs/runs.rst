@@ -13,6 +13,8 @@ run  commit   stage        WNS       TNS     hold       overflow  DRC        cel
 1    7af0759  global rt.   -166.0    -8,897  SS -2.5    0         not run    121,258     detailed route stopped unfinished
 3    8b570d3  placement    +0.7      0       not run    not run   not run    87,537      14,225 (``run3.rst``)
 4    5dc42e8  placement    +6.4      0       not run    not run   not run    87,468      14,219 (``run4.rst``)
+4    5dc42e8  clock tree   -7.2      -14.8   met SS/FF  not run   not run    120,665     repair added 29,305 cells
+4    5dc42e8  global rt.   -16.0     -85.3   met SS/FF  0         not run    122,073     1,408 repair cells
 ===  =======  ===========  ========  ======  =========  ========  =========  ==========  =======================================
 
 Runs 1 and 3 carry the trial caller's recall fault (``run3.rst``); their

@@ -11,7 +11,8 @@ specification is `spec/phe_engine.rst`; the physical plan is `doc/plan.rst`.
 ![placed layout, run 4](runs/run4_place.png)
 
 **Status: not signed off.** The design is placed at full size on the planned
-floorplan; clock tree, routing, GDS and the full sign-off run are open.
+floorplan and globally routed with no overflow; detailed routing, GDS and the
+full sign-off run are open.
 
 ## Targets against results
 
@@ -34,7 +35,8 @@ of commit `5dc42e8`.
 | loop depth | 8 registers | 8 | run 4 placement |
 | scan | ~16 chains, per clock | 16: 15 core_clk, 1 cfg_clk | run 4 placement, scan-shift test |
 | size | ~50,000 placed cells (estimate) | 87,468 placed at LANES = 3 (78% over) | run 4 placement |
-| clock skew, insertion at TT | 40 ps, 300 ps | 94.5 ps, 292.5 ps (run 1's tree, earlier RTL) | run 1 clock tree |
+| clock skew, insertion at TT | 40 ps, 300 ps | 78.9 ps (miss), 285.6 ps | run 4 clock tree |
+| setup and hold after the tree and global route | met at SS and FF | setup -16.0 ps at SS (TNS -85.3), hold met at SS and FF; no overflow | run 4 global route, estimated parasitics |
 | setup/hold at SS and FF after routing, IR drop, DRC, LVS | sign-off | not run: no routed database of the current RTL | |
 | bench, coverage, mutants | sign-off function checks | pass (bench 16 of 16, coverage 3 of 3, mutants 2 of 2) | `signoff run --only lock,design,bench,coverage,mutants` at `5dc42e8` |
 
@@ -95,10 +97,11 @@ Open:
 
 - Loop stage balance misses (`runs/run3.rst` gives the cause and the planned
   moves).
-- Clock tree, routing, GDS, LEF abstract and Liberty views, and the full
-  sign-off run in both modes (issue of the first full pass): the back-end
-  scripts exist (`flow/backend.mk`) and ran clock tree synthesis and global
-  routing on an earlier placement only.
+- Detailed routing, GDS, LEF abstract and Liberty views, and the full
+  sign-off run in both modes: the back-end scripts exist (`flow/backend.mk`);
+  run 4 reached global routing (setup -16.0 ps at SS, no overflow).
+- Clock skew 78.9 ps against 40: branches behind clock gates are clocked
+  late, which also costs 29,305 hold buffers (`runs/run4.rst`).
 - Lane placement guides: the placer diverges with region guides (GPL-0304),
   so lanes are placed by connectivity.
 - The cell count stays 78% over the estimate at the minimum lane count.
