@@ -1,8 +1,10 @@
 # Back end of the block flow for phe_engine on ASAP7: clock tree, global and detailed routing, fill, GDS and
 # hand-off views. flow.mk includes this file at its end; each stage reruns when the hash of its inputs changes.
 
-# Hold margin at SS and FF, ps
-HOLD_MARGIN_PS ?= 20
+# Hold margin at SS and FF on top of the SDC's 8 ps uncertainty, ps: room for the routed parasitics
+HOLD_MARGIN_PS ?= 10
+# Hold margin of the scan shift paths at SS and FF, on top of the same uncertainty, ps
+SHIFT_HOLD_MARGIN_PS ?= 4
 # Signal and clock routing layers
 ROUTING_LAYERS ?= M2-M7
 # Global-route capacity reduction, layer and fraction
@@ -20,13 +22,13 @@ VIEW_CORNERS ?= ss tt ff
 # Extraction rules of the platform
 RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 
-export HOLD_MARGIN_PS ROUTING_LAYERS GRT_ADJUSTMENTS GRT_REPAIR DRT_END_ITERATION FILL_CELLS GDS_ALLOW_EMPTY RCX_RULES
+export HOLD_MARGIN_PS SHIFT_HOLD_MARGIN_PS ROUTING_LAYERS GRT_ADJUSTMENTS GRT_REPAIR DRT_END_ITERATION FILL_CELLS GDS_ALLOW_EMPTY RCX_RULES
 
 VIEWS   := $(FLOW_DIR)/views
 OBJECTS := $(FLOW_DIR)/objects
 
-CTS_SETTINGS   := $(HOLD_MARGIN_PS) $(DONT_USE_CELLS)
-GRT_SETTINGS   := $(ROUTING_LAYERS) $(GRT_ADJUSTMENTS) $(GRT_REPAIR) $(HOLD_MARGIN_PS)
+CTS_SETTINGS   := $(HOLD_MARGIN_PS) $(SHIFT_HOLD_MARGIN_PS) $(DONT_USE_CELLS)
+GRT_SETTINGS   := $(ROUTING_LAYERS) $(GRT_ADJUSTMENTS) $(GRT_REPAIR) $(HOLD_MARGIN_PS) $(SHIFT_HOLD_MARGIN_PS)
 ROUTE_SETTINGS := $(ROUTING_LAYERS) $(DRT_END_ITERATION) $(FILL_CELLS)
 FINISH_SETTINGS := $(GDS_ALLOW_EMPTY) $(RCX_RULES)
 VIEWS_SETTINGS := $(VIEW_CORNERS) $(RCX_RULES)
@@ -50,7 +52,7 @@ views: $(VIEWS)/phe_engine.sdc
 
 # Clock tree, repair at SS and FF, then clock figures at TT in a session of their own
 $(STAMPS)/cts.sum: $(RESULTS)/3_place.odb FORCE
-	$(call stage_sum,$(RESULTS)/3_place.odb $(SDC_FILE) $(addprefix $(FLOW_SCRIPTS)/,corners.tcl cts.tcl clock_tt.tcl),$(CTS_SETTINGS))
+	$(call stage_sum,$(RESULTS)/3_place.odb $(SDC_FILE) $(addprefix $(FLOW_SCRIPTS)/,corners.tcl cts.tcl gate_balance.tcl clock_tt.tcl),$(CTS_SETTINGS))
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum
 	@mkdir -p $(REPORTS) $(LOGS)

@@ -20,6 +20,9 @@ set root_buffer BUFx12_ASAP7_75t_$cell_tag
 set macro_clock_names {clk wclk rclk}
 # Hold margin at every corner, ps
 set hold_margin $::env(HOLD_MARGIN_PS)
+# Hold margin for the scan shift paths, ps: a shift link is a flop-to-flop wire, and each ps of margin there
+# costs a delay cell on most of the 20,000 links
+set shift_hold_margin $::env(SHIFT_HOLD_MARGIN_PS)
 
 # Macro clock pins leave the net: the tree builder would put them on a tree of their own
 set macro_clock_pins {}
@@ -95,12 +98,20 @@ foreach {iterm root} $macro_clock_pins {
     [[$iterm getMTerm] getName] $best [ord::dbu_to_microns $best_distance]]
 }
 
+# Clock gates fed earlier by their own subtree's latency, so that gated and ungated registers are clocked
+# together (gate_balance.tcl); arrivals from the propagated tree
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source $script_dir/gate_balance.tcl
+lassign [gate_balance::run $block $reports/gate_balance.tsv {core_clk cfg_clk}] moved gates removed
+puts "cts: $moved of $gates clock gates moved to earlier tree nets, $removed tree cells without loads removed"
+
 # Port budgets from the built tree: the SDC again, clocks propagated
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-puts [slack_line cts "after tree"]
+puts [slack_line cts "after tree and gate balance"]
 
 proc hold_repair {margin} {
   if {[catch {repair_timing -hold -hold_margin $margin} message]} {
@@ -121,11 +132,15 @@ foreach corner $::be_corners {
     > $reports/cts_hold_before_repair_$corner.rpt
 }
 puts [slack_line cts "before hold repair"]
-# Hold repair stops at its buffer limit (RSZ-0060): the database is written, with the misses reported
+# Hold repair stops at its buffer limit (RSZ-0060): the database is written, with the misses reported.
+# The delay cells, barred with the other *xp* cells, serve hold repair alone: one replaces several buffers.
+set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
+unset_dont_use $delay_cells
 hold_repair $hold_margin
 free_test_inputs
-hold_repair $hold_margin
+hold_repair $shift_hold_margin
 restore_test_inputs
+set_dont_use $delay_cells
 set repair_cells [expr {[llength [$block getInsts]] - $insts_before - $clock_cells}]
 
 set_placement_padding -global -left 1 -right 1

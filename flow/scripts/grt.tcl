@@ -11,6 +11,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set start_time [clock seconds]
 set hold_margin $::env(HOLD_MARGIN_PS)
+# Hold margin for the scan shift paths, ps: a shift link is a flop-to-flop wire, and each ps of margin there
+# costs a delay cell on most of the 20,000 links
+set shift_hold_margin $::env(SHIFT_HOLD_MARGIN_PS)
 
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
 foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
@@ -51,10 +54,14 @@ if {$::env(GRT_REPAIR)} {
   repair_design
   restore_test_inputs
   repair_timing -setup -setup_margin 0
+  # Delay cells for hold alone, as after the tree
+  set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
+  unset_dont_use $delay_cells
   hold_repair $hold_margin
   free_test_inputs
-  hold_repair $hold_margin
+  hold_repair $shift_hold_margin
   restore_test_inputs
+  set_dont_use $delay_cells
   set_placement_padding -global -left 1 -right 1
   detailed_placement
   check_placement -verbose
