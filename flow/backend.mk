@@ -13,6 +13,8 @@ GRT_ADJUSTMENTS ?= M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.1 M7 0.1
 GRT_REPAIR ?= 1
 # Detailed-route iterations, at most
 DRT_END_ITERATION ?= 64
+# Timing ECO rounds on the routed database, at most
+ECO_ROUNDS ?= 2
 # Fill: the platform's filler and decap cells in the flops' Vt
 FILL_CELLS := $(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(subst VT,,$(firstword $(SYNTH_VT))))
 # Cells without a layout stay black boxes in the GDS
@@ -22,7 +24,7 @@ VIEW_CORNERS ?= ss tt ff
 # Extraction rules of the platform
 RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 
-export HOLD_MARGIN_PS SHIFT_HOLD_MARGIN_PS ROUTING_LAYERS GRT_ADJUSTMENTS GRT_REPAIR DRT_END_ITERATION FILL_CELLS GDS_ALLOW_EMPTY RCX_RULES
+export HOLD_MARGIN_PS SHIFT_HOLD_MARGIN_PS ECO_ROUNDS ROUTING_LAYERS GRT_ADJUSTMENTS GRT_REPAIR DRT_END_ITERATION FILL_CELLS GDS_ALLOW_EMPTY RCX_RULES
 
 VIEWS   := $(FLOW_DIR)/views
 OBJECTS := $(FLOW_DIR)/objects
@@ -30,6 +32,7 @@ OBJECTS := $(FLOW_DIR)/objects
 CTS_SETTINGS   := $(HOLD_MARGIN_PS) $(SHIFT_HOLD_MARGIN_PS) $(DONT_USE_CELLS)
 GRT_SETTINGS   := $(ROUTING_LAYERS) $(GRT_ADJUSTMENTS) $(GRT_REPAIR) $(HOLD_MARGIN_PS) $(SHIFT_HOLD_MARGIN_PS)
 ROUTE_SETTINGS := $(ROUTING_LAYERS) $(DRT_END_ITERATION) $(FILL_CELLS)
+ECO_SETTINGS := $(ROUTE_SETTINGS) $(GRT_ADJUSTMENTS) $(HOLD_MARGIN_PS) $(SHIFT_HOLD_MARGIN_PS) $(ECO_ROUNDS) $(RCX_RULES) $(DONT_USE_CELLS)
 FINISH_SETTINGS := $(GDS_ALLOW_EMPTY) $(RCX_RULES)
 VIEWS_SETTINGS := $(VIEW_CORNERS) $(RCX_RULES)
 
@@ -42,11 +45,12 @@ KLAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 # Runs the OpenROAD session of a stage; $(1) log name, $(2) script
 OPENROAD_STAGE = $(OPENROAD_RUN) -log $(LOGS)/$(1).log $(FLOW_SCRIPTS)/$(2) 2>&1 > /dev/null
 
-.PHONY: grt views
+.PHONY: cts grt route eco finish views
 
 cts: $(RESULTS)/4_cts.odb
 grt: $(RESULTS)/5_1_grt.odb
-route: $(RESULTS)/6_final.odb
+route: $(RESULTS)/5_2_route.odb
+eco: $(RESULTS)/6_final.odb
 finish: $(RESULTS)/6_final.gds
 views: $(VIEWS)/phe_engine.sdc
 
@@ -71,14 +75,23 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sum
 	$(call OPENROAD_STAGE,5_1_grt,grt.tcl)
 	@grep -E '^grt:' $(LOGS)/5_1_grt.log
 
-# Detailed route, fill, final database, DEF and netlists
+# Detailed route and fill
 $(STAMPS)/route.sum: $(RESULTS)/5_1_grt.odb FORCE
 	$(call stage_sum,$(RESULTS)/5_1_grt.odb $(SDC_FILE) $(FLOW_SCRIPTS)/drt.tcl,$(ROUTE_SETTINGS))
 
-$(RESULTS)/6_final.odb: $(STAMPS)/route.sum
+$(RESULTS)/5_2_route.odb: $(STAMPS)/route.sum
 	@echo "flow: route"
 	$(call OPENROAD_STAGE,5_2_route,drt.tcl)
 	@grep -E '^drt:' $(LOGS)/5_2_route.log
+
+# Timing ECO on extracted parasitics; final database, DEF and netlists
+$(STAMPS)/eco.sum: $(RESULTS)/5_2_route.odb FORCE
+	$(call stage_sum,$(RESULTS)/5_2_route.odb $(SDC_FILE) $(addprefix $(FLOW_SCRIPTS)/,corners.tcl eco.tcl),$(ECO_SETTINGS))
+
+$(RESULTS)/6_final.odb: $(STAMPS)/eco.sum
+	@echo "flow: eco"
+	$(call OPENROAD_STAGE,5_3_eco,eco.tcl)
+	@grep -E '^eco:' $(LOGS)/5_3_eco.log
 
 # Final timing on extracted parasitics, GDS by KLayout (macros empty), layout picture
 $(STAMPS)/finish.sum: $(RESULTS)/6_final.odb FORCE

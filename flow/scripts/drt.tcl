@@ -1,5 +1,5 @@
 # Detailed route: reads 5_1_grt.odb, fills every row gap with filler and decap cells, routes on M2-M7 along the
-# global route's guides and writes 5_2_route.odb, then 6_final.odb, 6_final.def and the final netlists.
+# global route's guides and writes 5_2_route.odb. The timing ECO stage (eco.tcl) writes the final database.
 # Fill goes in before routing, so that the router and its checker see the decaps' M1.
 set flow_dir $::env(FLOW_DIR)
 set results $flow_dir/results
@@ -56,19 +56,6 @@ set violations [drt::detailed_route_num_drvs]
 write_db $results/5_2_route.odb.tmp
 file rename -force $results/5_2_route.odb.tmp $results/5_2_route.odb
 
-# Final database, DEF and netlists: without physical-only cells, and with every cell and supply pin
-set physical_only $::env(FILL_CELLS)
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[string match TAPCELL* [$master getName]]} {
-      lappend physical_only [$master getName]
-    }
-  }
-}
-write_def $results/6_final.def
-write_verilog -remove_cells $physical_only $results/6_final.v
-write_verilog -include_pwr_gnd $results/6_final_pg.v
-
 set summary [format "drt: %d violations, route %d s, total %d s" $violations $route_time \
   [expr {[clock seconds] - $start_time}]]
 set fh [open $reports/drt_summary.txt w]
@@ -76,8 +63,6 @@ puts $fh $summary
 close $fh
 puts $summary
 
-write_db $results/6_final.odb.tmp
-file rename -force $results/6_final.odb.tmp $results/6_final.odb
 if {$violations > 0} {
   puts "drt: [format %d $violations] violations remain, see $reports/5_route_drc.rpt"
 }

@@ -1,0 +1,147 @@
+# Timing ECO on the routed block: reads 5_2_route.odb, extracts parasitics with the platform's rules and reads
+# them at SS and FF (one read_spef a corner); where setup or hold misses remain, removes the fill, repairs
+# setup at SS and hold at SS and FF, legalizes only the new and resized cells, destroys the wires of every net
+# whose pins changed or moved, routes those nets again (incremental global route, detailed route) and fills
+# again. Writes 6_final.odb, 6_final.def and the final netlists, and eco_summary.txt with the slack before and
+# after. With no miss, the routed database passes unchanged.
+set script_dir [file dirname [info script]]
+set ::be_corners {ss ff}
+source $script_dir/corners.tcl
+set ::clock_tree_built 1
+load_design $results/5_2_route.odb
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set start_time [clock seconds]
+set_dont_use $::env(DONT_USE_CELLS)
+
+set hold_margin $::env(HOLD_MARGIN_PS)
+set shift_hold_margin $::env(SHIFT_HOLD_MARGIN_PS)
+# Rounds of repair and reroute at most: each reroute shifts neighbouring wires a little
+set eco_rounds $::env(ECO_ROUNDS)
+set fill_cells $::env(FILL_CELLS)
+
+# Routing layers and global-route capacities as in the global route stage: the incremental route keeps them
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
+foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ASAP7 has one set of extraction rules
+define_process_corner -ext_model_index 0 typical
+proc extract_and_read {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::results/eco.spef
+  foreach corner $::be_corners {
+    read_spef -corner $corner $::results/eco.spef
+  }
+}
+
+# Worst setup and hold slack over the loaded corners, ps, with the test inputs free (shift paths too)
+proc worst {side} {
+  expr {1e12 * [sta::worst_slack_cmd $side]}
+}
+
+# Instance state: master and location, to find what a repair changed
+proc snapshot {block} {
+  set state [dict create]
+  foreach inst [$block getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $state
+}
+
+extract_and_read
+puts [slack_line eco "routed"]
+set before [slack_line eco "routed"]
+set rounds_run 0
+set changed_total 0
+
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  free_test_inputs
+  set hold_worst [worst min]
+  restore_test_inputs
+  set setup_worst [worst max]
+  if {$setup_worst >= 0 && $hold_worst >= 0} break
+  incr rounds_run
+
+  remove_fillers
+  set state [snapshot $block]
+  # Unchanged cells stay where they are: only new and resized cells move in legalization
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0
+  # The delay cells serve hold repair alone, as in the earlier stages
+  set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $hold_margin
+  free_test_inputs
+  repair_timing -hold -hold_margin $shift_hold_margin
+  restore_test_inputs
+  set_dont_use $delay_cells
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+
+  # Nets of new, resized or moved instances lose their wires and are routed again
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $state $name] && [dict get $state $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  incr changed_total [dict size $touched]
+  puts "eco: round $round, [dict size $touched] nets rerouted"
+  global_route -end_incremental
+  detailed_route -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $reports/eco_drc_$round.rpt -verbose 1
+  filler_placement $fill_cells
+  global_connect
+  extract_and_read
+  puts [slack_line eco "round $round"]
+}
+
+set violations [expr {$rounds_run ? [drt::detailed_route_num_drvs] : "unchanged"}]
+check_placement -verbose
+
+# Final database, DEF and netlists: without physical-only cells, and with every cell and supply pin
+set physical_only $fill_cells
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[string match TAPCELL* [$master getName]]} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_def $results/6_final.def
+write_verilog -remove_cells $physical_only $results/6_final.v
+write_verilog -include_pwr_gnd $results/6_final_pg.v
+
+set summary [list $before [slack_line eco "final"] \
+  [format "eco: %d rounds, %d nets rerouted, router violations %s, %d s" $rounds_run $changed_total \
+    $violations [expr {[clock seconds] - $start_time}]]]
+set fh [open $reports/eco_summary.txt w]
+puts $fh [join $summary \n]
+close $fh
+puts [join $summary \n]
+
+write_db $results/6_final.odb.tmp
+file rename -force $results/6_final.odb.tmp $results/6_final.odb
