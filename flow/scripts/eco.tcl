@@ -1,9 +1,12 @@
 # Timing ECO on the routed block: reads 5_2_route.odb, extracts parasitics with the platform's rules and reads
 # them at SS and FF (one read_spef a corner); where setup or hold misses remain, removes the fill, repairs
-# setup at SS and hold at SS and FF, legalizes only the new and resized cells, destroys the wires of every net
-# whose pins changed or moved, routes those nets again (incremental global route, detailed route) and fills
-# again. Writes 6_final.odb, 6_final.def and the final netlists, and eco_summary.txt with the slack before and
-# after. With no miss, the routed database passes unchanged.
+# setup at SS and hold at SS and FF, legalizes only the new and resized cells, routes every signal net again
+# along a new global route and fills again. Writes 6_final.odb, 6_final.def and the final netlists, and
+# eco_summary.txt with the slack before and after. With no miss, the routed database passes unchanged.
+#
+# Why a whole reroute: guides read back from the database do not follow the repaired nets (the incremental
+# global route in a new session starts from no routing), and the router then finds pins outside the guides.
+# A full global route takes under a minute here and the detailed route about 18; slack moves by a few ps.
 set script_dir [file dirname [info script]]
 set ::be_corners {ss ff}
 source $script_dir/corners.tcl
@@ -16,6 +19,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 set hold_margin $::env(HOLD_MARGIN_PS)
 set shift_hold_margin $::env(SHIFT_HOLD_MARGIN_PS)
+# Global-route congestion iterations, as in the global route stage
+set congestion_iterations 100
 # Rounds of repair and reroute at most: each reroute shifts neighbouring wires a little
 set eco_rounds $::env(ECO_ROUNDS)
 set fill_cells $::env(FILL_CELLS)
@@ -41,13 +46,23 @@ proc worst {side} {
   expr {1e12 * [sta::worst_slack_cmd $side]}
 }
 
-# Instance state: master and location, to find what a repair changed
+# Instance state (master and location) and net state (its pins), to find what a repair changed
 proc snapshot {block} {
-  set state [dict create]
+  set insts [dict create]
   foreach inst [$block getInsts] {
-    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    dict set insts [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
-  return $state
+  set nets [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set nets [$net getName] [net_pins $net]
+  }
+  return [list $insts $nets]
+}
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+  lappend pins {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+  return [lsort $pins]
 }
 
 extract_and_read
@@ -72,7 +87,6 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       $inst setPlacementStatus LOCKED
     }
   }
-  global_route -start_incremental
   repair_timing -setup -setup_margin 0
   # The delay cells serve hold repair alone, as in the earlier stages
   set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
@@ -90,28 +104,23 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
   }
 
-  # Nets of new, resized or moved instances lose their wires and are routed again
-  set touched [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[dict exists $state $name] && [dict get $state $name] eq $now} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
+  # Changed nets, counted for the record; then every signal wire goes, and the nets follow a new global route
+  lassign $state inst_state net_state
+  set changed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $net_state $name] || [dict get $net_state $name] ne [net_pins $net]} {
+      incr changed
     }
-  }
-  dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
-  incr changed_total [dict size $touched]
-  puts "eco: round $round, [dict size $touched] nets rerouted"
-  global_route -end_incremental
+  incr changed_total $changed
+  puts "eco: round $round, $changed nets changed, every signal net rerouted"
+  global_route -congestion_iterations $congestion_iterations
   detailed_route -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $reports/eco_drc_$round.rpt -verbose 1
   filler_placement $fill_cells
   global_connect
@@ -136,7 +145,7 @@ write_verilog -remove_cells $physical_only $results/6_final.v
 write_verilog -include_pwr_gnd $results/6_final_pg.v
 
 set summary [list $before [slack_line eco "final"] \
-  [format "eco: %d rounds, %d nets rerouted, router violations %s, %d s" $rounds_run $changed_total \
+  [format "eco: %d rounds, %d nets changed, router violations %s, %d s" $rounds_run $changed_total \
     $violations [expr {[clock seconds] - $start_time}]]]
 set fh [open $reports/eco_summary.txt w]
 puts $fh [join $summary \n]
