@@ -113,21 +113,61 @@ module lane
   assign sig_well = well_q[10];
   assign sig_flow = flow_q[10];
 
-  // rate table, written between passes, read with the clone stage's well
-  logic [RATE_W-1:0] cf_table [WELLS];
-  logic [RATE_W-1:0] ie_table [WELLS];
-  logic [RATE_W-1:0] rd_cf;
-  logic [RATE_W-1:0] rd_ie;
+  // rate table, written between passes as radix-4 Booth digits
+  // Storing the digits takes the encoding off the read, which starts loop
+  // stage 0; the read selects by a one-hot copy of the clone stage's well.
+  localparam int CODE_W = 21;
+
+  logic [CODE_W-1:0] cf_code_in;
+  logic [CODE_W-1:0] ie_code_in;
+  logic [CODE_W-1:0] cf_table [WELLS];
+  logic [CODE_W-1:0] ie_table [WELLS];
+  logic [CODE_W-1:0] rd_cf;
+  logic [CODE_W-1:0] rd_ie;
+  logic [WELLS-1:0]  cf_well_hot;
+  logic [WELLS-1:0]  ie_well_hot;
+
+  // digit i of rate r: one = r[2i] ^ r[2i-1], two for 011 and 100, neg = r[2i+1]
+  function automatic logic [CODE_W-1:0] booth_code(input logic [RATE_W-1:0] rate);
+    logic [15:0] bits;
+    logic [6:0]  one;
+    logic [6:0]  two;
+    logic [6:0]  neg;
+
+    bits = {1'b0, rate, 1'b0};
+    for (int i = 0; i < 7; i++) begin
+      one[i] = bits[2*i+1] ^ bits[2*i];
+      two[i] = (bits[2*i+2] & ~bits[2*i+1] & ~bits[2*i]) | (~bits[2*i+2] & bits[2*i+1] & bits[2*i]);
+      neg[i] = bits[2*i+2];
+    end
+    booth_code = {neg, two, one};
+  endfunction
+
+  assign cf_code_in = booth_code(rate_cf);
+  assign ie_code_in = booth_code(rate_ie);
 
   always_ff @(posedge gclk) begin
     if (rate_we) begin
-      cf_table[rate_well] <= rate_cf;
-      ie_table[rate_well] <= rate_ie;
+      cf_table[rate_well] <= cf_code_in;
+      ie_table[rate_well] <= ie_code_in;
     end
   end
 
-  assign rd_cf = cf_table[well_q[0]];
-  assign rd_ie = ie_table[well_q[0]];
+  // one copy per table, kept apart so each drives 21 loads
+  (* keep *)
+  always_ff @(posedge gclk) begin
+    cf_well_hot <= WELLS'(1) << slot_well;
+    ie_well_hot <= WELLS'(1) << slot_well;
+  end
+
+  always_comb begin
+    rd_cf = '0;
+    rd_ie = '0;
+    for (int w = 0; w < WELLS; w++) begin
+      rd_cf = rd_cf | ({CODE_W{cf_well_hot[w]}} & cf_table[w]);
+      rd_ie = rd_ie | ({CODE_W{ie_well_hot[w]}} & ie_table[w]);
+    end
+  end
 
   // population bins
   logic [15:0] stay6 [BINS];
@@ -161,8 +201,8 @@ module lane
       .slot_adv(slot_adv),
       .slot_sel(slot_sel[2*k +: 2]),
       .slot_len(slot_len[4*k +: 4]),
-      .rate_cf(rd_cf),
-      .rate_ie(rd_ie),
+      .code_cf(rd_cf),
+      .code_ie(rd_ie),
       .stay_below(stay_below),
       .ext_above(ext_above),
       .stay6(stay6[k]),

@@ -19,9 +19,9 @@ module lane_bin
   input  logic [1:0]  slot_sel,
   input  logic [3:0]  slot_len,
 
-  // rate pair of the clone stage's well
-  input  logic [13:0] rate_cf,
-  input  logic [13:0] rate_ie,
+  // Booth digits {neg, two, one} of the clone stage's well's rates
+  input  logic [20:0] code_cf,
+  input  logic [20:0] code_ie,
 
   // neighbours at stage 6: stay of bin k-1, ext of bin k+1
   input  logic [15:0] stay_below,
@@ -61,10 +61,7 @@ module lane_bin
   logic [15:0] p7;
   logic [15:0] p0;
   logic [1:0]  sel0;
-  logic [13:0] rate_c;
-  logic [6:0]  one_c;
-  logic [6:0]  two_c;
-  logic [6:0]  neg_c;
+  logic [20:0] code_c;
   logic [6:0]  one0;
   logic [6:0]  two0;
   logic [6:0]  neg0;
@@ -72,37 +69,17 @@ module lane_bin
   logic [3:0]  len0;
   logic        adv0;
 
-  // rate select and radix-4 Booth encoding ahead of stage 0
+  // EXT/CF digit select ahead of stage 0; NONE gives digit 0
   // The rate enters stage 0 as registered digit controls, so each register
   // drives one partial-product row (17 to 19 loads) rather than two.
-  always_comb begin
-    case (sel_c)
-      SEL_EXT: rate_c = rate_ie;
-      SEL_CF: rate_c = rate_cf;
-      default: rate_c = 14'd0;
-    endcase
-  end
-
-  for (genvar i = 0; i < 7; i++) begin : g_encode
-    logic b0;
-
-    if (i == 0) begin : g_lsb
-      assign b0 = 1'b0;
-    end else begin : g_mid
-      assign b0 = rate_c[2*i-1];
-    end
-
-    assign one_c[i] = rate_c[2*i] ^ b0;
-    assign two_c[i] = (rate_c[2*i+1] & ~rate_c[2*i] & ~b0) | (~rate_c[2*i+1] & rate_c[2*i] & b0);
-    assign neg_c[i] = rate_c[2*i+1];
-  end
+  assign code_c = ({21{sel_c == SEL_EXT}} & code_ie) | ({21{sel_c == SEL_CF}} & code_cf);
 
   always_ff @(posedge gclk) begin
     p0 <= first_c ? P_INIT : p7;
     sel0 <= sel_c;
-    one0 <= one_c;
-    two0 <= two_c;
-    neg0 <= neg_c;
+    one0 <= code_c[6:0];
+    two0 <= code_c[13:7];
+    neg0 <= code_c[20:14];
     len0 <= len_c;
     adv0 <= adv_c;
   end
@@ -110,7 +87,7 @@ module lane_bin
   // kept apart: synthesis would merge the two equal copies
   (* keep *)
   always_ff @(posedge gclk) begin
-    top0 <= {2{rate_c[13]}};
+    top0 <= {2{code_c[20]}};
   end
 
   // stage 1: radix-4 Booth partial products of p0 and the stage-0 rate digits

@@ -372,8 +372,9 @@ when the same well's next flow arrives (slot ``t`` of a pass is flow
 =====  ===========================================================
 stage  work
 =====  ===========================================================
-0      input register: bins, select, advance, first, stall
-1      rate select per bin, radix-4 Booth partial products
+0      input register: bins, select, advance, first, stall; the bin's
+       rate digits by its select
+1      radix-4 Booth partial products
 2      partial product compression, first half
 3      partial product compression, second half
 4      carry-propagate add, low half and both high-half sums
@@ -393,9 +394,10 @@ passes.
 Broadcast: the measured signal, the bin selects, lengths and advance, and the
 stall leave ``bcast`` from one source register each, pass one registered clone
 per lane, then one per bin group inside the lane, each copy driving at most 24
-loads after placement. Clones carry ``keep``. Each lane reads the rate pair for
-the slot's well from its own eight-entry table one stage ahead and clones it
-per bin.
+loads after placement. Clones carry ``keep``. Each lane holds the eight wells'
+rate pairs as radix-4 Booth digits in its own table, encoded when written. The
+clone stage holds a one-hot copy of the slot's well for each table, which
+selects the pair, and each bin takes its digits (IE, CF or none) into stage 0.
 
 Clocks, resets and modes
 ------------------------

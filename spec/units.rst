@@ -67,8 +67,8 @@ port               dir  width  meaning
 slot bundle        in          as above
 ``rate_we``        in   1      write the rate table (between passes only)
 ``rate_well``      in   3      well
-``rate_cf``        in   14     CF
-``rate_ie``        in   14     IE
+``rate_cf``        in   14     CF, stored as seven radix-4 Booth digits
+``rate_ie``        in   14     IE, stored as seven radix-4 Booth digits
 ``sse_valid``      out  1      final SSE of ``sse_well`` (after its flow-63 slot)
 ``sse_well``       out  3
 ``sse``            out  32
