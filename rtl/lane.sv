@@ -170,7 +170,8 @@ module lane
   end
 
   // population bins
-  logic [15:0] stay6 [BINS];
+  logic [15:0] stay_part [BINS];
+  logic [15:0] ext_part [BINS];
   logic [15:0] ext6 [BINS];
   logic [3:0]  len6 [BINS];
 
@@ -181,13 +182,13 @@ module lane
     if (k == 0) begin : g_low
       assign stay_below = 16'd0;
     end else begin : g_mid_low
-      assign stay_below = stay6[k-1];
+      assign stay_below = stay_part[k-1];
     end
 
     if (k == BINS - 1) begin : g_high
       assign ext_above = 16'd0;
     end else begin : g_mid_high
-      assign ext_above = ext6[k+1];
+      assign ext_above = ext_part[k+1];
     end
 
     lane_bin #(
@@ -205,7 +206,8 @@ module lane
       .code_ie(rd_ie),
       .stay_below(stay_below),
       .ext_above(ext_above),
-      .stay6(stay6[k]),
+      .stay_part(stay_part[k]),
+      .ext_part(ext_part[k]),
       .ext6(ext6[k]),
       .len6(len6[k])
     );

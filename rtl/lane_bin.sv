@@ -1,8 +1,9 @@
 // One population bin of the lane loop: eight register stages from the input
-// register (stage 0) around to itself. Stages 1 to 5 form q = rne(p * rate, 14)
-// with radix-4 Booth partial products, a carry-save tree over two stages and a
-// carry-select final add; stage 6 splits p into the extending and staying parts,
-// and stage 7 adds the advance-shifted neighbours into the bin's next population.
+// register (stage 0) around to itself. Stages 1 to 4 form q = rne(p * rate, 14)
+// from radix-4 Booth partial products, a carry-save tree over stages 2 and 3
+// and a final add split between stages 3 and 4. Stage 5 forms p - q, stage 6
+// picks the extending and staying parts and shifts them by the advance, and
+// stage 7 adds them, leaving the high part of the sum for stage 0 to select.
 module lane_bin
   import phe_pkg::*;
 #(
@@ -23,11 +24,14 @@ module lane_bin
   input  logic [20:0] code_cf,
   input  logic [20:0] code_ie,
 
-  // neighbours at stage 6: stay of bin k-1, ext of bin k+1
+  // neighbours in stage 6: staying part of bin k-1, extending part of bin k+1
   input  logic [15:0] stay_below,
   input  logic [15:0] ext_above,
 
-  output logic [15:0] stay6,
+  output logic [15:0] stay_part,
+  output logic [15:0] ext_part,
+
+  // extending part and length for the signal sum
   output logic [15:0] ext6,
   output logic [3:0]  len6
 );
@@ -125,11 +129,13 @@ module lane_bin
     adv1 <= adv0;
   end
 
-  // stage 2: carry-save 9 -> 6 -> 4
+  // stage 2: carry-save 9 -> 6 -> 4 -> 3
   logic [29:0] sum2a [3];
   logic [29:0] cy2a [3];
   logic [29:0] sum2b [2];
   logic [29:0] cy2b [2];
+  logic [29:0] sum2c;
+  logic [29:0] cy2c;
 
   for (genvar j = 0; j < 3; j++) begin : g_csa2a
     assign sum2a[j] = row1[3*j] ^ row1[3*j+1] ^ row1[3*j+2];
@@ -140,122 +146,110 @@ module lane_bin
   assign cy2b[0] = ((sum2a[0] & cy2a[0]) | (sum2a[0] & sum2a[1]) | (cy2a[0] & sum2a[1])) << 1;
   assign sum2b[1] = cy2a[1] ^ sum2a[2] ^ cy2a[2];
   assign cy2b[1] = ((cy2a[1] & sum2a[2]) | (cy2a[1] & cy2a[2]) | (sum2a[2] & cy2a[2])) << 1;
+  assign sum2c = sum2b[0] ^ cy2b[0] ^ sum2b[1];
+  assign cy2c = ((sum2b[0] & cy2b[0]) | (sum2b[0] & sum2b[1]) | (cy2b[0] & sum2b[1])) << 1;
 
-  logic [29:0] row2 [4];
+  logic [29:0] row2 [3];
   logic [15:0] p2;
   logic [1:0]  sel2;
   logic [3:0]  len2;
   logic        adv2;
 
   always_ff @(posedge gclk) begin
-    row2[0] <= sum2b[0];
-    row2[1] <= cy2b[0];
-    row2[2] <= sum2b[1];
-    row2[3] <= cy2b[1];
+    row2[0] <= sum2c;
+    row2[1] <= cy2c;
+    row2[2] <= cy2b[1];
     p2 <= p1;
     sel2 <= sel1;
     len2 <= len1;
     adv2 <= adv1;
   end
 
-  // stage 3: carry-save 4 -> 3 -> 2
-  logic [29:0] sum3a;
-  logic [29:0] cy3a;
-  logic [29:0] sum3b;
-  logic [29:0] cy3b;
+  // stage 3: carry-save 3 -> 2, then the add of the low LOW_W bits
+  // The low 14 bits sum to zero exactly when each bit's a ^ b equals the
+  // carry a | b of the bit below, so the zero test needs no add. Bits 14 to
+  // LOW_W - 1 are the low bits of q; the high-half add in stage 4 is
+  // narrowed by the same amount.
+  localparam int LOW_W = 19;
+  localparam int HIGH_W = 30 - LOW_W;
 
-  assign sum3a = row2[0] ^ row2[1] ^ row2[2];
-  assign cy3a = ((row2[0] & row2[1]) | (row2[0] & row2[2]) | (row2[1] & row2[2])) << 1;
-  assign sum3b = sum3a ^ cy3a ^ row2[3];
-  assign cy3b = ((sum3a & cy3a) | (sum3a & row2[3]) | (cy3a & row2[3])) << 1;
+  logic [29:0]      sum3b;
+  logic [29:0]      cy3b;
+  logic [LOW_W-1:0] low3;
+  logic             low3_carry;
+  logic             tie3_next;
 
-  logic [29:0] sum3;
-  logic [29:0] cy3;
-  logic [15:0] p3;
-  logic [1:0]  sel3;
-  logic [3:0]  len3;
-  logic        adv3;
+  assign sum3b = row2[0] ^ row2[1] ^ row2[2];
+  assign cy3b = ((row2[0] & row2[1]) | (row2[0] & row2[2]) | (row2[1] & row2[2])) << 1;
+  assign tie3_next = ((sum3b[13:0] ^ cy3b[13:0]) == {sum3b[12:0] | cy3b[12:0], 1'b0});
+
+  lane_add #(
+    .WIDTH(LOW_W)
+  ) u_add_low (
+    .a(sum3b[LOW_W-1:0]),
+    .b(cy3b[LOW_W-1:0]),
+    .cin(1'b0),
+    .sum(low3),
+    .cout(low3_carry)
+  );
+
+  // ties to even: the half was added in stage 1, so a zero low half is an
+  // exact tie and clearing bit 0 of q gives the even neighbour
+  logic [HIGH_W-1:0] hsum3;
+  logic [HIGH_W-1:0] hcy3;
+  logic [LOW_W-15:0] qlow3;
+  logic              carry3;
+  logic [15:0]       p3;
+  logic [1:0]        sel3;
+  logic [3:0]        len3;
+  logic              adv3;
 
   always_ff @(posedge gclk) begin
-    sum3 <= sum3b;
-    cy3 <= cy3b;
+    hsum3 <= sum3b[29:LOW_W];
+    hcy3 <= cy3b[29:LOW_W];
+    carry3 <= low3_carry;
+    qlow3 <= {low3[LOW_W-1:15], low3[14] & ~tie3_next};
     p3 <= p2;
     sel3 <= sel2;
     len3 <= len2;
     adv3 <= adv2;
   end
 
-  // stage 4: low-half carry and zero test, both high-half sums
-  logic [13:0] low4;
-  logic        low4_carry;
-  logic [15:0] high4_c0;
-  logic [15:0] high4_c1;
+  // stage 4: high part of q with the low carry
+  logic [HIGH_W-1:0] high4;
 
   lane_add #(
-    .WIDTH(14)
-  ) u_add_low (
-    .a(sum3[13:0]),
-    .b(cy3[13:0]),
-    .cin(1'b0),
-    .sum(low4),
-    .cout(low4_carry)
-  );
-
-  lane_add #(
-    .WIDTH(16)
-  ) u_add_high_c0 (
-    .a(sum3[29:14]),
-    .b(cy3[29:14]),
-    .cin(1'b0),
-    .sum(high4_c0),
+    .WIDTH(HIGH_W)
+  ) u_add_high (
+    .a(hsum3),
+    .b(hcy3),
+    .cin(carry3),
+    .sum(high4),
     .cout()
   );
 
-  lane_add #(
-    .WIDTH(16)
-  ) u_add_high_c1 (
-    .a(sum3[29:14]),
-    .b(cy3[29:14]),
-    .cin(1'b1),
-    .sum(high4_c1),
-    .cout()
-  );
-
-  logic        carry4;
-  logic        tie4;
-  logic [15:0] hc0_4;
-  logic [15:0] hc1_4;
+  logic [15:0] q4;
   logic [15:0] p4;
   logic [1:0]  sel4;
   logic [3:0]  len4;
   logic        adv4;
 
   always_ff @(posedge gclk) begin
-    carry4 <= low4_carry;
-    tie4 <= (low4 == 14'd0);
-    hc0_4 <= high4_c0;
-    hc1_4 <= high4_c1;
+    q4 <= {high4, qlow3};
     p4 <= p3;
     sel4 <= sel3;
     len4 <= len3;
     adv4 <= adv3;
   end
 
-  // stage 5: carry select, ties to even, p - q
-  // The half was added in stage 1, so a zero low half is an exact tie and
-  // clearing bit 0 gives the even neighbour.
-  logic [15:0] qsel5;
-  logic [15:0] q5_next;
+  // stage 5: p - q
   logic [15:0] d5_next;
-
-  assign qsel5 = carry4 ? hc1_4 : hc0_4;
-  assign q5_next = {qsel5[15:1], qsel5[0] & ~tie4};
 
   lane_add #(
     .WIDTH(16)
   ) u_sub (
     .a(p4),
-    .b(~q5_next),
+    .b(~q4),
     .cin(1'b1),
     .sum(d5_next),
     .cout()
@@ -269,57 +263,97 @@ module lane_bin
 
   // q <= p because rate < 1, so p - q needs no saturation
   always_ff @(posedge gclk) begin
-    q5 <= q5_next;
+    q5 <= q4;
     d5 <= d5_next;
     sel5 <= sel4;
     len5 <= len4;
     adv5 <= adv4;
   end
 
-  // stage 6: extending and staying parts
-  logic adv6;
-
-  always_ff @(posedge gclk) begin
+  // stage 6: extending and staying parts, and the advance shift
+  // The bin's own parts go to its neighbours unregistered; stage 6 registers
+  // the two terms of the new population, so stage 7 holds the add alone.
+  always_comb begin
     case (sel5)
       SEL_EXT: begin
-        ext6 <= d5;
-        stay6 <= q5;
+        ext_part = d5;
+        stay_part = q5;
       end
       SEL_CF: begin
-        ext6 <= q5;
-        stay6 <= d5;
+        ext_part = q5;
+        stay_part = d5;
       end
       default: begin
-        ext6 <= 16'd0;
-        stay6 <= d5;
+        ext_part = 16'd0;
+        stay_part = d5;
       end
     endcase
-    len6 <= len5;
-    adv6 <= adv5;
   end
 
-  // stage 7: advance shift and in-flow
+  logic [15:0] stay_src6;
+  logic [15:0] ext_src6;
+
+  always_ff @(posedge gclk) begin
+    stay_src6 <= adv5 ? stay_below : stay_part;
+    ext_src6 <= adv5 ? ext_part : ext_above;
+    ext6 <= ext_part;
+    len6 <= len5;
+  end
+
+  // stage 7: in-flow, low FLOW_LOW_W bits and both high sums
   // Each new bin takes parts of two distinct old bins and the total starts
   // at 0xFFFF, so the sum fits 16 bits and the saturation is never reached.
-  logic [15:0] stay_src;
-  logic [15:0] ext_src;
-  logic [15:0] p7_next;
+  // The carry selects the high part in stage 0.
+  localparam int FLOW_LOW_W = 12;
+  localparam int FLOW_HIGH_W = 16 - FLOW_LOW_W;
 
-  assign stay_src = adv6 ? stay_below : stay6;
-  assign ext_src = adv6 ? ext6 : ext_above;
+  logic [FLOW_LOW_W-1:0]  flow_low;
+  logic                   flow_carry;
+  logic [FLOW_HIGH_W-1:0] flow_high0;
+  logic [FLOW_HIGH_W-1:0] flow_high1;
 
   lane_add #(
-    .WIDTH(16)
-  ) u_add_flow (
-    .a(stay_src),
-    .b(ext_src),
+    .WIDTH(FLOW_LOW_W)
+  ) u_add_flow_low (
+    .a(stay_src6[FLOW_LOW_W-1:0]),
+    .b(ext_src6[FLOW_LOW_W-1:0]),
     .cin(1'b0),
-    .sum(p7_next),
+    .sum(flow_low),
+    .cout(flow_carry)
+  );
+
+  lane_add #(
+    .WIDTH(FLOW_HIGH_W)
+  ) u_add_flow_high0 (
+    .a(stay_src6[15:FLOW_LOW_W]),
+    .b(ext_src6[15:FLOW_LOW_W]),
+    .cin(1'b0),
+    .sum(flow_high0),
     .cout()
   );
 
+  lane_add #(
+    .WIDTH(FLOW_HIGH_W)
+  ) u_add_flow_high1 (
+    .a(stay_src6[15:FLOW_LOW_W]),
+    .b(ext_src6[15:FLOW_LOW_W]),
+    .cin(1'b1),
+    .sum(flow_high1),
+    .cout()
+  );
+
+  logic [FLOW_LOW_W-1:0]  plow7;
+  logic                   pcarry7;
+  logic [FLOW_HIGH_W-1:0] phigh0_7;
+  logic [FLOW_HIGH_W-1:0] phigh1_7;
+
   always_ff @(posedge gclk) begin
-    p7 <= p7_next;
+    plow7 <= flow_low;
+    pcarry7 <= flow_carry;
+    phigh0_7 <= flow_high0;
+    phigh1_7 <= flow_high1;
   end
+
+  assign p7 = {pcarry7 ? phigh1_7 : phigh0_7, plow7};
 
 endmodule

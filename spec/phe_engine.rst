@@ -369,20 +369,21 @@ stage 7 feeds stage 0, so a well's state returns after exactly eight cycles,
 when the same well's next flow arrives (slot ``t`` of a pass is flow
 ``t >> 3`` of well ``t mod 8``).
 
-=====  ===========================================================
-stage  work
-=====  ===========================================================
-0      input register: bins, select, advance, first, stall; the bin's
-       rate digits by its select
-1      radix-4 Booth partial products
-2      partial product compression, first half
-3      partial product compression, second half
-4      carry-propagate add, low half and both high-half sums
-5      carry select of the high half
-6      ``rne`` at 14 bits, extending part ``ext``
-7      first flow update ``p - ext`` with the advance shift
-(0)    second flow update ``+ ext``, saturation, stall and first muxes
-=====  ===========================================================
+=====  ================================================================
+stage  work ending in the stage's registers
+=====  ================================================================
+0      high part of the new population by the stage-7 carry, first-flow
+       start value; the bin's rate digits by its select
+1      radix-4 Booth partial products, nine rows
+2      carry-save compression, 9 to 3 rows
+3      carry-save compression, 3 to 2 rows; add of the low 19 bits and
+       zero test of the low 14 (tie)
+4      add of the high 11 bits with the low carry: ``q``
+5      ``p - q``
+6      extending part ``ext`` and staying part by the select, advance
+       shift across neighbouring bins
+7      in-flow add ``stay + ext``: low 12 bits and both high sums
+=====  ================================================================
 
 The signal sum, error, square and SSE run outside the loop, fed forward from
 stage 6, and the SSE accumulator is its own eight-deep loop. A stalled round is
