@@ -115,7 +115,7 @@ module lane
 
   // rate table, written between passes as radix-4 Booth digits
   // Storing the digits takes the encoding off the read, which starts loop
-  // stage 0; the read selects by a one-hot copy of the clone stage's well.
+  // stage 0; the read selects by one-hot copies of the clone stage's well.
   localparam int CODE_W = 21;
 
   logic [CODE_W-1:0] cf_code_in;
@@ -124,8 +124,6 @@ module lane
   logic [CODE_W-1:0] ie_table [WELLS];
   logic [CODE_W-1:0] rd_cf;
   logic [CODE_W-1:0] rd_ie;
-  logic [WELLS-1:0]  cf_well_hot;
-  logic [WELLS-1:0]  ie_well_hot;
 
   // digit i of rate r: one = r[2i] ^ r[2i-1], two for 011 and 100, neg = r[2i+1]
   function automatic logic [CODE_W-1:0] booth_code(input logic [RATE_W-1:0] rate);
@@ -153,20 +151,31 @@ module lane
     end
   end
 
-  // one copy per table, kept apart so each drives 21 loads
-  (* keep *)
-  always_ff @(posedge gclk) begin
-    cf_well_hot <= WELLS'(1) << slot_well;
-    ie_well_hot <= WELLS'(1) << slot_well;
-  end
+  // one copy of the well per table and digit field, kept apart so each
+  // drives 7 loads
+  for (genvar f = 0; f < 3; f++) begin : g_read
+    logic [WELLS-1:0] cf_well_hot;
+    logic [WELLS-1:0] ie_well_hot;
+    logic [6:0]       cf_field;
+    logic [6:0]       ie_field;
 
-  always_comb begin
-    rd_cf = '0;
-    rd_ie = '0;
-    for (int w = 0; w < WELLS; w++) begin
-      rd_cf = rd_cf | ({CODE_W{cf_well_hot[w]}} & cf_table[w]);
-      rd_ie = rd_ie | ({CODE_W{ie_well_hot[w]}} & ie_table[w]);
+    (* keep *)
+    always_ff @(posedge gclk) begin
+      cf_well_hot <= WELLS'(1) << slot_well;
+      ie_well_hot <= WELLS'(1) << slot_well;
     end
+
+    always_comb begin
+      cf_field = '0;
+      ie_field = '0;
+      for (int w = 0; w < WELLS; w++) begin
+        cf_field = cf_field | ({7{cf_well_hot[w]}} & cf_table[w][7*f +: 7]);
+        ie_field = ie_field | ({7{ie_well_hot[w]}} & ie_table[w][7*f +: 7]);
+      end
+    end
+
+    assign rd_cf[7*f +: 7] = cf_field;
+    assign rd_ie[7*f +: 7] = ie_field;
   end
 
   // population bins

@@ -1,9 +1,10 @@
 // One population bin of the lane loop: eight register stages from the input
 // register (stage 0) around to itself. Stages 1 to 4 form q = rne(p * rate, 14)
-// from radix-4 Booth partial products, a carry-save tree over stages 2 and 3
-// and a final add split between stages 3 and 4. Stage 5 forms p - q, stage 6
+// from radix-4 Booth partial products, a carry-save tree over stages 1 and 2
+// and a final add split over stages 2 to 4. Stages 4 and 5 form p - q, stage 6
 // picks the extending and staying parts and shifts them by the advance, and
 // stage 7 adds them, leaving the high part of the sum for stage 0 to select.
+// The add split points are set so that the eight stages' delays match.
 module lane_bin
   import phe_pkg::*;
 #(
@@ -94,7 +95,8 @@ module lane_bin
     top0 <= {2{code_c[20]}};
   end
 
-  // stage 1: radix-4 Booth partial products of p0 and the stage-0 rate digits
+  // stage 1: radix-4 Booth partial products of p0 and the stage-0 rate digits,
+  // then two carry-save levels
   // Rows 0 to 6 use the sign-extension constant; row 7 (digit 0 or +1) is
   // unsigned. Row 8 holds the negate bits, the folded sign constants
   // (2731 << 17, modulo 2^30) and the rounding half 2^13 of rne at 14 bits.
@@ -115,80 +117,104 @@ module lane_bin
   assign pp[7] = {top0[1] ? p0[15:8] : 8'd0, top0[0] ? p0[7:0] : 8'd0, 14'd0};
   assign pp[8] = {1'b0, 12'b101010101011, 3'b000, 1'b1, neg[6], 1'b0, neg[5], 1'b0, neg[4], 1'b0, neg[3], 1'b0, neg[2], 1'b0, neg[1], 1'b0, neg[0]};
 
-  logic [29:0] row1 [9];
+  // carry-save 9 -> 6 -> 4
+  logic [29:0] sum1a [3];
+  logic [29:0] cy1a [3];
+  logic [29:0] sum1b [2];
+  logic [29:0] cy1b [2];
+
+  for (genvar j = 0; j < 3; j++) begin : g_csa1
+    assign sum1a[j] = pp[3*j] ^ pp[3*j+1] ^ pp[3*j+2];
+    assign cy1a[j] = ((pp[3*j] & pp[3*j+1]) | (pp[3*j] & pp[3*j+2]) | (pp[3*j+1] & pp[3*j+2])) << 1;
+  end
+
+  assign sum1b[0] = sum1a[0] ^ cy1a[0] ^ sum1a[1];
+  assign cy1b[0] = ((sum1a[0] & cy1a[0]) | (sum1a[0] & sum1a[1]) | (cy1a[0] & sum1a[1])) << 1;
+  assign sum1b[1] = cy1a[1] ^ sum1a[2] ^ cy1a[2];
+  assign cy1b[1] = ((cy1a[1] & sum1a[2]) | (cy1a[1] & cy1a[2]) | (sum1a[2] & cy1a[2])) << 1;
+
+  // one vector a row, so each register keeps its stage digit in its name
+  logic [29:0] row1a;
+  logic [29:0] row1b;
+  logic [29:0] row1c;
+  logic [29:0] row1d;
   logic [15:0] p1;
   logic [1:0]  sel1;
   logic [3:0]  len1;
   logic        adv1;
 
   always_ff @(posedge gclk) begin
-    row1 <= pp;
+    row1a <= sum1b[0];
+    row1b <= cy1b[0];
+    row1c <= sum1b[1];
+    row1d <= cy1b[1];
     p1 <= p0;
     sel1 <= sel0;
     len1 <= len0;
     adv1 <= adv0;
   end
 
-  // stage 2: carry-save 9 -> 6 -> 4 -> 3
-  logic [29:0] sum2a [3];
-  logic [29:0] cy2a [3];
-  logic [29:0] sum2b [2];
-  logic [29:0] cy2b [2];
-  logic [29:0] sum2c;
-  logic [29:0] cy2c;
+  // stage 2: carry-save 4 -> 3 -> 2, the tie test and the add's lowest bits
+  // The low 14 bits sum to zero exactly when each bit's a ^ b equals the
+  // carry a | b of the bit below, so the zero test needs no add. The sum
+  // bits below LOW0_W are fraction bits and only their carry goes on.
+  localparam int LOW0_W = 7;
+  localparam int LOW_W = 20;
+  localparam int HIGH_W = 30 - LOW_W;
 
-  for (genvar j = 0; j < 3; j++) begin : g_csa2a
-    assign sum2a[j] = row1[3*j] ^ row1[3*j+1] ^ row1[3*j+2];
-    assign cy2a[j] = ((row1[3*j] & row1[3*j+1]) | (row1[3*j] & row1[3*j+2]) | (row1[3*j+1] & row1[3*j+2])) << 1;
-  end
+  logic [29:0]       sum2a;
+  logic [29:0]       cy2a;
+  logic [29:0]       sum2b;
+  logic [29:0]       cy2b;
+  logic              low2_carry;
 
-  assign sum2b[0] = sum2a[0] ^ cy2a[0] ^ sum2a[1];
-  assign cy2b[0] = ((sum2a[0] & cy2a[0]) | (sum2a[0] & sum2a[1]) | (cy2a[0] & sum2a[1])) << 1;
-  assign sum2b[1] = cy2a[1] ^ sum2a[2] ^ cy2a[2];
-  assign cy2b[1] = ((cy2a[1] & sum2a[2]) | (cy2a[1] & cy2a[2]) | (sum2a[2] & cy2a[2])) << 1;
-  assign sum2c = sum2b[0] ^ cy2b[0] ^ sum2b[1];
-  assign cy2c = ((sum2b[0] & cy2b[0]) | (sum2b[0] & sum2b[1]) | (cy2b[0] & sum2b[1])) << 1;
+  assign sum2a = row1a ^ row1b ^ row1c;
+  assign cy2a = ((row1a & row1b) | (row1a & row1c) | (row1b & row1c)) << 1;
+  assign sum2b = sum2a ^ cy2a ^ row1d;
+  assign cy2b = ((sum2a & cy2a) | (sum2a & row1d) | (cy2a & row1d)) << 1;
 
-  logic [29:0] row2 [3];
-  logic [15:0] p2;
-  logic [1:0]  sel2;
-  logic [3:0]  len2;
-  logic        adv2;
+  lane_add #(
+    .WIDTH(LOW0_W)
+  ) u_add_low0 (
+    .a(sum2b[LOW0_W-1:0]),
+    .b(cy2b[LOW0_W-1:0]),
+    .cin(1'b0),
+    .sum(),
+    .cout(low2_carry)
+  );
+
+  logic [29:LOW0_W] row2a;
+  logic [29:LOW0_W] row2b;
+  logic             carry2;
+  logic             tie2;
+  logic [15:0]      p2;
+  logic [1:0]       sel2;
+  logic [3:0]       len2;
+  logic             adv2;
 
   always_ff @(posedge gclk) begin
-    row2[0] <= sum2c;
-    row2[1] <= cy2c;
-    row2[2] <= cy2b[1];
+    row2a <= sum2b[29:LOW0_W];
+    row2b <= cy2b[29:LOW0_W];
+    carry2 <= low2_carry;
+    tie2 <= ((sum2b[13:0] ^ cy2b[13:0]) == {sum2b[12:0] | cy2b[12:0], 1'b0});
     p2 <= p1;
     sel2 <= sel1;
     len2 <= len1;
     adv2 <= adv1;
   end
 
-  // stage 3: carry-save 3 -> 2, then the add of the low LOW_W bits
-  // The low 14 bits sum to zero exactly when each bit's a ^ b equals the
-  // carry a | b of the bit below, so the zero test needs no add. Bits 14 to
-  // LOW_W - 1 are the low bits of q; the high-half add in stage 4 is
-  // narrowed by the same amount.
-  localparam int LOW_W = 19;
-  localparam int HIGH_W = 30 - LOW_W;
-
-  logic [29:0]      sum3b;
-  logic [29:0]      cy3b;
-  logic [LOW_W-1:0] low3;
-  logic             low3_carry;
-  logic             tie3_next;
-
-  assign sum3b = row2[0] ^ row2[1] ^ row2[2];
-  assign cy3b = ((row2[0] & row2[1]) | (row2[0] & row2[2]) | (row2[1] & row2[2])) << 1;
-  assign tie3_next = ((sum3b[13:0] ^ cy3b[13:0]) == {sum3b[12:0] | cy3b[12:0], 1'b0});
+  // stage 3: add of bits LOW0_W to LOW_W - 1
+  // Bits 14 to LOW_W - 1 are the low bits of q; the high-half add in stage 4
+  // is narrowed by the same amount.
+  logic [LOW_W-1:LOW0_W] low3;
+  logic                  low3_carry;
 
   lane_add #(
-    .WIDTH(LOW_W)
+    .WIDTH(LOW_W - LOW0_W)
   ) u_add_low (
-    .a(sum3b[LOW_W-1:0]),
-    .b(cy3b[LOW_W-1:0]),
-    .cin(1'b0),
+    .a(row2a[LOW_W-1:LOW0_W]),
+    .b(row2b[LOW_W-1:LOW0_W]),
+    .cin(carry2),
     .sum(low3),
     .cout(low3_carry)
   );
@@ -205,10 +231,10 @@ module lane_bin
   logic              adv3;
 
   always_ff @(posedge gclk) begin
-    hsum3 <= sum3b[29:LOW_W];
-    hcy3 <= cy3b[29:LOW_W];
+    hsum3 <= row2a[29:LOW_W];
+    hcy3 <= row2b[29:LOW_W];
     carry3 <= low3_carry;
-    qlow3 <= {low3[LOW_W-1:15], low3[14] & ~tie3_next};
+    qlow3 <= {low3[LOW_W-1:15], low3[14] & ~tie2};
     p3 <= p2;
     sel3 <= sel2;
     len3 <= len2;
@@ -228,30 +254,48 @@ module lane_bin
     .cout()
   );
 
-  logic [15:0] q4;
-  logic [15:0] p4;
-  logic [1:0]  sel4;
-  logic [3:0]  len4;
-  logic        adv4;
+  // low bits of p - q, whose q bits stage 3 already holds
+  logic [LOW_W-15:0] dlow4_next;
+  logic              dcarry4_next;
+
+  lane_add #(
+    .WIDTH(LOW_W - 14)
+  ) u_sub_low (
+    .a(p3[LOW_W-15:0]),
+    .b(~qlow3),
+    .cin(1'b1),
+    .sum(dlow4_next),
+    .cout(dcarry4_next)
+  );
+
+  logic [15:0]       q4;
+  logic [LOW_W-15:0] dlow4;
+  logic              dcarry4;
+  logic [15:0]       p4;
+  logic [1:0]        sel4;
+  logic [3:0]        len4;
+  logic              adv4;
 
   always_ff @(posedge gclk) begin
     q4 <= {high4, qlow3};
+    dlow4 <= dlow4_next;
+    dcarry4 <= dcarry4_next;
     p4 <= p3;
     sel4 <= sel3;
     len4 <= len3;
     adv4 <= adv3;
   end
 
-  // stage 5: p - q
-  logic [15:0] d5_next;
+  // stage 5: high bits of p - q with the low bits' carry
+  logic [HIGH_W-1:0] dhigh5;
 
   lane_add #(
-    .WIDTH(16)
-  ) u_sub (
-    .a(p4),
-    .b(~q4),
-    .cin(1'b1),
-    .sum(d5_next),
+    .WIDTH(HIGH_W)
+  ) u_sub_high (
+    .a(p4[15:LOW_W-14]),
+    .b(~q4[15:LOW_W-14]),
+    .cin(dcarry4),
+    .sum(dhigh5),
     .cout()
   );
 
@@ -264,7 +308,7 @@ module lane_bin
   // q <= p because rate < 1, so p - q needs no saturation
   always_ff @(posedge gclk) begin
     q5 <= q4;
-    d5 <= d5_next;
+    d5 <= {dhigh5, dlow4};
     sel5 <= sel4;
     len5 <= len4;
     adv5 <= adv4;
@@ -304,7 +348,7 @@ module lane_bin
   // Each new bin takes parts of two distinct old bins and the total starts
   // at 0xFFFF, so the sum fits 16 bits and the saturation is never reached.
   // The carry selects the high part in stage 0.
-  localparam int FLOW_LOW_W = 12;
+  localparam int FLOW_LOW_W = 10;
   localparam int FLOW_HIGH_W = 16 - FLOW_LOW_W;
 
   logic [FLOW_LOW_W-1:0]  flow_low;

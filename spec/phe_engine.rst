@@ -374,15 +374,16 @@ stage  work ending in the stage's registers
 =====  ================================================================
 0      high part of the new population by the stage-7 carry, first-flow
        start value; the bin's rate digits by its select
-1      radix-4 Booth partial products, nine rows
-2      carry-save compression, 9 to 3 rows
-3      carry-save compression, 3 to 2 rows; add of the low 19 bits and
-       zero test of the low 14 (tie)
-4      add of the high 11 bits with the low carry: ``q``
-5      ``p - q``
+1      radix-4 Booth partial products, carry-save 9 to 4 rows
+2      carry-save 4 to 2 rows; zero test of the low 14 bits (tie); carry
+       of the low 7 bits
+3      add of bits 7 to 19 with that carry: low 6 bits of ``q``
+4      add of the high 10 bits with the carry: ``q``; low 6 bits of
+       ``p - q``
+5      high 10 bits of ``p - q``
 6      extending part ``ext`` and staying part by the select, advance
        shift across neighbouring bins
-7      in-flow add ``stay + ext``: low 12 bits and both high sums
+7      in-flow add ``stay + ext``: low 10 bits and both high sums
 =====  ================================================================
 
 The signal sum, error, square and SSE run outside the loop, fed forward from
@@ -397,8 +398,9 @@ stall leave ``bcast`` from one source register each, pass one registered clone
 per lane, then one per bin group inside the lane, each copy driving at most 24
 loads after placement. Clones carry ``keep``. Each lane holds the eight wells'
 rate pairs as radix-4 Booth digits in its own table, encoded when written. The
-clone stage holds a one-hot copy of the slot's well for each table, which
-selects the pair, and each bin takes its digits (IE, CF or none) into stage 0.
+clone stage holds three one-hot copies of the slot's well for each table (one
+a digit field), which select the pair, and each bin takes its digits (IE, CF
+or none) into stage 0.
 
 Clocks, resets and modes
 ------------------------
