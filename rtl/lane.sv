@@ -113,24 +113,74 @@ module lane
   assign sig_well = well_q[10];
   assign sig_flow = flow_q[10];
 
-  // rate table, written between passes, read with the clone stage's well
-  logic [RATE_W-1:0] cf_table [WELLS];
-  logic [RATE_W-1:0] ie_table [WELLS];
-  logic [RATE_W-1:0] rd_cf;
-  logic [RATE_W-1:0] rd_ie;
+  // rate table, written between passes as radix-4 Booth digits
+  // Storing the digits takes the encoding off the read, which starts loop
+  // stage 0; the read selects by one-hot copies of the clone stage's well.
+  localparam int CODE_W = 21;
+
+  logic [CODE_W-1:0] cf_code_in;
+  logic [CODE_W-1:0] ie_code_in;
+  logic [CODE_W-1:0] cf_table [WELLS];
+  logic [CODE_W-1:0] ie_table [WELLS];
+  logic [CODE_W-1:0] rd_cf;
+  logic [CODE_W-1:0] rd_ie;
+
+  // digit i of rate r: one = r[2i] ^ r[2i-1], two for 011 and 100, neg = r[2i+1]
+  function automatic logic [CODE_W-1:0] booth_code(input logic [RATE_W-1:0] rate);
+    logic [15:0] bits;
+    logic [6:0]  one;
+    logic [6:0]  two;
+    logic [6:0]  neg;
+
+    bits = {1'b0, rate, 1'b0};
+    for (int i = 0; i < 7; i++) begin
+      one[i] = bits[2*i+1] ^ bits[2*i];
+      two[i] = (bits[2*i+2] & ~bits[2*i+1] & ~bits[2*i]) | (~bits[2*i+2] & bits[2*i+1] & bits[2*i]);
+      neg[i] = bits[2*i+2];
+    end
+    booth_code = {neg, two, one};
+  endfunction
+
+  assign cf_code_in = booth_code(rate_cf);
+  assign ie_code_in = booth_code(rate_ie);
 
   always_ff @(posedge gclk) begin
     if (rate_we) begin
-      cf_table[rate_well] <= rate_cf;
-      ie_table[rate_well] <= rate_ie;
+      cf_table[rate_well] <= cf_code_in;
+      ie_table[rate_well] <= ie_code_in;
     end
   end
 
-  assign rd_cf = cf_table[well_q[0]];
-  assign rd_ie = ie_table[well_q[0]];
+  // one copy of the well per table and digit field, kept apart so each
+  // drives 7 loads
+  for (genvar f = 0; f < 3; f++) begin : g_read
+    logic [WELLS-1:0] cf_well_hot;
+    logic [WELLS-1:0] ie_well_hot;
+    logic [6:0]       cf_field;
+    logic [6:0]       ie_field;
+
+    (* keep *)
+    always_ff @(posedge gclk) begin
+      cf_well_hot <= WELLS'(1) << slot_well;
+      ie_well_hot <= WELLS'(1) << slot_well;
+    end
+
+    always_comb begin
+      cf_field = '0;
+      ie_field = '0;
+      for (int w = 0; w < WELLS; w++) begin
+        cf_field = cf_field | ({7{cf_well_hot[w]}} & cf_table[w][7*f +: 7]);
+        ie_field = ie_field | ({7{ie_well_hot[w]}} & ie_table[w][7*f +: 7]);
+      end
+    end
+
+    assign rd_cf[7*f +: 7] = cf_field;
+    assign rd_ie[7*f +: 7] = ie_field;
+  end
 
   // population bins
-  logic [15:0] stay6 [BINS];
+  logic [15:0] stay_part [BINS];
+  logic [15:0] ext_part [BINS];
   logic [15:0] ext6 [BINS];
   logic [3:0]  len6 [BINS];
 
@@ -141,13 +191,13 @@ module lane
     if (k == 0) begin : g_low
       assign stay_below = 16'd0;
     end else begin : g_mid_low
-      assign stay_below = stay6[k-1];
+      assign stay_below = stay_part[k-1];
     end
 
     if (k == BINS - 1) begin : g_high
       assign ext_above = 16'd0;
     end else begin : g_mid_high
-      assign ext_above = ext6[k+1];
+      assign ext_above = ext_part[k+1];
     end
 
     lane_bin #(
@@ -161,11 +211,12 @@ module lane
       .slot_adv(slot_adv),
       .slot_sel(slot_sel[2*k +: 2]),
       .slot_len(slot_len[4*k +: 4]),
-      .rate_cf(rd_cf),
-      .rate_ie(rd_ie),
+      .code_cf(rd_cf),
+      .code_ie(rd_ie),
       .stay_below(stay_below),
       .ext_above(ext_above),
-      .stay6(stay6[k]),
+      .stay_part(stay_part[k]),
+      .ext_part(ext_part[k]),
       .ext6(ext6[k]),
       .len6(len6[k])
     );

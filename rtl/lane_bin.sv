@@ -1,8 +1,10 @@
 // One population bin of the lane loop: eight register stages from the input
-// register (stage 0) around to itself. Stages 1 to 5 form q = rne(p * rate, 14)
-// with radix-4 Booth partial products, a carry-save tree over two stages and a
-// carry-select final add; stage 6 splits p into the extending and staying parts,
-// and stage 7 adds the advance-shifted neighbours into the bin's next population.
+// register (stage 0) around to itself. Stages 1 to 4 form q = rne(p * rate, 14)
+// from radix-4 Booth partial products, a carry-save tree over stages 1 and 2
+// and a final add split over stages 2 to 4. Stages 4 and 5 form p - q, stage 6
+// picks the extending and staying parts and shifts them by the advance, and
+// stage 7 adds them, leaving the high part of the sum for stage 0 to select.
+// The add split points are set so that the eight stages' delays match.
 module lane_bin
   import phe_pkg::*;
 #(
@@ -19,15 +21,18 @@ module lane_bin
   input  logic [1:0]  slot_sel,
   input  logic [3:0]  slot_len,
 
-  // rate pair of the clone stage's well
-  input  logic [13:0] rate_cf,
-  input  logic [13:0] rate_ie,
+  // Booth digits {neg, two, one} of the clone stage's well's rates
+  input  logic [20:0] code_cf,
+  input  logic [20:0] code_ie,
 
-  // neighbours at stage 6: stay of bin k-1, ext of bin k+1
+  // neighbours in stage 6: staying part of bin k-1, extending part of bin k+1
   input  logic [15:0] stay_below,
   input  logic [15:0] ext_above,
 
-  output logic [15:0] stay6,
+  output logic [15:0] stay_part,
+  output logic [15:0] ext_part,
+
+  // extending part and length for the signal sum
   output logic [15:0] ext6,
   output logic [3:0]  len6
 );
@@ -61,10 +66,7 @@ module lane_bin
   logic [15:0] p7;
   logic [15:0] p0;
   logic [1:0]  sel0;
-  logic [13:0] rate_c;
-  logic [6:0]  one_c;
-  logic [6:0]  two_c;
-  logic [6:0]  neg_c;
+  logic [20:0] code_c;
   logic [6:0]  one0;
   logic [6:0]  two0;
   logic [6:0]  neg0;
@@ -72,37 +74,17 @@ module lane_bin
   logic [3:0]  len0;
   logic        adv0;
 
-  // rate select and radix-4 Booth encoding ahead of stage 0
+  // EXT/CF digit select ahead of stage 0; NONE gives digit 0
   // The rate enters stage 0 as registered digit controls, so each register
   // drives one partial-product row (17 to 19 loads) rather than two.
-  always_comb begin
-    case (sel_c)
-      SEL_EXT: rate_c = rate_ie;
-      SEL_CF: rate_c = rate_cf;
-      default: rate_c = 14'd0;
-    endcase
-  end
-
-  for (genvar i = 0; i < 7; i++) begin : g_encode
-    logic b0;
-
-    if (i == 0) begin : g_lsb
-      assign b0 = 1'b0;
-    end else begin : g_mid
-      assign b0 = rate_c[2*i-1];
-    end
-
-    assign one_c[i] = rate_c[2*i] ^ b0;
-    assign two_c[i] = (rate_c[2*i+1] & ~rate_c[2*i] & ~b0) | (~rate_c[2*i+1] & rate_c[2*i] & b0);
-    assign neg_c[i] = rate_c[2*i+1];
-  end
+  assign code_c = ({21{sel_c == SEL_EXT}} & code_ie) | ({21{sel_c == SEL_CF}} & code_cf);
 
   always_ff @(posedge gclk) begin
     p0 <= first_c ? P_INIT : p7;
     sel0 <= sel_c;
-    one0 <= one_c;
-    two0 <= two_c;
-    neg0 <= neg_c;
+    one0 <= code_c[6:0];
+    two0 <= code_c[13:7];
+    neg0 <= code_c[20:14];
     len0 <= len_c;
     adv0 <= adv_c;
   end
@@ -110,10 +92,11 @@ module lane_bin
   // kept apart: synthesis would merge the two equal copies
   (* keep *)
   always_ff @(posedge gclk) begin
-    top0 <= {2{rate_c[13]}};
+    top0 <= {2{code_c[20]}};
   end
 
-  // stage 1: radix-4 Booth partial products of p0 and the stage-0 rate digits
+  // stage 1: radix-4 Booth partial products of p0 and the stage-0 rate digits,
+  // then two carry-save levels
   // Rows 0 to 6 use the sign-extension constant; row 7 (digit 0 or +1) is
   // unsigned. Row 8 holds the negate bits, the folded sign constants
   // (2731 << 17, modulo 2^30) and the rounding half 2^13 of rne at 14 bits.
@@ -134,153 +117,185 @@ module lane_bin
   assign pp[7] = {top0[1] ? p0[15:8] : 8'd0, top0[0] ? p0[7:0] : 8'd0, 14'd0};
   assign pp[8] = {1'b0, 12'b101010101011, 3'b000, 1'b1, neg[6], 1'b0, neg[5], 1'b0, neg[4], 1'b0, neg[3], 1'b0, neg[2], 1'b0, neg[1], 1'b0, neg[0]};
 
-  logic [29:0] row1 [9];
+  // carry-save 9 -> 6 -> 4
+  logic [29:0] sum1a [3];
+  logic [29:0] cy1a [3];
+  logic [29:0] sum1b [2];
+  logic [29:0] cy1b [2];
+
+  for (genvar j = 0; j < 3; j++) begin : g_csa1
+    assign sum1a[j] = pp[3*j] ^ pp[3*j+1] ^ pp[3*j+2];
+    assign cy1a[j] = ((pp[3*j] & pp[3*j+1]) | (pp[3*j] & pp[3*j+2]) | (pp[3*j+1] & pp[3*j+2])) << 1;
+  end
+
+  assign sum1b[0] = sum1a[0] ^ cy1a[0] ^ sum1a[1];
+  assign cy1b[0] = ((sum1a[0] & cy1a[0]) | (sum1a[0] & sum1a[1]) | (cy1a[0] & sum1a[1])) << 1;
+  assign sum1b[1] = cy1a[1] ^ sum1a[2] ^ cy1a[2];
+  assign cy1b[1] = ((cy1a[1] & sum1a[2]) | (cy1a[1] & cy1a[2]) | (sum1a[2] & cy1a[2])) << 1;
+
+  // one vector a row, so each register keeps its stage digit in its name
+  logic [29:0] row1a;
+  logic [29:0] row1b;
+  logic [29:0] row1c;
+  logic [29:0] row1d;
   logic [15:0] p1;
   logic [1:0]  sel1;
   logic [3:0]  len1;
   logic        adv1;
 
   always_ff @(posedge gclk) begin
-    row1 <= pp;
+    row1a <= sum1b[0];
+    row1b <= cy1b[0];
+    row1c <= sum1b[1];
+    row1d <= cy1b[1];
     p1 <= p0;
     sel1 <= sel0;
     len1 <= len0;
     adv1 <= adv0;
   end
 
-  // stage 2: carry-save 9 -> 6 -> 4
-  logic [29:0] sum2a [3];
-  logic [29:0] cy2a [3];
-  logic [29:0] sum2b [2];
-  logic [29:0] cy2b [2];
+  // stage 2: carry-save 4 -> 3 -> 2, the tie test and the add's lowest bits
+  // The low 14 bits sum to zero exactly when each bit's a ^ b equals the
+  // carry a | b of the bit below, so the zero test needs no add. The sum
+  // bits below LOW0_W are fraction bits and only their carry goes on.
+  localparam int LOW0_W = 7;
+  localparam int LOW_W = 20;
+  localparam int HIGH_W = 30 - LOW_W;
 
-  for (genvar j = 0; j < 3; j++) begin : g_csa2a
-    assign sum2a[j] = row1[3*j] ^ row1[3*j+1] ^ row1[3*j+2];
-    assign cy2a[j] = ((row1[3*j] & row1[3*j+1]) | (row1[3*j] & row1[3*j+2]) | (row1[3*j+1] & row1[3*j+2])) << 1;
-  end
+  logic [29:0]       sum2a;
+  logic [29:0]       cy2a;
+  logic [29:0]       sum2b;
+  logic [29:0]       cy2b;
+  logic              low2_carry;
 
-  assign sum2b[0] = sum2a[0] ^ cy2a[0] ^ sum2a[1];
-  assign cy2b[0] = ((sum2a[0] & cy2a[0]) | (sum2a[0] & sum2a[1]) | (cy2a[0] & sum2a[1])) << 1;
-  assign sum2b[1] = cy2a[1] ^ sum2a[2] ^ cy2a[2];
-  assign cy2b[1] = ((cy2a[1] & sum2a[2]) | (cy2a[1] & cy2a[2]) | (sum2a[2] & cy2a[2])) << 1;
+  assign sum2a = row1a ^ row1b ^ row1c;
+  assign cy2a = ((row1a & row1b) | (row1a & row1c) | (row1b & row1c)) << 1;
+  assign sum2b = sum2a ^ cy2a ^ row1d;
+  assign cy2b = ((sum2a & cy2a) | (sum2a & row1d) | (cy2a & row1d)) << 1;
 
-  logic [29:0] row2 [4];
-  logic [15:0] p2;
-  logic [1:0]  sel2;
-  logic [3:0]  len2;
-  logic        adv2;
+  lane_add #(
+    .WIDTH(LOW0_W)
+  ) u_add_low0 (
+    .a(sum2b[LOW0_W-1:0]),
+    .b(cy2b[LOW0_W-1:0]),
+    .cin(1'b0),
+    .sum(),
+    .cout(low2_carry)
+  );
+
+  logic [29:LOW0_W] row2a;
+  logic [29:LOW0_W] row2b;
+  logic             carry2;
+  logic             tie2;
+  logic [15:0]      p2;
+  logic [1:0]       sel2;
+  logic [3:0]       len2;
+  logic             adv2;
 
   always_ff @(posedge gclk) begin
-    row2[0] <= sum2b[0];
-    row2[1] <= cy2b[0];
-    row2[2] <= sum2b[1];
-    row2[3] <= cy2b[1];
+    row2a <= sum2b[29:LOW0_W];
+    row2b <= cy2b[29:LOW0_W];
+    carry2 <= low2_carry;
+    tie2 <= ((sum2b[13:0] ^ cy2b[13:0]) == {sum2b[12:0] | cy2b[12:0], 1'b0});
     p2 <= p1;
     sel2 <= sel1;
     len2 <= len1;
     adv2 <= adv1;
   end
 
-  // stage 3: carry-save 4 -> 3 -> 2
-  logic [29:0] sum3a;
-  logic [29:0] cy3a;
-  logic [29:0] sum3b;
-  logic [29:0] cy3b;
+  // stage 3: add of bits LOW0_W to LOW_W - 1
+  // Bits 14 to LOW_W - 1 are the low bits of q; the high-half add in stage 4
+  // is narrowed by the same amount.
+  logic [LOW_W-1:LOW0_W] low3;
+  logic                  low3_carry;
 
-  assign sum3a = row2[0] ^ row2[1] ^ row2[2];
-  assign cy3a = ((row2[0] & row2[1]) | (row2[0] & row2[2]) | (row2[1] & row2[2])) << 1;
-  assign sum3b = sum3a ^ cy3a ^ row2[3];
-  assign cy3b = ((sum3a & cy3a) | (sum3a & row2[3]) | (cy3a & row2[3])) << 1;
+  lane_add #(
+    .WIDTH(LOW_W - LOW0_W)
+  ) u_add_low (
+    .a(row2a[LOW_W-1:LOW0_W]),
+    .b(row2b[LOW_W-1:LOW0_W]),
+    .cin(carry2),
+    .sum(low3),
+    .cout(low3_carry)
+  );
 
-  logic [29:0] sum3;
-  logic [29:0] cy3;
-  logic [15:0] p3;
-  logic [1:0]  sel3;
-  logic [3:0]  len3;
-  logic        adv3;
+  // ties to even: the half was added in stage 1, so a zero low half is an
+  // exact tie and clearing bit 0 of q gives the even neighbour
+  logic [HIGH_W-1:0] hsum3;
+  logic [HIGH_W-1:0] hcy3;
+  logic [LOW_W-15:0] qlow3;
+  logic              carry3;
+  logic [15:0]       p3;
+  logic [1:0]        sel3;
+  logic [3:0]        len3;
+  logic              adv3;
 
   always_ff @(posedge gclk) begin
-    sum3 <= sum3b;
-    cy3 <= cy3b;
+    hsum3 <= row2a[29:LOW_W];
+    hcy3 <= row2b[29:LOW_W];
+    carry3 <= low3_carry;
+    qlow3 <= {low3[LOW_W-1:15], low3[14] & ~tie2};
     p3 <= p2;
     sel3 <= sel2;
     len3 <= len2;
     adv3 <= adv2;
   end
 
-  // stage 4: low-half carry and zero test, both high-half sums
-  logic [13:0] low4;
-  logic        low4_carry;
-  logic [15:0] high4_c0;
-  logic [15:0] high4_c1;
+  // stage 4: high part of q with the low carry
+  logic [HIGH_W-1:0] high4;
 
   lane_add #(
-    .WIDTH(14)
-  ) u_add_low (
-    .a(sum3[13:0]),
-    .b(cy3[13:0]),
-    .cin(1'b0),
-    .sum(low4),
-    .cout(low4_carry)
-  );
-
-  lane_add #(
-    .WIDTH(16)
-  ) u_add_high_c0 (
-    .a(sum3[29:14]),
-    .b(cy3[29:14]),
-    .cin(1'b0),
-    .sum(high4_c0),
+    .WIDTH(HIGH_W)
+  ) u_add_high (
+    .a(hsum3),
+    .b(hcy3),
+    .cin(carry3),
+    .sum(high4),
     .cout()
   );
 
+  // low bits of p - q, whose q bits stage 3 already holds
+  logic [LOW_W-15:0] dlow4_next;
+  logic              dcarry4_next;
+
   lane_add #(
-    .WIDTH(16)
-  ) u_add_high_c1 (
-    .a(sum3[29:14]),
-    .b(cy3[29:14]),
+    .WIDTH(LOW_W - 14)
+  ) u_sub_low (
+    .a(p3[LOW_W-15:0]),
+    .b(~qlow3),
     .cin(1'b1),
-    .sum(high4_c1),
-    .cout()
+    .sum(dlow4_next),
+    .cout(dcarry4_next)
   );
 
-  logic        carry4;
-  logic        tie4;
-  logic [15:0] hc0_4;
-  logic [15:0] hc1_4;
-  logic [15:0] p4;
-  logic [1:0]  sel4;
-  logic [3:0]  len4;
-  logic        adv4;
+  logic [15:0]       q4;
+  logic [LOW_W-15:0] dlow4;
+  logic              dcarry4;
+  logic [15:0]       p4;
+  logic [1:0]        sel4;
+  logic [3:0]        len4;
+  logic              adv4;
 
   always_ff @(posedge gclk) begin
-    carry4 <= low4_carry;
-    tie4 <= (low4 == 14'd0);
-    hc0_4 <= high4_c0;
-    hc1_4 <= high4_c1;
+    q4 <= {high4, qlow3};
+    dlow4 <= dlow4_next;
+    dcarry4 <= dcarry4_next;
     p4 <= p3;
     sel4 <= sel3;
     len4 <= len3;
     adv4 <= adv3;
   end
 
-  // stage 5: carry select, ties to even, p - q
-  // The half was added in stage 1, so a zero low half is an exact tie and
-  // clearing bit 0 gives the even neighbour.
-  logic [15:0] qsel5;
-  logic [15:0] q5_next;
-  logic [15:0] d5_next;
-
-  assign qsel5 = carry4 ? hc1_4 : hc0_4;
-  assign q5_next = {qsel5[15:1], qsel5[0] & ~tie4};
+  // stage 5: high bits of p - q with the low bits' carry
+  logic [HIGH_W-1:0] dhigh5;
 
   lane_add #(
-    .WIDTH(16)
-  ) u_sub (
-    .a(p4),
-    .b(~q5_next),
-    .cin(1'b1),
-    .sum(d5_next),
+    .WIDTH(HIGH_W)
+  ) u_sub_high (
+    .a(p4[15:LOW_W-14]),
+    .b(~q4[15:LOW_W-14]),
+    .cin(dcarry4),
+    .sum(dhigh5),
     .cout()
   );
 
@@ -292,57 +307,97 @@ module lane_bin
 
   // q <= p because rate < 1, so p - q needs no saturation
   always_ff @(posedge gclk) begin
-    q5 <= q5_next;
-    d5 <= d5_next;
+    q5 <= q4;
+    d5 <= {dhigh5, dlow4};
     sel5 <= sel4;
     len5 <= len4;
     adv5 <= adv4;
   end
 
-  // stage 6: extending and staying parts
-  logic adv6;
-
-  always_ff @(posedge gclk) begin
+  // stage 6: extending and staying parts, and the advance shift
+  // The bin's own parts go to its neighbours unregistered; stage 6 registers
+  // the two terms of the new population, so stage 7 holds the add alone.
+  always_comb begin
     case (sel5)
       SEL_EXT: begin
-        ext6 <= d5;
-        stay6 <= q5;
+        ext_part = d5;
+        stay_part = q5;
       end
       SEL_CF: begin
-        ext6 <= q5;
-        stay6 <= d5;
+        ext_part = q5;
+        stay_part = d5;
       end
       default: begin
-        ext6 <= 16'd0;
-        stay6 <= d5;
+        ext_part = 16'd0;
+        stay_part = d5;
       end
     endcase
-    len6 <= len5;
-    adv6 <= adv5;
   end
 
-  // stage 7: advance shift and in-flow
+  logic [15:0] stay_src6;
+  logic [15:0] ext_src6;
+
+  always_ff @(posedge gclk) begin
+    stay_src6 <= adv5 ? stay_below : stay_part;
+    ext_src6 <= adv5 ? ext_part : ext_above;
+    ext6 <= ext_part;
+    len6 <= len5;
+  end
+
+  // stage 7: in-flow, low FLOW_LOW_W bits and both high sums
   // Each new bin takes parts of two distinct old bins and the total starts
   // at 0xFFFF, so the sum fits 16 bits and the saturation is never reached.
-  logic [15:0] stay_src;
-  logic [15:0] ext_src;
-  logic [15:0] p7_next;
+  // The carry selects the high part in stage 0.
+  localparam int FLOW_LOW_W = 10;
+  localparam int FLOW_HIGH_W = 16 - FLOW_LOW_W;
 
-  assign stay_src = adv6 ? stay_below : stay6;
-  assign ext_src = adv6 ? ext6 : ext_above;
+  logic [FLOW_LOW_W-1:0]  flow_low;
+  logic                   flow_carry;
+  logic [FLOW_HIGH_W-1:0] flow_high0;
+  logic [FLOW_HIGH_W-1:0] flow_high1;
 
   lane_add #(
-    .WIDTH(16)
-  ) u_add_flow (
-    .a(stay_src),
-    .b(ext_src),
+    .WIDTH(FLOW_LOW_W)
+  ) u_add_flow_low (
+    .a(stay_src6[FLOW_LOW_W-1:0]),
+    .b(ext_src6[FLOW_LOW_W-1:0]),
     .cin(1'b0),
-    .sum(p7_next),
+    .sum(flow_low),
+    .cout(flow_carry)
+  );
+
+  lane_add #(
+    .WIDTH(FLOW_HIGH_W)
+  ) u_add_flow_high0 (
+    .a(stay_src6[15:FLOW_LOW_W]),
+    .b(ext_src6[15:FLOW_LOW_W]),
+    .cin(1'b0),
+    .sum(flow_high0),
     .cout()
   );
 
+  lane_add #(
+    .WIDTH(FLOW_HIGH_W)
+  ) u_add_flow_high1 (
+    .a(stay_src6[15:FLOW_LOW_W]),
+    .b(ext_src6[15:FLOW_LOW_W]),
+    .cin(1'b1),
+    .sum(flow_high1),
+    .cout()
+  );
+
+  logic [FLOW_LOW_W-1:0]  plow7;
+  logic                   pcarry7;
+  logic [FLOW_HIGH_W-1:0] phigh0_7;
+  logic [FLOW_HIGH_W-1:0] phigh1_7;
+
   always_ff @(posedge gclk) begin
-    p7 <= p7_next;
+    plow7 <= flow_low;
+    pcarry7 <= flow_carry;
+    phigh0_7 <= flow_high0;
+    phigh1_7 <= flow_high1;
   end
+
+  assign p7 = {pcarry7 ? phigh1_7 : phigh0_7, plow7};
 
 endmodule

@@ -369,19 +369,22 @@ stage 7 feeds stage 0, so a well's state returns after exactly eight cycles,
 when the same well's next flow arrives (slot ``t`` of a pass is flow
 ``t >> 3`` of well ``t mod 8``).
 
-=====  ===========================================================
-stage  work
-=====  ===========================================================
-0      input register: bins, select, advance, first, stall
-1      rate select per bin, radix-4 Booth partial products
-2      partial product compression, first half
-3      partial product compression, second half
-4      carry-propagate add, low half and both high-half sums
-5      carry select of the high half
-6      ``rne`` at 14 bits, extending part ``ext``
-7      first flow update ``p - ext`` with the advance shift
-(0)    second flow update ``+ ext``, saturation, stall and first muxes
-=====  ===========================================================
+=====  ================================================================
+stage  work ending in the stage's registers
+=====  ================================================================
+0      high part of the new population by the stage-7 carry, first-flow
+       start value; the bin's rate digits by its select
+1      radix-4 Booth partial products, carry-save 9 to 4 rows
+2      carry-save 4 to 2 rows; zero test of the low 14 bits (tie); carry
+       of the low 7 bits
+3      add of bits 7 to 19 with that carry: low 6 bits of ``q``
+4      add of the high 10 bits with the carry: ``q``; low 6 bits of
+       ``p - q``
+5      high 10 bits of ``p - q``
+6      extending part ``ext`` and staying part by the select, advance
+       shift across neighbouring bins
+7      in-flow add ``stay + ext``: low 10 bits and both high sums
+=====  ================================================================
 
 The signal sum, error, square and SSE run outside the loop, fed forward from
 stage 6, and the SSE accumulator is its own eight-deep loop. A stalled round is
@@ -393,9 +396,11 @@ passes.
 Broadcast: the measured signal, the bin selects, lengths and advance, and the
 stall leave ``bcast`` from one source register each, pass one registered clone
 per lane, then one per bin group inside the lane, each copy driving at most 24
-loads after placement. Clones carry ``keep``. Each lane reads the rate pair for
-the slot's well from its own eight-entry table one stage ahead and clones it
-per bin.
+loads after placement. Clones carry ``keep``. Each lane holds the eight wells'
+rate pairs as radix-4 Booth digits in its own table, encoded when written. The
+clone stage holds three one-hot copies of the slot's well for each table (one
+a digit field), which select the pair, and each bin takes its digits (IE, CF
+or none) into stage 0.
 
 Clocks, resets and modes
 ------------------------
