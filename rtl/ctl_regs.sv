@@ -44,6 +44,7 @@ module ctl_regs
   localparam logic [7:0] ADDR_GROUPS_DONE = 8'h38;
   localparam logic [7:0] ADDR_LOOP_LAT = 8'h3C;
   localparam logic [7:0] ADDR_GEOMETRY = 8'h40;
+  localparam logic [7:0] ADDR_FRAME_ERRORS = 8'h44;
 
   localparam logic [31:0] ID_VALUE = 32'h5048_4531;
   localparam logic [31:0] FLOW_ORDER_RESET = 32'h9393_9393;
@@ -159,6 +160,7 @@ module ctl_regs
       ADDR_GROUPS_DONE: read_value = status.groups_done;
       ADDR_LOOP_LAT: read_value = {24'd0, status.loop_latency};
       ADDR_GEOMETRY: read_value = GEOMETRY_VALUE;
+      ADDR_FRAME_ERRORS: read_value = status.frame_errors;
       default: read_value = '0;
     endcase
   end

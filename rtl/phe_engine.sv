@@ -122,6 +122,7 @@ module phe_engine
   logic         beat_ready;
   logic [127:0] beat_data;
   logic         beat_user;
+  logic [31:0]  frame_errors;
 
   ws_if u_ws_if (
     .clk(core_clk),
@@ -129,12 +130,14 @@ module phe_engine
     .configured(configured),
     .ws_tdata(ws_tdata),
     .ws_tvalid(ws_tvalid),
+    .ws_tlast(ws_tlast),
     .ws_tuser(ws_tuser),
     .ws_tready(ws_tready),
     .beat_valid(beat_valid),
     .beat_ready(beat_ready),
     .beat_data(beat_data),
-    .beat_user(beat_user)
+    .beat_user(beat_user),
+    .frame_errors(frame_errors)
   );
 
   // key normalization
@@ -523,6 +526,7 @@ module phe_engine
   // status snapshot
   assign status_core.wells_out = wells_out;
   assign status_core.groups_done = groups_done;
+  assign status_core.frame_errors = frame_errors;
   assign status_core.loop_latency = loop_latency;
   assign status_core.busy = fit_busy | rs_tvalid;
 

@@ -40,6 +40,7 @@ package phe_pkg;
   typedef struct packed {
     logic [31:0] wells_out;
     logic [31:0] groups_done;
+    logic [31:0] frame_errors;
     logic [7:0] loop_latency;
     logic busy;
   } stat_t;

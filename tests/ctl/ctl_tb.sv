@@ -96,7 +96,8 @@ module ctl_tb;
     .stat_in(stat_in)
   );
 
-  // core side status source: both halves of wells_out come from one counter
+  // core side status source: both halves of wells_out and of frame_errors
+  // come from one counter
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       stat_count <= '0;
@@ -107,6 +108,7 @@ module ctl_tb;
 
   assign stat_in.wells_out = {stat_count, ~stat_count};
   assign stat_in.groups_done = {16'd0, stat_count};
+  assign stat_in.frame_errors = {~stat_count, stat_count};
   assign stat_in.loop_latency = stat_count[7:0];
   assign stat_in.busy = stat_count[0];
 
@@ -257,7 +259,8 @@ module ctl_tb;
     read_check(8'h28, 32'h0);
     read_check(8'h2C, 32'h0);
     read_check(8'h30, 32'h0);
-    read_check(8'h40, 32'h0);
+    read_check(8'h40, 32'h0000_0404);
+    read_check(8'h48, 32'h0);
     read_check(8'h09, 32'h0);
     check(configured === 1'b0 && configured_cfg === 1'b0, "configured set after reset");
   endtask
@@ -285,7 +288,7 @@ module ctl_tb;
     wait (cfg_rst === 1'b0);
     read_check(8'h00, 32'h5048_4531);
     check_reset_values();
-    $display("reset values: 15 addresses read as specified");
+    $display("reset values: 16 addresses read as specified");
 
     // read and write every read-write register
     write_reg(8'h08, 32'hA5C3_000C);
@@ -310,6 +313,7 @@ module ctl_tb;
     read_check(8'h24, 32'hFEDC_BA98);
     write_reg(8'h00, 32'h0);
     write_reg(8'h30, 32'hFFFF_FFFF);
+    write_reg(8'h44, 32'hFFFF_FFFF);
     write_reg(8'h2C, 32'hFFFF_FFFF);
     read_check(8'h00, 32'h5048_4531);
     read_check(8'h2C, 32'h0);
@@ -373,6 +377,8 @@ module ctl_tb;
     for (int i = 0; i < 12; i++) begin
       access(1'b0, 8'h34, '0, rdata, cycles);
       check(rdata[31:16] === ~rdata[15:0], $sformatf("WELLS_OUT torn: 0x%08h", rdata));
+      access(1'b0, 8'h44, '0, rdata, cycles);
+      check(rdata[31:16] === ~rdata[15:0], $sformatf("FRAME_ERRORS torn: 0x%08h", rdata));
     end
     stat_run <= 1'b0;
     repeat (2) @(posedge core_clk);
@@ -388,10 +394,11 @@ module ctl_tb;
       check(rdata === {final_count, ~final_count},
             $sformatf("WELLS_OUT 0x%08h, expected 0x%04h%04h", rdata, final_count, ~final_count));
       read_check(8'h38, {16'd0, final_count});
+      read_check(8'h44, {~final_count, final_count});
       read_check(8'h3C, {24'd0, final_count[7:0]});
       read_check(8'h30, {30'd0, final_count[0], 1'b1});
       check(waited <= 20, $sformatf("status took %0d cfg_clk cycles to arrive, limit 20", waited));
-      $display("status: snapshot 0x%04h arrived within %0d cfg_clk cycles, 12 reads untorn", final_count, waited);
+      $display("status: snapshot 0x%04h arrived within %0d cfg_clk cycles, 12 reads each of WELLS_OUT and FRAME_ERRORS untorn", final_count, waited);
     end
 
     // reset in each phase of a commit, then a commit right after

@@ -1,6 +1,7 @@
 // Unit test of ws_if and key_norm: wells with random stream gaps and bank
 // release delays, every NSM write, normalized sample, well info and group
-// hand-off checked against the expected values of gen_key_norm.py
+// hand-off checked against the expected values of gen_key_norm.py, and
+// FRAME_ERRORS' counter against random ws_tlast faults
 `timescale 1ns / 1ps
 module tb_key_norm;
   import phe_pkg::*;
@@ -19,12 +20,14 @@ module tb_key_norm;
   // stream
   logic [127:0] ws_tdata;
   logic ws_tvalid = 1'b0;
+  logic ws_tlast;
   logic ws_tuser;
   logic ws_tready;
   logic beat_valid;
   logic beat_ready;
   logic [127:0] beat_data;
   logic beat_user;
+  logic [31:0] frame_errors;
 
   // key_norm
   cfg_t committed;
@@ -57,12 +60,14 @@ module tb_key_norm;
     .configured(configured),
     .ws_tdata(ws_tdata),
     .ws_tvalid(ws_tvalid),
+    .ws_tlast(ws_tlast),
     .ws_tuser(ws_tuser),
     .ws_tready(ws_tready),
     .beat_valid(beat_valid),
     .beat_ready(beat_ready),
     .beat_data(beat_data),
-    .beat_user(beat_user)
+    .beat_user(beat_user),
+    .frame_errors(frame_errors)
   );
 
   key_norm u_kn (
@@ -205,6 +210,19 @@ module tb_key_norm;
       ws_tvalid = 1'b1;
       ws_tdata = beats[bi][127:0];
       ws_tuser = beats[bi][128];
+      // one beat in four carries a wrong ws_tlast
+      ws_tlast = (bi % 8 == 7) ^ ($urandom_range(0, 3) == 0);
+    end
+  end
+
+  // framing errors as ws_if must count them
+  int frame_expected = 0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      frame_expected <= 0;
+    end else if (ws_tvalid & ws_tready & (ws_tlast != (bi % 8 == 7))) begin
+      frame_expected <= frame_expected + 1;
     end
   end
 
@@ -360,12 +378,17 @@ module tb_key_norm;
       limit--;
     end
     repeat (20) @(posedge clk);
+    if (frame_errors != 32'(frame_expected)) begin
+      $display("ERROR: frame_errors %0d, expected %0d", frame_errors, frame_expected);
+      errors++;
+    end
     if (limit == 0) begin
       $display("ERROR: watchdog: %0d of %0d wells and %0d of %0d groups seen", wi, n_wells, groups_seen, n_groups);
       errors++;
     end
     $display("key_norm: %0d wells in %0d groups, %0d samples checked, %0d info checked, %0d gain clamps, %0d saturated samples, %0d cycles from first to last write, %0d mid-traffic resets",
              wi, groups_seen, wi * 64 + fi, ii, clamp_seen, sat_seen, last_write_cycle - first_write_cycle, resets);
+    $display("ws_if: frame_errors %0d, expected %0d from the beats accepted since the last reset", frame_errors, frame_expected);
     if (errors == 0) begin
       $display("TEST PASS tb_key_norm");
     end else begin
