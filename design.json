@@ -59,7 +59,7 @@
     "plusargs": [
       "+test=workload",
       "+test=backpressure +seed=2",
-      "+test=starve +seed=3",
+      "+test=frame +seed=3",
       "+test=reconfig",
       "+test=partial",
       "+test=gain",

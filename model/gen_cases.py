@@ -152,6 +152,11 @@ def run_beats(raws, close=True):
     return beats
 
 
+def set_tlast(beats, index, tlast):
+    """Drives ws_tlast of one beat, leaving data and ws_tuser as they are."""
+    beats[index] = beats[index] & ~(1 << 128) | tlast << 128
+
+
 class Case:
     def __init__(self, name):
         self.name = name
@@ -233,7 +238,8 @@ def case_gain():
     ]
     case.writes = [(0, pm.KEY, 0x001F0005)] + config_writes(0)
     case.beats = run_beats(wells, close=False)
-    case.reads = [(pm.ERROR, 1), (pm.KEY, pm.key_word(KEY_TCAG))]
+    case.reads = [(pm.ERROR, 1), (pm.KEY, pm.key_word(KEY_TCAG)),
+                  (pm.FRAME_ERRORS, 0)]
     return case
 
 
@@ -258,7 +264,8 @@ def case_grid():
     case.writes += [(64, pm.IE_BOUNDS, 500 | 100 << 16)]
     case.writes += config_writes(64, cf=(0, 150), ie=(200, 200))
     case.beats = run_beats(raws, close=False)
-    case.reads = [(pm.ERROR, 2), (pm.IE_BOUNDS, 200 | 200 << 16)]
+    case.reads = [(pm.ERROR, 2), (pm.IE_BOUNDS, 200 | 200 << 16),
+                  (pm.FRAME_ERRORS, 0)]
     return case
 
 
@@ -270,6 +277,24 @@ def case_order2():
     raws = [w[0] for w in wells]
     case.writes = config_writes(0) + config_writes(64, order=other)
     case.beats = run_beats(raws) + run_beats(raws)
+    return case
+
+
+# (well, beat, ws_tlast) of each framing error: missing on beat 7, extra on
+# beats 0 to 6, a well with ws_tlast on every beat, one with none, and one
+# with its ws_tlast a beat early
+FRAME_FAULTS = ([(0, 7, 0), (1, 3, 1)]
+                + [(2, beat, 1) for beat in range(7)]
+                + [(3, 7, 0), (9, 6, 1), (9, 7, 0), (15, 0, 1)])
+
+
+def case_frame():
+    """The wells of backpressure with ws_tlast wrong on chosen beats; the
+    results are those of the well-framed stream."""
+    case = case_workload(2, "frame")
+    for well, beat, tlast in FRAME_FAULTS:
+        set_tlast(case.beats, 8 * well + beat, tlast)
+    case.reads = [(pm.FRAME_ERRORS, len(FRAME_FAULTS))]
     return case
 
 
@@ -294,7 +319,7 @@ def stream_cases():
         "grid": case_grid,
         "order2": case_order2,
         "backpressure": lambda: case_workload(2, "backpressure"),
-        "starve": lambda: case_workload(2, "starve"),
+        "frame": case_frame,
         "reset": case_reset,
     }
 

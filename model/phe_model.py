@@ -39,9 +39,11 @@ STATUS = 0x30
 WELLS_OUT = 0x34
 GROUPS_DONE = 0x38
 LOOP_LAT = 0x3C
+FRAME_ERRORS = 0x44
 
 ID_VALUE = 0x50484531
 LOOP_LATENCY = 8
+COUNT_MAX = (1 << 32) - 1
 
 SHADOW_RESET = {
     KEY: 0x00020002,
@@ -467,7 +469,9 @@ class Engine:
     """Whole block: control writes and reads, well framing, groups, results.
 
     Control writes are applied before the beat with their index; a group
-    takes the set committed when its first beat arrives."""
+    takes the set committed when its first beat arrives. Wells are framed by
+    count, eight beats a well; a beat whose ws_tlast differs from
+    (beat index == 7) counts in FRAME_ERRORS and is used as usual."""
 
     def __init__(self, lanes=4):
         self.lanes = lanes
@@ -478,9 +482,11 @@ class Engine:
         self.wells_out = 0
         self.groups_done = 0
         self.loop_lat = 0
+        self.frame_errors = 0
         self.results = []
         self.group = None
         self.well = []
+        self.run_end = False
 
     def write(self, addr, data):
         data &= 0xFFFFFFFF
@@ -519,6 +525,8 @@ class Engine:
             return self.groups_done
         if addr == LOOP_LAT:
             return self.loop_lat
+        if addr == FRAME_ERRORS:
+            return self.frame_errors
         return 0
 
     def beat(self, value):
@@ -528,16 +536,18 @@ class Engine:
         if self.group is None:
             self.group = dict(cfg=self.committed, wells=[])
         self.well.extend(to_signed(data >> (16 * i), 16) for i in range(8))
-        if tlast != (len(self.well) == FLOWS):
-            raise ValueError("ws_tlast off beat 7 is not modelled")
-        if tuser and not tlast:
-            raise ValueError("ws_tuser off a well's last beat is not modelled")
-        if tlast:
-            self.group["wells"].append(self.well)
-            self.well = []
-        if tuser or len(self.group["wells"]) == WELLS:
+        well_end = len(self.well) == FLOWS
+        if tlast != well_end:
+            self.frame_errors = min(self.frame_errors + 1, COUNT_MAX)
+        self.run_end |= bool(tuser)
+        if not well_end:
+            return
+        self.group["wells"].append(self.well)
+        self.well = []
+        if self.run_end or len(self.group["wells"]) == WELLS:
             self.fit(self.group)
             self.group = None
+            self.run_end = False
 
     def fit(self, group):
         wells = group["wells"] + [None] * (WELLS - len(group["wells"]))

@@ -346,6 +346,39 @@ def test_commit_applies_at_group_start():
     assert first != second
 
 
+def test_frame_errors_count_bad_tlast():
+    raws = synthetic(61, 8)
+    writes = gen_cases.config_writes(0)
+    clean = gen_cases.run_beats(raws, close=False)
+    beats = list(clean)
+    gen_cases.set_tlast(beats, 7, 0)
+    gen_cases.set_tlast(beats, 8 + 2, 1)
+    for beat in range(8):
+        gen_cases.set_tlast(beats, 16 + beat, 1)
+    engine = pm.Engine()
+    results = engine.run(beats, writes)
+    assert engine.read(pm.FRAME_ERRORS) == 9
+    assert results == pm.Engine().run(clean, writes)
+    assert engine.read(pm.WELLS_OUT) == 8
+
+
+def test_frame_errors_saturate():
+    engine = pm.Engine()
+    engine.frame_errors = pm.COUNT_MAX - 1
+    beats = gen_cases.run_beats(synthetic(62, 1), close=False)
+    gen_cases.set_tlast(beats, 7, 0)
+    gen_cases.set_tlast(beats, 0, 1)
+    engine.run(beats, gen_cases.config_writes(0))
+    assert engine.read(pm.FRAME_ERRORS) == pm.COUNT_MAX
+
+
+def test_frame_case_counts_its_faults():
+    case = gen_cases.case_frame()
+    engine = pm.Engine()
+    engine.run(case.beats, case.writes)
+    assert engine.read(pm.FRAME_ERRORS) == len(gen_cases.FRAME_FAULTS) == 13
+
+
 def main():
     tests = [(name, fn) for name, fn in sorted(globals().items())
              if name.startswith("test_") and callable(fn)]

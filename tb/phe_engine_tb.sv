@@ -24,6 +24,8 @@ module phe_engine_tb;
   localparam logic [7:0] ADDR_GROUPS_DONE = 8'h38;
   localparam logic [7:0] ADDR_LOOP_LAT = 8'h3C;
   localparam logic [7:0] ADDR_GEOMETRY = 8'h40;
+  localparam logic [7:0] ADDR_FRAME_ERRORS = 8'h44;
+  localparam int BEATS_PER_WELL = 8;
   localparam logic [31:0] ID_VALUE = 32'h5048_4531;
 
   // timing
@@ -121,6 +123,7 @@ module phe_engine_tb;
   real core_period_ns = 0.938;
   bit random_ready = 1'b0;
   bit random_gaps = 1'b0;
+  bit random_tlast = 1'b0;
   bit reset_run = 1'b0;
 
   // case data
@@ -151,6 +154,10 @@ module phe_engine_tb;
   bit core_reset_seen = 1'b0;
   int ws_next = 0;
   int ws_accepted = 0;
+  int frame_expected = 0;
+  int tlast_missing = 0;
+  int tlast_extra = 0;
+  int idle_tlast_toggles = 0;
   int rs_count = 0;
   int mismatches = 0;
   int idle_cycles = 0;
@@ -342,14 +349,24 @@ module phe_engine_tb;
       ws_tvalid <= 1'b0;
       ws_next = 0;
       ws_accepted = 0;
+      frame_expected = 0;
+      tlast_missing = 0;
+      tlast_extra = 0;
       rs_count = 0;
       groups = 0;
       rs_stalled_prev = 1'b0;
       idle_cycles = 0;
       rs_tready <= 1'b0;
     end else begin
-      // well stream handshake
+      // well stream handshake; ws_tlast is judged against the beat count
       if (ws_tvalid && ws_tready === 1'b1) begin
+        bit last_beat;
+        last_beat = ws_accepted % BEATS_PER_WELL == BEATS_PER_WELL - 1;
+        if (ws_tlast !== last_beat) begin
+          frame_expected++;
+          if (last_beat) tlast_missing++;
+          else tlast_extra++;
+        end
         if (ws_accepted == 0) first_accept_cycle = cycle;
         ws_accepted++;
         ws_next++;
@@ -408,6 +425,11 @@ module phe_engine_tb;
           offer_early = 1'b0;
         end else begin
           ws_tvalid <= 1'b0;
+          // without a transfer ws_tlast carries no meaning
+          if (random_tlast) begin
+            ws_tlast <= 1'($urandom_range(0, 1));
+            idle_tlast_toggles++;
+          end
         end
       end
 
@@ -663,6 +685,9 @@ module phe_engine_tb;
     end
     reg_expect(ADDR_WELLS_OUT, 32'(n_exp / 2), "WELLS_OUT after the stream");
     reg_expect(ADDR_GROUPS_DONE, 32'(groups), "GROUPS_DONE after the stream");
+    reg_expect(ADDR_FRAME_ERRORS, 32'(frame_expected),
+               $sformatf("FRAME_ERRORS after %0d accepted beats with %0d ws_tlast missing on beat 7 and %0d extra",
+                         ws_accepted, tlast_missing, tlast_extra));
     reg_read(ADDR_STATUS, data);
     if (data[0] !== 1'b1) fail($sformatf("STATUS 0x%08h after the stream: configured bit is not set", data));
     reg_read(ADDR_LOOP_LAT, data);
@@ -670,8 +695,8 @@ module phe_engine_tb;
       fail($sformatf("LOOP_LAT reads %0d cycles, expected %0d", data[7:0], LOOP_LATENCY));
     end
     read_geometry(passes, lanes);
-    $display("registers: %0d case reads, WELLS_OUT %0d, GROUPS_DONE %0d, LOOP_LAT %0d, GEOMETRY %0d passes at %0d lanes",
-             n_rd, n_exp / 2, groups, data[7:0], passes, lanes);
+    $display("registers: %0d case reads, WELLS_OUT %0d, GROUPS_DONE %0d, FRAME_ERRORS %0d, LOOP_LAT %0d, GEOMETRY %0d passes at %0d lanes",
+             n_rd, n_exp / 2, groups, frame_expected, data[7:0], passes, lanes);
 
     if (test_name == "workload") begin
       $display("FIGURE loop_latency_cycles %0d", data[7:0]);
@@ -701,6 +726,27 @@ module phe_engine_tb;
     $display("workload: group 1 first result at cycle %0d, group %0d first result at cycle %0d, %0d cycles over %0d wells",
              group_cycle[1], groups - 1, group_cycle[groups - 1], span, wells);
     $display("FIGURE cycles_per_well %0d", per_well);
+  endtask
+
+  // framing run: the case must hold both kinds of error, the model must agree
+  // with the bench's own count, and the results stay those of a framed stream
+  task automatic report_frame();
+    int model_count;
+    model_count = -1;
+    for (int i = 0; i < n_rd; i++) begin
+      if (rd_mem[i][39:32] == ADDR_FRAME_ERRORS) model_count = int'(rd_mem[i][31:0]);
+    end
+    if (tlast_missing == 0 || tlast_extra == 0) begin
+      fail($sformatf("frame: the stream has %0d ws_tlast missing on beat 7 and %0d extra; the run needs both",
+                     tlast_missing, tlast_extra));
+    end
+    if (model_count != frame_expected) begin
+      fail($sformatf("frame: the model expects FRAME_ERRORS %0d, the bench counted %0d framing errors",
+                     model_count, frame_expected));
+    end
+    $display("frame: FRAME_ERRORS checked at %0d (%0d ws_tlast missing on beat 7, %0d extra on beats 0 to 6) over %0d accepted beats, model %0d; ws_tlast random in %0d idle cycles; %0d result beats with %0d mismatches",
+             frame_expected, tlast_missing, tlast_extra, ws_accepted, model_count, idle_tlast_toggles,
+             rs_count, mismatches);
   endtask
 
   task automatic report_ring();
@@ -782,6 +828,7 @@ module phe_engine_tb;
 
     check_registers_after_case();
     if (test_name == "workload") report_throughput();
+    if (test_name == "frame") report_frame();
     report_ring();
   endtask
 
@@ -802,6 +849,7 @@ module phe_engine_tb;
     reg_expect(ADDR_WELLS_OUT, 32'h0, "WELLS_OUT reset value");
     reg_expect(ADDR_GROUPS_DONE, 32'h0, "GROUPS_DONE reset value");
     reg_expect(ADDR_LOOP_LAT, 32'h0, "LOOP_LAT reset value");
+    reg_expect(ADDR_FRAME_ERRORS, 32'h0, "FRAME_ERRORS reset value");
     read_geometry(passes, lanes);
 
     // read and write back
@@ -858,8 +906,10 @@ module phe_engine_tb;
     reg_expect(ADDR_ID, ID_VALUE, "ID after a write");
     reg_write(8'h2C, 32'hFFFF_FFFF);
     reg_expect(8'h2C, 32'h0, "unmapped 0x2C");
-    reg_write(8'h44, 32'hFFFF_FFFF);
-    reg_expect(8'h44, 32'h0, "unmapped 0x44");
+    reg_write(ADDR_FRAME_ERRORS, 32'hFFFF_FFFF);
+    reg_expect(ADDR_FRAME_ERRORS, 32'h0, "FRAME_ERRORS after a write");
+    reg_write(8'h48, 32'hFFFF_FFFF);
+    reg_expect(8'h48, 32'h0, "unmapped 0x48");
     reg_expect(8'hFC, 32'h0, "unmapped 0xFC");
     reg_expect(ADDR_STATUS, 32'h0, "STATUS without a commit");
     $display("registers: reset values, write and read back, refused KEY and bounds writes, ERROR clear, read-only and unmapped addresses checked");
@@ -930,7 +980,8 @@ module phe_engine_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     random_ready = test_name == "backpressure";
-    random_gaps = test_name == "starve";
+    random_gaps = test_name == "frame";
+    random_tlast = test_name == "frame";
     reset_run = test_name == "reset";
     foreach (ring_valid_hist[i]) ring_valid_hist[i] = 1'b0;
     foreach (ring_data_hist[i]) ring_data_hist[i] = '0;
