@@ -12,14 +12,16 @@ Well stream in (``ws_``)
 
 The port is an AXI4-Stream slave on ``core_clk``. A beat transfers when
 ``ws_tvalid`` and ``ws_tready`` are both 1 at a rising edge. A well is eight
-beats, framed by count; ``ws_tlast`` is expected on beat 7 and is not
-checked. ``ws_tuser`` on any beat of a well closes the run at the end of that
-well: the group in progress is fitted with the wells it has, and the next
-beat starts a new group. ``ws_tready`` is 0 during reset and until the first commit has reached
-the core; it then falls whenever the skid buffer is full, while the key
-normalizer computes a well's reciprocal, and while both NSM banks hold groups
-that have not finished their fit. The engine never drops a beat that it has
-accepted.
+beats, framed by count from reset. ``ws_tlast`` must be 1 on beat 7 and 0 on
+beats 0 to 6. A transferred beat with the wrong ``ws_tlast`` is still accepted
+and used, the well boundary stays where the count puts it, and
+``FRAME_ERRORS`` counts one framing error. ``ws_tuser`` on any beat of a well
+closes the run at the end of that well: the group in progress is fitted with
+the wells it has, and the next beat starts a new group. ``ws_tready`` is 0
+during reset and until the first commit has reached the core; it then falls
+whenever the skid buffer is full, while the key normalizer computes a well's
+reciprocal, and while both NSM banks hold groups that have not finished their
+fit. The engine never drops a beat that it has accepted.
 
 Results out (``rs_``)
 ---------------------
@@ -73,6 +75,8 @@ a shadow write while a commit is in flight                 impossible: the port 
 buffer for a bank
 a status read while the status snapshot updates             the read returns the old or the new snapshot whole, never a mix
 ``ws_`` beat and reset in one cycle                        the beat is not accepted (``ws_tready`` is 0 in reset)
+``ws_tuser`` on a beat with a framing error                both act: ``FRAME_ERRORS`` counts the beat, and the run closes at the end
+                                                           of the well that the count frames
 NSM, TCM, RSM port use                                     one owner a cycle by construction; no unit reads and writes one address in
                                                            one cycle
 initial calls of the next group and recall writes to TCM   the initial call's write goes first; a finished recall word waits in a

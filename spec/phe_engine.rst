@@ -59,7 +59,7 @@ port                   dir  width   edge   function
 ``rst_n``              in   1       N      reset, active low, asynchronous
 ``ws_tdata``           in   128     W      well stream data, eight 16-bit raw samples
 ``ws_tvalid``          in   1       W      well stream valid
-``ws_tlast``           in   1       W      last beat of a well (beat 7)
+``ws_tlast``           in   1       W      last beat of a well (beat 7), checked only
 ``ws_tuser``           in   1       W      last beat of a run
 ``ws_tready``          out  1       W      well stream ready
 ``ring_in_data``       in   256     W      raw-frame ring input
@@ -260,8 +260,25 @@ Known limitations
   the same reason (64 squares stay below 2^30).
 - Masked slots of a partial group are recalled with the rest; no result
   leaves for them.
-- Wells are framed by count: eight beats a well. ``ws_tlast`` is expected on
-  beat 7 and is not checked.
+
+Well framing
+------------
+
+Wells are framed by count. Every eight accepted beats make a well, counted
+from reset, and beat ``b`` of a well is accepted beat ``8n + b``. A beat is
+accepted when ``ws_tvalid`` and ``ws_tready`` are both 1 at a rising edge of
+``core_clk``.
+
+``ws_tlast`` is checked on every accepted beat. An accepted beat whose
+``ws_tlast`` differs from (beat index == 7) is a framing error, which adds 1
+to ``FRAME_ERRORS``. Two kinds occur: ``ws_tlast`` missing on beat 7, and
+``ws_tlast`` on one of beats 0 to 6. The beat is accepted and used as any
+other beat, so a framing error changes no result and does not move the well
+boundary. ``ws_tlast`` is not looked at in a cycle without a transfer.
+
+``FRAME_ERRORS`` is 32 bits, saturates at 2^32 - 1 and is cleared by reset
+only. It reaches the control port in the status snapshot, as ``WELLS_OUT``
+does.
 
 Groups and configuration
 ------------------------
@@ -312,26 +329,27 @@ The port is on ``cfg_clk``. The host drives ``ctl_req`` with ``ctl_we``,
 pulses ``ctl_ack`` for one cycle with ``ctl_rdata`` for a read. The host drops
 ``ctl_req`` for at least one cycle between requests.
 
-=======  ===============  ===  ==========  =========================================================
-address  name             RW   reset       fields
-=======  ===============  ===  ==========  =========================================================
-0x00     ``ID``           RO   0x50484531  block identity
-0x04     ``CTRL``         WO   0           bit 0 ``COMMIT``: apply the shadow set; acknowledged once the core holds it
-0x08     ``KEY``          RW   0x00020002  4:0 ``key_len``, 31:16 ``key_calls``
-0x0C     ``CF_BOUNDS``    RW   0           13:0 ``cf_lo``, 29:16 ``cf_hi``
-0x10     ``IE_BOUNDS``    RW   0           13:0 ``ie_lo``, 29:16 ``ie_hi``
-0x14     ``RATE_EST``     RW   0           13:0 ``cf_est``, 29:16 ``ie_est``
-0x18     ``FLOW_ORDER0``  RW   0x93939393  2 bits a flow, flows 0 to 15 (TACG repeated)
-0x1C     ``FLOW_ORDER1``  RW   0x93939393  flows 16 to 31
-0x20     ``FLOW_ORDER2``  RW   0x93939393  flows 32 to 47
-0x24     ``FLOW_ORDER3``  RW   0x93939393  flows 48 to 63
-0x28     ``ERROR``        W1C  0           bit 0 key write refused, bit 1 bounds write refused
-0x30     ``STATUS``       RO   0           bit 0 configured, bit 1 busy
-0x34     ``WELLS_OUT``    RO   0           results sent
-0x38     ``GROUPS_DONE``  RO   0           groups fitted
-0x3C     ``LOOP_LAT``     RO   0           7:0 lane loop round trip in cycles, from the last pass
-0x40     ``GEOMETRY``     RO   see text    7:0 passes per level ``P``, 15:8 ``LANES``
-=======  ===============  ===  ==========  =========================================================
+=======  ================  ===  ==========  =========================================================
+address  name              RW   reset       fields
+=======  ================  ===  ==========  =========================================================
+0x00     ``ID``            RO   0x50484531  block identity
+0x04     ``CTRL``          WO   0           bit 0 ``COMMIT``: apply the shadow set; acknowledged once the core holds it
+0x08     ``KEY``           RW   0x00020002  4:0 ``key_len``, 31:16 ``key_calls``
+0x0C     ``CF_BOUNDS``     RW   0           13:0 ``cf_lo``, 29:16 ``cf_hi``
+0x10     ``IE_BOUNDS``     RW   0           13:0 ``ie_lo``, 29:16 ``ie_hi``
+0x14     ``RATE_EST``      RW   0           13:0 ``cf_est``, 29:16 ``ie_est``
+0x18     ``FLOW_ORDER0``   RW   0x93939393  2 bits a flow, flows 0 to 15 (TACG repeated)
+0x1C     ``FLOW_ORDER1``   RW   0x93939393  flows 16 to 31
+0x20     ``FLOW_ORDER2``   RW   0x93939393  flows 32 to 47
+0x24     ``FLOW_ORDER3``   RW   0x93939393  flows 48 to 63
+0x28     ``ERROR``         W1C  0           bit 0 key write refused, bit 1 bounds write refused
+0x30     ``STATUS``        RO   0           bit 0 configured, bit 1 busy
+0x34     ``WELLS_OUT``     RO   0           results sent
+0x38     ``GROUPS_DONE``   RO   0           groups fitted
+0x3C     ``LOOP_LAT``      RO   0           7:0 lane loop round trip in cycles, from the last pass
+0x40     ``GEOMETRY``      RO   see text    7:0 passes per level ``P``, 15:8 ``LANES``
+0x44     ``FRAME_ERRORS``  RO   0           31:0 framing errors of the well stream, saturating at 2^32 - 1
+=======  ================  ===  ==========  =========================================================
 
 ``GEOMETRY`` is a constant of the build: 0x0404 at ``LANES`` = 4.
 
@@ -339,8 +357,10 @@ A ``KEY`` write with ``key_len`` outside 2 to 16, or without both a 0 and a 1
 among ``key_calls[key_len-1:0]``, is refused: the register keeps its value and
 ``ERROR`` bit 0 is set. A bounds write with ``lo > hi`` is refused alike and
 sets bit 1. Other addresses read 0 and ignore writes; every request is
-acknowledged. The status registers are a snapshot copied from ``core_clk``
-continuously and are at most about 20 ``cfg_clk`` cycles old.
+acknowledged. The status registers (``STATUS`` bit 1, ``WELLS_OUT``,
+``GROUPS_DONE``, ``LOOP_LAT`` and ``FRAME_ERRORS``) are one snapshot copied
+from ``core_clk`` continuously and are at most about 20 ``cfg_clk`` cycles
+old.
 
 Memories
 --------

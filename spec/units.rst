@@ -18,7 +18,7 @@ unit                files                                        contents
 ``argmin``          ``rtl/argmin.sv``                            per-pass lane compare, per-well best
 ``grid_ctrl``       ``rtl/grid_ctrl.sv``                         levels, passes, grid points, rate writes, replay, recall, result hand-off
 ``trial_caller``    ``rtl/trial_caller.sv``                      initial calls, recall sweep, TCM writer
-``ws_if``           ``rtl/ws_if.sv``                             AXI4-Stream skid buffer
+``ws_if``           ``rtl/ws_if.sv``                             AXI4-Stream skid buffer, framing check
 ``key_norm``        ``rtl/key_norm.sv``                          key means, reciprocal, scaler, NSM writer, bank sets
 ``res_fmt``         ``rtl/res_fmt.sv``                           per-bank well info, result beats, output skid
 ``ring``            ``rtl/ring.sv``                              two gated register stages
@@ -94,6 +94,31 @@ from ``grid_ctrl``: ``level_start`` (pulse: reset every well's best),
 ``record`` (1 in grid passes, 0 in the replay). Out: ``best_k[8]`` (4 bits),
 ``best_sse[8]`` (32 bits), readable at any time by ``grid_ctrl``.
 
+``ws_if`` ports
+---------------
+
+=================  ===  =====  ===================================================
+port               dir  width  meaning
+=================  ===  =====  ===================================================
+``clk``, ``rst``   in   1      ungated clock, synchronous reset
+``configured``     in   1      a commit has reached the core: ``ws_tready`` may rise
+``ws_tdata``       in   128    well stream port, as at the block's pins
+``ws_tvalid``      in   1
+``ws_tlast``       in   1      checked against the beat count, not passed on
+``ws_tuser``       in   1
+``ws_tready``      out  1
+``beat_valid``     out  1      beat to ``key_norm``, from the output register
+``beat_ready``     in   1
+``beat_data``      out  128
+``beat_user``      out  1      ``ws_tuser`` of the beat
+``frame_errors``   out  32     framing errors since reset, saturating; to ``stat_t``
+=================  ===  =====  ===================================================
+
+``ws_if`` counts accepted beats modulo 8 itself. ``key_norm`` frames wells by
+its own count of the same beats, so both counts agree at every beat.
+``frame_errors`` lags the accepted beat by two cycles: the error is registered
+before it is counted.
+
 Configuration and bank interfaces
 ---------------------------------
 
@@ -130,4 +155,5 @@ per-bank info and the running well number.
 returns ``pass_done`` when its last slot has left. ``grid_ctrl`` to lanes:
 ``pass_active``, the rate table writes.
 
-Status: ``stat_t`` from ``grid_ctrl`` and ``res_fmt`` to ``cdc``.
+Status: ``stat_t`` from ``grid_ctrl``, ``res_fmt`` and ``ws_if`` to ``cdc``,
+which carries it whole to ``ctl_regs``.
