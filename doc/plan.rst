@@ -114,6 +114,19 @@ datapaths of ``key_norm`` and ``res_fmt``. ``cfg_clk`` has its own small tree
 for ``ctl_regs`` and its side of the crossings. Engineering targets at TT:
 skew 40 ps, insertion delay 300 ps, measured by ``scripts/measure.tcl``.
 
+The tree builder hangs each clock gate where it lies, so a gate's registers
+arrive later or earlier than the ungated ones by the gate and its own subtree
+(a lane's 4,500 registers sit 235 ps behind their gate at SS). After the tree,
+``flow/scripts/gate_balance.tcl`` feeds each gate's ``CLK`` pin from the
+ungated tree net whose arrival equals the ungated registers' mean arrival less
+that subtree latency, nearest nets first, and removes tree buffers left
+without loads. Hold repair then sees only the true skew between neighbours.
+
+Hold repair adds margin above the SDC's 8 ps uncertainty: 10 ps on the
+functional paths and 4 ps on the scan shift links, each of which is a direct
+``QN`` to ``SI`` wire. The ``HB*`` delay cells, barred with the other ``*xp*``
+cells, serve hold repair alone.
+
 Timing budget
 -------------
 

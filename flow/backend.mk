@@ -93,10 +93,10 @@ $(RESULTS)/6_final.gds: $(STAMPS)/finish.sum
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(OBJECTS)/klayout.lyt --lef-files $(KLAYOUT_LEFS) --reference-dir $(realpath $(RESULTS))
 	klayout -zz -rd design_name=phe_engine -rd in_def=$(realpath $(RESULTS))/6_final.def -rd in_files="$(GDS_FILES)" \
-	  -rd seal_file="" -rd out_file=$(RESULTS)/6_final.gds.tmp -rd tech_file=$(OBJECTS)/klayout.lyt \
+	  -rd seal_file="" -rd out_file=$(RESULTS)/6_final.tmp.gds -rd tech_file=$(OBJECTS)/klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/6_gds.log 2>&1 \
 	  || { tail -20 $(LOGS)/6_gds.log; false; }
-	@mv $(RESULTS)/6_final.gds.tmp $(RESULTS)/6_final.gds
+	@mv $(RESULTS)/6_final.tmp.gds $(RESULTS)/6_final.gds
 	@grep -E 'WARNING|ERROR' $(LOGS)/6_gds.log | sort | uniq -c | head -20 || true
 	@klayout -zz -r $(FLOW_SCRIPTS)/layout_image.py -rd def_file=$(RESULTS)/6_final.def \
 	  -rd lef_files="$(LAYOUT_LEFS)" -rd image=$(REPORTS)/final.png -rd pixels=$(IMAGE_PIXELS) \

@@ -7,7 +7,7 @@ patience = 3
 
 [files]
 synth = "build/flow/results/1_synth.v"
-odb = "build/flow/results/3_place.odb"
+odb = "build/flow/results/6_final.odb"
 gds = "build/flow/results/6_final.gds"
 
 # Modes: the SDC picks its clocks, case analysis and port budgets by SIGNOFF_MODE
