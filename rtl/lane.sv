@@ -309,7 +309,7 @@ module lane
   // SSE ring, one entry per well
   // 64 flows of at most rne(65535^2, 8) stay below 2^30, so the 32-bit
   // saturation is never reached and the ring holds 30 bits.
-  logic [29:0] sse_ring [WELLS];
+  logic [WELLS-1:0][29:0] sse_ring;
   logic [29:0] sse_sum;
   logic [29:0] acc;
 
