@@ -243,12 +243,95 @@ def case_gain():
     return case
 
 
-def case_key(key, seed, name):
+def committed_config(writes):
+    """The set that a commit applies after these writes."""
+    engine = pm.Engine()
+    for _, addr, data in writes:
+        engine.write(addr, data)
+    return engine.committed
+
+
+# Trial-call ties: the initial call rne(m * factor, 26) rounds a product of
+# exactly (q + 1/2) * 2^26 to the even one of q and q + 1, and an error in any
+# low bit of the product moves such a call. With ie_est = 0 the factor is
+# 2^14 on every flow, and with a power-of-two gain every raw LSB is a whole
+# number of m units, so each sample has a tie within one gain of it.
+CALL_SHIFT = 26
+TIE_SAMPLES = 6
+
+
+def call_tie(m, f, ie_est):
+    """q when the initial call's product is exactly (q + 1/2) * 2^26, else None."""
+    product = m * ((1 << 14) + f * ie_est)
+    q = product >> CALL_SHIFT
+    if product - (q << CALL_SHIFT) == 1 << (CALL_SHIFT - 1):
+        return q
+    return None
+
+
+def power_of_two_gain(raw, cfg):
+    """Moves the first 1-mer key sample until the gain is the power of two
+    nearest the well's own gain."""
+    _, _, gain, _ = pm.normalize_well(raw, cfg)
+    target = 1 << round(math.log2(gain))
+    one = cfg.key_calls.index(1)
+    while gain != target:
+        raw[one] += 1 if gain < target else -1
+        _, _, gain, _ = pm.normalize_well(raw, cfg)
+    return raw
+
+
+def tie_raw(raw, f, cfg, parity):
+    """Raw value nearest raw[f] whose initial call is a tie between q and
+    q + 1, with q of the given parity and 0 to 14; None if no raw value within
+    one gain of raw[f] gives one."""
+    _, mean0, gain, _ = pm.normalize_well(raw, cfg)
+    e = gain.bit_length()
+    recip = ((1 << (15 + e)) - 1) // gain
+    for step in range(gain + 1):
+        for r in (raw[f] - step, raw[f] + step):
+            if r < -32768 or r > 32767:
+                continue
+            d = pm.sat(r - mean0, -32768, 32767)
+            m = pm.sat(pm.rne(d * recip, 3 + e), -32768, 32767)
+            q = call_tie(m, f, cfg.ie_est)
+            if q is not None and q <= 14 and q % 2 == parity:
+                return r
+    return None
+
+
+def on_call_ties(raws, cfg, count=TIE_SAMPLES):
+    """Sets a power-of-two gain in every well and moves count of its samples
+    onto ties of the initial call, q even for even j and odd for odd j. Sample j goes to the first flow from
+    K + (j * (64 - K) / count + well) on that has a raw value in reach."""
+    span = pm.FLOWS - cfg.key_len
+    for w, raw in enumerate(raws):
+        power_of_two_gain(raw, cfg)
+        used = set()
+        for j in range(count):
+            for i in range(span):
+                f = cfg.key_len + (j * span // count + w + i) % span
+                if f in used:
+                    continue
+                r = tie_raw(raw, f, cfg, j % 2)
+                if r is not None:
+                    raw[f] = r
+                    used.add(f)
+                    break
+            else:
+                raise ValueError("well %d: no flow for tie sample %d" % (w, j))
+    return raws
+
+
+def case_key(key, seed, name, ties=False):
     case = Case(name)
     rng = Rng(seed)
     wells = random_wells(rng, 8, key, TACG)
-    case.writes = config_writes(0, key=key)
-    case.beats = run_beats([w[0] for w in wells], close=False)
+    case.writes = config_writes(0, key=key, ie_est=0 if ties else 100)
+    raws = [w[0] for w in wells]
+    if ties:
+        on_call_ties(raws, committed_config(case.writes))
+    case.beats = run_beats(raws, close=False)
     case.truth = [w[1] for w in wells]
     return case
 
@@ -314,7 +397,7 @@ def stream_cases():
         "reconfig": case_reconfig,
         "partial": case_partial,
         "gain": case_gain,
-        "key2": lambda: case_key([0, 1], 808, "key2"),
+        "key2": lambda: case_key([0, 1], 808, "key2", ties=True),
         "key16": lambda: case_key(KEY_TCAG * 2, 909, "key16"),
         "grid": case_grid,
         "order2": case_order2,
