@@ -49,6 +49,16 @@ module phe_engine_tb;
   localparam int IDLE_LIMIT_CYCLES = 60000;
   localparam int DRAIN_CYCLES = 1000;
   localparam int STATUS_AGE_CYCLES = 40;
+
+  // STATUS busy must read 1 from this many core cycles after the first
+  // group's last beat, which covers the normalization of its last well and
+  // the age of the status snapshot
+  localparam int BUSY_SETTLE_CYCLES = 1000;
+
+  // The snapshot handshake runs three cfg_clk cycles a round, and its phase
+  // against core_clk repeats about every 1.8 us. The idle reads span more
+  // than two of those periods, so they see snapshots from every phase.
+  localparam int IDLE_STATUS_READS = 200;
   localparam int MAX_ERRORS = 20;
 
   // ring stimulus modes
@@ -136,6 +146,7 @@ module phe_engine_tb;
   int n_ctl = 0;
   int n_exp = 0;
   int n_rd = 0;
+  int first_group_beats = 0;
   string path_list [3] = '{"ws.hex", "ctl.hex", "exp.hex"};
 
   // bench state
@@ -164,6 +175,9 @@ module phe_engine_tb;
   int quiet_ready_cycles = 0;
   int quiet_valid_cycles = 0;
   int unsigned first_accept_cycle = 0;
+  bit first_group_in = 1'b0;
+  int unsigned first_group_cycle = 0;
+  int busy_reads = 0;
   int unsigned last_result_cycle = 0;
   int groups = 0;
   int last_slot = 0;
@@ -350,6 +364,7 @@ module phe_engine_tb;
       ws_next = 0;
       ws_accepted = 0;
       frame_expected = 0;
+      first_group_in = 1'b0;
       tlast_missing = 0;
       tlast_extra = 0;
       rs_count = 0;
@@ -369,6 +384,10 @@ module phe_engine_tb;
         end
         if (ws_accepted == 0) first_accept_cycle = cycle;
         ws_accepted++;
+        if (ws_accepted == first_group_beats) begin
+          first_group_in = 1'b1;
+          first_group_cycle = cycle;
+        end
         ws_next++;
         progress = 1'b1;
       end
@@ -609,9 +628,39 @@ module phe_engine_tb;
         return;
       end
     end
+
+    // the first group ends at 64 beats or with the well that carries ws_tuser
+    first_group_beats = n_ws < 64 ? n_ws : 64;
+    for (int i = 0; i < first_group_beats; i++) begin
+      if (ws_mem[i][129]) begin
+        first_group_beats = (i / BEATS_PER_WELL + 1) * BEATS_PER_WELL;
+        break;
+      end
+    end
     $display("case %s: %0d ws beats, %0d ctl writes, %0d result beats, %0d register reads",
              case_name, n_ws, n_ctl, n_exp, n_rd);
     ok = 1'b1;
+  endtask
+
+  // STATUS back to back while the first group is fitted, from
+  // BUSY_SETTLE_CYCLES after its last beat until its first result beat;
+  // a read that ends after that beat is not judged
+  task automatic poll_busy(input int start_resets);
+    logic [31:0] data;
+    bit ok;
+    while (rs_count == 0 && resets_applied == start_resets) begin
+      if (!first_group_in || cycle - first_group_cycle < BUSY_SETTLE_CYCLES) begin
+        @(posedge cfg_clk);
+      end else begin
+        ctl_access(1'b0, ADDR_STATUS, '0, data, ok);
+        if (!ok || resets_applied != start_resets || rs_count != 0) return;
+        busy_reads++;
+        if (data !== 32'h3) begin
+          fail($sformatf("STATUS reads 0x%08h at cycle %0d, %0d cycles after the first group's last beat and before its first result: expected 0x00000003 (configured, busy)",
+                         data, cycle, cycle - first_group_cycle));
+        end
+      end
+    end
   endtask
 
   // one pass over the case: ID read in the first cfg_clk cycle, ctl writes
@@ -653,6 +702,8 @@ module phe_engine_tb;
       ctl_done = i + 1;
     end
 
+    poll_busy(start_resets);
+
     // all beats in, all results out
     while ((ws_accepted < n_ws || rs_count < n_exp) && resets_applied == start_resets) begin
       @(posedge core_clk);
@@ -688,8 +739,17 @@ module phe_engine_tb;
     reg_expect(ADDR_FRAME_ERRORS, 32'(frame_expected),
                $sformatf("FRAME_ERRORS after %0d accepted beats with %0d ws_tlast missing on beat 7 and %0d extra",
                          ws_accepted, tlast_missing, tlast_extra));
-    reg_read(ADDR_STATUS, data);
-    if (data[0] !== 1'b1) fail($sformatf("STATUS 0x%08h after the stream: configured bit is not set", data));
+    for (int i = 0; i < IDLE_STATUS_READS; i++) begin
+      reg_read(ADDR_STATUS, data);
+      if (data !== 32'h1) begin
+        fail($sformatf("STATUS read %0d of %0d after the stream: 0x%08h, expected 0x00000001 (configured, not busy)",
+                       i, IDLE_STATUS_READS, data));
+        break;
+      end
+    end
+    if (busy_reads == 0) fail("STATUS: no read fell between the first group's last beat and its first result");
+    $display("status: %0d STATUS reads busy during the first group's fit, %0d idle after the stream",
+             busy_reads, IDLE_STATUS_READS);
     reg_read(ADDR_LOOP_LAT, data);
     if (data[7:0] != 8'(LOOP_LATENCY)) begin
       fail($sformatf("LOOP_LAT reads %0d cycles, expected %0d", data[7:0], LOOP_LATENCY));
