@@ -1,4 +1,7 @@
-// Self-checking top-level testbench of phe_engine
+// Self-checking top-level testbench of phe_engine. It reaches no signal
+// inside the engine, as sign-off requires of a bench that also runs on flat
+// netlists, so clock gates, which change no port, are checked in the unit
+// tests (the lane's in tests/lane).
 module phe_engine_tb;
   timeunit 1ns;
   timeprecision 1ps;

@@ -1,5 +1,8 @@
 // Lane unit testbench: drives one slot a cycle and checks every sig and sse
-// beat, their latencies, mark_back and busy. The reference-model vectors
+// beat, their latencies, mark_back, busy and the datapath clock gate. The
+// top-level bench cannot see the gate, since it reaches no signal inside the
+// engine and the gate changes no port; this bench checks that the gated clock
+// never rises while the lane is idle. The reference-model vectors
 // (lane_in.hex, two back-to-back passes) are the default; +format=slots reads a
 // cycle-by-cycle stream with stalls and rate writes (slots.hex).
 `timescale 1ns / 1ps
@@ -11,6 +14,7 @@ module lane_tb;
   localparam int MAX_CYCLES = 16384;
   localparam int MAX_SIG = 8192;
   localparam int MAX_SSE = 256;
+  localparam int IDLE_CYCLES = 16;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -96,6 +100,27 @@ module lane_tb;
   int last_valid_cycle = 0;
   int busy_fall = -1;
   logic busy_d = 1'b0;
+
+  // idle: out of reset, no pass, slot or rate write, and busy low. The gate
+  // latches its enable while clk is low, so idle is sampled at the falling
+  // edge and judged at the next rising edge of the gated clock.
+  logic idle = 1'b0;
+  int idle_cycles = 0;
+  int idle_gated_edges = 0;
+
+  always @(negedge clk) begin
+    idle = !rst && !pass_active && !slot_valid && !rate_we && !busy;
+    if (idle) idle_cycles++;
+  end
+
+  always @(posedge dut.gclk) begin
+    if (idle) begin
+      idle_gated_edges++;
+      if (idle_gated_edges < 10) begin
+        $display("FAIL gated clock rises at cycle %0d while the lane is idle", cycle);
+      end
+    end
+  end
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -238,12 +263,17 @@ module lane_tb;
       errors++;
       $display("FAIL busy: low at cycle %0d, last valid slot at cycle %0d", busy_low_after, last_valid_cycle);
     end
+    repeat (IDLE_CYCLES) @(posedge clk);
+    if (idle_gated_edges != 0) begin
+      errors++;
+      $display("FAIL gated clock: %0d rising edges in %0d idle cycles", idle_gated_edges, idle_cycles);
+    end
     if (sig_seen != counts[1] || sse_seen != counts[2] || marks_seen != marks_sent) begin
       errors++;
       $display("FAIL counts: sig %0d of %0d, sse %0d of %0d, mark_back %0d of %0d", sig_seen, counts[1], sse_seen, counts[2], marks_seen, marks_sent);
     end
-    $display("lane: %0d cycles, %0d sig beats, %0d sse beats, %0d mark_back pulses checked, busy low %0d cycles after the last valid slot",
-             counts[0], sig_seen, sse_seen, marks_seen, busy_low_after - last_valid_cycle);
+    $display("lane: %0d cycles, %0d sig beats, %0d sse beats, %0d mark_back pulses checked, busy low %0d cycles after the last valid slot, gated clock %0d edges in %0d idle cycles",
+             counts[0], sig_seen, sse_seen, marks_seen, busy_low_after - last_valid_cycle, idle_gated_edges, idle_cycles);
     if (errors == 0) begin
       $display("PASS lane %s", case_dir);
     end else begin
