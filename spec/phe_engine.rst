@@ -260,6 +260,12 @@ Known limitations
   the same reason (64 squares stay below 2^30).
 - Masked slots of a partial group are recalled with the rest; no result
   leaves for them.
+- The second entry of ``grid_ctrl``'s ready queue is never written: a group
+  starts only in a free bank, and a bank is freed one cycle before the waiting
+  group is popped, so a third group is never ready. Its write condition is
+  unreachable from the ports.
+- A lane's clock gate is checked quiet while the lane is idle in the lane unit
+  bench only; the top bench sees no port effect of a gate left open.
 
 Well framing
 ------------

@@ -17,8 +17,9 @@ set block [ord::get_db_block]
 set start_time [clock seconds]
 set_dont_use $::env(DONT_USE_CELLS)
 
-set hold_margin $::env(HOLD_MARGIN_PS)
-set shift_hold_margin $::env(SHIFT_HOLD_MARGIN_PS)
+# Hold margin of the ECO, ps, on every path: only the misses and the nearest paths are repaired, since
+# each repaired net is routed again and the earlier stages' margins already cover the rest
+set eco_hold_margin $::env(ECO_HOLD_MARGIN_PS)
 # Global-route congestion iterations, as in the global route stage
 set congestion_iterations 100
 # Rounds of repair and reroute at most: each reroute shifts neighbouring wires a little
@@ -91,9 +92,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # The delay cells serve hold repair alone, as in the earlier stages
   set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
   unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
   free_test_inputs
-  repair_timing -hold -hold_margin $shift_hold_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
   restore_test_inputs
   set_dont_use $delay_cells
   set_placement_padding -global -left 1 -right 1
@@ -127,6 +128,16 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   extract_and_read
   puts [slack_line eco "round $round"]
 }
+
+# Worst paths after the last round, per corner, with the test inputs free so that shift paths show too
+free_test_inputs
+foreach corner $::be_corners {
+  report_checks -scenes $corner -path_delay min -group_path_count 20 -sort_by_slack -digits 1 \
+    > $reports/eco_hold_$corner.rpt
+  report_checks -scenes $corner -path_delay max -group_path_count 10 -sort_by_slack -digits 1 \
+    > $reports/eco_setup_$corner.rpt
+}
+restore_test_inputs
 
 set violations [expr {$rounds_run ? [drt::detailed_route_num_drvs] : "unchanged"}]
 check_placement -verbose
