@@ -26,6 +26,24 @@ set congestion_iterations 100
 set eco_rounds $::env(ECO_ROUNDS)
 set fill_cells $::env(FILL_CELLS)
 
+# Final database, DEF and netlists, written before each extraction: extract_parasitics drops the
+# router's patch wires from the database, and a DEF written after it streams a GDS without them
+set physical_only $fill_cells
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[string match TAPCELL* [$master getName]]} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+proc write_outputs {} {
+  global results physical_only
+  write_db $results/6_final.odb.tmp
+  write_def $results/6_final.def
+  write_verilog -remove_cells $physical_only $results/6_final.v
+  write_verilog -include_pwr_gnd $results/6_final_pg.v
+}
+
 # Routing layers and global-route capacities as in the global route stage: the incremental route keeps them
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
 foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
@@ -66,6 +84,7 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
+write_outputs
 extract_and_read
 puts [slack_line eco "routed"]
 set before [slack_line eco "routed"]
@@ -125,6 +144,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   detailed_route -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $reports/eco_drc_$round.rpt -verbose 1
   filler_placement $fill_cells
   global_connect
+  write_outputs
   extract_and_read
   puts [slack_line eco "round $round"]
 }
@@ -142,19 +162,6 @@ restore_test_inputs
 set violations [expr {$rounds_run ? [drt::detailed_route_num_drvs] : "unchanged"}]
 check_placement -verbose
 
-# Final database, DEF and netlists: without physical-only cells, and with every cell and supply pin
-set physical_only $fill_cells
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[string match TAPCELL* [$master getName]]} {
-      lappend physical_only [$master getName]
-    }
-  }
-}
-write_def $results/6_final.def
-write_verilog -remove_cells $physical_only $results/6_final.v
-write_verilog -include_pwr_gnd $results/6_final_pg.v
-
 set summary [list $before [slack_line eco "final"] \
   [format "eco: %d rounds, %d nets changed, router violations %s, %d s" $rounds_run $changed_total \
     $violations [expr {[clock seconds] - $start_time}]]]
@@ -163,5 +170,5 @@ puts $fh [join $summary \n]
 close $fh
 puts [join $summary \n]
 
-write_db $results/6_final.odb.tmp
+# The database of the last reroute, written before its extraction
 file rename -force $results/6_final.odb.tmp $results/6_final.odb
