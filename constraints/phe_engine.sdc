@@ -183,14 +183,28 @@ if {$mode eq "func"} {
   set_output_delay {*}$cfg_ref -min 0 $cfg_outputs
 }
 
-# Asynchronous reset input
+# Reset input
 #
-# rst_n enters two-flop synchronizers in both domains (and, in shift, the
-# reset nets directly), so its arrival has no clock. One core_clk period
-# bounds it.
-set_max_delay -ignore_clock_latency 938 -from [get_ports rst_n]
-# The synchronizers resolve rst_n at any arrival, so it has no hold check
-set_false_path -hold -from [get_ports rst_n]
+# In func, rst_n enters two-flop synchronizers in both domains, so its
+# arrival has no clock. One core_clk period bounds it, and the synchronizers
+# resolve it at any arrival, so it has no hold check.
+#
+# In shift, scan_mode hands rst_n to the tester, which drives it as any other
+# test input and holds it steady while the chains shift: it bypasses the
+# synchronizers and reaches the reset nets, and through them ws_tready, so it
+# takes the shift port budget of every port (3 ns on core_clk). The
+# functional bound would leave 938 - 3000 ps for rst_n to ws_tready.
+if {$mode eq "func"} {
+  set_max_delay -ignore_clock_latency 938 -from [get_ports rst_n]
+  set_false_path -hold -from [get_ports rst_n]
+} else {
+  set_input_delay {*}$core_ref -max 3000 [get_ports rst_n]
+  set_input_delay {*}$core_ref -min 0 [get_ports rst_n]
+  # The synchronizers' first stages still sample rst_n, but scan_mode selects
+  # rst_n itself onto the reset nets, so their outputs are not used in shift
+  # and they resolve any arrival: no hold check into them
+  set_false_path -hold -from [get_ports rst_n] -to [get_cells {u_rst_sync_core.meta_reg u_rst_sync_cfg.meta_reg}]
+}
 
 # Crossings between cfg_clk and core_clk
 #
