@@ -127,6 +127,20 @@ functional paths and 4 ps on the scan shift links, each of which is a direct
 ``QN`` to ``SI`` wire. The ``HB*`` delay cells, barred with the other ``*xp*``
 cells, serve hold repair alone.
 
+Closure after routing
+---------------------
+
+The ECO stage (``flow/scripts/eco.tcl``) reads the routed database, extracts
+it and reads the parasitics once a corner (SS and FF). Synthesis maps each
+constant to one tie cell, so the first round gives each tie load its own
+cell. Where setup or hold misses remain, a round repairs them (hold at a 5 ps
+margin on every path, the ``HB*`` cells allowed), legalizes only the new and
+resized cells and routes every signal net again along a fresh global route:
+guides read back from a database do not follow repaired nets. A reroute moves
+hold by up to 4 ps, so a second round may follow; three at most. The
+database, DEF and netlists are written before each extraction, which drops
+the router's patch wires.
+
 Timing budget
 -------------
 

@@ -15,7 +15,18 @@ run  commit   stage        WNS       TNS     hold       overflow  DRC        cel
 4    5dc42e8  placement    +6.4      0       not run    not run   not run    87,468      14,219 (``run4.rst``)
 4    5dc42e8  clock tree   -7.2      -14.8   met SS/FF  not run   not run    120,665     repair added 29,305 cells
 4    5dc42e8  global rt.   -16.0     -85.3   met SS/FF  0         not run    122,073     1,408 repair cells
+5    9ec35c4  clock tree   -2.0      -5.2    met SS/FF  not run   not run    --          6,875 repair cells, gates balanced (``run5.rst``)
+5    9ec35c4  global rt.   -10.5     -121.7  met SS/FF  0         not run    --          1,140 repair cells
+5    9ec35c4  routed       +15.7     0       -5.0 FF    0         0 router   --          extracted; hold misses before the ECO
+5    095b3cb  ECO          met       0       met SS/FF  0         0 router   --          2 rounds; GDS lost patches (fixed: ``aee729b``)
+6    e02e45f  placement    -4.1      -4.1    not run    not run   not run    85,837      13,534 (``run6.rst``); stage spread 49 ps
+6    e02e45f  clock tree   -0.7      -0.9    met SS/FF  not run   not run    --          6,243 repair cells
+6    e02e45f  global rt.   -13.0     -127.4  met SS/FF  0         not run    --          1,265 repair cells
+6    e02e45f  ECO, final   +10.1     0       met SS/FF  0         0 router   97,023      2 rounds, 239 nets; tie cells split
 ===  =======  ===========  ========  ======  =========  ========  =========  ==========  =======================================
 
 Runs 1 and 3 carry the trial caller's recall fault (``run3.rst``); their
-timing figures stand, their netlists do not.
+timing figures stand, their netlists do not. Run 6's stages ran from the
+scripts of ``e02e45f``; its final report and views ran after ``7766bb4``,
+which changes only the shift-mode constraints of ``rst_n``, which the flow
+does not read. "--" marks a count not taken.

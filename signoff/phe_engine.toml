@@ -98,3 +98,16 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are added by the flow after synthesis; the RTL ties scan_out low"
+
+# Hand-off views: committed copies, compared with the ones the flow builds
+[[rebuilt]]
+committed = "views/phe_engine.lef"
+built = "build/flow/views/phe_engine.lef"
+
+[[rebuilt]]
+committed = "views/phe_engine_*.lib"
+built = "build/flow/views/phe_engine_*.lib"
+
+[[rebuilt]]
+committed = "views/phe_engine.sdc"
+built = "build/flow/views/phe_engine.sdc"

@@ -8,71 +8,118 @@ rates on parallel lanes, refines the grid three times and returns the fitted
 rates. It is one flat ASAP7 block at 1,066 MHz with five SRAM macros. The block
 specification is `spec/phe_engine.rst`; the physical plan is `doc/plan.rst`.
 
-![placed layout, run 4](runs/run4_place.png)
+![final layout, run 6: macros, M4-M7 wires, M8-M9 straps](runs/run6_final.png)
 
-**Status: not signed off.** The design is placed at full size on the planned
-floorplan and globally routed with no overflow; detailed routing, GDS and the
-full sign-off run are open.
+**Status: not signed off.** Run 6 is placed, routed, streamed and through the whole
+sign-off in both modes at every corner: `SIGNOFF OPEN`, 27 checks passed, two
+open (`rtl`, `clocks`), each with its figure and cause in `signoff/pending`.
+
+## RTL freeze
+
+The RTL is frozen at commit `7766bb4`: the RTL of run 6, last changed in
+`93e8cec` (the SSE ring as a packed vector). From here on an RTL change cites
+a report line, a review finding or a failing test.
 
 ## Targets against results
 
-Figures name the run that made them (`runs/`); "run 4" is the placed database
-of commit `5dc42e8`.
+Figures name the run that made them (`runs/runs.rst`, one record a run).
+Run 6 is the RTL at the freeze with the flow of commit `e02e45f`; its final
+report, views and sign-off ran with the constraints of `7766bb4`.
 
 | target | limit | result | source |
 |---|---|---|---|
-| core_clk | 938 ps | placed WNS +6.4 ps at SS, estimated wires | run 4 placement |
-| cfg_clk | 5 ns | met at placement | run 4 placement |
-| throughput | <= 1,650 cycles/well at 4 lanes | 1,799 at 3 lanes = 1,199 scaled (6 passes a level) | bench `workload` |
-| lane loop latency | <= 8 cycles | 8 (`LOOP_LAT`) | bench `workload` |
-| ring latency | exactly 2 cycles | 2, 26,198 frames | bench `workload` |
-| starting utilization | 54% | 54.39% at the floorplan | run 4 floorplan, `scripts/measure.tcl` |
-| outline | 1.5:1, long edges W/E | 142.0 x 213.0 um core | run 4 floorplan |
-| pins by edge | W: ring in, ws; E: ring out, rs; N: ctl, clocks, scan | all 825 on their edge; ring bits level | run 4 placement |
-| SLVT share | <= 35% | 0% (LVT only) | run 4 placement |
-| clone loads | <= 24 | worst 18 over 653 copies | run 4 placement |
-| loop stage balance | worst slacks within 100 ps | spread 464 ps (miss) | run 4 placement |
-| loop depth | 8 registers | 8 | run 4 placement |
-| scan | ~16 chains, per clock | 16: 15 core_clk, 1 cfg_clk | run 4 placement, scan-shift test |
-| size | ~50,000 placed cells (estimate) | 87,468 placed at LANES = 3 (78% over) | run 4 placement |
-| clock skew, insertion at TT | 40 ps, 300 ps | 78.9 ps (miss), 285.6 ps | run 4 clock tree |
-| setup and hold after the tree and global route | met at SS and FF | setup -16.0 ps at SS (TNS -85.3), hold met at SS and FF; no overflow | run 4 global route, estimated parasitics |
-| setup/hold at SS and FF after routing, IR drop, DRC, LVS | sign-off | not run: no routed database of the current RTL | |
-| bench, coverage, mutants | sign-off function checks | pass (bench 16 of 16, coverage 3 of 3, mutants 2 of 2) | `signoff run --only lock,design,bench,coverage,mutants` at `5dc42e8` |
+| core_clk | 938 ps (1,066 MHz) | setup +10.1 ps SS, +144.7 TT, +187.6 FF; hold +24.4 ps SS, +11.4 TT, +0.8 FF (func) | run 6, sign-off `slack` |
+| shift mode | 10 ns on both clocks | setup +737.2 ps SS, hold +0.8 ps FF; all 36 slack items pass | run 6, sign-off `slack` |
+| cfg_clk | 5 ns | met in both modes at every corner | run 6, sign-off `slack` |
+| throughput | <= 1,650 cycles/well at 4 lanes | 1,799 at 3 lanes = 1,199 scaled (6 passes a level) | sign-off `goals`, bench `workload` |
+| lane loop latency | <= 8 cycles | 8 (`LOOP_LAT`) | sign-off `goals` |
+| ring latency | exactly 2 cycles | 2 | sign-off `goals` |
+| die / core | 1.5:1, long edges W/E | die 141.6 x 211.1 um (29,895 um2), core 138.9 x 208.4 um (28,950 um2) | run 6, sign-off `placement` |
+| utilization | 54% starting | 54.0% at the floorplan, 54.4% placed, 59.0% final (cells, taps, macros) | run 6 |
+| cell count | ~50,000 placed (estimate) | 87,225 synthesized, 85,837 placed, 97,023 final (LANES = 3) | run 6 |
+| power | on the sustained workload | 80.0 mW (clock 18.3, macros 31.1, leakage 0.77) at TT over 73.1 us | run 6, sign-off `power` |
+| static IR drop | <= 3% per rail, 1.5 mW a macro | 2.87% (20.1 mV), fed over the M9 pins | run 6, sign-off `ir` |
+| DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS by trace passes | run 6, sign-off |
+| signal layers | M2 to M7; M8, M9 power | met | run 6, sign-off `routing` |
+| clock skew, insertion at TT | 40 ps, 300 ps (engineering targets) | 63.1 ps (miss), 311.1 ps (miss) | run 6 tree, `flow/scripts/clock_tt.tcl` |
+| port skew, clock slew | sign-off `clocks` | 50.3 ps against 46.9 on one ring register; 81.2 ps slew on 8 pins against 60 (open) | run 6, sign-off `clocks` |
+| SLVT share | <= 35% | 0% (LVT only) | run 6 final, `scripts/measure.tcl` |
+| clone loads | <= 24 | worst 18 over 653 copies | run 6 final |
+| loop stage balance | worst slacks within 100 ps | spread 49 ps (0: 422 ... 7: 422) | run 6 final |
+| loop depth | 8 registers | 8 | run 6 final |
+| scan | ~16 chains, per clock | 16 (15 core_clk, 1 cfg_clk), 18,339 flops; shift test passes on the final netlist | run 6, `tests/scan` |
+| function | bench, gate simulation, coverage, mutants | bench 16 of 16; gatesim 24 of 24 (synthesized and final); lines 99.0%, branches 98.3%; mutants 96.7% and 90% | run 6, sign-off |
+| equivalence | final against synthesized; final against RTL | equiv passes; rtl open (772 of 19,163 registers unproved) | run 6, sign-off |
 
-The cell count is above the estimate with `LANES` at its minimum of 3; the
-specification's section Size gives the measured breakdown. Nothing is padded
-or cut.
+The cell count stays above the 50,000 estimate with `LANES` at its minimum of
+3; the specification's section Size gives the breakdown. Nothing is padded or
+cut.
+
+## Sign-off
+
+The machine's `signoff` command is the project's sign-off; only `SIGNOFF
+PASS` is signed off. `signoff/pending` lists every item that fails, with its
+figure and cause. The whole run on run 6 (`signoff run
+signoff/phe_engine.toml --record`, both modes, every corner) gave:
+
+| group | checks |
+|---|---|
+| passed (27) | lock, design, bench, coverage, mutants, gatesim, size, equiv, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, electrical, sdc, constrained, exceptions, rebuilt, goals |
+| open (2) | rtl (772 of 19,163 registers and 17 macro inputs unproved; cause not found), clocks (port skew on one ring register, clock slew on 8 pins) |
+| not applicable | frozen, antenna (ASAP7 has no antenna rules), levels (flat), faults, record (first recording) |
+
+Own checks that stand beside it: the target judge on the final database
+(`measure-final`: 7 of 8, the clock targets miss), the scan-shift test
+through all 16 chains of the final netlist (passes, and fails on a cut
+chain), the four-state test after reset (`xprop-test`).
+
+`runs/run6_signoff.txt` holds its lines, `runs/signoff.csv` its figures.
 
 ## Build and test
 
-Tools: the machine's `signoff` command (the project's sign-off; only
-`SIGNOFF PASS` is signed off), Yosys with `read_slang`, OpenROAD, Verilator,
-Icarus Verilog, KLayout, Python 3. The ASAP7 platform is read where it lies in
-`$FLOW_HOME/platforms/asap7`. Build results go under `build/`, which may be a
-link to a cache folder.
+Tools: the machine's `signoff` command, Yosys with `read_slang`, OpenROAD,
+Verilator, Icarus Verilog, KLayout, Python 3. The ASAP7 platform is read where
+it lies in `$FLOW_HOME/platforms/asap7`. Build results go under `build/`,
+which may be a link to a cache folder.
 
     make ci          # the landing test: what .ci/run calls
     make place       # synthesis, floorplan, placement (about 25 minutes on 8 threads)
-    make signoff     # every stage to GDS and views, own scripts, whole sign-off
+    make signoff     # every stage to GDS and views, own checks, whole sign-off
 
 `make ci` runs the model's unit tests, the target judge's self-test,
 `signoff run --only lock,design,bench,mutants`, the flow through placement,
 `signoff run --early` on the placed database, and the floorplan and scan
 targets. It closes with one `N passed, N failed` line.
 
+Stages after placement: `cts` (tree, clock-gate balancing, repair at SS and
+FF), `grt`, `route` (fill, detailed route), `eco` (extraction, tie-cell
+split, setup and hold repair, full reroute, at most three rounds), `finish`
+(final timing, GDS, picture), `views` (LEF abstract, netlist, SPEF, SDC,
+Liberty at SS, TT and FF, one session a corner). Each stage reruns when the
+content of its inputs changes.
+
 Other targets: `model-test`, `lane-test`, `ctl-test`, `front-test`,
-`core-test` (unit benches), `scan-test` (shift through every chain of the
-placed netlist), `xprop-test` (four-state outputs after reset, RTL and
-netlist), `measure-floorplan`, `measure-place`, `measure-cts`,
-`measure-final`, `cts`, `grt`, `route`, `finish`, `views`.
+`core-test` (unit benches), `scan-test` (shift through every chain of a
+netlist; `SCAN_ODB` picks the database), `xprop-test` (four-state outputs
+after reset), `measure-floorplan`, `measure-place`, `measure-cts`,
+`measure-final` (the plan's targets that sign-off does not measure).
+
+## Hand-off
+
+`build/flow/results/6_final.gds` (GDS, streamed with the platform's layer
+map), `build/flow/views/` (`phe_engine.lef` abstract, `phe_engine.v` netlist,
+`phe_engine.spef`, `phe_engine.sdc`, `phe_engine_{ss,tt,ff}.lib`), the RTL,
+the reference model, the bench and the flow. `views/` holds committed copies
+of the abstract, the Liberty models and the SDC; sign-off's `rebuilt` check
+compares them with the ones just built. `doc/integration.rst` gives the
+abutment, clocks, resets, test ports and power.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `spec/` | block specification, unit interfaces |
-| `doc/` | plan (floorplan, power, clocks), interface, design review |
+| `doc/` | plan (floorplan, power, clocks), interface, design review, integration |
 | `rtl/` | SystemVerilog, one module a file; `rtl/mem/` macro models |
 | `model/` | bit-exact Python reference model, its tests, the case generator |
 | `tb/` | top-level testbench |
@@ -81,28 +128,43 @@ netlist), `measure-floorplan`, `measure-place`, `measure-cts`,
 | `flow/` | Yosys and OpenROAD scripts, one a stage, and their make files |
 | `scripts/` | own measurements and the target judge |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `runs/` | run table and records |
+| `views/` | committed hand-off views, compared by sign-off with the built ones |
+| `runs/` | run table, records, pictures and report excerpts |
 
 ## Closed and open
 
-Closed (commit `5dc42e8`):
+Closed (run 6):
 
 - RTL at full size with `LANES` = 3, every unit and all five macros; the bench
-  matches the model bit for bit in all twelve runs; coverage passes.
-- Placement on the designed floorplan with setup met at SS on estimated wires.
-- Starting utilization, pins, macro orientation, scan chains, SLVT share and
-  loop depth measured and met.
+  matches the model bit for bit in all twelve runs; `ws_tlast` framing is
+  checked and counted in `FRAME_ERRORS`.
+- Loop stage balance met (49 ps spread) with the loop at exactly 8 cycles.
+- Layout: placement on the designed L floorplan, clock trees with balanced
+  clock gates (hold repair 6,243 cells, down from 29,305 in run 4), global
+  route without overflow, detailed route and ECO with no violation, GDS.
+- Timing met in `func` and `shift` at SS, TT and FF on extracted
+  parasitics; power, IR drop, DRC, LVS, crossings, gate simulation and
+  equivalence to the synthesized netlist pass.
+- Hand-off views built and committed (`views/`), checked by `rebuilt`.
 
 Open:
 
-- Loop stage balance misses (`runs/run3.rst` gives the cause and the planned
-  moves).
-- Detailed routing, GDS, LEF abstract and Liberty views, and the full
-  sign-off run in both modes: the back-end scripts exist (`flow/backend.mk`);
-  run 4 reached global routing (setup -16.0 ps at SS, no overflow).
-- Clock skew 78.9 ps against 40: branches behind clock gates are clocked
-  late, which also costs 29,305 hold buffers (`runs/run4.rst`).
+- `rtl`: the final netlist is not proved against the RTL for 772 of 19,163
+  registers (`signoff/pending`). The same registers stay unproved when the
+  synthesis front end reads and flattens the RTL as the check does (a trial
+  netlist, 769 of 19,133), so register naming is not the cause.
+- `clocks`: one ring register 3.4 ps over the port-skew bar at SS, and
+  8 clock pins of one leaf net over the 60 ps slew bar at TT; both need a
+  small clock ECO after the tree.
+- Clock skew 63.1 ps against 40 and insertion 311.1 ps against 300 (plan
+  targets): `res_fmt`'s entry gates and ring stage 2 sit about 20 ps late.
+- Mutants that survive the bench: NSM0's model read data bit 16 on idle
+  edges (no port effect), a lane clock gate held open (caught only by the
+  lane unit bench, `tests/lane`), and `grid_ctrl`'s second queue entry,
+  which is unreachable (specification, Known limitations).
 - Lane placement guides: the placer diverges with region guides (GPL-0304),
   so lanes are placed by connectivity.
-- The cell count stays 78% over the estimate at the minimum lane count.
-- RTL freeze is not declared.
+- The cell count stays over the 50,000 estimate at the minimum lane count.
+- The ECO stage splits the tie cells; the flow's synthesis still maps each
+  constant to one tie cell, which the next floorplan change moves into
+  placement.
