@@ -8,8 +8,8 @@ is in the interface page; the outline and pins are in the plan.
 Placement and abutment
 ----------------------
 
-- The block is 144.6 um (W-E) by 215.7 um (N-S) with its 1.35 um pin margin
-  (run 4). Its pins sit on the west, east and north edges; the south edge has
+- The block is 141.6 um (W-E) by 211.1 um (N-S) with its 1.35 um pin margin
+  (run 6). Its pins sit on the west, east and north edges; the south edge has
   none.
 - The raw-frame ring crosses the block straight: ``ring_in_data[i]`` on the
   west edge and ``ring_out_data[i]`` on the east edge sit at the same height.
@@ -26,13 +26,16 @@ Clocks and resets
 
 - ``core_clk`` (938 ps) and ``cfg_clk`` (5 ns) enter at the centre of the
   north edge. The block's port budgets count from the mean clock arrival at
-  its registers: 285.6 ps at TT on run 4's tree. The top-level tree should
-  deliver ``core_clk`` to each engine with that insertion in mind.
+  its registers: on run 6's extracted layout 306.2 ps at TT, 406.4 ps at SS
+  and 249.5 ps at FF for ``core_clk``; 91.4, 123.2 and 73.2 ps for
+  ``cfg_clk``. The top-level tree should deliver ``core_clk`` to each
+  engine with that insertion in mind.
 - ``cfg_clk`` is asynchronous to ``core_clk``; all crossings are inside the
   block.
 - ``rst_n`` is asynchronous, active low, and must stay low for at least
   40 ns with both clocks running. Each engine may be reset alone: its ring
-  keeps forwarding frames during its reset.
+  keeps forwarding frames during its reset. In ``shift`` the tester drives
+  ``rst_n`` as a test input on ``core_clk`` (3 ns budget).
 
 Test
 ----
@@ -48,15 +51,17 @@ Power
 - The supply pins are the M9 straps (``VDD``, ``VSS``) over the whole block.
 - The statement of work limits static IR drop to 3% per rail for the block
   with 1.5 mW per macro. In the accelerator the block's drop adds to the top
-  level's, so the top-level grid and the block share that 3%: the block's own
-  share is set once its drop is measured on a routed database, which does not
-  exist yet.
+  level's, so the top-level grid and the block share that 3%. Fed over its
+  M9 pins, the block drops 2.87% (20.1 mV) at 80.0 mW on the sustained
+  workload (run 6), which leaves the top level 0.13%: the top must feed every
+  M9 strap of each engine, or the engine's own drop must fall before the
+  budget is shared.
 
 Views
 -----
 
 The hand-off views (GDS, LEF abstract, Liberty per corner, netlist, SPEF,
-SDC) come from ``make views`` on the final database. They are not built yet:
-detailed routing of the current RTL has not completed. Timing views must be
-written one corner a session, from an SDC without ``set_driving_cell``, so
-that the fast view keeps its own clock-to-output.
+SDC) come from ``make views`` on the final database; ``views/`` holds run 6's
+abstract, Liberty models and SDC. Timing views are written one corner a
+session, from an SDC without ``set_driving_cell``, so that the fast view keeps
+its own clock-to-output.

@@ -41,7 +41,7 @@ report, views and sign-off ran with the constraints of `7766bb4`.
 | static IR drop | <= 3% per rail, 1.5 mW a macro | 2.87% (20.1 mV), fed over the M9 pins | run 6, sign-off `ir` |
 | DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS by trace passes | run 6, sign-off |
 | signal layers | M2 to M7; M8, M9 power | met | run 6, sign-off `routing` |
-| clock skew, insertion at TT | 40 ps, 300 ps (engineering targets) | 63.1 ps (miss), 311.1 ps (miss) | run 6 tree, `flow/scripts/clock_tt.tcl` |
+| clock skew, insertion at TT | 40 ps, 300 ps (engineering targets) | 63.1 ps (miss), 311.1 ps (miss) after the tree; mean arrival 306.2 ps on the extracted layout | run 6 tree, `flow/scripts/clock_tt.tcl`; sign-off `clocks` |
 | port skew, clock slew | sign-off `clocks` | 50.3 ps against 46.9 on one ring register; 81.2 ps slew on 8 pins against 60 (open) | run 6, sign-off `clocks` |
 | SLVT share | <= 35% | 0% (LVT only) | run 6 final, `scripts/measure.tcl` |
 | clone loads | <= 24 | worst 18 over 653 copies | run 6 final |
@@ -162,6 +162,8 @@ Open:
   edges (no port effect), a lane clock gate held open (caught only by the
   lane unit bench, `tests/lane`), and `grid_ctrl`'s second queue entry,
   which is unreachable (specification, Known limitations).
+- IR drop 2.87% against the 3% limit leaves 0.13% of the budget to the top
+  level's grid (`doc/integration.rst`).
 - Lane placement guides: the placer diverges with region guides (GPL-0304),
   so lanes are placed by connectivity.
 - The cell count stays over the 50,000 estimate at the minimum lane count.
