@@ -71,7 +71,9 @@ signoff/phe_engine.toml --record`, both modes, every corner) gave:
 Own checks that stand beside it: the target judge on the final database
 (`measure-final`: 7 of 8, the clock targets miss), the scan-shift test
 through all 16 chains of the final netlist (passes, and fails on a cut
-chain), the four-state test after reset (`xprop-test`).
+chain), the four-state test after reset on the RTL and run 6's synthesized
+netlist (`xprop-test`: 5 passed, and it fails on a netlist with a removed
+reset).
 
 `runs/run6_signoff.txt` holds its lines, `runs/signoff.csv` its figures.
 
