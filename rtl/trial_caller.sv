@@ -65,6 +65,19 @@ module trial_caller
 
   assign norm_cfg = bank_cfg[norm_bank];
 
+  // The selected bank's IE estimate, registered one cycle ahead on the free clock. key_norm writes a
+  // bank's set only at its group's start, at least 20 cycles before the group's first normalized sample,
+  // and changes norm_bank only with its pipeline empty, so with norm_valid high ie_sel equals
+  // bank_cfg[norm_bank].ie_est (assertion below). Run 7's routed layout missed setup at SS by 12.7 ps on
+  // bank_cfg -> s1_factor, with the select, the product and the add in one cycle after a gated launch.
+  logic [13:0] ie_sel;
+
+  always_ff @(posedge clk) begin
+    ie_sel <= norm_cfg.ie_est;
+  end
+
+  a_ie_sel: assert property (@(posedge clk) disable iff (rst) norm_valid |-> ie_sel == norm_cfg.ie_est);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       s1_valid <= 1'b0;
@@ -80,7 +93,7 @@ module trial_caller
     s1_m <= norm_m;
     s1_key <= {1'b0, norm_flow} < {2'b00, norm_cfg.key_len};
     s1_key_call <= norm_cfg.key_calls[norm_flow[3:0]];
-    s1_factor <= 20'd16384 + norm_flow * norm_cfg.ie_est;
+    s1_factor <= 20'd16384 + norm_flow * ie_sel;
   end
 
   // stage 2: three partial products
