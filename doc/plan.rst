@@ -44,11 +44,14 @@ the 64 flip-flops of its output register.
 Outline
 -------
 
-The core is sized from the synthesized netlist with the scan flip-flops
-already swapped in: (cell area + macro area) / core area = 0.54, at a
-height-to-width ratio of 1.5 (long edges west and east). With 13,422 um2 of
-cells and 2,200 um2 of macros the core is 138.9 um (W-E) by 208.4 um (N-S),
-at 54.0% utilization. The die adds a 1.35 um margin, five rows, for pin
+The outline is fixed at RTL freeze: 2,573 sites by 772 rows, a core of
+138.942 um (W-E) by 208.440 um (N-S) and a die of 141.642 um by 211.140 um.
+It was sized on the netlist of RTL freeze with the scan flip-flops already
+swapped in: (cell area + macro area) / core area = 0.54, at a height-to-width
+ratio of 1.5 (long edges west and east), with 13,422 um2 of cells and 2,200
+um2 of macros. Later netlists keep the outline (``CORE_SITES``,
+``CORE_ROWS``) and report their utilization: the outline is part of the
+hand-off and may not grow. The die adds a 1.35 um margin, five rows, for pin
 escape.
 
 Macros

@@ -26,10 +26,16 @@ ABC_LOAD_FF := 3.898
 ABC_TARGET_PS ?= 700
 
 # Floorplan settings
-# Starting utilization: scan-swapped cells and macros over the core
+# Starting utilization: scan-swapped cells and macros over the core; with a fixed outline (below) it is
+# reported, and sized the outline at RTL freeze
 CORE_UTILIZATION ?= 0.54
 # Height (N-S) over width (W-E)
 CORE_ASPECT ?= 1.5
+# Outline fixed at RTL freeze, in sites (0.054 um) and rows (0.270 um): the core 138.942 x 208.440 um that
+# 0.54 and 1.5 gave on the netlist of RTL freeze. The specification's outline may not grow past it; sized
+# from each netlist, 12 um2 more cells in run 8 had grown the die to 141.7 x 211.4 um. 0 sizes from area.
+CORE_SITES ?= 2573
+CORE_ROWS ?= 772
 SCAN_CHAINS ?= 16
 # Synchroniser first stages by instance path, kept out of scan
 SYNC_FIRST_STAGES ?= *u_sync_*.meta_reg u_rst_sync_*.meta_reg
@@ -50,7 +56,7 @@ OPENROAD ?= openroad
 
 export FLOW_DIR DESIGN_JSON PLATFORM_DIR NUM_THREADS LANES SYNTH_VT MACRO_MASTERS DONT_USE_CELLS
 export ABC_TARGET_PS TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT BUFFER_CELL_AND_PORTS ABC_DRIVER_CELL ABC_LOAD_FF
-export CORE_UTILIZATION CORE_ASPECT SCAN_CHAINS SYNC_FIRST_STAGES LANE_GUIDES LANE_PATTERN SDC_FILE
+export CORE_UTILIZATION CORE_ASPECT CORE_SITES CORE_ROWS SCAN_CHAINS SYNC_FIRST_STAGES LANE_GUIDES LANE_PATTERN SDC_FILE
 
 RESULTS := $(FLOW_DIR)/results
 REPORTS := $(FLOW_DIR)/reports
@@ -59,7 +65,7 @@ STAMPS  := $(FLOW_DIR)/stamps
 
 # Settings text that enters each stage's hash
 SYNTH_SETTINGS     := $(LANES) $(SYNTH_VT) $(ABC_TARGET_PS) $(MACRO_MASTERS) $(DONT_USE_CELLS) $(ABC_LOAD_FF) $(ABC_DRIVER_CELL)
-FLOORPLAN_SETTINGS := $(CORE_UTILIZATION) $(CORE_ASPECT) $(MACRO_MASTERS) $(SYNC_FIRST_STAGES)
+FLOORPLAN_SETTINGS := $(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_SITES) $(CORE_ROWS) $(MACRO_MASTERS) $(SYNC_FIRST_STAGES)
 GLOBAL_PLACE_SETTINGS := $(SCAN_CHAINS) $(LANE_GUIDES) $(LANE_PATTERN) $(LANES) $(TIEHI_CELL_AND_PORT) $(TIELO_CELL_AND_PORT)
 
 # Stage hash: rewrite the sum only when it differs, so its date moves only then

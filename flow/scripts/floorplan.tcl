@@ -31,8 +31,14 @@ proc snap {value pitch} {
   return [expr {ceil($value / $pitch - 1e-6) * $pitch}]
 }
 
-set core_width [snap [expr {sqrt($core_area / $::env(CORE_ASPECT))}] $site_width]
-set core_height [snap [expr {$core_width * $::env(CORE_ASPECT)}] $row_height]
+if {$::env(CORE_SITES) > 0 && $::env(CORE_ROWS) > 0} {
+  # Outline of RTL freeze: the block's outline is part of its hand-off and does not follow the netlist
+  set core_width [expr {$::env(CORE_SITES) * $site_width}]
+  set core_height [expr {$::env(CORE_ROWS) * $row_height}]
+} else {
+  set core_width [snap [expr {sqrt($core_area / $::env(CORE_ASPECT))}] $site_width]
+  set core_height [snap [expr {$core_width * $::env(CORE_ASPECT)}] $row_height]
+}
 
 # Ring between die and rows for pin escape, five rows
 set core_margin 1.35
