@@ -44,11 +44,12 @@ rm -rf "$out"
 mkdir -p "$out/mutant"
 cd "$root"
 
-# RTL to plain Verilog: processes become muxes, so an X select gives X
+# RTL to plain Verilog: processes become muxes, so an X select gives X. Assertions are no logic and
+# read_slang does not map the RTL's concurrent ones, so they are left out, as in synthesis
 elaborate() {
   local name=$1
   shift
-  yosys -q -p "read_slang $* tb/cells/ICGx1_ASAP7_75t_L.sv --top phe_engine; hierarchy -top phe_engine; proc; bwmuxmap; opt_clean; write_verilog -noattr $out/$name.v" \
+  yosys -q -p "read_slang --ignore-assertions $* tb/cells/ICGx1_ASAP7_75t_L.sv --top phe_engine; hierarchy -top phe_engine; proc; bwmuxmap; opt_clean; write_verilog -noattr $out/$name.v" \
     > "$out/$name.elab.log" 2>&1
 }
 
