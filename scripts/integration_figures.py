@@ -1,0 +1,542 @@
+#!/usr/bin/env python3
+"""Integration figures from the hand-off views: abutment counts from the
+abstract, ring margin and port timing from the SS and FF timing models."""
+
+import argparse
+import os
+import re
+import sys
+
+# Clock periods of the block's constraints, mode func
+CYCLE_PS = {"core_clk": 938.0, "cfg_clk": 5000.0}
+
+# The top's own uncertainty on core_clk, as in the block's sign-off
+SETUP_UNCERTAINTY_PS = 28.0
+HOLD_UNCERTAINTY_PS = 8.0
+
+# Output load of the port table, unless a group names its own
+DEFAULT_LOAD_FF = 5.0
+
+# Port groups of the integration notes: label, direction, clock, budget,
+# pin-name pattern and output load (fF). The budgets are the specification's.
+GROUPS = [
+    ("``ws_`` in", "input", "core_clk", "375 ps",
+     r"ws_(tdata\[\d+\]|tvalid|tlast|tuser)", None),
+    ("``ws_tready``", "output", "core_clk", "375 ps", r"ws_tready", DEFAULT_LOAD_FF),
+    ("``ring_in_``", "input", "core_clk", "330 ps",
+     r"ring_in_(data\[\d+\]|valid)", None),
+    ("``ring_out_``", "output", "core_clk", "330 ps",
+     r"ring_out_(data\[\d+\]|valid)", DEFAULT_LOAD_FF),
+    ("``rs_tready``", "input", "core_clk", "470 ps", r"rs_tready", None),
+    ("``rs_`` out", "output", "core_clk", "470 ps",
+     r"rs_(tdata\[\d+\]|tvalid|tlast)", 10.0),
+    ("``ctl_`` in", "input", "cfg_clk", "2.25 ns",
+     r"ctl_(addr\[\d+\]|wdata\[\d+\]|req|we)", None),
+    ("``ctl_`` out", "output", "cfg_clk", "2.25 ns",
+     r"ctl_(rdata\[\d+\]|ack)", DEFAULT_LOAD_FF),
+]
+
+RING_IN = r"ring_in_(data\[\d+\]|valid)"
+RING_OUT = r"ring_out_(data\[\d+\]|valid)"
+WS_PIN = r"ws_\w+(\[\d+\])?"
+RS_PIN = r"rs_\w+(\[\d+\])?"
+
+
+class ViewError(Exception):
+    pass
+
+
+# Liberty
+
+LIB_GROUP = re.compile(r'^(\w+)\s*\(\s*(.*?)\s*\)\s*\{$')
+LIB_SIMPLE = re.compile(r'^(\w+)\s*:\s*(.*?)\s*;?$')
+LIB_COMPLEX = re.compile(r'^(\w+)\s*\(\s*(.*?)\s*\)\s*;?$')
+
+
+class Group:
+    def __init__(self, kind, name, line):
+        self.kind = kind
+        self.name = name
+        self.line = line
+        self.attrs = {}
+        self.children = []
+
+    def find(self, kind):
+        return [child for child in self.children if child.kind == kind]
+
+
+def unquote(text):
+    return text.strip().strip('"')
+
+
+def read_liberty(path):
+    """Every line must be a group opening, a closing brace, or a simple or
+    complex attribute; anything else stops the script with its line number."""
+    if not os.path.isfile(path):
+        raise ViewError(f"{path}: timing view missing")
+    root = Group("file", path, 0)
+    stack = [root]
+    pending = ""
+    pending_line = 0
+    in_comment = False
+    with open(path) as handle:
+        for number, raw in enumerate(handle, 1):
+            text = raw.strip()
+            if in_comment:
+                if "*/" in text:
+                    text = text.split("*/", 1)[1].strip()
+                    in_comment = False
+                else:
+                    continue
+            if text.startswith("/*"):
+                if "*/" not in text:
+                    in_comment = True
+                    continue
+                text = text.split("*/", 1)[1].strip()
+            if text.endswith("\\"):
+                if not pending:
+                    pending_line = number
+                pending += text[:-1] + " "
+                continue
+            if pending:
+                text = pending + text
+                number = pending_line
+                pending = ""
+            if not text:
+                continue
+            match = LIB_GROUP.match(text)
+            if match:
+                group = Group(match.group(1), unquote(match.group(2)), number)
+                stack[-1].children.append(group)
+                stack.append(group)
+                continue
+            if text == "}":
+                if len(stack) == 1:
+                    raise ViewError(f"{path}:{number}: closing brace with no open group")
+                stack.pop()
+                continue
+            match = LIB_COMPLEX.match(text)
+            if match and ":" not in text.split("(", 1)[0]:
+                stack[-1].attrs.setdefault(match.group(1), []).append(match.group(2))
+                continue
+            match = LIB_SIMPLE.match(text)
+            if match and match.group(2):
+                stack[-1].attrs[match.group(1)] = unquote(match.group(2))
+                continue
+            raise ViewError(f"{path}:{number}: cannot parse line: {text[:80]}")
+    if pending or in_comment:
+        raise ViewError(f"{path}: file ends inside a continued line or comment")
+    if len(stack) != 1:
+        open_group = stack[-1]
+        raise ViewError(f"{path}: file ends inside {open_group.kind}({open_group.name}) "
+                        f"opened at line {open_group.line}; the view is truncated")
+    libraries = root.find("library")
+    if len(libraries) != 1:
+        raise ViewError(f"{path}: expected one library group, found {len(libraries)}")
+    return libraries[0]
+
+
+def numbers(path, group, text):
+    values = []
+    for item in unquote(text).replace('"', " ").replace(",", " ").split():
+        try:
+            values.append(float(item))
+        except ValueError:
+            raise ViewError(f"{path}:{group.line}: {group.kind} holds '{item}', not a number")
+    return values
+
+
+def check_units(path, library):
+    if library.attrs.get("time_unit") != "1ps":
+        raise ViewError(f"{path}: time_unit is {library.attrs.get('time_unit')}, expected 1ps")
+    load_unit = library.attrs.get("capacitive_load_unit", [""])[0].replace(" ", "")
+    if load_unit != "1,fF":
+        raise ViewError(f"{path}: capacitive_load_unit is ({load_unit}), expected (1,fF)")
+
+
+def collect_pins(group, pins):
+    for child in group.children:
+        if child.kind == "pin":
+            pins[child.name] = child
+        elif child.kind == "bus":
+            collect_pins(child, pins)
+
+
+def cell_pins(path, library):
+    cells = library.find("cell")
+    if len(cells) != 1:
+        raise ViewError(f"{path}: expected one cell, found {len(cells)}")
+    pins = {}
+    collect_pins(cells[0], pins)
+    if not pins:
+        raise ViewError(f"{path}: cell {cells[0].name} has no pins")
+    return pins
+
+
+def scalar(path, table):
+    if table.name != "scalar":
+        raise ViewError(f"{path}:{table.line}: {table.kind} uses template {table.name}; "
+                        "only scalar constraints are read")
+    values = numbers(path, table, table.attrs.get("values", [""])[0])
+    if len(values) != 1:
+        raise ViewError(f"{path}:{table.line}: scalar {table.kind} holds {len(values)} values")
+    return values[0]
+
+
+def at_load(path, table, load):
+    """Linear in load between the two index points around it, and along the
+    first or last segment outside the index."""
+    if "index_2" in table.attrs:
+        raise ViewError(f"{path}:{table.line}: {table.kind} has two indices; "
+                        "only load tables are read")
+    if "index_1" not in table.attrs or "values" not in table.attrs:
+        raise ViewError(f"{path}:{table.line}: {table.kind} has no index_1 or values")
+    index = numbers(path, table, table.attrs["index_1"][0])
+    values = numbers(path, table, table.attrs["values"][0])
+    if len(index) < 2 or len(index) != len(values):
+        raise ViewError(f"{path}:{table.line}: {table.kind} has {len(index)} loads "
+                        f"and {len(values)} values")
+    if any(later <= earlier for earlier, later in zip(index, index[1:])):
+        raise ViewError(f"{path}:{table.line}: {table.kind} index does not rise")
+    segment = 0
+    while segment < len(index) - 2 and load > index[segment + 1]:
+        segment += 1
+    x0, x1 = index[segment], index[segment + 1]
+    y0, y1 = values[segment], values[segment + 1]
+    return y0 + (y1 - y0) * (load - x0) / (x1 - x0)
+
+
+def arcs(pin, clock, timing_type):
+    return [timing for timing in pin.find("timing")
+            if timing.attrs.get("timing_type") == timing_type
+            and timing.attrs.get("related_pin") == clock]
+
+
+def constraint(path, pin, clock, timing_type):
+    found = arcs(pin, clock, timing_type)
+    if not found:
+        raise ViewError(f"{path}: pin {pin.name} has no {timing_type} arc to {clock}")
+    values = []
+    for timing in found:
+        for kind in ("rise_constraint", "fall_constraint"):
+            for table in timing.find(kind):
+                values.append(scalar(path, table))
+    if not values:
+        raise ViewError(f"{path}:{found[0].line}: {timing_type} arc of {pin.name} "
+                        "has no rise or fall constraint")
+    return max(values)
+
+
+def clock_to_output(path, pin, clock, load):
+    found = arcs(pin, clock, "rising_edge")
+    if not found:
+        raise ViewError(f"{path}: pin {pin.name} has no rising_edge arc from {clock}")
+    values = []
+    for timing in found:
+        for kind in ("cell_rise", "cell_fall"):
+            tables = timing.find(kind)
+            if not tables:
+                raise ViewError(f"{path}:{timing.line}: rising_edge arc of {pin.name} has no {kind}")
+            values.extend(at_load(path, table, load) for table in tables)
+    return min(values), max(values)
+
+
+def smallest_load(path, pin, clock):
+    tables = [table for timing in arcs(pin, clock, "rising_edge")
+              for table in timing.find("cell_rise") + timing.find("cell_fall")]
+    return min(numbers(path, table, table.attrs["index_1"][0])[0] for table in tables)
+
+
+def members(pins, pattern):
+    return sorted(name for name in pins if re.fullmatch(pattern, name))
+
+
+# LEF
+
+def read_lef(path):
+    """Outline and the first shape of every pin, by name."""
+    if not os.path.isfile(path):
+        raise ViewError(f"{path}: abstract missing")
+    size = None
+    pins = {}
+    pin = None
+    in_obs = False
+    ended = False
+    with open(path) as handle:
+        for number, raw in enumerate(handle, 1):
+            words = raw.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "SIZE":
+                try:
+                    size = (float(words[1]), float(words[3]))
+                except (IndexError, ValueError):
+                    raise ViewError(f"{path}:{number}: cannot parse SIZE line")
+            elif words[0] == "PIN" and not in_obs:
+                if len(words) != 2:
+                    raise ViewError(f"{path}:{number}: cannot parse PIN line")
+                pin = {"name": words[1], "layer": None, "rects": [], "line": number}
+            elif words[0] == "OBS":
+                in_obs = True
+            elif words[0] == "END" and len(words) == 1 and in_obs:
+                in_obs = False
+            elif words[0] == "END" and pin and len(words) == 2 and words[1] == pin["name"]:
+                if not pin["rects"]:
+                    raise ViewError(f"{path}:{pin['line']}: pin {pin['name']} has no shape")
+                pins[pin["name"]] = pin
+                pin = None
+            elif words[0] == "END" and len(words) == 2 and words[1] == "LIBRARY":
+                ended = True
+            elif pin and words[0] == "LAYER":
+                pin["layer"] = pin["layer"] or words[1]
+            elif pin and words[0] == "RECT":
+                try:
+                    rect = tuple(float(word) for word in words[1:5])
+                except ValueError:
+                    rect = ()
+                if len(rect) != 4:
+                    raise ViewError(f"{path}:{number}: cannot parse RECT line of {pin['name']}")
+                pin["rects"].append(rect)
+    if pin:
+        raise ViewError(f"{path}: file ends inside pin {pin['name']}; the abstract is truncated")
+    if not ended:
+        raise ViewError(f"{path}: no END LIBRARY; the abstract is truncated")
+    if size is None:
+        raise ViewError(f"{path}: no SIZE line")
+    if not pins:
+        raise ViewError(f"{path}: no pins")
+    return size, pins
+
+
+def edge(pin, size):
+    x0, y0, x1, y1 = pin["rects"][0]
+    if x0 == 0.0:
+        return "west"
+    if x1 == size[0]:
+        return "east"
+    if y1 == size[1]:
+        return "north"
+    if y0 == 0.0:
+        return "south"
+    return "inside"
+
+
+def height(pin):
+    _, y0, _, y1 = pin["rects"][0]
+    return (y0, y1)
+
+
+# Figures
+
+def ps(value):
+    return f"{value:,.1f} ps"
+
+
+def table(header, rows):
+    widths = [max(len(cell) for cell in column) for column in zip(header, *rows)]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    for row in rows:
+        lines.append("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return lines
+
+
+def abutment(lef_path, size, pins):
+    ring_in = {name: pin for name, pin in pins.items() if re.fullmatch(RING_IN, name)}
+    ws = [pin for name, pin in pins.items() if re.fullmatch(WS_PIN, name)]
+    rs = [pin for name, pin in pins.items() if re.fullmatch(RS_PIN, name)]
+    for group, found in (("ring_in_", ring_in), ("ws_", ws), ("rs_", rs)):
+        if not found:
+            raise ViewError(f"{lef_path}: no {group} pins")
+
+    ring_pairs = 0
+    unpaired = []
+    for name, pin in ring_in.items():
+        partner = pins.get(name.replace("ring_in_", "ring_out_"))
+        if (partner and edge(pin, size) == "west" and edge(partner, size) == "east"
+                and height(pin) == height(partner)):
+            ring_pairs += 1
+        else:
+            unpaired.append(name)
+
+    ws_west = [pin for pin in ws if edge(pin, size) == "west"]
+    rs_east = [pin for pin in rs if edge(pin, size) == "east"]
+    clashes = []
+    for ws_pin in ws_west:
+        for rs_pin in rs_east:
+            (a0, a1), (b0, b1) = height(ws_pin), height(rs_pin)
+            if a0 < b1 and b0 < a1:
+                clashes.append((a0, rs_pin["name"], ws_pin["name"]))
+    clashes.sort()
+    return {
+        "ring_in": len(ring_in),
+        "ring_pairs": ring_pairs,
+        "unpaired": unpaired,
+        "ws": len(ws), "ws_west": len(ws_west),
+        "rs": len(rs), "rs_east": len(rs_east),
+        "clashes": clashes,
+    }
+
+
+def port_figures(views, lef_pins):
+    rows = []
+    for label, direction, clock, budget, pattern, load in GROUPS:
+        expected = members(lef_pins, pattern)
+        if not expected:
+            raise ViewError(f"abstract has no pins of group {label}")
+        figures = {}
+        for corner in ("ss", "ff"):
+            path, pins = views[corner]
+            names = members(pins, pattern)
+            missing = sorted(set(expected) - set(names))
+            if missing:
+                raise ViewError(f"{path}: group {label} lacks {len(missing)} pins of the "
+                                f"abstract, first {missing[0]}")
+            if direction == "input":
+                figures[corner] = (
+                    max(constraint(path, pins[name], clock, "setup_rising") for name in names),
+                    max(constraint(path, pins[name], clock, "hold_rising") for name in names))
+            else:
+                spans = [clock_to_output(path, pins[name], clock, load) for name in names]
+                figures[corner] = (min(span[0] for span in spans), max(span[1] for span in spans))
+        if direction == "input":
+            text = (f"data by {ps(CYCLE_PS[clock] - figures['ss'][0])} (SS); "
+                    f"held {ps(figures['ff'][1])} (FF), {ps(figures['ss'][1])} (SS)")
+        else:
+            text = f"valid from {ps(figures['ff'][0])} (FF) to {ps(figures['ss'][1])} (SS)"
+            if load != DEFAULT_LOAD_FF:
+                text += f", {load:g} fF"
+        rows.append(([label, clock, budget, text], figures))
+    return rows
+
+
+def ring_margin(views):
+    """Each ring_out_ pin drives the ring_in_ pin of the same name in the next
+    instance, so its clock-to-output is read at that pin's capacitance in the
+    same corner's view."""
+    figures = {}
+    loads = {}
+    for corner in ("ss", "ff"):
+        path, pins = views[corner]
+        outputs = members(pins, RING_OUT)
+        if not outputs:
+            raise ViewError(f"{path}: no ring_out_ pins")
+        spans = []
+        corner_loads = []
+        for name in outputs:
+            facing = pins.get(name.replace("ring_out_", "ring_in_"))
+            if facing is None:
+                raise ViewError(f"{path}: {name} has no facing ring_in_ pin")
+            try:
+                load = float(facing.attrs["capacitance"])
+            except (KeyError, ValueError):
+                raise ViewError(f"{path}:{facing.line}: pin {facing.name} has no capacitance")
+            corner_loads.append(load)
+            spans.append(clock_to_output(path, pins[name], "core_clk", load))
+        inputs = members(pins, RING_IN)
+        figures[corner] = {
+            "first": min(span[0] for span in spans),
+            "latest": max(span[1] for span in spans),
+            "setup": max(constraint(path, pins[name], "core_clk", "setup_rising") for name in inputs),
+            "hold": max(constraint(path, pins[name], "core_clk", "hold_rising") for name in inputs),
+            "smallest_index": min(smallest_load(path, pins[name], "core_clk") for name in outputs),
+        }
+        loads[corner] = (min(corner_loads), max(corner_loads))
+    ss, ff = figures["ss"], figures["ff"]
+    setup_margin = CYCLE_PS["core_clk"] - ss["latest"] - ss["setup"] - SETUP_UNCERTAINTY_PS
+    hold_margin = ff["first"] - ff["hold"] - HOLD_UNCERTAINTY_PS
+    return figures, loads, setup_margin, hold_margin
+
+
+def write(out_path, lef_path, ss_path, ff_path, counts, ring, ports):
+    figures, loads, setup_margin, hold_margin = ring
+    ss, ff = figures["ss"], figures["ff"]
+    sources = (f"``{lef_path}``, ``{ss_path}`` and ``{ff_path}``")
+    lines = [
+        ".. Generated by scripts/integration_figures.py from",
+        f"   {lef_path}, {ss_path} and {ff_path}.",
+        "   Do not edit: make integration-figures writes it.",
+        "",
+        ".. abutment-figures",
+        "",
+        f"Generated by ``scripts/integration_figures.py`` from {sources}.",
+        "",
+    ]
+    clash = counts["clashes"][0]
+    lines += table(["abstract", "count"], [
+        ["``ring_in_`` pins", f"{counts['ring_in']}"],
+        ["ring pairs at equal height, west to east", f"{counts['ring_pairs']}"],
+        ["``ws_`` pins on the west edge", f"{counts['ws_west']} of {counts['ws']}"],
+        ["``rs_`` pins on the east edge", f"{counts['rs_east']} of {counts['rs']}"],
+        ["``ws_`` pins at the height of an ``rs_`` pin", f"{len(counts['clashes'])}"],
+    ])
+    lines += [
+        "",
+        f"The lowest of the clashing pairs is ``{clash[1]}`` of engine n and "
+        f"``{clash[2]}`` of engine n+1, both at {clash[0]:.3f} um.",
+        "",
+    ]
+    lines += table(["ring margin", "setup, SS", "hold, FF"], [
+        ["``ring_out_`` clock-to-output, latest", ps(ss["latest"]), ""],
+        ["``ring_out_`` clock-to-output, first", "", ps(ff["first"])],
+        ["``ring_in_`` setup, largest", ps(ss["setup"]), ""],
+        ["``ring_in_`` hold, largest", "", ps(ff["hold"])],
+        [f"margin, less {SETUP_UNCERTAINTY_PS:g} ps or {HOLD_UNCERTAINTY_PS:g} ps",
+         ps(setup_margin), ps(hold_margin)],
+    ])
+    lines += [
+        "",
+        "Each ``ring_out_`` pin is loaded with the capacitance of the ``ring_in_`` pin",
+        f"of the same name, {loads['ss'][0]:.2f} to {loads['ss'][1]:.2f} fF at SS and "
+        f"{loads['ff'][0]:.2f} to {loads['ff'][1]:.2f} fF at FF,",
+        f"extrapolated below the views' smallest load of {ss['smallest_index']:.2f} fF.",
+        "The margins are worked out before rounding.",
+        "",
+        ".. port-figures",
+        "",
+        f"Generated by ``scripts/integration_figures.py`` from {sources}.",
+        "",
+    ]
+    lines += table(["ports", "clock", "budget",
+                    "from the timing views, counted from the block's clock pin"],
+                   [row for row, _ in ports])
+    text = "\n".join(lines) + "\n"
+    with open(out_path, "w") as handle:
+        handle.write(text)
+    return text
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--lef", default="views/phe_engine.lef")
+    parser.add_argument("--ss", default="views/phe_engine_ss.lib")
+    parser.add_argument("--ff", default="views/phe_engine_ff.lib")
+    parser.add_argument("--out", default="doc/integration_figures.rst")
+    args = parser.parse_args()
+    try:
+        size, lef_pins = read_lef(args.lef)
+        views = {}
+        for corner, path in (("ss", args.ss), ("ff", args.ff)):
+            library = read_liberty(path)
+            check_units(path, library)
+            views[corner] = (path, cell_pins(path, library))
+        counts = abutment(args.lef, size, lef_pins)
+        if counts["unpaired"]:
+            raise ViewError(f"{args.lef}: {len(counts['unpaired'])} ring_in_ pins without a "
+                            f"ring_out_ pin at their height, first {counts['unpaired'][0]}")
+        if not counts["clashes"]:
+            raise ViewError(f"{args.lef}: no ws_ pin at the height of an rs_ pin; "
+                            "the notes' prose on the clash no longer holds")
+        ring = ring_margin(views)
+        ports = port_figures(views, lef_pins)
+    except ViewError as error:
+        print(f"integration_figures: FAIL {error}", file=sys.stderr)
+        return 1
+    text = write(args.out, args.lef, args.ss, args.ff, counts, ring, ports)
+    sys.stdout.write(text)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
