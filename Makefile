@@ -1,6 +1,6 @@
 # phe_engine: block flow, project tests and sign-off
 #
-#   make ci          the landing test (README): model, judge, sign-off function
+#   make ci          the landing test (README): model, judge, figures, sign-off function
 #                    checks beside the flow through global placement, early
 #                    sign-off, floorplan and scan targets
 #   make signoff     every stage to GDS and views, the project's own scripts,
@@ -53,7 +53,7 @@ CI_SIGNOFF_CORES ?= 8
 
 ci:
 	NUM_THREADS=$(CI_FLOW_THREADS) SIGNOFF_CORES=$(CI_SIGNOFF_CORES) bash scripts/ci_steps.sh \
-	  model=model-test judge=judge-test --beside function=signoff-function \
+	  model=model-test judge=judge-test figures=figures-test --beside function=signoff-function \
 	  flow=global-place early=signoff-early targets=ci-targets
 
 # Whole sign-off, from a clean checkout: every stage, the own scripts, then the command

@@ -6,7 +6,8 @@ MEASURE_RUN = MEASURE_ODB=$(1) MEASURE_OUT=$(MEASURE_DIR)/$(2).tsv MEASURE_STAGE
   MEASURE_CLOCK_TSV=$(REPORTS)/clock_tt.tsv \
   $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit -log $(MEASURE_DIR)/$(2).log scripts/measure.tcl > /dev/null
 
-.PHONY: measure-floorplan measure-place measure-cts measure-final judge-test
+.PHONY: measure-floorplan measure-place measure-cts measure-final judge-test \
+  integration-figures figures-test
 
 measure-floorplan: $(RESULTS)/2_floorplan.odb
 	@mkdir -p $(MEASURE_DIR)
@@ -31,3 +32,21 @@ measure-final: $(RESULTS)/6_final.odb
 # The judge fails on each bad figure file
 judge-test:
 	bash tests/checks/run.sh
+
+# Figures of the integration notes from the hand-off views: the committed
+# copies by default, or build/flow/views after a run, named by its run
+INTEGRATION_VIEWS ?= views/
+VIEWS_FOLDER = $(patsubst %/,%,$(INTEGRATION_VIEWS))
+ifeq ($(patsubst %/,%,$(INTEGRATION_VIEWS)),views)
+INTEGRATION_RUN ?= run 6
+endif
+
+integration-figures:
+	@test -n "$(INTEGRATION_RUN)" || { echo "integration-figures: FAIL set INTEGRATION_RUN to the run that wrote $(INTEGRATION_VIEWS)"; exit 1; }
+	python3 scripts/integration_figures.py --run "$(INTEGRATION_RUN)" \
+	  --lef $(VIEWS_FOLDER)/phe_engine.lef --ss $(VIEWS_FOLDER)/phe_engine_ss.lib \
+	  --ff $(VIEWS_FOLDER)/phe_engine_ff.lib --out doc/integration_figures.rst > /dev/null
+
+# The figure generator matches the committed figures and fails on each bad view
+figures-test:
+	bash tests/checks/figures.sh

@@ -1,0 +1,61 @@
+#!/bin/bash
+# Shows that the integration figure generator reproduces the committed figures
+# from the committed views, and fails with its message on each bad view.
+set -u
+cd "$(dirname "$0")/../.."
+generate="python3 scripts/integration_figures.py --run test"
+views=views
+work=$(mktemp -d)
+trap 'rm -rf "$work"' EXIT
+passed=0
+failed=0
+
+# Good views give the committed file, run name and all
+out=$(python3 scripts/integration_figures.py --run "run 6" --out "$work/figures.rst" 2>&1 >/dev/null)
+if [ $? -eq 0 ] && cmp -s "$work/figures.rst" doc/integration_figures.rst; then
+  passed=$((passed + 1)); echo "ok: committed views give doc/integration_figures.rst"
+else
+  failed=$((failed + 1)); echo "MISS: committed views do not give doc/integration_figures.rst"; echo "$out"
+  diff "$work/figures.rst" doc/integration_figures.rst | head -20
+fi
+
+# expect CASE LEF SS FF PATTERN: the generator must fail and print PATTERN
+expect() {
+  local name="$1" lef="$2" ss="$3" ff="$4" pattern="$5"
+  local out
+  out=$($generate --lef "$lef" --ss "$ss" --ff "$ff" --out "$work/$name.rst" 2>&1 >/dev/null)
+  local status=$?
+  if [ $status -ne 0 ] && [ ! -e "$work/$name.rst" ] && grep -q "$pattern" <<<"$out"; then
+    passed=$((passed + 1)); echo "ok: $name fails: $out"
+  else
+    failed=$((failed + 1)); echo "MISS: $name gave status $status"; echo "$out"
+  fi
+}
+
+lef=$views/phe_engine.lef
+ss=$views/phe_engine_ss.lib
+ff=$views/phe_engine_ff.lib
+
+# Bad views, each made from a committed one
+head -n 10000 "$ss" > "$work/truncated_ss.lib"
+awk '/pin\("ws_tready"\)/ {drop = 1} drop && /^    }$/ {drop = 0; next} !drop' "$ff" > "$work/no_tready_ff.lib"
+awk '/pin\("rs_tready"\)/ {pin = 1} pin && /related_pin/ {sub(/core_clk/, "cfg_clk"); } /^    }$/ {pin = 0} 1' "$ss" > "$work/rs_tready_other_clock_ss.lib"
+sed '0,/values("562.62042,/s//values("562.62042 ps,/' "$ss" > "$work/bad_value_ss.lib"
+sed '0,/timing_type : rising_edge;/s//timing_type rising_edge/' "$ff" > "$work/bad_line_ff.lib"
+sed 's/^  time_unit .*/  time_unit : "1ns";/' "$ss" > "$work/ns_ss.lib"
+head -n 3000 "$lef" > "$work/truncated.lef"
+sed '/PIN ring_out_data\[5\]$/,/END ring_out_data\[5\]$/s/RECT  141.088 [0-9.]*/RECT  141.088 0.0/' "$lef" > "$work/moved_ring.lef"
+
+expect missing_ss "$lef" "$work/none_ss.lib" "$ff" "timing view missing"
+expect missing_lef "$work/none.lef" "$ss" "$ff" "abstract missing"
+expect truncated_ss "$lef" "$work/truncated_ss.lib" "$ff" "the view is truncated"
+expect no_tready_ff "$lef" "$ss" "$work/no_tready_ff.lib" "group \`\`ws_tready\`\` lacks 1 pins"
+expect rs_tready_other_clock "$lef" "$work/rs_tready_other_clock_ss.lib" "$ff" "rs_tready has no setup_rising arc to core_clk"
+expect bad_value_ss "$lef" "$work/bad_value_ss.lib" "$ff" "not a number"
+expect bad_line_ff "$lef" "$ss" "$work/bad_line_ff.lib" "cannot parse line"
+expect ns_ss "$lef" "$work/ns_ss.lib" "$ff" "time_unit is 1ns"
+expect truncated_lef "$work/truncated.lef" "$ss" "$ff" "truncated"
+expect moved_ring "$work/moved_ring.lef" "$ss" "$ff" "without a ring_out_ pin at their height, first ring_in_data\[5\]"
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -99,7 +99,8 @@ which may be a link to a cache folder.
     make place       # synthesis, floorplan, placement (about 25 minutes on 8 threads)
     make signoff     # every stage to GDS and views, own checks, whole sign-off
 
-`make ci` runs the model's unit tests and the target judge's self-test, then
+`make ci` runs the model's unit tests, the target judge's self-test and the
+integration figures' self-test (`make figures-test`), then
 `signoff run --only lock,design,bench,coverage,mutants` beside the flow
 through global placement (`make global-place`: synthesis, floorplan, global
 placement, scan stitching and the tie-cell split). On the globally placed
@@ -186,7 +187,10 @@ Open:
   database, GDS, views, whole sign-off or release for run 7.
 - Clock skew 51.6 ps against the 40 ps target (run 7 tree; insertion 295.1
   ps meets 300); `signoff/pending` row `clock_skew`.
-- Integration notes and views still carry run 6's figures.
+- Integration notes and views still carry run 6's figures. The notes'
+  abutment counts, ring margin and port timing are generated from the views
+  (`make integration-figures`, `INTEGRATION_VIEWS` and `INTEGRATION_RUN`
+  name the views and their run), so they follow the views of the closing run.
 - Carry-forward acts only on lagging strands, because strands ahead of the
   in-phase strand are not simulated. The fitted CF lies high on the model's
   synthetic wells: on the workload case (40 wells) the mean CF error is 299
