@@ -18,46 +18,39 @@ has none.
 
 The raw-frame ring crosses the block straight: ``ring_in_data[i]`` on the
 west edge and ``ring_out_data[i]`` on the east edge sit at the same height,
-and so do the two valid pins (all 257 pairs, checked on run 6's abstract).
+and so do the two valid pins (every pair, as the abstract's counts below
+show).
 With the instances in a row from west to east, engine n's ``ring_out_`` pins
 face engine n+1's ``ring_in_`` pins. At a pitch equal to the block's width the
 pin shapes touch, and the ring needs no wire at the top.
 
 The streams share those two edges, so the instances cannot abut as the
-statement of work assumes. The 132 ``ws_`` pins on the west edge and the 67
-``rs_`` pins on the east edge sit in the gaps between ring pins. In abutment
-they face the neighbour's edge, where the top cannot reach them, and 34
-``ws_`` pins sit at the same height as an ``rs_`` pin (for example engine n's
-``rs_tdata[6]`` and engine n+1's ``ws_tdata[12]``, both at 21.600 um), so 34
-pairs of touching pin shapes would short two nets each.
+statement of work assumes. The ``ws_`` pins on the west edge and the ``rs_``
+pins on the east edge sit in the gaps between ring pins. In abutment they face
+the neighbour's edge, where the top cannot reach them, and the ``ws_`` pins
+counted below sit at the same height as an ``rs_`` pin, so each such pair of
+touching pin shapes would short two nets.
 
 The instances are therefore placed with a channel between neighbours, at a
 pitch of the block's width plus the channel. The channel carries engine n's
-67 ``rs_`` wires and engine n+1's 132 ``ws_`` wires, which turn from their M4
-pins onto the vertical layers and leave the channel to the north or south.
-M3, M5 and M7 (36, 48 and 64 nm pitch) give about 64 tracks an um together;
-at half of them the 199 wires need about 6 um (an estimate, not routed). Each
-ring bit then crosses the channel as one straight M4 wire of the channel's
-width. Eight instances at a 6 um channel take 1,174.7 um by 211.1 um.
+``rs_`` wires and engine n+1's ``ws_`` wires, which turn from their M4 pins
+onto the vertical layers and leave the channel to the north or south. M3, M5
+and M7 (36, 48 and 64 nm pitch) give about 64 tracks an um together; at half
+of them the 199 stream wires of the counts below need about 6 um (an
+estimate, not routed). Each ring bit then crosses the channel as one straight
+M4 wire of the channel's width. Eight instances at a 6 um channel take 1,174.7 um by 211.1 um.
 
-The ring's margin at the boundary, from the timing views, with both
-instances' ``core_clk`` pins clocked at the same time:
+The abstract's counts and the ring's margin at the boundary follow, the
+margin from the timing views with both instances' ``core_clk`` pins clocked at
+the same time:
 
-=====================================  ==========  ==========
-figure                                 setup, SS   hold, FF
-=====================================  ==========  ==========
-``ring_out_`` clock-to-output, latest  607.2 ps
-``ring_out_`` clock-to-output, first               300.9 ps
-``ring_in_`` setup, largest            5.4 ps
-``ring_in_`` hold, largest                         180.2 ps
-margin, less 28 ps or 8 ps             297.4 ps    112.7 ps
-=====================================  ==========  ==========
+.. include:: integration_figures.rst
+   :start-after: .. abutment-figures
+   :end-before: .. port-figures
 
-The clock-to-output is taken at the 0.82 fF of a ``ring_in_`` pin,
-extrapolated below the views' smallest load of 1.44 fF. The top
-may therefore clock engine n+1 up to 112 ps later or 297 ps earlier than
-engine n, less what the channel's wire adds. These are view figures, not flat
-timing (section Not checked at the top level).
+The top may therefore clock engine n+1 up to the hold margin later or the
+setup margin earlier than engine n, less what the channel's wire adds. These
+are view figures, not flat timing (section Not checked at the top level).
 
 Clocks and port budgets
 -----------------------
@@ -92,22 +85,14 @@ hold repair) the ``core_clk`` insertion at TT ran from 284.4 to 347.5 ps
 the same time, and clock the staging buffer's and the DMA's port registers
 with the engines' mean arrival, so that the budgets hold as written.
 
-=============  =========  ========  ===============================================================
-ports          clock      budget    from the timing views, counted from the block's clock pin
-=============  =========  ========  ===============================================================
-``ws_`` in     core_clk   375 ps    data by 911.6 ps (SS); held 186.0 ps (FF), 292.2 ps (SS)
-``ws_tready``  core_clk   375 ps    valid from 378.7 ps (FF) to 674.8 ps (SS)
-``ring_in_``   core_clk   330 ps    data by 932.6 ps (SS); held 180.2 ps (FF), 282.5 ps (SS)
-``ring_out_``  core_clk   330 ps    valid from 300.9 ps (FF) to 607.2 ps (SS)
-``rs_tready``  core_clk   470 ps    data by 997.8 ps (SS); held 173.5 ps (FF), 228.9 ps (SS)
-``rs_`` out    core_clk   470 ps    valid from 316.8 ps (FF) to 662.5 ps (SS), 10 fF
-``ctl_`` in    cfg_clk    2.25 ns   data by 4,426.2 ps (SS); held 36.6 ps (FF), 47.5 ps (SS)
-``ctl_`` out   cfg_clk    2.25 ns   valid from 132.7 ps (FF) to 270.9 ps (SS)
-=============  =========  ========  ===============================================================
+.. include:: integration_figures.rst
+   :start-after: .. port-figures
 
-"Data by" is the cycle less the largest setup of the group, and "held" the
-largest hold. Output times are clock-to-output at 5 fF unless a load is
-given. The top adds its own uncertainty to these (28 ps setup and 8 ps hold
+"Data by" is the cycle (938 ps on ``core_clk``, 5 ns on ``cfg_clk``) less the
+largest setup of the group at SS, and "held" the largest hold. Output times
+are clock-to-output at 5 fF unless a load is given, so the ``ring_out_`` row
+lies later than the ring's margin above, which loads each pin with a
+``ring_in_`` pin alone. The top adds its own uncertainty to these (28 ps setup and 8 ps hold
 on ``core_clk``).
 
 Reset
