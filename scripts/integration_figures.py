@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Integration figures from the hand-off views: abutment counts from the
-abstract, ring margin and port timing from the SS and FF timing models."""
+"""Reads the hand-off abstract and the SS and FF timing models, works out the
+integration notes' abutment counts, ring margin and port timing, and writes
+them as an RST file (doc/integration_figures.rst)."""
 
 import argparse
 import os
