@@ -44,8 +44,9 @@ the 64 flip-flops of its output register.
 Outline
 -------
 
-The outline is fixed at RTL freeze: 2,573 sites by 772 rows, a core of
-138.942 um (W-E) by 208.440 um (N-S) and a die of 141.642 um by 211.140 um.
+The outline is fixed at RTL freeze: 2,572 sites by 772 rows, a core of
+138.888 um (W-E) by 208.440 um (N-S) and a die of 141.588 um by 211.140 um
+(29,894.9 um2).
 It was sized on the netlist of RTL freeze with the scan flip-flops already
 swapped in: (cell area + macro area) / core area = 0.54, at a height-to-width
 ratio of 1.5 (long edges west and east), with 13,422 um2 of cells and 2,200

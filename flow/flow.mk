@@ -31,10 +31,11 @@ ABC_TARGET_PS ?= 700
 CORE_UTILIZATION ?= 0.54
 # Height (N-S) over width (W-E)
 CORE_ASPECT ?= 1.5
-# Outline fixed at RTL freeze, in sites (0.054 um) and rows (0.270 um): the core 138.942 x 208.440 um that
-# 0.54 and 1.5 gave on the netlist of RTL freeze. The specification's outline may not grow past it; sized
-# from each netlist, 12 um2 more cells in run 8 had grown the die to 141.7 x 211.4 um. 0 sizes from area.
-CORE_SITES ?= 2573
+# Outline fixed at RTL freeze, in sites (0.054 um) and rows (0.270 um): the core 138.888 x 208.440 um that
+# 0.54 and 1.5 gave on the netlist of RTL freeze (die 141.588 x 211.140 um, 29,894.9 um2, the outline goal's
+# figure). The specification's outline may not grow past it: sized from each netlist, run 7's grew by one
+# site (29,906.3 um2) and run 8's first floorplan to 141.7 x 211.4 um. 0 sizes from area.
+CORE_SITES ?= 2572
 CORE_ROWS ?= 772
 SCAN_CHAINS ?= 16
 # Synchroniser first stages by instance path, kept out of scan

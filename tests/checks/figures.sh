@@ -10,8 +10,9 @@ trap 'rm -rf "$work"' EXIT
 passed=0
 failed=0
 
-# Good views give the committed file, run name and all
-out=$(python3 scripts/integration_figures.py --run "run 6" --out "$work/figures.rst" 2>&1 >/dev/null)
+# Good views give the committed file, run name and all; the run is the one the committed file names
+run=$(sed -n 's/.*the views of \(run [0-9][0-9]*\)\..*/\1/p' doc/integration_figures.rst | head -1)
+out=$(python3 scripts/integration_figures.py --run "${run:-no run named}" --out "$work/figures.rst" 2>&1 >/dev/null)
 if [ $? -eq 0 ] && cmp -s "$work/figures.rst" doc/integration_figures.rst; then
   passed=$((passed + 1)); echo "ok: committed views give doc/integration_figures.rst"
 else
@@ -40,11 +41,11 @@ ff=$views/phe_engine_ff.lib
 head -n 10000 "$ss" > "$work/truncated_ss.lib"
 awk '/pin\("ws_tready"\)/ {drop = 1} drop && /^    }$/ {drop = 0; next} !drop' "$ff" > "$work/no_tready_ff.lib"
 awk '/pin\("rs_tready"\)/ {pin = 1} pin && /related_pin/ {sub(/core_clk/, "cfg_clk"); } /^    }$/ {pin = 0} 1' "$ss" > "$work/rs_tready_other_clock_ss.lib"
-sed '0,/values("562.62042,/s//values("562.62042 ps,/' "$ss" > "$work/bad_value_ss.lib"
+sed -E '0,/values\("[0-9.]+,/s/values\("([0-9.]+),/values("\1 ps,/' "$ss" > "$work/bad_value_ss.lib"
 sed '0,/timing_type : rising_edge;/s//timing_type rising_edge/' "$ff" > "$work/bad_line_ff.lib"
 sed 's/^  time_unit .*/  time_unit : "1ns";/' "$ss" > "$work/ns_ss.lib"
 head -n 3000 "$lef" > "$work/truncated.lef"
-sed '/PIN ring_out_data\[5\]$/,/END ring_out_data\[5\]$/s/RECT  141.088 [0-9.]*/RECT  141.088 0.0/' "$lef" > "$work/moved_ring.lef"
+sed -E '/PIN ring_out_data\[5\]$/,/END ring_out_data\[5\]$/s/RECT  ([0-9.]+) [0-9.]+/RECT  \1 0.0/' "$lef" > "$work/moved_ring.lef"
 
 expect missing_ss "$lef" "$work/none_ss.lib" "$ff" "timing view missing"
 expect missing_lef "$work/none.lef" "$ss" "$ff" "abstract missing"
