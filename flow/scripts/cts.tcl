@@ -241,6 +241,53 @@ dict for {register offset} $offsets {
     [worst_offset [dict get $offsets $register]] $best $best_offset]
   incr port_moves
 }
+
+# Registers on trunk nets. The tree builder can leave a register on a net that drives tree cells: in run 8,
+# u_key_norm.bank_cfg[40]_reg sat on a branch of its gate's tree with 14 BUFx12 inputs over 60 um, and its
+# clock pin saw 71.7 ps of slew at TT on the routed layout against the specification's 60 ps. Each such
+# register moves to the nearest leaf net of its own clock source, whatever its offset from the mean.
+# A leaf net here drives at most one tree cell (a gate's tap or a macro's buffer: 14,152 registers in run 8),
+# and the two trunk registers of run 8 sat on nets with 14 and 16, so a net with this many is a trunk
+set trunk_tree_loads 4
+proc drives_tree_cells {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      incr loads
+    }
+  }
+  return [expr {$loads >= $::trunk_tree_loads}]
+}
+set trunk_moves 0
+dict for {register inst} $register_insts {
+  set clock_pin [$inst findITerm CLK]
+  set own_net [$clock_pin getNet]
+  if {$own_net eq "NULL" || ![drives_tree_cells $own_net]} continue
+  set own [$own_net getName]
+  set source [dict get $leaves $own source]
+  lassign [$inst getLocation] rx ry
+  set best ""
+  set best_gap inf
+  dict for {name leaf} $leaves {
+    if {$name eq $own || [dict get $leaf source] ne $source || [drives_tree_cells [dict get $leaf net]]} continue
+    lassign [dict get $leaf box] x0 y0 x1 y1
+    set gap [expr {max(0, $x0 - $rx, $rx - $x1) + max(0, $y0 - $ry, $ry - $y1)}]
+    if {$gap < $best_gap} {
+      set best_gap $gap
+      set best $name
+    }
+  }
+  if {$best eq ""} {
+    puts "cts: register $register stays on trunk net $own: no leaf net of its source"
+    continue
+  }
+  $clock_pin disconnect
+  $clock_pin connect [dict get $leaves $best net]
+  puts [format "cts: register %s from trunk net %s to leaf %s, %.1f um from its registers" $register $own $best \
+    [ord::dbu_to_microns $best_gap]]
+  incr trunk_moves
+}
+puts "cts: $trunk_moves registers moved off trunk nets"
 estimate_parasitics -placement
 set offsets [register_offsets]
 set worst_after 0.0
