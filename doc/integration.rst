@@ -4,9 +4,8 @@ phe_engine integration notes
 The accelerator carries eight ``phe_engine`` instances. This page gives what
 the top level needs to place, connect, clock, reset, test and power them.
 What the ports do is in the interface page, and where the pins lie in the
-implementation plan (section Pins). The figures come from run 6: its final
-database, its sign-off and the hand-off views written from it, and they are
-replaced from the closing run. The clock arrivals, port timing, chain lengths
+implementation plan (section Pins). The figures come from run 9: its final
+database, its sign-off and the hand-off views written from it. The clock arrivals, port timing, chain lengths
 and the figures of the abutment are kept on this page alone.
 
 Placement and abutment
@@ -65,23 +64,25 @@ the clock edge reaches the block's registers, which is the mean arrival plus
 D after the edge at the block's clock pin. An output budget of D ps leaves the
 top D ps from the pin to its capturing register, counted the same way.
 
-==========  ======  ==============================  =======================
-clock       corner  mean arrival at the registers   latest port register
-==========  ======  ==============================  =======================
-core_clk    SS      406.4 ps                        456.7 ps
-core_clk    TT      306.2 ps                        350.3 ps
-core_clk    FF      249.5 ps                        290.9 ps
-cfg_clk     SS      123.2 ps                        130.4 ps
-cfg_clk     TT      91.4 ps                         97.7 ps
-cfg_clk     FF      73.2 ps                         79.0 ps
-==========  ======  ==============================  =======================
+==========  ======  ==============================  ==================================
+clock       corner  mean arrival at the registers   port register farthest from it
+==========  ======  ==============================  ==================================
+core_clk    SS      375.6 ps                        436.4 ps
+core_clk    TT      281.5 ps                        337.1 ps
+core_clk    FF      228.4 ps                        281.2 ps
+cfg_clk     SS      139.7 ps                        133.2 ps
+cfg_clk     TT      104.6 ps                        98.4 ps
+cfg_clk     FF      84.4 ps                         78.4 ps
+==========  ======  ==============================  ==================================
 
-These are sign-off's figures on the extracted final layout, counted from the
-clock pin; the latest port register of ``core_clk`` is
-``u_ring.ring_out_valid_reg`` at every corner. Right after the tree (before
-hold repair) the ``core_clk`` insertion at TT ran from 284.4 to 347.5 ps
-(mean 311.1 ps, skew 63.1 ps) and the ``cfg_clk`` insertion from 96.2 to
-104.9 ps. The top's tree should deliver ``core_clk`` to every engine's pin at
+These are sign-off's figures on the extracted final layout of run 9, counted
+from the clock pin. The farthest ``core_clk`` port register is
+``u_ring.stage1_data[250]_reg`` at every corner, 60.8 ps after the mean at SS
+against sign-off's 46.9 ps: 28 ring stage-1 registers exceed it, which is
+open (README, Closed and open), so the ``ring_in_`` budget holds for those
+bits with about 14 ps less setup margin than the table below gives. After the
+tree (before hold repair) the ``core_clk`` insertion at TT ran from 283.0 to
+344.4 ps (mean 297.6 ps, skew 61.4 ps). The top's tree should deliver ``core_clk`` to every engine's pin at
 the same time, and clock the staging buffer's and the DMA's port registers
 with the engines' mean arrival, so that the budgets hold as written.
 
@@ -132,13 +133,13 @@ chain of odd length returns its input inverted.
 =======  =========  ==========  =============
 chains   clock      flip-flops  ``scan_out``
 =======  =========  ==========  =============
-0 to 13  core_clk   1,183 each  inverted
+0 to 13  core_clk   1,184 each  true
 14       core_clk   1,177       inverted
 15       cfg_clk    600         true
 =======  =========  ==========  =============
 
-That is 18,339 scan flip-flops; the six synchronizer first stages are not
-scanned. A full load of the longest chain takes 1,183 shift cycles, 11.83 us.
+That is 18,353 scan flip-flops; the six synchronizer first stages are not
+scanned. A full load of the longest chain takes 1,184 shift cycles, 11.84 us.
 The eight instances give 128 chains, which the top connects or multiplexes.
 
 Layers and keep-outs
@@ -165,11 +166,10 @@ Power
   takes at most 2.0% (14.0 mV) per rail from its M9 pins to its cells, and
   the chip's grid at most 1.0% (7.0 mV) per rail from the bumps to each
   engine's M9 pins.
-- The block drops 1.04% per rail (7.25 mV on VDD, 7.28 mV on VSS) at 80.0 mW
-  on the sustained workload, fed over its M9 pins (sign-off's ir check on run
-  6's database with the current grid built in, the grid trial of the plan).
-  Run 6's own grid dropped 2.87% (20.1 mV) and left the chip 0.13%.
-- Each engine draws 114 mA per rail at 80.0 mW and 0.7 V, 0.91 A for the
+- The block drops 1.034% on VDD (7.24 mV) and 1.040% on VSS (7.28 mV) at
+  80.15 mW on the sustained workload, fed over its M9 pins (sign-off's ir
+  check on run 9's final database). Run 6's grid dropped 2.87% (20.1 mV).
+- Each engine draws 115 mA per rail at 80.15 mW and 0.7 V, 0.92 A for the
   eight. The block's figure holds every M9 strap at the supply along its
   whole length, so the drop along the M9 straps between the chip's feed
   points counts in the chip's 1.0%: feed all seven straps of each rail, at

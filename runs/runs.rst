@@ -30,6 +30,14 @@ run  commit   stage        WNS       TNS     hold       overflow  DRC        cel
 7    c1a5abb  global rt.   -38.3     -171.9  met SS/FF  0         not run    --          503 repair cells
 7    c1a5abb  routed       -12.7     -40.8   -4.8 FF    0         0 router   --          extracted, before the ECO
 7    ae5b561  ECO          -17.4     -27.6   -0.5 FF    0         --         --          after round 2 of 3; stage ended in an error
+8    8647fa3  placement    0.0       0       not run    not run   not run    86,072      13,553 (``run8.rst``); 2,573-site die
+8    3f0ff2e  clock tree   -2.1      -2.1    met SS/FF  not run   not run    --          3,220 repair cells; skew 51.4, insertion 297.2 ps
+8    3f0ff2e  global rt.   -8.8      -27.4   met SS/FF  0         not run    --          651 repair cells
+8    3f0ff2e  ECO, final   +18.9     0       +3.3 FF    0         0 router   --          2 rounds, 88 nets; sign-off FAIL: goals, clocks slew, rebuilt
+9    01520ed  placement    0.0       0       not run    not run   not run    86,161      13,559 (``run9.rst``); outline of RTL freeze
+9    90c7efb  clock tree   -1.5      -1.5    met SS/FF  not run   not run    --          3,342 repair cells; skew 61.4, insertion 297.6 ps
+9    90c7efb  global rt.   -16.6     -33.2   met SS/FF  0         not run    --          720 repair cells
+9    90c7efb  ECO, final   +2.9      0       +5.5 FF    0         0 router   --          2 rounds, 101 nets; SIGNOFF OPEN, clocks port skew 60.8 ps
 ===  =======  ===========  ========  ======  =========  ========  =========  ==========  =======================================
 
 Runs 1 and 3 carry the trial caller's recall fault (``run3.rst``); their

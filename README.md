@@ -7,86 +7,98 @@ phasing for a 16-point grid of carry-forward (CF) and incomplete-extension (IE)
 rates on parallel lanes, refines the grid three times and returns the fitted
 rates. It is one flat ASAP7 block at 1,066 MHz with five SRAM macros. Its
 documents are in `doc/`: the block specification with the unit interfaces,
-and the implementation plan, which gives the floorplan, power and clocking.
+the implementation plan (floorplan, power, clocking) and the integration
+notes.
 
-![final layout, run 6: macros, M4-M7 wires, M8-M9 straps](runs/run6_final.png)
+<img src="runs/run9_final.png" width="320" alt="final layout, run 9: macros, M2-M7 wires, M8-M9 straps">
 
-**Status: not signed off.** The last complete run is run 6 (`SIGNOFF OPEN`,
-27 checks passed, `rtl` and `clocks` open). Run 7, the closing run with this
-round's fixes (RTL without merged or dead registers, tie cells at placement,
-scan chains by clock group, the new clock tree and power grid), is routed
-with no violation but stopped in the ECO: setup misses by 17.4 ps at SS on
-three endpoints of one path (`u_key_norm.bank_cfg` to
-`u_trial_caller.s1_factor`). On its routed database sign-off's `rtl`,
-`equiv`, `clocks`, `ir` (1.043%) and `power` pass and `slack` fails
-(`runs/run7.rst`). No release was made. The tables below give run 6's final
-figures unless run 7 is named.
+**Status: not signed off; release 1.0 not made.** The closing run is run 9
+(`runs/run9.rst`): every stage from a fresh clone with an empty build folder
+(`make signoff`, 12 threads), RTL `8647fa3`, flow `90c7efb`. The whole
+sign-off on it (`signoff run signoff/phe_engine.toml -j 14 --record`) gives
+`SIGNOFF OPEN`: 28 checks pass and `clocks` is open on port skew (ring
+stage 1 clocked 60.8 ps after the mean at SS against 46.9 ps). The release
+run (`--release`) fails on that open item (section Release). The figures
+below are run 9's unless another run is named; the views in `views/`, the
+record in `runs/signoff.csv` and the integration notes come from it.
 
 ## RTL freeze
 
-The RTL changed once after the freeze at `7766bb4`, in `23a43ef`: sign-off
-`rtl` on run 6 reported 88 RTL registers with no partner (registers that
-synthesis merges or removes as unloaded), and the RTL now writes each once.
-The RTL is frozen again at `23a43ef`. The next change is planned from run 7's
-timing report: register the selected bank's `ie_est` in `trial_caller` a
-stage ahead.
+The RTL was frozen at `7766bb4` and changed twice after it, each time from a
+sign-off report: `23a43ef` (registers that synthesis merged or removed, from
+sign-off `rtl` on run 6) and `8647fa3` (`trial_caller` registers the
+selected bank's `ie_est` a cycle ahead, from run 7's setup miss, with the
+assertion `a_ie_sel`). The RTL is frozen at `8647fa3`.
 
 ## Targets against results
 
 Figures name the run that made them (`runs/runs.rst`, one record a run).
-Run 6 is the RTL at the freeze with the flow of commit `e02e45f`; its final
-report, views and sign-off ran with the constraints of `7766bb4`.
 
 | target | limit | result | source |
 |---|---|---|---|
-| core_clk | 938 ps (1,066 MHz) | setup +10.1 ps SS, +144.7 TT, +187.6 FF; hold +24.4 ps SS, +11.4 TT, +0.8 FF (func) | run 6, sign-off `slack` |
-| shift mode | 10 ns on both clocks | setup +737.2 ps SS, hold +0.8 ps FF; all 36 slack items pass | run 6, sign-off `slack` |
-| cfg_clk | 5 ns | met in both modes at every corner | run 6, sign-off `slack` |
-| throughput | <= 1,650 cycles/well at 4 lanes | 1,799 at 3 lanes = 1,199 scaled (6 passes a level) | sign-off `goals`, bench `workload` |
+| core_clk | 938 ps (1,066 MHz) | setup +2.9 ps SS, +151.6 TT, +219.5 FF; hold +22.6 ps SS, +12.2 TT, +5.5 FF (func) | run 9, sign-off `slack` |
+| shift mode | 10 ns on both clocks | all 36 slack items pass in both modes | run 9, sign-off `slack` |
+| cfg_clk | 5 ns | met in both modes at every corner | run 9, sign-off `slack` |
+| throughput | <= 1,650 cycles/well at 4 lanes | 1,799 at 3 lanes = 1,199 scaled (6 passes a level) | sign-off `goals`, bench `workload` on the RTL; the same counts in gate simulation of run 9's final netlist |
 | lane loop latency | <= 8 cycles | 8 (`LOOP_LAT`) | sign-off `goals` |
 | ring latency | exactly 2 cycles | 2 | sign-off `goals` |
-| die / core | 1.5:1, long edges W/E | die 141.6 x 211.1 um (29,895 um2), core 138.9 x 208.4 um (28,950 um2) | run 6, sign-off `placement` |
-| utilization | 54% starting | 54.0% at the floorplan, 54.4% placed, 59.0% final (cells, taps, macros) | run 6 |
-| cell count | ~50,000 placed (estimate) | 87,225 synthesized, 85,837 placed, 97,023 final (LANES = 3) | run 6 |
-| power | on the sustained workload | 80.0 mW (clock 18.3, macros 31.1, leakage 0.77) at TT over 73.1 us | run 6, sign-off `power` |
-| static IR drop | <= 3% per rail, 1.5 mW a macro | 2.87% (20.1 mV), fed over the M9 pins | run 6, sign-off `ir` |
-| DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS by trace passes | run 6, sign-off |
-| signal layers | M2 to M7; M8, M9 power | met | run 6, sign-off `routing` |
-| clock skew, insertion at TT | 40 ps, 300 ps (engineering targets) | 63.1 ps (miss), 311.1 ps (miss) after the tree; arrivals on the extracted layout in the integration notes | run 6 tree, `flow/scripts/clock_tt.tcl`; sign-off `clocks` |
-| port skew, clock slew | sign-off `clocks` | 50.3 ps against 46.9 on one ring register; 81.2 ps slew on 8 pins against 60 (open) | run 6, sign-off `clocks` |
-| SLVT share | <= 35% | 0% (LVT only) | run 6 final, `scripts/measure.tcl` |
-| clone loads | <= 24 | worst 18 over 653 copies | run 6 final |
-| loop stage balance | worst slacks within 100 ps | spread 49 ps (0: 422 ... 7: 422) | run 6 final |
-| loop depth | 8 registers | 8 | run 6 final |
-| scan | ~16 chains, per clock | 16 (15 core_clk, 1 cfg_clk), 18,339 flops; shift test passes on the final netlist | run 6, `tests/scan` |
-| function | bench, gate simulation, coverage, mutants | bench 16 of 16; gatesim 24 of 24 (synthesized and final); lines 99.0%, branches 98.3%; mutants 96.7% and 90% | run 6, sign-off |
-| equivalence | final against synthesized; final against RTL | equiv passes; rtl open (772 of 19,163 registers unproved) | run 6, sign-off |
+| die / core | 1.5:1, long edges W/E; die <= 29,900 um2 | die 141.588 x 211.140 um (29,895 um2), core 138.888 x 208.440 um | run 9, sign-off `placement`, `goals` |
+| utilization | 54% starting | 54.0% at the floorplan, 54.4% placed | run 9 |
+| cell count | ~50,000 placed (estimate) | 87,397 synthesized, 86,161 placed (LANES = 3) | run 9 |
+| power | on the sustained workload | 80.15 mW at TT on the bench's `workload` run (its activity), 100% of pins annotated | run 9, sign-off `power` |
+| static IR drop | <= 3% per rail (block share 2.0%) | 1.034% VDD, 1.040% VSS (7.28 mV), fed over the M9 pins | run 9, sign-off `ir` |
+| DRC, LVS, routing | clean | drc, lvs and routing pass; 0 router violations | run 9, sign-off |
+| signal layers | M2 to M7; M8, M9 power | met | run 9, sign-off `routing` |
+| port skew, clock slew | sign-off `clocks` | slew 31.7 ps at TT (limit 60) passes; port skew 60.8 ps at SS against 46.9 on `u_ring.stage1_data[250]_reg`, 28 of 875 registers over (open) | run 9, sign-off `clocks` |
+| clock skew, insertion at TT | 40 ps, 300 ps (engineering targets) | 61.4 ps (miss), 297.6 ps after the tree | run 9 tree, `flow/scripts/clock_tt.tcl` |
+| SLVT share | <= 35% | 0% (LVT only) | run 9 final, `scripts/measure.tcl` |
+| clone loads | <= 24 | worst 18 over 653 copies | run 9 final |
+| loop stage balance | worst slacks within 100 ps | 83.6 ps on placement (passes); 130 ps after the tree, 178 ps final (miss) | run 9, `measure-place`, `measure-cts`, `measure-final` |
+| loop depth | 8 registers | 8 | run 9 final |
+| scan | ~16 chains, per clock | 16 (15 core_clk, 1 cfg_clk), 18,353 flops; shift test passes on the final netlist and fails on a cut chain | run 9, `tests/scan` |
+| function | bench, gate simulation, coverage, mutants | bench 16 of 16; gatesim 24 of 24 (synthesized and final); coverage 3 of 3; mutants 96.7% and 90% | run 9, sign-off |
+| equivalence | final against synthesized; final against RTL | equiv 6 of 6; rtl 6 of 6 | run 9, sign-off |
 
 The cell count stays above the 50,000 estimate with `LANES` at its minimum of
 3; the implementation plan's section Size gives the count by unit. Nothing is
 padded or cut.
 
+The sustained workload (bench run `workload`, 40 wells) measures throughput
+and both latencies on the RTL: 73,168 cycles, 1,799 cycles a well, loop
+latency 8, ring latency 2. Sign-off's gate simulation runs the same bench on
+run 9's synthesized and final netlists (four start states each) and prints
+the same counts (1,799 cycles a well, loop 8, ring 2). The power figure uses
+that run's switching activity.
+
 ## Sign-off
 
 The machine's `signoff` command is the project's sign-off; only `SIGNOFF
 PASS` is signed off. `signoff/pending` lists every item that fails, with its
-figure and cause. The whole run on run 6 (`signoff run
-signoff/phe_engine.toml --record`, both modes, every corner) gave:
+figure and cause. The whole run on run 9 (`signoff run
+signoff/phe_engine.toml -j 14 --record`, both modes, every corner) gave
+`SIGNOFF OPEN`:
 
 | group | checks |
 |---|---|
-| passed (27) | lock, design, bench, coverage, mutants, gatesim, size, equiv, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, electrical, sdc, constrained, exceptions, rebuilt, goals |
-| open (2) | rtl (772 of 19,163 registers and 17 macro inputs unproved; cause not found), clocks (port skew on one ring register, clock slew on 8 pins) |
-| not applicable | frozen, antenna (ASAP7 has no antenna rules), levels (flat), faults, record (first recording) |
+| passed (28) | lock, rebuilt, size, structure, placement, grid, bench, design, coverage, equiv, crossings, lvs, electrical, parasitics, corners, slack, rtl, macros, power, gatesim, drc, ir, mutants, routing, exceptions, constrained, sdc, goals |
+| open (1) | clocks, 13 of 16 items: port skew of ring stage 1 in `func` at SS, TT and FF, 60.8 ps at SS against 46.9 (`signoff/pending`) |
+| not applicable | frozen, antenna (ASAP7 has no antenna rules), levels (flat), faults, record (written by this run) |
 
-Own checks that stand beside it: the target judge on the final database
-(`measure-final`: 7 of 8, the clock targets miss), the scan-shift test
-through all 16 chains of the final netlist (passes, and fails on a cut
-chain), the four-state test after reset on the RTL and run 6's synthesized
-netlist (`xprop-test`: 5 passed, and it fails on a netlist with a removed
-reset).
+`make signoff`'s own sign-off step on the same build ran before run 9's views
+were in the checkout and gave `SIGNOFF FAIL` (27 passed; `rebuilt` and
+`record` failed as well as `clocks`). `runs/run9_excerpt.txt` holds the
+lines, `runs/signoff.csv` the figures.
 
-`runs/run6_signoff.txt` holds its lines, `runs/signoff.csv` its figures.
+Own checks beside it (in `make signoff`): the target judge fails the clock
+targets and the loop stage balance after the tree (`measure-cts`,
+`measure-final`) and passes at the floorplan and placement; the scan-shift
+test through all 16 chains of the final netlist passes and fails on a cut
+chain; the four-state test after reset passes 5 of 5 on the RTL and run 9's
+synthesized netlist and fails on a netlist with a removed reset.
+
+## Release
+
+RELEASE_PLACEHOLDER
 
 ## Build and test
 
@@ -109,10 +121,11 @@ the scan targets (chains, pin sides), and on the floorplan the floorplan
 targets (utilization, loop depth, pin sides, macros). The flow takes 6
 threads and the sign-off checks 8 (`CI_FLOW_THREADS`, `CI_SIGNOFF_CORES`).
 It closes with one `N passed, N failed` line. A fresh clone of commit
-`2f880e3` with an empty build folder and an empty HOME (`.ci/run`, flow 6
-threads, sign-off `-j 6`) took 1,107 s and gave `6 passed, 0 failed`: the
-function checks took 454 s beside the flow's 968 s (global placement 735 s),
-then early sign-off 100 s and the targets 35 s.
+`d312395` with an empty build folder and an empty HOME (`.ci/run`) took
+1,006 s and gave `7 passed, 0 failed`: the function checks took 577 s beside
+the flow's 888 s, then early sign-off 79 s and the targets. Later commits
+change records, documents, views and the pending list only; CI was not run
+again on them.
 
 CI leaves out repair and legalization (`make place`) and every stage after
 them, so it judges no legal placement, placed timing, slew or capacitance,
@@ -137,7 +150,8 @@ default the build's placed DEF; it is no stage's input).
 
 ## Hand-off
 
-`build/flow/results/6_final.gds` (GDS, streamed with the platform's layer
+Built by `make signoff` from the final database; the committed copies in
+`views/` are run 9's. `build/flow/results/6_final.gds` (GDS, streamed with the platform's layer
 map), `build/flow/views/` (`phe_engine.lef` abstract, `phe_engine.v` netlist,
 `phe_engine.spef`, `phe_engine_{func,shift}.sdc`, `phe_engine_{ss,tt,ff}.lib`), the RTL,
 the reference model, the bench and the flow. `views/` holds committed copies
@@ -165,39 +179,45 @@ was not checked at the top level.
 
 ## Closed and open
 
-Closed (run 6):
+Closed (run 9 unless named):
 
 - RTL at full size with `LANES` = 3, every unit and all five macros; the bench
   matches the model bit for bit in all twelve runs; `ws_tlast` framing is
   checked and counted in `FRAME_ERRORS`.
-- Loop stage balance met (49 ps spread) with the loop at exactly 8 cycles.
-- Layout: placement on the designed L floorplan, clock trees with balanced
-  clock gates (hold repair 6,243 cells, down from 29,305 in run 4), global
-  route without overflow, detailed route and ECO with no violation, GDS.
+- Layout on the outline of RTL freeze: placement, clock trees with balanced
+  clock gates, global route without overflow, detailed route and ECO with no
+  violation, GDS, hand-off views (`views/`, checked by `rebuilt`).
 - Timing met in `func` and `shift` at SS, TT and FF on extracted
-  parasitics; power, IR drop, DRC, LVS, crossings, gate simulation and
-  equivalence to the synthesized netlist pass.
-- Hand-off views built and committed (`views/`), checked by `rebuilt`.
+  parasitics; power, IR drop (block share 2.0% met), DRC, LVS, crossings,
+  gate simulation, equivalence to the synthesized netlist and to the RTL
+  (`rtl` 6 of 6) pass; clock-pin slew passes.
+- Integration notes with run 9's figures (`doc/integration.rst`; the view
+  figures generated by `make integration-figures`).
 
 Open:
 
-- Run 7 setup: 17.4 ps short at SS after the ECO's second round on
-  `u_trial_caller.s1_factor[17..19]` (from `u_key_norm.bank_cfg`); the ECO
-  stage then ended in an error whose log was lost (`runs/run7.rst`). No final
-  database, GDS, views, whole sign-off or release for run 7.
-- Clock skew 51.6 ps against the 40 ps target (run 7 tree; insertion 295.1
-  ps meets 300); `signoff/pending` row `clock_skew`.
-- Integration notes and views still carry run 6's figures. The notes'
-  abutment counts, ring margin and port timing are generated from the views
-  (`make integration-figures`, `INTEGRATION_VIEWS` and `INTEGRATION_RUN`
-  name the views and their run), so they follow the views of the closing run.
+- Sign-off `clocks`: ring stage 1's registers are clocked up to 60.8 ps
+  after the mean at SS against 46.9 ps (28 of 875 port registers). The
+  stage-1 gate's tap is 29.7 ps late at its strongest buffer with no tree
+  net near its target; runs 7 and 8 passed at 32.3 and 30.6 ps on a die one
+  site wider. A trial that moves such taps to an earlier net behind a series
+  buffer fixed ring stage 1 (4.2 ps) and put lane 2 42.2 ps late; it was not
+  kept (`runs/run9.rst`). `signoff/pending` row `phe_engine:clocks:port_skew/func/*`.
+- Clock skew 61.4 ps against the 40 ps target (insertion 297.6 ps meets
+  300); row `clock_skew`.
+- Loop stage balance after the tree: 130 ps (tree) and 178 ps (final)
+  against 100; it passes on placement (83.6 ps), where the design review's
+  test judges it; row `loop_stage_balance`.
+- Release 1.0 not made (section Release). A fresh-clone `make signoff` of the
+  commit that holds run 9's records was not run: run 9 is a fresh-clone
+  build of `90c7efb`, and the later commits change no stage input.
 - Carry-forward acts only on lagging strands, because strands ahead of the
   in-phase strand are not simulated. The fitted CF lies high on the model's
   synthetic wells: on the workload case (40 wells) the mean CF error is 299
   units of 2^-14, 35 of the 40 fits lie above the truth (mean +265), and the
   mean IE error is 30 units. The RTL matches the model bit for bit, so it
   has the same bias (specification, Known limitations).
-- The cell count: 85,837 placed cells at `LANES` = 3, 72% over the
+- The cell count: 86,161 placed cells at `LANES` = 3 (run 9), 72% over the
   statement of work's estimate of about 50,000. The three lanes alone are
   55,645 synthesized cells, so no lane count from 3 to 6 comes near the
   estimate (implementation plan, Size).
