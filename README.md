@@ -98,7 +98,16 @@ synthesized netlist and fails on a netlist with a removed reset.
 
 ## Release
 
-RELEASE_PLACEHOLDER
+Release 1.0 is not made. `signoff run signoff/phe_engine.toml -j 14
+--release` on run 9's build, with run 9's record and views in the checkout,
+gives `SIGNOFF FAIL`: 29 checks pass (`record` 21 of 21 against
+`runs/signoff.csv`) and `clocks` fails, because the release bars admit no
+open item. The open items are those of section Closed and open: sign-off
+`clocks` (port skew of ring stage 1, 60.8 ps at SS against 46.9), and the
+project's own rows `clock_skew` and `loop_stage_balance`. Run 9 is a
+fresh-clone build of `90c7efb`; the commits after it change records,
+documents, committed views and the pending list, no stage input, and a
+fresh-clone `make signoff` of the latest commit was not run.
 
 ## Build and test
 
