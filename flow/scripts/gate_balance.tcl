@@ -45,6 +45,24 @@ namespace eval gate_balance {
   variable root_buffers_max 4
   # Corner whose arrivals are balanced
   variable corner ss
+  # Port taps: after the rounds, each tap whose registers include port registers is trimmed alone, one change a
+  # step and measured after each, until it lies within the tolerance. Sign-off holds port registers within 5% of
+  # the period of the mean arrival, and the rounds can leave such a tap where no net and no size reaches: run 9's
+  # first tree left ring stage 1 29.7 ps late at BUFx12 on clknet_1_0_0 (221 ps at SS), with clknet_0 at 166 ps,
+  # and its port registers 60.8 ps after the mean at sign-off against 46.9. A late port tap gets a mid buffer of
+  # its own, fed by the parent of its net at the parent's pin nearest the tap, so that the parent gains a pin
+  # and no wire; the mid buffer then steps through the sizes, and up one level when the strongest is late.
+  # An early port tap steps its mid buffer, then its tap buffer, down. Trials on run 9's placement that let
+  # every late tap take a mid buffer or an earlier net in the rounds swung the lanes' taps by 20 to 30 ps.
+  # A port tap within so many ps stays; each step is kept only if it brings the tap nearer, and undone otherwise
+  # (in the trial that kept every step, sizes moved a tap by -10 to +7 ps, not in order)
+  variable port_tolerance_ps 10.0
+  # Error beyond which a late tap's mid buffer moves up a level rather than changing size, ps: adjacent levels
+  # lie 40 to 55 ps apart
+  variable port_raise_ps 20.0
+  variable port_steps 6
+  variable port_levels_max 3
+  variable port_mids 0
 
   proc is_gate {inst} { regexp {^ICG} [[$inst getMaster] getName] }
   proc is_register {inst} { regexp {^(DFF|SDF)} [[$inst getMaster] getName] }
@@ -180,6 +198,100 @@ namespace eval gate_balance {
       if {$clock ne ""} { dict lappend times $clock $time }
     }
     return [dict map {clock values} $times { mean $values }]
+  }
+
+  # Parent of a net: the input net of its tree-cell driver, or "" at a port or a gate
+  proc parent_net {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set driver_inst [$driver getInst]
+    if {![is_tree_cell $driver_inst]} { return "" }
+    set parent [[$driver_inst findITerm A] getNet]
+    if {$parent eq "NULL"} { return "" }
+    return $parent
+  }
+
+  # Location (dbu) of the pin of a net nearest an instance pin; "" if no pin has one
+  proc nearest_pin {net iterm} {
+    lassign [$iterm getAvgXY] ok tx ty
+    set best_distance inf
+    set found ""
+    foreach pin [$net getITerms] {
+      lassign [$pin getAvgXY] ok px py
+      if {!$ok} continue
+      set distance [expr {abs($px - $tx) + abs($py - $ty)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set found [list $px $py]
+      }
+    }
+    return $found
+  }
+
+  # One trim step of a port tap by its error (ps): returns what changed and a script that undoes it, or "" if
+  # nothing is left to change
+  proc port_step {block name error sizes} {
+    upvar taps taps
+    variable port_raise_ps
+    variable port_levels_max
+    variable port_mids
+    set tap [dict get $taps $name]
+    set iterm [dict get $tap iterm]
+    set top [expr {[llength $sizes] - 1}]
+    set undo_taps $taps
+    if {$error > 0 && ![dict exists $tap mid]} {
+      # a mid buffer at the strongest size, fed by the parent of the tap's net
+      set net [$iterm getNet]
+      set parent [parent_net $net]
+      if {$parent eq ""} { return "" }
+      set point [nearest_pin $parent $iterm]
+      if {$point eq ""} { return "" }
+      set mid [add_buffer $block [lindex $sizes $top] clkport_[incr port_mids] $parent [list $iterm] {*}$point]
+      dict set taps $name mid $mid
+      dict set taps $name mid_size $top
+      dict set taps $name mid_levels 1
+      set mid_net [[output_iterm $mid] getNet]
+      return [list "mid buffer [$mid getName] from [$parent getName]" [list apply {{iterm net mid mid_net} {
+        $iterm disconnect
+        $iterm connect $net
+        odb::dbInst_destroy $mid
+        odb::dbNet_destroy $mid_net
+      }} $iterm $net $mid $mid_net] $undo_taps]
+    }
+    if {$error > $port_raise_ps && [dict get $tap mid_levels] < $port_levels_max} {
+      set mid [dict get $tap mid]
+      set input [$mid findITerm A]
+      set net [$input getNet]
+      set parent [parent_net $net]
+      if {$parent eq ""} { return "" }
+      set point [nearest_pin $parent $iterm]
+      if {$point eq ""} { return "" }
+      set location [$mid getLocation]
+      $input disconnect
+      $input connect $parent
+      $mid setLocation {*}$point
+      dict set taps $name mid_levels [expr {[dict get $tap mid_levels] + 1}]
+      return [list "mid buffer raised to [$parent getName]" [list apply {{input net mid location} {
+        $input disconnect
+        $input connect $net
+        $mid setLocation {*}$location
+      }} $input $net $mid $location] $undo_taps]
+    }
+    # sizes: the mid buffer first, then the tap buffer; two steps at a time
+    set delta [expr {$error > 0 ? 2 : -2}]
+    foreach {key inst} [list mid_size [expr {[dict exists $tap mid] ? [dict get $tap mid] : ""}] \
+        size [$iterm getInst]] {
+      if {$inst eq "" || ![dict exists $tap $key]} continue
+      set size [expr {max(0, min($top, [dict get $tap $key] + $delta))}]
+      if {$size == [dict get $tap $key]} continue
+      set master [[$inst getMaster] getName]
+      $inst swapMaster [[ord::get_db] findMaster [lindex $sizes $size]]
+      dict set taps $name $key $size
+      return [list "[expr {$key eq "size" ? "tap" : "mid"}] buffer to [lindex $sizes $size]" [list apply {{inst master} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+      }} $inst $master] $undo_taps]
+    }
+    return ""
   }
 
   # Candidate nets: outputs of register-tree cells, each with its clock, arrival and pin locations
@@ -438,6 +550,39 @@ namespace eval gate_balance {
         [tcl::mathfunc::max {*}[lmap e [dict values $errors] { expr {abs($e)} }]]]
       if {$moved == 0} break
       refresh
+    }
+
+    # Port taps, one at a time
+    variable port_steps
+    variable port_tolerance_ps
+    set port_names [port_registers]
+    dict for {name tap} $taps {
+      set port 0
+      foreach reg [dict get $tap registers] {
+        if {[dict exists $port_names [string map {\\ {}} [$reg getName]]]} { set port 1 }
+      }
+      if {!$port} continue
+      set error [dict get [tap_errors [dict create $name [dict get $taps $name]] [ungated_means $block $gated]] $name]
+      for {set step 0} {$step < $port_steps} {incr step} {
+        if {abs($error) <= $port_tolerance_ps} break
+        set change [port_step $block $name $error $sizes]
+        if {$change eq ""} {
+          puts $fh [format "# port tap %s: %.1f ps, no change left" $name $error]
+          break
+        }
+        lassign $change what undo undo_taps
+        refresh
+        set after [dict get [tap_errors [dict create $name [dict get $taps $name]] [ungated_means $block $gated]] $name]
+        if {abs($after) >= abs($error)} {
+          {*}$undo
+          set taps $undo_taps
+          refresh
+          puts $fh [format "# port tap %s: %.1f ps, %s gave %.1f ps: undone" $name $error $what $after]
+          break
+        }
+        puts $fh [format "# port tap %s: %.1f ps, %s: %.1f ps" $name $error $what $after]
+        set error $after
+      }
     }
 
     # Final errors
