@@ -1,6 +1,6 @@
 # Timing ECO on the routed block: reads 5_2_route.odb, extracts parasitics with the platform's rules and reads
-# them at SS and FF (one read_spef a corner); where setup or hold misses remain, removes the fill, repairs
-# setup at SS and hold at SS and FF, legalizes only the new and resized cells, routes every signal net again
+# them at SS and FF (one read_spef a corner); where hold misses or setup below its margin remain, removes the
+# fill, repairs setup at SS and hold at SS and FF, legalizes only the new and resized cells, routes every signal net again
 # along a new global route and fills again. Writes 6_final.odb, 6_final.def and the final netlists, and
 # eco_summary.txt with the slack before and after. With no miss, the routed database passes unchanged.
 #
@@ -20,6 +20,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Hold margin of the ECO, ps, on every path: only the misses and the nearest paths are repaired, since
 # each repaired net is routed again and the earlier stages' margins already cover the rest
 set eco_hold_margin $::env(ECO_HOLD_MARGIN_PS)
+# Setup margin of the ECO at SS, ps: a round runs while the worst setup slack lies below it, and repairs to it.
+# Sign-off's extraction read run 10's worst path 3.0 ps worse than this stage's
+set eco_setup_margin $::env(ECO_SETUP_MARGIN_PS)
 # Global-route congestion iterations, as in the global route stage
 set congestion_iterations 100
 # Rounds of repair and reroute at most: each reroute shifts neighbouring wires a little
@@ -124,7 +127,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set hold_worst [worst min]
   restore_test_inputs
   set setup_worst [worst max]
-  if {$setup_worst >= 0 && $hold_worst >= 0} break
+  if {$setup_worst >= $eco_setup_margin && $hold_worst >= 0} break
   incr rounds_run
 
   remove_fillers
@@ -138,7 +141,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # Sizing, pin swaps and cloning only: rebuffering builds its trees from the global routes, which the
   # routed wires no longer follow here (RSZ-0074 in run 7), and without a global route in the session it
   # stopped with signal 11 (grt::GlobalRouter::getPinGridPositions under rsz::BufferMove)
-  repair_timing -setup -setup_margin 0 -sequence "sizeup,swap,clone"
+  repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap,clone"
   # The delay cells serve hold repair alone, as in the earlier stages
   set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
   unset_dont_use $delay_cells
