@@ -276,6 +276,21 @@ together share a tap buffer, and no net feeds more than two taps: run 6 put
 register behind that trunk about 20 ps late (``ring_out_valid_reg`` 50.3 ps
 after the mean at SS, against sign-off's 46.9 ps).
 
+Tree nets of adjacent levels lie 40 to 55 ps apart at SS, and a tap buffer's
+size moves its registers by a few ps, so the rounds can leave a gate where no
+net and no size reaches: run 9's tree left ring stage 1's gate 29.7 ps late at
+``BUFx12`` on ``clknet_1_0_0`` (221 ps), with ``clknet_0`` at 166 ps, and its
+port registers 60.8 ps after the mean at sign-off. After the rounds, each tap
+whose registers include port registers is therefore trimmed alone, one change
+a step, until it lies within 10 ps: a late tap gets a mid buffer of its own,
+fed by the parent of its net at the parent's pin nearest the tap, so that the
+parent gains a pin and no wire; the mid buffer then changes size or, more than
+20 ps late, moves up a level; an early tap steps its mid buffer and then its
+tap buffer down. A step is kept only if it brings the tap nearer, and undone
+otherwise. Taps without port registers keep what the rounds gave them: trials
+on run 9's placement that let every late tap take a mid buffer or an earlier
+net during the rounds swung the lanes' taps by 20 to 30 ps.
+
 After the gates, every port register (the registers on ``ws_``, ``rs_``,
 ``ring_`` and ``ctl_`` paths, 1,365 of them) that lies more than 25 ps from
 its clock's mean at SS or FF moves to the leaf net of its own clock source,

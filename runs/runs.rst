@@ -38,6 +38,9 @@ run  commit   stage        WNS       TNS     hold       overflow  DRC        cel
 9    90c7efb  clock tree   -1.5      -1.5    met SS/FF  not run   not run    --          3,342 repair cells; skew 61.4, insertion 297.6 ps
 9    90c7efb  global rt.   -16.6     -33.2   met SS/FF  0         not run    --          720 repair cells
 9    90c7efb  ECO, final   +2.9      0       +5.5 FF    0         0 router   --          2 rounds, 101 nets; SIGNOFF OPEN, clocks port skew 60.8 ps
+10   e22242c  clock tree   -1.5      -1.5    met SS/FF  not run   not run    --          3,191 repair cells; skew 57.4, insertion 291.4 ps (``run10.rst``)
+10   e22242c  global rt.   -18.1     -60.7   met SS/FF  0         not run    --          625 repair cells
+10   88ccdea  ECO, final   -3.8      -10.4   +3.6 FF    0         0 router   --          3 rounds, 116 nets; SIGNOFF FAIL, slack setup on rs_tready
 ===  =======  ===========  ========  ======  =========  ========  =========  ==========  =======================================
 
 Runs 1 and 3 carry the trial caller's recall fault (``run3.rst``); their

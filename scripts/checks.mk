@@ -38,7 +38,7 @@ judge-test:
 INTEGRATION_VIEWS ?= views/
 VIEWS_FOLDER = $(patsubst %/,%,$(INTEGRATION_VIEWS))
 ifeq ($(patsubst %/,%,$(INTEGRATION_VIEWS)),views)
-INTEGRATION_RUN ?= run 9
+INTEGRATION_RUN ?= run 10
 endif
 
 integration-figures:

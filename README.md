@@ -10,17 +10,20 @@ documents are in `doc/`: the block specification with the unit interfaces,
 the implementation plan (floorplan, power, clocking) and the integration
 notes.
 
-<img src="runs/run9_final.png" width="320" alt="final layout, run 9: macros, M2-M7 wires, M8-M9 straps">
+<img src="runs/run10_final.png" width="320" alt="final layout, run 10: macros, M2-M7 wires, M8-M9 straps">
 
-**Status: not signed off; release 1.0 not made.** The closing run is run 9
-(`runs/run9.rst`): every stage from a fresh clone with an empty build folder
-(`make signoff`, 12 threads), RTL `8647fa3`, flow `90c7efb`. The whole
-sign-off on it (`signoff run signoff/phe_engine.toml -j 14 --record`) gives
-`SIGNOFF OPEN`: 28 checks pass and `clocks` is open on port skew (ring
-stage 1 clocked 60.8 ps after the mean at SS against 46.9 ps). The release
-run (`--release`) fails on that open item (section Release). The figures
-below are run 9's unless another run is named; the views in `views/`, the
-record in `runs/signoff.csv` and the integration notes come from it.
+**Status: not signed off; release 1.0 not made.** The closing run is run 10
+(`runs/run10.rst`): run 9's placement (RTL `8647fa3`, synthesis to placement
+from a fresh clone at `01520ed`), the clock tree of `e22242c` (port taps
+trimmed alone) and route, ECO, views and sign-off of `88ccdea`, 12 threads.
+The whole sign-off on it (`signoff run signoff/phe_engine.toml -j 8 --record`)
+gives `SIGNOFF FAIL`: every check but `slack` passes, and `slack` fails one
+item, setup at SS in `func`, -3.8 ps on `rs_tready` to
+`u_res_fmt.rs_tdata[27]_reg` (3 of 37,227 endpoints). Port skew, open after
+run 9, passes (36.8 ps against 46.9). The release run (`--release`) fails on
+the same item (section Release). The figures below are run 10's unless
+another run is named; the views in `views/`, the record in
+`runs/signoff.csv` and the integration notes come from it.
 
 ## RTL freeze
 
@@ -36,28 +39,28 @@ Figures name the run that made them (`runs/runs.rst`, one record a run).
 
 | target | limit | result | source |
 |---|---|---|---|
-| core_clk | 938 ps (1,066 MHz) | setup +2.9 ps SS, +151.6 TT, +219.5 FF; hold +22.6 ps SS, +12.2 TT, +5.5 FF (func) | run 9, sign-off `slack` |
-| shift mode | 10 ns on both clocks | all 36 slack items pass in both modes | run 9, sign-off `slack` |
-| cfg_clk | 5 ns | met in both modes at every corner | run 9, sign-off `slack` |
-| throughput | <= 1,650 cycles/well at 4 lanes | 1,799 at 3 lanes = 1,199 scaled (6 passes a level) | sign-off `goals`, bench `workload` on the RTL; the same counts in gate simulation of run 9's final netlist |
+| core_clk | 938 ps (1,066 MHz) | setup -3.8 ps SS (miss, 3 endpoints), +136.3 TT, +211.0 FF; hold +13.1 ps SS, +12.5 TT, +3.6 FF (func) | run 10, sign-off `slack` |
+| shift mode | 10 ns on both clocks | every shift-mode slack item passes | run 10, sign-off `slack` |
+| cfg_clk | 5 ns | met in both modes at every corner | run 10, sign-off `slack` |
+| throughput | <= 1,650 cycles/well at 4 lanes | 1,799 at 3 lanes = 1,199 scaled (6 passes a level) | sign-off `goals`, bench `workload` on the RTL; the same counts in gate simulation of run 10's final netlist |
 | lane loop latency | <= 8 cycles | 8 (`LOOP_LAT`) | sign-off `goals` |
 | ring latency | exactly 2 cycles | 2 | sign-off `goals` |
-| die / core | 1.5:1, long edges W/E; die <= 29,900 um2 | die 141.588 x 211.140 um (29,895 um2), core 138.888 x 208.440 um | run 9, sign-off `placement`, `goals` |
-| utilization | 54% starting | 54.0% at the floorplan, 54.4% placed | run 9 |
-| cell count | ~50,000 placed (estimate) | 87,397 synthesized, 86,161 placed (LANES = 3) | run 9 |
-| power | on the sustained workload | 80.15 mW at TT on the bench's `workload` run (its activity), 100% of pins annotated | run 9, sign-off `power` |
-| static IR drop | <= 3% per rail (block share 2.0%) | 1.034% VDD, 1.040% VSS (7.28 mV), fed over the M9 pins | run 9, sign-off `ir` |
-| DRC, LVS, routing | clean | drc, lvs and routing pass; 0 router violations | run 9, sign-off |
-| signal layers | M2 to M7; M8, M9 power | met | run 9, sign-off `routing` |
-| port skew, clock slew | sign-off `clocks` | slew 31.7 ps at TT (limit 60) passes; port skew 60.8 ps at SS against 46.9 on `u_ring.stage1_data[250]_reg`, 28 of 875 registers over (open) | run 9, sign-off `clocks` |
-| clock skew, insertion at TT | 40 ps, 300 ps (engineering targets) | 61.4 ps (miss), 297.6 ps after the tree | run 9 tree, `flow/scripts/clock_tt.tcl` |
-| SLVT share | <= 35% | 0% (LVT only) | run 9 final, `scripts/measure.tcl` |
-| clone loads | <= 24 | worst 18 over 653 copies | run 9 final |
-| loop stage balance | worst slacks within 100 ps | 83.6 ps on placement (passes); 130 ps after the tree, 178 ps final (miss) | run 9, `measure-place`, `measure-cts`, `measure-final` |
-| loop depth | 8 registers | 8 | run 9 final |
-| scan | ~16 chains, per clock | 16 (15 core_clk, 1 cfg_clk), 18,353 flops; shift test passes on the final netlist and fails on a cut chain | run 9, `tests/scan` |
-| function | bench, gate simulation, coverage, mutants | bench 16 of 16; gatesim 24 of 24 (synthesized and final); coverage 3 of 3; mutants 96.7% and 90% | run 9, sign-off |
-| equivalence | final against synthesized; final against RTL | equiv 6 of 6; rtl 6 of 6 | run 9, sign-off |
+| die / core | 1.5:1, long edges W/E; die <= 29,900 um2 | die 141.588 x 211.140 um (29,895 um2), core 138.888 x 208.440 um | run 10, sign-off `placement`, `goals` |
+| utilization | 54% starting | 54.0% at the floorplan, 54.5% placed | run 10 (placement of run 9) |
+| cell count | ~50,000 placed (estimate) | 87,397 synthesized, 86,161 placed (LANES = 3) | run 9, the placement of run 10 |
+| power | on the sustained workload | 80.11 mW at TT on the bench's `workload` run (its activity), 100% of pins annotated | run 10, sign-off `power` |
+| static IR drop | <= 3% per rail (block share 2.0%) | 1.034% VDD, 1.040% VSS (7.28 mV), fed over the M9 pins | run 10, sign-off `ir` |
+| DRC, LVS, routing | clean | drc, lvs and routing pass; 0 router violations | run 10, sign-off |
+| signal layers | M2 to M7; M8, M9 power | met | run 10, sign-off `routing` |
+| port skew, clock slew | sign-off `clocks` | port skew 36.8 ps at SS against 46.9 (`u_ring.stage1_data[140]_reg`, early; 0 of 875 over); slew 22.4 ps at TT against 60 | run 10, sign-off `clocks` |
+| clock skew, insertion at TT | 40 ps, 300 ps (engineering targets) | 57.4 ps (miss), 291.4 ps after the tree | run 10 tree, `flow/scripts/clock_tt.tcl` |
+| SLVT share | <= 35% | 0% (LVT only) | run 10 final, `scripts/measure.tcl` |
+| clone loads | <= 24 | worst 18 over 653 copies | run 10 final |
+| loop stage balance | worst slacks within 100 ps | 84 ps on placement (passes); 130 ps after the tree, 165 ps final (miss) | run 10, `measure-place`, `measure-cts`, `measure-final` |
+| loop depth | 8 registers | 8 | run 10 final |
+| scan | ~16 chains, per clock | 16 (15 core_clk, 1 cfg_clk), 18,353 flops; shift test passes on the final netlist and fails on a cut chain | run 10, `tests/scan` |
+| function | bench, gate simulation, coverage, mutants | bench 16 of 16; gatesim 24 of 24 (synthesized and final); coverage 3 of 3; mutants 96.7% and 90% | run 10, sign-off |
+| equivalence | final against synthesized; final against RTL | equiv 6 of 6; rtl 6 of 6 | run 10, sign-off |
 
 The cell count stays above the 50,000 estimate with `LANES` at its minimum of
 3; the implementation plan's section Size gives the count by unit. Nothing is
@@ -66,7 +69,7 @@ padded or cut.
 The sustained workload (bench run `workload`, 40 wells) measures throughput
 and both latencies on the RTL: 73,168 cycles, 1,799 cycles a well, loop
 latency 8, ring latency 2. Sign-off's gate simulation runs the same bench on
-run 9's synthesized and final netlists (four start states each) and prints
+run 10's synthesized and final netlists (four start states each) and prints
 the same counts (1,799 cycles a well, loop 8, ring 2). The power figure uses
 that run's switching activity.
 
@@ -74,40 +77,42 @@ that run's switching activity.
 
 The machine's `signoff` command is the project's sign-off; only `SIGNOFF
 PASS` is signed off. `signoff/pending` lists every item that fails, with its
-figure and cause. The whole run on run 9 (`signoff run
-signoff/phe_engine.toml -j 14 --record`, both modes, every corner) gave
-`SIGNOFF OPEN`:
+figure and cause. The whole run on run 10 (`signoff run
+signoff/phe_engine.toml -j 8 --record`, both modes, every corner) gave
+`SIGNOFF FAIL`:
 
 | group | checks |
 |---|---|
-| passed (28) | lock, rebuilt, size, structure, placement, grid, bench, design, coverage, equiv, crossings, lvs, electrical, parasitics, corners, slack, rtl, macros, power, gatesim, drc, ir, mutants, routing, exceptions, constrained, sdc, goals |
-| open (1) | clocks, 13 of 16 items: port skew of ring stage 1 in `func` at SS, TT and FF, 60.8 ps at SS against 46.9 (`signoff/pending`) |
+| passed (28) | lock, rebuilt, size, structure, placement, design, grid, bench, coverage, crossings, equiv, lvs, parasitics, electrical, corners, rtl, power, macros, gatesim, drc, ir, exceptions, constrained, clocks, sdc, routing, mutants, goals |
+| failed (1) | slack, 35 of 36 items: setup at SS in `func`, -3.8 ps on `rs_tready` to `u_res_fmt.rs_tdata[27]_reg/D`, 3 of 37,227 endpoints |
 | not applicable | frozen, antenna (ASAP7 has no antenna rules), levels (flat), faults, record (written by this run) |
 
-`make signoff`'s own sign-off step on the same build ran before run 9's views
-were in the checkout and gave `SIGNOFF FAIL` (27 passed; `rebuilt` and
-`record` failed as well as `clocks`). `runs/run9_excerpt.txt` holds the
-lines, `runs/signoff.csv` the figures.
+The run read `signoff/pending` without a row for the setup miss; the row
+`phe_engine:slack:setup/func/SS` was added after it, with the cause. The
+first sign-off of run 10 (after the first ECO, which wrote the same database)
+gave the same `slack` miss and failed `clocks` only on run 9's port-skew
+row, which nothing failed under any more; that row is removed. `runs/run10_excerpt.txt` holds the flow's lines,
+`runs/signoff.csv` the figures.
 
 Own checks beside it (in `make signoff`): the target judge fails the clock
-targets and the loop stage balance after the tree (`measure-cts`,
+skew target and the loop stage balance after the tree (`measure-cts`,
 `measure-final`) and passes at the floorplan and placement; the scan-shift
 test through all 16 chains of the final netlist passes and fails on a cut
-chain; the four-state test after reset passes 5 of 5 on the RTL and run 9's
+chain; the four-state test after reset passes 5 of 5 on the RTL and the
 synthesized netlist and fails on a netlist with a removed reset.
 
 ## Release
 
-Release 1.0 is not made. `signoff run signoff/phe_engine.toml -j 14
---release` on run 9's build, with run 9's record and views in the checkout,
-gives `SIGNOFF FAIL`: 29 checks pass (`record` 21 of 21 against
-`runs/signoff.csv`) and `clocks` fails, because the release bars admit no
-open item. The open items are those of section Closed and open: sign-off
-`clocks` (port skew of ring stage 1, 60.8 ps at SS against 46.9), and the
-project's own rows `clock_skew` and `loop_stage_balance`. Run 9 is a
-fresh-clone build of `90c7efb`; the commits after it change records,
-documents, committed views and the pending list, no stage input, and a
-fresh-clone `make signoff` of the latest commit was not run.
+Release 1.0 is not made. `signoff run signoff/phe_engine.toml -j 6
+--release --out build/signoff/release` on run 10's build, with run 10's
+record and views in the checkout, gives `SIGNOFF FAIL`: 29 checks pass (`record` 21 of 21 against
+`runs/signoff.csv`) and `slack` fails. The open items are
+those of section Closed and open: sign-off `slack` (setup -3.8 ps at SS on
+`rs_tready`), and the project's own rows `clock_skew` and
+`loop_stage_balance`. Run 10 is not a fresh-clone build: it reuses run 9's
+fresh-clone synthesis, floorplan and placement, whose inputs are unchanged,
+by content hash. A fresh-clone `make signoff` of the latest commit was not
+run.
 
 ## Build and test
 
@@ -132,9 +137,10 @@ threads and the sign-off checks 8 (`CI_FLOW_THREADS`, `CI_SIGNOFF_CORES`).
 It closes with one `N passed, N failed` line. A fresh clone of commit
 `d312395` with an empty build folder and an empty HOME (`.ci/run`) took
 1,006 s and gave `7 passed, 0 failed`: the function checks took 577 s beside
-the flow's 888 s, then early sign-off 79 s and the targets. Later commits
-change records, documents, views and the pending list only; CI was not run
-again on them.
+the flow's 888 s, then early sign-off 79 s and the targets. The landing CI
+passed again on `787e22b` in 1,015 s. Later commits change the clock-tree
+and ECO stages, which CI does not run, and records, documents, views and the
+pending list.
 
 CI leaves out repair and legalization (`make place`) and every stage after
 them, so it judges no legal placement, placed timing, slew or capacitance,
@@ -160,7 +166,7 @@ default the build's placed DEF; it is no stage's input).
 ## Hand-off
 
 Built by `make signoff` from the final database; the committed copies in
-`views/` are run 9's. `build/flow/results/6_final.gds` (GDS, streamed with the platform's layer
+`views/` are run 10's. `build/flow/results/6_final.gds` (GDS, streamed with the platform's layer
 map), `build/flow/views/` (`phe_engine.lef` abstract, `phe_engine.v` netlist,
 `phe_engine.spef`, `phe_engine_{func,shift}.sdc`, `phe_engine_{ss,tt,ff}.lib`), the RTL,
 the reference model, the bench and the flow. `views/` holds committed copies
@@ -188,7 +194,7 @@ was not checked at the top level.
 
 ## Closed and open
 
-Closed (run 9 unless named):
+Closed (run 10 unless named):
 
 - RTL at full size with `LANES` = 3, every unit and all five macros; the bench
   matches the model bit for bit in all twelve runs; `ws_tlast` framing is
@@ -196,37 +202,41 @@ Closed (run 9 unless named):
 - Layout on the outline of RTL freeze: placement, clock trees with balanced
   clock gates, global route without overflow, detailed route and ECO with no
   violation, GDS, hand-off views (`views/`, checked by `rebuilt`).
-- Timing met in `func` and `shift` at SS, TT and FF on extracted
-  parasitics; power, IR drop (block share 2.0% met), DRC, LVS, crossings,
-  gate simulation, equivalence to the synthesized netlist and to the RTL
-  (`rtl` 6 of 6) pass; clock-pin slew passes.
-- Integration notes with run 9's figures (`doc/integration.rst`; the view
+- Port skew (sign-off `clocks`): ring stage 1, 60.8 ps after the mean in run
+  9, is now within 10 ps of it; every port register lies within 36.8 ps at SS
+  against 46.9. Clock-pin slew 22.4 ps at TT against 60.
+- Hold met in `func` and `shift` at SS, TT and FF, setup met at TT and FF and
+  in `shift`, on extracted parasitics; power, IR drop (block share 2.0% met),
+  DRC, LVS, crossings, gate simulation, equivalence to the synthesized netlist
+  and to the RTL (`rtl` 6 of 6) pass.
+- Integration notes with run 10's figures (`doc/integration.rst`; the view
   figures generated by `make integration-figures`).
 
 Open:
 
-- Sign-off `clocks`: ring stage 1's registers are clocked up to 60.8 ps
-  after the mean at SS against 46.9 ps (28 of 875 port registers). The
-  stage-1 gate's tap is 29.7 ps late at its strongest buffer with no tree
-  net near its target; runs 7 and 8 passed at 32.3 and 30.6 ps on a die one
-  site wider. A trial that moves such taps to an earlier net behind a series
-  buffer fixed ring stage 1 (4.2 ps) and put lane 2 42.2 ps late; it was not
-  kept (`runs/run9.rst`). `signoff/pending` row `phe_engine:clocks:port_skew/func/*`.
-- Clock skew 61.4 ps against the 40 ps target (insertion 297.6 ps meets
-  300); row `clock_skew`.
-- Loop stage balance after the tree: 130 ps (tree) and 178 ps (final)
-  against 100; it passes on placement (83.6 ps), where the design review's
+- Sign-off `slack`: setup at SS in `func` misses by 3.8 ps on `rs_tready` to
+  `u_res_fmt.rs_tdata[27]_reg` (3 endpoints, -10.4 ps in all). The ECO's last
+  reroute leaves the path at -0.8 ps by the flow's own extraction, after each
+  round's setup repair found nothing below its 5 ps margin; the path carries a
+  77 ps hold cell at the pin, an `INVx1` at 158 ps slew and a `BUFx2` driving
+  21 selects. Run 9 met it (+2.9 ps). Next step: a setup repair after the
+  ECO's last reroute, or sizing of that fan-out ahead of it
+  (`runs/run10.rst`). `signoff/pending` row `phe_engine:slack:setup/func/SS`.
+- Clock skew 57.4 ps against the 40 ps target (insertion 291.4 ps meets
+  300): three `res_fmt` entry-gate groups stay 32 to 38 ps late; row
+  `clock_skew`.
+- Loop stage balance after the tree: 130 ps (tree) and 165 ps (final)
+  against 100; it passes on placement (84 ps), where the design review's
   test judges it; row `loop_stage_balance`.
-- Release 1.0 not made (section Release). A fresh-clone `make signoff` of the
-  commit that holds run 9's records was not run: run 9 is a fresh-clone
-  build of `90c7efb`, and the later commits change no stage input.
+- Release 1.0 not made (section Release). No fresh-clone `make signoff` of
+  the latest commit was run: run 10 reuses run 9's fresh-clone placement.
 - Carry-forward acts only on lagging strands, because strands ahead of the
   in-phase strand are not simulated. The fitted CF lies high on the model's
   synthetic wells: on the workload case (40 wells) the mean CF error is 299
   units of 2^-14, 35 of the 40 fits lie above the truth (mean +265), and the
   mean IE error is 30 units. The RTL matches the model bit for bit, so it
   has the same bias (specification, Known limitations).
-- The cell count: 86,161 placed cells at `LANES` = 3 (run 9), 72% over the
+- The cell count: 86,161 placed cells at `LANES` = 3 (runs 9 and 10), 72% over the
   statement of work's estimate of about 50,000. The three lanes alone are
   55,645 synthesized cells, so no lane count from 3 to 6 comes near the
   estimate (implementation plan, Size).
