@@ -13,13 +13,18 @@ GRT_ADJUSTMENTS ?= M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.1 M7 0.1
 GRT_REPAIR ?= 1
 # Detailed-route iterations, at most
 DRT_END_ITERATION ?= 64
-# Timing ECO rounds on the routed database, at most
-ECO_ROUNDS ?= 3
+# Timing ECO rounds on the routed database, at most: run 10's third round repaired hold and its reroute left
+# setup at -0.8 ps with no round left to repair it, so one round more than hold repair has needed
+ECO_ROUNDS ?= 4
 # Hold margin of the timing ECO, ps: above the few ps that a full reroute moves a path (run 5: 4 ps)
 ECO_HOLD_MARGIN_PS ?= 5
 # Setup margin of the timing ECO at SS, ps: sign-off read run 10's worst path (rs_tready to
 # u_res_fmt.rs_tdata[27]_reg) 3.0 ps worse than the ECO's own extraction (-3.8 against -0.8 ps)
 ECO_SETUP_MARGIN_PS ?= 5
+# Hold-cell recovery of the timing ECO, ps: the setup window at SS covers the margin, a reroute's move (6 ps in
+# run 10) and the extraction gap (3 ps); the hold guard covers the loads' new wires
+ECO_RECOVER_SETUP_PS ?= 25
+ECO_RECOVER_HOLD_GUARD_PS ?= 10
 # Fill: the platform's filler and decap cells in the flops' Vt
 FILL_CELLS := $(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(subst VT,,$(firstword $(SYNTH_VT))))
 # Cells without a layout stay black boxes in the GDS
@@ -29,7 +34,7 @@ VIEW_CORNERS ?= ss tt ff
 # Extraction rules of the platform
 RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 
-export HOLD_MARGIN_PS SHIFT_HOLD_MARGIN_PS ECO_ROUNDS ECO_HOLD_MARGIN_PS ECO_SETUP_MARGIN_PS ROUTING_LAYERS GRT_ADJUSTMENTS GRT_REPAIR DRT_END_ITERATION FILL_CELLS GDS_ALLOW_EMPTY RCX_RULES
+export HOLD_MARGIN_PS SHIFT_HOLD_MARGIN_PS ECO_ROUNDS ECO_HOLD_MARGIN_PS ECO_SETUP_MARGIN_PS ECO_RECOVER_SETUP_PS ECO_RECOVER_HOLD_GUARD_PS ROUTING_LAYERS GRT_ADJUSTMENTS GRT_REPAIR DRT_END_ITERATION FILL_CELLS GDS_ALLOW_EMPTY RCX_RULES
 
 VIEWS   := $(FLOW_DIR)/views
 OBJECTS := $(FLOW_DIR)/objects
@@ -37,7 +42,7 @@ OBJECTS := $(FLOW_DIR)/objects
 CTS_SETTINGS   := $(HOLD_MARGIN_PS) $(SHIFT_HOLD_MARGIN_PS) $(DONT_USE_CELLS)
 GRT_SETTINGS   := $(ROUTING_LAYERS) $(GRT_ADJUSTMENTS) $(GRT_REPAIR) $(HOLD_MARGIN_PS) $(SHIFT_HOLD_MARGIN_PS)
 ROUTE_SETTINGS := $(ROUTING_LAYERS) $(DRT_END_ITERATION) $(FILL_CELLS)
-ECO_SETTINGS := $(ROUTE_SETTINGS) $(GRT_ADJUSTMENTS) $(ECO_HOLD_MARGIN_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_ROUNDS) $(RCX_RULES) $(DONT_USE_CELLS)
+ECO_SETTINGS := $(ROUTE_SETTINGS) $(GRT_ADJUSTMENTS) $(ECO_HOLD_MARGIN_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_RECOVER_SETUP_PS) $(ECO_RECOVER_HOLD_GUARD_PS) $(ECO_ROUNDS) $(RCX_RULES) $(DONT_USE_CELLS)
 FINISH_SETTINGS := $(GDS_ALLOW_EMPTY) $(RCX_RULES)
 VIEWS_SETTINGS := $(VIEW_CORNERS) $(RCX_RULES)
 

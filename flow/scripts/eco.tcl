@@ -1,5 +1,6 @@
 # Timing ECO on the routed block: reads 5_2_route.odb, extracts parasitics with the platform's rules and reads
-# them at SS and FF (one read_spef a corner); where hold misses or setup below its margin remain, removes the
+# them at SS and FF (one read_spef a corner); removes hold cells that setup-critical paths no longer need for
+# hold; where hold misses or setup below its margin remain, removes the
 # fill, repairs setup at SS and hold at SS and FF, legalizes only the new and resized cells, routes every signal net again
 # along a new global route and fills again. Writes 6_final.odb, 6_final.def and the final netlists, and
 # eco_summary.txt with the slack before and after. With no miss, the routed database passes unchanged.
@@ -23,6 +24,15 @@ set eco_hold_margin $::env(ECO_HOLD_MARGIN_PS)
 # Setup margin of the ECO at SS, ps: a round runs while the worst setup slack lies below it, and repairs to it.
 # Sign-off's extraction read run 10's worst path 3.0 ps worse than this stage's
 set eco_setup_margin $::env(ECO_SETUP_MARGIN_PS)
+# Hold-cell recovery: a hold cell that an earlier stage inserted stays after the tree and routes have moved the
+# arrivals, and run 10's only setup miss (rs_tready to u_res_fmt.rs_tdata) ran through one at the port, 52 ps at SS,
+# with 62 ps of hold slack left at FF. A hold cell goes before the rounds when its path lies within this window of
+# setup at SS: the full reroute of each round moved that path by 6 ps or more in run 10, and sign-off read it 3 ps
+# worse than this stage, so the window covers the setup margin, the reroute and the extraction gap with room
+set eco_recover_setup_window $::env(ECO_RECOVER_SETUP_PS)
+# and when the hold slack through it, less its own delay, stays above the hold margin by this guard at every
+# loaded corner: the loads' wires change in the reroute
+set eco_recover_hold_guard $::env(ECO_RECOVER_HOLD_GUARD_PS)
 # Global-route congestion iterations, as in the global route stage
 set congestion_iterations 100
 # Rounds of repair and reroute at most: each reroute shifts neighbouring wires a little
@@ -122,12 +132,77 @@ if {$tie_worst > 1} {
 # the detailed wires stay until a round destroys them.
 global_route -congestion_iterations $congestion_iterations
 
+# Hold cells (HB* delay cells) whose path lies within the setup window at SS and whose hold slack, less the
+# cell's delay on the worst hold path through it, keeps the margin and guard at each loaded corner. The test
+# inputs are free, so shift paths count for hold. A cell that drives a port stays.
+proc path_arrivals {path} {
+  set arrivals [dict create]
+  foreach point [get_property $path points] {
+    dict set arrivals [get_full_name [get_property $point pin]] [get_property $point arrival]
+  }
+  return $arrivals
+}
+proc removable_hold_cells {block setup_window hold_need} {
+  set found {}
+  free_test_inputs
+  foreach inst [$block getInsts] {
+    if {![string match HB* [[$inst getMaster] getName]]} continue
+    set out_net [[$inst findITerm Y] getNet]
+    set in_net [[$inst findITerm A] getNet]
+    if {$out_net eq "NULL" || $in_net eq "NULL" || [llength [$out_net getBTerms]]} continue
+    set name [$inst getName]
+    set setup_path [lindex [find_timing_paths -through [get_pins $name/Y] -path_delay max -scenes ss] 0]
+    if {$setup_path eq "" || [get_property $setup_path slack] >= $setup_window} continue
+    set keep 0
+    set fields [format "setup %.1f" [get_property $setup_path slack]]
+    foreach corner $::be_corners {
+      set hold_path [lindex [find_timing_paths -through [get_pins $name/Y] -path_delay min -scenes $corner] 0]
+      if {$hold_path eq ""} { set keep 1; break }
+      set arrivals [path_arrivals $hold_path]
+      set delay [expr {[dict get $arrivals $name/Y] - [dict get $arrivals $name/A]}]
+      set slack [get_property $hold_path slack]
+      append fields [format ", %s hold %.1f less %.1f" $corner $slack $delay]
+      if {$slack - $delay < $hold_need} { set keep 1 }
+    }
+    puts "eco: hold cell $name ([[$inst getMaster] getName]): $fields ps: [expr {$keep ? {kept} : {removed}}]"
+    if {!$keep} { lappend found $inst }
+  }
+  restore_test_inputs
+  return $found
+}
+# The cell's loads move to its input net; the cell and its output net go. The timer follows the database.
+proc remove_hold_cell {inst} {
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] ne $inst} { lappend loads $iterm }
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $in_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+}
+set recovered 0
+foreach inst [removable_hold_cells $block $eco_recover_setup_window \
+    [expr {$eco_hold_margin + $eco_recover_hold_guard}]] {
+  remove_hold_cell $inst
+  incr recovered
+}
+puts "eco: $recovered hold cells removed from setup-critical paths"
+
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   free_test_inputs
   set hold_worst [worst min]
   restore_test_inputs
   set setup_worst [worst max]
-  if {$setup_worst >= $eco_setup_margin && $hold_worst >= 0} break
+  # A removed hold cell needs one round to reroute its nets
+  if {$setup_worst >= $eco_setup_margin && $hold_worst >= 0 && !($round == 1 && $recovered)} break
   incr rounds_run
 
   remove_fillers
@@ -197,8 +272,8 @@ set violations [expr {$rounds_run ? [drt::detailed_route_num_drvs] : "unchanged"
 check_placement -verbose
 
 set summary [list $before [slack_line eco "final"] \
-  [format "eco: %d rounds, %d nets changed, router violations %s, %d s" $rounds_run $changed_total \
-    $violations [expr {[clock seconds] - $start_time}]]]
+  [format "eco: %d hold cells removed, %d rounds, %d nets changed, router violations %s, %d s" $recovered \
+    $rounds_run $changed_total $violations [expr {[clock seconds] - $start_time}]]]
 set fh [open $reports/eco_summary.txt w]
 puts $fh [join $summary \n]
 close $fh
