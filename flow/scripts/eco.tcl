@@ -144,6 +144,8 @@ proc path_arrivals {path} {
 }
 proc removable_hold_cells {block setup_window hold_need} {
   set found {}
+  # The path searches cross from core_clk to cfg_clk, which share no period (STA-1010 on every search)
+  suppress_message STA 1010
   free_test_inputs
   foreach inst [$block getInsts] {
     if {![string match HB* [[$inst getMaster] getName]]} continue
@@ -151,6 +153,9 @@ proc removable_hold_cells {block setup_window hold_need} {
     set in_net [[$inst findITerm A] getNet]
     if {$out_net eq "NULL" || $in_net eq "NULL" || [llength [$out_net getBTerms]]} continue
     set name [$inst getName]
+    # The pin's worst setup slack over the loaded corners screens the ~3,000 hold cells in one timing update;
+    # a path search for each took 0.3 s
+    if {[get_property [get_pins $name/Y] slack_max] >= $setup_window} continue
     set setup_path [lindex [find_timing_paths -through [get_pins $name/Y] -path_delay max -scenes ss] 0]
     if {$setup_path eq "" || [get_property $setup_path slack] >= $setup_window} continue
     set keep 0
@@ -168,6 +173,7 @@ proc removable_hold_cells {block setup_window hold_need} {
     if {!$keep} { lappend found $inst }
   }
   restore_test_inputs
+  unsuppress_message STA 1010
   return $found
 }
 # The cell's loads move to its input net; the cell and its output net go. The timer follows the database.
