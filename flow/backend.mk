@@ -22,9 +22,10 @@ ECO_HOLD_MARGIN_PS ?= 5
 # u_res_fmt.rs_tdata[27]_reg) 3.0 ps worse than the ECO's own extraction (-3.8 against -0.8 ps)
 ECO_SETUP_MARGIN_PS ?= 5
 # Hold-cell recovery of the timing ECO, ps: the setup window at SS covers the margin, a reroute's move (6 ps in
-# run 10) and the extraction gap (3 ps); the hold guard covers the loads' new wires
+# run 10) and the extraction gap (3 ps); the hold guard covers the loads' new wires on top of the hold margin,
+# and the round's hold repair follows. Run 10's hold8016 leaves 12.5 ps at FF (46.3 less 33.8) against 10
 ECO_RECOVER_SETUP_PS ?= 25
-ECO_RECOVER_HOLD_GUARD_PS ?= 10
+ECO_RECOVER_HOLD_GUARD_PS ?= 5
 # Fill: the platform's filler and decap cells in the flops' Vt
 FILL_CELLS := $(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(subst VT,,$(firstword $(SYNTH_VT))))
 # Cells without a layout stay black boxes in the GDS

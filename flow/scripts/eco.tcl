@@ -31,7 +31,7 @@ set eco_setup_margin $::env(ECO_SETUP_MARGIN_PS)
 # worse than this stage, so the window covers the setup margin, the reroute and the extraction gap with room
 set eco_recover_setup_window $::env(ECO_RECOVER_SETUP_PS)
 # and when the hold slack through it, less its own delay, stays above the hold margin by this guard at every
-# loaded corner: the loads' wires change in the reroute
+# loaded corner: the loads' wires change in the reroute, and the round's hold repair mends what the guard misses
 set eco_recover_hold_guard $::env(ECO_RECOVER_HOLD_GUARD_PS)
 # Global-route congestion iterations, as in the global route stage
 set congestion_iterations 100
