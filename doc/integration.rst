@@ -4,7 +4,7 @@ phe_engine integration notes
 The accelerator carries eight ``phe_engine`` instances. This page gives what
 the top level needs to place, connect, clock, reset, test and power them.
 What the ports do is in the interface page, and where the pins lie in the
-implementation plan (section Pins). The figures come from run 10: its final
+implementation plan (section Pins). The figures come from run 11: its final
 database, its sign-off and the hand-off views written from it. The clock arrivals, port timing, chain lengths
 and the figures of the abutment are kept on this page alone.
 
@@ -67,19 +67,19 @@ top D ps from the pin to its capturing register, counted the same way.
 ==========  ======  ==============================  ==================================
 clock       corner  mean arrival at the registers   port register farthest from it
 ==========  ======  ==============================  ==================================
-core_clk    SS      369.3 ps                        332.5 ps
-core_clk    TT      277.4 ps                        244.8 ps
-core_clk    FF      225.5 ps                        195.8 ps
-cfg_clk     SS      138.4 ps                        131.3 ps
-cfg_clk     TT      103.6 ps                        97.1 ps
-cfg_clk     FF      83.7 ps                         77.4 ps
+core_clk    SS      370.8 ps                        334.4 ps
+core_clk    TT      278.5 ps                        246.3 ps
+core_clk    FF      226.5 ps                        197.0 ps
+cfg_clk     SS      140.4 ps                        133.5 ps
+cfg_clk     TT      105.1 ps                        98.8 ps
+cfg_clk     FF      85.1 ps                         78.9 ps
 ==========  ======  ==============================  ==================================
 
-These are sign-off's figures on the extracted final layout of run 10, counted
+These are sign-off's figures on the extracted final layout of run 11, counted
 from the clock pin. The farthest ``core_clk`` port register is
-``u_ring.stage1_data[140]_reg`` at every corner, 36.8 ps before the mean at
-SS (32.6 TT, 29.8 FF), within sign-off's 46.9 ps; every port register of both
-clocks lies within it. After the tree (before hold repair) the ``core_clk``
+``u_ring.stage1_data[155]_reg`` at every corner, 36.3 ps before the mean at
+SS (32.2 TT, 29.5 FF), within sign-off's 46.9 ps; every port register of both
+clocks lies within it. After the tree (run 10's, which run 11 keeps; before hold repair) the ``core_clk``
 insertion at TT ran from 269.7 to 327.1 ps (mean 291.4 ps, skew 57.4 ps).
 The top's tree should deliver ``core_clk`` to every engine's pin at
 the same time, and clock the staging buffer's and the DMA's port registers
@@ -167,7 +167,7 @@ Power
   engine's M9 pins.
 - The block drops 1.034% on VDD (7.24 mV) and 1.040% on VSS (7.28 mV) at
   80.11 mW on the sustained workload, fed over its M9 pins (sign-off's ir
-  check on run 10's final database). Run 6's grid dropped 2.87% (20.1 mV).
+  check on run 11's final database). Run 6's grid dropped 2.87% (20.1 mV).
 - Each engine draws 114 mA per rail at 80.11 mW and 0.7 V, 0.92 A for the
   eight. The block's figure holds every M9 strap at the supply along its
   whole length, so the drop along the M9 straps between the chip's feed

@@ -315,11 +315,19 @@ The ECO stage (``flow/scripts/eco.tcl``) reads the routed database, extracts
 it and reads the parasitics once a corner (SS and FF). It stops if a tie
 cell drives more than one load: global placement has already given each tie
 load its own cell (synthesis maps each constant to one tie cell, up to 121
-loads). Where setup or hold misses remain, a round repairs them (hold at a 5 ps
-margin on every path, the ``HB*`` cells allowed), legalizes only the new and
-resized cells and routes every signal net again along a fresh global route:
-guides read back from a database do not follow repaired nets. A reroute moves
-hold by up to 4 ps, so a second round may follow; three at most. The
+loads). It then removes each hold cell that an earlier stage inserted where
+the path through it now lies within 25 ps of setup at SS, and where the hold
+slack through it, less the cell's own delay, keeps the 5 ps hold margin and
+a 5 ps guard at SS and FF: arrivals move between the tree and the routed
+database, and run 10's only setup miss ran through such a cell
+(``hold8016`` at ``rs_tready``, 51.0 ps at SS, 46.3 ps of hold at FF).
+Where setup lies below its 5 ps margin at SS, a hold miss remains or a cell
+was removed, a round repairs them (sizing, pin swaps and cloning for setup;
+hold at a 5 ps margin on every path, the ``HB*`` cells allowed), legalizes
+only the new and resized cells and routes every signal net again along a
+fresh global route: guides read back from a database do not follow repaired
+nets. A reroute moves hold by up to 4 ps and setup by 6 ps or more, so
+further rounds may follow; four at most. The
 database, DEF and netlists are written before each extraction, which drops
 the router's patch wires.
 

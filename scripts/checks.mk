@@ -38,7 +38,7 @@ judge-test:
 INTEGRATION_VIEWS ?= views/
 VIEWS_FOLDER = $(patsubst %/,%,$(INTEGRATION_VIEWS))
 ifeq ($(patsubst %/,%,$(INTEGRATION_VIEWS)),views)
-INTEGRATION_RUN ?= run 10
+INTEGRATION_RUN ?= run 11
 endif
 
 integration-figures:

@@ -10,18 +10,18 @@ documents are in `doc/`: the block specification with the unit interfaces,
 the implementation plan (floorplan, power, clocking) and the integration
 notes.
 
-<img src="runs/run10_final.png" width="320" alt="final layout, run 10: macros, M2-M7 wires, M8-M9 straps">
+<img src="runs/run11_final.png" width="320" alt="final layout, run 11: macros, M2-M7 wires, M8-M9 straps">
 
-**Status: not signed off; release 1.0 not made.** The closing run is run 10
-(`runs/run10.rst`): run 9's placement (RTL `8647fa3`, synthesis to placement
-from a fresh clone at `01520ed`), the clock tree of `e22242c` (port taps
-trimmed alone) and route, ECO, views and sign-off of `88ccdea`, 12 threads.
-The whole sign-off on it (`signoff run signoff/phe_engine.toml -j 8 --record`)
-gives `SIGNOFF FAIL`: every check but `slack` passes, and `slack` fails one
-item, setup at SS in `func`, -3.8 ps on `rs_tready` to
-`u_res_fmt.rs_tdata[27]_reg` (3 of 37,227 endpoints). Port skew, open after
-run 9, passes (36.8 ps against 46.9). The release run (`--release`) fails on
-the same item (section Release). The figures below are run 10's unless
+**Status: signed off on run 11 (`SIGNOFF PASS`); release 1.0 not made.**
+Run 11 (`runs/run11.rst`) is run 9's placement (RTL `8647fa3`, synthesis to
+placement from a fresh clone at `01520ed`), run 10's clock tree and routes
+(`e22242c`), and the ECO, final report and views of `4ee7902` (hold-cell
+recovery), 12 threads. The whole sign-off on it (`signoff run
+signoff/phe_engine.toml -j 8 --record`, commit `81206bb`) gives `SIGNOFF
+PASS`: 29 checks pass. Run 10's one miss (setup -3.8 ps at SS on
+`rs_tready`) now reads +81.4 ps; the worst setup slack is +6.1 ps at SS.
+Two of the plan's own targets stay open (clock skew, loop stage balance after
+the tree; section Closed and open). The figures below are run 11's unless
 another run is named; the views in `views/`, the record in
 `runs/signoff.csv` and the integration notes come from it.
 
@@ -39,28 +39,28 @@ Figures name the run that made them (`runs/runs.rst`, one record a run).
 
 | target | limit | result | source |
 |---|---|---|---|
-| core_clk | 938 ps (1,066 MHz) | setup -3.8 ps SS (miss, 3 endpoints), +136.3 TT, +211.0 FF; hold +13.1 ps SS, +12.5 TT, +3.6 FF (func) | run 10, sign-off `slack` |
-| shift mode | 10 ns on both clocks | every shift-mode slack item passes | run 10, sign-off `slack` |
-| cfg_clk | 5 ns | met in both modes at every corner | run 10, sign-off `slack` |
-| throughput | <= 1,650 cycles/well at 4 lanes | 1,799 at 3 lanes = 1,199 scaled (6 passes a level) | sign-off `goals`, bench `workload` on the RTL; the same counts in gate simulation of run 10's final netlist |
+| core_clk | 938 ps (1,066 MHz) | setup +6.1 ps SS, +188.9 TT, +246.0 FF; hold +16.2 ps SS, +12.7 TT, +4.4 FF (func) | run 11, sign-off `slack` |
+| shift mode | 10 ns on both clocks | every shift-mode slack item passes | run 11, sign-off `slack` |
+| cfg_clk | 5 ns | met in both modes at every corner | run 11, sign-off `slack` |
+| throughput | <= 1,650 cycles/well at 4 lanes | 1,799 at 3 lanes = 1,199 scaled (6 passes a level) | sign-off `goals`, bench `workload` on the RTL; the same counts in gate simulation of run 11's final netlist |
 | lane loop latency | <= 8 cycles | 8 (`LOOP_LAT`) | sign-off `goals` |
 | ring latency | exactly 2 cycles | 2 | sign-off `goals` |
-| die / core | 1.5:1, long edges W/E; die <= 29,900 um2 | die 141.588 x 211.140 um (29,895 um2), core 138.888 x 208.440 um | run 10, sign-off `placement`, `goals` |
-| utilization | 54% starting | 54.0% at the floorplan, 54.5% placed | run 10 (placement of run 9) |
-| cell count | ~50,000 placed (estimate) | 87,397 synthesized, 86,161 placed (LANES = 3) | run 9, the placement of run 10 |
-| power | on the sustained workload | 80.11 mW at TT on the bench's `workload` run (its activity), 100% of pins annotated | run 10, sign-off `power` |
-| static IR drop | <= 3% per rail (block share 2.0%) | 1.034% VDD, 1.040% VSS (7.28 mV), fed over the M9 pins | run 10, sign-off `ir` |
-| DRC, LVS, routing | clean | drc, lvs and routing pass; 0 router violations | run 10, sign-off |
-| signal layers | M2 to M7; M8, M9 power | met | run 10, sign-off `routing` |
-| port skew, clock slew | sign-off `clocks` | port skew 36.8 ps at SS against 46.9 (`u_ring.stage1_data[140]_reg`, early; 0 of 875 over); slew 22.4 ps at TT against 60 | run 10, sign-off `clocks` |
-| clock skew, insertion at TT | 40 ps, 300 ps (engineering targets) | 57.4 ps (miss), 291.4 ps after the tree | run 10 tree, `flow/scripts/clock_tt.tcl` |
-| SLVT share | <= 35% | 0% (LVT only) | run 10 final, `scripts/measure.tcl` |
-| clone loads | <= 24 | worst 18 over 653 copies | run 10 final |
-| loop stage balance | worst slacks within 100 ps | 84 ps on placement (passes); 130 ps after the tree, 165 ps final (miss) | run 10, `measure-place`, `measure-cts`, `measure-final` |
-| loop depth | 8 registers | 8 | run 10 final |
-| scan | ~16 chains, per clock | 16 (15 core_clk, 1 cfg_clk), 18,353 flops; shift test passes on the final netlist and fails on a cut chain | run 10, `tests/scan` |
-| function | bench, gate simulation, coverage, mutants | bench 16 of 16; gatesim 24 of 24 (synthesized and final); coverage 3 of 3; mutants 96.7% and 90% | run 10, sign-off |
-| equivalence | final against synthesized; final against RTL | equiv 6 of 6; rtl 6 of 6 | run 10, sign-off |
+| die / core | 1.5:1, long edges W/E; die <= 29,900 um2 | die 141.588 x 211.140 um (29,895 um2), core 138.888 x 208.440 um | run 11, sign-off `placement`, `goals` |
+| utilization | 54% starting | 54.0% at the floorplan, 54.5% placed | run 11 (placement of run 9) |
+| cell count | ~50,000 placed (estimate) | 87,397 synthesized, 86,161 placed (LANES = 3) | run 9, the placement of runs 10 and 11 |
+| power | on the sustained workload | 80.11 mW at TT on the bench's `workload` run (its activity), 100% of pins annotated | run 11, sign-off `power` |
+| static IR drop | <= 3% per rail (block share 2.0%) | 1.034% VDD, 1.040% VSS (7.28 mV), fed over the M9 pins | run 11, sign-off `ir` |
+| DRC, LVS, routing | clean | drc, lvs and routing pass; 0 router violations | run 11, sign-off |
+| signal layers | M2 to M7; M8, M9 power | met | run 11, sign-off `routing` |
+| port skew, clock slew | sign-off `clocks` | port skew 36.3 ps at SS against 46.9 (`u_ring.stage1_data[155]_reg`, early; 0 of 875 over); slew 22.4 ps at TT against 60 | run 11, sign-off `clocks` |
+| clock skew, insertion at TT | 40 ps, 300 ps (engineering targets) | 57.4 ps (miss), 291.4 ps after the tree | run 10 tree (run 11 keeps it), `flow/scripts/clock_tt.tcl` |
+| SLVT share | <= 35% | 0% (LVT only) | run 11 final, `scripts/measure.tcl` |
+| clone loads | <= 24 | worst 18 over 653 copies | run 11 final |
+| loop stage balance | worst slacks within 100 ps | 84 ps on placement (passes); 130 ps after the tree, 165 ps final (miss) | run 11, `measure-place`, `measure-cts`, `measure-final` |
+| loop depth | 8 registers | 8 | run 11 final |
+| scan | ~16 chains, per clock | 16 (15 core_clk, 1 cfg_clk), 18,353 flops; shift test passes on the final netlist and fails on a cut chain | run 11, `tests/scan` |
+| function | bench, gate simulation, coverage, mutants | bench 16 of 16; gatesim 24 of 24 (synthesized and final); coverage 3 of 3; mutants 96.7% and 90% | run 11, sign-off |
+| equivalence | final against synthesized; final against RTL | equiv 6 of 6; rtl 6 of 6 | run 11, sign-off |
 
 The cell count stays above the 50,000 estimate with `LANES` at its minimum of
 3; the implementation plan's section Size gives the count by unit. Nothing is
@@ -69,7 +69,7 @@ padded or cut.
 The sustained workload (bench run `workload`, 40 wells) measures throughput
 and both latencies on the RTL: 73,168 cycles, 1,799 cycles a well, loop
 latency 8, ring latency 2. Sign-off's gate simulation runs the same bench on
-run 10's synthesized and final netlists (four start states each) and prints
+run 11's synthesized and final netlists (four start states each) and prints
 the same counts (1,799 cycles a well, loop 8, ring 2). The power figure uses
 that run's switching activity.
 
@@ -77,21 +77,18 @@ that run's switching activity.
 
 The machine's `signoff` command is the project's sign-off; only `SIGNOFF
 PASS` is signed off. `signoff/pending` lists every item that fails, with its
-figure and cause. The whole run on run 10 (`signoff run
-signoff/phe_engine.toml -j 8 --record`, both modes, every corner) gave
-`SIGNOFF FAIL`:
+figure and cause. The whole run on run 11 (`signoff run
+signoff/phe_engine.toml -j 8 --record` at `81206bb`, both modes, every
+corner) gave `SIGNOFF PASS`:
 
 | group | checks |
 |---|---|
-| passed (28) | lock, rebuilt, size, structure, placement, design, grid, bench, coverage, crossings, equiv, lvs, parasitics, electrical, corners, rtl, power, macros, gatesim, drc, ir, exceptions, constrained, clocks, sdc, routing, mutants, goals |
-| failed (1) | slack, 35 of 36 items: setup at SS in `func`, -3.8 ps on `rs_tready` to `u_res_fmt.rs_tdata[27]_reg/D`, 3 of 37,227 endpoints |
-| not applicable | frozen, antenna (ASAP7 has no antenna rules), levels (flat), faults, record (written by this run) |
+| passed (29) | lock, rebuilt, size, structure, placement, design, grid, bench, coverage, crossings, equiv, lvs, parasitics, electrical, corners, slack, rtl, power, macros, gatesim, drc, ir, exceptions, constrained, clocks, sdc, routing, mutants, goals |
+| not applicable | frozen (nothing frozen), antenna (ASAP7 has no antenna rules), levels (flat), faults (none listed), record (written by this run) |
 
-The run read `signoff/pending` without a row for the setup miss; the row
-`phe_engine:slack:setup/func/SS` was added after it, with the cause. The
-first sign-off of run 10 (after the first ECO, which wrote the same database)
-gave the same `slack` miss and failed `clocks` only on run 9's port-skew
-row, which nothing failed under any more; that row is removed. `runs/run10_excerpt.txt` holds the flow's lines,
+The first sign-off of run 11 (`4ee7902`) failed `slack` only on the pending
+row of run 10's setup miss, under which nothing failed any more; that row is
+removed. `runs/run11_excerpt.txt` holds the flow's and sign-off's lines,
 `runs/signoff.csv` the figures.
 
 Own checks beside it (in `make signoff`): the target judge fails the clock
@@ -103,16 +100,10 @@ synthesized netlist and fails on a netlist with a removed reset.
 
 ## Release
 
-Release 1.0 is not made. `signoff run signoff/phe_engine.toml -j 6
---release --out build/signoff/release` on run 10's build, with run 10's
-record and views in the checkout, gives `SIGNOFF FAIL`: 29 checks pass (`record` 21 of 21 against
-`runs/signoff.csv`) and `slack` fails. The open items are
-those of section Closed and open: sign-off `slack` (setup -3.8 ps at SS on
-`rs_tready`), and the project's own rows `clock_skew` and
-`loop_stage_balance`. Run 10 is not a fresh-clone build: it reuses run 9's
-fresh-clone synthesis, floorplan and placement, whose inputs are unchanged,
-by content hash. A fresh-clone `make signoff` of the latest commit was not
-run.
+Release 1.0 is not made. Run 11 is not a fresh-clone build: it reuses run
+10's routed database, which reuses run 9's fresh-clone placement (stage
+inputs unchanged, by content hash). A fresh-clone `make signoff` of the
+release commit has not completed.
 
 ## Build and test
 
@@ -150,7 +141,8 @@ row (85,243 of 85,342 in that run).
 
 Stages after placement: `cts` (tree, clock-gate balancing, repair at SS and
 FF), `grt`, `route` (fill, detailed route), `eco` (extraction, setup and
-hold repair, full reroute, at most three rounds), `finish`
+hold repair, full reroute, at most four rounds; hold cells that
+setup-critical paths no longer need go first), `finish`
 (final timing, GDS, picture), `views` (LEF abstract, netlist, SPEF, SDC,
 Liberty at SS, TT and FF, one session a corner). Each stage reruns when the
 content of its inputs changes.
@@ -166,7 +158,7 @@ default the build's placed DEF; it is no stage's input).
 ## Hand-off
 
 Built by `make signoff` from the final database; the committed copies in
-`views/` are run 10's. `build/flow/results/6_final.gds` (GDS, streamed with the platform's layer
+`views/` are run 11's. `build/flow/results/6_final.gds` (GDS, streamed with the platform's layer
 map), `build/flow/views/` (`phe_engine.lef` abstract, `phe_engine.v` netlist,
 `phe_engine.spef`, `phe_engine_{func,shift}.sdc`, `phe_engine_{ss,tt,ff}.lib`), the RTL,
 the reference model, the bench and the flow. `views/` holds committed copies
@@ -194,7 +186,10 @@ was not checked at the top level.
 
 ## Closed and open
 
-Closed (run 10 unless named):
+Closed (run 11 unless named):
+
+- Sign-off: `SIGNOFF PASS` on run 11 (section Sign-off), the locked limits
+  unchanged.
 
 - RTL at full size with `LANES` = 3, every unit and all five macros; the bench
   matches the model bit for bit in all twelve runs; `ws_tlast` framing is
@@ -203,40 +198,37 @@ Closed (run 10 unless named):
   clock gates, global route without overflow, detailed route and ECO with no
   violation, GDS, hand-off views (`views/`, checked by `rebuilt`).
 - Port skew (sign-off `clocks`): ring stage 1, 60.8 ps after the mean in run
-  9, is now within 10 ps of it; every port register lies within 36.8 ps at SS
+  9, is within 10 ps of it since run 10; every port register lies within 36.3 ps at SS
   against 46.9. Clock-pin slew 22.4 ps at TT against 60.
-- Hold met in `func` and `shift` at SS, TT and FF, setup met at TT and FF and
-  in `shift`, on extracted parasitics; power, IR drop (block share 2.0% met),
+- Setup and hold met in `func` and `shift` at SS, TT and FF on extracted
+  parasitics (setup +6.1 ps at SS, hold +4.4 ps at FF); `rs_tready`'s hold
+  cell, which run 10's only setup miss ran through, is removed by the ECO; power, IR drop (block share 2.0% met),
   DRC, LVS, crossings, gate simulation, equivalence to the synthesized netlist
   and to the RTL (`rtl` 6 of 6) pass.
-- Integration notes with run 10's figures (`doc/integration.rst`; the view
+- Integration notes with run 11's figures (`doc/integration.rst`; the view
   figures generated by `make integration-figures`).
 
 Open:
 
-- Sign-off `slack`: setup at SS in `func` misses by 3.8 ps on `rs_tready` to
-  `u_res_fmt.rs_tdata[27]_reg` (3 endpoints, -10.4 ps in all). The ECO's last
-  reroute leaves the path at -0.8 ps by the flow's own extraction, after each
-  round's setup repair found nothing below its 5 ps margin; the path carries a
-  77 ps hold cell at the pin, an `INVx1` at 158 ps slew and a `BUFx2` driving
-  21 selects. Run 9 met it (+2.9 ps). Next step: a setup repair after the
-  ECO's last reroute, or sizing of that fan-out ahead of it
-  (`runs/run10.rst`). `signoff/pending` row `phe_engine:slack:setup/func/SS`.
 - Clock skew 57.4 ps against the 40 ps target (insertion 291.4 ps meets
   300): three `res_fmt` entry-gate groups stay 32 to 38 ps late; row
   `clock_skew`.
 - Loop stage balance after the tree: 130 ps (tree) and 165 ps (final)
   against 100; it passes on placement (84 ps), where the design review's
   test judges it; row `loop_stage_balance`.
-- Release 1.0 not made (section Release). No fresh-clone `make signoff` of
-  the latest commit was run: run 10 reuses run 9's fresh-clone placement.
+- Release 1.0 not made (section Release): no fresh-clone `make signoff` of
+  the release commit has completed.
+- Hold at FF is +4.4 ps inside the block (a scan link). The sign-off
+  command's closing notes give flat top-level timing on this kit as reading
+  a block's inner hold 4 to 6 ps worse than alone; no flat top-level timing
+  was run here.
 - Carry-forward acts only on lagging strands, because strands ahead of the
   in-phase strand are not simulated. The fitted CF lies high on the model's
   synthetic wells: on the workload case (40 wells) the mean CF error is 299
   units of 2^-14, 35 of the 40 fits lie above the truth (mean +265), and the
   mean IE error is 30 units. The RTL matches the model bit for bit, so it
   has the same bias (specification, Known limitations).
-- The cell count: 86,161 placed cells at `LANES` = 3 (runs 9 and 10), 72% over the
+- The cell count: 86,161 placed cells at `LANES` = 3 (runs 9 to 11), 72% over the
   statement of work's estimate of about 50,000. The three lanes alone are
   55,645 synthesized cells, so no lane count from 3 to 6 comes near the
   estimate (implementation plan, Size).
