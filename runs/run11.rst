@@ -116,3 +116,29 @@ The sign-off command's notes on closing (``signoff help closing``, asap7)
 give a block's inner hold as reading 4 to 6 ps worse in flat top-level timing
 than alone; no flat top-level timing was run here, so that margin is not
 shown.
+
+Clock-tree trial 9 (not committed)
+----------------------------------
+
+Beside run 12, a clock-tree trial on run 9's placement (3 threads, clock
+tree only) changed the port-tap trim of ``e22242c``: every tap beyond the 10
+ps tolerance is trimmed, port taps first, in two sweeps. A first form kept a
+step only if no other tap ended beyond its own error before; every step
+moved a lane tap by 1 to 4 ps, so nothing was kept. The second form (9b)
+keeps a step if the tap comes nearer and the worst tap error over all taps
+does not grow by more than 0.5 ps.
+
+==================================  ===============  ===============
+figure (clock-tree stage)           run 10 tree      trial 9b
+==================================  ===============  ===============
+``core_clk`` skew / insertion, TT   57.4 / 291.4 ps  50.9 / 294.3 ps
+worst tap error after trim, SS      37.6 ps          29.1 ps
+port registers off the mean, flow   25.0 ps          31.6 ps
+hold cells (tree)                   2,325            2,248
+==================================  ===============  ===============
+
+The worst tap is ``gate_tap_1_19`` in run 10's tree and
+``u_key_norm.u_gate`` in trial 9b. Trial 9b misses the 40 ps target, and it leaves ``u_key_norm.u_gate`` (a
+port tap) 29.1 ps late where run 10's trim held it at -0.7 ps: a mid buffer
+on ``clknet_0_core_clk`` for it raised the worst tap error (29.9 to 31.2
+ps), so it was undone. It was not taken into the flow.

@@ -12,18 +12,20 @@ notes.
 
 <img src="runs/run11_final.png" width="320" alt="final layout, run 11: macros, M2-M7 wires, M8-M9 straps">
 
-**Status: signed off on run 11 (`SIGNOFF PASS`); release 1.0 not made.**
-Run 11 (`runs/run11.rst`) is run 9's placement (RTL `8647fa3`, synthesis to
-placement from a fresh clone at `01520ed`), run 10's clock tree and routes
-(`e22242c`), and the ECO, final report and views of `4ee7902` (hold-cell
-recovery), 12 threads. The whole sign-off on it (`signoff run
-signoff/phe_engine.toml -j 8 --record`, commit `81206bb`) gives `SIGNOFF
-PASS`: 29 checks pass. Run 10's one miss (setup -3.8 ps at SS on
-`rs_tready`) now reads +81.4 ps; the worst setup slack is +6.1 ps at SS.
-Two of the plan's own targets stay open (clock skew, loop stage balance after
-the tree; section Closed and open). The figures below are run 11's unless
-another run is named; the views in `views/`, the record in
-`runs/signoff.csv` and the integration notes come from it.
+**Status: release 1.0 (`79ff33f`, tag `v1.0`), signed off (`SIGNOFF
+PASS`).** Run 12 (`runs/run12.rst`) builds every stage from a fresh clone
+with an empty `build/` by `make signoff` at 12 threads; its sign-off step
+gives `SIGNOFF PASS` (30 passed), and `signoff run signoff/phe_engine.toml
+--release` on it gives `SIGNOFF PASS` (30 passed, `record` 21 of 21,
+`rebuilt` 6 of 6). Run 12 reproduces run 11 (`runs/run11.rst`: run 10's
+clock tree and routes, the ECO with hold-cell recovery), whose `--record`
+run wrote `runs/signoff.csv`; every recorded figure and every view is equal.
+Run 10's one miss (setup -3.8 ps at SS on `rs_tready`) reads +81.4 ps; the
+worst setup slack is +6.1 ps at SS. Two of the plan's own targets, which
+sign-off does not judge, stay open: clock skew and loop stage balance after
+the tree (section Closed and open), so the step runner of `make signoff`
+reports `8 passed, 2 failed`. The figures below are runs 11 and 12's unless
+another run is named.
 
 ## RTL freeze
 
@@ -100,10 +102,24 @@ synthesized netlist and fails on a netlist with a removed reset.
 
 ## Release
 
-Release 1.0 is not made. Run 11 is not a fresh-clone build: it reuses run
-10's routed database, which reuses run 9's fresh-clone placement (stage
-inputs unchanged, by content hash). A fresh-clone `make signoff` of the
-release commit has not completed.
+Release 1.0 is commit `79ff33f` (tag `v1.0`). Run 12 cloned the repository
+into a fresh checkout with an empty `build/` and ran `make signoff` at 12
+threads; the step runner was stopped and run again once, and the checkout
+moved forward before the ECO and before sign-off over commits that change
+no stage input after its stage had run, so the content of every stage's
+inputs is that of `79ff33f` (`runs/run12.rst` gives the order). No
+uninterrupted single `make signoff` of one commit was run.
+
+| command (run 12, `79ff33f`) | result |
+|---|---|
+| `make signoff`, sign-off step (`signoff run signoff/phe_engine.toml -j 12`) | `SIGNOFF PASS`, 30 passed; not applicable: frozen, antenna, levels, faults |
+| `make signoff`, step runner | `8 passed, 2 failed`: `measure-cts` and `measure-final` fail the plan's clock skew and loop stage balance targets |
+| `signoff run signoff/phe_engine.toml -j 12 --release --out build/signoff/release` | `SIGNOFF PASS`, 30 passed (`record` 21 of 21, `rebuilt` 6 of 6) |
+
+Synthesis in run 12 named two equal clone registers' outputs the other way
+round from run 9 (`u_bcast.gen_clone[0].cl_sel[1]` and
+`gen_clone[1].cl_sel[1]`); every later figure, the views and the final
+picture equal run 11's.
 
 ## Build and test
 
@@ -129,9 +145,9 @@ It closes with one `N passed, N failed` line. A fresh clone of commit
 `d312395` with an empty build folder and an empty HOME (`.ci/run`) took
 1,006 s and gave `7 passed, 0 failed`: the function checks took 577 s beside
 the flow's 888 s, then early sign-off 79 s and the targets. The landing CI
-passed again on `787e22b` in 1,015 s. Later commits change the clock-tree
-and ECO stages, which CI does not run, and records, documents, views and the
-pending list.
+passed again on `787e22b` in 1,015 s and on `e042f55` in 924 s. Later
+commits change the ECO stage, which CI does not run, and records,
+documents, views and the pending list.
 
 CI leaves out repair and legalization (`make place`) and every stage after
 them, so it judges no legal placement, placed timing, slew or capacitance,
@@ -188,7 +204,8 @@ was not checked at the top level.
 
 Closed (run 11 unless named):
 
-- Sign-off: `SIGNOFF PASS` on run 11 (section Sign-off), the locked limits
+- Sign-off: `SIGNOFF PASS` on run 11 (section Sign-off) and on the release
+  build, run 12, with `--release` (section Release); the locked limits
   unchanged.
 
 - RTL at full size with `LANES` = 3, every unit and all five macros; the bench
@@ -211,13 +228,12 @@ Closed (run 11 unless named):
 Open:
 
 - Clock skew 57.4 ps against the 40 ps target (insertion 291.4 ps meets
-  300): three `res_fmt` entry-gate groups stay 32 to 38 ps late; row
-  `clock_skew`.
+  300): three `res_fmt` entry-gate groups stay 32 to 38 ps late; a fifth
+  balancing scheme (trial 9, `runs/run11.rst`) reached 50.9 ps and was not
+  taken; row `clock_skew`.
 - Loop stage balance after the tree: 130 ps (tree) and 165 ps (final)
   against 100; it passes on placement (84 ps), where the design review's
   test judges it; row `loop_stage_balance`.
-- Release 1.0 not made (section Release): no fresh-clone `make signoff` of
-  the release commit has completed.
 - Hold at FF is +4.4 ps inside the block (a scan link). The sign-off
   command's closing notes give flat top-level timing on this kit as reading
   a block's inner hold 4 to 6 ps worse than alone; no flat top-level timing
