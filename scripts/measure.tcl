@@ -276,7 +276,10 @@ proc loop_stage {name} {
   return -1
 }
 
-# Loop stage balance: worst setup slack of the paths that end in each stage
+# Loop stage balance: worst setup slack of the paths that end in each stage, at the stage registers' data
+# pins. A scan link into a stage register's SI pin belongs to shift mode and to no loop stage: after the tree
+# its hold cells made it the worst path of stages 1, 3 and 5 (run 11, sign-off at SS: scan_in[2] to
+# gen_lane[0].u_lane.g_bin[2].u_bin.q5[9]_reg/SI, 283.9 ps, against 369.3 ps on the stage's data paths)
 if {$stage ne "floorplan"} {
   estimate_parasitics -placement
   set stage_bases [dict create]
@@ -297,7 +300,11 @@ if {$stage ne "floorplan"} {
       lappend patterns "*u_bin.${base}*_reg"
     }
     set cells [get_cells $patterns]
-    set path [lindex [find_timing_paths -to $cells -path_delay max -group_path_count 1] 0]
+    set data_pins [lmap pin [get_pins -of_objects $cells] {
+      if {[get_property $pin lib_pin_name] ne "D"} continue
+      set pin
+    }]
+    set path [lindex [find_timing_paths -to $data_pins -path_delay max -group_path_count 1] 0]
     if {$path eq ""} {
       continue
     }
