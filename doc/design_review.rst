@@ -23,7 +23,7 @@ R7   zero or negative gain divides by zero                              high    
 R8   a last partial group never starts                                  high      ``ws_tuser`` closes the run; masked slots                           bench run ``partial``                                       pass          
 R9   RSM narrowing wraps at ``LANES`` 5 and 6                           medium    round to nearest even, then saturate                                model unit test ``rsm_narrow``                               pass          
 R10  the macro column does not fit the core height                      high      L of macros: register files west, RSM0/RSM1 south                   floorplan run and its layout picture                        pass (run 4)  
-R11  one loop stage holds a whole multiply                              high      eight balanced stages; cuts moved against placed timing             stage-balance script on placed timing at SS                 pass: spread 49 ps at placement (run 6)
+R11  one loop stage holds a whole multiply                              high      eight balanced stages; cuts moved against placed timing             stage-balance script on placed timing at SS                 pass: spread 84 ps placed, 83 after the tree, 82 final on the stage registers' data pins (runs 11 and 12); 92.0 ps on sign-off's extracted SS timing
 R12  the outline starts at 63%, not 54%                                 medium    lanes at 11,000 cells; outline from scan-swapped area               utilization script at the floorplan                         pass: 54.4% (run 4)
 R13  west section widths do not add up; ring stage 1 in a pin channel   medium    51 um west section; ring stage 1 in the west strip                  placement picture; ring timing at placement                 stage 1 pass, stage 2 at half width (run 4)      
 ===  =================================================================  ========  ==================================================================  ==========================================================  ==============

@@ -87,6 +87,18 @@ self-test 15 of 15, scan shift through all 16 chains of the final netlist
 is run 10's) and the loop stage balance (130 ps on the tree database, 165 ps
 on the final one: stage 5 at 307 ps, stage 7 at 471 ps).
 
+The loop stage figures after the tree came from scan links. Sign-off's
+setup slacks at SS (``timing/func/SS/sta.tsv``) give the worst path of
+stages 1, 3 and 5 as a scan link from a ``scan_in`` port into a stage
+register's ``SI`` pin (stage 5: ``scan_in[2]`` to
+``gen_lane[0].u_lane.g_bin[2].u_bin.q5[9]_reg/SI``, 283.9 ps), slowed by
+the hold cells of the tree stage's repair; the stage's worst data path reads
+369.3 ps. Over the data pins alone the eight stages read 358.2 to 450.3 ps
+at sign-off, a spread of 92.0 ps. ``scripts/measure.tcl`` now times the
+paths to the stage registers' data pins (``169ab7c``); on run 11's databases
+it reads 84 ps placed, 83 ps after the tree and 82 ps final (placement
+parasitics), and the ``loop_stage_balance`` row is removed.
+
 Sign-off
 --------
 

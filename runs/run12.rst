@@ -58,11 +58,28 @@ build/signoff/release``, ``79ff33f``): ``SIGNOFF PASS``, 30 passed
 (``record`` 21 of 21, ``rebuilt`` 6 of 6); not applicable: frozen, antenna
 (the kit has no antenna rules), levels (flat), faults (none listed).
 
-Release 1.0 is ``79ff33f`` (tag ``v1.0``). The final layout picture of this
-run equals ``runs/run11_final.png`` byte for byte.
+The final layout picture of this run equals ``runs/run11_final.png`` byte
+for byte.
 
-Open at release, each in ``signoff/pending`` under the project's own keys
-(sign-off does not judge them): ``clock_skew`` (57.4 ps at TT against the
-40 ps engineering target) and ``loop_stage_balance`` (130 ps after the tree
-and 165 ps at final against 100; 84 ps on placement, where the design
-review's test judges it).
+Second pass at ``169ab7c``
+--------------------------
+
+``169ab7c`` times the loop stages on the stage registers' data pins
+(``runs/run11.rst``, own checks) and removes the ``loop_stage_balance`` row;
+it changes no stage input. The checkout was moved to it and ``make signoff
+SIGNOFF_CORES=8`` run again in the same build: every flow stage was skipped
+by its input hash (``finish`` and ``views`` 1 s each), the own checks and
+the sign-off ran again, and ``signoff run signoff/phe_engine.toml -j 7
+--release --out build/signoff/release`` ran beside its sign-off step.
+
+- Step runner: ``8 passed, 2 failed``. ``measure-cts`` and ``measure-final``
+  fail only the clock skew target (57.4 ps at TT against 40); loop stage
+  balance passes at placement (84 ps), after the tree (83 ps) and at final
+  (82 ps).
+- Sign-off step: ``SIGNOFF PASS``, 30 passed (``record`` 21 of 21).
+- ``--release``: ``SIGNOFF PASS``, 30 passed (``record`` 21 of 21,
+  ``rebuilt`` 6 of 6); not applicable: frozen, antenna, levels, faults.
+
+Release 1.0 is ``169ab7c`` (tag ``v1.0``). Open at release, in
+``signoff/pending`` under the project's own key (sign-off does not judge
+it): ``clock_skew``, 57.4 ps at TT against the 40 ps engineering target.

@@ -42,7 +42,7 @@ run  commit   stage        WNS       TNS     hold       overflow  DRC        cel
 10   e22242c  global rt.   -18.1     -60.7   met SS/FF  0         not run    --          625 repair cells
 10   88ccdea  ECO, final   -3.8      -10.4   +3.6 FF    0         0 router   --          3 rounds, 116 nets; SIGNOFF FAIL, slack setup on rs_tready
 11   4ee7902  ECO, final   +6.1      0       +4.4 FF    0         0 router   93,554      1 hold cell removed, 2 rounds, 110 nets (``run11.rst``); SIGNOFF PASS
-12   79ff33f  all, final   +6.1      0       +4.4 FF    0         0 router   93,554      fresh clone, release (``run12.rst``); SIGNOFF PASS, --release PASS
+12   79ff33f  all, final   +6.1      0       +4.4 FF    0         0 router   93,554      fresh clone, release at 169ab7c (``run12.rst``); SIGNOFF PASS, --release PASS
 ===  =======  ===========  ========  ======  =========  ========  =========  ==========  =======================================
 
 Runs 1 and 3 carry the trial caller's recall fault (``run3.rst``); their

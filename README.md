@@ -12,7 +12,7 @@ notes.
 
 <img src="runs/run11_final.png" width="320" alt="final layout, run 11: macros, M2-M7 wires, M8-M9 straps">
 
-**Status: release 1.0 (`79ff33f`, tag `v1.0`), signed off (`SIGNOFF
+**Status: release 1.0 (`169ab7c`, tag `v1.0`), signed off (`SIGNOFF
 PASS`).** Run 12 (`runs/run12.rst`) builds every stage from a fresh clone
 with an empty `build/` by `make signoff` at 12 threads; its sign-off step
 gives `SIGNOFF PASS` (30 passed), and `signoff run signoff/phe_engine.toml
@@ -21,10 +21,10 @@ gives `SIGNOFF PASS` (30 passed), and `signoff run signoff/phe_engine.toml
 clock tree and routes, the ECO with hold-cell recovery), whose `--record`
 run wrote `runs/signoff.csv`; every recorded figure and every view is equal.
 Run 10's one miss (setup -3.8 ps at SS on `rs_tready`) reads +81.4 ps; the
-worst setup slack is +6.1 ps at SS. Two of the plan's own targets, which
-sign-off does not judge, stay open: clock skew and loop stage balance after
-the tree (section Closed and open), so the step runner of `make signoff`
-reports `8 passed, 2 failed`. The figures below are runs 11 and 12's unless
+worst setup slack is +6.1 ps at SS. One of the plan's own targets, which
+sign-off does not judge, stays open: clock skew, 57.4 ps at TT against 40
+(section Closed and open), which `measure-cts` and `measure-final` fail, so
+the step runner of `make signoff` reports `8 passed, 2 failed`. The figures below are runs 11 and 12's unless
 another run is named.
 
 ## RTL freeze
@@ -37,32 +37,32 @@ assertion `a_ie_sel`). The RTL is frozen at `8647fa3`.
 
 ## Targets against results
 
-Figures name the run that made them (`runs/runs.rst`, one record a run).
+Figures name the run and commit that made them (`runs/runs.rst`, one record a run). Run 12, the release build, reproduces every run 11 figure (section Release).
 
 | target | limit | result | source |
 |---|---|---|---|
-| core_clk | 938 ps (1,066 MHz) | setup +6.1 ps SS, +188.9 TT, +246.0 FF; hold +16.2 ps SS, +12.7 TT, +4.4 FF (func) | run 11, sign-off `slack` |
-| shift mode | 10 ns on both clocks | every shift-mode slack item passes | run 11, sign-off `slack` |
-| cfg_clk | 5 ns | met in both modes at every corner | run 11, sign-off `slack` |
-| throughput | <= 1,650 cycles/well at 4 lanes | 1,799 at 3 lanes = 1,199 scaled (6 passes a level) | sign-off `goals`, bench `workload` on the RTL; the same counts in gate simulation of run 11's final netlist |
+| core_clk | 938 ps (1,066 MHz) | setup +6.1 ps SS, +188.9 TT, +246.0 FF; hold +16.2 ps SS, +12.7 TT, +4.4 FF (func) | run 11 (`4ee7902`, sign-off at `81206bb`), sign-off `slack` |
+| shift mode | 10 ns on both clocks | every shift-mode slack item passes | run 11 (`4ee7902`, sign-off at `81206bb`), sign-off `slack` |
+| cfg_clk | 5 ns | met in both modes at every corner | run 11 (`4ee7902`, sign-off at `81206bb`), sign-off `slack` |
+| throughput | <= 1,650 cycles/well at 4 lanes | 1,799 at 3 lanes = 1,199 scaled (6 passes a level) | sign-off `goals`, bench `workload` on the RTL; the same counts in gate simulation of run 11's (`4ee7902`) final netlist |
 | lane loop latency | <= 8 cycles | 8 (`LOOP_LAT`) | sign-off `goals` |
 | ring latency | exactly 2 cycles | 2 | sign-off `goals` |
-| die / core | 1.5:1, long edges W/E; die <= 29,900 um2 | die 141.588 x 211.140 um (29,895 um2), core 138.888 x 208.440 um | run 11, sign-off `placement`, `goals` |
-| utilization | 54% starting | 54.0% at the floorplan, 54.5% placed | run 11 (placement of run 9) |
-| cell count | ~50,000 placed (estimate) | 87,397 synthesized, 86,161 placed (LANES = 3) | run 9, the placement of runs 10 and 11 |
-| power | on the sustained workload | 80.11 mW at TT on the bench's `workload` run (its activity), 100% of pins annotated | run 11, sign-off `power` |
-| static IR drop | <= 3% per rail (block share 2.0%) | 1.034% VDD, 1.040% VSS (7.28 mV), fed over the M9 pins | run 11, sign-off `ir` |
-| DRC, LVS, routing | clean | drc, lvs and routing pass; 0 router violations | run 11, sign-off |
-| signal layers | M2 to M7; M8, M9 power | met | run 11, sign-off `routing` |
-| port skew, clock slew | sign-off `clocks` | port skew 36.3 ps at SS against 46.9 (`u_ring.stage1_data[155]_reg`, early; 0 of 875 over); slew 22.4 ps at TT against 60 | run 11, sign-off `clocks` |
-| clock skew, insertion at TT | 40 ps, 300 ps (engineering targets) | 57.4 ps (miss), 291.4 ps after the tree | run 10 tree (run 11 keeps it), `flow/scripts/clock_tt.tcl` |
-| SLVT share | <= 35% | 0% (LVT only) | run 11 final, `scripts/measure.tcl` |
-| clone loads | <= 24 | worst 18 over 653 copies | run 11 final |
-| loop stage balance | worst slacks within 100 ps | 84 ps on placement (passes); 130 ps after the tree, 165 ps final (miss) | run 11, `measure-place`, `measure-cts`, `measure-final` |
-| loop depth | 8 registers | 8 | run 11 final |
-| scan | ~16 chains, per clock | 16 (15 core_clk, 1 cfg_clk), 18,353 flops; shift test passes on the final netlist and fails on a cut chain | run 11, `tests/scan` |
-| function | bench, gate simulation, coverage, mutants | bench 16 of 16; gatesim 24 of 24 (synthesized and final); coverage 3 of 3; mutants 96.7% and 90% | run 11, sign-off |
-| equivalence | final against synthesized; final against RTL | equiv 6 of 6; rtl 6 of 6 | run 11, sign-off |
+| die / core | 1.5:1, long edges W/E; die <= 29,900 um2 | die 141.588 x 211.140 um (29,895 um2), core 138.888 x 208.440 um | run 11 (`4ee7902`, sign-off at `81206bb`), sign-off `placement`, `goals` |
+| utilization | 54% starting | 54.0% at the floorplan, 54.5% placed | run 11 (`4ee7902`; placement of run 9, `01520ed`) |
+| cell count | ~50,000 placed (estimate) | 87,397 synthesized, 86,161 placed (LANES = 3) | run 9 (`01520ed`), the placement of runs 10 and 11; run 12 rebuilt it with the same counts |
+| power | on the sustained workload | 80.11 mW at TT on the bench's `workload` run (its activity), 100% of pins annotated | run 11 (`4ee7902`, sign-off at `81206bb`), sign-off `power` |
+| static IR drop | <= 3% per rail (block share 2.0%) | 1.034% VDD, 1.040% VSS (7.28 mV), fed over the M9 pins | run 11 (`4ee7902`, sign-off at `81206bb`), sign-off `ir` |
+| DRC, LVS, routing | clean | drc, lvs and routing pass; 0 router violations | run 11 (`4ee7902`, sign-off at `81206bb`), sign-off |
+| signal layers | M2 to M7; M8, M9 power | met | run 11 (`4ee7902`, sign-off at `81206bb`), sign-off `routing` |
+| port skew, clock slew | sign-off `clocks` | port skew 36.3 ps at SS against 46.9 (`u_ring.stage1_data[155]_reg`, early; 0 of 875 over); slew 22.4 ps at TT against 60 | run 11 (`4ee7902`, sign-off at `81206bb`), sign-off `clocks` |
+| clock skew, insertion at TT | 40 ps, 300 ps (engineering targets) | 57.4 ps (miss), 291.4 ps after the tree | run 10 tree (`e22242c`; runs 11 and 12 keep it), `flow/scripts/clock_tt.tcl` |
+| SLVT share | <= 35% | 0% (LVT only) | run 11 (`4ee7902`) final, `scripts/measure.tcl` |
+| clone loads | <= 24 | worst 18 over 653 copies | run 11 (`4ee7902`) final |
+| loop stage balance | worst slacks within 100 ps | 84 ps placed, 83 after the tree, 82 final (data pins, placement parasitics); 92.0 ps on sign-off's extracted timing at SS | run 11 (`4ee7902`; measured at `169ab7c`), `measure-place`, `measure-cts`, `measure-final` |
+| loop depth | 8 registers | 8 | run 11 (`4ee7902`) final |
+| scan | ~16 chains, per clock | 16 (15 core_clk, 1 cfg_clk), 18,353 flops; shift test passes on the final netlist and fails on a cut chain | run 11 (`4ee7902`), `tests/scan` |
+| function | bench, gate simulation, coverage, mutants | bench 16 of 16; gatesim 24 of 24 (synthesized and final); coverage 3 of 3; mutants 96.7% and 90% | run 11 (`4ee7902`, sign-off at `81206bb`), sign-off |
+| equivalence | final against synthesized; final against RTL | equiv 6 of 6; rtl 6 of 6 | run 11 (`4ee7902`, sign-off at `81206bb`), sign-off |
 
 The cell count stays above the 50,000 estimate with `LANES` at its minimum of
 3; the implementation plan's section Size gives the count by unit. Nothing is
@@ -94,27 +94,29 @@ removed. `runs/run11_excerpt.txt` holds the flow's and sign-off's lines,
 `runs/signoff.csv` the figures.
 
 Own checks beside it (in `make signoff`): the target judge fails the clock
-skew target and the loop stage balance after the tree (`measure-cts`,
-`measure-final`) and passes at the floorplan and placement; the scan-shift
+skew target after the tree (`measure-cts`, `measure-final`) and passes at the floorplan and placement; the scan-shift
 test through all 16 chains of the final netlist passes and fails on a cut
 chain; the four-state test after reset passes 5 of 5 on the RTL and the
 synthesized netlist and fails on a netlist with a removed reset.
 
 ## Release
 
-Release 1.0 is commit `79ff33f` (tag `v1.0`). Run 12 cloned the repository
-into a fresh checkout with an empty `build/` and ran `make signoff` at 12
-threads; the step runner was stopped and run again once, and the checkout
-moved forward before the ECO and before sign-off over commits that change
-no stage input after its stage had run, so the content of every stage's
-inputs is that of `79ff33f` (`runs/run12.rst` gives the order). No
-uninterrupted single `make signoff` of one commit was run.
+Release 1.0 is commit `169ab7c` (tag `v1.0`). Run 12 cloned the
+repository into a fresh checkout with an empty `build/` and ran `make
+signoff` at 12 threads. The step runner was stopped and run again, and the
+checkout moved forward before the ECO, before sign-off and once more after
+it, each time over commits that change no input of a stage already run, so
+the content of every stage's inputs is that of `169ab7c` (`runs/run12.rst`
+gives the order). No uninterrupted single `make signoff` of one commit was
+run.
 
-| command (run 12, `79ff33f`) | result |
+| command (run 12) | result |
 |---|---|
-| `make signoff`, sign-off step (`signoff run signoff/phe_engine.toml -j 12`) | `SIGNOFF PASS`, 30 passed; not applicable: frozen, antenna, levels, faults |
-| `make signoff`, step runner | `8 passed, 2 failed`: `measure-cts` and `measure-final` fail the plan's clock skew and loop stage balance targets |
-| `signoff run signoff/phe_engine.toml -j 12 --release --out build/signoff/release` | `SIGNOFF PASS`, 30 passed (`record` 21 of 21, `rebuilt` 6 of 6) |
+| `make signoff` at `79ff33f`, sign-off step (`signoff run signoff/phe_engine.toml -j 12`) | `SIGNOFF PASS`, 30 passed; not applicable: frozen, antenna, levels, faults |
+| `signoff run ... -j 12 --release` at `79ff33f` | `SIGNOFF PASS`, 30 passed (`record` 21 of 21, `rebuilt` 6 of 6) |
+| `make signoff SIGNOFF_CORES=8` at `169ab7c` (flow stages skipped by hash), step runner | `8 passed, 2 failed`: `measure-cts` and `measure-final` fail the plan's clock skew target alone |
+| the same, sign-off step | `SIGNOFF PASS`, 30 passed |
+| `signoff run signoff/phe_engine.toml -j 7 --release --out build/signoff/release` at `169ab7c` | `SIGNOFF PASS`, 30 passed (`record` 21 of 21, `rebuilt` 6 of 6) |
 
 Synthesis in run 12 named two equal clone registers' outputs the other way
 round from run 9 (`u_bcast.gen_clone[0].cl_sel[1]` and
@@ -224,6 +226,12 @@ Closed (run 11 unless named):
   and to the RTL (`rtl` 6 of 6) pass.
 - Integration notes with run 11's figures (`doc/integration.rst`; the view
   figures generated by `make integration-figures`).
+- Loop stage balance within 100 ps at every stage: 84 ps placed, 83 after
+  the tree, 82 final (`measure-*`, data pins, placement parasitics), 92.0 ps
+  on sign-off's extracted timing at SS (run 11). Runs 9 to 11 had read 130
+  to 178 ps after the tree because the measurement counted the scan links
+  into the stage registers' SI pins, which hold repair slows; they belong to
+  shift mode and to no loop stage (`169ab7c`).
 
 Open:
 
@@ -231,9 +239,6 @@ Open:
   300): three `res_fmt` entry-gate groups stay 32 to 38 ps late; a fifth
   balancing scheme (trial 9, `runs/run11.rst`) reached 50.9 ps and was not
   taken; row `clock_skew`.
-- Loop stage balance after the tree: 130 ps (tree) and 165 ps (final)
-  against 100; it passes on placement (84 ps), where the design review's
-  test judges it; row `loop_stage_balance`.
 - Hold at FF is +4.4 ps inside the block (a scan link). The sign-off
   command's closing notes give flat top-level timing on this kit as reading
   a block's inner hold 4 to 6 ps worse than alone; no flat top-level timing
