@@ -147,9 +147,10 @@ It closes with one `N passed, N failed` line. A fresh clone of commit
 `d312395` with an empty build folder and an empty HOME (`.ci/run`) took
 1,006 s and gave `7 passed, 0 failed`: the function checks took 577 s beside
 the flow's 888 s, then early sign-off 79 s and the targets. The landing CI
-passed again on `787e22b` in 1,015 s and on `e042f55` in 924 s. Later
-commits change the ECO stage, which CI does not run, and records,
-documents, views and the pending list.
+passed again on `787e22b` in 1,015 s and on `e042f55` in 924 s. A fresh
+clone of `7bd0354` with an empty HOME and an empty build folder passed
+`.ci/run` in about 870 s (`7 passed, 0 failed`; flow 801 s, function checks
+493 s beside it).
 
 CI leaves out repair and legalization (`make place`) and every stage after
 them, so it judges no legal placement, placed timing, slew or capacitance,
