@@ -1,10 +1,16 @@
 # Back end of the block flow for phe_engine on ASAP7: clock tree, global and detailed routing, fill, GDS and
 # hand-off views. flow.mk includes this file at its end; each stage reruns when the hash of its inputs changes.
 
-# Hold margin at SS and FF on top of the SDC's 8 ps uncertainty, ps: room for the routed parasitics
-HOLD_MARGIN_PS ?= 10
-# Hold margin of the scan shift paths at SS and FF, on top of the same uncertainty, ps
-SHIFT_HOLD_MARGIN_PS ?= 4
+# Hold at hand-off: the block's worst hold at SS and FF, both modes, is at least HANDOFF_HOLD_PS over the 8 ps
+# uncertainty, since flat top-level timing on this kit reads a block's inner hold 4 to 6 ps worse than the
+# block alone (release 1.0 closed at +4.4 ps at FF, on a scan link). The margins below carry it to sign-off.
+HANDOFF_HOLD_PS := 6
+# Hold margin at SS and FF on top of the SDC's 8 ps uncertainty, ps, tree and global route: the hand-off
+# figure and room for the routed parasitics and the reroute
+HOLD_MARGIN_PS ?= 12
+# Hold margin of the scan shift paths at SS and FF, same meaning: release 1.0's 4 ps left its worst hold on a
+# scan link, so shift takes the functional margin
+SHIFT_HOLD_MARGIN_PS ?= 12
 # Signal and clock routing layers
 ROUTING_LAYERS ?= M2-M7
 # Global-route capacity reduction, layer and fraction
@@ -16,8 +22,9 @@ DRT_END_ITERATION ?= 64
 # Timing ECO rounds on the routed database, at most: run 10's third round repaired hold and its reroute left
 # setup at -0.8 ps with no round left to repair it, so one round more than hold repair has needed
 ECO_ROUNDS ?= 4
-# Hold margin of the timing ECO, ps: above the few ps that a full reroute moves a path (run 5: 4 ps)
-ECO_HOLD_MARGIN_PS ?= 5
+# Hold margin of the timing ECO, ps, functional and shift paths alike: the hand-off figure and the few ps that a
+# full reroute moves a path (run 5: 4 ps)
+ECO_HOLD_MARGIN_PS ?= 10
 # Setup margin of the timing ECO at SS, ps: sign-off read run 10's worst path (rs_tready to
 # u_res_fmt.rs_tdata[27]_reg) 3.0 ps worse than the ECO's own extraction (-3.8 against -0.8 ps)
 ECO_SETUP_MARGIN_PS ?= 5

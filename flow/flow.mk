@@ -31,12 +31,13 @@ ABC_TARGET_PS ?= 700
 CORE_UTILIZATION ?= 0.54
 # Height (N-S) over width (W-E)
 CORE_ASPECT ?= 1.5
-# Outline fixed at RTL freeze, in sites (0.054 um) and rows (0.270 um): the core 138.888 x 208.440 um that
-# 0.54 and 1.5 gave on the netlist of RTL freeze (die 141.588 x 211.140 um, 29,894.9 um2, the outline goal's
-# figure). The specification's outline may not grow past it: sized from each netlist, run 7's grew by one
-# site (29,906.3 um2) and run 8's first floorplan to 141.7 x 211.4 um. 0 sizes from area.
-CORE_SITES ?= 2572
-CORE_ROWS ?= 772
+# Outline in sites (0.054 um) and rows (0.270 um), 0 to size it from area at CORE_UTILIZATION and CORE_ASPECT.
+# Release 1.0 fixed it at its RTL freeze to 2,572 sites by 772 rows (core 138.888 x 208.440 um, die 141.588 x
+# 211.140 um, 29,894.9 um2). Release 1.1 removes 8 to 10% of the cell area, which reads about 49% on that
+# outline against the 54% target, so the outline is sized from area until the 1.1 RTL freeze and then fixed
+# here again by the same rule. The die may not grow past 1.0's (the outline goal).
+CORE_SITES ?= 0
+CORE_ROWS ?= 0
 SCAN_CHAINS ?= 16
 # Synchroniser first stages by instance path, kept out of scan
 SYNC_FIRST_STAGES ?= *u_sync_*.meta_reg u_rst_sync_*.meta_reg

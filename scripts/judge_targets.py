@@ -18,6 +18,9 @@ STAGE_SPREAD_MAX_PS = 100.0
 LOOP_STAGES = 8
 SKEW_MAX_PS = 40.0
 INSERTION_MAX_PS = 300.0
+# Release 1.1's register target (the area and power recovery job, not the statement of work): scan flip-flops
+# on the netlist, at most
+SCAN_FLOPS_MAX = 15000
 
 # Floorplan and scan targets from the plan's floorplan and test sections
 PIN_SIDES = [
@@ -38,9 +41,9 @@ SOUTH_FLUSH_TOL_UM = 0.27
 STAGE_TARGETS = {
     "floorplan": ["util", "depth", "pins", "macros"],
     "scan": ["chains", "pins"],
-    "place": ["slvt", "clones", "balance", "depth", "pins", "macros", "chains"],
-    "cts": ["slvt", "clones", "balance", "depth", "clock", "pins", "macros", "chains"],
-    "final": ["slvt", "clones", "balance", "depth", "clock", "pins", "macros", "chains"],
+    "place": ["flops", "slvt", "clones", "balance", "depth", "pins", "macros", "chains"],
+    "cts": ["flops", "slvt", "clones", "balance", "depth", "clock", "pins", "macros", "chains"],
+    "final": ["flops", "slvt", "clones", "balance", "depth", "clock", "pins", "macros", "chains"],
 }
 
 
@@ -81,6 +84,11 @@ def check_slvt(figures, rows):
         raise ValueError("std_cells is zero")
     share = 100.0 * slvt / total
     return share <= SLVT_MAX_PCT, f"SLVT share {share:.2f}% ({int(slvt)} of {int(total)} cells), limit {SLVT_MAX_PCT}%"
+
+
+def check_flops(figures, rows):
+    flops = number(figures, "scan_flops")
+    return flops <= SCAN_FLOPS_MAX, f"scan flip-flops {int(flops)}, release 1.1 target at most {SCAN_FLOPS_MAX}"
 
 
 def check_clones(figures, rows):
@@ -202,6 +210,7 @@ def check_chains(figures, rows):
 
 CHECKS = {
     "util": check_util,
+    "flops": check_flops,
     "slvt": check_slvt,
     "clones": check_clones,
     "balance": check_balance,
