@@ -407,6 +407,38 @@ every edge without a read is invisible at every port, and the top-level
 testbench cannot catch it. The memory unit bench checks the macro models
 themselves, including that the output holds between reads, and catches it.
 
+Each macro clock pin has a clock gate of its own in the wrapper (ICG, test
+enable on ``scan_en``), opened by its port's access, so a macro is clocked only
+at an edge where it reads or writes. The macro acts only under its enables, so
+its contents and output are the same as on a free clock. The wrapper's output
+register ``rdata`` has a gate too, opened by ``read_done``, the read of the edge
+before. It loads the macro's output on exactly the edge after each read, when
+that output has changed, and a free register would load the value it already
+holds on every other edge, so ``rdata`` is the same as on a free clock in every
+cycle after the first read.
+
+========================  ================  =========================  ==========================================
+wrapper                   gate              clocks                     enable
+========================  ================  =========================  ==========================================
+``nsm_ram``, ``tcm_ram``  ``u_rclk_gate``   macro ``rclk``             ``ren``
+``nsm_ram``, ``tcm_ram``  ``u_wclk_gate``   macro ``wclk``             ``wen``
+``nsm_ram``, ``tcm_ram``  ``u_rdata_gate``  ``rdata``, 64 registers    ``read_done``: ``ren`` at the edge before
+``rsm_ram``               ``u_clk_gate``    macro ``clk``              ``ce``
+``rsm_ram``               ``u_rdata_gate``  ``rdata``, 64 registers    ``read_done``: ``ce`` and not ``we`` at the
+                                                                       edge before
+========================  ================  =========================  ==========================================
+
+Every enable comes from a register of its reader or writer (``bcast``,
+``trial_caller``, ``key_norm``, ``grid_ctrl``), or is one AND or OR of such
+registers (a port that two units share, an NSM bank select), so it settles
+early in the cycle and is stable while the gate's latch is open.
+``read_done`` is the wrapper's own register on the free clock. Every reader
+and writer clears its enables in reset, so the macros are not clocked while
+the core is in reset.
+
+The memory unit bench checks each gated clock at every edge: a pulse exactly
+where its enable is 1, or ``scan_en`` is 1.
+
 Pipeline
 --------
 
@@ -479,11 +511,14 @@ Clocks, resets and modes
   in exactly two cycles, in reset too, so engines downstream never lose a
   frame. Its valid flip-flops hold an unknown power-up value until two
   ``core_clk`` edges have passed, which the minimum reset covers.
-- Clock gates (ICG, test enable on ``scan_en``) cover datapath registers only:
-  each lane (enable: pass issued or drain flag), each ring stage's 256 data
-  bits (stage 1 on ``ring_in_valid``, stage 2 on stage 1's valid), and the
-  datapaths of ``key_norm`` and ``res_fmt``. ``trial_caller`` has no gate.
-  The core reset is ORed into every gate enable.
+- Clock gates (ICG, test enable on ``scan_en``) cover datapath registers and
+  macro clock pins only: each lane (enable: pass issued or drain flag), each
+  ring stage's 256 data bits (stage 1 on ``ring_in_valid``, stage 2 on stage
+  1's valid), the datapaths of ``key_norm`` and ``res_fmt``, and in each
+  memory wrapper every macro clock pin and the output register (see
+  Memories). ``trial_caller`` has no gate. The core reset is ORed into every
+  gate enable but the memory wrappers', which clock no register that reset
+  clears.
 - ``func``: ``scan_en`` = 0, ``scan_mode`` = 0. ``shift``: both 1, both clock
   ports at 10 ns.
 - Full scan: every flip-flop but the synchronizers' first stages is a scan

@@ -229,6 +229,7 @@ module phe_engine
 
   nsm_ram u_nsm0 (
     .clk(core_clk),
+    .scan_en(scan_en),
     .ren(bc_nsm_re[0] | tc_nsm_re[0]),
     .raddr(nsm_raddr),
     .rdata(nsm_rdata[0]),
@@ -240,6 +241,7 @@ module phe_engine
 
   nsm_ram u_nsm1 (
     .clk(core_clk),
+    .scan_en(scan_en),
     .ren(bc_nsm_re[1] | tc_nsm_re[1]),
     .raddr(nsm_raddr),
     .rdata(nsm_rdata[1]),
@@ -251,6 +253,7 @@ module phe_engine
 
   tcm_ram u_tcm (
     .clk(core_clk),
+    .scan_en(scan_en),
     .ren(bc_tcm_re | tc_tcm_re),
     .raddr(tcm_raddr),
     .rdata(tcm_rdata),
@@ -262,6 +265,7 @@ module phe_engine
 
   rsm_ram u_rsm0 (
     .clk(core_clk),
+    .scan_en(scan_en),
     .ce(rsm_we[0] | tc_rsm_re[0]),
     .we(rsm_we[0]),
     .addr(rsm_addr),
@@ -271,6 +275,7 @@ module phe_engine
 
   rsm_ram u_rsm1 (
     .clk(core_clk),
+    .scan_en(scan_en),
     .ce(rsm_we[1] | tc_rsm_re[1]),
     .we(rsm_we[1]),
     .addr(rsm_addr),

@@ -36,7 +36,7 @@ run() {
 gate=("$rtl/clk_gate.sv" "$here/icg_model.sv")
 
 # memories and wrappers
-if build tb_mem "$rtl"/mem/*.sv "$rtl/nsm_ram.sv" "$rtl/tcm_ram.sv" "$rtl/rsm_ram.sv" "$here/tb_mem.sv"; then
+if build tb_mem "${gate[@]}" "$rtl"/mem/*.sv "$rtl/nsm_ram.sv" "$rtl/tcm_ram.sv" "$rtl/rsm_ram.sv" "$here/tb_mem.sv"; then
   run "$out" "$out/obj_tb_mem/Vtb_mem"
 else
   fail=$((fail + 1))

@@ -1,10 +1,13 @@
 // Unit test of nsm_ram, tcm_ram and rsm_ram with their macro models: random
 // masked writes and reads against a reference array, read data checked two
-// cycles after the address and held while no read is issued
+// cycles after the address and held while no read is issued, and each gated
+// clock (macro ports, output register) checked to pulse exactly in the cycles
+// that use it, or in every cycle while scan_en is 1
 `timescale 1ns / 1ps
 module tb_mem;
 
   logic clk = 1'b0;
+  logic scan_en = 1'b0;
 
   always #0.469 clk = ~clk;
 
@@ -33,6 +36,7 @@ module tb_mem;
 
   nsm_ram u_nsm (
     .clk(clk),
+    .scan_en(scan_en),
     .ren(n_ren),
     .raddr(n_raddr),
     .rdata(n_rdata),
@@ -44,6 +48,7 @@ module tb_mem;
 
   tcm_ram u_tcm (
     .clk(clk),
+    .scan_en(scan_en),
     .ren(t_ren),
     .raddr(t_raddr),
     .rdata(t_rdata),
@@ -55,6 +60,7 @@ module tb_mem;
 
   rsm_ram u_rsm (
     .clk(clk),
+    .scan_en(scan_en),
     .ce(r_ce),
     .we(r_we),
     .addr(r_addr),
@@ -74,6 +80,17 @@ module tb_mem;
   int errors = 0;
   int reads = 0;
   int writes = 0;
+  int scan_cycles = 0;
+  // gated clock pulses seen, and cycles with the port's enable and scan_en low
+  int pulses [8];
+  int idle [8];
+  logic [7:0] expect_pulse;
+  logic [7:0] seen_pulse;
+  logic n_read_done = 1'b0;
+  logic t_read_done = 1'b0;
+  logic r_read_done = 1'b0;
+  string clock_names [8] = '{"NSM rclk", "NSM wclk", "NSM rdata", "TCM rclk", "TCM wclk", "TCM rdata", "RSM clk",
+                              "RSM rdata"};
 
   // operations on the falling edge; expected read data two edges later
   initial begin
@@ -81,6 +98,10 @@ module tb_mem;
       n_chk[i] = 1'b0;
       t_chk[i] = 1'b0;
       r_chk[i] = 1'b0;
+    end
+    for (int i = 0; i < 8; i++) begin
+      pulses[i] = 0;
+      idle[i] = 0;
     end
     // fill every word once
     for (int a = 0; a < 256; a++) begin
@@ -124,21 +145,52 @@ module tb_mem;
       r_we = $urandom_range(0, 1);
       r_addr = 8'($urandom());
       r_wdata = {$urandom(), $urandom()};
+      // test enable opens every gate in about one cycle of eight
+      scan_en = ($urandom_range(0, 7) == 0);
+      scan_cycles += int'(scan_en);
     end
     @(negedge clk);
+    scan_en = 1'b0;
     n_ren = 1'b0;
     n_wen = 1'b0;
     t_ren = 1'b0;
     t_wen = 1'b0;
     r_ce = 1'b0;
     repeat (4) @(posedge clk);
-    $display("memories: %0d reads checked, %0d writes", reads, writes);
+    $display("memories: %0d reads checked, %0d writes, %0d cycles with scan_en", reads, writes, scan_cycles);
+    for (int i = 0; i < 8; i++) begin
+      $display("gated clock %s: %0d pulses, %0d idle cycles without a pulse", clock_names[i], pulses[i], idle[i]);
+      if (idle[i] == 0) begin
+        $display("ERROR: gated clock %s was never idle", clock_names[i]);
+        errors++;
+      end
+    end
     if (errors == 0) begin
       $display("TEST PASS tb_mem");
     end else begin
       $display("TEST FAIL tb_mem: %0d errors", errors);
     end
     $finish;
+  end
+
+  // Gated clocks: a pulse exactly where its enable was high at the edge (an
+  // output register's enable is the read of the edge before), or scan_en
+  always @(posedge clk) begin
+    expect_pulse = {r_read_done, r_ce, t_read_done, t_wen, t_ren, n_read_done, n_wen, n_ren} | {8{scan_en}};
+    n_read_done = n_ren;
+    t_read_done = t_ren;
+    r_read_done = r_ce & ~r_we;
+    #0.2;
+    seen_pulse = {u_rsm.rdata_clk, u_rsm.macro_clk, u_tcm.rdata_clk, u_tcm.wclk, u_tcm.rclk,
+                  u_nsm.rdata_clk, u_nsm.wclk, u_nsm.rclk};
+    for (int i = 0; i < 8; i++) begin
+      if (seen_pulse[i] !== expect_pulse[i]) begin
+        $display("ERROR: gated clock %s is %b at an edge, expected %b", clock_names[i], seen_pulse[i], expect_pulse[i]);
+        errors++;
+      end
+      pulses[i] += int'(seen_pulse[i] === 1'b1);
+      idle[i] += int'(expect_pulse[i] === 1'b0);
+    end
   end
 
   // reference update and read data check at each rising edge
