@@ -1,5 +1,6 @@
-# Clock tree: reads 3_place.odb, builds the trees of core_clk and cfg_clk, hangs the macros' clock pins on the
-# register tree, repairs design rules, setup (SS) and hold (SS and FF), legalizes and writes 4_cts.odb.
+# Clock tree: reads 3_place.odb, builds the trees of core_clk and cfg_clk, hangs the macros' clock gates on the
+# register tree, repairs design rules, setup (SS) and hold (SS and FF), legalizes and writes 4_cts.odb and
+# cts_macro_clocks.tsv (macro clock pins against the register mean, worst slack at the macros).
 set script_dir [file dirname [info script]]
 set ::be_corners {ss ff}
 source $script_dir/corners.tcl
@@ -24,18 +25,29 @@ set hold_margin $::env(HOLD_MARGIN_PS)
 # costs a delay cell on most of the 20,000 links
 set shift_hold_margin $::env(SHIFT_HOLD_MARGIN_PS)
 
-# Macro clock pins leave the net: the tree builder would put them on a tree of their own
-set macro_clock_pins {}
+# Each macro clock pin sits behind a clock gate of its own in its wrapper. The gates' CLK pins leave the net: the
+# tree builder would put them, like the macro pins themselves, on a tree of their own
+set macro_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] in $macro_clock_names && [$iterm getNet] ne "NULL"} {
-      lappend macro_clock_pins $iterm [[$iterm getNet] getName]
-      $iterm disconnect
+    if {[[$iterm getMTerm] getName] ni $macro_clock_names || [$iterm getNet] eq "NULL"} continue
+    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+    set gclk [$iterm getNet]
+    set driver [$gclk getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^ICG} [[[$driver getInst] getMaster] getName]]} {
+      error "cts: $pin_name is not driven by a clock gate"
     }
+    if {[llength [$gclk getITerms]] != 2} {
+      error "cts: the gate of $pin_name drives [expr {[llength [$gclk getITerms]] - 1}] pins, not the macro pin alone"
+    }
+    set gate [$driver getInst]
+    set clock_pin [$gate findITerm CLK]
+    lappend macro_gates $gate $iterm [[$clock_pin getNet] getName]
+    $clock_pin disconnect
   }
 }
-puts "cts: [expr {[llength $macro_clock_pins] / 2}] macro clock pins off the tree"
+puts "cts: [expr {[llength $macro_gates] / 3}] macro clock gates off the tree"
 
 # Clock-pin slew target of the tree at SS, ps: the specification's limit is 60 ps at TT, where slews are about
 # 0.7 of SS, and the routed worst leaf read 1.4 times its placement estimate in run 6
@@ -50,6 +62,88 @@ set insts_before [llength [$block getInsts]]
 clock_tree_synthesis -root_buf $root_buffer -buf_list $clock_buffer \
   -sink_clustering_enable -no_insertion_delay -repair_clock_nets -apply_ndr none
 set clock_cells [expr {[llength [$block getInsts]] - $insts_before}]
+
+# Leaf buffers of the macros' output-register gates. Such a gate's 64 registers can lie on both sides of their
+# macro, and the tree builder placed one leaf buffer of u_rsm1's gate 33 um from its seven registers, which sat
+# east of the macro (59.9 ps of clock-pin slew at TT after the tree; the specification's limit is 60 ps). Each
+# leaf buffer of a gate whose registers all load a macro output moves onto its register nearest the registers'
+# centre; detailed placement legalizes it.
+proc macro_source {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock]} {
+      return 1
+    }
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 0
+}
+set leaf_moves 0
+foreach gate [$block getInsts] {
+  if {![regexp {^ICG} [[$gate getMaster] getName]]} continue
+  set gclk [[$gate findITerm GCLK] getNet]
+  if {$gclk eq "NULL"} continue
+  # the gate's tree: nets that drive registers, with their registers; any register off a macro output disqualifies
+  set todo [list $gclk]
+  set leaves {}
+  set macro_fed 1
+  while {[llength $todo] && $macro_fed} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(DFF|SDF)} $master]} {
+        if {![macro_source [[$inst findITerm D] getNet]]} {
+          set macro_fed 0
+          break
+        }
+        dict lappend leaves [$net getName] $inst
+      } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} { lappend todo $out }
+      }
+    }
+  }
+  if {!$macro_fed || ![dict size $leaves]} continue
+  dict for {name registers} $leaves {
+    set driver [[[$block findNet $name] getFirstOutput] getInst]
+    if {$driver eq $gate} continue
+    set xs {}
+    set ys {}
+    foreach register $registers {
+      lassign [$register getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set cx [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+    set cy [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+    set best ""
+    set best_distance inf
+    foreach x $xs y $ys {
+      set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best [list $x $y]
+      }
+    }
+    lassign [$driver getLocation] old_x old_y
+    $driver setLocation {*}$best
+    $driver setPlacementStatus PLACED
+    puts [format "cts: leaf buffer %s of gate %s (%d registers) moved %.1f um" [$driver getName] [$gate getName] \
+      [llength $registers] [ord::dbu_to_microns [expr {abs($old_x - [lindex $best 0]) + abs($old_y - [lindex $best 1])}]]]
+    incr leaf_moves
+  }
+}
+puts "cts: $leaf_moves leaf buffers of macro output-register gates moved onto their registers"
 
 # Port behind a clock net through buffers and inverters; empty behind a clock gate
 proc ungated_root {net} {
@@ -70,9 +164,10 @@ proc ungated_root {net} {
   return ""
 }
 
-# Each macro's clock pins get a buffer of their own, fed by the net that feeds the leaf buffer of the nearest
-# ungated register, so that they are clocked at leaf level. Hung on the leaf net itself, a macro's pins raised its
-# registers' clock slew to 81 ps at TT in run 6 (limit 60).
+# Each macro clock gate's CLK pin joins the net that feeds the leaf buffer of the ungated register nearest its
+# macro pin, so that the gate stands in a leaf buffer's place, and the gate drives the pin through a buffer of its
+# own: at TT an ICGx1 alone gives about 200 ps of slew into the pin's 25 fF (the specification's limit is 60 ps).
+# Hung on the leaf net itself, a macro's pins raised its registers' clock slew to 81 ps at TT in run 6.
 set leaf_nets {}
 foreach inst [$block getInsts] {
   if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
@@ -86,14 +181,10 @@ foreach inst [$block getInsts] {
   dict set leaf_nets $name [list [lindex [dict get $leaf_nets $name] 0] \
     [concat [lindex [dict get $leaf_nets $name] 1] [list $x $y]]]
 }
-set macro_pins_by_inst {}
-foreach {iterm root} $macro_clock_pins {
-  dict lappend macro_pins_by_inst [[$iterm getInst] getName] $iterm $root
-}
 set macro_buffers 0
-dict for {macro_name pins} $macro_pins_by_inst {
-  lassign $pins first root
-  lassign [$first getAvgXY] found px py
+foreach {gate iterm root} $macro_gates {
+  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  lassign [$iterm getAvgXY] found px py
   set best ""
   set best_distance inf
   dict for {name entry} $leaf_nets {
@@ -108,25 +199,26 @@ dict for {macro_name pins} $macro_pins_by_inst {
     }
   }
   if {$best eq ""} {
-    error "cts: no ungated leaf net of $root for $macro_name"
+    error "cts: no ungated leaf net of $root for $pin_name"
   }
   set leaf_driver [[$block findNet $best] getFirstOutput]
   set feed [[[$leaf_driver getInst] findITerm A] getNet]
+  [$gate findITerm CLK] connect $feed
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] clkmacro_$macro_buffers]
   set net [odb::dbNet_create $block clkmacro_${macro_buffers}_net]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
+  [$buffer findITerm A] connect [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
   [$buffer findITerm Y] connect $net
-  set names {}
-  foreach {iterm root} $pins {
-    $iterm connect $net
-    lappend names [[$iterm getMTerm] getName]
+  # gate and buffer beside the pin; detailed placement legalizes them
+  foreach cell [list $gate $buffer] {
+    $cell setLocation $px $py
+    $cell setPlacementStatus PLACED
   }
-  $buffer setLocation $px $py
-  $buffer setPlacementStatus PLACED
   incr macro_buffers
-  puts [format "cts: %s/{%s} on buffer %s from %s, beside leaf %s, nearest register %.1f um" $macro_name \
-    [join $names { }] [$buffer getName] [$feed getName] $best [ord::dbu_to_microns $best_distance]]
+  puts [format "cts: %s on gate %s and buffer %s from %s, beside leaf %s, nearest register %.1f um" $pin_name \
+    [$gate getName] [$buffer getName] [$feed getName] $best [ord::dbu_to_microns $best_distance]]
 }
 
 # Clock gates fed earlier by their own subtree's latency, so that gated and ungated registers are clocked
@@ -367,10 +459,74 @@ foreach corner $::be_corners {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.rpt
 
+# Macro clock pins against the registers' mean arrival at each corner, and the worst setup and hold into the
+# macros' inputs and from their outputs
+set register_means {}
+dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+  set sums {}
+  dict for {pin corners} $pins {
+    dict for {corner time} $corners { dict lappend sums $corner $time }
+  }
+  dict set register_means $clock [dict map {corner values} $sums \
+    { expr {1e12 * [tcl::mathop::+ {*}$values] / [llength $values]} }]
+}
+set macro_clock_pins {}
+set macro_data_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || ![$iterm isInputSignal]} continue
+    set pin [get_pins "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"]
+    if {[[$iterm getMTerm] getName] in $macro_clock_names} {
+      lappend macro_clock_pins $pin
+    } else {
+      lappend macro_data_pins $pin
+    }
+  }
+}
+set macro_lines {}
+set fh [open $reports/cts_macro_clocks.tsv w]
+puts $fh "pin\tclock\tcorner\tarrival_ps\tregister_mean_ps\toffset_ps"
+set macro_offsets {}
+foreach pin $macro_clock_pins {
+  dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+    dict for {corner time} $corners {
+      set mean [dict get $register_means $clock $corner]
+      set offset [expr {1e12 * $time - $mean}]
+      puts $fh [format "%s\t%s\t%s\t%.1f\t%.1f\t%+.1f" [get_full_name $pin] $clock $corner [expr {1e12 * $time}] \
+        $mean $offset]
+      dict lappend macro_offsets $corner $offset
+    }
+  }
+}
+dict for {corner offsets} $macro_offsets {
+  lappend macro_lines [format "cts: macro clock pins at %s: %d pins, %+.1f to %+.1f ps about the register mean" \
+    $corner [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+}
+foreach corner $::be_corners {
+  set fields {}
+  foreach {label side_option pins} [list inputs -to $macro_data_pins outputs -from $macro_clock_pins] {
+    foreach {check side} {setup max hold min} {
+      set ends [find_timing_paths $side_option $pins -path_delay $side -scenes $corner -group_path_count 1 \
+        -sort_by_slack]
+      if {![llength $ends]} {
+        lappend fields "$label $check none"
+        continue
+      }
+      set slack [expr {1e12 * [[lindex $ends 0] slack]}]
+      lappend fields [format "%s %s %.1f" $label $check $slack]
+      puts $fh [format "# %s %s %s worst %.1f ps at %s" $corner $label $check $slack \
+        [get_full_name [[[lindex $ends 0] vertex] pin]]]
+    }
+  }
+  lappend macro_lines "cts: macro pins at $corner: worst [join $fields {, }] (ps)"
+}
+close $fh
+
 set summary [list \
   [format "cts: clock cells %d, repair cells %d (hold cells %d), %d s" $clock_cells $repair_cells $hold_cells \
     [expr {[clock seconds] - $start_time}]] \
-  [slack_line cts "final"]]
+  [slack_line cts "final"] {*}$macro_lines]
 set fh [open $reports/cts_summary.txt w]
 puts $fh [join $summary \n]
 close $fh
