@@ -53,7 +53,7 @@ CI_SIGNOFF_CORES ?= 8
 
 ci:
 	NUM_THREADS=$(CI_FLOW_THREADS) SIGNOFF_CORES=$(CI_SIGNOFF_CORES) bash scripts/ci_steps.sh \
-	  model=model-test judge=judge-test figures=figures-test --beside function=signoff-function \
+	  model=model-test judge=judge-test figures=figures-test power=power-test --beside function=signoff-function \
 	  flow=global-place early=signoff-early targets=ci-targets
 
 # Whole sign-off, from a clean checkout: every stage, the own scripts, then the command
@@ -61,7 +61,7 @@ signoff-full: finish views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 
 signoff:
-	bash scripts/ci_steps.sh --halt finish=finish --halt views=views judge=judge-test scan=scan-test xprop=xprop-test \
+	bash scripts/ci_steps.sh --halt finish=finish --halt views=views judge=judge-test power=power-test scan=scan-test xprop=xprop-test \
 	  floorplan=measure-floorplan place=measure-place cts=measure-cts final=measure-final \
 	  signoff=signoff-full
 

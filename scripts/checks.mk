@@ -7,7 +7,7 @@ MEASURE_RUN = MEASURE_ODB=$(1) MEASURE_OUT=$(MEASURE_DIR)/$(2).tsv MEASURE_STAGE
   $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit -log $(MEASURE_DIR)/$(2).log scripts/measure.tcl > /dev/null
 
 .PHONY: measure-floorplan measure-place measure-cts measure-final judge-test \
-  integration-figures figures-test
+  integration-figures figures-test power-test
 
 measure-floorplan: $(RESULTS)/2_floorplan.odb
 	@mkdir -p $(MEASURE_DIR)
@@ -32,6 +32,10 @@ measure-final: $(RESULTS)/6_final.odb
 # The judge fails on each bad figure file
 judge-test:
 	bash tests/checks/run.sh
+
+# The power figures script matches hand-worked figures and fails on each bad input
+power-test:
+	bash tests/checks/power.sh
 
 # Figures of the integration notes from the hand-off views: the committed
 # copies by default, or build/flow/views after a run, named by its run
