@@ -1,9 +1,10 @@
-// Crossings between cfg_clk and core_clk. A commit holds the shadow set in
-// commit_hold and flips commit_toggle; the core captures the held set into
-// committed when the synchronized toggle changes, and returns the toggle as
-// the acknowledge. Status runs the other way in a free-running loop: the core
-// holds a snapshot in stat_hold and flips stat_toggle, and the cfg side
-// captures it and returns the toggle, which starts the next snapshot.
+// Crossings between cfg_clk and core_clk. A commit flips commit_toggle; the
+// core captures the shadow set into committed when the synchronized toggle
+// changes, and returns the toggle as the acknowledge. ctl_regs takes no
+// request from the commit until its acknowledge, so the shadow set itself is
+// the held data of the crossing. Status runs the other way in a free-running
+// loop: the core holds a snapshot in stat_hold and flips stat_toggle, and the
+// cfg side captures it and returns the toggle, which starts the next snapshot.
 module cdc
   import phe_pkg::*;
 (
@@ -25,7 +26,6 @@ module cdc
 );
 
   // cfg side state
-  cfg_t  commit_hold;
   logic  commit_toggle;
   logic  commit_ack_sync;
   logic  commit_ack_seen;
@@ -40,12 +40,6 @@ module cdc
   logic  stat_ack_sync;
 
   // commit, cfg side
-  always_ff @(posedge cfg_clk) begin
-    if (commit_req) begin
-      commit_hold <= shadow;
-    end
-  end
-
   always_ff @(posedge cfg_clk) begin
     if (cfg_rst) begin
       commit_toggle <= 1'b0;
@@ -81,7 +75,7 @@ module cdc
 
   always_ff @(posedge core_clk) begin
     if (commit_toggle_sync != commit_ack_toggle) begin
-      committed <= commit_hold;
+      committed <= shadow;
     end
   end
 

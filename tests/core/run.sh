@@ -22,4 +22,7 @@ for c in ${CASES:-key2 key16 grid order2 partial workload}; do
   fi
   echo "$c: $r: $(grep -m1 '^results' "$out/$c.log")"
 done
+
+# every port, every cycle, against release 1.0
+bash tests/core/diff.sh || status=1
 exit $status

@@ -163,10 +163,11 @@ module ctl_tb;
   cfg_t  commit_hold_last;
   stat_t stat_hold_last;
 
-  // a held register changes only on a rising edge of its own clock
+  // a held register changes only on a rising edge of its own clock; the commit's
+  // held data is the shadow set
   always @(negedge cfg_clk) begin
-    if (u_cdc.commit_hold !== commit_hold_last) commit_hold_change = $realtime - CFG_HALF_PS;
-    commit_hold_last = u_cdc.commit_hold;
+    if (shadow !== commit_hold_last) commit_hold_change = $realtime - CFG_HALF_PS;
+    commit_hold_last = shadow;
   end
 
   always @(negedge core_clk) begin
@@ -178,7 +179,7 @@ module ctl_tb;
     if (powered && !core_rst && u_cdc.commit_toggle_sync != u_cdc.commit_ack_toggle) begin
       if ($realtime - commit_hold_change < shortest_commit_hold) shortest_commit_hold = $realtime - commit_hold_change;
       if ($realtime - commit_hold_change < 2 * 2 * CORE_HALF_PS) begin
-        $display("BENCH FAIL commit_hold changed %0t ps before its capture", $realtime - commit_hold_change);
+        $display("BENCH FAIL shadow set changed %0t ps before its capture", $realtime - commit_hold_change);
         errors++;
       end
     end
