@@ -114,6 +114,8 @@ module key_norm
   logic [1:0]  key_gclk;
   logic [1:0]  cfg_en;
   logic [1:0]  cfg_gclk;
+  logic        norm_en;
+  logic        norm_gclk;
   logic [15:0] sample;
   logic        in_key;
   logic        call;
@@ -253,12 +255,14 @@ module key_norm
     end
   end
 
-  // datapath clock gates: arithmetic, each key beat, each bank set
+  // datapath clock gates: arithmetic, each key beat, each bank set, the
+  // normalizing group's set
   assign gate_en = rst | ((state != S_BEAT0) & (state != S_BEAT1));
   assign key_en[0] = rst | ((state == S_BEAT0) & take);
   assign key_en[1] = rst | ((state == S_BEAT1) & take);
   assign cfg_en[0] = rst | (group_start & ~bank);
   assign cfg_en[1] = rst | (group_start & bank);
+  assign norm_en = rst | group_start;
 
   clk_gate u_gate (
     .clk(clk),
@@ -266,6 +270,25 @@ module key_norm
     .scan_en(scan_en),
     .gclk(gclk)
   );
+
+  clk_gate u_norm_gate (
+    .clk(clk),
+    .en(norm_en),
+    .scan_en(scan_en),
+    .gclk(norm_gclk)
+  );
+
+  // The key calls and the IE estimate are read only for the bank that is
+  // being normalized (here and in the trial caller's initial calls), and one
+  // group is normalized at a time, so one copy serves both banks. The bank
+  // sets hold what the fit reads: key length, bounds and flow order.
+  logic [15:0] norm_key_calls;
+  logic [13:0] norm_ie_est;
+
+  always_ff @(posedge norm_gclk) begin
+    norm_key_calls <= committed.key_calls;
+    norm_ie_est <= committed.ie_est;
+  end
 
   for (genvar i = 0; i < 2; i++) begin : g_gate
     clk_gate u_key_gate (
@@ -290,9 +313,17 @@ module key_norm
     end
 
     always_ff @(posedge cfg_gclk[i]) begin
-      cfg_q <= committed;
+      cfg_q.key_len <= committed.key_len;
+      cfg_q.cf_lo <= committed.cf_lo;
+      cfg_q.cf_hi <= committed.cf_hi;
+      cfg_q.ie_lo <= committed.ie_lo;
+      cfg_q.ie_hi <= committed.ie_hi;
+      cfg_q.cf_est <= committed.cf_est;
+      cfg_q.flow_order <= committed.flow_order;
     end
 
+    assign cfg_q.key_calls = norm_key_calls;
+    assign cfg_q.ie_est = norm_ie_est;
     assign key_buf[8 * i +: 8] = beat_q;
     assign bank_cfg[i] = cfg_q;
   end
