@@ -132,17 +132,18 @@ module res_fmt (
 
       logic [15:0] offset_q;
       logic [15:0] gain_q;
-      logic [3:0]  status_q;
+      logic        clamp_q;
 
+      // a well's status from key_norm is GAIN_CLAMP in bit 0 alone
       always_ff @(posedge entry_gclk) begin
         offset_q <= info_offset;
         gain_q <= info_gain;
-        status_q <= info_status;
+        clamp_q <= info_status[0];
       end
 
       assign offset_mem[b][w] = offset_q;
       assign gain_mem[b][w] = gain_q;
-      assign status_mem[b][w] = status_q;
+      assign status_mem[b][w] = {3'd0, clamp_q};
     end
   end
 
