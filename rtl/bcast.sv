@@ -1,10 +1,11 @@
 // Slot broadcast to the lanes: one (flow, well) slot a cycle, 512 a pass.
 // While round r issues, the NSM and TCM words of round r + 1 are fetched into
-// a second buffer, so a pass runs back to back after one fetch round. Each
-// well's last five incorporated homopolymers rotate through an eight-entry
-// history, from which the bin selects and lengths of the slot are decoded.
-// The slot leaves from one source register per signal and then one registered
-// clone per lane.
+// the same buffers, each half landing in the cycle that its last slot of round
+// r leaves, so a pass runs back to back after one fetch round. Each well's
+// last five incorporated homopolymers rotate through an eight-entry history,
+// from which the bin selects and lengths of the slot are decoded. The slot
+// leaves from one source register per signal and then one registered copy:
+// per lane for the valid and the well, shared by the lanes for the rest.
 module bcast
   import phe_pkg::*;
 #(
@@ -86,16 +87,18 @@ module bcast
     end
   end
 
-  // fetch requests for the next round
+  // Fetch requests for the next round. A request at phase p lands at the end
+  // of phase p + 3 (RD_LAT = 2): NSM wells 0 to 3 at phase 0, wells 4 to 7 at
+  // phase 4, and the TCM word of two flows at phase 4 of an even round, so
+  // each half is overwritten in the cycle that reads its last well.
   logic       nsm_req;
   logic       tcm_req;
   logic [RD_LAT-1:0] nsm_tag;
-  logic [RD_LAT-1:1] nsm_tag_half;
   logic              tcm_bank;
   logic [RD_LAT-1:0] tcm_tag;
 
-  assign nsm_req = fetching && (phase[2:1] == 2'd0);
-  assign tcm_req = fetching && (phase == 3'd2) && !round[0];
+  assign nsm_req = fetching && (phase[1:0] == 2'd0);
+  assign tcm_req = fetching && (phase == 3'd4) && !round[0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -112,7 +115,7 @@ module bcast
   // Equal registers are merged by synthesis and left the RTL with free copies
   // (sign-off rtl, run 6), so none is written twice here.
   always_ff @(posedge clk) begin
-    nsm_raddr <= {round[5:0], phase[0]};
+    nsm_raddr <= {round[5:0], phase[2]};
     tcm_bank <= bank;
   end
 
@@ -129,37 +132,29 @@ module bcast
     end
   end
 
-  // The half select one cycle after the address is bit 0 of the well that
-  // the lane clones hold in that cycle (both are phase[0] two cycles back),
-  // so the tag's first stage is lane 0's clone.
-  always_ff @(posedge clk) begin
-    nsm_tag_half <= (RD_LAT-1)'({nsm_tag_half, slot_well[0][0]});
-  end
-
-  logic [7:0][15:0] meas_next;
-  logic [7:0][15:0] meas_cur;
-  logic [63:0]      call_next;
-  logic [63:0]      call_cur;
+  // A word lands at phase 3 (wells 0 to 3) or phase 7 (wells 4 to 7)
+  logic [7:0][15:0] meas;
+  logic [63:0]      calls;
   logic [1:0]       nuc_cur;
   logic [1:0]       nuc_prev;
   logic [127:0]     flow_order;
+  logic             land_high;
 
   assign flow_order = bank_cfg[bank].flow_order;
+  assign land_high = phase[2];
 
   always_ff @(posedge clk) begin
     if (nsm_tag[RD_LAT-1]) begin
-      if (nsm_tag_half[RD_LAT-1]) begin
-        meas_next[7:4] <= nsm_rdata[bank];
+      if (land_high) begin
+        meas[7:4] <= nsm_rdata[bank];
       end else begin
-        meas_next[3:0] <= nsm_rdata[bank];
+        meas[3:0] <= nsm_rdata[bank];
       end
     end
     if (tcm_tag[RD_LAT-1]) begin
-      call_next <= tcm_rdata;
+      calls <= tcm_rdata;
     end
     if (run && (phase == 3'd7)) begin
-      meas_cur <= meas_next;
-      call_cur <= call_next;
       nuc_cur <= flow_order[2*round[5:0] +: 2];
       nuc_prev <= nuc_cur;
     end
@@ -174,7 +169,7 @@ module bcast
   logic [11:0]      sel;
   logic [23:0]      len;
 
-  assign call = call_cur[{issue_flow[0], phase, 2'b00} +: 4];
+  assign call = calls[{issue_flow[0], phase, 2'b00} +: 4];
   assign adv = call != 4'd0;
 
   // flow 0 starts from an empty history
@@ -211,7 +206,6 @@ module bcast
   logic        src_mark;
   logic        src_end;
   logic [2:0]  src_well;
-  logic [2:1]  src_well_hi;
   logic [5:0]  src_flow;
   logic [15:0] src_meas;
   logic [11:0] src_sel;
@@ -236,63 +230,74 @@ module bcast
   end
 
   always_ff @(posedge clk) begin
-    src_well_hi <= phase[2:1];
+    src_well <= phase;
     src_flow <= issue_flow;
-    src_meas <= meas_cur[phase];
+    src_meas <= meas[phase];
     src_sel_hi <= sel[11:2];
     src_len <= len;
     src_adv <= adv;
   end
 
-  // Bit 0 of the source well is nsm_raddr[0] (both phase[0] of the cycle
-  // before), and bin 0's select follows adv alone: those bits take the
-  // registers that already hold them.
-  assign src_well = {src_well_hi, nsm_raddr[0]};
+  // bin 0's select follows adv alone: it takes the register that holds adv
   assign src_sel = {src_sel_hi, src_adv ? SEL_EXT : SEL_NONE};
 
-  // clone per lane
+  // The valid and the well drive 16 and 11 loads in each lane (the bins,
+  // the lane's gate and sideband, the rate table's well selects), so each
+  // lane gets its own copy. Every other field drives one load a lane, and
+  // one copy serves all lanes within the 24-load limit.
   for (genvar l = 0; l < LANES; l++) begin : gen_clone
     (* keep *) logic        cl_valid;
-    (* keep *) logic        cl_first;
-    (* keep *) logic        cl_last;
     (* keep *) logic [2:0]  cl_well;
-    (* keep *) logic [5:0]  cl_flow;
-    (* keep *) logic [15:0] cl_meas;
-    (* keep *) logic [11:0] cl_sel;
-    (* keep *) logic [23:0] cl_len;
-    (* keep *) logic        cl_adv;
 
     always_ff @(posedge clk) begin
       if (rst) begin
         cl_valid <= 1'b0;
-        cl_first <= 1'b0;
-        cl_last <= 1'b0;
       end else begin
         cl_valid <= src_valid;
-        cl_first <= src_first;
-        cl_last <= src_last;
       end
     end
 
     always_ff @(posedge clk) begin
       cl_well <= src_well;
-      cl_flow <= src_flow;
-      cl_meas <= src_meas;
-      cl_sel <= src_sel;
-      cl_len <= src_len;
-      cl_adv <= src_adv;
     end
 
     assign slot_valid[l] = cl_valid;
-    assign slot_first[l] = cl_first;
-    assign slot_last[l] = cl_last;
     assign slot_well[l] = cl_well;
-    assign slot_flow[l] = cl_flow;
-    assign slot_meas[l] = cl_meas;
-    assign slot_sel[l] = cl_sel;
-    assign slot_len[l] = cl_len;
-    assign slot_adv[l] = cl_adv;
   end
+
+  (* keep *) logic        slot_first_q;
+  (* keep *) logic        slot_last_q;
+  (* keep *) logic [5:0]  slot_flow_q;
+  (* keep *) logic [15:0] slot_meas_q;
+  (* keep *) logic [11:0] slot_sel_q;
+  (* keep *) logic [23:0] slot_len_q;
+  (* keep *) logic        slot_adv_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_first_q <= 1'b0;
+      slot_last_q <= 1'b0;
+    end else begin
+      slot_first_q <= src_first;
+      slot_last_q <= src_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slot_flow_q <= src_flow;
+    slot_meas_q <= src_meas;
+    slot_sel_q <= src_sel;
+    slot_len_q <= src_len;
+    slot_adv_q <= src_adv;
+  end
+
+  assign slot_first = {LANES{slot_first_q}};
+  assign slot_last = {LANES{slot_last_q}};
+  assign slot_flow = {LANES{slot_flow_q}};
+  assign slot_meas = {LANES{slot_meas_q}};
+  assign slot_sel = {LANES{slot_sel_q}};
+  assign slot_len = {LANES{slot_len_q}};
+  assign slot_adv = {LANES{slot_adv_q}};
 
   // marker on lane 0, pass end one cycle after the last slot
   logic cl_end;
