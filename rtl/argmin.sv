@@ -1,8 +1,9 @@
 // Per-pass lane compare and per-well best point of the current grid level.
-// The lanes' final SSEs of one well arrive together; a registered pairwise tree
-// picks the lowest among the lanes that hold a grid point (ties to the lower
-// lane), and the last stage replaces the well's best only on a strictly lower
-// SSE, so across passes a tie stays with the earlier point.
+// The lanes' final SSEs of one well arrive together, in well order, eight a
+// pass; a registered pairwise tree picks the lowest among the lanes that hold
+// a grid point (ties to the lower lane), and the last stage replaces the
+// well's best only on a strictly lower SSE, so across passes a tie stays with
+// the earlier point. The tree starts from the lanes' own SSE registers.
 module argmin
   import phe_pkg::*;
 #(
@@ -32,35 +33,34 @@ module argmin
   localparam int LEAVES = 1 << LEVELS;
   localparam int IDX_W = LEVELS;
 
-  // tree nodes, level 0 holds the registered inputs
-  logic [LEVELS:0][LEAVES-1:0]             node_ok;
-  logic [LEVELS:0][LEAVES-1:0][31:0]       node_sse;
-  logic [LEVELS:0][LEAVES-1:0][IDX_W-1:0]  node_lane;
-  logic [LEVELS:0]                         stage_valid;
-  logic [LEVELS:0][2:0]                    stage_well;
+  // 64 flows of at most rne(65535^2, 8) stay below 2^30 (the lanes' SSE ring
+  // is 30 bits), so bits 31 and 30 of every SSE are 0 and are not stored
+  localparam int SSE_HELD = 30;
 
-  logic [7:0] best_set;
+  // tree nodes; level 0 is the lanes' SSE outputs, levels 1 to LEVELS are
+  // registers
+  logic [LEVELS:0][LEAVES-1:0]               node_ok;
+  logic [LEVELS:0][LEAVES-1:0][SSE_HELD-1:0] node_sse;
+  logic [LEVELS:0][LEAVES-1:0][IDX_W-1:0]    node_lane;
 
-  // input register
+  // One valid a cycle after the SSEs, then one a tree level: the tree's last
+  // level is valid in stage LEVELS - 1 and the busy flag keeps its LEVELS + 1
+  // cycles.
+  logic [LEVELS:0] stage_valid;
+  logic [7:0]      best_set;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      stage_valid[0] <= 1'b0;
+      stage_valid <= '0;
     end else begin
-      stage_valid[0] <= sse_valid && record;
+      stage_valid <= {stage_valid[LEVELS-1:0], sse_valid && record};
     end
-  end
-
-  always_ff @(posedge clk) begin
-    stage_well[0] <= sse_well;
   end
 
   for (genvar l = 0; l < LEAVES; l++) begin : gen_leaf
     if (l < LANES) begin : gen_used
-      always_ff @(posedge clk) begin
-        node_ok[0][l] <= lane_ok[l];
-        node_sse[0][l] <= sse[l];
-      end
-
+      assign node_ok[0][l] = lane_ok[l];
+      assign node_sse[0][l] = sse[l][SSE_HELD-1:0];
       assign node_lane[0][l] = IDX_W'(l);
     end else begin : gen_pad
       assign node_ok[0][l] = 1'b0;
@@ -72,18 +72,6 @@ module argmin
   // compare tree, one register level per tree level
   for (genvar v = 0; v < LEVELS; v++) begin : gen_level
     localparam int NODES = LEAVES >> (v + 1);
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        stage_valid[v + 1] <= 1'b0;
-      end else begin
-        stage_valid[v + 1] <= stage_valid[v];
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      stage_well[v + 1] <= stage_well[v];
-    end
 
     for (genvar n = 0; n < NODES; n++) begin : gen_node
       logic take_upper;
@@ -104,18 +92,30 @@ module argmin
     end
   end
 
+  // The wells come in order 0 to 7, eight a pass, so the well at the last
+  // level is a count of the valids there; a replay pass is not recorded and
+  // counts none.
+  logic [2:0] win_well;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      win_well <= '0;
+    end else if (stage_valid[LEVELS-1]) begin
+      win_well <= win_well + 3'd1;
+    end
+  end
+
   // per-well best
-  logic [31:0] win_sse;
-  logic [3:0]  win_k;
-  logic        win_ok;
-  logic [2:0]  win_well;
-  logic        replace;
+  logic [SSE_HELD-1:0]       win_sse;
+  logic [3:0]                win_k;
+  logic                      win_ok;
+  logic                      replace;
+  logic [7:0][SSE_HELD-1:0]  best_held;
 
   assign win_sse = node_sse[LEVELS][0];
   assign win_ok = node_ok[LEVELS][0];
-  assign win_well = stage_well[LEVELS];
   assign win_k = 4'(pass_base + 5'(node_lane[LEVELS][0]));
-  assign replace = stage_valid[LEVELS] && win_ok && (!best_set[win_well] || (win_sse < best_sse[win_well]));
+  assign replace = stage_valid[LEVELS-1] && win_ok && (!best_set[win_well] || (win_sse < best_held[win_well]));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -130,8 +130,12 @@ module argmin
   always_ff @(posedge clk) begin
     if (replace) begin
       best_k[win_well] <= win_k;
-      best_sse[win_well] <= win_sse;
+      best_held[win_well] <= win_sse;
     end
+  end
+
+  for (genvar w = 0; w < 8; w++) begin : gen_best
+    assign best_sse[w] = 32'(best_held[w]);
   end
 
   assign busy = |stage_valid;
