@@ -14,7 +14,6 @@ module argmin
 
   // lane results
   input  logic                    sse_valid,
-  input  logic [2:0]              sse_well,
   input  logic [LANES-1:0][31:0]  sse,
 
   // pass context

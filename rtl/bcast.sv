@@ -36,7 +36,6 @@ module bcast
   output logic [LANES-1:0]        slot_first,
   output logic [LANES-1:0]        slot_last,
   output logic [LANES-1:0][2:0]   slot_well,
-  output logic [LANES-1:0][5:0]   slot_flow,
   output logic [LANES-1:0][15:0]  slot_meas,
   output logic [LANES-1:0][11:0]  slot_sel,
   output logic [LANES-1:0][23:0]  slot_len,
@@ -206,7 +205,6 @@ module bcast
   logic        src_mark;
   logic        src_end;
   logic [2:0]  src_well;
-  logic [5:0]  src_flow;
   logic [15:0] src_meas;
   logic [11:0] src_sel;
   logic [11:2] src_sel_hi;
@@ -231,7 +229,6 @@ module bcast
 
   always_ff @(posedge clk) begin
     src_well <= phase;
-    src_flow <= issue_flow;
     src_meas <= meas[phase];
     src_sel_hi <= sel[11:2];
     src_len <= len;
@@ -267,7 +264,6 @@ module bcast
 
   (* keep *) logic        slot_first_q;
   (* keep *) logic        slot_last_q;
-  (* keep *) logic [5:0]  slot_flow_q;
   (* keep *) logic [15:0] slot_meas_q;
   (* keep *) logic [11:0] slot_sel_q;
   (* keep *) logic [23:0] slot_len_q;
@@ -284,7 +280,6 @@ module bcast
   end
 
   always_ff @(posedge clk) begin
-    slot_flow_q <= src_flow;
     slot_meas_q <= src_meas;
     slot_sel_q <= src_sel;
     slot_len_q <= src_len;
@@ -293,7 +288,6 @@ module bcast
 
   assign slot_first = {LANES{slot_first_q}};
   assign slot_last = {LANES{slot_last_q}};
-  assign slot_flow = {LANES{slot_flow_q}};
   assign slot_meas = {LANES{slot_meas_q}};
   assign slot_sel = {LANES{slot_sel_q}};
   assign slot_len = {LANES{slot_len_q}};

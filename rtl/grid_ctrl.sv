@@ -36,8 +36,6 @@ module grid_ctrl
   input  logic [LANES-1:0]        lane_busy,
   input  logic                    sse_valid,
   input  logic                    sig_valid,
-  input  logic [2:0]              sig_well,
-  input  logic [5:0]              sig_flow,
   input  logic [LANES-1:0][15:0]  sig,
   input  logic                    slot_mark,
   input  logic                    mark_back,
@@ -102,46 +100,35 @@ module grid_ctrl
 
   state_t state;
 
-  // arrival queue, entry 0 is the oldest
-  logic [1:0]      q_valid;
-  logic [1:0]      q_bank;
-  logic [1:0][7:0] q_mask;
-  logic            pop;
+  // Arrival queue of one entry. A group starts only in a free bank, and a
+  // bank is freed in the cycle before the waiting group is popped, so a third
+  // group is never ready while one waits: group_ready never meets a full
+  // entry that is not being popped.
+  logic       q_valid;
+  logic       q_bank;
+  logic [7:0] q_mask;
+  logic       pop;
 
-  assign pop = (state == S_IDLE) && q_valid[0];
+  assign pop = (state == S_IDLE) && q_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      q_valid <= '0;
-    end else begin
-      if (pop) begin
-        q_valid <= {1'b0, q_valid[1]};
-      end
-      if (group_ready) begin
-        if (pop ? q_valid[1] : q_valid[0]) begin
-          q_valid[1] <= 1'b1;
-        end else begin
-          q_valid[0] <= 1'b1;
-        end
-      end
+      q_valid <= 1'b0;
+    end else if (group_ready) begin
+      q_valid <= 1'b1;
+    end else if (pop) begin
+      q_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pop) begin
-      q_bank[0] <= q_bank[1];
-      q_mask[0] <= q_mask[1];
-    end
     if (group_ready) begin
-      if (pop ? q_valid[1] : q_valid[0]) begin
-        q_bank[1] <= group_bank;
-        q_mask[1] <= group_mask;
-      end else begin
-        q_bank[0] <= group_bank;
-        q_mask[0] <= group_mask;
-      end
+      q_bank <= group_bank;
+      q_mask <= group_mask;
     end
   end
+
+  a_queue: assert property (@(posedge clk) disable iff (rst) group_ready |-> !q_valid || pop);
 
   // group context
   logic        bank;
@@ -161,13 +148,17 @@ module grid_ctrl
 
   always_ff @(posedge clk) begin
     if (pop) begin
-      bank <= q_bank[0];
-      mask <= q_mask[0];
+      bank <= q_bank;
+      mask <= q_mask;
     end
   end
 
-  // step0 = floor((hi - lo) / 3), one quotient bit a cycle
+  // step0 = floor((hi - lo) / 3), one quotient bit a cycle. No sweep runs
+  // from the group's pop to div_last, so the step registers hold the
+  // dividend and the quotient bits meanwhile.
   logic [3:0]  div_cnt;
+  logic [13:0] step_cf;
+  logic [13:0] step_ie;
   logic [13:0] div_cf;
   logic [13:0] div_ie;
   logic [1:0]  rem_cf;
@@ -179,7 +170,9 @@ module grid_ctrl
   logic        div_last;
   cfg_t        head_cfg;
 
-  assign head_cfg = bank_cfg[q_bank[0]];
+  assign head_cfg = bank_cfg[q_bank];
+  assign div_cf = step_cf;
+  assign div_ie = step_ie;
   assign part_cf = {rem_cf, div_cf[13]};
   assign part_ie = {rem_ie, div_ie[13]};
   assign step0_cf = {div_cf[12:0], part_cf >= 3'd3};
@@ -191,14 +184,10 @@ module grid_ctrl
       div_cnt <= '0;
       rem_cf <= '0;
       rem_ie <= '0;
-      div_cf <= head_cfg.cf_hi - head_cfg.cf_lo;
-      div_ie <= head_cfg.ie_hi - head_cfg.ie_lo;
     end else if (state == S_DIV) begin
       div_cnt <= div_cnt + 4'd1;
       rem_cf <= (part_cf >= 3'd3) ? 2'(part_cf - 3'd3) : part_cf[1:0];
       rem_ie <= (part_ie >= 3'd3) ? 2'(part_ie - 3'd3) : part_ie[1:0];
-      div_cf <= step0_cf;
-      div_ie <= step0_ie;
     end
   end
 
@@ -224,11 +213,9 @@ module grid_ctrl
     end
   end
 
-  // per-well centres and steps
+  // per-well centres
   logic [7:0][13:0] center_cf;
   logic [7:0][13:0] center_ie;
-  logic [13:0]      step_cf;
-  logic [13:0]      step_ie;
 
   // stage 0: centres and lane points of the well
   logic                   p0_valid;
@@ -348,8 +335,13 @@ module grid_ctrl
     end
   end
 
+  // steps: the divider's dividend and quotient until div_last, then the
+  // level's step
   always_ff @(posedge clk) begin
-    if (div_last) begin
+    if (state == S_IDLE) begin
+      step_cf <= head_cfg.cf_hi - head_cfg.cf_lo;
+      step_ie <= head_cfg.ie_hi - head_cfg.ie_lo;
+    end else if (state == S_DIV) begin
       step_cf <= step0_cf;
       step_ie <= step0_ie;
     end else if ((state == S_CENTER) && sw_done && !level[1]) begin
@@ -393,7 +385,7 @@ module grid_ctrl
     end else begin
       case (state)
         S_IDLE: begin
-          if (q_valid[0]) begin
+          if (q_valid) begin
             state <= S_DIV;
           end
         end
@@ -509,17 +501,29 @@ module grid_ctrl
     end
   end
 
+  // A pass's 512 signals leave lane 0 in slot order, flow t >> 3 of well
+  // t & 7, so their count is the slot {flow, well} and its top bit the bank.
+  logic [8:0] sig_slot;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      rsm_we <= '0;
-    end else begin
-      rsm_we[0] <= sig_valid && replay && !sig_flow[5];
-      rsm_we[1] <= sig_valid && replay && sig_flow[5];
+      sig_slot <= '0;
+    end else if (sig_valid) begin
+      sig_slot <= sig_slot + 9'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    rsm_waddr <= {sig_flow[4:0], sig_well};
+    if (rst) begin
+      rsm_we <= '0;
+    end else begin
+      rsm_we[0] <= sig_valid && replay && !sig_slot[8];
+      rsm_we[1] <= sig_valid && replay && sig_slot[8];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rsm_waddr <= sig_slot[7:0];
     rsm_wdata <= 64'(sig_narrow);
   end
 
@@ -564,7 +568,7 @@ module grid_ctrl
     end
   end
 
-  assign busy = (state != S_IDLE) || q_valid[0];
+  assign busy = (state != S_IDLE) || q_valid;
 
   // loop round trip of lane 0's marker, stage 0 back to stage 0
   logic       lat_run;

@@ -323,7 +323,6 @@ module phe_engine
   logic [LANES-1:0]       slot_first;
   logic [LANES-1:0]       slot_last;
   logic [LANES-1:0][2:0]  slot_well;
-  logic [LANES-1:0][5:0]  slot_flow;
   logic [LANES-1:0][15:0] slot_meas;
   logic [LANES-1:0][11:0] slot_sel;
   logic [LANES-1:0][23:0] slot_len;
@@ -349,7 +348,6 @@ module phe_engine
     .slot_first(slot_first),
     .slot_last(slot_last),
     .slot_well(slot_well),
-    .slot_flow(slot_flow),
     .slot_meas(slot_meas),
     .slot_sel(slot_sel),
     .slot_len(slot_len),
@@ -364,15 +362,14 @@ module phe_engine
   logic [LANES-1:0][13:0] rate_cf;
   logic [LANES-1:0][13:0] rate_ie;
   logic [LANES-1:0]       sse_valid;
-  logic [LANES-1:0][2:0]  sse_well;
   logic [LANES-1:0][31:0] sse;
   logic [LANES-1:0]       sig_valid;
-  logic [LANES-1:0][2:0]  sig_well;
-  logic [LANES-1:0][5:0]  sig_flow;
   logic [LANES-1:0][15:0] sig;
   logic [LANES-1:0]       lane_busy;
   logic [LANES-1:0]       mark_back;
 
+  // Slots run in a fixed order, so argmin and grid_ctrl count the wells and
+  // flows of the lanes' results; the lanes' flow and well sideband is unused.
   for (genvar l = 0; l < LANES; l++) begin : gen_lane
     lane u_lane (
       .clk(core_clk),
@@ -383,7 +380,7 @@ module phe_engine
       .slot_first(slot_first[l]),
       .slot_last(slot_last[l]),
       .slot_well(slot_well[l]),
-      .slot_flow(slot_flow[l]),
+      .slot_flow(6'd0),
       .slot_meas(slot_meas[l]),
       .slot_sel(slot_sel[l]),
       .slot_len(slot_len[l]),
@@ -394,11 +391,11 @@ module phe_engine
       .rate_cf(rate_cf[l]),
       .rate_ie(rate_ie[l]),
       .sse_valid(sse_valid[l]),
-      .sse_well(sse_well[l]),
+      .sse_well(),
       .sse(sse[l]),
       .sig_valid(sig_valid[l]),
-      .sig_well(sig_well[l]),
-      .sig_flow(sig_flow[l]),
+      .sig_well(),
+      .sig_flow(),
       .sig(sig[l]),
       .busy(lane_busy[l]),
       .mark_back(mark_back[l])
@@ -420,7 +417,6 @@ module phe_engine
     .clk(core_clk),
     .rst(core_rst),
     .sse_valid(sse_valid[0]),
-    .sse_well(sse_well[0]),
     .sse(sse),
     .level_start(level_start),
     .pass_base(pass_base),
@@ -465,8 +461,6 @@ module phe_engine
     .lane_busy(lane_busy),
     .sse_valid(sse_valid[0]),
     .sig_valid(sig_valid[0]),
-    .sig_well(sig_well[0]),
-    .sig_flow(sig_flow[0]),
     .sig(sig),
     .slot_mark(slot_mark),
     .mark_back(mark_back[0]),
