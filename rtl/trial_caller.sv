@@ -51,12 +51,12 @@ module trial_caller
 );
 
   localparam int W = (LANES <= 4) ? 16 : 64 / LANES;
+  localparam int LANE_W = (LANES > 1) ? $clog2(LANES) : 1;
 
   // initial call, stage 1: flow factor 2^14 + f * ie_est
   logic        s1_valid;
   logic        s1_bank;
   logic [2:0]  s1_well;
-  logic [5:0]  s1_flow;
   logic [15:0] s1_m;
   logic [19:0] s1_factor;
   logic        s1_key;
@@ -86,10 +86,17 @@ module trial_caller
     end
   end
 
+  // A well's 64 samples share bank and slot, and the next well's first sample
+  // follows more than 80 cycles after the last (key sums, means, divide), so
+  // the sample's bank and slot held from its norm_valid serve all four stages.
   always_ff @(posedge clk) begin
-    s1_bank <= norm_bank;
-    s1_well <= norm_well;
-    s1_flow <= norm_flow;
+    if (norm_valid) begin
+      s1_bank <= norm_bank;
+      s1_well <= norm_well;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     s1_m <= norm_m;
     s1_key <= {1'b0, norm_flow} < {2'b00, norm_cfg.key_len};
     s1_key_call <= norm_cfg.key_calls[norm_flow[3:0]];
@@ -98,9 +105,6 @@ module trial_caller
 
   // stage 2: three partial products
   logic              s2_valid;
-  logic              s2_bank;
-  logic [2:0]        s2_well;
-  logic [5:0]        s2_flow;
   logic              s2_key;
   logic              s2_key_call;
   logic signed [23:0] s2_pp0;
@@ -116,9 +120,6 @@ module trial_caller
   end
 
   always_ff @(posedge clk) begin
-    s2_bank <= s1_bank;
-    s2_well <= s1_well;
-    s2_flow <= s1_flow;
     s2_key <= s1_key;
     s2_key_call <= s1_key_call;
     s2_pp0 <= $signed(s1_m) * $signed({1'b0, s1_factor[6:0]});
@@ -128,9 +129,6 @@ module trial_caller
 
   // stage 3: product sum
   logic              s3_valid;
-  logic              s3_bank;
-  logic [2:0]        s3_well;
-  logic [5:0]        s3_flow;
   logic              s3_key;
   logic              s3_key_call;
   logic signed [36:0] s3_prod;
@@ -144,13 +142,14 @@ module trial_caller
   end
 
   always_ff @(posedge clk) begin
-    s3_bank <= s2_bank;
-    s3_well <= s2_well;
-    s3_flow <= s2_flow;
     s3_key <= s2_key;
     s3_key_call <= s2_key_call;
     s3_prod <= 37'(s2_pp0) + (37'(s2_pp1) <<< 7) + (37'(s2_pp2) <<< 14);
   end
+
+  // a sample in flight keeps its well's bank and slot
+  a_held: assert property (@(posedge clk) disable iff (rst)
+    norm_valid && (s1_valid || s2_valid || s3_valid) |-> (norm_bank == s1_bank) && (norm_well == s1_well));
 
   // stage 4: round at 26 bits, saturate to a call; key flows take the known call
   logic signed [10:0] s3_quot;
@@ -178,17 +177,25 @@ module trial_caller
     end
   end
 
+  // key_norm numbers its samples' flows by their count since reset, modulo
+  // 64; the same count of stage 3's samples is the flow of the write
+  logic [5:0] s3_flow;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       init_we <= 1'b0;
+      s3_flow <= '0;
     end else begin
       init_we <= s3_valid;
+      if (s3_valid) begin
+        s3_flow <= s3_flow + 6'd1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    init_addr <= {s3_bank, s3_flow[5:1]};
-    init_field <= {s3_flow[0], s3_well};
+    init_addr <= {s1_bank, s3_flow[5:1]};
+    init_field <= {s3_flow[0], s1_well};
     init_call <= s3_call;
   end
 
@@ -196,7 +203,7 @@ module trial_caller
   logic        rc_active;
   logic        rc_issuing;
   logic        rc_bank;
-  logic [7:0][2:0] rc_lane;
+  logic [7:0][LANE_W-1:0] rc_lane;
   logic [8:0]  rc_idx;
   logic [5:0]  rc_flow;
   logic [2:0]  rc_well;
@@ -234,7 +241,9 @@ module trial_caller
   always_ff @(posedge clk) begin
     if (recall_start) begin
       rc_bank <= recall_bank;
-      rc_lane <= recall_lane;
+      for (int w = 0; w < 8; w++) begin
+        rc_lane[w] <= recall_lane[w][LANE_W-1:0];
+      end
     end
   end
 
@@ -268,10 +277,11 @@ module trial_caller
   assign tcm_raddr = {tcm_bank, nsm_raddr[6:2]};
   assign rsm_addr = {nsm_raddr[5:0], rsm_well_lo};
 
-  // request tags until the read data returns
+  // Request tags until the read data returns. Items are issued in index
+  // order from 0 and every request returns, so the item of a return is the
+  // count of returns since recall_start.
   logic [RD_LAT-1:0]       tag_valid;
-  logic [RD_LAT-1:0][8:0]  tag_idx;
-  logic [8:0]              req_idx;
+  logic [8:0]              rd_idx;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -282,10 +292,11 @@ module trial_caller
   end
 
   always_ff @(posedge clk) begin
-    if (rc_issue) begin
-      req_idx <= rc_idx;
+    if (rst || recall_start) begin
+      rd_idx <= '0;
+    end else if (tag_valid[RD_LAT-1]) begin
+      rd_idx <= rd_idx + 9'd1;
     end
-    tag_idx <= (RD_LAT * 9)'({tag_idx, req_idx});
   end
 
   // select the winner's signal, the measurement and the old call
@@ -294,10 +305,8 @@ module trial_caller
   logic [W-1:0] x_sig;
   logic [15:0] x_meas;
   logic [3:0]  x_call;
-  logic [8:0]  rd_idx;
   logic [63:0] rd_rsm;
 
-  assign rd_idx = tag_idx[RD_LAT-1];
   assign rd_rsm = rsm_rdata[rd_idx[8]];
 
   always_ff @(posedge clk) begin
