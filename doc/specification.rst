@@ -259,10 +259,10 @@ Known limitations
   the same reason (64 squares stay below 2^30).
 - Masked slots of a partial group are recalled with the rest; no result
   leaves for them.
-- The second entry of ``grid_ctrl``'s ready queue is never written: a group
-  starts only in a free bank, and a bank is freed one cycle before the waiting
-  group is popped, so a third group is never ready. Its write condition is
-  unreachable from the ports.
+- ``grid_ctrl``'s arrival queue holds one group: a group starts only in a
+  free bank, and a bank is freed one cycle before the waiting group is popped,
+  so a third group is never ready while one waits. An assertion in
+  ``grid_ctrl`` checks it on every bench run.
 - A lane's clock gate is checked quiet while the lane is idle in the lane unit
   bench only; the top bench sees no port effect of a gate left open.
 
@@ -393,7 +393,7 @@ through a tag of ``RD_LAT`` = 2 stages. With the enable registered at edge
 ``n``, the macro reads at edge ``n + 1``, the wrapper registers the macro
 output at edge ``n + 2``, and the reader takes the wrapper's output at edge
 ``n + 3``, when the tag's last stage is 1. Every other cycle of the wrapper's
-output is ignored: ``bcast`` loads ``meas_next`` and ``call_next`` only under
+output is ignored: ``bcast`` loads its measurement and call buffers only under
 its tags, and ``trial_caller`` uses ``x_meas``, ``x_sig`` and ``x_call`` only
 under ``x_valid``.
 
@@ -440,13 +440,29 @@ data. A pass issues its 64 rounds back to back; bubbles fill the rounds between
 passes.
 
 Broadcast: the measured signal, the bin selects, lengths and advance, and the
-stall leave ``bcast`` from one source register each, pass one registered clone
-per lane, then one per bin group inside the lane, each copy driving at most 24
-loads after placement. Clones carry ``keep``. Each lane holds the eight wells'
+stall leave ``bcast`` from one source register each and pass one registered
+copy, then one per bin group inside the lane, each copy driving at most 24
+loads after placement. The valid (the stall) and the well drive 16 and 11
+loads in every lane, so each lane gets its own copy of them. The measured
+signal, selects, lengths, advance and the first and last flags drive one load
+a lane, so one copy serves all lanes (four loads with the scan link). Clones
+carry ``keep``. Each lane holds the eight wells'
 rate pairs as radix-4 Booth digits in its own table, encoded when written. The
 clone stage holds three one-hot copies of the slot's well for each table (one
 a digit field), which select the pair, and each bin takes its digits (IE, CF
 or none) into stage 0.
+
+Fetch: ``bcast`` keeps one 128-bit measurement buffer and one 64-bit call
+buffer. Round ``r`` of a pass fetches flow ``r`` while it issues flow
+``r - 1``. The NSM reads of wells 0 to 3 and 4 to 7 are requested at phases 0
+and 4 and land at the end of phases 3 and 7, in the cycle that issues the
+last well of the half they replace. The TCM word of flows ``r`` and ``r + 1``
+is requested at phase 4 of an even round and lands at the end of phase 7.
+
+The slot order is fixed, so the results need no sideband: ``argmin`` counts
+lane 0's final SSEs to find the well (eight a recorded pass), and
+``grid_ctrl`` counts lane 0's simulated signals to find the RSM address
+``{flow[4:0], well}`` and bank ``flow[5]`` (512 a pass).
 
 Clocks, resets and modes
 ------------------------
@@ -503,6 +519,11 @@ acknowledge, core to cfg    two-flop synchronizer    one ``core_clk`` period
 status toggle, core to cfg  two-flop synchronizer    one ``core_clk`` period
 status data, core to cfg    qualified by the toggle  one ``core_clk`` period, held stable
 ==========================  =======================  ======================================
+
+The commit data is the shadow set itself. ``ctl_regs`` takes no request from
+the commit write until its acknowledge, which returns only after the core has
+captured the set, so the shadow set stays stable through the crossing. The
+status data is held in ``stat_hold`` on the core side.
 
 Loop latency measurement
 ------------------------

@@ -37,8 +37,9 @@ Slot bundle, ``bcast`` to ``lane``
 ----------------------------------
 
 ``bcast`` presents one slot a cycle to every lane, from its clone-stage-1
-registers (one copy per lane). Slot ``t`` of a pass is flow ``t >> 3`` of well
-``t & 7``. A bubble has ``slot_valid`` = 0 (the stall).
+registers: one copy per lane of ``slot_valid`` and ``slot_well``, one copy
+shared by the lanes of every other field. Slot ``t`` of a pass is flow
+``t >> 3`` of well ``t & 7``. A bubble has ``slot_valid`` = 0 (the stall).
 
 =================  =====  ===========================================
 signal             width  meaning
@@ -47,7 +48,7 @@ signal             width  meaning
 ``slot_first``     1      flow 0: start from ``{0xFFFF, 0 x5}``
 ``slot_last``      1      flow 63: SSE final after this slot
 ``slot_well``      3      well slot
-``slot_flow``      6      flow
+``slot_flow``      6      flow; tied to 0 in ``phe_engine``, which does not use ``sig_flow``
 ``slot_meas``      16     ``m``, Q4.12
 ``slot_sel``       12     ``sel[k]`` in bits ``2k +: 2``
 ``slot_len``       24     ``len[k]`` in bits ``4k +: 4``
@@ -81,14 +82,17 @@ slot bundle        in          as above
 =================  ===  =====  ===================================================
 
 All lanes are identical and run in lockstep, so their ``sse_valid`` and
-``sig_valid`` rise together. The latency from a slot at the lane input to its
+``sig_valid`` rise together. ``phe_engine`` leaves ``sse_well``, ``sig_well``
+and ``sig_flow`` unconnected: the results come in slot order, and ``argmin``
+and ``grid_ctrl`` count them. The latency from a slot at the lane input to its
 ``sig_valid`` and ``sse_valid`` is fixed (the lane documents it as a
 localparam ``SIG_LATENCY`` and ``SSE_LATENCY``).
 
 ``argmin`` ports
 ----------------
 
-``sse_valid``, ``sse_well`` from lane 0 and ``sse[LANES]`` from all lanes in;
+``sse_valid`` from lane 0 and ``sse[LANES]`` from all lanes in (the tree
+starts from the lanes' SSE registers; bits 31 and 30 are 0 and are not used);
 from ``grid_ctrl``: ``level_start`` (pulse: reset every well's best),
 ``pass_base`` (``q * LANES``, 5 bits), ``lane_ok[LANES]`` (``k < 16``),
 ``record`` (1 in grid passes, 0 in the replay). Out: ``best_k[8]`` (4 bits),
@@ -122,10 +126,14 @@ before it is counted.
 Configuration and bank interfaces
 ---------------------------------
 
-``cdc`` delivers ``cfg_t committed`` and ``configured`` (1 once a commit has
-arrived) on ``core_clk``. ``key_norm`` copies ``committed`` into
-``bank_cfg[b]`` when it starts the first well of a group in bank ``b``, and
-exports ``bank_cfg[2]``.
+``cdc`` captures the shadow set from ``ctl_regs`` and delivers ``cfg_t
+committed`` and ``configured`` (1 once a commit has arrived) on ``core_clk``.
+``key_norm`` copies ``committed`` into ``bank_cfg[b]`` when it starts the
+first well of a group in bank ``b``, and exports ``bank_cfg[2]``. The key
+length, bounds and flow order are held per bank. The key calls and the IE
+estimate are read only for the bank being normalized, so one copy, taken at
+every group start, stands in both entries; a unit may read them only for
+``norm_bank``.
 
 ``key_norm`` to ``grid_ctrl``: ``group_ready`` (pulse), ``group_bank``,
 ``group_mask[8]`` (unmasked slots). ``grid_ctrl`` to ``key_norm``:
@@ -136,7 +144,8 @@ hand-off are done and it may take the next group. Both banks start free.
 ``nsm_wdata`` 64, ``nsm_wmask`` 64) and streams each normalized sample to
 ``trial_caller`` (``norm_valid``, ``norm_bank``, ``norm_well``, ``norm_flow``,
 ``norm_m``). It gives ``res_fmt`` per well ``info_valid``, ``info_bank``,
-``info_well``, ``info_offset`` 16, ``info_gain`` 16, ``info_status`` 4.
+``info_well``, ``info_offset`` 16, ``info_gain`` 16, ``info_status`` 4 (bit 0
+``GAIN_CLAMP``, bits 3 to 1 are 0; ``res_fmt`` stores bit 0 alone).
 
 ``trial_caller`` writes TCM (``tcm_we``, ``tcm_addr`` 6, ``tcm_wdata`` 64,
 ``tcm_wmask`` 64) for the initial calls from the stream, with ``ie_est`` of
