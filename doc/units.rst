@@ -49,7 +49,7 @@ signal             width  meaning
 ``slot_well``      3      well slot
 ``slot_flow``      6      flow
 ``slot_meas``      16     ``m``, Q4.12
-``slot_sel``       12     ``sel[k]`` in bits ``2k +: 2``
+``slot_sel``       12     ``sel[k]`` in bits ``2k +: 2``; ``sel[0]`` is EXT with ``slot_adv`` and NONE without
 ``slot_len``       24     ``len[k]`` in bits ``4k +: 4``
 ``slot_adv``       1      ``c[f] > 0``
 ``slot_mark``      1      first slot of a pass on lane 0: latency marker
@@ -67,15 +67,15 @@ port               dir  width  meaning
 slot bundle        in          as above
 ``rate_we``        in   1      write the rate table (between passes only)
 ``rate_well``      in   3      well
-``rate_cf``        in   14     CF, stored as seven radix-4 Booth digits
-``rate_ie``        in   14     IE, stored as seven radix-4 Booth digits
+``rate_cf``        in   14     CF, stored as written
+``rate_ie``        in   14     IE, stored as written
 ``sse_valid``      out  1      final SSE of ``sse_well`` (after its flow-63 slot)
 ``sse_well``       out  3
-``sse``            out  32
+``sse``            out  32     the SSE ring's input register
 ``sig_valid``      out  1      simulated signal of a valid slot
 ``sig_well``       out  3
 ``sig_flow``       out  6
-``sig``            out  16     ``s``, Q4.12
+``sig``            out  16     ``s``, Q4.12, from the signal sum register through the rounding
 ``busy``           out  1      a valid slot or drain flag is inside the lane
 ``mark_back``      out  1      the marker re-enters stage 0 (one-cycle pulse)
 =================  ===  =====  ===================================================

@@ -2,7 +2,7 @@
 // and accumulates each well's squared error. The six bins' populations circulate
 // in an eight-stage loop (one well per stage), fed by a per-bin clone of the slot
 // and the slot well's rate pair from an eight-entry table. The signal sum, error,
-// square and SSE run forward from loop stage 6; the SSE sits in its own
+// square and SSE run forward from loop stage 7; the SSE sits in its own
 // eight-deep ring. Latency from a slot at the lane input: sig 11, sse 15,
 // mark_back 10 cycles.
 module lane
@@ -47,7 +47,8 @@ module lane
 
   // Stage index i of the sideband and slot fields holds a slot i + 1 cycles
   // after it stood at the lane input: 0 clone, 1 to 8 loop stages 0 to 7,
-  // 8 to 10 signal and error, 11 to 13 square, SSE register after 13.
+  // 9 signal terms, 10 signal sum, 11 error, 12 and 13 square, SSE ring
+  // register after 13.
   localparam int SQ_IDX = 13;
 
   // datapath clock gate
@@ -96,7 +97,7 @@ module lane
   // slot fields travelling with the data
   logic [2:0]       well_q [SQ_IDX+1];
   logic [5:0]       flow_q [11];
-  logic [SIG_W-1:0] meas_q [10];
+  logic [SIG_W-1:0] meas_q [11];
 
   always_ff @(posedge gclk) begin
     well_q[0] <= slot_well;
@@ -108,7 +109,7 @@ module lane
     for (int i = 1; i < 11; i++) begin
       flow_q[i] <= flow_q[i-1];
     end
-    for (int i = 1; i < 10; i++) begin
+    for (int i = 1; i < 11; i++) begin
       meas_q[i] <= meas_q[i-1];
     end
   end
@@ -116,47 +117,23 @@ module lane
   assign sig_well = well_q[10];
   assign sig_flow = flow_q[10];
 
-  // rate table, written between passes as radix-4 Booth digits
-  // Storing the digits takes the encoding off the read, which starts loop
-  // stage 0; the read selects by one-hot copies of the clone stage's well.
-  localparam int CODE_W = 21;
-
-  logic [CODE_W-1:0] cf_code_in;
-  logic [CODE_W-1:0] ie_code_in;
-  logic [CODE_W-1:0] cf_table [WELLS];
-  logic [CODE_W-1:0] ie_table [WELLS];
-  logic [CODE_W-1:0] rd_cf;
-  logic [CODE_W-1:0] rd_ie;
-
-  // digit i of rate r: one = r[2i] ^ r[2i-1], two for 011 and 100, neg = r[2i+1]
-  function automatic logic [CODE_W-1:0] booth_code(input logic [RATE_W-1:0] rate);
-    logic [15:0] bits;
-    logic [6:0]  one;
-    logic [6:0]  two;
-    logic [6:0]  neg;
-
-    bits = {1'b0, rate, 1'b0};
-    for (int i = 0; i < 7; i++) begin
-      one[i] = bits[2*i+1] ^ bits[2*i];
-      two[i] = (bits[2*i+2] & ~bits[2*i+1] & ~bits[2*i]) | (~bits[2*i+2] & bits[2*i+1] & bits[2*i]);
-      neg[i] = bits[2*i+2];
-    end
-    booth_code = {neg, two, one};
-  endfunction
-
-  assign cf_code_in = booth_code(rate_cf);
-  assign ie_code_in = booth_code(rate_ie);
+  // rate table, written between passes; the read selects by one-hot
+  // copies of the clone stage's well
+  logic [RATE_W-1:0] cf_table [WELLS];
+  logic [RATE_W-1:0] ie_table [WELLS];
+  logic [RATE_W-1:0] rd_cf;
+  logic [RATE_W-1:0] rd_ie;
 
   always_ff @(posedge gclk) begin
     if (rate_we) begin
-      cf_table[rate_well] <= cf_code_in;
-      ie_table[rate_well] <= ie_code_in;
+      cf_table[rate_well] <= rate_cf;
+      ie_table[rate_well] <= rate_ie;
     end
   end
 
-  // one copy of the well per table and digit field, kept apart so each
+  // one copy of the well per table and 7-bit field, kept apart so each
   // drives 7 loads
-  for (genvar f = 0; f < 3; f++) begin : g_read
+  for (genvar f = 0; f < 2; f++) begin : g_read
     logic [WELLS-1:0] cf_well_hot;
     logic [WELLS-1:0] ie_well_hot;
     logic [6:0]       cf_field;
@@ -182,14 +159,19 @@ module lane
   end
 
   // population bins
+  // Bin k's stage 7 holds its own extending part after an advance and bin
+  // k+1's without one, so its signal term takes that bin's length. Without
+  // an advance bin 0 is NONE (bcast), so its extending part is 0 and no term
+  // is lost.
   logic [15:0] stay_part [BINS];
   logic [15:0] ext_part [BINS];
-  logic [15:0] ext6 [BINS];
-  logic [3:0]  len6 [BINS];
+  logic [19:0] prod [BINS];
 
   for (genvar k = 0; k < BINS; k++) begin : g_bin
     logic [15:0] stay_below;
     logic [15:0] ext_above;
+    logic [3:0]  len_above;
+    logic [3:0]  len_src;
 
     if (k == 0) begin : g_low
       assign stay_below = 16'd0;
@@ -199,9 +181,13 @@ module lane
 
     if (k == BINS - 1) begin : g_high
       assign ext_above = 16'd0;
+      assign len_above = 4'd0;
     end else begin : g_mid_high
       assign ext_above = ext_part[k+1];
+      assign len_above = slot_len[4*(k+1) +: 4];
     end
+
+    assign len_src = slot_adv ? slot_len[4*k +: 4] : len_above;
 
     lane_bin #(
       .P_INIT(k == 0 ? 16'hFFFF : 16'h0000)
@@ -213,30 +199,21 @@ module lane
       .slot_first(slot_first),
       .slot_adv(slot_adv),
       .slot_sel(slot_sel[2*k +: 2]),
-      .slot_len(slot_len[4*k +: 4]),
-      .code_cf(rd_cf),
-      .code_ie(rd_ie),
+      .slot_len(len_src),
+      .rate_cf(rd_cf),
+      .rate_ie(rd_ie),
       .stay_below(stay_below),
       .ext_above(ext_above),
       .stay_part(stay_part[k]),
       .ext_part(ext_part[k]),
       .first_clone(bin_first[k]),
-      .ext6(ext6[k]),
-      .len6(len6[k])
+      .prod(prod[k])
     );
   end
 
-  // signal: one product per bin, then the sum with the rounding half 2^3
+  // signal: the six terms and the rounding half 2^3
   // Each stage holds one 16x4 product or the six-term sum, not both: a
   // pair of products and their add missed setup by 136 ps after placement.
-  logic [19:0] prod [BINS];
-
-  always_ff @(posedge gclk) begin
-    for (int k = 0; k < BINS; k++) begin
-      prod[k] <= 20'(ext6[k]) * 20'(len6[k]);
-    end
-  end
-
   // six terms and the half to two by carry-save, then one prefix add
   logic [22:0] csa_in [BINS + 1];
   logic [22:0] lvl1_s [2];
@@ -285,6 +262,8 @@ module lane
   end
 
   // s = sat(rne(total, 4)), error magnitude |m - s|
+  // The signal leaves unregistered from the sum register, so it keeps its
+  // latency of 11 while the error takes the next stage.
   logic [18:0] rounded;
   logic [14:0] sig_next;
   logic [16:0] err_pos;
@@ -293,11 +272,11 @@ module lane
 
   assign rounded = {total[22:5], total[4] & (total[3:0] != 4'd0)};
   assign sig_next = (rounded[18:15] != 4'd0) ? 15'h7FFF : rounded[14:0];
-  assign err_pos = {meas_q[9][15], meas_q[9]} - {2'b00, sig_next};
-  assign err_neg = {1'b0, sig_next} - meas_q[9];
+  assign err_pos = {meas_q[10][15], meas_q[10]} - {2'b00, sig_next};
+  assign err_neg = {1'b0, sig_next} - meas_q[10];
+  assign sig = {1'b0, sig_next};
 
   always_ff @(posedge gclk) begin
-    sig <= {1'b0, sig_next};
     err_mag <= err_pos[16] ? err_neg : err_pos[15:0];
   end
 
@@ -312,7 +291,9 @@ module lane
 
   // SSE ring, one entry per well
   // 64 flows of at most rne(65535^2, 8) stay below 2^30, so the 32-bit
-  // saturation is never reached and the ring holds 30 bits.
+  // saturation is never reached and the ring holds 30 bits. The ring's
+  // input register is the SSE output: it holds the new sum in the cycle
+  // that sse_valid marks.
   logic [WELLS-1:0][29:0] sse_ring;
   logic [29:0] sse_sum;
   logic [29:0] acc;
@@ -334,8 +315,9 @@ module lane
     for (int i = 1; i < WELLS; i++) begin
       sse_ring[i] <= sse_ring[i-1];
     end
-    sse <= {2'b00, acc};
     sse_well <= well_q[SQ_IDX];
   end
+
+  assign sse = {2'b00, sse_ring[0]};
 
 endmodule

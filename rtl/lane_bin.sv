@@ -1,10 +1,11 @@
 // One population bin of the lane loop: eight register stages from the input
-// register (stage 0) around to itself. Stages 1 to 4 form q = rne(p * rate, 14)
-// from radix-4 Booth partial products, a carry-save tree over stages 1 and 2
-// and a final add split over stages 2 to 4. Stages 4 and 5 form p - q, stage 6
-// picks the extending and staying parts and shifts them by the advance, and
-// stage 7 adds them, leaving the high part of the sum for stage 0 to select.
-// The add split points are set so that the eight stages' delays match.
+// register (stage 0) around to itself. Stages 1 to 6 form q = rne(p * rate, 14)
+// by radix-4 Booth accumulation, least significant digit first, into one
+// 17-bit accumulator h that drops its settled low bits into a zero flag.
+// Stage 7 forms q and p - q from h and the top rate bit, picks the extending
+// and staying parts and shifts them by the advance, and stage 0 adds them.
+// Each stage holds one carry-propagate add of 16 to 21 bits, so the eight
+// stages' delays match.
 module lane_bin
   import phe_pkg::*;
 #(
@@ -14,18 +15,19 @@ module lane_bin
   input  logic        gclk,
   input  logic        rst,
 
-  // slot, lane input
+  // slot, lane input; the length is the one that meets this bin's
+  // extending-part source after the advance shift
   input  logic        slot_valid,
   input  logic        slot_first,
   input  logic        slot_adv,
   input  logic [1:0]  slot_sel,
   input  logic [3:0]  slot_len,
 
-  // Booth digits {neg, two, one} of the clone stage's well's rates
-  input  logic [20:0] code_cf,
-  input  logic [20:0] code_ie,
+  // rates of the clone stage's well
+  input  logic [13:0] rate_cf,
+  input  logic [13:0] rate_ie,
 
-  // neighbours in stage 6: staying part of bin k-1, extending part of bin k+1
+  // neighbours in stage 7: staying part of bin k-1, extending part of bin k+1
   input  logic [15:0] stay_below,
   input  logic [15:0] ext_above,
 
@@ -35,9 +37,8 @@ module lane_bin
   // clone-stage first flag, for the lane's sideband
   output logic        first_clone,
 
-  // extending part and length for the signal sum
-  output logic [15:0] ext6,
-  output logic [3:0]  len6
+  // extending part after the shift times its length, for the signal sum
+  output logic [19:0] prod
 );
 
   // clone stage, one copy per bin
@@ -66,338 +67,381 @@ module lane_bin
   end
 
   // stage 0: input register
-  // A NONE bin multiplies by 0, so q = 0 and p - q = p: p need not travel
-  // past stage 4.
-  logic [15:0] p7;
+  // A NONE bin takes rate 0, so q = 0 and p - q = p, as for CF: only EXT,
+  // which swaps the two parts, travels on.
+  logic [15:0] stay_src7;
+  logic [15:0] ext_src7;
+  logic [15:0] p_next;
+  logic [13:0] rate_c;
   logic [15:0] p0;
-  logic [1:0]  sel0;
-  logic [20:0] code_c;
-  logic [6:0]  one0;
-  logic [6:0]  two0;
-  logic [6:0]  neg0;
+  logic [13:0] rate0;
+  logic        sign0;
+  logic        ext_sel0;
   logic [3:0]  len0;
   logic        adv0;
 
-  // EXT/CF digit select ahead of stage 0; NONE gives digit 0
-  // The rate enters stage 0 as registered digit controls, so each register
-  // drives one partial-product row (17 to 19 loads) rather than two.
-  assign code_c = ({21{sel_c == SEL_EXT}} & code_ie) | ({21{sel_c == SEL_CF}} & code_cf);
+  lane_add #(
+    .WIDTH(16)
+  ) u_add_flow (
+    .a(stay_src7),
+    .b(ext_src7),
+    .cin(1'b0),
+    .sum(p_next),
+    .cout()
+  );
+
+  assign rate_c = ({14{sel_c == SEL_EXT}} & rate_ie) | ({14{sel_c == SEL_CF}} & rate_cf);
+
+  // digit 0's sign, a second copy of rate bit 1 that drives the digit's row
+  (* keep *)
+  always_ff @(posedge gclk) begin
+    sign0 <= rate_c[1];
+  end
 
   always_ff @(posedge gclk) begin
-    p0 <= first_c ? P_INIT : p7;
-    sel0 <= sel_c;
-    one0 <= code_c[6:0];
-    two0 <= code_c[13:7];
-    neg0 <= code_c[20:14];
+    p0 <= first_c ? P_INIT : p_next;
+    rate0 <= rate_c;
+    ext_sel0 <= sel_c == SEL_EXT;
     len0 <= len_c;
     adv0 <= adv_c;
   end
 
-  // stage 1: radix-4 Booth partial products of p0 and the stage-0 rate digits,
-  // then two carry-save levels
-  // Rows 0 to 6 use the sign-extension constant; row 7 (digit 0 or +1) is
-  // unsigned. Row 8 holds the negate bits, the folded sign constants
-  // (2731 << 17, modulo 2^30) and the rounding half 2^13 of rne at 14 bits.
-  logic [29:0] pp [9];
-  logic [6:0]  neg;
+  // radix-4 Booth digit of bits {b[2i+1], b[2i], b[2i-1]}: the magnitude
+  // row (0, p or 2p)
+  function automatic logic [16:0] booth_mag(input logic [2:0] bits, input logic [15:0] p);
+    logic one;
+    logic two;
 
-  for (genvar i = 0; i < 7; i++) begin : g_booth
-    logic [16:0] mag;
-    logic [16:0] row;
+    one = bits[1] ^ bits[0];
+    two = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
+    booth_mag = ({17{one}} & {1'b0, p}) | ({17{two}} & {p, 1'b0});
+  endfunction
 
-    assign neg[i] = neg0[i];
-    assign mag = ({17{one0[i]}} & {1'b0, p0}) | ({17{two0[i]}} & {p0, 1'b0});
-    assign row = mag ^ {17{neg[i]}};
-    assign pp[i] = 30'({~neg[i], row}) << (2 * i);
-  end
+  // Digit -0 (bits 111) is taken as +0, so every sign that enters an add
+  // as its carry in is a gate output: a register bit on a carry-in port
+  // takes the port's name in the netlist.
+  function automatic logic booth_neg(input logic [2:0] bits);
+    booth_neg = bits[2] & ~(bits[1] & bits[0]);
+  endfunction
 
-  // Row 7 is p0 when the top digit is +1, which is when digit 6 is negative.
-  // It takes neg0[6] itself: a second register of the same bit is merged by
-  // synthesis and left the RTL with a free copy (sign-off rtl, run 6).
-  assign pp[7] = {neg0[6] ? p0 : 16'd0, 14'd0};
-  assign pp[8] = {1'b0, 12'b101010101011, 3'b000, 1'b1, neg[6], 1'b0, neg[5], 1'b0, neg[4], 1'b0, neg[3], 1'b0, neg[2], 1'b0, neg[1], 1'b0, neg[0]};
+  // stage 1: digits 0 and 1 and the rounding half 2^13 of rne at 14 bits
+  // t1 = 2^13 + (d0 + 4 d1) p lies within +-2^20; its low 4 bits are settled.
+  // A negative row is the inverted magnitude plus 1: digit 0's 1 rides in
+  // bit 0 of the constant row, digit 1's (bits 1:0 inverted too) is the
+  // carry in. Each row's sign extension is its inverted sign bit and a
+  // constant (-2^17 and -2^19, folded into the constant row), so digit 0's
+  // sign register drives one row and two more loads.
+  logic [16:0] mag_lo1;
+  logic [16:0] mag_hi1;
+  logic        neg_hi1;
+  logic [20:0] row_lo1;
+  logic [20:0] row_hi1;
+  logic [20:0] row_half1;
+  logic [20:0] sum1;
+  logic [20:0] cy1;
+  logic [20:0] t1;
 
-  // carry-save 9 -> 6 -> 4
-  logic [29:0] sum1a [3];
-  logic [29:0] cy1a [3];
-  logic [29:0] sum1b [2];
-  logic [29:0] cy1b [2];
+  assign mag_lo1 = booth_mag({rate0[1:0], 1'b0}, p0);
+  assign mag_hi1 = booth_mag(rate0[3:1], p0);
+  assign neg_hi1 = booth_neg(rate0[3:1]);
 
-  for (genvar j = 0; j < 3; j++) begin : g_csa1
-    assign sum1a[j] = pp[3*j] ^ pp[3*j+1] ^ pp[3*j+2];
-    assign cy1a[j] = ((pp[3*j] & pp[3*j+1]) | (pp[3*j] & pp[3*j+2]) | (pp[3*j+1] & pp[3*j+2])) << 1;
-  end
+  assign row_lo1 = {3'd0, ~sign0, mag_lo1 ^ {17{sign0}}};
+  assign row_hi1 = {1'b0, ~neg_hi1, mag_hi1 ^ {17{neg_hi1}}, {2{neg_hi1}}};
+  assign row_half1 = {1'b1, 1'b0, 2'b11, 3'd0, 1'b1, 12'd0, sign0};
+  assign sum1 = row_lo1 ^ row_hi1 ^ row_half1;
+  assign cy1 = ((row_lo1 & row_hi1) | (row_lo1 & row_half1) | (row_hi1 & row_half1)) << 1;
 
-  assign sum1b[0] = sum1a[0] ^ cy1a[0] ^ sum1a[1];
-  assign cy1b[0] = ((sum1a[0] & cy1a[0]) | (sum1a[0] & sum1a[1]) | (cy1a[0] & sum1a[1])) << 1;
-  assign sum1b[1] = cy1a[1] ^ sum1a[2] ^ cy1a[2];
-  assign cy1b[1] = ((cy1a[1] & sum1a[2]) | (cy1a[1] & cy1a[2]) | (sum1a[2] & cy1a[2])) << 1;
+  lane_add #(
+    .WIDTH(21)
+  ) u_add1 (
+    .a(sum1),
+    .b(cy1),
+    .cin(neg_hi1),
+    .sum(t1),
+    .cout()
+  );
 
-  // one vector a row, so each register keeps its stage digit in its name
-  logic [29:0] row1a;
-  logic [29:0] row1b;
-  logic [29:0] row1c;
-  logic [29:0] row1d;
+  logic [16:0] h1;
+  logic        zero1;
   logic [15:0] p1;
-  logic [1:0]  sel1;
+  logic [13:3] rate1;
+  logic        ext_sel1;
   logic [3:0]  len1;
   logic        adv1;
 
   always_ff @(posedge gclk) begin
-    row1a <= sum1b[0];
-    row1b <= cy1b[0];
-    row1c <= sum1b[1];
-    row1d <= cy1b[1];
+    h1 <= t1[20:4];
+    zero1 <= t1[3:0] == 4'd0;
     p1 <= p0;
-    sel1 <= sel0;
+    rate1 <= rate0[13:3];
+    ext_sel1 <= ext_sel0;
     len1 <= len0;
     adv1 <= adv0;
   end
 
-  // stage 2: carry-save 4 -> 3 -> 2, the tie test and the add's lowest bits
-  // The low 14 bits sum to zero exactly when each bit's a ^ b equals the
-  // carry a | b of the bit below, so the zero test needs no add. The sum
-  // bits below LOW0_W are fraction bits and only their carry goes on.
-  localparam int LOW0_W = 7;
-  localparam int LOW_W = 20;
-  localparam int HIGH_W = 30 - LOW_W;
+  // stages 2 to 6: one digit each, h in units of 2^(2k + 2) after stage k
+  // h stays within -2^15 to 2^15 + 2^9 and h + d p within +-2^18.
+  logic [16:0] h2;
+  logic        zero2;
+  logic [15:0] p2;
+  logic [13:5] rate2;
+  logic        ext_sel2;
+  logic [3:0]  len2;
+  logic        adv2;
 
-  logic [29:0]       sum2a;
-  logic [29:0]       cy2a;
-  logic [29:0]       sum2b;
-  logic [29:0]       cy2b;
-  logic              low2_carry;
+  logic [16:0] h2_next;
+  logic        zero2_next;
 
-  assign sum2a = row1a ^ row1b ^ row1c;
-  assign cy2a = ((row1a & row1b) | (row1a & row1c) | (row1b & row1c)) << 1;
-  assign sum2b = sum2a ^ cy2a ^ row1d;
-  assign cy2b = ((sum2a & cy2a) | (sum2a & row1d) | (cy2a & row1d)) << 1;
+  logic [16:0] mag2_next;
+  logic        neg2_next;
+  logic [18:0] t2;
+
+  assign mag2_next = booth_mag(rate1[5:3], p1);
+  assign neg2_next = booth_neg(rate1[5:3]);
 
   lane_add #(
-    .WIDTH(LOW0_W)
-  ) u_add_low0 (
-    .a(sum2b[LOW0_W-1:0]),
-    .b(cy2b[LOW0_W-1:0]),
-    .cin(1'b0),
-    .sum(),
-    .cout(low2_carry)
+    .WIDTH(19)
+  ) u_add2 (
+    .a({{2{h1[16]}}, h1}),
+    .b({{2{neg2_next}}, mag2_next ^ {17{neg2_next}}}),
+    .cin(neg2_next),
+    .sum(t2),
+    .cout()
   );
 
-  logic [29:LOW0_W] row2a;
-  logic [29:LOW0_W] row2b;
-  logic             carry2;
-  logic             tie2;
-  logic [15:0]      p2;
-  logic [1:0]       sel2;
-  logic [3:0]       len2;
-  logic             adv2;
+  assign h2_next = t2[18:2];
+  assign zero2_next = zero1 & (t2[1:0] == 2'd0);
 
   always_ff @(posedge gclk) begin
-    row2a <= sum2b[29:LOW0_W];
-    row2b <= cy2b[29:LOW0_W];
-    carry2 <= low2_carry;
-    tie2 <= ((sum2b[13:0] ^ cy2b[13:0]) == {sum2b[12:0] | cy2b[12:0], 1'b0});
+    h2 <= h2_next;
+    zero2 <= zero2_next;
     p2 <= p1;
-    sel2 <= sel1;
+    rate2 <= rate1[13:5];
+    ext_sel2 <= ext_sel1;
     len2 <= len1;
     adv2 <= adv1;
   end
 
-  // stage 3: add of bits LOW0_W to LOW_W - 1
-  // Bits 14 to LOW_W - 1 are the low bits of q; the high-half add in stage 4
-  // is narrowed by the same amount.
-  logic [LOW_W-1:LOW0_W] low3;
-  logic                  low3_carry;
+  logic [16:0] h3;
+  logic        zero3;
+  logic [15:0] p3;
+  logic [13:7] rate3;
+  logic        ext_sel3;
+  logic [3:0]  len3;
+  logic        adv3;
+
+  logic [16:0] h3_next;
+  logic        zero3_next;
+
+  logic [16:0] mag3_next;
+  logic        neg3_next;
+  logic [18:0] t3;
+
+  assign mag3_next = booth_mag(rate2[7:5], p2);
+  assign neg3_next = booth_neg(rate2[7:5]);
 
   lane_add #(
-    .WIDTH(LOW_W - LOW0_W)
-  ) u_add_low (
-    .a(row2a[LOW_W-1:LOW0_W]),
-    .b(row2b[LOW_W-1:LOW0_W]),
-    .cin(carry2),
-    .sum(low3),
-    .cout(low3_carry)
+    .WIDTH(19)
+  ) u_add3 (
+    .a({{2{h2[16]}}, h2}),
+    .b({{2{neg3_next}}, mag3_next ^ {17{neg3_next}}}),
+    .cin(neg3_next),
+    .sum(t3),
+    .cout()
   );
 
-  // ties to even: the half was added in stage 1, so a zero low half is an
-  // exact tie and clearing bit 0 of q gives the even neighbour
-  logic [HIGH_W-1:0] hsum3;
-  logic [HIGH_W-1:0] hcy3;
-  logic [LOW_W-15:0] qlow3;
-  logic              carry3;
-  logic [15:0]       p3;
-  logic [1:0]        sel3;
-  logic [3:0]        len3;
-  logic              adv3;
+  assign h3_next = t3[18:2];
+  assign zero3_next = zero2 & (t3[1:0] == 2'd0);
 
   always_ff @(posedge gclk) begin
-    hsum3 <= row2a[29:LOW_W];
-    hcy3 <= row2b[29:LOW_W];
-    carry3 <= low3_carry;
-    qlow3 <= {low3[LOW_W-1:15], low3[14] & ~tie2};
+    h3 <= h3_next;
+    zero3 <= zero3_next;
     p3 <= p2;
-    sel3 <= sel2;
+    rate3 <= rate2[13:7];
+    ext_sel3 <= ext_sel2;
     len3 <= len2;
     adv3 <= adv2;
   end
 
-  // stage 4: high part of q with the low carry
-  logic [HIGH_W-1:0] high4;
+  logic [16:0] h4;
+  logic        zero4;
+  logic [15:0] p4;
+  logic [13:9] rate4;
+  logic        ext_sel4;
+  logic [3:0]  len4;
+  logic        adv4;
+
+  logic [16:0] h4_next;
+  logic        zero4_next;
+
+  logic [16:0] mag4_next;
+  logic        neg4_next;
+  logic [18:0] t4;
+
+  assign mag4_next = booth_mag(rate3[9:7], p3);
+  assign neg4_next = booth_neg(rate3[9:7]);
 
   lane_add #(
-    .WIDTH(HIGH_W)
-  ) u_add_high (
-    .a(hsum3),
-    .b(hcy3),
-    .cin(carry3),
-    .sum(high4),
+    .WIDTH(19)
+  ) u_add4 (
+    .a({{2{h3[16]}}, h3}),
+    .b({{2{neg4_next}}, mag4_next ^ {17{neg4_next}}}),
+    .cin(neg4_next),
+    .sum(t4),
     .cout()
   );
 
-  // low bits of p - q, whose q bits stage 3 already holds
-  logic [LOW_W-15:0] dlow4_next;
-  logic              dcarry4_next;
-
-  lane_add #(
-    .WIDTH(LOW_W - 14)
-  ) u_sub_low (
-    .a(p3[LOW_W-15:0]),
-    .b(~qlow3),
-    .cin(1'b1),
-    .sum(dlow4_next),
-    .cout(dcarry4_next)
-  );
-
-  logic [15:0]       q4;
-  logic [LOW_W-15:0] dlow4;
-  logic              dcarry4;
-  logic [15:0]       p4;
-  logic [1:0]        sel4;
-  logic [3:0]        len4;
-  logic              adv4;
+  assign h4_next = t4[18:2];
+  assign zero4_next = zero3 & (t4[1:0] == 2'd0);
 
   always_ff @(posedge gclk) begin
-    q4 <= {high4, qlow3};
-    dlow4 <= dlow4_next;
-    dcarry4 <= dcarry4_next;
+    h4 <= h4_next;
+    zero4 <= zero4_next;
     p4 <= p3;
-    sel4 <= sel3;
+    rate4 <= rate3[13:9];
+    ext_sel4 <= ext_sel3;
     len4 <= len3;
     adv4 <= adv3;
   end
 
-  // stage 5: high bits of p - q with the low bits' carry
-  logic [HIGH_W-1:0] dhigh5;
-
-  lane_add #(
-    .WIDTH(HIGH_W)
-  ) u_sub_high (
-    .a(p4[15:LOW_W-14]),
-    .b(~q4[15:LOW_W-14]),
-    .cin(dcarry4),
-    .sum(dhigh5),
-    .cout()
-  );
-
-  logic [15:0] q5;
-  logic [15:0] d5;
-  logic [1:0]  sel5;
+  logic [16:0] h5;
+  logic        zero5;
+  logic [15:0] p5;
+  logic [13:11] rate5;
+  logic        ext_sel5;
   logic [3:0]  len5;
   logic        adv5;
 
-  // q <= p because rate < 1, so p - q needs no saturation
+  logic [16:0] h5_next;
+  logic        zero5_next;
+
+  logic [16:0] mag5_next;
+  logic        neg5_next;
+  logic [18:0] t5;
+
+  assign mag5_next = booth_mag(rate4[11:9], p4);
+  assign neg5_next = booth_neg(rate4[11:9]);
+
+  lane_add #(
+    .WIDTH(19)
+  ) u_add5 (
+    .a({{2{h4[16]}}, h4}),
+    .b({{2{neg5_next}}, mag5_next ^ {17{neg5_next}}}),
+    .cin(neg5_next),
+    .sum(t5),
+    .cout()
+  );
+
+  assign h5_next = t5[18:2];
+  assign zero5_next = zero4 & (t5[1:0] == 2'd0);
+
   always_ff @(posedge gclk) begin
-    q5 <= q4;
-    d5 <= {dhigh5, dlow4};
-    sel5 <= sel4;
+    h5 <= h5_next;
+    zero5 <= zero5_next;
+    p5 <= p4;
+    rate5 <= rate4[13:11];
+    ext_sel5 <= ext_sel4;
     len5 <= len4;
     adv5 <= adv4;
   end
 
-  // stage 6: extending and staying parts, and the advance shift
-  // The bin's own parts go to its neighbours unregistered; stage 6 registers
-  // the two terms of the new population, so stage 7 holds the add alone.
-  always_comb begin
-    case (sel5)
-      SEL_EXT: begin
-        ext_part = d5;
-        stay_part = q5;
-      end
-      SEL_CF: begin
-        ext_part = q5;
-        stay_part = d5;
-      end
-      default: begin
-        ext_part = 16'd0;
-        stay_part = d5;
-      end
-    endcase
-  end
+  // After digit 6, h = floor((2^13 + p (rate - 2^14 rate[13])) / 2^14) and
+  // the zero flag marks an exact tie.
+  logic [16:0] h6;
+  logic        zero6;
+  logic [15:0] p6;
+  logic        top6;
+  logic        ext_sel6;
+  logic [3:0]  len6;
+  logic        adv6;
 
-  logic [15:0] stay_src6;
-  logic [15:0] ext_src6;
+  logic [16:0] h6_next;
+  logic        zero6_next;
+
+  logic [16:0] mag6_next;
+  logic        neg6_next;
+  logic [18:0] t6;
+
+  assign mag6_next = booth_mag(rate5[13:11], p5);
+  assign neg6_next = booth_neg(rate5[13:11]);
+
+  lane_add #(
+    .WIDTH(19)
+  ) u_add6 (
+    .a({{2{h5[16]}}, h5}),
+    .b({{2{neg6_next}}, mag6_next ^ {17{neg6_next}}}),
+    .cin(neg6_next),
+    .sum(t6),
+    .cout()
+  );
+
+  assign h6_next = t6[18:2];
+  assign zero6_next = zero5 & (t6[1:0] == 2'd0);
 
   always_ff @(posedge gclk) begin
-    stay_src6 <= adv5 ? stay_below : stay_part;
-    ext_src6 <= adv5 ? ext_part : ext_above;
-    ext6 <= ext_part;
+    h6 <= h6_next;
+    zero6 <= zero6_next;
+    p6 <= p5;
+    top6 <= rate5[13];
+    ext_sel6 <= ext_sel5;
     len6 <= len5;
+    adv6 <= adv5;
   end
 
-  // stage 7: in-flow, low FLOW_LOW_W bits and both high sums
-  // Each new bin takes parts of two distinct old bins and the total starts
-  // at 0xFFFF, so the sum fits 16 bits and the saturation is never reached.
-  // The carry selects the high part in stage 0.
-  localparam int FLOW_LOW_W = 10;
-  localparam int FLOW_HIGH_W = 16 - FLOW_LOW_W;
-
-  logic [FLOW_LOW_W-1:0]  flow_low;
-  logic                   flow_carry;
-  logic [FLOW_HIGH_W-1:0] flow_high0;
-  logic [FLOW_HIGH_W-1:0] flow_high1;
-
-  lane_add #(
-    .WIDTH(FLOW_LOW_W)
-  ) u_add_flow_low (
-    .a(stay_src6[FLOW_LOW_W-1:0]),
-    .b(ext_src6[FLOW_LOW_W-1:0]),
-    .cin(1'b0),
-    .sum(flow_low),
-    .cout(flow_carry)
-  );
+  // stage 7: q = h + rate[13] p, bit 0 cleared on a tie (ties to even), and
+  // p - q = (p or 0) - h + tie, both as one 16-bit add
+  // Clearing bit 0 takes 1 from an odd q; p - q gains that 1 in bit 0 of an
+  // operand that is free there: ~h when h is odd, the zero top operand else.
+  logic [15:0] q_top7;
+  logic [15:0] q7;
+  logic [15:0] d_a7;
+  logic [15:0] d_b7;
+  logic [15:0] d7;
+  logic        tie_odd7;
 
   lane_add #(
-    .WIDTH(FLOW_HIGH_W)
-  ) u_add_flow_high0 (
-    .a(stay_src6[15:FLOW_LOW_W]),
-    .b(ext_src6[15:FLOW_LOW_W]),
+    .WIDTH(16)
+  ) u_add_q (
+    .a(h6[15:0]),
+    .b({16{top6}} & p6),
     .cin(1'b0),
-    .sum(flow_high0),
+    .sum(q_top7),
     .cout()
   );
 
+  assign q7 = {q_top7[15:1], q_top7[0] & ~zero6};
+  assign tie_odd7 = zero6 & (h6[0] ^ p6[0]);
+  assign d_a7 = top6 ? {15'd0, tie_odd7} : p6;
+  assign d_b7 = top6 ? ~h6[15:0] : {~h6[15:1], ~h6[0] | zero6};
+
   lane_add #(
-    .WIDTH(FLOW_HIGH_W)
-  ) u_add_flow_high1 (
-    .a(stay_src6[15:FLOW_LOW_W]),
-    .b(ext_src6[15:FLOW_LOW_W]),
+    .WIDTH(16)
+  ) u_sub_d (
+    .a(d_a7),
+    .b(d_b7),
     .cin(1'b1),
-    .sum(flow_high1),
+    .sum(d7),
     .cout()
   );
 
-  logic [FLOW_LOW_W-1:0]  plow7;
-  logic                   pcarry7;
-  logic [FLOW_HIGH_W-1:0] phigh0_7;
-  logic [FLOW_HIGH_W-1:0] phigh1_7;
+  // q <= p because rate < 1, so p - q needs no saturation
+  assign ext_part = ext_sel6 ? d7 : q7;
+  assign stay_part = ext_sel6 ? q7 : d7;
+
+  // Each new bin takes parts of two distinct old bins and the total starts
+  // at 0xFFFF, so the sum in stage 0 fits 16 bits and the saturation is
+  // never reached.
+  logic [3:0] len7;
 
   always_ff @(posedge gclk) begin
-    plow7 <= flow_low;
-    pcarry7 <= flow_carry;
-    phigh0_7 <= flow_high0;
-    phigh1_7 <= flow_high1;
+    stay_src7 <= adv6 ? stay_below : stay_part;
+    ext_src7 <= adv6 ? ext_part : ext_above;
+    len7 <= len6;
   end
 
-  assign p7 = {pcarry7 ? phigh1_7 : phigh0_7, plow7};
+  // signal term, outside the loop
+  always_ff @(posedge gclk) begin
+    prod <= 20'(ext_src7) * 20'(len7);
+  end
 
 endmodule

@@ -218,7 +218,7 @@ set clone_patterns {
   {^u_bcast\.(src|slot)_}
   {^u_bcast\.gen_clone}
   {u_bin\.[a-z]+_c(\[\d+\])?_reg$}
-  {u_bin\.(one0|two0|neg0|top0)(\[\d+\])?_reg$}
+  {u_bin\.(rate0|sign0)(\[\d+\])?_reg$}
 }
 proc leaf_loads {net} {
   set count 0
@@ -264,13 +264,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Loop stage of a lane_bin register from its name; -1 outside the loop
+# Loop stage of a lane_bin register from its name (h3, p3, rate3: stage 3); -1 outside the loop
 proc loop_stage {name} {
   set name [plain $name]
-  if {![regexp {u_bin\.(?:g_booth\[\d+\]\.)?([a-z0-9_]+?)(?:\[\d+\])?_reg$} $name -> base]} {
+  if {![regexp {u_bin\.([a-z0-9_]+?)(?:\[\d+\])?_reg$} $name -> base]} {
     return -1
   }
-  if {[regexp {([0-7])[a-z]?$} $base -> digit]} {
+  if {[regexp {[a-z_]([0-7])$} $base -> digit]} {
     return $digit
   }
   return -1
