@@ -415,25 +415,41 @@ stage 7 feeds stage 0, so a well's state returns after exactly eight cycles,
 when the same well's next flow arrives (slot ``t`` of a pass is flow
 ``t >> 3`` of well ``t mod 8``).
 
-=====  ================================================================
-stage  work ending in the stage's registers
-=====  ================================================================
-0      high part of the new population by the stage-7 carry, first-flow
-       start value; the bin's rate digits by its select
-1      radix-4 Booth partial products, carry-save 9 to 4 rows
-2      carry-save 4 to 2 rows; zero test of the low 14 bits (tie); carry
-       of the low 7 bits
-3      add of bits 7 to 19 with that carry: low 6 bits of ``q``
-4      add of the high 10 bits with the carry: ``q``; low 6 bits of
-       ``p - q``
-5      high 10 bits of ``p - q``
-6      extending part ``ext`` and staying part by the select, advance
-       shift across neighbouring bins
-7      in-flow add ``stay + ext``: low 10 bits and both high sums
-=====  ================================================================
+=====  ================================================================  ===========================
+stage  work ending in the stage's registers                              registers of a bin
+=====  ================================================================  ===========================
+0      ``p = stay + ext`` (16-bit add) or the first-flow start value;    ``p0``, ``rate0`` (bits
+       the bin's rate (IE, CF or 0) by its select, digits 0 and 1        13:3), ``one_lo0`` to
+       decoded                                                           ``neg_hi0``
+1      ``h = 2^13 + (d0 + 4 d1) p`` (21-bit add), low 4 bits to the      ``h1``, ``zero1``, ``p1``,
+       zero flag                                                         ``rate1`` (11 bits)
+2      ``h + d2 p`` (19-bit add), low 2 bits to the zero flag            ``h2``, ``zero2``, ``p2``,
+                                                                         ``rate2`` (9 bits)
+3      digit 3 alike                                                     ``rate3`` (7 bits)
+4      digit 4 alike                                                     ``rate4`` (5 bits)
+5      digit 5 alike                                                     ``rate5`` (3 bits)
+6      digit 6 alike: ``h = floor((2^13 + p (rate - 2^14 r13)) /         ``h6``, ``zero6``, ``p6``,
+       2^14)``, zero flag = exact tie                                    ``top6``, ``top_n6``
+7      ``q = h + r13 p`` with bit 0 cleared on a tie, ``p - q`` (two     ``stay_src7``,
+       16-bit adds); extending and staying parts by the select,          ``ext_src7``
+       advance shift across neighbouring bins
+=====  ================================================================  ===========================
+
+``d0`` to ``d6`` are the radix-4 Booth digits of the rate. Each stage also
+carries ``ext_sel`` (select is EXT), ``adv`` and ``len``. The cut keeps one
+carry-propagate add of 16 to 21 bits in every stage: a stage with two
+digits and a stage with only the advance shift would differ by a whole add,
+about 300 ps, against the 100 ps that the stage slacks may spread. Digits 0
+and 1 share stage 1 because its accumulator input is the constant 2^13.
 
 The signal sum, error, square and SSE run outside the loop, fed forward from
-stage 6, and the SSE accumulator is its own eight-deep loop. A stalled round is
+stage 7, and the SSE accumulator is its own eight-deep loop. Stage 7 of bin
+``k`` holds its own extending part after an advance and bin ``k + 1``'s
+without one, so its signal term ``ext_src7 * len`` takes the length of that
+bin; without an advance bin 0 is NONE, so its extending part is 0 and the
+sum loses no term. The terms, the sum and the error take one stage each; the
+square takes two (two 24-bit rows and the carry of the eight dropped bits,
+then their add). A stalled round is
 a bubble: the slot's state recirculates unchanged, and no stall enable reaches
 the loop's registers. The stall is decided a round ahead and travels with the
 data. A pass issues its 64 rounds back to back; bubbles fill the rounds between
@@ -443,10 +459,11 @@ Broadcast: the measured signal, the bin selects, lengths and advance, and the
 stall leave ``bcast`` from one source register each, pass one registered clone
 per lane, then one per bin group inside the lane, each copy driving at most 24
 loads after placement. Clones carry ``keep``. Each lane holds the eight wells'
-rate pairs as radix-4 Booth digits in its own table, encoded when written. The
-clone stage holds three one-hot copies of the slot's well for each table (one
-a digit field), which select the pair, and each bin takes its digits (IE, CF
-or none) into stage 0.
+14-bit rate pairs in its own table, as written. The clone stage holds two
+one-hot copies of the slot's well for each table (one a 7-bit field), which
+select the pair, and each bin takes its rate (IE, CF or 0) into stage 0.
+Digits 0 and 1 enter stage 0 decoded (``one``, ``two`` and ``neg`` of each),
+so each of those copies drives one partial-product row, 17 to 21 loads.
 
 Clocks, resets and modes
 ------------------------

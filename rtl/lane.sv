@@ -159,10 +159,10 @@ module lane
   end
 
   // population bins
-  // Bin k's stage 7 holds its own extending part after an advance and bin
-  // k+1's without one, so its signal term takes that bin's length. Without
-  // an advance bin 0 is NONE (bcast), so its extending part is 0 and no term
-  // is lost.
+  // Bin k's signal term is its stage-7 extending part, which is its own after
+  // an advance and bin k+1's without one. Without an advance bin 0 is NONE
+  // (bcast), so its extending part is 0 and no term is lost; bin 5 then holds
+  // 0, and its own length stands in for the missing bin 6.
   logic [15:0] stay_part [BINS];
   logic [15:0] ext_part [BINS];
   logic [19:0] prod [BINS];
@@ -171,7 +171,6 @@ module lane
     logic [15:0] stay_below;
     logic [15:0] ext_above;
     logic [3:0]  len_above;
-    logic [3:0]  len_src;
 
     if (k == 0) begin : g_low
       assign stay_below = 16'd0;
@@ -181,13 +180,11 @@ module lane
 
     if (k == BINS - 1) begin : g_high
       assign ext_above = 16'd0;
-      assign len_above = 4'd0;
+      assign len_above = slot_len[4*k +: 4];
     end else begin : g_mid_high
       assign ext_above = ext_part[k+1];
       assign len_above = slot_len[4*(k+1) +: 4];
     end
-
-    assign len_src = slot_adv ? slot_len[4*k +: 4] : len_above;
 
     lane_bin #(
       .P_INIT(k == 0 ? 16'hFFFF : 16'h0000)
@@ -199,7 +196,8 @@ module lane
       .slot_first(slot_first),
       .slot_adv(slot_adv),
       .slot_sel(slot_sel[2*k +: 2]),
-      .slot_len(len_src),
+      .slot_len(slot_len[4*k +: 4]),
+      .slot_len_above(len_above),
       .rate_cf(rd_cf),
       .rate_ie(rd_ie),
       .stay_below(stay_below),

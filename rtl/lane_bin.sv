@@ -15,13 +15,13 @@ module lane_bin
   input  logic        gclk,
   input  logic        rst,
 
-  // slot, lane input; the length is the one that meets this bin's
-  // extending-part source after the advance shift
+  // slot, lane input, and the length of bin k+1
   input  logic        slot_valid,
   input  logic        slot_first,
   input  logic        slot_adv,
   input  logic [1:0]  slot_sel,
   input  logic [3:0]  slot_len,
+  input  logic [3:0]  slot_len_above,
 
   // rates of the clone stage's well
   input  logic [13:0] rate_cf,
@@ -45,6 +45,7 @@ module lane_bin
   logic       first_c;
   logic [1:0] sel_c;
   logic [3:0] len_c;
+  logic [3:0] len_above_c;
   logic       adv_c;
 
   (* keep *)
@@ -63,19 +64,29 @@ module lane_bin
   always_ff @(posedge gclk) begin
     sel_c <= slot_valid ? slot_sel : SEL_NONE;
     len_c <= slot_len;
+    len_above_c <= slot_len_above;
     adv_c <= slot_valid & slot_adv;
   end
 
   // stage 0: input register
   // A NONE bin takes rate 0, so q = 0 and p - q = p, as for CF: only EXT,
-  // which swaps the two parts, travels on.
+  // which swaps the two parts, travels on. Stage 7 holds this bin's own
+  // extending part after an advance and bin k+1's without one, and the
+  // length travels with it for the signal term.
+  // Digits 0 and 1 enter as decoded selects, each driving one row of stage 1
+  // (17 to 21 loads); the rate bits from 3 up enter as they are.
   logic [15:0] stay_src7;
   logic [15:0] ext_src7;
   logic [15:0] p_next;
   logic [13:0] rate_c;
   logic [15:0] p0;
-  logic [13:0] rate0;
-  logic        sign0;
+  logic [13:3] rate0;
+  logic        one_lo0;
+  logic        two_lo0;
+  logic        neg_lo0;
+  logic        one_hi0;
+  logic        two_hi0;
+  logic        neg_hi0;
   logic        ext_sel0;
   logic [3:0]  len0;
   logic        adv0;
@@ -92,17 +103,17 @@ module lane_bin
 
   assign rate_c = ({14{sel_c == SEL_EXT}} & rate_ie) | ({14{sel_c == SEL_CF}} & rate_cf);
 
-  // digit 0's sign, a second copy of rate bit 1 that drives the digit's row
-  (* keep *)
-  always_ff @(posedge gclk) begin
-    sign0 <= rate_c[1];
-  end
-
   always_ff @(posedge gclk) begin
     p0 <= first_c ? P_INIT : p_next;
-    rate0 <= rate_c;
+    rate0 <= rate_c[13:3];
+    one_lo0 <= rate_c[0];
+    two_lo0 <= rate_c[1] & ~rate_c[0];
+    neg_lo0 <= rate_c[1];
+    one_hi0 <= rate_c[2] ^ rate_c[1];
+    two_hi0 <= (rate_c[3] & ~rate_c[2] & ~rate_c[1]) | (~rate_c[3] & rate_c[2] & rate_c[1]);
+    neg_hi0 <= booth_neg(rate_c[3:1]);
     ext_sel0 <= sel_c == SEL_EXT;
-    len0 <= len_c;
+    len0 <= adv_c ? len_c : len_above_c;
     adv0 <= adv_c;
   end
 
@@ -127,13 +138,11 @@ module lane_bin
   // stage 1: digits 0 and 1 and the rounding half 2^13 of rne at 14 bits
   // t1 = 2^13 + (d0 + 4 d1) p lies within +-2^20; its low 4 bits are settled.
   // A negative row is the inverted magnitude plus 1: digit 0's 1 rides in
-  // bit 0 of the constant row, digit 1's (bits 1:0 inverted too) is the
-  // carry in. Each row's sign extension is its inverted sign bit and a
-  // constant (-2^17 and -2^19, folded into the constant row), so digit 0's
-  // sign register drives one row and two more loads.
+  // bit 0 of the constant row, digit 1's 4 in its bit 2. Each row's sign
+  // extension is its inverted sign bit and a constant (-2^17 and -2^19,
+  // folded into the constant row), so each sign drives 19 loads.
   logic [16:0] mag_lo1;
   logic [16:0] mag_hi1;
-  logic        neg_hi1;
   logic [20:0] row_lo1;
   logic [20:0] row_hi1;
   logic [20:0] row_half1;
@@ -141,13 +150,12 @@ module lane_bin
   logic [20:0] cy1;
   logic [20:0] t1;
 
-  assign mag_lo1 = booth_mag({rate0[1:0], 1'b0}, p0);
-  assign mag_hi1 = booth_mag(rate0[3:1], p0);
-  assign neg_hi1 = booth_neg(rate0[3:1]);
+  assign mag_lo1 = ({17{one_lo0}} & {1'b0, p0}) | ({17{two_lo0}} & {p0, 1'b0});
+  assign mag_hi1 = ({17{one_hi0}} & {1'b0, p0}) | ({17{two_hi0}} & {p0, 1'b0});
 
-  assign row_lo1 = {3'd0, ~sign0, mag_lo1 ^ {17{sign0}}};
-  assign row_hi1 = {1'b0, ~neg_hi1, mag_hi1 ^ {17{neg_hi1}}, {2{neg_hi1}}};
-  assign row_half1 = {1'b1, 1'b0, 2'b11, 3'd0, 1'b1, 12'd0, sign0};
+  assign row_lo1 = {3'd0, ~neg_lo0, mag_lo1 ^ {17{neg_lo0}}};
+  assign row_hi1 = {1'b0, ~neg_hi0, mag_hi1 ^ {17{neg_hi0}}, 2'b00};
+  assign row_half1 = {1'b1, 1'b0, 2'b11, 3'd0, 1'b1, 10'd0, neg_hi0, 1'b0, neg_lo0};
   assign sum1 = row_lo1 ^ row_hi1 ^ row_half1;
   assign cy1 = ((row_lo1 & row_hi1) | (row_lo1 & row_half1) | (row_hi1 & row_half1)) << 1;
 
@@ -156,7 +164,7 @@ module lane_bin
   ) u_add1 (
     .a(sum1),
     .b(cy1),
-    .cin(neg_hi1),
+    .cin(1'b0),
     .sum(t1),
     .cout()
   );
@@ -346,11 +354,13 @@ module lane_bin
   end
 
   // After digit 6, h = floor((2^13 + p (rate - 2^14 rate[13])) / 2^14) and
-  // the zero flag marks an exact tie.
-  logic [16:0] h6;
+  // the zero flag marks an exact tie. Stage 7 keeps h modulo 2^16, since q and p - q
+  // both lie in 0 to 65535.
+  logic [15:0] h6;
   logic        zero6;
   logic [15:0] p6;
   logic        top6;
+  logic        top_n6;
   logic        ext_sel6;
   logic [3:0]  len6;
   logic        adv6;
@@ -379,10 +389,11 @@ module lane_bin
   assign zero6_next = zero5 & (t6[1:0] == 2'd0);
 
   always_ff @(posedge gclk) begin
-    h6 <= h6_next;
+    h6 <= h6_next[15:0];
     zero6 <= zero6_next;
     p6 <= p5;
     top6 <= rate5[13];
+    top_n6 <= ~rate5[13];
     ext_sel6 <= ext_sel5;
     len6 <= len5;
     adv6 <= adv5;
@@ -392,6 +403,7 @@ module lane_bin
   // p - q = (p or 0) - h + tie, both as one 16-bit add
   // Clearing bit 0 takes 1 from an odd q; p - q gains that 1 in bit 0 of an
   // operand that is free there: ~h when h is odd, the zero top operand else.
+  // Rate bit 13 has two registers, one a side of the two adds.
   logic [15:0] q_top7;
   logic [15:0] q7;
   logic [15:0] d_a7;
@@ -402,7 +414,7 @@ module lane_bin
   lane_add #(
     .WIDTH(16)
   ) u_add_q (
-    .a(h6[15:0]),
+    .a(h6),
     .b({16{top6}} & p6),
     .cin(1'b0),
     .sum(q_top7),
@@ -411,8 +423,8 @@ module lane_bin
 
   assign q7 = {q_top7[15:1], q_top7[0] & ~zero6};
   assign tie_odd7 = zero6 & (h6[0] ^ p6[0]);
-  assign d_a7 = top6 ? {15'd0, tie_odd7} : p6;
-  assign d_b7 = top6 ? ~h6[15:0] : {~h6[15:1], ~h6[0] | zero6};
+  assign d_a7 = {{15{top_n6}} & p6[15:1], top_n6 ? p6[0] : tie_odd7};
+  assign d_b7 = {~h6[15:1], ~h6[0] | (zero6 & top_n6)};
 
   lane_add #(
     .WIDTH(16)

@@ -217,8 +217,8 @@ for {set chain 0} {$chain < 64} {incr chain} {
 set clone_patterns {
   {^u_bcast\.(src|slot)_}
   {^u_bcast\.gen_clone}
-  {u_bin\.[a-z]+_c(\[\d+\])?_reg$}
-  {u_bin\.(rate0|sign0)(\[\d+\])?_reg$}
+  {u_bin\.[a-z_]+_c(\[\d+\])?_reg$}
+  {u_bin\.(rate0|(one|two|neg)_(lo|hi)0)(\[\d+\])?_reg$}
 }
 proc leaf_loads {net} {
   set count 0
