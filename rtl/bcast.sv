@@ -36,7 +36,9 @@ module bcast
   output logic [LANES-1:0]        slot_first,
   output logic [LANES-1:0]        slot_last,
   output logic [LANES-1:0][2:0]   slot_well,
-  output logic [LANES-1:0][15:0]  slot_meas,
+  // measured signal of the slot 11 cycles after it stood at the lanes'
+  // input, for their error stage
+  output logic [15:0]             err_meas,
   output logic [LANES-1:0][11:0]  slot_sel,
   output logic [LANES-1:0][23:0]  slot_len,
   output logic [LANES-1:0]        slot_adv,
@@ -288,10 +290,28 @@ module bcast
 
   assign slot_first = {LANES{slot_first_q}};
   assign slot_last = {LANES{slot_last_q}};
-  assign slot_meas = {LANES{slot_meas_q}};
   assign slot_sel = {LANES{slot_sel_q}};
   assign slot_len = {LANES{slot_len_q}};
   assign slot_adv = {LANES{slot_adv_q}};
+
+  // Measured signal for the lanes' error stage, which takes it 11 cycles after
+  // the slot stands at the lane input. One delay line serves every lane, so
+  // the lanes carry no copy of it (three 176-bit lines in release 1.0). A lane
+  // uses the value only under a valid slot, and its datapath clock runs on
+  // every cycle of a valid slot's travel, so a free-running line gives the
+  // same value as a line in the lane. Its last stage drives three lanes.
+  localparam int ERR_MEAS_DELAY = 11;
+
+  logic [15:0] err_meas_q [ERR_MEAS_DELAY];
+
+  always_ff @(posedge clk) begin
+    err_meas_q[0] <= slot_meas_q;
+    for (int i = 1; i < ERR_MEAS_DELAY; i++) begin
+      err_meas_q[i] <= err_meas_q[i-1];
+    end
+  end
+
+  assign err_meas = err_meas_q[ERR_MEAS_DELAY-1];
 
   // marker on lane 0, pass end one cycle after the last slot
   logic cl_end;

@@ -19,7 +19,9 @@ module lane
   input  logic                slot_last,
   input  logic [2:0]          slot_well,
   input  logic [5:0]          slot_flow,
-  input  logic [SIG_W-1:0]    slot_meas,
+  // measured signal of the slot at the error stage, 11 cycles after the slot
+  // stood at the lane input, from bcast's delay line that serves every lane
+  input  logic [SIG_W-1:0]    err_meas,
   input  logic [2*BINS-1:0]   slot_sel,
   input  logic [4*BINS-1:0]   slot_len,
   input  logic                slot_adv,
@@ -97,20 +99,15 @@ module lane
   // slot fields travelling with the data
   logic [2:0]       well_q [SQ_IDX+1];
   logic [5:0]       flow_q [11];
-  logic [SIG_W-1:0] meas_q [11];
 
   always_ff @(posedge gclk) begin
     well_q[0] <= slot_well;
     flow_q[0] <= slot_flow;
-    meas_q[0] <= slot_meas;
     for (int i = 1; i <= SQ_IDX; i++) begin
       well_q[i] <= well_q[i-1];
     end
     for (int i = 1; i < 11; i++) begin
       flow_q[i] <= flow_q[i-1];
-    end
-    for (int i = 1; i < 11; i++) begin
-      meas_q[i] <= meas_q[i-1];
     end
   end
 
@@ -270,8 +267,8 @@ module lane
 
   assign rounded = {total[22:5], total[4] & (total[3:0] != 4'd0)};
   assign sig_next = (rounded[18:15] != 4'd0) ? 15'h7FFF : rounded[14:0];
-  assign err_pos = {meas_q[10][15], meas_q[10]} - {2'b00, sig_next};
-  assign err_neg = {1'b0, sig_next} - meas_q[10];
+  assign err_pos = {err_meas[15], err_meas} - {2'b00, sig_next};
+  assign err_neg = {1'b0, sig_next} - err_meas;
   assign sig = {1'b0, sig_next};
 
   always_ff @(posedge gclk) begin

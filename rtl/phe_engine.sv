@@ -328,7 +328,7 @@ module phe_engine
   logic [LANES-1:0]       slot_first;
   logic [LANES-1:0]       slot_last;
   logic [LANES-1:0][2:0]  slot_well;
-  logic [LANES-1:0][15:0] slot_meas;
+  logic [15:0]            err_meas;
   logic [LANES-1:0][11:0] slot_sel;
   logic [LANES-1:0][23:0] slot_len;
   logic [LANES-1:0]       slot_adv;
@@ -353,7 +353,7 @@ module phe_engine
     .slot_first(slot_first),
     .slot_last(slot_last),
     .slot_well(slot_well),
-    .slot_meas(slot_meas),
+    .err_meas(err_meas),
     .slot_sel(slot_sel),
     .slot_len(slot_len),
     .slot_adv(slot_adv),
@@ -386,7 +386,7 @@ module phe_engine
       .slot_last(slot_last[l]),
       .slot_well(slot_well[l]),
       .slot_flow(6'd0),
-      .slot_meas(slot_meas[l]),
+      .err_meas(err_meas),
       .slot_sel(slot_sel[l]),
       .slot_len(slot_len[l]),
       .slot_adv(slot_adv[l]),

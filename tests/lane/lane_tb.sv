@@ -58,6 +58,18 @@ module lane_tb;
   logic        busy;
   logic        mark_back;
 
+  // bcast's delay line of the measured signal: the lane's error stage takes
+  // the slot's measurement 11 cycles after the slot stood at the lane input
+  localparam int ERR_MEAS_DELAY = 11;
+  logic [15:0] meas_line [ERR_MEAS_DELAY];
+
+  always_ff @(posedge clk) begin
+    meas_line[0] <= slot_meas;
+    for (int i = 1; i < ERR_MEAS_DELAY; i++) begin
+      meas_line[i] <= meas_line[i-1];
+    end
+  end
+
   lane dut (
     .clk(clk),
     .rst(rst),
@@ -68,7 +80,7 @@ module lane_tb;
     .slot_last(slot_last),
     .slot_well(slot_well),
     .slot_flow(slot_flow),
-    .slot_meas(slot_meas),
+    .err_meas(meas_line[ERR_MEAS_DELAY-1]),
     .slot_sel(slot_sel),
     .slot_len(slot_len),
     .slot_adv(slot_adv),
