@@ -436,11 +436,22 @@ stage  work ending in the stage's registers                              registe
 =====  ================================================================  ===========================
 
 ``d0`` to ``d6`` are the radix-4 Booth digits of the rate. Each stage also
-carries ``ext_sel`` (select is EXT), ``adv`` and ``len``. The cut keeps one
-carry-propagate add of 16 to 21 bits in every stage: a stage with two
-digits and a stage with only the advance shift would differ by a whole add,
-about 300 ps, against the 100 ps that the stage slacks may spread. Digits 0
-and 1 share stage 1 because its accumulator input is the constant 2^13.
+carries ``ext_sel`` (select is EXT), ``adv`` and ``len``, 363 flip-flops a
+bin in all.
+
+We chose the cut so that every stage holds one carry-propagate add of 16 to
+21 bits and the selects in front of it. Two digits a stage in stages 1 to 3
+would take fewer registers (``p`` would stop after stage 4), but stages 5 to 7
+would then hold a 16-bit subtract, two multiplexers and a 10-bit add, a whole
+add less than each digit stage, and their slacks would spread by much more
+than the 100 ps allowed. Digits 0 and 1 share stage 1 because the
+accumulator input there is the constant 2^13, so that stage still has one
+add of two rows. Placed at SS, the eight stages' worst slacks are 166, 128,
+189, 166, 186, 220, 180 and 160 ps (spread 91 ps). Stage 1 is the slowest:
+its digit selects each drive a 17-bit row. A first placement, with the
+digits of stage 1 decoded in stage 1 and one register of rate bit 13 for
+both adds of stage 7 (48 loads), spread the slacks by 115 ps, with stage 1
+at 91 ps.
 
 The signal sum, error, square and SSE run outside the loop, fed forward from
 stage 7, and the SSE accumulator is its own eight-deep loop. Stage 7 of bin
@@ -448,8 +459,8 @@ stage 7, and the SSE accumulator is its own eight-deep loop. Stage 7 of bin
 without one, so its signal term ``ext_src7 * len`` takes the length of that
 bin; without an advance bin 0 is NONE, so its extending part is 0 and the
 sum loses no term. The terms, the sum and the error take one stage each; the
-square takes two (two 24-bit rows and the carry of the eight dropped bits,
-then their add). A stalled round is
+square takes two (the upper 24 bits of two rows, then their add; the low 8
+bits of the rows never carry). A stalled round is
 a bubble: the slot's state recirculates unchanged, and no stall enable reaches
 the loop's registers. The stall is decided a round ahead and travels with the
 data. A pass issues its 64 rounds back to back; bubbles fill the rounds between

@@ -1,7 +1,6 @@
 // Squared error, two register stages: sq = rne(a * a, 8) for a 16-bit
 // magnitude. The first stage reduces the square's folded rows and the
-// rounding half 2^7 to two rows and settles the carry out of the eight
-// dropped bits; the second adds the two rows' upper 24 bits.
+// rounding half 2^7 to two rows; the second adds the two rows' upper 24 bits.
 module lane_square (
   input  logic        gclk,
   input  logic [15:0] a,
@@ -59,27 +58,15 @@ module lane_square (
   assign l6[0] = l5[0] ^ l5[1] ^ l5[2];
   assign l6[1] = ((l5[0] & l5[1]) | (l5[0] & l5[2]) | (l5[1] & l5[2])) << 1;
 
-  // the eight bits that the rounding drops pass on their carry alone
-  logic low_carry;
-
-  lane_add #(
-    .WIDTH(8)
-  ) u_add_low (
-    .a(l6[0][7:0]),
-    .b(l6[1][7:0]),
-    .cin(1'b0),
-    .sum(),
-    .cout(low_carry)
-  );
-
+  // The two rows' low 8 bits, which the rounding drops, never carry into
+  // bit 8 (every 16-bit a was tried against this tree), so they are not
+  // registered: synthesis removes a register that holds a constant.
   logic [31:8] rows_sum;
   logic [31:8] rows_carry;
-  logic        carry8;
 
   always_ff @(posedge gclk) begin
     rows_sum <= l6[0][31:8];
     rows_carry <= l6[1][31:8];
-    carry8 <= low_carry;
   end
 
   // a * a + 128 < 2^32 for every 16-bit a
@@ -91,7 +78,7 @@ module lane_square (
   ) u_add (
     .a(rows_sum),
     .b(rows_carry),
-    .cin(carry8),
+    .cin(1'b0),
     .sum(high),
     .cout()
   );
