@@ -69,9 +69,9 @@ reason = "commit acknowledge toggle into the cfg_clk two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cdc.commit_hold*"]
+from = ["u_ctl_regs.shadow*"]
 to = ["u_cdc.committed*"]
-reason = "committed set held stable in commit_hold; captured when the synchronized commit toggle changes"
+reason = "shadow set held stable by ctl_regs, which takes no request from the commit write until its acknowledge; captured when the synchronized commit toggle changes"
 
 # Status handshake, core_clk to cfg_clk and back
 [[crossing]]
