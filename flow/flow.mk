@@ -31,13 +31,12 @@ ABC_TARGET_PS ?= 700
 CORE_UTILIZATION ?= 0.54
 # Height (N-S) over width (W-E)
 CORE_ASPECT ?= 1.5
-# Outline in sites (0.054 um) and rows (0.270 um), 0 to size it from area at CORE_UTILIZATION and CORE_ASPECT.
-# Release 1.0 fixed it at its RTL freeze to 2,572 sites by 772 rows (core 138.888 x 208.440 um, die 141.588 x
-# 211.140 um, 29,894.9 um2). Release 1.1 removes 8 to 10% of the cell area, which reads about 49% on that
-# outline against the 54% target, so the outline is sized from area until the 1.1 RTL freeze and then fixed
-# here again by the same rule. The die may not grow past 1.0's (the outline goal).
-CORE_SITES ?= 0
-CORE_ROWS ?= 0
+# Outline fixed at the 1.1 RTL freeze, in sites (0.054 um) and rows (0.270 um): the core 132.840 x 199.260 um
+# that 0.54 and 1.5 give on the netlist of the freeze (die 135.540 x 201.960 um, 27,373.7 um2). The block's
+# outline is part of its hand-off and does not follow later netlists; the die may not grow past 1.0's
+# (141.588 x 211.140 um, 29,894.9 um2, the outline goal). 0 sizes from area.
+CORE_SITES ?= 2460
+CORE_ROWS ?= 738
 SCAN_CHAINS ?= 16
 # Synchroniser first stages by instance path, kept out of scan
 SYNC_FIRST_STAGES ?= *u_sync_*.meta_reg u_rst_sync_*.meta_reg
