@@ -107,3 +107,32 @@ in-flow add's high half is selected in stage 0 (the specification's section
 Pipeline). R13's ring stage 2 does not stand at two thirds of the width (the
 implementation plan, section Placement by unit, gives where it landed); it is
 not in a pin channel.
+
+Release 1.1 review
+------------------
+
+The area and power recovery of release 1.1 was reviewed before the work. Each
+row gives the failing case found in the draft of the job, the fix, and the
+test or run that covers it; the result names the run.
+
+=====  ==================================================  ========  ==================================================  ==================================================  ======
+ID     failing case                                        severity  fix                                                 test or run                                         result
+=====  ==================================================  ========  ==================================================  ==================================================  ======
+J1     the draft dropped the statement of work's loop      high      the target stays; each of the eight stages holds    ``measure-place``, ``measure-cts`` and              see below
+       stage balance: registers at the narrowest cuts,               one carry-propagate add of 16 to 21 bits (one       ``measure-final``: stage balance on placed, tree
+       the product in two stages and six near-empty                  Booth digit a stage into one 17-bit accumulator,    and final timing
+       stages spread the stage slacks by about 700 ps                low bits folded into a zero flag); the square and
+                                                                     SSE path, outside the loop, is narrowed freely
+J2     recording the figures after the release run         high      the deciding run's figures and views are recorded   sign-off ``record`` and ``rebuilt`` on the release  see below
+       leaves 1.0's figures and views in the release                 and committed first; the release run of a fresh     run
+       commit, and ``record`` and ``rebuilt`` fail                   clone reproduces them
+J3     a mutant of the new RTL that survives the locked    medium    the bench is not changed; a survivor is listed      sign-off ``mutants`` and ``coverage`` on the        see below
+       bench has no answer, since the bench cannot take              with the unit bench that catches it, and a missed   release run
+       a better test                                                 bar is a pending row with its cause
+J4     CI's utilization check fails on every landing       medium    the outline is sized from area until the 1.1 RTL    CI's floorplan targets on each landing              see below
+       before the new outline: 1.0's fixed outline reads             freeze, then fixed in sites and rows by 1.0's
+       about 49% on a netlist 8 to 10% smaller                       rule and timed again
+J5     the power target mixed macro and logic power,       medium    targets on logic power and on the total; each       sign-off ``power`` on 1.0 and 1.1 from the same     see below
+       and a larger hold margin adds hold cells                      macro clock pin is gated in its wrapper by its      workload; each macro clock's active share
+                                                                     port's access; hold cells count in the figures      (``scripts/power_figures.py``)
+=====  ==================================================  ========  ==================================================  ==================================================  ======

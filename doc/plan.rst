@@ -4,7 +4,7 @@ phe_engine implementation plan
 This is the physical plan of ``phe_engine``: how big the block is, where its
 macros, pins and units sit, how it is powered and clocked, and how its timing
 budget is split. The function, formats, registers and clock gates are in the
-block specification. Figures here come from run 6 unless another run is named;
+block specification. Figures here come from run 13 (release 1.1) unless another run is named;
 the targets and what each run measured are in the README's table.
 
 Size
@@ -12,34 +12,99 @@ Size
 
 The first synthesis counted 101,654 cells at ``LANES`` = 4. Three lanes, the
 lowest count that the statement of work accepts and the nearest to the
-planned 50,000 placed cells, are the planned size. The README's table gives
-the synthesized, placed and final counts. The three lanes alone are 55,645
-synthesized cells, more than the whole estimate: a lane
-carries about 4,000 flip-flops, most of them in its eight-stage loop, against
-the 2,000 to 2,600 that the plan assumed, and the control units came out two
-to three times their estimates. Nothing is padded or cut to meet the estimate.
+planned 50,000 placed cells, are the planned size. Release 1.1 recovers area
+and power with the function unchanged bit for bit: the lane loop carries one
+accumulated row a stage in place of four carry-save rows, the rate tables
+hold raw rates, the square and SSE path is registered where it is narrowest,
+one delay line of the measured signal serves all lanes, and each other unit
+loses the width, copies and pipelining that no path needs. Nothing is padded
+or cut to meet the estimate.
 
-===================  =========  ===========  ==========
-unit                 cells      flip-flops   plan *est.*
-===================  =========  ===========  ==========
-``lane`` (each)      18,548     3,983        11,000
-``grid_ctrl``        5,950      753          2,000
-``key_norm``         5,397      1,193        3,000
-``trial_caller``     4,568      454          2,000
-``bcast``            3,904      962          1,500
-``cdc``              2,570      691          2,000 with ``ctl_regs``
-``res_fmt``          2,377      758          1,500
-``argmin``           2,353      509          1,000
-``ctl_regs``         1,721      269
-``ws_if``            1,338      297          600
-``ring``             1,030      514          1,100
-memory wrappers      5 x 129    5 x 64
-===================  =========  ===========  ==========
+The table counts cells and flip-flops by unit on the flat synthesized
+netlists (``scripts/unit_counts.py``): release 1.0 from run 12 (``169ab7c``),
+release 1.1 from the netlist of its RTL freeze (``cf03489``).
 
-The table is run 6's synthesis statistic by unit, before flattening (87,566
-cells, 18,673 flip-flops in all); flattening merges equal registers across
-units, which gives the lower flat count. A memory wrapper is its macro and
-the 64 flip-flops of its output register.
+===================  ===========  ===========  ==============  ==============  =======================
+unit                 1.0 cells    1.1 cells    1.0 flip-flops  1.1 flip-flops  plan *est.*
+===================  ===========  ===========  ==============  ==============  =======================
+``lane`` 0           18,636       18,289       3,983           2,957           11,000
+``lane`` 1 and 2     18,336 (1)   18,171 (1)   3,847           2,932           11,000
+``grid_ctrl``        5,967        5,957        753             724             2,000
+``key_norm``         5,347        5,210        1,165           1,135           3,000
+``trial_caller``     4,561        4,469        468             422             2,000
+``bcast``            3,901        3,331        962             813             1,500
+``cdc``              2,471        1,762        663             444             2,000 with ``ctl_regs``
+``res_fmt``          2,377        2,252        758             710             1,500
+``argmin``           2,353        2,078        509             382             1,000
+``ctl_regs``         1,721        1,721        269             269             
+``ws_if``            1,338        1,338        297             297             600
+``ring``             1,030        1,030        514             514             1,100
+memory wrappers      5 x 129      5 x 134      5 x 64          5 x 65          
+top-level glue       421          419          0               0               
+total                87,402       84,936       18,359          14,860          
+===================  ===========  ===========  ==============  ==============  =======================
+
+(1) lane 1 of 1.0 and 1.1; lane 2 counts 18,278 and 18,217 cells. Lane 0
+carries the marker to ``mark_back``, and in 1.0 the flow and well sideband
+that ``grid_ctrl`` read.
+
+The lanes give 2,856 of the 3,499 flip-flops. A bin of the loop carries 363
+flip-flops against 425: the population ``p`` and a 17-bit accumulator through
+stages 0 to 6, the rate bits still to be used, the select, advance and length,
+and stage 7's two parts (the specification's section Pipeline). Outside the
+bins, the rate tables hold 224 bits against 336, the square 48 against 162,
+the SSE output is the ring's input register, and the measured signal comes
+from ``bcast``'s one delay line (``err_meas``) in place of 176 bits in each
+lane. A lane has more cells than a bin of 1.0's carry-save cut would suggest:
+each stage's carry-propagate add is logic where 1.0 had registers.
+
+The other units, by their register reports:
+
+================  ==========================================  ======  =====  =======================================================================
+unit              register                                    before  after  reason kept or removed
+================  ==========================================  ======  =====  =======================================================================
+``cdc``           ``commit_hold``                             219     0      removed: ``ctl_regs`` takes no request from the commit write until its
+                                                                             acknowledge, so the shadow set is the held data of the crossing
+``cdc``           ``committed``, status snapshot, syncs       443     443    kept: the newest commit is held until a group starts; the status
+                                                                             sources change every cycle; the cfg-side read copy
+``key_norm``      bank sets                                   438     408    key calls and IE estimate are read only for the bank being normalized:
+                                                                             one copy; key length, bounds and flow order stay per bank, since one
+                                                                             bank's fit overlaps the other's normalization
+``key_norm``      ``beat_q``, scale pipeline                  509     509    kept: flows 0 to 15 feed the sums and again the scaling; each of the 8
+                                                                             scale stages holds 340 to 690 ps of logic, no two fit a cycle
+``res_fmt``       status entries                              64      16     key_norm sets GAIN_CLAMP alone; bits 3 to 1 are always 0
+``res_fmt``       offset and gain, skid, ``rs_tdata``         694     694    kept: per bank and slot until the result; the two-entry output skid; the
+                                                                             ``rs_tready`` to ``rs_tdata`` path (1.0 run 10's setup miss)
+``bcast``         measurement and call buffers                384     192    one buffer each: each NSM half lands in the cycle that issues its last
+                                                                             well, the TCM word at phase 7 of an even round
+``bcast``         per-lane copies of the slot fields          165     55     measured signal, selects, lengths, advance, first and last drive one
+                                                                             load a lane: one shared copy; valid and well (16 and 11 loads a lane)
+                                                                             keep a copy each
+``bcast``         ``slot_flow``, ``src_flow``                 24      0      unused once the RSM address is counted
+``bcast``         ``err_meas`` delay line                     0       176    new: the lanes' error stage takes the measured signal 11 cycles after
+                                                                             the slot, from one line in place of three
+``argmin``        compare tree input level                    99      0      it only repeated the lanes' SSE registers (796 ps of slack)
+``argmin``        SSE bits 31 and 30                          28      0      64 squares stay below 2^30
+``argmin``        stage well                                  9       3      eight recorded SSEs a pass, in well order: counted
+``argmin``        tree levels 1 and 2, per-well best          362     362    kept: level slacks 164 and 170 ps, best stage 36 to 70 ps (1.0 placed)
+``grid_ctrl``     arrival queue entry 1                       10      0      unreachable; assertion ``a_queue`` stands for it
+``grid_ctrl``     step dividers                               28      0      the step registers hold the divider; no sweep runs meanwhile
+``grid_ctrl``     ``sig_slot``                                0       9      new: counts lane 0's 512 signals a pass in slot order for the RSM
+                                                                             address, so the lanes' flow and well sideband goes (111 in lane 0)
+``grid_ctrl``     centres, grid points, rates, results        --      kept   kept: per-well state; sweep stages 50 to 375 ps of slack; ``lat_count``
+                                                                             stays 8 bits so that a wrong loop depth shows
+``trial_caller``  stage flow, bank and well                   38      12     one well's 64 samples share bank and slot: held from ``norm_valid``,
+                                                                             flow counted; assertion ``a_held``
+``trial_caller``  request and tag indices                     27      9      reads return in order
+``trial_caller``  winner lane                                 24      16     a lane index needs clog2(``LANES``) bits
+``trial_caller``  products, recall words                      --      kept   the 16 x 20 product over two stages is the unit's critical path
+``ws_if``         skid buffer                                 297     297    kept: a registered ``ws_tready`` needs two entries
+``ring``          both stages                                 514     514    kept: two stages of 256 bits by the statement of work
+================  ==========================================  ======  =====  =======================================================================
+
+Two later register cuts (``bcast``'s history valid bits as a count, 16
+flip-flops, and a ``trial_caller`` clear condition) came after the freeze and
+are not in 1.1.
 
 Outline
 -------
