@@ -471,16 +471,19 @@ stage  work ending in the stage's registers                              registe
 carries ``ext_sel`` (select is EXT), ``adv`` and ``len``, 363 flip-flops a
 bin in all.
 
-We chose the cut so that every stage holds one carry-propagate add of 16 to
-21 bits and the selects in front of it. Two digits a stage in stages 1 to 3
+The cut gives every stage one carry-propagate add of 16 to 21 bits and the
+selects in front of it. Two digits a stage in stages 1 to 3
 would take fewer registers (``p`` would stop after stage 4), but stages 5 to 7
 would then hold a 16-bit subtract, two multiplexers and a 10-bit add, a whole
 add less than each digit stage, and their slacks would spread by much more
 than the 100 ps allowed. Digits 0 and 1 share stage 1 because the
 accumulator input there is the constant 2^13, so that stage still has one
-add of two rows. Placed at SS, the eight stages' worst slacks are 166, 128,
-189, 166, 186, 220, 180 and 160 ps (spread 91 ps). Stage 1 is the slowest:
-its digit selects each drive a 17-bit row. A first placement, with the
+add of two rows. Placed at SS (run 13, the RTL freeze), the eight stages'
+worst slacks are 168, 140, 212, 206, 169, 194, 194 and 122 ps (spread 90 ps);
+a placement of the lane work alone gave 166, 128, 189, 166, 186, 220, 180 and
+160 ps (spread 91 ps). Stages 1 and 7 are the slowest: stage 1's digit
+selects each drive a 17-bit row, and stage 7 holds two adds side by side
+ahead of the part selects. A first placement, with the
 digits of stage 1 decoded in stage 1 and one register of rate bit 13 for
 both adds of stage 7 (48 loads), spread the slacks by 115 ps, with stage 1
 at 91 ps.
@@ -505,7 +508,11 @@ loads after placement. The valid (the stall) and the well drive 16 and 11
 loads in every lane, so each lane gets its own copy of them. The measured
 signal, selects, lengths, advance and the first and last flags drive one load
 a lane, so one copy serves all lanes (four loads with the scan link). Clones
-carry ``keep``. Each lane holds the eight wells'
+carry ``keep``. The error stage takes the slot's measured signal 11 cycles
+after the slot stood at the lane input, from one delay line in ``bcast``
+(``err_meas``) that serves every lane; a lane uses it only under a valid slot,
+during whose travel its datapath clock runs on every cycle, so the free-running
+line gives the value that a line in the lane would. Each lane holds the eight wells'
 14-bit rate pairs in its own table, as written. The clone stage holds two
 one-hot copies of the slot's well for each table (one a 7-bit field), which
 select the pair, and each bin takes its rate (IE, CF or 0) into stage 0.

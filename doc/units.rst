@@ -49,7 +49,7 @@ signal             width  meaning
 ``slot_last``      1      flow 63: SSE final after this slot
 ``slot_well``      3      well slot
 ``slot_flow``      6      flow; tied to 0 in ``phe_engine``, which does not use ``sig_flow``
-``slot_meas``      16     ``m``, Q4.12
+``err_meas``       16     ``m``, Q4.12, of the slot 11 cycles after it stood at the lane input (one delay line in ``bcast``)
 ``slot_sel``       12     ``sel[k]`` in bits ``2k +: 2``; ``sel[0]`` is EXT with ``slot_adv`` and NONE without
 ``slot_len``       24     ``len[k]`` in bits ``4k +: 4``
 ``slot_adv``       1      ``c[f] > 0``
