@@ -109,16 +109,19 @@ are not in 1.1.
 Outline
 -------
 
-The outline is fixed at RTL freeze: 2,572 sites by 772 rows, a core of
-138.888 um (W-E) by 208.440 um (N-S) and a die of 141.588 um by 211.140 um
-(29,894.9 um2).
-It was sized on the netlist of RTL freeze with the scan flip-flops already
-swapped in: (cell area + macro area) / core area = 0.54, at a height-to-width
-ratio of 1.5 (long edges west and east), with 13,422 um2 of cells and 2,200
-um2 of macros. Later netlists keep the outline (``CORE_SITES``,
-``CORE_ROWS``) and report their utilization: the outline is part of the
-hand-off and may not grow. The die adds a 1.35 um margin, five rows, for pin
-escape.
+Release 1.1 fixes the outline at its RTL freeze (``cf03489``): 2,460 sites by
+738 rows, a core of 132.840 um (W-E) by 199.260 um (N-S) and a die of 135.540
+um by 201.960 um (27,373.7 um2, 8.4% below 1.0's 29,894.9 um2). Until the
+freeze the flow sized the outline from area on each netlist, so that the
+floorplan's 54% held on every landing; at the freeze it was fixed by 1.0's
+rule: the netlist of the freeze with the scan flip-flops already swapped in,
+(cell area + macro area) / core area = 0.54, at a height-to-width ratio of 1.5
+(long edges west and east), with 12,093.2 um2 of cells and 2,200.4 um2 of
+macros. Later netlists keep the outline (``CORE_SITES``, ``CORE_ROWS``) and
+report their utilization: the outline is part of the hand-off and may not
+grow. The die adds a 1.35 um margin, five rows, for pin escape. Release 1.0's
+outline was 2,572 sites by 772 rows (core 138.888 x 208.440 um, die 141.588 x
+211.140 um).
 
 Macros
 ------
@@ -316,9 +319,14 @@ Clocks
 clock gates hang on that register tree. Built with insertion delay on, the
 tree builder gave the 27 gates a tree of their own and delayed the register
 tree by five buffers (175 ps at SS) to match it, so a gated and an ungated
-register shared no clock path. The macros' clock pins are taken off the net
-while the tree is built; each macro then gets a clock buffer of its own, fed
-by the net above the leaf of its nearest ungated register. Hung on a register
+register shared no clock path. Each macro clock pin sits behind a clock gate
+of its own in its wrapper (release 1.1), opened by that port's access, so the
+pin pulses only in a cycle that reads or writes it. The macro gates' clock
+pins are taken off the net while the tree is built; after it, each gate joins
+the net that feeds the leaf buffer of the ungated register nearest its macro
+pin, and drives its pin through a ``BUFx12`` of its own (an ``ICGx1`` alone
+gives about 200 ps of slew into the pin's 25 fF). The leaf buffers of the
+wrappers' output-register gates move onto their registers. Hung on a register
 leaf net, a macro's pins raised that leaf's clock-pin slew to 81.2 ps at TT in
 run 6 (limit 60 ps). The block specification (section Clocks, resets and
 modes) lists the clock gates; synthesis maps each to one ``ICGx1``.
