@@ -26,8 +26,9 @@ ECO_ROUNDS ?= 4
 # full reroute moves a path (run 5: 4 ps)
 ECO_HOLD_MARGIN_PS ?= 10
 # Setup margin of the timing ECO at SS, ps: sign-off read run 10's worst path (rs_tready to
-# u_res_fmt.rs_tdata[27]_reg) 3.0 ps worse than the ECO's own extraction (-3.8 against -0.8 ps)
-ECO_SETUP_MARGIN_PS ?= 5
+# u_res_fmt.rs_tdata[27]_reg) 3.0 ps worse than the ECO's own extraction (-3.8 against -0.8 ps), and in run 13
+# each round's full reroute took the paths repaired to +5 ps down to -0.1 to -1.1 ps
+ECO_SETUP_MARGIN_PS ?= 8
 # Hold-cell recovery of the timing ECO, ps: the setup window at SS covers the margin, a reroute's move (6 ps in
 # run 10) and the extraction gap (3 ps); the hold guard covers the loads' new wires on top of the hold margin,
 # and the round's hold repair follows. Run 10's hold8016 leaves 12.5 ps at FF (46.3 less 33.8) against 10

@@ -238,6 +238,14 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       $inst setPlacementStatus PLACED
     }
   }
+  # With every unchanged cell locked, a sized-up cell in a full row can find no legal site, and the legalizer
+  # leaves it overlapping (run 13, round 4: u_trial_caller.s1_m[13]_reg over a NOR2x2 that setup repair had
+  # sized up; the stage ended in DPL-0033). Then its neighbours may move too.
+  if {[catch {check_placement} message]} {
+    puts "eco: round $round, legalization with the unchanged cells locked left overlaps; legalized again with every cell free"
+    detailed_placement
+    check_placement
+  }
 
   # Changed nets, counted for the record; then every signal wire goes, and the nets follow a new global route
   lassign $state inst_state net_state
