@@ -113,7 +113,8 @@ Release 1.1 review
 
 The area and power recovery of release 1.1 was reviewed before the work. Each
 row gives the failing case found in the draft of the job, the fix, and the
-test or run that covers it; the result names the run.
+test or run that covers it. Release 1.1 is not made yet; the results below
+name the run and what was not run.
 
 =====  ==================================================  ========  ==================================================  ==================================================  ======
 ID     failing case                                        severity  fix                                                 test or run                                         result

@@ -88,6 +88,15 @@ with the engines' mean arrival, so that the budgets hold as written.
 .. include:: integration_figures.rst
    :start-after: .. port-figures
 
+Hold margin at hand-off: flat top-level timing on this kit reads a block's
+inner hold 4 to 6 ps worse than the block alone. From release 1.1 the block
+closes hold at SS and FF in both modes with at least 6 ps of slack over the
+8 ps uncertainty: the flow repairs hold with a 12 ps margin after the tree
+and at global route (both modes) and a 10 ps margin in the timing ECO
+(``flow/backend.mk``, ``HANDOFF_HOLD_PS``). The top can rely on that 6 ps
+inside the block; it has no margin for hold across the block's ports beyond
+the figures below.
+
 "Data by" is the cycle (938 ps on ``core_clk``, 5 ns on ``cfg_clk``) less the
 largest setup of the group at SS, and "held" the largest hold. Output times
 are clock-to-output at 5 fF unless a load is given, so the ``ring_out_`` row

@@ -158,44 +158,48 @@ clocks and ``rst_n`` 46% to 54%, and the scan ports 58% to 96%.
 Placement by unit
 -----------------
 
-.. image:: ../runs/run7_place_units.png
-   :alt: run 7 placement, each unit in its own colour over the macros
+.. image:: ../runs/place_units_1_1_unguided.png
+   :alt: placement of the 1.1 RTL freeze, each unit in its own colour over the macros
 
-The picture is run 7's placed database (``3_place.def``), drawn by ``make
-unit-image``; the script also prints, for each unit, the box that holds the
-middle 80% of its cells. Below, x counts from the west edge and y from the
-south edge, in um. Run 6's picture (``runs/run6_place_units.png``) shows
-the same units placed from the RTL before the last RTL change and with the
-chains stitched by location; the lanes took other places there.
+The picture is the flow's placement of the 1.1 RTL freeze on its outline
+(run 13's ``3_place.def``), drawn by ``make unit-image``; the script also
+prints, for each unit, the box that holds the middle 80% of its cells. Below,
+x counts from the west edge and y from the south edge, in um.
+``runs/trials_1_1.rst`` holds the guided placements and their figures; the
+pictures of release 1.0 are ``runs/run7_place_units.png`` and
+``runs/run6_place_units.png``.
 
-Wells enter on the west edge. ``ws_if`` lies in the west strip (x 2 to 23,
-y 40 to 205), with ``trial_caller`` beside it along the column (x 5 to 35,
-y 49 to 195), next to the TCM and RSMs that it reads and writes. ``bcast``
-forms the planned spine along the column and its pin channel (x 7 to 41,
-y 23 to 160), and its clone registers move out toward the lanes they drive
-(x 38 to 83, y 32 to 138). ``key_norm`` did not stay beside the macro column,
-as the first floorplan drew it: it spreads along the north band (x 7 to 128,
-y 120 to 204) and sends its NSM writes down to the column. ``ctl_regs`` and
-``cdc`` share the north-west corner under the ``ctl_`` pins (x 18 to 57,
-y 159 to 206).
+Wells enter at the west edge, and the flow runs west to east but for
+``key_norm``. ``ws_if`` lies in the west strip at the ``ws_`` pins (x 2 to 10,
+y 65 to 195), and ``trial_caller`` beside it along the macro column (x 4 to
+34, y 59 to 184), next to the TCM and RSMs that it reads and writes.
+``key_norm`` does not stand beside the column, as the first floorplan drew
+it: it spreads along the north edge (x 8 to 121, y 124 to 198) and sends its
+NSM writes down to the column. ``bcast`` forms the spine along the column and
+its pin channel (x 10 to 52, y 52 to 156), with its clones at the lanes' west
+ends (x 35 to 75, y 83 to 114). The lanes are not the planned horizontal
+bands: lane 0 takes the south beside the RSMs (x 36 to 106, y 9 to 79), lane
+1 a column east of the macros (x 43 to 106, y 40 to 161), and lane 2 the east
+and north (x 61 to 128, y 51 to 185). ``argmin`` sits at the lanes' east side
+(x 114 to 125, y 40 to 109), ``grid_ctrl`` north of it between lane 2 and
+``key_norm`` (x 88 to 117, y 96 to 184), and ``res_fmt`` on the east edge at
+the ``rs_`` pins (x 121 to 133, y 108 to 194). ``ctl_regs`` and ``cdc`` share
+the north-west corner under the ``ctl_`` pins (x 16 to 44, y 159 to 198).
+Ring stage 1 is centred in the west (x 26) and stage 2 at x 96, 71% of the
+width.
 
-The lanes are not the planned horizontal bands. Lane 0 takes the south
-(x 65 to 117, y 10 to 77), lane 1 a column east of the macros that reaches
-from the south to the north edge (x 38 to 129, y 41 to 195), and lane 2 the
-east centre (x 73 to 133, y 73 to 176). ``argmin`` sits on the east edge
-between the lanes' east ends (x 119 to 135, y 57 to 103), ``grid_ctrl`` in
-the centre north of lane 0 (x 89 to 115, y 98 to 186), and ``res_fmt`` on the
-east edge beside the ``rs_`` pins (x 123 to 139, y 111 to 192). Ring stage 1
-is centred in the west strip (x 22) but its 80% box reaches x 83, and ring
-stage 2 is centred at x 77 (x 40 to 122), near half the width rather than at
-two thirds.
-
-There are no lane guides. From run 2 on, the global placer diverges
-(GPL-0304) with a placement region per lane, as guide or as fence, so
-``LANE_GUIDES`` stays 0 and the placer groups each lane by its connectivity.
-The cost shows in the longer reach of the broadcast clones and of lane 1's
-column, not in the targets; run 7's figures for clone loads and loop stage
-balance are in the README.
+Lane guides: on release 1.0 the global placer stopped with a region per lane
+(GPL-0304). On the 1.1 netlist the cause is the bands' size: the placer
+charges every region with the block's 1,160 um2 of pin-channel blockage and
+takes a region's bounding box as its area, so 1.0's band for lane 0 read
+164.7% utilization (GPL-0301). Bands of equal area, one rectangle each
+(west section 43.6 um, north band 7 um, east strip 5 um, a 10 um pocket for
+``argmin``), converge, with a fill check that stops the stage on a band over
+85%, and are removed after global placement (guide, not fence). Inside the
+lanes they help (stage spread 76 to 85 ps against 90), but the other units
+are left thin strips and placement then misses setup at SS by about 100 ps
+(``argmin`` or ``grid_ctrl``), against +6.6 ps without guides. ``LANE_GUIDES``
+stays 0, and the placer groups each lane by its connectivity.
 
 Power
 -----

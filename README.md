@@ -29,11 +29,19 @@ another run is named.
 
 ## RTL freeze
 
-The RTL was frozen at `7766bb4` and changed twice after it, each time from a
-sign-off report: `23a43ef` (registers that synthesis merged or removed, from
-sign-off `rtl` on run 6) and `8647fa3` (`trial_caller` registers the
-selected bank's `ie_est` a cycle ahead, from run 7's setup miss, with the
-assertion `a_ie_sel`). The RTL is frozen at `8647fa3`.
+Release 1.1 froze its RTL at `cf03489`: the recovered RTL passes the locked
+bench (16 of 16) and placed at SS with worst setup slack 0.0 ps (run 13, the
+outline of the freeze). The outline was then fixed in sites and rows by 1.0's
+rule (`6a4133b`; implementation plan, section Outline) and the placement
+timed again on it. Two register cuts that came later (`bcast`'s history
+valid bits as a count, 16 flip-flops, and a `trial_caller` clear condition)
+are not in 1.1.
+
+Release 1.0 froze its RTL at `7766bb4`; it changed twice after that, each
+time from a sign-off report: `23a43ef` (registers that synthesis merged or
+removed, from sign-off `rtl` on run 6) and `8647fa3` (`trial_caller`
+registers the selected bank's `ie_est` a cycle ahead, from run 7's setup
+miss, with the assertion `a_ie_sel`).
 
 ## Targets against results
 
@@ -101,14 +109,20 @@ synthesized netlist and fails on a netlist with a removed reset.
 
 ## Release
 
-Release 1.0 is commit `169ab7c` (tag `v1.0`). Run 12 cloned the
-repository into a fresh checkout with an empty `build/` and ran `make
-signoff` at 12 threads. The step runner was stopped and run again, and the
-checkout moved forward before the ECO, before sign-off and once more after
-it, each time over commits that change no input of a stage already run, so
-the content of every stage's inputs is that of `169ab7c` (`runs/run12.rst`
-gives the order). No uninterrupted single `make signoff` of one commit was
-run.
+Release 1.0 is commit `169ab7c` (tag `v1.0`), and stays buildable from it:
+
+    git clone <repository> phe_engine && cd phe_engine
+    git checkout 169ab7c        # or: git checkout v1.0
+    make signoff                # every stage, own checks, sign-off (about 3 hours at 12 threads)
+    signoff run signoff/phe_engine.toml --release
+
+Run 12 cloned the repository into a fresh checkout with an empty `build/`
+and ran `make signoff` at 12 threads. The step runner was stopped and run
+again, and the checkout moved forward before the ECO, before sign-off and
+once more after it, each time over commits that change no input of a stage
+already run, so the content of every stage's inputs is that of `169ab7c`
+(`runs/run12.rst` gives the order). No uninterrupted single `make signoff`
+of one commit was run for 1.0.
 
 | command (run 12) | result |
 |---|---|
@@ -123,6 +137,8 @@ round from run 9 (`u_bcast.gen_clone[0].cl_sel[1]` and
 `gen_clone[1].cl_sel[1]`); every later figure, the views and the final
 picture equal run 11's.
 
+Release 1.1 is not made (section Closed and open).
+
 ## Build and test
 
 Tools: the machine's `signoff` command, Yosys with `read_slang`, OpenROAD,
@@ -134,8 +150,9 @@ which may be a link to a cache folder.
     make place       # synthesis, floorplan, placement (about 25 minutes on 8 threads)
     make signoff     # every stage to GDS and views, own checks, whole sign-off
 
-`make ci` runs the model's unit tests, the target judge's self-test and the
-integration figures' self-test (`make figures-test`), then
+`make ci` runs the model's unit tests, the target judge's self-test, the
+integration figures' self-test (`make figures-test`) and the power figures'
+self-test (`make power-test`), then
 `signoff run --only lock,design,bench,coverage,mutants` beside the flow
 through global placement (`make global-place`: synthesis, floorplan, global
 placement, scan stitching and the tie-cell split). On the globally placed
