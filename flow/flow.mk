@@ -40,10 +40,13 @@ CORE_ROWS ?= 738
 SCAN_CHAINS ?= 16
 # Synchroniser first stages by instance path, kept out of scan
 SYNC_FIRST_STAGES ?= *u_sync_*.meta_reg u_rst_sync_*.meta_reg
-# Lane placement guides; off while the placer diverges on them
+# Lane placement guides, a band a lane for global placement (global_place.tcl); off: the placer converges with
+# them, but the units outside the lanes spread along the strips left to them and miss setup at SS by about
+# 100 ps after placement (Release 1.1 trials, lane placement regions)
 LANE_GUIDES ?= 0
-# Cells of lane N, by instance path in the flat netlist
-LANE_PATTERN ?= gen_lane\[%d\].u_lane.*
+# Cells of lane N, by instance path in the flat netlist; ? stands for each bracket, since get_cells on this
+# build matches no escaped bracket (gen_lane\[0\] finds no cell)
+LANE_PATTERN ?= gen_lane?%d?.u_lane.*
 
 # Functional constraints: design.json's first SDC unless given
 DESIGN_SDC := $(shell jq -r '.flow.sdc[0] // empty' $(DESIGN_JSON) 2>/dev/null)

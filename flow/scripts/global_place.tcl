@@ -13,51 +13,152 @@ set core_y0 [ord::dbu_to_microns [$core yMin]]
 set core_x1 [ord::dbu_to_microns [$core xMax]]
 set core_y1 [ord::dbu_to_microns [$core yMax]]
 
-# Lane guides: horizontal bands, lane 0 south, east of the west section
-# West section: strip, macro column, pin channel, ws_if to bcast
-set west_section 51.0
-# North band: control, grid controller, argmin
-set north_band 20.0
-# East strip: res_fmt beside the rs_ pins
-set east_strip 15.0
+# Lane guides: one horizontal band a lane, lane 0 south, between the west section and the east strip and south
+# of the north band. A band is one rectangle, since the placer takes a region's bounding box as its area and
+# sees no macro in it. A band beside a macro's keep-out starts east of it, and the heights are set so that every
+# band has the same area, since the lanes are equal.
+# West section: 15.12 um strip, 8.36 um register-file column, 8.1 um pin channel, and 12 um for ws_if,
+# key_norm, trial_caller and bcast
+set west_section 43.6
+# North band: logic of the north pins and res_fmt's north end; ctl_regs and cdc lie north of the macro column
+set north_band 7.0
+# East strip: res_fmt and ring stage 2 beside the rs_ and ring_out_ pins
+set east_strip 5.0
+# The middle band ends this much further west, for argmin at the lanes' east ends: in a 5 um strip argmin
+# spread over 120 um of height, and its best-SSE update missed setup at SS by 105 ps after placement
+set argmin_pocket 10.0
+# Keep-out beside a macro: the pin channel on its pin edge, the row cut (floorplan halo) on the others
+set pin_channel 8.1
+set macro_halo 1.08
+# A lane's cells with the placer's padding (one site each side) fill at most this share of its band. The placer
+# takes the area of every placement blockage of the block off each region's area, so the fill does too: at
+# 100% (with the placer's pin-density allowance of about 7%) it stops with GPL-0301.
+set place_padding_sites 2
+set band_fill_limit 0.85
 set lane_pattern $::env(LANE_PATTERN)
-# Pin channel width beside a macro
-set macro_clearance 8.1
-set band_x0 [expr {$core_x0 + $west_section}]
-set band_x1 [expr {$core_x1 - $east_strip}]
-set band_height [expr {($core_y1 - $north_band - $core_y0) / $::env(LANES)}]
-# The placer diverges (GPL-0304) with these guides on this build: off unless LANE_GUIDES=1
 set lane_guides [expr {$::env(LANE_GUIDES) ? $::env(LANES) : 0}]
+
+set row_site [[lindex [$block getRows] 0] getSite]
+set site_width [ord::dbu_to_microns [$row_site getWidth]]
+set row_height [ord::dbu_to_microns [$row_site getHeight]]
+set band_x0 [expr {$core_x0 + ceil($west_section / $site_width - 1e-6) * $site_width}]
+set band_x1 [expr {$core_x1 - ceil($east_strip / $site_width - 1e-6) * $site_width}]
+set lanes_y1 [expr {$core_y0 + floor(($core_y1 - $north_band - $core_y0) / $row_height + 1e-6) * $row_height}]
+
+# Macro keep-outs as {east south north}, on rows; the pin edge faces the side where the pins' mean x lies
+set keepouts {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set pin_x 0.0
+  set pins 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {$pin_x + ([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
+    incr pins
+  }
+  set east_pins [expr {$pins > 0 && $pin_x / $pins > ([$box xMin] + [$box xMax]) / 2.0}]
+  set east [expr {[ord::dbu_to_microns [$box xMax]] + ($east_pins ? $pin_channel : $macro_halo)}]
+  set east [expr {$core_x0 + ceil(($east - $core_x0) / $site_width - 1e-6) * $site_width}]
+  set south [expr {[ord::dbu_to_microns [$box yMin]] - $macro_halo}]
+  set north [expr {[ord::dbu_to_microns [$box yMax]] + $macro_halo}]
+  lappend keepouts [list $east $south $north]
+}
+set blockage_area 0.0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  set blockage_area [expr {$blockage_area + [ord::dbu_to_microns [expr {[$box xMax] - [$box xMin]}]] \
+    * [ord::dbu_to_microns [expr {[$box yMax] - [$box yMin]}]]}]
+}
+
+# Band west edges and heights: start from equal heights, then make each height inverse to the band's width,
+# a few times over, since a band's west edge follows the keep-outs beside it
+set middle_lane [expr {$lane_guides / 2}]
+set middle_x1 [expr {$band_x1 - ceil($argmin_pocket / $site_width - 1e-6) * $site_width}]
+proc band_east {lane} {
+  expr {$lane == $::middle_lane ? $::middle_x1 : $::band_x1}
+}
+proc band_west {keepouts band_x0 y0 y1} {
+  set x0 $band_x0
+  foreach keepout $keepouts {
+    lassign $keepout east south north
+    if {$south < $y1 && $north > $y0} {
+      set x0 [expr {max($x0, $east)}]
+    }
+  }
+  return $x0
+}
+set band_rounds 4
+set edges {}
+for {set lane 0} {$lane <= $lane_guides} {incr lane} {
+  lappend edges [expr {$core_y0 + ($lanes_y1 - $core_y0) * $lane / max(1, $lane_guides)}]
+}
+for {set round 0} {$lane_guides > 0 && $round < $band_rounds} {incr round} {
+  set widths {}
+  set inverse 0.0
+  set lane 0
+  foreach y0 [lrange $edges 0 end-1] y1 [lrange $edges 1 end] {
+    set width [expr {[band_east $lane] - [band_west $keepouts $band_x0 $y0 $y1]}]
+    lappend widths $width
+    set inverse [expr {$inverse + 1.0 / $width}]
+    incr lane
+  }
+  set edges [list $core_y0]
+  set band_area [expr {($lanes_y1 - $core_y0) / $inverse}]
+  foreach width [lrange $widths 0 end-1] {
+    set y [expr {[lindex $edges end] + $band_area / $width}]
+    lappend edges [expr {$core_y0 + round(($y - $core_y0) / $row_height) * $row_height}]
+  }
+  lappend edges $lanes_y1
+}
+
 for {set lane 0} {$lane < $lane_guides} {incr lane} {
   set members [get_cells [format $lane_pattern $lane]]
   if {[llength $members] == 0} {
     error "place: no cells match [format $lane_pattern $lane]"
   }
+  set y0 [lindex $edges $lane]
+  set y1 [lindex $edges $lane+1]
+  set x0 [band_west $keepouts $band_x0 $y0 $y1]
+  set x1 [band_east $lane]
   set region [odb::dbRegion_create $block lane_$lane]
   $region setRegionType SUGGESTED
-  set y0 [expr {$core_y0 + $lane * $band_height}]
-  set y1 [expr {$y0 + $band_height}]
-
-  # Band starts east of any macro beside it
-  set x0 $band_x0
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    if {[ord::dbu_to_microns [$box yMax]] > $y0 && [ord::dbu_to_microns [$box yMin]] < $y1} {
-      set x0 [expr {max($x0, [ord::dbu_to_microns [$box xMax]] + $macro_clearance)}]
-    }
-  }
   odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
-    [ord::microns_to_dbu $band_x1] [ord::microns_to_dbu $y1]
+    [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
   set group [odb::dbGroup_create $region lane_$lane]
+  set cell_area 0.0
+  set padded_area 0.0
   foreach cell $members {
-    $group addInst [sta::sta_to_db_inst $cell]
+    set inst [sta::sta_to_db_inst $cell]
+    $group addInst $inst
+    set master [$inst getMaster]
+    set width [ord::dbu_to_microns [$master getWidth]]
+    set height [ord::dbu_to_microns [$master getHeight]]
+    set cell_area [expr {$cell_area + $width * $height}]
+    set padded_area [expr {$padded_area + ($width + $place_padding_sites * $site_width) * $height}]
+  }
+  set area [expr {($x1 - $x0) * ($y1 - $y0)}]
+  set fill [expr {$padded_area / ($area - $blockage_area)}]
+  puts [format "place: lane %d band x %.2f-%.2f y %.2f-%.2f, %.1f um2; cells %.1f um2, %.1f um2 padded, fill %.3f" \
+    $lane $x0 $x1 $y0 $y1 $area $cell_area $padded_area $fill]
+  if {$fill > $band_fill_limit} {
+    error [format "place: lane %d fills %.3f of its band, above %.2f" $lane $fill $band_fill_limit]
   }
 }
 
 # Global placement
 set place_density 0.60
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+# The placer and the legalizer both hold a group inside its region whatever the region's type, so the guides
+# end here: repair buffers and legalization are free of them from here on
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
 
 source $script_dir/scan_stitch.tcl
 
