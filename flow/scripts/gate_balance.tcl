@@ -63,6 +63,12 @@ namespace eval gate_balance {
   variable port_steps 6
   variable port_levels_max 3
   variable port_mids 0
+  # Far taps: a tap still off by more than so many ps after the rounds is trimmed like a port tap. The rounds
+  # move a tap only between nets, whose arrivals lie 40 to 55 ps apart at SS, so a tap that needs half a level
+  # stays off: on the 1.1 placement three small taps (res_fmt entry gates and NSM0's output register) ended 36.5
+  # to 39.8 ps late and carried the latest registers at TT. Trimmed, they took the tree's skew at TT from 61.7 to
+  # 46.4 ps, with the port registers' worst offset at SS or FF unchanged (26.0 and 26.1 ps)
+  variable far_ps 30.0
 
   proc is_gate {inst} { regexp {^ICG} [[$inst getMaster] getName] }
   proc is_register {inst} { regexp {^(DFF|SDF)} [[$inst getMaster] getName] }
@@ -552,22 +558,24 @@ namespace eval gate_balance {
       refresh
     }
 
-    # Port taps, one at a time
+    # Port taps and far taps, one at a time
     variable port_steps
     variable port_tolerance_ps
+    variable far_ps
     set port_names [port_registers]
     dict for {name tap} $taps {
       set port 0
       foreach reg [dict get $tap registers] {
         if {[dict exists $port_names [string map {\\ {}} [$reg getName]]]} { set port 1 }
       }
-      if {!$port} continue
       set error [dict get [tap_errors [dict create $name [dict get $taps $name]] [ungated_means $block $gated]] $name]
+      if {!$port && abs($error) <= $far_ps} continue
+      set kind [expr {$port ? "port" : "far"}]
       for {set step 0} {$step < $port_steps} {incr step} {
         if {abs($error) <= $port_tolerance_ps} break
         set change [port_step $block $name $error $sizes]
         if {$change eq ""} {
-          puts $fh [format "# port tap %s: %.1f ps, no change left" $name $error]
+          puts $fh [format "# %s tap %s: %.1f ps, no change left" $kind $name $error]
           break
         }
         lassign $change what undo undo_taps
@@ -577,10 +585,10 @@ namespace eval gate_balance {
           {*}$undo
           set taps $undo_taps
           refresh
-          puts $fh [format "# port tap %s: %.1f ps, %s gave %.1f ps: undone" $name $error $what $after]
+          puts $fh [format "# %s tap %s: %.1f ps, %s gave %.1f ps: undone" $kind $name $error $what $after]
           break
         }
-        puts $fh [format "# port tap %s: %.1f ps, %s: %.1f ps" $name $error $what $after]
+        puts $fh [format "# %s tap %s: %.1f ps, %s: %.1f ps" $kind $name $error $what $after]
         set error $after
       }
     }
