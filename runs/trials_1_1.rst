@@ -22,8 +22,8 @@ The lanes carry 2,584, 2,570 and 2,572 um2 of cells (instance prefix
 padding of one site a side. The 1.0 geometry (51 um west section, 20 um north
 band, 15 um east strip, equal heights, 8.1 um clearance east of every macro)
 gives lane 0, beside RSM1, a band of 53.1 x 59.8 um, 3,170 um2, which its
-padded cells fill to 98%. Trial 0 ran that geometry unchanged. This build's
-placer stops before its first iteration:
+padded cells fill to 98%. Trial 0 ran that geometry unchanged but for the lane
+pattern (below). This build's placer stops before its first iteration:
 
 ::
 
@@ -32,7 +32,8 @@ placer stops before its first iteration:
    [INFO GPL-0019] Utilization:                   164.665 %
    [ERROR GPL-0301] Utilization 164.665 % exceeds 100%.
 
-The log shows two more facts of the placer that size the bands.
+The logs of trials 0 and 1 show two more facts of the placer that size the
+bands.
 
 - Each region is charged with the area of every placement blockage of the
   block: the two soft blockages of the pin channels, 1,160 um2, lie outside
@@ -63,10 +64,10 @@ of it the band keeps only the 1.08 um row cut.
 trial  west / north / east (um)     pocket  band   fill   placer's utilization    result
 =====  ===========================  ======  =====  =====  ======================  ===========================
 0      51 / 20 / 15, equal heights  none    3,170  --     164.7% (lane 0)         GPL-0301
-1      43.6 / 10 / 7, equal area    none    4,982  0.626  74.7 to 86.5%           ended by hand after the
-                                                                                  region report: lane 0's two
-                                                                                  boxes make a 5,593 um2
-                                                                                  bounding box over RSM1
+1      43.6 / 10 / 7, equal area    none    4,982  0.626  74.7 to 86.5%           not run past the region
+                                                                                  report: lane 0's two boxes
+                                                                                  make a 5,593 um2 bounding
+                                                                                  box over RSM1
 2      43.6 / 10 / 5, equal area    none    4,973  0.815  86.2 to 86.9%           converged
 3      43.6 / 7 / 5, equal area     10 um   4,841  0.845  89.0 to 89.9%           converged
 4      43.6 / 20 / 5, equal area    none    4,709  0.876  92.8 to 93.3%           converged
@@ -90,19 +91,19 @@ of work: within 100 ps), the worst clone load (limit 24), and wire length:
 the global placer's final HPWL, and the legalized HPWL over signal nets from
 the pin centres of ``3_place.odb``.
 
-=========================  ===========  ===========  ===========  ===========
-figure                     unguided     trial 2      trial 3      trial 4
-=========================  ===========  ===========  ===========  ===========
-worst setup, SS            +6.6 ps      -105.4 ps    -95.9 ps     -101.8 ps
-total negative setup       0            -22,100 ps   -2,887 ps    -24,534 ps
+=========================  ===========  ===========  =============  ===========
+figure                     unguided     trial 2      trial 3        trial 4
+=========================  ===========  ===========  =============  ===========
+worst setup, SS            +6.6 ps      -105.4 ps    -95.9 ps       -101.8 ps
+total negative setup       0            -22,100 ps   -2,887 ps      -24,534 ps
 worst path                 --           ``argmin``   ``grid_ctrl``  ``argmin``
-stage slacks, ps           122 to 212   132 to 207   133 to 217   134 to 217
-stage spread               89.7 ps      75.8 ps      84.5 ps      83.1 ps
-worst clone load           19           19           19           19
-HPWL, global placer        301,094 um   295,824 um   306,302 um   318,757 um
-HPWL, legalized            365,754 um   361,702 um   373,206 um   383,280 um
-placed cells               83,499       83,694       83,711       83,829
-=========================  ===========  ===========  ===========  ===========
+stage slacks, ps           122 to 212   132 to 207   133 to 217     134 to 217
+stage spread               89.7 ps      75.8 ps      84.5 ps        83.1 ps
+worst clone load           19           19           19             19
+HPWL, global placer        301,094 um   295,824 um   306,302 um     318,757 um
+HPWL, legalized            365,754 um   361,702 um   373,206 um     383,280 um
+placed cells               83,499       83,694       83,711         83,829
+=========================  ===========  ===========  =============  ===========
 
 The guides converge and the lanes form their bands, and inside the lanes they
 help: the slowest loop stage gains 10 ps and the spread narrows by 5 to 14 ps.
@@ -159,3 +160,79 @@ south of the bands (x 67 to 122, y 8 to 63), lane 1 in the middle (x 53 to
 111, y 77 to 129) and lane 2 north (x 54 to 121, y 142 to 188), and
 ``key_norm`` moves beside the column (x 8 to 43, y 80 to 172) as the first
 floorplan drew it.
+
+Clock skew at TT
+----------------
+
+The plan's target is 40 ps of ``core_clk`` skew at TT with at most 300 ps of
+insertion; release 1.0 closed at 57.4 ps. The trials below build the tree on
+the flow's own unguided placement of the freeze (``make cts``, 3 threads),
+and judge each by the tree stage's figures: skew and mean insertion at TT
+(``clock_tt.tcl``), the port registers' worst offset from the mean at SS or
+FF and the hold cells (``cts_summary.txt`` and the stage's log), and the
+worst clock-pin slew at TT.
+
+The committed tree first. Grouped by the clock gate behind each register
+(a diagnostic session on ``4_cts.odb`` with the typical libraries), the
+skew's two ends are lane 0 and four ``res_fmt`` entry gates:
+
+=====================================  ==========  ============  ===========
+registers at TT, ps                    count       min to max    mean
+=====================================  ==========  ============  ===========
+ungated                                3,188       277.3-309.2   292.5
+lane 0                                 2,899       269.9-291.4   280.3
+lane 1                                 2,899       294.2-316.1   304.7
+lane 2                                 2,899       288.7-306.7   297.1
+four ``res_fmt`` entry gates (late)    4 x 33      320.6-331.6   322.2-330.4
+``u_nsm0`` output register             64          314.4-317.7   316.0
+ring stage 2                           256         272.5-293.4   283.6
+=====================================  ==========  ============  ===========
+
+The four late entry gates are bank 0 wells 5 and 7 and bank 1 wells 4 and 5.
+
+The balancer moves a tap only between tree nets, whose arrivals lie 40 to 55
+ps apart at SS, and trims only port taps in its last step. The late entry
+gates (taps ``u_res_fmt.g_bank[1].g_well[4].u_entry_gate`` and
+``gate_tap_8_21``) and NSM0's output register ended 36.5 to 39.8 ps late at SS,
+half a level, where no net reaches.
+
+Trial B1 trims every tap still off by more than 30 ps after the rounds like a
+port tap (``gate_balance.tcl``, ``far_ps``): a mid buffer from the parent net,
+then sizes, each step measured and undone if the tap gets no nearer. NSM0's
+tap went from 38.3 to 22.2 ps, the lone entry gate from 35.9 to 27.8 ps (the
+next step up a level gave -43.0 ps and was undone) and ``gate_tap_8_21``
+from 39.6 to -5.6 ps. The latest registers are now lane 1's.
+
+Trial B2 adds, on top of B1, a buffer in series for an early port tap before
+its sizes step down. Lane 0 sat at -25.9 ps at SS, and a weaker tap buffer
+made it earlier (-27.2 ps); the series buffer brought it to -3.1 ps, and
+``u_key_norm.u_gate`` from -14.0 to +2.2 ps. The earliest registers are then
+ring stage 2's (270.0 ps).
+
+=========================================  ==============  ==============  ==================
+tree stage                                 committed       B1              B2 (B1 and series)
+=========================================  ==============  ==============  ==================
+``core_clk`` skew at TT                    61.7 ps         46.4 ps         43.4 ps
+latency min to max at TT                   269.9-331.6     270.1-316.4     270.0-313.5
+mean insertion at TT                       294.2 ps        292.5 ps        296.1 ps
+worst tap error at SS (balancer)           39.8 ps         32.9 ps         33.1 ps
+port registers, worst at SS or FF          26.0 ps         26.1 ps         30.8 ps
+port registers at TT about the mean        -21.7 / +17.7   -21.2 / +19.2   -26.1 / +16.3
+worst clock-pin slew at TT                 65.9 ps         65.9 ps         65.9 ps
+hold cells                                 2,595           2,767           2,532
+repair cells                               3,501           3,657           3,424
+setup at SS after the stage                -8.8 ps         -8.8 ps         -12.1 ps
+=========================================  ==============  ==============  ==================
+
+Kept: B1. It takes 15.3 ps off the skew with the port registers' worst offset
+unchanged (26.0 to 26.1 ps, sign-off's limit is 46.9) and insertion 1.7 ps
+lower, for 172 hold cells more. Not kept: B2. It gains 3.0 ps more but
+widens the port registers' worst offset by 4.7 ps and the setup miss at the
+stage by 3.3 ps; release 1.0 left out its trial 9 for the same reason.
+Neither meets 40 ps. What is left: lane 1 stands 12.7 ps late at TT on its
+earliest feed (a mid buffer on a root buffer's net, no change left), ring
+stage 2 and lane 0 early, and each lane's own subtree spreads 18 to 22 ps.
+
+The worst clock-pin slew, 65.9 ps at ``u_rsm0.u_clk_gate.u_icg/CLK``, is over
+the specification's 60 ps at TT in all three trees, the committed one
+included; no trial touched it.
