@@ -164,10 +164,13 @@ proc ungated_root {net} {
   return ""
 }
 
-# Each macro clock gate's CLK pin joins the net that feeds the leaf buffer of the ungated register nearest its
-# macro pin, so that the gate stands in a leaf buffer's place, and the gate drives the pin through a buffer of its
-# own: at TT an ICGx1 alone gives about 200 ps of slew into the pin's 25 fF (the specification's limit is 60 ps).
-# Hung on the leaf net itself, a macro's pins raised its registers' clock slew to 81 ps at TT in run 6.
+# Each macro clock gate's CLK pin joins the leaf net of the ungated register nearest its macro pin, and the gate
+# drives the pin through a buffer of its own: at TT an ICGx1 alone gives about 200 ps of slew into the pin's 25 fF
+# (the specification's limit is 60 ps). Hung on the leaf net itself, a macro's pins raised its registers' clock
+# slew to 81 ps at TT in run 6; a gate's CLK pin loads the leaf with under 1 fF. Run 13 fed the gates from the net
+# above that leaf: four gates by the south macros on one trunk net gave u_rsm0's gate 65.9 ps of clock-pin slew at
+# TT after the tree. The macro pins now arrive a leaf buffer later than the registers, which the macro inputs'
+# hold gains and their outputs' setup (over 500 ps at SS in run 13) affords.
 set leaf_nets {}
 foreach inst [$block getInsts] {
   if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
@@ -201,8 +204,7 @@ foreach {gate iterm root} $macro_gates {
   if {$best eq ""} {
     error "cts: no ungated leaf net of $root for $pin_name"
   }
-  set leaf_driver [[$block findNet $best] getFirstOutput]
-  set feed [[[$leaf_driver getInst] findITerm A] getNet]
+  set feed [$block findNet $best]
   [$gate findITerm CLK] connect $feed
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] clkmacro_$macro_buffers]
   set net [odb::dbNet_create $block clkmacro_${macro_buffers}_net]
