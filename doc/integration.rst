@@ -93,9 +93,11 @@ inner hold 4 to 6 ps worse than the block alone. From release 1.1 the block
 closes hold at SS and FF in both modes with at least 6 ps of slack over the
 8 ps uncertainty: the flow repairs hold with a 12 ps margin after the tree
 and at global route (both modes) and a 10 ps margin in the timing ECO
-(``flow/backend.mk``, ``HANDOFF_HOLD_PS``). The top can rely on that 6 ps
-inside the block; it has no margin for hold across the block's ports beyond
-the figures below.
+(``flow/backend.mk``, ``HANDOFF_HOLD_PS``). Run 13b, the first full run of
+1.1 (not a release), closed at +6.5 ps at FF and +25.7 ps at SS in both
+modes; release 1.0, whose views these notes describe, closed at +4.4 ps at
+FF. The margin covers hold inside the block; across the block's ports the
+top has only the figures below.
 
 "Data by" is the cycle (938 ps on ``core_clk``, 5 ns on ``cfg_clk``) less the
 largest setup of the group at SS, and "held" the largest hold. Output times

@@ -21,8 +21,9 @@ loses the width, copies and pipelining that no path needs. Nothing is padded
 or cut to meet the estimate.
 
 The table counts cells and flip-flops by unit on the flat synthesized
-netlists (``scripts/unit_counts.py``): release 1.0 from run 12 (``169ab7c``),
-release 1.1 from the netlist of its RTL freeze (``cf03489``).
+netlists (``scripts/unit_counts.py``; a wrapper's count includes its macro):
+release 1.0 from run 12 (``169ab7c``), release 1.1 from the netlist of its
+RTL freeze (``cf03489``).
 
 ===================  ===========  ===========  ==============  ==============  =======================
 unit                 1.0 cells    1.1 cells    1.0 flip-flops  1.1 flip-flops  plan *est.*

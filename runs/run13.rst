@@ -116,3 +116,58 @@ parasitics), not from routed timing.
   after each swap without new parasitics, so its figures are not used.
   The cause it aimed at stands (section Worst paths): every tree buffer is
   a ``BUFx12`` and the trunk nets carry unequal loads.
+
+Sign-off of run 13b
+-------------------
+
+``signoff run signoff/phe_engine.toml -j 12 --out build/signoff/run13b`` at
+``6240712`` (not ``--record``: the run does not pass, so ``views/`` and
+``runs/signoff.csv`` stay release 1.0's) gives ``SIGNOFF FAIL``: 26 passed;
+failed ``slack``, ``electrical``, ``rebuilt`` and ``record``.
+``runs/run13_excerpt.txt`` holds the lines.
+
+- ``slack``: setup at SS in ``func`` -10.6 ps,
+  ``u_trial_caller.s1_factor[11]_reg`` to ``s2_pp1[23]_reg``, 2 of 30,294
+  endpoints (-12.5 ps in all). Every other item of the 36 passes: setup
+  +125.0 ps at TT and +190.5 ps at FF; hold +25.7 ps at SS, +17.8 ps at TT
+  and +6.5 ps at FF, the same in both modes.
+- ``electrical``: slew at SS, 6 pins at 387.7 ps against 320 ps in both
+  modes, on two nets of the logic behind ``u_trial_caller.rc_lane[8]`` and
+  ``rc_lane[9]``. No stage after global route repairs design rules.
+- ``rebuilt`` and ``record``: the build against release 1.0's committed
+  views and figures (cell area, core and die area, power, synthesized cells,
+  endpoints and wire length move by more than their tolerance).
+- Passed: lock, size, structure, placement, grid, bench, design, crossings,
+  equiv, coverage (lines 99.6%, branches 97.9%), lvs, macros, parasitics,
+  corners, power, gatesim (24 of 24), drc, ir, rtl (7 of 7), mutants
+  (86.7% of 30, control 95.0% of 20), exceptions, clocks (port skew 32.5 ps,
+  clock slew 55.9 ps at TT against 60), constrained, sdc, goals.
+
+=================================  ===============  ===============  ================
+figure (sign-off)                  1.0 (run 11)     1.1 target       run 13b
+=================================  ===============  ===============  ================
+registers                          18,359           --               14,860
+scan flip-flops (chains)           18,353           at most 15,000   14,854
+cell area                          14,392.8 um2     at most 13,240   12,971.4 um2
+power at TT, workload              80.11 mW         at most 64.0     50.14 mW
+logic power (less macros)          49.01 mW         at most 43.1     40.67 mW
+macro power                        31.10 mW         reported         9.47 mW
+clock power                        18.48 mW         --               15.24 mW
+sequential power                   23.40 mW         --               18.39 mW
+combinational power                7.12 mW          --               7.04 mW
+internal / switching / leakage     58.36 / 13.48    --               30.05 / 11.83 /
+                                   / 0.77 mW                         0.76 mW
+die                                29,894.9 um2     below 1.0        27,373.7 um2
+worst hold, SS and FF, both modes  +4.4 ps          at least +6      +6.5 ps (FF)
+clock skew at TT (flow)            57.4 ps          40 ps            61.7 ps
+IR drop                            1.040%           --               0.734% (5.1 mV)
+placed cells (final)               93,554           --               90,701
+utilization (final)                --               --               57.8%
+=================================  ===============  ===============  ================
+
+Each macro clock's active share on the workload (``scripts/power_figures.py``
+on the run's activity): NSM0 ``rclk`` 14.30%, ``wclk`` 1.97%; NSM1
+``rclk`` 9.53%, ``wclk`` 1.31%; TCM ``rclk`` 8.42%, ``wclk`` 3.49%; RSM0
+and RSM1 ``clk`` 3.29% each; 5.70% on average, against 100% in 1.0. 11,288 of
+the 14,860 registers (75.96%) sit behind a clock gate, and ``core_clk``
+registers see 76.96% of a free clock's pulses.

@@ -43,6 +43,11 @@ run  commit   stage        WNS       TNS     hold       overflow  DRC        cel
 10   88ccdea  ECO, final   -3.8      -10.4   +3.6 FF    0         0 router   --          3 rounds, 116 nets; SIGNOFF FAIL, slack setup on rs_tready
 11   4ee7902  ECO, final   +6.1      0       +4.4 FF    0         0 router   93,554      1 hold cell removed, 2 rounds, 110 nets (``run11.rst``); SIGNOFF PASS
 12   79ff33f  all, final   +6.1      0       +4.4 FF    0         0 router   93,554      fresh clone, release at 169ab7c (``run12.rst``); SIGNOFF PASS, --release PASS
+13   cf03489  placement    0.0       0       not run    not run   not run    83,499      12,180 (``run13.rst``); release 1.1 freeze, outline 6a4133b
+13   2ca6cae  clock tree   -8.8      -149.2  met SS/FF  not run   not run    --          3,501 repair cells; skew 61.7, insertion 294.2 ps
+13   2ca6cae  global rt.   -40.7     -655.8  met SS/FF  0         not run    --          695 repair cells
+13   2ca6cae  ECO          -0.6      -0.6    met SS/FF  0         --         --          after round 4 of 4; DPL-0033 overlap, stage stopped
+13b  6240712  ECO, final   -10.6     -12.5   +6.5 FF    0         0 router   90,701      4 rounds, 219 nets; 12,971 um2; SIGNOFF FAIL: slack, electrical
 ===  =======  ===========  ========  ======  =========  ========  =========  ==========  =======================================
 
 Runs 1 and 3 carry the trial caller's recall fault (``run3.rst``); their

@@ -10,22 +10,22 @@ documents are in `doc/`: the block specification with the unit interfaces,
 the implementation plan (floorplan, power, clocking) and the integration
 notes.
 
-<img src="runs/run11_final.png" width="320" alt="final layout, run 11: macros, M2-M7 wires, M8-M9 straps">
+<img src="runs/run13_final.png" width="320" alt="final layout, run 13b: macros, M2-M7 wires, M8-M9 straps">
 
-**Status: release 1.0 (`169ab7c`, tag `v1.0`), signed off (`SIGNOFF
-PASS`).** Run 12 (`runs/run12.rst`) builds every stage from a fresh clone
-with an empty `build/` by `make signoff` at 12 threads; its sign-off step
-gives `SIGNOFF PASS` (30 passed), and `signoff run signoff/phe_engine.toml
---release` on it gives `SIGNOFF PASS` (30 passed, `record` 21 of 21,
-`rebuilt` 6 of 6). Run 12 reproduces run 11 (`runs/run11.rst`: run 10's
-clock tree and routes, the ECO with hold-cell recovery), whose `--record`
-run wrote `runs/signoff.csv`; every recorded figure and every view is equal.
-Run 10's one miss (setup -3.8 ps at SS on `rs_tready`) reads +81.4 ps; the
-worst setup slack is +6.1 ps at SS. One of the plan's own targets, which
-sign-off does not judge, stays open: clock skew, 57.4 ps at TT against 40
-(section Closed and open), which `measure-cts` and `measure-final` fail, so
-the step runner of `make signoff` reports `8 passed, 2 failed`. The figures below are runs 11 and 12's unless
-another run is named.
+**Status: release 1.0 (`169ab7c`, tag `v1.0`) is signed off (`SIGNOFF
+PASS`, run 12); release 1.1, the area and power recovery, is not made.**
+Release 1.1's RTL is frozen at `cf03489` and its outline at `6a4133b`. Run 13
+(`runs/run13.rst`) is its first full run: 14,860 flip-flops against 18,359,
+12,971.4 um2 of cells against 14,392.8, 50.14 mW against 80.11 on the same
+workload, a die of 27,373.7 um2 against 29,894.9. Its sign-off (run 13b, the
+ECO of `6240712` on run 13's route) gives `SIGNOFF FAIL`: setup at SS misses
+by 10.6 ps on two `trial_caller` product paths, six pins miss the slew limit
+at SS, and `rebuilt` and `record` compare the build with release 1.0's
+committed views and figures, which stay in `views/` and `runs/signoff.csv`
+until a 1.1 run passes. The clock tree after run 13b carries two changes
+that no full run has used yet (far taps, macro clock gates on leaf nets;
+`runs/run13.rst`, section Clock tree trials). The figures below are named by
+run and commit.
 
 ## RTL freeze
 
@@ -43,34 +43,59 @@ removed, from sign-off `rtl` on run 6) and `8647fa3` (`trial_caller`
 registers the selected bank's `ie_est` a cycle ahead, from run 7's setup
 miss, with the assertion `a_ie_sel`).
 
+## Release 1.1 targets
+
+The job's targets (area and power recovery, against release 1.0 on the same
+workload and corners); every target of the statement of work and every
+locked limit stays as it is.
+
+| figure | 1.0 (runs 11 and 12, `169ab7c`) | 1.1 target | 1.1 (run 13b, `6240712`) |
+|---|---|---|---|
+| scan flip-flops | 18,353 | at most 15,000 | 14,854 in 16 chains (14,860 registers with the 6 synchroniser first stages), met; `measure-place`, `tests/scan` |
+| cell area (sign-off `cell_area_um2`) | 14,392.8 um2 | at most 13,240 | 12,971.4 um2, met |
+| power at TT on the workload (`power_mw`) | 80.11 mW | at most 64.0 | 50.14 mW, met |
+| logic power (`power_mw` less `macro_power_mw`) | 49.01 mW | at most 43.1 | 40.67 mW, met |
+| macro power (`macro_power_mw`) | 31.10 mW | reported | 9.47 mW; macro clocks active 1.31 to 14.30% of cycles, 5.70% on average (1.0: 100%) |
+| die area | 29,894.9 um2 | the outline at 54%, below 1.0's | 27,373.7 um2 (135.540 x 201.960 um), 54.0% at the floorplan, met |
+| worst hold at SS and FF, both modes | +4.4 ps | at least +6 | +6.5 ps at FF, +25.7 ps at SS (both modes), met |
+| clock skew at TT (plan) | 57.4 ps | 40 ps | 61.7 ps (run 13 tree), missed; trial B1 46.4 ps (tree only) |
+| every other figure | `SIGNOFF PASS` | `SIGNOFF PASS`, limits and bench unchanged | `SIGNOFF FAIL`: setup -10.6 ps at SS, slew on 6 pins; `rebuilt` and `record` against 1.0's record |
+
+Power by group (sign-off `power`, mW): 1.0 macro 31.10, clock 18.48,
+sequential 23.40, combinational 7.12 (internal 58.36, switching 13.48,
+leakage 0.77); run 13b macro 9.47, clock 15.24, sequential 18.39,
+combinational 7.04 (internal 30.05, switching 11.83, leakage 0.76). 11,288
+of 14,860 registers (75.96%) sit behind a clock gate in run 13b
+(`scripts/power_figures.py`); 1.0: 13,902 of 18,359 (75.72%).
+
 ## Targets against results
 
-Figures name the run and commit that made them (`runs/runs.rst`, one record a run). Run 12, the release build, reproduces every run 11 figure (section Release).
+Figures name the run and commit that made them (`runs/runs.rst`, one record a run). Release 1.0's column is runs 11 and 12 (run 12, the release build, reproduces every run 11 figure; section Release); release 1.1's is run 13b, whose sign-off fails (section Closed and open). Sign-off figures of run 13b come from `build/signoff/run13b/report.json` (`runs/run13_excerpt.txt`).
 
-| target | limit | result | source |
-|---|---|---|---|
-| core_clk | 938 ps (1,066 MHz) | setup +6.1 ps SS, +188.9 TT, +246.0 FF; hold +16.2 ps SS, +12.7 TT, +4.4 FF (func) | run 11 (`4ee7902`, sign-off at `81206bb`), sign-off `slack` |
-| shift mode | 10 ns on both clocks | every shift-mode slack item passes | run 11 (`4ee7902`, sign-off at `81206bb`), sign-off `slack` |
-| cfg_clk | 5 ns | met in both modes at every corner | run 11 (`4ee7902`, sign-off at `81206bb`), sign-off `slack` |
-| throughput | <= 1,650 cycles/well at 4 lanes | 1,799 at 3 lanes = 1,199 scaled (6 passes a level) | sign-off `goals`, bench `workload` on the RTL; the same counts in gate simulation of run 11's (`4ee7902`) final netlist |
-| lane loop latency | <= 8 cycles | 8 (`LOOP_LAT`) | sign-off `goals` |
-| ring latency | exactly 2 cycles | 2 | sign-off `goals` |
-| die / core | 1.5:1, long edges W/E; die <= 29,900 um2 | die 141.588 x 211.140 um (29,895 um2), core 138.888 x 208.440 um | run 11 (`4ee7902`, sign-off at `81206bb`), sign-off `placement`, `goals` |
-| utilization | 54% starting | 54.0% at the floorplan, 54.5% placed | run 11 (`4ee7902`; placement of run 9, `01520ed`) |
-| cell count | ~50,000 placed (estimate) | 87,397 synthesized, 86,161 placed (LANES = 3) | run 9 (`01520ed`), the placement of runs 10 and 11; run 12 rebuilt it with the same counts |
-| power | on the sustained workload | 80.11 mW at TT on the bench's `workload` run (its activity), 100% of pins annotated | run 11 (`4ee7902`, sign-off at `81206bb`), sign-off `power` |
-| static IR drop | <= 3% per rail (block share 2.0%) | 1.034% VDD, 1.040% VSS (7.28 mV), fed over the M9 pins | run 11 (`4ee7902`, sign-off at `81206bb`), sign-off `ir` |
-| DRC, LVS, routing | clean | drc, lvs and routing pass; 0 router violations | run 11 (`4ee7902`, sign-off at `81206bb`), sign-off |
-| signal layers | M2 to M7; M8, M9 power | met | run 11 (`4ee7902`, sign-off at `81206bb`), sign-off `routing` |
-| port skew, clock slew | sign-off `clocks` | port skew 36.3 ps at SS against 46.9 (`u_ring.stage1_data[155]_reg`, early; 0 of 875 over); slew 22.4 ps at TT against 60 | run 11 (`4ee7902`, sign-off at `81206bb`), sign-off `clocks` |
-| clock skew, insertion at TT | 40 ps, 300 ps (engineering targets) | 57.4 ps (miss), 291.4 ps after the tree | run 10 tree (`e22242c`; runs 11 and 12 keep it), `flow/scripts/clock_tt.tcl` |
-| SLVT share | <= 35% | 0% (LVT only) | run 11 (`4ee7902`) final, `scripts/measure.tcl` |
-| clone loads | <= 24 | worst 18 over 653 copies | run 11 (`4ee7902`) final |
-| loop stage balance | worst slacks within 100 ps | 84 ps placed, 83 after the tree, 82 final (data pins, placement parasitics); 92.0 ps on sign-off's extracted timing at SS | run 11 (`4ee7902`; measured at `169ab7c`), `measure-place`, `measure-cts`, `measure-final` |
-| loop depth | 8 registers | 8 | run 11 (`4ee7902`) final |
-| scan | ~16 chains, per clock | 16 (15 core_clk, 1 cfg_clk), 18,353 flops; shift test passes on the final netlist and fails on a cut chain | run 11 (`4ee7902`), `tests/scan` |
-| function | bench, gate simulation, coverage, mutants | bench 16 of 16; gatesim 24 of 24 (synthesized and final); coverage 3 of 3; mutants 96.7% and 90% | run 11 (`4ee7902`, sign-off at `81206bb`), sign-off |
-| equivalence | final against synthesized; final against RTL | equiv 6 of 6; rtl 6 of 6 | run 11 (`4ee7902`, sign-off at `81206bb`), sign-off |
+| target | limit | 1.0: result | 1.0: source | 1.1: run 13b (`6240712`; placement and tree of run 13, `2ca6cae`) |
+|---|---|---|---|---|
+| core_clk | 938 ps (1,066 MHz) | setup +6.1 ps SS, +188.9 TT, +246.0 FF; hold +16.2 ps SS, +12.7 TT, +4.4 FF (func) | run 11 (`4ee7902`, sign-off at `81206bb`), sign-off `slack` | setup -10.6 ps SS (miss, 2 endpoints), +125.0 TT, +190.5 FF; hold +25.7 ps SS, +17.8 TT, +6.5 FF (func) |
+| shift mode | 10 ns on both clocks | every shift-mode slack item passes | run 11 (`4ee7902`, sign-off at `81206bb`), sign-off `slack` | every shift-mode slack item passes (hold +6.5 ps at FF) |
+| cfg_clk | 5 ns | met in both modes at every corner | run 11 (`4ee7902`, sign-off at `81206bb`), sign-off `slack` | met in both modes at every corner |
+| throughput | <= 1,650 cycles/well at 4 lanes | 1,799 at 3 lanes = 1,199 scaled (6 passes a level) | sign-off `goals`, bench `workload` on the RTL; the same counts in gate simulation of run 11's (`4ee7902`) final netlist | 1,799 at 3 lanes = 1,199 scaled (6 passes a level); gate simulation of the final netlist gives the same counts |
+| lane loop latency | <= 8 cycles | 8 (`LOOP_LAT`) | sign-off `goals` | 8 |
+| ring latency | exactly 2 cycles | 2 | sign-off `goals` | 2 |
+| die / core | 1.5:1, long edges W/E; die <= 29,900 um2 | die 141.588 x 211.140 um (29,895 um2), core 138.888 x 208.440 um | run 11 (`4ee7902`, sign-off at `81206bb`), sign-off `placement`, `goals` | die 135.540 x 201.960 um (27,373.7 um2), core 132.840 x 199.260 um |
+| utilization | 54% starting | 54.0% at the floorplan, 54.5% placed | run 11 (`4ee7902`; placement of run 9, `01520ed`) | 54.0% at the floorplan, 54.3% placed, 57.8% final |
+| cell count | ~50,000 placed (estimate) | 87,397 synthesized, 86,161 placed (LANES = 3) | run 9 (`01520ed`), the placement of runs 10 and 11; run 12 rebuilt it with the same counts | 84,931 synthesized, 83,499 placed, 90,701 final (LANES = 3) |
+| power | on the sustained workload | 80.11 mW at TT on the bench's `workload` run (its activity), 100% of pins annotated | run 11 (`4ee7902`, sign-off at `81206bb`), sign-off `power` | 50.14 mW at TT on the bench's `workload` run |
+| static IR drop | <= 3% per rail (block share 2.0%) | 1.034% VDD, 1.040% VSS (7.28 mV), fed over the M9 pins | run 11 (`4ee7902`, sign-off at `81206bb`), sign-off `ir` | 0.734% (5.1 mV), fed over the M9 pins |
+| DRC, LVS, routing | clean | drc, lvs and routing pass; 0 router violations | run 11 (`4ee7902`, sign-off at `81206bb`), sign-off | drc, lvs and routing pass; 0 router violations |
+| signal layers | M2 to M7; M8, M9 power | met | run 11 (`4ee7902`, sign-off at `81206bb`), sign-off `routing` | met |
+| port skew, clock slew | sign-off `clocks` | port skew 36.3 ps at SS against 46.9 (`u_ring.stage1_data[155]_reg`, early; 0 of 875 over); slew 22.4 ps at TT against 60 | run 11 (`4ee7902`, sign-off at `81206bb`), sign-off `clocks` | port skew 32.5 ps; slew 55.9 ps at TT against 60 |
+| clock skew, insertion at TT | 40 ps, 300 ps (engineering targets) | 57.4 ps (miss), 291.4 ps after the tree | run 10 tree (`e22242c`; runs 11 and 12 keep it), `flow/scripts/clock_tt.tcl` | 61.7 ps (miss), 294.2 ps after the tree |
+| SLVT share | <= 35% | 0% (LVT only) | run 11 (`4ee7902`) final, `scripts/measure.tcl` | 0% |
+| clone loads | <= 24 | worst 18 over 653 copies | run 11 (`4ee7902`) final | worst 19 over 647 copies |
+| loop stage balance | worst slacks within 100 ps | 84 ps placed, 83 after the tree, 82 final (data pins, placement parasitics); 92.0 ps on sign-off's extracted timing at SS | run 11 (`4ee7902`; measured at `169ab7c`), `measure-place`, `measure-cts`, `measure-final` | 90 ps placed, 88 after the tree, 88 final |
+| loop depth | 8 registers | 8 | run 11 (`4ee7902`) final | 8 |
+| scan | ~16 chains, per clock | 16 (15 core_clk, 1 cfg_clk), 18,353 flops; shift test passes on the final netlist and fails on a cut chain | run 11 (`4ee7902`), `tests/scan` | 16 (15 core_clk, 1 cfg_clk), 14,854 flops; shift test passes on the final netlist and fails on a cut chain |
+| function | bench, gate simulation, coverage, mutants | bench 16 of 16; gatesim 24 of 24 (synthesized and final); coverage 3 of 3; mutants 96.7% and 90% | run 11 (`4ee7902`, sign-off at `81206bb`), sign-off | bench 16 of 16; gatesim 24 of 24; coverage 3 of 3 (lines 99.6%, branches 97.9%); mutants 86.7% and 95.0% |
+| equivalence | final against synthesized; final against RTL | equiv 6 of 6; rtl 6 of 6 | run 11 (`4ee7902`, sign-off at `81206bb`), sign-off | equiv 6 of 6; rtl 7 of 7 |
 
 The cell count stays above the 50,000 estimate with `LANES` at its minimum of
 3; the implementation plan's section Size gives the count by unit. Nothing is
@@ -84,6 +109,17 @@ the same counts (1,799 cycles a well, loop 8, ring 2). The power figure uses
 that run's switching activity.
 
 ## Sign-off
+
+Release 1.1, run 13b (`signoff run signoff/phe_engine.toml -j 12 --out
+build/signoff/run13b` at `6240712`, both modes, every corner, not
+`--record`): `SIGNOFF FAIL`, 26 passed; failed `slack` (setup -10.6 ps at SS
+on `u_trial_caller.s1_factor[11]_reg` to `s2_pp1[23]_reg`, 2 endpoints),
+`electrical` (slew at SS, 6 pins at 387.7 ps against 320 in both modes,
+behind `u_trial_caller.rc_lane[8]` and `[9]`), `rebuilt` and `record` (the
+build against release 1.0's committed views and figures). `signoff/pending`
+lists the first two with their causes. `runs/run13.rst` gives the rest.
+
+Release 1.0:
 
 The machine's `signoff` command is the project's sign-off; only `SIGNOFF
 PASS` is signed off. `signoff/pending` lists every item that fails, with its
@@ -194,7 +230,8 @@ default the build's placed DEF; it is no stage's input).
 ## Hand-off
 
 Built by `make signoff` from the final database; the committed copies in
-`views/` are run 11's. `build/flow/results/6_final.gds` (GDS, streamed with the platform's layer
+`views/` are release 1.0's (run 11), and stay so until a release 1.1 run
+passes sign-off. `build/flow/results/6_final.gds` (GDS, streamed with the platform's layer
 map), `build/flow/views/` (`phe_engine.lef` abstract, `phe_engine.v` netlist,
 `phe_engine.spef`, `phe_engine_{func,shift}.sdc`, `phe_engine_{ss,tt,ff}.lib`), the RTL,
 the reference model, the bench and the flow. `views/` holds committed copies
@@ -222,7 +259,52 @@ was not checked at the top level.
 
 ## Closed and open
 
-Closed (run 11 unless named):
+Release 1.1 (runs 13 and 13b unless named):
+
+- Closed: the recovered RTL at full size, bit for bit the function of 1.0
+  (locked bench 16 of 16; `core-test` compares 13 stimulus sets from two
+  power-up states with release 1.0 port by port, 0 mismatches); 14,854 scan
+  flip-flops (target 15,000); cell area 12,971.4 um2 (13,240); power 50.14
+  mW (64.0), logic power 40.67 mW (43.1), macro power 9.47 mW with each macro
+  clock pin gated by its port's access; the outline at 54% (die 27,373.7
+  um2); hold +6.5 ps at FF and +25.7 ps at SS in both modes (6); loop stage
+  balance 90 ps placed, 88 after the tree and final; loop depth 8; clone
+  loads 19; lane guides that converge (not used: about -100 ps of setup);
+  coverage and mutants on the freeze's RTL pass (survivors below).
+- Open: setup at SS, -10.6 ps on two `trial_caller` product paths
+  (`phe_engine:slack:setup/func/SS`). Their launch and capture registers sit
+  under the late and the early level-3 trunk branches of the ungated tree:
+  every tree buffer is a `BUFx12`, and the gate taps and macro gates load
+  the trunk nets unevenly (469.3 against 367.3 ps of clock at SS on global
+  route). Run 13's ECO reached -0.6 ps before it stopped on an overlap; run
+  13b's fallback, which legalizes with every cell free, lost 11 ps.
+- Open: slew at SS on 6 pins behind `u_trial_caller.rc_lane[8]` and `[9]`
+  (387.7 ps against 320; `phe_engine:electrical:slew/*/SS`): no stage after
+  global route repairs design rules.
+- Open: clock skew 61.7 ps against the plan's 40 ps (`clock_skew`); trial
+  B1 (far taps) reached 46.4 ps on the tree alone and is in the flow from
+  `bc1d8e7`; trial B2 43.4 ps was not kept.
+- Open: release 1.1 is not made. No 1.1 run passed, so `runs/signoff.csv`,
+  `views/` and the integration figures stay release 1.0's, and no
+  fresh-clone release run of 1.1 was made. The flow after run 13b carries
+  the far taps and the macro clock gates on leaf nets (the latter takes the
+  worst clock-pin slew after the tree from 65.9 to 48.4 ps); no full run has
+  used them.
+- Mutants of the 1.1 RTL that survive the locked bench (sign-off `mutants` on
+  the freeze's RTL: 86.7% of 30, control 95.0% of 20), each caught by a unit
+  bench: RSM1's `read_done` stuck at 1 (`tests/front`, memory bench), a
+  square row select stuck at 1, a carry bit of bin 0's `q` add stuck at 1 and
+  bin 3's tie parity with `p6[0]` stuck at 0 (`tests/lane`, its `slots`
+  case), and lane 1's `busy` stuck at 1 in its clock-gate enable
+  (`tests/lane`, the idle gated-clock check).
+- Release 1.0's surviving mutant in `grid_ctrl`'s second queue entry is
+  gone in 1.1: the entry is removed, and the assertion `a_queue` stands for
+  it.
+
+Release 1.0 (run 11 unless named):
+
+
+Closed:
 
 - Sign-off: `SIGNOFF PASS` on run 11 (section Sign-off) and on the release
   build, run 12, with `--release` (section Release); the locked limits
@@ -285,6 +367,8 @@ Open:
   about 6 um (an estimate, not routed), which the ring crosses on M4.
 - The abstract obstructs M1 to M9 over the whole outline, so the top can
   route nothing over the block.
-- Lane placement guides: the placer diverges with region guides (GPL-0304),
-  so lanes are placed by connectivity (implementation plan, Placement by
-  unit).
+- Lane placement guides: the placer diverged with region guides (GPL-0304),
+  so lanes were placed by connectivity. On the 1.1 netlist the cause was
+  found (bands too small for their lanes once the placer charges each with
+  the pin-channel blockage) and the guides converge, but they cost about 100
+  ps of setup outside the lanes (implementation plan, Placement by unit).
