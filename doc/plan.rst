@@ -328,9 +328,13 @@ register shared no clock path. Each macro clock pin sits behind a clock gate
 of its own in its wrapper (release 1.1), opened by that port's access, so the
 pin pulses only in a cycle that reads or writes it. The macro gates' clock
 pins are taken off the net while the tree is built; after it, each gate joins
-the net that feeds the leaf buffer of the ungated register nearest its macro
-pin, and drives its pin through a ``BUFx12`` of its own (an ``ICGx1`` alone
-gives about 200 ps of slew into the pin's 25 fF). The leaf buffers of the
+the leaf net of the ungated register nearest its macro pin, and drives its
+pin through a ``BUFx12`` of its own (an ``ICGx1`` alone gives about 200 ps of
+slew into the pin's 25 fF). Run 13 fed the gates from the net above that
+leaf, and four gates by the south macros on one trunk net gave ``u_rsm0``'s
+gate 65.9 ps of clock-pin slew at TT after the tree; on the leaf nets the
+worst clock-pin slew after the tree is 48.4 ps (a tree-stage trial,
+``runs/run13.rst``). The leaf buffers of the
 wrappers' output-register gates move onto their registers. Hung on a register
 leaf net, a macro's pins raised that leaf's clock-pin slew to 81.2 ps at TT in
 run 6 (limit 60 ps). The block specification (section Clocks, resets and

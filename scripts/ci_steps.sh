@@ -43,6 +43,10 @@ beside=0
 halt=0
 halted=0
 for entry in "$@"; do
+  # a flag after the halt names no step
+  if [ "$halted" -eq 1 ] && { [ "$entry" = "--halt" ] || [ "$entry" = "--beside" ]; }; then
+    continue
+  fi
   if [ "$halted" -eq 1 ]; then
     echo "=== step ${entry%%=*}: not run, an earlier step halted the run"
     failed=$((failed + 1))
