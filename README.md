@@ -205,6 +205,11 @@ clone of `7bd0354` with an empty HOME and an empty build folder passed
 `.ci/run` in about 870 s (`7 passed, 0 failed`; flow 801 s, function checks
 493 s beside it).
 
+A fresh clone of `db67d97` (release 1.1's RTL and flow) with an empty HOME
+and an empty build folder passed `.ci/run` in 989 s (`8 passed, 0 failed`,
+`power-test` included); the commits after it change documents, pending
+rows and the step runner's count after a halt.
+
 CI leaves out repair and legalization (`make place`) and every stage after
 them, so it judges no legal placement, placed timing, slew or capacitance,
 clone loads, loop stage balance or SLVT share; `make signoff` covers them.
