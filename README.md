@@ -30,10 +30,11 @@ run and commit.
 ## RTL freeze
 
 Release 1.1 froze its RTL at `cf03489`: the recovered RTL passes the locked
-bench (16 of 16) and placed at SS with worst setup slack 0.0 ps (run 13, the
-outline of the freeze). The outline was then fixed in sites and rows by 1.0's
-rule (`6a4133b`; implementation plan, section Outline) and the placement
-timed again on it. Two register cuts that came later (`bcast`'s history
+bench (16 of 16). Sized from area on its netlist, the floorplan gave 2,460
+sites by 738 rows, which `6a4133b` fixes by 1.0's rule (implementation plan,
+section Outline); run 13's placement on that outline has worst setup slack
+0.0 ps at SS, within 5% of the period, so the freeze stands. A placement of
+the same RTL before its last cut (the measurement delay line) read -2.0 ps. Two register cuts that came later (`bcast`'s history
 valid bits as a count, 16 flip-flops, and a `trial_caller` clear condition)
 are not in 1.1.
 
