@@ -111,6 +111,14 @@ parasitics), not from routed timing.
   every clock-gate tap still more than 30 ps off after the balancing rounds
   is trimmed like a port tap. Skew at TT 46.4 ps against 61.7, insertion
   292.5 ps, port registers within 26.1 ps, hold cells 2,767.
+- Both together (``2c0648e``'s tree stage on run 13's placement, 12
+  threads, the flow's margins): skew at TT 46.4 ps, insertion 292.4 ps
+  (270.1 to 316.4); worst clock-pin slew at TT 48.4 ps; port registers -21.2
+  to +19.3 ps about the mean at TT, within 26.1 ps at SS or FF; macro clock
+  pins +50.1 to +60.7 ps after the register mean at SS; macro inputs' hold
+  +8.9 ps at FF and setup +241.9 ps at SS; setup -8.4 ps at SS after the
+  stage's repair (run 13: -8.8); 3,804 repair cells, 2,914 of them hold cells
+  (run 13: 3,501 and 2,595); 761 s.
 - Trunk balance (not run in the flow): a probe on ``4_cts.odb`` that sized
   trunk buffers against the spread of the register arrivals read arrivals
   after each swap without new parasitics, so its figures are not used.
