@@ -399,19 +399,30 @@ cell drives more than one load: global placement has already given each tie
 load its own cell (synthesis maps each constant to one tie cell, up to 121
 loads). It then removes each hold cell that an earlier stage inserted where
 the path through it now lies within 25 ps of setup at SS, and where the hold
-slack through it, less the cell's own delay, keeps the 5 ps hold margin and
+slack through it, less the cell's own delay, keeps the 10 ps hold margin and
 a 5 ps guard at SS and FF: arrivals move between the tree and the routed
 database, and run 10's only setup miss ran through such a cell
 (``hold8016`` at ``rs_tready``, 51.0 ps at SS, 46.3 ps of hold at FF).
-Where setup lies below its 5 ps margin at SS, a hold miss remains or a cell
-was removed, a round repairs them (sizing, pin swaps and cloning for setup;
-hold at a 5 ps margin on every path, the ``HB*`` cells allowed), legalizes
-only the new and resized cells and routes every signal net again along a
-fresh global route: guides read back from a database do not follow repaired
-nets. A reroute moves hold by up to 4 ps and setup by 6 ps or more, so
-further rounds may follow; four at most. The
-database, DEF and netlists are written before each extraction, which drops
-the router's patch wires.
+
+A round runs while setup at SS lies below +3 ps (sign-off read run 10's
+worst path 3.0 ps worse than the ECO), a hold miss or a design-rule miss
+(slew, capacitance, both modes) remains, or a cell was removed. It repairs
+design rules at a 10% margin on the Liberty limits, then setup to a 15 ps
+margin (sizing, pin swaps and cloning), then hold at a 10 ps margin on every
+path with the ``HB*`` cells allowed. Legalization moves only the new and
+resized cells; where that leaves an overlap, the cells within 4 um and four
+rows of each new or resized cell are freed, and only if overlaps remain
+every cell (run 13b freed every cell at once and lost 11 ps on untouched
+paths). Every signal net is then routed again along a new global route:
+guides read back from a database do not follow repaired nets, and an
+incremental round that kept the untouched wires stopped the detailed router
+with signal 11 on run 13's routed database. Each reroute moves the repaired
+paths by 5 to 10 ps (run 13: rounds at -4.9, -0.1, -1.1 and -0.6 ps after
+repair to +8 ps), hence the 15 ps margin. Four rounds at most. Each round
+is extracted and timed; the stage keeps the state with no hold, design-rule
+or router miss and the best setup slack, and writes its database, DEF,
+netlists and worst-path reports. The database, DEF and netlists are written
+before each extraction, which drops the router's patch wires.
 
 Timing budget
 -------------

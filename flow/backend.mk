@@ -25,10 +25,11 @@ ECO_ROUNDS ?= 4
 # Hold margin of the timing ECO, ps, functional and shift paths alike: the hand-off figure and the few ps that a
 # full reroute moves a path (run 5: 4 ps)
 ECO_HOLD_MARGIN_PS ?= 10
-# Setup margin of the timing ECO at SS, ps: sign-off read run 10's worst path (rs_tready to
-# u_res_fmt.rs_tdata[27]_reg) 3.0 ps worse than the ECO's own extraction (-3.8 against -0.8 ps), and in run 13
-# each round's full reroute took the paths repaired to +5 ps down to -0.1 to -1.1 ps
-ECO_SETUP_MARGIN_PS ?= 8
+# Setup margin of the timing ECO at SS, ps: a round repairs setup to it, and a state is accepted from +3 ps
+# (sign-off read run 10's worst path 3.0 ps worse than the ECO's extraction). Each whole reroute moves the
+# repaired paths: run 13's rounds took paths repaired to +8 ps down to -0.1 to -1.1 ps, about 9 ps, so the
+# margin covers that move and the acceptance
+ECO_SETUP_MARGIN_PS ?= 15
 # Hold-cell recovery of the timing ECO, ps: the setup window at SS covers the margin, a reroute's move (6 ps in
 # run 10) and the extraction gap (3 ps); the hold guard covers the loads' new wires on top of the hold margin,
 # and the round's hold repair follows. Run 10's hold8016 leaves 12.5 ps at FF (46.3 less 33.8) against 10

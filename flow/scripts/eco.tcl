@@ -1,13 +1,19 @@
 # Timing ECO on the routed block: reads 5_2_route.odb, extracts parasitics with the platform's rules and reads
 # them at SS and FF (one read_spef a corner); removes hold cells that setup-critical paths no longer need for
-# hold; where hold misses or setup below its margin remain, removes the
-# fill, repairs setup at SS and hold at SS and FF, legalizes only the new and resized cells, routes every signal net again
-# along a new global route and fills again. Writes 6_final.odb, 6_final.def and the final netlists, and
-# eco_summary.txt with the slack before and after. With no miss, the routed database passes unchanged.
+# hold; while hold misses, design-rule misses (slew, capacitance) or setup below its acceptance remain, a
+# round removes the fill, repairs design rules, setup at SS to its margin and hold at SS and FF, legalizes the
+# new and resized cells with the others locked (their neighbours freed where that leaves an overlap), routes
+# every signal net again along a new global route and fills again. Each round is extracted and timed. Writes
+# 6_final.odb, 6_final.def and the final netlists of the best state (no hold or design-rule miss first, then
+# the best setup slack), and eco_summary.txt with the slack before, at the end and of the state kept. With no
+# miss, the routed database passes unchanged.
 #
 # Why a whole reroute: guides read back from the database do not follow the repaired nets (the incremental
 # global route in a new session starts from no routing), and the router then finds pins outside the guides.
-# A full global route takes under a minute here and the detailed route about 18; slack moves by a few ps.
+# An incremental round (global_route -start_incremental, the touched nets' wires destroyed, -end_incremental,
+# detailed_route with the other wires kept) was tried on run 13's routed database: the detailed router stopped
+# with signal 11 while it read the guides. Each whole reroute moves the repaired paths by 5 to 10 ps (run 13:
+# rounds at -4.9, -0.1, -1.1 and -0.6 ps after repair to +8 ps), hence the setup margin and the best state kept.
 set script_dir [file dirname [info script]]
 set ::be_corners {ss ff}
 source $script_dir/corners.tcl
@@ -21,9 +27,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Hold margin of the ECO, ps, on every path: only the misses and the nearest paths are repaired, since
 # each repaired net is routed again and the earlier stages' margins already cover the rest
 set eco_hold_margin $::env(ECO_HOLD_MARGIN_PS)
-# Setup margin of the ECO at SS, ps: a round runs while the worst setup slack lies below it, and repairs to it.
-# Sign-off's extraction read run 10's worst path 3.0 ps worse than this stage's
+# Setup margin of the ECO at SS, ps: a round repairs setup to it, so that the reroute that follows leaves the
+# repaired paths above the acceptance below
 set eco_setup_margin $::env(ECO_SETUP_MARGIN_PS)
+# A state is accepted, and no further round runs, from this setup slack at SS, ps: sign-off read run 10's worst
+# path 3.0 ps worse than this stage's extraction, run 13b's equal to it
+set eco_accept_setup 3.0
 # Hold-cell recovery: a hold cell that an earlier stage inserted stays after the tree and routes have moved the
 # arrivals, and run 10's only setup miss (rs_tready to u_res_fmt.rs_tdata) ran through one at the port, 52 ps at SS,
 # with 62 ps of hold slack left at FF. A hold cell goes before the rounds when its path lies within this window of
@@ -57,7 +66,7 @@ proc write_outputs {} {
   write_verilog -include_pwr_gnd $results/6_final_pg.v
 }
 
-# Routing layers and global-route capacities as in the global route stage: the incremental route keeps them
+# Routing layers and global-route capacities as in the global route stage: the reroute keeps them
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
 foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -97,9 +106,69 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
+# Design-rule misses over the loaded corners, test inputs free: sign-off checks slew and capacitance in both
+# modes, and run 13b's only slew misses (6 pins at 387.7 ps against 320 at SS) arose in detailed routing.
+# Fanout is not counted here: sta::max_fanout_violation_count stops this OpenROAD with signal 11 in
+# sta::CheckFanouts::check on the routed database, and the platform's Liberty gives no fanout limit
+proc drv_count {} {
+  free_test_inputs
+  set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  restore_test_inputs
+  return $count
+}
+# Design-rule repair margins, percent of the Liberty limit: a touched net's new wire can come out longer
+set drv_slew_margin 10
+set drv_cap_margin 10
+# Neighbours that a failed locked legalization frees: cells within this window of a new or resized cell, um.
+# Rows are 0.27 um; four rows up and down and a few cell widths aside give the legalizer room in a full row
+set free_window_x 4.0
+set free_window_y 1.1
+
+# The round's state: worst setup and hold (ps), design-rule misses; the best state's outputs are kept
+proc round_state {} {
+  free_test_inputs
+  set hold [worst min]
+  restore_test_inputs
+  list [worst max] $hold [drv_count]
+}
+# A state is better with no hold or design-rule miss, then with the better setup slack
+proc better {a b} {
+  lassign $a setup_a hold_a drv_a
+  lassign $b setup_b hold_b drv_b
+  set ok_a [expr {$hold_a >= 0 && $drv_a == 0}]
+  set ok_b [expr {$hold_b >= 0 && $drv_b == 0}]
+  if {$ok_a != $ok_b} { return $ok_a }
+  if {!$ok_a && $drv_a != $drv_b} { return [expr {$drv_a < $drv_b}] }
+  if {!$ok_a && ($hold_a >= 0) != ($hold_b >= 0)} { return [expr {$hold_a >= 0}] }
+  return [expr {$setup_a > $setup_b}]
+}
+set best_files {6_final.odb.tmp 6_final.def 6_final.v 6_final_pg.v}
+# The kept state's outputs and worst paths per corner, test inputs free so that shift paths show too
+proc keep_best {label} {
+  global results reports best_files
+  foreach file $best_files {
+    file copy -force $results/$file $results/$file.best
+  }
+  set ::best_label $label
+  set ::best_line [slack_line eco "kept ($label)"]
+  free_test_inputs
+  foreach corner $::be_corners {
+    report_checks -scenes $corner -path_delay min -group_path_count 20 -sort_by_slack -digits 1 \
+      > $reports/eco_hold_$corner.rpt
+    report_checks -scenes $corner -path_delay max -group_path_count 10 -sort_by_slack -digits 1 \
+      > $reports/eco_setup_$corner.rpt
+  }
+  report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical.rpt
+  restore_test_inputs
+}
 write_outputs
 extract_and_read
 puts [slack_line eco "routed"]
+set state_now [round_state]
+set best_state $state_now
+keep_best "routed"
+puts [format "eco: routed, setup %.1f ps, hold %.1f ps, %d design-rule misses" {*}$state_now]
+
 set before [slack_line eco "routed"]
 set rounds_run 0
 set changed_total 0
@@ -202,26 +271,76 @@ foreach inst [removable_hold_cells $block $eco_recover_setup_window \
 }
 puts "eco: $recovered hold cells removed from setup-critical paths"
 
+# Cells to re-legalize, and the locked neighbours of each new or resized cell, by a grid of bins
+proc free_neighbours {block inst_state window_x window_y} {
+  set dbu [$block getDbUnitsPerMicron]
+  set bin [expr {int(2 * $window_x * $dbu)}]
+  set bins [dict create]
+  set changed {}
+  foreach inst [$block getInsts] {
+    lassign [$inst getLocation] x y
+    dict lappend bins "[expr {$x / $bin}],[expr {$y / $bin}]" $inst
+    set name [$inst getName]
+    if {![dict exists $inst_state $name] || [lindex [dict get $inst_state $name] 0] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    }
+  }
+  set freed 0
+  set wx [expr {int($window_x * $dbu)}]
+  set wy [expr {int($window_y * $dbu)}]
+  foreach inst $changed {
+    lassign [$inst getLocation] cx cy
+    for {set i -1} {$i <= 1} {incr i} {
+      for {set j -1} {$j <= 1} {incr j} {
+        set key "[expr {$cx / $bin + $i}],[expr {$cy / $bin + $j}]"
+        if {![dict exists $bins $key]} continue
+        foreach other [dict get $bins $key] {
+          if {[$other getPlacementStatus] ne "LOCKED"} continue
+          lassign [$other getLocation] ox oy
+          if {abs($ox - $cx) <= $wx && abs($oy - $cy) <= $wy} {
+            $other setPlacementStatus PLACED
+            incr freed
+          }
+        }
+      }
+    }
+  }
+  return [list [llength $changed] $freed]
+}
+
+# Every signal wire goes and the nets follow a new global route
+proc reroute_all {block} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -congestion_iterations $::congestion_iterations
+}
+
 for {set round 1} {$round <= $eco_rounds} {incr round} {
-  free_test_inputs
-  set hold_worst [worst min]
-  restore_test_inputs
-  set setup_worst [worst max]
+  lassign $state_now setup_worst hold_worst drv_worst
   # A removed hold cell needs one round to reroute its nets
-  if {$setup_worst >= $eco_setup_margin && $hold_worst >= 0 && !($round == 1 && $recovered)} break
+  if {$setup_worst >= $eco_accept_setup && $hold_worst >= 0 && $drv_worst == 0 && !($round == 1 && $recovered)} break
   incr rounds_run
 
   remove_fillers
   set state [snapshot $block]
+  lassign $state inst_state net_state
   # Unchanged cells stay where they are: only new and resized cells move in legalization
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
     }
   }
+  # Design rules first, in both modes, as after global route
+  free_test_inputs
+  repair_design -slew_margin $drv_slew_margin -cap_margin $drv_cap_margin
+  restore_test_inputs
   # Sizing, pin swaps and cloning only: rebuffering builds its trees from the global routes, which the
-  # routed wires no longer follow here (RSZ-0074 in run 7), and without a global route in the session it
-  # stopped with signal 11 (grt::GlobalRouter::getPinGridPositions under rsz::BufferMove)
+  # routed wires no longer follow here (RSZ-0074 in run 7)
   repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap,clone"
   # The delay cells serve hold repair alone, as in the earlier stages
   set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
@@ -233,65 +352,88 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set_dont_use $delay_cells
   set_placement_padding -global -left 1 -right 1
   detailed_placement
+  # With every unchanged cell locked, a sized-up cell in a full row can find no legal site, and the legalizer
+  # leaves it overlapping (run 13, round 4: u_trial_caller.s1_m[13]_reg over a NOR2x2 that setup repair had
+  # sized up; the stage ended in DPL-0033). Then the cells next to each new or resized cell are freed, and only
+  # if overlaps remain every cell: run 13b's round 1 freed every cell and lost 11 ps on untouched paths
+  if {[catch {check_placement} message]} {
+    lassign [free_neighbours $block $inst_state $free_window_x $free_window_y] changed_cells freed
+    puts "eco: round $round, legalization with the unchanged cells locked left overlaps; $freed neighbours of $changed_cells new or resized cells freed"
+    detailed_placement
+    if {[catch {check_placement} message]} {
+      puts "eco: round $round, overlaps remain; legalized again with every cell free"
+      foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+          $inst setPlacementStatus PLACED
+        }
+      }
+      detailed_placement
+      check_placement
+    }
+  }
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
       $inst setPlacementStatus PLACED
     }
   }
-  # With every unchanged cell locked, a sized-up cell in a full row can find no legal site, and the legalizer
-  # leaves it overlapping (run 13, round 4: u_trial_caller.s1_m[13]_reg over a NOR2x2 that setup repair had
-  # sized up; the stage ended in DPL-0033). Then its neighbours may move too.
-  if {[catch {check_placement} message]} {
-    puts "eco: round $round, legalization with the unchanged cells locked left overlaps; legalized again with every cell free"
-    detailed_placement
-    check_placement
-  }
 
-  # Changed nets, counted for the record; then every signal wire goes, and the nets follow a new global route
-  lassign $state inst_state net_state
-  set changed 0
+  # Touched nets, for the record: a new or changed pin list, or a pin on a new, resized or moved cell
+  set touched [dict create]
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
     if {![dict exists $net_state $name] || [dict get $net_state $name] ne [net_pins $net]} {
-      incr changed
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+      dict set touched $name 1
     }
   }
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $inst_state $name] && [dict get $inst_state $name] eq \
+        [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+    incr moved
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  set changed [dict size $touched]
   incr changed_total $changed
-  puts "eco: round $round, $changed nets changed, every signal net rerouted"
-  global_route -congestion_iterations $congestion_iterations
+  puts "eco: round $round, $moved new, resized or moved cells, $changed nets touched, every signal net rerouted"
+  reroute_all $block
   detailed_route -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $reports/eco_drc_$round.rpt -verbose 1
+  set violations_round [drt::detailed_route_num_drvs]
   filler_placement $fill_cells
   global_connect
   write_outputs
   extract_and_read
+  set state_now [round_state]
   puts [slack_line eco "round $round"]
+  puts [format "eco: round %d, setup %.1f ps, hold %.1f ps, %d design-rule misses, %d router violations" \
+    $round {*}$state_now $violations_round]
+  # A round with router violations is never kept
+  if {$violations_round == 0 && [better $state_now $best_state]} {
+    set best_state $state_now
+    keep_best "round $round"
+  }
 }
-
-# Worst paths after the last round, per corner, with the test inputs free so that shift paths show too
-free_test_inputs
-foreach corner $::be_corners {
-  report_checks -scenes $corner -path_delay min -group_path_count 20 -sort_by_slack -digits 1 \
-    > $reports/eco_hold_$corner.rpt
-  report_checks -scenes $corner -path_delay max -group_path_count 10 -sort_by_slack -digits 1 \
-    > $reports/eco_setup_$corner.rpt
-}
-restore_test_inputs
 
 set violations [expr {$rounds_run ? [drt::detailed_route_num_drvs] : "unchanged"}]
 check_placement -verbose
 
-set summary [list $before [slack_line eco "final"] \
-  [format "eco: %d hold cells removed, %d rounds, %d nets changed, router violations %s, %d s" $recovered \
-    $rounds_run $changed_total $violations [expr {[clock seconds] - $start_time}]]]
+set summary [list $before [slack_line eco "final"] $best_line \
+  [format "eco: %d hold cells removed, %d rounds, %d nets changed, router violations of the last round %s, kept %s, %d s" \
+    $recovered $rounds_run $changed_total $violations $best_label [expr {[clock seconds] - $start_time}]]]
 set fh [open $reports/eco_summary.txt w]
 puts $fh [join $summary \n]
 close $fh
 puts [join $summary \n]
 
-# The database of the last reroute, written before its extraction
-file rename -force $results/6_final.odb.tmp $results/6_final.odb
+# The database of the kept round, written before its extraction, with its DEF and netlists
+foreach file {6_final.def 6_final.v 6_final_pg.v} {
+  file rename -force $results/$file.best $results/$file
+}
+file rename -force $results/6_final.odb.tmp.best $results/6_final.odb
+file delete -force $results/6_final.odb.tmp

@@ -218,9 +218,9 @@ The early tap rule judges only the cells that global placement leaves on a
 row (85,243 of 85,342 in that run).
 
 Stages after placement: `cts` (tree, clock-gate balancing, repair at SS and
-FF), `grt`, `route` (fill, detailed route), `eco` (extraction, setup and
-hold repair, full reroute, at most four rounds; hold cells that
-setup-critical paths no longer need go first), `finish`
+FF), `grt`, `route` (fill, detailed route), `eco` (extraction, design-rule, setup and
+hold repair, full reroute, at most four rounds, the best round kept; hold cells that setup-critical paths no longer need go
+first), `finish`
 (final timing, GDS, picture), `views` (LEF abstract, netlist, SPEF, SDC,
 Liberty at SS, TT and FF, one session a corner). Each stage reruns when the
 content of its inputs changes.
