@@ -18,8 +18,9 @@ set script_dir [file dirname [info script]]
 set ::be_corners {ss ff}
 source $script_dir/corners.tcl
 set ::clock_tree_built 1
-load_design $results/5_2_route.odb
-set_propagated_clock [all_clocks]
+# The SDC is read after the first extraction (section Port budgets as sign-off reads them)
+read_db $results/5_2_route.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 set start_time [clock seconds]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -33,6 +34,9 @@ set eco_setup_margin $::env(ECO_SETUP_MARGIN_PS)
 # A state is accepted, and no further round runs, from this setup slack at SS, ps: sign-off read run 10's worst
 # path 3.0 ps worse than this stage's extraction, run 13b's equal to it
 set eco_accept_setup 3.0
+# Hold at hand-off, ps: a state is accepted only with at least this hold slack at SS and FF, both modes, over the
+# SDC's uncertainty (integration notes, hand-off hold margin)
+set handoff_hold $::env(HANDOFF_HOLD_PS)
 # Hold-cell recovery: a hold cell that an earlier stage inserted stays after the tree and routes have moved the
 # arrivals, and run 10's only setup miss (rs_tready to u_res_fmt.rs_tdata) ran through one at the port, 52 ps at SS,
 # with 62 ps of hold slack left at FF. A hold cell goes before the rounds when its path lies within this window of
@@ -131,12 +135,12 @@ proc round_state {} {
   restore_test_inputs
   list [worst max] $hold [drv_count]
 }
-# A state is better with no hold or design-rule miss, then with the better setup slack
+# A state is better with the hand-off hold and no design-rule miss, then with the better setup slack
 proc better {a b} {
   lassign $a setup_a hold_a drv_a
   lassign $b setup_b hold_b drv_b
-  set ok_a [expr {$hold_a >= 0 && $drv_a == 0}]
-  set ok_b [expr {$hold_b >= 0 && $drv_b == 0}]
+  set ok_a [expr {$hold_a >= $::handoff_hold && $drv_a == 0}]
+  set ok_b [expr {$hold_b >= $::handoff_hold && $drv_b == 0}]
   if {$ok_a != $ok_b} { return $ok_a }
   if {!$ok_a && $drv_a != $drv_b} { return [expr {$drv_a < $drv_b}] }
   if {!$ok_a && ($hold_a >= 0) != ($hold_b >= 0)} { return [expr {$hold_a >= 0}] }
@@ -161,8 +165,60 @@ proc keep_best {label} {
   report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical.rpt
   restore_test_inputs
 }
+# Port budgets as sign-off reads them. The SDC's port budgets name one register clock pin as the reference
+# (at_mean_arrival): the pin nearest the mean arrival at every loaded corner. Sign-off times one corner a session
+# and so takes the pin nearest that corner's mean, while this session loads SS and FF and takes a pin between
+# them. Run 14's ECO took a reference 14.4 ps after the SS mean (364.5 against 350.1 ps): sign-off then read
+# the hold of scan_in[0] to u_tcm.rdata[17]_reg at +2.3 ps at SS where this stage read +16.8. Here each -min
+# port budget with a reference pin is lowered by the most that sign-off's reference comes earlier (inputs) or
+# later (outputs) than this session's at any loaded corner, so that hold repair and the acceptance see the
+# port paths at least as tight as sign-off does. Setup budgets (-max) stay.
+proc reference_offsets {clock pin} {
+  set key "$clock,[sta::get_full_name $pin]"
+  if {![info exists ::reference_offset($key)]} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    set early 0.0
+    set late 0.0
+    foreach {corner time} [dict get $rising $name] {
+      set offset [expr {1e12 * ($time - [dict get $means $corner])}]
+      set early [expr {max($early, $offset)}]
+      set late [expr {max($late, -$offset)}]
+      puts [format "eco: port reference %s of %s at %s: %.1f ps after the register mean" \
+        [sta::get_full_name $pin] $name $corner $offset]
+    }
+    set ::reference_offset($key) [list $early $late]
+  }
+  return $::reference_offset($key)
+}
+# The SDC's set_input_delay and set_output_delay end in sta::set_input_delay_cmd and set_output_delay_cmd with
+# {pin edge clock clock_edge reference source network side add delay}, delay in seconds: a -min budget with a
+# reference pin gets the delay less the offset. The wrappers stand only while the SDC is read
+proc port_hold_delay {kind clock reference side delay} {
+  if {$side ne "min" || $reference eq "NULL" || $clock eq "NULL"} { return $delay }
+  lassign [reference_offsets [sta::get_name $clock] $reference] early late
+  expr {$delay - 1e-12 * ($kind eq "input" ? $early : $late)}
+}
+proc read_sdc_signoff_budgets {} {
+  foreach kind {input output} {
+    rename ::sta::set_${kind}_delay_cmd ::eco_set_${kind}_delay_cmd
+    proc ::sta::set_${kind}_delay_cmd {pin edge clock clock_edge reference source network side add delay} [format {
+      ::eco_set_%s_delay_cmd $pin $edge $clock $clock_edge $reference $source $network $side $add \
+        [port_hold_delay %s $clock $reference $side $delay]
+    } $kind $kind]
+  }
+  set failed [catch {read_sdc $::env(SDC_FILE)} message]
+  foreach kind {input output} {
+    rename ::sta::set_${kind}_delay_cmd ""
+    rename ::eco_set_${kind}_delay_cmd ::sta::set_${kind}_delay_cmd
+  }
+  if {$failed} { error "eco: reading the SDC: $message" }
+}
+
 write_outputs
 extract_and_read
+read_sdc_signoff_budgets
+set_propagated_clock [all_clocks]
 puts [slack_line eco "routed"]
 set state_now [round_state]
 set best_state $state_now
@@ -323,7 +379,8 @@ proc reroute_all {block} {
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   lassign $state_now setup_worst hold_worst drv_worst
   # A removed hold cell needs one round to reroute its nets
-  if {$setup_worst >= $eco_accept_setup && $hold_worst >= 0 && $drv_worst == 0 && !($round == 1 && $recovered)} break
+  if {$setup_worst >= $eco_accept_setup && $hold_worst >= $handoff_hold && $drv_worst == 0 \
+      && !($round == 1 && $recovered)} break
   incr rounds_run
 
   remove_fillers
