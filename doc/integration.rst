@@ -4,14 +4,14 @@ phe_engine integration notes
 The accelerator carries eight ``phe_engine`` instances. This page gives what
 the top level needs to place, connect, clock, reset, test and power them.
 What the ports do is in the interface page, and where the pins lie in the
-implementation plan (section Pins). The figures come from run 11: its final
+implementation plan (section Pins). The figures come from run 14: its final
 database, its sign-off and the hand-off views written from it. The clock arrivals, port timing, chain lengths
 and the figures of the abutment are kept on this page alone.
 
 Placement and abutment
 ----------------------
 
-The block is 141.588 um (W-E) by 211.140 um (N-S). The west and east pins are
+The block is 135.540 um (W-E) by 201.960 um (N-S). The west and east pins are
 on M4 and the north pins on M5, each 0.5 um deep from the edge; the south edge
 has none.
 
@@ -37,7 +37,7 @@ onto the vertical layers and leave the channel to the north or south. M3, M5
 and M7 (36, 48 and 64 nm pitch) give about 64 tracks an um together; at half
 of them the 199 stream wires of the counts below need about 6 um (an
 estimate, not routed). Each ring bit then crosses the channel as one straight
-M4 wire of the channel's width. Eight instances at a 6 um channel take 1,174.7 um by 211.1 um.
+M4 wire of the channel's width. Eight instances at a 6 um channel take 1,126.3 um by 202.0 um.
 
 The abstract's counts and the ring's margin at the boundary follow, the
 margin from the timing views with both instances' ``core_clk`` pins clocked at
@@ -55,7 +55,7 @@ Clocks and port budgets
 -----------------------
 
 ``core_clk`` (938 ps) and ``cfg_clk`` (5 ns) enter at the centre of the
-north edge (x 70.800 and 67.056 um). They are asynchronous to each other, and
+north edge (x 67.776 and 64.224 um). They are asynchronous to each other, and
 every crossing between them is inside the block.
 
 The block's port budgets count from the mean clock arrival at its registers.
@@ -67,20 +67,22 @@ top D ps from the pin to its capturing register, counted the same way.
 ==========  ======  ==============================  ==================================
 clock       corner  mean arrival at the registers   port register farthest from it
 ==========  ======  ==============================  ==================================
-core_clk    SS      370.8 ps                        334.4 ps
-core_clk    TT      278.5 ps                        246.3 ps
-core_clk    FF      226.5 ps                        197.0 ps
-cfg_clk     SS      140.4 ps                        133.5 ps
-cfg_clk     TT      105.1 ps                        98.8 ps
-cfg_clk     FF      85.1 ps                         78.9 ps
+core_clk    SS      375.8 ps                        342.5 ps
+core_clk    TT      281.1 ps                        252.5 ps
+core_clk    FF      227.7 ps                        201.9 ps
+cfg_clk     SS      122.6 ps                        125.9 ps
+cfg_clk     TT      90.6 ps                         93.4 ps
+cfg_clk     FF      72.3 ps                         75.0 ps
 ==========  ======  ==============================  ==================================
 
-These are sign-off's figures on the extracted final layout of run 11, counted
+These are sign-off's figures on the extracted final layout of run 14, counted
 from the clock pin. The farthest ``core_clk`` port register is
-``u_ring.stage1_data[155]_reg`` at every corner, 36.3 ps before the mean at
-SS (32.2 TT, 29.5 FF), within sign-off's 46.9 ps; every port register of both
-clocks lies within it. After the tree (run 10's, which run 11 keeps; before hold repair) the ``core_clk``
-insertion at TT ran from 269.7 to 327.1 ps (mean 291.4 ps, skew 57.4 ps).
+``u_ring.ring_out_data[165]_reg`` at every corner, 33.3 ps before the mean at
+SS (28.6 TT, 25.8 FF), within sign-off's 46.9 ps; every port register of both
+clocks lies within it. The farthest ``cfg_clk`` port register is
+``u_ctl_regs.shadow[57]_reg``, 3.3 ps after the mean at SS (2.9 TT, 2.7 FF).
+After run 14's tree stage the ``core_clk`` insertion at TT runs from 270.1 to
+316.4 ps (mean 292.4 ps, skew 46.4 ps).
 The top's tree should deliver ``core_clk`` to every engine's pin at
 the same time, and clock the staging buffer's and the DMA's port registers
 with the engines' mean arrival, so that the budgets hold as written.
@@ -92,12 +94,12 @@ Hold margin at hand-off: flat top-level timing on this kit reads a block's
 inner hold 4 to 6 ps worse than the block alone. From release 1.1 the block
 closes hold at SS and FF in both modes with at least 6 ps of slack over the
 8 ps uncertainty: the flow repairs hold with a 12 ps margin after the tree
-and at global route (both modes) and a 10 ps margin in the timing ECO
-(``flow/backend.mk``, ``HANDOFF_HOLD_PS``). Run 13b, the first full run of
-1.1 (not a release), closed at +6.5 ps at FF and +25.7 ps at SS in both
-modes; release 1.0, whose views these notes describe, closed at +4.4 ps at
-FF. The margin covers hold inside the block; across the block's ports the
-top has only the figures below.
+and at global route (both modes) and a 10 ps margin in the timing ECO, and
+the ECO accepts a state only at +6 ps hold (``flow/backend.mk``,
+``HANDOFF_HOLD_PS``). Run 14 closes at +6.2 ps at FF and +2.3 ps at SS in
+both modes; release 1.0 closed at +4.4 ps at FF. The margin covers hold
+inside the block; across the block's ports the top has only the figures
+below.
 
 "Data by" is the cycle (938 ps on ``core_clk``, 5 ns on ``cfg_clk``) less the
 largest setup of the group at SS, and "held" the largest hold. Output times
@@ -134,7 +136,7 @@ Test
 ----
 
 ``scan_en``, ``scan_mode``, ``scan_in[15:0]`` and ``scan_out[15:0]`` sit on
-the north edge (x 82.7 to 133.9 um). In ``func`` the top holds ``scan_en``
+the north edge (x 79.2 to 128.1 um). In ``func`` the top holds ``scan_en``
 and ``scan_mode`` at 0; in ``shift`` both at 1, with both clock pins at 10 ns
 (100 MHz) and a 3 ns budget on every port, on its own clock. Every chain
 inverts once per stage, because ``SDFH`` has only an inverting output, so a
@@ -143,23 +145,23 @@ chain of odd length returns its input inverted.
 =======  =========  ==========  =============
 chains   clock      flip-flops  ``scan_out``
 =======  =========  ==========  =============
-0 to 13  core_clk   1,184 each  true
-14       core_clk   1,177       inverted
-15       cfg_clk    600         true
+0 to 13  core_clk   965 each    inverted
+14       core_clk   963         inverted
+15       cfg_clk    381         inverted
 =======  =========  ==========  =============
 
-That is 18,353 scan flip-flops; the six synchronizer first stages are not
-scanned. A full load of the longest chain takes 1,184 shift cycles, 11.84 us.
+That is 14,854 scan flip-flops; the six synchronizer first stages are not
+scanned. A full load of the longest chain takes 965 shift cycles, 9.65 us.
 The eight instances give 128 chains, which the top connects or multiplexes.
 
 Layers and keep-outs
 --------------------
 
 The abstract obstructs every layer, M1 to M9, over the whole outline from
-0.913 um above the south edge to the north edge, so the top routes no signal
+0.796 um above the south edge to the north edge, so the top routes no signal
 over the block. The top reaches the pins from outside the outline, on M4 at
 the west and east edges and on M5 at the north edge, where the 112 north pins
-lie between x 7.2 and 133.9 um. The strip below 0.913 um, which the abstract
+lie between x 7.0 and 128.1 um. The strip below 0.796 um, which the abstract
 leaves open, lies inside the block's die: the top should put its own routing
 blockage over the whole outline. No top cell is placed inside the outline,
 and the channels of section Placement and abutment are kept free of top cells
@@ -169,21 +171,22 @@ Power
 -----
 
 - The supply pins are the M9 straps over the whole height of the block, 1.6
-  um wide: ``VDD`` at x = 5.65 + 21.6 n um and ``VSS`` at x = 3.25 + 21.6 n
-  um (left edges, n = 0 to 6), from y = 1.34 to 209.80 um.
+  um wide: ``VDD`` at x = 5.65 + 21.6 n um (left edges, n = 0 to 5) and
+  ``VSS`` at x = 3.25 + 21.6 n um (left edges, n = 0 to 6), from y = 1.34 to
+  200.62 um.
 - The statement of work limits static IR drop to 3% per rail, with 1.5 mW a
   macro. The chip's drop and the block's add, so the 3% is split: the block
   takes at most 2.0% (14.0 mV) per rail from its M9 pins to its cells, and
   the chip's grid at most 1.0% (7.0 mV) per rail from the bumps to each
   engine's M9 pins.
-- The block drops 1.034% on VDD (7.24 mV) and 1.040% on VSS (7.28 mV) at
-  80.11 mW on the sustained workload, fed over its M9 pins (sign-off's ir
-  check on run 11's final database). Run 6's grid dropped 2.87% (20.1 mV).
-- Each engine draws 114 mA per rail at 80.11 mW and 0.7 V, 0.92 A for the
+- The block drops 0.629% on VDD (4.40 mV) and 0.586% on VSS (4.10 mV) at
+  50.24 mW on the sustained workload, fed over its M9 pins (sign-off's ir
+  check on run 14's final database). Run 6's grid dropped 2.87% (20.1 mV).
+- Each engine draws 72 mA per rail at 50.24 mW and 0.7 V, 0.57 A for the
   eight. The block's figure holds every M9 strap at the supply along its
   whole length, so the drop along the M9 straps between the chip's feed
-  points counts in the chip's 1.0%: feed all seven straps of each rail, at
-  points spread along them.
+  points counts in the chip's 1.0%: feed all six ``VDD`` straps and all
+  seven ``VSS`` straps, at points spread along them.
 
 Views
 -----
