@@ -67,20 +67,20 @@ top D ps from the pin to its capturing register, counted the same way.
 ==========  ======  ==============================  ==================================
 clock       corner  mean arrival at the registers   port register farthest from it
 ==========  ======  ==============================  ==================================
-core_clk    SS      375.8 ps                        342.5 ps
-core_clk    TT      281.1 ps                        252.5 ps
-core_clk    FF      227.7 ps                        201.9 ps
-cfg_clk     SS      122.6 ps                        125.9 ps
-cfg_clk     TT      90.6 ps                         93.4 ps
-cfg_clk     FF      72.3 ps                         75.0 ps
+core_clk    SS      376.3 ps                        343.0 ps
+core_clk    TT      281.5 ps                        252.8 ps
+core_clk    FF      228.0 ps                        202.2 ps
+cfg_clk     SS      119.5 ps                        116.5 ps
+cfg_clk     TT      88.4 ps                         85.9 ps
+cfg_clk     FF      70.7 ps                         68.3 ps
 ==========  ======  ==============================  ==================================
 
 These are sign-off's figures on the extracted final layout of run 14, counted
 from the clock pin. The farthest ``core_clk`` port register is
 ``u_ring.ring_out_data[165]_reg`` at every corner, 33.3 ps before the mean at
-SS (28.6 TT, 25.8 FF), within sign-off's 46.9 ps; every port register of both
+SS (28.7 TT, 25.9 FF), within sign-off's 46.9 ps; every port register of both
 clocks lies within it. The farthest ``cfg_clk`` port register is
-``u_ctl_regs.shadow[57]_reg``, 3.3 ps after the mean at SS (2.9 TT, 2.7 FF).
+``u_ctl_regs.shadow[178]_reg``, 3.0 ps before the mean at SS (2.5 TT, 2.4 FF).
 After run 14's tree stage the ``core_clk`` insertion at TT runs from 270.1 to
 316.4 ps (mean 292.4 ps, skew 46.4 ps).
 The top's tree should deliver ``core_clk`` to every engine's pin at
@@ -91,15 +91,17 @@ with the engines' mean arrival, so that the budgets hold as written.
    :start-after: .. port-figures
 
 Hold margin at hand-off: flat top-level timing on this kit reads a block's
-inner hold 4 to 6 ps worse than the block alone. From release 1.1 the block
-closes hold at SS and FF in both modes with at least 6 ps of slack over the
-8 ps uncertainty: the flow repairs hold with a 12 ps margin after the tree
-and at global route (both modes) and a 10 ps margin in the timing ECO, and
-the ECO accepts a state only at +6 ps hold (``flow/backend.mk``,
-``HANDOFF_HOLD_PS``). Run 14 closes at +6.2 ps at FF and +2.3 ps at SS in
-both modes; release 1.0 closed at +4.4 ps at FF. The margin covers hold
-inside the block; across the block's ports the top has only the figures
-below.
+inner hold 4 to 6 ps worse than the block alone. From release 1.1 the hold
+target at SS and FF in both modes is at least 6 ps of slack over the 8 ps
+uncertainty: the flow repairs hold with a 12 ps margin after the tree and at
+global route (both modes) and a 10 ps margin in the timing ECO, and the ECO
+accepts a state only at +6 ps hold (``flow/backend.mk``,
+``HANDOFF_HOLD_PS``). Run 14 closes at +7.2 ps at FF and +4.9 ps at SS in
+both modes, 1.1 ps short of the target at SS. Both worst paths run from the
+``scan_in[7]`` pin to the first flip-flop of chain 7; between registers the
+worst hold is +9.3 ps at FF and +28.2 ps at SS. Release 1.0 closed at +4.4 ps
+at FF. The margin covers hold inside the block; across the block's ports the
+top has only the figures below.
 
 "Data by" is the cycle (938 ps on ``core_clk``, 5 ns on ``cfg_clk``) less the
 largest setup of the group at SS, and "held" the largest hold. Output times
@@ -179,7 +181,7 @@ Power
   takes at most 2.0% (14.0 mV) per rail from its M9 pins to its cells, and
   the chip's grid at most 1.0% (7.0 mV) per rail from the bumps to each
   engine's M9 pins.
-- The block drops 0.629% on VDD (4.40 mV) and 0.586% on VSS (4.10 mV) at
+- The block drops 0.628% on VDD (4.39 mV) and 0.587% on VSS (4.11 mV) at
   50.24 mW on the sustained workload, fed over its M9 pins (sign-off's ir
   check on run 14's final database). Run 6's grid dropped 2.87% (20.1 mV).
 - Each engine draws 72 mA per rail at 50.24 mW and 0.7 V, 0.57 A for the
