@@ -64,8 +64,12 @@ KLAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 
 # Runs the OpenROAD session of a stage; $(1) log name, $(2) script. The last log of the stage is kept as
 # .prev.log, so that a rerun does not erase the log of a failed session.
+# The log holds the tool's messages; the terminal output (Tcl errors of the script, a crash's stack, the
+# exit status) goes to LOG.out, and its tail is shown when the tool fails: run 14's ECO exited 1 with no message
+# in its log
 OPENROAD_STAGE = { [ ! -f $(LOGS)/$(1).log ] || mv -f $(LOGS)/$(1).log $(LOGS)/$(1).prev.log; } && \
-  $(OPENROAD_RUN) -log $(LOGS)/$(1).log $(FLOW_SCRIPTS)/$(2) 2>&1 > /dev/null
+  { $(OPENROAD_RUN) -log $(LOGS)/$(1).log $(FLOW_SCRIPTS)/$(2) > $(LOGS)/$(1).out 2>&1 \
+    || { status=$$?; echo "flow: $(1) exited $$status; last lines of $(LOGS)/$(1).out:"; tail -20 $(LOGS)/$(1).out; exit $$status; }; }
 
 .PHONY: cts grt route eco finish views
 

@@ -166,13 +166,15 @@ proc keep_best {label} {
   restore_test_inputs
 }
 # Port budgets as sign-off reads them. The SDC's port budgets name one register clock pin as the reference
-# (at_mean_arrival): the pin nearest the mean arrival at every loaded corner. Sign-off times one corner a session
-# and so takes the pin nearest that corner's mean, while this session loads SS and FF and takes a pin between
-# them. Run 14's ECO took a reference 14.4 ps after the SS mean (364.5 against 350.1 ps): sign-off then read
-# the hold of scan_in[0] to u_tcm.rdata[17]_reg at +2.3 ps at SS where this stage read +16.8. Here each -min
-# port budget with a reference pin is lowered by the most that sign-off's reference comes earlier (inputs) or
-# later (outputs) than this session's at any loaded corner, so that hold repair and the acceptance see the
-# port paths at least as tight as sign-off does. Setup budgets (-max) stay.
+# (at_mean_arrival): the pin nearest the mean arrival at every loaded corner, on the parasitics loaded when the
+# SDC is read. Run 14's ECO read the SDC with the database, before any extraction, and took a pin 14.4 ps after
+# the SS mean of the extracted tree (364.5 against 350.1 ps): sign-off, which reads the SDC on the extracted
+# parasitics one corner a session, read the hold of scan_in[0] to u_tcm.rdata[17]_reg at +2.3 ps at SS where
+# this stage read +16.8. Here the SDC is read after the extraction. Sign-off's pin is still the nearest at each
+# corner alone, this session's the nearest over SS and FF together, so each -min port budget with a reference
+# pin is lowered by the most that the pin's arrival lies after (inputs) or before (outputs) the register mean
+# at a loaded corner: hold repair and the acceptance then see the port paths at least as tight as sign-off
+# does. Setup budgets (-max) stay.
 proc reference_offsets {clock pin} {
   set key "$clock,[sta::get_full_name $pin]"
   if {![info exists ::reference_offset($key)]} {
