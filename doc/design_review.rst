@@ -138,24 +138,26 @@ J5     the power target mixed macro and logic power,       medium    targets on 
                                                                      port's access; hold cells count in the figures      (``scripts/power_figures.py``)
 =====  ==================================================  ========  ==================================================  ==================================================  ======
 
-Results (release 1.1 is not made, so no release run stands behind J2 and J3):
+Results (run 14, release 1.1's deciding run; its release run is recorded
+in the run table):
 
 - J1: the loop stage balance holds at 90 ps placed, 88 ps after the tree and
   88 ps final (``measure-place``, ``measure-cts``, ``measure-final``, runs 13
-  and 13b), against 100; loop depth 8. A first cut with stage 1's digits
+  and 14), against 100; loop depth 8. A first cut with stage 1's digits
   decoded in stage 1 spread the slacks by 115 ps and was moved (the
   specification, section Pipeline).
-- J2: not run. No 1.1 run passed sign-off, so nothing of 1.1 is recorded;
-  ``runs/signoff.csv`` and ``views/`` stay release 1.0's, and run 13b's
-  sign-off fails ``record`` and ``rebuilt`` against them, as the fix expects.
+- J2: run 14 is recorded with ``--record`` (``SIGNOFF PASS``, 29 passed) and
+  its views are committed; its sign-off passes ``rebuilt`` 6 of 6 against
+  them. The release run from a fresh clone compares ``record`` and
+  ``rebuilt`` with these.
 - J3: the bench is unchanged (``signoff lock`` passes). Sign-off ``coverage``
   (3 of 3) and ``mutants`` (86.7% of 30, control 95.0% of 20) pass on the
-  freeze's RTL and in run 13b; each of the five survivors is listed in the
-  README with the unit bench that catches it. The release run is not made.
+  freeze's RTL in run 14; each of the five survivors is listed in the README
+  with the unit bench that catches it.
 - J4: CI's floorplan targets pass on the freeze's netlist and outline
   (``make ci-targets``: floorplan 4 of 4 at 54.0%, scan 2 of 2), and the flow
   sized the outline from area on every landing before the freeze.
-- J5: sign-off ``power`` on run 13b: 50.14 mW against 1.0's 80.11, logic
-  40.67 mW against 49.01, macro 9.47 mW against 31.10; each macro clock's
+- J5: sign-off ``power`` on run 14: 50.24 mW against 1.0's 80.11, logic
+  40.78 mW against 49.01, macro 9.47 mW against 31.10; each macro clock's
   active share 1.31 to 14.30% (``scripts/power_figures.py``); the hold cells
   of the 12 and 10 ps margins are in these figures.

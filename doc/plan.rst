@@ -404,9 +404,14 @@ a 5 ps guard at SS and FF: arrivals move between the tree and the routed
 database, and run 10's only setup miss ran through such a cell
 (``hold8016`` at ``rs_tready``, 51.0 ps at SS, 46.3 ps of hold at FF).
 
-A round runs while setup at SS lies below +3 ps (sign-off read run 10's
-worst path 3.0 ps worse than the ECO), a hold miss or a design-rule miss
-(slew, capacitance, both modes) remains, or a cell was removed. It repairs
+The ECO reads the SDC after the first extraction, so that the port
+budgets count from the register clock pin nearest the mean arrival on the
+extracted tree, and lowers each ``-min`` port budget by the most that this
+pin lies off the mean at SS or FF (0.5 ps in run 14): sign-off takes the
+pin at each corner alone. A round runs while setup at SS lies below +3 ps
+(sign-off read run 10's worst path 3.0 ps worse than the ECO), hold lies
+below the hand-off 6 ps, a design-rule miss (slew, capacitance, both modes)
+remains, or a cell was removed. It repairs
 design rules at a 10% margin on the Liberty limits, then setup to a 15 ps
 margin (sizing, pin swaps and cloning), then hold at a 10 ps margin on every
 path with the ``HB*`` cells allowed. Legalization moves only the new and
@@ -419,9 +424,10 @@ incremental round that kept the untouched wires stopped the detailed router
 with signal 11 on run 13's routed database. Each reroute moves the repaired
 paths by 5 to 10 ps (run 13: rounds at -4.9, -0.1, -1.1 and -0.6 ps after
 repair to +8 ps), hence the 15 ps margin. Four rounds at most. Each round
-is extracted and timed; the stage keeps the state with no hold, design-rule
+is extracted and timed; the stage keeps the state with the hand-off hold, no design-rule
 or router miss and the best setup slack, and writes its database, DEF,
-netlists and worst-path reports. The database, DEF and netlists are written
+netlists and worst-path reports. Run 14's ECO read its worst hold, a
+``scan_in`` port path, 2.2 ps better than sign-off (+7.1 against +4.9 ps). The database, DEF and netlists are written
 before each extraction, which drops the router's patch wires.
 
 Timing budget

@@ -48,6 +48,10 @@ run  commit   stage        WNS       TNS     hold       overflow  DRC        cel
 13   2ca6cae  global rt.   -40.7     -655.8  met SS/FF  0         not run    --          695 repair cells
 13   2ca6cae  ECO          -0.6      -0.6    met SS/FF  0         --         --          after round 4 of 4; DPL-0033 overlap, stage stopped
 13b  6240712  ECO, final   -10.6     -12.5   +6.5 FF    0         0 router   90,701      4 rounds, 219 nets; 12,971 um2; SIGNOFF FAIL: slack, electrical
+14   a71d0c2  clock tree   -8.4      -173.1  met SS/FF  not run   not run    --          3,804 repair cells; skew 46.4, insertion 292.4 ps (``run14.rst``)
+14   a71d0c2  global rt.   -16.5     -112.3  met SS/FF  0         not run    --          541 repair cells
+14   cc3cab3  ECO, final   +8.6      0       +2.3 SS    0         0 router   90,816      2 rounds, 111 nets; SIGNOFF FAIL: pending rows, rebuilt
+14   71b2e5c  ECO, final   +17.5     0       +4.9 SS    0         0 router   90,839      2 rounds, 185 nets; 12,984 um2; SIGNOFF PASS, recorded
 ===  =======  ===========  ========  ======  =========  ========  =========  ==========  =======================================
 
 Runs 1 and 3 carry the trial caller's recall fault (``run3.rst``); their

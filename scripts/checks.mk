@@ -42,7 +42,7 @@ power-test:
 INTEGRATION_VIEWS ?= views/
 VIEWS_FOLDER = $(patsubst %/,%,$(INTEGRATION_VIEWS))
 ifeq ($(patsubst %/,%,$(INTEGRATION_VIEWS)),views)
-INTEGRATION_RUN ?= run 11
+INTEGRATION_RUN ?= run 14
 endif
 
 integration-figures:

@@ -13,1650 +13,1650 @@ create_clock -name cfg_clk -period 5000.0000 [get_ports {cfg_clk}]
 set_clock_uncertainty -setup 150.0000 cfg_clk
 set_clock_uncertainty -hold 8.0000 cfg_clk
 set_propagated_clock [get_clocks {cfg_clk}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_addr[0]}]
-set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_addr[0]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_addr[1]}]
-set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_addr[1]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_addr[2]}]
-set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_addr[2]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_addr[3]}]
-set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_addr[3]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_addr[4]}]
-set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_addr[4]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_addr[5]}]
-set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_addr[5]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_addr[6]}]
-set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_addr[6]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_addr[7]}]
-set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_addr[7]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_req}]
-set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_req}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_wdata[0]}]
-set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_wdata[0]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_wdata[10]}]
-set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_wdata[10]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_wdata[11]}]
-set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_wdata[11]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_wdata[12]}]
-set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_wdata[12]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_wdata[13]}]
-set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_wdata[13]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_wdata[14]}]
-set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_wdata[14]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_wdata[15]}]
-set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_wdata[15]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_wdata[16]}]
-set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_wdata[16]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_wdata[17]}]
-set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_wdata[17]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_wdata[18]}]
-set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_wdata[18]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_wdata[19]}]
-set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_wdata[19]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_wdata[1]}]
-set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_wdata[1]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_wdata[20]}]
-set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_wdata[20]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_wdata[21]}]
-set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_wdata[21]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_wdata[22]}]
-set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_wdata[22]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_wdata[23]}]
-set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_wdata[23]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_wdata[24]}]
-set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_wdata[24]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_wdata[25]}]
-set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_wdata[25]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_wdata[26]}]
-set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_wdata[26]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_wdata[27]}]
-set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_wdata[27]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_wdata[28]}]
-set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_wdata[28]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_wdata[29]}]
-set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_wdata[29]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_wdata[2]}]
-set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_wdata[2]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_wdata[30]}]
-set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_wdata[30]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_wdata[31]}]
-set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_wdata[31]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_wdata[3]}]
-set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_wdata[3]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_wdata[4]}]
-set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_wdata[4]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_wdata[5]}]
-set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_wdata[5]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_wdata[6]}]
-set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_wdata[6]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_wdata[7]}]
-set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_wdata[7]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_wdata[8]}]
-set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_wdata[8]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_wdata[9]}]
-set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_wdata[9]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_we}]
-set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_we}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[0]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[0]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[100]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[100]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[101]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[101]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[102]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[102]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[103]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[103]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[104]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[104]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[105]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[105]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[106]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[106]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[107]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[107]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[108]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[108]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[109]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[109]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[10]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[10]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[110]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[110]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[111]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[111]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[112]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[112]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[113]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[113]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[114]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[114]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[115]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[115]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[116]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[116]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[117]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[117]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[118]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[118]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[119]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[119]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[11]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[11]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[120]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[120]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[121]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[121]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[122]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[122]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[123]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[123]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[124]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[124]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[125]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[125]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[126]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[126]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[127]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[127]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[128]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[128]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[129]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[129]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[12]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[12]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[130]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[130]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[131]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[131]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[132]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[132]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[133]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[133]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[134]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[134]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[135]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[135]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[136]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[136]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[137]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[137]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[138]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[138]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[139]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[139]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[13]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[13]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[140]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[140]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[141]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[141]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[142]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[142]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[143]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[143]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[144]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[144]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[145]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[145]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[146]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[146]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[147]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[147]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[148]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[148]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[149]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[149]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[14]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[14]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[150]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[150]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[151]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[151]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[152]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[152]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[153]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[153]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[154]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[154]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[155]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[155]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[156]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[156]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[157]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[157]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[158]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[158]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[159]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[159]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[15]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[15]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[160]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[160]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[161]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[161]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[162]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[162]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[163]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[163]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[164]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[164]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[165]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[165]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[166]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[166]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[167]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[167]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[168]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[168]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[169]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[169]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[16]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[16]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[170]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[170]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[171]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[171]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[172]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[172]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[173]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[173]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[174]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[174]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[175]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[175]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[176]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[176]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[177]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[177]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[178]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[178]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[179]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[179]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[17]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[17]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[180]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[180]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[181]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[181]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[182]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[182]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[183]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[183]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[184]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[184]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[185]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[185]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[186]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[186]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[187]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[187]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[188]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[188]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[189]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[189]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[18]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[18]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[190]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[190]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[191]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[191]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[192]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[192]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[193]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[193]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[194]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[194]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[195]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[195]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[196]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[196]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[197]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[197]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[198]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[198]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[199]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[199]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[19]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[19]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[1]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[1]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[200]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[200]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[201]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[201]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[202]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[202]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[203]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[203]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[204]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[204]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[205]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[205]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[206]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[206]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[207]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[207]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[208]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[208]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[209]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[209]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[20]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[20]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[210]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[210]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[211]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[211]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[212]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[212]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[213]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[213]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[214]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[214]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[215]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[215]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[216]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[216]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[217]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[217]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[218]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[218]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[219]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[219]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[21]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[21]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[220]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[220]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[221]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[221]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[222]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[222]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[223]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[223]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[224]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[224]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[225]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[225]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[226]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[226]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[227]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[227]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[228]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[228]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[229]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[229]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[22]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[22]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[230]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[230]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[231]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[231]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[232]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[232]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[233]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[233]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[234]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[234]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[235]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[235]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[236]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[236]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[237]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[237]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[238]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[238]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[239]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[239]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[23]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[23]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[240]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[240]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[241]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[241]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[242]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[242]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[243]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[243]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[244]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[244]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[245]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[245]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[246]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[246]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[247]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[247]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[248]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[248]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[249]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[249]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[24]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[24]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[250]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[250]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[251]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[251]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[252]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[252]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[253]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[253]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[254]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[254]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[255]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[255]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[25]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[25]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[26]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[26]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[27]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[27]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[28]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[28]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[29]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[29]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[2]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[2]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[30]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[30]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[31]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[31]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[32]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[32]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[33]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[33]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[34]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[34]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[35]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[35]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[36]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[36]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[37]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[37]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[38]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[38]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[39]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[39]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[3]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[3]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[40]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[40]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[41]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[41]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[42]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[42]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[43]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[43]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[44]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[44]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[45]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[45]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[46]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[46]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[47]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[47]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[48]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[48]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[49]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[49]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[4]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[4]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[50]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[50]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[51]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[51]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[52]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[52]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[53]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[53]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[54]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[54]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[55]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[55]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[56]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[56]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[57]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[57]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[58]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[58]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[59]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[59]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[5]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[5]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[60]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[60]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[61]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[61]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[62]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[62]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[63]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[63]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[64]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[64]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[65]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[65]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[66]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[66]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[67]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[67]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[68]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[68]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[69]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[69]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[6]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[6]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[70]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[70]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[71]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[71]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[72]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[72]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[73]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[73]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[74]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[74]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[75]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[75]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[76]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[76]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[77]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[77]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[78]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[78]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[79]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[79]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[7]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[7]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[80]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[80]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[81]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[81]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[82]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[82]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[83]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[83]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[84]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[84]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[85]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[85]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[86]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[86]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[87]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[87]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[88]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[88]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[89]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[89]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[8]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[8]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[90]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[90]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[91]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[91]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[92]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[92]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[93]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[93]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[94]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[94]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[95]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[95]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[96]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[96]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[97]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[97]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[98]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[98]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[99]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[99]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[9]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_data[9]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_valid}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_in_valid}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tready}]
-set_input_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tready}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {scan_en}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {scan_en}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {scan_in[10]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {scan_in[10]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {scan_in[11]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {scan_in[11]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {scan_in[12]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {scan_in[12]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {scan_in[13]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {scan_in[13]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {scan_in[14]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {scan_in[14]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {scan_in[15]}]
-set_input_delay 330.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {scan_in[15]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {scan_in[8]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {scan_in[8]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {scan_in[9]}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {scan_in[9]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {scan_mode}]
-set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {scan_mode}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[0]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[0]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[100]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[100]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[101]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[101]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[102]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[102]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[103]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[103]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[104]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[104]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[105]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[105]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[106]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[106]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[107]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[107]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[108]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[108]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[109]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[109]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[10]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[10]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[110]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[110]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[111]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[111]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[112]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[112]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[113]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[113]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[114]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[114]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[115]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[115]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[116]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[116]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[117]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[117]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[118]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[118]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[119]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[119]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[11]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[11]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[120]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[120]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[121]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[121]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[122]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[122]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[123]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[123]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[124]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[124]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[125]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[125]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[126]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[126]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[127]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[127]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[12]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[12]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[13]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[13]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[14]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[14]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[15]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[15]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[16]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[16]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[17]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[17]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[18]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[18]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[19]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[19]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[1]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[1]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[20]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[20]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[21]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[21]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[22]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[22]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[23]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[23]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[24]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[24]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[25]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[25]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[26]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[26]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[27]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[27]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[28]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[28]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[29]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[29]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[2]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[2]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[30]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[30]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[31]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[31]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[32]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[32]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[33]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[33]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[34]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[34]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[35]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[35]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[36]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[36]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[37]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[37]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[38]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[38]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[39]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[39]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[3]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[3]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[40]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[40]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[41]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[41]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[42]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[42]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[43]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[43]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[44]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[44]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[45]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[45]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[46]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[46]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[47]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[47]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[48]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[48]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[49]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[49]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[4]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[4]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[50]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[50]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[51]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[51]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[52]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[52]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[53]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[53]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[54]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[54]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[55]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[55]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[56]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[56]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[57]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[57]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[58]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[58]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[59]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[59]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[5]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[5]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[60]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[60]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[61]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[61]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[62]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[62]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[63]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[63]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[64]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[64]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[65]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[65]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[66]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[66]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[67]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[67]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[68]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[68]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[69]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[69]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[6]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[6]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[70]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[70]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[71]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[71]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[72]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[72]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[73]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[73]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[74]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[74]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[75]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[75]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[76]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[76]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[77]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[77]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[78]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[78]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[79]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[79]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[7]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[7]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[80]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[80]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[81]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[81]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[82]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[82]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[83]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[83]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[84]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[84]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[85]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[85]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[86]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[86]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[87]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[87]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[88]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[88]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[89]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[89]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[8]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[8]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[90]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[90]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[91]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[91]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[92]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[92]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[93]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[93]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[94]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[94]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[95]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[95]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[96]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[96]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[97]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[97]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[98]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[98]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[99]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[99]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[9]}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tdata[9]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tlast}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tlast}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tuser}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tuser}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tvalid}]
-set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tvalid}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_ack}]
-set_output_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_ack}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_rdata[0]}]
-set_output_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_rdata[0]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_rdata[10]}]
-set_output_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_rdata[10]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_rdata[11]}]
-set_output_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_rdata[11]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_rdata[12]}]
-set_output_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_rdata[12]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_rdata[13]}]
-set_output_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_rdata[13]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_rdata[14]}]
-set_output_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_rdata[14]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_rdata[15]}]
-set_output_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_rdata[15]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_rdata[16]}]
-set_output_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_rdata[16]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_rdata[17]}]
-set_output_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_rdata[17]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_rdata[18]}]
-set_output_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_rdata[18]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_rdata[19]}]
-set_output_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_rdata[19]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_rdata[1]}]
-set_output_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_rdata[1]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_rdata[20]}]
-set_output_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_rdata[20]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_rdata[21]}]
-set_output_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_rdata[21]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_rdata[22]}]
-set_output_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_rdata[22]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_rdata[23]}]
-set_output_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_rdata[23]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_rdata[24]}]
-set_output_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_rdata[24]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_rdata[25]}]
-set_output_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_rdata[25]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_rdata[26]}]
-set_output_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_rdata[26]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_rdata[27]}]
-set_output_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_rdata[27]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_rdata[28]}]
-set_output_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_rdata[28]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_rdata[29]}]
-set_output_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_rdata[29]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_rdata[2]}]
-set_output_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_rdata[2]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_rdata[30]}]
-set_output_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_rdata[30]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_rdata[31]}]
-set_output_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_rdata[31]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_rdata[3]}]
-set_output_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_rdata[3]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_rdata[4]}]
-set_output_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_rdata[4]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_rdata[5]}]
-set_output_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_rdata[5]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_rdata[6]}]
-set_output_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_rdata[6]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_rdata[7]}]
-set_output_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_rdata[7]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_rdata[8]}]
-set_output_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_rdata[8]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_rdata[9]}]
-set_output_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {ctl_rdata[9]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[0]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[100]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[100]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[101]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[101]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[102]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[102]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[103]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[103]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[104]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[104]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[105]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[105]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[106]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[106]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[107]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[107]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[108]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[108]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[109]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[109]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[10]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[10]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[110]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[110]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[111]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[111]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[112]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[112]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[113]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[113]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[114]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[114]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[115]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[115]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[116]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[116]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[117]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[117]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[118]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[118]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[119]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[119]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[11]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[11]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[120]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[120]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[121]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[121]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[122]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[122]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[123]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[123]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[124]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[124]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[125]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[125]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[126]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[126]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[127]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[127]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[128]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[128]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[129]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[129]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[12]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[12]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[130]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[130]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[131]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[131]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[132]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[132]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[133]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[133]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[134]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[134]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[135]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[135]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[136]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[136]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[137]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[137]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[138]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[138]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[139]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[139]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[13]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[13]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[140]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[140]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[141]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[141]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[142]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[142]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[143]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[143]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[144]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[144]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[145]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[145]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[146]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[146]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[147]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[147]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[148]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[148]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[149]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[149]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[14]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[14]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[150]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[150]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[151]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[151]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[152]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[152]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[153]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[153]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[154]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[154]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[155]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[155]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[156]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[156]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[157]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[157]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[158]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[158]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[159]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[159]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[15]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[15]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[160]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[160]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[161]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[161]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[162]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[162]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[163]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[163]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[164]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[164]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[165]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[165]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[166]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[166]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[167]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[167]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[168]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[168]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[169]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[169]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[16]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[16]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[170]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[170]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[171]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[171]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[172]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[172]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[173]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[173]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[174]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[174]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[175]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[175]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[176]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[176]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[177]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[177]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[178]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[178]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[179]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[179]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[17]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[17]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[180]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[180]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[181]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[181]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[182]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[182]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[183]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[183]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[184]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[184]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[185]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[185]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[186]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[186]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[187]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[187]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[188]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[188]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[189]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[189]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[18]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[18]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[190]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[190]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[191]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[191]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[192]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[192]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[193]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[193]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[194]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[194]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[195]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[195]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[196]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[196]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[197]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[197]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[198]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[198]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[199]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[199]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[19]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[19]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[1]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[200]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[200]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[201]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[201]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[202]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[202]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[203]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[203]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[204]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[204]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[205]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[205]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[206]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[206]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[207]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[207]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[208]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[208]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[209]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[209]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[20]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[20]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[210]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[210]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[211]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[211]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[212]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[212]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[213]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[213]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[214]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[214]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[215]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[215]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[216]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[216]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[217]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[217]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[218]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[218]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[219]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[219]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[21]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[21]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[220]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[220]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[221]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[221]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[222]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[222]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[223]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[223]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[224]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[224]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[225]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[225]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[226]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[226]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[227]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[227]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[228]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[228]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[229]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[229]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[22]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[22]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[230]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[230]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[231]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[231]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[232]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[232]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[233]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[233]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[234]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[234]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[235]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[235]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[236]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[236]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[237]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[237]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[238]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[238]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[239]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[239]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[23]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[23]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[240]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[240]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[241]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[241]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[242]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[242]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[243]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[243]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[244]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[244]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[245]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[245]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[246]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[246]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[247]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[247]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[248]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[248]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[249]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[249]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[24]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[24]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[250]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[250]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[251]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[251]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[252]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[252]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[253]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[253]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[254]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[254]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[255]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[255]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[25]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[25]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[26]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[26]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[27]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[27]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[28]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[28]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[29]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[29]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[2]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[30]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[30]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[31]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[31]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[32]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[32]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[33]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[33]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[34]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[34]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[35]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[35]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[36]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[36]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[37]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[37]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[38]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[38]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[39]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[39]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[3]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[40]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[40]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[41]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[41]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[42]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[42]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[43]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[43]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[44]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[44]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[45]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[45]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[46]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[46]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[47]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[47]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[48]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[48]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[49]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[49]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[4]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[50]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[50]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[51]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[51]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[52]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[52]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[53]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[53]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[54]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[54]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[55]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[55]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[56]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[56]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[57]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[57]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[58]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[58]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[59]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[59]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[5]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[60]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[60]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[61]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[61]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[62]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[62]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[63]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[63]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[64]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[64]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[65]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[65]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[66]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[66]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[67]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[67]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[68]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[68]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[69]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[69]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[6]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[70]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[70]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[71]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[71]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[72]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[72]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[73]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[73]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[74]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[74]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[75]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[75]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[76]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[76]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[77]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[77]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[78]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[78]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[79]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[79]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[7]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[80]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[80]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[81]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[81]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[82]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[82]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[83]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[83]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[84]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[84]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[85]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[85]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[86]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[86]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[87]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[87]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[88]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[88]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[89]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[89]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[8]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[8]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[90]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[90]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[91]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[91]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[92]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[92]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[93]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[93]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[94]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[94]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[95]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[95]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[96]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[96]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[97]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[97]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[98]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[98]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[99]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[99]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[9]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_data[9]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_valid}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ring_out_valid}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[0]}]
-set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[0]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[10]}]
-set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[10]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[11]}]
-set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[11]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[12]}]
-set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[12]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[13]}]
-set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[13]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[14]}]
-set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[14]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[15]}]
-set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[15]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[16]}]
-set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[16]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[17]}]
-set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[17]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[18]}]
-set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[18]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[19]}]
-set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[19]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[1]}]
-set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[1]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[20]}]
-set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[20]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[21]}]
-set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[21]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[22]}]
-set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[22]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[23]}]
-set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[23]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[24]}]
-set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[24]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[25]}]
-set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[25]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[26]}]
-set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[26]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[27]}]
-set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[27]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[28]}]
-set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[28]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[29]}]
-set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[29]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[2]}]
-set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[2]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[30]}]
-set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[30]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[31]}]
-set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[31]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[32]}]
-set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[32]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[33]}]
-set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[33]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[34]}]
-set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[34]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[35]}]
-set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[35]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[36]}]
-set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[36]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[37]}]
-set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[37]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[38]}]
-set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[38]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[39]}]
-set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[39]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[3]}]
-set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[3]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[40]}]
-set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[40]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[41]}]
-set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[41]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[42]}]
-set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[42]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[43]}]
-set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[43]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[44]}]
-set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[44]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[45]}]
-set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[45]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[46]}]
-set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[46]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[47]}]
-set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[47]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[48]}]
-set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[48]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[49]}]
-set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[49]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[4]}]
-set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[4]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[50]}]
-set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[50]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[51]}]
-set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[51]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[52]}]
-set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[52]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[53]}]
-set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[53]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[54]}]
-set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[54]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[55]}]
-set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[55]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[56]}]
-set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[56]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[57]}]
-set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[57]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[58]}]
-set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[58]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[59]}]
-set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[59]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[5]}]
-set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[5]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[60]}]
-set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[60]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[61]}]
-set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[61]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[62]}]
-set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[62]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[63]}]
-set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[63]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[6]}]
-set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[6]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[7]}]
-set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[7]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[8]}]
-set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[8]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[9]}]
-set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tdata[9]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tlast}]
-set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tlast}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tvalid}]
-set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {rs_tvalid}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {scan_out[10]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {scan_out[10]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {scan_out[11]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {scan_out[11]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {scan_out[12]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {scan_out[12]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {scan_out[13]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {scan_out[13]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {scan_out[14]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {scan_out[14]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {scan_out[15]}]
-set_output_delay 330.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_ctl_regs.shadow[178]_reg/CLK}] [get_ports {scan_out[15]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {scan_out[8]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {scan_out[8]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {scan_out[9]}]
-set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {scan_out[9]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tready}]
-set_output_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {gen_lane[2].u_lane.meas_q[0][8]_reg/CLK}] [get_ports {ws_tready}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_addr[0]}]
+set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_addr[0]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_addr[1]}]
+set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_addr[1]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_addr[2]}]
+set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_addr[2]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_addr[3]}]
+set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_addr[3]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_addr[4]}]
+set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_addr[4]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_addr[5]}]
+set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_addr[5]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_addr[6]}]
+set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_addr[6]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_addr[7]}]
+set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_addr[7]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_req}]
+set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_req}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_wdata[0]}]
+set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_wdata[0]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_wdata[10]}]
+set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_wdata[10]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_wdata[11]}]
+set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_wdata[11]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_wdata[12]}]
+set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_wdata[12]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_wdata[13]}]
+set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_wdata[13]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_wdata[14]}]
+set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_wdata[14]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_wdata[15]}]
+set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_wdata[15]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_wdata[16]}]
+set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_wdata[16]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_wdata[17]}]
+set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_wdata[17]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_wdata[18]}]
+set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_wdata[18]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_wdata[19]}]
+set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_wdata[19]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_wdata[1]}]
+set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_wdata[1]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_wdata[20]}]
+set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_wdata[20]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_wdata[21]}]
+set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_wdata[21]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_wdata[22]}]
+set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_wdata[22]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_wdata[23]}]
+set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_wdata[23]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_wdata[24]}]
+set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_wdata[24]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_wdata[25]}]
+set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_wdata[25]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_wdata[26]}]
+set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_wdata[26]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_wdata[27]}]
+set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_wdata[27]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_wdata[28]}]
+set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_wdata[28]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_wdata[29]}]
+set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_wdata[29]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_wdata[2]}]
+set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_wdata[2]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_wdata[30]}]
+set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_wdata[30]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_wdata[31]}]
+set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_wdata[31]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_wdata[3]}]
+set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_wdata[3]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_wdata[4]}]
+set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_wdata[4]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_wdata[5]}]
+set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_wdata[5]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_wdata[6]}]
+set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_wdata[6]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_wdata[7]}]
+set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_wdata[7]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_wdata[8]}]
+set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_wdata[8]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_wdata[9]}]
+set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_wdata[9]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_we}]
+set_input_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_we}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[0]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[0]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[100]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[100]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[101]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[101]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[102]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[102]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[103]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[103]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[104]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[104]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[105]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[105]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[106]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[106]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[107]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[107]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[108]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[108]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[109]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[109]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[10]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[10]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[110]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[110]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[111]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[111]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[112]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[112]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[113]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[113]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[114]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[114]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[115]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[115]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[116]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[116]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[117]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[117]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[118]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[118]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[119]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[119]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[11]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[11]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[120]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[120]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[121]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[121]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[122]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[122]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[123]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[123]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[124]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[124]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[125]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[125]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[126]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[126]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[127]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[127]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[128]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[128]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[129]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[129]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[12]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[12]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[130]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[130]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[131]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[131]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[132]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[132]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[133]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[133]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[134]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[134]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[135]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[135]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[136]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[136]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[137]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[137]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[138]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[138]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[139]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[139]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[13]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[13]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[140]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[140]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[141]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[141]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[142]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[142]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[143]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[143]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[144]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[144]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[145]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[145]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[146]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[146]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[147]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[147]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[148]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[148]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[149]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[149]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[14]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[14]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[150]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[150]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[151]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[151]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[152]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[152]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[153]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[153]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[154]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[154]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[155]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[155]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[156]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[156]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[157]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[157]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[158]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[158]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[159]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[159]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[15]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[15]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[160]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[160]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[161]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[161]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[162]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[162]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[163]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[163]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[164]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[164]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[165]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[165]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[166]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[166]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[167]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[167]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[168]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[168]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[169]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[169]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[16]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[16]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[170]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[170]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[171]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[171]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[172]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[172]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[173]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[173]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[174]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[174]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[175]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[175]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[176]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[176]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[177]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[177]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[178]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[178]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[179]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[179]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[17]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[17]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[180]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[180]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[181]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[181]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[182]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[182]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[183]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[183]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[184]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[184]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[185]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[185]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[186]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[186]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[187]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[187]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[188]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[188]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[189]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[189]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[18]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[18]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[190]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[190]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[191]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[191]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[192]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[192]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[193]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[193]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[194]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[194]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[195]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[195]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[196]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[196]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[197]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[197]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[198]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[198]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[199]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[199]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[19]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[19]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[1]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[1]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[200]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[200]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[201]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[201]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[202]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[202]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[203]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[203]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[204]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[204]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[205]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[205]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[206]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[206]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[207]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[207]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[208]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[208]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[209]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[209]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[20]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[20]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[210]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[210]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[211]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[211]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[212]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[212]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[213]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[213]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[214]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[214]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[215]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[215]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[216]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[216]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[217]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[217]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[218]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[218]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[219]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[219]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[21]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[21]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[220]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[220]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[221]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[221]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[222]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[222]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[223]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[223]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[224]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[224]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[225]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[225]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[226]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[226]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[227]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[227]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[228]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[228]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[229]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[229]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[22]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[22]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[230]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[230]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[231]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[231]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[232]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[232]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[233]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[233]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[234]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[234]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[235]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[235]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[236]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[236]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[237]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[237]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[238]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[238]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[239]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[239]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[23]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[23]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[240]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[240]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[241]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[241]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[242]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[242]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[243]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[243]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[244]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[244]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[245]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[245]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[246]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[246]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[247]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[247]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[248]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[248]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[249]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[249]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[24]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[24]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[250]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[250]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[251]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[251]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[252]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[252]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[253]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[253]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[254]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[254]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[255]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[255]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[25]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[25]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[26]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[26]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[27]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[27]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[28]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[28]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[29]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[29]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[2]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[2]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[30]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[30]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[31]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[31]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[32]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[32]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[33]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[33]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[34]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[34]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[35]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[35]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[36]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[36]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[37]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[37]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[38]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[38]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[39]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[39]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[3]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[3]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[40]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[40]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[41]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[41]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[42]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[42]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[43]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[43]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[44]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[44]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[45]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[45]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[46]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[46]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[47]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[47]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[48]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[48]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[49]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[49]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[4]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[4]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[50]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[50]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[51]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[51]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[52]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[52]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[53]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[53]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[54]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[54]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[55]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[55]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[56]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[56]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[57]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[57]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[58]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[58]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[59]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[59]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[5]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[5]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[60]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[60]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[61]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[61]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[62]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[62]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[63]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[63]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[64]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[64]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[65]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[65]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[66]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[66]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[67]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[67]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[68]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[68]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[69]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[69]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[6]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[6]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[70]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[70]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[71]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[71]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[72]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[72]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[73]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[73]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[74]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[74]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[75]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[75]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[76]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[76]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[77]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[77]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[78]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[78]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[79]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[79]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[7]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[7]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[80]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[80]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[81]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[81]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[82]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[82]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[83]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[83]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[84]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[84]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[85]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[85]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[86]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[86]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[87]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[87]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[88]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[88]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[89]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[89]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[8]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[8]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[90]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[90]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[91]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[91]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[92]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[92]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[93]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[93]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[94]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[94]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[95]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[95]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[96]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[96]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[97]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[97]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[98]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[98]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[99]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[99]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[9]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_data[9]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_valid}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_in_valid}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tready}]
+set_input_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tready}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {scan_en}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {scan_en}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {scan_in[10]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {scan_in[10]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {scan_in[11]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {scan_in[11]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {scan_in[12]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {scan_in[12]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {scan_in[13]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {scan_in[13]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {scan_in[14]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {scan_in[14]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {scan_in[15]}]
+set_input_delay 330.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {scan_in[15]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {scan_in[8]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {scan_in[8]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {scan_in[9]}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {scan_in[9]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {scan_mode}]
+set_input_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {scan_mode}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[0]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[0]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[100]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[100]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[101]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[101]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[102]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[102]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[103]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[103]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[104]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[104]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[105]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[105]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[106]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[106]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[107]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[107]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[108]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[108]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[109]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[109]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[10]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[10]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[110]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[110]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[111]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[111]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[112]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[112]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[113]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[113]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[114]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[114]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[115]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[115]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[116]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[116]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[117]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[117]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[118]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[118]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[119]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[119]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[11]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[11]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[120]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[120]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[121]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[121]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[122]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[122]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[123]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[123]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[124]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[124]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[125]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[125]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[126]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[126]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[127]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[127]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[12]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[12]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[13]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[13]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[14]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[14]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[15]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[15]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[16]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[16]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[17]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[17]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[18]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[18]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[19]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[19]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[1]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[1]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[20]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[20]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[21]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[21]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[22]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[22]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[23]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[23]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[24]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[24]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[25]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[25]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[26]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[26]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[27]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[27]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[28]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[28]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[29]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[29]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[2]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[2]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[30]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[30]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[31]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[31]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[32]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[32]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[33]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[33]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[34]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[34]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[35]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[35]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[36]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[36]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[37]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[37]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[38]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[38]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[39]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[39]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[3]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[3]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[40]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[40]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[41]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[41]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[42]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[42]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[43]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[43]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[44]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[44]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[45]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[45]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[46]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[46]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[47]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[47]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[48]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[48]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[49]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[49]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[4]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[4]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[50]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[50]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[51]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[51]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[52]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[52]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[53]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[53]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[54]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[54]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[55]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[55]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[56]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[56]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[57]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[57]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[58]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[58]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[59]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[59]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[5]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[5]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[60]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[60]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[61]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[61]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[62]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[62]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[63]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[63]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[64]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[64]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[65]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[65]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[66]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[66]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[67]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[67]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[68]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[68]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[69]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[69]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[6]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[6]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[70]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[70]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[71]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[71]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[72]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[72]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[73]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[73]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[74]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[74]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[75]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[75]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[76]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[76]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[77]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[77]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[78]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[78]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[79]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[79]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[7]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[7]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[80]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[80]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[81]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[81]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[82]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[82]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[83]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[83]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[84]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[84]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[85]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[85]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[86]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[86]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[87]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[87]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[88]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[88]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[89]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[89]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[8]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[8]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[90]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[90]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[91]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[91]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[92]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[92]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[93]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[93]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[94]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[94]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[95]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[95]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[96]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[96]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[97]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[97]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[98]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[98]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[99]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[99]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[9]}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tdata[9]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tlast}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tlast}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tuser}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tuser}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tvalid}]
+set_input_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tvalid}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_ack}]
+set_output_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_ack}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_rdata[0]}]
+set_output_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_rdata[0]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_rdata[10]}]
+set_output_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_rdata[10]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_rdata[11]}]
+set_output_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_rdata[11]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_rdata[12]}]
+set_output_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_rdata[12]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_rdata[13]}]
+set_output_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_rdata[13]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_rdata[14]}]
+set_output_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_rdata[14]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_rdata[15]}]
+set_output_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_rdata[15]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_rdata[16]}]
+set_output_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_rdata[16]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_rdata[17]}]
+set_output_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_rdata[17]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_rdata[18]}]
+set_output_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_rdata[18]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_rdata[19]}]
+set_output_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_rdata[19]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_rdata[1]}]
+set_output_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_rdata[1]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_rdata[20]}]
+set_output_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_rdata[20]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_rdata[21]}]
+set_output_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_rdata[21]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_rdata[22]}]
+set_output_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_rdata[22]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_rdata[23]}]
+set_output_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_rdata[23]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_rdata[24]}]
+set_output_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_rdata[24]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_rdata[25]}]
+set_output_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_rdata[25]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_rdata[26]}]
+set_output_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_rdata[26]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_rdata[27]}]
+set_output_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_rdata[27]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_rdata[28]}]
+set_output_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_rdata[28]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_rdata[29]}]
+set_output_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_rdata[29]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_rdata[2]}]
+set_output_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_rdata[2]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_rdata[30]}]
+set_output_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_rdata[30]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_rdata[31]}]
+set_output_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_rdata[31]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_rdata[3]}]
+set_output_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_rdata[3]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_rdata[4]}]
+set_output_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_rdata[4]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_rdata[5]}]
+set_output_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_rdata[5]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_rdata[6]}]
+set_output_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_rdata[6]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_rdata[7]}]
+set_output_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_rdata[7]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_rdata[8]}]
+set_output_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_rdata[8]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_rdata[9]}]
+set_output_delay 2250.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {ctl_rdata[9]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[0]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[100]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[100]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[101]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[101]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[102]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[102]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[103]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[103]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[104]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[104]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[105]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[105]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[106]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[106]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[107]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[107]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[108]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[108]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[109]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[109]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[10]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[10]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[110]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[110]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[111]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[111]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[112]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[112]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[113]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[113]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[114]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[114]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[115]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[115]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[116]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[116]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[117]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[117]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[118]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[118]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[119]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[119]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[11]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[11]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[120]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[120]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[121]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[121]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[122]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[122]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[123]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[123]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[124]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[124]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[125]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[125]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[126]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[126]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[127]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[127]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[128]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[128]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[129]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[129]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[12]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[12]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[130]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[130]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[131]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[131]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[132]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[132]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[133]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[133]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[134]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[134]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[135]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[135]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[136]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[136]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[137]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[137]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[138]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[138]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[139]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[139]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[13]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[13]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[140]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[140]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[141]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[141]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[142]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[142]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[143]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[143]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[144]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[144]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[145]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[145]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[146]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[146]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[147]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[147]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[148]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[148]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[149]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[149]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[14]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[14]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[150]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[150]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[151]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[151]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[152]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[152]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[153]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[153]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[154]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[154]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[155]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[155]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[156]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[156]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[157]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[157]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[158]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[158]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[159]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[159]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[15]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[15]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[160]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[160]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[161]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[161]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[162]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[162]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[163]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[163]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[164]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[164]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[165]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[165]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[166]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[166]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[167]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[167]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[168]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[168]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[169]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[169]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[16]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[16]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[170]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[170]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[171]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[171]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[172]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[172]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[173]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[173]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[174]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[174]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[175]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[175]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[176]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[176]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[177]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[177]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[178]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[178]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[179]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[179]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[17]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[17]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[180]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[180]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[181]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[181]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[182]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[182]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[183]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[183]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[184]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[184]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[185]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[185]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[186]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[186]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[187]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[187]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[188]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[188]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[189]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[189]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[18]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[18]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[190]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[190]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[191]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[191]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[192]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[192]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[193]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[193]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[194]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[194]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[195]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[195]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[196]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[196]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[197]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[197]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[198]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[198]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[199]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[199]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[19]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[19]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[1]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[200]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[200]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[201]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[201]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[202]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[202]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[203]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[203]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[204]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[204]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[205]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[205]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[206]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[206]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[207]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[207]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[208]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[208]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[209]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[209]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[20]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[20]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[210]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[210]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[211]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[211]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[212]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[212]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[213]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[213]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[214]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[214]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[215]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[215]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[216]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[216]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[217]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[217]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[218]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[218]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[219]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[219]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[21]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[21]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[220]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[220]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[221]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[221]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[222]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[222]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[223]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[223]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[224]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[224]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[225]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[225]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[226]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[226]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[227]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[227]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[228]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[228]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[229]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[229]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[22]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[22]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[230]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[230]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[231]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[231]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[232]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[232]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[233]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[233]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[234]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[234]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[235]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[235]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[236]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[236]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[237]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[237]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[238]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[238]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[239]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[239]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[23]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[23]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[240]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[240]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[241]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[241]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[242]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[242]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[243]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[243]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[244]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[244]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[245]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[245]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[246]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[246]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[247]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[247]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[248]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[248]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[249]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[249]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[24]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[24]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[250]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[250]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[251]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[251]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[252]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[252]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[253]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[253]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[254]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[254]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[255]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[255]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[25]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[25]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[26]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[26]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[27]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[27]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[28]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[28]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[29]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[29]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[2]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[30]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[30]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[31]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[31]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[32]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[32]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[33]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[33]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[34]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[34]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[35]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[35]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[36]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[36]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[37]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[37]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[38]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[38]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[39]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[39]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[3]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[40]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[40]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[41]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[41]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[42]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[42]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[43]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[43]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[44]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[44]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[45]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[45]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[46]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[46]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[47]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[47]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[48]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[48]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[49]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[49]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[4]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[50]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[50]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[51]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[51]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[52]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[52]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[53]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[53]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[54]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[54]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[55]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[55]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[56]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[56]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[57]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[57]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[58]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[58]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[59]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[59]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[5]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[60]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[60]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[61]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[61]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[62]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[62]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[63]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[63]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[64]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[64]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[65]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[65]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[66]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[66]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[67]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[67]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[68]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[68]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[69]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[69]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[6]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[70]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[70]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[71]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[71]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[72]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[72]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[73]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[73]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[74]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[74]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[75]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[75]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[76]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[76]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[77]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[77]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[78]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[78]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[79]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[79]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[7]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[80]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[80]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[81]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[81]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[82]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[82]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[83]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[83]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[84]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[84]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[85]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[85]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[86]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[86]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[87]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[87]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[88]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[88]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[89]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[89]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[8]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[8]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[90]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[90]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[91]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[91]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[92]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[92]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[93]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[93]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[94]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[94]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[95]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[95]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[96]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[96]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[97]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[97]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[98]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[98]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[99]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[99]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[9]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_data[9]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_valid}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ring_out_valid}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[0]}]
+set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[0]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[10]}]
+set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[10]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[11]}]
+set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[11]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[12]}]
+set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[12]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[13]}]
+set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[13]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[14]}]
+set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[14]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[15]}]
+set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[15]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[16]}]
+set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[16]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[17]}]
+set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[17]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[18]}]
+set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[18]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[19]}]
+set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[19]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[1]}]
+set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[1]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[20]}]
+set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[20]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[21]}]
+set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[21]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[22]}]
+set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[22]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[23]}]
+set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[23]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[24]}]
+set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[24]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[25]}]
+set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[25]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[26]}]
+set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[26]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[27]}]
+set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[27]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[28]}]
+set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[28]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[29]}]
+set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[29]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[2]}]
+set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[2]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[30]}]
+set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[30]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[31]}]
+set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[31]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[32]}]
+set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[32]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[33]}]
+set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[33]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[34]}]
+set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[34]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[35]}]
+set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[35]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[36]}]
+set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[36]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[37]}]
+set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[37]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[38]}]
+set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[38]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[39]}]
+set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[39]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[3]}]
+set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[3]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[40]}]
+set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[40]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[41]}]
+set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[41]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[42]}]
+set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[42]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[43]}]
+set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[43]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[44]}]
+set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[44]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[45]}]
+set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[45]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[46]}]
+set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[46]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[47]}]
+set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[47]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[48]}]
+set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[48]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[49]}]
+set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[49]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[4]}]
+set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[4]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[50]}]
+set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[50]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[51]}]
+set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[51]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[52]}]
+set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[52]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[53]}]
+set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[53]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[54]}]
+set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[54]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[55]}]
+set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[55]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[56]}]
+set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[56]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[57]}]
+set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[57]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[58]}]
+set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[58]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[59]}]
+set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[59]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[5]}]
+set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[5]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[60]}]
+set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[60]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[61]}]
+set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[61]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[62]}]
+set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[62]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[63]}]
+set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[63]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[6]}]
+set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[6]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[7]}]
+set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[7]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[8]}]
+set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[8]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[9]}]
+set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tdata[9]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tlast}]
+set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tlast}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tvalid}]
+set_output_delay 470.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {rs_tvalid}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {scan_out[10]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {scan_out[10]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {scan_out[11]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {scan_out[11]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {scan_out[12]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {scan_out[12]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {scan_out[13]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {scan_out[13]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {scan_out[14]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {scan_out[14]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {scan_out[15]}]
+set_output_delay 330.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cdc.status_out[15]_reg/CLK}] [get_ports {scan_out[15]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {scan_out[8]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {scan_out[8]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {scan_out[9]}]
+set_output_delay 330.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {scan_out[9]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tready}]
+set_output_delay 375.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_res_fmt.g_bank[1].g_well[6].gain_q[15]_reg/CLK}] [get_ports {ws_tready}]
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {u_cdc.commit_ack_toggle_reg}]\
            [get_cells {u_cdc.stat_hold[0]_reg}]\
@@ -1767,225 +1767,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc.stat_toggle_reg}]]\
     -to [list [get_cells {u_cdc.commit_ack_seen_reg}]\
            [get_cells {u_cdc.commit_ack_sync_reg}]\
-           [get_cells {u_cdc.commit_hold[0]_reg}]\
-           [get_cells {u_cdc.commit_hold[100]_reg}]\
-           [get_cells {u_cdc.commit_hold[101]_reg}]\
-           [get_cells {u_cdc.commit_hold[102]_reg}]\
-           [get_cells {u_cdc.commit_hold[103]_reg}]\
-           [get_cells {u_cdc.commit_hold[104]_reg}]\
-           [get_cells {u_cdc.commit_hold[105]_reg}]\
-           [get_cells {u_cdc.commit_hold[106]_reg}]\
-           [get_cells {u_cdc.commit_hold[107]_reg}]\
-           [get_cells {u_cdc.commit_hold[108]_reg}]\
-           [get_cells {u_cdc.commit_hold[109]_reg}]\
-           [get_cells {u_cdc.commit_hold[10]_reg}]\
-           [get_cells {u_cdc.commit_hold[110]_reg}]\
-           [get_cells {u_cdc.commit_hold[111]_reg}]\
-           [get_cells {u_cdc.commit_hold[112]_reg}]\
-           [get_cells {u_cdc.commit_hold[113]_reg}]\
-           [get_cells {u_cdc.commit_hold[114]_reg}]\
-           [get_cells {u_cdc.commit_hold[115]_reg}]\
-           [get_cells {u_cdc.commit_hold[116]_reg}]\
-           [get_cells {u_cdc.commit_hold[117]_reg}]\
-           [get_cells {u_cdc.commit_hold[118]_reg}]\
-           [get_cells {u_cdc.commit_hold[119]_reg}]\
-           [get_cells {u_cdc.commit_hold[11]_reg}]\
-           [get_cells {u_cdc.commit_hold[120]_reg}]\
-           [get_cells {u_cdc.commit_hold[121]_reg}]\
-           [get_cells {u_cdc.commit_hold[122]_reg}]\
-           [get_cells {u_cdc.commit_hold[123]_reg}]\
-           [get_cells {u_cdc.commit_hold[124]_reg}]\
-           [get_cells {u_cdc.commit_hold[125]_reg}]\
-           [get_cells {u_cdc.commit_hold[126]_reg}]\
-           [get_cells {u_cdc.commit_hold[127]_reg}]\
-           [get_cells {u_cdc.commit_hold[128]_reg}]\
-           [get_cells {u_cdc.commit_hold[129]_reg}]\
-           [get_cells {u_cdc.commit_hold[12]_reg}]\
-           [get_cells {u_cdc.commit_hold[130]_reg}]\
-           [get_cells {u_cdc.commit_hold[131]_reg}]\
-           [get_cells {u_cdc.commit_hold[132]_reg}]\
-           [get_cells {u_cdc.commit_hold[133]_reg}]\
-           [get_cells {u_cdc.commit_hold[134]_reg}]\
-           [get_cells {u_cdc.commit_hold[135]_reg}]\
-           [get_cells {u_cdc.commit_hold[136]_reg}]\
-           [get_cells {u_cdc.commit_hold[137]_reg}]\
-           [get_cells {u_cdc.commit_hold[138]_reg}]\
-           [get_cells {u_cdc.commit_hold[139]_reg}]\
-           [get_cells {u_cdc.commit_hold[13]_reg}]\
-           [get_cells {u_cdc.commit_hold[140]_reg}]\
-           [get_cells {u_cdc.commit_hold[141]_reg}]\
-           [get_cells {u_cdc.commit_hold[14]_reg}]\
-           [get_cells {u_cdc.commit_hold[156]_reg}]\
-           [get_cells {u_cdc.commit_hold[157]_reg}]\
-           [get_cells {u_cdc.commit_hold[158]_reg}]\
-           [get_cells {u_cdc.commit_hold[159]_reg}]\
-           [get_cells {u_cdc.commit_hold[15]_reg}]\
-           [get_cells {u_cdc.commit_hold[160]_reg}]\
-           [get_cells {u_cdc.commit_hold[161]_reg}]\
-           [get_cells {u_cdc.commit_hold[162]_reg}]\
-           [get_cells {u_cdc.commit_hold[163]_reg}]\
-           [get_cells {u_cdc.commit_hold[164]_reg}]\
-           [get_cells {u_cdc.commit_hold[165]_reg}]\
-           [get_cells {u_cdc.commit_hold[166]_reg}]\
-           [get_cells {u_cdc.commit_hold[167]_reg}]\
-           [get_cells {u_cdc.commit_hold[168]_reg}]\
-           [get_cells {u_cdc.commit_hold[169]_reg}]\
-           [get_cells {u_cdc.commit_hold[16]_reg}]\
-           [get_cells {u_cdc.commit_hold[170]_reg}]\
-           [get_cells {u_cdc.commit_hold[171]_reg}]\
-           [get_cells {u_cdc.commit_hold[172]_reg}]\
-           [get_cells {u_cdc.commit_hold[173]_reg}]\
-           [get_cells {u_cdc.commit_hold[174]_reg}]\
-           [get_cells {u_cdc.commit_hold[175]_reg}]\
-           [get_cells {u_cdc.commit_hold[176]_reg}]\
-           [get_cells {u_cdc.commit_hold[177]_reg}]\
-           [get_cells {u_cdc.commit_hold[178]_reg}]\
-           [get_cells {u_cdc.commit_hold[179]_reg}]\
-           [get_cells {u_cdc.commit_hold[17]_reg}]\
-           [get_cells {u_cdc.commit_hold[180]_reg}]\
-           [get_cells {u_cdc.commit_hold[181]_reg}]\
-           [get_cells {u_cdc.commit_hold[182]_reg}]\
-           [get_cells {u_cdc.commit_hold[183]_reg}]\
-           [get_cells {u_cdc.commit_hold[184]_reg}]\
-           [get_cells {u_cdc.commit_hold[185]_reg}]\
-           [get_cells {u_cdc.commit_hold[186]_reg}]\
-           [get_cells {u_cdc.commit_hold[187]_reg}]\
-           [get_cells {u_cdc.commit_hold[188]_reg}]\
-           [get_cells {u_cdc.commit_hold[189]_reg}]\
-           [get_cells {u_cdc.commit_hold[18]_reg}]\
-           [get_cells {u_cdc.commit_hold[190]_reg}]\
-           [get_cells {u_cdc.commit_hold[191]_reg}]\
-           [get_cells {u_cdc.commit_hold[192]_reg}]\
-           [get_cells {u_cdc.commit_hold[193]_reg}]\
-           [get_cells {u_cdc.commit_hold[194]_reg}]\
-           [get_cells {u_cdc.commit_hold[195]_reg}]\
-           [get_cells {u_cdc.commit_hold[196]_reg}]\
-           [get_cells {u_cdc.commit_hold[197]_reg}]\
-           [get_cells {u_cdc.commit_hold[198]_reg}]\
-           [get_cells {u_cdc.commit_hold[199]_reg}]\
-           [get_cells {u_cdc.commit_hold[19]_reg}]\
-           [get_cells {u_cdc.commit_hold[1]_reg}]\
-           [get_cells {u_cdc.commit_hold[200]_reg}]\
-           [get_cells {u_cdc.commit_hold[201]_reg}]\
-           [get_cells {u_cdc.commit_hold[202]_reg}]\
-           [get_cells {u_cdc.commit_hold[203]_reg}]\
-           [get_cells {u_cdc.commit_hold[204]_reg}]\
-           [get_cells {u_cdc.commit_hold[205]_reg}]\
-           [get_cells {u_cdc.commit_hold[206]_reg}]\
-           [get_cells {u_cdc.commit_hold[207]_reg}]\
-           [get_cells {u_cdc.commit_hold[208]_reg}]\
-           [get_cells {u_cdc.commit_hold[209]_reg}]\
-           [get_cells {u_cdc.commit_hold[20]_reg}]\
-           [get_cells {u_cdc.commit_hold[210]_reg}]\
-           [get_cells {u_cdc.commit_hold[211]_reg}]\
-           [get_cells {u_cdc.commit_hold[212]_reg}]\
-           [get_cells {u_cdc.commit_hold[213]_reg}]\
-           [get_cells {u_cdc.commit_hold[214]_reg}]\
-           [get_cells {u_cdc.commit_hold[215]_reg}]\
-           [get_cells {u_cdc.commit_hold[216]_reg}]\
-           [get_cells {u_cdc.commit_hold[217]_reg}]\
-           [get_cells {u_cdc.commit_hold[218]_reg}]\
-           [get_cells {u_cdc.commit_hold[219]_reg}]\
-           [get_cells {u_cdc.commit_hold[21]_reg}]\
-           [get_cells {u_cdc.commit_hold[220]_reg}]\
-           [get_cells {u_cdc.commit_hold[221]_reg}]\
-           [get_cells {u_cdc.commit_hold[222]_reg}]\
-           [get_cells {u_cdc.commit_hold[223]_reg}]\
-           [get_cells {u_cdc.commit_hold[224]_reg}]\
-           [get_cells {u_cdc.commit_hold[225]_reg}]\
-           [get_cells {u_cdc.commit_hold[226]_reg}]\
-           [get_cells {u_cdc.commit_hold[227]_reg}]\
-           [get_cells {u_cdc.commit_hold[228]_reg}]\
-           [get_cells {u_cdc.commit_hold[229]_reg}]\
-           [get_cells {u_cdc.commit_hold[22]_reg}]\
-           [get_cells {u_cdc.commit_hold[230]_reg}]\
-           [get_cells {u_cdc.commit_hold[231]_reg}]\
-           [get_cells {u_cdc.commit_hold[232]_reg}]\
-           [get_cells {u_cdc.commit_hold[23]_reg}]\
-           [get_cells {u_cdc.commit_hold[24]_reg}]\
-           [get_cells {u_cdc.commit_hold[25]_reg}]\
-           [get_cells {u_cdc.commit_hold[26]_reg}]\
-           [get_cells {u_cdc.commit_hold[27]_reg}]\
-           [get_cells {u_cdc.commit_hold[28]_reg}]\
-           [get_cells {u_cdc.commit_hold[29]_reg}]\
-           [get_cells {u_cdc.commit_hold[2]_reg}]\
-           [get_cells {u_cdc.commit_hold[30]_reg}]\
-           [get_cells {u_cdc.commit_hold[31]_reg}]\
-           [get_cells {u_cdc.commit_hold[32]_reg}]\
-           [get_cells {u_cdc.commit_hold[33]_reg}]\
-           [get_cells {u_cdc.commit_hold[34]_reg}]\
-           [get_cells {u_cdc.commit_hold[35]_reg}]\
-           [get_cells {u_cdc.commit_hold[36]_reg}]\
-           [get_cells {u_cdc.commit_hold[37]_reg}]\
-           [get_cells {u_cdc.commit_hold[38]_reg}]\
-           [get_cells {u_cdc.commit_hold[39]_reg}]\
-           [get_cells {u_cdc.commit_hold[3]_reg}]\
-           [get_cells {u_cdc.commit_hold[40]_reg}]\
-           [get_cells {u_cdc.commit_hold[41]_reg}]\
-           [get_cells {u_cdc.commit_hold[42]_reg}]\
-           [get_cells {u_cdc.commit_hold[43]_reg}]\
-           [get_cells {u_cdc.commit_hold[44]_reg}]\
-           [get_cells {u_cdc.commit_hold[45]_reg}]\
-           [get_cells {u_cdc.commit_hold[46]_reg}]\
-           [get_cells {u_cdc.commit_hold[47]_reg}]\
-           [get_cells {u_cdc.commit_hold[48]_reg}]\
-           [get_cells {u_cdc.commit_hold[49]_reg}]\
-           [get_cells {u_cdc.commit_hold[4]_reg}]\
-           [get_cells {u_cdc.commit_hold[50]_reg}]\
-           [get_cells {u_cdc.commit_hold[51]_reg}]\
-           [get_cells {u_cdc.commit_hold[52]_reg}]\
-           [get_cells {u_cdc.commit_hold[53]_reg}]\
-           [get_cells {u_cdc.commit_hold[54]_reg}]\
-           [get_cells {u_cdc.commit_hold[55]_reg}]\
-           [get_cells {u_cdc.commit_hold[56]_reg}]\
-           [get_cells {u_cdc.commit_hold[57]_reg}]\
-           [get_cells {u_cdc.commit_hold[58]_reg}]\
-           [get_cells {u_cdc.commit_hold[59]_reg}]\
-           [get_cells {u_cdc.commit_hold[5]_reg}]\
-           [get_cells {u_cdc.commit_hold[60]_reg}]\
-           [get_cells {u_cdc.commit_hold[61]_reg}]\
-           [get_cells {u_cdc.commit_hold[62]_reg}]\
-           [get_cells {u_cdc.commit_hold[63]_reg}]\
-           [get_cells {u_cdc.commit_hold[64]_reg}]\
-           [get_cells {u_cdc.commit_hold[65]_reg}]\
-           [get_cells {u_cdc.commit_hold[66]_reg}]\
-           [get_cells {u_cdc.commit_hold[67]_reg}]\
-           [get_cells {u_cdc.commit_hold[68]_reg}]\
-           [get_cells {u_cdc.commit_hold[69]_reg}]\
-           [get_cells {u_cdc.commit_hold[6]_reg}]\
-           [get_cells {u_cdc.commit_hold[70]_reg}]\
-           [get_cells {u_cdc.commit_hold[71]_reg}]\
-           [get_cells {u_cdc.commit_hold[72]_reg}]\
-           [get_cells {u_cdc.commit_hold[73]_reg}]\
-           [get_cells {u_cdc.commit_hold[74]_reg}]\
-           [get_cells {u_cdc.commit_hold[75]_reg}]\
-           [get_cells {u_cdc.commit_hold[76]_reg}]\
-           [get_cells {u_cdc.commit_hold[77]_reg}]\
-           [get_cells {u_cdc.commit_hold[78]_reg}]\
-           [get_cells {u_cdc.commit_hold[79]_reg}]\
-           [get_cells {u_cdc.commit_hold[7]_reg}]\
-           [get_cells {u_cdc.commit_hold[80]_reg}]\
-           [get_cells {u_cdc.commit_hold[81]_reg}]\
-           [get_cells {u_cdc.commit_hold[82]_reg}]\
-           [get_cells {u_cdc.commit_hold[83]_reg}]\
-           [get_cells {u_cdc.commit_hold[84]_reg}]\
-           [get_cells {u_cdc.commit_hold[85]_reg}]\
-           [get_cells {u_cdc.commit_hold[86]_reg}]\
-           [get_cells {u_cdc.commit_hold[87]_reg}]\
-           [get_cells {u_cdc.commit_hold[88]_reg}]\
-           [get_cells {u_cdc.commit_hold[89]_reg}]\
-           [get_cells {u_cdc.commit_hold[8]_reg}]\
-           [get_cells {u_cdc.commit_hold[90]_reg}]\
-           [get_cells {u_cdc.commit_hold[91]_reg}]\
-           [get_cells {u_cdc.commit_hold[92]_reg}]\
-           [get_cells {u_cdc.commit_hold[93]_reg}]\
-           [get_cells {u_cdc.commit_hold[94]_reg}]\
-           [get_cells {u_cdc.commit_hold[95]_reg}]\
-           [get_cells {u_cdc.commit_hold[96]_reg}]\
-           [get_cells {u_cdc.commit_hold[97]_reg}]\
-           [get_cells {u_cdc.commit_hold[98]_reg}]\
-           [get_cells {u_cdc.commit_hold[99]_reg}]\
-           [get_cells {u_cdc.commit_hold[9]_reg}]\
            [get_cells {u_cdc.commit_toggle_reg}]\
            [get_cells {u_cdc.configured_cfg_reg}]\
            [get_cells {u_cdc.stat_ack_toggle_reg}]\
@@ -2371,225 +2152,6 @@ set_max_delay -ignore_clock_latency\
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {u_cdc.commit_ack_seen_reg}]\
            [get_cells {u_cdc.commit_ack_sync_reg}]\
-           [get_cells {u_cdc.commit_hold[0]_reg}]\
-           [get_cells {u_cdc.commit_hold[100]_reg}]\
-           [get_cells {u_cdc.commit_hold[101]_reg}]\
-           [get_cells {u_cdc.commit_hold[102]_reg}]\
-           [get_cells {u_cdc.commit_hold[103]_reg}]\
-           [get_cells {u_cdc.commit_hold[104]_reg}]\
-           [get_cells {u_cdc.commit_hold[105]_reg}]\
-           [get_cells {u_cdc.commit_hold[106]_reg}]\
-           [get_cells {u_cdc.commit_hold[107]_reg}]\
-           [get_cells {u_cdc.commit_hold[108]_reg}]\
-           [get_cells {u_cdc.commit_hold[109]_reg}]\
-           [get_cells {u_cdc.commit_hold[10]_reg}]\
-           [get_cells {u_cdc.commit_hold[110]_reg}]\
-           [get_cells {u_cdc.commit_hold[111]_reg}]\
-           [get_cells {u_cdc.commit_hold[112]_reg}]\
-           [get_cells {u_cdc.commit_hold[113]_reg}]\
-           [get_cells {u_cdc.commit_hold[114]_reg}]\
-           [get_cells {u_cdc.commit_hold[115]_reg}]\
-           [get_cells {u_cdc.commit_hold[116]_reg}]\
-           [get_cells {u_cdc.commit_hold[117]_reg}]\
-           [get_cells {u_cdc.commit_hold[118]_reg}]\
-           [get_cells {u_cdc.commit_hold[119]_reg}]\
-           [get_cells {u_cdc.commit_hold[11]_reg}]\
-           [get_cells {u_cdc.commit_hold[120]_reg}]\
-           [get_cells {u_cdc.commit_hold[121]_reg}]\
-           [get_cells {u_cdc.commit_hold[122]_reg}]\
-           [get_cells {u_cdc.commit_hold[123]_reg}]\
-           [get_cells {u_cdc.commit_hold[124]_reg}]\
-           [get_cells {u_cdc.commit_hold[125]_reg}]\
-           [get_cells {u_cdc.commit_hold[126]_reg}]\
-           [get_cells {u_cdc.commit_hold[127]_reg}]\
-           [get_cells {u_cdc.commit_hold[128]_reg}]\
-           [get_cells {u_cdc.commit_hold[129]_reg}]\
-           [get_cells {u_cdc.commit_hold[12]_reg}]\
-           [get_cells {u_cdc.commit_hold[130]_reg}]\
-           [get_cells {u_cdc.commit_hold[131]_reg}]\
-           [get_cells {u_cdc.commit_hold[132]_reg}]\
-           [get_cells {u_cdc.commit_hold[133]_reg}]\
-           [get_cells {u_cdc.commit_hold[134]_reg}]\
-           [get_cells {u_cdc.commit_hold[135]_reg}]\
-           [get_cells {u_cdc.commit_hold[136]_reg}]\
-           [get_cells {u_cdc.commit_hold[137]_reg}]\
-           [get_cells {u_cdc.commit_hold[138]_reg}]\
-           [get_cells {u_cdc.commit_hold[139]_reg}]\
-           [get_cells {u_cdc.commit_hold[13]_reg}]\
-           [get_cells {u_cdc.commit_hold[140]_reg}]\
-           [get_cells {u_cdc.commit_hold[141]_reg}]\
-           [get_cells {u_cdc.commit_hold[14]_reg}]\
-           [get_cells {u_cdc.commit_hold[156]_reg}]\
-           [get_cells {u_cdc.commit_hold[157]_reg}]\
-           [get_cells {u_cdc.commit_hold[158]_reg}]\
-           [get_cells {u_cdc.commit_hold[159]_reg}]\
-           [get_cells {u_cdc.commit_hold[15]_reg}]\
-           [get_cells {u_cdc.commit_hold[160]_reg}]\
-           [get_cells {u_cdc.commit_hold[161]_reg}]\
-           [get_cells {u_cdc.commit_hold[162]_reg}]\
-           [get_cells {u_cdc.commit_hold[163]_reg}]\
-           [get_cells {u_cdc.commit_hold[164]_reg}]\
-           [get_cells {u_cdc.commit_hold[165]_reg}]\
-           [get_cells {u_cdc.commit_hold[166]_reg}]\
-           [get_cells {u_cdc.commit_hold[167]_reg}]\
-           [get_cells {u_cdc.commit_hold[168]_reg}]\
-           [get_cells {u_cdc.commit_hold[169]_reg}]\
-           [get_cells {u_cdc.commit_hold[16]_reg}]\
-           [get_cells {u_cdc.commit_hold[170]_reg}]\
-           [get_cells {u_cdc.commit_hold[171]_reg}]\
-           [get_cells {u_cdc.commit_hold[172]_reg}]\
-           [get_cells {u_cdc.commit_hold[173]_reg}]\
-           [get_cells {u_cdc.commit_hold[174]_reg}]\
-           [get_cells {u_cdc.commit_hold[175]_reg}]\
-           [get_cells {u_cdc.commit_hold[176]_reg}]\
-           [get_cells {u_cdc.commit_hold[177]_reg}]\
-           [get_cells {u_cdc.commit_hold[178]_reg}]\
-           [get_cells {u_cdc.commit_hold[179]_reg}]\
-           [get_cells {u_cdc.commit_hold[17]_reg}]\
-           [get_cells {u_cdc.commit_hold[180]_reg}]\
-           [get_cells {u_cdc.commit_hold[181]_reg}]\
-           [get_cells {u_cdc.commit_hold[182]_reg}]\
-           [get_cells {u_cdc.commit_hold[183]_reg}]\
-           [get_cells {u_cdc.commit_hold[184]_reg}]\
-           [get_cells {u_cdc.commit_hold[185]_reg}]\
-           [get_cells {u_cdc.commit_hold[186]_reg}]\
-           [get_cells {u_cdc.commit_hold[187]_reg}]\
-           [get_cells {u_cdc.commit_hold[188]_reg}]\
-           [get_cells {u_cdc.commit_hold[189]_reg}]\
-           [get_cells {u_cdc.commit_hold[18]_reg}]\
-           [get_cells {u_cdc.commit_hold[190]_reg}]\
-           [get_cells {u_cdc.commit_hold[191]_reg}]\
-           [get_cells {u_cdc.commit_hold[192]_reg}]\
-           [get_cells {u_cdc.commit_hold[193]_reg}]\
-           [get_cells {u_cdc.commit_hold[194]_reg}]\
-           [get_cells {u_cdc.commit_hold[195]_reg}]\
-           [get_cells {u_cdc.commit_hold[196]_reg}]\
-           [get_cells {u_cdc.commit_hold[197]_reg}]\
-           [get_cells {u_cdc.commit_hold[198]_reg}]\
-           [get_cells {u_cdc.commit_hold[199]_reg}]\
-           [get_cells {u_cdc.commit_hold[19]_reg}]\
-           [get_cells {u_cdc.commit_hold[1]_reg}]\
-           [get_cells {u_cdc.commit_hold[200]_reg}]\
-           [get_cells {u_cdc.commit_hold[201]_reg}]\
-           [get_cells {u_cdc.commit_hold[202]_reg}]\
-           [get_cells {u_cdc.commit_hold[203]_reg}]\
-           [get_cells {u_cdc.commit_hold[204]_reg}]\
-           [get_cells {u_cdc.commit_hold[205]_reg}]\
-           [get_cells {u_cdc.commit_hold[206]_reg}]\
-           [get_cells {u_cdc.commit_hold[207]_reg}]\
-           [get_cells {u_cdc.commit_hold[208]_reg}]\
-           [get_cells {u_cdc.commit_hold[209]_reg}]\
-           [get_cells {u_cdc.commit_hold[20]_reg}]\
-           [get_cells {u_cdc.commit_hold[210]_reg}]\
-           [get_cells {u_cdc.commit_hold[211]_reg}]\
-           [get_cells {u_cdc.commit_hold[212]_reg}]\
-           [get_cells {u_cdc.commit_hold[213]_reg}]\
-           [get_cells {u_cdc.commit_hold[214]_reg}]\
-           [get_cells {u_cdc.commit_hold[215]_reg}]\
-           [get_cells {u_cdc.commit_hold[216]_reg}]\
-           [get_cells {u_cdc.commit_hold[217]_reg}]\
-           [get_cells {u_cdc.commit_hold[218]_reg}]\
-           [get_cells {u_cdc.commit_hold[219]_reg}]\
-           [get_cells {u_cdc.commit_hold[21]_reg}]\
-           [get_cells {u_cdc.commit_hold[220]_reg}]\
-           [get_cells {u_cdc.commit_hold[221]_reg}]\
-           [get_cells {u_cdc.commit_hold[222]_reg}]\
-           [get_cells {u_cdc.commit_hold[223]_reg}]\
-           [get_cells {u_cdc.commit_hold[224]_reg}]\
-           [get_cells {u_cdc.commit_hold[225]_reg}]\
-           [get_cells {u_cdc.commit_hold[226]_reg}]\
-           [get_cells {u_cdc.commit_hold[227]_reg}]\
-           [get_cells {u_cdc.commit_hold[228]_reg}]\
-           [get_cells {u_cdc.commit_hold[229]_reg}]\
-           [get_cells {u_cdc.commit_hold[22]_reg}]\
-           [get_cells {u_cdc.commit_hold[230]_reg}]\
-           [get_cells {u_cdc.commit_hold[231]_reg}]\
-           [get_cells {u_cdc.commit_hold[232]_reg}]\
-           [get_cells {u_cdc.commit_hold[23]_reg}]\
-           [get_cells {u_cdc.commit_hold[24]_reg}]\
-           [get_cells {u_cdc.commit_hold[25]_reg}]\
-           [get_cells {u_cdc.commit_hold[26]_reg}]\
-           [get_cells {u_cdc.commit_hold[27]_reg}]\
-           [get_cells {u_cdc.commit_hold[28]_reg}]\
-           [get_cells {u_cdc.commit_hold[29]_reg}]\
-           [get_cells {u_cdc.commit_hold[2]_reg}]\
-           [get_cells {u_cdc.commit_hold[30]_reg}]\
-           [get_cells {u_cdc.commit_hold[31]_reg}]\
-           [get_cells {u_cdc.commit_hold[32]_reg}]\
-           [get_cells {u_cdc.commit_hold[33]_reg}]\
-           [get_cells {u_cdc.commit_hold[34]_reg}]\
-           [get_cells {u_cdc.commit_hold[35]_reg}]\
-           [get_cells {u_cdc.commit_hold[36]_reg}]\
-           [get_cells {u_cdc.commit_hold[37]_reg}]\
-           [get_cells {u_cdc.commit_hold[38]_reg}]\
-           [get_cells {u_cdc.commit_hold[39]_reg}]\
-           [get_cells {u_cdc.commit_hold[3]_reg}]\
-           [get_cells {u_cdc.commit_hold[40]_reg}]\
-           [get_cells {u_cdc.commit_hold[41]_reg}]\
-           [get_cells {u_cdc.commit_hold[42]_reg}]\
-           [get_cells {u_cdc.commit_hold[43]_reg}]\
-           [get_cells {u_cdc.commit_hold[44]_reg}]\
-           [get_cells {u_cdc.commit_hold[45]_reg}]\
-           [get_cells {u_cdc.commit_hold[46]_reg}]\
-           [get_cells {u_cdc.commit_hold[47]_reg}]\
-           [get_cells {u_cdc.commit_hold[48]_reg}]\
-           [get_cells {u_cdc.commit_hold[49]_reg}]\
-           [get_cells {u_cdc.commit_hold[4]_reg}]\
-           [get_cells {u_cdc.commit_hold[50]_reg}]\
-           [get_cells {u_cdc.commit_hold[51]_reg}]\
-           [get_cells {u_cdc.commit_hold[52]_reg}]\
-           [get_cells {u_cdc.commit_hold[53]_reg}]\
-           [get_cells {u_cdc.commit_hold[54]_reg}]\
-           [get_cells {u_cdc.commit_hold[55]_reg}]\
-           [get_cells {u_cdc.commit_hold[56]_reg}]\
-           [get_cells {u_cdc.commit_hold[57]_reg}]\
-           [get_cells {u_cdc.commit_hold[58]_reg}]\
-           [get_cells {u_cdc.commit_hold[59]_reg}]\
-           [get_cells {u_cdc.commit_hold[5]_reg}]\
-           [get_cells {u_cdc.commit_hold[60]_reg}]\
-           [get_cells {u_cdc.commit_hold[61]_reg}]\
-           [get_cells {u_cdc.commit_hold[62]_reg}]\
-           [get_cells {u_cdc.commit_hold[63]_reg}]\
-           [get_cells {u_cdc.commit_hold[64]_reg}]\
-           [get_cells {u_cdc.commit_hold[65]_reg}]\
-           [get_cells {u_cdc.commit_hold[66]_reg}]\
-           [get_cells {u_cdc.commit_hold[67]_reg}]\
-           [get_cells {u_cdc.commit_hold[68]_reg}]\
-           [get_cells {u_cdc.commit_hold[69]_reg}]\
-           [get_cells {u_cdc.commit_hold[6]_reg}]\
-           [get_cells {u_cdc.commit_hold[70]_reg}]\
-           [get_cells {u_cdc.commit_hold[71]_reg}]\
-           [get_cells {u_cdc.commit_hold[72]_reg}]\
-           [get_cells {u_cdc.commit_hold[73]_reg}]\
-           [get_cells {u_cdc.commit_hold[74]_reg}]\
-           [get_cells {u_cdc.commit_hold[75]_reg}]\
-           [get_cells {u_cdc.commit_hold[76]_reg}]\
-           [get_cells {u_cdc.commit_hold[77]_reg}]\
-           [get_cells {u_cdc.commit_hold[78]_reg}]\
-           [get_cells {u_cdc.commit_hold[79]_reg}]\
-           [get_cells {u_cdc.commit_hold[7]_reg}]\
-           [get_cells {u_cdc.commit_hold[80]_reg}]\
-           [get_cells {u_cdc.commit_hold[81]_reg}]\
-           [get_cells {u_cdc.commit_hold[82]_reg}]\
-           [get_cells {u_cdc.commit_hold[83]_reg}]\
-           [get_cells {u_cdc.commit_hold[84]_reg}]\
-           [get_cells {u_cdc.commit_hold[85]_reg}]\
-           [get_cells {u_cdc.commit_hold[86]_reg}]\
-           [get_cells {u_cdc.commit_hold[87]_reg}]\
-           [get_cells {u_cdc.commit_hold[88]_reg}]\
-           [get_cells {u_cdc.commit_hold[89]_reg}]\
-           [get_cells {u_cdc.commit_hold[8]_reg}]\
-           [get_cells {u_cdc.commit_hold[90]_reg}]\
-           [get_cells {u_cdc.commit_hold[91]_reg}]\
-           [get_cells {u_cdc.commit_hold[92]_reg}]\
-           [get_cells {u_cdc.commit_hold[93]_reg}]\
-           [get_cells {u_cdc.commit_hold[94]_reg}]\
-           [get_cells {u_cdc.commit_hold[95]_reg}]\
-           [get_cells {u_cdc.commit_hold[96]_reg}]\
-           [get_cells {u_cdc.commit_hold[97]_reg}]\
-           [get_cells {u_cdc.commit_hold[98]_reg}]\
-           [get_cells {u_cdc.commit_hold[99]_reg}]\
-           [get_cells {u_cdc.commit_hold[9]_reg}]\
            [get_cells {u_cdc.commit_toggle_reg}]\
            [get_cells {u_cdc.configured_cfg_reg}]\
            [get_cells {u_cdc.stat_ack_toggle_reg}]\
@@ -3305,225 +2867,6 @@ set_false_path -hold\
            [get_cells {u_cdc.stat_toggle_reg}]]\
     -to [list [get_cells {u_cdc.commit_ack_seen_reg}]\
            [get_cells {u_cdc.commit_ack_sync_reg}]\
-           [get_cells {u_cdc.commit_hold[0]_reg}]\
-           [get_cells {u_cdc.commit_hold[100]_reg}]\
-           [get_cells {u_cdc.commit_hold[101]_reg}]\
-           [get_cells {u_cdc.commit_hold[102]_reg}]\
-           [get_cells {u_cdc.commit_hold[103]_reg}]\
-           [get_cells {u_cdc.commit_hold[104]_reg}]\
-           [get_cells {u_cdc.commit_hold[105]_reg}]\
-           [get_cells {u_cdc.commit_hold[106]_reg}]\
-           [get_cells {u_cdc.commit_hold[107]_reg}]\
-           [get_cells {u_cdc.commit_hold[108]_reg}]\
-           [get_cells {u_cdc.commit_hold[109]_reg}]\
-           [get_cells {u_cdc.commit_hold[10]_reg}]\
-           [get_cells {u_cdc.commit_hold[110]_reg}]\
-           [get_cells {u_cdc.commit_hold[111]_reg}]\
-           [get_cells {u_cdc.commit_hold[112]_reg}]\
-           [get_cells {u_cdc.commit_hold[113]_reg}]\
-           [get_cells {u_cdc.commit_hold[114]_reg}]\
-           [get_cells {u_cdc.commit_hold[115]_reg}]\
-           [get_cells {u_cdc.commit_hold[116]_reg}]\
-           [get_cells {u_cdc.commit_hold[117]_reg}]\
-           [get_cells {u_cdc.commit_hold[118]_reg}]\
-           [get_cells {u_cdc.commit_hold[119]_reg}]\
-           [get_cells {u_cdc.commit_hold[11]_reg}]\
-           [get_cells {u_cdc.commit_hold[120]_reg}]\
-           [get_cells {u_cdc.commit_hold[121]_reg}]\
-           [get_cells {u_cdc.commit_hold[122]_reg}]\
-           [get_cells {u_cdc.commit_hold[123]_reg}]\
-           [get_cells {u_cdc.commit_hold[124]_reg}]\
-           [get_cells {u_cdc.commit_hold[125]_reg}]\
-           [get_cells {u_cdc.commit_hold[126]_reg}]\
-           [get_cells {u_cdc.commit_hold[127]_reg}]\
-           [get_cells {u_cdc.commit_hold[128]_reg}]\
-           [get_cells {u_cdc.commit_hold[129]_reg}]\
-           [get_cells {u_cdc.commit_hold[12]_reg}]\
-           [get_cells {u_cdc.commit_hold[130]_reg}]\
-           [get_cells {u_cdc.commit_hold[131]_reg}]\
-           [get_cells {u_cdc.commit_hold[132]_reg}]\
-           [get_cells {u_cdc.commit_hold[133]_reg}]\
-           [get_cells {u_cdc.commit_hold[134]_reg}]\
-           [get_cells {u_cdc.commit_hold[135]_reg}]\
-           [get_cells {u_cdc.commit_hold[136]_reg}]\
-           [get_cells {u_cdc.commit_hold[137]_reg}]\
-           [get_cells {u_cdc.commit_hold[138]_reg}]\
-           [get_cells {u_cdc.commit_hold[139]_reg}]\
-           [get_cells {u_cdc.commit_hold[13]_reg}]\
-           [get_cells {u_cdc.commit_hold[140]_reg}]\
-           [get_cells {u_cdc.commit_hold[141]_reg}]\
-           [get_cells {u_cdc.commit_hold[14]_reg}]\
-           [get_cells {u_cdc.commit_hold[156]_reg}]\
-           [get_cells {u_cdc.commit_hold[157]_reg}]\
-           [get_cells {u_cdc.commit_hold[158]_reg}]\
-           [get_cells {u_cdc.commit_hold[159]_reg}]\
-           [get_cells {u_cdc.commit_hold[15]_reg}]\
-           [get_cells {u_cdc.commit_hold[160]_reg}]\
-           [get_cells {u_cdc.commit_hold[161]_reg}]\
-           [get_cells {u_cdc.commit_hold[162]_reg}]\
-           [get_cells {u_cdc.commit_hold[163]_reg}]\
-           [get_cells {u_cdc.commit_hold[164]_reg}]\
-           [get_cells {u_cdc.commit_hold[165]_reg}]\
-           [get_cells {u_cdc.commit_hold[166]_reg}]\
-           [get_cells {u_cdc.commit_hold[167]_reg}]\
-           [get_cells {u_cdc.commit_hold[168]_reg}]\
-           [get_cells {u_cdc.commit_hold[169]_reg}]\
-           [get_cells {u_cdc.commit_hold[16]_reg}]\
-           [get_cells {u_cdc.commit_hold[170]_reg}]\
-           [get_cells {u_cdc.commit_hold[171]_reg}]\
-           [get_cells {u_cdc.commit_hold[172]_reg}]\
-           [get_cells {u_cdc.commit_hold[173]_reg}]\
-           [get_cells {u_cdc.commit_hold[174]_reg}]\
-           [get_cells {u_cdc.commit_hold[175]_reg}]\
-           [get_cells {u_cdc.commit_hold[176]_reg}]\
-           [get_cells {u_cdc.commit_hold[177]_reg}]\
-           [get_cells {u_cdc.commit_hold[178]_reg}]\
-           [get_cells {u_cdc.commit_hold[179]_reg}]\
-           [get_cells {u_cdc.commit_hold[17]_reg}]\
-           [get_cells {u_cdc.commit_hold[180]_reg}]\
-           [get_cells {u_cdc.commit_hold[181]_reg}]\
-           [get_cells {u_cdc.commit_hold[182]_reg}]\
-           [get_cells {u_cdc.commit_hold[183]_reg}]\
-           [get_cells {u_cdc.commit_hold[184]_reg}]\
-           [get_cells {u_cdc.commit_hold[185]_reg}]\
-           [get_cells {u_cdc.commit_hold[186]_reg}]\
-           [get_cells {u_cdc.commit_hold[187]_reg}]\
-           [get_cells {u_cdc.commit_hold[188]_reg}]\
-           [get_cells {u_cdc.commit_hold[189]_reg}]\
-           [get_cells {u_cdc.commit_hold[18]_reg}]\
-           [get_cells {u_cdc.commit_hold[190]_reg}]\
-           [get_cells {u_cdc.commit_hold[191]_reg}]\
-           [get_cells {u_cdc.commit_hold[192]_reg}]\
-           [get_cells {u_cdc.commit_hold[193]_reg}]\
-           [get_cells {u_cdc.commit_hold[194]_reg}]\
-           [get_cells {u_cdc.commit_hold[195]_reg}]\
-           [get_cells {u_cdc.commit_hold[196]_reg}]\
-           [get_cells {u_cdc.commit_hold[197]_reg}]\
-           [get_cells {u_cdc.commit_hold[198]_reg}]\
-           [get_cells {u_cdc.commit_hold[199]_reg}]\
-           [get_cells {u_cdc.commit_hold[19]_reg}]\
-           [get_cells {u_cdc.commit_hold[1]_reg}]\
-           [get_cells {u_cdc.commit_hold[200]_reg}]\
-           [get_cells {u_cdc.commit_hold[201]_reg}]\
-           [get_cells {u_cdc.commit_hold[202]_reg}]\
-           [get_cells {u_cdc.commit_hold[203]_reg}]\
-           [get_cells {u_cdc.commit_hold[204]_reg}]\
-           [get_cells {u_cdc.commit_hold[205]_reg}]\
-           [get_cells {u_cdc.commit_hold[206]_reg}]\
-           [get_cells {u_cdc.commit_hold[207]_reg}]\
-           [get_cells {u_cdc.commit_hold[208]_reg}]\
-           [get_cells {u_cdc.commit_hold[209]_reg}]\
-           [get_cells {u_cdc.commit_hold[20]_reg}]\
-           [get_cells {u_cdc.commit_hold[210]_reg}]\
-           [get_cells {u_cdc.commit_hold[211]_reg}]\
-           [get_cells {u_cdc.commit_hold[212]_reg}]\
-           [get_cells {u_cdc.commit_hold[213]_reg}]\
-           [get_cells {u_cdc.commit_hold[214]_reg}]\
-           [get_cells {u_cdc.commit_hold[215]_reg}]\
-           [get_cells {u_cdc.commit_hold[216]_reg}]\
-           [get_cells {u_cdc.commit_hold[217]_reg}]\
-           [get_cells {u_cdc.commit_hold[218]_reg}]\
-           [get_cells {u_cdc.commit_hold[219]_reg}]\
-           [get_cells {u_cdc.commit_hold[21]_reg}]\
-           [get_cells {u_cdc.commit_hold[220]_reg}]\
-           [get_cells {u_cdc.commit_hold[221]_reg}]\
-           [get_cells {u_cdc.commit_hold[222]_reg}]\
-           [get_cells {u_cdc.commit_hold[223]_reg}]\
-           [get_cells {u_cdc.commit_hold[224]_reg}]\
-           [get_cells {u_cdc.commit_hold[225]_reg}]\
-           [get_cells {u_cdc.commit_hold[226]_reg}]\
-           [get_cells {u_cdc.commit_hold[227]_reg}]\
-           [get_cells {u_cdc.commit_hold[228]_reg}]\
-           [get_cells {u_cdc.commit_hold[229]_reg}]\
-           [get_cells {u_cdc.commit_hold[22]_reg}]\
-           [get_cells {u_cdc.commit_hold[230]_reg}]\
-           [get_cells {u_cdc.commit_hold[231]_reg}]\
-           [get_cells {u_cdc.commit_hold[232]_reg}]\
-           [get_cells {u_cdc.commit_hold[23]_reg}]\
-           [get_cells {u_cdc.commit_hold[24]_reg}]\
-           [get_cells {u_cdc.commit_hold[25]_reg}]\
-           [get_cells {u_cdc.commit_hold[26]_reg}]\
-           [get_cells {u_cdc.commit_hold[27]_reg}]\
-           [get_cells {u_cdc.commit_hold[28]_reg}]\
-           [get_cells {u_cdc.commit_hold[29]_reg}]\
-           [get_cells {u_cdc.commit_hold[2]_reg}]\
-           [get_cells {u_cdc.commit_hold[30]_reg}]\
-           [get_cells {u_cdc.commit_hold[31]_reg}]\
-           [get_cells {u_cdc.commit_hold[32]_reg}]\
-           [get_cells {u_cdc.commit_hold[33]_reg}]\
-           [get_cells {u_cdc.commit_hold[34]_reg}]\
-           [get_cells {u_cdc.commit_hold[35]_reg}]\
-           [get_cells {u_cdc.commit_hold[36]_reg}]\
-           [get_cells {u_cdc.commit_hold[37]_reg}]\
-           [get_cells {u_cdc.commit_hold[38]_reg}]\
-           [get_cells {u_cdc.commit_hold[39]_reg}]\
-           [get_cells {u_cdc.commit_hold[3]_reg}]\
-           [get_cells {u_cdc.commit_hold[40]_reg}]\
-           [get_cells {u_cdc.commit_hold[41]_reg}]\
-           [get_cells {u_cdc.commit_hold[42]_reg}]\
-           [get_cells {u_cdc.commit_hold[43]_reg}]\
-           [get_cells {u_cdc.commit_hold[44]_reg}]\
-           [get_cells {u_cdc.commit_hold[45]_reg}]\
-           [get_cells {u_cdc.commit_hold[46]_reg}]\
-           [get_cells {u_cdc.commit_hold[47]_reg}]\
-           [get_cells {u_cdc.commit_hold[48]_reg}]\
-           [get_cells {u_cdc.commit_hold[49]_reg}]\
-           [get_cells {u_cdc.commit_hold[4]_reg}]\
-           [get_cells {u_cdc.commit_hold[50]_reg}]\
-           [get_cells {u_cdc.commit_hold[51]_reg}]\
-           [get_cells {u_cdc.commit_hold[52]_reg}]\
-           [get_cells {u_cdc.commit_hold[53]_reg}]\
-           [get_cells {u_cdc.commit_hold[54]_reg}]\
-           [get_cells {u_cdc.commit_hold[55]_reg}]\
-           [get_cells {u_cdc.commit_hold[56]_reg}]\
-           [get_cells {u_cdc.commit_hold[57]_reg}]\
-           [get_cells {u_cdc.commit_hold[58]_reg}]\
-           [get_cells {u_cdc.commit_hold[59]_reg}]\
-           [get_cells {u_cdc.commit_hold[5]_reg}]\
-           [get_cells {u_cdc.commit_hold[60]_reg}]\
-           [get_cells {u_cdc.commit_hold[61]_reg}]\
-           [get_cells {u_cdc.commit_hold[62]_reg}]\
-           [get_cells {u_cdc.commit_hold[63]_reg}]\
-           [get_cells {u_cdc.commit_hold[64]_reg}]\
-           [get_cells {u_cdc.commit_hold[65]_reg}]\
-           [get_cells {u_cdc.commit_hold[66]_reg}]\
-           [get_cells {u_cdc.commit_hold[67]_reg}]\
-           [get_cells {u_cdc.commit_hold[68]_reg}]\
-           [get_cells {u_cdc.commit_hold[69]_reg}]\
-           [get_cells {u_cdc.commit_hold[6]_reg}]\
-           [get_cells {u_cdc.commit_hold[70]_reg}]\
-           [get_cells {u_cdc.commit_hold[71]_reg}]\
-           [get_cells {u_cdc.commit_hold[72]_reg}]\
-           [get_cells {u_cdc.commit_hold[73]_reg}]\
-           [get_cells {u_cdc.commit_hold[74]_reg}]\
-           [get_cells {u_cdc.commit_hold[75]_reg}]\
-           [get_cells {u_cdc.commit_hold[76]_reg}]\
-           [get_cells {u_cdc.commit_hold[77]_reg}]\
-           [get_cells {u_cdc.commit_hold[78]_reg}]\
-           [get_cells {u_cdc.commit_hold[79]_reg}]\
-           [get_cells {u_cdc.commit_hold[7]_reg}]\
-           [get_cells {u_cdc.commit_hold[80]_reg}]\
-           [get_cells {u_cdc.commit_hold[81]_reg}]\
-           [get_cells {u_cdc.commit_hold[82]_reg}]\
-           [get_cells {u_cdc.commit_hold[83]_reg}]\
-           [get_cells {u_cdc.commit_hold[84]_reg}]\
-           [get_cells {u_cdc.commit_hold[85]_reg}]\
-           [get_cells {u_cdc.commit_hold[86]_reg}]\
-           [get_cells {u_cdc.commit_hold[87]_reg}]\
-           [get_cells {u_cdc.commit_hold[88]_reg}]\
-           [get_cells {u_cdc.commit_hold[89]_reg}]\
-           [get_cells {u_cdc.commit_hold[8]_reg}]\
-           [get_cells {u_cdc.commit_hold[90]_reg}]\
-           [get_cells {u_cdc.commit_hold[91]_reg}]\
-           [get_cells {u_cdc.commit_hold[92]_reg}]\
-           [get_cells {u_cdc.commit_hold[93]_reg}]\
-           [get_cells {u_cdc.commit_hold[94]_reg}]\
-           [get_cells {u_cdc.commit_hold[95]_reg}]\
-           [get_cells {u_cdc.commit_hold[96]_reg}]\
-           [get_cells {u_cdc.commit_hold[97]_reg}]\
-           [get_cells {u_cdc.commit_hold[98]_reg}]\
-           [get_cells {u_cdc.commit_hold[99]_reg}]\
-           [get_cells {u_cdc.commit_hold[9]_reg}]\
            [get_cells {u_cdc.commit_toggle_reg}]\
            [get_cells {u_cdc.configured_cfg_reg}]\
            [get_cells {u_cdc.stat_ack_toggle_reg}]\
@@ -3909,225 +3252,6 @@ set_false_path -hold\
 set_false_path -hold\
     -from [list [get_cells {u_cdc.commit_ack_seen_reg}]\
            [get_cells {u_cdc.commit_ack_sync_reg}]\
-           [get_cells {u_cdc.commit_hold[0]_reg}]\
-           [get_cells {u_cdc.commit_hold[100]_reg}]\
-           [get_cells {u_cdc.commit_hold[101]_reg}]\
-           [get_cells {u_cdc.commit_hold[102]_reg}]\
-           [get_cells {u_cdc.commit_hold[103]_reg}]\
-           [get_cells {u_cdc.commit_hold[104]_reg}]\
-           [get_cells {u_cdc.commit_hold[105]_reg}]\
-           [get_cells {u_cdc.commit_hold[106]_reg}]\
-           [get_cells {u_cdc.commit_hold[107]_reg}]\
-           [get_cells {u_cdc.commit_hold[108]_reg}]\
-           [get_cells {u_cdc.commit_hold[109]_reg}]\
-           [get_cells {u_cdc.commit_hold[10]_reg}]\
-           [get_cells {u_cdc.commit_hold[110]_reg}]\
-           [get_cells {u_cdc.commit_hold[111]_reg}]\
-           [get_cells {u_cdc.commit_hold[112]_reg}]\
-           [get_cells {u_cdc.commit_hold[113]_reg}]\
-           [get_cells {u_cdc.commit_hold[114]_reg}]\
-           [get_cells {u_cdc.commit_hold[115]_reg}]\
-           [get_cells {u_cdc.commit_hold[116]_reg}]\
-           [get_cells {u_cdc.commit_hold[117]_reg}]\
-           [get_cells {u_cdc.commit_hold[118]_reg}]\
-           [get_cells {u_cdc.commit_hold[119]_reg}]\
-           [get_cells {u_cdc.commit_hold[11]_reg}]\
-           [get_cells {u_cdc.commit_hold[120]_reg}]\
-           [get_cells {u_cdc.commit_hold[121]_reg}]\
-           [get_cells {u_cdc.commit_hold[122]_reg}]\
-           [get_cells {u_cdc.commit_hold[123]_reg}]\
-           [get_cells {u_cdc.commit_hold[124]_reg}]\
-           [get_cells {u_cdc.commit_hold[125]_reg}]\
-           [get_cells {u_cdc.commit_hold[126]_reg}]\
-           [get_cells {u_cdc.commit_hold[127]_reg}]\
-           [get_cells {u_cdc.commit_hold[128]_reg}]\
-           [get_cells {u_cdc.commit_hold[129]_reg}]\
-           [get_cells {u_cdc.commit_hold[12]_reg}]\
-           [get_cells {u_cdc.commit_hold[130]_reg}]\
-           [get_cells {u_cdc.commit_hold[131]_reg}]\
-           [get_cells {u_cdc.commit_hold[132]_reg}]\
-           [get_cells {u_cdc.commit_hold[133]_reg}]\
-           [get_cells {u_cdc.commit_hold[134]_reg}]\
-           [get_cells {u_cdc.commit_hold[135]_reg}]\
-           [get_cells {u_cdc.commit_hold[136]_reg}]\
-           [get_cells {u_cdc.commit_hold[137]_reg}]\
-           [get_cells {u_cdc.commit_hold[138]_reg}]\
-           [get_cells {u_cdc.commit_hold[139]_reg}]\
-           [get_cells {u_cdc.commit_hold[13]_reg}]\
-           [get_cells {u_cdc.commit_hold[140]_reg}]\
-           [get_cells {u_cdc.commit_hold[141]_reg}]\
-           [get_cells {u_cdc.commit_hold[14]_reg}]\
-           [get_cells {u_cdc.commit_hold[156]_reg}]\
-           [get_cells {u_cdc.commit_hold[157]_reg}]\
-           [get_cells {u_cdc.commit_hold[158]_reg}]\
-           [get_cells {u_cdc.commit_hold[159]_reg}]\
-           [get_cells {u_cdc.commit_hold[15]_reg}]\
-           [get_cells {u_cdc.commit_hold[160]_reg}]\
-           [get_cells {u_cdc.commit_hold[161]_reg}]\
-           [get_cells {u_cdc.commit_hold[162]_reg}]\
-           [get_cells {u_cdc.commit_hold[163]_reg}]\
-           [get_cells {u_cdc.commit_hold[164]_reg}]\
-           [get_cells {u_cdc.commit_hold[165]_reg}]\
-           [get_cells {u_cdc.commit_hold[166]_reg}]\
-           [get_cells {u_cdc.commit_hold[167]_reg}]\
-           [get_cells {u_cdc.commit_hold[168]_reg}]\
-           [get_cells {u_cdc.commit_hold[169]_reg}]\
-           [get_cells {u_cdc.commit_hold[16]_reg}]\
-           [get_cells {u_cdc.commit_hold[170]_reg}]\
-           [get_cells {u_cdc.commit_hold[171]_reg}]\
-           [get_cells {u_cdc.commit_hold[172]_reg}]\
-           [get_cells {u_cdc.commit_hold[173]_reg}]\
-           [get_cells {u_cdc.commit_hold[174]_reg}]\
-           [get_cells {u_cdc.commit_hold[175]_reg}]\
-           [get_cells {u_cdc.commit_hold[176]_reg}]\
-           [get_cells {u_cdc.commit_hold[177]_reg}]\
-           [get_cells {u_cdc.commit_hold[178]_reg}]\
-           [get_cells {u_cdc.commit_hold[179]_reg}]\
-           [get_cells {u_cdc.commit_hold[17]_reg}]\
-           [get_cells {u_cdc.commit_hold[180]_reg}]\
-           [get_cells {u_cdc.commit_hold[181]_reg}]\
-           [get_cells {u_cdc.commit_hold[182]_reg}]\
-           [get_cells {u_cdc.commit_hold[183]_reg}]\
-           [get_cells {u_cdc.commit_hold[184]_reg}]\
-           [get_cells {u_cdc.commit_hold[185]_reg}]\
-           [get_cells {u_cdc.commit_hold[186]_reg}]\
-           [get_cells {u_cdc.commit_hold[187]_reg}]\
-           [get_cells {u_cdc.commit_hold[188]_reg}]\
-           [get_cells {u_cdc.commit_hold[189]_reg}]\
-           [get_cells {u_cdc.commit_hold[18]_reg}]\
-           [get_cells {u_cdc.commit_hold[190]_reg}]\
-           [get_cells {u_cdc.commit_hold[191]_reg}]\
-           [get_cells {u_cdc.commit_hold[192]_reg}]\
-           [get_cells {u_cdc.commit_hold[193]_reg}]\
-           [get_cells {u_cdc.commit_hold[194]_reg}]\
-           [get_cells {u_cdc.commit_hold[195]_reg}]\
-           [get_cells {u_cdc.commit_hold[196]_reg}]\
-           [get_cells {u_cdc.commit_hold[197]_reg}]\
-           [get_cells {u_cdc.commit_hold[198]_reg}]\
-           [get_cells {u_cdc.commit_hold[199]_reg}]\
-           [get_cells {u_cdc.commit_hold[19]_reg}]\
-           [get_cells {u_cdc.commit_hold[1]_reg}]\
-           [get_cells {u_cdc.commit_hold[200]_reg}]\
-           [get_cells {u_cdc.commit_hold[201]_reg}]\
-           [get_cells {u_cdc.commit_hold[202]_reg}]\
-           [get_cells {u_cdc.commit_hold[203]_reg}]\
-           [get_cells {u_cdc.commit_hold[204]_reg}]\
-           [get_cells {u_cdc.commit_hold[205]_reg}]\
-           [get_cells {u_cdc.commit_hold[206]_reg}]\
-           [get_cells {u_cdc.commit_hold[207]_reg}]\
-           [get_cells {u_cdc.commit_hold[208]_reg}]\
-           [get_cells {u_cdc.commit_hold[209]_reg}]\
-           [get_cells {u_cdc.commit_hold[20]_reg}]\
-           [get_cells {u_cdc.commit_hold[210]_reg}]\
-           [get_cells {u_cdc.commit_hold[211]_reg}]\
-           [get_cells {u_cdc.commit_hold[212]_reg}]\
-           [get_cells {u_cdc.commit_hold[213]_reg}]\
-           [get_cells {u_cdc.commit_hold[214]_reg}]\
-           [get_cells {u_cdc.commit_hold[215]_reg}]\
-           [get_cells {u_cdc.commit_hold[216]_reg}]\
-           [get_cells {u_cdc.commit_hold[217]_reg}]\
-           [get_cells {u_cdc.commit_hold[218]_reg}]\
-           [get_cells {u_cdc.commit_hold[219]_reg}]\
-           [get_cells {u_cdc.commit_hold[21]_reg}]\
-           [get_cells {u_cdc.commit_hold[220]_reg}]\
-           [get_cells {u_cdc.commit_hold[221]_reg}]\
-           [get_cells {u_cdc.commit_hold[222]_reg}]\
-           [get_cells {u_cdc.commit_hold[223]_reg}]\
-           [get_cells {u_cdc.commit_hold[224]_reg}]\
-           [get_cells {u_cdc.commit_hold[225]_reg}]\
-           [get_cells {u_cdc.commit_hold[226]_reg}]\
-           [get_cells {u_cdc.commit_hold[227]_reg}]\
-           [get_cells {u_cdc.commit_hold[228]_reg}]\
-           [get_cells {u_cdc.commit_hold[229]_reg}]\
-           [get_cells {u_cdc.commit_hold[22]_reg}]\
-           [get_cells {u_cdc.commit_hold[230]_reg}]\
-           [get_cells {u_cdc.commit_hold[231]_reg}]\
-           [get_cells {u_cdc.commit_hold[232]_reg}]\
-           [get_cells {u_cdc.commit_hold[23]_reg}]\
-           [get_cells {u_cdc.commit_hold[24]_reg}]\
-           [get_cells {u_cdc.commit_hold[25]_reg}]\
-           [get_cells {u_cdc.commit_hold[26]_reg}]\
-           [get_cells {u_cdc.commit_hold[27]_reg}]\
-           [get_cells {u_cdc.commit_hold[28]_reg}]\
-           [get_cells {u_cdc.commit_hold[29]_reg}]\
-           [get_cells {u_cdc.commit_hold[2]_reg}]\
-           [get_cells {u_cdc.commit_hold[30]_reg}]\
-           [get_cells {u_cdc.commit_hold[31]_reg}]\
-           [get_cells {u_cdc.commit_hold[32]_reg}]\
-           [get_cells {u_cdc.commit_hold[33]_reg}]\
-           [get_cells {u_cdc.commit_hold[34]_reg}]\
-           [get_cells {u_cdc.commit_hold[35]_reg}]\
-           [get_cells {u_cdc.commit_hold[36]_reg}]\
-           [get_cells {u_cdc.commit_hold[37]_reg}]\
-           [get_cells {u_cdc.commit_hold[38]_reg}]\
-           [get_cells {u_cdc.commit_hold[39]_reg}]\
-           [get_cells {u_cdc.commit_hold[3]_reg}]\
-           [get_cells {u_cdc.commit_hold[40]_reg}]\
-           [get_cells {u_cdc.commit_hold[41]_reg}]\
-           [get_cells {u_cdc.commit_hold[42]_reg}]\
-           [get_cells {u_cdc.commit_hold[43]_reg}]\
-           [get_cells {u_cdc.commit_hold[44]_reg}]\
-           [get_cells {u_cdc.commit_hold[45]_reg}]\
-           [get_cells {u_cdc.commit_hold[46]_reg}]\
-           [get_cells {u_cdc.commit_hold[47]_reg}]\
-           [get_cells {u_cdc.commit_hold[48]_reg}]\
-           [get_cells {u_cdc.commit_hold[49]_reg}]\
-           [get_cells {u_cdc.commit_hold[4]_reg}]\
-           [get_cells {u_cdc.commit_hold[50]_reg}]\
-           [get_cells {u_cdc.commit_hold[51]_reg}]\
-           [get_cells {u_cdc.commit_hold[52]_reg}]\
-           [get_cells {u_cdc.commit_hold[53]_reg}]\
-           [get_cells {u_cdc.commit_hold[54]_reg}]\
-           [get_cells {u_cdc.commit_hold[55]_reg}]\
-           [get_cells {u_cdc.commit_hold[56]_reg}]\
-           [get_cells {u_cdc.commit_hold[57]_reg}]\
-           [get_cells {u_cdc.commit_hold[58]_reg}]\
-           [get_cells {u_cdc.commit_hold[59]_reg}]\
-           [get_cells {u_cdc.commit_hold[5]_reg}]\
-           [get_cells {u_cdc.commit_hold[60]_reg}]\
-           [get_cells {u_cdc.commit_hold[61]_reg}]\
-           [get_cells {u_cdc.commit_hold[62]_reg}]\
-           [get_cells {u_cdc.commit_hold[63]_reg}]\
-           [get_cells {u_cdc.commit_hold[64]_reg}]\
-           [get_cells {u_cdc.commit_hold[65]_reg}]\
-           [get_cells {u_cdc.commit_hold[66]_reg}]\
-           [get_cells {u_cdc.commit_hold[67]_reg}]\
-           [get_cells {u_cdc.commit_hold[68]_reg}]\
-           [get_cells {u_cdc.commit_hold[69]_reg}]\
-           [get_cells {u_cdc.commit_hold[6]_reg}]\
-           [get_cells {u_cdc.commit_hold[70]_reg}]\
-           [get_cells {u_cdc.commit_hold[71]_reg}]\
-           [get_cells {u_cdc.commit_hold[72]_reg}]\
-           [get_cells {u_cdc.commit_hold[73]_reg}]\
-           [get_cells {u_cdc.commit_hold[74]_reg}]\
-           [get_cells {u_cdc.commit_hold[75]_reg}]\
-           [get_cells {u_cdc.commit_hold[76]_reg}]\
-           [get_cells {u_cdc.commit_hold[77]_reg}]\
-           [get_cells {u_cdc.commit_hold[78]_reg}]\
-           [get_cells {u_cdc.commit_hold[79]_reg}]\
-           [get_cells {u_cdc.commit_hold[7]_reg}]\
-           [get_cells {u_cdc.commit_hold[80]_reg}]\
-           [get_cells {u_cdc.commit_hold[81]_reg}]\
-           [get_cells {u_cdc.commit_hold[82]_reg}]\
-           [get_cells {u_cdc.commit_hold[83]_reg}]\
-           [get_cells {u_cdc.commit_hold[84]_reg}]\
-           [get_cells {u_cdc.commit_hold[85]_reg}]\
-           [get_cells {u_cdc.commit_hold[86]_reg}]\
-           [get_cells {u_cdc.commit_hold[87]_reg}]\
-           [get_cells {u_cdc.commit_hold[88]_reg}]\
-           [get_cells {u_cdc.commit_hold[89]_reg}]\
-           [get_cells {u_cdc.commit_hold[8]_reg}]\
-           [get_cells {u_cdc.commit_hold[90]_reg}]\
-           [get_cells {u_cdc.commit_hold[91]_reg}]\
-           [get_cells {u_cdc.commit_hold[92]_reg}]\
-           [get_cells {u_cdc.commit_hold[93]_reg}]\
-           [get_cells {u_cdc.commit_hold[94]_reg}]\
-           [get_cells {u_cdc.commit_hold[95]_reg}]\
-           [get_cells {u_cdc.commit_hold[96]_reg}]\
-           [get_cells {u_cdc.commit_hold[97]_reg}]\
-           [get_cells {u_cdc.commit_hold[98]_reg}]\
-           [get_cells {u_cdc.commit_hold[99]_reg}]\
-           [get_cells {u_cdc.commit_hold[9]_reg}]\
            [get_cells {u_cdc.commit_toggle_reg}]\
            [get_cells {u_cdc.configured_cfg_reg}]\
            [get_cells {u_cdc.stat_ack_toggle_reg}]\

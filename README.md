@@ -10,22 +10,19 @@ documents are in `doc/`: the block specification with the unit interfaces,
 the implementation plan (floorplan, power, clocking) and the integration
 notes.
 
-<img src="runs/run13_final.png" width="320" alt="final layout, run 13b: macros, M2-M7 wires, M8-M9 straps">
+<img src="runs/run14_final.png" width="320" alt="final layout, run 14: macros, M2-M7 wires, M8-M9 straps">
 
-**Status: release 1.0 (`169ab7c`, tag `v1.0`) is signed off (`SIGNOFF
-PASS`, run 12); release 1.1, the area and power recovery, is not made.**
-Release 1.1's RTL is frozen at `cf03489` and its outline at `6a4133b`. Run 13
-(`runs/run13.rst`) is its first full run: 14,860 flip-flops against 18,359,
-12,971.4 um2 of cells against 14,392.8, 50.14 mW against 80.11 on the same
-workload, a die of 27,373.7 um2 against 29,894.9. Its sign-off (run 13b, the
-ECO of `6240712` on run 13's route) gives `SIGNOFF FAIL`: setup at SS misses
-by 10.6 ps on two `trial_caller` product paths, six pins miss the slew limit
-at SS, and `rebuilt` and `record` compare the build with release 1.0's
-committed views and figures, which stay in `views/` and `runs/signoff.csv`
-until a 1.1 run passes. The clock tree after run 13b carries two changes
-that no full run has used yet (far taps, macro clock gates on leaf nets;
-`runs/run13.rst`, section Clock tree trials). The figures below are named by
-run and commit.
+**Status: release 1.1 is signed off on its deciding run (run 14, `SIGNOFF
+PASS`, 29 passed, recorded with `--record`); its release run from a fresh
+clone is the section Release. Release 1.0 (`169ab7c`, tag `v1.0`) stays
+signed off and buildable.** Release 1.1 recovers area and power with the
+function of 1.0 bit for bit: 14,854 scan flip-flops against 18,353,
+12,984.4 um2 of cells against 14,392.8, 50.24 mW against 80.11 on the same
+workload, a die of 27,373.7 um2 against 29,894.9. Two of the job's
+engineering targets are missed and listed in `signoff/pending`: clock skew
+46.4 ps against 40 (`clock_skew`), and hold at SS +4.9 ps against 6 on a
+`scan_in` port path (`hold_handoff`; between registers +28.2 ps at SS and
++9.3 ps at FF). The figures below are named by run and commit.
 
 ## RTL freeze
 
@@ -50,51 +47,53 @@ The job's targets (area and power recovery, against release 1.0 on the same
 workload and corners); every target of the statement of work and every
 locked limit stays as it is.
 
-| figure | 1.0 (runs 11 and 12, `169ab7c`) | 1.1 target | 1.1 (run 13b, `6240712`) |
+| figure | 1.0 (runs 11 and 12, `169ab7c`) | 1.1 target | 1.1 (run 14, RTL `cf03489`, flow `71b2e5c`) |
 |---|---|---|---|
-| scan flip-flops | 18,353 | at most 15,000 | 14,854 in 16 chains (14,860 registers with the 6 synchroniser first stages), met; `measure-place`, `tests/scan` |
-| cell area (sign-off `cell_area_um2`) | 14,392.8 um2 | at most 13,240 | 12,971.4 um2, met |
-| power at TT on the workload (`power_mw`) | 80.11 mW | at most 64.0 | 50.14 mW, met |
-| logic power (`power_mw` less `macro_power_mw`) | 49.01 mW | at most 43.1 | 40.67 mW, met |
+| scan flip-flops | 18,353 | at most 15,000 | 14,854 in 16 chains (14,860 registers with the 6 synchroniser first stages), met; `measure-place`, `measure-final`, `tests/scan` |
+| cell area (sign-off `cell_area_um2`) | 14,392.8 um2 | at most 13,240 | 12,984.4 um2, met |
+| power at TT on the workload (`power_mw`) | 80.11 mW | at most 64.0 | 50.24 mW, met |
+| logic power (`power_mw` less `macro_power_mw`) | 49.01 mW | at most 43.1 | 40.78 mW, met |
 | macro power (`macro_power_mw`) | 31.10 mW | reported | 9.47 mW; macro clocks active 1.31 to 14.30% of cycles, 5.70% on average (1.0: 100%) |
 | die area | 29,894.9 um2 | the outline at 54%, below 1.0's | 27,373.7 um2 (135.540 x 201.960 um), 54.0% at the floorplan, met |
-| worst hold at SS and FF, both modes | +4.4 ps | at least +6 | +6.5 ps at FF, +25.7 ps at SS (both modes), met |
-| clock skew at TT (plan) | 57.4 ps | 40 ps | 61.7 ps (run 13 tree), missed; trial B1 46.4 ps (tree only) |
-| every other figure | `SIGNOFF PASS` | `SIGNOFF PASS`, limits and bench unchanged | `SIGNOFF FAIL`: setup -10.6 ps at SS, slew on 6 pins; `rebuilt` and `record` against 1.0's record |
+| worst hold at SS and FF, both modes | +4.4 ps | at least +6 | +4.9 ps at SS (`scan_in[7]` port path), +7.2 ps at FF, both modes: missed at SS by 1.1 ps (`hold_handoff`); between registers +28.2 ps at SS, +9.3 ps at FF |
+| clock skew at TT (plan) | 57.4 ps | 40 ps | 46.4 ps (run 14 tree), missed (`clock_skew`) |
+| every other figure | `SIGNOFF PASS` | `SIGNOFF PASS`, limits and bench unchanged | `SIGNOFF PASS`, 29 passed, limits and bench unchanged |
 
 Power by group (sign-off `power`, mW): 1.0 macro 31.10, clock 18.48,
 sequential 23.40, combinational 7.12 (internal 58.36, switching 13.48,
-leakage 0.77); run 13b macro 9.47, clock 15.24, sequential 18.39,
-combinational 7.04 (internal 30.05, switching 11.83, leakage 0.76). 11,288
-of 14,860 registers (75.96%) sit behind a clock gate in run 13b
-(`scripts/power_figures.py`); 1.0: 13,902 of 18,359 (75.72%).
+leakage 0.77); run 14 macro 9.47, clock 15.34, sequential 18.39,
+combinational 7.05 (internal 30.07, switching 11.91, leakage 0.76). 11,288
+of 14,860 registers (75.96%) sit behind a clock gate in run 14
+(`scripts/power_figures.py --run build/signoff/phe_engine`); 1.0: 13,902 of
+18,359 (75.72%). The hold cells of the 12 and 10 ps margins are in these
+figures.
 
 ## Targets against results
 
-Figures name the run and commit that made them (`runs/runs.rst`, one record a run). Release 1.0's column is runs 11 and 12 (run 12, the release build, reproduces every run 11 figure; section Release); release 1.1's is run 13b, whose sign-off fails (section Closed and open). Sign-off figures of run 13b come from `build/signoff/run13b/report.json` (`runs/run13_excerpt.txt`).
+Figures name the run and commit that made them (`runs/runs.rst`, one record a run). Release 1.0's column is runs 11 and 12 (run 12, the release build, reproduces every run 11 figure; section Release); release 1.1's is run 14, its deciding run (`SIGNOFF PASS`). Sign-off figures of run 14 come from its `build/signoff/phe_engine/report.json` (`runs/run14_excerpt.txt`).
 
-| target | limit | 1.0: result | 1.0: source | 1.1: run 13b (`6240712`; placement and tree of run 13, `2ca6cae`) |
+| target | limit | 1.0: result | 1.0: source | 1.1: run 14 (RTL `cf03489`; flow `a71d0c2` to detailed route, ECO `71b2e5c`) |
 |---|---|---|---|---|
-| core_clk | 938 ps (1,066 MHz) | setup +6.1 ps SS, +188.9 TT, +246.0 FF; hold +16.2 ps SS, +12.7 TT, +4.4 FF (func) | run 11 (`4ee7902`, sign-off at `81206bb`), sign-off `slack` | setup -10.6 ps SS (miss, 2 endpoints), +125.0 TT, +190.5 FF; hold +25.7 ps SS, +17.8 TT, +6.5 FF (func) |
-| shift mode | 10 ns on both clocks | every shift-mode slack item passes | run 11 (`4ee7902`, sign-off at `81206bb`), sign-off `slack` | every shift-mode slack item passes (hold +6.5 ps at FF) |
+| core_clk | 938 ps (1,066 MHz) | setup +6.1 ps SS, +188.9 TT, +246.0 FF; hold +16.2 ps SS, +12.7 TT, +4.4 FF (func) | run 11 (`4ee7902`, sign-off at `81206bb`), sign-off `slack` | setup +17.5 ps SS, +158.8 TT, +224.9 FF; hold +4.9 ps SS, +6.8 TT, +7.2 FF (func; worst on `scan_in` port paths) |
+| shift mode | 10 ns on both clocks | every shift-mode slack item passes | run 11 (`4ee7902`, sign-off at `81206bb`), sign-off `slack` | every shift-mode slack item passes (hold +4.9 ps at SS, +7.2 ps at FF) |
 | cfg_clk | 5 ns | met in both modes at every corner | run 11 (`4ee7902`, sign-off at `81206bb`), sign-off `slack` | met in both modes at every corner |
 | throughput | <= 1,650 cycles/well at 4 lanes | 1,799 at 3 lanes = 1,199 scaled (6 passes a level) | sign-off `goals`, bench `workload` on the RTL; the same counts in gate simulation of run 11's (`4ee7902`) final netlist | 1,799 at 3 lanes = 1,199 scaled (6 passes a level); gate simulation of the final netlist gives the same counts |
 | lane loop latency | <= 8 cycles | 8 (`LOOP_LAT`) | sign-off `goals` | 8 |
 | ring latency | exactly 2 cycles | 2 | sign-off `goals` | 2 |
 | die / core | 1.5:1, long edges W/E; die <= 29,900 um2 | die 141.588 x 211.140 um (29,895 um2), core 138.888 x 208.440 um | run 11 (`4ee7902`, sign-off at `81206bb`), sign-off `placement`, `goals` | die 135.540 x 201.960 um (27,373.7 um2), core 132.840 x 199.260 um |
 | utilization | 54% starting | 54.0% at the floorplan, 54.5% placed | run 11 (`4ee7902`; placement of run 9, `01520ed`) | 54.0% at the floorplan, 54.3% placed, 57.8% final |
-| cell count | ~50,000 placed (estimate) | 87,397 synthesized, 86,161 placed (LANES = 3) | run 9 (`01520ed`), the placement of runs 10 and 11; run 12 rebuilt it with the same counts | 84,931 synthesized, 83,499 placed, 90,701 final (LANES = 3) |
-| power | on the sustained workload | 80.11 mW at TT on the bench's `workload` run (its activity), 100% of pins annotated | run 11 (`4ee7902`, sign-off at `81206bb`), sign-off `power` | 50.14 mW at TT on the bench's `workload` run |
-| static IR drop | <= 3% per rail (block share 2.0%) | 1.034% VDD, 1.040% VSS (7.28 mV), fed over the M9 pins | run 11 (`4ee7902`, sign-off at `81206bb`), sign-off `ir` | 0.734% (5.1 mV), fed over the M9 pins |
+| cell count | ~50,000 placed (estimate) | 87,397 synthesized, 86,161 placed (LANES = 3) | run 9 (`01520ed`), the placement of runs 10 and 11; run 12 rebuilt it with the same counts | 84,931 synthesized, 83,499 placed, 90,839 final (LANES = 3) |
+| power | on the sustained workload | 80.11 mW at TT on the bench's `workload` run (its activity), 100% of pins annotated | run 11 (`4ee7902`, sign-off at `81206bb`), sign-off `power` | 50.24 mW at TT on the bench's `workload` run |
+| static IR drop | <= 3% per rail (block share 2.0%) | 1.034% VDD, 1.040% VSS (7.28 mV), fed over the M9 pins | run 11 (`4ee7902`, sign-off at `81206bb`), sign-off `ir` | 0.628% (4.40 mV), fed over the M9 pins |
 | DRC, LVS, routing | clean | drc, lvs and routing pass; 0 router violations | run 11 (`4ee7902`, sign-off at `81206bb`), sign-off | drc, lvs and routing pass; 0 router violations |
 | signal layers | M2 to M7; M8, M9 power | met | run 11 (`4ee7902`, sign-off at `81206bb`), sign-off `routing` | met |
-| port skew, clock slew | sign-off `clocks` | port skew 36.3 ps at SS against 46.9 (`u_ring.stage1_data[155]_reg`, early; 0 of 875 over); slew 22.4 ps at TT against 60 | run 11 (`4ee7902`, sign-off at `81206bb`), sign-off `clocks` | port skew 32.5 ps; slew 55.9 ps at TT against 60 |
-| clock skew, insertion at TT | 40 ps, 300 ps (engineering targets) | 57.4 ps (miss), 291.4 ps after the tree | run 10 tree (`e22242c`; runs 11 and 12 keep it), `flow/scripts/clock_tt.tcl` | 61.7 ps (miss), 294.2 ps after the tree |
+| port skew, clock slew | sign-off `clocks` | port skew 36.3 ps at SS against 46.9 (`u_ring.stage1_data[155]_reg`, early; 0 of 875 over); slew 22.4 ps at TT against 60 | run 11 (`4ee7902`, sign-off at `81206bb`), sign-off `clocks` | port skew 33.3 ps at SS against 46.9 (`u_ring.ring_out_data[165]_reg`); slew 49.8 ps at TT against 60 |
+| clock skew, insertion at TT | 40 ps, 300 ps (engineering targets) | 57.4 ps (miss), 291.4 ps after the tree | run 10 tree (`e22242c`; runs 11 and 12 keep it), `flow/scripts/clock_tt.tcl` | 46.4 ps (miss), 292.4 ps after the tree |
 | SLVT share | <= 35% | 0% (LVT only) | run 11 (`4ee7902`) final, `scripts/measure.tcl` | 0% |
 | clone loads | <= 24 | worst 18 over 653 copies | run 11 (`4ee7902`) final | worst 19 over 647 copies |
 | loop stage balance | worst slacks within 100 ps | 84 ps placed, 83 after the tree, 82 final (data pins, placement parasitics); 92.0 ps on sign-off's extracted timing at SS | run 11 (`4ee7902`; measured at `169ab7c`), `measure-place`, `measure-cts`, `measure-final` | 90 ps placed, 88 after the tree, 88 final |
 | loop depth | 8 registers | 8 | run 11 (`4ee7902`) final | 8 |
-| scan | ~16 chains, per clock | 16 (15 core_clk, 1 cfg_clk), 18,353 flops; shift test passes on the final netlist and fails on a cut chain | run 11 (`4ee7902`), `tests/scan` | 16 (15 core_clk, 1 cfg_clk), 14,854 flops; shift test passes on the final netlist and fails on a cut chain |
+| scan | ~16 chains, per clock | 16 (15 core_clk, 1 cfg_clk), 18,353 flops; shift test passes on the final netlist and fails on a cut chain | run 11 (`4ee7902`), `tests/scan` | 16 (15 core_clk, 1 cfg_clk), 14,854 flops; shift test passes on the placed netlist and fails on a cut chain |
 | function | bench, gate simulation, coverage, mutants | bench 16 of 16; gatesim 24 of 24 (synthesized and final); coverage 3 of 3; mutants 96.7% and 90% | run 11 (`4ee7902`, sign-off at `81206bb`), sign-off | bench 16 of 16; gatesim 24 of 24; coverage 3 of 3 (lines 99.6%, branches 97.9%); mutants 86.7% and 95.0% |
 | equivalence | final against synthesized; final against RTL | equiv 6 of 6; rtl 6 of 6 | run 11 (`4ee7902`, sign-off at `81206bb`), sign-off | equiv 6 of 6; rtl 7 of 7 |
 
@@ -111,14 +110,21 @@ that run's switching activity.
 
 ## Sign-off
 
-Release 1.1, run 13b (`signoff run signoff/phe_engine.toml -j 12 --out
-build/signoff/run13b` at `6240712`, both modes, every corner, not
-`--record`): `SIGNOFF FAIL`, 26 passed; failed `slack` (setup -10.6 ps at SS
-on `u_trial_caller.s1_factor[11]_reg` to `s2_pp1[23]_reg`, 2 endpoints),
-`electrical` (slew at SS, 6 pins at 387.7 ps against 320 in both modes,
-behind `u_trial_caller.rc_lane[8]` and `[9]`), `rebuilt` and `record` (the
-build against release 1.0's committed views and figures). `signoff/pending`
-lists the first two with their causes. `runs/run13.rst` gives the rest.
+Release 1.1, run 14 (`signoff run signoff/phe_engine.toml -j 12 --record`
+on the build of `71b2e5c`'s ECO, both modes, every corner): `SIGNOFF PASS`,
+29 passed; not applicable: frozen (nothing frozen), antenna (ASAP7 has no
+antenna rules), levels (flat), faults (none listed), record (written by this
+run). `runs/signoff.csv` holds its 19 figures and `views/` its views; the
+run's lines are in `runs/run14_excerpt.txt` and its record in
+`runs/run14.rst`. `signoff/pending` keeps two own rows for the job's missed
+engineering targets (`clock_skew`, `hold_handoff`); no sign-off item is
+pending.
+
+Own checks of run 14 (the step runner of `make signoff`): `judge-test`,
+`power-test`, `scan-test` (16 of 16 chains shifted, 1,221 cycles, and a cut
+chain fails), `xprop-test`, `measure-floorplan` and `measure-place` pass;
+`measure-cts` and `measure-final` fail on the plan's clock skew alone (46.4
+ps against 40).
 
 Release 1.0:
 
@@ -174,7 +180,32 @@ round from run 9 (`u_bcast.gen_clone[0].cl_sel[1]` and
 `gen_clone[1].cl_sel[1]`); every later figure, the views and the final
 picture equal run 11's.
 
-Release 1.1 is not made (section Closed and open).
+Release 1.1 is the commit tagged `v1.1`. Its release run is one
+uninterrupted `make signoff` at 12 threads (`NUM_THREADS=12`, sign-off at
+`-j 12`) of that commit from a fresh clone with an empty `build/`, which
+must reproduce run 14's record and views (`record`, `rebuilt`), and
+`signoff run signoff/phe_engine.toml --release` beside its sign-off step.
+The thread count is part of the build: detailed route and repair give other
+results at another count. The commit after the tag records the release run
+(`runs/runs.rst`). To build release 1.1:
+
+    git clone <repository> phe_engine && cd phe_engine
+    git checkout v1.1
+    NUM_THREADS=12 make signoff     # about 2 h 15 min at 12 threads
+    signoff run signoff/phe_engine.toml --release
+
+Run 14, the deciding run, ran in a checkout whose earlier stages came from
+run 13 by hash (synthesis and floorplan of `cf03489`); its ECO ran twice on
+one routed database (`cc3cab3`, then `71b2e5c`), and finish, views and
+sign-off once after the second. The ECO of `71b2e5c` wrote its database and
+summary and then exited with status 1: a comment of `eco.tcl` was edited in
+place while the stage ran (and put back a minute later), and OpenSTA's
+`include_file`, which reads a script as it runs it, read the edited file's
+last 181 bytes past the old end and stopped on the fragment
+(`runs/run14.rst`, section Second ECO). The stage's inputs were unchanged,
+so `make finish` went on from its database. The release commit carries that
+comment edit; the flow from it keeps each stage's terminal output in
+`build/flow/logs/<stage>.out`.
 
 ## Build and test
 
@@ -236,8 +267,7 @@ default the build's placed DEF; it is no stage's input).
 ## Hand-off
 
 Built by `make signoff` from the final database; the committed copies in
-`views/` are release 1.0's (run 11), and stay so until a release 1.1 run
-passes sign-off. `build/flow/results/6_final.gds` (GDS, streamed with the platform's layer
+`views/` are release 1.1's (run 14). `build/flow/results/6_final.gds` (GDS, streamed with the platform's layer
 map), `build/flow/views/` (`phe_engine.lef` abstract, `phe_engine.v` netlist,
 `phe_engine.spef`, `phe_engine_{func,shift}.sdc`, `phe_engine_{ss,tt,ff}.lib`), the RTL,
 the reference model, the bench and the flow. `views/` holds committed copies
@@ -265,47 +295,50 @@ was not checked at the top level.
 
 ## Closed and open
 
-Release 1.1 (runs 13 and 13b unless named):
+Release 1.1 (run 14 unless named):
 
+- Closed: `SIGNOFF PASS` on run 14 (29 passed), recorded with its views;
+  the locked limits and the locked bench unchanged (`signoff lock` 3 of 3).
 - Closed: the recovered RTL at full size, bit for bit the function of 1.0
   (locked bench 16 of 16; `core-test` compares 13 stimulus sets from two
   power-up states with release 1.0 port by port, 0 mismatches); 14,854 scan
-  flip-flops (target 15,000); cell area 12,971.4 um2 (13,240); power 50.14
-  mW (64.0), logic power 40.67 mW (43.1), macro power 9.47 mW with each macro
+  flip-flops (target 15,000); cell area 12,984.4 um2 (13,240); power 50.24
+  mW (64.0), logic power 40.78 mW (43.1), macro power 9.47 mW with each macro
   clock pin gated by its port's access; the outline at 54% (die 27,373.7
-  um2); hold +6.5 ps at FF and +25.7 ps at SS in both modes (6); loop stage
-  balance 90 ps placed, 88 after the tree and final; loop depth 8; clone
-  loads 19; lane guides that converge (not used: about -100 ps of setup);
-  coverage and mutants on the freeze's RTL pass (survivors below).
-- Open: setup at SS, -10.6 ps on two `trial_caller` product paths
-  (`phe_engine:slack:setup/func/SS`). Their launch and capture registers sit
-  under the late and the early level-3 trunk branches of the ungated tree:
-  every tree buffer is a `BUFx12`, and the gate taps and macro gates load
-  the trunk nets unevenly (469.3 against 367.3 ps of clock at SS on global
-  route). Run 13's ECO reached -0.6 ps before it stopped on an overlap; run
-  13b's fallback, which legalizes with every cell free, lost 11 ps.
-- Open: slew at SS on 6 pins behind `u_trial_caller.rc_lane[8]` and `[9]`
-  (387.7 ps against 320; `phe_engine:electrical:slew/*/SS`): no stage after
-  global route repairs design rules.
-- Open: clock skew 61.7 ps against the plan's 40 ps (`clock_skew`); trial
-  B1 (far taps) reached 46.4 ps on the tree alone and is in the flow from
-  `bc1d8e7`; trial B2 43.4 ps was not kept.
-- Open: release 1.1 is not made. No 1.1 run passed, so `runs/signoff.csv`,
-  `views/` and the integration figures stay release 1.0's, and no
-  fresh-clone release run of 1.1 was made. The flow after run 13b carries
-  the far taps and the macro clock gates on leaf nets (the latter takes the
-  worst clock-pin slew after the tree from 65.9 to 48.4 ps); no full run has
-  used them.
-- Mutants of the 1.1 RTL that survive the locked bench (sign-off `mutants` on
-  the freeze's RTL: 86.7% of 30, control 95.0% of 20), each caught by a unit
-  bench: RSM1's `read_done` stuck at 1 (`tests/front`, memory bench), a
-  square row select stuck at 1, a carry bit of bin 0's `q` add stuck at 1 and
-  bin 3's tie parity with `p6[0]` stuck at 0 (`tests/lane`, its `slots`
-  case), and lane 1's `busy` stuck at 1 in its clock-gate enable
-  (`tests/lane`, the idle gated-clock check).
+  um2); loop stage balance 90 ps placed, 88 after the tree and final; loop
+  depth 8; clone loads 19; lane guides that converge (not used: about -100
+  ps of setup); coverage and mutants pass (survivors below).
+- Closed: run 13b's setup miss (-10.6 ps) and slew misses (6 pins): run 14's
+  tree (far taps, macro clock gates on leaf nets) and an ECO with a
+  design-rule round, neighbours-only release on a failed locked
+  legalization and the best round kept close setup at +17.5 ps at SS with no
+  slew or capacitance miss.
+- Open: hold at SS +4.9 ps against the job's 6 ps (`hold_handoff`), on the
+  `scan_in[7]` port path; FF +7.2 ps; between registers +28.2 ps at SS and
+  +9.3 ps at FF. The ECO times port budgets from a reference pin chosen over
+  SS and FF together, sign-off from one chosen at each corner alone, and
+  read the path 2.2 ps better than sign-off.
+- Open: clock skew 46.4 ps against the plan's 40 ps (`clock_skew`; run 13:
+  61.7 ps, release 1.0: 57.4 ps).
+- Open: the tree and global route stages read the SDC before any parasitics,
+  so their port budgets count from a reference pin chosen without wires (run
+  14's first ECO, which did the same, read a `scan_in` hold path 14.5 ps
+  better than sign-off). Only the ECO reads the SDC after extraction.
+- Open: an incremental ECO round (only the touched nets rerouted) stopped the
+  detailed router with signal 11 on run 13's routed database, so every round
+  reroutes every signal net.
+- Mutants of the 1.1 RTL that survive the locked bench (sign-off `mutants`:
+  86.7% of 30, control 95.0% of 20), each caught by a unit bench: RSM1's
+  `read_done` stuck at 1 (`tests/front`, memory bench), a square row select
+  stuck at 1, a carry bit of bin 0's `q` add stuck at 1 and bin 3's tie
+  parity with `p6[0]` stuck at 0 (`tests/lane`, its `slots` case), and lane
+  1's `busy` stuck at 1 in its clock-gate enable (`tests/lane`, the idle
+  gated-clock check).
 - Release 1.0's surviving mutant in `grid_ctrl`'s second queue entry is
   gone in 1.1: the entry is removed, and the assertion `a_queue` stands for
   it.
+- Two register cuts that came after the freeze (16 flip-flops in `bcast`, a
+  `trial_caller` clear condition) are not in 1.1.
 
 Release 1.0 (run 11 unless named):
 
