@@ -113,8 +113,8 @@ Release 1.1 review
 
 The area and power recovery of release 1.1 was reviewed before the work. Each
 row gives the failing case found in the draft of the job, the fix, and the
-test or run that covers it. Release 1.1 is not made yet; the results below
-name the run and what was not run.
+test or run that covers it. The results below name the run; release 1.1's
+release run is recorded in the run table.
 
 =====  ==================================================  ========  ==================================================  ==================================================  ======
 ID     failing case                                        severity  fix                                                 test or run                                         result
@@ -148,8 +148,9 @@ in the run table):
   specification, section Pipeline).
 - J2: run 14 is recorded with ``--record`` (``SIGNOFF PASS``, 29 passed) and
   its views are committed; its sign-off passes ``rebuilt`` 6 of 6 against
-  them. The release run from a fresh clone compares ``record`` and
-  ``rebuilt`` with these.
+  them. Run 15, the release run of ``82d3e4b`` from a fresh clone, passes
+  ``record`` 21 of 21 and ``rebuilt`` 6 of 6 against them, in its sign-off
+  step and with ``--release``.
 - J3: the bench is unchanged (``signoff lock`` passes). Sign-off ``coverage``
   (3 of 3) and ``mutants`` (86.7% of 30, control 95.0% of 20) pass on the
   freeze's RTL in run 14; each of the five survivors is listed in the README

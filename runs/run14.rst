@@ -178,3 +178,16 @@ clock skew alone.
 .. image:: run14_final.png
    :width: 320
    :alt: final layout of run 14
+
+Run 15: the release run
+-----------------------
+
+Run 15 is one uninterrupted ``make signoff`` of ``82d3e4b`` (the release
+commit, tag ``v1.1``) from a fresh clone with an empty ``build/`` at 12
+threads, 6,960 s, with ``signoff run --release`` beside its sign-off step.
+Every stage summary equals run 14's, the ECO exits 0, and the six views
+equal the committed ones byte for byte. The sign-off step and ``--release``
+both give ``SIGNOFF PASS``, 29 passed, ``record`` 21 of 21, ``rebuilt`` 6 of
+6; ``lock`` is not applicable in that clone's folder, and passes 3 of 3 in a
+second clone of the same commit beside the lock. ``runs/run14_excerpt.txt``
+holds the lines.

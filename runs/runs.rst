@@ -52,6 +52,7 @@ run  commit   stage        WNS       TNS     hold       overflow  DRC        cel
 14   a71d0c2  global rt.   -16.5     -112.3  met SS/FF  0         not run    --          541 repair cells
 14   cc3cab3  ECO, final   +8.6      0       +2.3 SS    0         0 router   90,816      2 rounds, 111 nets; SIGNOFF FAIL: pending rows, rebuilt
 14   71b2e5c  ECO, final   +17.5     0       +4.9 SS    0         0 router   90,839      2 rounds, 185 nets; 12,984 um2; SIGNOFF PASS, recorded
+15   82d3e4b  all, final   +17.5     0       +4.9 SS    0         0 router   90,839      fresh clone, release 1.1 (tag v1.1); SIGNOFF PASS, --release PASS
 ===  =======  ===========  ========  ======  =========  ========  =========  ==========  =======================================
 
 Runs 1 and 3 carry the trial caller's recall fault (``run3.rst``); their

@@ -12,10 +12,11 @@ notes.
 
 <img src="runs/run14_final.png" width="320" alt="final layout, run 14: macros, M2-M7 wires, M8-M9 straps">
 
-**Status: release 1.1 is signed off on its deciding run (run 14, `SIGNOFF
-PASS`, 29 passed, recorded with `--record`); its release run from a fresh
-clone is the section Release. Release 1.0 (`169ab7c`, tag `v1.0`) stays
-signed off and buildable.** Release 1.1 recovers area and power with the
+**Status: release 1.1 (`82d3e4b`, tag `v1.1`) is signed off: its release
+run, one uninterrupted `make signoff` of that commit from a fresh clone with
+an empty `build/`, gives `SIGNOFF PASS` (29 passed, `record` 21 of 21,
+`rebuilt` 6 of 6), and `signoff run --release` beside it `SIGNOFF PASS`.
+Release 1.0 (`169ab7c`, tag `v1.0`) stays signed off and buildable.** Release 1.1 recovers area and power with the
 function of 1.0 bit for bit: 14,854 scan flip-flops against 18,353,
 12,984.4 um2 of cells against 14,392.8, 50.24 mW against 80.11 on the same
 workload, a die of 27,373.7 um2 against 29,894.9. Two of the job's
@@ -206,6 +207,25 @@ last 181 bytes past the old end and stopped on the fragment
 so `make finish` went on from its database. The release commit carries that
 comment edit; the flow from it keeps each stage's terminal output in
 `build/flow/logs/<stage>.out`.
+
+Run 15 is that release run: `git clone` of the repository into
+`/var/cache/phe_engine/rel14`, `git checkout 82d3e4b`, `build/` a link to an
+empty folder, `NUM_THREADS=12 make signoff` (12:50 to 14:46 UTC, 6,960 s),
+and `signoff run signoff/phe_engine.toml -j 6 --release --out
+build/signoff/release` started beside the sign-off step. Every stage summary
+equals run 14's (the ECO: 2 rounds, 185 nets, setup +17.5 ps, hold +7.1 ps;
+the ECO exited 0), and the six views equal the committed ones byte for byte.
+
+| command (run 15, `82d3e4b`) | result |
+|---|---|
+| `make signoff`, step runner | `9 passed, 2 failed`: `measure-cts` and `measure-final` fail the plan's clock skew target alone (46.4 ps against 40) |
+| the same, sign-off step (`signoff run signoff/phe_engine.toml -j 12`) | `SIGNOFF PASS`, 29 passed (`record` 21 of 21, `rebuilt` 6 of 6); not applicable: lock, frozen, antenna, levels, faults |
+| `signoff run signoff/phe_engine.toml -j 6 --release --out build/signoff/release` | `SIGNOFF PASS`, 29 passed (`record` 21 of 21, `rebuilt` 6 of 6); not applicable: lock, frozen, antenna, levels, faults |
+| `signoff run signoff/phe_engine.toml --only lock` in a clone of `82d3e4b` beside the lock | `PASS lock 3 of 3` |
+
+The clone of run 15 lies where the sign-off command finds no lock to
+compare (`lock` not applicable there); the lock check on a second clone of
+the same commit passes.
 
 ## Build and test
 
