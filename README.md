@@ -261,6 +261,9 @@ A fresh clone of `db67d97` (release 1.1's RTL and flow) with an empty HOME
 and an empty build folder passed `.ci/run` in 989 s (`8 passed, 0 failed`,
 `power-test` included); the commits after it change documents, pending
 rows and the step runner's count after a halt.
+A fresh clone of `b9bf69f` (release 1.1 and its release record) with an
+empty HOME and an empty build folder passed `.ci/run` in 885 s (`8 passed,
+0 failed`; flow 769 s, function checks 408 s beside it).
 
 CI leaves out repair and legalization (`make place`) and every stage after
 them, so it judges no legal placement, placed timing, slew or capacitance,
