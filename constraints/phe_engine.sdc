@@ -16,9 +16,18 @@ if {$mode ni {func shift}} {
 }
 set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 
+# Functional core_clk period from design.json, its one source
+set design_fh [open design.json]
+set design_text [read $design_fh]
+close $design_fh
+if {![regexp {"port":\s*"core_clk",\s*"period_ns":\s*([0-9.]+)} $design_text -> core_period_ns]} {
+  error "phe_engine.sdc: no core_clk period_ns in design.json"
+}
+set func_core_period [expr {round($core_period_ns * 1000.0)}]
+
 # Clocks
 if {$mode eq "func"} {
-  set core_period 938
+  set core_period $func_core_period
   set cfg_period 5000
 } else {
   set core_period 10000
@@ -193,9 +202,9 @@ if {$mode eq "func"} {
 # test input and holds it steady while the chains shift: it bypasses the
 # synchronizers and reaches the reset nets, and through them ws_tready, so it
 # takes the shift port budget of every port (3 ns on core_clk). The
-# functional bound would leave 938 - 3000 ps for rst_n to ws_tready.
+# functional bound would leave one period less 3000 ps for rst_n to ws_tready.
 if {$mode eq "func"} {
-  set_max_delay -ignore_clock_latency 938 -from [get_ports rst_n]
+  set_max_delay -ignore_clock_latency $func_core_period -from [get_ports rst_n]
   set_false_path -hold -from [get_ports rst_n]
 } else {
   set_input_delay {*}$core_ref -max 3000 [get_ports rst_n]
@@ -228,11 +237,11 @@ foreach cell [get_fanin -to [all_registers -clock cfg_clk -data_pins] -startpoin
 
 # cfg_clk to core_clk: one core_clk period, less than the synchronizer's two
 # cycles, so the held set has settled when the synchronized toggle loads it
-set_max_delay -ignore_clock_latency 938 -from [all_registers -clock cfg_clk] -to $core_capture
+set_max_delay -ignore_clock_latency $func_core_period -from [all_registers -clock cfg_clk] -to $core_capture
 # cfg_clk to core_clk: the capture is asynchronous, so hold has no meaning
 set_false_path -hold -from [all_registers -clock cfg_clk] -to $core_capture
 # core_clk to cfg_clk: the same bound for the acknowledge, the status toggle
 # and the held status snapshot
-set_max_delay -ignore_clock_latency 938 -from $core_launch -to [all_registers -clock cfg_clk]
+set_max_delay -ignore_clock_latency $func_core_period -from $core_launch -to [all_registers -clock cfg_clk]
 # core_clk to cfg_clk: the capture is asynchronous, so hold has no meaning
 set_false_path -hold -from $core_launch -to [all_registers -clock cfg_clk]

@@ -4,12 +4,15 @@ integration notes' abutment counts, ring margin and port timing, and writes
 them as an RST file (doc/integration_figures.rst)."""
 
 import argparse
+import json
 import os
 import re
 import sys
 
-# Clock periods of the block's constraints, mode func
-CYCLE_PS = {"core_clk": 938.0, "cfg_clk": 5000.0}
+# Clock periods of mode func, from design.json (the constraints read the same)
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+with open(os.path.join(ROOT, "design.json")) as fh:
+    CYCLE_PS = {clock["port"]: 1000.0 * clock["period_ns"] for clock in json.load(fh)["clocks"]}
 
 # The top's own uncertainty on core_clk, as in the block's sign-off
 SETUP_UNCERTAINTY_PS = 28.0

@@ -105,9 +105,9 @@ foreach lib $liberty_files {
 # ABC's default liberty script ignores -D and rebuilds wide adders as
 # ripple chains (a 30-bit add: 551 ps). The classic mapper with a delay
 # target keeps prefix adders (336 ps) at about a third more cells on them.
-# The target leaves room for clock-to-output, setup, uncertainty, 5% derate
-# and placed wires inside the 938 ps period.
-set abc_target_ps $::env(ABC_TARGET_PS)
+# The margin leaves room for clock-to-output, setup, uncertainty, 5% derate
+# and placed wires inside the period.
+set abc_target_ps [expr {$clock_ps - $::env(ABC_MARGIN_PS)}]
 set abc_script "+strash;dch;map -D $abc_target_ps;buffer -p;upsize -D $abc_target_ps;dnsize -D $abc_target_ps"
 abc {*}$abc_liberty {*}$dont_use -constr $constraints -D $abc_target_ps -script $abc_script
 opt_clean -purge
