@@ -34,6 +34,9 @@ ECO_SETUP_MARGIN_PS ?= 15
 # run 10) and the extraction gap (3 ps); the hold guard covers the loads' new wires on top of the hold margin,
 # and the round's hold repair follows. Run 10's hold8016 leaves 12.5 ps at FF (46.3 less 33.8) against 10
 ECO_RECOVER_SETUP_PS ?= 25
+# Port hold allowance of the timing ECO, ps: each -min port budget is read this much tighter than sign-off's,
+# which takes its reference pin at each corner alone (run 14: 2.2 ps apart on scan_in[7] at SS)
+ECO_PORT_HOLD_PS ?= 4
 ECO_RECOVER_HOLD_GUARD_PS ?= 5
 # Fill: the platform's filler and decap cells in the flops' Vt
 FILL_CELLS := $(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(subst VT,,$(firstword $(SYNTH_VT))))
@@ -44,22 +47,22 @@ VIEW_CORNERS ?= ss tt ff
 # Extraction rules of the platform
 RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 
-export HANDOFF_HOLD_PS HOLD_MARGIN_PS SHIFT_HOLD_MARGIN_PS ECO_ROUNDS ECO_HOLD_MARGIN_PS ECO_SETUP_MARGIN_PS ECO_RECOVER_SETUP_PS ECO_RECOVER_HOLD_GUARD_PS ROUTING_LAYERS GRT_ADJUSTMENTS GRT_REPAIR DRT_END_ITERATION FILL_CELLS GDS_ALLOW_EMPTY RCX_RULES
+export ECO_PORT_HOLD_PS HANDOFF_HOLD_PS HOLD_MARGIN_PS SHIFT_HOLD_MARGIN_PS ECO_ROUNDS ECO_HOLD_MARGIN_PS ECO_SETUP_MARGIN_PS ECO_RECOVER_SETUP_PS ECO_RECOVER_HOLD_GUARD_PS ROUTING_LAYERS GRT_ADJUSTMENTS GRT_REPAIR DRT_END_ITERATION FILL_CELLS GDS_ALLOW_EMPTY RCX_RULES
 
 VIEWS   := $(FLOW_DIR)/views
 OBJECTS := $(FLOW_DIR)/objects
 
-CTS_SETTINGS   := $(HOLD_MARGIN_PS) $(SHIFT_HOLD_MARGIN_PS) $(DONT_USE_CELLS)
-GRT_SETTINGS   := $(ROUTING_LAYERS) $(GRT_ADJUSTMENTS) $(GRT_REPAIR) $(HOLD_MARGIN_PS) $(SHIFT_HOLD_MARGIN_PS)
+CTS_SETTINGS   := $(VT_HOLD_GUARD_PS) $(HOLD_MARGIN_PS) $(SHIFT_HOLD_MARGIN_PS) $(DONT_USE_CELLS)
+GRT_SETTINGS   := $(VT_HOLD_GUARD_PS) $(ROUTING_LAYERS) $(GRT_ADJUSTMENTS) $(GRT_REPAIR) $(HOLD_MARGIN_PS) $(SHIFT_HOLD_MARGIN_PS)
 ROUTE_SETTINGS := $(ROUTING_LAYERS) $(DRT_END_ITERATION) $(FILL_CELLS)
-ECO_SETTINGS := $(ROUTE_SETTINGS) $(GRT_ADJUSTMENTS) $(HANDOFF_HOLD_PS) $(ECO_HOLD_MARGIN_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_RECOVER_SETUP_PS) $(ECO_RECOVER_HOLD_GUARD_PS) $(ECO_ROUNDS) $(RCX_RULES) $(DONT_USE_CELLS)
+ECO_SETTINGS := $(ECO_PORT_HOLD_PS) $(VT_HOLD_GUARD_PS) $(ROUTE_SETTINGS) $(GRT_ADJUSTMENTS) $(HANDOFF_HOLD_PS) $(ECO_HOLD_MARGIN_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_RECOVER_SETUP_PS) $(ECO_RECOVER_HOLD_GUARD_PS) $(ECO_ROUNDS) $(RCX_RULES) $(DONT_USE_CELLS)
 FINISH_SETTINGS := $(GDS_ALLOW_EMPTY) $(RCX_RULES)
 VIEWS_SETTINGS := $(VIEW_CORNERS) $(RCX_RULES)
 
-# Cell GDS in the flops' Vt, and LEFs for the KLayout technology
-GDS_FILES := $(foreach vt,$(SYNTH_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
+# Cell GDS of both flavours, and LEFs for the KLayout technology
+GDS_FILES := $(foreach vt,$(SYNTH_VT) $(REPAIR_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
 KLAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-  $(foreach vt,$(SYNTH_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
+  $(foreach vt,$(SYNTH_VT) $(REPAIR_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
   $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
 # Runs the OpenROAD session of a stage; $(1) log name, $(2) script. The last log of the stage is kept as

@@ -11,8 +11,13 @@ NUM_THREADS ?= 12
 
 # Design settings
 LANES ?= 3
-# LVT first: it gives the flops and clock buffers; SLVT only on failing paths later
+# Synthesis maps to LVT alone: it gives every flop, clock and hold cell
 SYNTH_VT ?= LVT
+# Second flavour for setup repair after synthesis (implementation plan, Vt by slack); its combinational cells
+# only, barred outside setup repair
+REPAIR_VT ?= SLVT
+# Hold slack at SS or FF, ps, under which a path's cells stay in their flavour during setup repair
+VT_HOLD_GUARD_PS ?= 20
 MACRO_MASTERS := fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64
 # Platform's list plus DFFHQx4, which has no scan twin
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
@@ -22,8 +27,10 @@ BUFFER_CELL_AND_PORTS := BUFx2_ASAP7_75t_L A Y
 ABC_DRIVER_CELL := BUFx2_ASAP7_75t_L
 # Four BUFx2 inputs
 ABC_LOAD_FF := 3.898
-# ABC's delay target: design.json's core_clk period less this margin (238 ps: 700 at 938, 595 at 833)
-ABC_MARGIN_PS ?= 238
+# ABC's delay target: design.json's core_clk period less this margin, 495 ps at 833. ABC times no wires
+# and no clock skew: at 595 ps, trial_caller's 16x7 products still came out about 830 ps deep at SS after
+# routing, and 495 costs 46 um2 more in synthesis (implementation plan, Synthesis target)
+ABC_MARGIN_PS ?= 338
 
 # Floorplan settings
 # Starting utilization: scan-swapped cells and macros over the core; with a fixed outline (below) it is
@@ -58,7 +65,7 @@ RTL_INCLUDES := $(foreach dir,$(shell jq -r '(.inc // [])[]' $(DESIGN_JSON) 2>/d
 YOSYS    ?= yosys
 OPENROAD ?= openroad
 
-export FLOW_DIR DESIGN_JSON PLATFORM_DIR NUM_THREADS LANES SYNTH_VT MACRO_MASTERS DONT_USE_CELLS
+export FLOW_DIR DESIGN_JSON PLATFORM_DIR NUM_THREADS LANES SYNTH_VT REPAIR_VT VT_HOLD_GUARD_PS MACRO_MASTERS DONT_USE_CELLS
 export ABC_MARGIN_PS TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT BUFFER_CELL_AND_PORTS ABC_DRIVER_CELL ABC_LOAD_FF
 export CORE_UTILIZATION CORE_ASPECT CORE_SITES CORE_ROWS SCAN_CHAINS SYNC_FIRST_STAGES LANE_GUIDES LANE_PATTERN SDC_FILE
 
@@ -69,7 +76,7 @@ STAMPS  := $(FLOW_DIR)/stamps
 
 # Settings text that enters each stage's hash
 SYNTH_SETTINGS     := $(LANES) $(SYNTH_VT) $(ABC_MARGIN_PS) $(MACRO_MASTERS) $(DONT_USE_CELLS) $(ABC_LOAD_FF) $(ABC_DRIVER_CELL)
-FLOORPLAN_SETTINGS := $(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_SITES) $(CORE_ROWS) $(MACRO_MASTERS) $(SYNC_FIRST_STAGES)
+FLOORPLAN_SETTINGS := $(REPAIR_VT) $(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_SITES) $(CORE_ROWS) $(MACRO_MASTERS) $(SYNC_FIRST_STAGES)
 GLOBAL_PLACE_SETTINGS := $(SCAN_CHAINS) $(LANE_GUIDES) $(LANE_PATTERN) $(LANES) $(TIEHI_CELL_AND_PORT) $(TIELO_CELL_AND_PORT)
 
 # Stage hash: rewrite the sum only when it differs, so its date moves only then
@@ -83,7 +90,7 @@ endef
 # Layout picture
 IMAGE_PIXELS := 800
 LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-  $(foreach vt,$(SYNTH_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
+  $(foreach vt,$(SYNTH_VT) $(REPAIR_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
   $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit

@@ -8,7 +8,7 @@ file mkdir $reports
 
 # Physical views
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt $::env(SYNTH_VT) {
+foreach vt [concat $::env(SYNTH_VT) $::env(REPAIR_VT)] {
   set tag [string map {VT ""} $vt]
   read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
 }
@@ -30,9 +30,95 @@ foreach corner $::be_corners {
       read_liberty -corner $corner $lib
     }
   }
+  foreach vt $::env(REPAIR_VT) {
+    foreach {family date} $lib_families {
+      if {$family eq "SEQ"} continue
+      read_liberty -corner $corner [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${tag}_nldm_${date}.lib*]
+    }
+  }
   foreach macro $::env(MACRO_MASTERS) {
     read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
   }
+}
+
+# Flavour of synthesis: flops, clock and hold cells
+set ::synth_tag [string map {VT ""} [lindex $::env(SYNTH_VT) 0]]
+
+# Repair flavour: barred but in setup repair
+proc repair_vt_cells {} {
+  set cells {}
+  foreach vt $::env(REPAIR_VT) {
+    foreach cell [get_lib_cells *_ASAP7_75t_[string map {VT ""} $vt]] {
+      set name [get_name $cell]
+      set barred 0
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $name]} {
+          set barred 1
+          break
+        }
+      }
+      if {!$barred} {
+        lappend cells $cell
+      }
+    }
+  }
+  return $cells
+}
+# set_dont_use needs a linked design
+proc bar_repair_vt {} {
+  foreach vt $::env(REPAIR_VT) {
+    set_dont_use [get_lib_cells *_ASAP7_75t_[string map {VT ""} $vt]]
+  }
+}
+
+# Data-path cells of hold paths under the guard at a loaded corner, timed in the current mode. A path lists
+# its pins from the endpoint back to the clock port: its data part follows the launch register or macro.
+proc hold_critical_insts {guard_ps} {
+  set insts [dict create]
+  foreach corner $::be_corners {
+    set ends [find_timing_paths -path_delay min -scenes $corner -slack_max [expr {$guard_ps * 1e-12}] \
+      -group_path_count 1000000 -endpoint_path_count 1]
+    foreach end $ends {
+      set cells {}
+      foreach pin [lreverse [[$end path] pins]] {
+        if {[string first / [get_full_name $pin]] < 0} {
+          lappend cells {}
+        } else {
+          lappend cells [get_cells -of_objects $pin]
+        }
+      }
+      set launch -1
+      for {set i 0} {$i < [llength $cells] - 1} {incr i} {
+        set cell [lindex $cells $i]
+        if {$cell ne "" && [regexp {^(DFF|SDF|fake)} [get_property $cell ref_name]]} {
+          set launch $i
+          break
+        }
+      }
+      foreach cell [lrange $cells [expr {$launch + 1}] end-1] {
+        if {$cell eq "" || [regexp {^(DFF|SDF|fake)} [get_property $cell ref_name]]} continue
+        dict set insts [get_full_name $cell] $cell
+      }
+    }
+  }
+  return [dict values $insts]
+}
+
+# Setup repair with the repair flavour open: the cells of hold-critical paths are held as they are, so that
+# no faster cell shortens a path that hold repair has to lengthen again
+proc setup_repair {stage args} {
+  set held [hold_critical_insts $::env(VT_HOLD_GUARD_PS)]
+  if {[llength $held]} {
+    set_dont_touch $held
+  }
+  set open_cells [repair_vt_cells]
+  unset_dont_use $open_cells
+  repair_timing -setup {*}$args
+  set_dont_use $open_cells
+  if {[llength $held]} {
+    unset_dont_touch $held
+  }
+  puts "$stage: setup repair with $::env(REPAIR_VT) open, [llength $held] cells of hold paths under $::env(VT_HOLD_GUARD_PS) ps held"
 }
 
 # Reads a database and the functional SDC with the platform's wire RC
@@ -40,6 +126,7 @@ proc load_design {odb} {
   read_db $odb
   read_sdc $::env(SDC_FILE)
   source $::env(PLATFORM_DIR)/setRC.tcl
+  bar_repair_vt
 }
 
 # Test inputs under case analysis hide scan shift paths from repair: free them

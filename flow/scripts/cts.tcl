@@ -413,7 +413,7 @@ free_test_inputs
 buffer_ports -inputs -outputs
 repair_design
 restore_test_inputs
-repair_timing -setup -setup_margin 0
+setup_repair cts -setup_margin 0
 foreach corner $::be_corners {
   report_checks -scenes $corner -path_delay min -group_path_count 10 -sort_by_slack -digits 1 \
     > $reports/cts_hold_before_repair_$corner.rpt
@@ -421,7 +421,7 @@ foreach corner $::be_corners {
 puts [slack_line cts "before hold repair"]
 # Hold repair stops at its buffer limit (RSZ-0060): the database is written, with the misses reported.
 # The delay cells, barred with the other *xp* cells, serve hold repair alone: one replaces several buffers.
-set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
+set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_$::synth_tag]
 unset_dont_use $delay_cells
 hold_repair $hold_margin
 free_test_inputs

@@ -21,6 +21,7 @@ set ::clock_tree_built 1
 # The SDC is read after the first extraction (section Port budgets as sign-off reads them)
 read_db $results/5_2_route.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
+bar_repair_vt
 set block [ord::get_db_block]
 set start_time [clock seconds]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -196,10 +197,12 @@ proc reference_offsets {clock pin} {
 # The SDC's set_input_delay and set_output_delay end in sta::set_input_delay_cmd and set_output_delay_cmd with
 # {pin edge clock clock_edge reference source network side add delay}, delay in seconds: a -min budget with a
 # reference pin gets the delay less the offset. The wrappers stand only while the SDC is read
+# Run 14 still read scan_in[7] 2.2 ps better than sign-off after that, so every -min budget with a reference
+# pin also gives up ECO_PORT_HOLD_PS
 proc port_hold_delay {kind clock reference side delay} {
   if {$side ne "min" || $reference eq "NULL" || $clock eq "NULL"} { return $delay }
   lassign [reference_offsets [sta::get_name $clock] $reference] early late
-  expr {$delay - 1e-12 * ($kind eq "input" ? $early : $late)}
+  expr {$delay - 1e-12 * (($kind eq "input" ? $early : $late) + $::env(ECO_PORT_HOLD_PS))}
 }
 proc read_sdc_signoff_budgets {} {
   foreach kind {input output} {
@@ -398,11 +401,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   free_test_inputs
   repair_design -slew_margin $drv_slew_margin -cap_margin $drv_cap_margin
   restore_test_inputs
-  # Sizing, pin swaps and cloning only: rebuffering builds its trees from the global routes, which the
-  # routed wires no longer follow here (RSZ-0074 in run 7)
-  repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap,clone"
+  # Vt swaps, sizing, pin swaps and cloning only: rebuffering builds its trees from the global routes, which
+  # the routed wires no longer follow here (RSZ-0074 in run 7)
+  setup_repair eco -setup_margin $eco_setup_margin -sequence "vt_swap,sizeup,swap,clone"
   # The delay cells serve hold repair alone, as in the earlier stages
-  set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
+  set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_$::synth_tag]
   unset_dont_use $delay_cells
   repair_timing -hold -hold_margin $eco_hold_margin
   free_test_inputs

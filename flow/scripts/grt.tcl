@@ -53,9 +53,9 @@ if {$::env(GRT_REPAIR)} {
   free_test_inputs
   repair_design
   restore_test_inputs
-  repair_timing -setup -setup_margin 0
+  setup_repair grt -setup_margin 0
   # Delay cells for hold alone, as after the tree
-  set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
+  set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_$::synth_tag]
   unset_dont_use $delay_cells
   hold_repair $hold_margin
   free_test_inputs

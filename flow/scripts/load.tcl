@@ -7,7 +7,7 @@ file mkdir $reports
 
 # Physical views
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt $::env(SYNTH_VT) {
+foreach vt [concat $::env(SYNTH_VT) $::env(REPAIR_VT)] {
   set tag [string map {VT ""} $vt]
   read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
 }
@@ -21,14 +21,26 @@ foreach vt $::env(SYNTH_VT) {
     read_liberty $lib
   }
 }
+# Repair flavour: combinational cells only, barred here (no stage before the tree repairs setup)
+foreach vt $::env(REPAIR_VT) {
+  foreach family {AO INVBUF OA SIMPLE} {
+    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_SS_nldm_2*.lib*]
+  }
+}
 foreach macro $::env(MACRO_MASTERS) {
   read_liberty $platform/lib/NLDM/$macro.lib
+}
+proc bar_repair_vt {} {
+  foreach vt $::env(REPAIR_VT) {
+    set_dont_use [get_lib_cells *_ASAP7_75t_[string map {VT ""} $vt]]
+  }
 }
 
 proc load_design {odb} {
   read_db $odb
   read_sdc $::env(SDC_FILE)
   source $::env(PLATFORM_DIR)/setRC.tcl
+  bar_repair_vt
 }
 
 # Flop masters and their scan twins; SDFH has QN only, like DFFHQN
