@@ -1,6 +1,6 @@
 # phe_engine: block flow, project tests and sign-off
 #
-#   make ci          the landing test (README): model, judge, figures, sign-off function
+#   make ci          the landing test (README): model, judge, figures, power, Vt share, sign-off function
 #                    checks beside the flow through global placement, early
 #                    sign-off, floorplan and scan targets
 #   make signoff     every stage to GDS and views, the project's own scripts,
@@ -53,7 +53,7 @@ CI_SIGNOFF_CORES ?= 8
 
 ci:
 	NUM_THREADS=$(CI_FLOW_THREADS) SIGNOFF_CORES=$(CI_SIGNOFF_CORES) bash scripts/ci_steps.sh \
-	  model=model-test judge=judge-test figures=figures-test power=power-test --beside function=signoff-function \
+	  model=model-test judge=judge-test figures=figures-test power=power-test vt=vt-test --beside function=signoff-function \
 	  flow=global-place early=signoff-early targets=ci-targets
 
 # Whole sign-off, from a clean checkout: every stage, the own scripts, then the command
@@ -61,8 +61,9 @@ signoff-full: finish views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 
 signoff:
-	bash scripts/ci_steps.sh --halt finish=finish --halt views=views judge=judge-test power=power-test scan=scan-test xprop=xprop-test \
-	  floorplan=measure-floorplan place=measure-place cts=measure-cts final=measure-final \
+	bash scripts/ci_steps.sh --halt finish=finish --halt views=views judge=judge-test power=power-test vt=vt-test \
+	  scan=scan-test xprop=xprop-test floorplan=measure-floorplan place=measure-place cts=measure-cts final=measure-final \
+	  vt-share=vt-share \
 	  signoff=signoff-full
 
 # Placement picture by unit from a placed DEF; no stage reads it, so it is in no stage's hash

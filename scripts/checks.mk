@@ -7,7 +7,7 @@ MEASURE_RUN = MEASURE_ODB=$(1) MEASURE_OUT=$(MEASURE_DIR)/$(2).tsv MEASURE_STAGE
   $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit -log $(MEASURE_DIR)/$(2).log scripts/measure.tcl > /dev/null
 
 .PHONY: measure-floorplan measure-place measure-cts measure-final judge-test \
-  integration-figures figures-test power-test
+  integration-figures figures-test power-test vt-share vt-test
 
 measure-floorplan: $(RESULTS)/2_floorplan.odb
 	@mkdir -p $(MEASURE_DIR)
@@ -36,6 +36,16 @@ judge-test:
 # The power figures script matches hand-worked figures and fails on each bad input
 power-test:
 	bash tests/checks/power.sh
+
+# SLVT share of the final netlist by cells, area and leakage at TT. No prerequisite, so that a missing
+# netlist fails here and does not start the ECO stage.
+vt-share:
+	@mkdir -p $(REPORTS)
+	python3 scripts/vt_share.py $(RESULTS)/6_final.v --liberty $(PLATFORM_DIR)/lib/NLDM --report $(REPORTS)/vt_share.txt
+
+# The SLVT share script matches hand-worked figures and fails on each bad input
+vt-test:
+	bash tests/checks/vt_share.sh
 
 # Figures of the integration notes from the hand-off views: the committed
 # copies by default, or build/flow/views after a run, named by its run

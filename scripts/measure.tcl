@@ -18,6 +18,7 @@ set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set cell_area 0.0
 set std_cells 0
 set slvt_cells 0
+set slvt_area 0.0
 set scan_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -34,6 +35,7 @@ foreach inst [$block getInsts] {
   incr std_cells
   if {[string match *_ASAP7_75t_SL $name]} {
     incr slvt_cells
+    set slvt_area [expr {$slvt_area + $area}]
   }
   # every flip-flop is a scan flop once scan_swap.tcl has run; a plain one counts too
   if {[regexp {^(SDF|DFF)} $name]} {
@@ -43,6 +45,7 @@ foreach inst [$block getInsts] {
 puts $fh "start_util_pct\t[format %.2f [expr {100.0 * $cell_area / $core_area}]]"
 puts $fh "std_cells\t$std_cells"
 puts $fh "slvt_cells\t$slvt_cells"
+puts $fh "slvt_area_um2\t[format %.3f $slvt_area]"
 puts $fh "scan_flops\t$scan_flops"
 
 # Pin sides: each port's edge, and ring bit heights on both edges

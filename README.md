@@ -239,8 +239,9 @@ which may be a link to a cache folder.
     make signoff     # every stage to GDS and views, own checks, whole sign-off
 
 `make ci` runs the model's unit tests, the target judge's self-test, the
-integration figures' self-test (`make figures-test`) and the power figures'
-self-test (`make power-test`), then
+integration figures' self-test (`make figures-test`), the power figures'
+self-test (`make power-test`) and the SLVT share script's self-test
+(`make vt-test`), then
 `signoff run --only lock,design,bench,coverage,mutants` beside the flow
 through global placement (`make global-place`: synthesis, floorplan, global
 placement, scan stitching and the tie-cell split). On the globally placed
