@@ -153,8 +153,8 @@ in the run table):
   step and with ``--release``.
 - J3: the bench is unchanged (``signoff lock`` passes). Sign-off ``coverage``
   (3 of 3) and ``mutants`` (86.7% of 30, control 95.0% of 20) pass on the
-  freeze's RTL in run 14; each of the five survivors is listed in the README
-  with the unit bench that catches it.
+  freeze's RTL in run 14. Each of the five survivors is listed in the release
+  record (section Release 1.1) with the unit bench that catches it.
 - J4: CI's floorplan targets pass on the freeze's netlist and outline
   (``make ci-targets``: floorplan 4 of 4 at 54.0%, scan 2 of 2), and the flow
   sized the outline from area on every landing before the freeze.

@@ -1,11 +1,13 @@
 phe_engine implementation plan
 ==============================
 
-This is the physical plan of ``phe_engine``: how big the block is, where its
-macros, pins and units sit, how it is powered and clocked, and how its timing
-budget is split. The function, formats, registers and clock gates are in the
-block specification. Figures here come from run 13 (release 1.1) unless another run is named;
-the targets and what each run measured are in the README's table.
+``phe_engine`` is one flat ASAP7 block. Wells enter at the west edge and
+results leave at the east edge. The five SRAM macros form an L, a column near
+the west edge and two macros on the south edge, and the three lanes take most
+of the core east of the column. The function, formats, registers and clock
+gates are in the block specification. Figures here come from run 13 (release
+1.1) unless another run is named, and the README sets the targets against the
+measured figures.
 
 Size
 ----
@@ -166,9 +168,9 @@ The picture is the flow's placement of the 1.1 RTL freeze on its outline
 (run 13's ``3_place.def``), drawn by ``make unit-image``; the script also
 prints, for each unit, the box that holds the middle 80% of its cells. Below,
 x counts from the west edge and y from the south edge, in um.
-``runs/trials_1_1.rst`` holds the guided placements and their figures; the
-pictures of release 1.0 are ``runs/run7_place_units.png`` and
-``runs/run6_place_units.png``.
+The release 1.1 trials record (section Lane placement regions) holds the
+guided placements and their figures. The pictures of release 1.0 are
+``runs/run7_place_units.png`` and ``runs/run6_place_units.png``.
 
 Wells enter at the west edge, and the flow runs west to east but for
 ``key_norm``. ``ws_if`` lies in the west strip at the ``ws_`` pins (x 2 to 10,
@@ -328,20 +330,20 @@ register shared no clock path. Each macro clock pin sits behind a clock gate
 of its own in its wrapper (release 1.1), opened by that port's access, so the
 pin pulses only in a cycle that reads or writes it. The macro gates' clock
 pins are taken off the net while the tree is built; after it, each gate joins
-the leaf net of the ungated register nearest its macro pin, and drives its
-pin through a ``BUFx12`` of its own (an ``ICGx1`` alone gives about 200 ps of
-slew into the pin's 25 fF). Run 13 fed the gates from the net above that
-leaf, and four gates by the south macros on one trunk net gave ``u_rsm0``'s
-gate 65.9 ps of clock-pin slew at TT after the tree; on the leaf nets the
-worst clock-pin slew after the tree is 48.4 ps (a tree-stage trial,
-``runs/run13.rst``). The leaf buffers of the
-wrappers' output-register gates move onto their registers. Hung on a register
-leaf net, a macro's pins raised that leaf's clock-pin slew to 81.2 ps at TT in
-run 6 (limit 60 ps). The block specification (section Clocks, resets and
-modes) lists the clock gates; synthesis maps each to one ``ICGx1``.
-``cfg_clk`` has its own small tree for ``ctl_regs`` and its side of the
-crossings. Engineering targets at TT: skew 40 ps, insertion delay 300 ps,
-measured by ``scripts/measure.tcl``.
+the leaf net of the ungated register nearest its macro pin, and drives its pin
+through a ``BUFx12`` of its own (an ``ICGx1`` alone gives about 200 ps of slew
+into the pin's 25 fF). Run 13 fed the gates from the net above that leaf, and
+four gates by the south macros on one trunk net gave ``u_rsm0``'s gate 65.9 ps
+of clock-pin slew at TT after the tree; on the leaf nets the worst clock-pin
+slew after the tree is 48.4 ps (a tree-stage trial in run 13's record, section
+Clock tree trials for the next run). The leaf buffers of the wrappers'
+output-register gates move onto their registers. Hung on a register leaf net,
+a macro's pins raised that leaf's clock-pin slew to 81.2 ps at TT in run 6
+(limit 60 ps). The block specification (section Clocks, resets and modes)
+lists the clock gates; synthesis maps each to one ``ICGx1``. ``cfg_clk`` has
+its own small tree for ``ctl_regs`` and its side of the crossings. Engineering
+targets at TT: skew 40 ps, insertion delay 300 ps, measured by
+``scripts/measure.tcl``.
 
 A gate's registers arrive later than the ungated ones by the gate and its own
 subtree (a lane's 4,500 registers sit 235 ps behind their gate at SS). After
@@ -404,31 +406,34 @@ a 5 ps guard at SS and FF: arrivals move between the tree and the routed
 database, and run 10's only setup miss ran through such a cell
 (``hold8016`` at ``rs_tready``, 51.0 ps at SS, 46.3 ps of hold at FF).
 
-The ECO reads the SDC after the first extraction, so that the port
-budgets count from the register clock pin nearest the mean arrival on the
-extracted tree, and lowers each ``-min`` port budget by the most that this
-pin lies off the mean at SS or FF (0.5 ps in run 14): sign-off takes the
-pin at each corner alone. A round runs while setup at SS lies below +3 ps
-(sign-off read run 10's worst path 3.0 ps worse than the ECO), hold lies
-below the hand-off 6 ps, a design-rule miss (slew, capacitance, both modes)
-remains, or a cell was removed. It repairs
-design rules at a 10% margin on the Liberty limits, then setup to a 15 ps
-margin (sizing, pin swaps and cloning), then hold at a 10 ps margin on every
-path with the ``HB*`` cells allowed. Legalization moves only the new and
-resized cells; where that leaves an overlap, the cells within 4 um and four
-rows of each new or resized cell are freed, and only if overlaps remain
-every cell (run 13b freed every cell at once and lost 11 ps on untouched
-paths). Every signal net is then routed again along a new global route:
-guides read back from a database do not follow repaired nets, and an
-incremental round that kept the untouched wires stopped the detailed router
-with signal 11 on run 13's routed database. Each reroute moves the repaired
-paths by 5 to 10 ps (run 13: rounds at -4.9, -0.1, -1.1 and -0.6 ps after
-repair to +8 ps), hence the 15 ps margin. Four rounds at most. Each round
-is extracted and timed; the stage keeps the state with the hand-off hold, no design-rule
-or router miss and the best setup slack, and writes its database, DEF,
-netlists and worst-path reports. Run 14's ECO read its worst hold, a
-``scan_in`` port path, 2.2 ps better than sign-off (+7.1 against +4.9 ps). The database, DEF and netlists are written
-before each extraction, which drops the router's patch wires.
+The ECO reads the SDC after the first extraction, so that the port budgets
+count from the register clock pin nearest the mean arrival on the extracted
+tree, and lowers each ``-min`` port budget by the most that this pin lies off
+the mean at SS or FF (0.5 ps in run 14), since sign-off takes the pin at each
+corner alone. The tree and global route stages read the SDC before any
+parasitics, so their port budgets count from a reference pin chosen without
+wires. Run 14's first ECO did the same and read a ``scan_in`` hold path 14.5
+ps better than sign-off. A round runs while setup at SS lies below +3 ps
+(sign-off read run 10's worst path 3.0 ps worse than the ECO), hold lies below
+the hand-off 6 ps, a design-rule miss (slew, capacitance, both modes) remains,
+or a cell was removed. It repairs design rules at a 10% margin on the Liberty
+limits, then setup to a 15 ps margin (sizing, pin swaps and cloning), then
+hold at a 10 ps margin on every path with the ``HB*`` cells allowed.
+Legalization moves only the new and resized cells; where that leaves an
+overlap, the cells within 4 um and four rows of each new or resized cell are
+freed, and only if overlaps remain every cell (run 13b freed every cell at
+once and lost 11 ps on untouched paths). Every signal net is then routed again
+along a new global route: guides read back from a database do not follow
+repaired nets, and an incremental round that kept the untouched wires stopped
+the detailed router with signal 11 on run 13's routed database. Each reroute
+moves the repaired paths by 5 to 10 ps (run 13: rounds at -4.9, -0.1, -1.1 and
+-0.6 ps after repair to +8 ps), hence the 15 ps margin. Four rounds at most.
+Each round is extracted and timed; the stage keeps the state with the hand-off
+hold, no design-rule or router miss and the best setup slack, and writes its
+database, DEF, netlists and worst-path reports. Run 14's ECO read its worst
+hold, a ``scan_in`` port path, 2.2 ps better than sign-off (+7.1 against +4.9
+ps). The database, DEF and netlists are written before each extraction, which
+drops the router's patch wires.
 
 Timing budget
 -------------

@@ -1,62 +1,64 @@
 Runs
 ====
 
-One line a run. WNS and TNS are setup at SS in ps; hold at SS and FF; area is
-standard-cell area. Each run that decided something has a record beside this
-table.
+The table has one line for each stage that a run reached. WNS and TNS are the
+setup slacks at SS in ps, hold is the worst at SS or FF, and area is the
+standard-cell area. Every run that decided something has a record of its own,
+run 13b's within run 13's and run 15's within run 14's. Releases 1.0 and
+1.1, with their release runs 12 and 15, are described in the release record.
 
 ===  =======  ===========  ========  ======  =========  ========  =========  ==========  =======================================
 run  commit   stage        WNS       TNS     hold       overflow  DRC        cells       area um2 / note
 ===  =======  ===========  ========  ======  =========  ========  =========  ==========  =======================================
-1    7af0759  placement    -136      -4,942  not run    not run   not run    84,217      13,939; ripple adders (``run1.rst``)
+1    7af0759  placement    -136      -4,942  not run    not run   not run    84,217      13,939, ripple adders
 1    7af0759  clock tree   -143.5    -5,850  FF -6.6    not run   not run    121,258     repair added 30,222 cells
 1    7af0759  global rt.   -166.0    -8,897  SS -2.5    0         not run    121,258     detailed route stopped unfinished
-3    8b570d3  placement    +0.7      0       not run    not run   not run    87,537      14,225 (``run3.rst``)
-4    5dc42e8  placement    +6.4      0       not run    not run   not run    87,468      14,219 (``run4.rst``)
+3    8b570d3  placement    +0.7      0       not run    not run   not run    87,537      14,225
+4    5dc42e8  placement    +6.4      0       not run    not run   not run    87,468      14,219
 4    5dc42e8  clock tree   -7.2      -14.8   met SS/FF  not run   not run    120,665     repair added 29,305 cells
 4    5dc42e8  global rt.   -16.0     -85.3   met SS/FF  0         not run    122,073     1,408 repair cells
-5    9ec35c4  clock tree   -2.0      -5.2    met SS/FF  not run   not run    --          6,875 repair cells, gates balanced (``run5.rst``)
+5    9ec35c4  clock tree   -2.0      -5.2    met SS/FF  not run   not run    --          6,875 repair cells, gates balanced
 5    9ec35c4  global rt.   -10.5     -121.7  met SS/FF  0         not run    --          1,140 repair cells
-5    9ec35c4  routed       +15.7     0       -5.0 FF    0         0 router   --          extracted; hold misses before the ECO
-5    095b3cb  ECO          met       0       met SS/FF  0         0 router   --          2 rounds; GDS lost patches (fixed: ``aee729b``)
-6    e02e45f  placement    -4.1      -4.1    not run    not run   not run    85,837      13,534 (``run6.rst``); stage spread 49 ps
+5    9ec35c4  routed       +15.7     0       -5.0 FF    0         0 router   --          extracted, hold misses before the ECO
+5    095b3cb  ECO          met       0       met SS/FF  0         0 router   --          2 rounds, GDS lost patches (fixed: ``aee729b``)
+6    e02e45f  placement    -4.1      -4.1    not run    not run   not run    85,837      13,534, stage spread 49 ps
 6    e02e45f  clock tree   -0.7      -0.9    met SS/FF  not run   not run    --          6,243 repair cells
 6    e02e45f  global rt.   -13.0     -127.4  met SS/FF  0         not run    --          1,265 repair cells
-6    e02e45f  ECO, final   +10.1     0       met SS/FF  0         0 router   97,023      2 rounds, 239 nets; tie cells split
-7    51d436a  placement    -9.4      -9.4    not run    not run   not run    85,991      13,540 (``run7.rst``); ties split, chains by clock group
-7    51d436a  clock tree   -3.8      -9.7    met SS/FF  not run   not run    --          3,428 repair cells; skew 84.7 ps
+6    e02e45f  ECO, final   +10.1     0       met SS/FF  0         0 router   97,023      2 rounds, 239 nets, tie cells split
+7    51d436a  placement    -9.4      -9.4    not run    not run   not run    85,991      13,540, ties split, chains by clock group
+7    51d436a  clock tree   -3.8      -9.7    met SS/FF  not run   not run    --          3,428 repair cells, skew 84.7 ps
 7    51d436a  global rt.   -5.1      -18.5   met SS/FF  0         not run    --          500 repair cells
-7    c1a5abb  clock tree   -12.8     -20.1   met SS/FF  not run   not run    --          3,187 repair cells; skew 51.6, insertion 295.1 ps
+7    c1a5abb  clock tree   -12.8     -20.1   met SS/FF  not run   not run    --          3,187 repair cells, skew 51.6, insertion 295.1 ps
 7    c1a5abb  global rt.   -38.3     -171.9  met SS/FF  0         not run    --          503 repair cells
 7    c1a5abb  routed       -12.7     -40.8   -4.8 FF    0         0 router   --          extracted, before the ECO
-7    ae5b561  ECO          -17.4     -27.6   -0.5 FF    0         --         --          after round 2 of 3; stage ended in an error
-8    8647fa3  placement    0.0       0       not run    not run   not run    86,072      13,553 (``run8.rst``); 2,573-site die
-8    3f0ff2e  clock tree   -2.1      -2.1    met SS/FF  not run   not run    --          3,220 repair cells; skew 51.4, insertion 297.2 ps
+7    ae5b561  ECO          -17.4     -27.6   -0.5 FF    0         --         --          after round 2 of 3, stage ended in an error
+8    8647fa3  placement    0.0       0       not run    not run   not run    86,072      13,553, 2,573-site die
+8    3f0ff2e  clock tree   -2.1      -2.1    met SS/FF  not run   not run    --          3,220 repair cells, skew 51.4, insertion 297.2 ps
 8    3f0ff2e  global rt.   -8.8      -27.4   met SS/FF  0         not run    --          651 repair cells
-8    3f0ff2e  ECO, final   +18.9     0       +3.3 FF    0         0 router   --          2 rounds, 88 nets; sign-off FAIL: goals, clocks slew, rebuilt
-9    01520ed  placement    0.0       0       not run    not run   not run    86,161      13,559 (``run9.rst``); outline of RTL freeze
-9    90c7efb  clock tree   -1.5      -1.5    met SS/FF  not run   not run    --          3,342 repair cells; skew 61.4, insertion 297.6 ps
+8    3f0ff2e  ECO, final   +18.9     0       +3.3 FF    0         0 router   --          2 rounds, 88 nets, sign-off FAIL: goals, clocks slew, rebuilt
+9    01520ed  placement    0.0       0       not run    not run   not run    86,161      13,559, outline of RTL freeze
+9    90c7efb  clock tree   -1.5      -1.5    met SS/FF  not run   not run    --          3,342 repair cells, skew 61.4, insertion 297.6 ps
 9    90c7efb  global rt.   -16.6     -33.2   met SS/FF  0         not run    --          720 repair cells
-9    90c7efb  ECO, final   +2.9      0       +5.5 FF    0         0 router   --          2 rounds, 101 nets; SIGNOFF OPEN, clocks port skew 60.8 ps
-10   e22242c  clock tree   -1.5      -1.5    met SS/FF  not run   not run    --          3,191 repair cells; skew 57.4, insertion 291.4 ps (``run10.rst``)
+9    90c7efb  ECO, final   +2.9      0       +5.5 FF    0         0 router   --          2 rounds, 101 nets, SIGNOFF OPEN, clocks port skew 60.8 ps
+10   e22242c  clock tree   -1.5      -1.5    met SS/FF  not run   not run    --          3,191 repair cells, skew 57.4, insertion 291.4 ps
 10   e22242c  global rt.   -18.1     -60.7   met SS/FF  0         not run    --          625 repair cells
-10   88ccdea  ECO, final   -3.8      -10.4   +3.6 FF    0         0 router   --          3 rounds, 116 nets; SIGNOFF FAIL, slack setup on rs_tready
-11   4ee7902  ECO, final   +6.1      0       +4.4 FF    0         0 router   93,554      1 hold cell removed, 2 rounds, 110 nets (``run11.rst``); SIGNOFF PASS
-12   79ff33f  all, final   +6.1      0       +4.4 FF    0         0 router   93,554      fresh clone, release at 169ab7c (``run12.rst``); SIGNOFF PASS, --release PASS
-13   cf03489  placement    0.0       0       not run    not run   not run    83,499      12,180 (``run13.rst``); release 1.1 freeze, outline 6a4133b
-13   2ca6cae  clock tree   -8.8      -149.2  met SS/FF  not run   not run    --          3,501 repair cells; skew 61.7, insertion 294.2 ps
+10   88ccdea  ECO, final   -3.8      -10.4   +3.6 FF    0         0 router   --          3 rounds, 116 nets, SIGNOFF FAIL, slack setup on rs_tready
+11   4ee7902  ECO, final   +6.1      0       +4.4 FF    0         0 router   93,554      1 hold cell removed, 2 rounds, 110 nets, SIGNOFF PASS
+12   79ff33f  all, final   +6.1      0       +4.4 FF    0         0 router   93,554      fresh clone, release at 169ab7c, SIGNOFF PASS, --release PASS
+13   cf03489  placement    0.0       0       not run    not run   not run    83,499      12,180, release 1.1 freeze, outline 6a4133b
+13   2ca6cae  clock tree   -8.8      -149.2  met SS/FF  not run   not run    --          3,501 repair cells, skew 61.7, insertion 294.2 ps
 13   2ca6cae  global rt.   -40.7     -655.8  met SS/FF  0         not run    --          695 repair cells
-13   2ca6cae  ECO          -0.6      -0.6    met SS/FF  0         --         --          after round 4 of 4; DPL-0033 overlap, stage stopped
-13b  6240712  ECO, final   -10.6     -12.5   +6.5 FF    0         0 router   90,701      4 rounds, 219 nets; 12,971 um2; SIGNOFF FAIL: slack, electrical
-14   a71d0c2  clock tree   -8.4      -173.1  met SS/FF  not run   not run    --          3,804 repair cells; skew 46.4, insertion 292.4 ps (``run14.rst``)
+13   2ca6cae  ECO          -0.6      -0.6    met SS/FF  0         --         --          after round 4 of 4, DPL-0033 overlap, stage stopped
+13b  6240712  ECO, final   -10.6     -12.5   +6.5 FF    0         0 router   90,701      4 rounds, 219 nets, 12,971 um2, SIGNOFF FAIL: slack, electrical
+14   a71d0c2  clock tree   -8.4      -173.1  met SS/FF  not run   not run    --          3,804 repair cells, skew 46.4, insertion 292.4 ps
 14   a71d0c2  global rt.   -16.5     -112.3  met SS/FF  0         not run    --          541 repair cells
-14   cc3cab3  ECO, final   +8.6      0       +2.3 SS    0         0 router   90,816      2 rounds, 111 nets; SIGNOFF FAIL: pending rows, rebuilt
-14   71b2e5c  ECO, final   +17.5     0       +4.9 SS    0         0 router   90,839      2 rounds, 185 nets; 12,984 um2; SIGNOFF PASS, recorded
-15   82d3e4b  all, final   +17.5     0       +4.9 SS    0         0 router   90,839      fresh clone, release 1.1 (tag v1.1); SIGNOFF PASS, --release PASS
+14   cc3cab3  ECO, final   +8.6      0       +2.3 SS    0         0 router   90,816      2 rounds, 111 nets, SIGNOFF FAIL: pending rows, rebuilt
+14   71b2e5c  ECO, final   +17.5     0       +4.9 SS    0         0 router   90,839      2 rounds, 185 nets, 12,984 um2, SIGNOFF PASS, recorded
+15   82d3e4b  all, final   +17.5     0       +4.9 SS    0         0 router   90,839      fresh clone, release 1.1 (tag v1.1), SIGNOFF PASS, --release PASS
 ===  =======  ===========  ========  ======  =========  ========  =========  ==========  =======================================
 
-Runs 1 and 3 carry the trial caller's recall fault (``run3.rst``); their
-timing figures stand, their netlists do not. Run 6's stages ran from the
-scripts of ``e02e45f``; its final report and views ran after ``7766bb4``,
-which changes only the shift-mode constraints of ``rst_n``, which the flow
-does not read. "--" marks a count not taken.
+Runs 1 and 3 carry the trial caller's recall fault (run 3's record). Their
+timing figures stand and their netlists do not. Run 6's stages ran from the
+scripts of ``e02e45f``, and its final report and views ran after
+``7766bb4``, which changes only the shift-mode constraints of ``rst_n``. The
+flow does not read them. A count that was not taken is marked "--".
