@@ -38,12 +38,12 @@ ABC_MARGIN_PS ?= 338
 CORE_UTILIZATION ?= 0.54
 # Height (N-S) over width (W-E)
 CORE_ASPECT ?= 1.5
-# Outline fixed at the 1.1 RTL freeze, in sites (0.054 um) and rows (0.270 um): the core 132.840 x 199.260 um
-# that 0.54 and 1.5 give on the netlist of the freeze (die 135.540 x 201.960 um, 27,373.7 um2). The block's
-# outline is part of its hand-off and does not follow later netlists; the die may not grow past 1.0's
-# (141.588 x 211.140 um, 29,894.9 um2, the outline goal). 0 sizes from area.
-CORE_SITES ?= 2460
-CORE_ROWS ?= 738
+# Outline fixed at the 1.2 RTL freeze, in sites (0.054 um) and rows (0.270 um): the core 133.110 x 199.800 um
+# that 0.54 and 1.5 give on the netlist of the freeze (die 135.810 x 202.500 um, 27,501.5 um2; the 1.1 outline
+# was 2,460 sites by 738 rows). The outline is part of the hand-off and does not follow later netlists; the die
+# may not grow past 1.0's (29,894.9 um2, the outline goal). 0 sizes from area.
+CORE_SITES ?= 2465
+CORE_ROWS ?= 740
 SCAN_CHAINS ?= 16
 # Synchroniser first stages by instance path, kept out of scan
 SYNC_FIRST_STAGES ?= *u_sync_*.meta_reg u_rst_sync_*.meta_reg
