@@ -38,8 +38,9 @@ ECO_RECOVER_SETUP_PS ?= 25
 # which takes its reference pin at each corner alone (run 14: 2.2 ps apart on scan_in[7] at SS)
 ECO_PORT_HOLD_PS ?= 4
 ECO_RECOVER_HOLD_GUARD_PS ?= 5
-# Fill: the platform's filler and decap cells in the flops' Vt
-FILL_CELLS := $(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(subst VT,,$(firstword $(SYNTH_VT))))
+# Fill: the platform's filler and decap cells of both flavours, since the filler placer matches each gap's
+# implant (DPL-0050 with LVT fill alone beside SLVT cells)
+FILL_CELLS := $(foreach vt,$(SYNTH_VT) $(REPAIR_VT),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(subst VT,,$(vt))))
 # Cells without a layout stay black boxes in the GDS
 GDS_ALLOW_EMPTY ?= fake.*
 # Corners of the timing views
