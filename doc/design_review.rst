@@ -162,3 +162,33 @@ in the run table):
   40.78 mW against 49.01, macro 9.47 mW against 31.10; each macro clock's
   active share 1.31 to 14.30% (``scripts/power_figures.py``); the hold cells
   of the 12 and 10 ps margins are in these figures.
+
+Release 1.2 review
+------------------
+
+The 1,200 MHz grade of release 1.2 was reviewed before the work, against
+the statement of work, the locked limits and bench, and release 1.1 as
+released. Each row gives the failing case found in the draft of the job, the
+fix, and the test or run that covers it.
+
+=====  ==================================================  ========  ==================================================  ==================================================  ======
+ID     failing case                                        severity  fix                                                 test or run                                         result
+=====  ==================================================  ========  ==================================================  ==================================================  ======
+K1     a mutant of re-timed RTL that survives the locked   high      ``--only mutants`` on every RTL change before it    sign-off ``mutants`` on every RTL landing and on    see below
+       bench fails the bar (1.1 catches exactly 26 of                lands; a survivor is answered with a new case       the release run
+       30), and a unit bench counts nowhere in sign-off              folder that the locked bench runs through
+                                                                     ``+test``/``+case``; design and draw unchanged
+K2     a placement trial times an ideal clock and would    high      the trial goes through the tree stage and splits    the trials record, section Where the time goes,     see below
+       blame logic for what the tree's skew and derates              the worst paths into logic, wire, skew and          on the tree stage's timing
+       cost (1.1's worst path: 0.0 ps placed, -41.0 ps               derate
+       after the tree)
+K3     the period lived in more places than the SDC:       medium    one source, ``design.json``'s ``period_ns``, read   sign-off ``power`` and ``period_ns`` on the         see below
+       the bench, the workload's activity, the synthesis             by the SDC, synthesis, the bench and the            deciding run; the integration figures against
+       target and the integration figures kept 938 ps                integration figures                                 the views
+K4     ``ws_tvalid`` (enable of the 129-bit skid           medium    port logic may change where the ports see no        sign-off ``slack`` on the ``ws_`` port paths; the   see below
+       register) about 20 ps short at 833 ps, and an                 difference, or the path takes SLVT                  locked bench's backpressure and frame runs
+       AXI handshake input takes no stage
+K5     one Vt list fed synthesis and repair, so ABC        medium    synthesis maps to LVT alone; SLVT is a separate     the SLVT share of the final netlist by cells,       see below
+       would pick SLVT by delay before any slack is                  flavour list for the stages after synthesis and     area and leakage (``make vt-share``)
+       known, hold-critical cells included                           sign-off's corners
+=====  ==================================================  ========  ==================================================  ==================================================  ======

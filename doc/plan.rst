@@ -112,6 +112,15 @@ are not in 1.1.
 Outline
 -------
 
+Release 1.2 fixes the outline at its RTL freeze, which keeps the 1.1 RTL
+and resynthesizes it for 833 ps: 2,465 sites by 740 rows, a core of 133.110
+um by 199.800 um and a die of 135.810 um by 202.500 um (27,501.5 um2, 0.5%
+above 1.1's, 8.0% below the 29,900 um2 goal). It is the outline that 1.0's
+rule gives on that netlist (12,150.6 um2 of scan-swapped cells, 2,200.4 um2
+of macros, 0.540), and the floorplan from the fixed sites and rows equals
+the area-sized one byte for byte. The macro L, the pin sides and the ring
+pin heights are placed by the same rules as in 1.1.
+
 Release 1.1 fixes the outline at its RTL freeze (``cf03489``): 2,460 sites by
 738 rows, a core of 132.840 um (W-E) by 199.260 um (N-S) and a die of 135.540
 um by 201.960 um (27,373.7 um2, 8.4% below 1.0's 29,894.9 um2). Until the
@@ -410,14 +419,18 @@ The ECO reads the SDC after the first extraction, so that the port budgets
 count from the register clock pin nearest the mean arrival on the extracted
 tree, and lowers each ``-min`` port budget by the most that this pin lies off
 the mean at SS or FF (0.5 ps in run 14), since sign-off takes the pin at each
-corner alone. The tree and global route stages read the SDC before any
+corner alone. Run 14's sign-off still read its worst hold, the ``scan_in[7]``
+port path, 2.2 ps below the ECO (+4.9 against +7.1 ps at SS), so from
+release 1.2 every ``-min`` port budget with a reference pin gives up 4 ps
+more in the ECO (``ECO_PORT_HOLD_PS``): hold repair then carries each port
+path past the hand-off 6 ps by the spread between the two readings. The tree and global route stages read the SDC before any
 parasitics, so their port budgets count from a reference pin chosen without
 wires. Run 14's first ECO did the same and read a ``scan_in`` hold path 14.5
 ps better than sign-off. A round runs while setup at SS lies below +3 ps
 (sign-off read run 10's worst path 3.0 ps worse than the ECO), hold lies below
 the hand-off 6 ps, a design-rule miss (slew, capacitance, both modes) remains,
 or a cell was removed. It repairs design rules at a 10% margin on the Liberty
-limits, then setup to a 15 ps margin (sizing, pin swaps and cloning), then
+limits, then setup to a 15 ps margin (Vt swaps, sizing, pin swaps and cloning), then
 hold at a 10 ps margin on every path with the ``HB*`` cells allowed.
 Legalization moves only the new and resized cells; where that leaves an
 overlap, the cells within 4 um and four rows of each new or resized cell are
@@ -430,18 +443,42 @@ moves the repaired paths by 5 to 10 ps (run 13: rounds at -4.9, -0.1, -1.1 and
 -0.6 ps after repair to +8 ps), hence the 15 ps margin. Four rounds at most.
 Each round is extracted and timed; the stage keeps the state with the hand-off
 hold, no design-rule or router miss and the best setup slack, and writes its
-database, DEF, netlists and worst-path reports. Run 14's ECO read its worst
-hold, a ``scan_in`` port path, 2.2 ps better than sign-off (+7.1 against +4.9
-ps). The database, DEF and netlists are written before each extraction, which
+database, DEF, netlists and worst-path reports. The database, DEF and netlists are written before each extraction, which
 drops the router's patch wires.
 
 Timing budget
 -------------
 
-At SS, 0.63 V and 100 C, a 938 ps cycle leaves about 760 ps for logic after
-clock-to-output (about 65 ps), setup (about 30 ps), 28 ps of uncertainty and
-the 5% derate. Synthesis maps for 700 ps so that placed wires fit. LVT is used
-everywhere first; SLVT only on paths that fail, counted against the 35% cap.
+Release 1.2 runs ``core_clk`` at 833 ps in ``func``, the 1,200 MHz grade.
+The period is written once, as ``period_ns`` of ``core_clk`` in
+``design.json``, and read from there by the SDC (the clock and the three
+one-period bounds on the reset and the crossings), by synthesis, by the bench
+and by the integration figures. The locked period of 938 ps is a longest
+bound, so the block also serves at 938 ps.
+
+At SS, 0.63 V and 100 C, an 833 ps cycle leaves about 650 ps for logic after
+clock-to-output (65 to 95 ps), setup (about 25 ps), 28 ps of uncertainty and
+the 5% derate. On the tree the clock costs a path 20 to 45 ps more: launch
+and capture registers a few microns apart can sit under different branches
+from the tree's second level, and the derates act on each branch (release
+1.2 trials, section Where the time goes). ABC maps for the period less 338
+ps, 495 ps at 833. Its model has no wires, no clock and light loads, and at
+a 700 ps target it left ``trial_caller``'s 16x7 partial products as 23-level
+ripple structures about 820 ps deep at SS. At 495 ps the same RTL costs 57
+um2 more in synthesis and places with no setup miss at SS (ideal clocks).
+
+Synthesis maps to LVT alone. SLVT is a second flavour for setup repair only
+(``REPAIR_VT``): its LEF is read from the floorplan on, its combinational
+Liberty at every corner (no SLVT flip-flop, clock or hold cell can be
+chosen), and its GDS is streamed with LVT's. Every stage bars it but for
+setup repair after the tree, after global route and in the ECO, whose
+sequence swaps Vt first because a swap keeps the footprint. Before each
+setup repair, the data-path cells of hold paths with less than 20 ps of
+slack at SS or FF (``VT_HOLD_GUARD_PS``) are held as they are, so that no
+faster cell shortens a path that hold repair has to lengthen again. The
+hold repair's buffers and ``HB`` delay cells are LVT. ``make vt-share``
+counts the SLVT share of the final netlist by cells (cap 35%) and reports it
+by area and by leakage at TT.
 
 Scan
 ----

@@ -8,7 +8,7 @@ normalizes each well from its key flows, makes trial base calls, simulates the
 phasing of the well's strand population for 16 candidate rate pairs at a time
 on ``LANES`` parallel lanes, refines the grid three times, and returns one
 result per well on a 64-bit AXI4-Stream. The block is flat, in ASAP7, with
-``core_clk`` at 938 ps and ``cfg_clk`` at 5 ns. The Python reference model
+``core_clk`` at 833 ps (release 1.2) and ``cfg_clk`` at 5 ns. The Python reference model
 (``model/phe_model.py``) is bit-exact at every rounding point below and is the
 source of every expected value.
 
@@ -22,7 +22,7 @@ Targets
 ================================  ===========================================
 item                              figure
 ================================  ===========================================
-``core_clk``                      938 ps (1,066 MHz)
+``core_clk``                      833 ps (1,200 MHz) from release 1.2; 938 ps (1,066 MHz) is the longest period it serves
 ``cfg_clk``                       5 ns (200 MHz), asynchronous
 scan shift                        10 ns on both clock ports
 setup corner                      SS 0.63 V 100 C, 5% OCV early and late
@@ -540,7 +540,7 @@ Clocks, resets and modes
   synchronous reset everywhere else. In ``scan_mode`` the synchronizers are
   bypassed, so the reset is controllable from the port.
 - The minimum reset is ``rst_n`` low for 8 ``cfg_clk`` cycles (40 ns) with both
-  clocks running: 42 ``core_clk`` edges at 938 ps. That covers both
+  clocks running: 48 ``core_clk`` edges at 833 ps (42 at 938 ps). That covers both
   synchronizers and the handshakes. A shorter reset is not supported.
 - Each domain enters reset on its second clock edge after ``rst_n`` falls and
   leaves it on its second edge after ``rst_n`` rises. In the two edges before

@@ -71,3 +71,51 @@ synthesized for 595 ps changes by 11.5 um2, and for 495 ps by 57.4 um2
 and no repair), ``trial_caller``'s worst endpoint goes from -90.2 ps at 700
 to -13.0 at 595, and at 495 none lies below +50 ps. Synthesis for 395 ps
 costs 617.6 um2 and is not used.
+
+Synthesis for 495 ps and SLVT in setup repair
+---------------------------------------------
+
+Trial C is the flow of ``7515d14``: the same RTL synthesized for 495 ps
+(85,293 cells, 13,223.4 um2), SLVT open in setup repair after the tree and
+global route, the outline sized from area (2,465 sites by 740 rows), at 12
+threads. It became run 16.
+
+=======================  ==================  =========================================
+stage (trial C)          setup WNS / TNS     note
+=======================  ==================  =========================================
+placement (ideal clock)  0.0 / 0             83,917 cells, utilization 0.543
+tree, before repair      -32.3 / -2,185      skew at TT 48.4 ps, insertion 292.7 ps
+tree, after setup repair 0.0 / 0             1,165 cells of hold paths held LVT
+tree, after hold repair  -1.3 / -2.1         2,822 hold cells, 713 s
+global route, routed     -44.6 / -6,557      no overflow
+global route, repaired   -1.9 / -2.2         502 repair cells, 17 cells held
+=======================  ==================  =========================================
+
+Against trial A the tree stage ends 72.5 ps better. The resynthesis alone
+takes placement from -74.6 to 0.0 ps, so no unit needs a register cut and
+the 1.2 RTL freeze keeps the 1.1 RTL. The first detailed route stopped with
+DPL-0050 (no fillers for the SLVT implant): the fill list now holds both
+flavours.
+
+Clock tree trials
+-----------------
+
+Each trial reruns the tree stage alone on trial C's placement and is judged
+by setup at SS after the stage's repair, skew and insertion at TT and the
+port registers' spread.
+
+B1 adds ``-balance_levels`` to the tree builder. This build warns
+CTS-0132 (the option is obsolete) and the tree comes out identical to trial
+C's, at 4 threads as at 12. Not kept.
+
+In trial C the latest registers at TT are eight ``res_fmt`` entry gates of
+33 registers each (320 to 322 ps) and the earliest ``key_norm``'s key gate of
+bank 1 (275.3 ps). The far-tap trim of 1.1 leaves the entry gates 26 to 29
+ps late at SS: a mid buffer on the tap's parent net gains 15 ps, and raising
+it a level, to the root net, gives -42 ps and is undone. The key gate's port
+trim lands at -24 ps behind a mid buffer from the root net, and the sizes
+move it by about 3 ps a step.
+
+B2 lets the raise take a series buffer (``BUFx4``) at the tap, which gives
+back about one buffer's delay. Both far taps land at -17.4 and -15.2 ps and
+the sizes bring them to -1.3 and -9.6 ps.
