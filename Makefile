@@ -1,11 +1,4 @@
-# phe_engine: block flow, project tests and sign-off
-#
-#   make ci          the landing test (README): model, judge, figures, power, Vt share, sign-off function
-#                    checks beside the flow through global placement, early
-#                    sign-off, floorplan and scan targets
-#   make signoff     every stage to GDS and views, the project's own scripts,
-#                    then the whole sign-off run
-#   make global-place | place | cts | grt | route | finish | views   one flow stage and those before it
+# phe_engine block flow, tests and sign-off
 
 include flow/flow.mk
 include scripts/checks.mk
@@ -31,15 +24,15 @@ front-test:
 core-test:
 	bash tests/core/run.sh
 
-# Sign-off function checks on the RTL: bench, coverage (from RTL freeze on) and mutants
+# Sign-off function checks on the RTL
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
 
-# Constraints and taps on the globally placed database, chains stitched
+# Early sign-off on global placement
 signoff-early: $(RESULTS)/3_1_place_gp.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_1_place_gp.odb -j $(SIGNOFF_CORES)
 
-# Floorplan targets on the floorplan, scan targets on the globally placed database
+# Floorplan and scan targets
 ci-targets: $(RESULTS)/2_floorplan.odb $(RESULTS)/3_1_place_gp.odb
 	@mkdir -p $(MEASURE_DIR)
 	$(call MEASURE_RUN,$(RESULTS)/2_floorplan.odb,floorplan)
@@ -56,7 +49,7 @@ ci:
 	  model=model-test judge=judge-test figures=figures-test power=power-test vt=vt-test --beside function=signoff-function \
 	  flow=global-place early=signoff-early targets=ci-targets
 
-# Whole sign-off, from a clean checkout: every stage, the own scripts, then the command
+# Whole sign-off
 signoff-full: finish views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 
@@ -66,7 +59,7 @@ signoff:
 	  vt-share=vt-share \
 	  signoff=signoff-full
 
-# Placement picture by unit from a placed DEF; no stage reads it, so it is in no stage's hash
+# Placement picture by unit, in no stage's hash
 UNIT_IMAGE_DEF ?= $(RESULTS)/3_place.def
 UNIT_IMAGE ?= $(REPORTS)/place_units.png
 UNIT_IMAGE_PIXELS := 1000

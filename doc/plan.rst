@@ -345,9 +345,15 @@ into the pin's 25 fF). Run 13 fed the gates from the net above that leaf, and
 four gates by the south macros on one trunk net gave ``u_rsm0``'s gate 65.9 ps
 of clock-pin slew at TT after the tree; on the leaf nets the worst clock-pin
 slew after the tree is 48.4 ps (a tree-stage trial in run 13's record, section
-Clock tree trials for the next run). The leaf buffers of the wrappers'
-output-register gates move onto their registers. Hung on a register leaf net,
-a macro's pins raised that leaf's clock-pin slew to 81.2 ps at TT in run 6
+Clock tree trials for the next run). The macro pins then arrive a leaf
+buffer after the registers, which the macro inputs' hold gains and the macro
+outputs' setup (over 500 ps at SS in run 13) can afford. The leaf buffers of
+the wrappers' output-register gates move onto their registers, which can lie
+on both sides of the macro. In a tree-stage trial during release 1.1, the
+tree builder left one leaf buffer of ``u_rsm1``'s gate away from its
+registers east of the macro, which gave them 59.9 ps of clock-pin slew at
+TT, and 27.4 ps once the buffer moved onto them. Hung on a register leaf
+net, a macro's pins raised that leaf's clock-pin slew to 81.2 ps at TT in run 6
 (limit 60 ps). The block specification (section Clocks, resets and modes)
 lists the clock gates; synthesis maps each to one ``ICGx1``. ``cfg_clk`` has
 its own small tree for ``ctl_regs`` and its side of the crossings. Engineering
@@ -391,14 +397,25 @@ within 30 um, whose registers lie nearest the mean, if that gains 5 ps; a leaf
 takes two such moves at most. Sign-off holds each port register within 5% of
 the period (46.9 ps) of the mean at every corner.
 
+The tree builder can also leave a register on a trunk net, one that drives
+tree cells. In run 8, ``u_key_norm.bank_cfg[40]_reg`` and
+``bank_cfg[273]_reg`` sat on branch nets with 14 and 16 ``BUFx12`` inputs
+over 60 um and saw 71.7 ps of clock-pin slew at TT. A leaf net drives at
+most one tree cell (a gate's tap or a macro's buffer), and 14,152 registers
+sat on such nets in run 8. Every register on a net with four or more
+tree-cell loads therefore moves to the nearest leaf net of its own clock
+source, whatever its offset from the mean.
+
 The flow's timer removes clock reconvergence pessimism (``sta::set_crpr_enabled
 1``, mode ``same_pin``), as sign-off's does. On a scan link within one leaf
 (``gen_lane[0].u_lane.cf_table[0][0]_reg`` to ``cf_table[3][0]_reg``, SS) the
 credit is 56.6 ps: hold slack +48.0 ps with it and -8.6 ps without.
 
-Hold repair adds margin above the SDC's 8 ps uncertainty: 10 ps on the
-functional paths and 4 ps on the scan shift links, each of which is a direct
-``QN`` to ``SI`` wire. The ``HB*`` delay cells, barred with the other ``*xp*``
+Hold repair adds margin above the SDC's 8 ps uncertainty: 12 ps after the
+tree and at global route, on the functional paths and the scan shift links
+alike, and 10 ps in the ECO. Release 1.0 gave the shift links, each a direct
+``QN`` to ``SI`` wire, only 4 ps, and its worst hold (+4.4 ps at FF) lay on
+such a link. The ``HB*`` delay cells, barred with the other ``*xp*``
 cells, serve hold repair alone.
 
 Closure after routing
@@ -408,12 +425,14 @@ The ECO stage (``flow/scripts/eco.tcl``) reads the routed database, extracts
 it and reads the parasitics once a corner (SS and FF). It stops if a tie
 cell drives more than one load: global placement has already given each tie
 load its own cell (synthesis maps each constant to one tie cell, up to 121
-loads). It then removes each hold cell that an earlier stage inserted where
-the path through it now lies within 25 ps of setup at SS, and where the hold
-slack through it, less the cell's own delay, keeps the 10 ps hold margin and
-a 5 ps guard at SS and FF: arrivals move between the tree and the routed
-database, and run 10's only setup miss ran through such a cell
-(``hold8016`` at ``rs_tready``, 51.0 ps at SS, 46.3 ps of hold at FF).
+loads). In run 5, before that split, one shared tie net of 122 pins reached
+4.7 ns of slew at sign-off. The stage then removes each hold cell that an
+earlier stage inserted where the path through it now lies within 25 ps of
+setup at SS, and where the hold slack through it, less the cell's own delay,
+keeps the 10 ps hold margin and a 5 ps guard at SS and FF: arrivals move
+between the tree and the routed database, and run 10's only setup miss ran
+through such a cell (``hold8016`` at ``rs_tready``, 51.0 ps at SS, 46.3 ps of
+hold at FF).
 
 The ECO reads the SDC after the first extraction, so that the port budgets
 count from the register clock pin nearest the mean arrival on the extracted
@@ -464,8 +483,10 @@ from the tree's second level, and the derates act on each branch (release
 1.2 trials, section Where the time goes). ABC maps for the period less 338
 ps, 495 ps at 833. Its model has no wires, no clock and light loads, and at
 a 700 ps target it left ``trial_caller``'s 16x7 partial products as 23-level
-ripple structures about 820 ps deep at SS. At 495 ps the same RTL costs 57
-um2 more in synthesis and places with no setup miss at SS (ideal clocks).
+ripple structures about 820 ps deep at SS. At a 595 ps target they still
+came out about 830 ps deep at SS after routing. At 495 ps the same RTL costs
+57 um2 more in synthesis than at 700 ps (46 um2 more than at 595 ps) and
+places with no setup miss at SS (ideal clocks).
 
 Synthesis maps to LVT alone. SLVT is a second flavour for setup repair only
 (``REPAIR_VT``): its LEF is read from the floorplan on, its combinational

@@ -1,15 +1,11 @@
-# Back end of the block flow for phe_engine on ASAP7: clock tree, global and detailed routing, fill, GDS and
-# hand-off views. flow.mk includes this file at its end; each stage reruns when the hash of its inputs changes.
+# Block flow, clock tree to hand-off views
 
-# Hold at hand-off: the block's worst hold at SS and FF, both modes, is at least HANDOFF_HOLD_PS over the 8 ps
-# uncertainty, since flat top-level timing on this kit reads a block's inner hold 4 to 6 ps worse than the
-# block alone (release 1.0 closed at +4.4 ps at FF, on a scan link). The margins below carry it to sign-off.
+# Hand-off hold over the 8 ps uncertainty, ps. Flat top-level timing on this kit reads a block's
+# inner hold 4 to 6 ps worse than the block alone.
 HANDOFF_HOLD_PS := 6
-# Hold margin at SS and FF on top of the SDC's 8 ps uncertainty, ps, tree and global route: the hand-off
-# figure and room for the routed parasitics and the reroute
+# Hold margin after the tree and at global route, ps
 HOLD_MARGIN_PS ?= 12
-# Hold margin of the scan shift paths at SS and FF, same meaning: release 1.0's 4 ps left its worst hold on a
-# scan link, so shift takes the functional margin
+# Hold margin of the scan shift paths, ps
 SHIFT_HOLD_MARGIN_PS ?= 12
 # Signal and clock routing layers
 ROUTING_LAYERS ?= M2-M7
@@ -19,27 +15,21 @@ GRT_ADJUSTMENTS ?= M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.1 M7 0.1
 GRT_REPAIR ?= 1
 # Detailed-route iterations, at most
 DRT_END_ITERATION ?= 64
-# Timing ECO rounds on the routed database, at most: run 10's third round repaired hold and its reroute left
-# setup at -0.8 ps with no round left to repair it, so one round more than hold repair has needed
+# ECO rounds at most, one more than hold repair has needed, so that a reroute's setup miss gets a
+# round of its own.
 ECO_ROUNDS ?= 4
-# Hold margin of the timing ECO, ps, functional and shift paths alike: the hand-off figure and the few ps that a
-# full reroute moves a path (run 5: 4 ps)
+# ECO hold margin, functional and shift paths, ps
 ECO_HOLD_MARGIN_PS ?= 10
-# Setup margin of the timing ECO at SS, ps: a round repairs setup to it, and a state is accepted from +3 ps
-# (sign-off read run 10's worst path 3.0 ps worse than the ECO's extraction). Each whole reroute moves the
-# repaired paths: run 13's rounds took paths repaired to +8 ps down to -0.1 to -1.1 ps, about 9 ps, so the
-# margin covers that move and the acceptance
+# ECO setup margin at SS, ps. A full reroute moves the repaired paths by up to about 10 ps.
 ECO_SETUP_MARGIN_PS ?= 15
-# Hold-cell recovery of the timing ECO, ps: the setup window at SS covers the margin, a reroute's move (6 ps in
-# run 10) and the extraction gap (3 ps); the hold guard covers the loads' new wires on top of the hold margin,
-# and the round's hold repair follows. Run 10's hold8016 leaves 12.5 ps at FF (46.3 less 33.8) against 10
+# ECO hold-cell recovery, setup window at SS, ps
 ECO_RECOVER_SETUP_PS ?= 25
-# Port hold allowance of the timing ECO, ps: each -min port budget is read this much tighter than sign-off's,
-# which takes its reference pin at each corner alone (run 14: 2.2 ps apart on scan_in[7] at SS)
+# ECO port hold allowance, ps. Sign-off takes each port budget's reference pin at each corner
+# alone, so the ECO reads each -min port budget this much tighter.
 ECO_PORT_HOLD_PS ?= 4
+# Hold guard of the recovery over the ECO margin, ps
 ECO_RECOVER_HOLD_GUARD_PS ?= 5
-# Fill: the platform's filler and decap cells of both flavours, since the filler placer matches each gap's
-# implant (DPL-0050 with LVT fill alone beside SLVT cells)
+# Filler and decap cells of both flavours, since the filler placer matches each gap's implant (DPL-0050)
 FILL_CELLS := $(foreach vt,$(SYNTH_VT) $(REPAIR_VT),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(subst VT,,$(vt))))
 # Cells without a layout stay black boxes in the GDS
 GDS_ALLOW_EMPTY ?= fake.*
@@ -66,11 +56,10 @@ KLAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,$(SYNTH_VT) $(REPAIR_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
   $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
-# Runs the OpenROAD session of a stage; $(1) log name, $(2) script. The last log of the stage is kept as
-# .prev.log, so that a rerun does not erase the log of a failed session.
-# The log holds the tool's messages; the terminal output (Tcl errors of the script, a crash's stack, the
-# exit status) goes to LOG.out, and its tail is shown when the tool fails: run 14's ECO exited 1 with no message
-# in its log
+# OpenROAD session of a stage, $(1) log name, $(2) script
+# The previous log stays as .prev.log, so that a rerun keeps a failed session's log. The terminal
+# output goes to LOG.out, whose tail is shown on a failure, since the tool can exit with no message
+# in its log.
 OPENROAD_STAGE = { [ ! -f $(LOGS)/$(1).log ] || mv -f $(LOGS)/$(1).log $(LOGS)/$(1).prev.log; } && \
   { $(OPENROAD_RUN) -log $(LOGS)/$(1).log $(FLOW_SCRIPTS)/$(2) > $(LOGS)/$(1).out 2>&1 \
     || { status=$$?; echo "flow: $(1) exited $$status; last lines of $(LOGS)/$(1).out:"; tail -20 $(LOGS)/$(1).out; exit $$status; }; }
@@ -84,7 +73,7 @@ eco: $(RESULTS)/6_final.odb
 finish: $(RESULTS)/6_final.gds
 views: $(VIEWS)/phe_engine_func.sdc
 
-# Clock tree, repair at SS and FF, then clock figures at TT in a session of their own
+# Clock tree, then the TT figures in a session of their own
 $(STAMPS)/cts.sum: $(RESULTS)/3_place.odb FORCE
 	$(call stage_sum,$(RESULTS)/3_place.odb $(SDC_FILE) $(addprefix $(FLOW_SCRIPTS)/,corners.tcl cts.tcl gate_balance.tcl clock_tt.tcl),$(CTS_SETTINGS))
 
@@ -114,7 +103,7 @@ $(RESULTS)/5_2_route.odb: $(STAMPS)/route.sum
 	$(call OPENROAD_STAGE,5_2_route,drt.tcl)
 	@grep -E '^drt:' $(LOGS)/5_2_route.log
 
-# Timing ECO on extracted parasitics; final database, DEF and netlists
+# Timing ECO
 $(STAMPS)/eco.sum: $(RESULTS)/5_2_route.odb FORCE
 	$(call stage_sum,$(RESULTS)/5_2_route.odb $(SDC_FILE) $(addprefix $(FLOW_SCRIPTS)/,corners.tcl eco.tcl),$(ECO_SETTINGS))
 
@@ -123,7 +112,7 @@ $(RESULTS)/6_final.odb: $(STAMPS)/eco.sum
 	$(call OPENROAD_STAGE,5_3_eco,eco.tcl)
 	@grep -E '^eco:' $(LOGS)/5_3_eco.log
 
-# Final timing on extracted parasitics, GDS by KLayout (macros empty), layout picture
+# Final report, GDS and layout picture
 $(STAMPS)/finish.sum: $(RESULTS)/6_final.odb FORCE
 	$(call stage_sum,$(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(SDC_FILE) $(addprefix $(FLOW_SCRIPTS)/,corners.tcl finish.tcl layout_image.py),$(FINISH_SETTINGS))
 
@@ -145,7 +134,7 @@ $(RESULTS)/6_final.gds: $(STAMPS)/finish.sum
 	  -rd lef_files="$(LAYOUT_LEFS)" -rd image=$(REPORTS)/final.png -rd pixels=$(IMAGE_PIXELS) \
 	  > $(LOGS)/6_final_image.log 2>&1 || echo "flow: layout picture failed, see $(LOGS)/6_final_image.log"
 
-# Hand-off views: abstract, netlist, SPEF, SDC, and a Liberty model per corner, one session a corner
+# Hand-off views, one session a step
 $(STAMPS)/views.sum: $(RESULTS)/6_final.odb FORCE
 	$(call stage_sum,$(RESULTS)/6_final.odb $(SDC_FILE) $(addprefix $(FLOW_SCRIPTS)/,corners.tcl views.tcl),$(VIEWS_SETTINGS))
 

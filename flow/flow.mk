@@ -1,22 +1,20 @@
-# Block flow for phe_engine on ASAP7: synthesis, floorplan, power grid and placement.
-# Each stage reruns when the hash of its inputs changes, never on file dates.
+# Block flow, synthesis to placement
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 FLOW_DIR     ?= build/flow
 DESIGN_JSON  ?= design.json
 FLOW_SCRIPTS := flow/scripts
 
-# 15 cores: a full run alone takes 12; runs side by side pin fewer (CI: 6)
+# Threads, 12 of the 15 cores for a full run alone
 NUM_THREADS ?= 12
 
 # Design settings
 LANES ?= 3
-# Synthesis maps to LVT alone: it gives every flop, clock and hold cell
+# Synthesis flavour
 SYNTH_VT ?= LVT
-# Second flavour for setup repair after synthesis (implementation plan, Vt by slack); its combinational cells
-# only, barred outside setup repair
+# Setup repair flavour, combinational cells only
 REPAIR_VT ?= SLVT
-# Hold slack at SS or FF, ps, under which a path's cells stay in their flavour during setup repair
+# Hold guard of setup repair, ps
 VT_HOLD_GUARD_PS ?= 20
 MACRO_MASTERS := fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64
 # Platform's list plus DFFHQx4, which has no scan twin
@@ -27,32 +25,26 @@ BUFFER_CELL_AND_PORTS := BUFx2_ASAP7_75t_L A Y
 ABC_DRIVER_CELL := BUFx2_ASAP7_75t_L
 # Four BUFx2 inputs
 ABC_LOAD_FF := 3.898
-# ABC's delay target: design.json's core_clk period less this margin, 495 ps at 833. ABC times no wires
-# and no clock skew: at 595 ps, trial_caller's 16x7 products still came out about 830 ps deep at SS after
-# routing, and 495 costs 46 um2 more in synthesis (implementation plan, Synthesis target)
+# ABC's delay target is the core_clk period less this margin (495 ps at 833). The margin is large
+# because ABC times no wires and no clock skew.
 ABC_MARGIN_PS ?= 338
 
 # Floorplan settings
-# Starting utilization: scan-swapped cells and macros over the core; with a fixed outline (below) it is
-# reported, and sized the outline at RTL freeze
+# Starting utilization, reported on a fixed outline
 CORE_UTILIZATION ?= 0.54
 # Height (N-S) over width (W-E)
 CORE_ASPECT ?= 1.5
-# Outline fixed at the 1.2 RTL freeze, in sites (0.054 um) and rows (0.270 um): the core 133.110 x 199.800 um
-# that 0.54 and 1.5 give on the netlist of the freeze (die 135.810 x 202.500 um, 27,501.5 um2; the 1.1 outline
-# was 2,460 sites by 738 rows). The outline is part of the hand-off and does not follow later netlists; the die
-# may not grow past 1.0's (29,894.9 um2, the outline goal). 0 sizes from area.
+# Outline of the 1.2 RTL freeze in sites and rows, 0 to size from area
 CORE_SITES ?= 2465
 CORE_ROWS ?= 740
 SCAN_CHAINS ?= 16
 # Synchroniser first stages by instance path, kept out of scan
 SYNC_FIRST_STAGES ?= *u_sync_*.meta_reg u_rst_sync_*.meta_reg
-# Lane placement guides, a band a lane for global placement (global_place.tcl); off: the placer converges with
-# them, but the units outside the lanes spread along the strips left to them and miss setup at SS by about
-# 100 ps after placement (Release 1.1 trials, lane placement regions)
+# Lane placement guides, off
+# With them the units outside the lanes miss setup at SS by about 100 ps after placement.
 LANE_GUIDES ?= 0
-# Cells of lane N, by instance path in the flat netlist; ? stands for each bracket, since get_cells on this
-# build matches no escaped bracket (gen_lane\[0\] finds no cell)
+# Cells of lane N, where ? stands for each bracket, since get_cells on this build matches no
+# escaped bracket.
 LANE_PATTERN ?= gen_lane?%d?.u_lane.*
 
 # Functional constraints: design.json's first SDC unless given
@@ -79,7 +71,7 @@ SYNTH_SETTINGS     := $(LANES) $(SYNTH_VT) $(ABC_MARGIN_PS) $(MACRO_MASTERS) $(D
 FLOORPLAN_SETTINGS := $(REPAIR_VT) $(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_SITES) $(CORE_ROWS) $(MACRO_MASTERS) $(SYNC_FIRST_STAGES)
 GLOBAL_PLACE_SETTINGS := $(SCAN_CHAINS) $(LANE_GUIDES) $(LANE_PATTERN) $(LANES) $(TIEHI_CELL_AND_PORT) $(TIELO_CELL_AND_PORT)
 
-# Stage hash: rewrite the sum only when it differs, so its date moves only then
+# Stage hash, rewritten only on a change, so that no stage reruns on file dates
 # $(1) inputs, $(2) settings text
 define stage_sum
 	@mkdir -p $(STAMPS)
@@ -114,7 +106,7 @@ $(RESULTS)/1_synth.v: $(STAMPS)/synth.sum
 	TMPDIR=/tmp $(YOSYS) -q -l $(LOGS)/1_synth.log -c $(FLOW_SCRIPTS)/synth.tcl > /dev/null
 	@cat $(REPORTS)/synth_counts.txt
 
-# Floorplan with scan swap, macros, pins, taps and power grid
+# Floorplan
 $(STAMPS)/floorplan.sum: $(RESULTS)/1_synth.v FORCE
 	$(call stage_sum,$(RESULTS)/1_synth.v $(SDC_FILE) $(addprefix $(FLOW_SCRIPTS)/,load.tcl floorplan.tcl scan_swap.tcl pdn.tcl),$(FLOORPLAN_SETTINGS))
 
@@ -123,7 +115,7 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sum
 	$(OPENROAD_RUN) -log $(LOGS)/2_floorplan.log $(FLOW_SCRIPTS)/floorplan.tcl > /dev/null
 	@grep -E '^floorplan:' $(LOGS)/2_floorplan.log
 
-# Global placement, scan stitching and tie cells: the netlist's final connections, and CI's last stage
+# Global placement, CI's last stage
 $(STAMPS)/global_place.sum: $(RESULTS)/2_floorplan.odb FORCE
 	$(call stage_sum,$(RESULTS)/2_floorplan.odb $(SDC_FILE) $(addprefix $(FLOW_SCRIPTS)/,load.tcl global_place.tcl scan_stitch.tcl),$(GLOBAL_PLACE_SETTINGS))
 
@@ -132,7 +124,7 @@ $(RESULTS)/3_1_place_gp.odb: $(STAMPS)/global_place.sum
 	$(OPENROAD_RUN) -log $(LOGS)/3_1_place_gp.log $(FLOW_SCRIPTS)/global_place.tcl > /dev/null
 	@grep -E '^place:' $(LOGS)/3_1_place_gp.log
 
-# Repair and legalization
+# Placement
 $(STAMPS)/place.sum: $(RESULTS)/3_1_place_gp.odb FORCE
 	$(call stage_sum,$(RESULTS)/3_1_place_gp.odb $(SDC_FILE) $(addprefix $(FLOW_SCRIPTS)/,load.tcl place.tcl layout_image.py),)
 
@@ -145,7 +137,7 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.sum
 	  -rd lef_files="$(LAYOUT_LEFS)" -rd image=$(REPORTS)/place.png -rd pixels=$(IMAGE_PIXELS) \
 	  > $(LOGS)/3_place_image.log 2>&1 || echo "flow: layout picture failed, see $(LOGS)/3_place_image.log"
 
-# Short excerpts of the reports for a run record
+# Report excerpts for a run record
 flow-summary:
 	@mkdir -p runs
 	@{ echo "# $(FLOW_DIR) $$(date -u +%Y-%m-%dT%H:%MZ)"; \

@@ -1,5 +1,4 @@
-# The block's own targets that sign-off does not measure: figures from a
-# stage's database (scripts/measure.tcl), judged by scripts/judge_targets.py.
+# Block targets that sign-off does not measure
 
 MEASURE_DIR := $(FLOW_DIR)/measure
 MEASURE_RUN = MEASURE_ODB=$(1) MEASURE_OUT=$(MEASURE_DIR)/$(2).tsv MEASURE_STAGE=$(2) \
@@ -29,26 +28,25 @@ measure-final: $(RESULTS)/6_final.odb
 	$(call MEASURE_RUN,$<,final)
 	python3 scripts/judge_targets.py --stage final $(MEASURE_DIR)/final.tsv
 
-# The judge fails on each bad figure file
+# Judge self-test
 judge-test:
 	bash tests/checks/run.sh
 
-# The power figures script matches hand-worked figures and fails on each bad input
+# Power figures self-test
 power-test:
 	bash tests/checks/power.sh
 
-# SLVT share of the final netlist by cells, area and leakage at TT. No prerequisite, so that a missing
-# netlist fails here and does not start the ECO stage.
+# SLVT share of the final netlist
+# No prerequisite, so that a missing netlist fails here and does not start the ECO stage.
 vt-share:
 	@mkdir -p $(REPORTS)
 	python3 scripts/vt_share.py $(RESULTS)/6_final.v --liberty $(PLATFORM_DIR)/lib/NLDM --report $(REPORTS)/vt_share.txt
 
-# The SLVT share script matches hand-worked figures and fails on each bad input
+# SLVT share self-test
 vt-test:
 	bash tests/checks/vt_share.sh
 
-# Figures of the integration notes from the hand-off views: the committed
-# copies by default, or build/flow/views after a run, named by its run
+# Integration figures from the hand-off views, the committed copies by default
 INTEGRATION_VIEWS ?= views/
 VIEWS_FOLDER = $(patsubst %/,%,$(INTEGRATION_VIEWS))
 ifeq ($(patsubst %/,%,$(INTEGRATION_VIEWS)),views)
@@ -61,6 +59,6 @@ integration-figures:
 	  --lef $(VIEWS_FOLDER)/phe_engine.lef --ss $(VIEWS_FOLDER)/phe_engine_ss.lib \
 	  --ff $(VIEWS_FOLDER)/phe_engine_ff.lib --out doc/integration_figures.rst > /dev/null
 
-# The figure generator matches the committed figures and fails on each bad view
+# Figure generator self-test
 figures-test:
 	bash tests/checks/figures.sh

@@ -1,5 +1,4 @@
-# Block targets that sign-off does not measure: reads a stage's database, writes its figures for scripts/judge_targets.py.
-# Usage: openroad -exit scripts/measure.tcl with MEASURE_ODB, MEASURE_OUT and MEASURE_STAGE set, and the flow's environment.
+# Block targets that sign-off does not measure
 source flow/scripts/load.tcl
 
 set odb $::env(MEASURE_ODB)
@@ -11,7 +10,7 @@ set block [ord::get_db_block]
 set fh [open $out w]
 puts $fh "# figures of $odb at stage $stage"
 
-# Utilization: cells, taps and macros over the core, as the floorplan sized it
+# Utilization, cell counts and scan flops
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
@@ -37,7 +36,7 @@ foreach inst [$block getInsts] {
     incr slvt_cells
     set slvt_area [expr {$slvt_area + $area}]
   }
-  # every flip-flop is a scan flop once scan_swap.tcl has run; a plain one counts too
+  # plain flops count too
   if {[regexp {^(SDF|DFF)} $name]} {
     incr scan_flops
   }
@@ -48,7 +47,7 @@ puts $fh "slvt_cells\t$slvt_cells"
 puts $fh "slvt_area_um2\t[format %.3f $slvt_area]"
 puts $fh "scan_flops\t$scan_flops"
 
-# Pin sides: each port's edge, and ring bit heights on both edges
+# Pin sides and ring bit heights
 set die [$block getDieArea]
 proc port_side {bterm die} {
   set box [$bterm getBBox]
@@ -97,7 +96,7 @@ foreach bit [dict keys $ring_in_y] {
 puts $fh "ring_bits\t[dict size $ring_in_y]"
 puts $fh "ring_height_mismatch\t$ring_mismatch"
 
-# Macros: orientation, the side their pins face, and distance from the core's west edge
+# Macro orientation, pin side and place
 set core_x0 [$core xMin]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -125,7 +124,7 @@ foreach inst [$block getInsts] {
   puts $fh "macro\t[$inst getName]\t[$master getName] [$inst getOrient] $face $west_gap $south_gap [format %.2f [expr {double([$box xMin]) / $dbu}]] [format %.2f [expr {double([$box xMax]) / $dbu}]]"
 }
 
-# Scan chains: from each scan_in port through SI and QN to a scan_out port
+# Scan chains
 proc scan_next {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
@@ -134,7 +133,7 @@ proc scan_next {net} {
   }
   return ""
 }
-# Net that holds the next SI pin, searched through buffers and inverters
+# Next SI net through buffers
 proc through_buffers {net} {
   set found [si_net $net 0]
   return [expr {$found eq "" ? $net : $found}]
@@ -165,7 +164,7 @@ proc si_net {net depth} {
   }
   return ""
 }
-# Port reached from a net through buffers and inverters, scan_out first
+# Ports behind a net, scan_out first
 proc port_behind {net depth} {
   set found {}
   foreach bterm [$net getBTerms] {
@@ -222,7 +221,7 @@ for {set chain 0} {$chain < 64} {incr chain} {
   puts $fh "scan_chain\t$chain\t$length $clock_list [expr {$ending eq "" ? "-" : $ending}]"
 }
 
-# Clone loads: leaf pins behind each copy's output, through buffers and inverters
+# Clone loads
 set clone_patterns {
   {^u_bcast\.(src|slot)_}
   {^u_bcast\.gen_clone}
@@ -273,7 +272,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Loop stage of a lane_bin register from its name (h3, p3, rate3: stage 3); -1 outside the loop
+# Loop stage by register name, -1 outside the loop
 proc loop_stage {name} {
   set name [plain $name]
   if {![regexp {u_bin\.([a-z0-9_]+?)(?:\[\d+\])?_reg$} $name -> base]} {
@@ -285,10 +284,8 @@ proc loop_stage {name} {
   return -1
 }
 
-# Loop stage balance: worst setup slack of the paths that end in each stage, at the stage registers' data
-# pins. A scan link into a stage register's SI pin belongs to shift mode and to no loop stage: after the tree
-# its hold cells made it the worst path of stages 1, 3 and 5 (run 11, sign-off at SS: scan_in[2] to
-# gen_lane[0].u_lane.g_bin[2].u_bin.q5[9]_reg/SI, 283.9 ps, against 369.3 ps on the stage's data paths)
+# Loop stage balance on the stage registers' data pins
+# Scan links into a stage register's SI pin are shift paths and belong to no loop stage.
 if {$stage ne "floorplan"} {
   estimate_parasitics -placement
   set stage_bases [dict create]
@@ -322,7 +319,7 @@ if {$stage ne "floorplan"} {
   }
 }
 
-# Loop depth: register hops from lane 0, bin 0's p0 back to a p0 register
+# Loop depth in register hops
 proc comb_sinks {net seen_name} {
   upvar $seen_name seen
   set sinks {}
@@ -393,7 +390,7 @@ if {[llength $start] > 0} {
 }
 puts $fh "loop_depth\t$depth"
 
-# Clock tree figures at TT come from the clock tree stage's own report
+# Clock figures from the tree stage
 if {[info exists ::env(MEASURE_CLOCK_TSV)] && [file exists $::env(MEASURE_CLOCK_TSV)]} {
   set clock_fh [open $::env(MEASURE_CLOCK_TSV)]
   puts -nonewline $fh [read $clock_fh]

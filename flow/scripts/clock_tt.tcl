@@ -1,7 +1,4 @@
-# Clock figures at TT after the tree: reads 4_cts.odb with the typical libraries alone, and writes each clock's
-# latency from its port to the register clock pins (min, max, mean), skew (max - min), the worst slew at any
-# clock pin, and the spread of the port registers about the mean to clock_tt.tsv.
-# Nominal delays: the SDC's OCV derates are removed. Macro clock pins and clock gates are no sinks here.
+# Clock figures at TT after the tree
 set script_dir [file dirname [info script]]
 set ::be_corners {tt}
 source $script_dir/corners.tcl
@@ -10,9 +7,10 @@ load_design $results/4_cts.odb
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+# Nominal delays, no OCV derate
 unset_timing_derate
 
-# Register clock pins by clock, seconds; ::clock_arrival comes with the SDC
+# Register sinks by clock, seconds (::clock_arrival comes with the SDC)
 set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
 
 set fh [open $reports/clock_tt.tsv w]
@@ -34,8 +32,7 @@ foreach clock {core_clk cfg_clk} {
     $clock $count $low $high $mean [expr {$high - $low}]]
 }
 
-# Worst slew at the clock pins of registers, clock gates and macros, rise or fall (the specification's limit is
-# 60 ps at TT)
+# Worst clock-pin slew, rise or fall
 set slew_worst 0.0
 set slew_pin ""
 set clock_pins [all_registers -clock_pins]
@@ -54,7 +51,7 @@ foreach pin $clock_pins {
 puts $fh [format "clock_pin_slew_worst_ps\t%.1f" $slew_worst]
 puts [format "cts: worst clock-pin slew at TT %.1f ps at %s" $slew_worst $slew_pin]
 
-# Port registers about their clock's mean at TT
+# Port registers about the mean
 set offsets [register_offsets]
 set port_registers [port_registers]
 set early 0.0

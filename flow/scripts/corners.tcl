@@ -1,5 +1,4 @@
-# Common setup for the back-end stages: technology and cell views, and Liberty at each corner named in
-# $::be_corners (ss, ff, tt), one scene a corner. Macros have a typical view only: it serves every corner.
+# Common setup of the back-end stages
 set flow_dir $::env(FLOW_DIR)
 set results $flow_dir/results
 set reports $flow_dir/reports
@@ -16,7 +15,7 @@ foreach macro $::env(MACRO_MASTERS) {
   read_lef $platform/lef/$macro.lef
 }
 
-# Cell libraries of the platform, family and release date
+# Liberty families and release dates
 set lib_families {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
 if {![info exists ::be_corners]} {
   set ::be_corners {ss ff}
@@ -36,12 +35,13 @@ foreach corner $::be_corners {
       read_liberty -corner $corner [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${tag}_nldm_${date}.lib*]
     }
   }
+  # Macros have a typical view only, read at every corner
   foreach macro $::env(MACRO_MASTERS) {
     read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
   }
 }
 
-# Flavour of synthesis: flops, clock and hold cells
+# Synthesis flavour: flops, clock and hold cells
 set ::synth_tag [string map {VT ""} [lindex $::env(SYNTH_VT) 0]]
 
 # Repair flavour: barred but in setup repair
@@ -71,8 +71,8 @@ proc bar_repair_vt {} {
   }
 }
 
-# Data-path cells of hold paths under the guard at a loaded corner, timed in the current mode. A path lists
-# its pins from the endpoint back to the clock port: its data part follows the launch register or macro.
+# Data-path cells of hold paths under the guard, current mode
+# A path lists its pins from the endpoint back to the clock port.
 proc hold_critical_insts {guard_ps} {
   set insts [dict create]
   foreach corner $::be_corners {
@@ -104,8 +104,9 @@ proc hold_critical_insts {guard_ps} {
   return [dict values $insts]
 }
 
-# Setup repair with the repair flavour open: the cells of hold-critical paths are held as they are, so that
-# no faster cell shortens a path that hold repair has to lengthen again
+# Setup repair with the repair flavour open
+# Cells of hold-critical paths are held, so that no faster cell shortens a path that hold repair
+# must lengthen again.
 proc setup_repair {stage args} {
   set held [hold_critical_insts $::env(VT_HOLD_GUARD_PS)]
   if {[llength $held]} {
@@ -121,7 +122,7 @@ proc setup_repair {stage args} {
   puts "$stage: setup repair with $::env(REPAIR_VT) open, [llength $held] cells of hold paths under $::env(VT_HOLD_GUARD_PS) ps held"
 }
 
-# Reads a database and the functional SDC with the platform's wire RC
+# Database, SDC and wire RC
 proc load_design {odb} {
   read_db $odb
   read_sdc $::env(SDC_FILE)
@@ -129,8 +130,8 @@ proc load_design {odb} {
   bar_repair_vt
 }
 
-# Test inputs under case analysis hide scan shift paths from repair: free them
-# for repair and put the SDC's values back for the reports
+# Case analysis on the test inputs hides the shift paths from repair, so the inputs are freed for
+# repair and set again for the reports.
 proc free_test_inputs {} {
   set ::test_ports [get_ports {scan_en scan_mode}]
   set ::test_values [lmap port $::test_ports {sta::pin_case_logic_value [sta::get_port_pin $port]}]
@@ -144,7 +145,7 @@ proc restore_test_inputs {} {
   }
 }
 
-# Worst and total negative slack, setup and hold, at each loaded corner: one line for the log, ps
+# Slack line for the log, ps
 proc slack_line {stage label} {
   set fields {}
   foreach corner $::be_corners {
@@ -157,14 +158,12 @@ proc slack_line {stage label} {
   return "$stage: $label [join $fields {, }] (ps)"
 }
 
-# Clock reconvergence pessimism removal, as in sign-off's timer: the shared part of the launch and capture clock
-# paths gets no early and late derate. Without it, a scan link between two registers of one leaf reads about
-# 57 ps worse at SS (run 6, gen_lane[0].u_lane.cf_table[0][0]_reg to cf_table[3][0]_reg: +48.0 ps against -8.6).
+# Clock reconvergence pessimism removal, as in sign-off
 sta::set_crpr_enabled 1
 sta::set_crpr_mode same_pin
 
-# Port registers: registers that take a data input or drive a data output, by timer name, with their database
-# instance. The reset enters synchronizers and has no port budget; the scan enable reaches every flop.
+# Port registers by timer name, with their database instance
+# The reset has no port budget and the scan enable reaches every flop, so both are left out.
 proc port_registers {} {
   set clock_ports {}
   foreach clock [all_clocks] {
@@ -190,7 +189,7 @@ proc port_registers {} {
   return $found
 }
 
-# Each register's clock arrival less its clock's mean, ps, at each loaded corner, by timer name
+# Register offsets from their clock mean, ps
 proc register_offsets {} {
   set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
   set offsets {}

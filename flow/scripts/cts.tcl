@@ -1,6 +1,4 @@
-# Clock tree: reads 3_place.odb, builds the trees of core_clk and cfg_clk, hangs the macros' clock gates on the
-# register tree, repairs design rules, setup (SS) and hold (SS and FF), legalizes and writes 4_cts.odb and
-# cts_macro_clocks.tsv (macro clock pins against the register mean, worst slack at the macros).
+# Clock trees of core_clk and cfg_clk
 set script_dir [file dirname [info script]]
 set ::be_corners {ss ff}
 source $script_dir/corners.tcl
@@ -10,23 +8,20 @@ set start_time [clock seconds]
 set_dont_use $::env(DONT_USE_CELLS)
 set cell_tag [string map {VT ""} [lindex $::env(SYNTH_VT) 0]]
 
-# Clock wires on M5 (19 ohm/um); the platform's default is 51 ohm/um
+# Clock wires on M5 (19 ohm/um against the default 51)
 set clock_layer M5
 set_wire_rc -clock -layer $clock_layer
 
 # Tree cells
 set clock_buffer BUFx12_ASAP7_75t_$cell_tag
 set root_buffer BUFx12_ASAP7_75t_$cell_tag
-# Macro clock pins, by pin name
+# Macro clock pin names
 set macro_clock_names {clk wclk rclk}
-# Hold margin at every corner, ps
+# Hold margins, ps
 set hold_margin $::env(HOLD_MARGIN_PS)
-# Hold margin for the scan shift paths, ps: a shift link is a flop-to-flop wire, and each ps of margin there
-# costs a delay cell on most of the 20,000 links
 set shift_hold_margin $::env(SHIFT_HOLD_MARGIN_PS)
 
-# Each macro clock pin sits behind a clock gate of its own in its wrapper. The gates' CLK pins leave the net: the
-# tree builder would put them, like the macro pins themselves, on a tree of their own
+# Macro clock gates leave the net, since the tree builder would give them a tree of their own.
 set macro_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -49,25 +44,23 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [expr {[llength $macro_gates] / 3}] macro clock gates off the tree"
 
-# Clock-pin slew target of the tree at SS, ps: the specification's limit is 60 ps at TT, where slews are about
-# 0.7 of SS, and the routed worst leaf read 1.4 times its placement estimate in run 6
+# Slew target at SS, ps. The limit is 60 ps at TT, where slews are about 0.7 of SS, and routed
+# leaves read up to 1.4 times their placement estimate.
 set tree_slew_ps 50
-# the command takes seconds
+# Slew in seconds here
 configure_cts_characterization -max_slew [expr {$tree_slew_ps * 1e-12}]
 
-# One tree for registers and clock gates: with insertion delay on, the builder puts the gates on a tree of their
-# own and delays the register tree to match it (run 6: five buffers, 175 ps at SS), and a gated register then
-# shares no clock path with an ungated one. gate_balance.tcl moves the gates to their taps afterwards.
+# One tree for registers and gates: with insertion delay on, the builder gives the gates a tree of
+# their own and delays the register tree to match, so that no gated register shares a clock path
+# with an ungated one.
 set insts_before [llength [$block getInsts]]
 clock_tree_synthesis -root_buf $root_buffer -buf_list $clock_buffer \
   -sink_clustering_enable -no_insertion_delay -repair_clock_nets -apply_ndr none
 set clock_cells [expr {[llength [$block getInsts]] - $insts_before}]
 
-# Leaf buffers of the macros' output-register gates. Such a gate's 64 registers can lie on both sides of their
-# macro, and the tree builder placed one leaf buffer of u_rsm1's gate 33 um from its seven registers, which sat
-# east of the macro (59.9 ps of clock-pin slew at TT after the tree; the specification's limit is 60 ps). Each
-# leaf buffer of a gate whose registers all load a macro output moves onto its register nearest the registers'
-# centre; detailed placement legalizes it.
+# Leaf buffers of macro output-register gates onto their registers
+# The registers can lie on both sides of their macro, and the builder can place a leaf buffer far
+# from them.
 proc macro_source {net} {
   while {$net ne "NULL"} {
     set driver [$net getFirstOutput]
@@ -90,7 +83,7 @@ foreach gate [$block getInsts] {
   if {![regexp {^ICG} [[$gate getMaster] getName]]} continue
   set gclk [[$gate findITerm GCLK] getNet]
   if {$gclk eq "NULL"} continue
-  # the gate's tree: nets that drive registers, with their registers; any register off a macro output disqualifies
+  # Macro-fed registers by leaf net
   set todo [list $gclk]
   set leaves {}
   set macro_fed 1
@@ -145,7 +138,7 @@ foreach gate [$block getInsts] {
 }
 puts "cts: $leaf_moves leaf buffers of macro output-register gates moved onto their registers"
 
-# Port behind a clock net through buffers and inverters; empty behind a clock gate
+# Ungated clock port behind a net
 proc ungated_root {net} {
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
@@ -164,13 +157,9 @@ proc ungated_root {net} {
   return ""
 }
 
-# Each macro clock gate's CLK pin joins the leaf net of the ungated register nearest its macro pin, and the gate
-# drives the pin through a buffer of its own: at TT an ICGx1 alone gives about 200 ps of slew into the pin's 25 fF
-# (the specification's limit is 60 ps). Hung on the leaf net itself, a macro's pins raised its registers' clock
-# slew to 81 ps at TT in run 6; a gate's CLK pin loads the leaf with under 1 fF. Run 13 fed the gates from the net
-# above that leaf: four gates by the south macros on one trunk net gave u_rsm0's gate 65.9 ps of clock-pin slew at
-# TT after the tree. The macro pins now arrive a leaf buffer later than the registers, which the macro inputs'
-# hold gains and their outputs' setup (over 500 ps at SS in run 13) affords.
+# Macro clock gates onto ungated leaf nets
+# Each gate joins the leaf net of the ungated register nearest its macro pin and drives the pin
+# through a buffer of its own, because an ICGx1 alone gives about 200 ps of slew into 25 fF.
 set leaf_nets {}
 foreach inst [$block getInsts] {
   if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
@@ -213,7 +202,7 @@ foreach {gate iterm root} $macro_gates {
   $iterm disconnect
   $iterm connect $net
   [$buffer findITerm Y] connect $net
-  # gate and buffer beside the pin; detailed placement legalizes them
+  # Beside the pin, legalized later
   foreach cell [list $gate $buffer] {
     $cell setLocation $px $py
     $cell setPlacementStatus PLACED
@@ -223,8 +212,7 @@ foreach {gate iterm root} $macro_gates {
     [$gate getName] [$buffer getName] [$feed getName] $best [ord::dbu_to_microns $best_distance]]
 }
 
-# Clock gates fed earlier by their own subtree's latency, so that gated and ungated registers are clocked
-# together (gate_balance.tcl); arrivals from the propagated tree
+# Gate taps at their subtree's latency
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source $script_dir/gate_balance.tcl
@@ -232,7 +220,7 @@ lassign [gate_balance::run $block $reports/gate_balance.tsv {core_clk cfg_clk} $
 puts [format "cts: gate balance: %d taps, %d root buffers, worst tap error %.1f ps at SS, %d tree cells without loads removed" \
   $taps $pads $worst $removed]
 
-# Clock source of a tree net: the port or the clock gate behind it through buffers and inverters
+# Port or gate behind a tree net
 proc tree_source {net} {
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
@@ -251,11 +239,7 @@ proc tree_source {net} {
   return ""
 }
 
-# Registers on leaf nets near the mean arrival. Sign-off holds every register on a port path within 5% of the
-# period (46.9 ps) of its clock's mean arrival at every corner, and the plan's skew target is 40 ps at TT. A
-# register further than the tolerance from the mean at SS or FF (a port register, or one left alone on a trunk
-# net by the tree builder) moves to the nearby leaf net of its own clock source whose registers lie nearest the
-# mean, if that is nearer by the gain. A leaf takes few such moves, since each adds a pin and wire to it.
+# Registers off the mean onto nearby leaves
 set port_tolerance_ps 25
 set port_gain_ps 5
 set port_radius_um 30
@@ -263,7 +247,7 @@ set port_moves_per_leaf 2
 set port_registers [port_registers]
 set offsets [register_offsets]
 
-# Leaf nets: register clock nets driven by a tree cell, with their source, registers and pin locations
+# Leaf nets with source and registers
 set leaves {}
 set register_insts {}
 foreach inst [$block getInsts] {
@@ -280,7 +264,7 @@ foreach inst [$block getInsts] {
   }
   dict set register_insts [string map {\\ {}} [$inst getName]] $inst
 }
-# each leaf's box and offset: its registers' mean offset at each corner, the worst corner
+# Leaf boxes and mean offsets
 dict for {name leaf} $leaves {
   set xs {}
   set ys {}
@@ -336,12 +320,9 @@ dict for {register offset} $offsets {
   incr port_moves
 }
 
-# Registers on trunk nets. The tree builder can leave a register on a net that drives tree cells: in run 8,
-# u_key_norm.bank_cfg[40]_reg sat on a branch of its gate's tree with 14 BUFx12 inputs over 60 um, and its
-# clock pin saw 71.7 ps of slew at TT on the routed layout against the specification's 60 ps. Each such
-# register moves to the nearest leaf net of its own clock source, whatever its offset from the mean.
-# A leaf net here drives at most one tree cell (a gate's tap or a macro's buffer: 14,152 registers in run 8),
-# and the two trunk registers of run 8 sat on nets with 14 and 16, so a net with this many is a trunk
+# Registers on trunk nets onto the nearest leaf
+# A leaf net drives at most one tree cell (a gate's tap or a macro's buffer), so four tree-cell
+# loads mark a trunk.
 set trunk_tree_loads 4
 proc drives_tree_cells {net} {
   set loads 0
@@ -393,7 +374,7 @@ dict for {register inst} $port_registers {
 puts [format "cts: %d registers moved; %d port registers, worst %.1f ps off the mean at SS or FF before, %.1f ps after" \
   $port_moves [dict size $port_registers] $worst_before $worst_after]
 
-# Port budgets from the built tree: the SDC again, clocks propagated
+# SDC again on the built tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -406,10 +387,9 @@ proc hold_repair {margin} {
   }
 }
 
-# Design rules with the test inputs free, so that the scan enable is buffered; setup and hold in the
-# functional mode; hold once more with the test inputs free, for the shift paths
+# Design rules in both modes, then setup, then hold
 free_test_inputs
-# A buffer at each data port; hold repair buffers no net that a port drives
+# Port buffers, since hold repair buffers no net that a port drives
 buffer_ports -inputs -outputs
 repair_design
 restore_test_inputs
@@ -419,8 +399,8 @@ foreach corner $::be_corners {
     > $reports/cts_hold_before_repair_$corner.rpt
 }
 puts [slack_line cts "before hold repair"]
-# Hold repair stops at its buffer limit (RSZ-0060): the database is written, with the misses reported.
-# The delay cells, barred with the other *xp* cells, serve hold repair alone: one replaces several buffers.
+# Hold repair, delay cells open
+# At its buffer limit (RSZ-0060) hold repair stops, and the database is still written.
 set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_$::synth_tag]
 unset_dont_use $delay_cells
 hold_repair $hold_margin
@@ -437,7 +417,7 @@ check_placement -verbose
 write_db $results/4_cts.odb.tmp
 estimate_parasitics -placement
 
-# Reports: tree per clock and corner, worst paths per corner
+# Reports
 sta::redirect_file_begin $reports/cts_clock.rpt
 foreach clock {core_clk cfg_clk} {
   foreach corner $::be_corners {
@@ -461,8 +441,7 @@ foreach corner $::be_corners {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.rpt
 
-# Macro clock pins against the registers' mean arrival at each corner, and the worst setup and hold into the
-# macros' inputs and from their outputs
+# Macro clock pins against the register mean
 set register_means {}
 dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
   set sums {}

@@ -1,6 +1,4 @@
-# Detailed route: reads 5_1_grt.odb, fills every row gap with filler and decap cells, routes on M2-M7 along the
-# global route's guides and writes 5_2_route.odb. The timing ECO stage (eco.tcl) writes the final database.
-# Fill goes in before routing, so that the router and its checker see the decaps' M1.
+# Fill and detailed route
 set flow_dir $::env(FLOW_DIR)
 set results $flow_dir/results
 set reports $flow_dir/reports
@@ -12,7 +10,7 @@ if {![grt::have_routes]} {
   error "drt: 5_1_grt.odb holds no global route"
 }
 
-# Fill and supplies
+# Fill before routing, so that the router and its checker see the decaps' M1
 filler_placement $::env(FILL_CELLS)
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground

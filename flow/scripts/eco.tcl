@@ -1,24 +1,9 @@
-# Timing ECO on the routed block: reads 5_2_route.odb, extracts parasitics with the platform's rules and reads
-# them at SS and FF (one read_spef a corner); removes hold cells that setup-critical paths no longer need for
-# hold; while hold misses, design-rule misses (slew, capacitance) or setup below its acceptance remain, a
-# round removes the fill, repairs design rules, setup at SS to its margin and hold at SS and FF, legalizes the
-# new and resized cells with the others locked (their neighbours freed where that leaves an overlap), routes
-# every signal net again along a new global route and fills again. Each round is extracted and timed. Writes
-# 6_final.odb, 6_final.def and the final netlists of the best state (no hold or design-rule miss first, then
-# the best setup slack), and eco_summary.txt with the slack before, at the end and of the state kept. With no
-# miss, the routed database passes unchanged.
-#
-# Why a whole reroute: guides read back from the database do not follow the repaired nets (the incremental
-# global route in a new session starts from no routing), and the router then finds pins outside the guides.
-# An incremental round (global_route -start_incremental, the touched nets' wires destroyed, -end_incremental,
-# detailed_route with the other wires kept) was tried on run 13's routed database: the detailed router stopped
-# with signal 11 while it read the guides. Each whole reroute moves the repaired paths by 5 to 10 ps (run 13:
-# rounds at -4.9, -0.1, -1.1 and -0.6 ps after repair to +8 ps), hence the setup margin and the best state kept.
+# Timing ECO on the routed block
 set script_dir [file dirname [info script]]
 set ::be_corners {ss ff}
 source $script_dir/corners.tcl
 set ::clock_tree_built 1
-# The SDC is read after the first extraction (section Port budgets as sign-off reads them)
+# No SDC yet: it is read after the first extraction
 read_db $results/5_2_route.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 bar_repair_vt
@@ -26,35 +11,24 @@ set block [ord::get_db_block]
 set start_time [clock seconds]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Hold margin of the ECO, ps, on every path: only the misses and the nearest paths are repaired, since
-# each repaired net is routed again and the earlier stages' margins already cover the rest
+# ECO margins, ps
 set eco_hold_margin $::env(ECO_HOLD_MARGIN_PS)
-# Setup margin of the ECO at SS, ps: a round repairs setup to it, so that the reroute that follows leaves the
-# repaired paths above the acceptance below
 set eco_setup_margin $::env(ECO_SETUP_MARGIN_PS)
-# A state is accepted, and no further round runs, from this setup slack at SS, ps: sign-off read run 10's worst
-# path 3.0 ps worse than this stage's extraction, run 13b's equal to it
+# Setup acceptance at SS, ps. Sign-off can read up to 3 ps less than this stage's extraction.
 set eco_accept_setup 3.0
-# Hold at hand-off, ps: a state is accepted only with at least this hold slack at SS and FF, both modes, over the
-# SDC's uncertainty (integration notes, hand-off hold margin)
+# Hand-off hold at SS and FF, both modes
 set handoff_hold $::env(HANDOFF_HOLD_PS)
-# Hold-cell recovery: a hold cell that an earlier stage inserted stays after the tree and routes have moved the
-# arrivals, and run 10's only setup miss (rs_tready to u_res_fmt.rs_tdata) ran through one at the port, 52 ps at SS,
-# with 62 ps of hold slack left at FF. A hold cell goes before the rounds when its path lies within this window of
-# setup at SS: the full reroute of each round moved that path by 6 ps or more in run 10, and sign-off read it 3 ps
-# worse than this stage, so the window covers the setup margin, the reroute and the extraction gap with room
+# Hold-cell recovery window and guard
 set eco_recover_setup_window $::env(ECO_RECOVER_SETUP_PS)
-# and when the hold slack through it, less its own delay, stays above the hold margin by this guard at every
-# loaded corner: the loads' wires change in the reroute, and the round's hold repair mends what the guard misses
 set eco_recover_hold_guard $::env(ECO_RECOVER_HOLD_GUARD_PS)
-# Global-route congestion iterations, as in the global route stage
+# Congestion iterations as in global route
 set congestion_iterations 100
-# Rounds of repair and reroute at most: each reroute shifts neighbouring wires a little
+# Repair and reroute rounds, at most
 set eco_rounds $::env(ECO_ROUNDS)
 set fill_cells $::env(FILL_CELLS)
 
-# Final database, DEF and netlists, written before each extraction: extract_parasitics drops the
-# router's patch wires from the database, and a DEF written after it streams a GDS without them
+# Outputs are written before each extraction, because extract_parasitics drops the router's patch
+# wires from the database, and a DEF written after it streams a GDS without them.
 set physical_only $fill_cells
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
@@ -71,7 +45,7 @@ proc write_outputs {} {
   write_verilog -include_pwr_gnd $results/6_final_pg.v
 }
 
-# Routing layers and global-route capacities as in the global route stage: the reroute keeps them
+# Layers and capacities as in global route
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
 foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -87,12 +61,12 @@ proc extract_and_read {} {
   }
 }
 
-# Worst setup and hold slack over the loaded corners, ps, with the test inputs free (shift paths too)
+# Worst slack over the loaded corners, ps
 proc worst {side} {
   expr {1e12 * [sta::worst_slack_cmd $side]}
 }
 
-# Instance state (master and location) and net state (its pins), to find what a repair changed
+# Cell and net state before a repair
 proc snapshot {block} {
   set insts [dict create]
   foreach inst [$block getInsts] {
@@ -111,32 +85,30 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
-# Design-rule misses over the loaded corners, test inputs free: sign-off checks slew and capacitance in both
-# modes, and run 13b's only slew misses (6 pins at 387.7 ps against 320 at SS) arose in detailed routing.
-# Fanout is not counted here: sta::max_fanout_violation_count stops this OpenROAD with signal 11 in
-# sta::CheckFanouts::check on the routed database, and the platform's Liberty gives no fanout limit
+# Slew and capacitance misses, both modes
+# Fanout is not counted: sta::max_fanout_violation_count stops this OpenROAD with signal 11 on the
+# routed database, and the platform's Liberty gives no fanout limit.
 proc drv_count {} {
   free_test_inputs
   set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   restore_test_inputs
   return $count
 }
-# Design-rule repair margins, percent of the Liberty limit: a touched net's new wire can come out longer
+# Design-rule margins, percent of the limit
 set drv_slew_margin 10
 set drv_cap_margin 10
-# Neighbours that a failed locked legalization frees: cells within this window of a new or resized cell, um.
-# Rows are 0.27 um; four rows up and down and a few cell widths aside give the legalizer room in a full row
+# Neighbours freed after a failed legalization, um, four rows each way
 set free_window_x 4.0
 set free_window_y 1.1
 
-# The round's state: worst setup and hold (ps), design-rule misses; the best state's outputs are kept
+# Round state: setup, hold, design-rule misses
 proc round_state {} {
   free_test_inputs
   set hold [worst min]
   restore_test_inputs
   list [worst max] $hold [drv_count]
 }
-# A state is better with the hand-off hold and no design-rule miss, then with the better setup slack
+# Hand-off hold and clean design rules first, then setup
 proc better {a b} {
   lassign $a setup_a hold_a drv_a
   lassign $b setup_b hold_b drv_b
@@ -148,7 +120,7 @@ proc better {a b} {
   return [expr {$setup_a > $setup_b}]
 }
 set best_files {6_final.odb.tmp 6_final.def 6_final.v 6_final_pg.v}
-# The kept state's outputs and worst paths per corner, test inputs free so that shift paths show too
+# Outputs and worst paths of the kept state
 proc keep_best {label} {
   global results reports best_files
   foreach file $best_files {
@@ -166,16 +138,10 @@ proc keep_best {label} {
   report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical.rpt
   restore_test_inputs
 }
-# Port budgets as sign-off reads them. The SDC's port budgets name one register clock pin as the reference
-# (at_mean_arrival): the pin nearest the mean arrival at every loaded corner, on the parasitics loaded when the
-# SDC is read. Run 14's ECO read the SDC with the database, before any extraction, and took a pin 14.4 ps after
-# the SS mean of the extracted tree (364.5 against 350.1 ps): sign-off, which reads the SDC on the extracted
-# parasitics one corner a session, read the hold of scan_in[0] to u_tcm.rdata[17]_reg at +2.3 ps at SS where
-# this stage read +16.8. Here the SDC is read after the extraction. Sign-off's pin is still the nearest at each
-# corner alone, this session's the nearest over SS and FF together, so each -min port budget with a reference
-# pin is lowered by the most that the pin's arrival lies after (inputs) or before (outputs) the register mean
-# at a loaded corner: hold repair and the acceptance then see the port paths at least as tight as sign-off
-# does. Setup budgets (-max) stay.
+# Port budgets as sign-off reads them
+# Sign-off takes each port budget's reference pin at each corner alone, and this session over SS and FF
+# together. Each -min budget with a reference pin is therefore lowered by that pin's worst offset from
+# the register mean, and by ECO_PORT_HOLD_PS. Setup budgets stay.
 proc reference_offsets {clock pin} {
   set key "$clock,[sta::get_full_name $pin]"
   if {![info exists ::reference_offset($key)]} {
@@ -194,11 +160,7 @@ proc reference_offsets {clock pin} {
   }
   return $::reference_offset($key)
 }
-# The SDC's set_input_delay and set_output_delay end in sta::set_input_delay_cmd and set_output_delay_cmd with
-# {pin edge clock clock_edge reference source network side add delay}, delay in seconds: a -min budget with a
-# reference pin gets the delay less the offset. The wrappers stand only while the SDC is read
-# Run 14 still read scan_in[7] 2.2 ps better than sign-off after that, so every -min budget with a reference
-# pin also gives up ECO_PORT_HOLD_PS
+# SDC delay commands, wrapped while the SDC is read
 proc port_hold_delay {kind clock reference side delay} {
   if {$side ne "min" || $reference eq "NULL" || $clock eq "NULL"} { return $delay }
   lassign [reference_offsets [sta::get_name $clock] $reference] early late
@@ -234,9 +196,7 @@ set before [slack_line eco "routed"]
 set rounds_run 0
 set changed_total 0
 
-# Tie cells: placement gives each tie-cell load a tie cell of its own (global_place.tcl). A tie cell that
-# drives more than one load here means that split was lost, and a shared tie net reached 122 pins with a
-# 4.7 ns slew in run 5, so the ECO stops rather than repair it late
+# Tie-cell fanout check
 proc tie_loads {block} {
   set worst 0
   foreach inst [$block getInsts] {
@@ -256,15 +216,11 @@ if {$tie_worst > 1} {
   error "eco: a tie cell drives $tie_worst loads; placement must split tie cells"
 }
 
-# The global router keeps its own net data for the resizer's edits: a session started from the routed
-# database has none, and the first resized cell stopped it with signal 11 in run 7
-# (grt::GlobalRouter::addDirtyNet under odb::dbInst::swapMaster). One global route gives it that data;
-# the detailed wires stay until a round destroys them.
+# One global route first, because the resizer's edits update the router's net data, which a session
+# started from the routed database lacks (signal 11 at the first resized cell). The detailed wires stay.
 global_route -congestion_iterations $congestion_iterations
 
-# Hold cells (HB* delay cells) whose path lies within the setup window at SS and whose hold slack, less the
-# cell's delay on the worst hold path through it, keeps the margin and guard at each loaded corner. The test
-# inputs are free, so shift paths count for hold. A cell that drives a port stays.
+# Hold cells that setup-critical paths no longer need
 proc path_arrivals {path} {
   set arrivals [dict create]
   foreach point [get_property $path points] {
@@ -274,7 +230,7 @@ proc path_arrivals {path} {
 }
 proc removable_hold_cells {block setup_window hold_need} {
   set found {}
-  # The path searches cross from core_clk to cfg_clk, which share no period (STA-1010 on every search)
+  # core_clk and cfg_clk share no period (STA-1010 on every search)
   suppress_message STA 1010
   free_test_inputs
   foreach inst [$block getInsts] {
@@ -283,8 +239,7 @@ proc removable_hold_cells {block setup_window hold_need} {
     set in_net [[$inst findITerm A] getNet]
     if {$out_net eq "NULL" || $in_net eq "NULL" || [llength [$out_net getBTerms]]} continue
     set name [$inst getName]
-    # The pin's worst setup slack over the loaded corners screens the ~3,000 hold cells in one timing update;
-    # a path search for each took 0.3 s
+    # Screened by pin slack first, since a path search for each cell takes about 0.3 s.
     if {[get_property [get_pins $name/Y] slack_max] >= $setup_window} continue
     set setup_path [lindex [find_timing_paths -through [get_pins $name/Y] -path_delay max -scenes ss] 0]
     if {$setup_path eq "" || [get_property $setup_path slack] >= $setup_window} continue
@@ -306,7 +261,7 @@ proc removable_hold_cells {block setup_window hold_need} {
   unsuppress_message STA 1010
   return $found
 }
-# The cell's loads move to its input net; the cell and its output net go. The timer follows the database.
+# Loads move to the input net
 proc remove_hold_cell {inst} {
   set in_net [[$inst findITerm A] getNet]
   set out_net [[$inst findITerm Y] getNet]
@@ -332,7 +287,7 @@ foreach inst [removable_hold_cells $block $eco_recover_setup_window \
 }
 puts "eco: $recovered hold cells removed from setup-critical paths"
 
-# Cells to re-legalize, and the locked neighbours of each new or resized cell, by a grid of bins
+# Free the neighbours of changed cells
 proc free_neighbours {block inst_state window_x window_y} {
   set dbu [$block getDbUnitsPerMicron]
   set bin [expr {int(2 * $window_x * $dbu)}]
@@ -369,7 +324,9 @@ proc free_neighbours {block inst_state window_x window_y} {
   return [list [llength $changed] $freed]
 }
 
-# Every signal wire goes and the nets follow a new global route
+# Full reroute of every signal net
+# Guides read back from the database miss the repaired nets, and an incremental round stopped the
+# detailed router with signal 11.
 proc reroute_all {block} {
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
@@ -391,20 +348,20 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   remove_fillers
   set state [snapshot $block]
   lassign $state inst_state net_state
-  # Unchanged cells stay where they are: only new and resized cells move in legalization
+  # Lock the unchanged cells
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
     }
   }
-  # Design rules first, in both modes, as after global route
+  # Design rules, both modes
   free_test_inputs
   repair_design -slew_margin $drv_slew_margin -cap_margin $drv_cap_margin
   restore_test_inputs
-  # Vt swaps, sizing, pin swaps and cloning only: rebuffering builds its trees from the global routes, which
-  # the routed wires no longer follow here (RSZ-0074 in run 7)
+  # No rebuffering, since it builds its trees from global routes that the routed wires no longer
+  # follow (RSZ-0074).
   setup_repair eco -setup_margin $eco_setup_margin -sequence "vt_swap,sizeup,swap,clone"
-  # The delay cells serve hold repair alone, as in the earlier stages
+  # Hold repair, delay cells open
   set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_$::synth_tag]
   unset_dont_use $delay_cells
   repair_timing -hold -hold_margin $eco_hold_margin
@@ -414,10 +371,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set_dont_use $delay_cells
   set_placement_padding -global -left 1 -right 1
   detailed_placement
-  # With every unchanged cell locked, a sized-up cell in a full row can find no legal site, and the legalizer
-  # leaves it overlapping (run 13, round 4: u_trial_caller.s1_m[13]_reg over a NOR2x2 that setup repair had
-  # sized up; the stage ended in DPL-0033). Then the cells next to each new or resized cell are freed, and only
-  # if overlaps remain every cell: run 13b's round 1 freed every cell and lost 11 ps on untouched paths
+  # Among locked cells a sized-up cell can find no legal site (DPL-0033). Its neighbours are freed
+  # first, and every cell only if overlaps remain, because freeing every cell costs untouched paths.
   if {[catch {check_placement} message]} {
     lassign [free_neighbours $block $inst_state $free_window_x $free_window_y] changed_cells freed
     puts "eco: round $round, legalization with the unchanged cells locked left overlaps; $freed neighbours of $changed_cells new or resized cells freed"
@@ -439,7 +394,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
   }
 
-  # Touched nets, for the record: a new or changed pin list, or a pin on a new, resized or moved cell
+  # Touched nets, for the log
   set touched [dict create]
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
@@ -493,7 +448,7 @@ puts $fh [join $summary \n]
 close $fh
 puts [join $summary \n]
 
-# The database of the kept round, written before its extraction, with its DEF and netlists
+# Outputs of the kept state
 foreach file {6_final.def 6_final.v 6_final_pg.v} {
   file rename -force $results/$file.best $results/$file
 }

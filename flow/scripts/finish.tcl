@@ -1,5 +1,4 @@
-# Final report: reads 6_final.odb, extracts parasitics with the platform's rules into 6_final.spef, reads them at SS
-# and FF (one read_spef a corner) and reports timing, clock tree and design rules. The GDS is streamed by KLayout.
+# Final timing report on extracted parasitics
 set script_dir [file dirname [info script]]
 set ::be_corners {ss ff}
 source $script_dir/corners.tcl

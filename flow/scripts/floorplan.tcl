@@ -1,5 +1,4 @@
-# Floorplan: reads the synthesized netlist and SDC, swaps in scan flops, sizes the core from the scan-swapped area,
-# places macros, pins and taps, then builds the power grid (pdn.tcl) and writes 2_floorplan.odb.
+# Block floorplan
 set script_dir [file dirname [info script]]
 source $script_dir/load.tcl
 
@@ -32,7 +31,7 @@ proc snap {value pitch} {
 }
 
 if {$::env(CORE_SITES) > 0 && $::env(CORE_ROWS) > 0} {
-  # Outline of RTL freeze: the block's outline is part of its hand-off and does not follow the netlist
+  # Outline fixed at RTL freeze
   set core_width [expr {$::env(CORE_SITES) * $site_width}]
   set core_height [expr {$::env(CORE_ROWS) * $row_height}]
 } else {
@@ -40,7 +39,7 @@ if {$::env(CORE_SITES) > 0 && $::env(CORE_ROWS) > 0} {
   set core_height [snap [expr {$core_width * $::env(CORE_ASPECT)}] $row_height]
 }
 
-# Ring between die and rows for pin escape, five rows
+# Pin escape margin, five rows
 set core_margin 1.35
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
@@ -52,7 +51,7 @@ puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.1f x %.1f um (W
   $cell_area $macro_area $core_width $core_height \
   [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
-# Macros by master; names sort NSM0 before NSM1, RSM0 before RSM1
+# Macros by master, in name order
 proc macros_of {master} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -78,27 +77,27 @@ proc height_of {inst} {
 }
 
 # Macro pins lie on the LEF's west edge (x = 0) on M4: MY faces them east, R0 west
-# West strip outside the column: ws_ skid, input buffers, ring stage 1; over 14 um keeps its rows tapped
+# West strip, over 14 um so that its rows keep their taps
 set west_strip 15.12
 # Pin channel before every macro pin edge
 set pin_channel 8.1
-# Keep-out around macros: rows are cut this far from each macro
+# Row cut around each macro
 set macro_halo 1.08
-# Gap between macros in the column: halo on both sides
+# Column gap, a halo each side
 set macro_gap [expr {2 * $macro_halo}]
 
 set core_x0 $core_margin
 set core_y0 $core_margin
 set column_x [snap [expr {$core_x0 + $west_strip}] $site_width]
 
-# RSM0 and RSM1 flush with the south edge, pin edges facing one shared channel
+# RSMs on the south edge, one shared pin channel
 set rsm0_x $column_x
 set rsm1_x [snap [expr {$rsm0_x + [width_of $rsm0] + $pin_channel}] $site_width]
 place_macro -macro_name [$rsm0 getName] -location [list $rsm0_x $core_y0] -orientation MY
 place_macro -macro_name [$rsm1 getName] -location [list $rsm1_x $core_y0] -orientation R0
 set rsm_top [expr {$core_y0 + max([height_of $rsm0], [height_of $rsm1])}]
 
-# Column north of the RSMs: TCM, NSM1, NSM0, pin edges east
+# Column above the RSMs, pins east
 set y [expr {$core_y0 + [snap [expr {$rsm_top - $core_y0 + $macro_gap}] $row_height]}]
 foreach inst [list $tcm $nsm1 $nsm0] {
   place_macro -macro_name [$inst getName] -location [list $column_x $y] -orientation MY
@@ -151,7 +150,7 @@ proc north_pin {name x y} {
     -pin_size [list $north_width $pin_depth] -force_to_die_boundary
 }
 
-# Ring bit i at one height on both edges, spread over the whole edge
+# Ring bit i at one height on both edges
 set ring_in [concat [ports_matching {^ring_in_data\[}] ring_in_valid]
 set ring_out [concat [ports_matching {^ring_out_data\[}] ring_out_valid]
 set ring_count [llength $ring_in]
@@ -162,7 +161,7 @@ for {set bit 0} {$bit < $ring_count} {incr bit} {
   side_pin [lindex $ring_out $bit] $die_width $y
 }
 
-# Streams in the gaps between ring pins, spread likewise
+# Streams between the ring pins
 proc gap_pins {names x} {
   global core_y0 ring_pitch ring_count
   set count [llength $names]
@@ -174,7 +173,7 @@ proc gap_pins {names x} {
 gap_pins [ports_matching {^ws_}] 0
 gap_pins [ports_matching {^rs_}] $die_width
 
-# North edge west to east: control port, clocks and reset at the centre, scan
+# North edge: control, clocks, scan
 proc north_span {names from to} {
   global core_x0 core_width die_height
   set count [llength $names]
@@ -199,7 +198,7 @@ if {$unplaced > 0} {
   error "floorplan: $unplaced pins without a place"
 }
 
-# Taps every 25 um: each cell lies within 30 um of one
+# Taps every 25 um, within the 30 um rule
 set tap_distance 25
 tapcell -distance $tap_distance \
   -tapcell_master TAPCELL$cell_suffix -endcap_master TAPCELL$cell_suffix \

@@ -1,6 +1,4 @@
-# Global placement: reads 2_floorplan.odb, places globally (timing driven, lane guides optional), stitches scan
-# chains, gives each tie-cell load a tie cell of its own, and writes 3_1_place_gp.odb. The netlist is complete
-# here, so CI judges this database; repair and legalization follow in place.tcl.
+# Global placement
 set script_dir [file dirname [info script]]
 source $script_dir/load.tcl
 load_design $results/2_floorplan.odb
@@ -13,26 +11,21 @@ set core_y0 [ord::dbu_to_microns [$core yMin]]
 set core_x1 [ord::dbu_to_microns [$core xMax]]
 set core_y1 [ord::dbu_to_microns [$core yMax]]
 
-# Lane guides: one horizontal band a lane, lane 0 south, between the west section and the east strip and south
-# of the north band. A band is one rectangle, since the placer takes a region's bounding box as its area and
-# sees no macro in it. A band beside a macro's keep-out starts east of it, and the heights are set so that every
-# band has the same area, since the lanes are equal.
-# West section: 15.12 um strip, 8.36 um register-file column, 8.1 um pin channel, and 12 um for ws_if,
-# key_norm, trial_caller and bcast
+# Lane guides, one band a lane from the south
+# Each band is one rectangle, because the placer takes a region's bounding box as its area and sees
+# no macro in it.
+# West section, north band and east strip, um
 set west_section 43.6
-# North band: logic of the north pins and res_fmt's north end; ctl_regs and cdc lie north of the macro column
 set north_band 7.0
-# East strip: res_fmt and ring stage 2 beside the rs_ and ring_out_ pins
 set east_strip 5.0
-# The middle band ends this much further west, for argmin at the lanes' east ends: in a 5 um strip argmin
-# spread over 120 um of height, and its best-SSE update missed setup at SS by 105 ps after placement
+# Pocket for argmin at the middle band's east end
 set argmin_pocket 10.0
-# Keep-out beside a macro: the pin channel on its pin edge, the row cut (floorplan halo) on the others
+# Macro keep-outs as in the floorplan
 set pin_channel 8.1
 set macro_halo 1.08
-# A lane's cells with the placer's padding (one site each side) fill at most this share of its band. The placer
-# takes the area of every placement blockage of the block off each region's area, so the fill does too: at
-# 100% (with the placer's pin-density allowance of about 7%) it stops with GPL-0301.
+# Band fill limit, cells padded as in the placer
+# The placer takes every placement blockage off each region's area, so the fill does too. Near 100%,
+# with its pin-density allowance of about 7%, the placer stops with GPL-0301.
 set place_padding_sites 2
 set band_fill_limit 0.85
 set lane_pattern $::env(LANE_PATTERN)
@@ -45,7 +38,7 @@ set band_x0 [expr {$core_x0 + ceil($west_section / $site_width - 1e-6) * $site_w
 set band_x1 [expr {$core_x1 - ceil($east_strip / $site_width - 1e-6) * $site_width}]
 set lanes_y1 [expr {$core_y0 + floor(($core_y1 - $north_band - $core_y0) / $row_height + 1e-6) * $row_height}]
 
-# Macro keep-outs as {east south north}, on rows; the pin edge faces the side where the pins' mean x lies
+# Macro keep-outs, pin edge by the pins' mean x
 set keepouts {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -72,8 +65,7 @@ foreach blockage [$block getBlockages] {
     * [ord::dbu_to_microns [expr {[$box yMax] - [$box yMin]}]]}]
 }
 
-# Band west edges and heights: start from equal heights, then make each height inverse to the band's width,
-# a few times over, since a band's west edge follows the keep-outs beside it
+# Band edges for equal areas
 set middle_lane [expr {$lane_guides / 2}]
 set middle_x1 [expr {$band_x1 - ceil($argmin_pocket / $site_width - 1e-6) * $site_width}]
 proc band_east {lane} {
@@ -151,8 +143,8 @@ for {set lane 0} {$lane < $lane_guides} {incr lane} {
 set place_density 0.60
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
-# The placer and the legalizer both hold a group inside its region whatever the region's type, so the guides
-# end here: repair buffers and legalization are free of them from here on
+# The placer and the legalizer hold a group inside its region whatever its type, so the guides are
+# removed before repair and legalization.
 foreach region [$block getRegions] {
   foreach group [$region getGroups] {
     odb::dbGroup_destroy $group
@@ -162,10 +154,7 @@ foreach region [$block getRegions] {
 
 source $script_dir/scan_stitch.tcl
 
-# Tie cells: synthesis maps each constant to one tie cell (hilomap -singleton), so one tie net reached 122
-# pins with a 4.7 ns slew (run 5 sign-off, electrical). Each load gets a tie cell of its own beside it here,
-# after stitching has freed the scan outputs' tie nets, so repair and legalization see the final nets and
-# every later database carries them.
+# Tie cells, one a load, split once stitching has freed the scan outputs' tie nets
 proc tie_fanout {block} {
   set worst 0
   foreach inst [$block getInsts] {

@@ -1,6 +1,4 @@
-# Global route: reads 4_cts.odb, routes signals and clocks on M2-M7 with per-layer capacity adjustments, repairs
-# design rules, setup and hold on global-route parasitics, reports congestion and timing at SS and FF, and writes
-# 5_1_grt.odb with its route guides. Stops with an error while overflow remains.
+# Global route and repair
 set script_dir [file dirname [info script]]
 set ::be_corners {ss ff}
 source $script_dir/corners.tcl
@@ -11,8 +9,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set start_time [clock seconds]
 set hold_margin $::env(HOLD_MARGIN_PS)
-# Hold margin for the scan shift paths, ps: a shift link is a flop-to-flop wire, and each ps of margin there
-# costs a delay cell on most of the 20,000 links
+# Hold margin of the scan shift paths, ps
 set shift_hold_margin $::env(SHIFT_HOLD_MARGIN_PS)
 
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
@@ -21,7 +18,7 @@ foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
 }
 set congestion_iterations 100
 
-# Global routing; the router writes the congestion report only while overflow remains
+# Global route, or a stop on overflow with the congestion report
 proc route_or_stop {args} {
   global results reports
   set report $reports/grt_congestion.rpt
@@ -32,7 +29,7 @@ proc route_or_stop {args} {
   }
 }
 
-# Hold repair here is a touch-up: at most this share of the cells as new buffers
+# Hold buffers, percent of the cells at most
 set hold_buffer_percent 2
 proc hold_repair {margin} {
   if {[catch {repair_timing -hold -hold_margin $margin -max_buffer_percent $::hold_buffer_percent} message]} {
@@ -45,16 +42,16 @@ set route_time [expr {[clock seconds] - $start_time}]
 estimate_parasitics -global_routing
 puts [slack_line grt "routed"]
 
-# Repairs on global-route parasitics, then a full route again: the incremental route
-# (-start_incremental, -end_incremental) stops here with GRT-0228 on an edge's usage
+# Repair, then a full global route again, since the incremental route stops here with GRT-0228
+# on an edge's usage.
 set insts_before [llength [$block getInsts]]
 if {$::env(GRT_REPAIR)} {
-  # As after the tree: shift paths get design rules and hold, setup is the functional mode's
+  # Design rules, both modes
   free_test_inputs
   repair_design
   restore_test_inputs
   setup_repair grt -setup_margin 0
-  # Delay cells for hold alone, as after the tree
+  # Hold repair, delay cells open
   set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_$::synth_tag]
   unset_dont_use $delay_cells
   hold_repair $hold_margin
@@ -71,7 +68,7 @@ if {$::env(GRT_REPAIR)} {
 }
 set repair_cells [expr {[llength [$block getInsts]] - $insts_before}]
 
-# Antenna repair where the technology has rules; ASAP7 has none
+# Antenna rules, none in ASAP7
 set antenna_rules 0
 foreach layer [[ord::get_db_tech] getLayers] {
   if {[$layer hasDefaultAntennaRule]} {

@@ -1,4 +1,4 @@
-# Common setup for OpenROAD stages: reads the technology, cell and macro views at the SS corner.
+# Common setup of the stages before the tree
 set flow_dir $::env(FLOW_DIR)
 set results $flow_dir/results
 set reports $flow_dir/reports
@@ -15,13 +15,13 @@ foreach macro $::env(MACRO_MASTERS) {
   read_lef $platform/lef/$macro.lef
 }
 
-# Setup corner SS 0.63 V 100 C; macros have a typical view only, derated in the SDC
+# SS Liberty, macros typical and derated in the SDC
 foreach vt $::env(SYNTH_VT) {
   foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*] {
     read_liberty $lib
   }
 }
-# Repair flavour: combinational cells only, barred here (no stage before the tree repairs setup)
+# Repair flavour, combinational cells, barred
 foreach vt $::env(REPAIR_VT) {
   foreach family {AO INVBUF OA SIMPLE} {
     read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_SS_nldm_2*.lib*]
@@ -43,11 +43,11 @@ proc load_design {odb} {
   bar_repair_vt
 }
 
-# Flop masters and their scan twins; SDFH has QN only, like DFFHQN
+# Flops and their scan twins
 set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set cell_suffix _ASAP7_75t_[string map {VT ""} [lindex $::env(SYNTH_VT) 0]]
 
-# Clock port behind a clock pin, through buffers, inverters and clock gates
+# Clock port behind a clock pin
 proc clock_root {iterm} {
   set net [$iterm getNet]
   while {$net ne "NULL"} {

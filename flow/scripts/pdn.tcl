@@ -1,5 +1,4 @@
-# Power grid, part of the floorplan stage: reads the placed macros and rows, builds the VDD and VSS grid from the
-# M1/M2 rails to the M9 straps that are the block's supply pins, and checks that every shape is connected.
+# Power grid
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
@@ -18,12 +17,11 @@ set strap_pitch 5.4
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
 
-# Upper straps: M9 carries the block pins; 1.6 um is the width that passed the deck
+# Upper straps, 1.6 um wide to pass the deck
 set upper_width 1.6
 set upper_spacing 0.8
 set pin_pitch [expr {4 * $strap_pitch}]
-# M7 and M8 at half the pin pitch: the M6 straps then carry current at most 5.4 um to an M7 strap and M7 at
-# most 5.4 um to M8. M7 holds almost no signal wires, and M8 none.
+# M7 and M8 at half the pin pitch, so that M6 and M7 carry current at most 5.4 um to the next layer
 set mesh_pitch [expr {$pin_pitch / 2}]
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.8 -pitch $mesh_pitch -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width $upper_width -spacing $upper_spacing -pitch $mesh_pitch -offset 2.7
@@ -39,8 +37,8 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch [list $v6_cut_pitch $v6_cu
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [list $v8_cut_pitch $v8_cut_pitch]
 
-# Macros: M5 straps over their M4 supply pins, M7 straps from the core's M6 to its M8
-# The grid's halo is half the placement halo. At the full halo the core's M5 straps ended 13 nm short of the
+# Macro grids
+# The halo is half the placement halo. At the full halo the core's M5 straps ended 13 nm short of the
 # VSS rail of the first row above the RSMs, and pdngen dropped every via to that rail.
 set macro_grid_halo [expr {$macro_halo / 2}]
 set macro_strap_pitch 1.35
@@ -48,8 +46,7 @@ set macro_upper_pitch 4.32
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $::env(MACRO_MASTERS) \
   -halo [list $macro_grid_halo $macro_grid_halo $macro_grid_halo $macro_grid_halo]
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch $macro_strap_pitch -offset 0.3
-# Two pairs over a register file, four over an RSM: a macro's 4 to 7 mW no longer flows along M6 to the
-# nearest core M7 strap
+# Two pairs over a register file, four over an RSM
 add_pdn_stripe -grid macros -layer M7 -width 0.544 -spacing 0.8 -pitch $macro_upper_pitch -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}

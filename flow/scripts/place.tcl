@@ -1,13 +1,11 @@
-# Placement: reads 3_1_place_gp.odb (globally placed, scan chains stitched, tie cells split), repairs slew,
-# capacitance and fanout, legalizes, reports SS timing and writes 3_place.odb and its DEF.
-# The SDC gives each scan port its chain's clock, so it is read here, after stitching.
+# Placement repair and legalization
 set script_dir [file dirname [info script]]
 source $script_dir/load.tcl
+# The SDC gives each scan port its chain's clock, so it is read only after stitching.
 load_design $results/3_1_place_gp.odb
 set block [ord::get_db_block]
 
-# Slew, capacitance and fanout. Case analysis on the test inputs hides their
-# nets from repair, so the scan enable would stay one unbuffered net
+# Design rules with the test inputs free, so that the scan enable is buffered
 set test_ports [get_ports {scan_en scan_mode}]
 set test_values [lmap port $test_ports {sta::pin_case_logic_value [sta::get_port_pin $port]}]
 unset_case_analysis $test_ports
@@ -32,7 +30,7 @@ report_checks -path_delay max -group_path_count $setup_paths -sort_by_slack -fie
   > $reports/place_setup.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
 
-# Cell counts and utilization over the core
+# Cell counts and utilization
 set counts {}
 set cell_area 0.0
 set macro_area 0.0

@@ -1,5 +1,4 @@
-# Scan stitching, part of the global placement stage: chains scan flops by clock group, then by location,
-# one clock domain per chain. SDFH has QN only, so each chain inverts at every stage.
+# Scan stitching by clock group
 set block [ord::get_db_block]
 
 # Scan flops by clock port
@@ -14,7 +13,7 @@ if {[dict exists $domains ""]} {
   error "place: [llength [dict get $domains {}]] scan flops with no clock port"
 }
 
-# Chains per domain by flop count; every domain gets at least one
+# Chains per domain, at least one
 set chain_total $::env(SCAN_CHAINS)
 set flop_total 0
 dict for {clock flops} $domains {
@@ -33,17 +32,15 @@ foreach clock $small_first {
   incr chains_left -$share
 }
 
-# Order: flops of one clock net (a clock gate's output, or the ungated clock) stay together, each group
-# snaking in rows over its own area, and the domain's sequence is cut into chains of equal count. A
-# shift link between two gate groups carries their clock offset into hold: stitched across groups by
-# location, 86% of run 6's hold-repair cells sat on SI pins.
+# Flops of one clock net stay together, each group snaking in rows over its own area, because a
+# shift link between two gate groups carries their clock offset into hold.
 set snake_row 5.4
 proc location {inst} {
   lassign [$inst getLocation] x y
   return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
-# Groups in order of their mean height, so that one group's end lies near the next one's start
+# Groups by mean height
 proc group_order {flops} {
   set groups {}
   foreach inst $flops {
@@ -82,14 +79,15 @@ dict for {clock flops} $domains {
     set ordered [lmap inst [lrange $sequence [expr {$band * $length}] [expr {($band + 1) * $length - 1}]] {list $inst}]
 
     # scan_in -> SI ... QN -> SI ... QN -> scan_out
+    # SDFH has QN only, so each chain inverts at every stage
     set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
     foreach entry $ordered {
       set inst [lindex $entry 0]
       [$inst findITerm SI] connect $previous
       set previous [[$inst findITerm QN] getNet]
     }
-    # The RTL ties scan outputs low behind a buffer: feed that buffer from the chain.
-    # The port keeps its net, since moving a port to another net upsets the timer.
+    # The chain feeds the buffer that the RTL puts at scan_out, since moving a port to another net
+    # upsets the timer.
     set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
     set driver [$port_net getFirstOutput]
     if {$driver ne "NULL" && [$driver getInst] ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {

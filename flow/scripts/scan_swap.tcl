@@ -1,10 +1,8 @@
-# Scan swap, part of the floorplan stage: replaces each DFFHQN by its SDFH twin with SE on scan_en.
-# scan_replace does not work on ASAP7, so the swap is done here in the database.
+# Scan flop swap
 set block [ord::get_db_block]
 set scan_enable [$block findNet scan_en]
 
-# Synchroniser first stages stay plain flops and out of every chain: their D
-# comes, through buffers or inverters only, from the reset port or another clock
+# Synchronizer first stages stay plain and out of the chains
 set async_ports {rst_n}
 
 proc sync_first_stage {inst} {
@@ -32,7 +30,7 @@ proc sync_first_stage {inst} {
   return 0
 }
 
-# A synchroniser with a synchronous reset has a gate before D: find it by name
+# A synchronizer with a synchronous reset has a gate before D, so it is found by name.
 proc sync_first_by_name {name} {
   foreach pattern $::env(SYNC_FIRST_STAGES) {
     if {[string match $pattern $name]} {
@@ -42,6 +40,7 @@ proc sync_first_by_name {name} {
   return 0
 }
 
+# scan_replace does not work on ASAP7, so the flops are swapped in the database.
 set db [ord::get_db]
 set swapped 0
 set kept {}

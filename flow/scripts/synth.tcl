@@ -1,4 +1,4 @@
-# Synthesis: reads the RTL named in design.json and the SS Liberty, maps to ASAP7 cells, writes the netlist and cell counts.
+# Synthesis with Yosys and ABC
 yosys -import
 package require json
 
@@ -23,11 +23,11 @@ if {[dict exists $design defines] && [dict get $design defines] ne "null"} {
   set defines [dict get $design defines]
 }
 
-# Clock target from the first clock, in ps for ABC
+# Clock period for ABC, ps
 set clock_ns [dict get [lindex [dict get $design clocks] 0] period_ns]
 set clock_ps [expr {round($clock_ns * 1000.0)}]
 
-# Libraries: setup corner, first Vt gives the flops
+# SS libraries, flops of the first flavour
 set liberty_files {}
 foreach vt $::env(SYNTH_VT) {
   set tag [string map {VT ""} $vt]
@@ -42,7 +42,7 @@ foreach macro $::env(MACRO_MASTERS) {
   lappend macro_liberty $platform/lib/NLDM/$macro.lib
 }
 
-# DFFHQx4 has no scan twin, so flops map to DFFHQN and swap to SDFH later
+# Cells barred from mapping
 set dont_use {}
 foreach pattern $::env(DONT_USE_CELLS) {
   lappend dont_use -dont_use $pattern
@@ -71,14 +71,13 @@ hierarchy -check -top $top
 synth -top $top -run :coarse
 yosys proc
 
-# A kept register stays a register of its own: opt_merge skips kept cells,
-# while keep on the wire alone lets it merge the broadcast clones
+# Kept registers get keep on the cell too, because opt_merge skips kept cells but merges the
+# broadcast clones when only their wire is kept.
 setattr -set keep 1 a:keep %ci1 t:\$*dff* %i
 synth -top $top -run coarse:fine -noabc
 tee -q -o $reports/synth_hier_stat.txt stat -top $top
 
-# Top-level units stay whole through mapping, then join the flat top: flat
-# mapping merges equal registers across lanes, and cell names keep their unit
+# Units stay whole through mapping, because flat mapping merges equal registers across lanes.
 setattr -mod -set keep_hierarchy 1 $top/c:* %M
 flatten
 synth -top $top -run fine: -noabc
@@ -92,7 +91,7 @@ opt
 
 setundef -zero
 
-# ABC maps for delay at the clock target
+# ABC for delay
 set constraints $results/abc.constr
 set fh [open $constraints w]
 puts $fh "set_driving_cell $::env(ABC_DRIVER_CELL)"
@@ -102,11 +101,8 @@ set abc_liberty {}
 foreach lib $liberty_files {
   lappend abc_liberty -liberty $lib
 }
-# ABC's default liberty script ignores -D and rebuilds wide adders as
-# ripple chains (a 30-bit add: 551 ps). The classic mapper with a delay
-# target keeps prefix adders (336 ps) at about a third more cells on them.
-# The margin leaves room for clock-to-output, setup, uncertainty, 5% derate
-# and placed wires inside the period.
+# The classic mapper with a delay target keeps prefix adders (a 30-bit add in 336 ps), where ABC's
+# default script ignores -D and rebuilds them as ripple chains (551 ps).
 set abc_target_ps [expr {$clock_ps - $::env(ABC_MARGIN_PS)}]
 set abc_script "+strash;dch;map -D $abc_target_ps;buffer -p;upsize -D $abc_target_ps;dnsize -D $abc_target_ps"
 abc {*}$abc_liberty {*}$dont_use -constr $constraints -D $abc_target_ps -script $abc_script
@@ -119,7 +115,7 @@ foreach lib [concat $liberty_files $macro_liberty] {
 }
 tee -q -o $reports/synth_unit_stat.txt stat -top $top {*}$stat_liberty
 
-# Public names survive the flat netlist, so cells keep their unit's path
+# Flat netlist, cells named by unit path
 autoname
 setattr -mod -unset keep_hierarchy
 flatten

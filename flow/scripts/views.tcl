@@ -1,10 +1,4 @@
-# Hand-off views from 6_final.odb, one step a session (VIEW_STEP):
-#   physical  abstract LEF, netlist and SPEF (platform's extraction rules)
-#   ss|tt|ff  Liberty timing model of that corner alone, on the SPEF, clocks propagated
-#   sdc_func|sdc_shift  the block's constraints of that mode as plain SDC (write_sdc), so the hand-off
-#             reads without the sign-off helpers that the block's SDC sources
-# A timing model counts the clock port's driving cell into every arc, so the model's SDC is the block's
-# without set_driving_cell.
+# Hand-off views of the final block
 set script_dir [file dirname [info script]]
 set step $::env(VIEW_STEP)
 set views $::env(FLOW_DIR)/views
@@ -29,8 +23,8 @@ if {$step eq "physical"} {
   write_spef $views/$design.spef
   puts "views: $design.lef, $design.v, $design.spef"
 } elseif {[regexp {^sdc_(func|shift)$} $step -> mode]} {
-  # The port budgets name the register clock pin nearest the mean arrival over every corner, as sign-off
-  # reads them, so all three corners and the block's SPEF are loaded
+  # All three corners and the SPEF are loaded, because the port budgets take the register clock pin
+  # nearest the mean over every corner, as sign-off reads them.
   set ::be_corners {ss tt ff}
   source $script_dir/corners.tcl
   read_db $results/6_final.odb
@@ -40,6 +34,7 @@ if {$step eq "physical"} {
   set ::SIGNOFF_MODE $mode
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
+  # Plain SDC, free of the sign-off helpers that the block's SDC sources
   write_sdc -no_timestamp $views/${design}_$mode.sdc
   puts "views: ${design}_$mode.sdc"
 } else {
@@ -47,7 +42,8 @@ if {$step eq "physical"} {
   source $script_dir/corners.tcl
   read_db $results/6_final.odb
 
-  # The block's SDC without input drivers
+  # Model SDC without input drivers
+  # A timing model counts the clock port's driving cell into every arc, so set_driving_cell is left out.
   set model_sdc $flow_dir/objects/${design}_views.sdc
   file mkdir [file dirname $model_sdc]
   set fh [open $::env(SDC_FILE)]
