@@ -1,17 +1,4 @@
-# Clock-gate balancing, sourced by the clock-tree stage after the tree is built and the clocks propagated.
-# Reads the built tree in the open database, moves each clock gate's CLK pin (its tap) to the register-tree net
-# whose arrival clocks the gate's registers at the ungated registers' mean, and writes gate_balance.tsv.
-#
-# Why: the tree builder hangs every gate's CLK pin at leaf level, so the registers behind a gate are clocked
-# later than ungated registers by the gate and its own subtree (130 to 230 ps at SS). A gate whose CLK pin is
-# fed earlier by that difference clocks its registers at the ungated registers' mean arrival.
-#
-# Taps: a gate's CLK pin, or the input of a buffer that drives several gates. Each round measures the error of
-# every tap (mean arrival of its registers less the ungated mean) and moves the taps off by more than the
-# tolerance to the net whose arrival is earlier by that error. The measured error includes the load and wire
-# that a move adds, which the arrival of a net before the move does not show, so the rounds converge.
-# Candidates are register-tree nets only: a gate on a net of its own branch from the port shares no clock
-# path with the ungated registers, and gets no reconvergence credit in hold checks against them.
+# Clock-gate balancing after the tree, sourced by the tree stage
 
 namespace eval gate_balance {
   # Cost of one micron between a tap and the net that feeds it, ps: a far tap loads a trunk and adds wire
@@ -63,12 +50,11 @@ namespace eval gate_balance {
   variable port_steps 6
   variable port_levels_max 3
   variable port_mids 0
-  # Far taps: a tap still off by more than so many ps after the rounds is trimmed like a port tap. The rounds
-  # move a tap only between nets, whose arrivals lie 40 to 55 ps apart at SS, so a tap that needs half a level
-  # stays off: on the 1.1 placement three small taps (res_fmt entry gates and NSM0's output register) ended 36.5
-  # to 39.8 ps late and carried the latest registers at TT. Trimmed, they took the tree's skew at TT from 61.7 to
-  # 46.4 ps, with the port registers' worst offset at SS or FF unchanged (26.0 and 26.1 ps)
+  # Far taps: still off by this much after the rounds, trimmed like a port tap. The rounds move a tap only
+  # between nets, 40 to 55 ps apart at SS, so a tap that needs half a level stays off.
   variable far_ps 30.0
+  # Series buffer size, index into the tap sizes
+  variable series_size 1
 
   proc is_gate {inst} { regexp {^ICG} [[$inst getMaster] getName] }
   proc is_register {inst} { regexp {^(DFF|SDF)} [[$inst getMaster] getName] }
@@ -277,11 +263,47 @@ namespace eval gate_balance {
       $input connect $parent
       $mid setLocation {*}$point
       dict set taps $name mid_levels [expr {[dict get $tap mid_levels] + 1}]
-      return [list "mid buffer raised to [$parent getName]" [list apply {{input net mid location} {
+      # A level is worth 40 to 55 ps at SS, more than the half level that a far tap lacks: the raise takes a
+      # series buffer at the tap with it, which gives back about one buffer's delay
+      set series ""
+      if {[dict get $tap mid_levels] == 1} {
+        lassign [$iterm getAvgXY] ok x y
+        set mid_net [[output_iterm $mid] getNet]
+        set series [add_buffer $block [lindex $sizes $::gate_balance::series_size] clkseries_[incr port_mids] \
+          $mid_net [list $iterm] $x $y]
+        dict set taps $name series $series
+      }
+      return [list "mid buffer raised to [$parent getName][expr {$series eq "" ? "" : " with series buffer [$series getName]"}]" \
+        [list apply {{input net mid location iterm series} {
+        if {$series ne ""} {
+          set series_net [[::gate_balance::output_iterm $series] getNet]
+          set feed [[$series findITerm A] getNet]
+          $iterm disconnect
+          $iterm connect $feed
+          odb::dbInst_destroy $series
+          odb::dbNet_destroy $series_net
+        }
         $input disconnect
         $input connect $net
         $mid setLocation {*}$location
-      }} $input $net $mid $location] $undo_taps]
+      }} $input $net $mid $location $iterm $series] $undo_taps]
+    }
+    # An early tap behind a mid buffer takes a series buffer at the tap before any size changes: a mid buffer
+    # fed a level up lands 20 to 25 ps early, more than the sizes give back (about 3 ps a step)
+    variable trim_step_ps
+    if {$error < -$trim_step_ps && [dict exists $tap mid] && ![dict exists $tap series]} {
+      lassign [$iterm getAvgXY] ok x y
+      set feed [$iterm getNet]
+      set series [add_buffer $block [lindex $sizes $::gate_balance::series_size] clkseries_[incr port_mids] \
+        $feed [list $iterm] $x $y]
+      dict set taps $name series $series
+      set series_net [[output_iterm $series] getNet]
+      return [list "series buffer [$series getName]" [list apply {{iterm feed series series_net} {
+        $iterm disconnect
+        $iterm connect $feed
+        odb::dbInst_destroy $series
+        odb::dbNet_destroy $series_net
+      }} $iterm $feed $series $series_net] $undo_taps]
     }
     # sizes: the mid buffer first, then the tap buffer; two steps at a time
     set delta [expr {$error > 0 ? 2 : -2}]
