@@ -1,19 +1,22 @@
 #!/usr/bin/env bash
-# Port-by-port comparison of the RTL with release 1.0 under Verilator. The reference
-# copy is written from git into the build folder, every module and package renamed
-# with the prefix ref_, so both designs stand in one bench (tests/core/diff_tb.sv).
+# Port-by-port comparison of the RTL with a reference release (default 1.1) under
+# Verilator. The reference tree is exported from git into the build folder, and
+# its sources are copied with every module and package renamed with the prefix
+# ref_, so both designs stand in one bench (tests/core/diff_tb.sv).
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
-reference=${REFERENCE:-071e372}
+reference=${REFERENCE:-v1.1}
 out=${DIFF_BUILD:-build/diff}
-rm -rf "$out/ref"
-mkdir -p "$out/ref"
+rm -rf "$out/ref" "$out/ref_tree"
+mkdir -p "$out/ref" "$out/ref_tree"
+git archive "$reference" | tar -x -C "$out/ref_tree"
+echo "reference $reference ($(git rev-parse --short "$reference^{commit}"))"
 
 # reference sources, renamed
 ref_files=()
-for f in $(git show "$reference:design.json" | jq -r '.files[]'); do
-  git show "$reference:$f" > "$out/ref/$(basename "$f")"
+for f in $(jq -r '.files[]' "$out/ref_tree/design.json"); do
+  cp "$out/ref_tree/$f" "$out/ref/$(basename "$f")"
   ref_files+=("$out/ref/$(basename "$f")")
 done
 names=$(grep -hoE '^\s*(module|package)\s+\w+' "${ref_files[@]}" | awk '{print $2}' | sort -u)
@@ -52,10 +55,10 @@ for r in "${runs[@]}"; do
   shift
   name="$c$(echo "$*" | tr -d ' +' | tr '=' '-')"
   # zero and random power-up state; the assertions, which judge cycles before the
-  # reset has acted, only from the zero start
+  # reset has acted, and the data outputs outside their valids only from the zero start
   for init in 0 2; do
     log="$out/$name.init$init.log"
-    extra=()
+    extra=(+every_cycle)
     if [ "$init" -ne 0 ]; then
       extra=(+verilator+noassert)
     fi

@@ -1,9 +1,11 @@
-// Port-by-port comparison of phe_engine against the release 1.0 RTL (ref_phe_engine, made
-// by tests/core/diff.sh). Both take the same stimulus: a case's wells and control writes,
+// Port-by-port comparison of phe_engine against a reference release's RTL (ref_phe_engine,
+// made by tests/core/diff.sh). Both take the same stimulus: a case's wells and control writes,
 // random stream gaps and framing errors, random result backpressure, random register
 // reads and writes, random ring frames and an optional reset in mid-traffic. Every
-// output is compared in every cycle of its clock once the first reset has been applied;
-// a datapath output only while its valid is high.
+// output is compared in every cycle of its clock once the first reset has been applied,
+// a datapath output only while its valid is high. With +every_cycle a datapath output is
+// compared in every cycle from its first valid on; only a zero power-up state allows it,
+// since idle data can hold power-up values.
 module diff_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -206,10 +208,14 @@ module diff_tb;
   end
 
   // comparison
+  bit every_cycle = 1'b0;
+  bit rs_seen = 1'b0;
+  bit ring_seen = 1'b0;
+
   task automatic report(input string what, input logic [255:0] seen, input logic [255:0] expected);
     mismatches++;
     if (mismatches <= MAX_REPORTS) begin
-      $display("DIFF FAIL cycle %0d: %s is %h, release 1.0 gives %h", cycle, what, seen, expected);
+      $display("DIFF FAIL cycle %0d: %s is %h, the reference gives %h", cycle, what, seen, expected);
     end
   endtask
 
@@ -218,10 +224,12 @@ module diff_tb;
       compared++;
       if (ws_tready[0] !== ws_tready[1]) report("ws_tready", 256'(ws_tready[0]), 256'(ws_tready[1]));
       if (rs_tvalid[0] !== rs_tvalid[1]) report("rs_tvalid", 256'(rs_tvalid[0]), 256'(rs_tvalid[1]));
-      if (rs_tvalid[1] && (rs_tlast[0] !== rs_tlast[1])) report("rs_tlast", 256'(rs_tlast[0]), 256'(rs_tlast[1]));
-      if (rs_tvalid[1] && (rs_tdata[0] !== rs_tdata[1])) report("rs_tdata", 256'(rs_tdata[0]), 256'(rs_tdata[1]));
+      if (rs_tvalid[1]) rs_seen = every_cycle;
+      if (ring_out_valid[1]) ring_seen = every_cycle;
+      if ((rs_seen || rs_tvalid[1]) && (rs_tlast[0] !== rs_tlast[1])) report("rs_tlast", 256'(rs_tlast[0]), 256'(rs_tlast[1]));
+      if ((rs_seen || rs_tvalid[1]) && (rs_tdata[0] !== rs_tdata[1])) report("rs_tdata", 256'(rs_tdata[0]), 256'(rs_tdata[1]));
       if (ring_out_valid[0] !== ring_out_valid[1]) report("ring_out_valid", 256'(ring_out_valid[0]), 256'(ring_out_valid[1]));
-      if (ring_out_valid[1] && (ring_out_data[0] !== ring_out_data[1])) report("ring_out_data", ring_out_data[0], ring_out_data[1]);
+      if ((ring_seen || ring_out_valid[1]) && (ring_out_data[0] !== ring_out_data[1])) report("ring_out_data", ring_out_data[0], ring_out_data[1]);
       if (scan_out[0] !== scan_out[1]) report("scan_out", 256'(scan_out[0]), 256'(scan_out[1]));
     end
   end
@@ -249,6 +257,7 @@ module diff_tb;
     void'($value$plusargs("tlast_flip_pct=%d", tlast_flip_pct));
     void'($value$plusargs("ring_pct=%d", ring_pct));
     void'($value$plusargs("reset_at=%d", reset_at));
+    every_cycle = $test$plusargs("every_cycle");
     $readmemh({case_dir, "/counts.hex"}, counts);
     n_ws = counts[0];
     n_ctl = counts[1];

@@ -23,6 +23,6 @@ for c in ${CASES:-key2 key16 grid order2 partial workload}; do
   echo "$c: $r: $(grep -m1 '^results' "$out/$c.log")"
 done
 
-# every port, every cycle, against release 1.0
+# every port, every cycle, against release 1.1
 bash tests/core/diff.sh || status=1
 exit $status
