@@ -385,7 +385,12 @@ a step, until it lies within 10 ps: a late tap gets a mid buffer of its own,
 fed by the parent of its net at the parent's pin nearest the tap, so that the
 parent gains a pin and no wire; the mid buffer then changes size or, more than
 20 ps late, moves up a level; an early tap steps its mid buffer and then its
-tap buffer down. A step is kept only if it brings the tap nearer, and undone
+tap buffer down. From release 1.2 a mid buffer
+raised a level takes a series buffer (``BUFx4``) at the tap with it, and an
+early tap behind a mid buffer takes one before any size step, since a level
+is worth 40 to 55 ps at SS and a size step about 3 ps. On run 16's placement
+this took the skew at TT from 48.4 to 41.9 ps (release 1.2 trials, section
+Clock tree trials). A step is kept only if it brings the tap nearer, and undone
 otherwise. Taps without port registers keep what the rounds gave them: trials
 on run 9's placement that let every late tap take a mid buffer or an earlier
 net during the rounds swung the lanes' taps by 20 to 30 ps.

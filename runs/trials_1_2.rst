@@ -119,3 +119,29 @@ move it by about 3 ps a step.
 B2 lets the raise take a series buffer (``BUFx4``) at the tap, which gives
 back about one buffer's delay. Both far taps land at -17.4 and -15.2 ps and
 the sizes bring them to -1.3 and -9.6 ps.
+
+B3 adds a series buffer at the tap of an early tap behind a mid buffer,
+before any size step. The key gate's port trim lands at +0.8 ps (final +2.6
+ps). B4 is B3 with the far-tap threshold at 15 ps in place of 30, so that
+nine more taps of 17 to 29 ps at SS are trimmed; it balances SS better
+(worst tap 24.1 against 28.7 ps) but moves TT the other way.
+
+=====  ==============  ===============  =================  ===================  ==========  =====
+trial  skew at TT      insertion at TT  port registers TT  setup after the      hold cells  kept
+                                                           stage (SS)
+=====  ==============  ===============  =================  ===================  ==========  =====
+C      48.4 ps         292.7 ps         -17.2 to +10.8     -1.3 / -2.1          2,822       run 16
+B1     48.4 ps         292.7 ps         -17.2 to +10.8     -1.3 / -2.1          2,822       no
+B2     44.0 ps         292.6 ps         -16.6 to +10.9     -4.0 / -52.8         2,825       no
+B3     41.9 ps         292.8 ps         -16.2 to +10.6     -3.8 / -49.8         2,821       run 17
+B4     45.4 ps         293.1 ps         -16.5 to +17.6     -4.7 / -80.5         2,734       no
+=====  ==============  ===============  =================  ===================  ==========  =====
+
+B3 is taken for run 17. Its skew still misses the plan's 40 ps by 1.9 ps:
+the latest registers at TT are ``res_fmt`` entry gates behind three shared
+taps of 99 registers each (``gate_tap_0_25``, ``1_23``, ``0_27``, 24 to 25
+ps late at SS, under the 30 ps threshold) and ``key_norm``'s configuration
+gates (22 ps), and the earliest ``ring`` stage 2's gate (276.6 ps at TT).
+Balanced at SS, a tap lands a few ps apart at TT, because the trims use
+cells whose SS-to-TT ratios differ from the tree's, and B4's wider trim
+moved TT's extremes out.
