@@ -55,6 +55,11 @@ run  commit   stage        WNS       TNS     hold       overflow  DRC        cel
 14   cc3cab3  ECO, final   +8.6      0       +2.3 SS    0         0 router   90,816      2 rounds, 111 nets, SIGNOFF FAIL: pending rows, rebuilt
 14   71b2e5c  ECO, final   +17.5     0       +4.9 SS    0         0 router   90,839      2 rounds, 185 nets, 12,984 um2, SIGNOFF PASS, recorded
 15   82d3e4b  all, final   +17.5     0       +4.9 SS    0         0 router   90,839      fresh clone, release 1.1 (tag v1.1), SIGNOFF PASS, --release PASS
+A    82d3e4b  clock tree   -73.8     -7,968  met SS/FF  not run   not run    --          1.1 netlist at 833 ps, skew 63.3 ps (1.2 trials record)
+16   7515d14  placement    0.0       0       not run    not run   not run    83,917      833 ps, synthesis for 495 ps, 12,238 um2
+16   7515d14  clock tree   -1.3      -2.1    met SS/FF  not run   not run    --          SLVT in setup repair, skew 48.4, insertion 292.7 ps
+16   126d29f  global rt.   -1.9      -2.2    met SS/FF  0         not run    --          502 repair cells
+16   126d29f  ECO, final   +17.0     0       +8.5 FF    0         0 router   91,159      2 rounds, 213 nets, 13,034 um2, 60 SLVT cells, SIGNOFF FAIL: gatesim, rebuilt, record
 ===  =======  ===========  ========  ======  =========  ========  =========  ==========  =======================================
 
 Runs 1 and 3 carry the trial caller's recall fault (run 3's record). Their

@@ -145,3 +145,30 @@ gates (22 ps), and the earliest ``ring`` stage 2's gate (276.6 ps at TT).
 Balanced at SS, a tap lands a few ps apart at TT, because the trims use
 cells whose SS-to-TT ratios differ from the tree's, and B4's wider trim
 moved TT's extremes out.
+
+The locked bench at 833 ps
+--------------------------
+
+With design.json at 833 ps the locked bench passes 15 of its 16 runs on the
+unchanged 1.1 RTL. The reset run fails:
+
+::
+
+   BENCH FAIL commit sweep reached cfg edges 0 to 7 and core edges -13 to 27
+   with 1 core edges missed; it must reach cfg edges 0 to 5, one past the
+   acknowledge
+
+The COMMIT sweep starts each of its 42 steps at a falling cfg_clk edge,
+puts the reset (step + 1) core_clk edges later, and raises the request three
+cfg_clk cycles after that start. Three cfg_clk cycles hold 18.007 core_clk
+periods at 833 ps, so whether the request lands after the 18th or the 19th
+core edge depends on a 6 ps window of the two clocks' phase, which drifts by
+2 ps a cfg_clk cycle. Across steps 13 to 15 the count changes, and the
+sweep's core edges run -1, 1, 1: edge 0 is never reached. The bench binary
+gives the same miss at 830, 832, 833.3 and 834 ps and with seeds 1 to 8, and
+passes at 938 ps (15.99 core periods in three cfg_clk cycles). The sweep and
+its check are the locked bench's, and the RTL keeps 1.1's function bit for
+bit, so the run stays as it is and fails, listed in ``signoff/pending``.
+Sign-off's ``coverage`` and ``mutants`` need every bench run to pass on the
+clean RTL, and ``gatesim`` runs the same test on both netlists, so all four
+stand open.
