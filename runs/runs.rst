@@ -60,6 +60,9 @@ A    82d3e4b  clock tree   -73.8     -7,968  met SS/FF  not run   not run    -- 
 16   7515d14  clock tree   -1.3      -2.1    met SS/FF  not run   not run    --          SLVT in setup repair, skew 48.4, insertion 292.7 ps
 16   126d29f  global rt.   -1.9      -2.2    met SS/FF  0         not run    --          502 repair cells
 16   126d29f  ECO, final   +17.0     0       +8.5 FF    0         0 router   91,159      2 rounds, 213 nets, 13,034 um2, 60 SLVT cells, SIGNOFF FAIL: gatesim, rebuilt, record
+17   dc0849a  clock tree   -3.8      -49.8   met SS/FF  not run   not run    --          fresh clone, tree of trial B3: skew 41.9, insertion 292.8 ps
+17   dc0849a  global rt.   -0.7      -1.5    met SS/FF  0         not run    --          454 repair cells
+17   dc0849a  ECO, final   +15.5     0       +7.2 FF    0         0 router   91,144      2 rounds, 246 nets, 13,032 um2, 45 SLVT cells, SIGNOFF OPEN (locked bench), recorded
 ===  =======  ===========  ========  ======  =========  ========  =========  ==========  =======================================
 
 Runs 1 and 3 carry the trial caller's recall fault (run 3's record). Their
