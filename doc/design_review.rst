@@ -192,3 +192,23 @@ K5     one Vt list fed synthesis and repair, so ABC        medium    synthesis m
        would pick SLVT by delay before any slack is                  flavour list for the stages after synthesis and     area and leakage (``make vt-share``)
        known, hold-critical cells included                           sign-off's corners
 =====  ==================================================  ========  ==================================================  ==================================================  ======
+
+Results (run 17, release 1.2's deciding run):
+
+- K1: the 1.2 RTL is the 1.1 RTL, so no mutant is new, and no RTL change
+  landed. Sign-off ``mutants`` and ``coverage`` are not judged at 833 ps:
+  with no mutant on, the locked bench's reset run fails (release 1.2 trials,
+  section The locked bench at 833 ps), and both stand open on pending rows.
+- K2: the trials record's first section splits the worst paths after the
+  tree at 833 ps into cells, wires, skew and derate (760 to 820 ps of cells,
+  20 to 45 ps of clock a path); the fix went to synthesis (495 ps target),
+  not to the RTL.
+- K3: sign-off reads ``period_ns`` 0.833 and ``power`` passes with the bench
+  at the SDC's period; the SDC, synthesis and the integration figures read
+  the period from ``design.json``. The integration figures are made from run
+  17's views.
+- K4: ``slack`` passes 36 of 36 at 833 ps with the ``ws_`` port logic of
+  1.1 (the resynthesis and the repair closed ``ws_tvalid``); the bench's
+  backpressure and frame runs pass.
+- K5: synthesis reads LVT alone; the repair took 45 cells to SLVT (0.05% of
+  cells, 0.04% of area, 0.67% of leakage at TT, ``make vt-share``).

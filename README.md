@@ -7,50 +7,58 @@ phasing for a 16-point grid of carry-forward (CF) and incomplete-extension (IE)
 rates on three parallel lanes, refines the grid three times and returns the
 fitted rates. It is one flat ASAP7 block at 1,066 MHz with five SRAM macros.
 
-<img src="runs/run14_final.png" width="320" alt="final layout, run 14: macros, M2-M7 wires, M8-M9 straps">
+<img src="runs/run17_final.png" width="320" alt="final layout, run 17: macros, M2-M7 wires, M8-M9 straps">
 
 ## Status
 
-**Release 1.1 (`82d3e4b`, tag `v1.1`) is signed off.** Its release run (run
-15), one uninterrupted `make signoff` of that commit from a fresh clone,
-gives `SIGNOFF PASS` (29 passed, `record` 21 of 21, `rebuilt` 6 of 6), and
-so does `signoff run --release`. It keeps the function of release 1.0 bit for
-bit with less area and power. Two of its engineering targets are missed and
-stand in `signoff/pending` (`clock_skew`, `hold_handoff`). Release 1.0
-(`169ab7c`, tag `v1.0`) stays signed off and buildable.
+**Release 1.1 (`82d3e4b`, tag `v1.1`) is the signed-off design.** Its
+release run (run 15), one uninterrupted `make signoff` of that commit from a
+fresh clone, gives `SIGNOFF PASS` (29 passed, `record` 21 of 21, `rebuilt` 6
+of 6), and so does `signoff run --release`. Release 1.0 (`169ab7c`, tag
+`v1.0`) stays signed off and buildable.
 
-Release 1.2 at 833 ps (1,200 MHz) is in work, and release 1.1 (`82d3e4b`,
-tag `v1.1`) remains the signed-off design. The main line times `func` at
-833 ps from `69fb7fc` on. The locked core_clk period is a longest bound, so a
-block signed off at 833 ps also meets the statement of work's 938 ps.
+**Release 1.2 (833 ps, 1,200 MHz) is built but not signed off, and not
+tagged.** Its deciding run, run 17 (a fresh clone of `dc0849a` at 12
+threads), meets timing at 833 ps at every corner in both modes and every
+target of the job but the plan's clock skew, and gives `SIGNOFF OPEN`: 24
+checks pass, and `bench`, `coverage`, `mutants` and `gatesim` stand open on
+one run of the locked bench. Its reset run misses core_clk edge 0 of the
+COMMIT sweep at 833 ps on the unchanged 1.1 RTL, because three cfg_clk
+cycles then hold 18.007 core periods and the sweep's step count slips; it
+passes at 938 ps (release 1.2 trials, section The locked bench at 833 ps).
+The bench is locked, so this needs a change to the lock's bench. The locked
+core_clk period is a longest bound, so a block signed off at 833 ps would
+also meet the statement of work's 938 ps.
 
 ## Targets and results
 
 Every 1.1 figure is from run 14, the deciding run (RTL `cf03489`, flow
 `a71d0c2` to detailed route, ECO `71b2e5c`), which run 15 reproduced from
-`82d3e4b`. In the 1.2 column "unchanged" keeps the limit. The release record
-in `runs/` holds release 1.0's figures and the release histories.
+`82d3e4b`. Every 1.2 figure is from run 17 (`dc0849a`, the 1.1 RTL), its
+sign-off recorded in `runs/signoff.csv`. "unchanged" keeps the limit. The
+release record in `runs/` holds release 1.0's figures and the release
+histories.
 
-| target | limit | 1.1 (run 14) | 1.2 target |
-|---|---|---|---|
-| core_clk period (`period_ns`) | 938 ps, a longest bound | 0.938 ns | 0.833 ns |
-| slack, both modes, SS, TT, FF | met | setup +17.5 ps SS, +158.8 TT, +224.9 FF | `SIGNOFF PASS` |
-| worst hold at SS and FF | at least +6 ps (1.1) | +4.9 ps SS (`scan_in[7]` port path), +7.2 ps FF, missed | at least +6 ps |
-| throughput | at most 1,650 cycles a well at 4 lanes | 1,799 at 3 lanes = 1,199 scaled (6 passes a level) | unchanged |
-| loop and ring latency | at most 8, exactly 2 cycles | 8, 2 | unchanged |
-| loop stage balance | within 100 ps | 90 ps placed, 88 after the tree, 88 final | unchanged |
-| clock skew, insertion at TT (plan) | 40 ps, 300 ps | 46.4 ps (missed), 292.4 ps | at most 40 ps, 300 ps |
-| port skew SS, clock slew TT | 5% of the period, 60 ps | 33.3 ps against 46.9, 49.8 ps | 41.7 ps, 60 ps |
-| SLVT share of cells | at most 35% | 0% | at most 35% |
-| clone loads | at most 24 | 19 | unchanged |
-| scan flip-flops | at most 15,000 (1.1) | 14,854 in 16 chains | at most 15,500 |
-| cell area | at most 13,240 um2 (1.1) | 12,984.4 um2 | at most 13,900 um2 |
-| power at TT, workload | at most 64.0 mW (1.1) | 50.24 mW (logic 40.78, macros 9.47) | at most 62.0 mW at 833 ps |
-| die | 1.5:1, 54% starting, at most 29,900 um2 | 27,373.7 um2, 54.0% at the floorplan | the outline at 54% from the 1.2 freeze |
-| cell count | about 50,000 placed (estimate) | 83,499 placed, 90,839 final | |
-| static IR drop | 3% a rail (block 2.0%) | 0.628% | unchanged |
-| DRC, LVS, routing | clean | pass | unchanged |
-| function, equivalence | sign-off | bench 16 of 16, mutants 86.7% and 95.0%, equiv 6 of 6, rtl 7 of 7 | locked bench unchanged |
+| target | limit | 1.1 (run 14) | 1.2 target | 1.2 (run 17) |
+|---|---|---|---|---|
+| core_clk period (`period_ns`) | 938 ps, a longest bound | 0.938 ns | 0.833 ns | 0.833 ns |
+| slack, both modes, SS, TT, FF | met | setup +17.5 ps SS, +158.8 TT, +224.9 FF | `SIGNOFF PASS` | setup +15.5 ps SS, +114.6 TT, +158.1 FF; `SIGNOFF OPEN` on the locked bench |
+| worst hold at SS and FF | at least +6 ps (1.1) | +4.9 ps SS (`scan_in[7]` port path), +7.2 ps FF, missed | at least +6 ps | +20.7 ps SS (`scan_in[1]` port path), +7.2 ps FF (NSM0 input) |
+| throughput | at most 1,650 cycles a well at 4 lanes | 1,799 at 3 lanes = 1,199 scaled (6 passes a level) | unchanged | 1,799 = 1,199 scaled |
+| loop and ring latency | at most 8, exactly 2 cycles | 8, 2 | unchanged | 8, 2 |
+| loop stage balance | within 100 ps | 90 ps placed, 88 after the tree, 88 final | unchanged | 62 ps placed, 62 after the tree, 61 final |
+| clock skew, insertion at TT (plan) | 40 ps, 300 ps | 46.4 ps (missed), 292.4 ps | at most 40 ps, 300 ps | 41.9 ps (missed), 292.8 ps |
+| port skew SS, clock slew TT | 5% of the period, 60 ps | 33.3 ps against 46.9, 49.8 ps | 41.7 ps, 60 ps | 31.8 ps, 26.4 ps |
+| SLVT share of cells | at most 35% | 0% | at most 35% | 0.05% (45 cells; 0.04% of area, 0.67% of leakage at TT) |
+| clone loads | at most 24 | 19 | unchanged | 19 |
+| scan flip-flops | at most 15,000 (1.1) | 14,854 in 16 chains | at most 15,500 | 14,854 in 16 chains |
+| cell area | at most 13,240 um2 (1.1) | 12,984.4 um2 | at most 13,900 um2 | 13,031.7 um2 |
+| power at TT, workload | at most 64.0 mW (1.1) | 50.24 mW (logic 40.78, macros 9.47) | at most 62.0 mW at 833 ps | 54.98 mW (logic 45.36, macros 9.62) |
+| die | 1.5:1, 54% starting, at most 29,900 um2 | 27,373.7 um2, 54.0% at the floorplan | the outline at 54% from the 1.2 freeze | 27,501.5 um2, 54.0% at the floorplan |
+| cell count | about 50,000 placed (estimate) | 83,499 placed, 90,839 final | | 83,917 placed, 91,144 final |
+| static IR drop | 3% a rail (block 2.0%) | 0.628% | unchanged | 0.778% |
+| DRC, LVS, routing | clean | pass | unchanged | pass |
+| function, equivalence | sign-off | bench 16 of 16, mutants 86.7% and 95.0%, equiv 6 of 6, rtl 7 of 7 | locked bench unchanged | bench 15 of 16 (reset run open), coverage and mutants not judged, gatesim 22 of 24, equiv 6 of 6, rtl 7 of 7 |
 
 Throughput, both latencies and power are measured on the bench's sustained
 workload.
@@ -69,6 +77,12 @@ Release 1.1 (`82d3e4b`, tag `v1.1`):
 
 The thread count is part of the build, because detailed route and repair
 give other results at another count.
+
+The 1.2 build at 833 ps (not a release), as run 17 made it:
+
+    git clone <repository> phe_engine && cd phe_engine
+    git checkout dc0849a
+    NUM_THREADS=12 make signoff     # about 1 h 20 min of stages at 12 threads, then the own checks and sign-off
 
 Release 1.0 (`169ab7c`, tag `v1.0`):
 
@@ -115,7 +129,7 @@ the whole sign-off. A stage reruns when the content of its inputs changes.
   `phe_engine_{func,shift}.sdc` and `phe_engine_{ss,tt,ff}.lib`
 - the RTL, the reference model, the bench and the flow
 
-`views/` holds run 14's abstract, Liberty models and SDC, which sign-off's
+`views/` holds run 17's abstract, Liberty models and SDC, which sign-off's
 `rebuilt` check compares with the ones just built, and the hand-off views'
 notes say what they leave out. The integration notes
 tell the top level how to place, clock, reset, test and power eight instances.
@@ -136,23 +150,37 @@ tell the top level how to place, clock, reset, test and power eight instances.
 
 ## Open
 
+Release 1.2, run 17 (`signoff/pending`, run records in `runs/`):
+
+- The locked bench's reset run fails its COMMIT sweep at 833 ps on the
+  unchanged 1.1 RTL (one core_clk edge of the request never reached), so
+  `bench`, `coverage`, `mutants` and `gatesim` stand open and 1.2 is not
+  signed off or tagged. It needs a change to the lock's bench.
+- Clock skew is 41.9 ps at TT against the plan's 40 ps (`clock_skew`),
+  after three tree trials (44.0, 41.9 and 45.4 ps).
+- The tree and global route stages read the SDC before any parasitics, so
+  their port budgets ignore wires; the ECO's 4 ps port allowance covers the
+  difference at hand-off (+20.7 ps at SS on a port path).
+- An incremental ECO round stopped the detailed router (signal 11), so each
+  round reroutes every signal net.
+- Register cuts were written for `ws_if`, `trial_caller`, `argmin` and
+  `grid_ctrl` with 0 mismatches against 1.1 port by port, and are not in 1.2,
+  since the resynthesis closed 833 ps without them.
+
 Release 1.1, run 14 (figures in the release record):
 
 - Hold at SS is +4.9 ps against 6 ps on the `scan_in[7]` port path
-  (`hold_handoff`). The ECO read it 2.2 ps better, because it picks the port
-  budgets' reference pin over both corners and sign-off at each alone.
-- Clock skew is 46.4 ps at TT against the plan's 40 ps (`clock_skew`).
-- The tree and global route stages read the SDC before any parasitics, so
-  their port budgets ignore wires.
-- An incremental ECO round stopped the detailed router (signal 11), so each
-  round reroutes every signal net.
+  (`hold_handoff`, closed in 1.2).
 - Five mutants survive the locked bench (`mutants` 86.7% of 30, control
   95.0% of 20), and a unit bench catches each.
+- Two register cuts that came after the 1.1 freeze (16 flip-flops in `bcast`,
+  a `trial_caller` clear condition) are not in 1.1.
+
+Both releases:
+
 - The fitted CF lies high, since strands ahead of phase are not simulated
   (block specification, section Known limitations).
 - The cell count stays above the estimate of 50,000 at `LANES` = 3
   (implementation plan, section Size).
 - The instances cannot abut, since the streams share the ring's edges, and
   the abstract obstructs M1 to M9 over the whole outline (integration notes).
-- Two register cuts that came after the 1.1 freeze (16 flip-flops in `bcast`,
-  a `trial_caller` clear condition) are not in 1.1.
