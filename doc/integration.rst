@@ -4,14 +4,22 @@ phe_engine integration notes
 The accelerator carries eight ``phe_engine`` instances. This page gives what
 the top level needs to place, connect, clock, reset, test and power them.
 What the ports do is in the interface page, and where the pins lie in the
-implementation plan (section Pins). The figures come from run 14: its final
+implementation plan (section Pins). The figures come from run 17: its final
 database, its sign-off and the hand-off views written from it. The clock arrivals, port timing, chain lengths
 and the figures of the abutment are kept on this page alone.
+
+Release 1.2 is the 1,200 MHz grade, with ``core_clk`` timed at 833 ps in
+``func``. Run 17 meets setup and hold at that period in both modes at SS, TT
+and FF (worst setup +15.5 ps at SS). The specification's ``core_clk`` period
+of 938 ps is a longest bound, so the same block also serves at 938 ps
+(1,066 MHz). The port budgets are given in picoseconds and do not change with
+the period, so at 938 ps each ``core_clk`` interface has 105 ps more inside
+the block than at 833 ps. Hold does not depend on the period.
 
 Placement and abutment
 ----------------------
 
-The block is 135.540 um (W-E) by 201.960 um (N-S). The west and east pins are
+The block is 135.810 um (W-E) by 202.500 um (N-S). The west and east pins are
 on M4 and the north pins on M5, each 0.5 um deep from the edge; the south edge
 has none.
 
@@ -37,7 +45,7 @@ onto the vertical layers and leave the channel to the north or south. M3, M5
 and M7 (36, 48 and 64 nm pitch) give about 64 tracks an um together; at half
 of them the 199 stream wires of the counts below need about 6 um (an
 estimate, not routed). Each ring bit then crosses the channel as one straight
-M4 wire of the channel's width. Eight instances at a 6 um channel take 1,126.3 um by 202.0 um.
+M4 wire of the channel's width. Eight instances at a 6 um channel take 1,128.5 um by 202.5 um.
 
 The abstract's counts and the ring's margin at the boundary follow, the
 margin from the timing views with both instances' ``core_clk`` pins clocked at
@@ -48,14 +56,15 @@ the same time:
    :end-before: .. port-figures
 
 The top may therefore clock engine n+1 up to the hold margin later or the
-setup margin earlier than engine n, less what the channel's wire adds. These
+setup margin earlier than engine n, less what the channel's wire adds. At
+938 ps the setup margin is 105 ps larger and the hold margin the same. These
 are view figures, not flat timing (section Not checked at the top level).
 
 Clocks and port budgets
 -----------------------
 
-``core_clk`` (938 ps) and ``cfg_clk`` (5 ns) enter at the centre of the
-north edge (x 67.776 and 64.224 um). They are asynchronous to each other, and
+``core_clk`` (833 ps) and ``cfg_clk`` (5 ns) enter at the centre of the
+north edge (x 67.872 and 64.320 um). They are asynchronous to each other, and
 every crossing between them is inside the block.
 
 The block's port budgets count from the mean clock arrival at its registers.
@@ -67,22 +76,23 @@ top D ps from the pin to its capturing register, counted the same way.
 ==========  ======  ==============================  ==================================
 clock       corner  mean arrival at the registers   port register farthest from it
 ==========  ======  ==============================  ==================================
-core_clk    SS      376.3 ps                        343.0 ps
-core_clk    TT      281.5 ps                        252.8 ps
-core_clk    FF      228.0 ps                        202.2 ps
-cfg_clk     SS      119.5 ps                        116.5 ps
-cfg_clk     TT      88.4 ps                         85.9 ps
-cfg_clk     FF      70.7 ps                         68.3 ps
+core_clk    SS      373.0 ps                        341.3 ps
+core_clk    TT      278.9 ps                        253.2 ps
+core_clk    FF      225.3 ps                        203.3 ps
+cfg_clk     SS      118.8 ps                        123.2 ps
+cfg_clk     TT      87.8 ps                         91.7 ps
+cfg_clk     FF      70.1 ps                         73.7 ps
 ==========  ======  ==============================  ==================================
 
-These are sign-off's figures on the extracted final layout of run 14, counted
+These are sign-off's figures on the extracted final layout of run 17, counted
 from the clock pin. The farthest ``core_clk`` port register is
-``u_ring.ring_out_data[165]_reg`` at every corner, 33.3 ps before the mean at
-SS (28.7 TT, 25.9 FF), within sign-off's 46.9 ps; every port register of both
-clocks lies within it. The farthest ``cfg_clk`` port register is
-``u_ctl_regs.shadow[178]_reg``, 3.0 ps before the mean at SS (2.5 TT, 2.4 FF).
-After run 14's tree stage the ``core_clk`` insertion at TT runs from 270.1 to
-316.4 ps (mean 292.4 ps, skew 46.4 ps).
+``u_ws_if.beat_data[0]_reg`` at SS and TT, 31.8 ps before the mean at SS
+(25.7 TT), and ``u_ws_if.skid_data[61]_reg`` at FF, 22.0 ps before the mean.
+Both lie within sign-off's 41.7 ps (5% of the period), and so does every port
+register of both clocks. The farthest ``cfg_clk`` port register is
+``u_ctl_regs.shadow[83]_reg``, 4.4 ps after the mean at SS (3.8 TT, 3.6 FF).
+After run 17's tree stage the ``core_clk`` insertion at TT runs from 276.6 to
+318.5 ps (mean 292.8 ps, skew 41.9 ps).
 The top's tree should deliver ``core_clk`` to every engine's pin at
 the same time, and clock the staging buffer's and the DMA's port registers
 with the engines' mean arrival, so that the budgets hold as written.
@@ -96,16 +106,20 @@ target at SS and FF in both modes is at least 6 ps of slack over the 8 ps
 uncertainty: the flow repairs hold with a 12 ps margin after the tree and at
 global route (both modes) and a 10 ps margin in the timing ECO, and the ECO
 accepts a state only at +6 ps hold (``flow/backend.mk``,
-``HANDOFF_HOLD_PS``). Run 14 closes at +7.2 ps at FF and +4.9 ps at SS in
-both modes, 1.1 ps short of the target at SS. Both worst paths run from the
-``scan_in[7]`` pin to the first flip-flop of chain 7; between registers the
-worst hold is +9.3 ps at FF and +28.2 ps at SS. Release 1.0 closed at +4.4 ps
-at FF. The margin covers hold inside the block; across the block's ports the
+``HANDOFF_HOLD_PS``). Run 17 closes at +7.2 ps at FF and +20.7 ps at SS in
+both modes, which meets the target. The worst path at FF runs from
+``u_key_norm.norm_m[4]_reg`` into the write data of the macro ``u_nsm0``
+(``wdata_in[52]``), an estimate because the macro has a typical view only.
+The worst at SS runs from the ``scan_in[1]`` pin to the first flip-flop of
+chain 1. Between registers the worst hold is +8.6 ps at FF and +28.3 ps at
+SS. Release 1.1 (run 14) closed at +4.9 ps at SS, on the ``scan_in[7]`` port
+path. The margin covers hold inside the block; across the block's ports the
 top has only the figures below.
 
-"Data by" is the cycle (938 ps on ``core_clk``, 5 ns on ``cfg_clk``) less the
-largest setup of the group at SS, and "held" the largest hold. Output times
-are clock-to-output at 5 fF unless a load is given, so the ``ring_out_`` row
+"Data by" is the cycle (833 ps on ``core_clk``, 5 ns on ``cfg_clk``) less the
+largest setup of the group at SS, and "held" the largest hold. At 938 ps each
+``core_clk`` "data by" figure is 105 ps later, and the held and valid figures
+do not change. Output times are clock-to-output at 5 fF unless a load is given, so the ``ring_out_`` row
 lies later than the ring's margin above, which loads each pin with a
 ``ring_in_`` pin alone. The top adds its own uncertainty to these (28 ps setup and 8 ps hold
 on ``core_clk``).
@@ -118,8 +132,9 @@ synchronizer each. Both edges of the reset are sampled, so the clocks must
 run while it is low. The order is:
 
 1. Both clocks run at their frequency.
-2. ``rst_n`` is held low for at least 40 ns (8 ``cfg_clk`` cycles, 42
-   ``core_clk`` cycles). That covers both synchronizers and the handshakes.
+2. ``rst_n`` is held low for at least 40 ns (8 ``cfg_clk`` cycles, 48
+   ``core_clk`` cycles at 833 ps and 42 at 938 ps). That covers both
+   synchronizers and the handshakes.
 3. ``rst_n`` rises. The core leaves reset two ``core_clk`` edges later and
    the control port two ``cfg_clk`` edges later.
 4. The host writes the configuration and ``CTRL.COMMIT`` on the control port.
@@ -138,7 +153,7 @@ Test
 ----
 
 ``scan_en``, ``scan_mode``, ``scan_in[15:0]`` and ``scan_out[15:0]`` sit on
-the north edge (x 79.2 to 128.1 um). In ``func`` the top holds ``scan_en``
+the north edge (x 79.3 to 128.4 um). In ``func`` the top holds ``scan_en``
 and ``scan_mode`` at 0; in ``shift`` both at 1, with both clock pins at 10 ns
 (100 MHz) and a 3 ns budget on every port, on its own clock. Every chain
 inverts once per stage, because ``SDFH`` has only an inverting output, so a
@@ -152,18 +167,19 @@ chains   clock      flip-flops  ``scan_out``
 15       cfg_clk    381         inverted
 =======  =========  ==========  =============
 
-That is 14,854 scan flip-flops; the six synchronizer first stages are not
-scanned. A full load of the longest chain takes 965 shift cycles, 9.65 us.
+That is 14,854 scan flip-flops in run 17; the six synchronizer first stages
+are not scanned. A full load of the longest chain takes 965 shift cycles,
+9.65 us.
 The eight instances give 128 chains, which the top connects or multiplexes.
 
 Layers and keep-outs
 --------------------
 
 The abstract obstructs every layer, M1 to M9, over the whole outline from
-0.796 um above the south edge to the north edge, so the top routes no signal
+0.877 um above the south edge to the north edge, so the top routes no signal
 over the block. The top reaches the pins from outside the outline, on M4 at
 the west and east edges and on M5 at the north edge, where the 112 north pins
-lie between x 7.0 and 128.1 um. The strip below 0.796 um, which the abstract
+lie between x 7.0 and 128.4 um. The strip below 0.877 um, which the abstract
 leaves open, lies inside the block's die: the top should put its own routing
 blockage over the whole outline. No top cell is placed inside the outline,
 and the channels of section Placement and abutment are kept free of top cells
@@ -175,16 +191,20 @@ Power
 - The supply pins are the M9 straps over the whole height of the block, 1.6
   um wide: ``VDD`` at x = 5.65 + 21.6 n um (left edges, n = 0 to 5) and
   ``VSS`` at x = 3.25 + 21.6 n um (left edges, n = 0 to 6), from y = 1.34 to
-  200.62 um.
+  201.16 um.
 - The statement of work limits static IR drop to 3% per rail, with 1.5 mW a
   macro. The chip's drop and the block's add, so the 3% is split: the block
   takes at most 2.0% (14.0 mV) per rail from its M9 pins to its cells, and
   the chip's grid at most 1.0% (7.0 mV) per rail from the bumps to each
   engine's M9 pins.
-- The block drops 0.628% on VDD (4.39 mV) and 0.587% on VSS (4.11 mV) at
-  50.24 mW on the sustained workload, fed over its M9 pins (sign-off's ir
-  check on run 14's final database). Run 6's grid dropped 2.87% (20.1 mV).
-- Each engine draws 72 mA per rail at 50.24 mW and 0.7 V, 0.57 A for the
+- The block drops 0.778% on VDD (5.45 mV) and 0.626% on VSS (4.38 mV) at
+  54.98 mW on the sustained workload at 833 ps and TT, fed over its M9 pins
+  (sign-off's ir check on run 17's final database). Both figures are
+  estimates, because the macros' power rests on their typical views and the
+  1.5 mW a macro. Power and IR drop at 938 ps were not measured for run 17.
+  They are lower there, since the dynamic power falls with the clock rate.
+  Run 6's grid dropped 2.87% (20.1 mV).
+- Each engine draws 79 mA per rail at 54.98 mW and 0.7 V, 0.63 A for the
   eight. The block's figure holds every M9 strap at the supply along its
   whole length, so the drop along the M9 straps between the chip's feed
   points counts in the chip's 1.0%: feed all six ``VDD`` straps and all
