@@ -172,3 +172,29 @@ bit, so the run stays as it is and fails, listed in ``signoff/pending``.
 Sign-off's ``coverage`` and ``mutants`` need every bench run to pass on the
 clean RTL, and ``gatesim`` runs the same test on both netlists, so all four
 stand open.
+
+Register cuts not taken
+-----------------------
+
+Before the resynthesis closed placement, four cuts were written beside the
+main line for the units of the first section, each with no latency added
+and each compared with 1.1 at every port in every cycle (``core-test``, 13
+stimulus sets from two power-up states, 0 mismatches) and by a module-level
+comparison of ``trial_caller``, ``argmin`` and ``ws_if`` with 1.1's copies
+(four seeds of 300,000 cycles, 0 mismatches).
+
+============  ==========================================================  ===========  ===================
+unit          cut                                                         flip-flops   worst path alone
+============  ==========================================================  ===========  ===================
+ws_if         skid register loads whenever it is empty                    0            not timed
+trial_caller  flow factor stepped by ``ie_sel`` a sample, five 16x4       +65 / -13    737 to 646 ps
+              partial products; recall select and subtract ahead of x
+argmin        the well's best SSE selected a cycle ahead                  +30          647 to 587 ps
+grid_ctrl     the bank's bounds copied into registers every cycle         +56          735 to 689 ps
+============  ==========================================================  ===========  ===================
+
+The path figures are of each module synthesized alone with the flow's ABC
+script and timed at SS with ideal clocks and no wires. The locked bench at
+938 ps (a diagnostic, not sign-off) caught 26 of 30 mutants of the cut RTL,
+the same survivors as 1.1's. The cuts add 138 flip-flops and reopen the
+freeze, and run 16 met 833 ps without them, so 1.2 keeps the 1.1 RTL.

@@ -163,9 +163,9 @@ Release 1.2, run 17 (`signoff/pending`, run records in `runs/`):
   difference at hand-off (+20.7 ps at SS on a port path).
 - An incremental ECO round stopped the detailed router (signal 11), so each
   round reroutes every signal net.
-- Register cuts were written for `ws_if`, `trial_caller`, `argmin` and
-  `grid_ctrl` with 0 mismatches against 1.1 port by port, and are not in 1.2,
-  since the resynthesis closed 833 ps without them.
+- Register cuts for `ws_if`, `trial_caller`, `argmin` and `grid_ctrl` were
+  tried beside the main line and are not in 1.2, since the resynthesis closed
+  833 ps without them (release 1.2 trials, section Register cuts not taken).
 
 Release 1.1, run 14 (figures in the release record):
 
