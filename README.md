@@ -103,7 +103,9 @@ and the scripts' self-tests, `signoff run --only
 lock,design,bench,coverage,mutants` beside the flow through global placement,
 then `signoff run --early` and the floorplan and scan targets. The flow takes
 6 threads and the sign-off checks 8 (`CI_FLOW_THREADS`, `CI_SIGNOFF_CORES`). A
-fresh clone of `b9bf69f` passed in 885 s (`8 passed, 0 failed`). Placed
+fresh clone of `acbf474` with an empty HOME passed in 786 s (`9 passed, 0
+failed`), its function checks reading `bench`, `coverage` and `mutants` as
+open on their pending rows (`SIGNOFF PARTIAL`). Placed
 timing, slew, clone loads and the SLVT share are judged by `make signoff`
 alone.
 
