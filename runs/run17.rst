@@ -71,7 +71,14 @@ total          54.98 mW           50.24 mW
 The setup repair took 45 cells to SLVT (``make vt-share``): 0.05% of cells,
 5.1 um2 (0.04% of cell area) and 0.95 uW of 142.5 uW leakage at TT (0.67%).
 The resynthesis for 495 ps closed nearly every path before any repair, so
-the swap had little left to do.
+the swap had little left to do. A probe on the final database after the run
+(worst hold through each SLVT cell, SS and FF, func mode) found one hold
+cell among them, ``hold6690`` (``BUFx4_ASAP7_75t_SL``, +9.7 ps of hold at
+FF): the setup repair's guard holds the cells of hold paths under 20 ps at
+its own time, and a hold cell with more slack then can still be swapped. The
+job keeps hold cells LVT, so this stands open (``slvt_hold_cell``); holding
+every hold cell during setup repair changes the layout and needs a run. The
+other 44 SLVT cells carry at least 9.7 ps of hold at SS and FF.
 
 The own checks of ``make signoff`` passed but for ``measure-cts`` and
 ``measure-final``, which fail the plan's skew target alone (41.9 against 40
