@@ -502,7 +502,9 @@ sequence swaps Vt first because a swap keeps the footprint. Before each
 setup repair, the data-path cells of hold paths with less than 20 ps of
 slack at SS or FF (``VT_HOLD_GUARD_PS``) are held as they are, so that no
 faster cell shortens a path that hold repair has to lengthen again. The
-hold repair's buffers and ``HB`` delay cells are LVT. ``make vt-share``
+hold repair's buffers and ``HB`` delay cells are LVT. A hold cell on a setup-critical path with more than the
+guard's slack can still be swapped: run 17 ended with one (``hold6690``),
+which the flow does not yet prevent. ``make vt-share``
 counts the SLVT share of the final netlist by cells (cap 35%) and reports it
 by area and by leakage at TT.
 

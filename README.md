@@ -160,6 +160,9 @@ Release 1.2, run 17 (`signoff/pending`, run records in `runs/`):
   signed off or tagged. It needs a change to the lock's bench.
 - Clock skew is 41.9 ps at TT against the plan's 40 ps (`clock_skew`),
   after three tree trials (44.0, 41.9 and 45.4 ps).
+- One hold cell (`hold6690`) ended SLVT after a setup repair, against the
+  job's rule that hold cells stay LVT (`slvt_hold_cell`); its hold is +9.7 ps
+  at FF.
 - The tree and global route stages read the SDC before any parasitics, so
   their port budgets ignore wires; the ECO's 4 ps port allowance covers the
   difference at hand-off (+20.7 ps at SS on a port path).
