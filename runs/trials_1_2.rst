@@ -80,16 +80,16 @@ Trial C is the flow of ``7515d14``: the same RTL synthesized for 495 ps
 global route, the outline sized from area (2,465 sites by 740 rows), at 12
 threads. It became run 16.
 
-=======================  ==================  =========================================
-stage (trial C)          setup WNS / TNS     note
-=======================  ==================  =========================================
-placement (ideal clock)  0.0 / 0             83,917 cells, utilization 0.543
-tree, before repair      -32.3 / -2,185      skew at TT 48.4 ps, insertion 292.7 ps
-tree, after setup repair 0.0 / 0             1,165 cells of hold paths held LVT
-tree, after hold repair  -1.3 / -2.1         2,822 hold cells, 713 s
-global route, routed     -44.6 / -6,557      no overflow
-global route, repaired   -1.9 / -2.2         502 repair cells, 17 cells held
-=======================  ==================  =========================================
+========================  ==================  =========================================
+stage (trial C)           setup WNS / TNS     note
+========================  ==================  =========================================
+placement (ideal clock)   0.0 / 0             83,917 cells, utilization 0.543
+tree, before repair       -32.3 / -2,185      skew at TT 48.4 ps, insertion 292.7 ps
+tree, after setup repair  0.0 / 0             1,165 cells of hold paths held LVT
+tree, after hold repair   -1.3 / -2.1         2,822 hold cells, 713 s
+global route, routed      -44.6 / -6,557      no overflow
+global route, repaired    -1.9 / -2.2         502 repair cells, 17 cells held
+========================  ==================  =========================================
 
 Against trial A the tree stage ends 72.5 ps better. The resynthesis alone
 takes placement from -74.6 to 0.0 ps, so no unit needs a register cut and
