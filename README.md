@@ -5,7 +5,8 @@ sequencing accelerator. For every well it normalizes 64 flows of raw signal
 from the key flows, makes trial base calls, simulates the strand population's
 phasing for a 16-point grid of carry-forward (CF) and incomplete-extension (IE)
 rates on three parallel lanes, refines the grid three times and returns the
-fitted rates. It is one flat ASAP7 block at 1,066 MHz with five SRAM macros.
+fitted rates. It is one flat ASAP7 block with five SRAM macros, signed off at
+1,066 MHz (release 1.1) and built for 1,200 MHz (release 1.2).
 
 <img src="runs/run17_final.png" width="320" alt="final layout, run 17: macros, M2-M7 wires, M8-M9 straps">
 
@@ -20,7 +21,8 @@ of 6), and so does `signoff run --release`. Release 1.0 (`169ab7c`, tag
 **Release 1.2 (833 ps, 1,200 MHz) is built but not signed off, and not
 tagged.** Its deciding run, run 17 (a fresh clone of `dc0849a` at 12
 threads), meets timing at 833 ps at every corner in both modes and every
-target of the job but the plan's clock skew, and gives `SIGNOFF OPEN`: 24
+target of the job but the plan's clock skew and the rule that hold cells
+stay LVT (one of 2,830 was swapped), and gives `SIGNOFF OPEN`: 24
 checks pass, and `bench`, `coverage`, `mutants` and `gatesim` stand open on
 one run of the locked bench. Its reset run misses core_clk edge 0 of the
 COMMIT sweep at 833 ps on the unchanged 1.1 RTL, because three cfg_clk
