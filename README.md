@@ -22,7 +22,7 @@ of 6), and so does `signoff run --release`. Release 1.0 (`169ab7c`, tag
 tagged.** Its deciding run, run 17 (a fresh clone of `dc0849a` at 12
 threads), meets timing at 833 ps at every corner in both modes and every
 target of the job but the plan's clock skew and the rule that hold cells
-stay LVT (one of 2,830 was swapped), and gives `SIGNOFF OPEN`: 24
+stay LVT (one hold cell was swapped), and gives `SIGNOFF OPEN`: 24
 checks pass, and `bench`, `coverage`, `mutants` and `gatesim` stand open on
 one run of the locked bench. Its reset run misses core_clk edge 0 of the
 COMMIT sweep at 833 ps on the unchanged 1.1 RTL, because three cfg_clk
