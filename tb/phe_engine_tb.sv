@@ -53,9 +53,9 @@ module phe_engine_tb;
   // first cycle out of reset ends on the third edge after rst_n rises.
   localparam int RESET_SYNC_EDGES = 2;
 
-  // Reset sweeps: rst_n falls from this many cfg_clk cycles before a request
-  // is raised, one core_clk cycle later at each step, until the reset lands
-  // after the request's acknowledge.
+  // Reset sweeps: rst_n falls from about this many cfg_clk cycles before a
+  // request is raised, one core_clk cycle later at each step, until the reset
+  // lands after the request's acknowledge.
   localparam int SWEEP_LEAD_CFG_CYCLES = 3;
   localparam int WRITE_SWEEP_STEPS = 30;
   localparam int COMMIT_SWEEP_STEPS = 42;
@@ -706,33 +706,56 @@ module phe_engine_tb;
     @(negedge cfg_clk);
   endtask
 
-  // One write with rst_n falling `step` core_clk cycles after a point
-  // SWEEP_LEAD_CFG_CYCLES before the request is raised. The host raises the
-  // request without looking at rst_n and drops it when it sees rst_n low.
-  // Returns once the reset has fallen, with the first edge of each domain
-  // that ran in reset, counted from the request (edge 1 is the first edge
-  // that can take it).
+  // One write with rst_n falling on core_clk edge `step` - L of the request,
+  // where edge 1 is the request's first core_clk edge and L is the number of
+  // whole core_clk periods in SWEEP_LEAD_CFG_CYCLES. The edges are counted
+  // from the clock as generated, so each step moves the reset by exactly one
+  // core_clk edge at any period. The host raises the request without looking
+  // at rst_n and drops it when it sees rst_n low. Returns once the reset has
+  // fallen, with the first edge of each domain that ran in reset, counted
+  // from the request (edge 1 is the first edge that can take it).
   task automatic swept_write(input int step, input logic [7:0] addr, input logic [31:0] data,
                              output bit acked, output real fall_ns, output int cfg_edge, output int core_edge);
     int start_resets;
     int unsigned raise_cfg;
     int unsigned raise_core;
     real raise_ns;
+    int unsigned rise_cycle;
+    longint rise_ps;
+    longint period_ps;
+    longint raise_ps;
+    longint first_rise_ps;
+    longint fall_edge_ps;
+    real now_ns;
     start_resets = resets_applied;
     acked = 1'b0;
+    // core_clk phase and period as generated
+    @(posedge core_clk);
+    now_ns = $realtime;  // $realtime rounds to ns inside an expression here
+    rise_ps = longint'(now_ns * 1000.0);
+    #(0.001);  // after core_side has counted this edge
+    rise_cycle = cycle;
+    @(posedge core_clk);
+    now_ns = $realtime;
+    period_ps = longint'(now_ns * 1000.0) - rise_ps;
     @(negedge cfg_clk);
-    sweep_delay_edges = step + 1;
+    now_ns = $realtime;
+    raise_ps = longint'(now_ns * 1000.0) + longint'(real'(SWEEP_LEAD_CFG_CYCLES) * 2000.0 * CFG_HALF_NS);
+    first_rise_ps = rise_ps + period_ps * ((raise_ps - rise_ps) / period_ps + 1);
+    sweep_delay_edges = step - int'((raise_ps - longint'(now_ns * 1000.0)) / period_ps);
+    fall_edge_ps = first_rise_ps + period_ps * sweep_delay_edges;
     fork
       begin
-        repeat (sweep_delay_edges) @(posedge core_clk);
-        #(RESET_OFFSET_NS);
+        #(real'(fall_edge_ps - longint'(now_ns * 1000.0)) / 1000.0 + RESET_OFFSET_NS);
         reset_pulse(RESET_MIN_NS);
       end
     join_none
     repeat (SWEEP_LEAD_CFG_CYCLES) @(negedge cfg_clk);
     raise_ns = $realtime;
     raise_cfg = cfg_cycle;
-    raise_core = cycle;
+    // core edges before the request's first one; a core edge at the raise
+    // itself counts as before it, whichever process the simulator runs first
+    raise_core = rise_cycle + int'((first_rise_ps - rise_ps) / period_ps) - 1;
     ctl_req = 1'b1;
     ctl_we = 1'b1;
     ctl_addr = addr;
