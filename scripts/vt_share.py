@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""SLVT share of a final netlist by cells, area and leakage."""
+"""SLVT share of a final netlist by cells, area and leakage, and hold cells in SLVT."""
 
 import argparse
 import glob
@@ -19,6 +19,8 @@ PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 DECLARATIONS = {"input", "output", "inout", "wire", "tri", "supply0", "supply1", "assign"}
 INSTANCE = re.compile(r"^([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)$", re.S)
 QUOTE_OR_COMMENT = re.compile(r'"|/\*')
+# Hold repair's cells, by the resizer's names
+HOLD_CELL = re.compile(r"^hold[0-9]+$")
 LEAKAGE_UNITS = {"fW": 1e-6, "pW": 1e-3, "nW": 1.0, "uW": 1e3, "mW": 1e6, "W": 1e9}
 
 
@@ -41,7 +43,7 @@ def statements(text):
     yield start, text[start:]
 
 
-# Instance count by cell master
+# Instance count by cell master, and the hold cells' masters
 def read_netlist(path):
     if not path.is_file():
         raise InputError(f"netlist {path} missing")
@@ -51,6 +53,7 @@ def read_netlist(path):
     if not re.search(r"\bendmodule\s*$", text):
         raise InputError(f"netlist {path} does not end in endmodule, it is truncated")
     masters = {}
+    hold_cells = {}
     modules = []
     names = set()
     in_module = False
@@ -86,9 +89,11 @@ def read_netlist(path):
             raise InputError(f"{path}:{line}: instance {name} given twice")
         names.add(name)
         masters[master] = masters.get(master, 0) + 1
+        if HOLD_CELL.match(name):
+            hold_cells[name] = master
     if len(modules) != 1:
         raise InputError(f"netlist {path} holds {len(modules)} modules, a flat netlist holds one")
-    return masters
+    return masters, hold_cells
 
 
 # TT Liberty by flavour, the FAKE flop views left out as in the flow
@@ -278,7 +283,7 @@ def percent(part, whole):
     return 100.0 * part / whole if whole else 0.0
 
 
-def report(netlist, directory, totals, excluded, file_count):
+def report(netlist, directory, totals, excluded, file_count, hold_cells):
     lines = [
         f"netlist {netlist}",
         f"Liberty at TT: {file_count} files in {directory}",
@@ -296,7 +301,12 @@ def report(netlist, directory, totals, excluded, file_count):
     lines.append("")
     lines.append(f"{'PASS' if ok else 'FAIL'} slvt: SLVT share {percent(slvt, total[0]):.2f}% of cells "
                  f"({slvt} of {total[0]}), limit {SLVT_MAX_PCT:g}%")
-    return ok, lines
+    fast = sorted(name for name, master in hold_cells.items() if FLAVOURS.get(SUFFIX.search(master).group(1)) == "SLVT")
+    hold_ok = not fast
+    named = f": {', '.join(fast[:8])}" if fast else ""
+    lines.append(f"{'PASS' if hold_ok else 'FAIL'} hold cells: {len(fast)} of {len(hold_cells)} hold cells (hold<N>) "
+                 f"in SLVT, limit 0{named}")
+    return ok and hold_ok, lines
 
 
 def default_liberty_folder():
@@ -318,12 +328,12 @@ def main():
     try:
         if args.liberty is None:
             raise InputError("no Liberty folder: set PLATFORM_DIR or FLOW_HOME, or give --liberty")
-        masters = read_netlist(args.netlist)
+        masters, hold_cells = read_netlist(args.netlist)
         totals, excluded, file_count = shares(masters, args.liberty)
     except (InputError, OSError, EOFError, ValueError) as error:
         ok, lines = False, [f"FAIL vt_share: {error}"]
     else:
-        ok, lines = report(args.netlist, args.liberty, totals, excluded, file_count)
+        ok, lines = report(args.netlist, args.liberty, totals, excluded, file_count, hold_cells)
 
     text = "\n".join(lines) + "\n"
     print(text, end="")

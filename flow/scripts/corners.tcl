@@ -104,11 +104,31 @@ proc hold_critical_insts {guard_ps} {
   return [dict values $insts]
 }
 
+# Cells that hold repair inserted, by the resizer's names
+proc hold_cell_insts {} {
+  set insts {}
+  foreach inst [get_cells hold*] {
+    if {[regexp {^hold[0-9]+$} [get_full_name $inst]]} {
+      lappend insts $inst
+    }
+  }
+  return $insts
+}
+
 # Setup repair with the repair flavour open
-# Cells of hold-critical paths are held, so that no faster cell shortens a path that hold repair
-# must lengthen again.
+# Cells of hold-critical paths and every hold cell are held, so that no faster cell shortens a path
+# that hold repair must lengthen again, and hold cells stay in the synthesis flavour.
 proc setup_repair {stage args} {
-  set held [hold_critical_insts $::env(VT_HOLD_GUARD_PS)]
+  set held [dict create]
+  foreach inst [hold_critical_insts $::env(VT_HOLD_GUARD_PS)] {
+    dict set held [get_full_name $inst] $inst
+  }
+  set critical [dict size $held]
+  set hold_cells [hold_cell_insts]
+  foreach inst $hold_cells {
+    dict set held [get_full_name $inst] $inst
+  }
+  set held [dict values $held]
   if {[llength $held]} {
     set_dont_touch $held
   }
@@ -119,7 +139,25 @@ proc setup_repair {stage args} {
   if {[llength $held]} {
     unset_dont_touch $held
   }
-  puts "$stage: setup repair with $::env(REPAIR_VT) open, [llength $held] cells of hold paths under $::env(VT_HOLD_GUARD_PS) ps held"
+  puts [format "%s: setup repair with %s open, %d cells of hold paths under %s ps and %d hold cells held (%d in all)" \
+    $stage $::env(REPAIR_VT) $critical $::env(VT_HOLD_GUARD_PS) [llength $hold_cells] [llength $held]]
+}
+
+# Port budgets as sign-off reads them
+# Sign-off reads the SDC on extracted parasitics, so each port budget counts from the register nearest
+# the mean of the wired clock arrivals. A stage reads the SDC again once its parasitics are in, with
+# the test inputs set.
+proc read_port_budgets {stage} {
+  set ::clock_tree_built 1
+  if {[namespace exists ::clock_arrival]} {
+    array unset ::clock_arrival::chosen
+  }
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    regexp {^([^,]+),(.*)$} $key -> clock pin
+    puts "$stage: $clock port budgets from $pin"
+  }
 }
 
 # Database, SDC and wire RC

@@ -374,10 +374,8 @@ dict for {register inst} $port_registers {
 puts [format "cts: %d registers moved; %d port registers, worst %.1f ps off the mean at SS or FF before, %.1f ps after" \
   $port_moves [dict size $port_registers] $worst_before $worst_after]
 
-# SDC again on the built tree
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+# SDC again on the built tree, with its parasitics
+read_port_budgets cts
 estimate_parasitics -placement
 puts [slack_line cts "after tree and gate balance"]
 

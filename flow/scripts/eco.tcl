@@ -59,6 +59,7 @@ proc extract_and_read {} {
   foreach corner $::be_corners {
     read_spef -corner $corner $::results/eco.spef
   }
+  read_port_budgets eco
 }
 
 # Worst slack over the loaded corners, ps
@@ -138,54 +139,8 @@ proc keep_best {label} {
   report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical.rpt
   restore_test_inputs
 }
-# Port budgets as sign-off reads them
-# Sign-off takes each port budget's reference pin at each corner alone, and this session over SS and FF
-# together. Each -min budget with a reference pin is therefore lowered by that pin's worst offset from
-# the register mean, and by ECO_PORT_HOLD_PS. Setup budgets stay.
-proc reference_offsets {clock pin} {
-  set key "$clock,[sta::get_full_name $pin]"
-  if {![info exists ::reference_offset($key)]} {
-    lassign [::clock_arrival::measure $clock] name pins means
-    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-    set early 0.0
-    set late 0.0
-    foreach {corner time} [dict get $rising $name] {
-      set offset [expr {1e12 * ($time - [dict get $means $corner])}]
-      set early [expr {max($early, $offset)}]
-      set late [expr {max($late, -$offset)}]
-      puts [format "eco: port reference %s of %s at %s: %.1f ps after the register mean" \
-        [sta::get_full_name $pin] $name $corner $offset]
-    }
-    set ::reference_offset($key) [list $early $late]
-  }
-  return $::reference_offset($key)
-}
-# SDC delay commands, wrapped while the SDC is read
-proc port_hold_delay {kind clock reference side delay} {
-  if {$side ne "min" || $reference eq "NULL" || $clock eq "NULL"} { return $delay }
-  lassign [reference_offsets [sta::get_name $clock] $reference] early late
-  expr {$delay - 1e-12 * (($kind eq "input" ? $early : $late) + $::env(ECO_PORT_HOLD_PS))}
-}
-proc read_sdc_signoff_budgets {} {
-  foreach kind {input output} {
-    rename ::sta::set_${kind}_delay_cmd ::eco_set_${kind}_delay_cmd
-    proc ::sta::set_${kind}_delay_cmd {pin edge clock clock_edge reference source network side add delay} [format {
-      ::eco_set_%s_delay_cmd $pin $edge $clock $clock_edge $reference $source $network $side $add \
-        [port_hold_delay %s $clock $reference $side $delay]
-    } $kind $kind]
-  }
-  set failed [catch {read_sdc $::env(SDC_FILE)} message]
-  foreach kind {input output} {
-    rename ::sta::set_${kind}_delay_cmd ""
-    rename ::eco_set_${kind}_delay_cmd ::sta::set_${kind}_delay_cmd
-  }
-  if {$failed} { error "eco: reading the SDC: $message" }
-}
-
 write_outputs
 extract_and_read
-read_sdc_signoff_budgets
-set_propagated_clock [all_clocks]
 puts [slack_line eco "routed"]
 set state_now [round_state]
 set best_state $state_now

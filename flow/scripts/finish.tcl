@@ -14,6 +14,7 @@ write_spef $results/6_final.spef
 foreach corner $::be_corners {
   read_spef -corner $corner $results/6_final.spef
 }
+read_port_budgets finish
 
 set worst_paths 10
 foreach corner $::be_corners {

@@ -40,6 +40,7 @@ proc hold_repair {margin} {
 route_or_stop -congestion_iterations $congestion_iterations -verbose
 set route_time [expr {[clock seconds] - $start_time}]
 estimate_parasitics -global_routing
+read_port_budgets grt
 puts [slack_line grt "routed"]
 
 # Repair, then a full global route again, since the incremental route stops here with GRT-0228
@@ -64,6 +65,7 @@ if {$::env(GRT_REPAIR)} {
   check_placement -verbose
   route_or_stop -congestion_iterations $congestion_iterations
   estimate_parasitics -global_routing
+  read_port_budgets grt
   puts [slack_line grt "repaired"]
 }
 set repair_cells [expr {[llength [$block getInsts]] - $insts_before}]

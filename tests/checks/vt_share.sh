@@ -18,7 +18,7 @@ fi
 
 # Good netlist, worked by hand from the TT Liberty:
 #   cell                  area um2  leakage pW  LVT  SLVT
-#   INVx1                 0.04374   503.086     3
+#   INVx1                 0.04374   503.086     3    (one named hold1, a hold cell)
 #   NAND2x1               0.08748   852.572     2
 #   SDFHx1                0.3645    2605.37     2
 #   BUFx2                 0.0729    1341.62     1
@@ -83,6 +83,12 @@ inverters 12 7 "$work/just_over_cap.v"
 expect_fail just_over_cap "FAIL slvt: SLVT share 36.84% of cells (7 of 19)" "$work/just_over_cap.v" --liberty "$liberty"
 sed 's/NAND2x1_ASAP7_75t_L/NAND2x1_ASAP7_75t_SL/' "$cases/good.v" > "$work/over_cap.v"
 expect_fail over_cap "FAIL slvt: SLVT share 45.45% of cells (5 of 11)" "$work/over_cap.v" --liberty "$liberty"
+
+# A hold cell in SLVT
+sed 's/BUFx2_ASAP7_75t_SL _106_ (/BUFx2_ASAP7_75t_SL hold2 (/' "$cases/good.v" > "$work/slvt_hold.v"
+expect_fail slvt_hold_cell "FAIL hold cells: 1 of 2 hold cells (hold<N>) in SLVT, limit 0: hold2" "$work/slvt_hold.v" --liberty "$liberty"
+sed 's/INVx1_ASAP7_75t_L hold1 (/INVx1_ASAP7_75t_L hold_1 (/' "$cases/good.v" > "$work/no_hold.v"
+expect_pass no_hold_cells "PASS hold cells: 0 of 0 hold cells" "$work/no_hold.v" --liberty "$liberty"
 
 # Missing files
 expect_fail no_netlist "netlist $work/none.v missing" "$work/none.v" --liberty "$liberty"

@@ -23,7 +23,7 @@ module phe_engine (core_clk,
  // LVT
  BUFx2_ASAP7_75t_L clkbuf_0 (.A(core_clk),
     .Y(clknet_0));
- INVx1_ASAP7_75t_L _100_ (.A(d[0]),
+ INVx1_ASAP7_75t_L hold1 (.A(d[0]),
     .Y(n0));
  INVx1_ASAP7_75t_L _101_ (.A(d[1]),
     .Y(n1));
