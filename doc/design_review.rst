@@ -191,14 +191,19 @@ K4     ``ws_tvalid`` (enable of the 129-bit skid           medium    port logic 
 K5     one Vt list fed synthesis and repair, so ABC        medium    synthesis maps to LVT alone; SLVT is a separate     the SLVT share of the final netlist by cells,       see below
        would pick SLVT by delay before any slack is                  flavour list for the stages after synthesis and     area and leakage (``make vt-share``)
        known, hold-critical cells included                           sign-off's corners
+K6     the bench counts each reset of its sweeps from a    high      each reset is placed by core_clk edges counted      the reset run at 750, 833, 882.4, 938 and 1,000     see below
+       falling cfg_clk edge, so its core-edge steps                  from the request's first core edge; step counts     ps, seeds 1 to 8
+       follow the ratio of the two clocks: at 833 ps core            and checks unchanged                                (``tests/bench/reset_periods.sh``); sign-off
+       edge 0 of the request is never reached (found by                                                                  ``bench``, ``coverage``, ``mutants``, ``gatesim``
+       run 17, not by the review)
 =====  ==================================================  ========  ==================================================  ==================================================  ======
 
 Results (run 17, release 1.2's deciding run):
 
 - K1: the 1.2 RTL is the 1.1 RTL, so no mutant is new, and no RTL change
-  landed. Sign-off ``mutants`` and ``coverage`` are not judged at 833 ps:
-  with no mutant on, the locked bench's reset run fails (release 1.2 trials,
-  section The locked bench at 833 ps), and both stand open on pending rows.
+  landed. With the bench's reset sweep fixed (K6), sign-off ``mutants``
+  passes at 833 ps with 26 of 30 caught and release 1.1's five survivors,
+  and ``coverage`` passes; no case was added.
 - K2: the trials record's first section splits the worst paths after the
   tree at 833 ps into cells, wires, skew and derate (760 to 820 ps of cells,
   20 to 45 ps of clock a path); the fix went to synthesis (495 ps target),
@@ -212,3 +217,9 @@ Results (run 17, release 1.2's deciding run):
   backpressure and frame runs pass.
 - K5: synthesis reads LVT alone; the repair took 45 cells to SLVT (0.05% of
   cells, 0.04% of area, 0.67% of leakage at TT, ``make vt-share``).
+- K6: the fixed bench's reset run passes at all five periods with seeds 1 to
+  8; the 1.1 bench fails all eight at 833 ps and passes the rest. Stepped two
+  edges at a time, the sweep fails its coverage check (release 1.2 trials,
+  section The bench's reset sweep at 833 ps (K6)). Sign-off ``--only
+  bench,coverage,mutants,gatesim`` passes on the 1.1 RTL and run 17's
+  netlists.

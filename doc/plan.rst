@@ -439,18 +439,23 @@ between the tree and the routed database, and run 10's only setup miss ran
 through such a cell (``hold8016`` at ``rs_tready``, 51.0 ps at SS, 46.3 ps of
 hold at FF).
 
-The ECO reads the SDC after the first extraction, so that the port budgets
-count from the register clock pin nearest the mean arrival on the extracted
-tree, and lowers each ``-min`` port budget by the most that this pin lies off
-the mean at SS or FF (0.5 ps in run 14), since sign-off takes the pin at each
-corner alone. Run 14's sign-off still read its worst hold, the ``scan_in[7]``
-port path, 2.2 ps below the ECO (+4.9 against +7.1 ps at SS), so from
-release 1.2 every ``-min`` port budget with a reference pin gives up 4 ps
-more in the ECO (``ECO_PORT_HOLD_PS``): hold repair then carries each port
-path past the hand-off 6 ps by the spread between the two readings. The tree and global route stages read the SDC before any
-parasitics, so their port budgets count from a reference pin chosen without
-wires. Run 14's first ECO did the same and read a ``scan_in`` hold path 14.5
-ps better than sign-off. A round runs while setup at SS lies below +3 ps
+Port budgets count from the register clock pin nearest the mean clock
+arrival, and sign-off chooses that pin on extracted parasitics, one corner at
+a time. From release 1.2 every stage after the tree reads the SDC again once
+its parasitics are in (``read_port_budgets``): the tree stage after its
+placement estimate, global route after each route, the ECO after each
+extraction, and the final report after its extraction. Its repairs then see
+the port paths that sign-off judges. On run 17's final database, a session
+with SS and FF and the SDC read after the flow's extraction read every port
+hold path within 0.17 ps of sign-off's corner-by-corner reading in ``func``
+and within 0.67 ps in ``shift`` (the largest, ``scan_in[8]``, 17.42 against
+16.75 ps at SS), and the chosen pins lay 0.14 ps or less off the mean at
+either corner (``scripts/port_hold_probe.tcl``). Up to run 17 the ECO
+instead lowered each ``-min`` budget by the pin's offset and 4 ps more (``ECO_PORT_HOLD_PS``), since the tree
+and global-route stages had chosen their pins before any wires (run 14's
+first ECO read a ``scan_in`` hold path 14.5 ps better than sign-off). With
+the difference now under 1 ps, below the ECO's 10 ps repair margin, the
+allowance is gone. A round runs while setup at SS lies below +3 ps
 (sign-off read run 10's worst path 3.0 ps worse than the ECO), hold lies below
 the hand-off 6 ps, a design-rule miss (slew, capacitance, both modes) remains,
 or a cell was removed. It repairs design rules at a 10% margin on the Liberty
@@ -500,13 +505,13 @@ chosen), and its GDS is streamed with LVT's. Every stage bars it but for
 setup repair after the tree, after global route and in the ECO, whose
 sequence swaps Vt first because a swap keeps the footprint. Before each
 setup repair, the data-path cells of hold paths with less than 20 ps of
-slack at SS or FF (``VT_HOLD_GUARD_PS``) are held as they are, so that no
-faster cell shortens a path that hold repair has to lengthen again. The
-hold repair's buffers and ``HB`` delay cells are LVT. A hold cell on a setup-critical path with more than the
-guard's slack can still be swapped: run 17 ended with one (``hold6690``),
-which the flow does not yet prevent. ``make vt-share``
-counts the SLVT share of the final netlist by cells (cap 35%) and reports it
-by area and by leakage at TT.
+slack at SS or FF (``VT_HOLD_GUARD_PS``) and every cell that hold repair
+inserted (``hold<N>``) are held as they are, so that no faster cell shortens
+a path that hold repair has to lengthen again and hold cells stay LVT. The
+hold repair's buffers and ``HB`` delay cells are LVT. Run 17 held only the
+first kind and ended with one hold cell in SLVT (``hold6690``). ``make
+vt-share`` counts the SLVT share of the final netlist by cells (cap 35%),
+reports it by area and by leakage at TT, and fails on any hold cell in SLVT.
 
 Scan
 ----

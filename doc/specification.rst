@@ -576,6 +576,35 @@ Clocks, resets and modes
   flip-flop, swapped in by the flow. Sixteen chains, at least one for
   ``cfg_clk`` alone, none ending on a synchronizer's first stage.
 
+Bench reset tests
+-----------------
+
+Bench run ``reset`` sweeps the minimum reset over two control writes from the
+power-up state, then cuts the case's group four times (mid-stream, mid-fit,
+with result beat 1 held, and in full).
+
+==========  =====  ============================================================  ==========================================
+sweep       steps  write                                                         each step checks
+==========  =====  ============================================================  ==========================================
+KEY write   30     ``KEY`` in the cfg domain alone, no commit, core idle         ``KEY`` and ``ERROR`` at their reset
+                                                                                 values in the first ``cfg_clk`` cycle
+``COMMIT``  42     ``CTRL.COMMIT`` with the engine configured and one framing    every status register and ``KEY`` at
+                   error counted                                                 reset values; no beat accepted
+==========  =====  ============================================================  ==========================================
+
+Each step raises the request three ``cfg_clk`` cycles after a falling
+``cfg_clk`` edge and puts ``rst_n``'s fall 0.3 ns after ``core_clk`` edge
+``step - L`` of the request. Edge 1 is the request's first ``core_clk`` edge,
+strictly after the raise, and L is the number of whole ``core_clk`` periods in
+the three ``cfg_clk`` cycles (18 at 833 ps). The bench takes both from
+``core_clk`` as it generates it, so each step moves the reset by exactly one
+core edge at any period. The KEY write sweep must reach ``cfg_clk`` edges 0
+to 3 of the request; the ``COMMIT`` sweep must reach ``cfg_clk`` edges 0 to
+one past the acknowledge and every ``core_clk`` edge between the first and
+the last it reaches. Up to release 1.1 each reset counted from the falling
+``cfg_clk`` edge instead, which missed core edge 0 at 833 ps (design review,
+K6).
+
 Crossings
 ---------
 

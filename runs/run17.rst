@@ -28,7 +28,7 @@ Sign-off gave ``SIGNOFF OPEN``, 24 passed, with ``bench``, ``coverage``,
 ``mutants`` and ``gatesim`` open on their pending rows. All four come from
 one run of the locked bench: its reset run misses core_clk edge 0 of the
 COMMIT sweep at 833 ps on the unchanged 1.1 RTL (release 1.2 trials,
-section The locked bench at 833 ps). Without a passing reset run, sign-off
+section The bench's reset sweep at 833 ps (K6)). Without a passing reset run, sign-off
 draws no mutant and measures no coverage. ``record`` wrote 19 figures.
 
 ==========================================  ===================  ===================

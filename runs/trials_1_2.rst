@@ -146,11 +146,11 @@ Balanced at SS, a tap lands a few ps apart at TT, because the trims use
 cells whose SS-to-TT ratios differ from the tree's, and B4's wider trim
 moved TT's extremes out.
 
-The locked bench at 833 ps
---------------------------
+The bench's reset sweep at 833 ps (K6)
+-------------------------------------
 
-With design.json at 833 ps the locked bench passes 15 of its 16 runs on the
-unchanged 1.1 RTL. The reset run fails:
+With design.json at 833 ps the released 1.1 bench passes 15 of its 16 runs
+on the unchanged 1.1 RTL. The reset run fails (run 17):
 
 ::
 
@@ -158,20 +158,56 @@ unchanged 1.1 RTL. The reset run fails:
    with 1 core edges missed; it must reach cfg edges 0 to 5, one past the
    acknowledge
 
-The COMMIT sweep starts each of its 42 steps at a falling cfg_clk edge,
-puts the reset (step + 1) core_clk edges later, and raises the request three
-cfg_clk cycles after that start. Three cfg_clk cycles hold 18.007 core_clk
-periods at 833 ps, so whether the request lands after the 18th or the 19th
-core edge depends on a 6 ps window of the two clocks' phase, which drifts by
-2 ps a cfg_clk cycle. Across steps 13 to 15 the count changes, and the
-sweep's core edges run -1, 1, 1: edge 0 is never reached. The bench binary
-gives the same miss at 830, 832, 833.3 and 834 ps and with seeds 1 to 8, and
-passes at 938 ps (15.99 core periods in three cfg_clk cycles). The sweep and
-its check are the locked bench's, and the RTL keeps 1.1's function bit for
-bit, so the run stays as it is and fails, listed in ``signoff/pending``.
-Sign-off's ``coverage`` and ``mutants`` need every bench run to pass on the
-clean RTL, and ``gatesim`` runs the same test on both netlists, so all four
-stand open.
+The 1.1 sweep starts each of its 42 steps at a falling cfg_clk edge, puts the
+reset (step + 1) core_clk edges later, and raises the request three cfg_clk
+cycles after that start. Three cfg_clk cycles hold 18.007 core_clk periods at
+833 ps, so whether the request lands after the 18th or the 19th core edge
+depends on a 6 ps window of the two clocks' phase, which drifts by 2 ps a
+cfg_clk cycle. Across steps 13 to 15 the count changes, and the sweep's core
+edges run -1, 1, 1: edge 0 is never reached.
+
+The fix (``3c1f684``) changes ``swept_write`` alone. Before each step it reads
+core_clk's phase and period off two rising edges, as the bench generates the
+clock (834 ps in simulation at 833, since each half period rounds to 1 ps).
+From them it computes the request's first core edge, strictly after the
+raise, and puts the reset on edge ``step - L`` of the request, where L is the
+number of whole core periods in the three cfg_clk cycles (18 at 833 ps). The
+request's core-edge count is taken from the same arithmetic, so a core edge
+that falls on the raise itself counts as before it, whatever order the
+simulator runs the two processes in. Each step then moves the reset by
+exactly one core edge at any period. The step counts (30 and 42), the lead of
+three cfg_clk cycles and every check stay as they were. The diff against the
+``v1.1`` bench is 36 lines added and 13 removed. Verilator rounds
+``$realtime`` to whole ns inside an expression, so it is read into a real
+variable first.
+
+``tests/bench/reset_periods.sh`` runs the reset test over periods and seeds on
+a bench binary that sign-off's ``bench`` item has built:
+
+==========  ==================  ==================  ==============================
+core_clk    1.1 bench, seeds    fixed bench, seeds  fixed bench, COMMIT sweep
+            1 to 8              1 to 8              (seed 1)
+==========  ==================  ==================  ==============================
+750 ps      8 pass              8 pass              cfg 0 to 6, core -16 to 25
+833 ps      8 fail              8 pass              cfg 0 to 7, core -13 to 28
+882.4 ps    8 pass              8 pass              cfg 0 to 7, core -13 to 28
+938 ps      8 pass              8 pass              cfg 0 to 8, core -11 to 30
+1,000 ps    8 pass              8 pass              cfg 0 to 8, core -11 to 30
+==========  ==================  ==================  ==============================
+
+The KEY write sweep reaches cfg edges 0 to 4 at 750 ps and 0 to 6 at 1,000 ps
+against the 0 to 3 it needs. The coverage check fails on a bad input: with
+the sweep stepped two core edges at a time (a copy of the bench, not
+committed), the reset run fails at 833 ps with "core edges -13 to 69 with 41
+core edges missed", and at 938 ps with "-11 to 71 with 41 core edges missed".
+The script itself reports a miss for a missing binary and for a log without
+a verdict, and it reports all eight 833 ps runs of the 1.1 bench as misses.
+
+Sign-off ``--only bench,coverage,mutants,gatesim`` with the fixed bench, on the
+1.1 RTL and run 17's netlists: ``bench`` 16 of 16, ``coverage`` 3 of 3,
+``gatesim`` 24 of 24, ``mutants`` passed (26 of 30 caught, 4 equivalent, 4
+survived; control 19 of 20). The survivors are release 1.1's five, each caught
+by a unit bench (release records, release 1.1), so no case was added.
 
 Register cuts not taken
 -----------------------
