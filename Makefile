@@ -24,9 +24,10 @@ front-test:
 core-test:
 	bash tests/core/run.sh
 
-# Sign-off function checks on the RTL
+# Sign-off function checks on the RTL, then the reset run over core_clk periods
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
+	bash tests/bench/reset_periods.sh build/signoff/function/bench/obj/bench
 
 # Early sign-off on global placement
 signoff-early: $(RESULTS)/3_1_place_gp.odb
