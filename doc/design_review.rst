@@ -198,7 +198,7 @@ K6     the bench counts each reset of its sweeps from a    high      each reset 
        run 17, not by the review)
 =====  ==================================================  ========  ==================================================  ==================================================  ======
 
-Results (run 17, release 1.2's deciding run):
+Results (run 18, release 1.2's deciding run; run 17 before the bench fix):
 
 - K1: the 1.2 RTL is the 1.1 RTL, so no mutant is new, and no RTL change
   landed. With the bench's reset sweep fixed (K6), sign-off ``mutants``
@@ -211,15 +211,17 @@ Results (run 17, release 1.2's deciding run):
 - K3: sign-off reads ``period_ns`` 0.833 and ``power`` passes with the bench
   at the SDC's period; the SDC, synthesis and the integration figures read
   the period from ``design.json``. The integration figures are made from run
-  17's views.
+  18's views.
 - K4: ``slack`` passes 36 of 36 at 833 ps with the ``ws_`` port logic of
-  1.1 (the resynthesis and the repair closed ``ws_tvalid``); the bench's
-  backpressure and frame runs pass.
-- K5: synthesis reads LVT alone; the repair took 45 cells to SLVT (0.05% of
-  cells, 0.04% of area, 0.67% of leakage at TT, ``make vt-share``).
+  1.1 (the resynthesis and the repair closed ``ws_tvalid``, whose port path
+  is run 18's worst setup path at +15.9 ps); the bench's backpressure and
+  frame runs pass.
+- K5: synthesis reads LVT alone; the repair took 44 cells to SLVT (0.05% of
+  cells, 0.04% of area, 0.65% of leakage at TT, ``make vt-share``), none of
+  them a hold cell (run 17 swapped one).
 - K6: the fixed bench's reset run passes at all five periods with seeds 1 to
   8; the 1.1 bench fails all eight at 833 ps and passes the rest. Stepped two
   edges at a time, the sweep fails its coverage check (release 1.2 trials,
   section The bench's reset sweep at 833 ps (K6)). Sign-off ``--only
   bench,coverage,mutants,gatesim`` passes on the 1.1 RTL and run 17's
-  netlists.
+  netlists, and run 18's sign-off passes all four on its own netlists.

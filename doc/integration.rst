@@ -4,13 +4,13 @@ phe_engine integration notes
 The accelerator carries eight ``phe_engine`` instances. This page gives what
 the top level needs to place, connect, clock, reset, test and power them.
 What the ports do is in the interface page, and where the pins lie in the
-implementation plan (section Pins). The figures come from run 17: its final
+implementation plan (section Pins). The figures come from run 18: its final
 database, its sign-off and the hand-off views written from it. The clock arrivals, port timing, chain lengths
 and the figures of the abutment are kept on this page alone.
 
 Release 1.2 is the 1,200 MHz grade, with ``core_clk`` timed at 833 ps in
-``func``. Run 17 meets setup and hold at that period in both modes at SS, TT
-and FF (worst setup +15.5 ps at SS). The specification's ``core_clk`` period
+``func``. Run 18 meets setup and hold at that period in both modes at SS, TT
+and FF (worst setup +15.9 ps at SS). The specification's ``core_clk`` period
 of 938 ps is a longest bound, so the same block also serves at 938 ps
 (1,066 MHz). The port budgets are given in picoseconds and do not change with
 the period, so at 938 ps each ``core_clk`` interface has 105 ps more inside
@@ -76,22 +76,22 @@ top D ps from the pin to its capturing register, counted the same way.
 ==========  ======  ==============================  ==================================
 clock       corner  mean arrival at the registers   port register farthest from it
 ==========  ======  ==============================  ==================================
-core_clk    SS      373.0 ps                        341.3 ps
-core_clk    TT      278.9 ps                        253.2 ps
-core_clk    FF      225.3 ps                        203.3 ps
-cfg_clk     SS      118.8 ps                        123.2 ps
-cfg_clk     TT      87.8 ps                         91.7 ps
+core_clk    SS      373.7 ps                        341.6 ps
+core_clk    TT      279.5 ps                        253.3 ps
+core_clk    FF      226.0 ps                        203.4 ps
+cfg_clk     SS      118.8 ps                        123.1 ps
+cfg_clk     TT      87.8 ps                         91.6 ps
 cfg_clk     FF      70.1 ps                         73.7 ps
 ==========  ======  ==============================  ==================================
 
-These are sign-off's figures on the extracted final layout of run 17, counted
+These are sign-off's figures on the extracted final layout of run 18, counted
 from the clock pin. The farthest ``core_clk`` port register is
-``u_ws_if.beat_data[0]_reg`` at SS and TT, 31.8 ps before the mean at SS
-(25.7 TT), and ``u_ws_if.skid_data[61]_reg`` at FF, 22.0 ps before the mean.
+``u_ws_if.beat_data[0]_reg`` at SS and TT, 32.1 ps before the mean at SS
+(26.2 TT), and ``u_ws_if.skid_data[44]_reg`` at FF, 22.5 ps before the mean.
 Both lie within sign-off's 41.7 ps (5% of the period), and so does every port
 register of both clocks. The farthest ``cfg_clk`` port register is
-``u_ctl_regs.shadow[83]_reg``, 4.4 ps after the mean at SS (3.8 TT, 3.6 FF).
-After run 17's tree stage the ``core_clk`` insertion at TT runs from 276.6 to
+``u_ctl_regs.shadow[83]_reg``, 4.3 ps after the mean at SS (3.8 TT, 3.6 FF).
+After run 18's tree stage the ``core_clk`` insertion at TT runs from 276.6 to
 318.5 ps (mean 292.8 ps, skew 41.9 ps).
 The top's tree should deliver ``core_clk`` to every engine's pin at
 the same time, and clock the staging buffer's and the DMA's port registers
@@ -167,7 +167,7 @@ chains   clock      flip-flops  ``scan_out``
 15       cfg_clk    381         inverted
 =======  =========  ==========  =============
 
-That is 14,854 scan flip-flops in run 17; the six synchronizer first stages
+That is 14,854 scan flip-flops in run 18; the six synchronizer first stages
 are not scanned. A full load of the longest chain takes 965 shift cycles,
 9.65 us.
 The eight instances give 128 chains, which the top connects or multiplexes.
@@ -176,10 +176,10 @@ Layers and keep-outs
 --------------------
 
 The abstract obstructs every layer, M1 to M9, over the whole outline from
-0.877 um above the south edge to the north edge, so the top routes no signal
+0.796 um above the south edge to the north edge, so the top routes no signal
 over the block. The top reaches the pins from outside the outline, on M4 at
 the west and east edges and on M5 at the north edge, where the 112 north pins
-lie between x 7.0 and 128.4 um. The strip below 0.877 um, which the abstract
+lie between x 7.0 and 128.4 um. The strip below 0.796 um, which the abstract
 leaves open, lies inside the block's die: the top should put its own routing
 blockage over the whole outline. No top cell is placed inside the outline,
 and the channels of section Placement and abutment are kept free of top cells
@@ -197,11 +197,11 @@ Power
   takes at most 2.0% (14.0 mV) per rail from its M9 pins to its cells, and
   the chip's grid at most 1.0% (7.0 mV) per rail from the bumps to each
   engine's M9 pins.
-- The block drops 0.778% on VDD (5.45 mV) and 0.626% on VSS (4.38 mV) at
-  54.98 mW on the sustained workload at 833 ps and TT, fed over its M9 pins
-  (sign-off's ir check on run 17's final database). Both figures are
+- The block drops 0.778% on VDD (5.44 mV) and 0.625% on VSS (4.38 mV) at
+  54.99 mW on the sustained workload at 833 ps and TT, fed over its M9 pins
+  (sign-off's ir check on run 18's final database). Both figures are
   estimates, because the macros' power rests on their typical views and the
-  1.5 mW a macro. Power and IR drop at 938 ps were not measured for run 17.
+  1.5 mW a macro. Power and IR drop at 938 ps were not measured for run 18.
   They are lower there, since the dynamic power falls with the clock rate.
   Run 6's grid dropped 2.87% (20.1 mV).
 - Each engine draws 79 mA per rail at 54.98 mW and 0.7 V, 0.63 A for the

@@ -63,6 +63,9 @@ A    82d3e4b  clock tree   -73.8     -7,968  met SS/FF  not run   not run    -- 
 17   dc0849a  clock tree   -3.8      -49.8   met SS/FF  not run   not run    --          fresh clone, tree of trial B3: skew 41.9, insertion 292.8 ps
 17   dc0849a  global rt.   -0.7      -1.5    met SS/FF  0         not run    --          454 repair cells
 17   dc0849a  ECO, final   +15.5     0       +7.2 FF    0         0 router   91,144      2 rounds, 246 nets, 13,032 um2, 45 SLVT cells, SIGNOFF OPEN (locked bench), recorded
+18   f03dbeb  clock tree   -3.8      -49.8   met SS/FF  not run   not run    --          fresh clone, fixed bench, hold cells held, SDC after parasitics
+18   f03dbeb  global rt.   -0.8      -1.8    met SS/FF  0         not run    --          454 repair cells
+18   f03dbeb  ECO, final   +15.9     0       +7.7 FF    0         0 router   91,099      2 rounds, 180 nets, 13,027 um2, 44 SLVT cells, SIGNOFF PASS, recorded
 ===  =======  ===========  ========  ======  =========  ========  =========  ==========  =======================================
 
 Runs 1 and 3 carry the trial caller's recall fault (run 3's record). Their

@@ -50,7 +50,7 @@ vt-test:
 INTEGRATION_VIEWS ?= views/
 VIEWS_FOLDER = $(patsubst %/,%,$(INTEGRATION_VIEWS))
 ifeq ($(patsubst %/,%,$(INTEGRATION_VIEWS)),views)
-INTEGRATION_RUN ?= run 17
+INTEGRATION_RUN ?= run 18
 endif
 
 integration-figures:
