@@ -512,3 +512,110 @@ commit       CI result
 ``b9bf69f``  release 1.1 and its release record, fresh clone, empty HOME and build folder:
              ``8 passed, 0 failed`` in 885 s (flow 769 s, function checks 408 s beside it)
 ===========  ================================================================================
+
+Release 1.2
+-----------
+
+Release 1.2 is ``25b1803`` (tag ``v1.2``), the 1,200 MHz grade: core_clk at
+833 ps in ``func``, with the function of 1.1 bit for bit. Its figures come
+from run 18, the deciding run (a fresh clone of ``f03dbeb``), and run 19, the
+release run, reproduces them from a fresh clone of ``25b1803``. The trials
+that led to it are in the release 1.2 trials record, and runs 16 to 18 have
+records of their own.
+
+RTL freeze
+~~~~~~~~~~
+
+The 1.2 RTL is the 1.1 RTL. Synthesis for a 495 ps ABC target (the period
+less 338 ps) placed at 0.0 ps at SS, so no register cut was needed (release
+1.2 trials, sections Where the time goes and Register cuts not taken). The
+outline froze at 2,465 sites by 740 rows (die 135.810 x 202.500 um), the
+area-sized floorplan of that netlist by 1.0's rule.
+
+Bench
+~~~~~
+
+The bench differs from ``v1.1``'s in the reset sweep's placement of resets
+alone (``3c1f684``, design review K6): each reset now falls on a core_clk
+edge counted from the request's first core edge, so each step moves it by
+one core edge at any period. The 1.1 bench missed core edge 0 of the
+``COMMIT`` sweep at 833 ps. The step counts and every check are as released.
+
+Targets against results
+~~~~~~~~~~~~~~~~~~~~~~~
+
+=============================  ==================  ====================  ==============================================
+figure                         1.1, run 14         1.2 target            1.2, run 18
+=============================  ==================  ====================  ==============================================
+core_clk                       938 ps              833 ps                setup +15.9 ps SS, +114.3 TT, +157.8 FF
+worst hold, SS and FF          +4.9 ps SS, +7.2    at least +6           +11.6 ps SS (``scan_in[4]`` port path), +7.7
+                               FF                                        ps FF (NSM0 input), both modes
+SLVT                           0                   at most 35%, no       44 cells (0.05%), 0 of 3,344 hold cells
+                                                   hold cell
+scan flip-flops                14,854              at most 15,500        14,854
+cell area                      12,984.4 um2        at most 13,900        13,027.2 um2
+power at TT, workload          50.24 mW            at most 62.0          54.99 mW (macro 9.62, clock 16.88,
+                                                                         sequential 20.60, combinational 7.88)
+die                            27,373.7 um2        1.2 freeze outline,   27,501.5 um2, 54.0% at the floorplan
+                                                   at most 29,900
+clock skew at TT (plan)        46.4 ps             40 ps                 41.9 ps, missed (``clock_skew``)
+port skew SS, clock slew TT    33.3 ps, 49.8 ps    41.7 ps, 60 ps        32.1 ps, 29.2 ps
+loop balance, depth, ring      88 ps, 8, 2         100 ps, 8, 2          61 ps, 8, 2
+every other figure             ``SIGNOFF PASS``    ``SIGNOFF PASS``      ``SIGNOFF PASS``, 28 passed
+=============================  ==================  ====================  ==============================================
+
+Release run (run 19)
+~~~~~~~~~~~~~~~~~~~~
+
+Run 19 is the release run: one uninterrupted ``NUM_THREADS=12 make signoff``
+of ``25b1803`` from a fresh clone in ``/var/cache/phe_engine/run19`` with
+``build/`` a link to an empty folder, from 22:32 UTC (5,346 s; stages 4,008
+s, views 305 s, sign-off step 794 s), then ``signoff run
+signoff/phe_engine.toml --release`` on the same build. Every stage summary
+equals run 18's but for the ECO's run time (1,808 against 1,798 s), and the
+six views equal the committed ones byte for byte.
+
+================================  ==================================================================
+command (run 19, ``25b1803``)     result
+================================  ==================================================================
+``make signoff``, step runner     ``11 passed, 2 failed``: ``measure-cts`` and ``measure-final``
+                                  fail the plan's clock skew target alone (41.9 ps against 40)
+the same, sign-off step           ``signoff run signoff/phe_engine.toml -j 12``: ``SIGNOFF PASS``,
+                                  29 passed (``record`` 21 of 21, ``rebuilt`` 6 of 6), not
+                                  applicable lock, frozen, antenna, levels and faults
+``--release`` after it            ``signoff run signoff/phe_engine.toml --release``: ``SIGNOFF
+                                  PASS``, 29 passed (``record`` 21 of 21, ``rebuilt`` 6 of 6),
+                                  release true
+lock, main checkout               ``signoff run signoff/phe_engine.toml --only lock`` beside the
+                                  lock: ``PASS lock 3 of 3``
+================================  ==================================================================
+
+The clone of run 19 lies where the sign-off command finds no lock to compare,
+so ``lock`` is not applicable there; the lock check on the main checkout
+passes.
+
+Closed at release
+~~~~~~~~~~~~~~~~~
+
+- ``SIGNOFF PASS`` at 833 ps on run 18 (28 passed), recorded with its views,
+  with the locked limits unchanged.
+- The bench's reset run at any core_clk period (K6): 40 of 40 runs pass at
+  750, 833, 882.4, 938 and 1,000 ps with seeds 1 to 8.
+- No hold cell in SLVT: setup repair holds every hold cell (run 17 had one,
+  ``hold6690``).
+- Port budgets read after each stage's parasitics: the ECO's 4 ps port
+  allowance and its wrapped delay commands are gone, and the ECO read run
+  18's worst port hold path 0.7 ps above sign-off.
+- Release 1.1's ``hold_handoff``: +11.6 ps at SS against 6.
+
+Open at release
+~~~~~~~~~~~~~~~
+
+- Clock skew is 41.9 ps at TT against the plan's 40 ps (``clock_skew``,
+  three tree trials).
+- An incremental ECO round stopped the detailed router with signal 11, so
+  every round reroutes every signal net.
+- The five mutants that survive 1.1's bench survive 1.2's, each caught by a
+  unit bench (section Release 1.1, Open at release).
+- Release 1.0's open items on the CF bias, the cell count over the estimate,
+  abutment and the abstract over all layers stay open.

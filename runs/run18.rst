@@ -83,4 +83,5 @@ chains of 381 to 965 flip-flops traced by ``scan-test``. Sign-off
 survivors of release 1.1. ``coverage``: lines 99.6%, branches 97.9%.
 
 Not run: the lock comparison, since the clone lies where no lock is
-(``lock`` not applicable). The release run is run 19.
+(``lock`` not applicable). The release run is run 19 (release record,
+release 1.2), which reproduced run 18 from ``25b1803``.

@@ -4,8 +4,9 @@ Runs
 The table has one line for each stage that a run reached. WNS and TNS are the
 setup slacks at SS in ps, hold is the worst at SS or FF, and area is the
 standard-cell area. Every run that decided something has a record of its own,
-run 13b's within run 13's and run 15's within run 14's. Releases 1.0 and
-1.1, with their release runs 12 and 15, are described in the release record.
+run 13b's within run 13's and run 15's within run 14's. Releases 1.0, 1.1
+and 1.2, with their release runs 12, 15 and 19, are described in the release
+record.
 
 ===  =======  ===========  ========  ======  =========  ========  =========  ==========  =======================================
 run  commit   stage        WNS       TNS     hold       overflow  DRC        cells       area um2 / note
@@ -66,6 +67,7 @@ A    82d3e4b  clock tree   -73.8     -7,968  met SS/FF  not run   not run    -- 
 18   f03dbeb  clock tree   -3.8      -49.8   met SS/FF  not run   not run    --          fresh clone, fixed bench, hold cells held, SDC after parasitics
 18   f03dbeb  global rt.   -0.8      -1.8    met SS/FF  0         not run    --          454 repair cells
 18   f03dbeb  ECO, final   +15.9     0       +7.7 FF    0         0 router   91,099      2 rounds, 180 nets, 13,027 um2, 44 SLVT cells, SIGNOFF PASS, recorded
+19   25b1803  all, final   +15.9     0       +7.7 FF    0         0 router   91,099      fresh clone, release 1.2 (tag v1.2), SIGNOFF PASS, --release PASS
 ===  =======  ===========  ========  ======  =========  ========  =========  ==========  =======================================
 
 Runs 1 and 3 carry the trial caller's recall fault (run 3's record). Their

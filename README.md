@@ -6,92 +6,76 @@ from the key flows, makes trial base calls, simulates the strand population's
 phasing for a 16-point grid of carry-forward (CF) and incomplete-extension (IE)
 rates on three parallel lanes, refines the grid three times and returns the
 fitted rates. It is one flat ASAP7 block with five SRAM macros, signed off at
-1,066 MHz (release 1.1) and built for 1,200 MHz (release 1.2).
+1,066 MHz (release 1.1) and at 1,200 MHz (release 1.2).
 
-<img src="runs/run17_final.png" width="320" alt="final layout, run 17: macros, M2-M7 wires, M8-M9 straps">
+<img src="runs/run18_final.png" width="320" alt="final layout, run 18: macros, M2-M7 wires, M8-M9 straps">
 
 ## Status
 
-**Release 1.1 (`82d3e4b`, tag `v1.1`) is the signed-off design.** Its
-release run (run 15), one uninterrupted `make signoff` of that commit from a
-fresh clone, gives `SIGNOFF PASS` (29 passed, `record` 21 of 21, `rebuilt` 6
-of 6), and so does `signoff run --release`. Release 1.0 (`169ab7c`, tag
-`v1.0`) stays signed off and buildable.
+**Release 1.2 (`25b1803`, tag `v1.2`) is the signed-off design, with
+core_clk at 833 ps (1,200 MHz).** Its deciding run, run 18 (a fresh clone of
+`f03dbeb` at 12 threads, sign-off with `--record`), gives `SIGNOFF PASS`
+(28 passed). Its release run, run 19, is one uninterrupted `make signoff` of
+`25b1803` from a fresh clone with an empty `build/`, then `signoff run
+--release`: both give `SIGNOFF PASS` (29 passed, `record` 21 of 21,
+`rebuilt` 6 of 6). The locked core_clk period of 938 ps is a longest bound,
+so the same block also meets 1,066 MHz: each setup path and each core_clk
+port path gains 105 ps there, and hold does not depend on the period. Run 18
+was not timed at 938 ps; that follows from the timing at 833 ps.
 
-**Release 1.2 (833 ps, 1,200 MHz) is built but not signed off, and not
-tagged.** Its deciding run, run 17 (a fresh clone of `dc0849a` at 12
-threads), meets timing at 833 ps at every corner in both modes and every
-target of the job but the plan's clock skew and the rule that hold cells
-stay LVT (one hold cell was swapped), and gives `SIGNOFF OPEN`: 24
-checks pass, and `bench`, `coverage`, `mutants` and `gatesim` stand open on
-one run of the locked bench. Its reset run misses core_clk edge 0 of the
-COMMIT sweep at 833 ps on the unchanged 1.1 RTL, because three cfg_clk
-cycles then hold 18.007 core periods and the sweep's step count slips; it
-passes at 938 ps (release 1.2 trials, section The locked bench at 833 ps).
-The bench is locked, so this needs a change to the lock's bench. The locked
-core_clk period is a longest bound, so a block signed off at 833 ps would
-also meet the statement of work's 938 ps.
+Release 1.1 (`82d3e4b`, tag `v1.1`, 938 ps) and release 1.0 (`169ab7c`, tag
+`v1.0`) stay signed off and buildable, each with its own bench; they were
+not run again for 1.2.
 
 ## Targets and results
 
 Every 1.1 figure is from run 14, the deciding run (RTL `cf03489`, flow
 `a71d0c2` to detailed route, ECO `71b2e5c`), which run 15 reproduced from
-`82d3e4b`. Every 1.2 figure is from run 17 (`dc0849a`, the 1.1 RTL), its
-sign-off recorded in `runs/signoff.csv`. "unchanged" keeps the limit. The
-release record in `runs/` holds release 1.0's figures and the release
-histories.
+`82d3e4b`. Every 1.2 figure is from run 18 (`f03dbeb`, the 1.1 RTL), its
+sign-off recorded in `runs/signoff.csv`, which run 19 reproduced from
+`25b1803`. "unchanged" keeps the limit. The release record in `runs/` holds
+release 1.0's figures and the release histories.
 
-| target | limit | 1.1 (run 14) | 1.2 target | 1.2 (run 17) |
+| target | limit | 1,066 MHz: 1.1 (run 14) | 1,200 MHz target | 1,200 MHz: 1.2 (run 18) |
 |---|---|---|---|---|
 | core_clk period (`period_ns`) | 938 ps, a longest bound | 0.938 ns | 0.833 ns | 0.833 ns |
-| slack, both modes, SS, TT, FF | met | setup +17.5 ps SS, +158.8 TT, +224.9 FF | `SIGNOFF PASS` | setup +15.5 ps SS, +114.6 TT, +158.1 FF; `SIGNOFF OPEN` on the locked bench |
-| worst hold at SS and FF | at least +6 ps (1.1) | +4.9 ps SS (`scan_in[7]` port path), +7.2 ps FF, missed | at least +6 ps | +20.7 ps SS (`scan_in[1]` port path), +7.2 ps FF (NSM0 input) |
+| slack, both modes, SS, TT, FF | met | setup +17.5 ps SS, +158.8 TT, +224.9 FF | `SIGNOFF PASS` | setup +15.9 ps SS, +114.3 TT, +157.8 FF; `SIGNOFF PASS` |
+| worst hold at SS and FF | at least +6 ps (1.1) | +4.9 ps SS (`scan_in[7]` port path), +7.2 ps FF, missed | at least +6 ps | +11.6 ps SS (`scan_in[4]` port path), +7.7 ps FF (NSM0 input) |
 | throughput | at most 1,650 cycles a well at 4 lanes | 1,799 at 3 lanes = 1,199 scaled (6 passes a level) | unchanged | 1,799 = 1,199 scaled |
 | loop and ring latency | at most 8, exactly 2 cycles | 8, 2 | unchanged | 8, 2 |
 | loop stage balance | within 100 ps | 90 ps placed, 88 after the tree, 88 final | unchanged | 62 ps placed, 62 after the tree, 61 final |
 | clock skew, insertion at TT (plan) | 40 ps, 300 ps | 46.4 ps (missed), 292.4 ps | at most 40 ps, 300 ps | 41.9 ps (missed), 292.8 ps |
-| port skew SS, clock slew TT | 5% of the period, 60 ps | 33.3 ps against 46.9, 49.8 ps | 41.7 ps, 60 ps | 31.8 ps, 26.4 ps |
-| SLVT share of cells | at most 35% | 0% | at most 35% | 0.05% (45 cells; 0.04% of area, 0.67% of leakage at TT) |
+| port skew SS, clock slew TT | 5% of the period, 60 ps | 33.3 ps against 46.9, 49.8 ps | 41.7 ps, 60 ps | 32.1 ps, 29.2 ps |
+| SLVT share of cells | at most 35% | 0% | at most 35%, no hold cell | 0.05% (44 cells; 0.04% of area, 0.65% of leakage at TT), 0 of 3,344 hold cells |
 | clone loads | at most 24 | 19 | unchanged | 19 |
 | scan flip-flops | at most 15,000 (1.1) | 14,854 in 16 chains | at most 15,500 | 14,854 in 16 chains |
-| cell area | at most 13,240 um2 (1.1) | 12,984.4 um2 | at most 13,900 um2 | 13,031.7 um2 |
-| power at TT, workload | at most 64.0 mW (1.1) | 50.24 mW (logic 40.78, macros 9.47) | at most 62.0 mW at 833 ps | 54.98 mW (logic 45.36, macros 9.62) |
+| cell area | at most 13,240 um2 (1.1) | 12,984.4 um2 | at most 13,900 um2 | 13,027.2 um2 |
+| power at TT, workload | at most 64.0 mW (1.1) | 50.24 mW (logic 40.78, macros 9.47) | at most 62.0 mW at 833 ps | 54.99 mW (logic 45.37, macros 9.62) |
 | die | 1.5:1, 54% starting, at most 29,900 um2 | 27,373.7 um2, 54.0% at the floorplan | the outline at 54% from the 1.2 freeze | 27,501.5 um2, 54.0% at the floorplan |
-| cell count | about 50,000 placed (estimate) | 83,499 placed, 90,839 final | | 83,917 placed, 91,144 final |
+| cell count | about 50,000 placed (estimate) | 83,499 placed, 90,839 final | | 83,917 placed, 91,099 final |
 | static IR drop | 3% a rail (block 2.0%) | 0.628% | unchanged | 0.778% |
 | DRC, LVS, routing | clean | pass | unchanged | pass |
-| function, equivalence | sign-off | bench 16 of 16, mutants 86.7% and 95.0%, equiv 6 of 6, rtl 7 of 7 | locked bench unchanged | bench 15 of 16 (reset run open), coverage and mutants not judged, gatesim 22 of 24, equiv 6 of 6, rtl 7 of 7 |
+| function, equivalence | sign-off | bench 16 of 16, mutants 86.7% and 95.0%, equiv 6 of 6, rtl 7 of 7 | bench unchanged but the reset sweep's placement of resets | bench 16 of 16, coverage 99.6% lines, mutants 86.7% and 95.0%, gatesim 24 of 24, equiv 6 of 6, rtl 7 of 7 |
 
 Throughput, both latencies and power are measured on the bench's sustained
 workload.
 
 ## Building a release
 
-Each release builds from its tag. The commit after a tag records its release
-run.
-
-Release 1.1 (`82d3e4b`, tag `v1.1`):
+Each release builds from its tag, with its own bench. The commit after a tag
+records its release run. The thread count is part of the build, because
+detailed route and repair give other results at another count.
 
     git clone <repository> phe_engine && cd phe_engine
-    git checkout v1.1
-    NUM_THREADS=12 make signoff     # about 2 h 15 min at 12 threads
+    git checkout v1.2               # release 1.2, 833 ps; or v1.1 (938 ps), or v1.0
+    NUM_THREADS=12 make signoff     # every stage, own checks, sign-off
     signoff run signoff/phe_engine.toml --release
 
-The thread count is part of the build, because detailed route and repair
-give other results at another count.
-
-The 1.2 build at 833 ps (not a release), as run 17 made it:
-
-    git clone <repository> phe_engine && cd phe_engine
-    git checkout dc0849a
-    NUM_THREADS=12 make signoff     # about 1 h 20 min of stages at 12 threads, then the own checks and sign-off
-
-Release 1.0 (`169ab7c`, tag `v1.0`):
-
-    git clone <repository> phe_engine && cd phe_engine
-    git checkout 169ab7c        # or: git checkout v1.0
-    make signoff                # every stage, own checks, sign-off (about 3 hours at 12 threads)
-    signoff run signoff/phe_engine.toml --release
+| release | tag, commit | core_clk | `make signoff` at 12 threads |
+|---|---|---|---|
+| 1.2 | `v1.2`, `25b1803` | 833 ps | about 1 h 30 min, sign-off included (run 19: 5,346 s) |
+| 1.1 | `v1.1`, `82d3e4b` | 938 ps | about 2 h 15 min |
+| 1.0 | `v1.0`, `169ab7c` | 938 ps | about 3 h |
 
 ## Build and test
 
@@ -102,14 +86,14 @@ Only the `signoff` command's `SIGNOFF PASS` counts as signed off.
 
 `make ci` is the landing test that `.ci/run` calls. It runs the model tests
 and the scripts' self-tests, `signoff run --only
-lock,design,bench,coverage,mutants` beside the flow through global placement,
-then `signoff run --early` and the floorplan and scan targets. The flow takes
-6 threads and the sign-off checks 8 (`CI_FLOW_THREADS`, `CI_SIGNOFF_CORES`). A
-fresh clone of `acbf474` with an empty HOME passed in 786 s (`9 passed, 0
-failed`), its function checks reading `bench`, `coverage` and `mutants` as
-open on their pending rows (`SIGNOFF PARTIAL`). Placed
-timing, slew, clone loads and the SLVT share are judged by `make signoff`
-alone.
+lock,design,bench,coverage,mutants` and then the reset run at five core_clk
+periods (`tests/bench/reset_periods.sh`) beside the flow through global
+placement, then `signoff run --early` and the floorplan and scan targets. The
+flow takes 6 threads and the sign-off checks 8 (`CI_FLOW_THREADS`,
+`CI_SIGNOFF_CORES`). A fresh clone of `59da2ba` with an empty HOME, at 2
+threads and 2 cores beside run 18, passed in 1,345 s (`9 passed, 0 failed`)
+(CILINE). Placed timing, slew, clone loads and the SLVT share are judged by
+`make signoff` alone.
 
 `make signoff` builds every stage to GDS and views and runs the own checks and
 the whole sign-off. A stage reruns when the content of its inputs changes.
@@ -122,7 +106,8 @@ the whole sign-off. A stage reruns when the content of its inputs changes.
 | `scan-test`, `xprop-test` | shift through every chain (`SCAN_ODB`), four-state test after reset |
 | `measure-floorplan`, `measure-place`, `measure-cts`, `measure-final` | the plan's targets that sign-off does not measure |
 | `integration-figures`, `unit-image` | view figures, placement picture by unit |
-| `vt-share`, `vt-test` | SLVT share of the final netlist by cells, area and leakage; its self-test |
+| `vt-share`, `vt-test` | SLVT share of the final netlist by cells, area and leakage, hold cells in SLVT; its self-test |
+| `signoff-function` | sign-off's function checks on the RTL, then the reset run at 750 to 1,000 ps |
 
 ## Hand-off
 
@@ -133,7 +118,7 @@ the whole sign-off. A stage reruns when the content of its inputs changes.
   `phe_engine_{func,shift}.sdc` and `phe_engine_{ss,tt,ff}.lib`
 - the RTL, the reference model, the bench and the flow
 
-`views/` holds run 17's abstract, Liberty models and SDC, which sign-off's
+`views/` holds run 18's abstract, Liberty models and SDC, which sign-off's
 `rebuilt` check compares with the ones just built, and the hand-off views'
 notes say what they leave out. The integration notes
 tell the top level how to place, clock, reset, test and power eight instances.
@@ -154,25 +139,24 @@ tell the top level how to place, clock, reset, test and power eight instances.
 
 ## Open
 
-Release 1.2, run 17 (`signoff/pending`, run records in `runs/`):
+Release 1.2, run 18 (`signoff/pending`, run records in `runs/`):
 
-- The locked bench's reset run fails its COMMIT sweep at 833 ps on the
-  unchanged 1.1 RTL (one core_clk edge of the request never reached), so
-  `bench`, `coverage`, `mutants` and `gatesim` stand open and 1.2 is not
-  signed off or tagged. It needs a change to the lock's bench.
 - Clock skew is 41.9 ps at TT against the plan's 40 ps (`clock_skew`),
   after three tree trials (44.0, 41.9 and 45.4 ps).
-- One hold cell (`hold6690`) ended SLVT after a setup repair, against the
-  job's rule that hold cells stay LVT (`slvt_hold_cell`); its hold is +9.7 ps
-  at FF.
-- The tree and global route stages read the SDC before any parasitics, so
-  their port budgets ignore wires; the ECO's 4 ps port allowance covers the
-  difference at hand-off (+20.7 ps at SS on a port path).
+- The flow reads port hold paths up to 0.7 ps above sign-off (run 18's
+  `scan_in[4]`: 12.3 ps in the ECO, 11.6 ps at sign-off), within the ECO's
+  10 ps hold margin.
 - An incremental ECO round stopped the detailed router (signal 11), so each
   round reroutes every signal net.
 - Register cuts for `ws_if`, `trial_caller`, `argmin` and `grid_ctrl` were
   tried beside the main line and are not in 1.2, since the resynthesis closed
   833 ps without them (release 1.2 trials, section Register cuts not taken).
+- The five mutants that survive release 1.1's bench survive 1.2's (26 of 30
+  caught, control 19 of 20), and a unit bench catches each.
+
+Closed in 1.2: the bench's reset sweep at 833 ps (design review, K6), the
+hold cell in SLVT of run 17, and the port budgets of the tree and
+global-route stages, which now count from wired clock arrivals.
 
 Release 1.1, run 14 (figures in the release record):
 
