@@ -90,9 +90,9 @@ lock,design,bench,coverage,mutants` and then the reset run at five core_clk
 periods (`tests/bench/reset_periods.sh`) beside the flow through global
 placement, then `signoff run --early` and the floorplan and scan targets. The
 flow takes 6 threads and the sign-off checks 8 (`CI_FLOW_THREADS`,
-`CI_SIGNOFF_CORES`). A fresh clone of `59da2ba` with an empty HOME, at 2
-threads and 2 cores beside run 18, passed in 1,345 s (`9 passed, 0 failed`)
-(CILINE). Placed timing, slew, clone loads and the SLVT share are judged by
+`CI_SIGNOFF_CORES`). A fresh clone of `7616ddb` with an empty HOME passed
+in 795 s (`9 passed, 0 failed`), its function checks `SIGNOFF PARTIAL` with
+every check that ran passing, and the reset run 40 of 40. Placed timing, slew, clone loads and the SLVT share are judged by
 `make signoff` alone.
 
 `make signoff` builds every stage to GDS and views and runs the own checks and
