@@ -1,10 +1,18 @@
 # phe_engine block flow, tests and sign-off
 
+# LANES=4 builds the four-lane derivative phe_engine_l4 in its own folders
+LANES ?= 3
+ifeq ($(LANES),4)
+include flow/l4.mk
+else ifneq ($(LANES),3)
+$(error LANES is 3 (phe_engine) or 4 (phe_engine_l4))
+endif
+
 include flow/flow.mk
 include scripts/checks.mk
 include tests/tests.mk
 
-SIGNOFF_CONFIG := signoff/phe_engine.toml
+SIGNOFF_CONFIG ?= signoff/phe_engine.toml
 SIGNOFF_CORES ?= 12
 
 .PHONY: ci signoff model-test lane-test ctl-test front-test core-test \

@@ -1,8 +1,14 @@
 // Signal-normalization and phasing-estimator engine
+
+// Lane count of the product; the four-lane derivative's design file sets it
+`ifndef PHE_LANES
+`define PHE_LANES 3
+`endif
+
 module phe_engine
   import phe_pkg::*;
 #(
-  parameter int LANES = 3
+  parameter int LANES = `PHE_LANES
 ) (
   // clocks and reset
   input  logic         core_clk,

@@ -1,0 +1,12 @@
+# phe_engine_l4, the four-lane derivative: its settings over the three-lane defaults
+
+FLOW_DIR       ?= build/l4/flow
+DESIGN_JSON    ?= design_l4.json
+SIGNOFF_CONFIG ?= signoff/phe_engine_l4.toml
+# Committed hand-off views
+VIEWS_COMMITTED ?= views_l4
+# Outline of the derivative's freeze in sites and rows, 0 to size from area
+CORE_SITES ?= 0
+CORE_ROWS  ?= 0
+# Release 1.3's register target for the derivative
+SCAN_FLOPS_MAX ?= 18500
