@@ -1,6 +1,7 @@
 # Block targets that sign-off does not measure
 
 MEASURE_DIR := $(FLOW_DIR)/measure
+JUDGE := python3 scripts/judge_targets.py $(if $(SCAN_FLOPS_MAX),--flops-max $(SCAN_FLOPS_MAX))
 MEASURE_RUN = MEASURE_ODB=$(1) MEASURE_OUT=$(MEASURE_DIR)/$(2).tsv MEASURE_STAGE=$(2) \
   MEASURE_CLOCK_TSV=$(REPORTS)/clock_tt.tsv \
   $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit -log $(MEASURE_DIR)/$(2).log scripts/measure.tcl > /dev/null
@@ -11,22 +12,22 @@ MEASURE_RUN = MEASURE_ODB=$(1) MEASURE_OUT=$(MEASURE_DIR)/$(2).tsv MEASURE_STAGE
 measure-floorplan: $(RESULTS)/2_floorplan.odb
 	@mkdir -p $(MEASURE_DIR)
 	$(call MEASURE_RUN,$<,floorplan)
-	python3 scripts/judge_targets.py --stage floorplan $(MEASURE_DIR)/floorplan.tsv
+	$(JUDGE) --stage floorplan $(MEASURE_DIR)/floorplan.tsv
 
 measure-place: $(RESULTS)/3_place.odb
 	@mkdir -p $(MEASURE_DIR)
 	$(call MEASURE_RUN,$<,place)
-	python3 scripts/judge_targets.py --stage place $(MEASURE_DIR)/place.tsv
+	$(JUDGE) --stage place $(MEASURE_DIR)/place.tsv
 
 measure-cts: $(RESULTS)/4_cts.odb
 	@mkdir -p $(MEASURE_DIR)
 	$(call MEASURE_RUN,$<,cts)
-	python3 scripts/judge_targets.py --stage cts $(MEASURE_DIR)/cts.tsv
+	$(JUDGE) --stage cts $(MEASURE_DIR)/cts.tsv
 
 measure-final: $(RESULTS)/6_final.odb
 	@mkdir -p $(MEASURE_DIR)
 	$(call MEASURE_RUN,$<,final)
-	python3 scripts/judge_targets.py --stage final $(MEASURE_DIR)/final.tsv
+	$(JUDGE) --stage final $(MEASURE_DIR)/final.tsv
 
 # Judge self-test
 judge-test:

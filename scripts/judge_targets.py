@@ -18,8 +18,8 @@ STAGE_SPREAD_MAX_PS = 100.0
 LOOP_STAGES = 8
 SKEW_MAX_PS = 40.0
 INSERTION_MAX_PS = 300.0
-# Release 1.1's register target (the area and power recovery job, not the statement of work): scan flip-flops
-# on the netlist, at most
+# Register target, not the statement of work's: scan flip-flops on the netlist, at most. Release 1.1's
+# 15,000 for the three-lane product; the four-lane derivative gives its own by --flops-max.
 SCAN_FLOPS_MAX = 15000
 
 # Floorplan and scan targets from the plan's floorplan and test sections
@@ -88,7 +88,7 @@ def check_slvt(figures, rows):
 
 def check_flops(figures, rows):
     flops = number(figures, "scan_flops")
-    return flops <= SCAN_FLOPS_MAX, f"scan flip-flops {int(flops)}, release 1.1 target at most {SCAN_FLOPS_MAX}"
+    return flops <= SCAN_FLOPS_MAX, f"scan flip-flops {int(flops)}, target at most {SCAN_FLOPS_MAX}"
 
 
 def check_clones(figures, rows):
@@ -223,10 +223,13 @@ CHECKS = {
 
 
 def main():
+    global SCAN_FLOPS_MAX
     parser = argparse.ArgumentParser()
     parser.add_argument("--stage", required=True, choices=sorted(STAGE_TARGETS))
+    parser.add_argument("--flops-max", type=int, default=SCAN_FLOPS_MAX)
     parser.add_argument("figures")
     args = parser.parse_args()
+    SCAN_FLOPS_MAX = args.flops_max
     try:
         figures, rows = read_figures(args.figures)
     except (OSError, ValueError) as error:

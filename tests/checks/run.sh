@@ -10,8 +10,9 @@ failed=0
 
 expect() {
   local want="$1" stage="$2" file="$3" pattern="$4"
+  shift 4
   local out
-  out=$($judge --stage "$stage" "$cases/$file")
+  out=$($judge --stage "$stage" "$@" "$cases/$file")
   local status=$?
   if [ "$want" = pass ] && [ $status -eq 0 ]; then
     passed=$((passed + 1)); echo "ok: $file passes at $stage"
@@ -27,6 +28,8 @@ expect pass floorplan good.tsv ""
 expect pass place good.tsv ""
 expect fail floorplan bad_util.tsv "FAIL util"
 expect fail place bad_flops.tsv "FAIL flops"
+expect pass place flops_l4.tsv "" --flops-max 18500
+expect fail place flops_l4.tsv "FAIL flops"
 expect fail place bad_slvt.tsv "FAIL slvt"
 expect fail place bad_clones.tsv "FAIL clones"
 expect fail place bad_balance.tsv "FAIL balance"
