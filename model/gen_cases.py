@@ -491,6 +491,32 @@ def write_case(case, outdir, lanes):
     return results
 
 
+def read_lines(path):
+    if not os.path.exists(path):
+        return []
+    with open(path) as lines:
+        return [int(line, 16) for line in lines if line.strip()]
+
+
+def read_case(folder):
+    """A written stream case: beats, writes, result beats and reads."""
+    counts = read_lines(os.path.join(folder, "counts.hex"))
+    if len(counts) != 4:
+        raise ValueError("%s: no counts.hex of four lines" % folder)
+    case = Case(os.path.basename(folder))
+    case.beats = read_lines(os.path.join(folder, "ws.hex"))
+    case.writes = [(v >> 40, v >> 32 & 0xFF, v & 0xFFFFFFFF)
+                   for v in read_lines(os.path.join(folder, "ctl.hex"))]
+    results = read_lines(os.path.join(folder, "exp.hex"))
+    case.reads = [(v >> 32, v & 0xFFFFFFFF)
+                  for v in read_lines(os.path.join(folder, "rd.hex"))]
+    found = [len(case.beats), len(case.writes), len(results), len(case.reads)]
+    if found != counts:
+        raise ValueError("%s: files hold %s lines, counts.hex says %s"
+                         % (folder, found, counts))
+    return case, results
+
+
 def fit_error(case, results):
     """Mean absolute CF and IE error of the fits against the synthetic truth."""
     fits = results[0::2]

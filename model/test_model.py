@@ -268,6 +268,33 @@ def test_lanes_change_only_width():
         assert traces[3] == traces[4]
 
 
+# Four lanes
+
+def case_folders():
+    folder = os.path.join(gen_cases.ROOT, "tests", "cases")
+    found = [os.path.join(folder, name) for name in sorted(os.listdir(folder))
+             if os.path.exists(os.path.join(folder, name, "counts.hex"))]
+    assert found, "no stream cases under " + folder
+    return found
+
+
+def test_four_lane_geometry():
+    assert pm.passes(4) == 4
+    assert [k for q in range(4) for k in pm.pass_points(q, 4)] == list(range(pm.POINTS))
+    assert pm.rsm_width(4) == 16 and 4 * pm.rsm_width(4) == 64
+
+
+def test_cases_hold_at_three_and_four_lanes():
+    # each case's files, written at four lanes, are the model's at three too
+    for folder in case_folders():
+        case, expected = gen_cases.read_case(folder)
+        for lanes in (3, 4):
+            engine = pm.Engine(lanes)
+            assert engine.run(case.beats, case.writes) == expected, (case.name, lanes)
+            for addr, value in case.reads:
+                assert engine.read(addr) == value, (case.name, lanes, hex(addr))
+
+
 # Phasing simulation
 
 def test_flow_order_matters():
