@@ -1,10 +1,14 @@
 // Unit test of ctl_regs, cdc, sync2 and rst_sync on asynchronous clocks
 `timescale 1ps/1ps
-module ctl_tb;
+module ctl_tb
   import phe_pkg::*;
+#(
+  parameter int LANES = 3
+);
 
   localparam int CORE_HALF_PS = 469;
   localparam int CFG_HALF_PS = 2500;
+  localparam logic [31:0] GEOMETRY = {16'd0, 8'(LANES), 8'((16 + LANES - 1) / LANES)};
 
   logic core_clk = 1'b0;
   logic cfg_clk = 1'b0;
@@ -65,7 +69,9 @@ module ctl_tb;
   rst_sync u_rst_core (.clk(core_clk), .rst_n(rst_n), .scan_mode(scan_mode), .rst(core_rst));
   rst_sync u_rst_cfg (.clk(cfg_clk), .rst_n(rst_n), .scan_mode(scan_mode), .rst(cfg_rst));
 
-  ctl_regs u_ctl (
+  ctl_regs #(
+    .LANES(LANES)
+  ) u_ctl (
     .clk(cfg_clk),
     .rst(cfg_rst),
     .ctl_req(ctl_req),
@@ -260,7 +266,7 @@ module ctl_tb;
     read_check(8'h28, 32'h0);
     read_check(8'h2C, 32'h0);
     read_check(8'h30, 32'h0);
-    read_check(8'h40, 32'h0000_0404);
+    read_check(8'h40, GEOMETRY);
     read_check(8'h48, 32'h0);
     read_check(8'h09, 32'h0);
     check(configured === 1'b0 && configured_cfg === 1'b0, "configured set after reset");
