@@ -225,3 +225,29 @@ Results (run 18, release 1.2's deciding run; run 17 before the bench fix):
   section The bench's reset sweep at 833 ps (K6)). Sign-off ``--only
   bench,coverage,mutants,gatesim`` passes on the 1.1 RTL and run 17's
   netlists, and run 18's sign-off passes all four on its own netlists.
+
+Release 1.3 review
+------------------
+
+The four-lane derivative ``phe_engine_l4`` was reviewed before the work,
+against the statement of work, the plan's section on release 1.3 and the
+draft of the derivative's locked limits. Each row gives the failing case, the
+fix, and the test or run that covers it.
+
+=====  ==================================================  ========  ==================================================  ==================================================  ======
+ID     failing case                                        severity  fix                                                 test or run                                         result
+=====  ==================================================  ========  ==================================================  ==================================================  ======
+L1     nothing held the derivative to four lanes: a        high      locked goals on ``bench_passes_per_level`` (4)      sign-off ``goals`` on the derivative's bench        see below
+       three-lane build passed every check of the draft,             and ``bench_cycles_per_well`` unscaled (at most     figures
+       its throughput scaled from six passes to four                 1,650)
+L2     the cell setting read as a ceiling admitted 1.5     medium    ``cells`` stays 100,000 (a ceiling of 150,000)      sign-off ``size`` on the derivative's synthesis     see below
+       times 207,000 cells, so a duplicated lane passed
+L3     the derivative's 833 ps grade was not locked: one   medium    the locked limits hold ``func`` core_clk and the    sign-off ``timing`` and ``period_ns`` on the        see below
+       that closed only at 900 ps would pass                         crossing bound at 833 ps                            derivative
+L4     a fix in a shared module at four lanes moves the    medium    the three-lane product reproduces its recorded      the release run's ``record`` and ``rebuilt`` on     see below
+       three-lane block past ``record``'s 2% of the                  run only where no file its build reads changed;     both products
+       period, against the rule that it reproduces run               otherwise it gets a new recorded sign-off
+       18
+L5     the block's 2.0% share of the 3% IR budget was      low       the lock keeps the statement of work's 3%; the      sign-off ``ir_drop`` on the derivative, against     see below
+       not held: a derivative at 2.5% would pass                     job holds the derivative to 2.0%                    2.0% in its run record
+=====  ==================================================  ========  ==================================================  ==================================================  ======

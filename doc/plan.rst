@@ -109,6 +109,41 @@ Two later register cuts (``bcast``'s history valid bits as a count, 16
 flip-flops, and a ``trial_caller`` clear condition) came after the freeze and
 are not in 1.1.
 
+The four-lane derivative ``phe_engine_l4`` (release 1.3) is the same RTL at
+``LANES`` = 4, synthesized at 833 ps with release 1.2's settings (``make
+synth LANES=4``, commit ``4be1c44``). Release 1.2's column is the three-lane
+netlist of the same commit, byte for byte run 18's.
+
+===================  ===========  ===========  ======  ==============  ==============  =====
+unit                 1.2 cells    1.3 four     growth  1.2 flip-flops  1.3 four        growth
+                     three lanes  lanes                three lanes     lanes
+===================  ===========  ===========  ======  ==============  ==============  =====
+``lane`` 0 to 2      54,511       54,541       +30     8,821           8,821           0
+``lane`` 3           --           18,189       18,189  --              2,932           2,932
+``grid_ctrl``        5,953        6,491        +538    724             805             +81
+``key_norm``         5,213        5,198        -15     1,135           1,135           0
+``trial_caller``     4,955        4,955        0       422             422             0
+``bcast``            3,331        3,337        +6      813             817             +4
+``argmin``           2,121        2,282        +161    382             383             +1
+``res_fmt``          2,252        2,252        0       710             710             0
+``cdc``              1,762        1,762        0       444             444             0
+``ctl_regs``         1,721        1,705        -16     269             269             0
+``ws_if``            1,338        1,338        0       297             297             0
+``ring``             1,030        1,030        0       514             514             0
+memory wrappers      672          672          0       325             325             0
+reset, top glue      439          439          0       4               4               0
+total                85,298       104,191      +18,893 14,860          17,878          +3,018
+===================  ===========  ===========  ======  ==============  ==============  =====
+
+The flow's count (``synth_counts.txt``) is 104,186 cells, the table's total
+less the five macros: within the plan's 103,500 *est.* by 0.7%, and within
+sign-off's ceiling of 150,000 (1.5 times the locked 100,000). The 17,878
+flip-flops are 17,872 scan flip-flops and six synchronizer first stages,
+against the derivative's target of 18,500. A lane costs 18,189 cells, as at
+three lanes. ``grid_ctrl`` grows by the fourth lane's rate outputs and
+signal narrowing and its four-way pass schedule, ``argmin`` by a fourth SSE
+into its compare tree; ``bcast`` adds one lane's valid and well copies.
+
 Outline
 -------
 

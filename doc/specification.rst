@@ -45,6 +45,27 @@ clone loads                       at most 24 per broadcast, rate or stall copy
 loop stage balance                worst setup slacks within 100 ps
 ================================  ===========================================
 
+Products
+--------
+
+One RTL serves two products, which differ only in ``LANES``. The lane count
+reaches the build as the define ``PHE_LANES``, the default of ``phe_engine``'s
+``LANES`` parameter (3 when it is not set), so that no bench or top overrides
+a parameter.
+
+==================  ======  ============  ==========  ===========================  =========================
+product             LANES   ``GEOMETRY``  passes      design file                  sign-off configuration
+==================  ======  ============  ==========  ===========================  =========================
+``phe_engine``      3       0x0306        6 a level   ``design.json``              ``signoff/phe_engine.toml``
+``phe_engine_l4``   4       0x0404        4 a level   ``design_l4.json``           ``signoff/phe_engine_l4.toml``
+==================  ======  ============  ==========  ===========================  =========================
+
+Both products have the same top module, ports, clocks, modes and memories.
+The four-lane derivative is timed at 833 ps only; its locked limits hold the
+throughput unscaled at four passes a level. At four lanes the RSM word still
+holds four 16-bit signals (W = 16), and each cycle's measured signal, trial
+call and stall reach 24 bins in place of 18.
+
 Ports
 -----
 
@@ -356,7 +377,8 @@ address  name              RW   reset       fields
 0x44     ``FRAME_ERRORS``  RO   0           31:0 framing errors of the well stream, saturating at 2^32 - 1
 =======  ================  ===  ==========  =========================================================
 
-``GEOMETRY`` is a constant of the build: 0x0404 at ``LANES`` = 4.
+``GEOMETRY`` is a constant of the build: 0x0306 at ``LANES`` = 3 and 0x0404
+at ``LANES`` = 4.
 
 A ``KEY`` write with ``key_len`` outside 2 to 16, or without both a 0 and a 1
 among ``key_calls[key_len-1:0]``, is refused: the register keeps its value and

@@ -5,8 +5,8 @@ DESIGN_JSON    ?= design_l4.json
 SIGNOFF_CONFIG ?= signoff/phe_engine_l4.toml
 # Committed hand-off views
 VIEWS_COMMITTED ?= views_l4
-# Outline of the derivative's freeze in sites and rows, 0 to size from area
-CORE_SITES ?= 0
-CORE_ROWS  ?= 0
+# Outline of the derivative's RTL freeze in sites and rows, equal to the area-sized one
+CORE_SITES ?= 2685
+CORE_ROWS  ?= 806
 # Release 1.3's register target for the derivative
 SCAN_FLOPS_MAX ?= 18500
