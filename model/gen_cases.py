@@ -391,6 +391,25 @@ def case_reset():
     return case
 
 
+# Draws of seed 41 whose level-2 winner at four lanes lies on lane 3 (IE
+# index 3) and whose recall changes calls. In no other case does a recall at
+# four lanes read RSM bits 63:48, because such a winner needs the true rates
+# outside narrow bounds.
+RECALL_DRAWS = [1157, 1300, 1447, 1531, 2182, 2533, 2921, 5506]
+
+
+def case_recall():
+    case = Case("recall")
+    rng = Rng(41)
+    wells = [random_well(rng, KEY_TCAG, TACG, cf_range=(330, 530), ie_range=(240, 440))
+             for _ in range(RECALL_DRAWS[-1])]
+    picked = [wells[n - 1] for n in RECALL_DRAWS]
+    case.writes = config_writes(0, cf=(176, 234), ie=(279, 304))
+    case.beats = run_beats([w[0] for w in picked], close=False)
+    case.truth = [w[1] for w in picked]
+    return case
+
+
 def stream_cases():
     return {
         "workload": lambda: case_workload(),
@@ -404,6 +423,7 @@ def stream_cases():
         "backpressure": lambda: case_workload(2, "backpressure"),
         "frame": case_frame,
         "reset": case_reset,
+        "recall": case_recall,
     }
 
 

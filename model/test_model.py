@@ -295,6 +295,34 @@ def test_cases_hold_at_three_and_four_lanes():
                 assert engine.read(addr) == value, (case.name, lanes, hex(addr))
 
 
+def test_recall_case_reaches_lane_3():
+    # every well recalls from RSM bits 63:48 and changes calls
+    case, _ = gen_cases.read_case(os.path.join(gen_cases.ROOT, "tests", "cases", "recall"))
+    engine = pm.Engine(4)
+    engine.run(case.beats, case.writes)
+    cfg = engine.committed
+    model_recall = pm.recall_call
+    changed = []
+
+    def recall_call(c0, *args):
+        call = model_recall(c0, *args)
+        changed.append(call != c0)
+        return call
+
+    for w in range(pm.WELLS):
+        raw = [pm.to_signed(beat >> (16 * i), 16)
+               for beat in case.beats[8 * w:8 * w + 8] for i in range(8)]
+        m, _, _, _ = pm.normalize_well(raw, cfg)
+        trace = []
+        changed.clear()
+        pm.recall_call = recall_call
+        try:
+            pm.fit_well(m, cfg, 4, trace)
+        finally:
+            pm.recall_call = model_recall
+        assert trace[2][1] % 4 == 3 and any(changed), (w, trace)
+
+
 # Phasing simulation
 
 def test_flow_order_matters():

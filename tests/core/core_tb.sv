@@ -1,5 +1,6 @@
 // Core smoke test: commits the case's configuration, sends its wells and
-// compares every result beat with the reference model's
+// compares every result beat, every RSM write, the calls after each recall
+// and the pass count with the reference model's
 module core_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -8,6 +9,8 @@ module core_tb;
   localparam int MAX_CTL = 256;
   localparam int MAX_EXP = 4096;
   localparam int TIMEOUT_CYCLES = 400000;
+  localparam int MAX_GROUPS = 8;
+  localparam int SLOTS = 512;
 
   logic core_clk = 1'b0;
   logic cfg_clk = 1'b0;
@@ -69,7 +72,19 @@ module core_tb;
   logic [55:0]  ctl_mem [MAX_CTL];
   logic [67:0]  exp_mem [MAX_EXP];
   logic [31:0]  counts [4];
+  logic [68:0]  replay_mem [1 + MAX_GROUPS * SLOTS];
+  bit           rsm_seen [MAX_GROUPS * SLOTS];
+  logic [63:0]  tcm_image [64];
   string        case_dir;
+  string        replay_file;
+  int           lanes = 3;
+  int           passes;
+  int           width;
+  int           n_groups;
+  int           rsm_writes = 0;
+  int           recalls = 0;
+  bit           recall_ended = 1'b0;
+  int           pass_starts = 0;
   int           n_ws;
   int           n_ctl;
   int           n_exp;
@@ -81,6 +96,74 @@ module core_tb;
 
   always @(posedge core_clk) begin
     cycle <= cycle + 1;
+  end
+
+  // RSM writes: bank flow[5], address {flow[4:0], well}, lane l in bits W l +: W
+  task automatic rsm_check(input int bank, input logic [7:0] addr, input logic [63:0] data);
+    automatic int slot = {bank[0], addr};
+    automatic int group = rsm_writes / SLOTS;
+    automatic int index = group * SLOTS + slot;
+    automatic logic [68:0] expected;
+    automatic logic [63:0] mask = (64'd1 << width) - 1;
+    rsm_writes++;
+    if (group >= n_groups) begin
+      $display("BENCH FAIL RSM write %0d beyond the %0d groups' replays", rsm_writes, n_groups);
+      errors++;
+      return;
+    end
+    if (rsm_seen[index]) begin
+      $display("BENCH FAIL RSM bank %0d address 0x%02h written twice in group %0d", bank, addr, group);
+      errors++;
+    end
+    rsm_seen[index] = 1'b1;
+    expected = replay_mem[1 + index];
+
+    // masked wells are not fitted
+    if (!expected[68]) return;
+    for (int l = 0; l < lanes; l++) begin
+      if (((data >> (width * l)) & mask) != ((expected[63:0] >> (width * l)) & mask)) begin
+        $display("BENCH FAIL RSM group %0d flow %0d well %0d lane %0d: %h, expected %h", group, slot >> 3, slot & 7, l,
+                 (data >> (width * l)) & mask, (expected[63:0] >> (width * l)) & mask);
+        errors++;
+      end
+    end
+  endtask
+
+  // calls in TCM when level 3 starts: addr {bank, flow[5:1]}, bits 32 flow[0] + 4 well +: 4
+  task automatic recall_check(input int bank);
+    automatic int group = recalls;
+    recalls++;
+    if (group >= n_groups) begin
+      $display("BENCH FAIL recall %0d beyond the %0d groups", recalls, n_groups);
+      errors++;
+      return;
+    end
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      automatic int flow = slot >> 3;
+      automatic int well = slot & 7;
+      automatic logic [68:0] expected = replay_mem[1 + group * SLOTS + slot];
+      automatic logic [3:0] call = tcm_image[{bank[0], 5'(flow >> 1)}][32 * (flow & 1) + 4 * well +: 4];
+      if (expected[68] && call !== expected[67:64]) begin
+        $display("BENCH FAIL recall group %0d flow %0d well %0d: call %0d, expected %0d", group, flow, well, call, expected[67:64]);
+        errors++;
+      end
+    end
+  endtask
+
+  always @(posedge core_clk) begin
+    if (replay_file != "") begin
+      if (dut.u_rsm0.we) rsm_check(0, dut.u_rsm0.addr, dut.u_rsm0.wdata);
+      if (dut.u_rsm1.we) rsm_check(1, dut.u_rsm1.addr, dut.u_rsm1.wdata);
+      if (dut.u_tcm.wen) begin
+        tcm_image[dut.u_tcm.waddr] = (tcm_image[dut.u_tcm.waddr] & ~dut.u_tcm.wmask) | (dut.u_tcm.wdata & dut.u_tcm.wmask);
+      end
+      if (dut.recall_done) recall_ended = 1'b1;
+      if (dut.u_grid_ctrl.pass_start && recall_ended) begin
+        recall_ended = 1'b0;
+        recall_check(int'(dut.recall_bank));
+      end
+    end
+    if (dut.u_grid_ctrl.pass_start) pass_starts++;
   end
 
   // register access on cfg_clk
@@ -118,6 +201,20 @@ module core_tb;
     automatic logic [31:0] rd;
     if (!$value$plusargs("case=%s", case_dir)) begin
       case_dir = "tests/cases/key2";
+    end
+    void'($value$plusargs("lanes=%d", lanes));
+    passes = (16 + lanes - 1) / lanes;
+    width = (lanes <= 4) ? 16 : 64 / lanes;
+    if (!$value$plusargs("replay=%s", replay_file)) begin
+      replay_file = "";
+    end
+    if (replay_file != "") begin
+      $readmemh(replay_file, replay_mem);
+      n_groups = int'(replay_mem[0]);
+      if (n_groups < 1 || n_groups > MAX_GROUPS) begin
+        $display("BENCH FAIL %s holds %0d groups", replay_file, n_groups);
+        $finish;
+      end
     end
     $readmemh({case_dir, "/counts.hex"}, counts);
     n_ws = counts[0];
@@ -165,6 +262,27 @@ module core_tb;
     end
     ctl_access(1'b0, 8'h38, 32'd0, rd);
     $display("GROUPS_DONE read %0d", rd);
+
+    // four levels of P passes and the replay
+    $display("passes: %0d at %0d lanes, GROUPS_DONE %0d", pass_starts, lanes, rd);
+    if (pass_starts != int'(rd) * (4 * passes + 1)) begin
+      $display("BENCH FAIL %0d passes, expected %0d a group", pass_starts, 4 * passes + 1);
+      errors++;
+    end
+    if (replay_file != "") begin
+      $display("replay: %0d RSM words written and %0d recalls checked, for %0d groups", rsm_writes, recalls, n_groups);
+      if (rsm_writes != n_groups * SLOTS || recalls != n_groups || int'(rd) != n_groups) begin
+        $display("BENCH FAIL %0d RSM writes and %0d recalls for %0d groups, expected 512 and one for each of %0d",
+                 rsm_writes, recalls, rd, n_groups);
+        errors++;
+      end
+    end
+    ctl_access(1'b0, 8'h40, 32'd0, rd);
+    $display("GEOMETRY read %08h", rd);
+    if (rd != {16'd0, 8'(lanes), 8'(passes)}) begin
+      $display("BENCH FAIL GEOMETRY %08h, expected %0d lanes and %0d passes", rd, lanes, passes);
+      errors++;
+    end
     $display("results: %0d beats seen, %0d expected, %0d mismatches, last at cycle %0d (first beat at %0d)", n_seen, n_exp, errors, last_result_cycle, first_beat_cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
