@@ -15,27 +15,37 @@ include tests/tests.mk
 SIGNOFF_CONFIG ?= signoff/phe_engine.toml
 SIGNOFF_CORES ?= 12
 
-.PHONY: ci signoff model-test lane-test ctl-test front-test core-test \
-  signoff-function signoff-early signoff-full ci-targets unit-image
+.PHONY: ci signoff model-test lane-test ctl-test front-test core-test ctl-test-l4 core-test-l4 \
+  signoff-function signoff-function-l4 signoff-early signoff-full ci-targets unit-image
 
 # Reference model unit tests
 model-test:
 	python3 model/test_model.py
 
-# Unit tests of the RTL blocks
+# Unit tests of the RTL blocks; ctl and core follow LANES
 lane-test:
 	bash tests/lane/run.sh
 ctl-test:
-	bash tests/ctl/run.sh
+	LANES=$(LANES) bash tests/ctl/run.sh
 front-test:
 	bash tests/front/run.sh
 core-test:
-	bash tests/core/run.sh
+	LANES=$(LANES) bash tests/core/run.sh
+
+# The lane-count dependent unit tests at four lanes, for CI
+ctl-test-l4:
+	LANES=4 bash tests/ctl/run.sh
+core-test-l4:
+	LANES=4 bash tests/core/run.sh
 
 # Sign-off function checks on the RTL, then the reset run over core_clk periods
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
 	bash tests/bench/reset_periods.sh build/signoff/function/bench/obj/bench
+
+# The four-lane derivative's bench, for CI
+signoff-function-l4:
+	signoff run signoff/phe_engine_l4.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/function_l4
 
 # Early sign-off on global placement
 signoff-early: $(RESULTS)/3_1_place_gp.odb
@@ -55,7 +65,8 @@ CI_SIGNOFF_CORES ?= 8
 
 ci:
 	NUM_THREADS=$(CI_FLOW_THREADS) SIGNOFF_CORES=$(CI_SIGNOFF_CORES) bash scripts/ci_steps.sh \
-	  model=model-test judge=judge-test figures=figures-test power=power-test vt=vt-test --beside function=signoff-function \
+	  model=model-test judge=judge-test figures=figures-test power=power-test vt=vt-test \
+	  --beside function=signoff-function,function-l4=signoff-function-l4,ctl-l4=ctl-test-l4,core-l4=core-test-l4 \
 	  flow=global-place early=signoff-early targets=ci-targets
 
 # Whole sign-off

@@ -2,7 +2,8 @@
 # Runs the CI steps in order, keeps going after a failure, and closes with
 # one 'N passed, N failed' line. Exit status is 1 if any step failed.
 # A step given as '--beside NAME=TARGET' runs beside the steps that follow
-# it; its lines are printed when it ends, and the close waits for it.
+# it; its lines are printed when it ends, and the close waits for it. Steps
+# joined by commas after --beside run one after another, beside the rest.
 # A step given as '--halt NAME=TARGET' stops the run when it fails: the later
 # steps would only start its failed flow stage again (run 7 lost the ECO's log
 # when the views step reran it).
@@ -48,9 +49,12 @@ for entry in "$@"; do
     continue
   fi
   if [ "$halted" -eq 1 ]; then
-    echo "=== step ${entry%%=*}: not run, an earlier step halted the run"
-    failed=$((failed + 1))
-    failed_names="$failed_names ${entry%%=*}"
+    IFS=, read -r -a chain <<< "$entry"
+    for step in "${chain[@]}"; do
+      echo "=== step ${step%%=*}: not run, an earlier step halted the run"
+      failed=$((failed + 1))
+      failed_names="$failed_names ${step%%=*}"
+    done
     continue
   fi
   if [ "$entry" = "--beside" ]; then
@@ -61,16 +65,25 @@ for entry in "$@"; do
     halt=1
     continue
   fi
-  name="${entry%%=*}"
-  target="${entry#*=}"
   if [ "$beside" -eq 1 ]; then
     beside=0
-    echo "=== step $name: make $target, beside the next steps"
-    ( run_step "$name" "$target"; echo $? > "$beside_dir/$name.status" ) > "$beside_dir/$name.log" 2>&1 &
-    beside_names+=("$name")
-    beside_pids+=($!)
+    IFS=, read -r -a chain <<< "$entry"
+    for step in "${chain[@]}"; do
+      echo "=== step ${step%%=*}: make ${step#*=}, beside the next steps"
+    done
+    (
+      for step in "${chain[@]}"; do
+        ( run_step "${step%%=*}" "${step#*=}"; echo $? > "$beside_dir/${step%%=*}.status" ) > "$beside_dir/${step%%=*}.log" 2>&1
+      done
+    ) &
+    for step in "${chain[@]}"; do
+      beside_names+=("${step%%=*}")
+      beside_pids+=($!)
+    done
     continue
   fi
+  name="${entry%%=*}"
+  target="${entry#*=}"
   run_step "$name" "$target"
   status=$?
   count "$name" $status
@@ -83,7 +96,8 @@ done
 # A step beside the others that leaves no status has failed
 for index in "${!beside_names[@]}"; do
   name="${beside_names[$index]}"
-  wait "${beside_pids[$index]}"
+  # chained steps share one process, which the first wait reaps
+  wait "${beside_pids[$index]}" 2>/dev/null
   cat "$beside_dir/$name.log"
   status=1
   [ -s "$beside_dir/$name.status" ] && status=$(cat "$beside_dir/$name.status")
