@@ -39,6 +39,7 @@ STATUS = 0x30
 WELLS_OUT = 0x34
 GROUPS_DONE = 0x38
 LOOP_LAT = 0x3C
+GEOMETRY = 0x40
 FRAME_ERRORS = 0x44
 
 ID_VALUE = 0x50484531
@@ -525,6 +526,8 @@ class Engine:
             return self.groups_done
         if addr == LOOP_LAT:
             return self.loop_lat
+        if addr == GEOMETRY:
+            return self.lanes << 8 | passes(self.lanes)
         if addr == FRAME_ERRORS:
             return self.frame_errors
         return 0

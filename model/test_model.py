@@ -279,6 +279,8 @@ def case_folders():
 
 
 def test_four_lane_geometry():
+    assert pm.Engine(4).read(pm.GEOMETRY) == 0x0404
+    assert pm.Engine(3).read(pm.GEOMETRY) == 0x0306
     assert pm.passes(4) == 4
     assert [k for q in range(4) for k in pm.pass_points(q, 4)] == list(range(pm.POINTS))
     assert pm.rsm_width(4) == 16 and 4 * pm.rsm_width(4) == 64
