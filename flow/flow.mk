@@ -46,6 +46,10 @@ LANE_GUIDES ?= 0
 # Cells of lane N, where ? stands for each bracket, since get_cells on this build matches no
 # escaped bracket.
 LANE_PATTERN ?= gen_lane?%d?.u_lane.*
+# Unit guides, cell pattern and box in core fractions (x0 y0 x1 y1), none by default
+UNIT_GUIDES ?=
+# Global placer options over the flow's
+GPL_ARGS ?=
 
 # Functional constraints: design.json's first SDC unless given
 DESIGN_SDC := $(shell jq -r '.flow.sdc[0] // empty' $(DESIGN_JSON) 2>/dev/null)
@@ -59,7 +63,7 @@ OPENROAD ?= openroad
 
 export FLOW_DIR DESIGN_JSON PLATFORM_DIR NUM_THREADS LANES SYNTH_VT REPAIR_VT VT_HOLD_GUARD_PS MACRO_MASTERS DONT_USE_CELLS
 export ABC_MARGIN_PS TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT BUFFER_CELL_AND_PORTS ABC_DRIVER_CELL ABC_LOAD_FF
-export CORE_UTILIZATION CORE_ASPECT CORE_SITES CORE_ROWS SCAN_CHAINS SYNC_FIRST_STAGES LANE_GUIDES LANE_PATTERN SDC_FILE
+export CORE_UTILIZATION CORE_ASPECT CORE_SITES CORE_ROWS SCAN_CHAINS SYNC_FIRST_STAGES LANE_GUIDES LANE_PATTERN UNIT_GUIDES GPL_ARGS SDC_FILE
 
 RESULTS := $(FLOW_DIR)/results
 REPORTS := $(FLOW_DIR)/reports
@@ -69,7 +73,7 @@ STAMPS  := $(FLOW_DIR)/stamps
 # Settings text that enters each stage's hash
 SYNTH_SETTINGS     := $(LANES) $(SYNTH_VT) $(ABC_MARGIN_PS) $(MACRO_MASTERS) $(DONT_USE_CELLS) $(ABC_LOAD_FF) $(ABC_DRIVER_CELL)
 FLOORPLAN_SETTINGS := $(REPAIR_VT) $(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_SITES) $(CORE_ROWS) $(MACRO_MASTERS) $(SYNC_FIRST_STAGES)
-GLOBAL_PLACE_SETTINGS := $(SCAN_CHAINS) $(LANE_GUIDES) $(LANE_PATTERN) $(LANES) $(TIEHI_CELL_AND_PORT) $(TIELO_CELL_AND_PORT)
+GLOBAL_PLACE_SETTINGS := $(SCAN_CHAINS) $(LANE_GUIDES) $(LANE_PATTERN) $(LANES) $(TIEHI_CELL_AND_PORT) $(TIELO_CELL_AND_PORT) $(UNIT_GUIDES) $(GPL_ARGS)
 
 # Stage hash, rewritten only on a change, so that no stage reruns on file dates
 # $(1) inputs, $(2) settings text

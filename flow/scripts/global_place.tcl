@@ -139,9 +139,40 @@ for {set lane 0} {$lane < $lane_guides} {incr lane} {
   }
 }
 
+# Unit guides: cell pattern and box in fractions of the core, x0 y0 x1 y1
+foreach {pattern fx0 fy0 fx1 fy1} $::env(UNIT_GUIDES) {
+  set members [get_cells $pattern]
+  if {[llength $members] == 0} {
+    error "place: no cells match $pattern"
+  }
+  set x0 [expr {$core_x0 + round($fx0 * ($core_x1 - $core_x0) / $site_width) * $site_width}]
+  set x1 [expr {$core_x0 + round($fx1 * ($core_x1 - $core_x0) / $site_width) * $site_width}]
+  set y0 [expr {$core_y0 + round($fy0 * ($core_y1 - $core_y0) / $row_height) * $row_height}]
+  set y1 [expr {$core_y0 + round($fy1 * ($core_y1 - $core_y0) / $row_height) * $row_height}]
+  set name guide_[llength [$block getRegions]]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType SUGGESTED
+  odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+    [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+  set group [odb::dbGroup_create $region $name]
+  set padded_area 0.0
+  foreach cell $members {
+    set inst [sta::sta_to_db_inst $cell]
+    $group addInst $inst
+    set master [$inst getMaster]
+    set padded_area [expr {$padded_area + ([ord::dbu_to_microns [$master getWidth]] + $place_padding_sites * $site_width) \
+      * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  set fill [expr {$padded_area / (($x1 - $x0) * ($y1 - $y0) - $blockage_area)}]
+  puts [format "place: guide %s x %.2f-%.2f y %.2f-%.2f, %d cells, fill %.3f" $pattern $x0 $x1 $y0 $y1 [llength $members] $fill]
+  if {$fill <= 0 || $fill > $band_fill_limit} {
+    error [format "place: guide %s fills %.3f of its box, limit %.2f" $pattern $fill $band_fill_limit]
+  }
+}
+
 # Global placement
 set place_density 0.60
-global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1 {*}$::env(GPL_ARGS)
 
 # The placer and the legalizer hold a group inside its region whatever its type, so the guides are
 # removed before repair and legalization.
