@@ -7,7 +7,7 @@ MEASURE_RUN = MEASURE_ODB=$(1) MEASURE_OUT=$(MEASURE_DIR)/$(2).tsv MEASURE_STAGE
   $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit -log $(MEASURE_DIR)/$(2).log scripts/measure.tcl > /dev/null
 
 .PHONY: measure-floorplan measure-place measure-cts measure-final judge-test \
-  integration-figures figures-test power-test vt-share vt-test
+  integration-figures figures-test power-test vt-share vt-test tree-paths
 
 measure-floorplan: $(RESULTS)/2_floorplan.odb
 	@mkdir -p $(MEASURE_DIR)
@@ -63,3 +63,12 @@ integration-figures:
 # Figure generator self-test
 figures-test:
 	bash tests/checks/figures.sh
+
+# Worst setup paths after the tree, clocks propagated, split by unit (design review K2)
+# No prerequisite, so that a missing database fails here and does not start the tree stage.
+TREE_PATHS ?= 400
+tree-paths:
+	@mkdir -p $(REPORTS) $(LOGS)
+	ODB=$(RESULTS)/4_cts.odb OUT=$(REPORTS)/cts_paths.json PATHS=$(TREE_PATHS) FLOW_SCRIPTS=$(FLOW_SCRIPTS) \
+	  $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit -log $(LOGS)/tree_paths.log scripts/tree_paths.tcl > /dev/null
+	python3 scripts/path_split.py $(REPORTS)/cts_paths.json
