@@ -156,6 +156,21 @@ of macros, 0.540), and the floorplan from the fixed sites and rows equals
 the area-sized one byte for byte. The macro L, the pin sides and the ring
 pin heights are placed by the same rules as in 1.1.
 
+The four-lane derivative fixes its outline at its own RTL freeze, release
+1.2's RTL at ``LANES`` = 4 (``4be1c44``, the lane count given by the
+``PHE_LANES`` define): 2,685 sites by 806 rows, a core of 144.990 um by
+217.620 um and a die of 147.690 um by 220.320 um (32,539.1 um2, 18.3% above
+1.2's). It is 1.0's rule on the freeze netlist, 14,814.9 um2 of
+scan-swapped cells and 2,200.4 um2 of macros over 31,552.7 um2 of core
+(0.539), against the plan's estimate of about 146 x 219 um and 32,750 to
+33,100 um2. The floorplan from the fixed sites and rows (``flow/l4.mk``)
+equals the area-sized one byte for byte, and the project's floorplan check
+reads 54.4% (``make measure-floorplan LANES=4``). The macro L and the pin
+rules are those of 1.2: the column keeps its place, 73.6 um of core lie
+above NSM0 (55.8 um at three lanes), and the 257 ring pins of each edge
+stand 0.847 um apart (0.777 um at three lanes), with each ``ws_`` and
+``rs_`` pin halfway between two.
+
 Release 1.1 fixes the outline at its RTL freeze (``cf03489``): 2,460 sites by
 738 rows, a core of 132.840 um (W-E) by 199.260 um (N-S) and a die of 135.540
 um by 201.960 um (27,373.7 um2, 8.4% below 1.0's 29,894.9 um2). Until the
