@@ -7,7 +7,7 @@ MEASURE_RUN = MEASURE_ODB=$(1) MEASURE_OUT=$(MEASURE_DIR)/$(2).tsv MEASURE_STAGE
   $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit -log $(MEASURE_DIR)/$(2).log scripts/measure.tcl > /dev/null
 
 .PHONY: measure-floorplan measure-place measure-cts measure-final judge-test \
-  integration-figures figures-test power-test vt-share vt-test tree-paths
+  integration-figures figures-test power-test vt-share vt-test tree-paths ring-channels
 
 measure-floorplan: $(RESULTS)/2_floorplan.odb
 	@mkdir -p $(MEASURE_DIR)
@@ -72,3 +72,9 @@ tree-paths:
 	ODB=$(RESULTS)/4_cts.odb OUT=$(REPORTS)/cts_paths.json PATHS=$(TREE_PATHS) FLOW_SCRIPTS=$(FLOW_SCRIPTS) \
 	  $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit -log $(LOGS)/tree_paths.log scripts/tree_paths.tcl > /dev/null
 	python3 scripts/path_split.py $(REPORTS)/cts_paths.json
+
+# Ring stages out of the macro pin channels after placement; FAULT=1 shows it failing
+ring-channels:
+	@mkdir -p $(LOGS)
+	@ODB=$(RESULTS)/3_place.odb $(OPENROAD) -no_init -no_splash -exit scripts/ring_channels.tcl > $(LOGS)/ring_channels.log 2>&1; \
+	  status=$$?; grep '^ring_channels' $(LOGS)/ring_channels.log; exit $$status
