@@ -114,26 +114,26 @@ The four-lane derivative ``phe_engine_l4`` (release 1.3) is the same RTL at
 synth LANES=4``, commit ``4be1c44``). Release 1.2's column is the three-lane
 netlist of the same commit, byte for byte run 18's.
 
-===================  ===========  ===========  ======  ==============  ==============  =====
-unit                 1.2 cells    1.3 four     growth  1.2 flip-flops  1.3 four        growth
-                     three lanes  lanes                three lanes     lanes
-===================  ===========  ===========  ======  ==============  ==============  =====
-``lane`` 0 to 2      54,511       54,541       +30     8,821           8,821           0
-``lane`` 3           --           18,189       18,189  --              2,932           2,932
-``grid_ctrl``        5,953        6,491        +538    724             805             +81
-``key_norm``         5,213        5,198        -15     1,135           1,135           0
-``trial_caller``     4,955        4,955        0       422             422             0
-``bcast``            3,331        3,337        +6      813             817             +4
-``argmin``           2,121        2,282        +161    382             383             +1
-``res_fmt``          2,252        2,252        0       710             710             0
-``cdc``              1,762        1,762        0       444             444             0
-``ctl_regs``         1,721        1,705        -16     269             269             0
-``ws_if``            1,338        1,338        0       297             297             0
-``ring``             1,030        1,030        0       514             514             0
-memory wrappers      672          672          0       325             325             0
-reset, top glue      439          439          0       4               4               0
-total                85,298       104,191      +18,893 14,860          17,878          +3,018
-===================  ===========  ===========  ======  ==============  ==============  =====
+================  ===========  ========  =======  ==============  ========  ======
+unit              1.2 cells    1.3 four  growth   1.2 flip-flops  1.3 four  growth
+                  three lanes  lanes              three lanes     lanes
+================  ===========  ========  =======  ==============  ========  ======
+``lane`` 0 to 2   54,511       54,541    +30      8,821           8,821     0
+``lane`` 3        --           18,189    +18,189  --              2,932     +2,932
+``grid_ctrl``     5,953        6,491     +538     724             805       +81
+``key_norm``      5,213        5,198     -15      1,135           1,135     0
+``trial_caller``  4,955        4,955     0        422             422       0
+``bcast``         3,331        3,337     +6       813             817       +4
+``argmin``        2,121        2,282     +161     382             383       +1
+``res_fmt``       2,252        2,252     0        710             710       0
+``cdc``           1,762        1,762     0        444             444       0
+``ctl_regs``      1,721        1,705     -16      269             269       0
+``ws_if``         1,338        1,338     0        297             297       0
+``ring``          1,030        1,030     0        514             514       0
+memory wrappers   672          672       0        325             325       0
+reset, top glue   439          439       0        4               4         0
+total             85,298       104,191   +18,893  14,860          17,878    +3,018
+================  ===========  ========  =======  ==============  ========  ======
 
 The flow's count (``synth_counts.txt``) is 104,186 cells, the table's total
 less the five macros: within the plan's 103,500 *est.* by 0.7%, and within
@@ -262,6 +262,44 @@ lanes they help (stage spread 76 to 85 ps against 90), but the other units
 are left thin strips and placement then misses setup at SS by about 100 ps
 (``argmin`` or ``grid_ctrl``), against +6.6 ps without guides. ``LANE_GUIDES``
 stays 0, and the placer groups each lane by its connectivity.
+
+At four lanes
+~~~~~~~~~~~~~
+
+.. image:: ../runs/run21_place_units.png
+   :alt: placement of the four-lane derivative, each unit in its own colour over the macros
+
+The picture is run 21's placement of the derivative, with the seven
+reweights of the global placer (release 1.3 trials record, section
+Placement at four lanes) and no guide. The 80% boxes, x from the west and y
+from the south edge of the die, in um:
+
+=====================  ==========  ===========  ==================================================
+unit                   x           y            place
+=====================  ==========  ===========  ==================================================
+lane 0                 65 to 125   14 to 126    south and middle, east of RSM1
+lane 1                 7 to 88     25 to 147    east of the column, and the west strip's south half
+lane 2                 57 to 139   39 to 198    north, under ``grid_ctrl`` and ``key_norm``
+lane 3                 88 to 132   35 to 138    east middle, beside ``argmin``
+``bcast``              34 to 59    60 to 160    the spine along the column's pin channel
+``bcast`` clones       43 to 68    107 to 154   the lanes' west ends
+``argmin``             129 to 142  36 to 121    east edge
+``grid_ctrl``          74 to 117   113 to 205   north middle
+``key_norm``           10 to 117   160 to 217   north edge
+``trial_caller``       7 to 38     56 to 212    west, along the column and north of it
+``ws_if``              2 to 21     109 to 203   west strip at the ``ws_`` pins
+``res_fmt``            123 to 145  122 to 215   east edge at the ``rs_`` pins
+``ctl_regs``, ``cdc``  23 to 42    162 to 212   north-west under the ``ctl_`` pins
+ring stage 1           2 to 64     23 to 197    centre x 14.8, the west strip
+ring stage 2           62 to 124   23 to 198    centre x 93.1, 63% of the width
+=====================  ==========  ===========  ==================================================
+
+The lanes lie east of the column but for lane 1, which also fills the west
+strip's south half beside TCM and the RSMs, where the three-lane product
+keeps ``trial_caller`` and the strip's buffers. No cell of either ring
+stage stands in a macro pin channel (``make ring-channels``). Lane guides
+were not tried at four lanes; the argmin region of the trials record is the
+only guide tried.
 
 Power
 -----
