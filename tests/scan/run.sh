@@ -5,18 +5,20 @@
 # models from the ASAP7 SS Liberty files. A copy with one SI pin tied low must
 # fail both the trace and the shift.
 #
-#   SCAN_ODB     placed database (default build/flow/results/3_place.odb)
+#   SCAN_ODB     placed database (default the flow's, FLOW_DIR/results/3_place.odb)
 #   SCAN_REPORT  flow's scan chain report to compare (default: the flow's, when SCAN_ODB is the default)
-#   SCAN_BUILD   scratch folder (default build/scan/test)
+#   SCAN_BUILD   scratch folder (default FLOW_DIR/../scan/test)
 #   SCAN_CUT     chain whose middle flop loses its SI in the damaged copy (default 5)
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/tests/scan
-out=${SCAN_BUILD:-$root/build/scan/test}
-default_odb=$root/build/flow/results/3_place.odb
+flow_dir=${FLOW_DIR:-build/flow}
+[[ $flow_dir = /* ]] || flow_dir=$root/$flow_dir
+out=${SCAN_BUILD:-$flow_dir/../scan/test}
+default_odb=$flow_dir/results/3_place.odb
 odb=${SCAN_ODB:-$default_odb}
 if [ -z "${SCAN_REPORT+x}" ] && [ "$odb" = "$default_odb" ]; then
-  SCAN_REPORT=$root/build/flow/reports/scan_chains.txt
+  SCAN_REPORT=$flow_dir/reports/scan_chains.txt
 fi
 report=${SCAN_REPORT:-}
 cut_chain=${SCAN_CUT:-5}

@@ -6,14 +6,18 @@
 # scan_out and ctl_ack afterwards. Copies with the reset of rs_tvalid removed
 # must fail.
 #
-#   XPROP_SYNTH  synthesized netlist (default build/flow/results/1_synth.v; skipped when absent)
-#   XPROP_BUILD  scratch folder (default build/scan/xprop)
+#   XPROP_SYNTH  synthesized netlist (default the flow's, FLOW_DIR/results/1_synth.v; fails when absent)
+#   DESIGN_JSON  design file whose files and defines give the RTL (default design.json)
+#   XPROP_BUILD  scratch folder (default FLOW_DIR/../scan/xprop)
 #   XPROP_CYCLES core_clk cycles checked after reset (default 256)
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/tests/xprop
-out=${XPROP_BUILD:-$root/build/scan/xprop}
-synth=${XPROP_SYNTH:-$root/build/flow/results/1_synth.v}
+flow_dir=${FLOW_DIR:-build/flow}
+[[ $flow_dir = /* ]] || flow_dir=$root/$flow_dir
+out=${XPROP_BUILD:-$flow_dir/../scan/xprop}
+synth=${XPROP_SYNTH:-$flow_dir/results/1_synth.v}
+design=${DESIGN_JSON:-design.json}
 cycles=${XPROP_CYCLES:-256}
 macros=(fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64)
 pass=0
@@ -49,7 +53,7 @@ cd "$root"
 elaborate() {
   local name=$1
   shift
-  yosys -q -p "read_slang --ignore-assertions $* tb/cells/ICGx1_ASAP7_75t_L.sv --top phe_engine; hierarchy -top phe_engine; proc; bwmuxmap; opt_clean; write_verilog -noattr $out/$name.v" \
+  yosys -q -p "read_slang --ignore-assertions ${defines[*]} $* tb/cells/ICGx1_ASAP7_75t_L.sv --top phe_engine; hierarchy -top phe_engine; proc; bwmuxmap; opt_clean; write_verilog -noattr $out/$name.v" \
     > "$out/$name.elab.log" 2>&1
 }
 
@@ -85,8 +89,10 @@ run() {
 }
 
 # RTL, and a copy whose rs_tvalid has no reset
-mapfile -t files < <(jq -r '.files[]' design.json)
-[ ${#files[@]} -gt 0 ] || { bad "no RTL files in design.json"; finish; }
+mapfile -t files < <(jq -r '.files[]' "$design")
+[ ${#files[@]} -gt 0 ] || { bad "no RTL files in $design"; finish; }
+mapfile -t defines < <(jq -r '(.defines // [])[] | "-D" + .' "$design")
+echo "xprop: RTL of $design ${defines[*]}"
 cp rtl/res_fmt.sv "$out/mutant/res_fmt.sv"
 sed -i "/^ *rs_tvalid <= 1'b0;$/d" "$out/mutant/res_fmt.sv"
 mutant_files=("${files[@]/#rtl\/res_fmt.sv/$out/mutant/res_fmt.sv}")
@@ -106,8 +112,7 @@ fi
 
 # Synthesized netlist, and a copy whose rs_tvalid flop takes its own QN
 if [ ! -f "$synth" ]; then
-  echo "SKIP netlist: $synth not present"
-  skip=$((skip + 1))
+  bad "netlist $synth not present"
   finish
 fi
 cp "$synth" "$out/synth.v"
