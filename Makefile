@@ -13,6 +13,7 @@ include scripts/checks.mk
 include tests/tests.mk
 
 SIGNOFF_CONFIG ?= signoff/phe_engine.toml
+SIGNOFF_FUNCTION_OUT ?= build/signoff/function
 SIGNOFF_CORES ?= 12
 
 .PHONY: ci signoff model-test lane-test ctl-test front-test core-test ctl-test-l4 core-test-l4 \
@@ -40,8 +41,8 @@ core-test-l4:
 
 # Sign-off function checks on the RTL, then the reset run over core_clk periods
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
-	bash tests/bench/reset_periods.sh build/signoff/function/bench/obj/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_FUNCTION_OUT)
+	bash tests/bench/reset_periods.sh $(SIGNOFF_FUNCTION_OUT)/bench/obj/bench
 
 # The four-lane derivative's bench, for CI
 signoff-function-l4:

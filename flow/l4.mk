@@ -3,6 +3,7 @@
 FLOW_DIR       ?= build/l4/flow
 DESIGN_JSON    ?= design_l4.json
 SIGNOFF_CONFIG ?= signoff/phe_engine_l4.toml
+SIGNOFF_FUNCTION_OUT ?= build/l4/signoff/function
 # Outline of the derivative's RTL freeze in sites and rows, equal to the area-sized one
 CORE_SITES ?= 2685
 CORE_ROWS  ?= 806
