@@ -251,3 +251,23 @@ L4     a fix in a shared module at four lanes moves the    medium    the three-l
 L5     the block's 2.0% share of the 3% IR budget was      low       the lock keeps the statement of work's 3%; the      sign-off ``ir_drop`` on the derivative, against     see below
        not held: a derivative at 2.5% would pass                     job holds the derivative to 2.0%                    2.0% in its run record
 =====  ==================================================  ========  ==================================================  ==================================================  ======
+
+Results (runs 20 and 21, the derivative's first full passes; the run
+record gives both):
+
+- L1: sign-off ``goals`` passes 6 of 6 on the derivative's bench figures:
+  four passes a level and 1,247 cycles a well (about 1,220 *est.*), against
+  1,799 at three lanes.
+- L2: sign-off ``size`` passes on 104,186 synthesized cells, against the
+  ceiling of 150,000 and the plan's 103,500 *est.*
+- L3: sign-off reads ``period_ns`` 0.833 and ``max_delays_ns`` 0.833 on the
+  derivative, and ``slack`` passes 36 of 36 in both runs (+15.6 and +18.8 ps
+  at SS).
+- L4: the derivative's work changed ``rtl/phe_engine.sv`` (the ``PHE_LANES``
+  define) and two flow files whose new options are empty for the three-lane
+  product, so the three-lane product needs a new recorded sign-off at the
+  release. Its synthesis, floorplan and global placement, rebuilt on
+  ``d3f0f1c``, equal run 18's byte for byte; the release run is not made in
+  this part.
+- L5: sign-off ``ir`` reads 0.645% in run 20 and 0.834% in run 21, within
+  the block's 2.0%, at 65.3 and 65.4 mW on the workload.

@@ -6,7 +6,8 @@ setup slacks at SS in ps, hold is the worst at SS or FF, and area is the
 standard-cell area. Every run that decided something has a record of its own,
 run 13b's within run 13's and run 15's within run 14's. Releases 1.0, 1.1
 and 1.2, with their release runs 12, 15 and 19, are described in the release
-record.
+record. Runs 20 and 21 build the four-lane derivative ``phe_engine_l4`` and
+share run 20's record.
 
 ===  =======  ===========  ========  ======  =========  ========  =========  ==========  =======================================
 run  commit   stage        WNS       TNS     hold       overflow  DRC        cells       area um2 / note
@@ -68,6 +69,14 @@ A    82d3e4b  clock tree   -73.8     -7,968  met SS/FF  not run   not run    -- 
 18   f03dbeb  global rt.   -0.8      -1.8    met SS/FF  0         not run    --          454 repair cells
 18   f03dbeb  ECO, final   +15.9     0       +7.7 FF    0         0 router   91,099      2 rounds, 180 nets, 13,027 um2, 44 SLVT cells, SIGNOFF PASS, recorded
 19   25b1803  all, final   +15.9     0       +7.7 FF    0         0 router   91,099      fresh clone, release 1.2 (tag v1.2), SIGNOFF PASS, --release PASS
+20   48474ae  placement    -57.0     -2,284  not run    not run   not run    102,673     phe_engine_l4 (four lanes), 14,917, release 1.2's placer command
+20   48474ae  clock tree   -6.6      -8.6    met SS/FF  not run   not run    --          2,824 hold cells, skew 54.9, insertion 300.7 ps
+20   48474ae  global rt.   -22.0     -23.4   met SS/FF  0         not run    --          683 repair cells
+20   48474ae  ECO, final   +15.6     0       +8.6 FF    0         0 router   110,627     2 rounds, 224 nets, 15,824 um2, 143 SLVT cells, SIGNOFF FAIL: clocks (slew 60.4 ps), rebuilt, record
+21   d3f0f1c  placement    -3.3      -3.3    not run    not run   not run    102,642     phe_engine_l4, 14,907, seven placer reweights
+21   d3f0f1c  clock tree   -7.7      -29.7   met SS/FF  not run   not run    --          2,720 hold cells, skew 50.8, insertion 304.4 ps
+21   d3f0f1c  global rt.   0.0       0       met SS/FF  0         not run    --          721 repair cells
+21   d3f0f1c  ECO, final   +18.8     0       +9.4 FF    0         0 router   110,552     2 rounds, 216 nets, 15,801 um2, 51 SLVT cells, SIGNOFF FAIL: record; at da07b23 SIGNOFF OPEN (record)
 ===  =======  ===========  ========  ======  =========  ========  =========  ==========  =======================================
 
 Runs 1 and 3 carry the trial caller's recall fault (run 3's record). Their

@@ -6,7 +6,9 @@ from the key flows, makes trial base calls, simulates the strand population's
 phasing for a 16-point grid of carry-forward (CF) and incomplete-extension (IE)
 rates on three parallel lanes, refines the grid three times and returns the
 fitted rates. It is one flat ASAP7 block with five SRAM macros, signed off at
-1,066 MHz (release 1.1) and at 1,200 MHz (release 1.2).
+1,066 MHz (release 1.1) and at 1,200 MHz (release 1.2). A four-lane
+derivative, `phe_engine_l4`, is built from the same RTL beside it (release
+1.3, in progress).
 
 <img src="runs/run18_final.png" width="320" alt="final layout, run 18: macros, M2-M7 wires, M8-M9 straps">
 
@@ -26,6 +28,16 @@ was not timed at 938 ps; that follows from the timing at 833 ps.
 Release 1.1 (`82d3e4b`, tag `v1.1`, 938 ps) and release 1.0 (`169ab7c`, tag
 `v1.0`) stay signed off and buildable, each with its own bench; they were
 not run again for 1.2.
+
+**The four-lane derivative `phe_engine_l4` is not signed off.** It is the
+same RTL at `LANES` = 4, built by `make ... LANES=4` into `build/l4/` and
+judged by `signoff/phe_engine_l4.toml` under its own locked limits (833 ps,
+four passes a level, at most 1,650 cycles a well). Its RTL freeze is release
+1.2's RTL (`4be1c44`), its outline is fixed at 2,685 sites by 806 rows
+(die 32,539.1 um2), and its first full passes are runs 20 and 21; the table
+below and the section Open give their state. See the section The three-lane
+product after 1.2 for what the derivative's work changed in files that the
+three-lane build reads.
 
 ## Targets and results
 
@@ -60,6 +72,53 @@ release 1.0's figures and the release histories.
 Throughput, both latencies and power are measured on the bench's sustained
 workload.
 
+## The four-lane derivative
+
+Runs 20 and 21 are the derivative's first full passes, each a fresh clone
+at 8 threads through `make signoff LANES=4`: run 20 of `48474ae` with
+release 1.2's placer command, run 21 of `d3f0f1c` with seven timing-driven
+reweights of the global placer, which placed the derivative at -3.3 ps where
+the base placed it at -57.0 (release 1.3 trials record). Both are recorded in
+`runs/run20.rst`. Targets are the derivative's job's, not the statement of
+work's, except where the limit column says locked.
+
+| figure | limit or target | 1.2 (run 18, three lanes) | run 20 | run 21 |
+|---|---|---|---|---|
+| core_clk, crossing bound | 833 ps (locked) | 833 ps | 833 ps | 833 ps |
+| placed setup at SS | at least -41.7 ps | 0.0 ps | -57.0 ps (missed) | -3.3 ps |
+| setup at SS, TT, FF (sign-off) | met | +15.9, +114.3, +157.8 ps | +15.6, +111.4, +152.8 ps | +18.8, +121.6, +157.8 ps |
+| hold at SS and FF, both modes | at least +6 ps | +11.6, +7.7 ps | +24.6, +8.6 ps | +26.0, +9.4 ps |
+| passes a level, cycles a well | 4 (locked), at most 1,650 (locked) | 6, 1,799 | 4, 1,247 | 4, 1,247 |
+| loop, ring latency; stage balance | at most 8, exactly 2; 100 ps | 8, 2; 61 ps | 8, 2; 64 ps final | 8, 2; 85 ps placed, 86 after the tree, 40 final |
+| synthesized cells | about 103,500; sign-off at most 150,000 | 85,293 | 104,186 | 104,186 |
+| scan flip-flops | at most 18,500 | 14,854 | 17,872 | 17,872 |
+| cell area | at most 16,800 um2 | 13,027.2 um2 | 15,824.0 um2 | 15,800.9 um2 |
+| power at TT, workload | at most 70.0 mW | 54.99 mW | 65.25 mW | 65.43 mW (logic 55.60, macros 9.83) |
+| SLVT share, hold cells in SLVT | at most 35%, none | 0.05%, none | 0.13%, none of 3,532 | 0.05% (51 cells), none of 3,508 |
+| clone loads | at most 24 | 19 | 19 | 19 |
+| static IR drop | within 2.0% (lock 3%) | 0.778% | 0.645% | 0.834% |
+| clock skew, insertion at TT (plan) | 40 ps, 300 ps | 41.9, 292.8 ps | 54.9, 300.7 ps (missed) | 50.8, 304.4 ps (missed) |
+| clock-pin slew at TT | at most 60 ps | 29.2 ps | 60.4 ps (missed) | 33.2 ps |
+| die | the 54% outline of the freeze | 27,501.5 um2 | 32,539.1 um2 | 32,539.1 um2 |
+| sign-off | `SIGNOFF PASS` at closure | `SIGNOFF PASS` | `SIGNOFF FAIL`, 26 passed | `SIGNOFF OPEN`, 28 passed, open: `record` (at `da07b23`) |
+
+The plan's Size and Outline sections give the derivative's cells by unit and
+its outline; the review's release 1.3 rows (L1 to L5) name the check or run
+that covers each fault found in the plan.
+
+## The three-lane product after 1.2
+
+Release 1.2's figures stand, but the three-lane product needs a new recorded
+sign-off at release 1.3 (design review, L4), since the derivative's work
+changed files that its build reads: `rtl/phe_engine.sv` (the `PHE_LANES`
+define that sets `LANES`, 3 when unset), `flow/flow.mk` and
+`flow/scripts/global_place.tcl` (the placer options `GPL_ARGS` and
+`UNIT_GUIDES`, empty for the three-lane product), the Makefile and the
+project's own checks. On `d3f0f1c` the three-lane synthesis, floorplan and
+global placement equal run 18's byte for byte (`cmp` of `1_synth.v`,
+`2_floorplan.odb` and `3_1_place_gp.odb`); the stages after them were not
+rerun.
+
 ## Building a release
 
 Each release builds from its tag, with its own bench. The commit after a tag
@@ -77,6 +136,10 @@ detailed route and repair give other results at another count.
 | 1.1 | `v1.1`, `82d3e4b` | 938 ps | about 2 h 15 min |
 | 1.0 | `v1.0`, `169ab7c` | 938 ps | about 3 h |
 
+The four-lane derivative builds from main with `NUM_THREADS=8 make signoff
+LANES=4` (run 21: 8,565 s at 8 threads beside another 8-thread run), then
+`signoff run signoff/phe_engine_l4.toml`; it has no release yet.
+
 ## Build and test
 
 The project needs the machine's `signoff` command, Yosys with `read_slang`,
@@ -85,15 +148,26 @@ is read from the installed flow (`FLOW_HOME`), and results go under `build/`.
 Only the `signoff` command's `SIGNOFF PASS` counts as signed off.
 
 `make ci` is the landing test that `.ci/run` calls. It runs the model tests
-and the scripts' self-tests, `signoff run --only
-lock,design,bench,coverage,mutants` and then the reset run at five core_clk
-periods (`tests/bench/reset_periods.sh`) beside the flow through global
-placement, then `signoff run --early` and the floorplan and scan targets. The
-flow takes 6 threads and the sign-off checks 8 (`CI_FLOW_THREADS`,
-`CI_SIGNOFF_CORES`). A fresh clone of `7616ddb` with an empty HOME passed
-in 795 s (`9 passed, 0 failed`), its function checks `SIGNOFF PARTIAL` with
-every check that ran passing, and the reset run 40 of 40. Placed timing, slew, clone loads and the SLVT share are judged by
-`make signoff` alone.
+and the scripts' self-tests, then beside the flow through global placement:
+`signoff run --only lock,design,bench,coverage,mutants` and the reset run at
+five core_clk periods (`tests/bench/reset_periods.sh`), the derivative's
+`signoff run signoff/phe_engine_l4.toml --only lock,design,bench`, and the
+control and core unit benches at four lanes; then `signoff run --early` and
+the floorplan and scan targets. The flow takes 6 threads and the sign-off
+checks 8 (`CI_FLOW_THREADS`, `CI_SIGNOFF_CORES`). A fresh clone of `d051922`
+with an empty HOME passed in 913 s (`12 passed, 0 failed`) beside an
+8-thread flow run. Placed timing, slew, clone loads and the SLVT share are
+judged by `make signoff` alone.
+
+CI leaves out the derivative's coverage and mutants, its flow through
+global placement and `--early` and its floorplan and scan targets, which
+would take it past 20 minutes: `make ci LANES=4` runs them. A fresh clone
+of `832291a` passed it at 4 flow threads and 4 sign-off cores beside run 21
+(`12 passed, 0 failed`, 1,458 s; mutants 27 of 30, control 19 of 20, reset
+run 40 of 40 at four lanes). The three-lane unit benches `lane-test`,
+`front-test`, `ctl-test` and `core-test` are not in CI either. Every `make` target takes `LANES=4` for
+the derivative, which builds in `build/l4/` and is judged by
+`signoff/phe_engine_l4.toml`; plain targets build the three-lane product.
 
 `make signoff` builds every stage to GDS and views and runs the own checks and
 the whole sign-off. A stage reruns when the content of its inputs changes.
@@ -108,6 +182,8 @@ the whole sign-off. A stage reruns when the content of its inputs changes.
 | `integration-figures`, `unit-image` | view figures, placement picture by unit |
 | `vt-share`, `vt-test` | SLVT share of the final netlist by cells, area and leakage, hold cells in SLVT; its self-test |
 | `signoff-function` | sign-off's function checks on the RTL, then the reset run at 750 to 1,000 ps |
+| `signoff-function-l4`, `ctl-test-l4`, `core-test-l4` | the derivative's lock, design and bench; the control and core unit benches at four lanes |
+| `tree-paths`, `ring-channels` | worst setup paths after the tree split by unit (review, K2); ring-stage cells in the macro pin channels |
 
 ## Hand-off
 
@@ -117,6 +193,9 @@ the whole sign-off. A stage reruns when the content of its inputs changes.
 - in `build/flow/views/`, `phe_engine.lef`, `phe_engine.v`, `phe_engine.spef`,
   `phe_engine_{func,shift}.sdc` and `phe_engine_{ss,tt,ff}.lib`
 - the RTL, the reference model, the bench and the flow
+
+The derivative's hand-off is built the same way in `build/l4/flow/`, and
+`views_l4/` holds run 21's copies, which its `rebuilt` check compares.
 
 `views/` holds run 18's abstract, Liberty models and SDC, which sign-off's
 `rebuilt` check compares with the ones just built, and the hand-off views'
@@ -138,6 +217,25 @@ tell the top level how to place, clock, reset, test and power eight instances.
 | `runs/` | run table, run records, release record, pictures |
 
 ## Open
+
+The four-lane derivative, run 21 (`signoff/pending` rows under
+`phe_engine_l4`, run record `runs/run20.rst`):
+
+- Not signed off: sign-off gives `SIGNOFF OPEN` with `record` open, since
+  no run of the derivative is recorded (`phe_engine_l4:record`); runs 20 and 21 are first passes, and
+  release 1.3's closing run is to be recorded with `--record`. The
+  derivative's die is not yet a locked goal.
+- Clock skew 50.8 ps and insertion 304.4 ps at TT against the plan's 40 and
+  300 ps (`phe_engine_l4/clock_tree`): `key_norm`'s configuration bank
+  registers are both the earliest and the latest (276.3, 327.1 ps). No tree
+  trial has been run on the derivative.
+- Lane 1 also fills the west strip's south half beside TCM and the RSMs;
+  lane guides were not tried at four lanes (implementation plan, section
+  Placement by unit).
+- The three-lane product needs a new recorded sign-off at the release (see
+  The three-lane product after 1.2).
+- CI runs the derivative's lock, design and bench only; `make ci LANES=4`
+  runs the rest of its landing test.
 
 Release 1.2, run 18 (`signoff/pending`, run records in `runs/`):
 
@@ -171,7 +269,8 @@ Both releases:
 
 - The fitted CF lies high, since strands ahead of phase are not simulated
   (block specification, section Known limitations).
-- The cell count stays above the estimate of 50,000 at `LANES` = 3
-  (implementation plan, section Size).
+- The cell count stays above the estimate of 50,000 at `LANES` = 3, and
+  the derivative places 110,552 cells at four lanes, the count at which the
+  statement of work makes that estimate (implementation plan, section Size).
 - The instances cannot abut, since the streams share the ring's edges, and
   the abstract obstructs M1 to M9 over the whole outline (integration notes).
