@@ -140,9 +140,10 @@ less the five macros: within the plan's 103,500 *est.* by 0.7%, and within
 sign-off's ceiling of 150,000 (1.5 times the locked 100,000). The 17,878
 flip-flops are 17,872 scan flip-flops and six synchronizer first stages,
 against the derivative's target of 18,500. A lane costs 18,189 cells, as at
-three lanes. ``grid_ctrl`` grows by the fourth lane's rate outputs and
-signal narrowing and its four-way pass schedule, ``argmin`` by a fourth SSE
-into its compare tree; ``bcast`` adds one lane's valid and well copies.
+three lanes. ``grid_ctrl`` grows by the fourth lane's share of its per-lane
+registers (rate outputs, sweep stage, signal narrowing), ``argmin`` by the
+fourth SSE, which makes the tree's second first-level compare a real one;
+``bcast`` adds one lane's valid and well copies.
 
 Outline
 -------

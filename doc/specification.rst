@@ -61,8 +61,8 @@ product             LANES   ``GEOMETRY``  passes      design file               
 ==================  ======  ============  ==========  ===========================  =========================
 
 Both products have the same top module, ports, clocks, modes and memories.
-The four-lane derivative is timed at 833 ps only; its locked limits hold the
-throughput unscaled at four passes a level. At four lanes the RSM word still
+The four-lane derivative is timed at 833 ps only, and its throughput is at
+most 1,650 cycles a well at four passes a level, with no scaling. At four lanes the RSM word still
 holds four 16-bit signals (W = 16), and each cycle's measured signal, trial
 call and stall reach 24 bins in place of 18.
 
