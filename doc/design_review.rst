@@ -266,8 +266,8 @@ record gives both):
 - L4: the derivative's work changed ``rtl/phe_engine.sv`` (the ``PHE_LANES``
   define) and two flow files whose new options are empty for the three-lane
   product, so the three-lane product needs a new recorded sign-off at the
-  release. Its synthesis, floorplan and global placement, rebuilt on
-  ``d3f0f1c``, equal run 18's byte for byte; the release run is not made in
-  this part.
+  release. Its synthesis, floorplan, placement and tree stage, rebuilt on
+  ``d3f0f1c`` at 12 threads, equal run 18's byte for byte; the later stages,
+  the three-lane sign-off and the release run are not run in this part.
 - L5: sign-off ``ir`` reads 0.645% in run 20 and 0.834% in run 21, within
   the block's 2.0%, at 65.3 and 65.4 mW on the workload.

@@ -114,10 +114,11 @@ changed files that its build reads: `rtl/phe_engine.sv` (the `PHE_LANES`
 define that sets `LANES`, 3 when unset), `flow/flow.mk` and
 `flow/scripts/global_place.tcl` (the placer options `GPL_ARGS` and
 `UNIT_GUIDES`, empty for the three-lane product), the Makefile and the
-project's own checks. On `d3f0f1c` the three-lane synthesis, floorplan and
-global placement equal run 18's byte for byte (`cmp` of `1_synth.v`,
-`2_floorplan.odb` and `3_1_place_gp.odb`); the stages after them were not
-rerun.
+project's own checks. On `d3f0f1c` the three-lane synthesis, floorplan,
+global placement, placement and tree stage equal run 18's byte for byte
+(`cmp` of `1_synth.v`, `2_floorplan.odb`, `3_1_place_gp.odb`,
+`3_place.odb` and `4_cts.odb`, at 12 threads); the stages after the tree
+were not rerun, and the three-lane sign-off was not run again.
 
 ## Building a release
 
@@ -154,9 +155,9 @@ five core_clk periods (`tests/bench/reset_periods.sh`), the derivative's
 `signoff run signoff/phe_engine_l4.toml --only lock,design,bench`, and the
 control and core unit benches at four lanes; then `signoff run --early` and
 the floorplan and scan targets. The flow takes 6 threads and the sign-off
-checks 8 (`CI_FLOW_THREADS`, `CI_SIGNOFF_CORES`). A fresh clone of `d051922`
-with an empty HOME passed in 913 s (`12 passed, 0 failed`) beside an
-8-thread flow run. Placed timing, slew, clone loads and the SLVT share are
+checks 8 (`CI_FLOW_THREADS`, `CI_SIGNOFF_CORES`). A fresh clone of `13a8c03`
+with an empty HOME passed in 858 s (`12 passed, 0 failed`, reset run 40 of
+40); the later commits change documents only. Placed timing, slew, clone loads and the SLVT share are
 judged by `make signoff` alone.
 
 CI leaves out the derivative's coverage and mutants, its flow through
