@@ -148,11 +148,13 @@ Open
 ----
 
 - Clock skew 50.8 ps and insertion 304.4 ps at TT against the plan's 40
-  and 300 ps (``phe_engine_l4/clock_tree``). The earliest and latest
-  registers are both ``key_norm``'s configuration bank registers behind
-  their bank gates (276.3 and 327.1 ps), with ``res_fmt``'s entry registers
-  at 327.0 ps; the lanes' 11,753 registers average 306.4 ps. No tree trial
-  has been run on the derivative.
+  and 300 ps (``phe_engine_l4/clock_tree``). The earliest registers sit
+  behind the two banks' configuration gates of ``key_norm`` (``u_cfg_gate``,
+  276.3 ps; their taps 15 ps early at SS, after a delay trim that gave
+  -21.6 ps was undone), the latest behind ``u_norm_gate`` (327.1 ps; its
+  tap 25.3 ps late at SS, under the balancer's 30 ps far-tap threshold),
+  with ``res_fmt``'s entry registers at 327.0 ps. The lanes' 11,753
+  registers average 306.4 ps. No tree trial has been run on the derivative.
 - ``record``: no run of the derivative is recorded (``phe_engine_l4:record``).
 - Lane 1 also fills the west strip's south half beside TCM and the RSMs;
   lane guides were not tried at four lanes.

@@ -227,9 +227,10 @@ The four-lane derivative, run 21 (`signoff/pending` rows under
   release 1.3's closing run is to be recorded with `--record`. The
   derivative's die is not yet a locked goal.
 - Clock skew 50.8 ps and insertion 304.4 ps at TT against the plan's 40 and
-  300 ps (`phe_engine_l4/clock_tree`): `key_norm`'s configuration bank
-  registers are both the earliest and the latest (276.3, 327.1 ps). No tree
-  trial has been run on the derivative.
+  300 ps (`phe_engine_l4/clock_tree`): the earliest registers sit behind
+  `key_norm`'s bank configuration gates (276.3 ps), the latest behind its
+  `u_norm_gate` (327.1 ps), whose tap the gate balance leaves 25.3 ps late
+  at SS. No tree trial has been run on the derivative.
 - Lane 1 also fills the west strip's south half beside TCM and the RSMs;
   lane guides were not tried at four lanes (implementation plan, section
   Placement by unit).
