@@ -121,3 +121,10 @@ max = 8
 figure = "bench_ring_latency_cycles"
 min = 2
 max = 2
+
+# Outline: 1.5:1 rectangle, long edges west and east, at 54% starting
+# utilization of the derivative's RTL freeze. That outline measured
+# 147.690 x 220.320 um (32,539.1 um2), so the die may not grow past it.
+[[goal]]
+figure = "die_area_um2"
+max = 32540
