@@ -7,7 +7,7 @@ MEASURE_RUN = MEASURE_ODB=$(1) MEASURE_OUT=$(MEASURE_DIR)/$(2).tsv MEASURE_STAGE
   $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit -log $(MEASURE_DIR)/$(2).log scripts/measure.tcl > /dev/null
 
 .PHONY: measure-floorplan measure-place measure-cts measure-final judge-test \
-  integration-figures figures-test power-test vt-share vt-test tree-paths ring-channels
+  integration-figures integration-figures-l4 figures-test power-test vt-share vt-test tree-paths ring-channels
 
 measure-floorplan: $(RESULTS)/2_floorplan.odb
 	@mkdir -p $(MEASURE_DIR)
@@ -59,6 +59,20 @@ integration-figures:
 	python3 scripts/integration_figures.py --run "$(INTEGRATION_RUN)" \
 	  --lef $(VIEWS_FOLDER)/phe_engine.lef --ss $(VIEWS_FOLDER)/phe_engine_ss.lib \
 	  --ff $(VIEWS_FOLDER)/phe_engine_ff.lib --out doc/integration_figures.rst > /dev/null
+
+# The derivative's figures from its views, with its own design file
+INTEGRATION_VIEWS_L4 ?= views_l4/
+VIEWS_FOLDER_L4 = $(patsubst %/,%,$(INTEGRATION_VIEWS_L4))
+ifeq ($(VIEWS_FOLDER_L4),views_l4)
+INTEGRATION_RUN_L4 ?= run 21
+endif
+
+integration-figures-l4:
+	@test -n "$(INTEGRATION_RUN_L4)" || { echo "integration-figures-l4: FAIL set INTEGRATION_RUN_L4 to the run that wrote $(INTEGRATION_VIEWS_L4)"; exit 1; }
+	python3 scripts/integration_figures.py --run "$(INTEGRATION_RUN_L4)" --design design_l4.json \
+	  --lef $(VIEWS_FOLDER_L4)/phe_engine.lef --ss $(VIEWS_FOLDER_L4)/phe_engine_ss.lib \
+	  --ff $(VIEWS_FOLDER_L4)/phe_engine_ff.lib --target integration-figures-l4 \
+	  --out doc/integration_figures_l4.rst > /dev/null
 
 # Figure generator self-test
 figures-test:

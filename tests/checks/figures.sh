@@ -10,15 +10,28 @@ trap 'rm -rf "$work"' EXIT
 passed=0
 failed=0
 
-# Good views give the committed file, run name and all; the run is the one the committed file names
+# reproduces FILE ARGS: committed views give the committed FILE, run names and all
+reproduces() {
+  local file="$1"
+  shift
+  local out
+  out=$(python3 scripts/integration_figures.py "$@" --out "$work/reproduced.rst" 2>&1 >/dev/null)
+  if [ $? -eq 0 ] && cmp -s "$work/reproduced.rst" "$file"; then
+    passed=$((passed + 1)); echo "ok: committed views give $file"
+  else
+    failed=$((failed + 1)); echo "MISS: committed views do not give $file"; echo "$out"
+    diff "$work/reproduced.rst" "$file" | head -20
+  fi
+  rm -f "$work/reproduced.rst"
+}
+
+# The runs are the ones that the committed files name
 run=$(sed -n 's/.*the views of \(run [0-9][0-9]*\)\..*/\1/p' doc/integration_figures.rst | head -1)
-out=$(python3 scripts/integration_figures.py --run "${run:-no run named}" --out "$work/figures.rst" 2>&1 >/dev/null)
-if [ $? -eq 0 ] && cmp -s "$work/figures.rst" doc/integration_figures.rst; then
-  passed=$((passed + 1)); echo "ok: committed views give doc/integration_figures.rst"
-else
-  failed=$((failed + 1)); echo "MISS: committed views do not give doc/integration_figures.rst"; echo "$out"
-  diff "$work/figures.rst" doc/integration_figures.rst | head -20
-fi
+reproduces doc/integration_figures.rst --run "${run:-no run named}"
+run_l4=$(sed -n 's/.*the views of \(run [0-9][0-9]*\)[.,].*/\1/p' doc/integration_figures_l4.rst | head -1)
+reproduces doc/integration_figures_l4.rst --run "${run_l4:-no run named}" --design design_l4.json \
+  --lef views_l4/phe_engine.lef --ss views_l4/phe_engine_ss.lib --ff views_l4/phe_engine_ff.lib \
+  --target integration-figures-l4
 
 # expect CASE LEF SS FF PATTERN: the generator must fail and print PATTERN
 expect() {
@@ -47,6 +60,22 @@ sed 's/^  time_unit .*/  time_unit : "1ns";/' "$ss" > "$work/ns_ss.lib"
 head -n 3000 "$lef" > "$work/truncated.lef"
 sed -E '/PIN ring_out_data\[5\]$/,/END ring_out_data\[5\]$/s/RECT  ([0-9.]+) [0-9.]+/RECT  \1 0.0/' "$lef" > "$work/moved_ring.lef"
 
+expect_design() {
+  local name="$1" design="$2" pattern="$3"
+  local out
+  out=$($generate --design "$design" --out "$work/$name.rst" 2>&1 >/dev/null)
+  local status=$?
+  if [ $status -ne 0 ] && [ ! -e "$work/$name.rst" ] && grep -q "$pattern" <<<"$out"; then
+    passed=$((passed + 1)); echo "ok: $name fails: $out"
+  else
+    failed=$((failed + 1)); echo "MISS: $name gave status $status"; echo "$out"
+  fi
+}
+
+jq 'del(.clocks[] | select(.port == "cfg_clk"))' design_l4.json > "$work/no_cfg_clk.json"
+
+expect_design missing_design "$work/none.json" "design file missing"
+expect_design no_cfg_clk "$work/no_cfg_clk.json" "no period for cfg_clk"
 expect missing_ss "$lef" "$work/none_ss.lib" "$ff" "timing view missing"
 expect missing_lef "$work/none.lef" "$ss" "$ff" "abstract missing"
 expect truncated_ss "$lef" "$work/truncated_ss.lib" "$ff" "the view is truncated"

@@ -180,7 +180,7 @@ the whole sign-off. A stage reruns when the content of its inputs changes.
 | `model-test`, `lane-test`, `ctl-test`, `front-test`, `core-test` | model and unit benches |
 | `scan-test`, `xprop-test` | shift through every chain (`SCAN_ODB`), four-state test after reset |
 | `measure-floorplan`, `measure-place`, `measure-cts`, `measure-final` | the plan's targets that sign-off does not measure |
-| `integration-figures`, `unit-image` | view figures, placement picture by unit |
+| `integration-figures`, `integration-figures-l4`, `unit-image` | view figures of each product, placement picture by unit |
 | `vt-share`, `vt-test` | SLVT share of the final netlist by cells, area and leakage, hold cells in SLVT; its self-test |
 | `signoff-function` | sign-off's function checks on the RTL, then the reset run at 750 to 1,000 ps |
 | `signoff-function-l4`, `ctl-test-l4`, `core-test-l4` | the derivative's lock, design and bench; the control and core unit benches at four lanes |
