@@ -60,7 +60,7 @@ integration-figures:
 	  --lef $(VIEWS_FOLDER)/phe_engine.lef --ss $(VIEWS_FOLDER)/phe_engine_ss.lib \
 	  --ff $(VIEWS_FOLDER)/phe_engine_ff.lib --out doc/integration_figures.rst > /dev/null
 
-# The derivative's figures from its views, with its own design file
+# The derivative's figures, and a row mixed with the three-lane product
 INTEGRATION_VIEWS_L4 ?= views_l4/
 VIEWS_FOLDER_L4 = $(patsubst %/,%,$(INTEGRATION_VIEWS_L4))
 ifeq ($(VIEWS_FOLDER_L4),views_l4)
@@ -69,10 +69,12 @@ endif
 
 integration-figures-l4:
 	@test -n "$(INTEGRATION_RUN_L4)" || { echo "integration-figures-l4: FAIL set INTEGRATION_RUN_L4 to the run that wrote $(INTEGRATION_VIEWS_L4)"; exit 1; }
+	@test -n "$(INTEGRATION_RUN)" || { echo "integration-figures-l4: FAIL set INTEGRATION_RUN to the run that wrote $(INTEGRATION_VIEWS)"; exit 1; }
 	python3 scripts/integration_figures.py --run "$(INTEGRATION_RUN_L4)" --design design_l4.json \
 	  --lef $(VIEWS_FOLDER_L4)/phe_engine.lef --ss $(VIEWS_FOLDER_L4)/phe_engine_ss.lib \
 	  --ff $(VIEWS_FOLDER_L4)/phe_engine_ff.lib --target integration-figures-l4 \
-	  --out doc/integration_figures_l4.rst > /dev/null
+	  --mixed $(VIEWS_FOLDER)/phe_engine.lef --mixed-run "$(INTEGRATION_RUN)" \
+	  --label four-lane --mixed-label three-lane --out doc/integration_figures_l4.rst > /dev/null
 
 # Figure generator self-test
 figures-test:

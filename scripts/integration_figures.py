@@ -464,13 +464,171 @@ def ring_margin(views, cycle):
     return figures, loads, setup_margin, hold_margin
 
 
-def write(out_path, run, lef_path, ss_path, ff_path, target, counts, ring, ports):
+# Mixed row
+
+# Vertical layers of the channel between two instances, pitch in um
+VERTICAL_PITCH_UM = {"M3": 0.036, "M5": 0.048, "M7": 0.064}
+
+# Usable share of those tracks
+TRACK_SHARE = 0.5
+
+RING_BIT = r"data\[\d+\]|valid"
+
+
+def ring_bits(path, size, pins, side, pin_edge):
+    bits = {}
+    for name, pin in pins.items():
+        match = re.fullmatch(f"ring_{side}_({RING_BIT})", name)
+        if not match:
+            continue
+        if edge(pin, size) != pin_edge:
+            raise ViewError(f"{path}: {name} is not on the {pin_edge} edge")
+        bits[match.group(1)] = pin
+    if not bits:
+        raise ViewError(f"{path}: no ring_{side}_ pins")
+    return bits
+
+
+def bit_order(bit):
+    match = re.fullmatch(r"data\[(\d+)\]", bit)
+    return (0, int(match.group(1))) if match else (1, 0)
+
+
+def overlaps(first, second):
+    (a0, a1), (b0, b1) = height(first), height(second)
+    return a0 < b1 and b0 < a1
+
+
+def most_at_one_height(spans):
+    # At equal height an end sorts before a start, so touching spans do not count as overlapping.
+    events = sorted([(low, 1) for low, _ in spans] + [(high, -1) for _, high in spans])
+    count = most = 0
+    for _, step in events:
+        count += step
+        most = max(most, count)
+    return most
+
+
+def mixed_row(west, east):
+    """Engine n (west) drives engine n+1 (east), south edges in line. Each
+    ring_out_ bit of engine n must face a ring_in_ bit of the same name."""
+    west_path, west_size, west_pins = west
+    east_path, east_size, east_pins = east
+    outputs = ring_bits(west_path, west_size, west_pins, "out", "east")
+    inputs = ring_bits(east_path, east_size, east_pins, "in", "west")
+    unmatched = sorted(set(outputs) ^ set(inputs), key=bit_order)
+    if unmatched:
+        bit = unmatched[0]
+        counts = f"{len(outputs)} ring_out_ bits against {len(inputs)} ring_in_ bits"
+        if bit in outputs:
+            raise ViewError(f"{east_path}: no ring_in_{bit} for ring_out_{bit} of {west_path} ({counts})")
+        raise ViewError(f"{west_path}: no ring_out_{bit} for ring_in_{bit} of {east_path} ({counts})")
+
+    offset_bits = []
+    for bit in sorted(outputs, key=bit_order):
+        (out_low, out_high), (in_low, in_high) = height(outputs[bit]), height(inputs[bit])
+        if (out_low, out_high) != (in_low, in_high):
+            offset = (in_low + in_high - out_low - out_high) / 2.0
+            offset_bits.append((bit, offset, (min(out_low, in_low), max(out_high, in_high))))
+    if not offset_bits:
+        raise ViewError(f"{west_path} and {east_path}: every ring bit meets its neighbour; "
+                        "the notes' prose on the mixed row no longer holds")
+    largest = max(offset_bits, key=lambda item: abs(item[1]))
+    smallest = min(offset_bits, key=lambda item: abs(item[1]))
+    shorter = min(west_size[1], east_size[1])
+
+    rs = [pin for name, pin in west_pins.items()
+          if re.fullmatch(RS_PIN, name) and edge(pin, west_size) == "east"]
+    ws = [pin for name, pin in east_pins.items()
+          if re.fullmatch(WS_PIN, name) and edge(pin, east_size) == "west"]
+    if not rs:
+        raise ViewError(f"{west_path}: no rs_ pins on the east edge")
+    if not ws:
+        raise ViewError(f"{east_path}: no ws_ pins on the west edge")
+    stream_clashes = sum(1 for first in rs for second in ws if overlaps(first, second))
+    ring_clashes = (sum(1 for first in outputs.values() for second in ws if overlaps(first, second))
+                    + sum(1 for first in rs for second in inputs.values() if overlaps(first, second)))
+
+    usable = TRACK_SHARE * sum(1.0 / pitch for pitch in VERTICAL_PITCH_UM.values())
+    streams = len(rs) + len(ws)
+    jogs = len(offset_bits)
+    most = most_at_one_height([span for _, _, span in offset_bits])
+    return {
+        "heights": (west_size[1], east_size[1]),
+        "bits": len(outputs),
+        "meeting": len(outputs) - jogs,
+        "jogs": jogs,
+        "largest": largest,
+        "smallest": smallest,
+        "above": sum(1 for _, _, (_, high) in offset_bits if high > shorter),
+        "stream_clashes": stream_clashes,
+        "ring_clashes": ring_clashes,
+        "streams": streams,
+        "most": most,
+        "streams_um": streams / usable,
+        "one_track_um": (streams + jogs) / usable,
+        "shared_um": (streams + most) / usable,
+    }
+
+
+def spoken(items):
+    return ", ".join(items[:-1]) + " and " + items[-1] if len(items) > 1 else items[0]
+
+
+def mixed_lines(orders):
+    def both(key, form):
+        return [form(figures[key]) for _, figures in orders]
+
+    def offset(item):
+        return f"{item[1]:+.3f} um, ``ring_out_{item[0]}``"
+
+    rows = [
+        ["die height, engine n and n+1"] + both("heights", lambda h: f"{h[0]:.3f} and {h[1]:.3f} um"),
+        ["ring bits, ``ring_out_`` of n to ``ring_in_`` of n+1"] + both("bits", str),
+        ["ring bits at equal height"] + both("meeting", str),
+        ["ring bits offset, one jog each"] + both("jogs", str),
+        ["largest offset"] + both("largest", offset),
+        ["smallest offset"] + both("smallest", offset),
+        ["jogs above the lower die's north edge"] + both("above", str),
+        ["``ws_`` pins of n+1 at the height of an ``rs_`` pin of n"] + both("stream_clashes", str),
+        ["ring pins at the height of a stream pin, across the pair"] + both("ring_clashes", str),
+        ["stream wires, ``rs_`` of n and ``ws_`` of n+1"] + both("streams", str),
+        ["jogs at one height, most"] + both("most", str),
+        ["channel for the stream wires alone, estimate"] + both("streams_um", lambda w: f"{w:.1f} um"),
+        ["channel with a track for every jog, estimate"] + both("one_track_um", lambda w: f"{w:.1f} um"),
+        ["channel with jogs sharing tracks, estimate"] + both("shared_um", lambda w: f"{w:.1f} um"),
+    ]
+    pitches = spoken([f"{1000 * pitch:g}" for pitch in VERTICAL_PITCH_UM.values()])
+    tracks = sum(1.0 / pitch for pitch in VERTICAL_PITCH_UM.values())
+    lines = table(["mixed row"] + [label for label, _ in orders], rows)
+    lines += [
+        "",
+        "Engine n lies west of engine n+1 with their south edges in line. An offset is",
+        "the height of the ``ring_in_`` pin of engine n+1 less that of the ``ring_out_``",
+        "pin of engine n, for the bit named. A ring pin at the height of a stream pin",
+        "across the pair is a ``ring_out_`` pin of engine n beside a ``ws_`` pin of",
+        "engine n+1, or an ``rs_`` pin of engine n beside a ``ring_in_`` pin of engine n+1.",
+        "",
+        "Each offset bit jogs on a vertical layer in the channel between the two",
+        "instances, and each stream wire takes a vertical track of its own.",
+        f"{spoken(list(VERTICAL_PITCH_UM))} ({pitches} nm pitch) give {tracks:.1f} tracks an um, "
+        f"of which {100 * TRACK_SHARE:g}% are counted.",
+        "Jogs share a track where their heights do not overlap.",
+        "The channel widths are estimates, not routed.",
+    ]
+    return lines
+
+
+def write(out_path, run, lef_path, ss_path, ff_path, target, counts, ring, ports, mixed):
     figures, loads, setup_margin, hold_margin = ring
     ss, ff = figures["ss"], figures["ff"]
     sources = f"``{lef_path}``, ``{ss_path}`` and ``{ff_path}``, the views of {run}"
-    lines = [
-        ".. Generated by scripts/integration_figures.py from",
-        f"   {lef_path}, {ss_path} and {ff_path}, the views of {run}.",
+    views_line = f"   {lef_path}, {ss_path} and {ff_path}, the views of {run}"
+    if mixed:
+        head = [views_line + ",", f"   and {mixed['lef']}, the abstract of {mixed['run']}."]
+    else:
+        head = [views_line + "."]
+    lines = [".. Generated by scripts/integration_figures.py from"] + head + [
         f"   Do not edit: make {target} writes it.",
         "",
         ".. abutment-figures",
@@ -516,6 +674,16 @@ def write(out_path, run, lef_path, ss_path, ff_path, target, counts, ring, ports
     lines += table(["ports", "clock", "budget",
                     "from the timing views, counted from the block's clock pin"],
                    [row for row, _ in ports])
+    if mixed:
+        lines += [
+            "",
+            ".. mixed-row-figures",
+            "",
+            f"Generated by ``scripts/integration_figures.py`` from ``{lef_path}``, the abstract of",
+            f"{run}, and ``{mixed['lef']}``, the abstract of {mixed['run']}.",
+            "",
+        ]
+        lines += mixed_lines(mixed["orders"])
     text = "\n".join(lines) + "\n"
     with open(out_path, "w") as handle:
         handle.write(text)
@@ -534,7 +702,14 @@ def main():
     parser.add_argument("--out", default="doc/integration_figures.rst")
     parser.add_argument("--target", default="integration-figures",
                         help="make target named in the output as its writer")
+    parser.add_argument("--mixed", metavar="LEF",
+                        help="abstract of the other product, for the figures of a mixed row")
+    parser.add_argument("--mixed-run", help="the run that wrote the other product's abstract")
+    parser.add_argument("--label", help="this product's name in the mixed-row table")
+    parser.add_argument("--mixed-label", help="the other product's name in the mixed-row table")
     args = parser.parse_args()
+    if args.mixed and not (args.mixed_run and args.label and args.mixed_label):
+        parser.error("--mixed needs --mixed-run, --label and --mixed-label")
     try:
         cycle = clock_periods(args.design)
         size, lef_pins = read_lef(args.lef)
@@ -552,11 +727,20 @@ def main():
                             "the notes' prose on the clash no longer holds")
         ring = ring_margin(views, cycle)
         ports = port_figures(views, lef_pins, cycle)
+        mixed = None
+        if args.mixed:
+            other_size, other_pins = read_lef(args.mixed)
+            own = (args.lef, size, lef_pins)
+            other = (args.mixed, other_size, other_pins)
+            mixed = {"lef": args.mixed, "run": args.mixed_run, "orders": [
+                (f"{args.mixed_label} n, {args.label} n+1", mixed_row(other, own)),
+                (f"{args.label} n, {args.mixed_label} n+1", mixed_row(own, other)),
+            ]}
     except ViewError as error:
         print(f"integration_figures: FAIL {error}", file=sys.stderr)
         return 1
     text = write(args.out, args.run, args.lef, args.ss, args.ff, args.target,
-                 counts, ring, ports)
+                 counts, ring, ports, mixed)
     sys.stdout.write(text)
     return 0
 
