@@ -4,9 +4,12 @@ phe_engine integration notes
 The accelerator carries eight ``phe_engine`` instances. This page gives what
 the top level needs to place, connect, clock, reset, test and power them.
 What the ports do is in the interface page, and where the pins lie in the
-implementation plan (section Pins). The figures come from run 18: its final
+implementation plan (section Pins). The three-lane product's figures come from run 18: its final
 database, its sign-off and the hand-off views written from it. The clock arrivals, port timing, chain lengths
-and the figures of the abutment are kept on this page alone.
+and the figures of the abutment are kept on this page alone. The four-lane
+derivative has the same ports and pin sides on a larger outline, and section
+The four-lane derivative gives its own figures and those of a row that mixes
+the two products.
 
 Release 1.2 is the 1,200 MHz grade, with ``core_clk`` timed at 833 ps in
 ``func``. Run 18 meets setup and hold at that period in both modes at SS, TT
@@ -19,7 +22,7 @@ the block than at 833 ps. Hold does not depend on the period.
 Placement and abutment
 ----------------------
 
-The block is 135.810 um (W-E) by 202.500 um (N-S). The west and east pins are
+The three-lane block is 135.810 um (W-E) by 202.500 um (N-S). The west and east pins are
 on M4 and the north pins on M5, each 0.5 um deep from the edge; the south edge
 has none.
 
@@ -216,6 +219,159 @@ Views
 The hand-off views and what they leave out are described in the hand-off
 views' notes.
 
+The four-lane derivative
+------------------------
+
+``phe_engine_l4`` (release 1.3) is the same top module at ``LANES`` = 4, with
+the same ports, clocks, modes, memories and pin sides as the three-lane
+product on a larger outline (implementation plan, section Outline). Its
+figures come from run 21, which is not signed off: its sign-off passes 28
+checks and leaves ``record`` open, since the derivative has no recorded run.
+Run 21 is not the derivative's deciding run, and its figures stand here until
+that run replaces them.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+Both columns are read from the abstracts, ``views_l4/`` (run 21) and
+``views/`` (run 18).
+
+==============================  ===========================================  ===========================================
+abstract                        four-lane, run 21                            three-lane, run 18
+==============================  ===========================================  ===========================================
+die, W-E by N-S                 147.690 x 220.320 um                         135.810 x 202.500 um
+west edge, M4                   257 ``ring_in_``, 132 ``ws_``                the same
+east edge, M4                   257 ``ring_out_``, 67 ``rs_``                the same
+north edge, M5                  112 pins, x 7.5 to 139.8 um                  112 pins, x 7.0 to 128.4 um
+ring pin pitch                  0.847 um (steps of 0.816 and 0.864 um)       0.777 um (steps of 0.768 and 0.816 um)
+ring bit 0, 255 and valid       y 1.776, 217.680 and 218.544 um              y 1.728, 199.968 and 200.736 um
+``core_clk``, ``cfg_clk``       x 73.824 and 69.984 um                       x 67.872 and 64.320 um
+scan ports                      x 86.3 to 139.8 um                           x 79.3 to 128.4 um
+obstruction, M1 to M9           from 0.877 um above the south edge           from 0.796 um
+``VDD`` straps, M9, 1.6 um      x = 5.65 + 21.6 n, n = 0 to 6                x = 5.65 + 21.6 n, n = 0 to 5
+``VSS`` straps, M9, 1.6 um      x = 3.25 + 21.6 n, n = 0 to 6                x = 3.25 + 21.6 n, n = 0 to 6
+straps, y                       1.341 to 218.979 um                          1.341 to 201.159 um
+==============================  ===========================================  ===========================================
+
+Pins are 0.5 um deep from the edge, and a single position is the lower or
+left edge of a pin or strap. Ring bit i sits at one height on the west and
+east edges, so two four-lane engines meet as two three-lane engines do
+(section Placement and abutment). The same pin clash rules out abutment, and
+the same channel of about 6 um carries the 199 stream wires. Eight four-lane
+instances at a 6 um channel take 1,223.5 um by 220.3 um.
+
+.. include:: integration_figures_l4.rst
+   :start-after: .. abutment-figures
+   :end-before: .. port-figures
+
+Clock arrivals and port timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative is timed at 833 ps only. Its port budgets count from the mean
+clock arrival at the block's registers, as the three-lane product's do.
+
+==========  ======  ==============================  ==================================
+clock       corner  mean arrival at the registers   port register farthest from it
+==========  ======  ==============================  ==================================
+core_clk    SS      382.6 ps                        346.7 ps
+core_clk    TT      286.9 ps                        319.5 ps
+core_clk    FF      232.6 ps                        265.0 ps
+cfg_clk     SS      120.1 ps                        124.7 ps
+cfg_clk     TT      88.9 ps                         92.8 ps
+cfg_clk     FF      71.2 ps                         74.8 ps
+==========  ======  ==============================  ==================================
+
+These are the figures of run 21's sign-off on its extracted final layout,
+counted from the clock pin. The farthest ``core_clk`` port register is
+``u_key_norm.bank_cfg[18]_reg`` at SS, 36.0 ps before the mean, and
+``u_ring.stage1_data[213]_reg`` at TT and FF, 32.6 and 32.4 ps after it. Both
+lie within sign-off's 41.7 ps, and so does every port register of both
+clocks. The farthest ``cfg_clk`` port register is
+``u_ctl_regs.shadow[123]_reg``, 4.7 ps after the mean at SS (3.9 TT, 3.6 FF).
+After run 21's tree stage the ``core_clk`` insertion at TT runs from 276.3 to
+327.1 ps (mean 304.4 ps, skew 50.8 ps), over the plan's 300 and 40 ps.
+
+.. include:: integration_figures_l4.rst
+   :start-after: .. port-figures
+   :end-before: .. mixed-row-figures
+
+Scan chains
+~~~~~~~~~~~
+
+The scan ports are those of the three-lane product, and so are the modes and
+the inversion of each chain. The chain lengths are run 21's, from its flow's
+``build/l4/flow/reports/scan_chains.txt``, since the views do not carry them.
+
+=======  =========  ===========  =============
+chains   clock      flip-flops   ``scan_out``
+=======  =========  ===========  =============
+0 to 13  core_clk   1,167 each   inverted
+14       core_clk   1,153        inverted
+15       cfg_clk    381          inverted
+=======  =========  ===========  =============
+
+That is 17,872 scan flip-flops; the six synchronizer first stages are not
+scanned. A full load of the longest chain takes 1,167 shift cycles, 11.67 us.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``views_l4/`` holds run 21's hand-off views, written as the three-lane ones
+are (hand-off views' notes). ``make views LANES=4`` writes them into
+``build/l4/flow/views/`` together with the netlist and SPEF.
+
+==================================  ==================================================
+file                                content
+==================================  ==================================================
+``phe_engine.lef``                  abstract: outline, pins, obstructions, supply pins
+``phe_engine_ss.lib``               timing model at SS (0.63 V, 100 C), extracted
+``phe_engine_tt.lib``               timing model at TT
+``phe_engine_ff.lib``               timing model at FF
+``phe_engine_func.sdc``             the block's constraints in mode func, plain SDC
+``phe_engine_shift.sdc``            the block's constraints in mode shift, plain SDC
+==================================  ==================================================
+
+The two products' views carry the same names. Both abstracts give the macro
+``phe_engine``, both timing models the cell ``phe_engine`` (libraries
+``phe_engine_ss``, ``phe_engine_tt`` and ``phe_engine_ff``), and both
+netlists the top module ``phe_engine``. A top that places both products must
+rename one of them in every view before it reads the two together.
+
+Supply and IR drop
+~~~~~~~~~~~~~~~~~~
+
+The block drops 0.622% on ``VDD`` (4.35 mV) and 0.834% on ``VSS`` (5.84 mV)
+at 65.43 mW on the sustained workload at 833 ps and TT, fed over its M9 pins
+(run 21's sign-off ir check), within the block's 2.0% share. Both are
+estimates, for the reasons given in section Power. Each engine draws 93 mA
+per rail at 0.7 V, and the chip's grid should feed all seven ``VDD`` and all
+seven ``VSS`` straps.
+
+Mixed rows
+~~~~~~~~~~
+
+In a row that holds both products, the ring no longer runs straight. The two
+outlines space their ring pins at different pitches, so ``ring_out_data[i]``
+of one engine and ``ring_in_data[i]`` of its neighbour lie at different
+heights for every bit, 0.048 um apart at bit 0 and 17.808 um at the valid bit.
+Each ring bit then jogs on a vertical layer in the channel, beside the stream
+wires that the channel carries anyway. The abstracts obstruct every layer over
+both blocks, so no wire can feed through either engine, and every jog must fit
+in the channel.
+
+.. include:: integration_figures_l4.rst
+   :start-after: .. mixed-row-figures
+
+A mixed pair therefore needs a channel of about 14 um if every jog and every
+stream wire takes a vertical track of its own, against about 6 um between two
+engines of one product. Jogs whose heights do not overlap can share a track,
+and at most 22 overlap at one height, so a router that shares them needs about
+7 um. Both are estimates. The 19 highest jogs lie above the three-lane
+engine's north edge, beside the taller die, so the channel runs the full
+220.320 um. The figures take the south edges in line. Moving one engine up or
+down changes the offsets but cannot line up the ring, since the two pitches
+differ.
+
 Not checked at the top level
 ----------------------------
 
@@ -230,3 +386,7 @@ Not checked at the top level
 - The ring's unknown valid after power-up, through a chain of engines: the
   bench simulates one instance.
 - Scan of several instances together.
+- No mixed row of the two products has been placed or routed. Its channel and
+  jogs are worked out from the two abstracts alone. The ring's margin across a
+  three-lane and a four-lane engine, one product's clock-to-output against the
+  other's setup and hold with the jog's wire added, is not worked out.
