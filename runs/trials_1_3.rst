@@ -46,3 +46,45 @@ paths and ``grid_ctrl``'s group counter take the loss, and TNS grows 2.4 to
 (``UNIT_GUIDES``), off; the derivative takes the seven reweights
 (``GPL_ARGS`` in ``flow/l4.mk``). The three-lane product's command is
 unchanged.
+
+Lane 1 and the west strip
+-------------------------
+
+Run 21 placed lane 1 in three parts: east of the macro column, in the 14.04
+um strip between the die's west edge and the macros, and in the south-east
+between lanes 0 and 3. Trial p1 keeps the strip for ring stage 1, ``ws_if``
+and ``trial_caller``: one suggested region over the strip's 260 sites and
+full height, with those three units as its members (``UNIT_GUIDES``, several
+patterns joined by commas), 6,808 cells at a padded fill of 0.584. The
+placer keeps every other cell out of a region, so lane 1 can no longer
+enter the strip. A first attempt that gave the four lanes one region east of
+the macro column stopped with GPL-0301: the region then took 24,700 um2 of
+the top level's 31,553, and the remaining units did not fit.
+
+Both start from run 21's floorplan at 8 threads. Congestion is a global
+route of the placed database without the tree, at the flow's layer
+adjustments.
+
+=================================  ======================  ======================
+figure (SS, ideal clocks)          run 21                  p1
+=================================  ======================  ======================
+setup WNS, TNS                     -3.3, -3.3 ps           -13.6, -85.7 ps
+worst endpoint                     ``u_trial_caller``      ``u_trial_caller.s2_pp1[19]``
+wire length after placement        454,471 um              460,007 um (+1.2%)
+global route wire length           683,082 um              690,971 um (+1.2%)
+usage, M2 and M3; overflow         41.8%, 45.9%; none      40.8%, 46.6%; none
+ring stage 2 x, p10 / median /     59.8 / 89.2 / 118.2 um  32.5 / 116.2 / 144.4 um
+p90 (die 147.69 um)
+worst ``ring_out_`` port path      +225.6 ps               +225.3 ps
+=================================  ======================  ======================
+
+p1 is worse, and is not kept. Lane 1 forms one block south of the middle,
+and lanes 0 to 3 each lie in one piece, but ``trial_caller``'s 4,655 cells
+are drawn along the strip's 217 um: its ten worst paths are its own, the
+multiplier's first to second stage (``s1_m`` to ``s2_pp1``) and the read
+index into ``x_sig``. Ring stage 2 leaves the middle: its median moves from
+0.60 to 0.79 of the width, and its registers spread from the west quarter to
+the east edge, where the plan puts them at about two thirds. Run 21 has it at
+0.60 (median), over the middle of the lanes. The worst ``ring_out_`` port
+path is the same in both, +225 ps at placement. The derivative keeps run 21's
+placement.

@@ -140,8 +140,12 @@ for {set lane 0} {$lane < $lane_guides} {incr lane} {
 }
 
 # Unit guides: cell pattern and box in fractions of the core, x0 y0 x1 y1
+# Several patterns share one guide when joined by commas.
 foreach {pattern fx0 fy0 fx1 fy1} $::env(UNIT_GUIDES) {
-  set members [get_cells $pattern]
+  set members {}
+  foreach part [split $pattern ,] {
+    lappend members {*}[get_cells $part]
+  }
   if {[llength $members] == 0} {
     error "place: no cells match $pattern"
   }
