@@ -1,6 +1,10 @@
 # Clock trees of core_clk and cfg_clk
 set script_dir [file dirname [info script]]
 set ::be_corners {ss ff}
+# The balanced corner, when neither of these, is loaded too.
+if {[info exists ::env(GATE_BALANCE_CORNER)] && $::env(GATE_BALANCE_CORNER) ni $::be_corners} {
+  lappend ::be_corners $::env(GATE_BALANCE_CORNER)
+}
 source $script_dir/corners.tcl
 load_design $results/3_place.odb
 set block [ord::get_db_block]
@@ -217,8 +221,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source $script_dir/gate_balance.tcl
 lassign [gate_balance::run $block $reports/gate_balance.tsv {core_clk cfg_clk} $clock_buffer] taps pads worst removed
-puts [format "cts: gate balance: %d taps, %d root buffers, worst tap error %.1f ps at SS, %d tree cells without loads removed" \
-  $taps $pads $worst $removed]
+puts [format "cts: gate balance: %d taps, %d root buffers, worst tap error %.1f ps at %s, %d tree cells without loads removed" \
+  $taps $pads $worst [string toupper $::gate_balance::corner] $removed]
 
 # Port or gate behind a tree net
 proc tree_source {net} {

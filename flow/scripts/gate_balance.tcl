@@ -31,7 +31,7 @@ namespace eval gate_balance {
   # Root buffers added per clock, at most
   variable root_buffers_max 4
   # Corner whose arrivals are balanced
-  variable corner ss
+  variable corner [expr {[info exists ::env(GATE_BALANCE_CORNER)] ? $::env(GATE_BALANCE_CORNER) : "ss"}]
   # Port taps: after the rounds, each tap whose registers include port registers is trimmed alone, one change a
   # step and measured after each, until it lies within the tolerance. Sign-off holds port registers within 5% of
   # the period of the mean arrival, and the rounds can leave such a tap where no net and no size reaches: run 9's
@@ -52,7 +52,12 @@ namespace eval gate_balance {
   variable port_mids 0
   # Far taps: still off by this much after the rounds, trimmed like a port tap. The rounds move a tap only
   # between nets, 40 to 55 ps apart at SS, so a tap that needs half a level stays off.
-  variable far_ps 30.0
+  variable far_ps [expr {[info exists ::env(GATE_FAR_PS)] ? $::env(GATE_FAR_PS) : 30.0}]
+  # Early taps without a mid buffer take a series buffer too, 1 on: a weaker tap buffer moved key_norm's
+  # configuration taps earlier at SS, not later (run 21, -14.5 to -21.6 ps)
+  # Passes over the port and far taps: a tap's mid buffer loads its parent net and moves the taps already on it
+  variable far_passes [expr {[info exists ::env(GATE_FAR_PASSES)] ? $::env(GATE_FAR_PASSES) : 1}]
+  variable early_series [expr {[info exists ::env(GATE_EARLY_SERIES)] ? $::env(GATE_EARLY_SERIES) : 0}]
   # Series buffer size, index into the tap sizes
   variable series_size 1
 
@@ -291,7 +296,7 @@ namespace eval gate_balance {
     # An early tap behind a mid buffer takes a series buffer at the tap before any size changes: a mid buffer
     # fed a level up lands 20 to 25 ps early, more than the sizes give back (about 3 ps a step)
     variable trim_step_ps
-    if {$error < -$trim_step_ps && [dict exists $tap mid] && ![dict exists $tap series]} {
+    if {$error < -$trim_step_ps && ([dict exists $tap mid] || $::gate_balance::early_series) && ![dict exists $tap series]} {
       lassign [$iterm getAvgXY] ok x y
       set feed [$iterm getNet]
       set series [add_buffer $block [lindex $sizes $::gate_balance::series_size] clkseries_[incr port_mids] \
@@ -585,33 +590,56 @@ namespace eval gate_balance {
     variable port_tolerance_ps
     variable far_ps
     set port_names [port_registers]
-    dict for {name tap} $taps {
-      set port 0
-      foreach reg [dict get $tap registers] {
-        if {[dict exists $port_names [string map {\\ {}} [$reg getName]]]} { set port 1 }
-      }
-      set error [dict get [tap_errors [dict create $name [dict get $taps $name]] [ungated_means $block $gated]] $name]
-      if {!$port && abs($error) <= $far_ps} continue
-      set kind [expr {$port ? "port" : "far"}]
-      for {set step 0} {$step < $port_steps} {incr step} {
-        if {abs($error) <= $port_tolerance_ps} break
-        set change [port_step $block $name $error $sizes]
-        if {$change eq ""} {
-          puts $fh [format "# %s tap %s: %.1f ps, no change left" $kind $name $error]
-          break
+    variable far_passes
+    for {set pass 0} {$pass < $far_passes} {incr pass} {
+      dict for {name tap} $taps {
+        set port 0
+        foreach reg [dict get $tap registers] {
+          if {[dict exists $port_names [string map {\\ {}} [$reg getName]]]} { set port 1 }
         }
-        lassign $change what undo undo_taps
-        refresh
-        set after [dict get [tap_errors [dict create $name [dict get $taps $name]] [ungated_means $block $gated]] $name]
-        if {abs($after) >= abs($error)} {
-          {*}$undo
-          set taps $undo_taps
+        set error [dict get [tap_errors [dict create $name [dict get $taps $name]] [ungated_means $block $gated]] $name]
+        if {!$port && abs($error) <= $far_ps} continue
+        set kind [expr {$port ? "port" : "far"}]
+        for {set step 0} {$step < $port_steps} {incr step} {
+          if {abs($error) <= $port_tolerance_ps} break
+          set change [port_step $block $name $error $sizes]
+          if {$change eq ""} {
+            puts $fh [format "# %s tap %s: %.1f ps, no change left" $kind $name $error]
+            break
+          }
+          lassign $change what undo undo_taps
           refresh
-          puts $fh [format "# %s tap %s: %.1f ps, %s gave %.1f ps: undone" $kind $name $error $what $after]
-          break
+          set after [dict get [tap_errors [dict create $name [dict get $taps $name]] [ungated_means $block $gated]] $name]
+          # A new mid buffer that lands early by more than the tolerance takes a series buffer before it is judged:
+          # run 21's res_fmt entry taps went from 20 ps late to 30 ps early on one.
+          if {abs($after) >= abs($error) && $::gate_balance::early_series && [string match "mid buffer clk*" $what] \
+              && $after < -$port_tolerance_ps} {
+            set series_change [port_step $block $name $after $sizes]
+            if {$series_change ne ""} {
+              lassign $series_change series_what series_undo series_undo_taps
+              refresh
+              set series_after [dict get [tap_errors [dict create $name [dict get $taps $name]] \
+                [ungated_means $block $gated]] $name]
+              if {abs($series_after) < abs($error)} {
+                set what "$what with $series_what"
+                set after $series_after
+              } else {
+                {*}$series_undo
+                set taps $series_undo_taps
+                refresh
+              }
+            }
+          }
+          if {abs($after) >= abs($error)} {
+            {*}$undo
+            set taps $undo_taps
+            refresh
+            puts $fh [format "# %s tap %s: %.1f ps, %s gave %.1f ps: undone" $kind $name $error $what $after]
+            break
+          }
+          puts $fh [format "# %s tap %s: %.1f ps, %s: %.1f ps" $kind $name $error $what $after]
+          set error $after
         }
-        puts $fh [format "# %s tap %s: %.1f ps, %s: %.1f ps" $kind $name $error $what $after]
-        set error $after
       }
     }
 
