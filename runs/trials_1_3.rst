@@ -88,3 +88,75 @@ the east edge, where the plan puts them at about two thirds. Run 21 has it at
 0.60 (median), over the middle of the lanes. The worst ``ring_out_`` port
 path is the same in both, +225 ps at placement. The derivative keeps run 21's
 placement.
+
+Clock tree at four lanes
+------------------------
+
+Run 21's tree read 50.8 ps of skew and 304.4 ps of insertion at TT, against
+the plan's 40 and 300 ps. The project's TT script (``clock_tt.tcl``) gives
+both over all 17,494 ``core_clk`` register sinks; every register stays in
+the measure. A per-register dump of run 21's tree at TT, grouped by the
+clock gate above each register, names the cause:
+
+====================================  =========  ===================  =====================================
+group at TT, run 21                   registers  latency, ps          tap error at SS after balance
+====================================  =========  ===================  =====================================
+``u_key_norm`` bank config. gates     2 x 189    276.3 to 284.7       -15.2, -14.9 ps
+ring stage 2 gate                     256        278.1 to 308.3       -9.5 ps
+ungated registers                     3,307      282.9 to 322.2       (reference)
+lanes 0 to 3                          4 x 2,899  288.5 to 326.6       -7.0 to +11.8 ps
+``res_fmt`` entry gates, 8 of 16      8 x 33     321.8 to 327.1       +6.8 to +15.5 ps (shared taps)
+``u_key_norm.u_norm_gate``            30         326.3 to 327.1       +25.3 ps
+====================================  =========  ===================  =====================================
+
+Two faults add up. The gate balance measures at SS, where the ungated
+registers and each gate's tap are matched; at TT the gated subtrees, with
+their ICG and deeper buffering, land later against the ungated tree than at
+SS (``res_fmt``'s entry taps, +6.8 to +15.5 ps at SS, read +21 to +27 ps at
+TT against the ungated mean of 300.6 ps). Three lanes at 309 to 311 ps set
+the mean of 304.4 ps. And the balance trims a tap only when it is more than 30 ps off
+after its rounds, which leaves ``u_norm_gate`` at +25.3 and the early
+configuration taps at -15 ps.
+
+Before lifting the early taps, their paths were read on run 21's tree at SS:
+the worst setup path that a configuration register launches has +55.2 ps
+(to ``u_grid_ctrl.center_ie[111]``), and the worst into them +232.4 ps. They
+do not set the slack. The -21.6 ps in run 21's balance report is that tap's
+error after a step to a weaker tap buffer, which moved it earlier, not a
+slack loss; the step was undone.
+
+All trials run the tree stage on run 21's placement at 4 threads; run 21's
+own tree stage ran at 8. Setup is at SS after the stage's repair; hold
+cells are the stage's.
+
+=====  ===========================================================  ======  =========  ===========  =====  ======
+trial  change                                                       skew    insertion  setup        hold   time
+                                                                    TT, ps  TT, ps     SS, ps       cells  s
+=====  ===========================================================  ======  =========  ===========  =====  ======
+base   run 21: balanced at SS, far taps from 30 ps                  50.8    304.4      -7.7 (-29.7) 2,720  710
+t1     far taps from 10 ps; an early tap without a mid buffer       48.4    304.2      -7.6 (-31.6) 2,835  1,269
+       takes a series buffer before any size change
+t2     t1, balanced at TT (TT loaded in the tree stage)             54.2    298.5      -3.5 (-21.5) 2,898  1,644
+t3     t2, two passes over the far taps, and a new mid buffer that  39.0    299.1      -3.5 (-21.5) 2,753  2,141
+       lands early takes a series buffer before it is judged
+=====  ===========================================================  ======  =========  ===========  =====  ======
+
+t1 brought the configuration taps to within 2 ps of the mean (series buffer,
+then a mid buffer) and ``u_norm_gate`` to +1.9 ps, but left the lanes late
+at TT: skew 48.4 ps. t2, balanced at TT, put the lanes on the mean (296 to
+300 ps) and the insertion under 300 ps; but one trim changed a shared net
+after another tap had been set, and the configuration gates ended at +24.2
+and -17.9 ps (324 and 283 ps at TT), for 54.2 ps of skew. t3 measures every
+far tap again in a second pass, which brought them to +0.1 and +2.6 ps, and
+gives a mid buffer that lands early a series buffer with it (a ``res_fmt``
+entry tap went from +12.2 to -11.2 ps instead of -30). Its extremes at TT
+are ring stage 2 at 283.2 ps, whose 256 registers spread over 28 ps inside
+the tree builder's own subtree, and the ``u_rsm0`` and ``u_key_norm`` key
+gates at 318 to 322 ps, where no size is left and a mid buffer a level up
+lands 48 ps early. t3 ends the stage with a hold miss of -2.4 ps at FF
+(TNS -11.5 ps, ``u_ws_if`` to ``u_key_norm`` beat registers), which global
+route's hold repair takes.
+
+t3 is kept for the derivative (``flow/l4.mk``); the three-lane product's
+tree keeps release 1.2's settings. Its route and ECO are judged in the
+deciding run.
