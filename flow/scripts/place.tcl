@@ -21,7 +21,9 @@ foreach port $test_ports value $test_values {
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 check_placement -verbose
-optimize_mirroring
+# No optimize_mirroring: its flips follow the session's memory layout. From one database it mirrored
+# 27,014 cells in one folder and 27,015 in another, or at 1 thread (run 22), and every later stage
+# followed the one flip.
 
 # Reports at SS
 estimate_parasitics -placement
