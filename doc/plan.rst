@@ -298,9 +298,24 @@ ring stage 2           62 to 124   23 to 198    centre x 93.1, 63% of the width
 The lanes lie east of the column but for lane 1, which also fills the west
 strip's south half beside TCM and the RSMs, where the three-lane product
 keeps ``trial_caller`` and the strip's buffers. No cell of either ring
-stage stands in a macro pin channel (``make ring-channels``). Lane guides
-were not tried at four lanes; the argmin region of the trials record is the
-only guide tried.
+stage stands in a macro pin channel (``make ring-channels``).
+
+A trial kept the strip for ring stage 1, ``ws_if`` and ``trial_caller``, one
+region over its 260 sites and full height with those units as members (p1,
+release 1.3 trials record, section Lane 1 and the west strip). Lane 1 then
+formed one block south of the middle, but ``trial_caller`` was drawn along
+the strip's 217 um, and its own paths placed at -13.6 ps at SS (TNS -85.7
+ps) against -3.3 ps, with 1.2% more wire and no overflow either way; ring
+stage 2 moved to 0.79 of the width (median), against 0.60 in run 21. The
+derivative keeps the unguided placement. A region of all four lanes east of
+the column stopped the placer (GPL-0301), since the placer keeps every other
+cell out of a region.
+
+From release 1.3 the placement stage legalizes without
+``optimize_mirroring``, for both products: the cells it flipped followed the
+session's memory layout, so that the same global placement mirrored 27,014
+cells in one folder and 27,015 in another (runs 22 to 25's record). The
+flips saved 1.7% of wire length at placement.
 
 Power
 -----
@@ -499,6 +514,23 @@ most one tree cell (a gate's tap or a macro's buffer), and 14,152 registers
 sat on such nets in run 8. Every register on a net with four or more
 tree-cell loads therefore moves to the nearest leaf net of its own clock
 source, whatever its offset from the mean.
+
+At four lanes the taps are balanced at TT, where the plan reads skew and
+insertion (``flow/l4.mk``). Balanced at SS, run 21's gated subtrees, with
+their ICG and deeper buffering, landed later against the ungated tree at TT
+than at SS (``res_fmt``'s entry taps +6.8 to +15.5 ps at SS, +21 to +27 ps
+at TT), and the taps between 10 and 30 ps off kept what the rounds gave
+them: skew 50.8 ps and insertion 304.4 ps at TT. The derivative therefore
+trims every tap more than 10 ps off after the rounds, not only port taps,
+in two passes, since a mid buffer loads its parent net and moves the taps
+already on it; an early tap takes a series buffer before any size step, as a
+weaker tap buffer moved ``key_norm``'s configuration taps earlier; and a new
+mid buffer that lands early takes a series buffer before it is judged. On
+run 21's placement that gave 39.0 ps and 299.1 ps at TT, setup -3.5 ps at SS
+after the stage's repair against -7.7, and 2,753 hold cells against 2,720
+(release 1.3 trials record, section Clock tree at four lanes, trials t1 to
+t3). The tree stage then loads TT beside SS and FF. The three-lane product's
+taps stay balanced at SS with release 1.2's thresholds.
 
 The flow's timer removes clock reconvergence pessimism (``sta::set_crpr_enabled
 1``, mode ``same_pin``), as sign-off's does. On a scan link within one leaf

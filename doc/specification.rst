@@ -60,7 +60,10 @@ product             LANES   ``GEOMETRY``  passes      design file               
 ``phe_engine_l4``   4       0x0404        4 a level   ``design_l4.json``           ``signoff/phe_engine_l4.toml``
 ==================  ======  ============  ==========  ===========================  =========================
 
-Both products have the same top module, ports, clocks, modes and memories.
+Both products have the same top module, ports, clocks, modes and memories,
+and their hand-off views the same cell name, ``phe_engine``, as the level
+name is fixed. A top that uses both products renames one of them in all its
+views (integration notes, section The four-lane derivative).
 The four-lane derivative is timed at 833 ps only, and its throughput is at
 most 1,650 cycles a well at four passes a level, with no scaling. At four lanes the RSM word still
 holds four 16-bit signals (W = 16), and each cycle's measured signal, trial
