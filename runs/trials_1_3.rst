@@ -160,3 +160,13 @@ route's hold repair takes.
 t3 is kept for the derivative (``flow/l4.mk``); the three-lane product's
 tree keeps release 1.2's settings. Its route and ECO are judged in the
 deciding run.
+
+On the three-lane product
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Without ``optimize_mirroring`` the three-lane tree reads 47.2 ps of skew and
+290.2 ps of insertion at TT (run 24), against run 18's 41.9 and 292.8 ps.
+Trial t4 ran t3's settings on run 24's placement at 4 threads: 45.3 ps and
+297.7 ps, setup -0.8 ps at SS after the stage's repair against run 24's
+-2.5, and 2,619 hold cells against 2,600. The gain of 1.9 ps does not reach
+40 ps, and the three-lane product keeps release 1.2's tree settings.
