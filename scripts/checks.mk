@@ -51,7 +51,7 @@ vt-test:
 INTEGRATION_VIEWS ?= views/
 VIEWS_FOLDER = $(patsubst %/,%,$(INTEGRATION_VIEWS))
 ifeq ($(patsubst %/,%,$(INTEGRATION_VIEWS)),views)
-INTEGRATION_RUN ?= run 18
+INTEGRATION_RUN ?= run 24
 endif
 
 integration-figures:
