@@ -63,3 +63,38 @@ IR 0.777%, skew 41.9 ps and insertion 292.8 ps at TT.
 
 Run 23 was stopped in its tree stage; its synthesis, floorplan and
 placement had equalled run 21's byte for byte.
+
+Run 24: the three-lane product without mirroring
+------------------------------------------------
+
+Synthesis, floorplan and global placement equal run 18's byte for byte; the
+placement equals the test placements of the new stage above. ``make
+signoff`` gave 29 passed, ``record`` 21 of 21 against run 18 and ``rebuilt``
+failed on the new views; with run 24's views committed, sign-off with
+``--record`` gives ``SIGNOFF PASS``, 29 passed, ``lock`` 3 of 3. 08:13 to
+10:24 UTC beside run 25.
+
+=====================================  =====================  =====================
+figure                                 run 18                 run 24
+=====================================  =====================  =====================
+mirrored cells at placement            27,014                 none
+tree at TT: skew, insertion            41.9, 292.8 ps         47.2, 290.2 ps
+hold cells after the tree              2,821                  2,600
+global route, after repair             -0.8 ps, 454 cells     -3.2 ps, 506 cells
+ECO rounds, nets                       2, 180                 2, 153
+setup at SS, TT, FF                    +15.9, +114.3, +157.8  +17.8, +115.9, +161.1
+hold at SS, FF                         +11.6, +7.7            +11.0, +6.3
+power, cell area                       54.99 mW, 13,027.2     54.78 mW, 13,006.9
+IR drop, port skew, clock-pin slew     0.778%, 32.1, 29.2     0.705%, 33.8, 29.9
+=====================================  =====================  =====================
+
+The worst hold at FF, +6.3 ps, is ``u_key_norm.norm_m[5]`` into ``u_nsm0``'s
+write data, as in run 18 (+7.7 ps), an estimate since the macro has a typical
+view only; it meets the 6 ps target by 0.3 ps. The skew rose by 5.3 ps: the
+tree's leaves follow the flops' pins, which no longer face their nets. The
+derivative's tap balance at TT on run 24's placement gave 45.3 ps (trial t4,
+release 1.3 trials), and the three-lane product keeps release 1.2's tree
+settings; ``clock_skew`` in ``signoff/pending`` gives the figure.
+``measure-cts`` fails on the skew, as the plan's target; the other own
+checks pass. Excerpts are in ``run24_excerpt.txt``, the layout in
+``run24_final.png``.

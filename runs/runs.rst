@@ -7,7 +7,8 @@ standard-cell area. Every run that decided something has a record of its own,
 run 13b's within run 13's and run 15's within run 14's. Releases 1.0, 1.1
 and 1.2, with their release runs 12, 15 and 19, are described in the release
 record. Runs 20 and 21 build the four-lane derivative ``phe_engine_l4`` and
-share run 20's record.
+share run 20's record; runs 22 to 25, release 1.3's closing runs, share run
+22's.
 
 ===  =======  ===========  ========  ======  =========  ========  =========  ==========  =======================================
 run  commit   stage        WNS       TNS     hold       overflow  DRC        cells       area um2 / note
@@ -77,6 +78,15 @@ A    82d3e4b  clock tree   -73.8     -7,968  met SS/FF  not run   not run    -- 
 21   d3f0f1c  clock tree   -7.7      -29.7   met SS/FF  not run   not run    --          2,720 hold cells, skew 50.8, insertion 304.4 ps
 21   d3f0f1c  global rt.   0.0       0       met SS/FF  0         not run    --          721 repair cells
 21   d3f0f1c  ECO, final   +18.8     0       +9.4 FF    0         0 router   110,552     2 rounds, 216 nets, 15,801 um2, 51 SLVT cells, SIGNOFF FAIL: record; at da07b23 SIGNOFF OPEN (record)
+22   97b1dc9  placement    0.0       0       not run    not run   not run    83,917      three lanes, fresh clone in /work: one cell mirrored unlike run 18
+22   97b1dc9  clock tree   -3.8      -49.8   met SS/FF  not run   not run    --          2,830 hold cells, skew 41.9, insertion 292.8 ps
+22   97b1dc9  global rt.   -0.7      -1.5    met SS/FF  0         not run    --          456 repair cells
+22   97b1dc9  ECO, final   +19.4     0       +9.1 FF    0         0 router   91,127      3 rounds, 213 nets, 13,030 um2, SIGNOFF FAIL: rebuilt (record 21 of 21)
+23   a0b0bac  placement    -3.3      -3.3    not run    not run   not run    102,642     phe_engine_l4, equal to run 21; stopped in the tree stage
+24   13faaa8  placement    0.0       0       not run    not run   not run    83,917      three lanes, no optimize_mirroring
+24   13faaa8  clock tree   -2.5      -2.5    met SS     not run   not run    --          2,600 hold cells, skew 47.2, insertion 290.2 ps; FF hold -7.8
+24   13faaa8  global rt.   -3.2      -8.1    met SS/FF  0         not run    --          506 repair cells
+24   13faaa8  ECO, final   +17.8     0       +6.3 FF    0         0 router   90,871      2 rounds, 153 nets, 13,007 um2, 69 SLVT cells, SIGNOFF PASS, recorded
 ===  =======  ===========  ========  ======  =========  ========  =========  ==========  =======================================
 
 Runs 1 and 3 carry the trial caller's recall fault (run 3's record). Their
