@@ -4,16 +4,20 @@ phe_engine integration notes
 The accelerator carries eight ``phe_engine`` instances. This page gives what
 the top level needs to place, connect, clock, reset, test and power them.
 What the ports do is in the interface page, and where the pins lie in the
-implementation plan (section Pins). The three-lane product's figures come from run 18: its final
-database, its sign-off and the hand-off views written from it. The clock arrivals, port timing, chain lengths
-and the figures of the abutment are kept on this page alone. The four-lane
+implementation plan (section Pins). The three-lane product's figures come
+from run 24 (release 1.3): its final database, its sign-off and the hand-off
+views written from it. The clock arrivals, port timing, chain lengths and the
+figures of the abutment are kept on this page alone. The four-lane
 derivative has the same ports and pin sides on a larger outline, and section
 The four-lane derivative gives its own figures and those of a row that mixes
 the two products.
 
-Release 1.2 is the 1,200 MHz grade, with ``core_clk`` timed at 833 ps in
-``func``. Run 18 meets setup and hold at that period in both modes at SS, TT
-and FF (worst setup +15.9 ps at SS). The specification's ``core_clk`` period
+Release 1.2 (run 18) is the 1,200 MHz grade, with ``core_clk`` timed at
+833 ps in ``func``. Release 1.3 keeps that period for the three-lane product
+in run 24, whose placement differs from run 18's only in being legalized
+without ``optimize_mirroring`` (implementation plan, section Placement by
+unit). Run 24 meets setup and hold at 833 ps in both modes at SS, TT and FF
+(worst setup +17.8 ps at SS). The specification's ``core_clk`` period
 of 938 ps is a longest bound, so the same block also serves at 938 ps
 (1,066 MHz). The port budgets are given in picoseconds and do not change with
 the period, so at 938 ps each ``core_clk`` interface has 105 ps more inside
@@ -79,23 +83,22 @@ top D ps from the pin to its capturing register, counted the same way.
 ==========  ======  ==============================  ==================================
 clock       corner  mean arrival at the registers   port register farthest from it
 ==========  ======  ==============================  ==================================
-core_clk    SS      373.7 ps                        341.6 ps
-core_clk    TT      279.5 ps                        253.3 ps
-core_clk    FF      226.0 ps                        203.4 ps
-cfg_clk     SS      118.8 ps                        123.1 ps
-cfg_clk     TT      87.8 ps                         91.6 ps
-cfg_clk     FF      70.1 ps                         73.7 ps
+core_clk    SS      371.0 ps                        337.2 ps
+core_clk    TT      277.5 ps                        249.5 ps
+core_clk    FF      224.4 ps                        200.0 ps
+cfg_clk     SS      118.0 ps                        120.6 ps
+cfg_clk     TT      87.2 ps                         89.5 ps
+cfg_clk     FF      69.5 ps                         71.7 ps
 ==========  ======  ==============================  ==================================
 
-These are sign-off's figures on the extracted final layout of run 18, counted
+These are sign-off's figures on the extracted final layout of run 24, counted
 from the clock pin. The farthest ``core_clk`` port register is
-``u_ws_if.beat_data[0]_reg`` at SS and TT, 32.1 ps before the mean at SS
-(26.2 TT), and ``u_ws_if.skid_data[44]_reg`` at FF, 22.5 ps before the mean.
-Both lie within sign-off's 41.7 ps (5% of the period), and so does every port
-register of both clocks. The farthest ``cfg_clk`` port register is
-``u_ctl_regs.shadow[83]_reg``, 4.3 ps after the mean at SS (3.8 TT, 3.6 FF).
-After run 18's tree stage the ``core_clk`` insertion at TT runs from 276.6 to
-318.5 ps (mean 292.8 ps, skew 41.9 ps).
+``u_ws_if.beat_data[44]_reg`` at every corner, 33.8 ps before the mean at SS
+(28.0 TT, 24.4 FF). It lies within sign-off's 41.7 ps (5% of the period), and
+so does every port register of both clocks. The farthest ``cfg_clk`` port
+register is ``u_ctl_regs.shadow[25]_reg``, 2.6 ps after the mean at SS (2.3
+TT, 2.2 FF). After run 24's tree stage the ``core_clk`` insertion at TT runs
+from 270.0 to 317.2 ps (mean 290.2 ps, skew 47.2 ps, over the plan's 40 ps).
 The top's tree should deliver ``core_clk`` to every engine's pin at
 the same time, and clock the staging buffer's and the DMA's port registers
 with the engines' mean arrival, so that the budgets hold as written.
@@ -109,12 +112,12 @@ target at SS and FF in both modes is at least 6 ps of slack over the 8 ps
 uncertainty: the flow repairs hold with a 12 ps margin after the tree and at
 global route (both modes) and a 10 ps margin in the timing ECO, and the ECO
 accepts a state only at +6 ps hold (``flow/backend.mk``,
-``HANDOFF_HOLD_PS``). Run 17 closes at +7.2 ps at FF and +20.7 ps at SS in
+``HANDOFF_HOLD_PS``). Run 24 closes at +6.3 ps at FF and +11.0 ps at SS in
 both modes, which meets the target. The worst path at FF runs from
-``u_key_norm.norm_m[4]_reg`` into the write data of the macro ``u_nsm0``
-(``wdata_in[52]``), an estimate because the macro has a typical view only.
-The worst at SS runs from the ``scan_in[1]`` pin to the first flip-flop of
-chain 1. Between registers the worst hold is +8.6 ps at FF and +28.3 ps at
+``u_key_norm.norm_m[5]_reg`` into the write data of the macro ``u_nsm0``
+(``wdata_in[53]``), an estimate because the macro has a typical view only.
+The worst at SS runs from the ``scan_in[11]`` pin to the first flip-flop of
+chain 11. Between registers the worst hold is +8.6 ps at FF and +28.6 ps at
 SS. Release 1.1 (run 14) closed at +4.9 ps at SS, on the ``scan_in[7]`` port
 path. The margin covers hold inside the block; across the block's ports the
 top has only the figures below.
@@ -170,7 +173,7 @@ chains   clock      flip-flops  ``scan_out``
 15       cfg_clk    381         inverted
 =======  =========  ==========  =============
 
-That is 14,854 scan flip-flops in run 18; the six synchronizer first stages
+That is 14,854 scan flip-flops in run 24; the six synchronizer first stages
 are not scanned. A full load of the longest chain takes 965 shift cycles,
 9.65 us.
 The eight instances give 128 chains, which the top connects or multiplexes.
@@ -200,14 +203,14 @@ Power
   takes at most 2.0% (14.0 mV) per rail from its M9 pins to its cells, and
   the chip's grid at most 1.0% (7.0 mV) per rail from the bumps to each
   engine's M9 pins.
-- The block drops 0.778% on VDD (5.44 mV) and 0.625% on VSS (4.38 mV) at
-  54.99 mW on the sustained workload at 833 ps and TT, fed over its M9 pins
-  (sign-off's ir check on run 18's final database). Both figures are
+- The block drops 0.705% on VDD (4.94 mV) and 0.564% on VSS (3.95 mV) at
+  54.78 mW on the sustained workload at 833 ps and TT, fed over its M9 pins
+  (sign-off's ir check on run 24's final database). Both figures are
   estimates, because the macros' power rests on their typical views and the
-  1.5 mW a macro. Power and IR drop at 938 ps were not measured for run 18.
+  1.5 mW a macro. Power and IR drop at 938 ps were not measured for run 24.
   They are lower there, since the dynamic power falls with the clock rate.
   Run 6's grid dropped 2.87% (20.1 mV).
-- Each engine draws 79 mA per rail at 54.98 mW and 0.7 V, 0.63 A for the
+- Each engine draws 78 mA per rail at 54.78 mW and 0.7 V, 0.63 A for the
   eight. The block's figure holds every M9 strap at the supply along its
   whole length, so the drop along the M9 straps between the chip's feed
   points counts in the chip's 1.0%: feed all six ``VDD`` straps and all
