@@ -252,22 +252,26 @@ L5     the block's 2.0% share of the 3% IR budget was      low       the lock ke
        not held: a derivative at 2.5% would pass                     job holds the derivative to 2.0%                    2.0% in its run record
 =====  ==================================================  ========  ==================================================  ==================================================  ======
 
-Results (runs 20 and 21, the derivative's first full passes; the run
-record gives both):
+Results (runs 20 and 21, the derivative's first full passes; runs 24 and 25,
+release 1.3's deciding runs, which closed each row; the run records give
+them):
 
-- L1: sign-off ``goals`` passes 6 of 6 on the derivative's bench figures:
-  four passes a level and 1,247 cycles a well (about 1,220 *est.*), against
-  1,799 at three lanes.
+- L1: sign-off ``goals`` passes on the derivative's bench figures in runs 21
+  and 25: four passes a level and 1,247 cycles a well (about 1,220 *est.*),
+  against 1,799 at three lanes.
 - L2: sign-off ``size`` passes on 104,186 synthesized cells, against the
-  ceiling of 150,000 and the plan's 103,500 *est.*
+  ceiling of 150,000 and the plan's 103,500 *est.* (runs 21 and 25).
 - L3: sign-off reads ``period_ns`` 0.833 and ``max_delays_ns`` 0.833 on the
-  derivative, and ``slack`` passes 36 of 36 in both runs (+15.6 and +18.8 ps
-  at SS).
-- L4: the derivative's work changed ``rtl/phe_engine.sv`` (the ``PHE_LANES``
-  define) and two flow files whose new options are empty for the three-lane
-  product, so the three-lane product needs a new recorded sign-off at the
-  release. Its synthesis, floorplan, placement and tree stage, rebuilt on
-  ``d3f0f1c`` at 12 threads, equal run 18's byte for byte; the later stages,
-  the three-lane sign-off and the release run are not run in this part.
-- L5: sign-off ``ir`` reads 0.645% in run 20 and 0.834% in run 21, within
-  the block's 2.0%, at 65.3 and 65.4 mW on the workload.
+  derivative, and ``slack`` passes 36 of 36 in runs 20, 21 and 25 (+15.6,
+  +18.8 and +19.8 ps at SS).
+- L4: the three-lane product did not reproduce run 18 at ``97b1dc9`` (run
+  22): ``record`` passed, 21 of 21, and ``rebuilt`` failed, because
+  ``optimize_mirroring`` flipped one cell more in a clone under another
+  folder. The placement stage dropped it (``13faaa8``), and run 24, a fresh
+  clone at 12 threads where the lock is compared, is the three-lane
+  product's new recorded ``SIGNOFF PASS`` (29 passed) under its unchanged
+  limits. The release run of both products from one clone of the tag is
+  still to come.
+- L5: sign-off ``ir`` reads 0.645% in run 20, 0.834% in run 21 and 0.545%
+  in run 25, within the block's 2.0%, at 65.3, 65.4 and 64.98 mW on
+  the workload.

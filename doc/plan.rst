@@ -529,7 +529,8 @@ mid buffer that lands early takes a series buffer before it is judged. On
 run 21's placement that gave 39.0 ps and 299.1 ps at TT, setup -3.5 ps at SS
 after the stage's repair against -7.7, and 2,753 hold cells against 2,720
 (release 1.3 trials record, section Clock tree at four lanes, trials t1 to
-t3). The tree stage then loads TT beside SS and FF. The three-lane product's
+t3); run 25, on the placement without mirroring, read 40.3 and 296.6 ps.
+The tree stage then loads TT beside SS and FF. The three-lane product's
 taps stay balanced at SS with release 1.2's thresholds.
 
 The flow's timer removes clock reconvergence pessimism (``sta::set_crpr_enabled

@@ -60,6 +60,23 @@ product             LANES   ``GEOMETRY``  passes      design file               
 ``phe_engine_l4``   4       0x0404        4 a level   ``design_l4.json``           ``signoff/phe_engine_l4.toml``
 ==================  ======  ============  ==========  ===========================  =========================
 
+Each product's figures come from its deciding run of release 1.3, both at
+``core_clk`` 833 ps:
+
+===============================  ============================  ============================
+figure                           ``phe_engine`` (run 24)       ``phe_engine_l4`` (run 25)
+===============================  ============================  ============================
+die, W-E by N-S                  135.810 x 202.500 um          147.690 x 220.320 um
+synthesized, placed cells        85,293; 90,871                104,186; 110,055
+scan flip-flops, chains          14,860 registers, 14,854 in   17,878 registers, 17,872 in
+                                 16 chains                     16 chains
+passes a level, cycles a well    6; 1,799                      4; 1,247
+setup at SS, hold at SS and FF   +17.8 ps; +11.0, +6.3 ps      +19.8 ps; +21.8, +2.9 ps
+power at TT, workload            54.78 mW                      64.98 mW
+cell area                        13,006.9 um2                  15,742.6 um2
+static IR drop                   0.705%                        0.545%
+===============================  ============================  ============================
+
 Both products have the same top module, ports, clocks, modes and memories,
 and their hand-off views the same cell name, ``phe_engine``, as the level
 name is fixed. A top that uses both products renames one of them in all its

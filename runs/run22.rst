@@ -98,3 +98,56 @@ settings; ``clock_skew`` in ``signoff/pending`` gives the figure.
 ``measure-cts`` fails on the skew, as the plan's target; the other own
 checks pass. Excerpts are in ``run24_excerpt.txt``, the layout in
 ``run24_final.png``.
+
+Run 25: the derivative's deciding run
+-------------------------------------
+
+Synthesis, floorplan and global placement equal run 21's byte for byte.
+The placement, without mirroring, reads -4.1 ps at SS against run 21's
+-3.3 ps. The tree balances the gate taps at TT with trial t3's settings
+(``flow/l4.mk``). Sign-off with ``--record`` on run 25's views gives
+``SIGNOFF PASS``, 29 passed, ``lock`` 3 of 3 and ``rebuilt`` 6 of 6. 08:13
+to 12:11 UTC beside run 24; the ECO took 6,789 s of it. The sign-off ran
+beside the last own checks, after the views step.
+
+=====================================  =====================  =====================
+figure                                 run 21                 run 25
+=====================================  =====================  =====================
+placement, setup at SS                 -3.3 ps                -4.1 ps
+tree at TT: skew, insertion            50.8, 304.4 ps         40.3, 296.6 ps
+tree stage: setup after repair, hold   -7.7 ps, 2,720         -1.8 ps, 2,465
+cells
+global route, after repair             0.0 ps, 721 cells      -4.1 ps, 547 cells
+ECO rounds kept, nets                  round 2 of 2, 216      round 2 of 4, 197
+setup at SS, TT, FF                    +18.8, +121.6, +157.8  +19.8, +120.3, +158.7
+hold at SS, FF                         +26.0, +9.4            +21.8, +2.9
+power, cell area                       65.43 mW, 15,800.9     64.98 mW, 15,742.6
+IR drop, port skew, clock-pin slew     0.834%, 36.0, 33.2     0.545%, 31.2, 31.8
+placed cells, SLVT cells               110,552, 51            110,055, 47
+=====================================  =====================  =====================
+
+The hold target of +6 ps is missed at FF. Sign-off's worst hold is +2.9 ps
+in both modes, on ``u_key_norm.info_well[1]`` into ``u_nsm0``'s write mask
+(``wmask_in[47]``), an estimate since the macro has a typical view only. The
+ECO found no round at +6 ps: by its own reading the worst hold was -0.3,
++2.3, +1.5 and +2.8 ps after rounds 1 to 4, on ``scan_en`` paths into the
+lanes, whose budgets move with each round's reference register; it kept
+round 2, the best setup among the rounds under +6 ps. In run 21 the same
+stage closed at +9.4 ps in two rounds. The next step is a hold ECO on the
+routed database aimed at the macro pin, then a new record
+(``phe_engine_l4/hold_handoff``).
+
+The skew of 40.3 ps misses the plan's 40 ps by 0.3 ps; t3 read 39.0 ps on
+run 21's mirrored placement. The earliest registers are ring stage 1's
+(275.7 ps, its gate's registers 11.5 ps before the mean on average) and the
+latest lane 2's south-east leaf (316.0 ps). ``measure-cts`` and
+``measure-final`` fail on it, as the plan's target; the other own checks
+pass. Mutants: 90.0%, control 95.0%. Excerpts are in
+``run25_excerpt.txt``, the layout in ``run25_final.png``.
+
+Not run
+-------
+
+- The release run of both products from one clone of the tagged commit.
+- Any repeat of the stages after the tree in another folder: only the
+  placement and tree stages were shown to give one result in both.

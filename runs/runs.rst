@@ -87,6 +87,10 @@ A    82d3e4b  clock tree   -73.8     -7,968  met SS/FF  not run   not run    -- 
 24   13faaa8  clock tree   -2.5      -2.5    met SS     not run   not run    --          2,600 hold cells, skew 47.2, insertion 290.2 ps; FF hold -7.8
 24   13faaa8  global rt.   -3.2      -8.1    met SS/FF  0         not run    --          506 repair cells
 24   13faaa8  ECO, final   +17.8     0       +6.3 FF    0         0 router   90,871      2 rounds, 153 nets, 13,007 um2, 69 SLVT cells, SIGNOFF PASS, recorded
+25   13faaa8  placement    -4.1      -4.1    not run    not run   not run    102,642     phe_engine_l4, no optimize_mirroring
+25   13faaa8  clock tree   -1.8      -7.1    met SS/FF  not run   not run    --          2,465 hold cells, skew 40.3, insertion 296.6 ps (taps at TT)
+25   13faaa8  global rt.   -4.1      -14.0   met SS/FF  0         not run    --          547 repair cells
+25   13faaa8  ECO, final   +19.8     0       +2.9 FF    0         0 router   110,055     round 2 of 4 kept, 197 nets, 15,743 um2, 47 SLVT cells, SIGNOFF PASS, recorded
 ===  =======  ===========  ========  ======  =========  ========  =========  ==========  =======================================
 
 Runs 1 and 3 carry the trial caller's recall fault (run 3's record). Their

@@ -18,3 +18,21 @@ phe_engine,setup_slack_ns,0.017832
 phe_engine,synth_cells,85293
 phe_engine,timed_endpoints,61332
 phe_engine,wire_length_um,445244
+phe_engine_l4,bench_cycles,51088
+phe_engine_l4,bench_cycles_per_well,1247
+phe_engine_l4,bench_loop_latency_cycles,8
+phe_engine_l4,bench_passes_per_level,4
+phe_engine_l4,bench_ring_latency_cycles,2
+phe_engine_l4,cell_area_um2,15742.6
+phe_engine_l4,core_area_um2,31552.7
+phe_engine_l4,die_area_um2,32539.1
+phe_engine_l4,excepted_endpoints,1322
+phe_engine_l4,exceptions,11
+phe_engine_l4,hold_slack_ns,0.002897
+phe_engine_l4,max_delays_ns,0.833
+phe_engine_l4,period_ns,0.833
+phe_engine_l4,power_mw,64.9782
+phe_engine_l4,setup_slack_ns,0.019759
+phe_engine_l4,synth_cells,104186
+phe_engine_l4,timed_endpoints,73454
+phe_engine_l4,wire_length_um,547022

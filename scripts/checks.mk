@@ -64,7 +64,7 @@ integration-figures:
 INTEGRATION_VIEWS_L4 ?= views_l4/
 VIEWS_FOLDER_L4 = $(patsubst %/,%,$(INTEGRATION_VIEWS_L4))
 ifeq ($(VIEWS_FOLDER_L4),views_l4)
-INTEGRATION_RUN_L4 ?= run 21
+INTEGRATION_RUN_L4 ?= run 25
 endif
 
 integration-figures-l4:

@@ -29,15 +29,19 @@ Release 1.1 (`82d3e4b`, tag `v1.1`, 938 ps) and release 1.0 (`169ab7c`, tag
 `v1.0`) stay signed off and buildable, each with its own bench; they were
 not run again for 1.2.
 
-**The four-lane derivative `phe_engine_l4` is not signed off.** It is the
-same RTL at `LANES` = 4, built by `make ... LANES=4` into `build/l4/` and
-judged by `signoff/phe_engine_l4.toml` under its own locked limits (833 ps,
-four passes a level, at most 1,650 cycles a well). Its RTL freeze is release
-1.2's RTL (`4be1c44`), its outline is fixed at 2,685 sites by 806 rows
-(die 32,539.1 um2), and its first full passes are runs 20 and 21; the table
-below and the section Open give their state. See the section The three-lane
-product after 1.2 for what the derivative's work changed in files that the
-three-lane build reads.
+**Release 1.3 is in progress: the four-lane derivative `phe_engine_l4` and
+the three-lane product, both at 833 ps.** Each has a recorded deciding run
+from a fresh clone beside the project's checkout, where sign-off compares
+the lock, and gives `SIGNOFF PASS` with 29 passed: run 25 for the
+derivative (8 threads) and run 24 for the three-lane product (12 threads),
+both of `13faaa8`, the commit that dropped
+`optimize_mirroring` from the placement stage (section The three-lane
+product in 1.3). Release 1.3's release run, one fresh clone of the tagged
+commit building both products, has not been run; tag `v1.3` is not set.
+The derivative is the same RTL at `LANES` = 4, built by `make ... LANES=4`
+into `build/l4/` and judged by `signoff/phe_engine_l4.toml` under its own
+locked limits (833 ps, four passes a level, at most 1,650 cycles a well, a
+die of at most 32,540 um2).
 
 ## Targets and results
 
@@ -74,51 +78,72 @@ workload.
 
 ## The four-lane derivative
 
-Runs 20 and 21 are the derivative's first full passes, each a fresh clone
-at 8 threads through `make signoff LANES=4`: run 20 of `48474ae` with
-release 1.2's placer command, run 21 of `d3f0f1c` with seven timing-driven
-reweights of the global placer, which placed the derivative at -3.3 ps where
-the base placed it at -57.0 (release 1.3 trials record). Both are recorded in
-`runs/run20.rst`. Targets are the derivative's job's, not the statement of
-work's, except where the limit column says locked.
+Run 25 is the derivative's deciding run: a fresh clone of `13faaa8` at 8
+threads, the steps of `make signoff LANES=4`, then sign-off with `--record`
+on its own views (`views_l4/`). Against run 21, the first full pass, it
+balances the clock gates' taps at TT (release 1.3 trials record, section
+Clock tree at four lanes) and places without `optimize_mirroring`; its
+synthesis, floorplan and global placement equal run 21's byte for byte. Runs 20 and 21 are
+recorded in `runs/run20.rst`, runs 22 to 25 in `runs/run22.rst`. Targets are
+the derivative's job's, not the statement of work's, except where the limit
+column says locked.
 
-| figure | limit or target | 1.2 (run 18, three lanes) | run 20 | run 21 |
+| figure | limit or target | 1.2 (run 18, three lanes) | run 21 | run 25 (deciding) |
 |---|---|---|---|---|
 | core_clk, crossing bound | 833 ps (locked) | 833 ps | 833 ps | 833 ps |
-| placed setup at SS | at least -41.7 ps | 0.0 ps | -57.0 ps (missed) | -3.3 ps |
-| setup at SS, TT, FF (sign-off) | met | +15.9, +114.3, +157.8 ps | +15.6, +111.4, +152.8 ps | +18.8, +121.6, +157.8 ps |
-| hold at SS and FF, both modes | at least +6 ps | +11.6, +7.7 ps | +24.6, +8.6 ps | +26.0, +9.4 ps |
+| placed setup at SS | at least -41.7 ps | 0.0 ps | -3.3 ps | -4.1 ps |
+| setup at SS, TT, FF (sign-off) | met | +15.9, +114.3, +157.8 ps | +18.8, +121.6, +157.8 ps | +19.8, +120.3, +158.7 ps |
+| hold at SS and FF, both modes | at least +6 ps | +11.6, +7.7 ps | +26.0, +9.4 ps | +21.8, +2.9 ps (missed at FF) |
 | passes a level, cycles a well | 4 (locked), at most 1,650 (locked) | 6, 1,799 | 4, 1,247 | 4, 1,247 |
-| loop, ring latency; stage balance | at most 8, exactly 2; 100 ps | 8, 2; 61 ps | 8, 2; 64 ps final | 8, 2; 85 ps placed, 86 after the tree, 40 final |
+| loop, ring latency; stage balance | at most 8, exactly 2; 100 ps | 8, 2; 61 ps | 8, 2; 40 ps final | 8, 2; 84 ps placed, 40 after the tree, 40 final |
 | synthesized cells | about 103,500; sign-off at most 150,000 | 85,293 | 104,186 | 104,186 |
 | scan flip-flops | at most 18,500 | 14,854 | 17,872 | 17,872 |
-| cell area | at most 16,800 um2 | 13,027.2 um2 | 15,824.0 um2 | 15,800.9 um2 |
-| power at TT, workload | at most 70.0 mW | 54.99 mW | 65.25 mW | 65.43 mW (logic 55.60, macros 9.83) |
-| SLVT share, hold cells in SLVT | at most 35%, none | 0.05%, none | 0.13%, none of 3,532 | 0.05% (51 cells), none of 3,508 |
+| cell area | at most 16,800 um2 | 13,027.2 um2 | 15,800.9 um2 | 15,742.6 um2 |
+| power at TT, workload | at most 70.0 mW | 54.99 mW | 65.43 mW (logic 55.60, macros 9.83) | 64.98 mW (logic 55.15, macros 9.83) |
+| SLVT share, hold cells in SLVT | at most 35%, none | 0.05%, none | 0.05% (51 cells), none of 3,508 | 0.04% (47 cells), none of 3,053 |
 | clone loads | at most 24 | 19 | 19 | 19 |
-| static IR drop | within 2.0% (lock 3%) | 0.778% | 0.645% | 0.834% |
-| clock skew, insertion at TT (plan) | 40 ps, 300 ps | 41.9, 292.8 ps | 54.9, 300.7 ps (missed) | 50.8, 304.4 ps (missed) |
-| clock-pin slew at TT | at most 60 ps | 29.2 ps | 60.4 ps (missed) | 33.2 ps |
-| die | the 54% outline of the freeze | 27,501.5 um2 | 32,539.1 um2 | 32,539.1 um2 |
-| sign-off | `SIGNOFF PASS` at closure | `SIGNOFF PASS` | `SIGNOFF FAIL`, 26 passed | `SIGNOFF OPEN`, 28 passed, open: `record` (at `da07b23`) |
+| static IR drop | within 2.0% (lock 3%) | 0.778% | 0.834% | 0.545% |
+| clock skew, insertion at TT (plan) | 40 ps, 300 ps | 41.9, 292.8 ps | 50.8, 304.4 ps (missed) | 40.3 ps (missed), 296.6 ps |
+| clock-pin slew at TT | at most 60 ps | 29.2 ps | 33.2 ps | 31.8 ps |
+| die | at most 32,540 um2 (locked) | 27,501.5 um2 | 32,539.1 um2 | 32,539.1 um2 |
+| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF OPEN` (`record`) | `SIGNOFF PASS`, 29 passed, lock compared |
 
 The plan's Size and Outline sections give the derivative's cells by unit and
-its outline; the review's release 1.3 rows (L1 to L5) name the check or run
-that covers each fault found in the plan.
+its outline; the review's release 1.3 rows (L1 to L5) name the run that
+closed each fault found in the plan.
 
-## The three-lane product after 1.2
+## The three-lane product in 1.3
 
-Release 1.2's figures stand, but the three-lane product needs a new recorded
-sign-off at release 1.3 (design review, L4), since the derivative's work
-changed files that its build reads: `rtl/phe_engine.sv` (the `PHE_LANES`
-define that sets `LANES`, 3 when unset), `flow/flow.mk` and
-`flow/scripts/global_place.tcl` (the placer options `GPL_ARGS` and
-`UNIT_GUIDES`, empty for the three-lane product), the Makefile and the
-project's own checks. On `d3f0f1c` the three-lane synthesis, floorplan,
-global placement, placement and tree stage equal run 18's byte for byte
-(`cmp` of `1_synth.v`, `2_floorplan.odb`, `3_1_place_gp.odb`,
-`3_place.odb` and `4_cts.odb`, at 12 threads); the stages after the tree
-were not rerun, and the three-lane sign-off was not run again.
+The derivative's work changed files that the three-lane build reads
+(`rtl/phe_engine.sv`, `flow/flow.mk`, `flow/backend.mk` and the tree and
+placer scripts, each with options that keep the three-lane settings), so
+review L4 asks for its sign-off again at the release.
+
+- **Run 22** (`97b1dc9`, 12 threads, fresh clone beside the checkout):
+  `make signoff` gave `record` 21 of 21 against run 18, and `rebuilt`
+  failed. Its placement differed from run 18's by one cell that
+  `optimize_mirroring` flipped, since that command's flips follow the
+  session's memory layout (the working folder, the thread count). The
+  placement stage now legalizes without it.
+- **Run 24** (`13faaa8`, 12 threads, fresh clone beside the checkout) is the
+  three-lane product's new deciding run. `make signoff` gave 29 passed,
+  `record` 21 of 21 against run 18 and `rebuilt` failed on the new
+  placement's views; with its views committed, sign-off with `--record`
+  gives `SIGNOFF PASS`, 29 passed. Its figures replace run 18's.
+
+| figure | limit or target | 1.2 (run 18) | 1.3 (run 24) |
+|---|---|---|---|
+| setup at SS, TT, FF | met | +15.9, +114.3, +157.8 ps | +17.8, +115.9, +161.1 ps |
+| hold at SS and FF, both modes | at least +6 ps | +11.6, +7.7 ps | +11.0, +6.3 ps |
+| loop stage balance | within 100 ps | 62 placed, 62 after the tree, 61 final | 62, 61, 83 ps |
+| clock skew, insertion at TT (plan) | 40 ps, 300 ps | 41.9 (missed), 292.8 ps | 47.2 (missed), 290.2 ps |
+| port skew SS, clock-pin slew TT | 41.7 ps, 60 ps | 32.1, 29.2 ps | 33.8, 29.9 ps |
+| SLVT share, hold cells in SLVT | at most 35%, none | 0.05%, none of 3,344 | 0.08% (69 cells), none of 3,154 |
+| cell area | at most 13,900 um2 | 13,027.2 um2 | 13,006.9 um2 |
+| power at TT, workload | at most 62.0 mW | 54.99 mW | 54.78 mW (logic 45.16, macros 9.62) |
+| static IR drop | block 2.0% | 0.778% | 0.705% |
+| placed cells, final | | 91,099 | 90,871 |
+| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 passed | `SIGNOFF PASS`, 29 passed, lock compared |
 
 ## Building a release
 
@@ -137,9 +162,12 @@ detailed route and repair give other results at another count.
 | 1.1 | `v1.1`, `82d3e4b` | 938 ps | about 2 h 15 min |
 | 1.0 | `v1.0`, `169ab7c` | 938 ps | about 3 h |
 
-The four-lane derivative builds from main with `NUM_THREADS=8 make signoff
-LANES=4` (run 21: 8,565 s at 8 threads beside another 8-thread run), then
-`signoff run signoff/phe_engine_l4.toml`; it has no release yet.
+Release 1.3 is to build both products from one clone of its tag:
+`NUM_THREADS=12 make signoff` and `NUM_THREADS=8 make signoff LANES=4`, then
+`signoff run signoff/phe_engine.toml --release` and `signoff run
+signoff/phe_engine_l4.toml --release`. Run 24 took 2 h 11 min for the
+three-lane product, two sign-off runs included, and run 25 3 h 58 min for
+the derivative, whose ECO ran four rounds, side by side on 15 cores.
 
 ## Build and test
 
@@ -155,9 +183,9 @@ five core_clk periods (`tests/bench/reset_periods.sh`), the derivative's
 `signoff run signoff/phe_engine_l4.toml --only lock,design,bench`, and the
 control and core unit benches at four lanes; then `signoff run --early` and
 the floorplan and scan targets. The flow takes 6 threads and the sign-off
-checks 8 (`CI_FLOW_THREADS`, `CI_SIGNOFF_CORES`). A fresh clone of `13a8c03`
-with an empty HOME passed in 858 s (`12 passed, 0 failed`, reset run 40 of
-40); the later commits change documents only. Placed timing, slew, clone loads and the SLVT share are
+checks 8 (`CI_FLOW_THREADS`, `CI_SIGNOFF_CORES`). A fresh clone of `c643098`
+with an empty HOME passed in 1,055 s (`12 passed, 0 failed`) beside run 25;
+the later commits change documents, views and run records only. Placed timing, slew, clone loads and the SLVT share are
 judged by `make signoff` alone.
 
 CI leaves out the derivative's coverage and mutants, its flow through
@@ -196,9 +224,9 @@ the whole sign-off. A stage reruns when the content of its inputs changes.
 - the RTL, the reference model, the bench and the flow
 
 The derivative's hand-off is built the same way in `build/l4/flow/`, and
-`views_l4/` holds run 21's copies, which its `rebuilt` check compares.
+`views_l4/` holds run 25's copies, which its `rebuilt` check compares.
 
-`views/` holds run 18's abstract, Liberty models and SDC, which sign-off's
+`views/` holds run 24's abstract, Liberty models and SDC, which sign-off's
 `rebuilt` check compares with the ones just built, and the hand-off views'
 notes say what they leave out. The integration notes
 tell the top level how to place, clock, reset, test and power eight instances.
@@ -219,23 +247,36 @@ tell the top level how to place, clock, reset, test and power eight instances.
 
 ## Open
 
-The four-lane derivative, run 21 (`signoff/pending` rows under
-`phe_engine_l4`, run record `runs/run20.rst`):
+Release 1.3 (runs 24 and 25, `signoff/pending`, run record `runs/run22.rst`):
 
-- Not signed off: sign-off gives `SIGNOFF OPEN` with `record` open, since
-  no run of the derivative is recorded (`phe_engine_l4:record`); runs 20 and 21 are first passes, and
-  release 1.3's closing run is to be recorded with `--record`. The
-  derivative's die is not yet a locked goal.
-- Clock skew 50.8 ps and insertion 304.4 ps at TT against the plan's 40 and
-  300 ps (`phe_engine_l4/clock_tree`): the earliest registers sit behind
-  `key_norm`'s bank configuration gates (276.3 ps), the latest behind its
-  `u_norm_gate` (327.1 ps), whose tap the gate balance leaves 25.3 ps late
-  at SS. No tree trial has been run on the derivative.
-- Lane 1 also fills the west strip's south half beside TCM and the RSMs;
-  lane guides were not tried at four lanes (implementation plan, section
-  Placement by unit).
-- The three-lane product needs a new recorded sign-off at the release (see
-  The three-lane product after 1.2).
+- The release run has not been run: one fresh clone of the tagged commit
+  with an empty `build/`, `make signoff` for each product at its recorded
+  thread count, then `signoff run --release` for each. Tag `v1.3` is not
+  set.
+- The derivative's hold at FF is +2.9 ps against the job's +6 ps
+  (`phe_engine_l4/hold_handoff`), on `u_key_norm.info_well[1]` into
+  `u_nsm0`'s write mask (`wmask_in[47]`), an estimate since the macro has a typical view
+  only. Run 25's ECO ran its four rounds without a state at +6 ps (its own
+  worst hold, on `scan_en` paths, read 2.3 ps) and kept round 2. Sign-off's
+  hold between registers and at SS meets the target (+21.8 ps at SS).
+- The derivative's clock skew is 40.3 ps at TT against the plan's 40 ps
+  (`phe_engine_l4/clock_tree`; insertion 296.6 ps meets 300), after three
+  tree trials on run 21's placement (48.4, 54.2 and 39.0 ps). Without
+  `optimize_mirroring` the earliest registers are ring stage 1's and the
+  latest lane 2's south-east leaf.
+- The three-lane skew is 47.2 ps at TT (`clock_skew`; insertion 290.2 ps),
+  up from run 18's 41.9 ps once the placement dropped mirroring; the
+  derivative's balance on it gave 45.3 ps (trial t4) and is not taken.
+- The three-lane hold at FF is +6.3 ps, 0.3 ps over the target, on the
+  `u_nsm0` write data, whose macro has a typical view only.
+- Lane 1 still fills part of the west strip; the one trial that kept the
+  strip for ring stage 1, `ws_if` and `trial_caller` (p1) placed 10.3 ps
+  worse and was not kept.
+- Only the placement stage was tested for a result that follows the working
+  folder; the stages after the tree were not, other than by the runs' own
+  repeats.
+- Both products' views name the cell `phe_engine`; a top that uses both
+  renames one (integration notes).
 - CI runs the derivative's lock, design and bench only; `make ci LANES=4`
   runs the rest of its landing test.
 
