@@ -272,18 +272,22 @@ Release 1.3 (runs 24 and 25, `signoff/pending`, run record `runs/run22.rst`):
 - Lane 1 still fills part of the west strip; the one trial that kept the
   strip for ring stage 1, `ws_if` and `trial_caller` (p1) placed 10.3 ps
   worse and was not kept.
-- Only the placement stage was tested for a result that follows the working
-  folder; the stages after the tree were not, other than by the runs' own
-  repeats.
+- Only the placement and tree stages were tested for a result that follows
+  the working folder; the later stages were not.
 - Both products' views name the cell `phe_engine`; a top that uses both
   renames one (integration notes).
 - CI runs the derivative's lock, design and bench only; `make ci LANES=4`
   runs the rest of its landing test.
 
-Release 1.2, run 18 (`signoff/pending`, run records in `runs/`):
+Closed in 1.3: the derivative's recorded sign-off (run 25) and its tree
+insertion (296.6 ps at TT), the three-lane product's new recorded sign-off
+after the derivative's changes (run 24, review L4), and the placement that
+followed the working folder.
 
-- Clock skew is 41.9 ps at TT against the plan's 40 ps (`clock_skew`),
-  after three tree trials (44.0, 41.9 and 45.4 ps).
+Release 1.2, run 18 (run records in `runs/`):
+
+- Clock skew was 41.9 ps at TT against the plan's 40 ps, after three tree
+  trials (44.0, 41.9 and 45.4 ps).
 - The flow reads port hold paths up to 0.7 ps above sign-off (run 18's
   `scan_in[4]`: 12.3 ps in the ECO, 11.6 ps at sign-off), within the ECO's
   10 ps hold margin.
