@@ -228,19 +228,18 @@ The four-lane derivative
 ``phe_engine_l4`` (release 1.3) is the same top module at ``LANES`` = 4, with
 the same ports, clocks, modes, memories and pin sides as the three-lane
 product on a larger outline (implementation plan, section Outline). Its
-figures come from run 21, which is not signed off: its sign-off passes 28
-checks and leaves ``record`` open, since the derivative has no recorded run.
-Run 21 is not the derivative's deciding run, and its figures stand here until
-that run replaces them.
+figures come from run 25, its deciding run (commit ``13faaa8``, a fresh clone
+built at 8 threads). Run 25 is signed off. Its sign-off gives ``SIGNOFF PASS``
+with 29 checks passed and the lock compared, and the run is recorded.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
 
-Both columns are read from the abstracts, ``views_l4/`` (run 21) and
-``views/`` (run 18).
+Both columns are read from the abstracts, ``views_l4/`` (run 25) and
+``views/`` (run 24).
 
 ==============================  ===========================================  ===========================================
-abstract                        four-lane, run 21                            three-lane, run 18
+abstract                        four-lane, run 25                            three-lane, run 24
 ==============================  ===========================================  ===========================================
 die, W-E by N-S                 147.690 x 220.320 um                         135.810 x 202.500 um
 west edge, M4                   257 ``ring_in_``, 132 ``ws_``                the same
@@ -276,23 +275,30 @@ clock arrival at the block's registers, as the three-lane product's do.
 ==========  ======  ==============================  ==================================
 clock       corner  mean arrival at the registers   port register farthest from it
 ==========  ======  ==============================  ==================================
-core_clk    SS      382.6 ps                        346.7 ps
-core_clk    TT      286.9 ps                        319.5 ps
-core_clk    FF      232.6 ps                        265.0 ps
-cfg_clk     SS      120.1 ps                        124.7 ps
-cfg_clk     TT      88.9 ps                         92.8 ps
-cfg_clk     FF      71.2 ps                         74.8 ps
+core_clk    SS      376.9 ps                        345.6 ps
+core_clk    TT      283.1 ps                        254.5 ps
+core_clk    FF      229.6 ps                        203.4 ps
+cfg_clk     SS      127.9 ps                        124.5 ps
+cfg_clk     TT      94.5 ps                         91.6 ps
+cfg_clk     FF      75.4 ps                         72.5 ps
 ==========  ======  ==============================  ==================================
 
-These are the figures of run 21's sign-off on its extracted final layout,
+These are the figures of run 25's sign-off on its extracted final layout,
 counted from the clock pin. The farthest ``core_clk`` port register is
-``u_key_norm.bank_cfg[18]_reg`` at SS, 36.0 ps before the mean, and
-``u_ring.stage1_data[213]_reg`` at TT and FF, 32.6 and 32.4 ps after it. Both
-lie within sign-off's 41.7 ps, and so does every port register of both
-clocks. The farthest ``cfg_clk`` port register is
-``u_ctl_regs.shadow[123]_reg``, 4.7 ps after the mean at SS (3.9 TT, 3.6 FF).
-After run 21's tree stage the ``core_clk`` insertion at TT runs from 276.3 to
-327.1 ps (mean 304.4 ps, skew 50.8 ps), over the plan's 300 and 40 ps.
+``u_ring.stage1_data[85]_reg`` at every corner, 31.2 ps before the mean at SS
+(28.6 TT, 26.1 FF). That lies within sign-off's 41.7 ps, and so does every
+port register of both clocks. The farthest ``cfg_clk`` port register is
+``u_ctl_regs.shadow[179]_reg`` at SS, 3.5 ps before the mean, and
+``u_ctl_regs.shadow[14]_reg`` at TT and FF, 2.9 ps before it at both. After
+run 25's tree stage the ``core_clk`` insertion at TT runs from 275.7 to
+316.0 ps (mean 296.6 ps, skew 40.3 ps). The mean meets the plan's 300 ps, and
+the skew is 0.3 ps over its 40 ps.
+
+The worst hold at FF is +2.9 ps in both modes, from
+``u_key_norm.info_well[1]_reg`` into the write mask of the macro ``u_nsm0``
+(``wmask_in[47]``), an estimate because the macro has a typical view only, and
+it lies under the +6 ps hand-off target (``HANDOFF_HOLD_PS``), so the top must
+leave that margin.
 
 .. include:: integration_figures_l4.rst
    :start-after: .. port-figures
@@ -302,7 +308,7 @@ Scan chains
 ~~~~~~~~~~~
 
 The scan ports are those of the three-lane product, and so are the modes and
-the inversion of each chain. The chain lengths are run 21's, from its flow's
+the inversion of each chain. The chain lengths are run 25's, from its flow's
 ``build/l4/flow/reports/scan_chains.txt``, since the views do not carry them.
 
 =======  =========  ===========  =============
@@ -319,7 +325,7 @@ scanned. A full load of the longest chain takes 1,167 shift cycles, 11.67 us.
 Hand-off views
 ~~~~~~~~~~~~~~
 
-``views_l4/`` holds run 21's hand-off views, written as the three-lane ones
+``views_l4/`` holds run 25's hand-off views, written as the three-lane ones
 are (hand-off views' notes). ``make views LANES=4`` writes them into
 ``build/l4/flow/views/`` together with the netlist and SPEF.
 
@@ -343,9 +349,9 @@ rename one of them in every view before it reads the two together.
 Supply and IR drop
 ~~~~~~~~~~~~~~~~~~
 
-The block drops 0.622% on ``VDD`` (4.35 mV) and 0.834% on ``VSS`` (5.84 mV)
-at 65.43 mW on the sustained workload at 833 ps and TT, fed over its M9 pins
-(run 21's sign-off ir check), within the block's 2.0% share. Both are
+The block drops 0.545% on ``VDD`` (3.81 mV) and 0.538% on ``VSS`` (3.77 mV)
+at 64.98 mW on the sustained workload at 833 ps and TT, fed over its M9 pins
+(run 25's sign-off ir check), within the block's 2.0% share. Both are
 estimates, for the reasons given in section Power. Each engine draws 93 mA
 per rail at 0.7 V, and the chip's grid should feed all seven ``VDD`` and all
 seven ``VSS`` straps.
