@@ -253,8 +253,8 @@ L5     the block's 2.0% share of the 3% IR budget was      low       the lock ke
 =====  ==================================================  ========  ==================================================  ==================================================  ======
 
 Results (runs 20 and 21, the derivative's first full passes; runs 24 and 25,
-release 1.3's deciding runs, which closed each row; the run records give
-them):
+release 1.3's deciding runs, which closed each row, and run 26, its release
+run; the run records give them):
 
 - L1: sign-off ``goals`` passes on the derivative's bench figures in runs 21
   and 25: four passes a level and 1,247 cycles a well (about 1,220 *est.*),
@@ -270,8 +270,9 @@ them):
   folder. The placement stage dropped it (``13faaa8``), and run 24, a fresh
   clone at 12 threads where the lock is compared, is the three-lane
   product's new recorded ``SIGNOFF PASS`` (29 passed) under its unchanged
-  limits. The release run of both products from one clone of the tag is
-  still to come.
+  limits. Run 26, the release run of both products from one clone of
+  ``v1.3``, passes ``record`` and ``rebuilt`` on each, with its views equal
+  to the committed ones byte for byte.
 - L5: sign-off ``ir`` reads 0.645% in run 20, 0.834% in run 21 and 0.545%
   in run 25, within the block's 2.0%, at 65.3, 65.4 and 64.98 mW on
   the workload.

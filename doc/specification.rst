@@ -61,7 +61,7 @@ product             LANES   ``GEOMETRY``  passes      design file               
 ==================  ======  ============  ==========  ===========================  =========================
 
 Each product's figures come from its deciding run of release 1.3, both at
-``core_clk`` 833 ps:
+``core_clk`` 833 ps; run 26, the release run of ``v1.3``, reproduces both:
 
 ===============================  ============================  ============================
 figure                           ``phe_engine`` (run 24)       ``phe_engine_l4`` (run 25)

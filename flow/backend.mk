@@ -117,6 +117,16 @@ $(RESULTS)/6_final.odb: $(STAMPS)/eco.sum
 	$(call OPENROAD_STAGE,5_3_eco,eco.tcl)
 	@grep -E '^eco:' $(LOGS)/5_3_eco.log
 
+# Hold ECO trial on the final block, written as 6_hold.odb beside it and not part of make signoff
+# (release 1.3 trials, section Hold at FF on the derivative)
+HOLD_ECO_MARGIN_PS ?= 4
+export HOLD_ECO_MARGIN_PS
+.PHONY: hold-eco
+hold-eco: $(RESULTS)/6_final.odb
+	@mkdir -p $(REPORTS) $(LOGS)
+	$(call OPENROAD_STAGE,6_hold_eco,hold_eco.tcl)
+	@grep -E '^hold_eco:' $(LOGS)/6_hold_eco.log | grep -v ' ps, net '
+
 # Final report, GDS and layout picture
 $(STAMPS)/finish.sum: $(RESULTS)/6_final.odb FORCE
 	$(call stage_sum,$(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(SDC_FILE) $(addprefix $(FLOW_SCRIPTS)/,corners.tcl finish.tcl layout_image.py),$(FINISH_SETTINGS))

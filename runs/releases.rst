@@ -4,8 +4,8 @@ phe_engine release record
 A release of ``phe_engine`` is one tagged commit whose release run, a
 ``make signoff`` from a fresh clone with an empty ``build/``, gives ``SIGNOFF
 PASS`` together with ``signoff run --release``. The commit after each tag
-records that run. The run table lists every run, and each run's record
-gives its reports.
+records that run; from 1.3 it builds both products. The run table lists
+every run, and each run's record gives its reports.
 
 Release 1.0
 -----------
@@ -619,3 +619,121 @@ Open at release
   unit bench (section Release 1.1, Open at release).
 - Release 1.0's open items on the CF bias, the cell count over the estimate,
   abutment and the abstract over all layers stay open.
+
+Release 1.3
+-----------
+
+Release 1.3 is ``f365c38`` (tag ``v1.3``), both products at core_clk 833
+ps in ``func``: the three-lane ``phe_engine`` and the four-lane derivative
+``phe_engine_l4``, built from one RTL (block specification, section
+Products). Their figures come from the deciding runs 24 (``phe_engine``, 12
+threads) and 25 (``phe_engine_l4``, 8 threads), fresh clones of ``13faaa8``
+beside the project's checkout, where sign-off compares the lock. Run 26,
+the release run, reproduces both from one fresh clone of ``f365c38``.
+Commits between ``13faaa8`` and ``f365c38`` change documents, views, the
+record and the integration figures, and no flow input. The trials that led
+to the release are in the release 1.3 trials record, and runs 22 to 25 in
+their run record.
+
+Targets against results
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Targets are the release's job's; the locked ones say so.
+
+=============================  ==================  ==============================  ==============================
+figure                         target              ``phe_engine`` (run 24)         ``phe_engine_l4`` (run 25)
+=============================  ==================  ==============================  ==============================
+core_clk, crossing bound       833 ps (locked)     setup +17.8 ps SS, +115.9 TT,   setup +19.8 ps SS, +120.3 TT,
+                                                   +161.1 FF                       +158.7 FF
+hold at SS and FF, both modes  at least +6 ps      +11.0, +6.3 ps                  +21.8, +2.9 ps, missed at FF
+passes a level, cycles a well  4 at four lanes     6; 1,799 (1,199 scaled)         4; 1,247
+                               (locked), at most
+                               1,650 (locked)
+scan flip-flops                15,500; 18,500      14,854                          17,872
+cell area                      13,900; 16,800 um2  13,006.9 um2                    15,742.6 um2
+power at TT, workload          62.0; 70.0 mW       54.78 mW                        64.98 mW
+SLVT, hold cells in SLVT       at most 35%, none   0.08% (69 cells), none          0.04% (47 cells), none
+die                            29,900; 32,540 um2  27,501.5 um2                    32,539.1 um2
+                               (locked)
+static IR drop                 2.0% (lock 3%)      0.705%                          0.545%
+skew, insertion at TT (plan)   40 ps, 300 ps       47.2 ps (missed), 290.2 ps      40.3 ps (missed), 296.6 ps
+loop balance, depth, ring      100 ps, 8, 2        83 ps, 8, 2                     40 ps, 8, 2
+sign-off                       ``SIGNOFF PASS``    ``SIGNOFF PASS``, 29 passed     ``SIGNOFF PASS``, 29 passed
+=============================  ==================  ==============================  ==============================
+
+Release run (run 26)
+~~~~~~~~~~~~~~~~~~~~
+
+Run 26 is the release run: one fresh clone of ``f365c38`` in ``/work/r26``,
+beside the project's checkout, with ``build/`` a link to an empty folder.
+``NUM_THREADS=12 make signoff`` and ``NUM_THREADS=8 make signoff LANES=4``
+ran side by side from 12:59 UTC, each uninterrupted, and each product's
+``signoff run ... --release`` followed its own build.
+
+================================  ==================================================================
+command (run 26, ``f365c38``)     result
+================================  ==================================================================
+``make signoff``                  12 threads, 6,651 s to 14:50 UTC; step runner ``11 passed, 2
+                                  failed``:
+                                  ``measure-cts`` and ``measure-final`` fail the plan's clock skew
+                                  target alone (47.2 ps against 40)
+the same, sign-off step           ``signoff run signoff/phe_engine.toml -j 12``: ``SIGNOFF PASS``,
+                                  30 passed (``lock`` 3 of 3, ``record`` 21 of 21, ``rebuilt`` 6
+                                  of 6), not applicable frozen, antenna, levels and faults
+``--release`` after it            ``signoff run signoff/phe_engine.toml --release``: ``SIGNOFF
+                                  PASS``, 30 passed, release true, 14:50 to 15:04 UTC
+``make signoff LANES=4``          8 threads, 13,669 s to 16:47 UTC; step runner ``11 passed, 2
+                                  failed``: ``measure-cts`` and ``measure-final`` fail the plan's clock skew
+                                  target alone (40.3 ps against 40)
+the same, sign-off step           ``signoff run signoff/phe_engine_l4.toml -j 12``: ``SIGNOFF
+                                  PASS``, 30 passed (``lock`` 3 of 3, ``record`` 20 of 20,
+                                  ``rebuilt`` 6 of 6), not applicable frozen, antenna, levels and
+                                  faults
+``--release`` after it            ``signoff run signoff/phe_engine_l4.toml --release``: ``SIGNOFF
+                                  PASS``, 30 passed, release true, 16:47 to 17:10 UTC
+================================  ==================================================================
+
+Every stage's input hash of each product equals its deciding run's, every
+stage summary equals it but for run times, the final databases are equal
+byte for byte, the GDS files differ only in the dates of their library and
+structure records, and the six views of each product equal the committed
+ones (``views/``, ``views_l4/``) byte for byte. Each sign-off passes 30 checks
+against the 29 of runs 24 and 25, whose ``--record`` wrote ``record``'s
+figures instead of comparing them. Run 26's excerpt holds the
+step runners, stage summaries and sign-off lines.
+
+Closed at release
+~~~~~~~~~~~~~~~~~
+
+- The derivative's recorded ``SIGNOFF PASS`` at 833 ps with the lock
+  compared (run 25), under its own locked limits (design review, L1 to L3
+  and L5).
+- The three-lane product's new recorded ``SIGNOFF PASS`` after the
+  derivative's changes to files its build reads (run 24, review L4), and
+  its reproduction in the release run.
+- The placement that followed the working folder (``optimize_mirroring``,
+  run 22).
+- The derivative's tree insertion, 296.6 ps at TT against 300 (run 21:
+  304.4 ps).
+
+Open at release
+~~~~~~~~~~~~~~~
+
+- The derivative's hold at FF is +2.9 ps against the job's +6 ps
+  (``phe_engine_l4/hold_handoff``), on ``u_key_norm.info_well[1]`` into
+  ``u_nsm0``'s write mask, where repair's hold pass stops with RSZ-0064
+  (release 1.3 trials, section Hold at FF on the derivative).
+- Clock skew misses the plan's 40 ps: 47.2 ps on the three-lane product
+  (``clock_skew``) and 40.3 ps on the derivative
+  (``phe_engine_l4/clock_tree``), after three tree trials.
+- The three-lane hold at FF, +6.3 ps, is 0.3 ps over the target.
+- The flow's guard on hold-critical cells during setup repair selects only
+  failing hold paths, not those under its 20 ps guard (section Hold at FF
+  on the derivative, found after the release commit).
+- Only the placement and tree stages were tested for a result that follows
+  the working folder; run 26 built in a third folder and equalled both
+  deciding runs, which is one more folder, not a test of every stage.
+- Lane 1 still fills part of the west strip (trial p1 not kept).
+- Release 1.2's open items on the incremental ECO, the surviving mutants,
+  the CF bias, the cell count over the estimate, abutment and the abstract
+  over all layers stay open.

@@ -4,8 +4,8 @@ Runs
 The table has one line for each stage that a run reached. WNS and TNS are the
 setup slacks at SS in ps, hold is the worst at SS or FF, and area is the
 standard-cell area. Every run that decided something has a record of its own,
-run 13b's within run 13's and run 15's within run 14's. Releases 1.0, 1.1
-and 1.2, with their release runs 12, 15 and 19, are described in the release
+run 13b's within run 13's and run 15's within run 14's. Releases 1.0 to
+1.3, with their release runs 12, 15, 19 and 26, are described in the release
 record. Runs 20 and 21 build the four-lane derivative ``phe_engine_l4`` and
 share run 20's record; runs 22 to 25, release 1.3's closing runs, share run
 22's.
@@ -91,6 +91,8 @@ A    82d3e4b  clock tree   -73.8     -7,968  met SS/FF  not run   not run    -- 
 25   13faaa8  clock tree   -1.8      -7.1    met SS/FF  not run   not run    --          2,465 hold cells, skew 40.3, insertion 296.6 ps (taps at TT)
 25   13faaa8  global rt.   -4.1      -14.0   met SS/FF  0         not run    --          547 repair cells
 25   13faaa8  ECO, final   +19.8     0       +2.9 FF    0         0 router   110,055     round 2 of 4 kept, 197 nets, 15,743 um2, 47 SLVT cells, SIGNOFF PASS, recorded
+26   f365c38  all, final   +17.8     0       +6.3 FF    0         0 router   90,871      release 1.3 (tag v1.3), phe_engine, fresh clone, equal to run 24, SIGNOFF PASS, --release PASS
+26   f365c38  all, final   +19.8     0       +2.9 FF    0         0 router   110,055     the same clone, phe_engine_l4, equal to run 25, SIGNOFF PASS, --release PASS
 ===  =======  ===========  ========  ======  =========  ========  =========  ==========  =======================================
 
 Runs 1 and 3 carry the trial caller's recall fault (run 3's record). Their

@@ -129,17 +129,17 @@ All trials run the tree stage on run 21's placement at 4 threads; run 21's
 own tree stage ran at 8. Setup is at SS after the stage's repair; hold
 cells are the stage's.
 
-=====  ===========================================================  ======  =========  ===========  =====  ======
-trial  change                                                       skew    insertion  setup        hold   time
-                                                                    TT, ps  TT, ps     SS, ps       cells  s
-=====  ===========================================================  ======  =========  ===========  =====  ======
-base   run 21: balanced at SS, far taps from 30 ps                  50.8    304.4      -7.7 (-29.7) 2,720  710
-t1     far taps from 10 ps; an early tap without a mid buffer       48.4    304.2      -7.6 (-31.6) 2,835  1,269
+=====  ===========================================================  ======  =========  ============  =====  ======
+trial  change                                                       skew    insertion  setup         hold   time
+                                                                    TT, ps  TT, ps     SS, ps        cells  s
+=====  ===========================================================  ======  =========  ============  =====  ======
+base   run 21: balanced at SS, far taps from 30 ps                  50.8    304.4      -7.7 (-29.7)  2,720  710
+t1     far taps from 10 ps; an early tap without a mid buffer       48.4    304.2      -7.6 (-31.6)  2,835  1,269
        takes a series buffer before any size change
-t2     t1, balanced at TT (TT loaded in the tree stage)             54.2    298.5      -3.5 (-21.5) 2,898  1,644
-t3     t2, two passes over the far taps, and a new mid buffer that  39.0    299.1      -3.5 (-21.5) 2,753  2,141
+t2     t1, balanced at TT (TT loaded in the tree stage)             54.2    298.5      -3.5 (-21.5)  2,898  1,644
+t3     t2, two passes over the far taps, and a new mid buffer that  39.0    299.1      -3.5 (-21.5)  2,753  2,141
        lands early takes a series buffer before it is judged
-=====  ===========================================================  ======  =========  ===========  =====  ======
+=====  ===========================================================  ======  =========  ============  =====  ======
 
 t1 brought the configuration taps to within 2 ps of the mean (series buffer,
 then a mid buffer) and ``u_norm_gate`` to +1.9 ps, but left the lanes late
@@ -170,3 +170,78 @@ Trial t4 ran t3's settings on run 24's placement at 4 threads: 45.3 ps and
 297.7 ps, setup -0.8 ps at SS after the stage's repair against run 24's
 -2.5, and 2,619 hold cells against 2,600. The gain of 1.9 ps does not reach
 40 ps, and the three-lane product keeps release 1.2's tree settings.
+
+Hold at FF on the derivative
+----------------------------
+
+Run 25 signs off with +2.9 ps of hold at FF against the job's +6 ps. The
+eleven worst endpoints are ``u_nsm0``'s write mask pins ``wmask_in[37]`` to
+``wmask_in[47]`` (+2.9 to +4.9 ps), all on one net from
+``u_key_norm.info_well[1]``; the macro has a typical view only. Two readings
+of run 25 name the cause:
+
+- The ECO's hold repair ends each pass with RSZ-0064 ("Unable to repair all
+  hold checks within margin"), in every round of run 25, and the full
+  reroute after it moves the leftover endpoints by a few ps.
+- The ECO judges its rounds on hold with the test inputs free, where its
+  worst paths run from ``scan_en`` (+2.3 ps in the kept round). Sign-off
+  holds ``scan_en`` by case analysis in both modes, so those paths are never
+  timed there, and the ECO's reading hid the write mask behind them.
+
+Both trials run a stage of their own, ``flow/scripts/hold_eco.tcl``
+(``make hold-eco LANES=4`` in h2's form), on run 25's final database. It reads hold on extracted wires at SS and FF
+with the test inputs free, leaves out paths from ``scan_en`` and
+``scan_mode``, and takes every endpoint under 10 ps (the hand-off 6 ps and
+4 ps for the reroute). Where the load's setup allows it, it puts an
+``HB1xp67`` delay cell ahead of the failing loads (``insert_buffer
+-load_pins``), legalizes with every other cell locked and reroutes the
+block. An incremental route of the split nets alone stopped the detailed
+router with DRT-1231 on an untouched scan-enable pin, and its first
+iteration rerouted every guided net anyway, so the stage reroutes every
+signal net, as the ECO does. The trials ran at 4 threads (run 25: 8).
+
+=====  =================================  ======  =======  =======  =======  ==========================  ======
+trial  change                             delay   hold FF  hold SS  setup    electrical                  time
+                                          cells   ps       ps       SS, ps                               s
+=====  =================================  ======  =======  =======  =======  ==========================  ======
+base   run 25 (8 threads)                 --      +2.9     +21.8    +19.8    13 of 13                    --
+h1     one delay cell ahead of each       12      +9.0     +26.0    +18.3    1 of 13: ``hold_eco_1_0``   2,292
+       short net's failing loads                                             slew 1,009.6 ps against
+                                                                             320 at SS, 55.5 fF
+                                                                             against 23.04
+h2     one delay cell ahead of each       22      +9.1     +25.5    +17.3    13 of 13                    2,428
+       failing load
+=====  =================================  ======  =======  =======  =======  ==========================  ======
+
+Hold, setup and the electrical check are sign-off's (``signoff run
+signoff/phe_engine_l4.toml --only slack,electrical,routing,placement,clocks``
+on the trial's database in a copy of run 25's build); ``slack`` passes 36
+of 36 in both trials. h1 put one weak delay cell ahead of the write mask's
+eleven pins, about 5 fF each, and broke the slew and capacitance limits on
+its output, though the paths kept 470 ps of setup. h2 gives each failing
+load its own delay cell, which leaves the shared net its old load. In h2
+the write mask reads +9.3 ps, and the worst hold at FF, +9.1 ps, is on
+``u_ring.stage1_data[152]`` into ``ring_out_data[152]``, an endpoint that
+the stage read at +10 ps or more on run 25's database and that the reroute
+moved. On h2's database ``routing`` (6 of 6), ``clocks`` (16 of 16) and
+``placement`` (4 of 4) pass as well; DRC, LVS, power, IR and the function
+checks were not run on it. The stage now fails on any router violation
+or slew and capacitance miss.
+
+h2 lands as ``make hold-eco``, which writes ``6_hold.odb`` beside the final
+database and is not part of ``make signoff``: release 1.3's builds stay as
+run 26 built them. Putting it into the flow ahead of the views is for the
+next release, with its own deciding run; it would then run on the
+three-lane product as well, whose hold at FF (+6.3 ps) lies under the
+stage's 10 ps.
+
+Found with it: the flow's guard on hold-critical cells (``corners.tcl``,
+``hold_critical_insts``) passes its 20 ps guard to the timer in seconds,
+while the timer's commands take the Liberty's unit, ps. The guard has
+therefore held only the cells of failing hold paths during setup repair,
+not those under 20 ps. On run 25's final database the same search at 12
+ps found 0 endpoints written as the guard writes it, and 274 with the value
+in ps. Setup repair at the tree and global-route stages could have sped up
+cells that hold repair then had to slow again; the ECO's setup repair found
+no setup miss in any round of run 25, so the ECO is not affected. The fix changes every stage from the tree on, for
+both products, and is not in release 1.3.

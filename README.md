@@ -6,42 +6,34 @@ from the key flows, makes trial base calls, simulates the strand population's
 phasing for a 16-point grid of carry-forward (CF) and incomplete-extension (IE)
 rates on three parallel lanes, refines the grid three times and returns the
 fitted rates. It is one flat ASAP7 block with five SRAM macros, signed off at
-1,066 MHz (release 1.1) and at 1,200 MHz (release 1.2). A four-lane
-derivative, `phe_engine_l4`, is built from the same RTL beside it (release
-1.3, in progress).
+1,066 MHz (release 1.1) and at 1,200 MHz (releases 1.2 and 1.3). Release 1.3
+adds a four-lane derivative, `phe_engine_l4`, built from the same RTL.
 
-<img src="runs/run18_final.png" width="320" alt="final layout, run 18: macros, M2-M7 wires, M8-M9 straps">
+<img src="runs/run24_final.png" width="320" alt="final layout, run 24: macros, M2-M7 wires, M8-M9 straps">
 
 ## Status
 
-**Release 1.2 (`25b1803`, tag `v1.2`) is the signed-off design, with
-core_clk at 833 ps (1,200 MHz).** Its deciding run, run 18 (a fresh clone of
-`f03dbeb` at 12 threads, sign-off with `--record`), gives `SIGNOFF PASS`
-(28 passed). Its release run, run 19, is one uninterrupted `make signoff` of
-`25b1803` from a fresh clone with an empty `build/`, then `signoff run
---release`: both give `SIGNOFF PASS` (29 passed, `record` 21 of 21,
-`rebuilt` 6 of 6). The locked core_clk period of 938 ps is a longest bound,
-so the same block also meets 1,066 MHz: each setup path and each core_clk
-port path gains 105 ps there, and hold does not depend on the period. Run 18
-was not timed at 938 ps; that follows from the timing at 833 ps.
-
-Release 1.1 (`82d3e4b`, tag `v1.1`, 938 ps) and release 1.0 (`169ab7c`, tag
-`v1.0`) stay signed off and buildable, each with its own bench; they were
-not run again for 1.2.
-
-**Release 1.3 is in progress: the four-lane derivative `phe_engine_l4` and
-the three-lane product, both at 833 ps.** Each has a recorded deciding run
-from a fresh clone beside the project's checkout, where sign-off compares
-the lock, and gives `SIGNOFF PASS` with 29 passed: run 25 for the
-derivative (8 threads) and run 24 for the three-lane product (12 threads),
-both of `13faaa8`, the commit that dropped
-`optimize_mirroring` from the placement stage (section The three-lane
-product in 1.3). Release 1.3's release run, one fresh clone of the tagged
-commit building both products, has not been run; tag `v1.3` is not set.
+**Release 1.3 (`f365c38`, tag `v1.3`) is the signed-off release: the
+three-lane `phe_engine` and the four-lane derivative `phe_engine_l4`, both
+with core_clk at 833 ps (1,200 MHz).** Each has a recorded deciding run
+from a fresh clone of `13faaa8` beside the project's checkout, where
+sign-off compares the lock: run 24 for `phe_engine` (12 threads) and run 25
+for `phe_engine_l4` (8 threads), each `SIGNOFF PASS` with 29 passed. Run
+26, the release run, is one fresh clone of `f365c38` with an empty
+`build/`: `NUM_THREADS=12 make signoff` and `NUM_THREADS=8 make signoff
+LANES=4` side by side, then `signoff run --release` for each. Both give
+`SIGNOFF PASS` with 30 passed (`record` 21 of 21 and 20 of 20, `rebuilt` 6
+of 6, `lock` 3 of 3), both `--release` runs pass, and each product's final
+database and views equal its deciding run's byte for byte.
 The derivative is the same RTL at `LANES` = 4, built by `make ... LANES=4`
 into `build/l4/` and judged by `signoff/phe_engine_l4.toml` under its own
 locked limits (833 ps, four passes a level, at most 1,650 cycles a well, a
-die of at most 32,540 um2).
+die of at most 32,540 um2). The three-lane product's locked core_clk period
+of 938 ps is a longest bound, so it also meets 1,066 MHz.
+
+Releases 1.2 (`25b1803`, tag `v1.2`, 833 ps), 1.1 (`82d3e4b`, tag `v1.1`,
+938 ps) and 1.0 (`169ab7c`, tag `v1.0`) stay signed off and buildable, each
+with its own bench; they were not run again for 1.3.
 
 ## Targets and results
 
@@ -49,7 +41,8 @@ Every 1.1 figure is from run 14, the deciding run (RTL `cf03489`, flow
 `a71d0c2` to detailed route, ECO `71b2e5c`), which run 15 reproduced from
 `82d3e4b`. Every 1.2 figure is from run 18 (`f03dbeb`, the 1.1 RTL), its
 sign-off recorded in `runs/signoff.csv`, which run 19 reproduced from
-`25b1803`. "unchanged" keeps the limit. The release record in `runs/` holds
+`25b1803`. Release 1.3's figures are in the sections The four-lane
+derivative and The three-lane product in 1.3. "unchanged" keeps the limit. The release record in `runs/` holds
 release 1.0's figures and the release histories.
 
 | target | limit | 1,066 MHz: 1.1 (run 14) | 1,200 MHz target | 1,200 MHz: 1.2 (run 18) |
@@ -83,8 +76,10 @@ threads, the steps of `make signoff LANES=4`, then sign-off with `--record`
 on its own views (`views_l4/`). Against run 21, the first full pass, it
 balances the clock gates' taps at TT (release 1.3 trials record, section
 Clock tree at four lanes) and places without `optimize_mirroring`; its
-synthesis, floorplan and global placement equal run 21's byte for byte. Runs 20 and 21 are
-recorded in `runs/run20.rst`, runs 22 to 25 in `runs/run22.rst`. Targets are
+synthesis, floorplan and global placement equal run 21's byte for byte. Run 26,
+the release run, built the same final database from a fresh clone of
+`f365c38`. Runs 20 and 21 are recorded in `runs/run20.rst`, runs 22 to 25 in
+`runs/run22.rst`, run 26 in the release record. Targets are
 the derivative's job's, not the statement of work's, except where the limit
 column says locked.
 
@@ -130,6 +125,9 @@ review L4 asks for its sign-off again at the release.
   `record` 21 of 21 against run 18 and `rebuilt` failed on the new
   placement's views; with its views committed, sign-off with `--record`
   gives `SIGNOFF PASS`, 29 passed. Its figures replace run 18's.
+- **Run 26** (`f365c38`, tag `v1.3`, 12 threads), the release run, built
+  the same final database and views as run 24: `SIGNOFF PASS`, 30 passed
+  (`record` 21 of 21), and `--release` passes.
 
 | figure | limit or target | 1.2 (run 18) | 1.3 (run 24) |
 |---|---|---|---|
@@ -152,22 +150,21 @@ records its release run. The thread count is part of the build, because
 detailed route and repair give other results at another count.
 
     git clone <repository> phe_engine && cd phe_engine
-    git checkout v1.2               # release 1.2, 833 ps; or v1.1 (938 ps), or v1.0
-    NUM_THREADS=12 make signoff     # every stage, own checks, sign-off
+    git checkout v1.3                     # release 1.3, both products at 833 ps
+    NUM_THREADS=12 make signoff           # phe_engine: every stage, own checks, sign-off
+    NUM_THREADS=8 make signoff LANES=4    # phe_engine_l4, in build/l4/
     signoff run signoff/phe_engine.toml --release
+    signoff run signoff/phe_engine_l4.toml --release
 
-| release | tag, commit | core_clk | `make signoff` at 12 threads |
+Releases 1.0 to 1.2 build the three-lane product alone: check out their tag
+and leave out the two lines of the derivative.
+
+| release | tag, commit | core_clk | `make signoff` |
 |---|---|---|---|
-| 1.2 | `v1.2`, `25b1803` | 833 ps | about 1 h 30 min, sign-off included (run 19: 5,346 s) |
-| 1.1 | `v1.1`, `82d3e4b` | 938 ps | about 2 h 15 min |
-| 1.0 | `v1.0`, `169ab7c` | 938 ps | about 3 h |
-
-Release 1.3 is to build both products from one clone of its tag:
-`NUM_THREADS=12 make signoff` and `NUM_THREADS=8 make signoff LANES=4`, then
-`signoff run signoff/phe_engine.toml --release` and `signoff run
-signoff/phe_engine_l4.toml --release`. Run 24 took 2 h 11 min for the
-three-lane product, two sign-off runs included, and run 25 3 h 58 min for
-the derivative, whose ECO ran four rounds, side by side on 15 cores.
+| 1.3 | `v1.3`, `f365c38` | 833 ps | side by side, sign-off included: 12 threads, about 1 h 50 min (run 26: 6,651 s); `LANES=4` at 8 threads, about 3 h 50 min (13,669 s) |
+| 1.2 | `v1.2`, `25b1803` | 833 ps | 12 threads: about 1 h 30 min, sign-off included (run 19: 5,346 s) |
+| 1.1 | `v1.1`, `82d3e4b` | 938 ps | 12 threads: about 2 h 15 min |
+| 1.0 | `v1.0`, `169ab7c` | 938 ps | 12 threads: about 3 h |
 
 ## Build and test
 
@@ -213,6 +210,7 @@ the whole sign-off. A stage reruns when the content of its inputs changes.
 | `signoff-function` | sign-off's function checks on the RTL, then the reset run at 750 to 1,000 ps |
 | `signoff-function-l4`, `ctl-test-l4`, `core-test-l4` | the derivative's lock, design and bench; the control and core unit benches at four lanes |
 | `tree-paths`, `ring-channels` | worst setup paths after the tree split by unit (review, K2); ring-stage cells in the macro pin channels |
+| `hold-eco` | trial hold ECO on the final database, written as `6_hold.odb`; not part of `make signoff` (release 1.3 trials, section Hold at FF on the derivative) |
 
 ## Hand-off
 
@@ -247,18 +245,24 @@ tell the top level how to place, clock, reset, test and power eight instances.
 
 ## Open
 
-Release 1.3 (runs 24 and 25, `signoff/pending`, run record `runs/run22.rst`):
+Release 1.3 (runs 24 to 26, `signoff/pending`, run records `runs/run22.rst`
+and the release record):
 
-- The release run has not been run: one fresh clone of the tagged commit
-  with an empty `build/`, `make signoff` for each product at its recorded
-  thread count, then `signoff run --release` for each. Tag `v1.3` is not
-  set.
 - The derivative's hold at FF is +2.9 ps against the job's +6 ps
   (`phe_engine_l4/hold_handoff`), on `u_key_norm.info_well[1]` into
-  `u_nsm0`'s write mask (`wmask_in[47]`), an estimate since the macro has a typical view
-  only. Run 25's ECO ran its four rounds without a state at +6 ps (its own
-  worst hold, on `scan_en` paths, read 2.3 ps) and kept round 2. Sign-off's
-  hold between registers and at SS meets the target (+21.8 ps at SS).
+  `u_nsm0`'s write mask (`wmask_in[37]` to `[47]`), an estimate since the
+  macro has a typical view only. Repair's hold pass stops with RSZ-0064 in
+  every ECO round, and the ECO judged its rounds on `scan_en` paths that
+  sign-off never times. Trial h2 on run 25's database (`make hold-eco`,
+  a delay cell ahead of each failing load) reads +9.1 ps at FF by sign-off;
+  it is not in 1.3 (release 1.3 trials record, section Hold at FF on the
+  derivative).
+- The flow's guard on hold-critical cells during setup repair
+  (`hold_critical_insts`) passes its 20 ps guard in seconds to a timer that
+  takes ps, so it holds only the cells of failing hold paths. Found after
+  the release commit; the fix changes every stage from the tree on, for both
+  products, and needs a new deciding run (release 1.3 trials record, section
+  Hold at FF on the derivative).
 - The derivative's clock skew is 40.3 ps at TT against the plan's 40 ps
   (`phe_engine_l4/clock_tree`; insertion 296.6 ps meets 300), after three
   tree trials on run 21's placement (48.4, 54.2 and 39.0 ps). Without
@@ -272,8 +276,10 @@ Release 1.3 (runs 24 and 25, `signoff/pending`, run record `runs/run22.rst`):
 - Lane 1 still fills part of the west strip; the one trial that kept the
   strip for ring stage 1, `ws_if` and `trial_caller` (p1) placed 10.3 ps
   worse and was not kept.
-- Only the placement and tree stages were tested for a result that follows
-  the working folder; the later stages were not.
+- Folder dependence was tested at the placement and tree stages only. Run
+  26 built both products in a third folder and equalled runs 24 and 25
+  from synthesis to the views, which covers one more folder, not every
+  stage.
 - Both products' views name the cell `phe_engine`; a top that uses both
   renames one (integration notes).
 - CI runs the derivative's lock, design and bench only; `make ci LANES=4`
@@ -281,8 +287,9 @@ Release 1.3 (runs 24 and 25, `signoff/pending`, run record `runs/run22.rst`):
 
 Closed in 1.3: the derivative's recorded sign-off (run 25) and its tree
 insertion (296.6 ps at TT), the three-lane product's new recorded sign-off
-after the derivative's changes (run 24, review L4), and the placement that
-followed the working folder.
+after the derivative's changes (run 24, review L4), the placement that
+followed the working folder, and the release run of both products from
+one clone of the tag (run 26).
 
 Release 1.2, run 18 (run records in `runs/`):
 
