@@ -180,8 +180,8 @@ five core_clk periods (`tests/bench/reset_periods.sh`), the derivative's
 `signoff run signoff/phe_engine_l4.toml --only lock,design,bench`, and the
 control and core unit benches at four lanes; then `signoff run --early` and
 the floorplan and scan targets. The flow takes 6 threads and the sign-off
-checks 8 (`CI_FLOW_THREADS`, `CI_SIGNOFF_CORES`). A fresh clone of `109044d`
-with an empty HOME passed in 919 s (`12 passed, 0 failed`); the later
+checks 8 (`CI_FLOW_THREADS`, `CI_SIGNOFF_CORES`). A fresh clone of `a7db7c1`
+with an empty HOME passed in 949 s (`12 passed, 0 failed`); the later
 commits change documents only. Placed timing, slew, clone loads and the SLVT share are
 judged by `make signoff` alone.
 
