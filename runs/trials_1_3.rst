@@ -243,5 +243,25 @@ not those under 20 ps. On run 25's final database the same search at 12
 ps found 0 endpoints written as the guard writes it, and 274 with the value
 in ps. Setup repair at the tree and global-route stages could have sped up
 cells that hold repair then had to slow again; the ECO's setup repair found
-no setup miss in any round of run 25, so the ECO is not affected. The fix changes every stage from the tree on, for
-both products, and is not in release 1.3.
+no setup miss in any round of run 25, so the ECO is not affected.
+
+Trial g1 ran the tree and global-route stages on run 25's placement with
+the guard in ps, at run 25's 8 threads:
+
+=========================  ==========================  ==========================
+figure                     run 25 (guard in seconds)   g1 (guard in ps)
+=========================  ==========================  ==========================
+tree: cells held           1,010                       2,390
+tree: database             --                          equal to run 25's, byte
+                                                       for byte
+global route: cells held   40 (and 2,465 hold cells)   1,583 (and 2,465)
+global route: setup SS     -4.1 ps, TNS -14.0 ps       -4.1 ps, TNS -13.8 ps
+global route: repair       547 cells, 507 hold         552 cells, 507 hold
+                           buffers                     buffers
+=========================  ==========================  ==========================
+
+At the tree the repair touched none of the newly held cells; at global
+route the change is 5 repair cells and 0.2 ps of TNS. The fault cost
+nothing measurable in run 25. The fix changes the databases from global
+route on, for both products, so it waits for the next release's deciding
+run and is not in release 1.3.

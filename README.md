@@ -260,9 +260,11 @@ and the release record):
 - The flow's guard on hold-critical cells during setup repair
   (`hold_critical_insts`) passes its 20 ps guard in seconds to a timer that
   takes ps, so it holds only the cells of failing hold paths. Found after
-  the release commit; the fix changes every stage from the tree on, for both
-  products, and needs a new deciding run (release 1.3 trials record, section
-  Hold at FF on the derivative).
+  the release commit. With the guard in ps (trial g1 on run 25's placement)
+  the tree stage gave run 25's database byte for byte, and global route 5
+  more repair cells and 0.2 ps less TNS; the fix changes the databases from
+  global route on, for both products, and waits for the next deciding run
+  (release 1.3 trials record, section Hold at FF on the derivative).
 - The derivative's clock skew is 40.3 ps at TT against the plan's 40 ps
   (`phe_engine_l4/clock_tree`; insertion 296.6 ps meets 300), after three
   tree trials on run 21's placement (48.4, 54.2 and 39.0 ps). Without
