@@ -597,6 +597,80 @@ hold, no design-rule or router miss and the best setup slack, and writes its
 database, DEF, netlists and worst-path reports. The database, DEF and netlists are written before each extraction, which
 drops the router's patch wires.
 
+Hold ECO on the derivative (release 1.4)
+----------------------------------------
+
+Release 1.3's derivative keeps +2.9 ps of hold at FF in both modes (run 25),
+on ``u_key_norm.info_well[1]`` into ``u_nsm0``'s write mask
+(``wmask_in[37]`` to ``[47]``), against the hand-off +6 ps that covers the 4
+to 6 ps by which the top's flat timing reads a block's inner hold worse.
+Release 1.4 mends it by a timing ECO on the released database, with no RTL
+or test patch, and changes nothing else of either product.
+
+==================  ===========================================================
+item                ECO 1
+==================  ===========================================================
+level               ``phe_engine_l4_eco1``, ``signoff/phe_engine_l4_eco1.toml``
+                    (the derivative's locked limits, repeated under the ECO's
+                    name; its modes, macros, crossings and settings)
+start               ``build/l4/flow/results/6_final.odb``, release 1.3's
+                    derivative as ``make ... LANES=4`` rebuilds it (run 25);
+                    read, never written
+script, settings    ``eco/``: ``eco1_read.tcl``, ``eco1.tcl``,
+                    ``eco1_route.sh``, ``eco1.mk``
+output              ``build/l4/eco1/``: database, DEF, netlists, GDS, views;
+                    committed views in ``views_l4_eco1/``
+may change          delay cells ahead of short hold loads, the fill cells
+                    whose sites they take and the refill (``eco1_fill_*``),
+                    the wires of the nets that the cells split
+frozen              ``ports``, ``pins``, ``pin_order``, ``outline``,
+                    ``clock_tree``, ``placement``, ``logic``
+==================  ===========================================================
+
+Reading. One session a mode reads the start database with the final
+stage's extraction at SS and FF, the SDC in that mode and the port budgets
+as sign-off reads them (``eco1_read.tcl``), and lists every endpoint under
+20 ps with the worst setup at the same pin. A load under 10 ps in either
+mode (the hand-off 6 ps and 4 ps for the split net's new wires) takes a
+delay cell where its setup keeps 15 ps beyond the hold it gains. On run 25's
+database that is 22 loads: the eleven write-mask pins, two ``ring_out_data``
+stage registers and nine others; two of them, both ``SI`` pins, are short in
+``shift`` as well.
+
+Placement. Each load gets its own ``HB1xp67`` (LVT, 4 sites): one delay cell
+ahead of the write mask's eleven pins broke the slew and capacitance limits
+in trial h2's predecessor h1. The cell goes into the sites of the nearest LVT
+fill cell of at least 8 sites, at the site nearest the load, with 2 fill
+sites kept on each side so that no start cell gains a neighbour with pins;
+the kit fills a gap widest cell first, so that is a ``DECAPx4`` or wider.
+The sites left on each side are filled again, widest cell first, under the
+ECO's own names. No start cell moves and no legalizer runs;
+``check_placement`` judges the result. Sign-off's placement and cell
+figures leave fill out (an ``except`` entry on a fill cell fails as a name
+that matches no change), so the ECO's cell list,
+``reports/eco1_cells.tsv``, names the fill taken out and the refill.
+
+Routing. The edits run inside an incremental global route. Only the nets
+that the delay cells split lose their wires; every other net keeps its
+wires and guides, and the detailed router leaves nets with wires alone in
+its first three iterations. The router stops with DRT-1231 ("does not have
+access point") on scan-enable pins of untouched flip-flops, far from any new
+cell. ``eco1_route.sh`` then adds the named pin's net to the destroyed set
+and runs the ECO again from the start database; the stop is the same with
+the other nets' guides cleared (trial, release 1.4 record), so it does not
+come from their guides. A full reroute is no fallback.
+
+Targets, as goals of the ECO's configuration: hold at least +6 ps at SS and
+FF in both modes; setup at SS at least +15 ps; at most 50 delay cells and
+buffers (``cells_added``, the refill counted apart); no start cell moved,
+resized or removed; at most 200 nets rerouted; power at most 70.0 mW and
+static IR within the block's 2.0%. Every locked limit of the derivative
+holds unchanged. ``make signoff LANES=4`` signs off ``phe_engine_l4`` on the
+rebuilt 1.3 database first, then runs the ECO, its final report, GDS and
+views in its own folder, its readings, the plan's targets and the scan
+flush on its database, and its sign-off. From 1.4 the ECO's views are the
+derivative's hand-off.
+
 Timing budget
 -------------
 

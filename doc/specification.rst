@@ -77,6 +77,24 @@ cell area                        13,006.9 um2                  15,742.6 um2
 static IR drop                   0.705%                        0.545%
 ===============================  ============================  ============================
 
+From release 1.4 the derivative's hand-off is the level
+``phe_engine_l4_eco1``: the 1.3 database with 22 ``HB1xp67`` delay cells
+ahead of its short hold loads (hold ECO 1, implementation plan, section Hold
+ECO on the derivative), judged by ``signoff/phe_engine_l4_eco1.toml`` with
+its views in ``views_l4_eco1/``. Its function, ports and timing model are
+the derivative's; the 1.3 database keeps +2.9 ps of hold at FF and is not
+the hand-off. Decisions where the ECO's job left a choice:
+
+- The delay cell is LVT ``HB1xp67`` (4 sites), one a load, so that no
+  shared net takes the eleven write-mask pins behind one weak cell.
+- It takes the sites of one LVT fill cell near its load, with two fill
+  sites kept on each side, and the sites it leaves are filled again as
+  ``eco1_fill_*``. Sign-off's placement and cell figures leave fill out,
+  and it fails an ``except`` name that matches no change, so the ECO's cell
+  list names the fill taken out and the refill instead of ``except``.
+- A DRT-1231 stop on an untouched pin adds that pin's net to the rerouted
+  nets and the ECO runs again from the start database, up to six times.
+
 Both products have the same top module, ports, clocks, modes and memories,
 and their hand-off views the same cell name, ``phe_engine``, as the level
 name is fixed. A top that uses both products renames one of them in all its
