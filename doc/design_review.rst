@@ -276,3 +276,49 @@ run; the run records give them):
 - L5: sign-off ``ir`` reads 0.645% in run 20, 0.834% in run 21 and 0.545%
   in run 25, within the block's 2.0%, at 65.3, 65.4 and 64.98 mW on
   the workload.
+
+Release 1.4 review
+------------------
+
+The plan's review of release 1.4, the derivative's hold ECO, lists four
+faults in the plan before the work. Each row gives the failing case, the
+fix, and the test or run that covers it.
+
+=====  ==================================================  ========  ==================================================  ==================================================  ======
+ID     failing case                                        severity  fix                                                 test or run                                         result
+=====  ==================================================  ========  ==================================================  ==================================================  ======
+M1     a configuration named ``phe_engine_l4_eco1`` that   high      the ECO's configuration includes the locked         ``signoff run signoff/phe_engine_l4_eco1.toml       see below
+       includes only the derivative's limits fails the               ``signoff/phe_engine_l4_eco1.limits.toml``, which   --only lock`` in CI (``signoff-lock-eco1``)
+       lock ("1 locked limits files of this name are not             repeats the derivative's limits
+       included")
+M2     a full-reroute fallback fails the ECO's net count   medium    the ECO routes the split nets alone; a DRT-1231     the deciding run's ``nets_rerouted`` and setup at   see below
+       and can cost setup                                            stop adds the named pin's net and the ECO runs      SS
+                                                                     again from the start
+M3     a release run of the derivative alone leaves        medium    one fresh clone of the release commit builds both   the release run's three verdicts                    open
+       levels without a run, while the Makefile, the                 products side by side, then ``--release`` on all
+       record file and the lock change for all                       three configurations
+M4     fill taken out around a delay cell leaves a hole    low       the sites a delay cell leaves are filled again      the deciding run's ``frozen`` figures and ``drc``   see below
+       or inflates the added-cell count                              (``eco1_fill_*``), counted apart from the delay
+                                                                     cells
+=====  ==================================================  ========  ==================================================  ==================================================  ======
+
+Results (run 27, the ECO's deciding run, unless another run is named):
+
+- M1: the lock passes 3 of 3 on the ECO's configuration; the same
+  configuration with the derivative's limits file in place of its own
+  fails ``lock`` with "1 locked limits files of this name are not included:
+  signoff/phe_engine_l4_eco1.limits.toml" (read once, not committed).
+- M2: the ECO routes only the nets that its delay cells split and, after
+  two DRT-1231 stops on untouched scan-enable pins, those two pins' nets:
+  sign-off reads ``nets_rerouted`` 36 against at most 200, and setup at SS
+  +19.8 ps, equal to run 25's. No attempt routed the block in full; a
+  second method (the other nets' guides cleared) stopped on the same pin.
+- M3: open until release 1.4's release run.
+- M4: sign-off reads ``cells_added`` 22, ``cells_removed`` 0,
+  ``cells_moved`` 0 and ``cells_resized`` 0, and ``frozen`` passes 7 of 7:
+  its figures leave fill out, so neither the 22 fill cells taken out nor the
+  62 refill cells count, and an ``except`` entry for them fails as a name
+  that matches no change. ``make eco1-sites`` finds 0 of 1,978,400 row sites
+  without a cell (and 6 with one refill cell taken out), ``placement``
+  passes 4 of 4 and ``drc`` 3 of 3 on its sampled windows; the windows that
+  held delay cells are in run 27's record.

@@ -227,19 +227,24 @@ The four-lane derivative
 
 ``phe_engine_l4`` (release 1.3) is the same top module at ``LANES`` = 4, with
 the same ports, clocks, modes, memories and pin sides as the three-lane
-product on a larger outline (implementation plan, section Outline). Its
-figures come from run 25, its deciding run (commit ``13faaa8``, a fresh clone
-built at 8 threads). Run 25 is signed off. Its sign-off gives ``SIGNOFF PASS``
-with 29 checks passed and the lock compared, and the run is recorded.
+product on a larger outline (implementation plan, section Outline). From
+release 1.4 its hand-off is hold ECO 1 (``phe_engine_l4_eco1``,
+``views_l4_eco1/``): run 25's database, the derivative's recorded 1.3
+sign-off, with 22 delay cells ahead of its short hold loads and nothing else
+changed (implementation plan, section Hold ECO on the derivative). Its
+figures come from run 27, the ECO's deciding run (a fresh clone built at 8
+threads), whose sign-off gives ``SIGNOFF PASS`` with the lock compared and
+is recorded; where the ECO changes nothing, run 27's figures equal run
+25's. The 1.3 database keeps +2.9 ps of hold at FF and is not the hand-off.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
 
-Both columns are read from the abstracts, ``views_l4/`` (run 25) and
-``views/`` (run 24).
+Both columns are read from the abstracts, ``views_l4_eco1/`` (run 27, equal
+to run 25's) and ``views/`` (run 24).
 
 ==============================  ===========================================  ===========================================
-abstract                        four-lane, run 25                            three-lane, run 24
+abstract                        four-lane, run 27                            three-lane, run 24
 ==============================  ===========================================  ===========================================
 die, W-E by N-S                 147.690 x 220.320 um                         135.810 x 202.500 um
 west edge, M4                   257 ``ring_in_``, 132 ``ws_``                the same
@@ -283,8 +288,9 @@ cfg_clk     TT      94.5 ps                         91.6 ps
 cfg_clk     FF      75.4 ps                         72.5 ps
 ==========  ======  ==============================  ==================================
 
-These are the figures of run 25's sign-off on its extracted final layout,
-counted from the clock pin. The farthest ``core_clk`` port register is
+These are the figures of run 27's sign-off on the ECO's extracted final
+layout, counted from the clock pin; the ECO keeps the tree, and they equal
+run 25's. The farthest ``core_clk`` port register is
 ``u_ring.stage1_data[85]_reg`` at every corner, 31.2 ps before the mean at SS
 (28.6 TT, 26.1 FF). That lies within sign-off's 41.7 ps, and so does every
 port register of both clocks. The farthest ``cfg_clk`` port register is
@@ -294,11 +300,12 @@ run 25's tree stage the ``core_clk`` insertion at TT runs from 275.7 to
 316.0 ps (mean 296.6 ps, skew 40.3 ps). The mean meets the plan's 300 ps, and
 the skew is 0.3 ps over its 40 ps.
 
-The worst hold at FF is +2.9 ps in both modes, from
-``u_key_norm.info_well[1]_reg`` into the write mask of the macro ``u_nsm0``
-(``wmask_in[47]``), an estimate because the macro has a typical view only, and
-it lies under the +6 ps hand-off target (``HANDOFF_HOLD_PS``), so the top must
-leave that margin.
+The worst hold at FF is +10.0 ps in both modes, from
+``u_res_fmt.rs_tdata[58]_reg`` into ``u_res_fmt.skid_data[45]_reg``'s scan
+input, and at SS +21.7 ps, from ``scan_in[4]``; both keep the +6 ps hand-off
+margin for the top's flat timing. The write mask of the macro ``u_nsm0``,
++2.9 ps in the 1.3 database, reads +10.2 ps (``wmask_in[37]``) behind its
+delay cells, an estimate because the macro has a typical view only.
 
 .. include:: integration_figures_l4.rst
    :start-after: .. port-figures
@@ -309,7 +316,9 @@ Scan chains
 
 The scan ports are those of the three-lane product, and so are the modes and
 the inversion of each chain. The chain lengths are run 25's, from its flow's
-``build/l4/flow/reports/scan_chains.txt``, since the views do not carry them.
+``build/l4/flow/reports/scan_chains.txt``, since the views do not carry them;
+the ECO keeps the chains, and its delay cells on seven ``SI`` pins add no
+stage (run 27's flush of the ECO's database passes 16 of 16 chains).
 
 =======  =========  ===========  =============
 chains   clock      flip-flops   ``scan_out``
@@ -325,9 +334,10 @@ scanned. A full load of the longest chain takes 1,167 shift cycles, 11.67 us.
 Hand-off views
 ~~~~~~~~~~~~~~
 
-``views_l4/`` holds run 25's hand-off views, written as the three-lane ones
-are (hand-off views' notes). ``make views LANES=4`` writes them into
-``build/l4/flow/views/`` together with the netlist and SPEF.
+``views_l4_eco1/`` holds run 27's hand-off views of the ECO, written as the
+three-lane ones are (hand-off views' notes); ``make eco1-finish LANES=4``
+writes them into ``build/l4/eco1/views/`` together with the netlist and
+SPEF. ``views_l4/`` keeps release 1.3's.
 
 ==================================  ==================================================
 file                                content
@@ -351,7 +361,8 @@ Supply and IR drop
 
 The block drops 0.545% on ``VDD`` (3.81 mV) and 0.538% on ``VSS`` (3.77 mV)
 at 64.98 mW on the sustained workload at 833 ps and TT, fed over its M9 pins
-(run 25's sign-off ir check), within the block's 2.0% share. Both are
+(run 27's sign-off ir check on the ECO, equal to run 25's to the
+hundredth of a percent), within the block's 2.0% share. Both are
 estimates, for the reasons given in section Power. Each engine draws 93 mA
 per rail at 0.7 V, and the chip's grid should feed all seven ``VDD`` and all
 seven ``VSS`` straps.

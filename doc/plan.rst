@@ -657,7 +657,7 @@ its first three iterations. The router stops with DRT-1231 ("does not have
 access point") on scan-enable pins of untouched flip-flops, far from any new
 cell. ``eco1_route.sh`` then adds the named pin's net to the destroyed set
 and runs the ECO again from the start database; the stop is the same with
-the other nets' guides cleared (trial, release 1.4 record), so it does not
+the other nets' guides cleared (trial, run 27's record), so it does not
 come from their guides. A full reroute is no fallback.
 
 Targets, as goals of the ECO's configuration: hold at least +6 ps at SS and

@@ -39,7 +39,7 @@ ECO1_READ = for mode in func shift; do \
 
 export ECO1_HOLD_TARGET_PS ECO1_SETUP_KEEP_PS ECO1_DELAY_CELL ECO1_FILL_MARGIN_SITES ECO1_START_ODB
 
-.PHONY: eco1 eco1-finish eco1-report eco1-measure eco1-vt-share eco1-scan eco1-signoff eco1-image
+.PHONY: eco1 eco1-finish eco1-report eco1-measure eco1-vt-share eco1-scan eco1-signoff eco1-image eco1-paths eco1-sites
 
 eco1: $(ECO1_RESULTS)/6_final.odb
 eco1-finish: $(ECO1_DIR)/views/phe_engine_func.sdc
@@ -100,7 +100,7 @@ eco1-signoff: eco1-finish
 
 # Steps of make signoff after the derivative's own sign-off
 SIGNOFF_ECO_STEPS := --halt eco1=eco1 --halt eco1-finish=eco1-finish eco1-report=eco1-report \
-  eco1-measure=eco1-measure eco1-vt-share=eco1-vt-share eco1-scan=eco1-scan eco1-signoff=eco1-signoff
+  eco1-measure=eco1-measure eco1-vt-share=eco1-vt-share eco1-scan=eco1-scan eco1-sites=eco1-sites eco1-signoff=eco1-signoff
 
 # Picture of the delay cells, in no stage's hash
 ECO1_ZOOM_BOX ?= 21.0 135.0 31.0 145.0
@@ -108,3 +108,24 @@ eco1-image: $(ECO1_DIR)/views/phe_engine_func.sdc
 	klayout -zz -r eco/eco1_image.py -rd def_file=$(ECO1_RESULTS)/6_final.def -rd lef_files="$(LAYOUT_LEFS)" \
 	  -rd cells=$(ECO1_REPORTS)/eco1_cells.tsv -rd image=$(ECO1_REPORTS)/eco1_cells.png \
 	  -rd zoom_image=$(ECO1_REPORTS)/eco1_cells_zoom.png -rd zoom_box="$(ECO1_ZOOM_BOX)" -rd pixels=400
+
+# Hold paths before and after for the run record, in no stage's hash
+ECO1_PATH_PINS ?= u_nsm0.u_macro/wmask_in[47] u_res_fmt.skid_data[45]_reg/SI
+eco1-paths: $(ECO1_REPORTS)/eco1_after_func.tsv
+	FLOW_DIR=$(ECO1_DIR) ECO_READ_ODB=$(ECO1_START_ODB) ECO_READ_SPEF=$(ECO1_BASE)/results/6_final.spef \
+	  ECO_PATHS_PINS="$(ECO1_PATH_PINS)" ECO_PATHS_OUT=$(ECO1_REPORTS)/eco1_paths_before.rpt \
+	  $(OPENROAD_RUN) -log $(ECO1_LOGS)/eco1_paths_before.log eco/eco1_paths.tcl > /dev/null
+	FLOW_DIR=$(ECO1_DIR) ECO_READ_ODB=$(ECO1_RESULTS)/6_final.odb ECO_READ_SPEF=$(ECO1_RESULTS)/6_final.spef \
+	  ECO_PATHS_PINS="$(ECO1_PATH_PINS)" ECO_PATHS_OUT=$(ECO1_REPORTS)/eco1_paths_after.rpt \
+	  $(OPENROAD_RUN) -log $(ECO1_LOGS)/eco1_paths_after.log eco/eco1_paths.tcl > /dev/null
+
+# Row sites without a cell on the ECO's database, and the check's failing case with one refill cell
+# taken out; in no stage's hash
+eco1-sites: $(ECO1_RESULTS)/6_final.odb
+	ECO_SITES_ODB=$(ECO1_RESULTS)/6_final.odb ECO_SITES_DROP= \
+	  $(OPENROAD_RUN) -log $(ECO1_LOGS)/eco1_sites.log eco/eco1_sites.tcl > /dev/null
+	@grep '^eco1_sites:' $(ECO1_LOGS)/eco1_sites.log
+	@if ECO_SITES_ODB=$(ECO1_RESULTS)/6_final.odb ECO_SITES_DROP=eco1_fill_0 \
+	  $(OPENROAD_RUN) -log $(ECO1_LOGS)/eco1_sites_bad.log eco/eco1_sites.tcl > /dev/null 2>&1; then \
+	  echo "eco1-sites: FAIL the check passed with eco1_fill_0 taken out"; exit 1; fi
+	@echo "eco1-sites: the check fails with eco1_fill_0 taken out: $$(grep '^eco1_sites:' $(ECO1_LOGS)/eco1_sites_bad.log)"

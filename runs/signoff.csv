@@ -36,3 +36,21 @@ phe_engine_l4,setup_slack_ns,0.019759
 phe_engine_l4,synth_cells,104186
 phe_engine_l4,timed_endpoints,73454
 phe_engine_l4,wire_length_um,547022
+phe_engine_l4_eco1,bench_cycles,51088
+phe_engine_l4_eco1,bench_cycles_per_well,1247
+phe_engine_l4_eco1,bench_loop_latency_cycles,8
+phe_engine_l4_eco1,bench_passes_per_level,4
+phe_engine_l4_eco1,bench_ring_latency_cycles,2
+phe_engine_l4_eco1,cell_area_um2,15743.9
+phe_engine_l4_eco1,core_area_um2,31552.7
+phe_engine_l4_eco1,die_area_um2,32539.1
+phe_engine_l4_eco1,excepted_endpoints,1322
+phe_engine_l4_eco1,exceptions,11
+phe_engine_l4_eco1,hold_slack_ns,0.010048
+phe_engine_l4_eco1,max_delays_ns,0.833
+phe_engine_l4_eco1,period_ns,0.833
+phe_engine_l4_eco1,power_mw,64.9788
+phe_engine_l4_eco1,setup_slack_ns,0.019759
+phe_engine_l4_eco1,synth_cells,104186
+phe_engine_l4_eco1,timed_endpoints,73454
+phe_engine_l4_eco1,wire_length_um,547056
