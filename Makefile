@@ -53,8 +53,9 @@ signoff-function-l4:
 	signoff run signoff/phe_engine_l4.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/function_l4
 
 # The derivative's ECO level against the lock, for CI
+# design joins lock, since a run that judges nothing fails where no lock lies beside the clone.
 signoff-lock-eco1:
-	signoff run signoff/phe_engine_l4_eco1.toml --only lock --out build/signoff/lock_l4_eco1
+	signoff run signoff/phe_engine_l4_eco1.toml --only lock,design --out build/signoff/lock_l4_eco1
 
 # Early sign-off on global placement
 signoff-early: $(RESULTS)/3_1_place_gp.odb

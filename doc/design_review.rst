@@ -288,8 +288,8 @@ fix, and the test or run that covers it.
 ID     failing case                                        severity  fix                                                 test or run                                         result
 =====  ==================================================  ========  ==================================================  ==================================================  ======
 M1     a configuration named ``phe_engine_l4_eco1`` that   high      the ECO's configuration includes the locked         ``signoff run signoff/phe_engine_l4_eco1.toml       see below
-       includes only the derivative's limits fails the               ``signoff/phe_engine_l4_eco1.limits.toml``, which   --only lock`` in CI (``signoff-lock-eco1``)
-       lock ("1 locked limits files of this name are not             repeats the derivative's limits
+       includes only the derivative's limits fails the               ``signoff/phe_engine_l4_eco1.limits.toml``, which   --only lock,design`` in CI
+       lock ("1 locked limits files of this name are not             repeats the derivative's limits                     (``signoff-lock-eco1``)
        included")
 M2     a full-reroute fallback fails the ECO's net count   medium    the ECO routes the split nets alone; a DRT-1231     the deciding run's ``nets_rerouted`` and setup at   see below
        and can cost setup                                            stop adds the named pin's net and the ECO runs      SS

@@ -14,9 +14,10 @@ hold ECO `phe_engine_l4_eco1` on its release 1.3 database.
 
 ## Targets and results
 
-Three-lane figures are from run 24 (deciding run of 1.3, reproduced by the
-release run 26); the derivative's from run 27, the ECO's deciding run on run
-25's database, with run 25 where the ECO changes nothing. Locked limits say
+Three-lane figures are from run 24 (`13faaa8`, deciding run of 1.3,
+reproduced by the release run 26 of `f365c38`); the derivative's from run 27
+(`b668e6b`), the ECO's deciding run on run 25's database, with run 25 where
+the ECO changes nothing. Locked limits say
 so; the rest are the jobs' targets.
 
 | target | limit | `phe_engine` (run 24) | `phe_engine_l4_eco1` (run 27) |
@@ -108,7 +109,7 @@ changes.
 `make ci` is the landing test that `.ci/run` calls with an empty HOME: the
 model tests and the scripts' self-tests; beside the flow through global
 placement, sign-off's function checks with the reset run at five periods,
-the derivative's lock, design and bench, the ECO level's lock and the unit
+the derivative's lock, design and bench, the ECO level's lock and design, the unit
 benches at four lanes; then `signoff run --early` and the floorplan and scan
 targets. `make ci LANES=4` runs the derivative's share in full.
 
@@ -116,7 +117,7 @@ targets. `make ci LANES=4` runs the derivative's share in full.
 |---|---|
 | `place`, `cts`, `grt`, `route`, `eco`, `finish`, `views` | a stage and those before it |
 | `signoff` | every stage to GDS and views, the own checks, sign-off; at `LANES=4` then ECO 1 |
-| `eco1`, `eco1-finish`, `eco1-report`, `eco1-image` (`LANES=4`) | the ECO, its GDS and views, its hold readings, its picture |
+| `eco1`, `eco1-finish`, `eco1-report`, `eco1-sites`, `eco1-paths`, `eco1-image` (`LANES=4`) | the ECO, its GDS and views, its hold readings, empty row sites, paths for the record, picture |
 | `model-test`, `lane-test`, `ctl-test`, `front-test`, `core-test` | model and unit benches |
 | `scan-test`, `xprop-test`, `measure-*`, `vt-share` | chain flush, four-state test, the plan's targets, SLVT share |
 | `integration-figures`, `integration-figures-l4` | the integration notes' figures from the views |
