@@ -630,7 +630,10 @@ frozen              ``ports``, ``pins``, ``pin_order``, ``outline``,
 Reading. One session a mode reads the start database with the final
 stage's extraction at SS and FF, the SDC in that mode and the port budgets
 as sign-off reads them (``eco1_read.tcl``), and lists every endpoint under
-20 ps with the worst setup at the same pin. A load under 10 ps in either
+20 ps with the worst setup at the same pin. In ``shift`` OpenSTA passes no
+clock edge through a clock gate held open (``SE`` at 1), so that session
+leaves the gated registers untimed; their shift checks are the ``SI`` checks
+that the ``func`` session times with the same clocks. A load under 10 ps in either
 mode (the hand-off 6 ps and 4 ps for the split net's new wires) takes a
 delay cell where its setup keeps 15 ps beyond the hold it gains. On run 25's
 database that is 22 loads: the eleven write-mask pins, two ``ring_out_data``
@@ -645,7 +648,8 @@ sites kept on each side so that no start cell gains a neighbour with pins;
 the kit fills a gap widest cell first, so that is a ``DECAPx4`` or wider.
 The sites left on each side are filled again, widest cell first, under the
 ECO's own names. No start cell moves and no legalizer runs;
-``check_placement`` judges the result. Sign-off's placement and cell
+``check_placement`` judges the result, and ``make eco1-sites`` counts the
+row sites left without a cell (none in run 27). Sign-off's placement and cell
 figures leave fill out (an ``except`` entry on a fill cell fails as a name
 that matches no change), so the ECO's cell list,
 ``reports/eco1_cells.tsv``, names the fill taken out and the refill.

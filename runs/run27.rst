@@ -86,7 +86,7 @@ attempt                result
                        ``u_ring.ring_out_data[42]_reg/SE`` at 30% of iteration 0
 2                      and that pin's net (``net14722``, a scan-enable leaf); DRT-1231 on
                        ``gen_lane[0].u_lane.g_bin[5].u_bin.h6[13]_reg/SE``
-3                      and ``net14734``: 36 nets, detailed route 448 s, 0 violations
+3                      and ``net14734``: 36 nets, detailed route 437 s, 0 violations
 =====================  ======================================================================
 
 Both stops are on scan-enable pins of untouched flip-flops, 14 um and more
@@ -152,27 +152,27 @@ Sign-off figures of run 25 (the 1.3 database) and of run 27's ECO
 (``phe_engine_l4_eco1``, ``--record``):
 
 ==============================  ==================  ==================
-figure                          run 25 (1.3)        run 27 (ECO 1)    
+figure                          run 25 (1.3)        run 27 (ECO 1)
 ==============================  ==================  ==================
-setup at SS, func               +19.8 ps            +19.8 ps          
-setup at TT, func               +120.3 ps           +120.3 ps         
-setup at FF, func               +158.7 ps           +158.7 ps         
-hold at SS, func and shift      +21.8 ps            +21.7 ps          
-hold at FF, func                +2.9 ps             +10.0 ps          
-hold at FF, shift               +2.9 ps             +10.0 ps          
-hold at TT, func                +16.6 ps            +16.6 ps          
-placed cells                    110055              110077            
-cell area                       15742.6 um2         15743.9 um2       
-wire length                     547022 um           547056 um         
-power at TT, workload           64.98 mW            64.98 mW          
-static IR drop, VDD             0.545 %             0.545 %           
-router violations               0                   0                 
-DRC violations (judged)         0                   0                 
-clock skew, sign-off            55.5 ps             55.5 ps           
-port skew, SS                   31.2 ps             31.2 ps           
-cells added, removed            --                  22, 0             
-cells moved, resized            --                  0, 0              
-nets rerouted                   --                  36                
+setup at SS, func               +19.8 ps            +19.8 ps
+setup at TT, func               +120.3 ps           +120.3 ps
+setup at FF, func               +158.7 ps           +158.7 ps
+hold at SS, func and shift      +21.8 ps            +21.7 ps
+hold at FF, func                +2.9 ps             +10.0 ps
+hold at FF, shift               +2.9 ps             +10.0 ps
+hold at TT, func                +16.6 ps            +16.6 ps
+placed cells                    110,055             110,077
+cell area                       15,742.6 um2        15,743.9 um2
+wire length                     547,022 um          547,056 um
+power at TT, workload           64.98 mW            64.98 mW
+static IR drop, VDD             0.545 %             0.545 %
+router violations               0                   0
+DRC violations (judged)         0                   0
+clock skew, sign-off's figure   55.5 ps             55.5 ps
+port skew, SS                   31.2 ps             31.2 ps
+cells added, removed            --                  22, 0
+cells moved, resized            --                  0, 0
+nets rerouted                   --                  36
 ==============================  ==================  ==================
 
 Worst hold paths
@@ -186,7 +186,7 @@ Before (run 25's database, the ECO's reading at FF, ``func``)::
     Path Group: core_clk
     Path Type: min
     Corner: ff
-    
+
        Cap   Slew  Delay   Time   Description
     -------------------------------------------------------------------
                      0.0    0.0   clock core_clk (rise edge)
@@ -198,7 +198,7 @@ Before (run 25's database, the ECO's reading at FF, ``func``)::
       59.6   42.6   15.4  298.8 ^ place13165/Y (BUFx10_ASAP7_75t_L)
              66.9   24.9  323.7 ^ u_nsm0.u_macro/wmask_in[47] (fakeregfile_128x64)
                           323.7   data arrival time
-    
+
                      0.0    0.0   clock core_clk (rise edge)
                    283.3  283.3   clock network delay (propagated)
                      8.0  291.3   clock uncertainty
@@ -220,7 +220,7 @@ After (the ECO's database, the same reading)::
     Path Group: core_clk
     Path Type: min
     Corner: ff
-    
+
        Cap   Slew  Delay   Time   Description
     -------------------------------------------------------------------
                      0.0    0.0   clock core_clk (rise edge)
@@ -233,7 +233,7 @@ After (the ECO's database, the same reading)::
        5.4   46.7   34.2  331.1 ^ eco1_hold_19/Y (HB1xp67_ASAP7_75t_L)
              35.0    0.6  331.8 ^ u_nsm0.u_macro/wmask_in[47] (fakeregfile_128x64)
                           331.8   data arrival time
-    
+
                      0.0    0.0   clock core_clk (rise edge)
                    283.3  283.3   clock network delay (propagated)
                      8.0  291.3   clock uncertainty
@@ -257,7 +257,7 @@ The ECO's worst hold path at FF, in both modes, is one it did not touch
     Path Group: core_clk
     Path Type: min
     Corner: ff
-    
+
        Cap   Slew  Delay   Time   Description
     -------------------------------------------------------------------
                      0.0    0.0   clock core_clk (rise edge)
@@ -266,7 +266,7 @@ The ECO's worst hold path at FF, in both modes, is one it did not touch
        1.5   15.6   29.5  249.7 v u_res_fmt.rs_tdata[58]_reg/QN (SDFHx1_ASAP7_75t_L)
              15.6    0.2  249.9 v u_res_fmt.skid_data[45]_reg/SI (SDFHx1_ASAP7_75t_L)
                           249.9   data arrival time
-    
+
                      0.0    0.0   clock core_clk (rise edge)
                    252.7  252.7   clock network delay (propagated)
                      8.0  260.7   clock uncertainty
