@@ -54,6 +54,9 @@ run (both products from one clone of the tag, `--release` on all three
 configurations) has not run yet, and `v1.4` is not set. The 1.3 database
 keeps +2.9 ps of hold at FF and is not the derivative's hand-off from 1.4.
 
+Closed in 1.4 (run 27): the derivative's hand-off hold, +10.0 ps at FF in
+both modes against +6 ps, by an ECO within its cell, net and setup targets.
+
 Open (rows in `signoff/pending`, the release record in `runs/`):
 
 - Release 1.4's release run and tag.
@@ -70,10 +73,9 @@ Open (rows in `signoff/pending`, the release record in `runs/`):
   of the 22 delay cells, not the eleven beside `u_nsm0` (run 27 record).
 - The ECO's `shift` reading leaves registers behind open clock gates
   untimed; `func` times the same checks (run 27 record).
-- Carried over: CF bias (block specification, Known limitations), cell
-  count over the estimate, no abutment, the abstract obstructs M1 to M9,
-  five mutants that only unit benches catch, both products' views name the
-  cell `phe_engine`.
+- Carried over: CF bias (block specification, Known limitations), cells
+  over the estimate, no abutment, the abstract obstructs M1 to M9, five
+  mutants only unit benches catch, one cell name for both products' views.
 
 ## Building a release
 
