@@ -296,13 +296,12 @@ What failed or went unchecked
 - Sign-off's ``drc`` checks 69 of the die's 345 windows, a fifth, drawn
   by ``--seed``. Run 27's draw held two of the 22 delay cells
   (``eco1_hold_0`` and ``eco1_hold_7``). ``signoff run ... --only drc --seed
-  N`` on the trial's database, equal to run 27's, passed for seeds 1 to 9
-  (``drc`` 3 of 3 each), and their windows held nine delay cells in all:
-  ``eco1_hold_0`` to ``_2``, ``_4`` to ``_7``, ``_20`` and ``_21``. No draw
-  held the eleven write-mask cells beside ``u_nsm0``, ``eco1_hold_3`` or
-  ``eco1_hold_8``, so the deck has not read those places; the router's own
-  check reads 0 violations over the whole block, and ``routing``'s shorts
-  and rules pass.
+  N`` on the trial's database, equal to run 27's, passed for seeds 1 to 14
+  (``drc`` 3 of 3 each), and their windows held 11 delay cells in all:
+  ``eco1_hold_0`` to ``_8``, ``_20`` and ``_21``. None of the 15 draws
+  held the window of the eleven write-mask cells beside ``u_nsm0``, so the
+  deck has not read that place; the router's own check reads 0 violations
+  over the whole block, and ``routing``'s shorts and rules pass.
 - The delay cells' hold readings are estimates where they end at
   ``u_nsm0``, whose macro has a typical view only.
 - The paths above were read by ``make eco1-paths`` on the trial's databases,

@@ -69,8 +69,8 @@ Open (rows in `signoff/pending`, the release record in `runs/`):
   databases and wait for a release that rebuilds both products.
 - The ECO's two DRT-1231 stops on untouched scan-enable pins, whose cause
   in the router is not known, cost two route attempts and two nets. Sign-off's
-  DRC reads a fifth of the die; its draws in run 27 and seeds 1 to 9 held 9
-  of the 22 delay cells, not the eleven beside `u_nsm0` (run 27 record).
+  DRC reads a fifth of the die; its draws in run 27 and seeds 1 to 14 held
+  11 of the 22 delay cells, not the eleven beside `u_nsm0` (run 27 record).
 - The ECO's `shift` reading leaves registers behind open clock gates
   untimed; `func` times the same checks (run 27 record).
 - Carried over: CF bias (block specification, Known limitations), cells
