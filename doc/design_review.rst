@@ -294,7 +294,7 @@ M1     a configuration named ``phe_engine_l4_eco1`` that   high      the ECO's c
 M2     a full-reroute fallback fails the ECO's net count   medium    the ECO routes the split nets alone; a DRT-1231     the deciding run's ``nets_rerouted`` and setup at   see below
        and can cost setup                                            stop adds the named pin's net and the ECO runs      SS
                                                                      again from the start
-M3     a release run of the derivative alone leaves        medium    one fresh clone of the release commit builds both   the release run's three verdicts                    open
+M3     a release run of the derivative alone leaves        medium    one fresh clone of the release commit builds both   the release run's three verdicts                    see below
        levels without a run, while the Makefile, the                 products side by side, then ``--release`` on all
        record file and the lock change for all                       three configurations
 M4     fill taken out around a delay cell leaves a hole    low       the sites a delay cell leaves are filled again      the deciding run's ``frozen`` figures and ``drc``   see below
@@ -313,7 +313,12 @@ Results (run 27, the ECO's deciding run, unless another run is named):
   sign-off reads ``nets_rerouted`` 36 against at most 200, and setup at SS
   +19.8 ps, equal to run 25's. No attempt routed the block in full; a
   second method (the other nets' guides cleared) stopped on the same pin.
-- M3: open until release 1.4's release run.
+- M3: run 28, one fresh clone of ``78a1374``, ran both products' ``make
+  signoff`` side by side and ``--release`` on all three configurations:
+  ``phe_engine`` PASS (30 passed), ``phe_engine_l4`` PASS (30 passed) and
+  ``phe_engine_l4_eco1`` PASS (31 passed), each equal to its deciding run (runs
+  24, 25 and 27) in stage hashes, final database and views (release record,
+  section Release 1.4).
 - M4: sign-off reads ``cells_added`` 22, ``cells_removed`` 0,
   ``cells_moved`` 0 and ``cells_resized`` 0, and ``frozen`` passes 7 of 7:
   its figures leave fill out, so neither the 22 fill cells taken out nor the

@@ -81,7 +81,8 @@ From release 1.4 the derivative's hand-off is the level
 ``phe_engine_l4_eco1``: the 1.3 database with 22 ``HB1xp67`` delay cells
 ahead of its short hold loads (hold ECO 1, implementation plan, section Hold
 ECO on the derivative), judged by ``signoff/phe_engine_l4_eco1.toml`` with
-its views in ``views_l4_eco1/``. Its function, ports and timing model are
+its views in ``views_l4_eco1/``; run 28, the release run of ``v1.4``,
+reproduces it and both products. Its function, ports and timing model are
 the derivative's; the 1.3 database keeps +2.9 ps of hold at FF and is not
 the hand-off. Decisions where the ECO's job left a choice:
 

@@ -5,7 +5,7 @@ The table has one line for each stage that a run reached. WNS and TNS are the
 setup slacks at SS in ps, hold is the worst at SS or FF, and area is the
 standard-cell area. Every run that decided something has a record of its own,
 run 13b's within run 13's and run 15's within run 14's. Releases 1.0 to
-1.3, with their release runs 12, 15, 19 and 26, are described in the release
+1.4, with their release runs 12, 15, 19, 26 and 28, are described in the release
 record. Runs 20 and 21 build the four-lane derivative ``phe_engine_l4`` and
 share run 20's record; runs 22 to 25, release 1.3's closing runs, share run
 22's. Run 27 is the deciding run of release 1.4's hold ECO.
@@ -95,6 +95,9 @@ A    82d3e4b  clock tree   -73.8     -7,968  met SS/FF  not run   not run    -- 
 26   f365c38  all, final   +19.8     0       +2.9 FF    0         0 router   110,055     the same clone, phe_engine_l4, equal to run 25, SIGNOFF PASS, --release PASS
 27   b668e6b  all, final   +19.8     0       +2.9 FF    0         0 router   110,055     phe_engine_l4 from a copy of run 25's build, no stage rerun, SIGNOFF PASS
 27   b668e6b  ECO 1        +19.8     0       +10.0 FF   0         0 router   110,077     phe_engine_l4_eco1: 22 delay cells, 36 nets, 3 route attempts, SIGNOFF PASS, recorded
+28   78a1374  all, final   +17.8     0       +6.3 FF    0         0 router   90,871      release 1.4 (tag v1.4), phe_engine, fresh clone, equal to run 24, SIGNOFF PASS, --release PASS
+28   78a1374  all, final   +19.8     0       +2.9 FF    0         0 router   110,055     the same clone, phe_engine_l4, equal to run 25, SIGNOFF PASS, --release PASS
+28   78a1374  ECO 1        +19.8     0       +10.0 FF   0         0 router   110,077     the same clone, phe_engine_l4_eco1, equal to run 27, SIGNOFF PASS, --release PASS
 ===  =======  ===========  ========  ======  =========  ========  =========  ==========  =======================================
 
 Runs 1 and 3 carry the trial caller's recall fault (run 3's record). Their

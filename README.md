@@ -14,11 +14,11 @@ hold ECO `phe_engine_l4_eco1` on its release 1.3 database.
 
 ## Targets and results
 
-Three-lane figures are from run 24 (`13faaa8`, deciding run of 1.3,
-reproduced by the release run 26 of `f365c38`); the derivative's from run 27
-(`b668e6b`), the ECO's deciding run on run 25's database, with run 25 where
-the ECO changes nothing. Locked limits say
-so; the rest are the jobs' targets.
+Three-lane figures are from run 24 (`13faaa8`, deciding run of 1.3); the
+derivative's from run 27 (`b668e6b`), the ECO's deciding run on run 25's
+database, with run 25 where the ECO changes nothing. Run 28, the release
+run of `v1.4` (`78a1374`), reproduces all three. Locked limits say so; the
+rest are the jobs' targets.
 
 | target | limit | `phe_engine` (run 24) | `phe_engine_l4_eco1` (run 27) |
 |---|---|---|---|
@@ -42,24 +42,23 @@ so; the rest are the jobs' targets.
 
 ## Status
 
-**Release 1.3 (`f365c38`, tag `v1.3`) is the signed-off release** of both
-products (release run 26: `SIGNOFF PASS` and `--release` PASS for each).
-
-**Release 1.4** adds hold ECO 1 on the derivative: 22 `HB1xp67` delay cells
-in fill sites beside the short loads, 36 nets rerouted incrementally, nothing
+**Release 1.4 (`78a1374`, tag `v1.4`) is the signed-off release** of both
+products. It adds hold ECO 1 on the derivative: 22 `HB1xp67` delay cells in
+fill sites beside the short loads, 36 nets rerouted incrementally, nothing
 else changed (implementation plan, section Hold ECO on the derivative). Its
 deciding run 27 gives `SIGNOFF PASS` for `phe_engine_l4_eco1` with the lock
-compared, and `phe_engine_l4` reproduces run 25 in the same run. Its release
-run (both products from one clone of the tag, `--release` on all three
-configurations) has not run yet, and `v1.4` is not set. The 1.3 database
+compared. Release run 28, one fresh clone of `78a1374`, builds both
+products side by side and gives `SIGNOFF PASS` and `--release` PASS for
+`phe_engine`, `phe_engine_l4` and `phe_engine_l4_eco1`, each equal to its
+deciding run in stage hashes, final database and views. The 1.3 database
 keeps +2.9 ps of hold at FF and is not the derivative's hand-off from 1.4.
 
-Closed in 1.4 (run 27): the derivative's hand-off hold, +10.0 ps at FF in
-both modes against +6 ps, by an ECO within its cell, net and setup targets.
+Closed in 1.4 (runs 27 and 28): the derivative's hand-off hold, +10.0 ps
+at FF in both modes against +6 ps, by an ECO within its cell, net and setup
+targets; one release run of all three configurations.
 
 Open (rows in `signoff/pending`, the release record in `runs/`):
 
-- Release 1.4's release run and tag.
 - Clock skew at TT: 47.2 ps (three lanes) and 40.3 ps (derivative) against
   the plan's 40 ps.
 - Three-lane hold at FF +6.3 ps, 0.3 ps over the target; not in the ECO's
@@ -67,8 +66,9 @@ Open (rows in `signoff/pending`, the release record in `runs/`):
 - The hold-critical guard of setup repair passes its 20 ps in seconds to a
   timer in ps; lane 1 uses part of the west strip. Both change the base
   databases and wait for a release that rebuilds both products.
-- The ECO's two DRT-1231 stops on untouched scan-enable pins, whose cause
-  in the router is not known, cost two route attempts and two nets. Sign-off's
+- The ECO's two DRT-1231 stops on untouched scan-enable pins (the same in
+  runs 27 and 28), whose cause in the router is not known, cost two route
+  attempts and two nets; OpenROAD issue 6344 reports the same stop. Sign-off's
   DRC reads a fifth of the die; its draws in run 27 and seeds 1 to 14 held
   11 of the 22 delay cells, not the eleven beside `u_nsm0` (run 27 record).
 - The ECO's `shift` reading leaves registers behind open clock gates
@@ -82,7 +82,7 @@ Open (rows in `signoff/pending`, the release record in `runs/`):
 Each release builds from its tag; the thread count is part of the build.
 
     git clone <repository> phe_engine && cd phe_engine
-    git checkout v1.3
+    git checkout v1.4
     NUM_THREADS=12 make signoff            # phe_engine, build/flow/
     NUM_THREADS=8 make signoff LANES=4     # phe_engine_l4 in build/l4/flow/, then ECO 1 in build/l4/eco1/
     signoff run signoff/phe_engine.toml --release
@@ -91,7 +91,7 @@ Each release builds from its tag; the thread count is part of the build.
 
 | release | tag, commit | content | `make signoff` time |
 |---|---|---|---|
-| 1.4 | not set | 1.3 and hold ECO 1 | run 27: the ECO steps 2,958 s after the derivative's sign-off (8 threads) |
+| 1.4 | `v1.4`, `78a1374` | 1.3 and hold ECO 1 | run 28, side by side: 6,634 s (12 threads), 18,208 s (`LANES=4` with the ECO, 8 threads) |
 | 1.3 | `v1.3`, `f365c38` | both products at 833 ps | side by side: 6,651 s (12 threads), 13,669 s (`LANES=4`, 8 threads) |
 | 1.2 | `v1.2`, `25b1803` | three lanes at 833 ps | 5,346 s |
 | 1.1 | `v1.1`, `82d3e4b` | three lanes at 938 ps | about 2 h 15 min |
