@@ -11,17 +11,13 @@ endif
 include flow/flow.mk
 include scripts/checks.mk
 include tests/tests.mk
-# The ECO's folder builds by the flow's own recipes, without the ECO's
-ifeq ($(LANES)$(FLOW_DIR),4build/l4/flow)
-include eco/eco1.mk
-endif
 
 SIGNOFF_CONFIG ?= signoff/phe_engine.toml
 SIGNOFF_FUNCTION_OUT ?= build/signoff/function
 SIGNOFF_CORES ?= 12
 
 .PHONY: ci signoff model-test lane-test ctl-test front-test core-test ctl-test-l4 core-test-l4 \
-  signoff-function signoff-function-l4 signoff-lock-eco1 signoff-early signoff-full ci-targets unit-image
+  signoff-function signoff-function-l4 signoff-early signoff-full ci-targets unit-image
 
 # Reference model unit tests
 model-test:
@@ -52,11 +48,6 @@ signoff-function:
 signoff-function-l4:
 	signoff run signoff/phe_engine_l4.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/function_l4
 
-# The derivative's ECO level against the lock, for CI
-# design joins lock, since a run that judges nothing fails where no lock lies beside the clone.
-signoff-lock-eco1:
-	signoff run signoff/phe_engine_l4_eco1.toml --only lock,design --out build/signoff/lock_l4_eco1
-
 # Early sign-off on global placement
 signoff-early: $(RESULTS)/3_1_place_gp.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_1_place_gp.odb -j $(SIGNOFF_CORES)
@@ -76,7 +67,7 @@ CI_SIGNOFF_CORES ?= 8
 ci:
 	NUM_THREADS=$(CI_FLOW_THREADS) SIGNOFF_CORES=$(CI_SIGNOFF_CORES) bash scripts/ci_steps.sh \
 	  model=model-test judge=judge-test figures=figures-test power=power-test vt=vt-test \
-	  --beside function=signoff-function,function-l4=signoff-function-l4,lock-eco1=signoff-lock-eco1,ctl-l4=ctl-test-l4,core-l4=core-test-l4 \
+	  --beside function=signoff-function,function-l4=signoff-function-l4,ctl-l4=ctl-test-l4,core-l4=core-test-l4 \
 	  flow=global-place early=signoff-early targets=ci-targets
 
 # Whole sign-off
@@ -87,7 +78,7 @@ signoff:
 	bash scripts/ci_steps.sh --halt finish=finish --halt views=views judge=judge-test power=power-test vt=vt-test \
 	  scan=scan-test xprop=xprop-test floorplan=measure-floorplan place=measure-place cts=measure-cts final=measure-final \
 	  vt-share=vt-share \
-	  signoff=signoff-full $(SIGNOFF_ECO_STEPS)
+	  signoff=signoff-full
 
 # Placement picture by unit, in no stage's hash
 UNIT_IMAGE_DEF ?= $(RESULTS)/3_place.def

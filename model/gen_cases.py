@@ -251,18 +251,18 @@ def committed_config(writes):
     return engine.committed
 
 
-# Trial-call ties: the initial call rne(m * factor, 26) rounds a product of
-# exactly (q + 1/2) * 2^26 to the even one of q and q + 1, and an error in any
+# Trial-call ties: the initial call rne(m * factor, 27) rounds a product of
+# exactly (q + 1/2) * 2^27 to the even one of q and q + 1, and an error in any
 # low bit of the product moves such a call. With ie_est = 0 the factor is
-# 2^14 on every flow, and with a power-of-two gain every raw LSB is a whole
+# 2^15 on every flow, and with a power-of-two gain every raw LSB is a whole
 # number of m units, so each sample has a tie within one gain of it.
-CALL_SHIFT = 26
+CALL_SHIFT = 27
 TIE_SAMPLES = 6
 
 
 def call_tie(m, f, ie_est):
-    """q when the initial call's product is exactly (q + 1/2) * 2^26, else None."""
-    product = m * ((1 << 14) + f * ie_est)
+    """q when the initial call's product is exactly (q + 1/2) * 2^27, else None."""
+    product = m * ((1 << 15) + (f + 2) * ie_est)
     q = product >> CALL_SHIFT
     if product - (q << CALL_SHIFT) == 1 << (CALL_SHIFT - 1):
         return q

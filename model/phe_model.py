@@ -191,7 +191,8 @@ def normalize_well(raw, cfg):
 # Trial calls
 
 def trial_call(m, f, ie_est):
-    return sat(rne(m * ((1 << 14) + f * ie_est), 26), 0, 15)
+    # one homopolymer every two flows before f, and f's own
+    return sat(rne(m * ((1 << 15) + (f + 2) * ie_est), 27), 0, 15)
 
 
 def rsm_narrow(s, width):

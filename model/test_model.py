@@ -375,6 +375,34 @@ def test_synthetic_fit_finds_ie():
     assert abs(ie - truth[1]) <= 50
 
 
+
+def workload_ie(ie_est, wells):
+    """Mean absolute IE error and mean fitted IE of wells at one estimate."""
+    cfg = config(ie_est=ie_est)
+    fits = []
+    for raw, (_, ie) in wells:
+        m, _, _, _ = pm.normalize_well(raw, cfg)
+        fits.append((pm.fit_well(m, cfg)[1], ie))
+    return (sum(abs(f - t) for f, t in fits) / len(fits),
+            round(sum(f for f, _ in fits) / len(fits)))
+
+
+def test_ie_estimate_feedback():
+    # the workload case's wells; the true estimate is no worse than a low one,
+    # and the fitted IE fed back three times stays near the truth
+    wells = gen_cases.random_wells(gen_cases.Rng(101), 40, gen_cases.KEY_TCAG,
+                                   gen_cases.TACG)
+    truth = round(sum(ie for _, (_, ie) in wells) / len(wells))
+    err_true, est = workload_ie(truth, wells)
+    assert err_true <= 35
+    assert err_true <= workload_ie(0, wells)[0]
+    assert err_true <= workload_ie(100, wells)[0]
+    for _ in range(3):
+        assert abs(est - truth) <= 40, (truth, est)
+        est = workload_ie(est, wells)[1]
+    assert abs(est - truth) <= 40, (truth, est)
+
+
 # Engine
 
 def test_partial_group_and_numbering():

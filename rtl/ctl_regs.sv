@@ -1,7 +1,9 @@
 // Control register file on cfg_clk. A request is served in the cycle after
 // ctl_req is seen and acknowledged for one cycle, with read data valid in that
 // cycle. A commit write hands the shadow set to the crossing and holds its
-// acknowledge until the core has captured the set.
+// acknowledge until the core has captured the set. The port's ctl_ack is the
+// acknowledge register gated by the reset, so no request is acknowledged in
+// the cycle the reset rises.
 module ctl_regs
   import phe_pkg::*;
 #(
@@ -51,6 +53,7 @@ module ctl_regs
   localparam int PASSES = (POINTS + LANES - 1) / LANES;
   localparam logic [31:0] GEOMETRY_VALUE = {16'd0, 8'(LANES), 8'(PASSES)};
 
+  logic        ack_q;
   logic        take;
   logic        write;
   logic        commit_wait;
@@ -62,7 +65,7 @@ module ctl_regs
   logic [31:0] read_value;
 
   // request decode
-  assign take = ctl_req & ~ctl_ack & ~commit_wait;
+  assign take = ctl_req & ~ack_q & ~commit_wait;
   assign write = take & ctl_we;
   assign commit_req = write & (ctl_addr == ADDR_CTRL) & ctl_wdata[0];
 
@@ -166,13 +169,15 @@ module ctl_regs
   end
 
   // acknowledge and read data
+  assign ctl_ack = ack_q & ~rst;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      ctl_ack <= 1'b0;
+      ack_q <= 1'b0;
       ctl_rdata <= '0;
       commit_wait <= 1'b0;
     end else begin
-      ctl_ack <= (take & ~commit_req) | commit_done;
+      ack_q <= (take & ~commit_req) | commit_done;
       ctl_rdata <= (take & ~ctl_we) ? read_value : '0;
       if (commit_req) begin
         commit_wait <= 1'b1;

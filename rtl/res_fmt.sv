@@ -2,7 +2,9 @@
 // per bank and slot until grid_ctrl hands over the well's fit; the well then
 // leaves as two beats through a two-entry output skid buffer whose outputs are
 // registers. A result is taken from grid_ctrl when its second beat enters the
-// buffer, so res_ready never depends on rs_tready within a cycle.
+// buffer, so res_ready never depends on rs_tready within a cycle. The port's
+// rs_tvalid is the valid register gated by the reset, so that it falls in the
+// cycle the reset rises; the handshake and the clock gate use the register.
 module res_fmt (
   input  logic        clk,
   input  logic        rst,
@@ -37,6 +39,7 @@ module res_fmt (
   logic [3:0]  status_mem [2][8];
 
   // control state
+  logic        tvalid_q;
   logic        beat_sel;
   logic        skid_valid;
   logic        skid_last;
@@ -56,7 +59,8 @@ module res_fmt (
 
   assign push = res_valid & ~skid_valid;
   assign res_ready = push & beat_sel;
-  assign out_load = ~rs_tvalid | rs_tready;
+  assign out_load = ~tvalid_q | rs_tready;
+  assign rs_tvalid = tvalid_q & ~rst;
 
   // beat fields
   assign status = status_mem[res_bank][res_well] | {2'd0, &res_sse, 1'b0};
@@ -74,7 +78,7 @@ module res_fmt (
     if (rst) begin
       beat_sel <= 1'b0;
       skid_valid <= 1'b0;
-      rs_tvalid <= 1'b0;
+      tvalid_q <= 1'b0;
       rs_tlast <= 1'b0;
       skid_last <= 1'b0;
       well_number <= 16'd0;
@@ -91,12 +95,12 @@ module res_fmt (
         well_number <= well_number + 16'd1;
       end
       // count one cycle after the handshake, off the late rs_tready input
-      sent <= rs_tvalid & rs_tready & rs_tlast;
+      sent <= tvalid_q & rs_tready & rs_tlast;
       if (sent) begin
         wells_out <= wells_out + 32'd1;
       end
       if (out_load) begin
-        rs_tvalid <= skid_valid | push;
+        tvalid_q <= skid_valid | push;
         rs_tlast <= skid_valid ? skid_last : beat_sel;
         skid_valid <= 1'b0;
       end else if (push) begin
@@ -106,7 +110,7 @@ module res_fmt (
   end
 
   // datapath clock gate
-  assign gate_en = rst | res_valid | rs_tvalid | skid_valid;
+  assign gate_en = rst | res_valid | tvalid_q | skid_valid;
 
   clk_gate u_gate (
     .clk(clk),

@@ -1,6 +1,6 @@
 // Trial calls into TCM: initial calls from the normalized stream, and the
 // recall sweep after the replay pass. The initial call scales each sample by
-// the IE estimate in a four-stage pipeline (the 16x20 product is cut into
+// the IE estimate in a four-stage pipeline (the 16x21 product is cut into
 // three 16x7 partial products) and writes one 4-bit field with a mask; key
 // flows take their known calls. The recall walks the bank's 32 TCM words,
 // re-calls the word's 16 (flow, well) fields from RSM, NSM and TCM one a
@@ -53,12 +53,12 @@ module trial_caller
   localparam int W = (LANES <= 4) ? 16 : 64 / LANES;
   localparam int LANE_W = (LANES > 1) ? $clog2(LANES) : 1;
 
-  // initial call, stage 1: flow factor 2^14 + f * ie_est
+  // initial call, stage 1: flow factor 2^15 + (f + 2) * ie_est, that is 1 + (f / 2 + 1) * IE
   logic        s1_valid;
   logic        s1_bank;
   logic [2:0]  s1_well;
   logic [15:0] s1_m;
-  logic [19:0] s1_factor;
+  logic [20:0] s1_factor;
   logic        s1_key;
   logic        s1_key_call;
   cfg_t        norm_cfg;
@@ -100,7 +100,7 @@ module trial_caller
     s1_m <= norm_m;
     s1_key <= {1'b0, norm_flow} < {2'b00, norm_cfg.key_len};
     s1_key_call <= norm_cfg.key_calls[norm_flow[3:0]];
-    s1_factor <= 20'd16384 + norm_flow * ie_sel;
+    s1_factor <= 21'd32768 + ({1'b0, norm_flow} + 7'd2) * ie_sel;
   end
 
   // stage 2: three partial products
@@ -109,7 +109,7 @@ module trial_caller
   logic              s2_key_call;
   logic signed [23:0] s2_pp0;
   logic signed [23:0] s2_pp1;
-  logic signed [22:0] s2_pp2;
+  logic signed [23:0] s2_pp2;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -124,7 +124,7 @@ module trial_caller
     s2_key_call <= s1_key_call;
     s2_pp0 <= $signed(s1_m) * $signed({1'b0, s1_factor[6:0]});
     s2_pp1 <= $signed(s1_m) * $signed({1'b0, s1_factor[13:7]});
-    s2_pp2 <= $signed(s1_m) * $signed({1'b0, s1_factor[19:14]});
+    s2_pp2 <= $signed(s1_m) * $signed({1'b0, s1_factor[20:14]});
   end
 
   // stage 3: product sum
@@ -151,8 +151,8 @@ module trial_caller
   a_held: assert property (@(posedge clk) disable iff (rst)
     norm_valid && (s1_valid || s2_valid || s3_valid) |-> (norm_bank == s1_bank) && (norm_well == s1_well));
 
-  // stage 4: round at 26 bits, saturate to a call; key flows take the known call
-  logic signed [10:0] s3_quot;
+  // stage 4: round at 27 bits, saturate to a call; key flows take the known call
+  logic signed [9:0]  s3_quot;
   logic               s3_up;
   logic signed [11:0] s3_round;
   logic [3:0]         s3_call;
@@ -161,8 +161,8 @@ module trial_caller
   logic [3:0]         init_field;
   logic [3:0]         init_call;
 
-  assign s3_quot = s3_prod[36:26];
-  assign s3_up = s3_prod[25] && ((s3_prod[24:0] != '0) || s3_prod[26]);
+  assign s3_quot = s3_prod[36:27];
+  assign s3_up = s3_prod[26] && ((s3_prod[25:0] != '0) || s3_prod[27]);
   assign s3_round = 12'(s3_quot) + 12'(s3_up);
 
   always_comb begin

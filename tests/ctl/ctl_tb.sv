@@ -118,11 +118,15 @@ module ctl_tb
   assign stat_in.loop_latency = stat_count[7:0];
   assign stat_in.busy = stat_count[0];
 
-  // ack is one cycle wide
+  // ack is one cycle wide, from the first reset on (power-up state is random)
   logic ack_last;
+  bit   cfg_reset_seen = 1'b0;
   always @(posedge cfg_clk) begin
     ack_last <= ctl_ack;
-    if (!cfg_rst && ctl_ack && ack_last) begin
+    if (cfg_rst === 1'b1) begin
+      cfg_reset_seen = 1'b1;
+    end
+    if (cfg_reset_seen && !cfg_rst && ctl_ack && ack_last) begin
       $display("BENCH FAIL ctl_ack high two cycles at %0t ps", $time);
       errors++;
     end
@@ -198,6 +202,14 @@ module ctl_tb
         $display("BENCH FAIL stat_hold changed %0t ps before its capture", $realtime - stat_hold_change);
         errors++;
       end
+    end
+  end
+
+  // no acknowledge while cfg_clk's domain is in reset
+  always @(negedge cfg_clk) begin
+    if (cfg_rst === 1'b1 && ctl_ack !== 1'b0) begin
+      $display("BENCH FAIL ctl_ack %b in reset at %0t ps", ctl_ack, $time);
+      errors++;
     end
   end
 
@@ -430,6 +442,25 @@ module ctl_tb
       commit_check(cycles);
     end
     $display("reset: 32 resets, one per core_clk cycle of a commit, reset values and a fresh commit after each");
+
+    // a request taken at the edge at which the reset rises is not acknowledged
+    @(posedge cfg_clk);
+    #10;
+    rst_n <= 1'b0;
+    @(posedge cfg_clk);
+    ctl_req <= 1'b1;
+    ctl_we <= 1'b0;
+    ctl_addr <= 8'h00;
+    @(posedge cfg_clk);
+    #1;
+    check(cfg_rst === 1'b1, "cfg_rst not asserted on the second edge");
+    check(ctl_ack === 1'b0, "ctl_ack high in the cycle the reset rises");
+    ctl_req <= 1'b0;
+    repeat (4) @(posedge cfg_clk);
+    rst_n <= 1'b1;
+    wait (cfg_rst === 1'b0);
+    check_reset_values();
+    $display("reset edge: a request taken as the reset rises is not acknowledged");
 
     // scan_mode drives the reset from the pin
     scan_mode <= 1'b1;

@@ -116,6 +116,10 @@ module tb_res_fmt;
   always @(posedge clk) begin
     if (rst) begin
       was_stalled <= 1'b0;
+      if (rs_tvalid & rs_tready) begin
+        $display("ERROR: result beat transfers in reset");
+        errors++;
+      end
     end else begin
       if (was_stalled && (!rs_tvalid || ({rs_tlast, rs_tdata} != held))) begin
         $display("ERROR: result beat changed or dropped while stalled");
@@ -194,6 +198,28 @@ module tb_res_fmt;
     end
     $display("res_fmt: %0d wells, %0d beats checked, %0d stall cycles, %0d SSE_SAT, %0d GAIN_CLAMP, wells_out %0d",
              wells, beats_seen, stalls, sse_sat, clamps, wells_out);
+    // reset with a beat held: rs_tvalid falls in the cycle the reset rises,
+    // which rises just after a clock edge as the core reset register does
+    ready_pct = 0;
+    @(negedge clk);
+    put_info(1'b1, 3'd5);
+    put_result(1'b1, 3'd5);
+    wait (rs_tvalid === 1'b1);
+    @(posedge clk);
+    #0.05;
+    rst = 1'b1;
+    ready_pct = 100;
+    #0.15;
+    if (rs_tvalid !== 1'b0) begin
+      $display("ERROR: rs_tvalid %b in the cycle the reset rises", rs_tvalid);
+      errors++;
+    end
+    repeat (3) @(posedge clk);
+    if (rs_tvalid !== 1'b0) begin
+      $display("ERROR: rs_tvalid %b in reset", rs_tvalid);
+      errors++;
+    end
+    expq.delete();
     if (errors == 0) begin
       $display("TEST PASS tb_res_fmt");
     end else begin
