@@ -20,8 +20,14 @@ closes the run at the end of that well: the group in progress is fitted with
 the wells it has, and the next beat starts a new group. ``ws_tready`` is 0
 during reset and until the first commit has reached the core; it then falls
 whenever the skid buffer is full, while the key normalizer computes a well's
-reciprocal, and while both NSM banks hold groups that have not finished their
-fit. The engine never drops a beat that it has accepted.
+reciprocal, and while both NSM banks hold groups that have not handed all their
+results to the output buffer. A group whose first beat waits for a bank enters
+it, and takes the set that the core holds then, at the second ``core_clk``
+edge after the bank's previous group hands its last result to that buffer,
+plus one edge for each masked slot of that group. The output buffer holds two
+beats, so the hand-off comes only once every beat ahead of that result has
+transferred on ``rs_``, and a stalled ``rs_tready`` delays the entry past the
+end of the fit. The engine never drops a beat that it has accepted.
 
 Results out (``rs_``)
 ---------------------
@@ -30,15 +36,16 @@ The port is an AXI4-Stream master on ``core_clk``. Each unmasked well gives two
 beats in slot order, ``rs_tlast`` on the second. ``rs_tvalid`` is 0 during and
 right after reset, and once 1 it stays 1 with ``rs_tdata`` stable until the
 beat transfers. ``rs_tready`` may stay 0 for any time; the fit of the next
-group then waits once the output skid buffer and the result hand-off are full,
+group then waits once the two-beat output buffer and the result hand-off are full,
 and no result is lost.
 
 Raw-frame ring (``ring_in_``, ``ring_out_``)
 --------------------------------------------
 
-``ring_out_data`` and ``ring_out_valid`` equal ``ring_in_data`` and
-``ring_in_valid`` delayed by exactly two ``core_clk`` cycles, in every cycle,
-in reset too. There is no back-pressure. While ``ring_out_valid`` is 0,
+``ring_out_valid`` equals ``ring_in_valid`` delayed by exactly two
+``core_clk`` cycles, in every cycle, in reset too, and whenever it is 1
+``ring_out_data`` equals ``ring_in_data`` of two cycles before. There is no
+back-pressure. While ``ring_out_valid`` is 0,
 ``ring_out_data`` holds the last frame and carries no meaning. During the first
 two ``core_clk`` cycles after power-up ``ring_out_valid`` is unknown.
 
@@ -52,10 +59,14 @@ otherwise. The host must drop ``ctl_req`` for at least one cycle before the
 next request. A request that arrives during reset is not acknowledged until
 the reset ends.
 
-A read or a plain write is acknowledged in the ``cfg_clk`` cycle after the
-first edge that samples ``ctl_req`` high. A write of ``COMMIT`` is
-acknowledged once the core holds the set, about four cycles later (at most
-five in the unit test with random clock phases).
+The first ``cfg_clk`` edge out of reset that samples ``ctl_req`` high takes
+the request. A read or a plain write is acknowledged in the cycle after that
+edge. A write of ``COMMIT`` is acknowledged once the core holds the set, in
+the cycle after the third edge that follows the one that takes it, so the host
+first samples ``ctl_ack`` high at the fourth. This count holds at any phase of the two clocks
+for every ``core_clk`` period up to 938 ps, because the core captures the set
+within four ``core_clk`` periods of the request, less than one ``cfg_clk``
+cycle.
 
 Where requests meet
 -------------------
@@ -70,9 +81,10 @@ sets it                                                    set and cleared by se
 a shadow write while a commit is in flight                 impossible: the port acknowledges one request at a time and the commit's
                                                            acknowledge comes last
 ``COMMIT`` while a group is being fitted                   the fitting group and a group already in its bank keep their sets; the set
-                                                           applies to every group that enters a bank afterwards
-``COMMIT`` while a group's first beat waits in the skid     that group gets the new set, since it enters its bank after the commit
-buffer for a bank
+                                                           applies to every group that enters a bank after the core holds it
+``COMMIT`` while a group's first beat waits for a bank     the group takes the set that the core holds when it enters its bank (Well
+                                                           stream in): the new set if the commit was acknowledged before then, either
+                                                           set if the commit is still in flight
 a status read while the status snapshot updates             the read returns the old or the new snapshot whole, never a mix
 ``ws_`` beat and reset in one cycle                        the beat is not accepted (``ws_tready`` is 0 in reset)
 ``ws_tuser`` on a beat with a framing error                both act: ``FRAME_ERRORS`` counts the beat, and the run closes at the end

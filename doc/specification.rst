@@ -190,7 +190,10 @@ Trial calls
 
 Key flows (``f < K``) carry their known calls ``key_calls[f]`` in TCM, at the
 start and after the recall. The initial call of any other flow ``f`` uses the
-configured IE estimate: ``c0 = sat(rne(m * (2^14 + f * ie_est), 26), 0, 15)``.
+configured IE estimate: ``c0 = sat(rne(m * (2^15 + (f + 2) * ie_est), 27), 0, 15)``.
+The factor is 1 + (f / 2 + 1) x IE, because the in-phase strand loses IE at
+every homopolymer it incorporates, which is about one every two flows before
+``f`` in a cyclic order of four nucleotides, and once more at flow ``f``.
 ``cf_est`` is stored and reads back; the trial caller does not use it.
 
 The recall after the replay re-calls flows ``K`` to 63. It uses the winner's simulated signal ``s`` at width
@@ -359,7 +362,9 @@ commit write. The commit carries the whole set to ``core_clk`` by a toggle
 handshake with the data held stable, and its acknowledge returns only once the
 core holds the set. ``key_norm`` copies the committed set into the bank's own
 set when it starts the group's first well in that bank, which happens only
-once the bank's previous group has finished its fit. A commit therefore never
+once the bank's previous group has handed its last result to the two-beat
+output buffer (``phe_engine`` interface, section Well stream in), so a stalled
+``rs_tready`` holds it back past the end of that fit. A commit therefore never
 changes a group in flight, and a group accepted into the skid buffer while both
 banks are busy still gets the set that is committed when it enters its bank.
 
@@ -369,7 +374,8 @@ core.
 Results
 -------
 
-Two beats per unmasked well, in slot order, ``rs_tlast`` on beat 1.
+Two beats per unmasked well, ``rs_tlast`` on beat 1. Results leave in the
+order in which their wells arrived, within a group and across groups.
 
 ====  =========  ==================================================
 beat  bits       field
@@ -378,7 +384,8 @@ beat  bits       field
 0     29:16      IE (2^-14)
 0     34:32      slot in the group
 0     39:36      status: bit 0 ``GAIN_CLAMP``, bit 1 ``SSE_SAT``
-0     63:48      well number, counted from 0 after reset, modulo 2^16
+0     63:48      well number, counted from 0 after reset over unmasked wells (a masked slot takes
+                 none), modulo 2^16
 1     31:0       SSE
 1     47:32      offset (``mean0``, signed)
 1     63:48      gain
@@ -398,7 +405,8 @@ pulses ``ctl_ack`` for one cycle with ``ctl_rdata`` for a read. The host drops
 address  name              RW   reset       fields
 =======  ================  ===  ==========  =========================================================
 0x00     ``ID``            RO   0x50484531  block identity
-0x04     ``CTRL``          WO   0           bit 0 ``COMMIT``: apply the shadow set; acknowledged once the core holds it
+0x04     ``CTRL``          WO   0           bit 0 ``COMMIT``: apply the shadow set; acknowledged once the core holds it.
+                                            A write with bit 0 clear commits nothing, and a read returns 0
 0x08     ``KEY``           RW   0x00020002  4:0 ``key_len``, 31:16 ``key_calls``
 0x0C     ``CF_BOUNDS``     RW   0           13:0 ``cf_lo``, 29:16 ``cf_hi``
 0x10     ``IE_BOUNDS``     RW   0           13:0 ``ie_lo``, 29:16 ``ie_hi``
@@ -408,7 +416,8 @@ address  name              RW   reset       fields
 0x20     ``FLOW_ORDER2``   RW   0x93939393  flows 32 to 47
 0x24     ``FLOW_ORDER3``   RW   0x93939393  flows 48 to 63
 0x28     ``ERROR``         W1C  0           bit 0 key write refused, bit 1 bounds write refused
-0x30     ``STATUS``        RO   0           bit 0 configured, bit 1 busy
+0x30     ``STATUS``        RO   0           bit 0 configured, bit 1 busy: 1 from the end of a group's normalization
+                                            until its bank is freed, and while ``rs_tvalid`` is 1
 0x34     ``WELLS_OUT``     RO   0           results sent
 0x38     ``GROUPS_DONE``   RO   0           groups fitted
 0x3C     ``LOOP_LAT``      RO   0           7:0 lane loop round trip in cycles, from the last pass
@@ -422,11 +431,13 @@ at ``LANES`` = 4.
 A ``KEY`` write with ``key_len`` outside 2 to 16, or without both a 0 and a 1
 among ``key_calls[key_len-1:0]``, is refused: the register keeps its value and
 ``ERROR`` bit 0 is set. A bounds write with ``lo > hi`` is refused alike and
-sets bit 1. Other addresses read 0 and ignore writes; every request is
+sets bit 1. Bits outside the listed fields are ignored on write and read as 0.
+Other addresses read 0 and ignore writes; every request is
 acknowledged. The status registers (``STATUS`` bit 1, ``WELLS_OUT``,
 ``GROUPS_DONE``, ``LOOP_LAT`` and ``FRAME_ERRORS``) are one snapshot copied
-from ``core_clk`` continuously and are at most about 20 ``cfg_clk`` cycles
-old.
+from ``core_clk`` continuously. A read returns them as they stood less than 6
+``cfg_clk`` cycles (30 ns) before the edge that takes it, so it counts every
+result and framing error whose beat transferred at least that long before.
 
 Memories
 --------
@@ -606,7 +617,9 @@ Clocks, resets and modes
 - Each domain enters reset on its second clock edge after ``rst_n`` falls and
   leaves it on its second edge after ``rst_n`` rises. In the two edges before
   entry the domain still works: a ``ws_`` beat can be accepted and is then
-  lost, and a control request can be taken and acknowledged.
+  lost, and a control request can be taken and acknowledged. From the cycle
+  after the entry edge, ``ws_tready`` and ``rs_tvalid`` are 0 (core domain)
+  and ``ctl_ack`` is 0 (cfg domain), so no port transfers in reset.
 - The core domain enters and leaves reset first, up to two ``cfg_clk`` cycles
   before the cfg domain (11.7 ``core_clk`` cycles on average in bench run
   ``reset``). A ``COMMIT`` taken while the core is in reset and the cfg domain

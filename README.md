@@ -22,7 +22,7 @@ rest are the jobs' targets.
 
 | target | limit | `phe_engine` (run 24) | `phe_engine_l4_eco1` (run 27) |
 |---|---|---|---|
-| core_clk, crossing bound | 833 ps (locked) | met | met |
+| core_clk, crossing bound | 833 ps, locked for the derivative (`phe_engine` is locked at 938 ps and set to 833 ps by `design.json`) | met | met |
 | setup at SS, TT, FF | met; ECO at least +15 ps at SS | +17.8, +115.9, +161.1 ps | +19.8, +120.3, +158.7 ps |
 | hold at SS and FF, both modes | at least +6 ps | +11.0, +6.3 ps | +21.7, +10.0 ps (1.3 database: +2.9 at FF) |
 | passes a level, cycles a well | derivative 4 and at most 1,650 (locked) | 6, 1,799 | 4, 1,247 |
