@@ -391,11 +391,11 @@ def case_reset():
     return case
 
 
-# Draws of seed 41 whose level-2 winner at four lanes lies on lane 3 (IE
-# index 3) and whose recall changes calls. In no other case does a recall at
-# four lanes read RSM bits 63:48, because such a winner needs the true rates
-# outside narrow bounds.
-RECALL_DRAWS = [1157, 1300, 1447, 1531, 2182, 2533, 2921, 5506]
+# The first eight draws of seed 41 whose level-2 winner at four lanes lies on
+# lane 3 (IE index 3) and whose recall changes calls, found by fitting the
+# draws in order. In no other case does a recall at four lanes read RSM bits
+# 63:48, because such a winner needs the true rates outside narrow bounds.
+RECALL_DRAWS = [5666, 6230, 6364, 6606, 7230, 8805, 12413, 12779]
 
 
 def case_recall():
