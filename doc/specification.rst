@@ -305,14 +305,23 @@ Known limitations
 - Strands ahead of the in-phase strand are not simulated, so carry-forward
   acts only on lagging strands. At IE = 0 the CF axis changes nothing. On
   the synthetic wells of the generated cases the fitted CF lies high: on the
-  workload case (40 wells, true CF and IE 30 to 400 units of 2^-14, bounds
-  0 to 600), the mean CF error is 299 units and 35 of the 40 CF fits lie
-  above the truth (mean signed error +265, median +296), while the mean IE
-  error is 30 units. The mean CF error of the other cases is 208 to 307
-  units, and of IE 27 to 50 units but 98 with the two-flow key. The figures
+  workload case (40 wells, true CF and IE 30 to 400 units of 2^-14, mean
+  true IE 192, bounds 0 to 600, ``ie_est`` 100 as the case sets it), the
+  mean CF error is 288 units and 35 of the 40 CF fits lie above the truth
+  (mean signed error +249, median +276), while the mean IE error is 42
+  units. The mean CF error of the other cases is 191 to 264 units, and of IE
+  31 to 62 units, but 93 in the recall case, whose IE bounds leave out most
+  of its true rates, and 98 with the two-flow key (``ie_est`` 0). The figures
   are the reference model's fits of those cases (the case generator prints
   each case's mean errors), and the RTL matches the model bit for bit on
   every bench run, so it has the same bias.
+- The fitted IE lies low, and less so the nearer ``ie_est`` is to the truth.
+  On the workload case's wells the mean IE error is 56 units at ``ie_est``
+  0 (signed -52), 42 at 100 (-38) and 30 at the true mean 192 (-23). Fed
+  back as ``ie_est``, the mean fitted IE settles at 165 from 192 (170, 165,
+  165). The model test ``test_ie_estimate_feedback`` requires at most 35
+  units at the true mean, no more than at 0 and 100, and every fed-back
+  estimate within 40 units of the truth.
 - The population never exceeds 0xFFFF and the SSE of 64 flows stays below
   2^30, so the bin saturation and ``SSE_SAT`` cannot be reached from the
   ports. Both are implemented and tested in the model.
