@@ -6,6 +6,7 @@ PASS or FAIL line per target. A figure that is missing or does not parse is a
 FAIL. Exit status 1 on any FAIL.
 """
 import argparse
+import re
 import sys
 
 # Targets from the block specification, section Targets, and the plan's
@@ -22,7 +23,8 @@ INSERTION_MAX_PS = 300.0
 # 15,000 for the three-lane product; the four-lane derivative gives its own by --flops-max.
 SCAN_FLOPS_MAX = 15000
 
-# Floorplan and scan targets from the plan's floorplan and test sections
+# Floorplan and scan targets from the plan's floorplan and test sections, and the signal layers
+# from the block specification's targets
 PIN_SIDES = [
     ("ws_", "west"), ("ring_in_", "west"),
     ("rs_", "east"), ("ring_out_", "east"),
@@ -36,14 +38,18 @@ PIN_CHANNEL_MIN_UM = 8.0
 SCAN_CHAINS = 16
 # flush: within one placement row of the core's south edge
 SOUTH_FLUSH_TOL_UM = 0.27
+# row cut around each macro
+MACRO_KEEPOUT_MIN_UM = 1.08
+# M8 and M9 carry power only
+SIGNAL_LAYERS = (1, 7)
 
 # which targets each stage is held to
 STAGE_TARGETS = {
-    "floorplan": ["util", "depth", "pins", "macros"],
-    "scan": ["chains", "pins"],
-    "place": ["flops", "slvt", "clones", "balance", "depth", "pins", "macros", "chains"],
-    "cts": ["flops", "slvt", "clones", "balance", "depth", "clock", "pins", "macros", "chains"],
-    "final": ["flops", "slvt", "clones", "balance", "depth", "clock", "pins", "macros", "chains"],
+    "floorplan": ["util", "depth", "pins", "macros", "keepouts", "layers"],
+    "scan": ["chains", "pins", "keepouts"],
+    "place": ["flops", "slvt", "clones", "balance", "depth", "pins", "macros", "keepouts", "chains", "layers"],
+    "cts": ["flops", "slvt", "clones", "balance", "depth", "clock", "pins", "macros", "keepouts", "chains", "layers"],
+    "final": ["flops", "slvt", "clones", "balance", "depth", "clock", "pins", "macros", "keepouts", "chains", "layers"],
 }
 
 
@@ -178,6 +184,40 @@ def check_macros(figures, rows):
     return not faults, text
 
 
+def check_keepouts(figures, rows):
+    macros = [name for name, _ in rows.get("macro", [])]
+    if not macros:
+        raise KeyError("no macro rows")
+    readings = dict(rows.get("keepout", []))
+    faults = []
+    for name in macros:
+        if name not in readings:
+            raise KeyError(f"no keepout row for {name}")
+        if readings[name] == "none":
+            raise ValueError(f"no rows to read the keep-out of {name} from")
+        keepout = float(readings[name])
+        if not round(keepout, 3) >= MACRO_KEEPOUT_MIN_UM:
+            faults.append(f"{name} has rows {keepout:.3f} um away")
+    least = min(float(readings[name]) for name in macros)
+    text = f"{len(macros)} macros, least keep-out {least:.3f} um, {len(faults)} under {MACRO_KEEPOUT_MIN_UM} um"
+    if faults:
+        text += f" (first: {faults[0]})"
+    return not faults, text
+
+
+def check_layers(figures, rows):
+    if "routing_layers" not in figures:
+        raise KeyError("figure routing_layers missing")
+    setting = figures["routing_layers"]
+    match = re.fullmatch(r"M(\d+)-M(\d+)", setting)
+    if not match:
+        raise ValueError(f"routing layers {setting!r} are not a range such as M2-M7")
+    bottom, top = int(match.group(1)), int(match.group(2))
+    low, high = SIGNAL_LAYERS
+    ok = low <= bottom <= top <= high
+    return ok, f"signal and clock routing layers {setting}, allowed M{low} to M{high}"
+
+
 def check_chains(figures, rows):
     chains = rows.get("scan_chain", [])
     if not chains:
@@ -218,7 +258,9 @@ CHECKS = {
     "clock": check_clock,
     "pins": check_pins,
     "macros": check_macros,
+    "keepouts": check_keepouts,
     "chains": check_chains,
+    "layers": check_layers,
 }
 
 

@@ -124,6 +124,41 @@ foreach inst [$block getInsts] {
   puts $fh "macro\t[$inst getName]\t[$master getName] [$inst getOrient] $face $west_gap $south_gap [format %.2f [expr {double([$box xMin]) / $dbu}]] [format %.2f [expr {double([$box xMax]) / $dbu}]]"
 }
 
+# Macro keep-outs by the row cut
+# A row enters a macro's box grown by k on every side only when both its x and its y gap are below k,
+# so the keep-out that the rows leave is the least, over all rows, of the larger gap.
+set row_boxes [lmap row [$block getRows] {
+  set rect [$row getBBox]
+  list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
+}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] macro_x0 macro_y0 macro_x1 macro_y1
+  set keepout ""
+  foreach row_box $row_boxes {
+    lassign $row_box x0 y0 x1 y1
+    set gap_x [expr {max(0, $x0 - $macro_x1, $macro_x0 - $x1)}]
+    set gap_y [expr {max(0, $y0 - $macro_y1, $macro_y0 - $y1)}]
+    set gap [expr {max($gap_x, $gap_y)}]
+    if {$keepout eq "" || $gap < $keepout} {
+      set keepout $gap
+    }
+  }
+  set reading none
+  if {$keepout ne ""} {
+    set reading [format %.3f [expr {double($keepout) / $dbu}]]
+  }
+  puts $fh "keepout\t[$inst getName]\t$reading"
+}
+
+# Signal and clock routing layers
+if {[info exists ::env(ROUTING_LAYERS)]} {
+  puts $fh "routing_layers\t$::env(ROUTING_LAYERS)"
+}
+
 # Scan chains
 proc scan_next {net} {
   foreach iterm [$net getITerms] {

@@ -26,6 +26,7 @@ expect() {
 expect pass final good.tsv ""
 expect pass floorplan good.tsv ""
 expect pass place good.tsv ""
+expect pass scan good.tsv ""
 expect fail floorplan bad_util.tsv "FAIL util"
 expect fail place bad_flops.tsv "FAIL flops"
 expect pass place flops_l4.tsv "" --flops-max 18500
@@ -40,6 +41,9 @@ expect fail place bad_unparsed.tsv "FAIL read"
 expect fail floorplan bad_pins.tsv "FAIL pins"
 expect fail floorplan bad_ring.tsv "FAIL pins"
 expect fail floorplan bad_macros.tsv "FAIL macros"
+expect fail floorplan bad_keepout.tsv "FAIL keepouts"
+expect fail scan bad_keepout.tsv "FAIL keepouts"
+expect fail floorplan bad_layers.tsv "FAIL layers"
 expect fail place bad_chains.tsv "FAIL chains"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -113,9 +113,10 @@ model tests and the scripts' self-tests; beside the flow through global
 placement, sign-off's function checks with the reset run at five periods,
 the derivative's lock, design and bench, the ECO level's lock and design, the unit
 benches at four lanes; then `signoff run --early` and the floorplan and scan
-targets. A fresh clone of `2d26dce` with an empty HOME passed it in 1,105 s
-(13 passed, 0 failed). `make ci LANES=4` runs the derivative's share in
-full.
+targets (utilization, loop depth, pin sides, macro places and keep-outs,
+chains, routing layers). A fresh clone of `2d26dce` with an empty HOME
+passed it in 1,105 s (13 passed, 0 failed). `make ci LANES=4` runs the
+derivative's share in full.
 
 | target | runs |
 |---|---|
