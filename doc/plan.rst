@@ -600,6 +600,12 @@ drops the router's patch wires.
 Hold ECO on the derivative (release 1.4)
 ----------------------------------------
 
+ECO 1 belongs to release 1.3's derivative database and is the derivative's
+hand-off in release 1.4 only. Release 1.5 lays out both products again from
+new RTL, so the ECO's scripts stay in ``eco/`` outside the build and CI,
+and they run at ``v1.4`` (``78a1374``). This section describes them as they
+run there.
+
 Release 1.3's derivative keeps +2.9 ps of hold at FF in both modes (run 25),
 on ``u_key_norm.info_well[1]`` into ``u_nsm0``'s write mask
 (``wmask_in[37]`` to ``[47]``), against the hand-off +6 ps that covers the 4
@@ -669,11 +675,10 @@ FF in both modes; setup at SS at least +15 ps; at most 50 delay cells and
 buffers (``cells_added``, the refill counted apart); no start cell moved,
 resized or removed; at most 200 nets rerouted; power at most 70.0 mW and
 static IR within the block's 2.0%. Every locked limit of the derivative
-holds unchanged. ``make signoff LANES=4`` signs off ``phe_engine_l4`` on the
-rebuilt 1.3 database first, then runs the ECO, its final report, GDS and
-views in its own folder, its readings, the plan's targets and the scan
-flush on its database, and its sign-off. From 1.4 the ECO's views are the
-derivative's hand-off.
+holds unchanged. At ``v1.4``, ``make signoff LANES=4`` signs off
+``phe_engine_l4`` on the rebuilt 1.3 database first, then runs the ECO, its
+final report, GDS and views in its own folder, its readings, the plan's
+targets and the scan flush on its database, and its sign-off.
 
 Timing budget
 -------------
