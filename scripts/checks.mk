@@ -51,7 +51,7 @@ vt-test:
 INTEGRATION_VIEWS ?= views/
 VIEWS_FOLDER = $(patsubst %/,%,$(INTEGRATION_VIEWS))
 ifeq ($(patsubst %/,%,$(INTEGRATION_VIEWS)),views)
-INTEGRATION_RUN ?= run 24
+INTEGRATION_RUN ?= run 29
 endif
 
 integration-figures:
@@ -60,15 +60,11 @@ integration-figures:
 	  --lef $(VIEWS_FOLDER)/phe_engine.lef --ss $(VIEWS_FOLDER)/phe_engine_ss.lib \
 	  --ff $(VIEWS_FOLDER)/phe_engine_ff.lib --out doc/integration_figures.rst > /dev/null
 
-# The derivative's figures, and a row mixed with the three-lane product; from release 1.4 its
-# hand-off is the ECO's
-INTEGRATION_VIEWS_L4 ?= views_l4_eco1/
+# The derivative's figures, and a row mixed with the three-lane product
+INTEGRATION_VIEWS_L4 ?= views_l4/
 VIEWS_FOLDER_L4 = $(patsubst %/,%,$(INTEGRATION_VIEWS_L4))
 ifeq ($(VIEWS_FOLDER_L4),views_l4)
-INTEGRATION_RUN_L4 ?= run 25
-endif
-ifeq ($(VIEWS_FOLDER_L4),views_l4_eco1)
-INTEGRATION_RUN_L4 ?= run 27
+INTEGRATION_RUN_L4 ?= run 29
 endif
 
 integration-figures-l4:

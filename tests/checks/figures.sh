@@ -30,9 +30,8 @@ run=$(sed -n 's/.*the views of \(run [0-9][0-9]*\)\..*/\1/p' doc/integration_fig
 reproduces doc/integration_figures.rst --run "${run:-no run named}"
 run_l4=$(sed -n 's/.*the views of \(run [0-9][0-9]*\)[.,].*/\1/p' doc/integration_figures_l4.rst | head -1)
 run_other=$(sed -n 's/.*, the abstract of \(run [0-9][0-9]*\)\..*/\1/p' doc/integration_figures_l4.rst | head -1)
-# The derivative's hand-off views from release 1.4 are the ECO's
 reproduces doc/integration_figures_l4.rst --run "${run_l4:-no run named}" --design design_l4.json \
-  --lef views_l4_eco1/phe_engine.lef --ss views_l4_eco1/phe_engine_ss.lib --ff views_l4_eco1/phe_engine_ff.lib \
+  --lef views_l4/phe_engine.lef --ss views_l4/phe_engine_ss.lib --ff views_l4/phe_engine_ff.lib \
   --target integration-figures-l4 --mixed views/phe_engine.lef --mixed-run "${run_other:-no run named}" \
   --label four-lane --mixed-label three-lane
 

@@ -3,8 +3,8 @@
 # Icarus does not parse all of it) and the synthesized netlist (with cell models
 # from the ASAP7 SS Liberty files) start from all X, take the minimum reset and
 # must show no X or Z on ws_tready, rs_tvalid, rs_tlast, ring_out_valid,
-# scan_out and ctl_ack afterwards. Copies with the reset of rs_tvalid removed
-# must fail.
+# scan_out and ctl_ack afterwards. Copies with the reset of rs_tvalid's
+# register (tvalid_q) removed must fail.
 #
 #   XPROP_SYNTH  synthesized netlist (default the flow's, FLOW_DIR/results/1_synth.v; fails when absent)
 #   DESIGN_JSON  design file whose files and defines give the RTL (default design.json)
@@ -88,16 +88,16 @@ run() {
   fi
 }
 
-# RTL, and a copy whose rs_tvalid has no reset
+# RTL, and a copy whose rs_tvalid register has no reset
 mapfile -t files < <(jq -r '.files[]' "$design")
 [ ${#files[@]} -gt 0 ] || { bad "no RTL files in $design"; finish; }
 mapfile -t defines < <(jq -r '(.defines // [])[] | "-D" + .' "$design")
 echo "xprop: RTL of $design ${defines[*]}"
 cp rtl/res_fmt.sv "$out/mutant/res_fmt.sv"
-sed -i "/^ *rs_tvalid <= 1'b0;$/d" "$out/mutant/res_fmt.sv"
+sed -i "/^ *tvalid_q <= 1'b0;$/d" "$out/mutant/res_fmt.sv"
 mutant_files=("${files[@]/#rtl\/res_fmt.sv/$out/mutant/res_fmt.sv}")
 if cmp -s rtl/res_fmt.sv "$out/mutant/res_fmt.sv"; then
-  bad "RTL mutant: reset of rs_tvalid not found in rtl/res_fmt.sv"
+  bad "RTL mutant: reset of tvalid_q not found in rtl/res_fmt.sv"
 elif elaborate rtl "${files[@]}" && compile rtl "$out/rtl.v"; then
   run rtl pass "rtl, rs_tready 0" +rs_tready=0
   run rtl pass "rtl, rs_tready 1" +rs_tready=1
@@ -121,7 +121,7 @@ if [ "$(grep -v '^\s*$' "$out/synth.v" | tail -n 1 | tr -d '[:space:]')" != endm
   finish
 fi
 echo "xprop: netlist $synth"
-sed 's/\.D(\\u_res_fmt\.rs_tvalid_reg_D )/.D(\\u_res_fmt.rs_tvalid_reg_QN )/' "$out/synth.v" > "$out/synth_mutant.v"
+sed 's/\.D(\\u_res_fmt\.tvalid_q_reg_D )/.D(\\u_res_fmt.tvalid_q_reg_QN )/' "$out/synth.v" > "$out/synth_mutant.v"
 python3 "$root/tests/scan/cell_models.py" "$out/cells.v" "$out/lib" "$out/synth.v" \
   "${macros[@]/#/--macro=}" || { bad "cell models"; finish; }
 gates=("$out/cells.v" "$root"/rtl/mem/*.sv)
@@ -139,7 +139,7 @@ else
   bad "netlist build (see $out/synth.compile.log)"
 fi
 if [ $mutant_ok -eq 0 ]; then
-  bad "netlist mutant: D pin of u_res_fmt.rs_tvalid_reg not found"
+  bad "netlist mutant: D pin of u_res_fmt.tvalid_q_reg not found"
 elif wait $mutant_job; then
   run synth_mutant rs_tvalid "netlist with rs_tvalid flop on its own QN" +rs_tready=0
 else
