@@ -5,7 +5,7 @@ The accelerator carries eight ``phe_engine`` instances. This page gives what
 the top level needs to place, connect, clock, reset, test and power them.
 What the ports do is in the interface page, and where the pins lie in the
 implementation plan (section Pins). The three-lane product's figures come
-from run 24 (release 1.3): its final database, its sign-off and the hand-off
+from run 29 (release 1.5): its final database, its sign-off and the hand-off
 views written from it. The clock arrivals, port timing, chain lengths and the
 figures of the abutment are kept on this page alone. The four-lane
 derivative has the same ports and pin sides on a larger outline, and section
@@ -13,11 +13,10 @@ The four-lane derivative gives its own figures and those of a row that mixes
 the two products.
 
 Release 1.2 (run 18) is the 1,200 MHz grade, with ``core_clk`` timed at
-833 ps in ``func``. Release 1.3 keeps that period for the three-lane product
-in run 24, whose placement differs from run 18's only in being legalized
-without ``optimize_mirroring`` (implementation plan, section Placement by
-unit). Run 24 meets setup and hold at 833 ps in both modes at SS, TT and FF
-(worst setup +17.8 ps at SS). The specification's ``core_clk`` period
+833 ps in ``func``. Release 1.5 keeps that period and lays out both
+products again from its new RTL in run 29. Run 29 meets setup and hold at
+833 ps in both modes at SS, TT and FF (worst setup +17.1 ps at SS for the
+three-lane product). The specification's ``core_clk`` period
 of 938 ps is a longest bound, so the same block also serves at 938 ps
 (1,066 MHz). The port budgets are given in picoseconds and do not change with
 the period, so at 938 ps each ``core_clk`` interface has 105 ps more inside
@@ -83,22 +82,24 @@ top D ps from the pin to its capturing register, counted the same way.
 ==========  ======  ==============================  ==================================
 clock       corner  mean arrival at the registers   port register farthest from it
 ==========  ======  ==============================  ==================================
-core_clk    SS      371.0 ps                        337.2 ps
-core_clk    TT      277.5 ps                        249.5 ps
-core_clk    FF      224.4 ps                        200.0 ps
-cfg_clk     SS      118.0 ps                        120.6 ps
-cfg_clk     TT      87.2 ps                         89.5 ps
-cfg_clk     FF      69.5 ps                         71.7 ps
+core_clk    SS      362.0 ps                        386.8 ps
+core_clk    TT      271.5 ps                        293.2 ps
+core_clk    FF      220.7 ps                        242.4 ps
+cfg_clk     SS      124.5 ps                        119.8 ps
+cfg_clk     TT      92.0 ps                         96.0 ps
+cfg_clk     FF      73.6 ps                         77.6 ps
 ==========  ======  ==============================  ==================================
 
-These are sign-off's figures on the extracted final layout of run 24, counted
+These are sign-off's figures on the extracted final layout of run 29, counted
 from the clock pin. The farthest ``core_clk`` port register is
-``u_ws_if.beat_data[44]_reg`` at every corner, 33.8 ps before the mean at SS
-(28.0 TT, 24.4 FF). It lies within sign-off's 41.7 ps (5% of the period), and
-so does every port register of both clocks. The farthest ``cfg_clk`` port
-register is ``u_ctl_regs.shadow[25]_reg``, 2.6 ps after the mean at SS (2.3
-TT, 2.2 FF). After run 24's tree stage the ``core_clk`` insertion at TT runs
-from 270.0 to 317.2 ps (mean 290.2 ps, skew 47.2 ps, over the plan's 40 ps).
+``u_ring.stage1_data[55]_reg`` at SS and TT, 24.8 ps after the mean at SS
+(21.7 TT), and ``u_res_fmt.rs_tdata[13]_reg`` at FF, 21.7 ps after it. They
+lie within sign-off's 41.7 ps (5% of the period), and so does every port
+register of both clocks. The farthest ``cfg_clk`` port register is
+``u_ctl_regs.shadow[192]_reg`` at SS, 4.8 ps before the mean, and
+``u_ctl_regs.ctl_rdata[7]_reg`` at TT and FF, 4.0 and 4.1 ps after it. After
+run 29's tree stage the ``core_clk`` insertion at TT runs from 254.2 to
+311.4 ps (mean 276.4 ps, skew 57.2 ps, over the plan's 40 ps).
 The top's tree should deliver ``core_clk`` to every engine's pin at
 the same time, and clock the staging buffer's and the DMA's port registers
 with the engines' mean arrival, so that the budgets hold as written.
@@ -112,15 +113,14 @@ target at SS and FF in both modes is at least 6 ps of slack over the 8 ps
 uncertainty: the flow repairs hold with a 12 ps margin after the tree and at
 global route (both modes) and a 10 ps margin in the timing ECO, and the ECO
 accepts a state only at +6 ps hold (``flow/backend.mk``,
-``HANDOFF_HOLD_PS``). Run 24 closes at +6.3 ps at FF and +11.0 ps at SS in
-both modes, which meets the target. The worst path at FF runs from
-``u_key_norm.norm_m[5]_reg`` into the write data of the macro ``u_nsm0``
-(``wdata_in[53]``), an estimate because the macro has a typical view only.
-The worst at SS runs from the ``scan_in[11]`` pin to the first flip-flop of
-chain 11. Between registers the worst hold is +8.6 ps at FF and +28.6 ps at
-SS. Release 1.1 (run 14) closed at +4.9 ps at SS, on the ``scan_in[7]`` port
-path. The margin covers hold inside the block; across the block's ports the
-top has only the figures below.
+``HANDOFF_HOLD_PS``). Run 29 closes at +9.6 ps at FF and +13.0 ps at SS in
+both modes, which meets the target. The worst path at FF runs between
+registers, from ``gen_lane[1].u_lane.rounded[3]_reg`` into the scan input of
+``gen_lane[1].u_lane.rounded[18]_reg``. The worst at SS runs from the
+``scan_in[2]`` pin to the first flip-flop of chain 2, and between registers
+the worst hold at SS is +29.9 ps. Release 1.1 (run 14) closed at +4.9 ps at
+SS, on the ``scan_in[7]`` port path. The margin covers hold inside the
+block; across the block's ports the top has only the figures below.
 
 "Data by" is the cycle (833 ps on ``core_clk``, 5 ns on ``cfg_clk``) less the
 largest setup of the group at SS, and "held" the largest hold. At 938 ps each
@@ -169,11 +169,11 @@ chain of odd length returns its input inverted.
 chains   clock      flip-flops  ``scan_out``
 =======  =========  ==========  =============
 0 to 13  core_clk   965 each    inverted
-14       core_clk   963         inverted
+14       core_clk   964         inverted
 15       cfg_clk    381         inverted
 =======  =========  ==========  =============
 
-That is 14,854 scan flip-flops in run 24; the six synchronizer first stages
+That is 14,855 scan flip-flops in run 29; the six synchronizer first stages
 are not scanned. A full load of the longest chain takes 965 shift cycles,
 9.65 us.
 The eight instances give 128 chains, which the top connects or multiplexes.
@@ -182,10 +182,10 @@ Layers and keep-outs
 --------------------
 
 The abstract obstructs every layer, M1 to M9, over the whole outline from
-0.796 um above the south edge to the north edge, so the top routes no signal
+0.877 um above the south edge to the north edge, so the top routes no signal
 over the block. The top reaches the pins from outside the outline, on M4 at
 the west and east edges and on M5 at the north edge, where the 112 north pins
-lie between x 7.0 and 128.4 um. The strip below 0.796 um, which the abstract
+lie between x 7.0 and 128.4 um. The strip below 0.877 um, which the abstract
 leaves open, lies inside the block's die: the top should put its own routing
 blockage over the whole outline. No top cell is placed inside the outline,
 and the channels of section Placement and abutment are kept free of top cells
@@ -203,14 +203,14 @@ Power
   takes at most 2.0% (14.0 mV) per rail from its M9 pins to its cells, and
   the chip's grid at most 1.0% (7.0 mV) per rail from the bumps to each
   engine's M9 pins.
-- The block drops 0.705% on VDD (4.94 mV) and 0.564% on VSS (3.95 mV) at
-  54.78 mW on the sustained workload at 833 ps and TT, fed over its M9 pins
-  (sign-off's ir check on run 24's final database). Both figures are
+- The block drops 0.635% on VDD (4.45 mV) and 0.459% on VSS (3.21 mV) at
+  54.40 mW on the sustained workload at 833 ps and TT, fed over its M9 pins
+  (sign-off's ir check on run 29's final database). Both figures are
   estimates, because the macros' power rests on their typical views and the
-  1.5 mW a macro. Power and IR drop at 938 ps were not measured for run 24.
+  1.5 mW a macro. Power and IR drop at 938 ps were not measured for run 29.
   They are lower there, since the dynamic power falls with the clock rate.
   Run 6's grid dropped 2.87% (20.1 mV).
-- Each engine draws 78 mA per rail at 54.78 mW and 0.7 V, 0.63 A for the
+- Each engine draws 78 mA per rail at 54.40 mW and 0.7 V, 0.62 A for the
   eight. The block's figure holds every M9 strap at the supply along its
   whole length, so the drop along the M9 straps between the chip's feed
   points counts in the chip's 1.0%: feed all six ``VDD`` straps and all
@@ -225,26 +225,25 @@ views' notes.
 The four-lane derivative
 ------------------------
 
-``phe_engine_l4`` (release 1.3) is the same top module at ``LANES`` = 4, with
-the same ports, clocks, modes, memories and pin sides as the three-lane
-product on a larger outline (implementation plan, section Outline). From
-release 1.4 its hand-off is hold ECO 1 (``phe_engine_l4_eco1``,
-``views_l4_eco1/``): run 25's database, the derivative's recorded 1.3
-sign-off, with 22 delay cells ahead of its short hold loads and nothing else
-changed (implementation plan, section Hold ECO on the derivative). Its
-figures come from run 27, the ECO's deciding run (a fresh clone built at 8
-threads), whose sign-off gives ``SIGNOFF PASS`` with the lock compared and
-is recorded; where the ECO changes nothing, run 27's figures equal run
-25's. The 1.3 database keeps +2.9 ps of hold at FF and is not the hand-off.
+``phe_engine_l4`` is the same top module at ``LANES`` = 4, with the same
+ports, clocks, modes, memories and pin sides as the three-lane product on a
+larger outline (implementation plan, section Outline). Its
+hand-off is ``phe_engine_l4`` as the flow builds it, with the views in
+``views_l4/``. Its figures come from run 29, which built the derivative at
+8 threads beside the three-lane product from the same clone and meets setup
+and hold at 833 ps in both modes at SS, TT and FF (worst setup +18.4 ps at
+SS). Hold ECO 1 (``phe_engine_l4_eco1``, ``views_l4_eco1/``) was release
+1.4's hand-off and runs at ``v1.4`` only (implementation plan, section Hold
+ECO on the derivative).
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
 
-Both columns are read from the abstracts, ``views_l4_eco1/`` (run 27, equal
-to run 25's) and ``views/`` (run 24).
+Both columns are read from the abstracts of run 29, ``views_l4/`` and
+``views/``.
 
 ==============================  ===========================================  ===========================================
-abstract                        four-lane, run 27                            three-lane, run 24
+abstract                        four-lane, run 29                            three-lane, run 29
 ==============================  ===========================================  ===========================================
 die, W-E by N-S                 147.690 x 220.320 um                         135.810 x 202.500 um
 west edge, M4                   257 ``ring_in_``, 132 ``ws_``                the same
@@ -254,7 +253,7 @@ ring pin pitch                  0.847 um (steps of 0.816 and 0.864 um)       0.7
 ring bit 0, 255 and valid       y 1.776, 217.680 and 218.544 um              y 1.728, 199.968 and 200.736 um
 ``core_clk``, ``cfg_clk``       x 73.824 and 69.984 um                       x 67.872 and 64.320 um
 scan ports                      x 86.3 to 139.8 um                           x 79.3 to 128.4 um
-obstruction, M1 to M9           from 0.877 um above the south edge           from 0.796 um
+obstruction, M1 to M9           from 0.913 um above the south edge           from 0.877 um
 ``VDD`` straps, M9, 1.6 um      x = 5.65 + 21.6 n, n = 0 to 6                x = 5.65 + 21.6 n, n = 0 to 5
 ``VSS`` straps, M9, 1.6 um      x = 3.25 + 21.6 n, n = 0 to 6                x = 3.25 + 21.6 n, n = 0 to 6
 straps, y                       1.341 to 218.979 um                          1.341 to 201.159 um
@@ -280,32 +279,31 @@ clock arrival at the block's registers, as the three-lane product's do.
 ==========  ======  ==============================  ==================================
 clock       corner  mean arrival at the registers   port register farthest from it
 ==========  ======  ==============================  ==================================
-core_clk    SS      376.9 ps                        345.6 ps
-core_clk    TT      283.1 ps                        254.5 ps
-core_clk    FF      229.6 ps                        203.4 ps
-cfg_clk     SS      127.9 ps                        124.5 ps
-cfg_clk     TT      94.5 ps                         91.6 ps
-cfg_clk     FF      75.4 ps                         72.5 ps
+core_clk    SS      379.2 ps                        338.9 ps
+core_clk    TT      285.2 ps                        254.9 ps
+core_clk    FF      232.1 ps                        207.2 ps
+cfg_clk     SS      117.6 ps                        119.5 ps
+cfg_clk     TT      86.9 ps                         88.9 ps
+cfg_clk     FF      69.3 ps                         71.6 ps
 ==========  ======  ==============================  ==================================
 
-These are the figures of run 27's sign-off on the ECO's extracted final
-layout, counted from the clock pin; the ECO keeps the tree, and they equal
-run 25's. The farthest ``core_clk`` port register is
-``u_ring.stage1_data[85]_reg`` at every corner, 31.2 ps before the mean at SS
-(28.6 TT, 26.1 FF). That lies within sign-off's 41.7 ps, and so does every
-port register of both clocks. The farthest ``cfg_clk`` port register is
-``u_ctl_regs.shadow[179]_reg`` at SS, 3.5 ps before the mean, and
-``u_ctl_regs.shadow[14]_reg`` at TT and FF, 2.9 ps before it at both. After
-run 25's tree stage the ``core_clk`` insertion at TT runs from 275.7 to
-316.0 ps (mean 296.6 ps, skew 40.3 ps). The mean meets the plan's 300 ps, and
-the skew is 0.3 ps over its 40 ps.
+These are the figures of run 29's sign-off on the derivative's extracted
+final layout, counted from the clock pin. The farthest ``core_clk`` port
+register is ``u_ws_if.beat_data[59]_reg`` at every corner, 40.3 ps before
+the mean at SS (30.4 TT, 24.8 FF). That lies within sign-off's 41.7 ps, by
+1.4 ps at SS, and so does every port register of both clocks. The farthest
+``cfg_clk`` port register is ``u_ctl_regs.ctl_rdata[21]_reg`` at SS, 1.9 ps
+after the mean, and ``u_ctl_regs.ctl_rdata[23]_reg`` at TT and FF, 2.0 and
+2.4 ps after it. After run 29's tree stage the ``core_clk`` insertion at TT
+runs from 272.2 to 319.3 ps (mean 300.3 ps, skew 47.1 ps). The mean is
+0.3 ps over the plan's 300 ps, and the skew 7.1 ps over its 40 ps.
 
-The worst hold at FF is +10.0 ps in both modes, from
-``u_res_fmt.rs_tdata[58]_reg`` into ``u_res_fmt.skid_data[45]_reg``'s scan
-input, and at SS +21.7 ps, from ``scan_in[4]``; both keep the +6 ps hand-off
-margin for the top's flat timing. The write mask of the macro ``u_nsm0``,
-+2.9 ps in the 1.3 database, reads +10.2 ps (``wmask_in[37]``) behind its
-delay cells, an estimate because the macro has a typical view only.
+The worst hold at FF is +9.2 ps in both modes, from
+``u_grid_ctrl.rsm_wdata[55]_reg`` into ``u_trial_caller.rd_idx[6]_reg``'s
+scan input. At SS it is +29.6 ps, from
+``gen_lane[2].u_lane.g_bin[5].u_bin.len1[1]_reg`` into
+``gen_lane[2].u_lane.g_bin[3].u_bin.rate4[10]_reg``'s scan input. Both keep
+the +6 ps hand-off margin for the top's flat timing.
 
 .. include:: integration_figures_l4.rst
    :start-after: .. port-figures
@@ -315,29 +313,28 @@ Scan chains
 ~~~~~~~~~~~
 
 The scan ports are those of the three-lane product, and so are the modes and
-the inversion of each chain. The chain lengths are run 25's, from its flow's
-``build/l4/flow/reports/scan_chains.txt``, since the views do not carry them;
-the ECO keeps the chains, and its delay cells on seven ``SI`` pins add no
-stage (run 27's flush of the ECO's database passes 16 of 16 chains).
+the inversion of each chain. The chain lengths are run 29's, from its flow's
+``build/l4/flow/reports/scan_chains.txt``, since the views do not carry
+them.
 
 =======  =========  ===========  =============
 chains   clock      flip-flops   ``scan_out``
 =======  =========  ===========  =============
 0 to 13  core_clk   1,167 each   inverted
-14       core_clk   1,153        inverted
+14       core_clk   1,154        inverted
 15       cfg_clk    381          inverted
 =======  =========  ===========  =============
 
-That is 17,872 scan flip-flops; the six synchronizer first stages are not
+That is 17,873 scan flip-flops; the six synchronizer first stages are not
 scanned. A full load of the longest chain takes 1,167 shift cycles, 11.67 us.
 
 Hand-off views
 ~~~~~~~~~~~~~~
 
-``views_l4_eco1/`` holds run 27's hand-off views of the ECO, written as the
-three-lane ones are (hand-off views' notes); ``make eco1-finish LANES=4``
-writes them into ``build/l4/eco1/views/`` together with the netlist and
-SPEF. ``views_l4/`` keeps release 1.3's.
+``views_l4/`` holds run 29's hand-off views of the derivative, written as
+the three-lane ones are (hand-off views' notes). ``make views LANES=4``
+writes them into ``build/l4/flow/views/`` together with the netlist and
+SPEF.
 
 ==================================  ==================================================
 file                                content
@@ -359,11 +356,10 @@ rename one of them in every view before it reads the two together.
 Supply and IR drop
 ~~~~~~~~~~~~~~~~~~
 
-The block drops 0.545% on ``VDD`` (3.81 mV) and 0.538% on ``VSS`` (3.77 mV)
-at 64.98 mW on the sustained workload at 833 ps and TT, fed over its M9 pins
-(run 27's sign-off ir check on the ECO, equal to run 25's to the
-hundredth of a percent), within the block's 2.0% share. Both are
-estimates, for the reasons given in section Power. Each engine draws 93 mA
+The block drops 0.594% on ``VDD`` (4.16 mV) and 0.651% on ``VSS`` (4.56 mV)
+at 64.26 mW on the sustained workload at 833 ps and TT, fed over its M9 pins
+(run 29's sign-off ir check), within the block's 2.0% share. Both are
+estimates, for the reasons given in section Power. Each engine draws 92 mA
 per rail at 0.7 V, and the chip's grid should feed all seven ``VDD`` and all
 seven ``VSS`` straps.
 
