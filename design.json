@@ -58,7 +58,7 @@
     "seconds": 30,
     "plusargs": [
       "+test=workload",
-      "+test=backpressure +seed=2",
+      "+test=backpressure +seed=2 +case=backpressure_long",
       "+test=frame +seed=3",
       "+test=reconfig",
       "+test=partial",

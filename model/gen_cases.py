@@ -410,6 +410,46 @@ def case_recall():
     return case
 
 
+def long_template(rng, key_calls, nucs, runs=4, shortest=7, longest=10):
+    """A template whose flowgram starts with the key and holds a few long
+    homopolymers after it."""
+    bases = template(rng, key_calls, nucs)
+    key_len = len([c for c in key_calls if c])
+    for _ in range(runs):
+        at = rng.integer(key_len + 4, 70)
+        bases[at:at] = [bases[at]] * (rng.integer(shortest, longest) - 1)
+    return bases
+
+
+def case_long(name="long", case=None):
+    """Homopolymers of 7 to 10 bases, so that trial calls of 8 and more occur;
+    appended as a further run to case when one is given."""
+    if case is None:
+        case = Case(name)
+        case.writes = config_writes(0, ie_est=150)
+    rng = Rng(1313)
+    nucs = nucs_of(TACG)
+    wells = []
+    for _ in range(8):
+        cf = rng.integer(30, 200)
+        ie = rng.integer(30, 200)
+        gain = rng.uniform(1000, 2000)
+        offset = rng.uniform(-1000, 1000)
+        bases = long_template(rng, KEY_TCAG, nucs)
+        signal = forward_signal(bases, nucs, cf / 16384.0, ie / 16384.0)
+        raw = [pm.sat(int(round(offset + gain * x + rng.gauss(0.03 * gain))), -32768, 32767)
+               for x in signal]
+        wells.append((raw, (cf, ie)))
+    case.beats = case.beats + run_beats([w[0] for w in wells], close=False)
+    case.truth = case.truth + [w[1] for w in wells]
+    return case
+
+
+def case_backpressure_long():
+    """The backpressure case's 16 wells, then the long case's 8."""
+    return case_long(case=case_workload(2, "backpressure_long"))
+
+
 def stream_cases():
     return {
         "workload": lambda: case_workload(),
@@ -424,6 +464,7 @@ def stream_cases():
         "frame": case_frame,
         "reset": case_reset,
         "recall": case_recall,
+        "backpressure_long": case_backpressure_long,
     }
 
 
