@@ -60,41 +60,28 @@ product             LANES   ``GEOMETRY``  passes      design file               
 ``phe_engine_l4``   4       0x0404        4 a level   ``design_l4.json``           ``signoff/phe_engine_l4.toml``
 ==================  ======  ============  ==========  ===========================  =========================
 
-Each product's figures come from its deciding run of release 1.3, both at
-``core_clk`` 833 ps; run 26, the release run of ``v1.3``, reproduces both:
+Each product's figures come from run 29, the deciding run of release 1.5,
+both at ``core_clk`` 833 ps:
 
 ===============================  ============================  ============================
-figure                           ``phe_engine`` (run 24)       ``phe_engine_l4`` (run 25)
+figure                           ``phe_engine``                ``phe_engine_l4``
 ===============================  ============================  ============================
 die, W-E by N-S                  135.810 x 202.500 um          147.690 x 220.320 um
-synthesized, placed cells        85,293; 90,871                104,186; 110,055
-scan flip-flops, chains          14,860 registers, 14,854 in   17,878 registers, 17,872 in
+synthesized, placed cells        85,772; 90,961                104,602; 110,688
+scan flip-flops, chains          14,861 registers, 14,855 in   17,879 registers, 17,873 in
                                  16 chains                     16 chains
 passes a level, cycles a well    6; 1,799                      4; 1,247
-setup at SS, hold at SS and FF   +17.8 ps; +11.0, +6.3 ps      +19.8 ps; +21.8, +2.9 ps
-power at TT, workload            54.78 mW                      64.98 mW
-cell area                        13,006.9 um2                  15,742.6 um2
-static IR drop                   0.705%                        0.545%
+setup at SS, hold at SS and FF   +17.1 ps; +13.0, +9.6 ps      +18.4 ps; +29.6, +9.2 ps
+power at TT, workload            54.40 mW                      64.27 mW
+cell area                        13,008.2 um2                  15,798.0 um2
+static IR drop                   0.635%                        0.651%
 ===============================  ============================  ============================
 
-From release 1.4 the derivative's hand-off is the level
-``phe_engine_l4_eco1``: the 1.3 database with 22 ``HB1xp67`` delay cells
-ahead of its short hold loads (hold ECO 1, implementation plan, section Hold
-ECO on the derivative), judged by ``signoff/phe_engine_l4_eco1.toml`` with
-its views in ``views_l4_eco1/``; run 28, the release run of ``v1.4``,
-reproduces it and both products. Its function, ports and timing model are
-the derivative's; the 1.3 database keeps +2.9 ps of hold at FF and is not
-the hand-off. Decisions where the ECO's job left a choice:
-
-- The delay cell is LVT ``HB1xp67`` (4 sites), one a load, so that no
-  shared net takes the eleven write-mask pins behind one weak cell.
-- It takes the sites of one LVT fill cell near its load, with two fill
-  sites kept on each side, and the sites it leaves are filled again as
-  ``eco1_fill_*``. Sign-off's placement and cell figures leave fill out,
-  and it fails an ``except`` name that matches no change, so the ECO's cell
-  list names the fill taken out and the refill instead of ``except``.
-- A DRT-1231 stop on an untouched pin adds that pin's net to the rerouted
-  nets and the ECO runs again from the start database, up to six times.
+Hold ECO 1 (``phe_engine_l4_eco1``, implementation plan, section Hold ECO
+on the derivative) was the derivative's hand-off in release 1.4 only. It
+belongs to release 1.3's database and runs at ``v1.4``; ``eco/``,
+``signoff/phe_engine_l4_eco1.toml`` and ``views_l4_eco1/`` stay in the tree
+outside the build and CI.
 
 Both products have the same top module, ports, clocks, modes and memories,
 and their hand-off views the same cell name, ``phe_engine``, as the level

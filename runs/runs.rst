@@ -8,7 +8,8 @@ run 13b's within run 13's and run 15's within run 14's. Releases 1.0 to
 1.4, with their release runs 12, 15, 19, 26 and 28, are described in the release
 record. Runs 20 and 21 build the four-lane derivative ``phe_engine_l4`` and
 share run 20's record; runs 22 to 25, release 1.3's closing runs, share run
-22's. Run 27 is the deciding run of release 1.4's hold ECO.
+22's. Run 27 is the deciding run of release 1.4's hold ECO, and run 29,
+with its trial 29b, the deciding run of release 1.5.
 
 ===  =======  ===========  ========  ======  =========  ========  =========  ==========  =======================================
 run  commit   stage        WNS       TNS     hold       overflow  DRC        cells       area um2 / note
@@ -98,6 +99,18 @@ A    82d3e4b  clock tree   -73.8     -7,968  met SS/FF  not run   not run    -- 
 28   78a1374  all, final   +17.8     0       +6.3 FF    0         0 router   90,871      release 1.4 (tag v1.4), phe_engine, fresh clone, equal to run 24, SIGNOFF PASS, --release PASS
 28   78a1374  all, final   +19.8     0       +2.9 FF    0         0 router   110,055     the same clone, phe_engine_l4, equal to run 25, SIGNOFF PASS, --release PASS
 28   78a1374  ECO 1        +19.8     0       +10.0 FF   0         0 router   110,077     the same clone, phe_engine_l4_eco1, equal to run 27, SIGNOFF PASS, --release PASS
+29   b00c9ec  placement    -39.9     -856.1  not run    not run   not run    84,358      three lanes, release 1.5 RTL, 12 threads
+29   b00c9ec  clock tree   -16.6     -42.4   met SS/FF  not run   not run    --          2,315 hold cells, skew 57.2, insertion 276.4 ps
+29   b00c9ec  global rt.   -43.1     -577.6  met SS/FF  0         not run    --          449 repair cells; rs_tready hold cell on the path
+29   b00c9ec  ECO, final   +17.1     0       +9.6 FF    0         0 router   90,961      14 hold cells removed, kept round 2 of 2, 150 nets; first attempt stopped for memory
+29b  b00c9ec  placement    -14.5     -298.8  not run    not run   not run    84,164      three lanes, seven placer reweights, 4 threads
+29b  b00c9ec  clock tree   -1.2      -1.2    met SS/FF  not run   not run    --          2,306 hold cells
+29b  b00c9ec  global rt.   -11.6     -12.7   met SS/FF  0         not run    --          420 repair cells
+29b  b00c9ec  ECO          +8.2      0       -24.7 FF   0         0 router   --          after round 1, port budget reference moved; stopped in round 2
+29   b00c9ec  placement    -21.8     -194.3  not run    not run   not run    102,931     phe_engine_l4, release 1.5 RTL, 8 threads
+29   b00c9ec  clock tree   -1.2      -3.5    met SS/FF  not run   not run    --          2,850 hold cells, skew 47.1, insertion 300.3 ps
+29   b00c9ec  global rt.   -8.5      -28.1   met SS/FF  0         not run    --          515 repair cells
+29   b00c9ec  ECO, final   +18.4     0       +9.2 FF    0         0 router   110,688     kept round 3 of 4, 346 nets
 ===  =======  ===========  ========  ======  =========  ========  =========  ==========  =======================================
 
 Runs 1 and 3 carry the trial caller's recall fault (run 3's record). Their
