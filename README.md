@@ -77,9 +77,10 @@ Open (rows in `signoff/pending`, the run and release records in `runs/`):
   `scan_en` timing is not signed off (run 29 record).
 - Carried over: CF bias and the fitted IE's low bias (block specification,
   Known limitations), cells over the estimate, no abutment, the abstract
-  obstructs M1 to M9, four mutants only unit benches catch, one cell name
-  for both products' views. ECO 1's DRT-1231 stops and its DRC sampling
-  stay with release 1.4 (release record).
+  obstructs M1 to M9, five surviving mutants in each product (four of the
+  draw over all modules, one of control logic), one cell name for both
+  products' views. ECO 1's DRT-1231 stops and its DRC sampling stay with
+  release 1.4 (release record).
 
 ## Building a release
 
