@@ -615,7 +615,8 @@ Clocks, resets and modes
   entry the domain still works: a ``ws_`` beat can be accepted and is then
   lost, and a control request can be taken and acknowledged. From the cycle
   after the entry edge, ``ws_tready`` and ``rs_tvalid`` are 0 (core domain)
-  and ``ctl_ack`` is 0 (cfg domain), so no port transfers in reset.
+  and ``ctl_ack`` and ``ctl_rdata`` are 0 (cfg domain), so no port transfers
+  in reset. Each of these ports is its register ANDed with the domain's reset.
 - The core domain enters and leaves reset first, up to two ``cfg_clk`` cycles
   before the cfg domain (11.7 ``core_clk`` cycles on average in bench run
   ``reset``). A ``COMMIT`` taken while the core is in reset and the cfg domain

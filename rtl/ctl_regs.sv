@@ -1,9 +1,9 @@
 // Control register file on cfg_clk. A request is served in the cycle after
 // ctl_req is seen and acknowledged for one cycle, with read data valid in that
 // cycle. A commit write hands the shadow set to the crossing and holds its
-// acknowledge until the core has captured the set. The port's ctl_ack is the
-// acknowledge register gated by the reset, so no request is acknowledged in
-// the cycle the reset rises.
+// acknowledge until the core has captured the set. The port's ctl_ack and
+// ctl_rdata are their registers gated by the reset, so a request taken as the
+// reset rises is neither acknowledged nor returns data.
 module ctl_regs
   import phe_pkg::*;
 #(
@@ -54,6 +54,7 @@ module ctl_regs
   localparam logic [31:0] GEOMETRY_VALUE = {16'd0, 8'(LANES), 8'(PASSES)};
 
   logic        ack_q;
+  logic [31:0] rdata_q;
   logic        take;
   logic        write;
   logic        commit_wait;
@@ -170,15 +171,16 @@ module ctl_regs
 
   // acknowledge and read data
   assign ctl_ack = ack_q & ~rst;
+  assign ctl_rdata = rdata_q & {32{~rst}};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ack_q <= 1'b0;
-      ctl_rdata <= '0;
+      rdata_q <= '0;
       commit_wait <= 1'b0;
     end else begin
       ack_q <= (take & ~commit_req) | commit_done;
-      ctl_rdata <= (take & ~ctl_we) ? read_value : '0;
+      rdata_q <= (take & ~ctl_we) ? read_value : '0;
       if (commit_req) begin
         commit_wait <= 1'b1;
       end else if (commit_done) begin

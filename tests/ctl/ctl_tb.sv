@@ -213,6 +213,14 @@ module ctl_tb
     end
   end
 
+  // read data 0 without an acknowledge
+  always @(negedge cfg_clk) begin
+    if (powered && ctl_ack === 1'b0 && ctl_rdata !== '0) begin
+      $display("BENCH FAIL ctl_rdata %h with ctl_ack 0 at %0t ps", ctl_rdata, $time);
+      errors++;
+    end
+  end
+
   task automatic check(input bit ok, input string what);
     if (!ok) begin
       $display("BENCH FAIL %s at %0t ps", what, $time);
@@ -455,12 +463,13 @@ module ctl_tb
     #1;
     check(cfg_rst === 1'b1, "cfg_rst not asserted on the second edge");
     check(ctl_ack === 1'b0, "ctl_ack high in the cycle the reset rises");
+    check(ctl_rdata === '0, "ctl_rdata not 0 in the cycle the reset rises");
     ctl_req <= 1'b0;
     repeat (4) @(posedge cfg_clk);
     rst_n <= 1'b1;
     wait (cfg_rst === 1'b0);
     check_reset_values();
-    $display("reset edge: a request taken as the reset rises is not acknowledged");
+    $display("reset edge: a read taken as the reset rises is not acknowledged and returns no data");
 
     // scan_mode drives the reset from the pin
     scan_mode <= 1'b1;
