@@ -30,25 +30,30 @@ ECO_RECOVER_HOLD_GUARD_PS ?= 5
 FILL_CELLS := $(foreach vt,$(SYNTH_VT) $(REPAIR_VT),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(subst VT,,$(vt))))
 # Cells without a layout stay black boxes in the GDS
 GDS_ALLOW_EMPTY ?= fake.*
-# Gate balance: far-tap threshold at the balanced corner (ps) and passes over the far taps,
-# series buffers on early taps (1 on) and the balanced corner
-GATE_FAR_PS ?= 30
-GATE_FAR_PASSES ?= 1
-GATE_EARLY_SERIES ?= 0
-GATE_BALANCE_CORNER ?= ss
+# Gate balance at TT, where the plan's skew and insertion are read: taps balanced at SS landed
+# 10 to 25 ps off there (runs 21 and 29). Far taps are trimmed from 10 ps in two passes, and early
+# taps take a series buffer, since a weaker tap buffer moved key_norm's configuration taps earlier.
+GATE_BALANCE_CORNER ?= tt
+GATE_FAR_PS ?= 10
+GATE_FAR_PASSES ?= 2
+GATE_EARLY_SERIES ?= 1
+# Trunk buffer sizing after gate balance (1 on), and the mean arrival at the balanced corner above
+# which no tree buffer is weakened, ps: 5 ps under the plan's insertion, for legalization and repair
+TRUNK_TRIM ?= 1
+TRUNK_INSERTION_MAX_PS ?= 295
 # Corners of the timing views
 VIEW_CORNERS ?= ss tt ff
 # Extraction rules of the platform
 RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 
-export GATE_FAR_PS GATE_FAR_PASSES GATE_EARLY_SERIES GATE_BALANCE_CORNER
+export GATE_FAR_PS GATE_FAR_PASSES GATE_EARLY_SERIES GATE_BALANCE_CORNER TRUNK_TRIM TRUNK_INSERTION_MAX_PS
 export HANDOFF_HOLD_PS HOLD_MARGIN_PS SHIFT_HOLD_MARGIN_PS ECO_ROUNDS ECO_HOLD_MARGIN_PS ECO_SETUP_MARGIN_PS ECO_RECOVER_SETUP_PS ECO_RECOVER_HOLD_GUARD_PS ROUTING_LAYERS GRT_ADJUSTMENTS GRT_REPAIR DRT_END_ITERATION FILL_CELLS GDS_ALLOW_EMPTY RCX_RULES
 
 VIEWS   := $(FLOW_DIR)/views
 OBJECTS := $(FLOW_DIR)/objects
 
 CTS_SETTINGS   := $(VT_HOLD_GUARD_PS) $(HOLD_MARGIN_PS) $(SHIFT_HOLD_MARGIN_PS) $(DONT_USE_CELLS) \
-  $(GATE_FAR_PS) $(GATE_FAR_PASSES) $(GATE_EARLY_SERIES) $(GATE_BALANCE_CORNER)
+  $(GATE_FAR_PS) $(GATE_FAR_PASSES) $(GATE_EARLY_SERIES) $(GATE_BALANCE_CORNER) $(TRUNK_TRIM) $(TRUNK_INSERTION_MAX_PS)
 GRT_SETTINGS   := $(VT_HOLD_GUARD_PS) $(ROUTING_LAYERS) $(GRT_ADJUSTMENTS) $(GRT_REPAIR) $(HOLD_MARGIN_PS) $(SHIFT_HOLD_MARGIN_PS)
 ROUTE_SETTINGS := $(ROUTING_LAYERS) $(DRT_END_ITERATION) $(FILL_CELLS)
 ECO_SETTINGS := $(VT_HOLD_GUARD_PS) $(ROUTE_SETTINGS) $(GRT_ADJUSTMENTS) $(HANDOFF_HOLD_PS) $(ECO_HOLD_MARGIN_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_RECOVER_SETUP_PS) $(ECO_RECOVER_HOLD_GUARD_PS) $(ECO_ROUNDS) $(RCX_RULES) $(DONT_USE_CELLS)
@@ -80,7 +85,7 @@ views: $(VIEWS)/phe_engine_func.sdc
 
 # Clock tree, then the TT figures in a session of their own
 $(STAMPS)/cts.sum: $(RESULTS)/3_place.odb FORCE
-	$(call stage_sum,$(RESULTS)/3_place.odb $(SDC_FILE) $(addprefix $(FLOW_SCRIPTS)/,corners.tcl cts.tcl gate_balance.tcl clock_tt.tcl),$(CTS_SETTINGS))
+	$(call stage_sum,$(RESULTS)/3_place.odb $(SDC_FILE) $(addprefix $(FLOW_SCRIPTS)/,corners.tcl cts.tcl gate_balance.tcl trunk_trim.tcl clock_tt.tcl),$(CTS_SETTINGS))
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum
 	@mkdir -p $(REPORTS) $(LOGS)

@@ -12,10 +12,3 @@ SCAN_FLOPS_MAX ?= 18500
 # Seven timing-driven reweights of the global placer in place of its default two: the argmin
 # tree's paths placed at -57.0 ps with two, -3.3 ps with seven
 GPL_ARGS ?= -timing_driven_net_reweight_overflow {79 64 49 39 29 21 15}
-# Gate balance at TT, where the plan's skew and insertion are read: taps balanced at SS landed
-# 10 to 25 ps off there (run 21). Far taps are trimmed from 10 ps in two passes, and early taps
-# take a series buffer, since a weaker tap buffer moved key_norm's configuration taps earlier.
-GATE_BALANCE_CORNER ?= tt
-GATE_FAR_PS ?= 10
-GATE_FAR_PASSES ?= 2
-GATE_EARLY_SERIES ?= 1

@@ -224,6 +224,14 @@ lassign [gate_balance::run $block $reports/gate_balance.tsv {core_clk cfg_clk} $
 puts [format "cts: gate balance: %d taps, %d root buffers, worst tap error %.1f ps at %s, %d tree cells without loads removed" \
   $taps $pads $worst [string toupper $::gate_balance::corner] $removed]
 
+# Trunk buffer sizing at the balanced corner
+if {$::env(TRUNK_TRIM)} {
+  source $script_dir/trunk_trim.tcl
+  lassign [trunk_trim::run $block core_clk] resized low0 high0 mean0 low high mean
+  puts [format "cts: trunk trim: %d buffers resized, core_clk at %s spread %.1f to %.1f ps, mean %.1f to %.1f ps" \
+    $resized [string toupper $::gate_balance::corner] [expr {$high0 - $low0}] [expr {$high - $low}] $mean0 $mean]
+}
+
 # Port or gate behind a tree net
 proc tree_source {net} {
   while {$net ne "NULL"} {

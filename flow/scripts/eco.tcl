@@ -60,6 +60,10 @@ proc extract_and_read {} {
     read_spef -corner $corner $::results/eco.spef
   }
   read_port_budgets eco
+  # Sign-off holds scan_en and scan_mode constant in both modes, so their own paths are never timed there.
+  # With the test inputs free they read -14.6 ps into key_norm's SE pins (run 29), which hold repair does
+  # not move, and no round met the hand-off.
+  set_false_path -hold -from [get_ports {scan_en scan_mode}]
 }
 
 # Worst slack over the loaded corners, ps
