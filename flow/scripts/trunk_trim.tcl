@@ -2,9 +2,10 @@
 #
 # Every tree buffer is a BUFx12, and the builder's trunk nets carry unequal loads: run 29's derivative tree
 # read its ungated level-5 subtrees from 274.5 to 311.9 ps at TT. Each step takes the tree buffer highest up
-# whose registers hold the latest arrival and none near the earliest, and gives it the next stronger size; or
-# the one above the earliest arrival with none near the latest, and gives it the next weaker size while the
-# mean stays under the insertion bound. A step that does not narrow the spread is undone.
+# whose registers hold the latest arrival and none near the earliest, or the earliest and none near the
+# latest, and tries the next size either way; it keeps the first that narrows the spread, and a size that
+# raises the mean past the insertion bound is not kept. On a lightly loaded net a weaker buffer is the faster
+# one (run 29, u_nsm1's read-data tree: BUFx12 to BUFx10 moved its registers 0.4 ps earlier).
 
 namespace eval trunk_trim {
   # Sizes, weakest first
@@ -86,6 +87,7 @@ namespace eval trunk_trim {
     lassign [spread $times] low high mean
     set start [list $low $high $mean]
     set tried {}
+    set moves {}
     set kept 0
     for {set step 0} {$step < $steps_max} {incr step} {
       # Candidates for each end: largest subtree first
@@ -94,8 +96,7 @@ namespace eval trunk_trim {
       dict for {name entry} $cells {
         if {[dict exists $tried $name]} continue
         lassign $entry inst below
-        set size [size_of $inst]
-        if {$size < 0} continue
+        if {[size_of $inst] < 0 || [llength $below] <= $best_count} continue
         set sub_low inf
         set sub_high -inf
         foreach reg $below {
@@ -103,35 +104,38 @@ namespace eval trunk_trim {
           set sub_low [expr {min($sub_low, $t)}]
           set sub_high [expr {max($sub_high, $t)}]
         }
-        if {$sub_high >= $high - 0.05 && $sub_low > $low + $band_ps && $size < [llength $sizes] - 1} {
-          set move 1
-        } elseif {$sub_low <= $low + 0.05 && $sub_high < $high - $band_ps && $size > 0 && $mean < $insertion_max_ps} {
-          set move -1
-        } else {
-          continue
-        }
-        if {[llength $below] > $best_count} {
-          set best [list $name $inst $move $size]
+        if {($sub_high >= $high - 0.05 && $sub_low > $low + $band_ps) || \
+            ($sub_low <= $low + 0.05 && $sub_high < $high - $band_ps)} {
+          set best [list $name $inst]
           set best_count [llength $below]
         }
       }
       if {$best eq ""} break
-      lassign $best name inst move size
+      lassign $best name inst
       set old_master [[$inst getMaster] getName]
-      $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size + $move}]]$suffix]
-      ::gate_balance::refresh
-      set new_times [arrivals $regs]
-      lassign [spread $new_times] new_low new_high new_mean
-      if {$new_high - $new_low < $high - $low - $gain_ps && ($move > 0 || $new_mean <= $insertion_max_ps)} {
-        puts [format "trunk: %s %s to %s, spread %.1f to %.1f ps, mean %.1f ps" $name $old_master \
-          [[$inst getMaster] getName] [expr {$high - $low}] [expr {$new_high - $new_low}] $new_mean]
-        set times $new_times
-        lassign [list $new_low $new_high $new_mean] low high mean
-        incr kept
-      } else {
+      set size [size_of $inst]
+      set done 0
+      # a buffer once resized keeps its direction
+      foreach move [expr {[dict exists $moves $name] ? [dict get $moves $name] : {1 -1}}] {
+        set new_size [expr {$size + $move}]
+        if {$new_size < 0 || $new_size >= [llength $sizes]} continue
+        $inst swapMaster [[ord::get_db] findMaster [lindex $sizes $new_size]$suffix]
+        ::gate_balance::refresh
+        set new_times [arrivals $regs]
+        lassign [spread $new_times] new_low new_high new_mean
+        if {$new_high - $new_low < $high - $low - $gain_ps && ($new_mean <= $mean || $new_mean <= $insertion_max_ps)} {
+          puts [format "trunk: %s %s to %s, spread %.1f to %.1f ps, mean %.1f ps" $name $old_master \
+            [[$inst getMaster] getName] [expr {$high - $low}] [expr {$new_high - $new_low}] $new_mean]
+          set times $new_times
+          lassign [list $new_low $new_high $new_mean] low high mean
+          incr kept
+          dict set moves $name $move
+          set done 1
+          break
+        }
         $inst swapMaster [[ord::get_db] findMaster $old_master]
-        dict set tried $name 1
       }
+      if {!$done} { dict set tried $name 1 }
     }
     ::gate_balance::refresh
     return [list $kept {*}$start $low $high $mean]
