@@ -3,8 +3,9 @@
 # Every tree buffer is a BUFx12, and the builder's trunk nets carry unequal loads: run 29's derivative tree
 # read its ungated level-5 subtrees from 274.5 to 311.9 ps at TT. Each step takes the tree buffer highest up
 # whose registers hold the latest arrival and none near the earliest, or the earliest and none near the
-# latest, and tries the next size either way; it keeps the first that narrows the spread, and a size that
-# raises the mean past the insertion bound is not kept. On a lightly loaded net a weaker buffer is the faster
+# latest, and tries the next size either way. It keeps the first that narrows the spread, or that leaves it
+# and takes registers out of the 2 ps bands at its ends, since several subtrees can share the latest arrival;
+# a size that raises the mean past the insertion bound is not kept. On a lightly loaded net a weaker buffer is the faster
 # one (run 29, u_nsm1's read-data tree: BUFx12 to BUFx10 moved its registers 0.4 ps earlier).
 
 namespace eval trunk_trim {
@@ -12,8 +13,9 @@ namespace eval trunk_trim {
   variable sizes {BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f BUFx24}
   # Band that a step's subtree must keep from the other end of the spread, ps
   variable band_ps 3.0
-  # Least gain of a kept step, ps
+  # Least gain of a kept step, ps, and the end bands whose registers a step may take out instead
   variable gain_ps 0.2
+  variable end_band_ps 2.0
   # Steps at most
   variable steps_max 40
   # Mean arrival above which no buffer is weakened, ps
@@ -65,6 +67,16 @@ namespace eval trunk_trim {
       [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
   }
 
+  # Registers within the end bands of a spread
+  proc at_ends {times low high} {
+    variable end_band_ps
+    set count 0
+    foreach t [dict values $times] {
+      if {$t > $high - $end_band_ps || $t < $low + $end_band_ps} { incr count }
+    }
+    return $count
+  }
+
   proc size_of {inst} {
     variable sizes
     regexp {^(BUFx[0-9]+f?)_} [[$inst getMaster] getName] -> size
@@ -75,6 +87,7 @@ namespace eval trunk_trim {
     variable sizes
     variable band_ps
     variable gain_ps
+    variable end_band_ps
     variable steps_max
     variable insertion_max_ps
     set bterm [$block findBTerm $port]
@@ -104,8 +117,8 @@ namespace eval trunk_trim {
           set sub_low [expr {min($sub_low, $t)}]
           set sub_high [expr {max($sub_high, $t)}]
         }
-        if {($sub_high >= $high - 0.05 && $sub_low > $low + $band_ps) || \
-            ($sub_low <= $low + 0.05 && $sub_high < $high - $band_ps)} {
+        if {($sub_high > $high - $end_band_ps && $sub_low > $low + $band_ps) || \
+            ($sub_low < $low + $end_band_ps && $sub_high < $high - $band_ps)} {
           set best [list $name $inst]
           set best_count [llength $below]
         }
@@ -114,6 +127,7 @@ namespace eval trunk_trim {
       lassign $best name inst
       set old_master [[$inst getMaster] getName]
       set size [size_of $inst]
+      set ends [at_ends $times $low $high]
       set done 0
       # a buffer once resized keeps its direction
       foreach move [expr {[dict exists $moves $name] ? [dict get $moves $name] : {1 -1}}] {
@@ -123,9 +137,13 @@ namespace eval trunk_trim {
         ::gate_balance::refresh
         set new_times [arrivals $regs]
         lassign [spread $new_times] new_low new_high new_mean
-        if {$new_high - $new_low < $high - $low - $gain_ps && ($new_mean <= $mean || $new_mean <= $insertion_max_ps)} {
-          puts [format "trunk: %s %s to %s, spread %.1f to %.1f ps, mean %.1f ps" $name $old_master \
-            [[$inst getMaster] getName] [expr {$high - $low}] [expr {$new_high - $new_low}] $new_mean]
+        set new_ends [at_ends $new_times $low $high]
+        set narrower [expr {$new_high - $new_low < $high - $low - $gain_ps}]
+        set thinner [expr {$new_high - $new_low <= $high - $low + 0.05 && $new_ends < $ends - max(1, 0.05 * $ends)}]
+        if {($narrower || $thinner) && ($new_mean <= $mean || $new_mean <= $insertion_max_ps)} {
+          puts [format "trunk: %s %s to %s, spread %.1f to %.1f ps, %d to %d registers at the ends, mean %.1f ps" \
+            $name $old_master [[$inst getMaster] getName] [expr {$high - $low}] [expr {$new_high - $new_low}] \
+            $ends [at_ends $new_times $new_low $new_high] $new_mean]
           set times $new_times
           lassign [list $new_low $new_high $new_mean] low high mean
           incr kept
