@@ -515,23 +515,38 @@ sat on such nets in run 8. Every register on a net with four or more
 tree-cell loads therefore moves to the nearest leaf net of its own clock
 source, whatever its offset from the mean.
 
-At four lanes the taps are balanced at TT, where the plan reads skew and
-insertion (``flow/l4.mk``). Balanced at SS, run 21's gated subtrees, with
-their ICG and deeper buffering, landed later against the ungated tree at TT
-than at SS (``res_fmt``'s entry taps +6.8 to +15.5 ps at SS, +21 to +27 ps
-at TT), and the taps between 10 and 30 ps off kept what the rounds gave
-them: skew 50.8 ps and insertion 304.4 ps at TT. The derivative therefore
-trims every tap more than 10 ps off after the rounds, not only port taps,
-in two passes, since a mid buffer loads its parent net and moves the taps
-already on it; an early tap takes a series buffer before any size step, as a
-weaker tap buffer moved ``key_norm``'s configuration taps earlier; and a new
-mid buffer that lands early takes a series buffer before it is judged. On
-run 21's placement that gave 39.0 ps and 299.1 ps at TT, setup -3.5 ps at SS
-after the stage's repair against -7.7, and 2,753 hold cells against 2,720
-(release 1.3 trials record, section Clock tree at four lanes, trials t1 to
-t3); run 25, on the placement without mirroring, read 40.3 and 296.6 ps.
-The tree stage then loads TT beside SS and FF. The three-lane product's
-taps stay balanced at SS with release 1.2's thresholds.
+Both products balance the taps at TT, where the plan reads skew and
+insertion. Balanced at SS, run 21's gated subtrees, with their ICG and
+deeper buffering, landed later against the ungated tree at TT than at SS
+(``res_fmt``'s entry taps +6.8 to +15.5 ps at SS, +21 to +27 ps at TT), and
+the taps between 10 and 30 ps off kept what the rounds gave them: skew 50.8
+ps and insertion 304.4 ps at TT. The balance therefore trims every tap more
+than 10 ps off after the rounds, not only port taps, in two passes, since a
+mid buffer loads its parent net and moves the taps already on it; an early
+tap takes a series buffer before any size step, as a weaker tap buffer moved
+``key_norm``'s configuration taps earlier; and a new mid buffer that lands
+early takes a series buffer before it is judged. On run 21's placement that
+gave 39.0 ps and 299.1 ps at TT (release 1.3 trials record, section Clock
+tree at four lanes, trials t1 to t3). The three-lane product kept release
+1.2's SS balance until release 1.5, whose run 29 left two gate groups outside
+its ungated spread of 259.5 to 281.1 ps at TT: ``u_nsm1``'s read-data gate at
+256.8 ps and ``res_fmt``'s output gate at 309.2 ps, 57.2 ps of skew. The tree
+stage loads TT beside SS and FF.
+
+Every tree buffer is a ``BUFx12``, and the builder's trunk nets carry unequal
+loads: run 29's derivative tree read its ungated level-5 subtrees from 274.5
+to 311.9 ps at TT, and 47.1 ps of skew. After the gates,
+``flow/scripts/trunk_trim.tcl`` therefore sizes tree buffers, 40 steps at
+most. Each step takes the buffer highest up whose registers hold an arrival
+within 2 ps of the latest and none within 3 ps of the earliest, or the
+reverse, and tries the next size up and down (``BUFx4`` to ``BUFx24``): on a
+lightly loaded net the weaker buffer is the faster one. It keeps the first
+size that narrows the spread by 0.2 ps, or leaves it and takes at least one
+in twenty registers out of the 2 ps bands at its ends, since several subtrees
+can share the latest arrival; a size that lifts the mean past 295 ps is not
+kept, which leaves 5 ps of the insertion target to legalization and repair.
+On run 29's derivative tree the first four steps took 47.1 ps to 39.6 ps at a
+mean of 298.7 ps.
 
 The flow's timer removes clock reconvergence pessimism (``sta::set_crpr_enabled
 1``, mode ``same_pin``), as sign-off's does. On a scan link within one leaf
@@ -583,6 +598,11 @@ the hand-off 6 ps, a design-rule miss (slew, capacitance, both modes) remains,
 or a cell was removed. It repairs design rules at a 10% margin on the Liberty
 limits, then setup to a 15 ps margin (Vt swaps, sizing, pin swaps and cloning), then
 hold at a 10 ps margin on every path with the ``HB*`` cells allowed.
+It times hold with ``scan_en`` and ``scan_mode`` free but leaves out the
+paths that those ports launch, which sign-off's case analysis holds
+constant in both modes: in run 29 ``scan_en`` into ``u_key_norm``'s ``SE``
+pins read -14.6 ps, hold repair did not move it, and the derivative's ECO
+ran all four rounds with its hold at +9.2 ps on every other path.
 Legalization moves only the new and resized cells; where that leaves an
 overlap, the cells within 4 um and four rows of each new or resized cell are
 freed, and only if overlaps remain every cell (run 13b freed every cell at

@@ -224,14 +224,6 @@ lassign [gate_balance::run $block $reports/gate_balance.tsv {core_clk cfg_clk} $
 puts [format "cts: gate balance: %d taps, %d root buffers, worst tap error %.1f ps at %s, %d tree cells without loads removed" \
   $taps $pads $worst [string toupper $::gate_balance::corner] $removed]
 
-# Trunk buffer sizing at the balanced corner
-if {$::env(TRUNK_TRIM)} {
-  source $script_dir/trunk_trim.tcl
-  lassign [trunk_trim::run $block core_clk] resized low0 high0 mean0 low high mean
-  puts [format "cts: trunk trim: %d buffers resized, core_clk at %s spread %.1f to %.1f ps, mean %.1f to %.1f ps" \
-    $resized [string toupper $::gate_balance::corner] [expr {$high0 - $low0}] [expr {$high - $low}] $mean0 $mean]
-}
-
 # Port or gate behind a tree net
 proc tree_source {net} {
   while {$net ne "NULL"} {
@@ -385,6 +377,15 @@ dict for {register inst} $port_registers {
 }
 puts [format "cts: %d registers moved; %d port registers, worst %.1f ps off the mean at SS or FF before, %.1f ps after" \
   $port_moves [dict size $port_registers] $worst_before $worst_after]
+
+# Trunk buffer sizing at the balanced corner, once registers sit on their leaves: run 30's first derivative
+# tree read 92.9 ps of spread at TT before the register moves
+if {$::env(TRUNK_TRIM)} {
+  source $script_dir/trunk_trim.tcl
+  lassign [trunk_trim::run $block core_clk] resized low0 high0 mean0 low high mean
+  puts [format "cts: trunk trim: %d buffers resized, core_clk at %s spread %.1f to %.1f ps, mean %.1f to %.1f ps" \
+    $resized [string toupper $::gate_balance::corner] [expr {$high0 - $low0}] [expr {$high - $low}] $mean0 $mean]
+}
 
 # SDC again on the built tree, with its parasitics
 read_port_budgets cts
