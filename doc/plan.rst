@@ -545,8 +545,14 @@ size that narrows the spread by 0.2 ps, or leaves it and takes at least one
 in twenty registers out of the 2 ps bands at its ends, since several subtrees
 can share the latest arrival; a size that lifts the mean past 295 ps is not
 kept, which leaves 5 ps of the insertion target to legalization and repair.
-On run 29's derivative tree the first four steps took 47.1 ps to 39.6 ps at a
-mean of 298.7 ps.
+The trim runs after the trunk-net and port-register moves: before them, the
+derivative's tree in run 30 read 92.9 ps of spread at TT, set by one port
+register 86.7 ps off the mean at SS or FF, and 40.2 ps once the moves had
+taken it to another leaf. In run 30 the
+trim took the three-lane spread from 42.2 to 35.5 ps (18 buffers resized)
+and the derivative's from 40.2 to 34.9 ps (11), and the tree stage ended at
+39.3 and 34.6 ps of skew, 265.5 and 292.7 ps of insertion at TT; it takes
+10 to 20 minutes of the stage.
 
 The flow's timer removes clock reconvergence pessimism (``sta::set_crpr_enabled
 1``, mode ``same_pin``), as sign-off's does. On a scan link within one leaf
