@@ -5,7 +5,7 @@ The accelerator carries eight ``phe_engine`` instances. This page gives what
 the top level needs to place, connect, clock, reset, test and power them.
 What the ports do is in the interface page, and where the pins lie in the
 implementation plan (section Pins). The three-lane product's figures come
-from run 29 (release 1.5): its final database, its sign-off and the hand-off
+from run 30 (release 1.6): its final database, its sign-off and the hand-off
 views written from it. The clock arrivals, port timing, chain lengths and the
 figures of the abutment are kept on this page alone. The four-lane
 derivative has the same ports and pin sides on a larger outline, and section
@@ -13,10 +13,9 @@ The four-lane derivative gives its own figures and those of a row that mixes
 the two products.
 
 Release 1.2 (run 18) is the 1,200 MHz grade, with ``core_clk`` timed at
-833 ps in ``func``. Release 1.5 keeps that period and lays out both
-products again from its new RTL in run 29. Run 29 meets setup and hold at
-833 ps in both modes at SS, TT and FF (worst setup +17.1 ps at SS for the
-three-lane product). The specification's ``core_clk`` period
+833 ps in ``func``. Release 1.6 keeps that period and lays out both
+products again in run 30, which meets setup and hold at 833 ps in both modes
+at SS, TT and FF (worst setup +15.3 ps at SS for the three-lane product). The specification's ``core_clk`` period
 of 938 ps is a longest bound, so the same block also serves at 938 ps
 (1,066 MHz). The port budgets are given in picoseconds and do not change with
 the period, so at 938 ps each ``core_clk`` interface has 105 ps more inside
@@ -82,24 +81,24 @@ top D ps from the pin to its capturing register, counted the same way.
 ==========  ======  ==============================  ==================================
 clock       corner  mean arrival at the registers   port register farthest from it
 ==========  ======  ==============================  ==================================
-core_clk    SS      362.0 ps                        386.8 ps
-core_clk    TT      271.5 ps                        293.2 ps
-core_clk    FF      220.7 ps                        242.4 ps
-cfg_clk     SS      124.5 ps                        119.8 ps
-cfg_clk     TT      92.0 ps                         96.0 ps
-cfg_clk     FF      73.6 ps                         77.6 ps
+core_clk    SS      334.5 ps                        309.1 ps
+core_clk    TT      250.8 ps                        229.3 ps
+core_clk    FF      203.4 ps                        183.9 ps
+cfg_clk     SS      124.5 ps                        128.4 ps
+cfg_clk     TT      92.0 ps                         95.4 ps
+cfg_clk     FF      73.6 ps                         76.5 ps
 ==========  ======  ==============================  ==================================
 
-These are sign-off's figures on the extracted final layout of run 29, counted
+These are sign-off's figures on the extracted final layout of run 30, counted
 from the clock pin. The farthest ``core_clk`` port register is
-``u_ring.stage1_data[55]_reg`` at SS and TT, 24.8 ps after the mean at SS
-(21.7 TT), and ``u_res_fmt.rs_tdata[13]_reg`` at FF, 21.7 ps after it. They
-lie within sign-off's 41.7 ps (5% of the period), and so does every port
+``u_ring.ring_out_data[45]_reg`` at SS and TT, 25.3 ps before the mean at SS
+(21.6 TT), and ``u_ring.ring_out_data[69]_reg`` at FF, 19.4 ps before it.
+They lie within sign-off's 41.7 ps (5% of the period), and so does every port
 register of both clocks. The farthest ``cfg_clk`` port register is
-``u_ctl_regs.shadow[192]_reg`` at SS, 4.8 ps before the mean, and
-``u_ctl_regs.ctl_rdata[7]_reg`` at TT and FF, 4.0 and 4.1 ps after it. After
-run 29's tree stage the ``core_clk`` insertion at TT runs from 254.2 to
-311.4 ps (mean 276.4 ps, skew 57.2 ps, over the plan's 40 ps).
+``u_ctl_regs.rdata_q[18]_reg`` at SS, 3.9 ps after the mean, and
+``u_rst_sync_cfg.rst_q_reg`` at TT and FF, 3.3 and 2.9 ps after it. After
+run 30's tree stage the ``core_clk`` insertion at TT runs from 243.1 to
+282.4 ps (mean 265.5 ps, skew 39.3 ps, within the plan's 40 ps).
 The top's tree should deliver ``core_clk`` to every engine's pin at
 the same time, and clock the staging buffer's and the DMA's port registers
 with the engines' mean arrival, so that the budgets hold as written.
@@ -113,12 +112,12 @@ target at SS and FF in both modes is at least 6 ps of slack over the 8 ps
 uncertainty: the flow repairs hold with a 12 ps margin after the tree and at
 global route (both modes) and a 10 ps margin in the timing ECO, and the ECO
 accepts a state only at +6 ps hold (``flow/backend.mk``,
-``HANDOFF_HOLD_PS``). Run 29 closes at +9.6 ps at FF and +13.0 ps at SS in
+``HANDOFF_HOLD_PS``). Run 30 closes at +8.1 ps at FF and +22.2 ps at SS in
 both modes, which meets the target. The worst path at FF runs between
-registers, from ``gen_lane[1].u_lane.rounded[3]_reg`` into the scan input of
-``gen_lane[1].u_lane.rounded[18]_reg``. The worst at SS runs from the
-``scan_in[2]`` pin to the first flip-flop of chain 2, and between registers
-the worst hold at SS is +29.9 ps. Release 1.1 (run 14) closed at +4.9 ps at
+registers, from ``gen_lane[0].u_lane.g_bin[5].u_bin.first_c_reg`` into the
+data input of ``gen_lane[0].u_lane.g_bin[5].u_bin.p0[5]_reg``. The worst at
+SS runs from the ``scan_in[15]`` pin to the first flip-flop of chain 15, and
+between ``core_clk`` registers the worst hold at SS is +25.7 ps. Release 1.1 (run 14) closed at +4.9 ps at
 SS, on the ``scan_in[7]`` port path. The margin covers hold inside the
 block; across the block's ports the top has only the figures below.
 
@@ -173,7 +172,7 @@ chains   clock      flip-flops  ``scan_out``
 15       cfg_clk    381         inverted
 =======  =========  ==========  =============
 
-That is 14,855 scan flip-flops in run 29; the six synchronizer first stages
+That is 14,855 scan flip-flops in run 30; the six synchronizer first stages
 are not scanned. A full load of the longest chain takes 965 shift cycles,
 9.65 us.
 The eight instances give 128 chains, which the top connects or multiplexes.
@@ -203,14 +202,14 @@ Power
   takes at most 2.0% (14.0 mV) per rail from its M9 pins to its cells, and
   the chip's grid at most 1.0% (7.0 mV) per rail from the bumps to each
   engine's M9 pins.
-- The block drops 0.635% on VDD (4.45 mV) and 0.459% on VSS (3.21 mV) at
-  54.40 mW on the sustained workload at 833 ps and TT, fed over its M9 pins
-  (sign-off's ir check on run 29's final database). Both figures are
+- The block drops 0.642% on VDD (4.49 mV) and 0.555% on VSS (3.88 mV) at
+  54.30 mW on the sustained workload at 833 ps and TT, fed over its M9 pins
+  (sign-off's ir check on run 30's final database). Both figures are
   estimates, because the macros' power rests on their typical views and the
-  1.5 mW a macro. Power and IR drop at 938 ps were not measured for run 29.
+  1.5 mW a macro. Power and IR drop at 938 ps were not measured for run 30.
   They are lower there, since the dynamic power falls with the clock rate.
   Run 6's grid dropped 2.87% (20.1 mV).
-- Each engine draws 78 mA per rail at 54.40 mW and 0.7 V, 0.62 A for the
+- Each engine draws 78 mA per rail at 54.30 mW and 0.7 V, 0.62 A for the
   eight. The block's figure holds every M9 strap at the supply along its
   whole length, so the drop along the M9 straps between the chip's feed
   points counts in the chip's 1.0%: feed all six ``VDD`` straps and all
@@ -229,9 +228,9 @@ The four-lane derivative
 ports, clocks, modes, memories and pin sides as the three-lane product on a
 larger outline (implementation plan, section Outline). Its
 hand-off is ``phe_engine_l4`` as the flow builds it, with the views in
-``views_l4/``. Its figures come from run 29, which built the derivative at
-8 threads beside the three-lane product from the same clone and meets setup
-and hold at 833 ps in both modes at SS, TT and FF (worst setup +18.4 ps at
+``views_l4/``. Its figures come from run 30, which built the derivative at
+8 threads beside the three-lane product from the same clones and meets setup
+and hold at 833 ps in both modes at SS, TT and FF (worst setup +19.4 ps at
 SS). Hold ECO 1 (``phe_engine_l4_eco1``, ``views_l4_eco1/``) was release
 1.4's hand-off and runs at ``v1.4`` only (implementation plan, section Hold
 ECO on the derivative).
@@ -239,11 +238,11 @@ ECO on the derivative).
 Outline and pins
 ~~~~~~~~~~~~~~~~
 
-Both columns are read from the abstracts of run 29, ``views_l4/`` and
+Both columns are read from the abstracts of run 30, ``views_l4/`` and
 ``views/``.
 
 ==============================  ===========================================  ===========================================
-abstract                        four-lane, run 29                            three-lane, run 29
+abstract                        four-lane, run 30                            three-lane, run 30
 ==============================  ===========================================  ===========================================
 die, W-E by N-S                 147.690 x 220.320 um                         135.810 x 202.500 um
 west edge, M4                   257 ``ring_in_``, 132 ``ws_``                the same
@@ -253,7 +252,7 @@ ring pin pitch                  0.847 um (steps of 0.816 and 0.864 um)       0.7
 ring bit 0, 255 and valid       y 1.776, 217.680 and 218.544 um              y 1.728, 199.968 and 200.736 um
 ``core_clk``, ``cfg_clk``       x 73.824 and 69.984 um                       x 67.872 and 64.320 um
 scan ports                      x 86.3 to 139.8 um                           x 79.3 to 128.4 um
-obstruction, M1 to M9           from 0.913 um above the south edge           from 0.877 um
+obstruction, M1 to M9           from 0.877 um above the south edge           the same
 ``VDD`` straps, M9, 1.6 um      x = 5.65 + 21.6 n, n = 0 to 6                x = 5.65 + 21.6 n, n = 0 to 5
 ``VSS`` straps, M9, 1.6 um      x = 3.25 + 21.6 n, n = 0 to 6                x = 3.25 + 21.6 n, n = 0 to 6
 straps, y                       1.341 to 218.979 um                          1.341 to 201.159 um
@@ -279,30 +278,28 @@ clock arrival at the block's registers, as the three-lane product's do.
 ==========  ======  ==============================  ==================================
 clock       corner  mean arrival at the registers   port register farthest from it
 ==========  ======  ==============================  ==================================
-core_clk    SS      379.2 ps                        338.9 ps
-core_clk    TT      285.2 ps                        254.9 ps
-core_clk    FF      232.1 ps                        207.2 ps
-cfg_clk     SS      117.6 ps                        119.5 ps
-cfg_clk     TT      86.9 ps                         88.9 ps
-cfg_clk     FF      69.3 ps                         71.6 ps
+core_clk    SS      400.2 ps                        373.7 ps
+core_clk    TT      306.7 ps                        281.8 ps
+core_clk    FF      253.2 ps                        228.9 ps
+cfg_clk     SS      112.2 ps                        107.6 ps
+cfg_clk     TT      83.1 ps                         79.5 ps
+cfg_clk     FF      66.3 ps                         63.1 ps
 ==========  ======  ==============================  ==================================
 
-These are the figures of run 29's sign-off on the derivative's extracted
+These are the figures of run 30's sign-off on the derivative's extracted
 final layout, counted from the clock pin. The farthest ``core_clk`` port
-register is ``u_ws_if.beat_data[59]_reg`` at every corner, 40.3 ps before
-the mean at SS (30.4 TT, 24.8 FF). That lies within sign-off's 41.7 ps, by
-1.4 ps at SS, and so does every port register of both clocks. The farthest
-``cfg_clk`` port register is ``u_ctl_regs.ctl_rdata[21]_reg`` at SS, 1.9 ps
-after the mean, and ``u_ctl_regs.ctl_rdata[23]_reg`` at TT and FF, 2.0 and
-2.4 ps after it. After run 29's tree stage the ``core_clk`` insertion at TT
-runs from 272.2 to 319.3 ps (mean 300.3 ps, skew 47.1 ps). The mean is
-0.3 ps over the plan's 300 ps, and the skew 7.1 ps over its 40 ps.
+register is ``u_ws_if.beat_data[21]_reg`` at SS, 26.5 ps before the mean,
+and ``u_ring.ring_out_data[65]_reg`` at TT and FF, 24.9 and 24.3 ps before
+it. That lies within sign-off's 41.7 ps, and so does every port register of
+both clocks. The farthest ``cfg_clk`` port register is
+``u_ctl_regs.shadow[180]_reg`` at every corner, 4.6 ps before the mean at SS
+(3.6 TT, 3.2 FF). After run 30's tree stage the ``core_clk`` insertion at TT
+runs from 273.4 to 307.9 ps (mean 292.7 ps, skew 34.6 ps), within the plan's
+300 ps and 40 ps.
 
-The worst hold at FF is +9.2 ps in both modes, from
-``u_grid_ctrl.rsm_wdata[55]_reg`` into ``u_trial_caller.rd_idx[6]_reg``'s
-scan input. At SS it is +29.6 ps, from
-``gen_lane[2].u_lane.g_bin[5].u_bin.len1[1]_reg`` into
-``gen_lane[2].u_lane.g_bin[3].u_bin.rate4[10]_reg``'s scan input. Both keep
+The worst hold is +7.1 ps at FF and +21.8 ps at SS in both modes, on one
+scan link: from ``u_res_fmt.g_bank[0].g_well[6].gain_q[4]_reg`` into
+``u_res_fmt.g_bank[1].g_well[0].offset_q[12]_reg``'s scan input. Both keep
 the +6 ps hand-off margin for the top's flat timing.
 
 .. include:: integration_figures_l4.rst
@@ -313,7 +310,7 @@ Scan chains
 ~~~~~~~~~~~
 
 The scan ports are those of the three-lane product, and so are the modes and
-the inversion of each chain. The chain lengths are run 29's, from its flow's
+the inversion of each chain. The chain lengths are run 30's, from its flow's
 ``build/l4/flow/reports/scan_chains.txt``, since the views do not carry
 them.
 
@@ -331,7 +328,7 @@ scanned. A full load of the longest chain takes 1,167 shift cycles, 11.67 us.
 Hand-off views
 ~~~~~~~~~~~~~~
 
-``views_l4/`` holds run 29's hand-off views of the derivative, written as
+``views_l4/`` holds run 30's hand-off views of the derivative, written as
 the three-lane ones are (hand-off views' notes). ``make views LANES=4``
 writes them into ``build/l4/flow/views/`` together with the netlist and
 SPEF.
@@ -356,9 +353,9 @@ rename one of them in every view before it reads the two together.
 Supply and IR drop
 ~~~~~~~~~~~~~~~~~~
 
-The block drops 0.594% on ``VDD`` (4.16 mV) and 0.651% on ``VSS`` (4.56 mV)
-at 64.26 mW on the sustained workload at 833 ps and TT, fed over its M9 pins
-(run 29's sign-off ir check), within the block's 2.0% share. Both are
+The block drops 0.593% on ``VDD`` (4.15 mV) and 0.665% on ``VSS`` (4.66 mV)
+at 64.35 mW on the sustained workload at 833 ps and TT, fed over its M9 pins
+(run 30's sign-off ir check), within the block's 2.0% share. Both are
 estimates, for the reasons given in section Power. Each engine draws 92 mA
 per rail at 0.7 V, and the chip's grid should feed all seven ``VDD`` and all
 seven ``VSS`` straps.

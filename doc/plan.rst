@@ -551,8 +551,10 @@ register 86.7 ps off the mean at SS or FF, and 40.2 ps once the moves had
 taken it to another leaf. In run 30 the
 trim took the three-lane spread from 42.2 to 35.5 ps (18 buffers resized)
 and the derivative's from 40.2 to 34.9 ps (11), and the tree stage ended at
-39.3 and 34.6 ps of skew, 265.5 and 292.7 ps of insertion at TT; it takes
-10 to 20 minutes of the stage.
+39.3 and 34.6 ps of skew, 265.5 and 292.7 ps of insertion at TT. Each
+step estimates the placement parasitics again, and the tree stage took 2,435
+and 2,962 s against run 29's 744 and 1,893 s (the three-lane product's TT
+balance is new there too).
 
 The flow's timer removes clock reconvergence pessimism (``sta::set_crpr_enabled
 1``, mode ``same_pin``), as sign-off's does. On a scan link within one leaf

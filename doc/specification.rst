@@ -60,21 +60,22 @@ product             LANES   ``GEOMETRY``  passes      design file               
 ``phe_engine_l4``   4       0x0404        4 a level   ``design_l4.json``           ``signoff/phe_engine_l4.toml``
 ==================  ======  ============  ==========  ===========================  =========================
 
-Each product's figures come from run 29, the deciding run of release 1.5,
+Each product's figures come from run 30, the deciding run of release 1.6,
 both at ``core_clk`` 833 ps:
 
 ===============================  ============================  ============================
 figure                           ``phe_engine``                ``phe_engine_l4``
 ===============================  ============================  ============================
 die, W-E by N-S                  135.810 x 202.500 um          147.690 x 220.320 um
-synthesized, placed cells        85,772; 90,961                104,602; 110,688
+synthesized, placed cells        85,681; 90,974                104,565; 110,648
 scan flip-flops, chains          14,861 registers, 14,855 in   17,879 registers, 17,873 in
                                  16 chains                     16 chains
 passes a level, cycles a well    6; 1,799                      4; 1,247
-setup at SS, hold at SS and FF   +17.1 ps; +13.0, +9.6 ps      +18.4 ps; +29.6, +9.2 ps
-power at TT, workload            54.40 mW                      64.27 mW
-cell area                        13,008.2 um2                  15,798.0 um2
-static IR drop                   0.635%                        0.651%
+setup at SS, hold at SS and FF   +15.3 ps; +22.2, +8.1 ps      +19.4 ps; +21.8, +7.1 ps
+clock skew, insertion at TT      39.3, 265.5 ps                34.6, 292.7 ps
+power at TT, workload            54.30 mW                      64.35 mW
+cell area                        13,004.2 um2                  15,804.2 um2
+static IR drop                   0.642%                        0.665%
 ===============================  ============================  ============================
 
 Hold ECO 1 (``phe_engine_l4_eco1``, implementation plan, section Hold ECO

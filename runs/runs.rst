@@ -9,7 +9,8 @@ run 13b's within run 13's and run 15's within run 14's. Releases 1.0 to
 record. Runs 20 and 21 build the four-lane derivative ``phe_engine_l4`` and
 share run 20's record; runs 22 to 25, release 1.3's closing runs, share run
 22's. Run 27 is the deciding run of release 1.4's hold ECO, and run 29,
-with its trial 29b, the deciding run of release 1.5.
+with its trial 29b, the deciding run of release 1.5, and run 30, with its
+trial 30a, that of release 1.6.
 
 ===  =======  ===========  ========  ======  =========  ========  =========  ==========  =======================================
 run  commit   stage        WNS       TNS     hold       overflow  DRC        cells       area um2 / note
@@ -111,6 +112,16 @@ A    82d3e4b  clock tree   -73.8     -7,968  met SS/FF  not run   not run    -- 
 29   b00c9ec  clock tree   -1.2      -3.5    met SS/FF  not run   not run    --          2,850 hold cells, skew 47.1, insertion 300.3 ps
 29   b00c9ec  global rt.   -8.5      -28.1   met SS/FF  0         not run    --          515 repair cells
 29   b00c9ec  ECO, final   +18.4     0       +9.2 FF    0         0 router   110,688     kept round 3 of 4, 346 nets
+30   ef977c5  placement    -3.2      -3.2    not run    not run   not run    84,341      three lanes, release 1.6 RTL, 12 threads
+30a  69ddf23  clock tree   -3.6      -4.1    FF -3.5    not run   not run    --          trim before the register moves: skew 36.7, insertion 267.5 ps; not kept
+30   dbc0f3c  clock tree   -1.0      -1.0    FF -3.5    not run   not run    --          2,322 hold cells, skew 39.3, insertion 265.5 ps
+30   dbc0f3c  global rt.   -4.4      -9.3    FF -1.0    0         not run    --          425 repair cells
+30   c7c0ebf  ECO, final   +15.3     0       +8.1 FF    0         0 router   90,974      kept round 2 of 2, 267 nets; first attempt stopped on a Tcl fault
+30   ef977c5  placement    -11.3     -13.5   not run    not run   not run    102,975     phe_engine_l4, release 1.6 RTL, 8 threads
+30a  69ddf23  clock tree   -1.4      -2.5    met SS/FF  not run   not run    --          trim before the register moves: skew 41.1, insertion 293.6 ps; not kept
+30   dbc0f3c  clock tree   -1.4      -1.4    met SS/FF  not run   not run    --          2,738 hold cells, skew 34.6, insertion 292.7 ps
+30   dbc0f3c  global rt.   -5.1      -12.9   met SS/FF  0         not run    --          486 repair cells
+30   c7c0ebf  ECO, final   +19.4     0       +7.1 FF    0         0 router   110,648     kept round 2 of 2, 285 nets
 ===  =======  ===========  ========  ======  =========  ========  =========  ==========  =======================================
 
 Runs 1 and 3 carry the trial caller's recall fault (run 3's record). Their
