@@ -5,8 +5,9 @@ The accelerator carries eight ``phe_engine`` instances. This page gives what
 the top level needs to place, connect, clock, reset, test and power them.
 What the ports do is in the interface page, and where the pins lie in the
 implementation plan (section Pins). The three-lane product's figures come
-from run 30 (release 1.6): its final database, its sign-off and the hand-off
-views written from it. The clock arrivals, port timing, chain lengths and the
+from run 31, release 1.6's release run, which rebuilt run 30's layout byte
+for byte: its final database, its sign-off and the hand-off views written
+from it. The clock arrivals, port timing, chain lengths and the
 figures of the abutment are kept on this page alone. The four-lane
 derivative has the same ports and pin sides on a larger outline, and section
 The four-lane derivative gives its own figures and those of a row that mixes
@@ -14,7 +15,7 @@ the two products.
 
 Release 1.2 (run 18) is the 1,200 MHz grade, with ``core_clk`` timed at
 833 ps in ``func``. Release 1.6 keeps that period and lays out both
-products again in run 30, which meets setup and hold at 833 ps in both modes
+products again; its release run, run 31, meets setup and hold at 833 ps in both modes
 at SS, TT and FF (worst setup +15.3 ps at SS for the three-lane product). The specification's ``core_clk`` period
 of 938 ps is a longest bound, so the same block also serves at 938 ps
 (1,066 MHz). The port budgets are given in picoseconds and do not change with
@@ -89,7 +90,7 @@ cfg_clk     TT      92.0 ps                         95.4 ps
 cfg_clk     FF      73.6 ps                         76.5 ps
 ==========  ======  ==============================  ==================================
 
-These are sign-off's figures on the extracted final layout of run 30, counted
+These are sign-off's figures on the extracted final layout of run 31, counted
 from the clock pin. The farthest ``core_clk`` port register is
 ``u_ring.ring_out_data[45]_reg`` at SS and TT, 25.3 ps before the mean at SS
 (21.6 TT), and ``u_ring.ring_out_data[69]_reg`` at FF, 19.4 ps before it.
@@ -97,7 +98,7 @@ They lie within sign-off's 41.7 ps (5% of the period), and so does every port
 register of both clocks. The farthest ``cfg_clk`` port register is
 ``u_ctl_regs.rdata_q[18]_reg`` at SS, 3.9 ps after the mean, and
 ``u_rst_sync_cfg.rst_q_reg`` at TT and FF, 3.3 and 2.9 ps after it. After
-run 30's tree stage the ``core_clk`` insertion at TT runs from 243.1 to
+run 31's tree stage the ``core_clk`` insertion at TT runs from 243.1 to
 282.4 ps (mean 265.5 ps, skew 39.3 ps, within the plan's 40 ps).
 The top's tree should deliver ``core_clk`` to every engine's pin at
 the same time, and clock the staging buffer's and the DMA's port registers
@@ -112,7 +113,7 @@ target at SS and FF in both modes is at least 6 ps of slack over the 8 ps
 uncertainty: the flow repairs hold with a 12 ps margin after the tree and at
 global route (both modes) and a 10 ps margin in the timing ECO, and the ECO
 accepts a state only at +6 ps hold (``flow/backend.mk``,
-``HANDOFF_HOLD_PS``). Run 30 closes at +8.1 ps at FF and +22.2 ps at SS in
+``HANDOFF_HOLD_PS``). Run 31 closes at +8.1 ps at FF and +22.2 ps at SS in
 both modes, which meets the target. The worst path at FF runs between
 registers, from ``gen_lane[0].u_lane.g_bin[5].u_bin.first_c_reg`` into the
 data input of ``gen_lane[0].u_lane.g_bin[5].u_bin.p0[5]_reg``. The worst at
@@ -172,7 +173,7 @@ chains   clock      flip-flops  ``scan_out``
 15       cfg_clk    381         inverted
 =======  =========  ==========  =============
 
-That is 14,855 scan flip-flops in run 30; the six synchronizer first stages
+That is 14,855 scan flip-flops in run 31; the six synchronizer first stages
 are not scanned. A full load of the longest chain takes 965 shift cycles,
 9.65 us.
 The eight instances give 128 chains, which the top connects or multiplexes.
@@ -204,9 +205,9 @@ Power
   engine's M9 pins.
 - The block drops 0.642% on VDD (4.49 mV) and 0.555% on VSS (3.88 mV) at
   54.30 mW on the sustained workload at 833 ps and TT, fed over its M9 pins
-  (sign-off's ir check on run 30's final database). Both figures are
+  (sign-off's ir check on run 31's final database). Both figures are
   estimates, because the macros' power rests on their typical views and the
-  1.5 mW a macro. Power and IR drop at 938 ps were not measured for run 30.
+  1.5 mW a macro. Power and IR drop at 938 ps were not measured for run 31.
   They are lower there, since the dynamic power falls with the clock rate.
   Run 6's grid dropped 2.87% (20.1 mV).
 - Each engine draws 78 mA per rail at 54.30 mW and 0.7 V, 0.62 A for the
@@ -228,8 +229,8 @@ The four-lane derivative
 ports, clocks, modes, memories and pin sides as the three-lane product on a
 larger outline (implementation plan, section Outline). Its
 hand-off is ``phe_engine_l4`` as the flow builds it, with the views in
-``views_l4/``. Its figures come from run 30, which built the derivative at
-8 threads beside the three-lane product from the same clones and meets setup
+``views_l4/``. Its figures come from run 31, which built the derivative at
+8 threads beside the three-lane product in the same clone and meets setup
 and hold at 833 ps in both modes at SS, TT and FF (worst setup +19.4 ps at
 SS). Hold ECO 1 (``phe_engine_l4_eco1``, ``views_l4_eco1/``) was release
 1.4's hand-off and runs at ``v1.4`` only (implementation plan, section Hold
@@ -238,11 +239,11 @@ ECO on the derivative).
 Outline and pins
 ~~~~~~~~~~~~~~~~
 
-Both columns are read from the abstracts of run 30, ``views_l4/`` and
+Both columns are read from the abstracts of run 31, ``views_l4/`` and
 ``views/``.
 
 ==============================  ===========================================  ===========================================
-abstract                        four-lane, run 30                            three-lane, run 30
+abstract                        four-lane, run 31                            three-lane, run 31
 ==============================  ===========================================  ===========================================
 die, W-E by N-S                 147.690 x 220.320 um                         135.810 x 202.500 um
 west edge, M4                   257 ``ring_in_``, 132 ``ws_``                the same
@@ -286,14 +287,14 @@ cfg_clk     TT      83.1 ps                         79.5 ps
 cfg_clk     FF      66.3 ps                         63.1 ps
 ==========  ======  ==============================  ==================================
 
-These are the figures of run 30's sign-off on the derivative's extracted
+These are the figures of run 31's sign-off on the derivative's extracted
 final layout, counted from the clock pin. The farthest ``core_clk`` port
 register is ``u_ws_if.beat_data[21]_reg`` at SS, 26.5 ps before the mean,
 and ``u_ring.ring_out_data[65]_reg`` at TT and FF, 24.9 and 24.3 ps before
 it. That lies within sign-off's 41.7 ps, and so does every port register of
 both clocks. The farthest ``cfg_clk`` port register is
 ``u_ctl_regs.shadow[180]_reg`` at every corner, 4.6 ps before the mean at SS
-(3.6 TT, 3.2 FF). After run 30's tree stage the ``core_clk`` insertion at TT
+(3.6 TT, 3.2 FF). After run 31's tree stage the ``core_clk`` insertion at TT
 runs from 273.4 to 307.9 ps (mean 292.7 ps, skew 34.6 ps), within the plan's
 300 ps and 40 ps.
 
@@ -310,7 +311,7 @@ Scan chains
 ~~~~~~~~~~~
 
 The scan ports are those of the three-lane product, and so are the modes and
-the inversion of each chain. The chain lengths are run 30's, from its flow's
+the inversion of each chain. The chain lengths are run 31's, from its flow's
 ``build/l4/flow/reports/scan_chains.txt``, since the views do not carry
 them.
 
@@ -328,7 +329,7 @@ scanned. A full load of the longest chain takes 1,167 shift cycles, 11.67 us.
 Hand-off views
 ~~~~~~~~~~~~~~
 
-``views_l4/`` holds run 30's hand-off views of the derivative, written as
+``views_l4/`` holds run 31's hand-off views of the derivative, written as
 the three-lane ones are (hand-off views' notes). ``make views LANES=4``
 writes them into ``build/l4/flow/views/`` together with the netlist and
 SPEF.
@@ -355,7 +356,7 @@ Supply and IR drop
 
 The block drops 0.593% on ``VDD`` (4.15 mV) and 0.665% on ``VSS`` (4.66 mV)
 at 64.35 mW on the sustained workload at 833 ps and TT, fed over its M9 pins
-(run 30's sign-off ir check), within the block's 2.0% share. Both are
+(run 31's sign-off ir check), within the block's 2.0% share. Both are
 estimates, for the reasons given in section Power. Each engine draws 92 mA
 per rail at 0.7 V, and the chip's grid should feed all seven ``VDD`` and all
 seven ``VSS`` straps.

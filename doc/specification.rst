@@ -60,8 +60,8 @@ product             LANES   ``GEOMETRY``  passes      design file               
 ``phe_engine_l4``   4       0x0404        4 a level   ``design_l4.json``           ``signoff/phe_engine_l4.toml``
 ==================  ======  ============  ==========  ===========================  =========================
 
-Each product's figures come from run 30, the deciding run of release 1.6,
-both at ``core_clk`` 833 ps:
+Each product's figures come from run 31, the release run of release 1.6,
+which rebuilt run 30's layout byte for byte, both at ``core_clk`` 833 ps:
 
 ===============================  ============================  ============================
 figure                           ``phe_engine``                ``phe_engine_l4``

@@ -131,7 +131,7 @@ Both trees meet the plan's 40 ps and 300 ps at TT, and the own checks
 figures are the plan's reading (``clock_tt.tcl`` on the tree database). The
 worst setup paths at TT and FF are now input port paths (``ws_tvalid`` into
 ``u_ws_if.skid_data[24]_reg`` at three lanes, ``rs_tready`` into
-``u_res_fmt.rs_tdata[12]_reg`` at four); their cause was not traced. The
+``u_res_fmt.rs_tdata[12]_reg`` at four); run 31's record gives their cause. The
 derivative's hold at FF, +7.1 ps, keeps the hand-off +6 ps by 1.1 ps, on a
 scan link in ``res_fmt``.
 
@@ -165,13 +165,13 @@ level              result
 Unchecked
 ---------
 
-No release run of 1.6 was made: a whole build from an empty ``build/`` in
-one clone, and ``--release``. The deciding ``make signoff`` reused run 30's
-layout databases by their stage hashes, and those were built in two clones
-(placement in ``/work/r30``, the rest in ``/work/r30b``) rather than in one
-``make signoff`` from an empty folder. Two starts of the tree stage at
+The deciding ``make signoff`` reused run 30's layout databases by their
+stage hashes, and those were built in two clones (placement in
+``/work/r30``, the rest in ``/work/r30b``). The whole build from an empty
+``build/`` in one clone, and ``--release``, is run 31, release 1.6's release
+run, which rebuilt these databases byte for byte (run 31's record). Two starts of the tree stage at
 earlier versions of the trim (``361cab3`` and ``0ce918f``) were stopped and
 left no figures. The trim's figures on run 29's trees come from probes at 2
-threads, not from the flow. The move of the worst setup paths at TT and FF
-to input port paths was not traced. The derivative's hold at FF keeps the
+threads, not from the flow. Why the worst setup paths at TT and FF are
+input port paths is in run 31's record. The derivative's hold at FF keeps the
 hand-off by 1.1 ps.

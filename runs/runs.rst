@@ -10,7 +10,7 @@ record. Runs 20 and 21 build the four-lane derivative ``phe_engine_l4`` and
 share run 20's record; runs 22 to 25, release 1.3's closing runs, share run
 22's. Run 27 is the deciding run of release 1.4's hold ECO, and run 29,
 with its trial 29b, the deciding run of release 1.5, and run 30, with its
-trial 30a, that of release 1.6.
+trial 30a, that of release 1.6, whose release run is run 31.
 
 ===  =======  ===========  ========  ======  =========  ========  =========  ==========  =======================================
 run  commit   stage        WNS       TNS     hold       overflow  DRC        cells       area um2 / note
@@ -122,6 +122,8 @@ A    82d3e4b  clock tree   -73.8     -7,968  met SS/FF  not run   not run    -- 
 30   dbc0f3c  clock tree   -1.4      -1.4    met SS/FF  not run   not run    --          2,738 hold cells, skew 34.6, insertion 292.7 ps
 30   dbc0f3c  global rt.   -5.1      -12.9   met SS/FF  0         not run    --          486 repair cells
 30   c7c0ebf  ECO, final   +19.4     0       +7.1 FF    0         0 router   110,648     kept round 2 of 2, 285 nets
+31   2abf6fb  ECO, final   +15.3     0       +8.1 FF    0         0 router   90,974      release run of 1.6, three lanes, one clone, every database equal to run 30's, SIGNOFF PASS, --release PASS
+31   2abf6fb  ECO, final   +19.4     0       +7.1 FF    0         0 router   110,648     the same for phe_engine_l4
 ===  =======  ===========  ========  ======  =========  ========  =========  ==========  =======================================
 
 Runs 1 and 3 carry the trial caller's recall fault (run 3's record). Their

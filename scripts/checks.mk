@@ -51,7 +51,7 @@ vt-test:
 INTEGRATION_VIEWS ?= views/
 VIEWS_FOLDER = $(patsubst %/,%,$(INTEGRATION_VIEWS))
 ifeq ($(patsubst %/,%,$(INTEGRATION_VIEWS)),views)
-INTEGRATION_RUN ?= run 30
+INTEGRATION_RUN ?= run 31
 endif
 
 integration-figures:
@@ -64,7 +64,7 @@ integration-figures:
 INTEGRATION_VIEWS_L4 ?= views_l4/
 VIEWS_FOLDER_L4 = $(patsubst %/,%,$(INTEGRATION_VIEWS_L4))
 ifeq ($(VIEWS_FOLDER_L4),views_l4)
-INTEGRATION_RUN_L4 ?= run 30
+INTEGRATION_RUN_L4 ?= run 31
 endif
 
 integration-figures-l4:

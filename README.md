@@ -13,10 +13,11 @@ derivative `phe_engine_l4` at four.
 
 ## Targets and results
 
-All figures are from run 30, the deciding run of release 1.6: both products
-laid out side by side (three lanes at 12 threads, the derivative at 8) in
-fresh clones, with the lock compared, as the run record says. Locked limits
-say so; the rest are the jobs' targets.
+All figures are from run 31, the release run of release 1.6: one `make
+signoff` for each product from a clean checkout of `v1.6` with an empty
+`build/` (three lanes at 12 threads, the derivative at 8), which rebuilt run
+30's layout byte for byte (run 31 record). Locked limits say so; the rest are
+the jobs' targets.
 
 | target | limit | `phe_engine` | `phe_engine_l4` |
 |---|---|---|---|
@@ -38,12 +39,13 @@ say so; the rest are the jobs' targets.
 
 ## Status
 
-**Release 1.6 (`2abf6fb`, tag `v1.6`) is signed off**: one `make signoff`
-run for each product in a fresh clone of `2abf6fb`, with run 30's layout
-databases copied in (every stage's input hash equal, so no stage reran),
-passed every own check and gave `SIGNOFF PASS` with the lock compared (run
-30 record, section Sign-off). Release 1.6 lays out both
-products again:
+**Release 1.6 (`2abf6fb`, tag `v1.6`) is signed off.** Run 31 followed the
+steps under Building a release: one `make signoff` for each product from a
+fresh clone of `v1.6` with an empty `build/` built every stage from
+synthesis to GDS, the ECO and the views, passed every own check and gave
+`SIGNOFF PASS` with the lock compared, and `signoff run ... --release` gave
+`SIGNOFF PASS` for both (run 31 record). Release 1.6 lays out both products
+again:
 
 - `ctl_rdata` is its register ANDed with the cfg reset, as `ctl_ack` is, so
   a read taken on the edge at which the reset rises returns no data (block
@@ -59,9 +61,8 @@ products again:
 
 Open (rows in `signoff/pending`, the run and release records in `runs/`):
 
-- The release run of 1.6 (the whole build from an empty `build/`, and
-  `--release`): the deciding `make signoff` reused run 30's layout stages,
-  whose input hashes it found unchanged.
+- The derivative's hold at FF, +7.1 ps, keeps the hand-off +6 ps by 1.1 ps,
+  on a scan link in `res_fmt`.
 - The hold-critical guard of setup repair passes its 20 ps in seconds to a
   timer in ps; lane 1 uses part of the west strip. Both change the base
   databases, and release 1.6 left them out.
@@ -70,8 +71,8 @@ Open (rows in `signoff/pending`, the run and release records in `runs/`):
   release 1.5; the two `key2` runs (`ie_est` 0, where both factors agree)
   still match.
 - The trunk trim judges its steps by the TT spread alone, and re-estimates
-  the placement parasitics at each: the tree stage took 2,435 and 2,962 s
-  in run 30 against 744 and 1,893 s in run 29. Port skew and hold are judged
+  the placement parasitics at each: the tree stage took 2,473 and 3,054 s
+  in run 31 against 744 and 1,893 s in run 29. Port skew and hold are judged
   after it, by the flow and sign-off.
 - Carried over: CF bias and the fitted IE's low bias (block specification,
   Known limitations), cells over the estimate, no abutment, the abstract
@@ -97,7 +98,7 @@ of that tag's README.
 
 | release | tag, commit | content | `make signoff` time |
 |---|---|---|---|
-| 1.6 | `v1.6`, `2abf6fb` | both products laid out again: `ctl_rdata` in reset, clock trees balanced at TT with trunk sizing, the ECO's hold reading | run 30, side by side in stages (run record): synthesis to placement about 780 s and 1,410 s, tree stage 2,435 s and 2,962 s, then `make signoff` 2,527 s (12 threads, after a first ECO attempt's fault) and 4,918 s (`LANES=4`, 8 threads); the deciding `make signoff`, no stage rerun: 1,324 s and 1,827 s |
+| 1.6 | `v1.6`, `2abf6fb` | both products laid out again: `ctl_rdata` in reset, clock trees balanced at TT with trunk sizing, the ECO's hold reading | run 31, side by side in one clone from an empty `build/`: 7,259 s (12 threads), 10,484 s (`LANES=4`, 8 threads); `--release` 783 s and 1,213 s |
 | 1.5 | `v1.5`, `6156a2b` | both products laid out again: reset of `rs_tvalid` and `ctl_ack`, the trial call's IE factor | run 29, side by side: 16,914 s (`LANES=4`, 8 threads); three lanes at 12 threads 5,282 s to a memory stop in the ECO stage, then 5,420 s from the ECO stage on |
 | 1.4 | `v1.4`, `78a1374` | 1.3 and hold ECO 1 | run 28, side by side: 6,634 s (12 threads), 18,208 s (`LANES=4` with the ECO, 8 threads) |
 | 1.3 | `v1.3`, `f365c38` | both products at 833 ps | side by side: 6,651 s (12 threads), 13,669 s (`LANES=4`, 8 threads) |
