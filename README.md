@@ -123,7 +123,7 @@ placement, sign-off's function checks with the reset run at five periods,
 the derivative's lock, design and bench, the unit benches at four lanes;
 then `signoff run --early` and the floorplan and scan targets (utilization,
 loop depth, pin sides, macro places and keep-outs, chains, routing layers).
-A fresh clone of `69be1f4` with an empty HOME passed it in 662 s (12
+A fresh clone of `bf0047c` with an empty HOME passed it in 671 s (12
 passed, 0 failed). `make ci LANES=4` runs the derivative's share in full.
 
 | target | runs |
